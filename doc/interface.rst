@@ -306,7 +306,8 @@ Status  Meaning
 2       parity error in a payload cell, frames from that segment on dropped
 3       invalid descriptor
 4       queue disabled
-5       credit overrun, a payload packet of the send found no free cell
+5       credit overrun, the descriptor or a payload packet of the send found no free cell
+6       port held down: the send's frames were discarded at a port that is not at 1000 Mb/s
 ======  ================================================================
 
 The frame count is the number of frames of the send that went out, also
@@ -321,9 +322,12 @@ left yet. The rest of
 its payload packets are dropped and credited back as they arrive, and the
 queue takes its next descriptor as usual. Other queues are not affected,
 except that any packet that arrives while the store is empty is dropped the
-same way. A descriptor that finds no free cell is dropped without a
-completion and counted the same way, and the host must retrain the link to
-recover its ring entry.
+same way. A descriptor that finds no free cell for its template is refused
+the same way: it is counted in DROPPED_PACKETS with ERROR bit 3, the cells
+it already holds are freed, its send completes with status 5 and a frame
+count of zero in its queue's completion order, its payload packets are
+dropped and credited back as they arrive, and the queue takes its next
+descriptor as usual. No other queue is affected.
 
 A loss of lock drops every send in flight without a completion. After the
 link comes up again the host must treat every send without a completion as
@@ -361,7 +365,8 @@ Address        Name                 Access  Reset        Fields
 0x005          ERROR                W1C     0            ``[0]`` refused queue write, ``[1]`` release of a free cell, ``[2]`` descriptor over ring, ``[3]`` credit overrun, ``[4]`` MDIO command while busy
 0x006          MDIO_COMMAND         RW      0            ``[15:0]`` write data, ``[20:16]`` PHY register, ``[25:21]`` PHY address, ``[26]`` read
 0x007          MDIO_STATUS          RO      0            ``[0]`` busy, ``[31:16]`` data of the last read
-0x010 + p      PORT_STATUS[p]       RO      0            ``[0]`` RXC running, ``[1]`` in-band link, ``[3:2]`` in-band speed, ``[4]`` in-band full duplex
+0x008          BUILD_ID             RO      see fields   the first 32 bits of the commit the image was built from
+0x010 + p      PORT_STATUS[p]       RO      0            ``[0]`` RXC running, ``[1]`` in-band link, ``[3:2]`` in-band speed, ``[4]`` in-band full duplex, ``[5]`` held down (not 1000 Mb/s)
 0x020 + q      QUEUE_CONFIG[q]      RW      0            ``[0]`` enable, ``[5:4]`` port
 0x040 + q      QUEUE_STATUS[q]      RO      0            ``[2:0]`` sends outstanding
 0x100          TEMPLATE_PARITY      RO      0            counter
@@ -376,6 +381,7 @@ Address        Name                 Access  Reset        Fields
 0x109          DROPPED_PACKETS      RO      0            counter, packets over ring or credit
 0x110 + p      TX_FRAMES[p]         RO      0            counter
 0x114 + p      TX_BYTES[p]          RO      0            counter, frame bytes with FCS
+0x118 + p      TX_DOWN_DROPS[p]     RO      0            counter, frames discarded while the port is held down
 0x120 + p      RX_FRAMES[p]         RO      0            counter, frames kept
 0x124 + p      RX_BYTES[p]          RO      0            counter, bytes of kept frames with FCS
 0x128 + p      RX_FCS_ERRORS[p]     RO      0            counter
@@ -388,6 +394,7 @@ Address        Name                 Access  Reset        Fields
 0x144 + p      RX_IPV4_ERRORS[p]    RO      0            counter, kept frames with a bad IPv4 header checksum
 0x148 + p      RX_L4_ERRORS[p]      RO      0            counter, kept frames with a bad TCP or UDP checksum
 0x14C + p      RX_FALSE_CARRIER[p]  RO      0            counter
+0x150 + p      SPEED_FAULTS[p]      RO      0            counter, times the port was held down
 0x300 + i      RSS_KEY[i], i < 10   RW      0            key bytes ``4i .. 4i+3``, byte ``4i`` in ``[31:24]``
 0x380 + i      INDIRECTION[i]       RW      0            ``[4:0]`` receive queue, i < 128
 =============  ===================  ======  ===========  =======================
@@ -494,7 +501,9 @@ RX_FRAMES            a good frame kept in the buffer (RX_BYTES adds its length w
 ===================  ===============================================================
 
 A kept frame is counted again in RX_LINK_DROPS if the link goes down before
-it has been sent to the host, and a frame cut off by a loss of RXC is
+the card has passed its last packet to the link, wherever in the card the
+frame is then (the port's buffer, the steering unit, the forwarder or the
+arbiter), and a frame cut off by a loss of RXC is
 counted only in RX_CLOCK_DROPS. RX_IPV4_ERRORS and RX_L4_ERRORS count kept
 frames whose checksum bits in the record are clear while the IPv4, or the
 TCP or UDP, bit is set. RX_FALSE_CARRIER counts each run of false carrier
@@ -535,5 +544,28 @@ the end of a read, MDIO_STATUS ``[31:16]`` holds the data that the PHY sent
 (0xFFFF if no PHY answered, because the bus is pulled up). The PHY address
 of each port is set by the board.
 
-The card uses gigabit RGMII only. A PHY must be set to advertise and accept
-1000 Mb/s only, because RXC below 125 MHz is taken for a loss of clock.
+Port speed
+~~~~~~~~~~
+
+The card uses gigabit RGMII only, and a PHY should be set to advertise and
+accept 1000 Mb/s only. A port whose PHY links at another speed is held down:
+
+* A port is held down while its in-band status reports link up at a speed
+  other than 1000 Mb/s, or while RXC runs but slower than gigabit rate, as
+  the card measures it over a fixed window of core cycles. RXC at 25 or
+  2.5 MHz is a slow clock, not a lost one: PORT_STATUS bit 0 stays set and
+  does not flicker.
+* While it is held down a port keeps and counts no received frame. A frame
+  in progress when the port is held down is cut and counted in
+  RX_CLOCK_DROPS.
+* While it is held down a port sends nothing. Its frames are read from the
+  cell store, their cells freed, and discarded, each counted in
+  TX_DOWN_DROPS and not in TX_FRAMES or TX_BYTES; a send with a discarded
+  frame completes with status 6 and the count of frames that did go out.
+  Frames already in the port's transmit FIFO when it is held down still
+  leave.
+* PORT_STATUS bit 5 is set while the port is held down, and SPEED_FAULTS
+  counts each time the port is held down.
+* The port leaves the state when RXC has run at gigabit rate for several
+  windows in a row and the in-band status no longer reports another speed.
+  Frames that start after that are received and sent as usual.
