@@ -106,7 +106,7 @@ coverage rates io-check:
 netlist-smoke: synth-A synth-B
 	scripts/release_check.sh $@
 
-four-state: synth-A
+four-state: synth-A synth-B
 	scripts/release_check.sh $@
 
 bitstreams: seeds

@@ -19,15 +19,14 @@ cells=$(yosys-config --datdir)/ecp5
 sources="$cells/common_sim.vh $cells/ccu2c_sim.vh tb/netlist/DP16KD.v tb/netlist/TBUF.v tb/four_state/ecp5_models.v $netlist tb/four_state/four_state_tb.v"
 image=$out/four_state.vvp
 
-# the compile alone takes several minutes, so a current image is kept
-stale=yes
-if [ -f "$image" ] && [ -z "$(find $sources -newer "$image")" ]; then
-  stale=no
-fi
-if [ $stale = yes ]; then
-  rm -f "$image"
+# the compile alone takes several minutes, so an image whose sources have
+# the same content is kept
+digest=$(sha256sum $sources | sha256sum | cut -d' ' -f1)
+if [ ! -f "$image" ] || [ "$(cat "$image.sources" 2>/dev/null)" != "$digest" ]; then
+  rm -f "$image" "$image.sources"
   iverilog -g2012 -DNO_INCLUDES -s four_state_tb -o "$image" $sources 2>&1 | tee "$out/compile.log"
   test -f "$image"
+  echo "$digest" > "$image.sources"
 fi
 
 status=0

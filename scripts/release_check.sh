@@ -29,7 +29,13 @@ case $check in
     exit $((a || b)) ;;
   four-state)
     netlist_stage A
-    exec scripts/four_state.sh "$(netlist A)" "$build/four-state" ;;
+    netlist_stage B
+    scripts/four_state.sh "$(netlist A)" "$build/four-state-A" & first=$!
+    a=0
+    b=0
+    scripts/four_state.sh "$(netlist B)" "$build/four-state-B" || b=$?
+    wait $first || a=$?
+    exit $((a || b)) ;;
   rates)
     BUILD_DIR=$build/rates exec scripts/run_tb.sh --variant both --set rate ;;
   crossings)     tests/cases/crossings/run.sh && exec python3 scripts/check_crossings.py ;;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Seed table of both variants: the committed seed and at least one other must meet every clock."""
+"""Seed table of both variants: every seed of both must meet every clock and the hold bound."""
 import re
 import sys
 from pathlib import Path
@@ -78,17 +78,17 @@ def main(build, committed, seeds):
                 print(f"  seed {seed}: the report lacks constrained clocks: {', '.join(absent)}")
             if not hold_met:
                 print(f"  seed {seed}: hold not met or not checked ({hold_file.name} {'says ' + hold[0] if hold else 'missing'})")
-        others = [s for s in seeds if s != committed]
-        if not results.get(committed):
-            print(f"  committed seed {committed} does not meet every clock")
+        if committed not in seeds:
+            print(f"  the committed seed {committed} was not run")
             failed = True
-        if not any(results.get(s) for s in others):
-            print(f"  none of seeds {', '.join(others)} meets every clock")
+        short = [s for s in seeds if not results.get(s)]
+        if short:
+            print(f"  seeds {', '.join(short)} do not meet every clock and the hold bound")
             failed = True
     return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 4:
-        sys.exit("usage: seed_summary.py BUILD_DIR SEED SEED...")
+    if len(sys.argv) < 6:
+        sys.exit("usage: seed_summary.py BUILD_DIR SEED SEED SEED SEED... (four seeds or more)")
     sys.exit(main(sys.argv[1], "1", sys.argv[2:]))
