@@ -309,3 +309,72 @@ passed on the same tree.
        into a release-only last segment with completion status 5.
      - test ``credit_overrun``; ingest unit test, overrun phase
      - passed at be5a461
+
+   * - B9
+     - A descriptor that finds no free cell (a host over its cell credit)
+       was dropped with no completion, so the host waited for its send
+       forever and had to retrain the link to recover the ring entry.
+     - serious
+     - The send completes with status 5 and no frame, its cells are freed
+       and its payload packets are dropped as they arrive.
+     - open
+     - open
+
+   * - B10
+     - A received frame already in the steering unit, the forwarder or the
+       arbiter when the link lost lock was lost without being counted, so
+       the port's receive counters did not add up to the frames it saw.
+     - lesser
+     - The frame is counted in RX_LINK_DROPS.
+     - open
+     - open
+
+   * - B11
+     - A PHY that links at 100 Mb/s gives an RXC of 25 MHz, whose toggle
+       changes every 80 ns against the clock-loss detector's 85 ns limit, so
+       the port could flicker between running and lost. The card had no
+       defined behaviour at 10 or 100 Mb/s.
+     - serious
+     - The port is held down at any speed but 1000 Mb/s (Interface, Port
+       speed).
+     - open
+     - open
+
+   * - B12
+     - Variant B's tunnel header path had never run at line rate. Every rate
+       run sent plain TCP with 54-byte templates, and the transmit-only runs
+       were in variant A only.
+     - serious
+     - Rate runs of B with tunneled sends, 256-byte templates and a mix of
+       plain and tunneled sends.
+     - open
+     - open
+
+   * - B13
+     - The crossing check traced crossings from flip-flops and could not see
+       the MDIO pin's synchronizer, so its row was taken out of the list and
+       losing the synchronizer would not have failed the check.
+     - lesser
+     - The check finds synchronizers that start at an input pin, and the
+       row is back in the list.
+     - open
+     - open
+
+   * - B14
+     - Two bits synchronized separately from one domain and combined in the
+       other could be seen in a mixed state, and the crossing check did not
+       look for such reconvergence.
+     - lesser
+     - The check finds reconvergent synchronized bits and fails on any that
+       is not listed with the rule that makes it safe.
+     - open
+     - open
+
+   * - B15
+     - Variant B missed link_rx_clk on seeds 3 and 4 (144.4 and 148.6 MHz),
+       on a path from a receive lane's IOLOGIC across the die into the
+       alignment logic, 5.52 ns of 6.92 ns in routing.
+     - serious
+     - open
+     - open
+     - open
