@@ -20,6 +20,8 @@ only in the header builders, selected by the top-level parameter
 | [Protocol models](doc/models.rst) | Murphi models of the link and the reference-count pipeline |
 | [Pin plan](doc/pins.rst), [Clock and reset plan](doc/clocks.rst), [Clock crossings](doc/crossings.rst) | shell: pins, banks, clocks, resets, crossings |
 | [I/O timing](doc/io_timing.rst) | timing budgets of the link, RGMII and MDIO pins, and the hold check |
+| [Floorplan](doc/floorplan.rst) | placement regions of the shell and the core's block RAMs, with both images' placement |
+| [Hand-off](doc/handoff.rst) | for the board, PHY and host-driver designers: pins, clocks, timing requirements, bring-up and driver rules |
 | [Host link](doc/link.rst), [Registers](doc/registers.rst), [Ingest](doc/ingest.rst), [Cell store](doc/cell_store.rst), [Scheduler](doc/scheduler.rst), [Header builder](doc/header_builder.rst), [Gather](doc/gather.rst), [Receive path](doc/receive.rst) | unit notes |
 | [Reference model](doc/refmodel.rst), [Verification](doc/verification.rst) | the bit-exact model and the test plan |
 | [runs/](runs/) | records of the runs that decided something |
