@@ -101,9 +101,8 @@ buffered copy (seed 1), the link PLL's reference ran from the pad through
 JREFCLK1, REFCLK1 and the PLLREFCS mux to CLKI_PLL at X1/Y4, the core PLL's
 came from ``clocks.reference_buffer``, and every clock met its target
 (``core_clk`` 102.3, ``link_rx_clk`` 167.9, ``link_tx_clk`` 154.2,
-``eth_tx_clk`` 147.2 MHz). The tree as it stands still clocks that counter
-from the pin, and its pack puts ``clk25``, and with it the link PLL's
-reference, on a global.
+``eth_tx_clk`` 147.2 MHz). The counter now runs on the buffered copy
+(``reference_clk``), so the pin feeds the link PLL alone.
 
 RGMII transmit timing
 ~~~~~~~~~~~~~~~~~~~~~

@@ -190,8 +190,8 @@ Both kinds of lane use the same cell, so we take the data sheet's figure for
 the aligned mode (data within 0.160 ns of its own cell's clock edge) and add
 the PLL shift. The clock lane is on another bank's edge clock, and the skew
 between the two edge clocks is assumed small only because the link PLL sits
-on the left side next to both banks. The PLL site is not fixed yet, so the
-check fails on that term until it is.
+on the left side next to both banks. The PLL is placed on that site by a BEL
+attribute, and the check fails if that attribute is missing or names another side.
 
 .. list-table:: Link transmit setup at the host
    :header-rows: 1
@@ -371,10 +371,11 @@ of ``rgmii_rx`` through the primary clock network.
 The data sheet's figures for this mode (GDDRX1_RX.SCLK.Centered) hold for
 inputs that go through the SCLK_CENTERED input delay, which the High-Speed
 I/O Interface technical note prescribes for the mode and which makes up for
-the clock's insertion delay. ``rgmii_rx`` has no DELAYG, so the data reaches
-the IDDRX1F earlier than the data sheet assumes, by the 39 taps that nextpnr
-programs for SCLK_CENTERED (0.975 ns at the assumed step). That moves
-0.975 ns from the hold side to the setup side.
+the clock's insertion delay. Without that delay the data would reach the
+IDDRX1F earlier than the data sheet assumes, by the 39 taps that nextpnr
+programs for SCLK_CENTERED (0.975 ns at the assumed step), which would move
+0.975 ns from the hold side to the setup side. ``rgmii_rx`` has the delay,
+so the row for it is zero.
 
 .. list-table:: RGMII receive setup
    :header-rows: 1
@@ -399,7 +400,7 @@ programs for SCLK_CENTERED (0.975 ns at the assumed step). That moves
    * - SCLK_CENTERED input delay left out
      - 0.000
      - assumed
-     - rgmii_rx has no DELAYG, nextpnr sets 39 taps for SCLK_CENTERED, tap step as sim/ecp5
+     - zero while rgmii_rx has its SCLK_CENTERED DELAYG, 39 taps (0.975 ns) without it
    * - **margin**
      - **0.630**
      -
@@ -428,7 +429,7 @@ programs for SCLK_CENTERED (0.975 ns at the assumed step). That moves
    * - SCLK_CENTERED input delay left out
      - 0.000
      - assumed
-     - rgmii_rx has no DELAYG, nextpnr sets 39 taps for SCLK_CENTERED, tap step as sim/ecp5
+     - zero while rgmii_rx has its SCLK_CENTERED DELAYG, 39 taps (0.975 ns) without it
    * - **margin**
      - **0.630**
      -
@@ -606,10 +607,9 @@ would hold the PHYs in reset through configuration.
      -
      -
 
-With the 10 ms that we assume for the PHY, the count has no room for the
-oscillator's tolerance, and the check fails. A count of 275,000 cycles
-(11 ms) would leave 0.999 ms. The PHYs' own figure replaces the assumed one
-once they are chosen.
+With a 10 ms count there was no room for the oscillator's tolerance, and
+the check failed. The PHYs' own figure replaces the assumed 10 ms once they
+are chosen.
 
 The check
 ---------
