@@ -8,7 +8,7 @@ VARIANTS := A B
 RTL_INPUTS := rtl flow constraints
 
 .PHONY: ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
-        tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams
+        tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams shell shell-cases
 
 # The long steps of CI are independent, so they run side by side.
 ci:
@@ -83,7 +83,7 @@ pnr-%: synth-%
 	  flow/pnr.sh $* $(SEED) $(BUILD_DIR)/synth-$*
 
 # release: every full-size check from a clean checkout
-release: lint refmodel tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams
+release: lint refmodel tb-full coverage netlist-smoke four-state rates seeds crossings shell io-check bitstreams
 
 tb-full:
 	scripts/run_tb.sh --variant A --set full & a=$$!; \
@@ -99,6 +99,13 @@ pnr-seed-%:
 
 crossings: pnr
 	scripts/release_check.sh $@
+
+# I/O, edge clock and PLL settings alike in both images, and the pins' IOLOGIC registers
+shell: pnr
+	scripts/release_check.sh $@
+
+shell-cases:
+	tests/cases/shell/run.sh
 
 coverage rates io-check:
 	scripts/release_check.sh $@

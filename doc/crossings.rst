@@ -7,8 +7,9 @@ and stay inside its bound in the routed design. nextpnr cannot do this for
 us. It ignores ``set_false_path``, and it reports paths between unrelated
 clocks only as information, so ``scripts/check_crossings.py`` reads the
 routed netlist and nextpnr's timing report and checks every crossing itself.
-The synchronizers and the reasons for each crossing are in the Clock and
-reset plan, Crossings.
+It also looks for bits that cross apart and meet again on the far side
+(Reconvergence, below). The synchronizers and the reasons for each crossing
+are in the Clock and reset plan, Crossings.
 
 How the check works
 -------------------
@@ -25,6 +26,13 @@ takes the buffer's name, which is how ``link_rx_clk_p`` becomes
 ``link_rx_eclk``. The LOCK output of a PLL belongs to no clock and shows up
 as ``async``.
 
+An input pin is ``async`` too, unless its buffer reaches a clock input, in
+which case it is a clock root as above. In our design only the MDIO pin is
+such an input. A pin that goes into an IOLOGIC register is not followed,
+because those captures are source-synchronous and belong to the I/O timing
+budgets, but a pin that reaches the fabric through an input delay alone
+(``INDD``) is.
+
 It then walks back from every register input through LUTs, carry cells,
 LUT RAM read ports and RAMW cells to the registers that drive it. An input
 reached from another domain is a crossing. Each crossing is classified by
@@ -33,8 +41,9 @@ where it lands, and the table below gives what is allowed there.
 ==============  ===========================================  ===============================================  ==================================================
 Synchronizer    Lands on                                     Structure required                               Bound
 ==============  ===========================================  ===============================================  ==================================================
-two-flop        data input of ``cdc_capture``                straight from a register, no logic, and the      none for a quasi-static bit, otherwise the
-                                                             first stage feeds only registers of its domain   listed number of destination periods
+two-flop        data input of ``cdc_capture``                straight from a register or an input pin, no     none for a quasi-static bit, otherwise the
+                                                             logic, and the first stage feeds only registers  listed number of destination periods
+                                                             of its domain
 gray            data input of ``cdc_capture``                as two-flop, for every bit of the bus            skew below the faster period, delay below one
                                                                                                               destination period
 reset           asynchronous reset of ``cdc_release``        the stage takes a constant or the stage before   none
@@ -99,11 +108,21 @@ report and takes the latest of them, which is safe because the path from the
 input's own clock also has to meet that clock's period.
 
 A LUT RAM read is the exception. nextpnr has no timing arc from the write
-clock to the RAM output, so it reports only the path from the read address.
-The check uses that arrival for the read path. It contains the same route
-from the RAM output to the read register, with the address launch in place
-of the write, so it is an estimate and not a measurement of the write-clock
-path.
+clock to the RAM output, so the report carries only the path from the read
+address, and the routed netlist carries no delays at all. We confirmed this
+on a design whose only path between two clocks ran through a LUT RAM:
+nextpnr reported no path between them. The Trellis timing database does give
+the arc, as the ``WCK`` to ``F`` delay of ``SDPRAME``, 0.706 to 0.717 ns at
+speed grade 8. The check therefore takes the write-clock path as that
+database figure, the largest one, plus the latest read-side arrival at the
+read register. The read-side arrival contains the route and logic from the
+RAM output to the register, and also the read address's clock-to-output,
+route and RAM read, which are never negative, so the sum is an upper bound on
+the write-clock path and not an estimate. It is pessimistic by those read-side
+terms, 0.5 to 0.6 ns on our routing. ``--speed`` picks the database's speed
+grade (8 unless given), and the database is found under ``$TRELLIS_DB`` (by
+default ``/usr/local/share/trellis/database``). A missing database or arc is
+an error.
 
 Bounds
 ~~~~~~
@@ -155,7 +174,94 @@ bound           ``none``, or the bound in destination periods
 
 A ``cdc_sync`` whose bits come from several domains, such as
 ``link_reset.status_sync``, takes one row per source domain. A new
-synchronizer needs its row before the check passes.
+synchronizer needs its row before the check passes. A synchronizer on an
+input pin has ``async`` as its source, as ``core.mdio.pin_sync`` does.
+
+Reconvergence
+-------------
+
+Two bits that cross through separate synchronizers can settle a destination
+cycle apart. Logic that combines them can then see a value that the source
+never had, for one cycle. A binary count that steps from 01 to 10 is the
+usual example: the far side can see 00 or 11 in between. The check looks for
+every place where this can happen.
+
+It takes each first stage of a ``two-flop`` or ``gray`` synchronizer as one
+synchronized bit, follows it through the later stages of its synchronizer,
+and then forward through LUTs, carry cells, RAMW cells and LUT RAM read ports
+to the first registers, LUT RAM write ports and block RAM ports it reaches.
+Two or more bits from one source domain meet when they reach the inputs of
+one register or memory cell. They also meet when they reach different bits
+of one state machine, which the check takes to be the bits of one register
+(one RTL name) that read each other through logic. Each meeting is reported
+once per set of synchronizers, with the places where it happens. Bits that
+come from different source domains do not count, and neither do the two
+outputs of one merged first stage.
+
+A meeting passes when every bit of it comes from one synchronizer that the
+crossing list calls ``gray``, since the check already bounds that bus's skew.
+Any other meeting must be in ``constraints/reconvergence.csv`` with the rule
+that makes it safe, or the check fails. A row of that list that matches
+nothing fails as well.
+
+=============  ==========================================================================
+Column         Meaning
+=============  ==========================================================================
+synchronizers  instance paths of the synchronizers that meet, separated by spaces, ``*``
+               matches any text
+from, to       source and destination domains, ``*`` matches any text
+rule           ``gray``, ``handshake``, ``qualifier`` or ``exclusive``
+=============  ==========================================================================
+
+==========  ====================================================================================
+Rule        Why the meeting is safe
+==========  ====================================================================================
+gray        the bits are one Gray code that steps by one, so a sample is the old or the new value
+handshake   the bits are the two levels of a four-phase handshake, and the logic is right for
+            every order in which they can change
+qualifier   one of the bits is a qualifier that holds the others out of use while they change,
+            and releases them only after they have settled
+exclusive   the bits are read in different states of one machine, so no decision depends on
+            two of them and a late bit acts as a later change of that bit alone
+==========  ====================================================================================
+
+The list is the designer's word, as the crossing list is. The check does not
+prove the rule.
+
+The routed designs of the release run (seed 1, see Crossings on the release
+routing) have 79 meetings in each variant, the same ones in A and B. Sixteen
+are single Gray buses and pass as such: ``committed_sync`` and ``read_sync``
+of each receive buffer and ``length_rd_sync`` and ``word_rd_sync`` of each
+transmit FIFO. The other 63 are listed, and ``g_port[*]`` and
+``rgmii_rxc[*]`` stand for the four ports.
+
+.. list-table:: Listed meetings on the release routing
+   :header-rows: 1
+   :widths: 45 12 43
+
+   * - Synchronizers that meet
+     - Rule
+     - Reason
+   * - ``reset_bridge.a_sync`` or ``reset_bridge.b_sync`` of a ``cdc_reset``, alone (22 per variant)
+     - handshake
+     - The two bits are the far side's request and acknowledge. Each is a level of its own four-phase exchange, and ``hold`` and ``clear`` are ORs of them that are right for either order of arrival.
+   * - A FIFO pointer with the reset bridge of its own side: ``length_rd_sync`` or ``length_wr_sync`` of ``transmit.fifo``, and ``wr_pointer_sync`` or ``rd_pointer_sync`` of ``receive.buffer.events``, ``core_to_tx`` and ``receiver.buffer.crossing`` (20 per variant)
+     - qualifier
+     - The hold from the bridge is up before the far side clears its pointer, and drops only a cycle after the bridge has seen the far side released, so the pointer is never used while it jumps to zero (Clock and reset plan).
+   * - ``req_sync`` or ``ack_sync`` of a ``cdc_handshake`` with its own ``reset_bridge`` sync, in ``transmit.statistics``, ``ack_to_tx``, ``peer_to_tx``, ``limits_to_tx`` and ``limit_to_core`` (16 per variant)
+     - qualifier
+     - The hold masks the request and acknowledge while a reset clears them. In normal running the hold is steady and only one toggle moves.
+   * - ``receive.buffer.state_sync`` with ``receive.buffer.toggle_sync`` (4)
+     - qualifier
+     - ``in_frame`` is used only after the RXC toggle has been steady for eight core cycles, when RXC has stopped and ``in_frame`` cannot change.
+   * - Two ``link_rx_clk`` bits of ``link.logic_part.protocol.flags_to_tx`` (1)
+     - exclusive
+     - ``peer_ready`` is read only in ``TRAIN`` and ``rx_recovering`` only between packets, in different states of the sender's ``state``.
+
+``flags_to_tx`` is the only meeting outside the library's own structures,
+and the ``exclusive`` rule for it rests on reading ``link_tx_sender`` as it
+stands. A change that reads both flags in one state breaks the rule without
+changing the netlist's meeting, so the check would not notice.
 
 Running it
 ----------
@@ -170,124 +276,204 @@ Running it
 
 checks one run against the list. Without a netlist argument it checks both
 variants under ``$BUILD_DIR`` at seed ``$SEED`` (1 unless set), which is what
-``make crossings`` does. ``--list`` and ``--lpf`` point to other lists and
-constraints, and ``--rst`` prints the table in the form used below. The exit
-status is 0 when everything passes, 1 when a crossing fails and 2 when an
-input cannot be read or understood. Without ``--report`` every bounded
-crossing fails.
+``make crossings`` does. ``--list``, ``--reconvergence`` and ``--lpf`` point
+to other lists and constraints, and ``--rst`` prints the crossing table in
+the form used below. The reconvergence table follows the crossing table. The
+exit status is 0 when everything passes, 1 when a crossing or a meeting fails
+and 2 when an input (the netlists, the report, either list, the LPF or the
+timing database) cannot be read or understood. Without ``--report`` every
+bounded crossing fails.
 
 Test cases
 ~~~~~~~~~~
 
-``tests/cases/crossings/run.sh`` synthesizes four small designs with Yosys
+``tests/cases/crossings/run.sh`` synthesizes seven small designs with Yosys
 (``read_slang`` and ``synth_ecp5``), places and routes them with nextpnr for
 the LFE5U-85F in CABGA381 (``crossings.lpf`` in the same folder), runs the
-check on each and on four altered inputs, and fails unless every result is
-the expected one. Its output goes to ``$BUILD_DIR/crossings-cases``, and it
-takes about 15 seconds. Each design has its own list next to it.
+check on each and on altered inputs, and fails unless every result is the
+expected one. It also runs the hold check of I/O timing on the good design.
+Its output goes to ``$BUILD_DIR/crossings-cases``, and it takes about 20
+seconds. Each design has its crossing list (``NAME.csv``) next to it, and a
+reconvergence list (``NAME.reconvergence.csv``) where it needs one.
 
-==========  ==============================================================  ====  ===============================================
-Case        Design or input                                                 Exit  Reason
-==========  ==============================================================  ====  ===============================================
-good        two ``async_fifo`` (LUT RAM and EBR), ``cdc_sync``,             0
-            ``cdc_handshake``, ``reset_sync``, three clocks
-raw         a ``core_clk`` register sampled by an ``eth_tx_clk`` register   1     takes ``core_clk`` without a synchronizer
-gray_lut    Gray code made by XOR gates between counter and ``cdc_sync``    1     logic before the first stage
-none        two clocks and no crossing                                      1     no crossings found
-slow        the good design with every reported delay made 20 times longer  1     over the bound
-unlisted    the good design checked against an empty list                   1     not in the crossing list
-no-report   the good design without ``--report``                            1     no timing report
-broken      a routed netlist cut short                                      2     not valid JSON
-==========  ==============================================================  ====  ===============================================
+==================  ==============================================================  ====  ===============================================
+Case                Design or input                                                 Exit  Reason
+==================  ==============================================================  ====  ===============================================
+good                two ``async_fifo`` (LUT RAM and EBR), ``cdc_sync``,             0
+                    ``cdc_handshake``, ``reset_sync``, three clocks
+raw                 a ``core_clk`` register sampled by an ``eth_tx_clk`` register   1     takes ``core_clk`` without a synchronizer
+gray_lut            Gray code made by XOR gates between counter and ``cdc_sync``    1     logic before the first stage
+none                two clocks and no crossing                                      1     no crossings found
+pin                 an input pin with no clock, taken in by ``cdc_sync``            0     (its row must show ``pin_sync`` from ``async``)
+pin-raw             an input pin straight into the logic of two flip-flops          1     takes async without a synchronizer
+pin-unlisted        the pin design checked against a list without its row           1     not in the crossing list
+pin-lost            the pin list checked against the raw pin design                 1     listed but not found
+reconverge          two bits of a binary count through two ``cdc_sync``, decoded    1     neither listed nor one Gray bus
+                    together on the far side
+reconverge-listed   the same with the meeting listed                                0
+reconverge-lost     the good design with the same meeting listed                    1     listed but not found
+reconverge-cut      the good design with its reconvergence list cut mid-row         2     malformed
+slow                the good design with every reported delay made 20 times longer  1     over the bound
+unlisted            the good design checked against an empty list                   1     not in the crossing list
+no-report           the good design without ``--report``                            1     no timing report
+broken              a routed netlist cut short                                      2     not valid JSON
+hold                hold check of the good design                                   0
+hold-skew           the same with 1 ns of skew                                      1     a negative margin
+hold-broken         the same with the report cut short                              2     not valid JSON
+==================  ==============================================================  ====  ===============================================
 
-Crossings on the trial routing
-------------------------------
+Crossings on the release routing
+--------------------------------
 
-The table below is from variant A of the RTL as it stood when this document
-was written, synthesized with ``flow/synth.sh A`` and placed and routed with
-nextpnr-ecp5 0.11 at seed 1 with ``--detailed-timing-report``. That run used
-the heap placer and no floorplan hook. With the static placer and the hook,
-legalisation had not finished after 12 minutes, and the heap placer with the
-hook could not place a carry chain. The routing does not meet timing yet
-(``core_clk`` 82.8 MHz, ``link_tx_clk`` 121 MHz, ``link_rx_clk`` 134 MHz), so
-the delays are those of an early placement. All 109 crossings pass, and the
-largest use of a bound is the LUT RAM read of ``fifo.lengths``, 3.67 ns of
-8.0 ns. A row under ``g_port[*]`` or a pin pattern stands for all its
+The table below is the check's ``--rst`` output for variant A, from the
+routed design of ``make release`` on a fresh clone of 40ccec6 (seed 1,
+static placer and floorplan hook, every clock met). The RTL, constraints and
+flow of that commit are those of this tree apart from the list rows, and the
+check was run on the saved results with the list of this tree. All 171
+crossings pass. A row under ``g_port[*]`` or a pin pattern stands for all its
 copies, with the worst figures among them, and delays and bounds are in ns.
 
-=========================================================================  ===========  =============  =============  ======  ====  =====  =====  ====  ==========  ============  ======
-crossing                                                                   from         to             synchronizer   copies  bits  delay  bound  skew  skew bound  settle slack  result
-=========================================================================  ===========  =============  =============  ======  ====  =====  =====  ====  ==========  ============  ======
-``clocks.core_reset``                                                      clk25        core_clk       reset          1       3                                     9.53          pass
-``clocks.eth_tx_reset``                                                    clk25        eth_tx_clk     reset          1       3                                     7.22          pass
-``clocks.lock_sync``                                                       async        clk25          two-flop       1       2                                     38.86         pass
-``g_port[*].transmit.fifo.length_rd_sync``                                 eth_tx_clk   core_clk       gray           4       6     1.19   10.67  0.37  8.00        9.08          pass
-``g_port[*].transmit.fifo.length_wr_sync``                                 core_clk     eth_tx_clk     gray           4       6     1.13   8.00   0.42  8.00        6.59          pass
-``g_port[*].transmit.fifo.lengths``                                        core_clk     eth_tx_clk     memory         4       11    3.67   8.00                                   pass
-``g_port[*].transmit.fifo.reset_bridge.a_sync``                            eth_tx_clk   core_clk       two-flop       4       2     1.20   10.67                    9.33          pass
-``g_port[*].transmit.fifo.reset_bridge.b_sync``                            core_clk     eth_tx_clk     two-flop       4       2     0.96   8.00                     6.54          pass
-``g_port[*].transmit.fifo.word_rd_sync``                                   eth_tx_clk   core_clk       gray           4       11    1.14   10.67  0.44  8.00        9.29          pass
-``g_port[*].transmit.fifo.words``                                          core_clk     eth_tx_clk     memory         4       64                                                  pass
-``g_port[*].transmit.statistics``                                          eth_tx_clk   core_clk       handshake      4       11    1.17   21.33                                  pass
-``g_port[*].transmit.statistics.ack_sync``                                 core_clk     eth_tx_clk     two-flop       4       1     1.00   8.00                     6.68          pass
-``g_port[*].transmit.statistics.req_sync``                                 eth_tx_clk   core_clk       two-flop       4       1     0.96   10.67                    9.55          pass
-``g_port[*].transmit.statistics.reset_bridge.a_sync``                      core_clk     eth_tx_clk     two-flop       4       2     0.92   8.00                     6.87          pass
-``g_port[*].transmit.statistics.reset_bridge.b_sync``                      eth_tx_clk   core_clk       two-flop       4       2     1.02   10.67                    9.28          pass
-``link.logic_part.protocol.ack_to_tx``                                     link_rx_clk  link_tx_clk    handshake      1       13    1.37   13.33                                  pass
-``link.logic_part.protocol.ack_to_tx.ack_sync``                            link_tx_clk  link_rx_clk    two-flop       1       1     0.91   6.67                     5.55          pass
-``link.logic_part.protocol.ack_to_tx.req_sync``                            link_rx_clk  link_tx_clk    two-flop       1       1     1.13   6.67                     5.48          pass
-``link.logic_part.protocol.ack_to_tx.reset_bridge.a_sync``                 link_tx_clk  link_rx_clk    two-flop       1       2     0.92   6.67                     5.89          pass
-``link.logic_part.protocol.ack_to_tx.reset_bridge.b_sync``                 link_rx_clk  link_tx_clk    two-flop       1       2     0.92   6.67                     5.66          pass
-``link.logic_part.protocol.core_to_tx.memory``                             core_clk     link_tx_clk    memory         1       67    2.32   6.67                                   pass
-``link.logic_part.protocol.core_to_tx.rd_pointer_sync``                    link_tx_clk  core_clk       gray           1       5     1.11   10.67  0.26  6.67        9.70          pass
-``link.logic_part.protocol.core_to_tx.reset_bridge.a_sync``                link_tx_clk  core_clk       two-flop       1       2     0.97   10.67                    9.55          pass
-``link.logic_part.protocol.core_to_tx.reset_bridge.b_sync``                core_clk     link_tx_clk    two-flop       1       2     1.22   6.67                     5.76          pass
-``link.logic_part.protocol.core_to_tx.wr_pointer_sync``                    core_clk     link_tx_clk    gray           1       5     1.34   6.67   0.47  6.67        5.30          pass
-``link.logic_part.protocol.crc_error_to_core.toggle_sync``                 link_rx_clk  core_clk       two-flop       1       1     0.94                            9.19          pass
-``link.logic_part.protocol.flags_to_tx``                                   core_clk     link_tx_clk    two-flop       1       2     1.89                            5.56          pass
-``link.logic_part.protocol.flags_to_tx``                                   link_rx_clk  link_tx_clk    two-flop       1       4     1.13                            5.47          pass
-``link.logic_part.protocol.limits_to_tx``                                  core_clk     link_tx_clk    handshake      1       80    1.59   13.33                                  pass
-``link.logic_part.protocol.limits_to_tx.ack_sync``                         link_tx_clk  core_clk       two-flop       1       1     1.15   10.67                    9.96          pass
-``link.logic_part.protocol.limits_to_tx.req_sync``                         core_clk     link_tx_clk    two-flop       1       1     1.02   6.67                     5.85          pass
-``link.logic_part.protocol.limits_to_tx.reset_bridge.a_sync``              link_tx_clk  core_clk       two-flop       1       2     0.95   10.67                    9.55          pass
-``link.logic_part.protocol.limits_to_tx.reset_bridge.b_sync``              core_clk     link_tx_clk    two-flop       1       2     1.12   6.67                     5.96          pass
-``link.logic_part.protocol.peer_to_tx``                                    link_rx_clk  link_tx_clk    handshake      1       25    1.32   13.33                                  pass
-``link.logic_part.protocol.peer_to_tx.ack_sync``                           link_tx_clk  link_rx_clk    two-flop       1       1     1.15   6.67                     5.96          pass
-``link.logic_part.protocol.peer_to_tx.req_sync``                           link_rx_clk  link_tx_clk    two-flop       1       1     1.20   6.67                     5.28          pass
-``link.logic_part.protocol.peer_to_tx.reset_bridge.a_sync``                link_tx_clk  link_rx_clk    two-flop       1       2     0.94   6.67                     5.69          pass
-``link.logic_part.protocol.peer_to_tx.reset_bridge.b_sync``                link_rx_clk  link_tx_clk    two-flop       1       2     0.92   6.67                     5.71          pass
-``link.logic_part.protocol.receiver.buffer.crossing.memory``               link_rx_clk  core_clk       memory         1       68    2.76   10.67                                  pass
-``link.logic_part.protocol.receiver.buffer.crossing.rd_pointer_sync``      core_clk     link_rx_clk    gray           1       5     1.25   6.67   0.35  6.67        5.49          pass
-``link.logic_part.protocol.receiver.buffer.crossing.reset_bridge.a_sync``  core_clk     link_rx_clk    two-flop       1       2     1.65   6.67                     5.24          pass
-``link.logic_part.protocol.receiver.buffer.crossing.reset_bridge.b_sync``  link_rx_clk  core_clk       two-flop       1       2     0.92   10.67                    9.85          pass
-``link.logic_part.protocol.receiver.buffer.crossing.wr_pointer_sync``      link_rx_clk  core_clk       gray           1       5     1.11   10.67  0.40  6.67        9.57          pass
-``link.logic_part.protocol.replay_to_core.toggle_sync``                    link_tx_clk  core_clk       two-flop       1       1     0.94                            9.51          pass
-``link.logic_part.protocol.trained_to_rx``                                 link_tx_clk  link_rx_clk    two-flop       1       1     0.97                            5.54          pass
-``link.logic_part.protocol.up_to_core``                                    link_tx_clk  core_clk       two-flop       1       1     1.00                            9.55          pass
-``link.logic_part.resets.status_sync``                                     clk25        core_clk       two-flop       1       1     1.19                            9.96          pass
-``link.logic_part.resets.status_sync``                                     link_rx_clk  core_clk       two-flop       1       2     0.94                            9.96          pass
-``link.logic_part.resets.status_sync``                                     link_tx_clk  core_clk       two-flop       1       1     1.00                            9.55          pass
-``link.logic_part.rx_reset``                                               core_clk     link_rx_clk    reset          1       3                                     5.96          pass
-``link.logic_part.tx_reset``                                               core_clk     link_tx_clk    reset          1       3                                     5.96          pass
-``link.phy_rx.divider``                                                    core_clk     link_rx_clk    clock-control  1       1                                                   pass
-``link.phy_rx.edge_sync``                                                  core_clk     link_rx_eclk   clock-control  1       1                                                   pass
-``link.phy_tx.clock_edge_sync``                                            core_clk     link_txc_eclk  clock-control  1       1                                                   pass
-``link.phy_tx.data_edge_sync``                                             core_clk     link_tx_eclk   clock-control  1       1                                                   pass
-``link.phy_tx.divider``                                                    core_clk     link_tx_clk    clock-control  1       1                                                   pass
-``link_rx_data_p[*]``                                                      core_clk     link_rx_clk    clock-control  8       1                                                   pass
-``link_tx_clk_p``                                                          core_clk     link_tx_clk    clock-control  1       1                                                   pass
-``link_tx_data_p[*]``                                                      core_clk     link_tx_clk    clock-control  8       1                                                   pass
-=========================================================================  ===========  =============  =============  ======  ====  =====  =====  ====  ==========  ============  ======
+=========================================================================  ============  =============  =============  ======  ====  =====  =====  ====  ==========  ============  ======
+crossing                                                                   from          to             synchronizer   copies  bits  delay  bound  skew  skew bound  settle slack  result
+=========================================================================  ============  =============  =============  ======  ====  =====  =====  ====  ==========  ============  ======
+``clocks.core_reset``                                                      clk25         core_clk       reset          1       3                                     9.71          pass
+``clocks.eth_tx_reset``                                                    clk25         eth_tx_clk     reset          1       3                                     7.30          pass
+``clocks.lock_sync``                                                       async         clk25          two-flop       1       2                                     39.22         pass
+``core.mdio.pin_sync``                                                     async         core_clk       two-flop       1       1     5.66                            9.03          pass
+``g_port[0].receive.buffer.abort_reset``                                   core_clk      rgmii_rxc[0]   reset          1       3                                     7.29          pass
+``g_port[0].receive.buffer.accept_sync``                                   core_clk      rgmii_rxc[0]   two-flop       1       1     0.97                            6.47          pass
+``g_port[0].receive.buffer.clear_reset``                                   core_clk      rgmii_rxc[0]   reset          1       3                                     7.29          pass
+``g_port[0].receive.buffer.clear_sync``                                    rgmii_rxc[0]  core_clk       two-flop       1       1     0.94   10.67                    9.89          pass
+``g_port[0].receive.buffer.committed_sync``                                rgmii_rxc[0]  core_clk       gray           1       10    1.15   10.67  0.28  8.00        9.53          pass
+``g_port[0].receive.buffer.events.memory``                                 rgmii_rxc[0]  core_clk       memory         1       17    2.98   10.67                                  pass
+``g_port[0].receive.buffer.events.rd_pointer_sync``                        core_clk      rgmii_rxc[0]   gray           1       5     1.14   8.00   0.27  8.00        6.84          pass
+``g_port[0].receive.buffer.events.reset_bridge.a_sync``                    core_clk      rgmii_rxc[0]   two-flop       1       2     1.34   8.00                     6.64          pass
+``g_port[0].receive.buffer.events.reset_bridge.b_sync``                    rgmii_rxc[0]  core_clk       two-flop       1       2     1.41   10.67                    9.47          pass
+``g_port[0].receive.buffer.events.wr_pointer_sync``                        rgmii_rxc[0]  core_clk       gray           1       5     1.14   10.67  0.27  8.00        9.48          pass
+``g_port[0].receive.buffer.read_sync``                                     core_clk      rgmii_rxc[0]   gray           1       11    1.41   8.00   0.56  8.00        6.37          pass
+``g_port[0].receive.buffer.state_sync``                                    rgmii_rxc[0]  core_clk       two-flop       1       5     1.13                            9.29          pass
+``g_port[0].receive.buffer.toggle_sync``                                   rgmii_rxc[0]  core_clk       two-flop       1       1     0.76                            9.75          pass
+``g_port[0].receive.buffer.words``                                         rgmii_rxc[0]  core_clk       memory         1       64                                                  pass
+``g_port[*].transmit.fifo.length_rd_sync``                                 eth_tx_clk    core_clk       gray           4       6     1.41   10.67  0.48  8.00        8.81          pass
+``g_port[*].transmit.fifo.length_wr_sync``                                 core_clk      eth_tx_clk     gray           4       6     1.20   8.00   0.37  8.00        6.55          pass
+``g_port[*].transmit.fifo.lengths``                                        core_clk      eth_tx_clk     memory         4       11    3.94   8.00                                   pass
+``g_port[*].transmit.fifo.reset_bridge.a_sync``                            eth_tx_clk    core_clk       two-flop       4       2     1.53   10.67                    8.98          pass
+``g_port[*].transmit.fifo.reset_bridge.b_sync``                            core_clk      eth_tx_clk     two-flop       4       2     1.37   8.00                     6.38          pass
+``g_port[*].transmit.fifo.word_rd_sync``                                   eth_tx_clk    core_clk       gray           4       11    1.36   10.67  0.64  8.00        8.60          pass
+``g_port[*].transmit.fifo.words``                                          core_clk      eth_tx_clk     memory         4       64                                                  pass
+``g_port[*].transmit.statistics``                                          eth_tx_clk    core_clk       handshake      4       11    1.41   21.33                                  pass
+``g_port[*].transmit.statistics.ack_sync``                                 core_clk      eth_tx_clk     two-flop       4       1     1.06   8.00                     6.46          pass
+``g_port[*].transmit.statistics.req_sync``                                 eth_tx_clk    core_clk       two-flop       4       1     1.41   10.67                    9.48          pass
+``g_port[*].transmit.statistics.reset_bridge.a_sync``                      core_clk      eth_tx_clk     two-flop       4       2     1.33   8.00                     6.63          pass
+``g_port[*].transmit.statistics.reset_bridge.b_sync``                      eth_tx_clk    core_clk       two-flop       4       2     1.42   10.67                    8.44          pass
+``g_port[1].receive.buffer.abort_reset``                                   core_clk      rgmii_rxc[1]   reset          1       3                                     6.75          pass
+``g_port[1].receive.buffer.accept_sync``                                   core_clk      rgmii_rxc[1]   two-flop       1       1     1.22                            6.53          pass
+``g_port[1].receive.buffer.clear_reset``                                   core_clk      rgmii_rxc[1]   reset          1       3                                     7.30          pass
+``g_port[1].receive.buffer.clear_sync``                                    rgmii_rxc[1]  core_clk       two-flop       1       1     0.97   10.67                    9.31          pass
+``g_port[1].receive.buffer.committed_sync``                                rgmii_rxc[1]  core_clk       gray           1       10    1.19   10.67  0.34  8.00        9.50          pass
+``g_port[1].receive.buffer.events.memory``                                 rgmii_rxc[1]  core_clk       memory         1       17    2.73   10.67                                  pass
+``g_port[1].receive.buffer.events.rd_pointer_sync``                        core_clk      rgmii_rxc[1]   gray           1       5     1.11   8.00   0.40  8.00        6.40          pass
+``g_port[1].receive.buffer.events.reset_bridge.a_sync``                    core_clk      rgmii_rxc[1]   two-flop       1       2     1.17   8.00                     7.22          pass
+``g_port[1].receive.buffer.events.reset_bridge.b_sync``                    rgmii_rxc[1]  core_clk       two-flop       1       2     1.17   10.67                    9.34          pass
+``g_port[1].receive.buffer.events.wr_pointer_sync``                        rgmii_rxc[1]  core_clk       gray           1       5     1.14   10.67  0.24  8.00        9.30          pass
+``g_port[1].receive.buffer.read_sync``                                     core_clk      rgmii_rxc[1]   gray           1       11    1.40   8.00   0.69  8.00        6.39          pass
+``g_port[1].receive.buffer.state_sync``                                    rgmii_rxc[1]  core_clk       two-flop       1       5     1.00                            8.85          pass
+``g_port[1].receive.buffer.toggle_sync``                                   rgmii_rxc[1]  core_clk       two-flop       1       1     1.12                            9.88          pass
+``g_port[1].receive.buffer.words``                                         rgmii_rxc[1]  core_clk       memory         1       64                                                  pass
+``g_port[2].receive.buffer.abort_reset``                                   core_clk      rgmii_rxc[2]   reset          1       3                                     5.35          pass
+``g_port[2].receive.buffer.accept_sync``                                   core_clk      rgmii_rxc[2]   two-flop       1       1     1.63                            7.30          pass
+``g_port[2].receive.buffer.clear_reset``                                   core_clk      rgmii_rxc[2]   reset          1       3                                     7.30          pass
+``g_port[2].receive.buffer.clear_sync``                                    rgmii_rxc[2]  core_clk       two-flop       1       1     1.66   10.67                    8.82          pass
+``g_port[2].receive.buffer.committed_sync``                                rgmii_rxc[2]  core_clk       gray           1       10    1.42   10.67  0.51  8.00        9.08          pass
+``g_port[2].receive.buffer.events.memory``                                 rgmii_rxc[2]  core_clk       memory         1       17    2.93   10.67                                  pass
+``g_port[2].receive.buffer.events.rd_pointer_sync``                        core_clk      rgmii_rxc[2]   gray           1       5     2.08   8.00   0.87  8.00        5.87          pass
+``g_port[2].receive.buffer.events.reset_bridge.a_sync``                    core_clk      rgmii_rxc[2]   two-flop       1       2     1.58   8.00                     6.88          pass
+``g_port[2].receive.buffer.events.reset_bridge.b_sync``                    rgmii_rxc[2]  core_clk       two-flop       1       2     1.25   10.67                    8.75          pass
+``g_port[2].receive.buffer.events.wr_pointer_sync``                        rgmii_rxc[2]  core_clk       gray           1       5     1.20   10.67  0.48  8.00        9.43          pass
+``g_port[2].receive.buffer.read_sync``                                     core_clk      rgmii_rxc[2]   gray           1       11    1.63   8.00   0.71  8.00        6.60          pass
+``g_port[2].receive.buffer.state_sync``                                    rgmii_rxc[2]  core_clk       two-flop       1       5     1.23                            8.82          pass
+``g_port[2].receive.buffer.toggle_sync``                                   rgmii_rxc[2]  core_clk       two-flop       1       1     0.97                            9.96          pass
+``g_port[2].receive.buffer.words``                                         rgmii_rxc[2]  core_clk       memory         1       64                                                  pass
+``g_port[3].receive.buffer.abort_reset``                                   core_clk      rgmii_rxc[3]   reset          1       3                                     5.28          pass
+``g_port[3].receive.buffer.accept_sync``                                   core_clk      rgmii_rxc[3]   two-flop       1       1     1.42                            6.80          pass
+``g_port[3].receive.buffer.clear_reset``                                   core_clk      rgmii_rxc[3]   reset          1       3                                     7.29          pass
+``g_port[3].receive.buffer.clear_sync``                                    rgmii_rxc[3]  core_clk       two-flop       1       1     1.11   10.67                    9.89          pass
+``g_port[3].receive.buffer.committed_sync``                                rgmii_rxc[3]  core_clk       gray           1       10    1.44   10.67  0.59  8.00        9.04          pass
+``g_port[3].receive.buffer.events.memory``                                 rgmii_rxc[3]  core_clk       memory         1       17    2.87   10.67                                  pass
+``g_port[3].receive.buffer.events.rd_pointer_sync``                        core_clk      rgmii_rxc[3]   gray           1       5     1.39   8.00   0.35  8.00        6.55          pass
+``g_port[3].receive.buffer.events.reset_bridge.a_sync``                    core_clk      rgmii_rxc[3]   two-flop       1       2     0.97   8.00                     7.29          pass
+``g_port[3].receive.buffer.events.reset_bridge.b_sync``                    rgmii_rxc[3]  core_clk       two-flop       1       2     0.94   10.67                    9.71          pass
+``g_port[3].receive.buffer.events.wr_pointer_sync``                        rgmii_rxc[3]  core_clk       gray           1       5     1.38   10.67  0.53  8.00        9.06          pass
+``g_port[3].receive.buffer.read_sync``                                     core_clk      rgmii_rxc[3]   gray           1       11    1.16   8.00   0.32  8.00        6.62          pass
+``g_port[3].receive.buffer.state_sync``                                    rgmii_rxc[3]  core_clk       two-flop       1       5     1.34                            9.34          pass
+``g_port[3].receive.buffer.toggle_sync``                                   rgmii_rxc[3]  core_clk       two-flop       1       1     0.92                            9.66          pass
+``g_port[3].receive.buffer.words``                                         rgmii_rxc[3]  core_clk       memory         1       64                                                  pass
+``link.logic_part.protocol.ack_to_tx``                                     link_rx_clk   link_tx_clk    handshake      1       13    1.40   13.33                                  pass
+``link.logic_part.protocol.ack_to_tx.ack_sync``                            link_tx_clk   link_rx_clk    two-flop       1       1     1.17   6.67                     5.96          pass
+``link.logic_part.protocol.ack_to_tx.req_sync``                            link_rx_clk   link_tx_clk    two-flop       1       1     0.78   6.67                     5.50          pass
+``link.logic_part.protocol.ack_to_tx.reset_bridge.a_sync``                 link_tx_clk   link_rx_clk    two-flop       1       2     1.00   6.67                     5.29          pass
+``link.logic_part.protocol.ack_to_tx.reset_bridge.b_sync``                 link_rx_clk   link_tx_clk    two-flop       1       2     0.97   6.67                     5.41          pass
+``link.logic_part.protocol.core_to_tx.memory``                             core_clk      link_tx_clk    memory         1       67    3.41   6.67                                   pass
+``link.logic_part.protocol.core_to_tx.rd_pointer_sync``                    link_tx_clk   core_clk       gray           1       5     1.13   10.67  0.27  6.67        9.30          pass
+``link.logic_part.protocol.core_to_tx.reset_bridge.a_sync``                link_tx_clk   core_clk       two-flop       1       2     1.01   10.67                    9.71          pass
+``link.logic_part.protocol.core_to_tx.reset_bridge.b_sync``                core_clk      link_tx_clk    two-flop       1       2     1.16   6.67                     5.66          pass
+``link.logic_part.protocol.core_to_tx.wr_pointer_sync``                    core_clk      link_tx_clk    gray           1       5     1.54   6.67   0.49  6.67        5.50          pass
+``link.logic_part.protocol.crc_error_to_core.toggle_sync``                 link_rx_clk   core_clk       two-flop       1       1     1.14                            9.89          pass
+``link.logic_part.protocol.flags_to_tx``                                   core_clk      link_tx_clk    two-flop       1       2     1.37                            4.96          pass
+``link.logic_part.protocol.flags_to_tx``                                   link_rx_clk   link_tx_clk    two-flop       1       4     1.39                            5.02          pass
+``link.logic_part.protocol.limit_to_core``                                 link_rx_clk   core_clk       handshake      1       16    1.38   21.33                                  pass
+``link.logic_part.protocol.limit_to_core.ack_sync``                        core_clk      link_rx_clk    two-flop       1       1     0.94   6.67                     5.89          pass
+``link.logic_part.protocol.limit_to_core.req_sync``                        link_rx_clk   core_clk       two-flop       1       1     0.78   10.67                    9.71          pass
+``link.logic_part.protocol.limit_to_core.reset_bridge.a_sync``             core_clk      link_rx_clk    two-flop       1       2     1.24   6.67                     5.65          pass
+``link.logic_part.protocol.limit_to_core.reset_bridge.b_sync``             link_rx_clk   core_clk       two-flop       1       2     1.02   10.67                    9.96          pass
+``link.logic_part.protocol.limits_to_tx``                                  core_clk      link_tx_clk    handshake      1       80    1.43   13.33                                  pass
+``link.logic_part.protocol.limits_to_tx.ack_sync``                         link_tx_clk   core_clk       two-flop       1       1     1.12   10.67                    9.96          pass
+``link.logic_part.protocol.limits_to_tx.req_sync``                         core_clk      link_tx_clk    two-flop       1       1     1.13   6.67                     5.85          pass
+``link.logic_part.protocol.limits_to_tx.reset_bridge.a_sync``              link_tx_clk   core_clk       two-flop       1       2     1.11   10.67                    9.96          pass
+``link.logic_part.protocol.limits_to_tx.reset_bridge.b_sync``              core_clk      link_tx_clk    two-flop       1       2     1.11   6.67                     5.55          pass
+``link.logic_part.protocol.peer_to_tx``                                    link_rx_clk   link_tx_clk    handshake      1       25    1.21   13.33                                  pass
+``link.logic_part.protocol.peer_to_tx.ack_sync``                           link_tx_clk   link_rx_clk    two-flop       1       1     0.97   6.67                     5.96          pass
+``link.logic_part.protocol.peer_to_tx.req_sync``                           link_rx_clk   link_tx_clk    two-flop       1       1     0.78   6.67                     5.96          pass
+``link.logic_part.protocol.peer_to_tx.reset_bridge.a_sync``                link_tx_clk   link_rx_clk    two-flop       1       2     0.94   6.67                     5.55          pass
+``link.logic_part.protocol.peer_to_tx.reset_bridge.b_sync``                link_rx_clk   link_tx_clk    two-flop       1       2     0.91   6.67                     5.55          pass
+``link.logic_part.protocol.receiver.buffer.crossing.memory``               link_rx_clk   core_clk       memory         1       68    3.56   10.67                                  pass
+``link.logic_part.protocol.receiver.buffer.crossing.rd_pointer_sync``      core_clk      link_rx_clk    gray           1       5     1.59   6.67   0.54  6.67        5.49          pass
+``link.logic_part.protocol.receiver.buffer.crossing.reset_bridge.a_sync``  core_clk      link_rx_clk    two-flop       1       2     1.36   6.67                     5.55          pass
+``link.logic_part.protocol.receiver.buffer.crossing.reset_bridge.b_sync``  link_rx_clk   core_clk       two-flop       1       2     1.18   10.67                    9.47          pass
+``link.logic_part.protocol.receiver.buffer.crossing.wr_pointer_sync``      link_rx_clk   core_clk       gray           1       5     0.97   10.67  0.27  6.67        9.55          pass
+``link.logic_part.protocol.replay_to_core.toggle_sync``                    link_tx_clk   core_clk       two-flop       1       1     1.00                            8.68          pass
+``link.logic_part.protocol.trained_to_rx``                                 link_tx_clk   link_rx_clk    two-flop       1       1     0.91                            5.50          pass
+``link.logic_part.protocol.up_to_core``                                    link_tx_clk   core_clk       two-flop       1       1     1.18                            9.89          pass
+``link.logic_part.resets.status_sync``                                     clk25         core_clk       two-flop       1       1     0.92                            9.62          pass
+``link.logic_part.resets.status_sync``                                     link_rx_clk   core_clk       two-flop       1       2     1.02                            9.47          pass
+``link.logic_part.resets.status_sync``                                     link_tx_clk   core_clk       two-flop       1       1     1.18                            9.89          pass
+``link.logic_part.rx_reset``                                               core_clk      link_rx_clk    reset          1       3                                     5.96          pass
+``link.logic_part.tx_reset``                                               core_clk      link_tx_clk    reset          1       3                                     5.88          pass
+``link.phy_rx.divider``                                                    core_clk      link_rx_clk    clock-control  1       1                                                   pass
+``link.phy_rx.edge_sync``                                                  core_clk      link_rx_eclk   clock-control  1       1                                                   pass
+``link.phy_tx.clock_edge_sync``                                            core_clk      link_txc_eclk  clock-control  1       1                                                   pass
+``link.phy_tx.data_edge_sync``                                             core_clk      link_tx_eclk   clock-control  1       1                                                   pass
+``link.phy_tx.divider``                                                    core_clk      link_tx_clk    clock-control  1       1                                                   pass
+``link_rx_data_p[*]``                                                      core_clk      link_rx_clk    clock-control  8       1                                                   pass
+``link_tx_clk_p``                                                          core_clk      link_tx_clk    clock-control  1       1                                                   pass
+``link_tx_data_p[*]``                                                      core_clk      link_tx_clk    clock-control  8       1                                                   pass
+=========================================================================  ============  =============  =============  ======  ====  =====  =====  ====  ==========  ============  ======
 
-Variant B, built and routed the same way, has the same 109 crossings, and all
-of them pass. Its largest use of a bound is again the ``fifo.lengths`` read,
-3.73 ns of 8.0 ns.
+Variant B, from the same release run, has the same 171 crossings, and all of
+them pass. Seeds 2 to 4 of both variants give the same result. The largest
+use of a bound is a LUT RAM read in both variants: ``core_to_tx.memory``,
+3.41 ns of 6.67 ns in A, and ``g_port[0].transmit.fifo.lengths``, 4.24 ns of
+8.0 ns in B, each with the write-clock bound of Routed delays. The largest
+skew of a Gray bus is 0.96 ns against 8.0 ns (B,
+``g_port[1].receive.buffer.events.wr_pointer_sync``), and the smallest settling
+slack is 4.96 ns (``flags_to_tx`` into ``link_tx_clk``).
+
+``core.mdio.pin_sync`` shows a delay of 5.66 ns from the MDIO pin. It has no
+bound, because MDIO is sampled two core cycles before MDC rises, and its
+timing is in the MDIO budgets of I/O timing.
 
 ``limit_to_core`` carries the host's receive buffer limit to the forwarder
-(five rows). ``core.mdio.pin_sync`` takes the MDIO pin into ``core_clk``
-through two flip-flops. It is not in the list, because the check traces
-paths from flip-flops and finds no crossing from a pin, so that synchronizer
-is checked by reading the RTL only.
+(five rows).
 ``core_to_tx.memory`` carries 67 of its 68 bits, because ``keep[0]`` is set
 on every beat and never read, so synthesis drops that bit.
 
@@ -334,28 +520,28 @@ the eight allowed. ``clear_sync`` has a bound because the core trusts the
 committed count once it sees the chain released, and the count was cleared at
 least two RXC edges before that release.
 
-The full design has not been routed with the receive path yet. The rows were
-checked on a test design of four ``eth_rx_port`` with the ``mac_rx`` and
-``rx_parse`` of the working tree, ``core_clk`` on a pin and the RGMII pins of
-the LPF, placed and routed at seed 1. All 56 crossings passed. The worst
-figures were 1.16 ns (skew 0.46 ns) for ``committed_sync`` against 10.67 ns,
-1.12 ns (skew 0.42 ns) for ``read_sync`` against 8.0 ns, and 1.90 ns for the
-``events.memory`` read against 10.67 ns, and the smallest settling slack on
-the RXC side was 6.55 ns.
+The rows of all four ports are in the release table above.
 
 What the check does not cover
 -----------------------------
 
-- Pins. Paths from input pins and to output pins belong to the I/O timing
-  budgets, and the link and RGMII capture registers are not crossings.
+- Timing at the pins. The delay from an input pin to its first stage is
+  shown but not bounded, and the link and RGMII captures in IOLOGIC are not
+  crossings. Both belong to the I/O timing budgets.
 - The protocols themselves. The check takes the list's word that a ``gray``
   bus carries a Gray code that steps by one, that a handshake holds its value
-  until acknowledged and that pulses into ``cdc_pulse`` are far enough apart.
-- Reconvergence. Bits that cross through separate two-flop synchronizers
-  can arrive a cycle apart, and the logic that uses them together must allow
-  for it.
+  until acknowledged, that pulses into ``cdc_pulse`` are far enough apart,
+  and that each listed meeting keeps its rule.
+- Meetings after a further register. Synchronized bits that are registered
+  apart and combined one or more cycles later, outside one state machine, are
+  not found, and a state machine spread over registers of different names is
+  taken as several. Bits of reset synchronizers, held values of handshakes
+  and memory reads are not counted as synchronized bits. A listed pattern
+  such as ``g_port[*].x g_port[*].y`` also matches ``x`` of one port with
+  ``y`` of another.
 - Hold and minimum delays, apart from the earliest arrival used in the skew.
-- The write-clock side of a LUT RAM read, as explained under Routed delays.
+- The exact write-clock path of a LUT RAM read, which is bounded from above
+  as explained under Routed delays.
 - Glitches on the logic in front of a reset synchronizer. Its assertion is
   asynchronous, so logic is allowed there and only the release is checked.
 - The start-up order of the link clocks. The check only sees that the edge

@@ -707,15 +707,140 @@ PHY reset pulse                     margin -0.001 ms. The count is now 275,000 c
 Hold inside the device
 ----------------------
 
-nextpnr-ecp5 times setup only, so ``scripts/hold_check.py`` bounds hold on
-every routed run from nextpnr's detailed timing report. For each clocked
-input it takes the source's clock-to-output (0.395 ns) and the last routing
-stage at its minimum, counts logic as zero, and requires more than the hold
-time plus the skew between the two tiles. The hold time of 0.10 ns and the
-primary clock skew of 0.30 ns between different tiles are assumed, and the
-skew is taken as zero when a flip-flop feeds one in its own tile. Paths
-between clocks are left to the crossing check. With a skew of 0.90 ns the
-check fails on the routed designs, which shows that it can.
+``scripts/hold_check.py`` bounds hold on every routed run, and ``flow/pnr.sh``
+stops the stage when it fails. nextpnr-ecp5 0.11 does look for hold
+violations, but its timing engine gives the ECP5 global clock nets no delay,
+so it sees no clock skew at all and cannot find the violations that skew
+causes. For each clocked input the check takes the earliest arrival from
+nextpnr's detailed timing report and requires it to exceed the input's hold
+time plus the clock skew between the two tiles::
+
+    margin = earliest arrival - hold time - skew
+
+The earliest arrival runs from the launching clock edge, so it already holds
+the source's clock-to-output (0.329 to 0.395 ns for a slice flip-flop) and
+the logic and routing on the way, each at its minimum. The inputs checked are
+the data, clock enable and set/reset pins of slice flip-flops, the write
+ports of LUT RAM and every clocked pin of a block RAM. Paths between clocks
+are left to the crossing check.
+
+The hold times come from the Trellis timing database for speed grade 8
+(``$TRELLIS_DB``), taking the largest of the database's three figures for
+each pin.
+
+==========================  ===========  ======
+Pin                         Cell         Hold
+==========================  ===========  ======
+DI, M                       slice        0.232
+CE                          slice        0.116
+LSR                         slice        0.000
+WD, WAD0 to WAD3            LUT RAM      0.278
+WRE                         LUT RAM      0.000
+AD, DI                      block RAM    0.030
+CE, WE, CS                  block RAM    0.154
+==========================  ===========  ======
+
+The table gives the largest figure of each group, and the check uses each
+pin's own. The database lists a slice DI with no setup time and 0.232 ns of
+hold, which looks like the two figures swapped. We take it as it stands,
+which is the safe reading for hold.
+
+The clock skew is assumed: 0.30 ns between two tiles, and none when a
+flip-flop feeds one in its own tile. The tools carry no figure for it. The
+Trellis timing database holds delays for the fabric routing and for the
+cells, but none for the global clock network (its interconnect classes are
+all fabric spans and the slice and block RAM internals, with nothing for the
+spines, branches or DCCs), and nextpnr's timing engine treats ECP5 global
+nets as having no delay. The skew term therefore stays an assumption until a
+figure for the clock tree can be had from the vendor's timing model or the
+data sheet.
+
+An earlier version of the check added the clock-to-output to the arrival a
+second time, which made every margin 0.395 ns too large, and it assumed a
+hold time of 0.10 ns.
+
+=====  ==============================  ==============================  =========================================
+Run    Old check, worst margin (ns)    This check, worst margin (ns)   Worst input
+=====  ==============================  ==============================  =========================================
+A, 1   0.591                           0.108                           block RAM address, ``core_clk``
+A, 2   0.591                           0.027                           block RAM address, three clocks
+A, 3   0.591                           0.027                           block RAM address
+A, 4   0.591                           0.166                           slice M
+B, 1   0.591                           0.108                           block RAM address
+B, 2   0.597                           0.027                           block RAM address
+B, 3   0.693                           0.027                           block RAM address
+B, 4   0.597                           0.108                           block RAM address
+=====  ==============================  ==============================  =========================================
+
+These are the routed designs of ``make release`` on a fresh clone of 40ccec6,
+checked again with this tree's ``python3 scripts/hold_check.py report.json
+routed.json`` in each run folder (see the run record Crossing, hold and
+shell checks on the release routing). Every run passes, with 79,016 inputs checked in A and
+83,736 in B. The margin is thin: the worst inputs are block RAM address pins
+whose source register sits in the next tile, 0.332 ns from the clock edge
+with 0.005 ns of hold, and an assumed skew of 0.33 ns instead of 0.30 ns
+would fail four of the eight runs. With a skew of 1 ns the check fails on
+the crossing test design (``hold-skew`` in the Clock crossing check's test
+cases), which shows that it can. The inputs of IOLOGIC (the data that the
+fabric hands to ODDRX1F and ODDRX2F, and the delay controls) are not
+checked, because the database gives no hold time for ODDRX1F.
+
+Shell of the two images
+-----------------------
+
+The shell, with these budgets, must be the same in both images.
+``scripts/check_shell.py`` compares the two routed designs of the committed
+seed and fails on any difference. From the textual configurations that
+nextpnr writes (``--textcfg``) it reads every tile of the PIO, PIC, BANKREF,
+ECLK, PLL, DQS and DDRDLL types, which hold the PIO, IOLOGIC, DELAYF and
+DELAYG settings, the bank settings, the edge clocks and CLKDIVF, and both
+PLLs, and it compares every line, routing arcs included. The one exception
+is the route of the reference clock into a PLL, which follows placement.
+From the routed netlists it compares every I/O buffer, IOLOGIC, edge clock
+buffer, divider and PLL by name: its type, its site, its settings and the
+clock nets on its clock pins. It requires exactly two PLLs.
+
+It then checks two things in each image on its own. Every link and RGMII
+data pin, and the two forwarded clock outputs, must have its first register
+(an input) or its last register (an output) in the IOLOGIC at the pin's site,
+as an IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F or I/O flip-flop, with nothing in
+the fabric between the pin and that register. The pins come from the LPF by
+name. Every DELAYF and DELAYG must also be programmed with the taps that its
+RTL asks for: ``DEL_VALUE`` in ``USER_DEFINED`` mode, otherwise the figure
+that nextpnr's packer uses for the mode (39 taps for ``SCLK_CENTERED``). The
+check reads the Yosys netlists for the modes.
+
+``make shell`` runs the check's test cases (``tests/cases/shell/run.sh``,
+about 12 seconds) and then the check on both variants at seed ``$SEED``. The
+exit status is 0 on a pass, 1 on a difference or a rule broken, and 2 when an
+input is missing or a line of it cannot be read.
+
+=========  ================================================================  ====
+Case       Input                                                             Exit
+=========  ================================================================  ====
+same       two builds of a small design that differ only in fabric logic     0
+delay      the same, with one link receive delay of B set a tap longer       1
+fabric     B captures one RGMII data input in a fabric register              1
+centered   an RGMII input with ``DELAYG`` in ``SCLK_CENTERED`` mode          1
+moved      B's routed netlist with the link PLL on another site              1
+output     B's routed netlist with an RGMII output driven past its ODDRX1F   1
+missing    B's configuration missing                                         2
+cut        B's configuration with a line that is not a configuration line    2
+short      an LPF without the ``rgmii_txc`` pins                             2
+=========  ================================================================  ====
+
+On the release results (40ccec6, seed 1) the two images are the same: 170
+tile sections and 141 cells compared with no difference, both PLLs on their
+sites (``X2/Y94/EHXPLL_LL`` and ``X1/Y4/EHXPLL_UL``), and all 61 link and
+RGMII pins registered in their IOLOGIC in both images. The check still fails,
+on the delays. All 20 RGMII receive inputs of each image are programmed with
+0 taps, although ``rgmii_rx`` asks for ``SCLK_CENTERED``. ``read_slang``
+gives every DELAYG an explicit ``DEL_VALUE`` of 0 from the primitive's
+default, and nextpnr lets an explicit value override the mode's figure. The
+RGMII receive budgets above count on that delay, and without it the hold
+side at the PHY is the -0.345 ns found before the delay was added. On the
+shell test design a ``DEL_VALUE`` of ``"DELAY0"`` keeps the mode's 39 taps,
+which is one way to mend it in ``rgmii_rx``.
 
 What the budgets leave out
 --------------------------

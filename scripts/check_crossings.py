@@ -359,6 +359,8 @@ class Netlist:
             if port.startswith("RXDATA") or port == "INFF":
                 if self.connected(cell_name, "CLK"):
                     return ("source", self.domain(self.pin(cell_name, "CLK")), "I/O register")
+            if port == "INDD" and self.connected(cell_name, "PADDI"):
+                return ("comb", ["PADDI"])
             return ("none",)
         if kind == "EHXPLLL":
             if port in ("LOCK", "INTLOCK"):
@@ -366,9 +368,32 @@ class Netlist:
             return ("clock",)
         if kind in ("DCCA", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF"):
             return ("clock",)
-        if kind in ("TRELLIS_IO", "DELAYF", "DELAYG"):
-            return ("none",)
+        if kind == "TRELLIS_IO":
+            if port != "O" or not self.users.get(self.pin(cell_name, "O")):
+                return ("none",)
+            return ("clock",) if self.is_clock_pin(cell_name) else ("source", ASYNC, "input pin")
+        if kind in ("DELAYF", "DELAYG"):
+            return ("comb", ["A"]) if port == "Z" and self.connected(cell_name, "A") else ("none",)
         raise CheckError(f"cell {cell_name} has type {kind}, which the check does not model")
+
+    def is_clock_pin(self, cell_name):
+        """An input pin that reaches a clock input, directly or through clock buffers."""
+        stack = [self.pin(cell_name, "O")]
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            for user, port in self.users.get(bit, []):
+                kind = self.cells[user]["type"]
+                if self.input_role(user, port) == ("clock",) and kind not in ("DCCA", "TRELLIS_ECLKBUF"):
+                    return True
+                if kind == "DCCA" and port == "CLKI":
+                    stack.append(self.pin(user, "CLKO"))
+                elif kind == "TRELLIS_ECLKBUF" and port == "ECLKI":
+                    stack.append(self.pin(user, "ECLKO"))
+        return False
 
     # data paths
     def net_inputs(self, bit):
@@ -435,8 +460,21 @@ class Netlist:
         return sources, logic
 
 
+def lut_ram_write_delay(speed):
+    """Write clock to read data of a LUT RAM, the largest figure the Trellis database gives."""
+    database = Path(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"))
+    path = database / "ECP5" / "timing" / f"speed_{speed}" / "cells.json"
+    arcs = read_json(path, "Trellis timing database").get("SDPRAME", [])
+    delays = [d for arc in arcs if arc.get("type") == "IOPath" and arc.get("from_pin") == "WCK"
+              and arc.get("to_pin") in ("F0", "F1") for d in arc.get("rising", []) + arc.get("falling", [])]
+    if not delays:
+        raise CheckError(f"{path} has no WCK to F delay for SDPRAME")
+    return max(delays) / 1000.0
+
+
 class Timing:
-    def __init__(self, path, netlist):
+    def __init__(self, path, netlist, speed):
+        self.lut_ram_write = lut_ram_write_delay(speed)
         report = read_json(path, "timing report")
         timings = report.get("detailed_net_timings") if isinstance(report, dict) else None
         if timings is None:
@@ -536,7 +574,8 @@ def classify(netlist, timing, crossing, cell_name, port, pin_kind, bit, source_d
             for (source_cell, source_port), direct in sources.items():
                 if not direct:
                     item.logic |= logic
-                elif source_kind(netlist, source_cell, source_port) not in ("flip-flop", "I/O register", "PLL lock"):
+                elif source_kind(netlist, source_cell, source_port) not in ("flip-flop", "I/O register", "PLL lock",
+                                                                             "input pin"):
                     item.fault(f"source {source_cell} is not a flip-flop")
             second = check_fanout(netlist, item, cell_name)
             if timing is not None:
@@ -566,7 +605,13 @@ def classify(netlist, timing, crossing, cell_name, port, pin_kind, bit, source_d
         if len(memories) > 1:
             item.fault("read path mixes memories " + ", ".join(memories))
         if timing is not None:
-            item.arrivals.append(timing.arrival(cell_name, port))
+            # nextpnr has no arc from the write clock to the RAM output, so the
+            # read-side arrival, which already holds the route after the RAM,
+            # is taken with the database's write-to-output delay added.
+            arrival = timing.arrival(cell_name, port)
+            if arrival is not None:
+                arrival = (arrival[0], arrival[1] + timing.lut_ram_write)
+            item.arrivals.append(arrival)
         items.append(item)
     elif pin_kind == "control" and kind_of_cell != "TRELLIS_FF":
         item = crossing("clock-control", re.sub(r"\$tr_io\$IOL$", "", cell_name), source_domain, destination)
@@ -651,6 +696,228 @@ def ebr_crossings(netlist, crossing, cell_name):
                 item = crossing("ebr", memory_name(cell_name), domains[writer], domains[reader])
                 item.bits.update((cell_name, p) for p in read)
 
+
+# reconvergence
+
+STAGE_NAME = re.compile(r"\.cdc_stage(\[\d+\])*$")
+COMB_OUTPUTS = ("F", "OFX", "FCO")
+RAMW_OUTPUTS = ("WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3")
+FF_INPUTS = ("DI", "M", "CE", "LSR")
+RECONVERGENCE_RULES = ("gray", "handshake", "qualifier", "exclusive")
+
+
+class Reconvergence:
+    def __init__(self, source, destination, instances):
+        self.source = source
+        self.destination = destination
+        self.instances = instances
+        self.bits = set()
+        self.places = set()
+        self.rule = None
+        self.row = None
+        self.faults = []
+
+
+def stage_chain(netlist, first):
+    """The second and later stages behind a first stage, which carry its bit into the domain."""
+    domain = netlist.domain(netlist.pin(first, "CLK"))
+    chain, stack = set(), [first]
+    while stack:
+        cell = stack.pop()
+        for user, port in netlist.users.get(netlist.pin(cell, "Q"), []):
+            if user in chain or netlist.cells[user]["type"] != "TRELLIS_FF" or port not in ("DI", "M"):
+                continue
+            if netlist.domain(netlist.pin(user, "CLK")) is not domain:
+                continue
+            if cell == first or any(STAGE_NAME.search(name) for name in netlist.names_of(user)):
+                chain.add(user)
+                stack.append(user)
+    return chain
+
+
+def reached_inputs(netlist, registers):
+    """Registers and memory cells whose inputs these registers reach through logic alone."""
+    found = set()
+    stack = [netlist.pin(cell, "Q") for cell in registers]
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if bit is None or bit in seen:
+            continue
+        seen.add(bit)
+        for user, port in netlist.users.get(bit, []):
+            kind = netlist.cells[user]["type"]
+            if user in registers:
+                continue
+            if kind == "TRELLIS_COMB":
+                mode = str(netlist.parameter(user, "MODE", "LOGIC")).strip()
+                if mode == "DPRAM" and (port in ("WD", "WRE", "WCK") or port.startswith("WAD")):
+                    found.add(user)
+                    continue
+                outputs = COMB_OUTPUTS
+            elif kind == "TRELLIS_RAMW":
+                outputs = RAMW_OUTPUTS
+            elif kind == "TRELLIS_FF" and port == "CLK":
+                continue
+            else:
+                found.add(user)
+                continue
+            stack.extend(netlist.pin(user, output) for output in outputs if netlist.connected(user, output))
+    return found
+
+
+def register_sources(netlist, cell_name):
+    """Flip-flops that reach a flip-flop's inputs through logic alone."""
+    sources = set()
+    stack = [netlist.pin(cell_name, port) for port in FF_INPUTS if netlist.connected(cell_name, port)]
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            continue
+        kind = netlist.cells[driver[0]]["type"]
+        if kind == "TRELLIS_FF":
+            sources.add(driver[0])
+        elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+            cell = netlist.cells[driver[0]]
+            stack.extend(bits[0] for port, bits in cell["connections"].items()
+                         if cell.get("port_directions", {}).get(port) == "input" and port != "WCK"
+                         and bits and isinstance(bits[0], int))
+    return sources
+
+
+def state_machines(netlist, registers):
+    """Bits of one register that read each other, as groups: the state of one machine."""
+    by_name = defaultdict(set)
+    for cell_name, cell in netlist.cells.items():
+        if cell["type"] == "TRELLIS_FF":
+            by_name[re.sub(r"\[\d+\]$", "", netlist.register_name(cell_name))].add(cell_name)
+    groups = []
+    for name in sorted({re.sub(r"\[\d+\]$", "", netlist.register_name(r)) for r in registers}):
+        members = by_name[name]
+        if len(members) < 2:
+            continue
+        reads = {cell: register_sources(netlist, cell) & members for cell in members}
+        reaches = {}
+        for cell in members:
+            seen, stack = set(), [cell]
+            while stack:
+                for source in reads[stack.pop()]:
+                    if source not in seen:
+                        seen.add(source)
+                        stack.append(source)
+            reaches[cell] = seen
+        done = set()
+        for cell in sorted(members):
+            if cell in done:
+                continue
+            group = {other for other in members if other in reaches[cell] and cell in reaches[other]} | {cell}
+            done |= group
+            if len(group) > 1:
+                groups.append((name, group))
+    return groups
+
+
+def find_reconvergence(netlist, crossings):
+    owners = defaultdict(list)
+    for item in crossings:
+        if item.kind == "first-stage":
+            for cell in item.bits:
+                owners[cell].append(item)
+
+    reach = defaultdict(set)
+    for first in sorted(owners):
+        for place in reached_inputs(netlist, stage_chain(netlist, first) or {first}):
+            reach[place].add(first)
+
+    places = dict(reach)
+    registers = [cell for cell in reach if netlist.cells[cell]["type"] == "TRELLIS_FF"]
+    for name, group in state_machines(netlist, registers):
+        bits = set().union(*(reach.get(cell, set()) for cell in group))
+        if len(bits) > 1:
+            places[f"state {name}"] = bits
+
+    found = {}
+    for place, bits in places.items():
+        by_source = defaultdict(set)
+        for bit in bits:
+            for item in owners[bit]:
+                by_source[item.source].add(bit)
+        for source, same in by_source.items():
+            if len(same) < 2:
+                continue
+            instances = tuple(sorted({item.instance for bit in same for item in owners[bit]
+                                      if item.source is source}))
+            destination = owners[next(iter(same))][0].destination
+            key = (source.name, destination.name, instances)
+            if key not in found:
+                found[key] = Reconvergence(source, destination, instances)
+            found[key].bits |= same
+            found[key].places.add(place if place.startswith("state ") else netlist.register_name(place))
+    return sorted(found.values(), key=lambda r: (r.instances, r.source.name, r.destination.name))
+
+
+def glob(text):
+    return re.compile("^" + re.escape(text).replace(r"\*", ".*") + "$")
+
+
+def read_reconvergence_list(path):
+    try:
+        lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        raise CheckError(f"cannot read reconvergence list {path}: {error.strerror}")
+    if not lines or [c.strip() for c in lines[0].split(",")] != ["synchronizers", "from", "to", "rule"]:
+        raise CheckError(f"{path} has no header 'synchronizers,from,to,rule'")
+    rows = []
+    for number, row in enumerate(csv.DictReader(lines), start=2):
+        try:
+            texts = row["synchronizers"].split()
+            rule = row["rule"].strip()
+            if not texts or rule not in RECONVERGENCE_RULES or None in row.values() or None in row:
+                raise ValueError
+            rows.append({
+                "text": " ".join(texts), "from": glob(row["from"].strip()), "to": glob(row["to"].strip()),
+                "rule": rule, "patterns": [glob(t) for t in texts], "used": False,
+                "domains": f"{row['from'].strip()} to {row['to'].strip()}"})
+        except (KeyError, ValueError, AttributeError):
+            raise CheckError(f"{path} row {number} is malformed")
+    return rows
+
+
+def apply_reconvergence(found, rows, crossings):
+    synchronizer = {(c.instance, c.source.name, c.destination.name): c.synchronizer for c in crossings}
+    for item in found:
+        matches = [r for r in rows if r["from"].match(item.source.name) and r["to"].match(item.destination.name)
+                   and len(r["patterns"]) == len(item.instances)
+                   and all(any(p.match(i) for p in r["patterns"]) for i in item.instances)
+                   and all(any(p.match(i) for i in item.instances) for p in r["patterns"])]
+        if matches:
+            matches[0]["used"] = True
+            item.row = matches[0]
+            item.rule = matches[0]["rule"]
+        elif len(item.instances) == 1 and synchronizer.get(
+                (item.instances[0], item.source.name, item.destination.name)) == "gray":
+            item.rule = "gray"
+        else:
+            item.faults.append("neither listed nor one Gray bus")
+    return [r for r in rows if not r["used"]]
+
+
+def print_reconvergence(found):
+    header = ["synchronizers", "from", "to", "bits", "meets in", "rule", "result"]
+    rows = []
+    for item in found:
+        places = sorted(item.places)
+        where = places[0] + (f" and {len(places) - 1} more" if len(places) > 1 else "")
+        rows.append([" ".join(item.instances), item.source.name, item.destination.name, str(len(item.bits)),
+                     where, item.rule or "none", "FAIL" if item.faults else "pass"])
+    widths = [max([len(h)] + [len(r[i]) for r in rows]) for i, h in enumerate(header)]
+    for line in [header] + rows:
+        print("  ".join(v.ljust(w) for v, w in zip(line, widths)).rstrip())
 
 def read_list(path):
     try:
@@ -778,12 +1045,15 @@ def merge_instances(crossings):
 def check(args, routed, report, synthesized, label):
     frequencies = read_frequencies(args.lpf)
     netlist = Netlist(routed, frequencies, synthesized)
-    timing = Timing(report, netlist) if report else None
+    timing = Timing(report, netlist, args.speed) if report else None
     crossings, sequential = find_crossings(netlist, timing)
     missing = apply_list(crossings, read_list(args.list))
     for item in crossings:
         apply_bounds(item, timing is not None)
     crossings.sort(key=lambda c: (c.instance, c.source.name, c.destination.name))
+    reconvergence = find_reconvergence(netlist, crossings)
+    missing_reconvergence = apply_reconvergence(reconvergence, read_reconvergence_list(args.reconvergence),
+                                                crossings)
 
     print(f"{label}: {routed}")
     clocks = sorted(netlist.roots.values(), key=lambda d: d.name)
@@ -792,15 +1062,20 @@ def check(args, routed, report, synthesized, label):
     if not report:
         print("no timing report given, so no routed delays")
     print_table(crossings, args.rst)
+    print("reconvergence:")
+    print_reconvergence(reconvergence)
 
     failures = [f"{c.instance} ({c.source.name} to {c.destination.name}): {f}" for c in crossings for f in c.faults]
     failures += [f"{r['text']} ({r['from']} to {r['to']}): listed but not found" for r in missing]
+    failures += [f"reconvergence of {' '.join(r.instances)} ({r.source.name} to {r.destination.name}) "
+                 f"in {sorted(r.places)[0]}: {f}" for r in reconvergence for f in r.faults]
+    failures += [f"reconvergence {r['text']} ({r['domains']}): listed but not found" for r in missing_reconvergence]
     domains = len(sequential)
     if not crossings and domains > 1:
         failures.append(f"no crossings found in a design with {domains} clock domains")
     for failure in failures:
         print("FAIL " + failure)
-    print(f"{label}: {len(crossings)} crossings, {len(failures)} failures")
+    print(f"{label}: {len(crossings)} crossings, {len(reconvergence)} reconvergences, {len(failures)} failures")
     return 1 if failures else 0
 
 
@@ -818,7 +1093,10 @@ def main():
     parser.add_argument("--report", help="nextpnr --report file written with --detailed-timing-report")
     parser.add_argument("--synth", help="Yosys netlist the routed one was made from, for register names")
     parser.add_argument("--list", default=str(ROOT / "constraints" / "crossings.csv"))
+    parser.add_argument("--reconvergence", default=str(ROOT / "constraints" / "reconvergence.csv"),
+                        help="list of reconverging synchronizers and the rule that makes each safe")
     parser.add_argument("--lpf", default=str(ROOT / "constraints" / "antwren.lpf"))
+    parser.add_argument("--speed", default="8", help="speed grade for the Trellis timing database")
     parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)

@@ -1,32 +1,126 @@
 #!/usr/bin/env python3
 """Hold check of a routed design from nextpnr's detailed timing report.
 
-nextpnr-ecp5 times setup only. This check bounds the shortest data path into
-every clocked input from below (the source's clock-to-output and the last
-routing stage at its minimum, logic counted as zero) and requires the bound
-to exceed the hold time plus the clock skew between the two tiles. Paths
-between clocks are the crossing check's and are left out.
-
-usage: hold_check.py REPORT_JSON ROUTED_JSON [--skew NS] [--hold NS] [--clk-to-q NS]
+usage: hold_check.py REPORT_JSON ROUTED_JSON [--skew NS] [--speed GRADE]
 """
 import argparse
 import json
+import os
 import re
 import sys
+from pathlib import Path
 
-# Assumed figures, see the I/O timing document's note on the hold check
-SKEW_ACROSS_TILES = 0.30   # ns, primary clock skew between two slices, assumed
-HOLD_TIME = 0.10           # ns, slice flip-flop hold time, assumed
-CLK_TO_Q = 0.395           # ns, from the report's clock-to-output of a slice flip-flop
+# Assumed figure, see the I/O timing document's section on hold inside the device
+SKEW_ACROSS_TILES = 0.30   # ns, primary clock skew between two tiles
 
-FF_DATA_PORTS = {"DI", "M", "CE", "LSR"}
-RAM_WRITE_PORTS = {"WAD0", "WAD1", "WAD2", "WAD3", "WD", "WRE"}
+DATABASE = Path(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"))
+
+# report port names against the timing database's cells and pins
+FLIP_FLOP_PINS = {"DI": ("DI0", "DI1"), "M": ("M0", "M1"), "CE": ("CE",), "LSR": ("LSR",)}
+LUT_RAM_PINS = {"WD": ("WD0", "WD1"), "WAD0": ("WAD0",), "WAD1": ("WAD1",), "WAD2": ("WAD2",),
+                "WAD3": ("WAD3",), "WRE": ("WRE",)}
+EBR_PIN = re.compile(r"^(DI[AB]\d+|AD[AB]\d+|CE[AB]|OCE[AB]|WE[AB]|CS[AB]\d|RST[AB])$")
 
 
-def fail(message):
-    print(f"hold_check: {message}", file=sys.stderr)
-    print("hold: FAIL")
-    sys.exit(1)
+class HoldError(Exception):
+    pass
+
+
+def read_json(path, what):
+    try:
+        with open(path) as f:
+            return json.load(f)
+    except OSError as error:
+        raise HoldError(f"cannot read {what} {path}: {error.strerror}")
+    except ValueError as error:
+        raise HoldError(f"{what} {path} is not valid JSON ({error})")
+
+
+def hold_times(speed):
+    """Largest hold time of each clocked pin, in ns, from the Trellis timing database."""
+    path = DATABASE / "ECP5" / "timing" / f"speed_{speed}" / "cells.json"
+    cells = read_json(path, "Trellis timing database")
+    times = {}
+    for cell, entries in cells.items():
+        kind = cell.split(":")[0]
+        for entry in entries:
+            if entry.get("type") != "SetupHold" or not isinstance(entry.get("pin"), str):
+                continue
+            key = (kind, entry["pin"])
+            times[key] = max(times.get(key, 0.0), max(entry["hold"]) / 1000.0)
+    for kind, pins in (("SLOGICB", FLIP_FLOP_PINS), ("SDPRAME", LUT_RAM_PINS)):
+        for names in pins.values():
+            for name in names:
+                if (kind, name) not in times:
+                    raise HoldError(f"{path} gives no hold time for {kind} {name}")
+    return times
+
+
+def endpoint_hold(times, kind, port):
+    """Hold time of a clocked input, or None for an input this check does not time."""
+    if kind == "TRELLIS_FF" and port in FLIP_FLOP_PINS:
+        return max(times[("SLOGICB", name)] for name in FLIP_FLOP_PINS[port])
+    if kind == "TRELLIS_COMB" and port in LUT_RAM_PINS:
+        return max(times[("SDPRAME", name)] for name in LUT_RAM_PINS[port])
+    if kind == "DP16KD" and EBR_PIN.match(port):
+        if ("DP16KD", port) not in times:
+            raise HoldError(f"the timing database gives no hold time for DP16KD {port}")
+        return times[("DP16KD", port)]
+    return None
+
+
+def check(args):
+    times = hold_times(args.speed)
+    report = read_json(args.report, "timing report")
+    routed = read_json(args.routed, "routed netlist")
+    nets = report.get("detailed_net_timings") if isinstance(report, dict) else None
+    if not nets:
+        raise HoldError("the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
+    modules = routed.get("modules", {}) if isinstance(routed, dict) else {}
+    if len(modules) != 1:
+        raise HoldError("the routed netlist must have exactly one module")
+    cells = next(iter(modules.values())).get("cells", {})
+
+    kind = {}
+    tile = {}
+    for name, cell in cells.items():
+        kind[name] = cell["type"]
+        match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if match:
+            tile[name] = (int(match.group(1)), int(match.group(2)))
+
+    # The earliest arrival in the report runs from the launching clock edge
+    # and already holds the clock-to-output and any logic on the way.
+    worst = {}
+    checked = 0
+    for net in nets:
+        driver = net["driver"]
+        for endpoint in net["endpoints"]:
+            cell, port = endpoint["cell"], endpoint["port"]
+            if cell not in kind:
+                raise HoldError(f"the report names cell {cell}, which is not in the routed netlist")
+            hold = endpoint_hold(times, kind[cell], port)
+            if hold is None or endpoint["event"] != net["event"] or "<async>" in endpoint["event"]:
+                continue
+            checked += 1
+            same_tile = kind.get(driver) == "TRELLIS_FF" and driver in tile and tile[driver] == tile.get(cell)
+            skew = 0.0 if same_tile else args.skew
+            margin = float(endpoint["delay"][0]) - hold - skew
+            clock = endpoint["event"]
+            if clock not in worst or margin < worst[clock][0]:
+                worst[clock] = (margin, cell, port)
+    if checked == 0:
+        raise HoldError("no clocked endpoint found, so nothing was checked")
+
+    failed = False
+    for clock in sorted(worst):
+        margin, cell, port = worst[clock]
+        failed |= margin < 0.0
+        print(f"{clock:45s} worst hold margin {margin:7.3f} ns {'PASS' if margin >= 0.0 else 'FAIL'}  ({cell}.{port})")
+    print(f"{checked} clocked endpoints, skew {args.skew:.2f} ns across tiles (assumed), "
+          f"hold times from the speed {args.speed} timing database")
+    print("hold: FAIL" if failed else "hold: PASS")
+    return 1 if failed else 0
 
 
 def main():
@@ -34,67 +128,17 @@ def main():
     parser.add_argument("report")
     parser.add_argument("routed")
     parser.add_argument("--skew", type=float, default=SKEW_ACROSS_TILES)
-    parser.add_argument("--hold", type=float, default=HOLD_TIME)
-    parser.add_argument("--clk-to-q", type=float, default=CLK_TO_Q)
+    parser.add_argument("--speed", default="8")
     args = parser.parse_args()
-
     try:
-        report = json.load(open(args.report))
-        routed = json.load(open(args.routed))
-    except (OSError, ValueError) as error:
-        fail(f"cannot read the inputs: {error}")
-    nets = report.get("detailed_net_timings")
-    if not nets:
-        fail("the report has no detailed net timings (run nextpnr with --detailed-timing-report)")
-
-    # cell types and tiles
-    modules = routed.get("modules", {})
-    if len(modules) != 1:
-        fail("the routed netlist must have exactly one module")
-    cells = next(iter(modules.values()))["cells"]
-    kind = {}
-    tile = {}
-    for name, cell in cells.items():
-        kind[name] = cell["type"]
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-        match = re.match(r"X(\d+)/Y(\d+)/", bel)
-        if match:
-            tile[name] = (int(match.group(1)), int(match.group(2)))
-
-    # The report lists only nets that end at a clocked input. A net driven by a
-    # flip-flop gives the whole path. A net driven by logic gives only its last
-    # stage, so its bound counts the clock-to-output and that stage alone, with
-    # the two cells taken as in different tiles.
-    worst = {}
-    checked = 0
-    for net in nets:
-        driver = net["driver"]
-        from_ff = kind.get(driver) == "TRELLIS_FF"
-        for endpoint in net["endpoints"]:
-            cell, port = endpoint["cell"], endpoint["port"]
-            clocked = (kind.get(cell) == "TRELLIS_FF" and port in FF_DATA_PORTS) or \
-                      (kind.get(cell) == "TRELLIS_COMB" and port in RAM_WRITE_PORTS)
-            if not clocked or endpoint["event"] != net["event"] or "<async>" in endpoint["event"]:
-                continue
-            checked += 1
-            same_tile = from_ff and driver in tile and tile.get(driver) == tile.get(cell)
-            skew = 0.0 if same_tile else args.skew
-            margin = args.clk_to_q + endpoint["delay"][0] - args.hold - skew
-            clock = endpoint["event"]
-            if clock not in worst or margin < worst[clock][0]:
-                worst[clock] = (margin, cell, port)
-
-    if checked == 0:
-        fail("no flip-flop endpoint found, so nothing was checked")
-    failed = False
-    for clock in sorted(worst):
-        margin, cell, port = worst[clock]
-        status = "PASS" if margin >= 0.0 else "FAIL"
-        failed |= margin < 0.0
-        print(f"{clock:45s} worst hold margin {margin:7.3f} ns {status}  ({cell}.{port})")
-    print(f"{checked} flip-flop endpoints, skew {args.skew:.2f} ns across tiles, hold {args.hold:.2f} ns")
-    print("hold: FAIL" if failed else "hold: PASS")
-    return 1 if failed else 0
+        return check(args)
+    except HoldError as error:
+        message = str(error)
+    except (KeyError, IndexError, TypeError, ValueError) as error:
+        message = f"report or netlist not understood ({type(error).__name__}: {error})"
+    print(f"hold_check: {message}", file=sys.stderr)
+    print("hold: FAIL")
+    return 2
 
 
 if __name__ == "__main__":

@@ -33,6 +33,7 @@ case $check in
   rates)
     BUILD_DIR=$build/rates exec scripts/run_tb.sh --variant both --set rate ;;
   crossings)     tests/cases/crossings/run.sh && exec python3 scripts/check_crossings.py ;;
+  shell)         tests/cases/shell/run.sh && exec python3 scripts/check_shell.py ;;
   io-check)
     python3 scripts/check_constraints.py
     python3 scripts/check_io_budgets.py --self-test

@@ -9,6 +9,10 @@ LOCATE COMP "rxc" SITE "B11";
 IOBUF PORT "rxc" IO_TYPE=LVCMOS25;
 FREQUENCY PORT "rxc" 125 MHz;
 
+# asynchronous input
+LOCATE COMP "async_in" SITE "C7";
+IOBUF PORT "async_in" IO_TYPE=LVCMOS25;
+
 # outputs
 LOCATE COMP "core_out" SITE "D6";
 IOBUF PORT "core_out" IO_TYPE=LVCMOS25;

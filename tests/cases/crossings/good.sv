@@ -17,6 +17,8 @@ module crossings_good (
     .eth_tx_rst (eth_tx_rst)
   );
 
+  logic rx_level_core;
+
   // core to Ethernet, small FIFO in LUT RAM
   logic       small_ready, small_valid;
   logic [7:0] small_count, small_data;
@@ -47,11 +49,21 @@ module crossings_good (
   logic        large_ready, large_valid;
   logic [15:0] large_count, large_data;
 
+  // The two FIFOs' flow controls are kept in separate registers, so their
+  // synchronized bits never meet in one cone.
+  logic [7:0] small_sum;
+
+  always_ff @(posedge eth_tx_clk)
+    if (eth_tx_rst)
+      small_sum <= '0;
+    else if (small_valid)
+      small_sum <= small_sum + small_data;
+
   always_ff @(posedge eth_tx_clk)
     if (eth_tx_rst)
       large_count <= '0;
     else if (large_ready)
-      large_count <= large_count + {8'd0, small_data} + small_valid;
+      large_count <= large_count + {8'd0, small_sum};
 
   async_fifo #(
     .WIDTH      (16),
@@ -70,10 +82,10 @@ module crossings_good (
   );
 
   always_ff @(posedge core_clk)
-    core_out <= large_valid && ^large_data;
+    core_out <= large_valid && ^large_data && rx_level_core;
 
   // quasi-static level from the receive clock
-  logic rx_level, rx_level_core;
+  logic rx_level;
 
   always_ff @(posedge rxc)
     rx_level <= !rx_level;
@@ -93,7 +105,7 @@ module crossings_good (
   ) value_to_rx (
     .src_clk   (core_clk),
     .src_rst   (core_rst),
-    .src_valid (rx_level_core),
+    .src_valid (1'b1),
     .src_ready (),
     .src_data  (large_data[11:0]),
     .dst_clk   (rxc),

@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+"""Shell check: the I/O, edge clock and PLL settings of two images are the same, and every link and RGMII
+data pin has its first or last register in its IOLOGIC."""
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# tile types that hold PIO, IOLOGIC, delay, bank, edge clock, divider and PLL settings
+SHELL_TILE = re.compile(r"^(PIO[TBLR]|PIC[TBLR]|EFB\d_PICB|BANKREF|ECLK_|PLL\d_|DDRDLL|DQS)")
+SHELL_CELLS = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF",
+               "EHXPLLL")
+CLOCK_PORTS = ("CLK", "ECLK", "CLKI", "ECLKI", "CLKFB")
+REFERENCE_ROUTE = re.compile(r"^arc: \S*REFCLK\S* ")
+
+REGISTERED_PINS = (r"link_rx_data_p\[\d+\]", r"link_tx_data_p\[\d+\]", r"link_tx_clk_p",
+                   r"rgmii_rxd\[\d+\]", r"rgmii_rx_ctl\[\d+\]", r"rgmii_txd\[\d+\]", r"rgmii_tx_ctl\[\d+\]",
+                   r"rgmii_txc\[\d+\]")
+INPUT_MODES = ("IDDRXN", "IDDRX1_ODDRX1", "IREG_OREG")
+OUTPUT_MODES = ("ODDRXN", "IDDRX1_ODDRX1", "IREG_OREG")
+
+# Taps that nextpnr's packer programs for each DELAYF and DELAYG mode
+DELAY_TAPS = {"ECLK_ALIGNED": 21, "ECLK_CENTERED": 11, "SCLK_ALIGNED": 50, "SCLK_CENTERED": 39,
+              "SCLK_ZEROHOLD": 59}
+
+
+class ShellError(Exception):
+    pass
+
+
+def read_json(path, what):
+    try:
+        with open(path) as f:
+            return json.load(f)
+    except OSError as error:
+        raise ShellError(f"cannot read {what} {path}: {error.strerror}")
+    except ValueError as error:
+        raise ShellError(f"{what} {path} is not valid JSON ({error})")
+
+
+def top_module(netlist, path):
+    modules = netlist.get("modules") if isinstance(netlist, dict) else None
+    if not modules:
+        raise ShellError(f"{path} holds no modules")
+    if len(modules) == 1:
+        return next(iter(modules.values()))
+    tops = [m for m in modules.values() if str(m.get("attributes", {}).get("top", "0")).strip("0") != ""]
+    if len(tops) != 1:
+        raise ShellError(f"{path} has no single top module")
+    return tops[0]
+
+
+def number(value):
+    text = str(value).strip()
+    return int(text, 2) if re.fullmatch(r"[01]+", text) else int(text)
+
+
+def read_config(path):
+    """Sections of a nextpnr --textcfg file: {header: (tile types, lines)}."""
+    sections = {}
+    device = None
+    current = None
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ShellError(f"cannot read configuration {path}: {error.strerror}")
+    for index, line in enumerate(lines, start=1):
+        if not line.strip():
+            continue
+        if line.startswith(".device "):
+            device, current = line.split()[1], None
+        elif line.startswith((".comment", ".sysconfig")):
+            current = None
+        elif line.startswith((".tile ", ".tile_group ")):
+            names = line.split()[1:]
+            if not names or any(name.count(":") != 1 for name in names):
+                raise ShellError(f"{path} line {index} names no tile: {line}")
+            current = sections.setdefault(line, ([name.split(":")[1] for name in names], []))
+        elif line.startswith(".bram_init "):
+            current = "memory"
+        elif current == "memory" and re.fullmatch(r"[0-9a-fA-F ]+", line):
+            continue
+        elif isinstance(current, tuple) and re.match(r"^(arc|enum|word|unknown): \S", line):
+            current[1].append(line)
+        else:
+            raise ShellError(f"{path} line {index} not understood: {line[:80]}")
+    if device is None:
+        raise ShellError(f"{path} has no .device line")
+    # The route from the reference pin into a PLL follows placement, so only
+    # the PLL's own settings and feedback selection are compared.
+    shell = {header: sorted(line for line in body
+                            if not (any(t.startswith("PLL") for t in types) and REFERENCE_ROUTE.match(line)))
+             for header, (types, body) in sections.items() if any(SHELL_TILE.match(t) for t in types)}
+    if not any("IOLOGIC" in line for body in shell.values() for line in body):
+        raise ShellError(f"{path} has no IOLOGIC settings in its I/O tiles")
+    if not any(any(t.startswith("PLL") for t in sections[h][0]) for h in shell):
+        raise ShellError(f"{path} has no PLL tile")
+    return device, shell
+
+
+def compare_configs(first, second, names):
+    failures = []
+    (device_a, tiles_a), (device_b, tiles_b) = first, second
+    if device_a != device_b:
+        failures.append(f"devices differ: {device_a} and {device_b}")
+    for header in sorted(set(tiles_a) | set(tiles_b)):
+        only_a = sorted(set(tiles_a.get(header, [])) - set(tiles_b.get(header, [])))
+        only_b = sorted(set(tiles_b.get(header, [])) - set(tiles_a.get(header, [])))
+        if header not in tiles_a or header not in tiles_b:
+            failures.append(f"{header} is set in {names[0] if header in tiles_a else names[1]} only")
+        elif only_a or only_b:
+            failures.append(f"{header} differs: {names[0]} has {'; '.join(only_a) or 'nothing more'}, "
+                            f"{names[1]} has {'; '.join(only_b) or 'nothing more'}")
+    return failures
+
+
+class Routed:
+    def __init__(self, path):
+        module = top_module(read_json(path, "routed netlist"), path)
+        self.path = path
+        self.cells = module.get("cells")
+        if not isinstance(self.cells, dict) or not self.cells:
+            raise ShellError(f"{path} holds no cells")
+        self.driver = {}
+        self.users = {}
+        for name, cell in self.cells.items():
+            for port, bits in cell.get("connections", {}).items():
+                direction = cell.get("port_directions", {}).get(port)
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if direction == "output":
+                        self.driver[bit] = (name, port)
+                    else:
+                        self.users.setdefault(bit, []).append((name, port))
+        self.net_name = {}
+        for name, net in module.get("netnames", {}).items():
+            for index, bit in enumerate(net.get("bits", [])):
+                if isinstance(bit, int) and bit not in self.net_name:
+                    self.net_name[bit] = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+        self.site = {}
+        for name, cell in self.cells.items():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+            if bel:
+                self.site[bel] = name
+
+    def pin(self, cell, port):
+        bits = self.cells[cell].get("connections", {}).get(port) or []
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def shell(self):
+        """Every shell cell with its site, settings and clock nets."""
+        found = {}
+        for name, cell in self.cells.items():
+            if cell["type"] not in SHELL_CELLS:
+                continue
+            clocks = {port: self.net_name.get(self.pin(name, port), "") for port in CLOCK_PORTS
+                      if self.pin(name, port) is not None}
+            found[name] = (cell["type"], cell.get("attributes", {}).get("NEXTPNR_BEL", ""),
+                           tuple(sorted((k, str(v)) for k, v in cell.get("parameters", {}).items())),
+                           tuple(sorted(clocks.items())))
+        plls = [n for n, c in found.items() if c[0] == "EHXPLLL"]
+        if len(plls) != 2:
+            raise ShellError(f"{self.path} has {len(plls)} PLLs, not 2")
+        return found
+
+
+def compare_cells(first, second, names):
+    failures = []
+    for name in sorted(set(first) | set(second)):
+        if name not in first or name not in second:
+            failures.append(f"{name} is in {names[0] if name in first else names[1]} only")
+            continue
+        labels = ("type", "site", "settings", "clocks")
+        for label, a, b in zip(labels, first[name], second[name]):
+            if a != b:
+                if label in ("settings", "clocks"):
+                    a, b = sorted(set(a) - set(b)), sorted(set(b) - set(a))
+                failures.append(f"{name} {label} differ: {names[0]} {a}, {names[1]} {b}")
+    return failures
+
+
+def read_pins(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise ShellError(f"cannot read constraints {path}: {error.strerror}")
+    pins = re.findall(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"[^"]+"', text)
+    if not pins:
+        raise ShellError(f"{path} locates no pins")
+    shell = [p for p in pins if any(re.fullmatch(pattern, p) for pattern in REGISTERED_PINS)]
+    for pattern in REGISTERED_PINS:
+        if not any(re.fullmatch(pattern, p) for p in pins):
+            raise ShellError(f"{path} has no pin matching {pattern}")
+    return shell
+
+
+def io_logic(routed, pin):
+    """The pin's I/O buffer, its direction and the IOLOGIC at its site, or a failure."""
+    io = f"{pin}$tr_io"
+    if io not in routed.cells or routed.cells[io]["type"] != "TRELLIS_IO":
+        return None, None, None, f"{pin} has no I/O buffer in {routed.path}"
+    bel = routed.cells[io].get("attributes", {}).get("NEXTPNR_BEL", "")
+    match = re.fullmatch(r"(X\d+/Y\d+)/PIO([A-D])", bel)
+    if not match:
+        return None, None, None, f"{pin} is not placed on a PIO ({bel or 'no site'})"
+    direction = str(routed.cells[io].get("parameters", {}).get("DIR", "")).strip()
+    logic = [routed.site.get(f"{match.group(1)}/{kind}{match.group(2)}") for kind in ("IOLOGIC", "SIOLOGIC")]
+    logic = [c for c in logic if c]
+    if not logic:
+        return io, direction, None, f"{pin} has no IOLOGIC at {match.group(1)}/IOLOGIC{match.group(2)}, " \
+                                    f"so its register is in the fabric"
+    return io, direction, logic[0], None
+
+
+def check_registers(routed, pins, label):
+    failures = []
+    for pin in pins:
+        io, direction, logic, failure = io_logic(routed, pin)
+        if failure:
+            failures.append(f"{label}: {failure}")
+            continue
+        mode = str(routed.cells[logic].get("parameters", {}).get("MODE", "")).strip()
+        if direction == "INPUT":
+            outside = [f"{c}.{p}" for c, p in routed.users.get(routed.pin(io, "O"), []) if c != logic]
+            delayed = [f"{c}.{p}" for c, p in routed.users.get(routed.pin(logic, "INDD"), []) if c != logic] \
+                if routed.pin(logic, "INDD") is not None else []
+            used = [p for p in routed.cells[logic].get("connections", {})
+                    if (p.startswith("RXDATA") or p == "INFF") and routed.users.get(routed.pin(logic, p))]
+            if routed.pin(io, "O") is None or not routed.users.get(routed.pin(io, "O")):
+                failures.append(f"{label}: input {pin} drives nothing")
+            elif outside or delayed:
+                failures.append(f"{label}: input {pin} reaches the fabric before a register "
+                                f"({', '.join((outside + delayed)[:3])})")
+            elif mode not in INPUT_MODES or not used:
+                failures.append(f"{label}: input {pin} has no register in use in {logic} (mode {mode})")
+        elif direction == "OUTPUT":
+            source = routed.driver.get(routed.pin(io, "IOLDO")) if routed.pin(io, "IOLDO") is not None else None
+            data = [p for p in ("TXDATA0", "TXDATA1", "TXDATA2", "TXDATA3") if routed.pin(logic, p) is not None]
+            if routed.pin(io, "I") is not None:
+                source = routed.driver.get(routed.pin(io, "I"))
+                failures.append(f"{label}: output {pin} is driven from the fabric "
+                                f"({source[0] if source else 'no driver'})")
+            elif source is None or source[0] != logic or source[1] != "IOLDO":
+                failures.append(f"{label}: output {pin} is not driven by {logic}")
+            elif mode not in OUTPUT_MODES or not data:
+                failures.append(f"{label}: output {pin} has no register in use in {logic} (mode {mode})")
+        else:
+            failures.append(f"{label}: {pin} has direction {direction or 'none'}, not INPUT or OUTPUT")
+    return failures
+
+
+def check_delays(routed, synthesized, label):
+    """Every input or output delay is programmed with the taps that its RTL mode asks for."""
+    module = top_module(read_json(synthesized, "synthesized netlist"), synthesized)
+    port_of = {}
+    for name, port in module.get("ports", {}).items():
+        for index, bit in enumerate(port.get("bits", [])):
+            port_of[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+    failures = []
+    delays = 0
+    for name, cell in sorted(module.get("cells", {}).items()):
+        if cell.get("type") not in ("DELAYF", "DELAYG"):
+            continue
+        delays += 1
+        connections = cell.get("connections", {})
+        pins = [port_of.get(b) for p in ("A", "Z") for b in connections.get(p, []) if port_of.get(b)]
+        if len(pins) != 1:
+            failures.append(f"{label}: delay {name} is not next to exactly one pin")
+            continue
+        parameters = cell.get("parameters", {})
+        mode = str(parameters.get("DEL_MODE", "USER_DEFINED")).strip()
+        try:
+            wanted = number(parameters.get("DEL_VALUE", 0)) if mode == "USER_DEFINED" else DELAY_TAPS[mode]
+        except KeyError:
+            failures.append(f"{label}: delay {name} has mode {mode}, which the check does not know")
+            continue
+        except ValueError:
+            failures.append(f"{label}: delay {name} has DEL_VALUE {parameters.get('DEL_VALUE')!r}")
+            continue
+        _, _, logic, failure = io_logic(routed, pins[0])
+        if failure:
+            failures.append(f"{label}: delay {name}: {failure}")
+            continue
+        programmed = routed.cells[logic].get("parameters", {}).get("DELAY.DEL_VALUE")
+        if programmed is None:
+            failures.append(f"{label}: {logic} carries no delay setting for {name}")
+        elif number(programmed) != wanted:
+            failures.append(f"{label}: {pins[0]} delay is {number(programmed)} taps, but {name} asks for "
+                            f"{wanted} ({mode})")
+    return failures, delays
+
+
+def default_runs():
+    build = Path(os.environ.get("BUILD_DIR", ROOT / "build"))
+    seed = os.environ.get("SEED", "1")
+    return ([build / f"pnr-{v}-seed{seed}" / "routed.json" for v in "AB"],
+            [build / f"pnr-{v}-seed{seed}" / f"antwren_{v}.config" for v in "AB"],
+            [build / f"synth-{v}" / f"antwren_{v}.json" for v in "AB"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    routed_default, config_default, synth_default = default_runs()
+    parser.add_argument("--routed", nargs=2, default=routed_default, metavar=("A", "B"))
+    parser.add_argument("--config", nargs=2, default=config_default, metavar=("A", "B"),
+                        help="nextpnr --textcfg files of the same two runs")
+    parser.add_argument("--synth", nargs=2, default=synth_default, metavar=("A", "B"),
+                        help="Yosys netlists the two runs were made from")
+    parser.add_argument("--lpf", default=str(ROOT / "constraints" / "antwren.lpf"))
+    args = parser.parse_args()
+    names = ("A", "B")
+
+    try:
+        pins = read_pins(args.lpf)
+        configs = [read_config(path) for path in args.config]
+        routed = [Routed(path) for path in args.routed]
+        cells = [r.shell() for r in routed]
+        failures = compare_configs(*configs, names)
+        failures += compare_cells(*cells, names)
+        delays = 0
+        for label, netlist, synthesized in zip(names, routed, args.synth):
+            failures += check_registers(netlist, pins, label)
+            found, count = check_delays(netlist, synthesized, label)
+            failures += found
+            delays += count
+    except ShellError as error:
+        print(f"check_shell: {error}", file=sys.stderr)
+        print("shell: FAIL")
+        return 2
+    except (KeyError, IndexError, TypeError, ValueError, AttributeError) as error:
+        print(f"check_shell: input not understood ({type(error).__name__}: {error})", file=sys.stderr)
+        print("shell: FAIL")
+        return 2
+
+    for label, path in zip(names, args.config):
+        print(f"{label}: {path}")
+    print(f"{len(configs[0][1])} I/O, edge clock and PLL tile sections and {len(cells[0])} shell cells compared")
+    plls = sorted((name, c[1]) for name, c in cells[0].items() if c[0] == "EHXPLLL")
+    print("PLLs: " + ", ".join(f"{name} at {site}" for name, site in plls))
+    print(f"{len(pins)} link and RGMII pins checked for their IOLOGIC register in each image, "
+          f"{delays} input and output delays checked in all")
+    for failure in failures:
+        print("FAIL " + failure)
+    print("shell: FAIL" if failures else "shell: PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,97 @@
+#!/bin/bash
+# Shell check cases: a small two-image design and altered copies of its results, each with its expected outcome
+set -euo pipefail
+cd "$(dirname "$0")/../../.."
+cases=tests/cases/shell
+out=${BUILD_DIR:-build}/shell-cases
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+for tool in yosys yosys-config nextpnr-ecp5; do
+  command -v $tool >/dev/null || { echo "shell cases: $tool not found" >&2; exit 1; }
+done
+primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
+failed=0
+
+# expect NAME WANTED GOT TEXT LOG: exit status GOT must be WANTED and LOG must hold TEXT
+expect() {
+  if [ "$2" != "$3" ]; then
+    echo "FAIL $1: check exited with $3, expected $2"; failed=$((failed + 1))
+  elif ! grep -q -- "$4" "$5"; then
+    echo "FAIL $1: no line with '$4'"; failed=$((failed + 1))
+  else
+    echo "ok   $1: exit $3, '$4'"
+  fi
+}
+
+# build NAME VARIANT_B FABRIC_CAPTURE CENTERED
+build() {
+  yosys -q -l "$out/$1.synth.log" -p "
+    read_slang -G VARIANT_B=$2 -G FABRIC_CAPTURE=$3 -G CENTERED=$4 --top shell_case $primitives $cases/shell_case.sv
+    hierarchy -check -top shell_case
+    synth_ecp5 -top shell_case -json $out/$1.json
+  "
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --placer static \
+    --json "$out/$1.json" --lpf $cases/shell.lpf \
+    --write "$out/$1.routed.json" --textcfg "$out/$1.config" --log "$out/$1.pnr.log" >/dev/null 2>&1 ||
+    { echo "shell cases: nextpnr failed on $1, see $out/$1.pnr.log" >&2; exit 1; }
+}
+
+# check NAME FIRST SECOND [ARGS]: the check on two builds, ARGS override the inputs
+check() {
+  local name=$1 first=$2 second=$3
+  shift 3
+  status=0
+  python3 scripts/check_shell.py --routed "$out/$first.routed.json" "$out/$second.routed.json" \
+    --config "$out/$first.config" "$out/$second.config" --synth "$out/$first.json" "$out/$second.json" \
+    --lpf $cases/shell.lpf "$@" > "$out/$name.check.txt" 2>&1 || status=$?
+}
+
+build a 0 0 0
+build b 1 0 0
+build fabric 1 1 0
+build centered 0 0 1
+
+check same a b
+expect same 0 $status "shell: PASS" "$out/same.check.txt"
+
+# one receive delay of image B set a tap longer
+sed '0,/DELAY.DEL_VALUE 1000000/s//DELAY.DEL_VALUE 1000001/' "$out/b.config" > "$out/delay.config"
+cmp -s "$out/b.config" "$out/delay.config" && { echo "shell cases: no link receive delay found in b.config" >&2; exit 1; }
+check delay a b --config "$out/a.config" "$out/delay.config"
+expect delay 1 $status "differs: A has word: IOLOGIC.\.DELAY.DEL_VALUE 1000000" "$out/delay.check.txt"
+
+check fabric a fabric
+expect fabric 1 $status "B: input rgmii_rxd\[0\] reaches the fabric before a register" "$out/fabric.check.txt"
+check centered centered centered
+expect centered 1 $status "rgmii_rxd\[0\] delay is 0 taps, but .* asks for 39 (SCLK_CENTERED)" "$out/centered.check.txt"
+
+python3 - "$out/b.routed.json" "$out" <<'PY'
+import json, sys
+source, out = sys.argv[1], sys.argv[2]
+netlist = json.load(open(source))
+cells = next(iter(netlist["modules"].values()))["cells"]
+cells["link_pll"]["attributes"]["NEXTPNR_BEL"] = "X2/Y4/EHXPLL_UL"
+json.dump(netlist, open(f"{out}/moved.routed.json", "w"))
+netlist = json.load(open(source))
+cells = next(iter(netlist["modules"].values()))["cells"]
+pin = cells["rgmii_txd[0]$tr_io"]["connections"]
+pin["I"], pin["IOLDO"] = pin["IOLDO"], []
+json.dump(netlist, open(f"{out}/output.routed.json", "w"))
+PY
+check moved a b --routed "$out/a.routed.json" "$out/moved.routed.json"
+expect moved 1 $status "link_pll site differ: A X1/Y4/EHXPLL_UL, B X2/Y4/EHXPLL_UL" "$out/moved.check.txt"
+check output a b --routed "$out/a.routed.json" "$out/output.routed.json"
+expect output 1 $status "B: output rgmii_txd\[0\] is driven from the fabric" "$out/output.check.txt"
+
+check missing a b --config "$out/a.config" "$out/none.config"
+expect missing 2 $status "cannot read configuration" "$out/missing.check.txt"
+{ head -n 20 "$out/b.config"; echo "garbage line"; } > "$out/cut.config"
+check cut a b --config "$out/a.config" "$out/cut.config"
+expect cut 2 $status "line 21 not understood" "$out/cut.check.txt"
+grep -v "rgmii_txc" $cases/shell.lpf > "$out/short.lpf"
+check short a b --lpf "$out/short.lpf"
+expect short 2 $status "has no pin matching rgmii_txc" "$out/short.check.txt"
+
+echo "shell cases: $failed failed"
+[ $failed -eq 0 ]
