@@ -12,7 +12,7 @@ RTL_INPUTS := rtl flow constraints
 
 # The long steps of CI are independent, so they run side by side.
 ci:
-	$(MAKE) lint constraints crossing-cases refmodel
+	$(MAKE) lint constraints crossing-cases shell-cases refmodel
 	$(MAKE) -j5 unit-tests tb-short tb-random-init synth-A synth-B
 	$(MAKE) -j2 pack-A pack-B
 	$(MAKE) mutants

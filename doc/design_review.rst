@@ -378,3 +378,15 @@ passed on the same tree.
      - open
      - open
      - open
+
+   * - B16
+     - Every RGMII receive input was programmed with 0 taps of input delay,
+       although ``rgmii_rx`` asks for SCLK_CENTERED (39 taps), because the
+       netlist carried DEL_VALUE 0 and nextpnr programmed it over the mode.
+       The receive hold budget was then -0.345 ns, not 0.630 ns.
+     - serious
+     - ``flow/synth.sh`` unsets DEL_VALUE on SCLK_CENTERED DELAYGs, which
+       restores 39 taps (seen on the shell check's own test design).
+     - shell check (``make shell``), which compares each DELAYG's taps with
+       its mode in the routed configuration
+     - open until the next full-size run
