@@ -33,7 +33,8 @@ File                                Contents
 ``tb/coalescing_monitor.sv``        first coalescing rule, bound to ``link_tx_sender``
 ``tb/host/link.cpp``                lane alignment, training and one end of the link protocol
 ``tb/host/host.cpp``                register access, sends, credits, scoreboard and segment checks
-``tb/host/receive.cpp``             frames for the PHYs to receive, received-frame checks, receive counters
+``tb/host/receive.cpp``             frames for the PHYs to receive, received-frame checks, receive counters,
+                                    the buffer model
 ``tb/host/dpi.cpp``                 DPI entry points and test knobs
 ``tb/selftest/``                    a behavioural card with the same pins, to check the testbench
 ``tb/prim/prim_check.sv``           check of the ECP5 models
@@ -206,12 +207,25 @@ version from the last one confirmed before it ended (a read posted after the
 write returned) to the last one sent before its first packet arrived, and
 its queue may come from a later version than its key.
 
+While a test withholds the host's buffers nothing leaves a port's buffer,
+so the host can work out which frames the card keeps. Its buffer model
+counts the words of each kept frame (two header words and ``ceil(L / 8)``
+for ``L`` bytes without FCS) and keeps a frame when at least 193 of the
+1,024 words are free at its start delimiter. The steering unit still reads
+the head frame's two header words, and perhaps a data word or two, so those
+words are free again. The model takes the free words to lie between its own
+count and eight more, and a frame whose outcome depends on where in that
+range they lie is an error of the test. A frame that the model keeps must
+arrive even inside a buffer-full window, and one that it drops must never
+arrive.
+
 The receive counters are read in one batch of 48 reads. A check compares
 their rise since the last batch with what the players sent: FCS, runt,
 oversize, RX_ER, clock-drop and false-carrier counts exactly, and
 ``delivered + RX_FULL_DROPS + RX_LINK_DROPS`` against the good frames sent.
-RX_FULL_DROPS must stay zero outside a buffer-full window and RX_LINK_DROPS
-without a loss of lock. RX_FRAMES, RX_BYTES and the checksum counters must
+Outside a buffer-full window RX_FULL_DROPS must rise by exactly the frames
+that the buffer model drops (none when it is off), and RX_LINK_DROPS must
+stay zero without a loss of lock. RX_FRAMES, RX_BYTES and the checksum counters must
 match the delivered frames exactly unless a kept frame was lost with the
 link. A frame whose packets are on the link when lock is lost may be
 counted in none of them, so each loss may take one frame more than the host
@@ -577,6 +591,27 @@ sends) and its time limits eight times longer.
        Full: 16 rounds.
      - Resets, RXC domain alone
      - short
+   * - ``rxc_stop_forwarding``
+     - One round per port: two 1,514-byte frames, and RXC stops in the
+       second (16 bytes in or later) as soon as the host has the first of
+       the first frame's six packets. The stops last 20, 2, 0.5 and 0.2 us. A probe must see the core declare the loss while the
+       forwarder is past the first packet of that port's frame. That frame
+       arrives intact, the cut one is counted once in RX_CLOCK_DROPS, two
+       later frames arrive, every counter exact, PORT_STATUS as in
+       ``rxc_stop``. Sends and other ports' frames run throughout.
+     - Resets, RXC domain alone, Delivery
+     - short
+   * - ``rx_full_all_ports``
+     - Host buffers withheld while all four ports receive back to back
+       until their buffers are full: 100 frames of 60 bytes (84 kept), 12 of
+       1,514 bytes with one of 60 after the fifth drop (5 kept), 1,000 and
+       200 bytes in turn (11 of 16 kept), and on port 3 a frame that starts
+       with exactly 193 words free (6 of 12 kept, a bad FCS before and after
+       the buffer fills). RX_FRAMES and RX_FULL_DROPS against the buffer
+       model before any buffer is granted, then every kept frame in order and
+       every counter exact.
+     - Delivery, Receive counters
+     - short
    * - ``phy_reset``
      - Run with ``+phy_honour_reset``. PHYs in reset: no RXC in
        PORT_STATUS, MDIO reads 0xFFFF. ``phy_reset_n`` rises at 11 ms
@@ -651,11 +686,24 @@ sender without its coalescing condition only           ``send_a_short``, ``many_
                                                        ``lost_control`` pass: the sender takes a waiting
                                                        packet right after each control packet anyway, so
                                                        this fault shows only when the offer dips
+receive buffer takes a frame only with 202 words free  ``rx_full_all_ports`` fails: port 0 RX_FRAMES rose
+(``USED_LIMIT`` nine words lower)                      by 83 and RX_FULL_DROPS by 17 against the model's
+                                                       84 and 16, port 3 by 5 and 7 against 6 and 6.
+                                                       ``rx_credit`` passes
+the same, one word lower (194 words free)              ``rx_full_all_ports`` passes: the words that the
+                                                       steering unit has read hide it (Not covered yet)
+receive buffer flips bit 0 of every word it hands the  ``rxc_stop_forwarding`` fails: port 0's frame in
+core while RXC is lost                                 the forwarder differs from byte 776. ``rxc_stop``
+                                                       passes, ``rxc_phase`` fails too
+``rxc_stop_forwarding`` stops RXC only after the host  fails on all four ports: the core lost RXC while
+has the whole frame (testbench copy)                   the forwarder held no frame of the port
+port 0's first frame 76 bytes long, so its buffer      ``rx_full_all_ports`` fails: the buffer model
+holds 832 words when frame 84 starts (testbench copy)  cannot decide frame 84, 192 to 200 words free
 =====================================================  ====================================================
 
-Every test runs in both variants. With four parallel jobs on a shared
-machine the short set of both variants took 531 s, 203 s of it the two
-builds. Each receive or MDIO test of the short set takes 10 to 38 s.
+Every test runs in both variants. With five parallel jobs on a shared
+machine the short set of both variants (87 runs) took 428 s, about 200 s of
+it the two builds. Each receive or MDIO test of the short set takes 10 to 38 s.
 
 Running
 -------
@@ -789,7 +837,7 @@ Target              What runs                                   Bar
 ``coverage``        full set, both variants, line coverage      90% of the lines of ``rtl/``
 ``netlist-smoke``   four short tests on each variant's netlist  every test passes
 ``four-state``      variant A's netlist in Icarus, 80 us        no X or Z at an output after reset (MDIO may float)
-``rates``           rate set, variant A                         every port at line rate, receive at line rate
+``rates``           rate set, both variants (12 runs)           every port at line rate, receive at line rate
 ==================  ==========================================  ===================================================
 
 Line coverage
@@ -964,8 +1012,8 @@ make.
 Rates
 ~~~~~
 
-The transmit rate tests run in variant A, the receive rate tests in both.
-A monitor on each port counts byte times on
+Every rate test runs in variant B, and those without tunnel sends in
+variant A as well. A monitor on each port counts byte times on
 TXC (cycles with TX_CTL high make a frame, from the preamble on, the others a
 gap) from the first frame start to the last one. A port is at line rate when
 that time equals the frames' own byte times plus the 12-byte minimum gap
@@ -995,32 +1043,81 @@ Test                      Load
                           card packets a second (design review, R12)
 ========================  ==============================================================
 
-Result of ``make rates``:
+Variant B adds four runs of its tunnel path. Their tunnel template is 104
+bytes (outer Ethernet, IPv4 and UDP headers, an 8-byte tunnel header and
+the inner Ethernet, IPv4 and TCP headers), and with 1,410-byte segments it
+makes the same 1,518-byte frames (with FCS) as variant A's 54-byte template
+and 1,460-byte segments.
 
-======================  ======  ==========================  ===================  ==============
-Test                    Port    Frames (of 1,518 bytes)     Frames per second    Gap (bytes)
-======================  ======  ==========================  ===================  ==============
-``rate_full_segments``  0 to 3  360 (352)                   81,444               12, 12.00, 12
-``rate_one_segment``    0 to 3  320 (320)                   81,274               12, 12.00, 12
-======================  ======  ==========================  ===================  ==============
+=============================  ==========================================================
+Test                           Load
+=============================  ==========================================================
+``rate_tunnel_receive_full``   ``rate_receive_full`` with eight 64 KB tunnel sends a port,
+                               47 frames each
+``rate_tunnel_receive_small``  ``rate_receive_small`` with one-segment tunnel sends
+``rate_template_256``          ``rate_receive_small`` with 256-byte tunnel templates and
+                               1,262-byte segments, the longest template that B takes, so
+                               every frame is 1,518 bytes before its FCS and every send
+                               loads 32 template words through the port's store slot
+``rate_mixed``                 on every port three plain and three tunnel 64 KB sends and
+                               40 plain and 40 tunnel one-segment sends on four queues,
+                               while every port receives 650 frames of 60 to 1,514 bytes
+                               chosen at random. The one-segment queues finish first, so
+                               the last frames come from the 64 KB queues
+=============================  ==========================================================
 
-The gaps are the smallest, mean and largest. All four ports measured
-1.000000 of line rate in both tests, and every gap was the minimum. The 64 KB
-sends reach more than 81,274 frames per second because each send ends in a
-shorter frame (1,296 bytes of payload).
+Result of ``scripts/run_tb.sh --variant both --set rate --jobs 5``, which is
+``make rates`` with five jobs, on 817639b with these tests added (seed 1).
+The twelve runs took 496 s of wall time on a machine shared with other work,
+178 s of it the two builds, and each run took 91 to 120 s. On twelve cores the set should take about the
+build and the longest run, some 5 minutes, which we have not measured.
 
-The receive rate tests were run with ``scripts/run_tb.sh --variant both --set
-rate`` on the working tree with the receive RTL in it. Variant B
-gave the same figures as A in both tests.
+==============================  ========  ========================  =================  ==============
+Test                            Variants  Frames (1,518 bytes)      Frames per second  Gap (bytes)
+==============================  ========  ========================  =================  ==============
+``rate_full_segments``          A, B      360 (352)                 81,444             12, 12.00, 12
+``rate_one_segment``            A, B      320 (320)                 81,274             12, 12.00, 12
+``rate_receive_full``           A, B      360 (352)                 81,444             12, 12.00, 12
+``rate_receive_small``          A, B      320 (320)                 81,274             12, 12.00, 12
+``rate_tunnel_receive_full``    B         376 (368)                 82,005             12, 12.00, 12
+``rate_tunnel_receive_small``   B         320 (320)                 81,274             12, 12.00, 12
+``rate_template_256``           B         320 (none, 1,522 each)    81,064             12, 12.00, 12
+``rate_mixed``                  B         356 (350)                 81,567             12, 12.00, 12
+==============================  ========  ========================  =================  ==============
 
-=======================  ===================================  =====================  ====================  ========
-Test                     Transmit, ports 0 to 3               Receive at the pins    Receive at the host   Latency
-=======================  ===================================  =====================  ====================  ========
-``rate_receive_full``    1.000000 of line rate on every port  370 frames a port,     all 370, 0 dropped    10.3 us
-                                                              81,267 to 81,277/s                           at most
-``rate_receive_small``   1.000000 of line rate on every port  5,800 frames a port,   all 5,800, 0          1.9 us
-                                                              1.488 million/s        dropped               at most
-=======================  ===================================  =====================  ====================  ========
+The frames column gives every frame of one port and, in brackets, those of
+1,518 bytes with FCS. The gaps are the smallest, mean and largest. Every port of every run
+measured 1.000000 of line rate, every gap was the minimum, and the four
+ports gave the same figures. The 64 KB sends reach more frames per second
+than 81,274 because each send ends in a shorter frame (1,296 bytes of
+payload in A, 676 in a tunnel send). In ``rate_mixed`` 279 to 331 of each
+port's 356 frames followed a frame of the other kind, so the header
+builders switched between plain and tunnel programs nearly frame by frame.
+Variant B gave the same figures as A in the four runs that both make.
+
+==============================  =================================  ==============  ========  ==================
+Test                            Receive at the pins, a port        At the host     Latency   Host-to-card words
+                                                                                   at most   (data, control)
+==============================  =================================  ==============  ========  ==================
+``rate_receive_full``           370 of 1,514 bytes,                all, 0 dropped  10.31 us  89.7%, 7.6%
+                                81,267 to 81,277/s
+``rate_receive_small``          5,800 of 60 bytes,                 all, 0 dropped  1.90 us   90.5%, 9.5%
+                                1.488 million/s
+``rate_tunnel_receive_full``    as in ``rate_receive_full``        all, 0 dropped  10.21 us  86.5%, 7.4%
+``rate_tunnel_receive_small``   as in ``rate_receive_small``       all, 0 dropped  1.93 us   90.4%, 9.6%
+``rate_template_256``           as in ``rate_receive_small``       all, 0 dropped  1.52 us   90.2%, 8.2%
+``rate_mixed``                  650 of 60 to 1,514 bytes,          all, 0 dropped  14.00 us  92.0%, 8.0%
+                                155,018 to 156,649/s
+==============================  =================================  ==============  ========  ==================
+
+Every port spent 1.000000 of its cycles on frames and minimum gaps. A
+one-segment tunnel send costs the link the same 397 words as a plain one (a
+32-word descriptor packet and 365 words in six payload packets), so
+``rate_tunnel_receive_small`` has the margin that ``rate_receive_small``
+has, below. A send with a 256-byte template is 396 words (a 70-word
+descriptor packet and 326 words in five payload packets) and one control
+packet per data packet adds 36, which is 347,000 sends a second against the
+324,252 that four ports need at 81,063 frames a second, a margin of 7.1%.
 
 ``rate_receive_small`` is the host-to-card worst case. From 0.4 to 3.7 ms
 (seed 1) the host sends no idle word at all, and 90.5% of its words are data
@@ -1046,7 +1143,8 @@ fixed every port gets 84,286 sends a second and all four run at 1.000000.
 In random order (``+host_interleave_random``) the ports still fall short,
 at 0.9898 to 0.9985 of line rate. A random choice can leave one port below
 its line rate for a while, and the 5.1% margin makes up the backlog only
-slowly. This case is not in the rate set.
+slowly. This case is not in the rate set, and the tunnel runs have not been
+tried in random order.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -1066,6 +1164,12 @@ rate set with one host data packet in 40 dropped        ``rate_one_segment`` fai
                                                         line rate, a largest gap of 708 bytes. The 64 KB
                                                         sends still reach line rate
 rate set with one host data packet in three dropped     both tests fail on the time limit of their sends
+the four tunnel runs with one host data packet in 40    ``rate_tunnel_receive_small`` fails at 0.974739 to
+dropped                                                 0.974750 of line rate and ``rate_template_256`` at
+                                                        0.993033 to 0.993280, gaps up to 1,310 bytes.
+                                                        ``rate_tunnel_receive_full`` and ``rate_mixed``
+                                                        still reach line rate, because their 64 KB sends
+                                                        leave the link more room to replay
 ======================================================  ======================================================
 
 Assumptions
@@ -1103,20 +1207,30 @@ These rules are needed for the checks and are not stated in the documents.
   restart is allowed to vanish.
 * The PHYs ignore ``phy_reset_n`` except in ``phy_reset``, so that tests need
   not wait 11 ms.
+* While the host withholds its buffers, the core holds at most eight words
+  of a port's head frame (its two header words and what the steering unit's
+  output stage takes), so the buffer model's free words lie between its own
+  count and eight more.
 
 Not covered yet
 ---------------
 
 * The 128 received-frame case of ``full_window_ack``, and
   ``both_recovery`` with the host buffer credit used up.
-* A loss of RXC while the core is forwarding part of a frame of the same
-  port. ``rxc_stop`` holds the host credit at zero, so the whole frames wait
-  in the buffer and none is in the forwarder when RXC stops.
+* In ``rxc_stop_forwarding`` RXC came back while the forwarder was still
+  sending the port's frame only in the rounds of 0.5 and 0.2 us (a probe
+  notes it, it is not required), and the frame that follows the restart
+  always starts after the port has left its abort.
 * RX_ER in the preamble, a shortened preamble, carrier extension, and
   in-band status other than in idle cycles.
-* Buffer-full drops on several ports at once, and a frame that finds the
-  buffer full while its port's head frame is being forwarded. ``rx_credit``
-  fills one port with credit held at zero.
+* A frame that finds the buffer full while its port's head frame is being
+  forwarded. ``rx_credit`` and ``rx_full_all_ports`` fill the buffers with
+  the host's buffers withheld.
+* The 193-word rule is checked only to within the eight words that the
+  buffer model leaves open. A buffer that takes a frame with one word fewer
+  free than the rule passed ``rx_full_all_ports`` (Planted faults for the
+  newer checks), and the test avoids frames that start with 185 to 192
+  words free, because the model cannot decide them.
 * The first cycle after an RXC restart is aimed at, not hit: ``rxc_phase``
   starts a frame 20 to 60 cycles after the restart, and the end of the abort
   is not visible at the pins.
@@ -1139,5 +1253,6 @@ Not covered yet
 * ``ack_during_replay`` times its acknowledgement from the card's measured
   replay period. If the card's idle run is shorter than the host's control
   latency the test passes without hitting the run.
-* ``make rates`` runs the rate set in variant A only (``release_check.sh``),
-  so the receive rate runs of variant B run only by hand.
+* The rate runs use one seed and a host that serves its open sends in turn.
+  The tunnel runs have not been run with ``+host_interleave_random`` or with
+  drifting PHY clocks beyond the 100 ppm of the rate set.

@@ -59,11 +59,17 @@ TESTS = [
     ("mdio", "short full", "AB", "+mdio_delay_ns=295", 2000),
     ("rxc_stop", "short full", "AB", "", 2000),
     ("rxc_phase", "short full", "AB", "+phy_drift_ppm=50", 2000),
+    ("rxc_stop_forwarding", "short full", "AB", "", 2000),
+    ("rx_full_all_ports", "short full", "AB", "", 2000),
     ("phy_reset", "full", "AB", "+phy_honour_reset", 1600),
-    ("rate_full_segments", "rate", "A", "", 12000),
-    ("rate_one_segment", "rate", "A", "", 12000),
+    ("rate_full_segments", "rate", "AB", "", 12000),
+    ("rate_one_segment", "rate", "AB", "", 12000),
     ("rate_receive_full", "rate", "AB", "+phy_drift_ppm=100", 12000),
     ("rate_receive_small", "rate", "AB", "+phy_drift_ppm=100", 12000),
+    ("rate_tunnel_receive_full", "rate", "B", "+phy_drift_ppm=100", 12000),
+    ("rate_tunnel_receive_small", "rate", "B", "+phy_drift_ppm=100", 12000),
+    ("rate_template_256", "rate", "B", "+phy_drift_ppm=100", 12000),
+    ("rate_mixed", "rate", "B", "+phy_drift_ppm=100", 12000),
 ]
 
 # The behavioural card has no shared cell store that a host could run out of.

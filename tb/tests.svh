@@ -1154,6 +1154,12 @@ initial begin
     "mdio":                  test_mdio();
     "rxc_stop":              test_rxc_stop();
     "rxc_phase":             test_rxc_phase();
+    "rxc_stop_forwarding":   test_rxc_stop_forwarding();
+    "rx_full_all_ports":     test_rx_full_all_ports();
+    "rate_tunnel_receive_full":  test_rate_tunnel_receive_full();
+    "rate_tunnel_receive_small": test_rate_tunnel_receive_small();
+    "rate_template_256":     test_rate_template_256();
+    "rate_mixed":            test_rate_mixed();
     "phy_reset":             test_phy_reset();
     default: fail($sformatf("unknown test '%s'", test_name));
   endcase

@@ -467,6 +467,177 @@ task automatic test_rxc_phase();
   end_checks();
 endtask
 
+// RXC stops in a frame while the forwarder is sending the port's previous
+// frame to the host, one round per port, with stops from 20 us down to
+// 0.2 us. The frame in the forwarder was committed whole and must arrive
+// intact, the cut frame is counted once in RX_CLOCK_DROPS, and the port
+// takes frames again after the restart.
+localparam int RXE_STOP_ON_REQUEST = 10;  // RXC stops from a byte on, once the test asks, for ns
+
+int forward_cut_losses [4];
+int forward_cut_hits [4];
+int forward_restarts_during [4];
+
+// Each clock loss that the core declares, and whether the forwarder was then
+// past the first packet of a frame of the same port. A restart that comes
+// while that frame is still being sent is only noted. RTL builds only.
+`ifndef TB_NETLIST
+`ifndef TB_SELFTEST
+for (genvar port = 0; port < 4; port++) begin : forward_cut_probes
+  always @(posedge dut.g_port[port].receive.buffer.core_clk) begin
+    automatic bit forwarding = dut.core.forward.busy && dut.core.forward.current_port == 2'(port);
+    if (dut.g_port[port].receive.buffer.running && dut.g_port[port].receive.buffer.stall) begin
+      forward_cut_losses[port]++;
+      if (forwarding && !dut.core.forward.first_packet) forward_cut_hits[port]++;
+    end
+    if (!dut.g_port[port].receive.buffer.running && dut.g_port[port].receive.buffer.running_next && forwarding)
+      forward_restarts_during[port]++;
+  end
+end
+`endif
+`endif
+
+task automatic test_rxc_stop_forwarding();
+  int stop_ns [4] = '{20_000, 2_000, 500, 200};
+  int value;
+  wait_link();
+  enable_ports();
+  rss_random();
+  rx_mark();
+  for (int port = 0; port < 4; port++) begin
+    automatic real stops = tb_rx_get("rx_requested_stops", port);
+    automatic int losses = forward_cut_losses[port];
+    automatic int hits = forward_cut_hits[port];
+    automatic int restarts = forward_restarts_during[port];
+    int sends [4];
+    // The sends pause after twelve packets, so that a register read need
+    // not wait for them.
+    for (int queue = 0; queue < 4; queue++) begin
+      sends[queue] = send(queue, 20000, 1460, 54);
+      tb_hold_send(sends[queue], 12);
+    end
+
+    // one-packet frames, then a six-packet frame and the frame to cut
+    rx_frames(port, 3, RX_RANDOM, 200);
+    for (int other = 0; other < 4; other++)
+      if (other != port) rx_frames(other, 4, RX_RANDOM, 300);
+    void'(tb_rx_frame(port, RX_TCP, 1514, 0));
+    void'(tb_rx_frame(port, RX_UDP, 1514, 0));
+    rx_event(port, RXE_STOP_ON_REQUEST, 16, stop_ns[port]);
+    rx_frames(port, 2, RX_TCP, 800);
+
+    `WAIT_UNTIL(tb_rx_get("rx_host_packets", port) >= 1, 200.0, "the first packet of the long frame at the host")
+    tb_set("rx_stop_request", port);
+    `WAIT_UNTIL(tb_rx_get("rx_requested_stops", port) > stops, 20.0, "RXC to stop in the frame behind it")
+    if (stop_ns[port] >= 10_000) begin
+      #5_000_000;
+      reg_read(REG_PORT_STATUS + port, value);
+      if (value[0] !== 1'b0) fail($sformatf("PORT_STATUS[%0d] shows RXC running while it is stopped", port));
+    end
+    foreach (sends[queue]) tb_hold_send(sends[queue], -1);
+    rx_settle();
+    settle(500.0);
+    rx_check_port_status();
+
+`ifndef TB_NETLIST
+`ifndef TB_SELFTEST
+    if (forward_cut_losses[port] - losses != 1)
+      fail($sformatf("port %0d: the core declared %0d clock losses for one stop", port, forward_cut_losses[port] - losses));
+    else if (forward_cut_hits[port] - hits != 1)
+      fail($sformatf("port %0d: RXC was lost while the forwarder held no frame of the port past its first packet", port));
+    else
+      note($sformatf("port %0d: RXC lost for %0d ns with the forwarder past the first packet of the port's frame, %0s",
+                     port, stop_ns[port], string'(forward_restarts_during[port] > restarts
+                     ? "and back before that frame was sent" : "back after that frame was sent")));
+`else
+    note("no forwarder probe in this build: the cut is timed from the host's first packet only");
+`endif
+`else
+    note("no forwarder probe in this build: the cut is timed from the host's first packet only");
+`endif
+  end
+  rx_check();
+  end_checks();
+endtask
+
+// Host buffers withheld while all four ports receive back to back until
+// their buffers are full. The host's buffer model predicts which frames
+// each port keeps. RX_FRAMES and RX_FULL_DROPS must match it before any
+// buffer is granted, and the kept frames must then arrive in order.
+task automatic test_rx_full_all_ports();
+  int kept [4] = '{84, 5, 11, 6};
+  int dropped [4] = '{16, 7, 5, 6};
+  int frames_before [4];
+  int drops_before [4];
+  tb_set("receive_hold", 1);
+  wait_link();
+  rss_random();
+  rx_mark();
+  for (int port = 0; port < 4; port++) begin
+    reg_read(REG_RX_FRAMES + port, frames_before[port]);
+    reg_read(REG_RX_FULL_DROPS + port, drops_before[port]);
+  end
+  tb_set("rx_predict_full", 1);
+
+  // port 0: shortest frames of ten words each, so 84 fit below 832 words
+  rx_frames(0, 100, RX_RANDOM, 60);
+
+  // port 1: five longest frames, then a short one that would fit in the
+  // words left but finds less than a longest frame's room
+  rx_frames(1, 8, RX_TCP, 1514);
+  void'(tb_rx_frame(1, RX_TCP, 60, 0));
+  rx_frames(1, 3, RX_UDP, 1514);
+
+  // port 2: 127 and 27 words in turn
+  for (int i = 0; i < 8; i++) begin
+    void'(tb_rx_frame(2, RX_TCP, 1000, 0));
+    void'(tb_rx_frame(2, RX_UDP, 200, 0));
+  end
+
+  // Port 3 holds 4 x 193 + 59 = 831 words when its next frame starts, so
+  // exactly a longest frame's room is free and that frame is kept. Frames
+  // with a bad FCS take no room, before and after the buffer is full.
+  rx_frames(3, 4, RX_UDP, 1522, RX_VLAN);
+  void'(tb_rx_frame(3, RX_TCP, 300, RX_BAD_FCS));
+  void'(tb_rx_frame(3, RX_TCP, 456, 0));
+  void'(tb_rx_frame(3, RX_TCP, 60, 0));
+  rx_frames(3, 4, RX_TCP, 1514);
+  void'(tb_rx_frame(3, RX_UDP, 100, RX_BAD_FCS));
+  rx_frames(3, 2, RX_TCP, 60);
+
+  `WAIT_UNTIL(tb_rx_get("rx_queued", 0) + tb_rx_get("rx_queued", 1) + tb_rx_get("rx_queued", 2) +
+              tb_rx_get("rx_queued", 3) == 0, 400.0, "the frames to be played")
+  #20_000_000;
+  for (int port = 0; port < 4; port++) begin
+    automatic int model_kept = int'(tb_rx_get("rx_predicted_kept", port));
+    automatic int model_drops = int'(tb_rx_get("rx_predicted_drops", port));
+    int frames;
+    int drops;
+    if (tb_rx_get("rx_delivered", port) != 0) fail($sformatf("port %0d delivered frames with no buffer granted", port));
+    if (model_kept != kept[port] || model_drops != dropped[port])
+      fail($sformatf("port %0d: buffer model keeps %0d and drops %0d, the test expects %0d and %0d", port,
+                     model_kept, model_drops, kept[port], dropped[port]));
+    reg_read(REG_RX_FRAMES + port, frames);
+    reg_read(REG_RX_FULL_DROPS + port, drops);
+    frames -= frames_before[port];
+    drops -= drops_before[port];
+    if (frames != model_kept || drops != model_drops)
+      fail($sformatf("port %0d: RX_FRAMES rose by %0d and RX_FULL_DROPS by %0d, the buffer model gives %0d and %0d",
+                     port, frames, drops, model_kept, model_drops));
+    else
+      note($sformatf("port %0d: %0d frames kept and %0d dropped for a full buffer, as the buffer model predicts",
+                     port, frames, drops));
+  end
+  tb_set("rx_predict_full", 0);
+  tb_set("receive_hold", 0);
+  rx_check();
+
+  // the buffers work again
+  for (int port = 0; port < 4; port++) rx_frames(port, 6, RX_RANDOM, 1000);
+  rx_check();
+  end_checks();
+endtask
+
 // The PHYs held in reset after configuration give no RXC and do not answer
 // MDIO, and work once phy_reset_n rises
 task automatic test_phy_reset();
@@ -559,5 +730,103 @@ task automatic test_rate_receive_small();
   rate_report("one-segment sends with 64-byte receive", 1.0 - LINE_RATE_TOLERANCE);
   tb_rx_rate_report(RECEIVE_RATE_FRACTION);
   rx_check();
+  end_checks();
+endtask
+
+// Variant B's tunnel path at line rate. A 104-byte tunnel template (outer
+// Ethernet, IPv4 and UDP, an 8-byte tunnel header, inner Ethernet, IPv4 and
+// TCP) with 1,410-byte segments gives 1,514-byte frames, as variant A's
+// 54-byte template with 1,460-byte segments does.
+localparam int TUNNEL_TEMPLATE = 104;
+localparam int TUNNEL_SEGMENT = 1410;
+
+// receive on every port and the monitors armed, before the sends are posted
+task automatic rate_receive_start(int frames, int length);
+  rss_random();
+  rx_mark();
+  rate_clear();
+  rate_measuring = 1'b1;
+  link_words_mark();
+  for (int port = 0; port < 4; port++)
+    for (int i = 0; i < frames; i++)
+      void'(tb_rx_frame(port, RX_RANDOM, length > 0 ? length : random_range(60, 1514), 0));
+endtask
+
+task automatic rate_receive_finish(string what, int completions, real limit_us);
+  `WAIT_UNTIL(tb_get("completions") >= completions, limit_us, "the sends")
+  link_words_report(what);
+  settle(limit_us);
+  rx_settle(2000.0);
+  rate_measuring = 1'b0;
+  rate_report(what, 1.0 - LINE_RATE_TOLERANCE);
+  tb_rx_rate_report(RECEIVE_RATE_FRACTION);
+  rx_check();
+endtask
+
+task automatic test_rate_tunnel_receive_full();
+  int sends = 8;
+  wait_link();
+  enable_ports();
+  rate_receive_start(370, 1514);
+  for (int i = 0; i < sends; i++)
+    for (int queue = 0; queue < 4; queue++) void'(send(queue, 65536, TUNNEL_SEGMENT, TUNNEL_TEMPLATE, 1));
+  rate_receive_finish("64 KB tunnel sends with receive", sends * 4 - 8, sends * 1000.0);
+  for (int port = 0; port < 4; port++)
+    if (rate_full_frames[port] < sends * 46)
+      fail($sformatf("port %0d sent %0d full-size frames, expected %0d", port, rate_full_frames[port], sends * 46));
+  end_checks();
+endtask
+
+// one-segment sends on four queues a port, with 64-byte frames received
+task automatic rate_one_segment_receive(string what, int segment, int template_length, int tunnel);
+  int sends = 320;
+  wait_link();
+  for (int queue = 0; queue < 16; queue++) config_queue(queue, queue % 4, 1);
+  rate_receive_start(5800, 60);
+  for (int i = 0; i < sends; i++)
+    for (int port = 0; port < 4; port++)
+      void'(send(port + 4 * (i % 4), segment, segment, template_length, tunnel));
+  rate_receive_finish(what, sends * 4 - 64, sends * 20.0);
+  end_checks();
+endtask
+
+task automatic test_rate_tunnel_receive_small();
+  rate_one_segment_receive("one-segment tunnel sends with 64-byte receive", TUNNEL_SEGMENT, TUNNEL_TEMPLATE, 1);
+endtask
+
+// The longest template that variant B takes leaves 1,262 bytes of segment
+// in a 1,518-byte frame before FCS. Each send loads 32 template words through
+// the port's store slot and patches inner and outer headers over 256 bytes.
+task automatic test_rate_template_256();
+  rate_one_segment_receive("one-segment 256-byte tunnel templates with 64-byte receive", 1262, 256, 1);
+endtask
+
+// Plain and tunneled sends, 64 KB and one-segment, leave every port in
+// turn, while every port receives frames of random length back to back.
+// Queues p, p + 4, p + 8 and p + 12 of port p carry plain 64 KB sends,
+// tunneled 64 KB sends, plain one-segment sends and tunneled one-segment
+// sends. The one-segment queues finish first, so that the tail runs on the
+// 64 KB queues, which keep a port busy from one queue.
+task automatic test_rate_mixed();
+  wait_link();
+  for (int queue = 0; queue < 16; queue++) config_queue(queue, queue % 4, 1);
+  rate_receive_start(650, 0);
+  for (int i = 0; i < 40; i++)
+    for (int port = 0; port < 4; port++) begin
+      if (i < 3) begin
+        void'(send(port, 65536, 1460, 54));
+        void'(send(port + 4, 65536, TUNNEL_SEGMENT, TUNNEL_TEMPLATE, 1));
+      end
+      void'(send(port + 8, 1460, 1460, 54));
+      void'(send(port + 12, TUNNEL_SEGMENT, TUNNEL_SEGMENT, TUNNEL_TEMPLATE, 1));
+    end
+  rate_receive_finish("plain and tunnel sends with receive", 4 * (2 * 3 + 2 * 40) - 16, 8000.0);
+  for (int port = 0; port < 4; port++) begin
+    automatic int changes = int'(tb_rx_get("tx_kind_changes", port));
+    $display("RATE plain and tunnel sends port %0d: %0d of %0d frames follow a frame of the other kind", port,
+             changes, rate_frames[port]);
+    if (changes < rate_frames[port] / 4)
+      fail($sformatf("port %0d: plain and tunnel frames alternated only %0d times", port, changes));
+  end
   end_checks();
 endtask

@@ -164,6 +164,8 @@ void tb_set(const char* knob, double value) {
     else if (name == "receive_hold") host->receive_hold = value != 0.0;
     else if (name == "receive_grant") host->receive_grant(static_cast<unsigned>(value));
     else if (name == "rx_full_drops") host->rx_full_drops(value != 0.0);
+    else if (name == "rx_predict_full") host->rx_predict_full(value != 0.0);
+    else if (name == "rx_stop_request") host->rx_stop_request(static_cast<unsigned>(value));
     else if (name == "rx_stop_phase") host->rx_stop_phase = value;
     else if (name == "interleave_random") host->interleave_random = value != 0.0;
     else if (name == "mutate_expected") host->expected_mutation_ = value != 0.0;

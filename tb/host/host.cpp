@@ -838,6 +838,9 @@ void Host::frame(unsigned port, const Bytes& wire, unsigned gap_bytes, bool tx_e
               hex_around(f, at) + " expected " + hex_around(expected, at));
     }
     check_segment(send, index, f);
+    int kind = send.shape.tunnel ? 1 : 0;
+    if (last_kind_[port] >= 0 && last_kind_[port] != kind) ++kind_changes_[port];
+    last_kind_[port] = kind;
     send.last_sequence = read32(f, send.shape.l4 + 4);
     send.received = index + 1;
     send.last_frame_ns = now;

@@ -69,6 +69,9 @@ struct RxItem {
     int error_at = -1;           // RX_ER on this frame byte
     int stop_at = -1;            // RXC stops after this frame byte
     double stop_ns = 0.0;
+    bool stop_on_request = false;  // RXC stops at the first byte from stop_from after the test asks
+    unsigned stop_from = 0;
+    int prediction = 0;          // buffer model at the start delimiter: 1 kept, 2 full drop
     unsigned gap = 12;           // idle cycles after the item
     bool may_vanish = false;     // starts while the port may still be in abort
     std::uint64_t number = 0;
@@ -84,6 +87,8 @@ struct RxExpected {
     double start_ns = 0.0;       // start delimiter at the pins
     double end_ns = 0.0;         // last byte at the pins
     bool may_vanish = false;
+    bool predicted_kept = false; // the buffer model says the card keeps it
+    bool predicted_drop = false; // the buffer model says it finds the buffer full
 };
 
 struct RxPlayer {
@@ -105,6 +110,9 @@ struct RxPlayer {
     std::uint64_t frame_cycles = 0;   // preamble to last byte, and the gaps, of frames played
     std::uint64_t first_cycle = 0, last_end_cycle = 0;
     unsigned last_gap = 0;
+    bool stop_requested = false;
+    std::uint64_t requested_stops = 0;
+    unsigned buffer_words = 0;   // buffer model: words of kept frames, nothing forwarded
 };
 
 // per port, since the last mark
@@ -117,6 +125,7 @@ struct RxCounts {
     std::uint64_t outages = 0;   // losses of lock since the mark
     std::uint64_t cut = 0;       // frames the host saw cut by a loss of lock
     bool full_window = false;    // buffer-full drops allowed since the mark
+    std::uint64_t predicted_kept = 0, predicted_drops = 0;
 };
 
 // RSS_KEY and INDIRECTION as written, one entry per register write
@@ -167,6 +176,8 @@ public:
     void rx_port_status(unsigned port, std::uint32_t value);
     double rx_value(const std::string& name, unsigned port) const;
     void rx_full_drops(bool allowed);
+    void rx_predict_full(bool on);
+    void rx_stop_request(unsigned port);
     void rx_rate_report(double minimum_fraction);
 
     // tests
@@ -241,6 +252,7 @@ private:
     Bytes rx_build(unsigned port, std::uint64_t number, unsigned kind, unsigned length, unsigned options);
     void rx_start_item(unsigned port);
     void rx_frame_ended(unsigned port, const RxItem& item, double now);
+    int rx_predict(unsigned port, const RxItem& item);
     void rx_packet(const Packet& packet, double now);
     void rx_check_frame(const std::array<std::uint32_t, 2>& record, const Bytes& frame, unsigned queue,
                         double first_ns);
@@ -307,6 +319,9 @@ private:
     double rx_first_delivery_ns_[4] = {-1.0, -1.0, -1.0, -1.0};
     double rx_last_delivery_port_ns_[4] = {};
     unsigned credit_broken_ = 0;          // ports whose cell credit the host has ever ignored
+    bool rx_predicting_ = false;          // buffer model on, host credit withheld
+    unsigned kind_changes_[4] = {};       // frames that follow a frame of the other kind, plain or tunnel
+    int last_kind_[4] = {-1, -1, -1, -1};
 };
 
 }  // namespace tb

@@ -37,6 +37,7 @@ enum : unsigned {
     event_stop_at = 7,
     event_may_vanish = 8,
     event_gap = 9,
+    event_stop_on_request = 10,
 };
 
 // counter registers: 0x120 + 4 * index + port
@@ -47,6 +48,20 @@ const char* const counter_names[12] = {
 
 constexpr unsigned preamble_positions = 8;
 constexpr double link_margin_ns = 2000.0;
+
+// receive buffer, in 64-bit words (Specification, Receive buffer)
+constexpr unsigned buffer_words = 1024;
+constexpr unsigned longest_frame_words = 193;
+
+// While host credit is withheld the core still takes a port's head frame
+// into its steering unit: the two header words, and a few data words at most
+// in its output stage. Those words are free in the buffer again, so the
+// model counts them as anywhere from none to eight.
+constexpr unsigned read_ahead_most = 8;
+
+unsigned frame_words(std::size_t bytes_with_fcs) {
+    return 2 + static_cast<unsigned>((bytes_with_fcs - 4 + 7) / 8);
+}
 
 unsigned idle_code(unsigned inband) { return (inband & 0xFu) * 0x11u; }
 
@@ -174,7 +189,8 @@ void Host::rx_event(unsigned port, unsigned what, unsigned value, unsigned value
     RxPlayer& player = rx_players_[port & 3];
     RxItem item;
     RxItem* last = player.items.empty() ? nullptr : &player.items.back();
-    bool needs_frame = what == event_error_at || what == event_stop_at || what == event_may_vanish;
+    bool needs_frame = what == event_error_at || what == event_stop_at || what == event_may_vanish ||
+                       what == event_stop_on_request;
     if ((needs_frame || what == event_gap) && (!last || (needs_frame && last->kind != RxItem::frame))) {
         error("receive event " + std::to_string(what) + " has no queued item to act on");
         return;
@@ -208,6 +224,12 @@ void Host::rx_event(unsigned port, unsigned what, unsigned value, unsigned value
         return;
     case event_stop_at:
         last->stop_at = static_cast<int>(value);
+        last->stop_ns = value2;
+        last->gap = 64;
+        return;
+    case event_stop_on_request:
+        last->stop_on_request = true;
+        last->stop_from = value;
         last->stop_ns = value2;
         last->gap = 64;
         return;
@@ -272,10 +294,18 @@ unsigned Host::rx_cycle(unsigned port, double now) {
             player.first_cycle = player.cycles;
         }
         if (position == 0) player.last_start_ns = now;
-        if (position == 7) player.start_ns = now;
+        if (position == 7) {
+            player.start_ns = now;
+            if (rx_predicting_) item.prediction = rx_predict(port, item);
+        }
         int index = static_cast<int>(position) - static_cast<int>(preamble_positions);
         if (index >= 0 && index == item.error_at) code |= 0x200u;
-        if (index >= 0 && index == item.stop_at) {
+        bool requested = item.stop_on_request && player.stop_requested && index >= static_cast<int>(item.stop_from);
+        if (requested) {
+            player.stop_requested = false;
+            ++player.requested_stops;
+        }
+        if (index >= 0 && (index == item.stop_at || requested)) {
             // The rest of the frame never leaves the PHY. The card must count
             // the cut frame in RX_CLOCK_DROPS and nowhere else.
             double phase = rx_stop_phase >= 0.0 ? rx_stop_phase : 0.25 + 0.5 * (rx_random_() % 1000) / 1000.0;
@@ -329,6 +359,22 @@ unsigned Host::rx_cycle(unsigned port, double now) {
     return idle_code(player.inband);
 }
 
+// Buffer model, on while the host withholds its buffers, so that nothing
+// leaves a port's buffer. A frame is kept when a longest frame's room is
+// free at its start delimiter. The test must choose frames for which the
+// read-ahead cannot change the outcome.
+int Host::rx_predict(unsigned port, const RxItem& item) {
+    RxPlayer& player = rx_players_[port];
+    unsigned read_ahead = player.buffer_words ? read_ahead_most : 0;
+    unsigned free_least = buffer_words - player.buffer_words;
+    unsigned free_most = free_least + read_ahead;
+    if (free_least >= longest_frame_words) return 1;
+    if (free_most < longest_frame_words) return 2;
+    error("port " + std::to_string(port) + ": buffer model cannot decide frame " + std::to_string(item.number) +
+          ", " + std::to_string(free_least) + " to " + std::to_string(free_most) + " words free");
+    return 0;
+}
+
 // Every frame is classified as Interface, Receive counters, orders it:
 // RX_ER first, then the reference model's runt, FCS and length checks.
 void Host::rx_frame_ended(unsigned port, const RxItem& item, double now) {
@@ -355,8 +401,26 @@ void Host::rx_frame_ended(unsigned port, const RxItem& item, double now) {
     expected.start_ns = rx_players_[port].start_ns;
     expected.end_ns = now;
     expected.may_vanish = item.may_vanish;
+    if (item.prediction == 1) {
+        expected.predicted_kept = true;
+        rx_players_[port].buffer_words += frame_words(item.bytes.size());
+        ++counts.predicted_kept;
+    } else if (item.prediction == 2) {
+        expected.predicted_drop = true;
+        ++counts.predicted_drops;
+    }
     rx_expected_[port].push_back(expected);
     ++counts.good;
+}
+
+void Host::rx_predict_full(bool on) {
+    if (on && !receive_hold) error("the buffer model needs the host's buffers withheld (receive_hold)");
+    rx_predicting_ = on;
+    for (RxPlayer& player : rx_players_) player.buffer_words = 0;
+}
+
+void Host::rx_stop_request(unsigned port) {
+    rx_players_[port & 3].stop_requested = true;
 }
 
 // received-frame packets
@@ -424,7 +488,8 @@ void Host::rx_packet(const Packet& packet, double now) {
 }
 
 bool Host::rx_droppable(const RxExpected& frame) const {
-    if (frame.may_vanish) return true;
+    if (frame.predicted_kept) return false;
+    if (frame.may_vanish || frame.predicted_drop) return true;
     for (const auto& [begin, end] : full_windows_)
         if (frame.end_ns >= begin && (end < 0.0 || frame.end_ns <= end)) return true;
     // a loss of lock drops what is buffered and whatever starts until the link is back
@@ -494,6 +559,9 @@ void Host::rx_check_frame(const std::array<std::uint32_t, 2>& record, const Byte
     }
     RxExpected match = expected.front();
     expected.pop_front();
+    if (match.predicted_drop)
+        error(where + "frame " + std::to_string(match.number) + " reached the host, but the buffer model has it "
+              "dropped for a full buffer");
 
     if (record[0] != match.word0)
         error(where + "frame " + std::to_string(match.number) + " record word 0 is " + record_fields(record[0]) +
@@ -612,7 +680,7 @@ void Host::rx_counters(bool check) {
         expect(5, c.code);
         expect(8, c.clock);
         expect(11, c.false_carrier);
-        if (!full) expect(6, 0);
+        if (!full) expect(6, c.predicted_drops);
         if (!link_event) expect(7, 0);
         // Every good frame is delivered, dropped for a full buffer or
         // dropped for the link, and a kept frame that the link drops is
@@ -687,6 +755,17 @@ double Host::rx_value(const std::string& name, unsigned port) const {
     if (name == "rx_queued") return static_cast<double>(player.items.size() + (player.active ? 1 : 0));
     if (name == "rx_idle") return !player.active && player.items.empty() && player.gap_left == 0 ? 1.0 : 0.0;
     if (name == "rx_frames_delivered") return static_cast<double>(rx_frames_delivered_);
+    if (name == "rx_predicted_kept") return static_cast<double>(rx_counts_[port].predicted_kept);
+    if (name == "rx_predicted_drops") return static_cast<double>(rx_counts_[port].predicted_drops);
+    if (name == "rx_buffer_words") return player.buffer_words;
+    if (name == "rx_requested_stops") return static_cast<double>(player.requested_stops);
+    if (name == "tx_kind_changes") return kind_changes_[port];
+    if (name == "rx_stop_pending") return player.stop_requested ? 1.0 : 0.0;
+    if (name == "rx_host_packets") {
+        // packets of a frame of this port that the host holds without its last
+        if (rx_assembly_.empty() || rx_assembly_.front().payload.empty()) return 0.0;
+        return ((rx_assembly_.front().payload[0] >> 12) & 3u) == port ? static_cast<double>(rx_assembly_.size()) : 0.0;
+    }
     return -1.0;
 }
 
