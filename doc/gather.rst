@@ -23,8 +23,9 @@ RUN      stream the header, read and pack the payload, release cells
 FINISH   commit or discard the frame, write the queue's state, issue the completion
 =======  ===================================================================
 
-Each queue has a failed flag and a count of the frames sent in its current
-send, in a 32-entry LUT RAM. Both are taken as clear at a send's first
+Each queue has a failed flag, a flag for a frame discarded at a held-down
+port and a count of the frames sent in its current send, in a 32-entry LUT
+RAM. Both are taken as clear at a send's first
 segment. The LUT RAM has no reset, because only a job that is not its send's
 first reads it, and every send's first job writes it when it finishes. The
 short set with random initial values (seed 11 of both variants, seed 4242 of
@@ -67,6 +68,24 @@ rest of the segment to release its cells, and then discards the frame
 instead of committing it. The queue's failed flag is set, and the rest of the
 send is walked with status 2.
 
+Held-down port
+--------------
+
+``held_down`` is the port's PORT_STATUS bit 5 (Interface, Port speed),
+registered in ``core_top``. The gather samples it in the cycle it takes a job
+from the builder, and a frame job taken while it is set is read exactly like
+a frame: the staged header is read and freed, every payload word is read and
+its parity checked, and the cells are released as the words leave the
+buffer. Nothing is written to the transmit FIFO, so there is no commit and no
+discard. At the end ``ev_tx_down_drop`` pulses once and the queue's flag is
+set, so the send completes with status 6 unless a status ahead of it applies
+(Completions). A walk is never a discarded frame,
+and neither is a frame with a payload parity error, which fails the send with
+status 2 as usual. Reading the whole frame keeps the parity check, so an
+injected payload error still gives status 2 at a held-down port. A discarded
+frame costs only its store reads, so it takes about two thirds of its wire
+time.
+
 Cell releases
 -------------
 
@@ -85,8 +104,12 @@ Completions
 At a send's last segment the gather issues one ``completion_t`` with the
 queue, the cookie, the status and the frames sent. The status is the job's
 status when that is nonzero (template parity, invalid descriptor, disabled
-queue), otherwise 2 when a payload parity error failed the send, otherwise 0.
-A send whose job status is nonzero reports no frames. A completion waits in
+queue, credit overrun), otherwise 2 when a payload parity error failed the
+send, otherwise 6 when a frame was discarded at the held-down port, otherwise
+0. A parity error wins over a discarded frame because it is a fault of the
+card, which the host must see, while status 6 only repeats what PORT_STATUS
+already shows, and the frame count tells the host what left either way. A
+send whose job status is 1, 3 or 4 reports no frames. A completion waits in
 its output register for ``cpl_ready``, and the next last segment waits behind
 it.
 
@@ -184,13 +207,18 @@ run by hand on the same netlist):
 =======================  ==============  ===========  ===========
 Figure                   gather          port_reader  Budget
 =======================  ==============  ===========  ===========
-LUT4 (Yosys)             818             68
-TRELLIS_COMB (nextpnr)   1,264           108          2,000
-TRELLIS_FF               370             116
+LUT4 (Yosys)             822             68
+TRELLIS_COMB (nextpnr)   1,268           108          2,000
+TRELLIS_FF               374             116
 LUT RAM (DPR16X4)        51              0
 DP16KD                   0               0            4 with its FIFO share
-Fmax, seed 1             132.9           184.8        125 MHz
+Fmax, seed 1             129.9           184.8        125 MHz
 =======================  ==============  ===========  ===========
+
+The gather's column is from 817639b with the held-down port added. The same
+command on 817639b itself gave 794 LUT4, 1,240 TRELLIS_COMB, 370 flip-flops
+and 136.4 MHz, so the held-down port costs 28 LUT4 and 4 flip-flops. Only
+seed 1 was run for either.
 
 The gather uses no EBR of its own. Its EBR budget is left to the transmit
 FIFO. Out of context the gather cannot show the round trip through the
@@ -221,6 +249,8 @@ unwritten lanes          each segment's payload written only after the frame bef
 template parity          release-only sends, among them segments that end on a cell boundary
 payload parity           errors in the first, a middle and the last segment, then the queue's next send
 invalid sends            status 3 and 4
+held down                ``held_down`` set throughout, with a payload parity error, a template parity error and an invalid send
+held down on and off     ``held_down`` changing every 0 to 1,500 cycles under 30 sends of up to six segments, one with a parity error
 outer UDP zero (B)       a computed zero UDP checksum sent as ``0xFFFF``
 long send                a 65,536-byte send of 1,460-byte segments beside short sends
 flush                    four flushes at random points, then clean traffic
@@ -229,11 +259,12 @@ rates                    the table above, and template reads never waiting more 
 
 Run it with ``make -C tb/unit/gather BUILD=<dir> lint test``, the timing with
 ``make -C tb/unit/gather BUILD=<dir> synth``, and ``make -C tb/unit/gather
-BUILD=<dir> mutants`` plants ten faults in copies of the units and fails
-unless the testbench catches each one. Both variants passed on seeds 1 to 8
+BUILD=<dir> mutants`` plants fourteen faults in copies of the units and
+fails unless the testbench catches each one. Both variants passed on seeds 1 to 8
 and with store latencies of 2, 7, 13 and 30 cycles before the port reader
 gave its slots a cycle ahead. With that change both variants have been run
-on seeds 1 to 3 at the default latency only.
+on seeds 1 to 3 at the default latency only, and with the held-down port on
+seeds 1 to 4, where all fourteen faults were caught.
 
 =================================================  ====================================
 Planted fault                                      Caught by
@@ -245,6 +276,10 @@ CWR kept on the wrong segments                     frame bytes
 parity checked on lanes outside the segment        unexpected discard
 walk releases one cell too many                    release of a cell with no reference
 completion misses the last frame                   completion frames
+frame of a held-down port committed                commit length
+parity error counted as a held-down discard        discard count
+release-only job counted as a held-down discard    discard count
+held-down status wins over a parity error          completion status
 flush leaves a partial frame in the FIFO           uncommitted words after the flush
 gather always wins the read slot                   template read wait
 slot given away two cycles ahead                   port reader's slot assertion

@@ -548,24 +548,112 @@ Port speed
 ~~~~~~~~~~
 
 The card uses gigabit RGMII only, and a PHY should be set to advertise and
-accept 1000 Mb/s only. A port whose PHY links at another speed is held down:
+accept 1000 Mb/s only. A port whose PHY links at another speed is held down.
+It then receives nothing, discards the frames it should send, and sets
+PORT_STATUS bit 5. PORT_STATUS bit 0 is about the clock alone, so RXC at 25
+or 2.5 MHz is a slow clock, not a lost one, and bit 0 stays set. Bits 4:1
+keep showing the PHY's in-band status while the port is held down.
 
-* A port is held down while its in-band status reports link up at a speed
-  other than 1000 Mb/s, or while RXC runs but slower than gigabit rate, as
-  the card measures it over a fixed window of core cycles. RXC at 25 or
-  2.5 MHz is a slow clock, not a lost one: PORT_STATUS bit 0 stays set and
-  does not flicker.
-* While it is held down a port keeps and counts no received frame. A frame
-  in progress when the port is held down is cut and counted in
-  RX_CLOCK_DROPS.
-* While it is held down a port sends nothing. Its frames are read from the
-  cell store, their cells freed, and discarded, each counted in
-  TX_DOWN_DROPS and not in TX_FRAMES or TX_BYTES; a send with a discarded
-  frame completes with status 6 and the count of frames that did go out.
-  Frames already in the port's transmit FIFO when it is held down still
-  leave.
-* PORT_STATUS bit 5 is set while the port is held down, and SPEED_FAULTS
-  counts each time the port is held down.
-* The port leaves the state when RXC has run at gigabit rate for several
-  windows in a row and the in-band status no longer reports another speed.
-  Frames that start after that are received and sent as usual.
+The card watches RXC through a bit that changes every second RXC cycle,
+sampled on the 93.75 MHz core clock (10.67 ns a cycle), and counts its
+changes over windows of 256 core cycles (2.73 us). A window counts 1.365
+changes per MHz of RXC, give or take two: 171 at 125 MHz, 34 at 25 MHz and 3
+at 2.5 MHz. The in-band status reports another speed when its link bit is set
+and its speed bits are not binary 10 (PORT_STATUS bit 1 set and bits 3:2 not
+2).
+
+==========================  ==============================================================
+Rule                        Value
+==========================  ==============================================================
+RXC lost                    no change for 128 core cycles (1.37 us), so RXC below 1.46 MHz
+RXC running again           16 changes, each within 96 core cycles of the one before, so
+                            RXC of 1.95 MHz or more
+window                      256 core cycles, the first one starting when RXC runs again
+slow window                 fewer than 128 changes
+gigabit window              160 changes or more, and no cycle of the window in which the
+                            in-band status reported another speed
+held down                   at the end of the second slow window in a row, or at the end
+                            of a window in which the in-band status reported another speed
+no longer held down         at the end of the fourth gigabit window in a row, or when RXC
+                            is lost
+restart held down           when RXC runs again, if its 16 changes took more than 32 core
+                            cycles or the in-band status reports another speed then
+==========================  ==============================================================
+
+A port whose RXC is lost is not held down, so bits 0 and 5 clear together.
+A port whose RXC runs again at 25 or 2.5 MHz is held down in the same cycle
+that bit 0 is set, and never receives a frame at that speed. A steady RXC
+falls into the bands below. No frequency can give both a slow and a gigabit
+window, so a steady RXC changes the port's state at most once, and there is
+no flicker at 25 MHz, at 2.5 MHz or at the edge of a band. The in-band status
+has no such margin, and a port follows a PHY that changes it.
+
+======================  ==================================  ==================================
+RXC                     Windows                             Port
+======================  ==================================  ==================================
+118.7 MHz and above     gigabit                             leaves after four windows
+115.7 to 118.7 MHz      gigabit or neither                  may leave, never held down by RXC
+95.2 to 115.7 MHz       neither                             keeps its state
+92.3 to 95.2 MHz        slow or neither                     may be held down, never leaves
+1.95 to 92.3 MHz        slow                                held down, never leaves
+======================  ==================================  ==================================
+
+When RXC runs again, the port starts not held down at 90.7 MHz and above and
+held down at 82.7 MHz and below, and either way in between. A port that
+starts not held down below 92.3 MHz is held down two windows later.
+
+The times below run from the change at the pins to the change of the
+detector's output, and a register read sees it a few core cycles later.
+
+=================================================  ==============  ==============================
+Change                                             Result          Time
+=================================================  ==============  ==============================
+RXC from 125 MHz to 25 or 2.5 MHz, without a stop  bit 5 set       3.4 to 6.4 us
+in-band status reports another speed               bit 5 set       at most 2.9 us
+RXC back to 125 MHz and in-band status at          bit 5 clear     10.7 to 13.7 us
+1000 Mb/s, from the later of the two
+RXC stops                                          bits 0 and 5    at most 1.45 us
+                                                   clear
+RXC starts at 125 MHz                              bit 0 set       about 0.3 us
+RXC starts at 25 or 2.5 MHz                        bits 0 and 5    1.3 or 12.8 us (16 changes)
+                                                   set
+=================================================  ==============  ==============================
+
+SPEED_FAULTS counts every time bit 5 is set, also at a restart.
+
+**Receive.** While a port is held down it keeps and counts nothing that it
+receives, false carrier included. Frames already in its buffer still go to
+the host. A frame whose start delimiter has arrived and whose end has not
+when the port is held down is cut and counted once in RX_CLOCK_DROPS. A
+frame that ends earlier is counted as usual, and since a PHY at 10 or
+100 Mb/s does not send gigabit RGMII, the frames received between the change
+of speed and the held-down state (up to 6.4 us) can end in any of the
+receive counters. When the port leaves the state, a frame already under way
+is ignored and counted nowhere, and every frame whose preamble starts
+0.1 us or more after bit 5 clears is received as usual.
+
+**Transmit.** The card decides for each frame when the gather takes its
+segment from the header builder. A frame taken while the port is held down is
+read from the cell store, checked for payload parity and discarded, its cells
+are freed exactly once, and it is counted in TX_DOWN_DROPS and not in
+TX_FRAMES or TX_BYTES. A frame taken before is written to the transmit FIFO
+and leaves, counted in TX_FRAMES and TX_BYTES, even if the port is held down
+by then. Seen from the host, once a read of PORT_STATUS has returned bit 5
+set, every frame of a send posted after it is discarded for as long as bit 5
+stays set. Once a read has returned bit 5 clear, every frame of a later send
+leaves for as long as it stays clear. A frame of a send in flight when the
+state changes either leaves or is discarded.
+Discarding needs only cell store reads, so a held-down port finishes its
+sends faster than its line rate.
+
+A send's completion takes the first status that applies: the send's own
+status (1, 3, 4 or 5), then 2 for a payload parity error, then 6 when a frame
+was discarded, then 0. The frame count is always the number of frames that
+left. A frame with a payload parity error is counted in PAYLOAD_PARITY and not
+in TX_DOWN_DROPS, and release-only segments (status 1, 3, 4, 5 and those after
+a parity error) are never counted in TX_DOWN_DROPS. For example, a send of ten
+frames whose frames 3 to 5 are taken while the port is held down sends seven
+frames, adds 3 to TX_DOWN_DROPS and completes with status 6 and a count of 7.
+If frame 8 also has a payload parity error, frames 0 to 2, 6 and 7 leave,
+TX_DOWN_DROPS adds 3 and PAYLOAD_PARITY 1, and the send completes with status
+2 and a count of 5.

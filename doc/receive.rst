@@ -26,7 +26,7 @@ Unit                Instance                        Clock         Job
 ``rgmii_rx``        ``g_port[p].receive.pins``      RXC           IDDRX1F on RXD and RX_CTL
 ``mac_rx``          ``g_port[p].receive.mac``       RXC           start delimiter, FCS, length, RX_ER, carrier
 ``rx_parse``        ``g_port[p].receive.parse``     RXC           VLAN, IPv4, checksums, flow tuple
-``rx_buffer``       ``g_port[p].receive.buffer``    RXC, core     8 KB frame buffer, events, clock-loss detector
+``rx_buffer``       ``g_port[p].receive.buffer``    RXC, core     8 KB frame buffer, events, clock and speed detector
 ``eth_rx_port``     ``g_port[p].receive``           RXC, core     the four units above
 ``rx_steer``        ``core.g_port[p].steer``        ``core_clk``  Toeplitz hash, one per port
 ``rx_forward``      ``core.forward``                ``core_clk``  round-robin, indirection, host credits, packets
@@ -82,10 +82,12 @@ A few details that the rules leave open are settled this way:
   fills), ``frame_end`` exactly one cycle after the last byte, and the next
   ``frame_start`` never in the same cycle as a ``frame_end``. ``in_frame`` is
   high from ``frame_start`` through ``frame_end``.
-* An abort in mid-frame gives no ``frame_end``. It clears ``end_code``,
-  ``end_bytes`` and ``inband``, and a false-carrier run under way at the
-  abort is not counted again.
-* In-band status is read from the rising-edge nibble only.
+* An abort in mid-frame gives no ``frame_end``. It clears ``end_code`` and
+  ``end_bytes``, and a false-carrier run under way at the abort is not
+  counted again.
+* In-band status is read from the rising-edge nibble only, and it is
+  followed under ``abort`` as well, because a port held down at another
+  speed must see its PHY return to 1000 Mb/s. It powers up at zero.
 
 Parser
 ------
@@ -148,9 +150,9 @@ Details of the buffer that the rules above leave open:
 * Once any word of a frame has been discarded, the rest of it is discarded
   even if ``accept`` returns, and a frame partly read when ``accept`` falls
   counts as one link drop.
-* A clock-loss drop is counted whenever the MAC's ``in_frame`` was set, even
-  for a frame that was being refused. A frame whose good end falls in the
-  first cycle of ``abort`` is dropped with no event.
+* A frame is cut when ``abort`` finds the MAC's ``in_frame`` set, even a
+  frame that was being refused, and is counted once as a clock-loss drop. A
+  frame whose good end falls in the first cycle of ``abort`` is cut too.
 * ``status[4:1]`` reads zero while RXC is not running. After a core reset the
   detector starts in the lost state, so ``abort`` stays on until RXC has
   toggled 16 times, and no clock-loss event is raised.
@@ -174,7 +176,7 @@ Events
 Every frame outcome becomes one event. Events made on RXC pass through a
 16-entry dual-clock FIFO whose pointers step by one. The core side reads one
 entry per cycle and merges its own events (link drops of buffered frames,
-clock-loss drops) ahead of them. An RXC event takes at least two RXC cycles
+drops at a loss of RXC) ahead of them. An RXC event takes at least two RXC cycles
 (RX_DV must fall between frames) and the core drains one per cycle, so the
 FIFO cannot fill. A testbench assertion checks that it never does.
 
@@ -189,7 +191,7 @@ Code  Event               Counted in
 4     RX_ER               RX_CODE_ERRORS
 5     buffer full         RX_FULL_DROPS
 6     link down           RX_LINK_DROPS
-7     loss of RXC         RX_CLOCK_DROPS
+7     frame cut           RX_CLOCK_DROPS
 8     false carrier       RX_FALSE_CARRIER
 ====  ==================  ===============================================
 
@@ -199,17 +201,84 @@ and ``ev_l4_bad`` for a kept TCP or UDP frame whose checksum is bad.
 Loss of RXC
 ~~~~~~~~~~~
 
-RXC toggles a bit every second cycle, and the core samples it through a
-two-stage synchronizer. When the core sees no change for 8 core cycles
-(85 ns, four times the longest gap at 125 MHz) it declares the clock lost.
-It then asserts ``abort`` into the RXC domain (asserted at once, released on
-RXC through a synchronizer) and, if the last synchronized frame-in-progress
-flag was set, counts one clock-loss drop. The write side rewinds to the
-first word of the partial frame on the first RXC edges under ``abort``. The
-core releases ``abort`` after it has seen the toggle bit change 16 times in
-a row without a gap, so a clock that restarts at any phase is taken again.
-The committed frames before the loss are delivered normally, and the
-buffer's pointers are reset only by a core reset, from both sides.
+RXC divided by four toggles a bit (``rxc_divider[1]``) that the core samples
+through a two-stage synchronizer. It changes every 16 ns at 1000 Mb/s, 80 ns
+at 100 Mb/s and 800 ns at 10 Mb/s, which is 1.5, 7.5 and 75 core cycles.
+When the core sees no change for 128 core cycles (1.37 us) it declares the
+clock lost. The limit sits well above the 75 cycles of 10 Mb/s, so every
+RGMII speed counts as running, and only a stopped clock or one below
+1.46 MHz is lost. The core then asserts ``abort`` into the RXC domain
+(asserted at once, released on RXC through a synchronizer) and, if the last
+synchronized ``in_frame`` was set, counts one clock-loss drop. The write side
+rewinds to the first word of the partial frame on the first RXC edges under
+``abort``.
+
+The core releases ``abort`` after 16 changes, each within 96 core cycles of
+the one before, so a clock that restarts at any phase is taken again.
+Between the 96-cycle and the 128-cycle limits the state holds, so a clock
+near either limit cannot switch between running and lost on every edge. The
+committed frames before the loss are delivered normally, and the buffer's
+pointers are reset only by a core reset, from both sides.
+
+A frame is cut wherever ``abort`` comes from, and the write side reports
+every cut itself, as a clock-loss event written in the first RXC cycle of
+``abort`` while ``in_frame`` is set. After a loss that report comes only
+when RXC returns, or never, so the core counts the frame at the loss and
+drops the one report that follows. The report reaches the core within a few
+RXC edges of the restart, while the restart itself needs 32, and the core
+forgets it at the restart in any case. ``in_frame`` is the MAC's register
+(set with ``frame_start``, cleared in the cycle after ``frame_end``), which
+holds the same state that decides whether a frame's end makes an event, so
+no frame is counted twice or not at all.
+
+Port speed
+~~~~~~~~~~
+
+The rules, thresholds and times that the host sees are in Interface, Port
+speed. The detector that makes them sits beside the clock-loss detector in
+the core side of ``rx_buffer`` and drives ``held_down``, which is also a
+reason for ``abort``. While the port is held down the MAC, the parser and the
+write side stay in ``abort``, so nothing is received or counted, and the MAC
+still follows the in-band status.
+
+The core counts the toggle's changes over windows of 256 core cycles,
+restarted when RXC runs again. A window at ``f`` MHz holds
+``256 * 10.67 ns * f / 2 = 1.365 f`` changes. Each change is seen once,
+because the toggle holds each level for 16 ns, longer than a core cycle, and
+the count can be off by one at each end of the window, where the
+synchronizer's delay varies by a cycle. A window therefore counts within two
+of ``1.365 f``. The window's totals are judged from registers in the first
+cycle of the next window.
+
+A window is slow below 128 changes (RXC below 92.3 MHz for certain) and
+gigabit from 160 (118.7 MHz and above for certain). The gap between the two
+is the hysteresis. The gigabit threshold is 25% above the slow one, far more
+than the error of two, and 125 MHz gives 171, eleven clear of it. A running
+port is held down by two slow windows in a row, because a clock that stops
+late in a window makes that window look slow before the loss is seen 128
+cycles later. The second window ends at least 256 cycles after the first, so
+the loss always comes first. A held port waits for four gigabit windows in a
+row.
+
+The in-band status is turned into one bit on RXC (link up and speed bits
+not 10) and crosses on its own synchronizer (``speed_sync``), so a
+multi-bit change in flight never looks like another speed. Any cycle with the
+bit set marks the window, and a marked window both holds the port down and
+breaks a run of gigabit windows.
+
+A restart is judged on its own 16 changes, so that a slow clock is never
+taken for a gigabit one, not even for one window. If the 16th change comes
+more than 32 core cycles after the first (about 22 at 125 MHz, 112 at
+25 MHz), or the in-band status reports another speed, the port is held down
+in the cycle that RXC counts as running, and ``abort`` is never released.
+The first to the 16th change span 15 intervals of ``2 / f``, within two
+cycles, which makes any RXC of 90.7 MHz or more a gigabit restart and any
+of 82.7 MHz or less a slow one.
+
+The output ``held_down`` is the detector's register. ``core_top`` registers it
+once more as ``port_held_down``, which the register block shows as
+PORT_STATUS bit 5 and whose rises it counts in SPEED_FAULTS, and which tells
+the port's gather to discard (Transmit gather, Held-down port).
 
 The buffer cannot use the project's two-sided reset handshake, because RXC
 may be missing for good (a PHY held in reset gives no RXC). The core sets two
@@ -240,6 +309,7 @@ Signal            Direction  Width      Meaning
 ``ev_l4_bad``     from port  1          for code 0
 ``status``        from port  5          PORT_STATUS bits: ``[0]`` RXC running,
                                         ``[4:1]`` in-band status
+``held_down``     from port  1          PORT_STATUS bit 5, the port is held down
 ================  =========  =========  ===============================================
 
 Steering
@@ -322,7 +392,8 @@ loss of lock, see the specification, Flush after a loss of lock).
      output logic [10:0] ev_bytes,
      output logic        ev_ipv4_bad,
      output logic        ev_l4_bad,
-     output logic [4:0]  status
+     output logic [4:0]  status,
+     output logic        held_down
    );
 
    module rx_steer (
@@ -373,8 +444,8 @@ loss of lock, see the specification, Flush after a loss of lock).
 
 ``core_top`` carries the same per-port signals with an ``rx_`` prefix as
 arrays over the four ports (``rx_accept[3:0]``, ``rx_rd_data[3:0][63:0]``,
-``rx_status[3:0][4:0]`` and so on), and ``mdc``, ``mdio_out``, ``mdio_oe``
-and ``mdio_in`` for the pins.
+``rx_status[3:0][4:0]``, ``rx_held_down[3:0]`` and so on), and ``mdc``,
+``mdio_out``, ``mdio_oe`` and ``mdio_in`` for the pins.
 
 MDIO master
 -----------
@@ -399,15 +470,43 @@ are ``tb/unit/rxmac/timing.sh``, ``tb/unit/rxbuf/timing.sh`` and
 ==============================  =====================  ======  =====  ====================
 Unit                            Fmax, seeds 1 and 2    LUT4    FF     Other
 ==============================  =====================  ======  =====  ====================
-``mac_rx``                      250.9, 265.7 (RXC)     106     114    12 CCU2C
+``mac_rx``                      258.3, 258.8 (RXC)     104     114    12 CCU2C
 ``rx_parse``                    217.9, 230.8 (RXC)     239     250    75 CCU2C
-``rx_buffer``, RXC side         209.4, 187.2                          4 DP16KD
-``rx_buffer``, core side        162.2, 164.5           625     988    93 CCU2C, 5 LUT RAM
+``rx_buffer``, RXC side         190.8, 197.3                          4 DP16KD
+``rx_buffer``, core side        165.8, 156.5           663     1,023  108 CCU2C, 5 LUT RAM
 ``rx_steer`` (one of four)      290.8, 280.6           573     432
 ``rx_forward``                  150.8, 144.3           1,261   179    17 RAMW
 ``mdio_master``                 286.5, 270.6           84      67
 ``regs``                        120.3, 120.2           6,791   3,984  16 RAMW
 ==============================  =====================  ======  =====  ====================
+
+The ``mac_rx`` and ``rx_buffer`` rows are from ``tb/unit/rxmac/timing.sh`` and
+``tb/unit/rxbuf/timing.sh`` run on 817639b with the held-down port added.
+The same scripts on 817639b itself gave the figures below, so the speed
+detector costs 38 LUT4, 35 flip-flops and 15 carry cells per port, and the
+core side stays near 160 MHz.
+
+==========================  ===================  ===================
+Unit                        817639b              with the detector
+==========================  ===================  ===================
+``mac_rx``                  250.9, 265.7         258.3, 258.8
+``rx_buffer``, RXC side     209.4, 187.2         190.8, 197.3
+``rx_buffer``, core side    162.2, 164.5         165.8, 156.5
+``rx_buffer`` LUT4 and FF   625 and 988          663 and 1,023
+==========================  ===================  ===================
+
+The first version of the detector judged each window in its last cycle,
+through the adder of that cycle's change, and its core side reached only
+134.5 and 130.2 MHz. Judging from registers a cycle later gave the figures
+above.
+
+Variant A was also placed and routed whole (``make pnr-A``, seeds 1 and 2),
+from a tree that differs from the one above only in that the write side's
+cut report and frame-end event were still two branches of one ``if``. Every RXC closes at 142.5 MHz or better, and
+``scripts/check_crossings.py`` on seed 1 passes all 174 crossings, the four
+``speed_sync`` among them. ``core_clk`` misses on seed 1 (88.9 MHz, where
+817639b itself gives 97.3 MHz) on a path inside the register block, and
+meets on seed 2 (95.0 MHz). Variant B was not placed.
 
 Every unit but the register block reaches its aim. The register block holds
 every counter of the card in flip-flops, 48 of them added for receive, and
@@ -417,6 +516,14 @@ whole design every receive clock closes at 131 MHz or better on every seed
 
 The unit tests (``tb/unit/rx``) were written from this note and the
 documents it cites, before the units' RTL was read, with the reference model
-as the oracle. They pass for seeds 1 to 17, and each caught a fault
-planted in a copy of its unit (``make -C tb/unit/rx faults``, 9 of 9). The
+as the oracle. They passed for seeds 1 to 17 before the held-down port was
+added. ``speed_tb`` drives one ``eth_rx_port`` with RXC at 125, 25 and
+2.5 MHz, at 93.6, 105, 117.1 and 86 MHz, stopped at every sixteenth cycle of
+a window and restarted at each speed. It checks the windows' counts against
+``1.365 f`` within two, the times and bands of Interface, Port speed, the
+cut frame, and that ``abort`` is never released by a slow restart. With the
+detector, seed 1 of every unit test and seeds 1 to 8 of ``speed_tb`` pass,
+and ``make -C tb/unit/rx faults`` catches 18 of 18 planted faults, nine of
+them new ones in the detector, the cut report and the MAC's in-band status. ``port_tb`` now sends in-band status for 1000 Mb/s,
+because its old value (0xB) reports 100 Mb/s and holds the port down. The
 top-level tests of the receive path are listed in Verification.

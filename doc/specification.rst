@@ -606,6 +606,9 @@ received runt, bad FCS, oversize       dropped                                  
 good frame while the link is down      dropped whole                                    ``RX_LINK_DROPS``
 good frame, buffer below 193 words     dropped whole                                    ``RX_FULL_DROPS``
 RXC stops in mid-frame                 partial frame dropped, earlier frames kept       ``RX_CLOCK_DROPS``
+port at 10 or 100 Mb/s (Interface,     held down: a frame in progress cut, nothing      ``SPEED_FAULTS`` per entry,
+Port speed)                            received, frames to send read, freed and         ``RX_CLOCK_DROPS``,
+                                       discarded, status 6 unless another applies       ``TX_DOWN_DROPS``
 bad IPv4 or TCP/UDP checksum           kept, record bit clear                           ``RX_IPV4_ERRORS``, ``RX_L4_ERRORS``
 MDIO command while busy                ignored                                          ERROR bit 4
 =====================================  ===============================================  ===================================
@@ -747,9 +750,11 @@ from the committed pointer when the clock returns. Frames already committed
 are forwarded normally. A clock-loss detector in the core domain drops the
 partial frame and counts it in ``RX_CLOCK_DROPS[p]``. Only a core reset
 resets the buffer, from both sides. The detector declares the clock lost
-after 8 core cycles without a change of a bit that RXC toggles every second
-cycle, and lets the port write again after 16 changes with no such gap, so a
-clock that returns at any phase is taken again (Receive path, Loss of RXC).
+after 128 core cycles without a change of a bit that RXC toggles every second
+cycle, and lets the port write again after 16 changes each within 96 cycles
+of the one before, so a clock that returns at any phase is taken again, and
+RXC at 25 or 2.5 MHz is a running clock (Receive path, Loss of RXC). Such a
+clock holds the port down instead (Interface, Port speed).
 
 Protocol models
 ---------------

@@ -92,6 +92,26 @@ SendResult segment_send(Variant variant, const Descriptor& descriptor,
                         const Bytes& template_bytes, const Bytes& payload,
                         FrameForm form = FrameForm::wire);
 
+// A send whose port was held down for some of its frames. held[i] is true
+// when frame i was taken while the port was held down, and parity_segment is
+// the segment with a payload parity error, or -1. Frames from the parity
+// error on are dropped and counted nowhere, held frames before it are
+// discarded and counted in TX_DOWN_DROPS, and the rest leave. A parity error
+// gives status 2, otherwise a discarded frame gives status 6. The completion
+// counts the frames in sent. A send whose status is not 0 sends and discards
+// nothing. held must have one entry per frame, or std::invalid_argument is
+// thrown.
+constexpr unsigned status_port_down = 6;
+
+struct HeldDownOutcome {
+    unsigned status = status_ok;
+    std::vector<unsigned> sent;
+    std::vector<unsigned> discarded;
+};
+
+HeldDownOutcome held_down_outcome(const SendResult& send, const std::vector<bool>& held,
+                                  int parity_segment = -1);
+
 // one segment, for checks of a single frame
 Bytes build_segment(const Descriptor& descriptor, const Bytes& template_bytes,
                     const Bytes& payload, unsigned index,

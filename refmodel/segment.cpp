@@ -201,4 +201,26 @@ SendResult segment_send(Variant variant, const Descriptor& descriptor,
     return result;
 }
 
+HeldDownOutcome held_down_outcome(const SendResult& send, const std::vector<bool>& held,
+                                  int parity_segment)
+{
+    if (held.size() != send.frames.size())
+        throw std::invalid_argument("one held flag per frame is needed");
+    HeldDownOutcome outcome;
+    outcome.status = send.status;
+    if (send.status != status_ok)
+        return outcome;
+
+    unsigned count = unsigned(send.frames.size());
+    bool parity = parity_segment >= 0 && unsigned(parity_segment) < count;
+    unsigned end = parity ? unsigned(parity_segment) : count;
+    for (unsigned index = 0; index < end; ++index)
+        (held[index] ? outcome.discarded : outcome.sent).push_back(index);
+    if (parity)
+        outcome.status = status_payload_parity;
+    else if (!outcome.discarded.empty())
+        outcome.status = status_port_down;
+    return outcome;
+}
+
 }  // namespace antwren

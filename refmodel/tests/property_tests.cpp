@@ -522,6 +522,55 @@ void test_flat_api(Tally& tally)
     tally.record(good, "flat API agrees with the C++ API");
 }
 
+// frames of sends at a port held down for part of the time
+void test_held_down(Tally& tally)
+{
+    bool good = true;
+    for (unsigned round = 0; round < 200; ++round) {
+        SendCase send = random_send(pick(0, 1), 1460 * 8);
+        SendResult result = segment_send(send.variant, send.descriptor, send.template_bytes, send.payload);
+        unsigned count = unsigned(result.frames.size());
+        std::vector<bool> held(count);
+        for (unsigned index = 0; index < count; ++index)
+            held[index] = round % 4 == 0 || (round % 4 == 1 ? false : pick(0, 1) == 1);
+        int parity = round % 3 == 2 ? int(pick(0, count - 1)) : -1;
+        HeldDownOutcome outcome = held_down_outcome(result, held, parity);
+
+        unsigned end = parity >= 0 ? unsigned(parity) : count;
+        unsigned held_before = 0;
+        for (unsigned index = 0; index < end; ++index)
+            held_before += held[index];
+        unsigned expected_status = parity >= 0 ? status_payload_parity
+                                 : held_before != 0 ? status_port_down : status_ok;
+        good = good && outcome.status == expected_status &&
+               outcome.sent.size() + outcome.discarded.size() == end &&
+               outcome.discarded.size() == held_before;
+        for (unsigned index : outcome.sent)
+            good = good && index < end && !held[index];
+        for (unsigned index : outcome.discarded)
+            good = good && index < end && held[index];
+        if (round % 4 == 0)
+            good = good && (parity >= 0 || outcome.sent.empty());
+    }
+    tally.record(good, "held-down port: frames sent, discarded and dropped, and the status");
+
+    SendResult invalid;
+    invalid.status = status_invalid_descriptor;
+    HeldDownOutcome refused = held_down_outcome(invalid, {});
+    tally.record(refused.status == status_invalid_descriptor && refused.sent.empty() &&
+                 refused.discarded.empty(), "held-down port: an invalid send keeps status 3");
+
+    bool thrown = false;
+    try {
+        SendResult one;
+        one.frames.resize(2);
+        held_down_outcome(one, {true});
+    } catch (const std::invalid_argument&) {
+        thrown = true;
+    }
+    tally.record(thrown, "held-down port: a held list of the wrong length is refused");
+}
+
 }  // namespace
 
 void run_property_tests(Tally& tally)
@@ -536,4 +585,5 @@ void run_property_tests(Tally& tally)
     test_toeplitz_linear(tally);
     test_receive_of_sent_frames(tally);
     test_flat_api(tally);
+    test_held_down(tally);
 }

@@ -62,6 +62,7 @@ module core_top
   input  logic [3:0]        rx_ev_ipv4_bad,
   input  logic [3:0]        rx_ev_l4_bad,
   input  logic [3:0][4:0]   rx_status,
+  input  logic [3:0]        rx_held_down,
 
   // PHY management
   output logic              mdc,
@@ -169,6 +170,24 @@ module core_top
     (* keep *) always_ff @(posedge clk)
       rx_accept[p] <= !rst_core && state == CORE_RUN && link_seen && link_active;
   end
+
+  // held-down ports
+  // The level comes from each port's speed detector at the top edge and is
+  // registered once here. The register block shows it and counts each rise,
+  // and the gathers discard the frames of a port while it is set.
+  logic [3:0] port_held_down;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] ev_speed_fault, ev_tx_down_drop;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    if (rst_core) begin
+      port_held_down <= '0;
+      ev_speed_fault <= '0;
+    end else begin
+      port_held_down <= rx_held_down;
+      ev_speed_fault <= rx_held_down & ~port_held_down;
+    end
 
   // dispatch and registers
   logic        beat_valid, beat_ready, beat_sop, beat_eop, ingest_idle;
@@ -336,7 +355,7 @@ module core_top
     );
 
     gather gather (
-      .clk, .rst (rst_gather), .flush (flush_gather[p]),
+      .clk, .rst (rst_gather), .flush (flush_gather[p]), .held_down (port_held_down[p]),
       .gjob_valid, .gjob_ready, .gjob, .stage_rd_addr, .stage_rd_data, .stage_free,
       .rd_valid (gather_rd_valid), .rd_accept (gather_rd_accept),
       .rd_cell (gather_rd_cell), .rd_word (gather_rd_word),
@@ -348,7 +367,7 @@ module core_top
       .fifo_wr_data (fifo_wr_data[p]), .fifo_commit (fifo_commit[p]),
       .fifo_commit_len (fifo_commit_len[p]), .fifo_discard (fifo_discard[p]),
       .cpl_valid (cpl_valid[p]), .cpl_ready (cpl_ready[p]), .cpl (cpl[p]),
-      .ev_payload_parity (ev_payload_parity[p])
+      .ev_payload_parity (ev_payload_parity[p]), .ev_tx_down_drop (ev_tx_down_drop[p])
     );
 
     port_reader reader (

@@ -6,13 +6,15 @@
 // next-cell pointer, which comes back with the first read of each cell. A
 // cell is released when the last word that the segment needs from it leaves
 // the buffer. A release-only job reads one word per cell just to walk the
-// chain.
+// chain. While the port is held down, a frame is read and checked in the same
+// way but never written, and its cells are released as usual.
 module gather
   import antwren_pkg::*;
 (
   input  logic         clk,
   input  logic         rst,
   input  logic         flush,
+  input  logic         held_down,
 
   input  logic         gjob_valid,
   output logic         gjob_ready,
@@ -46,13 +48,16 @@ module gather
   input  logic         cpl_ready,
   output completion_t  cpl,
 
-  output logic         ev_payload_parity
+  output logic         ev_payload_parity,
+  output logic         ev_tx_down_drop
 );
 
   localparam int DEPTH    = 8;
   localparam int PTR_BITS = 3;
 
   typedef enum logic [1:0] { IDLE, START, RUN, FINISH } state_t;
+
+  localparam logic [3:0] STATUS_PORT_DOWN = 4'd6;
 
   function automatic logic [63:0] rotate_lanes(input logic [63:0] data, input logic [2:0] lanes);
     return (data << (8 * lanes)) | (data >> (7'd64 - 7'(8 * lanes)));
@@ -61,12 +66,14 @@ module gather
   state_t      state;
   gather_job_t job_q;
   logic        walk;
-  logic        failed_before;
+  logic        held, down;
+  logic        failed_before, down_before;
   logic [8:0]  frames_before;
 
-  // per-queue send state: failed flag and frames sent
-  logic [9:0]  queue_state [QUEUES];
-  logic [9:0]  queue_read;
+  // per-queue send state: failed flag, a frame discarded at a held-down port,
+  // and frames sent
+  logic [10:0] queue_state [QUEUES];
+  logic [10:0] queue_read;
   assign queue_read = queue_state[job_q.queue];
 
   // header
@@ -194,7 +201,7 @@ module gather
     if (tail_pending) begin
       out_push = out_free;
       out_word = pending & ~({64{1'b1}} << (8 * fill));
-    end else if (chunk_take && !frame_bad && !chunk_error)
+    end else if (chunk_take && !frame_bad && !chunk_error && !down)
       out_push = total >= 4'd8;
   end
 
@@ -235,7 +242,8 @@ module gather
     end
     if (state == FINISH && (!job_q.segment.last || !cpl_valid || cpl_ready))
       queue_state[job_q.queue] <= {failed_before || frame_bad,
-                                   frames_before + 9'(!walk && !frame_bad)};
+                                   down_before || (down && !frame_bad),
+                                   frames_before + 9'(!walk && !frame_bad && !down)};
   end
 
   always_ff @(posedge clk) begin
@@ -243,6 +251,7 @@ module gather
     fifo_commit       <= 1'b0;
     fifo_discard      <= 1'b0;
     ev_payload_parity <= 1'b0;
+    ev_tx_down_drop   <= 1'b0;
 
     if (cpl_valid && cpl_ready)
       cpl_valid <= 1'b0;
@@ -339,7 +348,7 @@ module gather
       end
       if (chunk_last) begin
         payload_done <= 1'b1;
-        tail_pending <= !frame_bad && !chunk_error && total[2:0] != 3'd0;
+        tail_pending <= !frame_bad && !chunk_error && !down && total[2:0] != 3'd0;
       end
     end
 
@@ -347,6 +356,7 @@ module gather
       IDLE: begin
         if (gjob_valid && gjob_ready) begin
           job_q       <= gjob;
+          held        <= held_down;
           header_word <= 5'd0;
           state       <= START;
         end
@@ -354,14 +364,16 @@ module gather
 
       START: begin
         logic failed;
-        failed         = !job_q.segment.first && queue_read[9];
+        failed         = !job_q.segment.first && queue_read[10];
         failed_before <= failed;
+        down_before   <= !job_q.segment.first && queue_read[9];
         // A send that the builder failed never sent a frame, first flag or
         // not. One closed at a credit overrun keeps the frames it sent before.
         frames_before <= job_q.segment.first ||
                          job_q.status inside {STATUS_TEMPLATE_PARITY, STATUS_INVALID, STATUS_QUEUE_DISABLED}
                          ? 9'd0 : queue_read[8:0];
         walk          <= job_q.release_only || failed;
+        down          <= held && !job_q.release_only && !failed;
         stage_free    <= !job_q.release_only && failed;
 
         header_left   <= 6'((job_q.header_len + 9'd7) >> 3);
@@ -395,16 +407,18 @@ module gather
 
       FINISH: begin
         if (!job_q.segment.last || !cpl_valid || cpl_ready) begin
-          fifo_commit     <= !walk && !frame_bad;
-          fifo_discard    <= !walk && frame_bad;
+          fifo_commit     <= !walk && !frame_bad && !down;
+          fifo_discard    <= !walk && frame_bad && !down;
           fifo_commit_len <= 11'(job_q.header_len) + job_q.segment.length;
+          ev_tx_down_drop <= down && !frame_bad;
           if (job_q.segment.last) begin
             cpl_valid  <= 1'b1;
             cpl.queue  <= job_q.queue;
             cpl.cookie <= job_q.cookie;
             cpl.status <= job_q.status != 4'd0 ? job_q.status :
-                          failed_before || frame_bad ? STATUS_PAYLOAD_PARITY : STATUS_OK;
-            cpl.frames <= frames_before + 9'(!walk && !frame_bad);
+                          failed_before || frame_bad ? STATUS_PAYLOAD_PARITY :
+                          down_before || down ? STATUS_PORT_DOWN : STATUS_OK;
+            cpl.frames <= frames_before + 9'(!walk && !frame_bad && !down);
           end
           state <= IDLE;
         end
@@ -433,6 +447,7 @@ module gather
       in_flight         <= '0;
       draining          <= 1'b0;
       ev_payload_parity <= 1'b0;
+      ev_tx_down_drop   <= 1'b0;
     end
   end
 

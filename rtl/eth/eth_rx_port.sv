@@ -18,7 +18,8 @@ module eth_rx_port #(
   output logic [10:0] ev_bytes,
   output logic        ev_ipv4_bad,
   output logic        ev_l4_bad,
-  output logic [4:0]  status
+  output logic [4:0]  status,
+  output logic        held_down
 );
 
   // The core reset is registered once here, as in the transmit port, and kept
@@ -111,7 +112,8 @@ module eth_rx_port #(
     .ev_bytes      (ev_bytes),
     .ev_ipv4_bad   (ev_ipv4_bad),
     .ev_l4_bad     (ev_l4_bad),
-    .status        (status)
+    .status        (status),
+    .held_down     (held_down)
   );
 
 endmodule

@@ -184,14 +184,24 @@ module mac_rx (
   // again, in the same way that a frame is taken only after RX_DV was low.
   always_ff @(posedge clk)
     if (abort) begin
-      inband               <= 4'h0;
       false_carrier        <= 1'b0;
       carrier_false_before <= 1'b1;
     end else begin
-      if (!line_dv && !line_err)
-        inband <= line_data[3:0];
       false_carrier        <= carrier_false && !carrier_false_before;
       carrier_false_before <= carrier_false;
     end
+
+  // The in-band status is followed under abort as well, because a port held
+  // down at another speed must still see when its PHY returns to 1000 Mb/s.
+  // It powers up at zero like the flip-flops, since abort no longer clears it.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] inband_status = 4'h0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (!line_dv && !line_err)
+      inband_status <= line_data[3:0];
+
+  assign inband = inband_status;
 
 endmodule

@@ -5,9 +5,10 @@
 // adds one to the committed-frame count, which crosses to the core as a Gray
 // code while the core's read pointer comes back the same way. The core side
 // streams committed frames, or discards them while accept is low. It also
-// runs the clock-loss detector that aborts the write side when RXC stops,
-// and since RXC may be missing for any length of time, no part of the core
-// side waits for it to leave reset.
+// measures RXC, aborting the write side when the clock stops and holding
+// the port down while RXC or the in-band status is not at gigabit rate.
+// Since RXC may be missing for any length of time, no part of the core side
+// waits for it to leave reset.
 module rx_buffer (
   input  logic        rxc,
   /* verilator lint_off SYMRSVDWORD */
@@ -39,7 +40,8 @@ module rx_buffer (
   output logic [10:0] ev_bytes,
   output logic        ev_ipv4_bad,
   output logic        ev_l4_bad,
-  output logic [4:0]  status
+  output logic [4:0]  status,
+  output logic        held_down
 );
 
   localparam int ADDRESS_BITS = 10;
@@ -54,6 +56,14 @@ module rx_buffer (
   localparam logic [3:0] EVENT_LINK          = 4'd6;
   localparam logic [3:0] EVENT_CLOCK         = 4'd7;
   localparam logic [3:0] EVENT_FALSE_CARRIER = 4'd8;
+
+  // RXC measurement, in core cycles and changes of RXC divided by four
+  localparam int LOSS_GAP        = 128;
+  localparam int RESTART_GAP     = 96;
+  localparam int RESTART_SPAN    = 32;
+  localparam int SLOW_BELOW      = 128;
+  localparam int GIGABIT_FROM    = 160;
+  localparam int GIGABIT_WINDOWS = 4;
 
   typedef logic [ADDRESS_BITS:0] pointer_t;
   typedef logic [COUNT_BITS-1:0] count_t;
@@ -87,8 +97,8 @@ module rx_buffer (
   /* verilator lint_off PROCASSINIT */
   count_t     committed_gray = '0;
   logic [1:0] rxc_divider    = '0;
-  logic       frame_level    = 1'b0;
   logic [3:0] inband_level   = '0;
+  logic       speed_level    = 1'b0;
   /* verilator lint_on PROCASSINIT */
   pointer_t   read_gray;
   logic       core_accept;
@@ -116,10 +126,12 @@ module rx_buffer (
   // Write side, on RXC
 
   // clock and state for the core
+  // speed_level is set while the PHY reports link up at 10 or 100 Mb/s (or
+  // the reserved speed code).
   always_ff @(posedge rxc) begin
     rxc_divider  <= rxc_divider + 1'b1;
-    frame_level  <= in_frame;
     inband_level <= inband;
+    speed_level  <= inband[0] && inband[2:1] != 2'b10;
   end
 
   // space check
@@ -328,13 +340,17 @@ module rx_buffer (
     else
       frame_code = EVENT_KEPT;
 
+  // A frame still open at the first edge of abort is reported cut. When the
+  // abort came from a stopped clock, the core has counted the frame already
+  // and drops this report.
   always_ff @(posedge rxc)
     if (clear) begin
       event_write     <= 1'b0;
       carrier_waiting <= 1'b0;
-    end else if (receiving && frame_end && !abort) begin
+    end else if ((abort && in_frame) || (receiving && frame_end && !abort)) begin
       event_write     <= 1'b1;
-      event_word      <= {frame_code, end_bytes, commit && ipv4_bad, commit && l4_bad};
+      event_word      <= abort ? {EVENT_CLOCK, 11'd0, 2'b00}
+                               : {frame_code, end_bytes, commit && ipv4_bad, commit && l4_bad};
       carrier_waiting <= carrier_waiting || false_carrier;
     end else if (carrier_waiting || false_carrier) begin
       event_write     <= 1'b1;
@@ -425,13 +441,18 @@ module rx_buffer (
   end
 
   // clock-loss detector
-  // RXC's divided toggle changes every 16 ns. Eight core cycles without a
-  // change is a loss, and sixteen changes with no such gap a restart.
+  // RXC divided by four changes every 16 ns at 1000 Mb/s, 80 ns at 100 Mb/s
+  // and 800 ns at 10 Mb/s. A gap of 128 core cycles without a change is a
+  // loss, so every RGMII speed counts as running. A restart needs 16 changes
+  // each within 96 cycles of the one before, and between the two limits the
+  // state holds, so a clock near either one cannot flicker.
   logic       toggle_seen, toggle_last, change, stall;
-  logic [3:0] gap;
+  logic       run_start, restart, restart_gigabit;
+  logic [7:0] gap;
   logic [4:0] changes;
+  logic [5:0] span;
   logic       running, running_next;
-  logic       frame_seen, clock_drop;
+  logic       frame_seen, speed_seen, clock_drop, cut_pending;
   logic [3:0] inband_seen;
 
   cdc_sync toggle_sync (
@@ -442,36 +463,121 @@ module rx_buffer (
 
   cdc_sync #(.WIDTH(5)) state_sync (
     .clk (core_clk),
-    .d   ({inband_level, frame_level}),
+    .d   ({inband_level, in_frame}),
     .q   ({inband_seen, frame_seen})
   );
 
-  assign change       = toggle_seen != toggle_last;
-  assign stall        = !change && gap == 4'd7;
-  assign running_next = !stall && (running || (change && changes == 5'd15));
+  cdc_sync speed_sync (
+    .clk (core_clk),
+    .d   (speed_level),
+    .q   (speed_seen)
+  );
+
+  assign change          = toggle_seen != toggle_last;
+  assign stall           = !change && gap == 8'(LOSS_GAP - 1);
+  assign run_start       = change && (changes == '0 || gap >= 8'(RESTART_GAP));
+  assign restart         = !running && change && !run_start && changes == 5'd15;
+  assign restart_gigabit = span < 6'(RESTART_SPAN);
+  assign running_next    = !stall && (running || restart);
 
   always_ff @(posedge core_clk) begin
     toggle_last <= toggle_seen;
     if (core_rst) begin
-      gap           <= '0;
-      changes       <= '0;
-      running       <= 1'b0;
-      abort_request <= 1'b1;
-      status        <= '0;
+      gap     <= '0;
+      changes <= '0;
+      span    <= '0;
+      running <= 1'b0;
     end else begin
       if (change)
         gap <= '0;
-      else if (gap != 4'd8)
+      else if (gap != 8'(LOSS_GAP))
         gap <= gap + 1'b1;
       if (stall)
         changes <= '0;
+      else if (run_start)
+        changes <= 5'd1;
       else if (change && changes != 5'd16)
         changes <= changes + 1'b1;
-      running       <= running_next;
-      abort_request <= clear_step != 3'd4 || !running_next;
-      status        <= {running ? inband_seen : 4'd0, running};
+      if (run_start)
+        span <= '0;
+      else if (span != '1)
+        span <= span + 1'b1;
+      running <= running_next;
     end
   end
+
+  // speed
+  // The changes are counted over windows of 256 cycles that start when the
+  // clock restarts, about 171 at 125 MHz, 34 at 25 MHz and 3 at 2.5 MHz.
+  // Two slow windows in a row, or a window in which the PHY reported another
+  // speed, hold the port down, and four gigabit windows in a row release it.
+  // One slow window is not enough, because a clock that stops late in a
+  // window makes that window look slow before the loss is seen. A restart
+  // whose 16 changes took more than 32 cycles is held down at once, so a slow
+  // clock is never taken for a gigabit one. Each window is judged from
+  // registers in the first cycle of the next one.
+  logic [7:0] window_cycle, window_changes;
+  logic       window_other, window_end, window_judged;
+  logic       slow_window, gigabit_window;
+  logic       held, held_next, slow_before;
+  logic [1:0] gigabit_run;
+
+  assign window_end     = running && window_cycle == '1;
+  assign slow_window    = window_changes < 8'(SLOW_BELOW);
+  assign gigabit_window = window_changes >= 8'(GIGABIT_FROM) && !window_other;
+
+  always_comb begin
+    held_next = held;
+    if (!running_next)
+      held_next = 1'b0;
+    else if (restart)
+      held_next = !restart_gigabit || speed_seen;
+    else if (window_judged && !held)
+      held_next = window_other || (slow_window && slow_before);
+    else if (window_judged)
+      held_next = !(gigabit_window && gigabit_run == 2'(GIGABIT_WINDOWS - 1));
+  end
+
+  always_ff @(posedge core_clk)
+    if (core_rst || !running) begin
+      window_cycle   <= '0;
+      window_changes <= '0;
+      window_other   <= 1'b0;
+      window_judged  <= 1'b0;
+    end else begin
+      window_cycle  <= window_cycle + 1'b1;
+      window_judged <= window_end;
+      if (window_judged) begin
+        window_changes <= 8'(change);
+        window_other   <= speed_seen;
+      end else begin
+        if (change && window_changes != '1)
+          window_changes <= window_changes + 1'b1;
+        window_other <= window_other || speed_seen;
+      end
+    end
+
+  always_ff @(posedge core_clk)
+    if (core_rst) begin
+      held          <= 1'b0;
+      slow_before   <= 1'b0;
+      gigabit_run   <= '0;
+      abort_request <= 1'b1;
+      status        <= '0;
+    end else begin
+      held <= held_next;
+      if (held_next != held || !running) begin
+        slow_before <= 1'b0;
+        gigabit_run <= '0;
+      end else if (window_judged) begin
+        slow_before <= slow_window;
+        gigabit_run <= gigabit_window ? gigabit_run + 1'b1 : '0;
+      end
+      abort_request <= clear_step != 3'd4 || !running_next || held_next;
+      status        <= {running ? inband_seen : 4'd0, running};
+    end
+
+  assign held_down = held;
 
   // read side
   // Words are fetched ahead into a four-entry output buffer, so the block
@@ -643,22 +749,32 @@ module rx_buffer (
 
   // events to the core
   // The core's own events go ahead of the FIFO's. A link drop comes at most
-  // every second cycle, so a clock-loss drop waits at most one cycle.
-  logic event_valid;
+  // every second cycle, so a clock-loss drop waits at most one cycle. The
+  // write side's report of the frame that a stopped clock cut arrives when
+  // RXC returns, within its first few edges and long before the restart, and
+  // is dropped because the core counted that frame at the loss.
+  logic event_valid, loss_cut, fifo_repeat;
 
-  assign fifo_take = !link_drop && !clock_drop;
-  assign ev_valid  = event_valid && !core_rst;
+  assign loss_cut    = running && stall && frame_seen && !held;
+  assign fifo_repeat = cut_pending && fifo_word[EVENT_BITS-1 -: 4] == EVENT_CLOCK;
+  assign fifo_take   = !link_drop && !clock_drop;
+  assign ev_valid    = event_valid && !core_rst;
 
   always_ff @(posedge core_clk)
     if (core_rst) begin
       clock_drop  <= 1'b0;
+      cut_pending <= 1'b0;
       event_valid <= 1'b0;
     end else begin
-      if (running && stall && frame_seen)
+      if (loss_cut)
         clock_drop <= 1'b1;
       else if (!link_drop)
         clock_drop <= 1'b0;
-      event_valid <= link_drop || clock_drop || fifo_valid;
+      if (loss_cut)
+        cut_pending <= 1'b1;
+      else if (restart || (fifo_valid && fifo_take && fifo_repeat))
+        cut_pending <= 1'b0;
+      event_valid <= link_drop || clock_drop || (fifo_valid && !fifo_repeat);
       if (link_drop)
         {ev_code, ev_bytes, ev_ipv4_bad, ev_l4_bad} <= {EVENT_LINK, 11'd0, 2'b00};
       else if (clock_drop)

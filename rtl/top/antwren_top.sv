@@ -96,6 +96,7 @@ module antwren_top #(
   logic [3:0][3:0]  rx_ev_code;
   logic [3:0][10:0] rx_ev_bytes;
   logic [3:0][4:0]  rx_status;
+  logic [3:0]       rx_held_down;
   logic             mdio_out, mdio_oe;
 
   core_top #(.VARIANT_B(VARIANT_B)) core (
@@ -140,6 +141,7 @@ module antwren_top #(
     .rx_ev_ipv4_bad  (rx_ev_ipv4_bad),
     .rx_ev_l4_bad    (rx_ev_l4_bad),
     .rx_status       (rx_status),
+    .rx_held_down    (rx_held_down),
     .mdc             (mdc),
     .mdio_out        (mdio_out),
     .mdio_oe         (mdio_oe),
@@ -183,7 +185,8 @@ module antwren_top #(
       .ev_bytes     (rx_ev_bytes[p]),
       .ev_ipv4_bad  (rx_ev_ipv4_bad[p]),
       .ev_l4_bad    (rx_ev_l4_bad[p]),
-      .status       (rx_status[p])
+      .status       (rx_status[p]),
+      .held_down    (rx_held_down[p])
     );
   end
 

@@ -9,6 +9,7 @@ module gather_tb;
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic flush = 1'b0;
+  logic held_down = 1'b0;
   always #5 clk = !clk;
 
   // scheduler side
@@ -61,7 +62,7 @@ module gather_tb;
   logic         cpl_valid;
   logic         cpl_ready = 1'b0;
   completion_t  cpl;
-  logic         ev_template_parity, ev_payload_parity;
+  logic         ev_template_parity, ev_payload_parity, ev_tx_down_drop;
 
   header_builder #(.VARIANT_B(VARIANT_B)) builder (
     .clk, .rst, .flush, .job_valid, .job_ready, .job,
@@ -83,14 +84,14 @@ module gather_tb;
   );
 
   gather gather_unit (
-    .clk, .rst, .flush, .gjob_valid, .gjob_ready, .gjob, .stage_rd_addr, .stage_rd_data,
+    .clk, .rst, .flush, .held_down, .gjob_valid, .gjob_ready, .gjob, .stage_rd_addr, .stage_rd_data,
     .stage_free,
     .rd_valid(gather_rd_valid), .rd_accept(gather_rd_accept), .rd_cell(gather_rd_cell),
     .rd_word(gather_rd_word), .rdr_valid(gather_rdr_valid), .rdr_data(gather_rdr_data),
     .rdr_parity_ok(gather_rdr_parity_ok), .rdr_next(gather_rdr_next),
     .rel_valid(gather_rel_valid), .rel_ready(gather_rel_ready), .rel_cell(gather_rel_cell),
     .fifo_wr_valid, .fifo_wr_ready, .fifo_wr_data, .fifo_commit, .fifo_commit_len, .fifo_discard,
-    .cpl_valid, .cpl_ready, .cpl, .ev_payload_parity
+    .cpl_valid, .cpl_ready, .cpl, .ev_payload_parity, .ev_tx_down_drop
   );
 
   cell_store_model #(.LATENCY(LATENCY)) store (
@@ -107,7 +108,7 @@ module gather_tb;
   } expect_t;
 
   expect_t     expected[$];
-  completion_t expected_completions[$];
+  int          expected_completions[$];   // send ids
   logic [63:0] words[$];
   longint      cycle;
   longint      commits[$];
@@ -115,6 +116,8 @@ module gather_tb;
   int          frames_checked, discards_seen, completions_checked;
   int          template_events, payload_events;
   int          expected_template_events, expected_payload_events;
+  int          down_drops, expected_down_drops;
+  int          down_frames [int];         // frames of a send discarded at the held-down port
   bit          flushing;
 
   logic job_taken;
@@ -205,7 +208,7 @@ module gather_tb;
           fail($sformatf("completion for queue %0d that was not expected", cpl.queue));
         else begin
           completion_t c;
-          c = expected_completions.pop_front();
+          c = gather_completion(sends_by_id[expected_completions.pop_front()]);
           if (cpl != c)
             fail($sformatf("completion queue %0d cookie %04x status %0d frames %0d, expected queue %0d cookie %04x status %0d frames %0d",
                            cpl.queue, cpl.cookie, cpl.status, cpl.frames,
@@ -217,7 +220,57 @@ module gather_tb;
         template_events++;
       if (ev_payload_parity)
         payload_events++;
+      if (ev_tx_down_drop)
+        down_drops++;
     end
+  end
+
+  // Held down: a frame whose job the gather takes while held_down is high is
+  // read, checked and released but never written. The frame of a payload
+  // parity error is not counted as discarded, and the status of a parity
+  // error wins over that of a held-down port.
+  function automatic completion_t gather_completion(input Send s);
+    completion_t c;
+    int          down;
+    c    = completion(s);
+    down = down_frames.exists(s.id) ? down_frames[s.id] : 0;
+    c.frames = c.frames - 9'(down);
+    if (c.status == STATUS_OK && down != 0)
+      c.status = 4'd6;
+    return c;
+  endfunction
+
+  always @(posedge clk)
+    if (!rst && gjob_valid && gjob_ready && held_down && !gjob.release_only) begin
+      int  found, id;
+      Send s;
+      found = -1;
+      for (int i = 0; i < expected.size() && found < 0; i++) begin
+        s = sends_by_id[expected[i].send_id];
+        if (16'(s.cookie) == gjob.cookie && queue_t'(s.queue) == gjob.queue &&
+            expected[i].segment == int'(gjob.segment.index))
+          found = i;
+      end
+      if (found >= 0) begin
+        id = expected[found].send_id;
+        if (expected[found].outcome == OUT_FRAME) begin
+          expected_down_drops++;
+          down_frames[id] = down_frames.exists(id) ? down_frames[id] + 1 : 1;
+        end
+        expected.delete(found);
+      end
+    end
+
+  // held_down: 0 low, 1 high, 2 changing at random
+  int held_mode = 0;
+
+  initial forever begin
+    @(negedge clk);
+    if (held_mode == 2) begin
+      held_down <= !held_down;
+      repeat (int'($urandom_range(held_down ? 1500 : 600))) @(negedge clk);
+    end else
+      held_down <= held_mode == 1;
   end
 
   // Jobs in plan order, ready sampled at the falling edge. A lazy job writes its segment's payload only when
@@ -250,7 +303,7 @@ module gather_tb;
         if (outcome(s, p.segment) != OUT_NONE)
           expected.push_back('{p.send_id, p.segment, outcome(s, p.segment)});
         if (p.segment == s.segments - 1)
-          expected_completions.push_back(completion(s));
+          expected_completions.push_back(s.id);
         if (int'($urandom_range(99)) >= ready_percent)
           repeat (int'($urandom_range(40))) @(negedge clk);
       end
@@ -281,8 +334,11 @@ module gather_tb;
       fail($sformatf("%s: parity events %0d template and %0d payload, expected %0d and %0d",
                      phase, template_events, payload_events, expected_template_events,
                      expected_payload_events));
-    $display("%0t %s done: %0d frames, %0d discards, %0d completions, %0d errors", $time, phase,
-             frames_checked, discards_seen, completions_checked, errors);
+    if (down_drops != expected_down_drops)
+      fail($sformatf("%s: %0d frames discarded at the held-down port, expected %0d", phase,
+                     down_drops, expected_down_drops));
+    $display("%0t %s done: %0d frames, %0d discards, %0d held-down discards, %0d completions, %0d errors",
+             $time, phase, frames_checked, discards_seen, down_drops, completions_checked, errors);
   endtask
 
   // flush at a random point of the batch, then check that nothing of it remains
@@ -427,6 +483,41 @@ module gather_tb;
     batch.push_back(invalid_send(5, STATUS_QUEUE_DISABLED));
     schedule(batch);
     wait_idle("invalid sends");
+
+    // held down throughout: every frame read, checked and released, none written
+    held_mode = 1;
+    batch.delete();
+    for (int i = 0; i < 6; i++)
+      batch.push_back(random_send(i, VARIANT_B && i % 2 == 0, 4));
+    s = random_send(6, 1'b0, 4);
+    flip_payload(s, s.segments - 1);
+    expected_payload_events++;
+    batch.push_back(s);
+    s = random_send(7, VARIANT_B, 3);
+    flip_template(s);
+    expected_template_events++;
+    batch.push_back(s);
+    batch.push_back(invalid_send(8, STATUS_INVALID));
+    schedule(batch);
+    wait_idle("held down");
+
+    // held down on and off, so that sends straddle the changes
+    held_mode = 2;
+    for (int round = 0; round < 3; round++) begin
+      batch.delete();
+      for (int i = 0; i < 10; i++) begin
+        s = random_send(i, VARIANT_B && i % 3 == 0, 6);
+        if (i == 4) begin
+          flip_payload(s, s.segments / 2);
+          expected_payload_events++;
+        end
+        batch.push_back(s);
+      end
+      schedule(batch);
+      wait_idle($sformatf("held down on and off %0d", round));
+    end
+    held_mode = 0;
+    repeat (4) @(negedge clk);
 
     if (VARIANT_B) begin
       batch.delete();

@@ -18,7 +18,7 @@ MODEL   := $(addprefix $(REPO)/refmodel/,arithmetic.cpp checkers.cpp segment.cpp
 SIM := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
        -I$(HERE) -y $(RTL)/common -y $(RTL)/core -y $(RTL)/eth -CFLAGS -I$(REPO)/refmodel -CFLAGS -std=c++17
 
-TESTS := mac_parse port steer forward mdio
+TESTS := mac_parse port speed steer forward mdio
 
 .PHONY: all test $(addprefix test-,$(TESTS)) faults clean
 .SECONDARY:
@@ -32,6 +32,11 @@ $(BUILD)/mac_parse/tb: mac_parse_tb.sv rx_dpi.svh $(MODEL) $(MAC)
 $(BUILD)/port/tb: port_tb.sv rx_dpi.svh $(MODEL) $(COMMON) $(PORT)
 	@mkdir -p $(@D)
 	$(SIM) --top-module port_tb -Mdir $(@D) -o tb $(PRIMS) $(COMMON) $(PORT) port_tb.sv $(MODEL) \
+	  > $(@D).log 2>&1 || (tail -30 $(@D).log; false)
+
+$(BUILD)/speed/tb: speed_tb.sv $(COMMON) $(PORT)
+	@mkdir -p $(@D)
+	$(SIM) --top-module speed_tb -Mdir $(@D) -o tb $(PRIMS) $(COMMON) $(PORT) speed_tb.sv \
 	  > $(@D).log 2>&1 || (tail -30 $(@D).log; false)
 
 $(BUILD)/steer/tb: steer_tb.sv $(MODEL) $(COMMON) $(RTL)/core/rx_steer.sv
@@ -66,6 +71,9 @@ test-mac_parse: $(BUILD)/mac_parse/tb
 
 test-port: $(BUILD)/port/tb
 	$(call run,port,+seed=$(SEED))
+
+test-speed: $(BUILD)/speed/tb
+	$(call run,speed,+seed=$(SEED))
 
 test-steer: $(BUILD)/steer/tb
 	$(call run,steer,+seed=$(SEED) +vectors=$(REPO)/tests/cases/toeplitz.txt)

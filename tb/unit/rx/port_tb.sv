@@ -35,7 +35,7 @@ module port_tb;
   bit         rxc_enable = 1'b0;
   real        rxc_ppm = 70.0;
   real        rxc_shift = 0.0;
-  logic [3:0] status_nibble = 4'b1011;
+  logic [3:0] status_nibble = 4'b1101;   // link up, 1000 Mb/s, full duplex
   int unsigned symbol_queue[$];   // [9] RX_ER, [8] RX_DV, [7:0] data
   longint     symbols_sent = 0;     // taken from the queue
   longint     symbols_queued = 0;
@@ -91,8 +91,14 @@ module port_tb;
   logic [3:0]  ev_code;
   logic [10:0] ev_bytes;
   logic [4:0]  status;
+  logic        held_down;
 
   eth_rx_port #(.PORT(PORT)) dut (.*);
+
+  // RXC stays at gigabit rate within 160 ppm, so the port is never held down
+  always @(posedge core_clk)
+    if (!core_rst && held_down)
+      check(1'b0, "port held down with RXC at 125 MHz");
 
   // expectations
   typedef struct {
