@@ -330,6 +330,13 @@ sends) and its time limits eight times longer.
        fast. ID, VERSION and STATUS.
      - Interface, Training
      - short
+   * - ``build_id``
+     - ID, VERSION and BUILD_ID, which must hold the first 32 bits of the
+       commit that the runner passes as ``+build_id`` (``git rev-parse HEAD``
+       of the tree). Without the plusarg the test fails. A write to BUILD_ID
+       is ignored.
+     - Interface, Register map
+     - short
    * - ``register_access``
      - SCRATCH patterns, undefined and read-only addresses, 48 requests past
        the 8 slots kept in link order, a queue configuration.
@@ -386,8 +393,8 @@ sends) and its time limits eight times longer.
      - Host's forwarded clock stopped for 3 us, then the host restarting
        training, each in mid-traffic with random frames received on all
        four ports. Registers kept, no state reset, the first packet after
-       link-up is a read, sends and received frames resume, receive counters
-       consistent across both losses.
+       link-up is a read, sends and received frames resume, and every port's
+       receive counters are exact across both losses, as in ``lock_loss``.
      - R6, Resets
      - short
    * - ``link_pll_unlock``
@@ -408,8 +415,25 @@ sends) and its time limits eight times longer.
      - Host restarts training with frames in the transmit FIFOs and segments
        in the gathers, and frames being received. Frames keep leaving the
        FIFOs after the cut, the link is up within 1 ms of alignment, traffic
-       resumes in both directions, 512 cells.
+       resumes in both directions, 512 cells. Every good frame is delivered,
+       lost on the link (its last packet had gone to the link, which a
+       monitor on the arbiter's output reports) or counted in RX_LINK_DROPS,
+       exactly on every port. RX_FRAMES is exact too unless a dropped frame
+       started within 5 us of a link edge, where the card and the host see
+       the edge at different times.
      - R8, D2
+     - short
+   * - ``lock_loss_rx_in_core``
+     - The host holds its acknowledgements, so the card's replay buffer fills
+       and the link stops taking packets in the middle of a frame of one
+       port, while frames of the other ports wait in their steering units
+       and buffers. The link is cut with no frame at the pins, and a frame
+       of the round's port must be half passed to the link. One round per
+       port with 1,514-byte frames, whose tail is still in the port's buffer,
+       and one with frames of one packet (60 to 108 bytes), which can sit
+       whole in the forwarder and the arbiter. RX_FRAMES and RX_LINK_DROPS
+       of every port exact. Full: eight more rounds of 200 to 1,199 bytes.
+     - Interface, Receive counters; B10
      - short
    * - ``lost_control``
      - One host control packet in three dropped, then one in five with a
@@ -477,6 +501,26 @@ sends) and its time limits eight times longer.
        completes whole, and new sends on queues 0, 1 and 8 complete. Not in
        the self-test set, whose card has no shared store.
      - Interface, Completions (status 5)
+     - short
+   * - ``descriptor_no_cell``
+     - The host overdraws port 0 with paused 64 KB sends that wait behind an
+       open send of queue 0, releasing their packets no faster than cells
+       come free, until the store is empty. A send of queue 1 then leaves,
+       and the store's ports must show no free cell until its descriptor is
+       decided (a measured latency later, three tries). It completes with
+       status 5 and no frame after the earlier send of queue 1, no cell is
+       taken for its payload, DROPPED_PACKETS rises by one for every send
+       that ends with status 5, and ERROR bit 3 is set. Paused sends of
+       ports 1 to 3, the filling sends and the queue's next send complete
+       whole.
+     - Interface, Completions (status 5); B9
+     - short
+   * - ``template_cell_refusal``
+     - As ``descriptor_no_cell`` with one free cell: the descriptor takes it
+       and its first payload packet finds none, which the store's ports must
+       show, so the send closes on its template cell with status 5 and no
+       frame, and the template cell is freed.
+     - Specification, credit overrun
      - short
    * - ``full_window_ack``
      - Card control packets lost while the host fills its window of 128,
@@ -558,6 +602,21 @@ sends) and its time limits eight times longer.
        ERROR bit 4, MDIO_COMMAND unchanged, one transaction), MDIO_STATUS
        busy and read data. The model's timing checks run throughout.
      - MDIO
+     - short
+   * - ``port_speed``
+     - Port 1's PHY moves to 100 Mb/s (RXC at 25 MHz, in-band status 100 Mb/s)
+       and port 2's to 10 Mb/s (2.5 MHz) while ports 0 and 3 carry traffic at
+       1000 Mb/s, and PORT_STATUS of every port is read back to back
+       throughout. Bit 0 never clears, bit 5 rises once on ports 1 and 2
+       within 50 us and never elsewhere, and SPEED_FAULTS counts one. Frames
+       played on the slow ports (good, bad FCS, RX_ER) are neither kept nor
+       counted. A paused send of port 1 completes with status 6 and the two
+       frames that left before, new sends of ports 1 and 2 with status 6 and
+       no frame, and TX_DOWN_DROPS counts every frame discarded while
+       TX_FRAMES and TX_BYTES stay. Back at 1000 Mb/s bit 5 clears within
+       200 us and both ports receive and send as before. Interface gives no
+       entry or exit time yet, so the 50 and 200 us limits are the test's.
+     - Interface, Port speed; B11
      - short
    * - ``rxc_stop``
      - Host buffers held, two whole frames wait in port 1's buffer, RXC

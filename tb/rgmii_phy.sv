@@ -21,6 +21,14 @@ module rgmii_phy #(
   bit  rx_running = 1'b0;
   int  pauses = 0;
 
+  // Link speed in Mb/s, which a test may set to 100 or 10. RXC then runs
+  // at 25 or 2.5 MHz, and a byte takes two cycles, low nibble first, with
+  // each nibble on both edges.
+  int  speed = 1000;
+  int  speed_applied = 1000;
+
+  import "DPI-C" function void tb_phy_speed(input int port, input int mbps);
+
   // Receive. The host side gives one byte per RXC cycle: low nibble and
   // RX_DV for the rising edge, high nibble and RX_DV xor RX_ER for the
   // falling edge. The PHY delays RXC by a quarter period (RGMII-ID), so
@@ -55,8 +63,34 @@ module rgmii_phy #(
         edge_time = $realtime;
       end
       rx_running = 1'b1;
+      if (speed != speed_applied) begin
+        if (speed != 1000 && speed != 100 && speed != 10)
+          tb_fail($sformatf("port %0d: PHY speed %0d Mb/s is not modelled", PORT, speed));
+        speed_applied = speed;
+        tb_phy_speed(PORT, speed);
+      end
       code = tb_phy_rx_cycle(PORT, $realtime);
       quarter = 2000.0 / (1.0 + (ppm + drift_ppm * $sin(6.283185307 * edge_time / (drift_period_us * 1.0e6))) * 1.0e-6);
+      if (speed_applied != 1000) quarter *= speed_applied == 100 ? 5.0 : 50.0;
+
+      // below 1000 Mb/s a whole cycle of the low nibble goes first, and the
+      // cycle after it carries the high nibble on both edges
+      if (speed_applied != 1000) begin
+        rxd = code[3:0];
+        rx_ctl = code[8];
+        edge_time += quarter;
+        #(edge_time - $realtime);
+        rxc = 1'b1;
+        edge_time += quarter;
+        #(edge_time - $realtime);
+        rx_ctl = code[8] ^ code[9];
+        edge_time += quarter;
+        #(edge_time - $realtime);
+        rxc = 1'b0;
+        edge_time += quarter;
+        #(edge_time - $realtime);
+        code[3:0] = code[7:4];
+      end
 
       rxd = code[3:0];
       rx_ctl = code[8];

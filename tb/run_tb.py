@@ -49,6 +49,11 @@ TESTS = [
     ("ack_during_replay", "short full", "AB", "", 1500),
     ("segment_512", "short full", "AB", "", 4000),
     ("link_pll_unlock", "short full", "AB", "", 4000),
+    ("descriptor_no_cell", "short full", "AB", "", 8000),
+    ("template_cell_refusal", "short full", "AB", "", 8000),
+    ("lock_loss_rx_in_core", "short full", "AB", "", 5000),
+    ("port_speed", "short full", "AB", "", 3000),
+    ("build_id", "short full", "AB", "", 600),
     ("rx_frames", "short full", "AB", "", 1500),
     ("rx_errors", "short full", "AB", "", 1500),
     ("rx_checksums", "short full", "AB", "", 1500),
@@ -66,8 +71,10 @@ TESTS = [
     ("rate_receive_small", "rate", "AB", "+phy_drift_ppm=100", 12000),
 ]
 
-# The behavioural card has no shared cell store that a host could run out of.
-SELFTEST_SKIP = {"credit_overrun"}
+# The behavioural card has no shared cell store that a host could run out of,
+# no link boundary to watch, no speed detector and no BUILD_ID.
+SELFTEST_SKIP = {"credit_overrun", "descriptor_no_cell", "template_cell_refusal", "lock_loss_rx_in_core",
+                 "port_speed", "build_id"}
 
 # short tests run on the synthesized netlist
 SMOKE = ["link_training", "register_access", "send_a_short", "send_b_short"]
@@ -116,6 +123,16 @@ def tb_sources(selftest, netlist=False):
         names += ["cell_monitor.sv", "coalescing_monitor.sv"]
     names.append("tb_top.sv")
     return [ROOT / "tb" / n for n in names]
+
+
+def head_commit():
+    """The commit the tree is built from, which BUILD_ID must carry."""
+    try:
+        head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"], capture_output=True, text=True,
+                              check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return None
+    return head if re.fullmatch(r"[0-9a-f]{40}", head) else None
 
 
 def run(command, log, cwd=None, timeout=None):
@@ -478,6 +495,8 @@ def main():
             print(f"build of {name} failed, see {build / ('build_' + name + '.log')}")
     print(f"build finished in {time.time() - started:.0f} s")
 
+    # without a commit the build_id test finds no plusarg and fails
+    head = head_commit()
     jobs = []
     for variant in variants:
         for name, sets, allowed, plusargs, limit_us in TESTS:
@@ -498,6 +517,8 @@ def main():
             # a full-set test named in a self-test run keeps its full size
             run_full = full or (selftest and sets.split() == ["full"])
             extra = plusargs + (" +full" if run_full else "") + f" +seed={options.seed} {options.plusargs}"
+            if head:
+                extra += f" +build_id={head}"
             if options.trace:
                 extra += " +trace"
             if options.coverage:

@@ -101,5 +101,6 @@ module tb_top;
   );
 
   `include "tests.svh"
+  `include "tests_release.svh"
 
 endmodule

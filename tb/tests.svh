@@ -1108,6 +1108,8 @@ initial begin
       tb_set("tx_data_every", every);
     end
   end
+  if (is_release_test(test_name)) run_release_test(test_name);
+  else
   case (test_name)
     "link_training":         test_link_training();
     "register_access":       test_register_access();

@@ -26,6 +26,8 @@ tb::Injection injection_kind(double value) {
 
 }  // namespace
 
+tb::Host* tb::current_host() { return host; }
+
 extern "C" {
 
 void tb_init(int variant_b, int seed, const char* test) {

@@ -643,8 +643,12 @@ void Host::completion(const Packet& packet) {
               std::to_string(n));
     if ((status == 1 || status == 3 || status == 4) && frames != 0)
         error("send with status " + std::to_string(status) + " reports " + std::to_string(frames) + " frames");
-    if ((status == 2 || status == 5) && frames >= std::max(n, 1u))
+    // a send closed early, or with a frame discarded, cannot report all its frames
+    if ((status == 2 || status == 5 || status == 6) && frames >= std::max(n, 1u))
         error("completion with status " + std::to_string(status) + " reports all " + std::to_string(frames) + " frames");
+    if (send.expected_frames >= 0 && frames != static_cast<unsigned>(send.expected_frames))
+        error("send " + std::to_string(send.id) + " completed with status " + std::to_string(status) + " and " +
+              std::to_string(frames) + " frames, expected " + std::to_string(send.expected_frames));
     if (send.received > frames)
         error("send " + std::to_string(send.id) + " has " + std::to_string(send.received) +
               " frames on the wire but its completion says " + std::to_string(frames));
@@ -811,7 +815,7 @@ void Host::frame(unsigned port, const Bytes& wire, unsigned gap_bytes, bool tx_e
         error(where + "extra frame " + std::to_string(index) + " of send " + std::to_string(id));
         return;
     }
-    if (send.completed && (send.completion_status == 2 || send.completion_status == 5) &&
+    if (send.completed && (send.completion_status == 2 || send.completion_status == 5 || send.completion_status == 6) &&
         index >= send.completion_frames)
         error(where + "frame after the completion of dropped send " + std::to_string(id));
 

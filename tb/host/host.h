@@ -7,6 +7,7 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -42,6 +43,7 @@ struct SendRecord {
     unsigned expected_status = 0;
     bool parity_expected = false;         // status 1 or 2 and a prefix of the frames
     bool overrun_allowed = false;         // posted while the host ignores a port's cell credit
+    int expected_frames = -1;             // frame count the completion must give, when a test knows it
     unsigned received = 0;
     unsigned hold_after = ~0u;            // payload packets to send before pausing
     bool descriptor_sent = false;
@@ -117,6 +119,10 @@ struct RxCounts {
     std::uint64_t outages = 0;   // losses of lock since the mark
     std::uint64_t cut = 0;       // frames the host saw cut by a loss of lock
     bool full_window = false;    // buffer-full drops allowed since the mark
+    std::uint64_t lost = 0, lost_bytes = 0, lost_ipv4_bad = 0, lost_l4_bad = 0;   // passed to the link, never arrived
+    std::uint64_t down = 0, down_bytes = 0, down_ipv4_bad = 0, down_l4_bad = 0;   // dropped, arrived while the link was down
+    std::uint64_t maybe = 0, maybe_bytes = 0, maybe_ipv4_bad = 0, maybe_l4_bad = 0;  // dropped, arrived near a link edge
+    std::uint64_t held = 0;      // played while the PHY was not at 1000 Mb/s
 };
 
 // RSS_KEY and INDIRECTION as written, one entry per register write
@@ -168,6 +174,16 @@ public:
     double rx_value(const std::string& name, unsigned port) const;
     void rx_full_drops(bool allowed);
     void rx_rate_report(double minimum_fraction);
+
+    // port speed, the link boundary and per-send expectations
+    void rx_speed(unsigned port, unsigned mbps);
+    bool rx_held_down(unsigned port);
+    void rx_link_boundary() { rx_boundary_ = true; }
+    void rx_passed(unsigned port, std::uint32_t number);
+    double rx_boundary_value(const std::string& name, unsigned port) const;
+    void expect_status(std::uint32_t send_id, unsigned status, int frames);
+    double send_value(std::uint32_t send_id, const std::string& name) const;
+    unsigned status_count(unsigned status) const;
 
     // tests
     std::uint32_t register_write(std::uint16_t address, std::uint32_t data);
@@ -246,6 +262,7 @@ private:
                         double first_ns);
     bool rx_droppable(const RxExpected& frame) const;
     void rx_drop(unsigned port, const RxExpected& frame);
+    unsigned rx_arrived_down(const RxExpected& frame) const;
     void rx_steering_write(std::uint32_t op, std::uint16_t address, std::uint32_t data);
     void rx_final_check();
 
@@ -307,6 +324,14 @@ private:
     double rx_first_delivery_ns_[4] = {-1.0, -1.0, -1.0, -1.0};
     double rx_last_delivery_port_ns_[4] = {};
     unsigned credit_broken_ = 0;          // ports whose cell credit the host has ever ignored
+    unsigned rx_speed_[4] = {1000, 1000, 1000, 1000};
+    bool rx_boundary_ = false;            // a monitor reports frames passed to the card's link
+    std::set<std::uint32_t> rx_passed_[4];
+    std::uint64_t rx_passed_count_[4] = {};
+    std::uint64_t rx_passed_mark_[4] = {};
 };
+
+// the host of the running test, for DPI entry points outside dpi.cpp
+Host* current_host();
 
 }  // namespace tb

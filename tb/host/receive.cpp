@@ -48,6 +48,11 @@ const char* const counter_names[12] = {
 constexpr unsigned preamble_positions = 8;
 constexpr double link_margin_ns = 2000.0;
 
+// The card sees the link go down and come up at other times than the host
+// does, so a dropped frame that started this close to an edge may or may
+// not have been kept first.
+constexpr double link_edge_ns = 5000.0;
+
 unsigned idle_code(unsigned inband) { return (inband & 0xFu) * 0x11u; }
 
 std::uint32_t marker_number(const Bytes& frame) {
@@ -333,6 +338,7 @@ unsigned Host::rx_cycle(unsigned port, double now) {
 // RX_ER first, then the reference model's runt, FCS and length checks.
 void Host::rx_frame_ended(unsigned port, const RxItem& item, double now) {
     RxCounts& counts = rx_counts_[port];
+    if (rx_held_down(port)) return;
     if (item.error_at >= 0) {
         ++counts.code;
         return;
@@ -439,10 +445,33 @@ void Host::rx_drop(unsigned port, const RxExpected& frame) {
         ++counts.vanished;
         return;
     }
-    ++counts.dropped;
-    counts.dropped_bytes += frame.frame.size();
-    counts.dropped_ipv4_bad += frame.ipv4_bad;
-    counts.dropped_l4_bad += frame.l4_bad;
+    auto add = [&frame](std::uint64_t& frames, std::uint64_t& bytes, std::uint64_t& ipv4_bad, std::uint64_t& l4_bad) {
+        ++frames;
+        bytes += frame.frame.size();
+        ipv4_bad += frame.ipv4_bad;
+        l4_bad += frame.l4_bad;
+    };
+    // its last packet went to the link, so the card no longer counts it
+    if (rx_passed_[port].count(static_cast<std::uint32_t>(frame.number))) {
+        add(counts.lost, counts.lost_bytes, counts.lost_ipv4_bad, counts.lost_l4_bad);
+        return;
+    }
+    add(counts.dropped, counts.dropped_bytes, counts.dropped_ipv4_bad, counts.dropped_l4_bad);
+    unsigned down = rx_arrived_down(frame);
+    if (down == 2) add(counts.down, counts.down_bytes, counts.down_ipv4_bad, counts.down_l4_bad);
+    if (down == 1) add(counts.maybe, counts.maybe_bytes, counts.maybe_ipv4_bad, counts.maybe_l4_bad);
+}
+
+// 2 when the frame started while the card's link was certainly down, 1 when
+// it started close enough to an edge to be in doubt, 0 otherwise
+unsigned Host::rx_arrived_down(const RxExpected& frame) const {
+    unsigned verdict = 0;
+    for (const auto& [down, up] : link_outages_) {
+        double back = up < 0.0 ? now_ns + link_edge_ns : up;
+        if (frame.start_ns >= down + link_edge_ns && frame.start_ns <= back - link_edge_ns) return 2;
+        if (frame.start_ns >= down - link_edge_ns && frame.start_ns <= back + link_margin_ns) verdict = 1;
+    }
+    return verdict;
 }
 
 // The frame must be the next one of its port, or follow frames that could
@@ -590,6 +619,7 @@ void Host::rx_counters(bool check) {
             rx_counts_[port] = RxCounts();
             rx_counts_[port].link_event = !link.up();
             rx_counts_[port].full_window = window_open;
+            rx_passed_mark_[port] = rx_passed_count_[port];
         }
         return;
     }
@@ -614,44 +644,65 @@ void Host::rx_counters(bool check) {
         expect(11, c.false_carrier);
         if (!full) expect(6, 0);
         if (!link_event) expect(7, 0);
-        // Every good frame is delivered, dropped for a full buffer or
-        // dropped for the link, and a kept frame that the link drops is
-        // also in RX_FRAMES. A frame whose packets were on the link when
-        // lock was lost may be counted in none of them: one that the host
-        // saw cut, or one in flight at each loss.
+
+        // Every good frame is delivered, lost on the link (its last packet
+        // had gone to the link when lock was lost), or dropped and counted
+        // in RX_FULL_DROPS or RX_LINK_DROPS.
         std::uint64_t good = c.good - c.vanished;
-        std::uint64_t accounted = c.delivered + change[6] + change[7];
-        std::uint64_t in_flight = accounted <= good ? good - accounted : 0;
-        if (accounted > good || in_flight > c.cut + c.outages)
-            error(where + "delivered " + std::to_string(c.delivered) + " + RX_FULL_DROPS " +
-                  std::to_string(change[6]) + " + RX_LINK_DROPS " + std::to_string(change[7]) + " is not the " +
-                  std::to_string(good) + " good frames sent" +
-                  (c.outages ? " (allowing " + std::to_string(c.cut + c.outages) + " lost on the link)" : ""));
-        std::uint64_t kept_then_lost = change[0] >= c.delivered ? change[0] - c.delivered : 0;
-        if (change[0] < c.delivered || kept_then_lost > change[7] + in_flight)
-            error(where + "RX_FRAMES rose by " + std::to_string(change[0]) + " with " + std::to_string(c.delivered) +
-                  " delivered and " + std::to_string(change[7]) + " link drops");
-        if (kept_then_lost == 0) {
-            expect(1, c.delivered_bytes);
-            expect(9, c.delivered_ipv4_bad);
-            expect(10, c.delivered_l4_bad);
+        std::uint64_t accounted = c.delivered + c.lost + change[6] + change[7];
+        if (accounted != good)
+            error(where + "delivered " + std::to_string(c.delivered) + " + lost on the link " +
+                  std::to_string(c.lost) + " + RX_FULL_DROPS " + std::to_string(change[6]) + " + RX_LINK_DROPS " +
+                  std::to_string(change[7]) + " is not the " + std::to_string(good) + " good frames sent" +
+                  (rx_boundary_ ? "" : " (this build has no link boundary monitor, so a frame lost on the link "
+                                       "counts as dropped)"));
+        std::uint64_t passed = rx_passed_count_[port] - rx_passed_mark_[port];
+        if (rx_boundary_ && c.delivered > 0 && passed == 0)
+            error(where + "the link boundary monitor saw none of the " + std::to_string(c.delivered) +
+                  " frames delivered");
+
+        // A kept frame stays in RX_FRAMES whatever becomes of it, and one that
+        // arrived while the link was down never enters it. Only frames that
+        // started near a link edge leave the split in doubt, and with a
+        // buffer-full window as well only the sum above is exact.
+        auto kept = [&](unsigned k, std::uint64_t delivered, std::uint64_t lost, std::uint64_t dropped,
+                        std::uint64_t down, std::uint64_t maybe, std::uint64_t full_dropped) {
+            std::int64_t base = static_cast<std::int64_t>(delivered + lost);
+            std::int64_t high = base + static_cast<std::int64_t>(dropped) - static_cast<std::int64_t>(down) -
+                                static_cast<std::int64_t>(full_dropped);
+            std::int64_t low = high - static_cast<std::int64_t>(maybe);
+            if (full && link_event) {
+                low = base;
+                high = base + static_cast<std::int64_t>(dropped);
+            }
+            std::int64_t value = static_cast<std::int64_t>(change[k]);
+            if (low == high && value != low)
+                error(where + counter_names[k] + " rose by " + std::to_string(value) + ", expected " +
+                      std::to_string(low));
+            else if (value < low || value > high)
+                error(where + counter_names[k] + " rose by " + std::to_string(value) + ", expected " +
+                      std::to_string(low) + " to " + std::to_string(high));
+        };
+        std::uint64_t full_frames = full ? change[6] : 0;
+        kept(0, c.delivered, c.lost, c.dropped, c.down, c.maybe, full_frames);
+        if (link_event) {
+            kept(1, c.delivered_bytes, c.lost_bytes, c.dropped_bytes, c.down_bytes, c.maybe_bytes, 0);
+            kept(9, c.delivered_ipv4_bad, c.lost_ipv4_bad, c.dropped_ipv4_bad, c.down_ipv4_bad, c.maybe_ipv4_bad, 0);
+            kept(10, c.delivered_l4_bad, c.lost_l4_bad, c.dropped_l4_bad, c.down_l4_bad, c.maybe_l4_bad, 0);
         } else {
-            auto between = [&](unsigned k, std::uint64_t low, std::uint64_t high) {
-                if (change[k] < low || change[k] > high)
-                    error(where + counter_names[k] + " rose by " + std::to_string(change[k]) + ", expected " +
-                          std::to_string(low) + " to " + std::to_string(high));
-            };
-            between(1, c.delivered_bytes, c.delivered_bytes + c.dropped_bytes);
-            between(9, c.delivered_ipv4_bad, c.delivered_ipv4_bad + c.dropped_ipv4_bad);
-            between(10, c.delivered_l4_bad, c.delivered_l4_bad + c.dropped_l4_bad);
+            expect(1, c.delivered_bytes + c.lost_bytes);
+            expect(9, c.delivered_ipv4_bad + c.lost_ipv4_bad);
+            expect(10, c.delivered_l4_bad + c.lost_l4_bad);
         }
-        char text[300];
+        char text[360];
         std::snprintf(text, sizeof text, "port %u receive: %llu good (%llu delivered, %llu full drops, %llu link "
-                      "drops, %llu vanished, %llu lost on the link), %llu FCS, %llu runts, %llu oversize, %llu RX_ER, "
-                      "%llu clock, %llu false carrier", port, static_cast<unsigned long long>(c.good),
+                      "drops, %llu vanished, %llu lost on the link, %llu near a link edge), %llu held down, %llu FCS, "
+                      "%llu runts, %llu oversize, %llu RX_ER, %llu clock, %llu false carrier", port,
+                      static_cast<unsigned long long>(c.good),
                       static_cast<unsigned long long>(c.delivered), static_cast<unsigned long long>(change[6]),
                       static_cast<unsigned long long>(change[7]), static_cast<unsigned long long>(c.vanished),
-                      static_cast<unsigned long long>(in_flight),
+                      static_cast<unsigned long long>(c.lost), static_cast<unsigned long long>(c.maybe),
+                      static_cast<unsigned long long>(c.held),
                       static_cast<unsigned long long>(change[2]), static_cast<unsigned long long>(change[3]),
                       static_cast<unsigned long long>(change[4]), static_cast<unsigned long long>(change[5]),
                       static_cast<unsigned long long>(change[8]), static_cast<unsigned long long>(change[11]));
