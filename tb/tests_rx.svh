@@ -129,6 +129,8 @@ task automatic test_rx_frames();
   #2_000_000;
   rx_check_port_status();
   for (int port = 0; port < 4; port++) rx_event(port, RXE_INBAND, 'hD);
+  // port 2 reported 100 Mb/s, so it stays held down for up to 13.7 us
+  #15_000_000;
   rx_frames(2, 3, RX_TCP, 128);
   #2_000_000;
   rx_check_port_status();
@@ -498,7 +500,7 @@ end
 `endif
 
 task automatic test_rxc_stop_forwarding();
-  int stop_ns [4] = '{20_000, 2_000, 500, 200};
+  int stop_ns [4] = '{20_000, 5_000, 2_500, 1_600};
   int value;
   wait_link();
   enable_ports();
