@@ -6,6 +6,9 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 VARIANTS := A B
 RTL_INPUTS := rtl flow constraints
+# BUILD_ID, generated from the commit, so a new commit redoes every stage that compiles the RTL
+BUILD_ID_FILE := $(BUILD_DIR)/build_id/antwren_build_pkg.sv
+GEN_BUILD_ID := python3 scripts/gen_build_id.py $(BUILD_ID_FILE) > /dev/null
 
 .PHONY: ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
         tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams
@@ -55,7 +58,8 @@ tb-random-init:
 # for phony targets. scripts/cached.py decides whether a stage runs.
 synth: $(addprefix synth-,$(VARIANTS))
 synth-%:
-	$(CACHED) --stage synth-$* --inputs $(RTL_INPUTS) -- flow/synth.sh $*
+	$(GEN_BUILD_ID)
+	$(CACHED) --stage synth-$* --inputs $(RTL_INPUTS) $(BUILD_ID_FILE) -- flow/synth.sh $*
 
 pack: $(addprefix pack-,$(VARIANTS))
 pack-%: synth-%
@@ -63,7 +67,10 @@ pack-%: synth-%
 	  flow/pack.sh $* $(BUILD_DIR)/synth-$*
 
 # planted faults
+# The copies that the faults are planted in have no git history, so they take
+# BUILD_ID from the environment.
 mutants:
+	ANTWREN_BUILD_ID=$$(python3 scripts/gen_build_id.py --print) && export ANTWREN_BUILD_ID && \
 	python3 scripts/mutants.py run
 
 # protocol models, outside CI
@@ -74,7 +81,8 @@ model:
 # LUTs and EBRs per unit, from a synthesis that keeps the hierarchy
 units: $(addprefix units-,$(VARIANTS))
 units-%:
-	$(CACHED) --stage units-$* --inputs $(RTL_INPUTS) scripts/unit_table.py -- flow/unit_stat.sh $*
+	$(GEN_BUILD_ID)
+	$(CACHED) --stage units-$* --inputs $(RTL_INPUTS) $(BUILD_ID_FILE) scripts/unit_table.py -- flow/unit_stat.sh $*
 
 # place and route on the committed seed
 pnr: $(addprefix pnr-,$(VARIANTS)) units

@@ -108,6 +108,10 @@ ingest contexts and sums          32 entries each                              d
 receive buffer, per port          8 KB, 1,024 x 64 bits (72 stored), frames     4
                                   with two header words each
 receive events, per port          16 x 17 bits, dual-clock                     distributed RAM
+statistics counters               84 x 32 bits, one word per counter number,   1
+                                  read-modify-write (Registers, Counter
+                                  pipeline)
+register read responses           16 x 64 bits                                 distributed RAM
 ================================  ===========================================  ==================================
 
 The cell store places cell ``c`` entirely in bank ``c[2:0]``, at addresses

@@ -13,6 +13,9 @@ esac
 out=${STAGE_DIR:?}
 export TMPDIR=/tmp
 
+# rtl_sources brings in the generated BUILD_ID package, so the commit must be known
+python3 scripts/gen_build_id.py --print > /dev/null
+
 # the black boxes carry the primitives' parameters, which read_slang needs
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 

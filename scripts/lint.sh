@@ -10,6 +10,7 @@ case ${1:-} in
   *) echo "lint.sh: variant must be A or B" >&2; exit 2 ;;
 esac
 command -v verilator >/dev/null || { echo "lint.sh: verilator not found" >&2; exit 1; }
+python3 scripts/gen_build_id.py --print > /dev/null || exit 1
 primitives=$(find sim/ecp5 -name '*.sv' | LC_ALL=C sort)
 [ -n "$primitives" ] || { echo "lint.sh: no primitive models in sim/ecp5" >&2; exit 1; }
 package=$(echo "$primitives" | grep _pkg.sv)

@@ -102,6 +102,15 @@ def rtl_sources():
     return [package] + others
 
 
+def build_id_package(build):
+    """Generate antwren_build_pkg, which the RTL and the tests import for BUILD_ID."""
+    command = [sys.executable, ROOT / "scripts/gen_build_id.py", build / "build_id/antwren_build_pkg.sv"]
+    result = subprocess.run([str(c) for c in command], capture_output=True, text=True)
+    if result.returncode != 0:
+        return None, result.stderr.strip() or "gen_build_id.py failed"
+    return Path(result.stdout.strip()), ""
+
+
 def model_sources():
     directory = ROOT / "sim/ecp5"
     package = directory / "ecp5_sim_pkg.sv"
@@ -157,7 +166,7 @@ def yosys_cell_models():
     return models if all(m.exists() for m in models) else None
 
 
-def verilate(name, build, library, variant_b, selftest, trace, jobs, coverage=False, netlist=None,
+def verilate(name, build, library, build_id, variant_b, selftest, trace, jobs, coverage=False, netlist=None,
              random_init=False):
     directory = build / name
     log = build / f"build_{name}.log"
@@ -165,7 +174,7 @@ def verilate(name, build, library, variant_b, selftest, trace, jobs, coverage=Fa
     if directory.exists():
         shutil.rmtree(directory / "obj", ignore_errors=True)
     directory.mkdir(parents=True, exist_ok=True)
-    sources = []
+    sources = [build_id]
     if netlist is not None:
         # Yosys's models for the logic cells, ours for the I/O and clock
         # primitives and the block RAM, which Yosys has only as black boxes
@@ -442,6 +451,11 @@ def main():
     started = time.time()
     wanted = set(options.test) if options.test else None
     library, problem = build_refmodel(build)
+    build_id, id_problem = build_id_package(build)
+    if build_id is None:
+        print(id_problem)
+        print("0 passed, 1 failed")
+        return 1
     binaries = {}
     primitives = None
     if library is None:
@@ -456,7 +470,7 @@ def main():
                 futures[variant] = None
                 binaries[variant] = binary if binary.exists() else None
             elif library is not None:
-                futures[variant] = pool.submit(verilate, name, build, library, variant == "B", selftest,
+                futures[variant] = pool.submit(verilate, name, build, library, build_id, variant == "B", selftest,
                                                options.trace, build_jobs, options.coverage, netlist,
                                                options.random_init)
         run_primitives = (options.test_set in ("short", "full") and "A" in variants

@@ -203,6 +203,18 @@ module core_top
   logic [4:0]  mdio_phy, mdio_reg_address;
   logic [15:0] mdio_write_data, mdio_read_data;
 
+  // register inputs still to be driven
+  // Each stays low until its source is in.
+  logic [3:0] ev_tx_down_drop;       // one pulse per frame discarded at a held-down port
+  logic [3:0] ev_speed_fault;        // one pulse per entry into the held-down state
+  logic [3:0] ev_rx_core_link_drop;  // one pulse per received frame cut inside the core
+  logic [3:0] port_held_down;        // level, PORT_STATUS bit 5
+
+  assign ev_tx_down_drop      = '0;
+  assign ev_speed_fault       = '0;
+  assign ev_rx_core_link_drop = '0;
+  assign port_held_down       = '0;
+
   regs #(.VARIANT_B(VARIANT_B)) regs (
     .clk, .rst (rst_regs), .flush (flush_regs),
     .req_valid, .req_ready, .req_idle, .req_write, .req_addr, .req_tag, .req_data,
@@ -214,9 +226,10 @@ module core_top
     .inject, .inject_done,
     .ev_template_parity, .ev_payload_parity, .ev_invalid_descriptor, .ev_release_error,
     .ev_crc_error, .ev_replay, .ev_lock_loss, .ev_dropped_packet, .ev_ring_overrun,
-    .ev_credit_overrun, .ev_tx_frame, .ev_tx_bytes,
+    .ev_credit_overrun, .ev_tx_frame, .ev_tx_bytes, .ev_tx_down_drop, .ev_speed_fault,
     .ev_rx_valid (rx_ev_valid), .ev_rx_code (rx_ev_code), .ev_rx_bytes (rx_ev_bytes),
-    .ev_rx_ipv4_bad (rx_ev_ipv4_bad), .ev_rx_l4_bad (rx_ev_l4_bad), .rx_status,
+    .ev_rx_ipv4_bad (rx_ev_ipv4_bad), .ev_rx_l4_bad (rx_ev_l4_bad), .ev_rx_core_link_drop,
+    .rx_status, .port_held_down,
     .mdio_start, .mdio_read, .mdio_phy, .mdio_reg_address, .mdio_write_data,
     .mdio_busy, .mdio_read_data,
     .rss_key, .indirection

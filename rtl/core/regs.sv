@@ -1,10 +1,10 @@
 // Register block: identity, status, queue configuration, counters, MDIO command and receive tables
 //
 // A request is registered and executed in the next cycle, where a write
-// commits. A read picks its value in two steps and enters the response FIFO
-// three cycles after the request. Only one request is in the pipeline at a
-// time. Queue configuration writes are checked against the refusal rules as
-// they commit.
+// commits. A read picks its value in two steps, or from the counter pipeline
+// in regs_counters, and enters the response FIFO five cycles after the
+// request. Only one request is in the pipeline at a time. Queue configuration
+// writes are checked against the refusal rules as they commit.
 module regs
   import antwren_pkg::*;
 #(
@@ -63,6 +63,8 @@ module regs
   input  logic        ev_credit_overrun,
   input  logic [3:0]        ev_tx_frame,
   input  logic [3:0][10:0]  ev_tx_bytes,
+  input  logic [3:0]        ev_tx_down_drop,
+  input  logic [3:0]        ev_speed_fault,
 
   // receive events and port status, one set per port
   input  logic [3:0]        ev_rx_valid,
@@ -70,7 +72,9 @@ module regs
   input  logic [3:0][10:0]  ev_rx_bytes,
   input  logic [3:0]        ev_rx_ipv4_bad,
   input  logic [3:0]        ev_rx_l4_bad,
+  input  logic [3:0]        ev_rx_core_link_drop,
   input  logic [3:0][4:0]   rx_status,
+  input  logic [3:0]        port_held_down,
 
   // MDIO master
   output logic              mdio_start,
@@ -88,33 +92,10 @@ module regs
 
   localparam logic [31:0] ID_VALUE      = VARIANT_B ? 32'h414E_5742 : 32'h414E_5741;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] BUILD_VALUE   = antwren_build_pkg::BUILD_ID;
 
-  // counter numbers, address 0x100 + n
-  localparam int COUNTERS            = 80;
-  localparam int C_TEMPLATE_PARITY   = 0;
-  localparam int C_PAYLOAD_PARITY    = 1;
-  localparam int C_INVALID           = 2;
-  localparam int C_REFUSED           = 3;
-  localparam int C_RELEASE_ERRORS    = 4;
-  localparam int C_LINK_CRC_ERRORS   = 5;
-  localparam int C_LINK_REPLAYS      = 6;
-  localparam int C_LOCK_LOSSES       = 7;
-  localparam int C_SENDS_COMPLETED   = 8;
-  localparam int C_DROPPED_PACKETS   = 9;
-  localparam int C_TX_FRAMES         = 16;
-  localparam int C_TX_BYTES          = 20;
-  localparam int C_RX_FRAMES         = 32;
-  localparam int C_RX_BYTES          = 36;
-  localparam int C_RX_FCS_ERRORS     = 40;
-  localparam int C_RX_RUNTS          = 44;
-  localparam int C_RX_OVERSIZE       = 48;
-  localparam int C_RX_CODE_ERRORS    = 52;
-  localparam int C_RX_FULL_DROPS     = 56;
-  localparam int C_RX_LINK_DROPS     = 60;
-  localparam int C_RX_CLOCK_DROPS    = 64;
-  localparam int C_RX_IPV4_ERRORS    = 68;
-  localparam int C_RX_L4_ERRORS      = 72;
-  localparam int C_RX_FALSE_CARRIER  = 76;
+  // counters at 0x100 to 0x153, the gaps reading zero
+  localparam int COUNTERS = 84;
 
   typedef enum logic [2:0] {
     GROUP_NONE,
@@ -142,7 +123,6 @@ module regs
   logic [31:0] s2_port_status;
   logic [31:0] s2_queue_config;
   logic [31:0] s2_queue_status;
-  logic [4:0][31:0] s2_counter;
   logic [31:0] s2_rss_key;
   logic [7:0][4:0] s2_indirection;
 
@@ -150,6 +130,12 @@ module regs
   logic [15:0] s3_addr;
   logic [15:0] s3_tag;
   logic [31:0] s3_value;
+  logic        s3_counter;
+
+  logic        s4_valid;
+  logic        s5_valid;
+  logic        counters_ready;
+  logic [31:0] counter_value;
 
   logic        fifo_full;
   logic        fifo_empty;
@@ -160,9 +146,9 @@ module regs
   logic [6:0]  table_index;
   logic [31:0] table_data;
 
-  assign req_idle  = !s1_valid && !s2_valid && !s3_valid && !key_write && !table_write;
+  assign req_idle  = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !key_write && !table_write;
   // one request at a time, so a FIFO that is not full has room for its response
-  assign req_ready = req_idle && !fifo_full && !flush;
+  assign req_ready = req_idle && !fifo_full && !flush && counters_ready;
 
   // address decode
   group_t      req_group;
@@ -171,7 +157,7 @@ module regs
 
   always_comb begin
     req_group = GROUP_NONE;
-    if (req_addr[15:3] == 13'h0000)
+    if (req_addr[15:4] == 12'h000 && req_addr[3:0] <= 4'd8)
       req_group = GROUP_MISC;
     else if (req_addr[15:2] == 14'h0004)
       req_group = GROUP_PORT_STATUS;
@@ -233,7 +219,7 @@ module regs
   // The master's busy comes back two cycles after the start, so the two
   // launch cycles count as busy too.
   assign mdio_pending = mdio_busy_seen || mdio_launch != 2'b00;
-  assign mdio_write   = s1_wr && s1_group == GROUP_MISC && s1_addr[2:0] == 3'd6;
+  assign mdio_write   = s1_wr && s1_group == GROUP_MISC && s1_addr[3:0] == 4'd6;
   assign mdio_refused = mdio_write && mdio_pending;
 
   always_ff @(posedge clk) begin
@@ -243,19 +229,19 @@ module regs
       error        <= '0;
       mdio_command <= '0;
     end else begin
-      if (s1_wr && s1_group == GROUP_MISC && s1_addr[2:0] == 3'd3)
+      if (s1_wr && s1_group == GROUP_MISC && s1_addr[3:0] == 4'd3)
         scratch <= s1_data;
 
       // a write in the same cycle as a consumption leaves the new request pending
       inject <= inject & ~inject_done;
-      if (s1_wr && s1_group == GROUP_MISC && s1_addr[2:0] == 3'd4)
+      if (s1_wr && s1_group == GROUP_MISC && s1_addr[3:0] == 4'd4)
         inject <= (inject & ~inject_done) | s1_data[1:0];
 
       if (mdio_write && !mdio_pending)
         mdio_command <= s1_data[26:0];
 
       error <= error
-             & ~((s1_wr && s1_group == GROUP_MISC && s1_addr[2:0] == 3'd5) ? s1_data[4:0] : 5'b00000)
+             & ~((s1_wr && s1_group == GROUP_MISC && s1_addr[3:0] == 4'd5) ? s1_data[4:0] : 5'b00000)
              | {mdio_refused, ev_credit_overrun, ev_ring_overrun, ev_release_error, refused_event};
     end
   end
@@ -395,77 +381,28 @@ module regs
     end
   end
 
-  // receive events, decoded as they arrive from the ports
-  logic [8:0]       rx_event [4];
-  logic [3:0]       rx_ipv4_error;
-  logic [3:0]       rx_l4_error;
-  logic [3:0][10:0] rx_bytes;
-  logic [3:0][4:0]  port_status;
+  // port status
+  logic [3:0][5:0] port_status;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      for (int code = 0; code < 9; code++)
-        rx_event[p][code] <= !rst && ev_rx_valid[p] && ev_rx_code[p] == 4'(code);
-      rx_ipv4_error[p] <= !rst && ev_rx_valid[p] && ev_rx_code[p] == 4'd0 && ev_rx_ipv4_bad[p];
-      rx_l4_error[p]   <= !rst && ev_rx_valid[p] && ev_rx_code[p] == 4'd0 && ev_rx_l4_bad[p];
-    end
-    rx_bytes    <= ev_rx_bytes;
-    port_status <= rx_status;
-  end
+  always_ff @(posedge clk)
+    for (int p = 0; p < 4; p++)
+      port_status[p] <= {port_held_down[p], rx_status[p]};
 
   // counters
-  logic [COUNTERS-1:0][31:0] counter;
-  // entries of the gaps in the counter map stay zero and unread
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [COUNTERS-1:0][10:0] increment;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic counter_read;
 
-  function automatic logic [10:0] ones(input logic [3:0] bits);
-    return 11'(bits[0]) + 11'(bits[1]) + 11'(bits[2]) + 11'(bits[3]);
-  endfunction
+  assign counter_read = s1_valid && !s1_write && s1_group == GROUP_COUNTER;
 
-  always_comb begin
-    increment = '0;
-    increment[C_TEMPLATE_PARITY] = ones(ev_template_parity);
-    increment[C_PAYLOAD_PARITY]  = ones(ev_payload_parity);
-    increment[C_INVALID]         = 11'(ev_invalid_descriptor);
-    increment[C_REFUSED]         = 11'(refused_event);
-    increment[C_RELEASE_ERRORS]  = 11'(ev_release_error);
-    increment[C_LINK_CRC_ERRORS] = 11'(ev_crc_error);
-    increment[C_LINK_REPLAYS]    = 11'(ev_replay);
-    increment[C_LOCK_LOSSES]     = 11'(ev_lock_loss);
-    increment[C_SENDS_COMPLETED] = 11'(ev_send_completed);
-    increment[C_DROPPED_PACKETS] = 11'(ev_dropped_packet);
-    for (int p = 0; p < 4; p++) begin
-      increment[C_TX_FRAMES + p]        = 11'(ev_tx_frame[p]);
-      increment[C_TX_BYTES + p]         = ev_tx_frame[p] ? ev_tx_bytes[p] : 11'd0;
-      increment[C_RX_FRAMES + p]        = 11'(rx_event[p][0]);
-      increment[C_RX_BYTES + p]         = rx_event[p][0] ? rx_bytes[p] : 11'd0;
-      increment[C_RX_FCS_ERRORS + p]    = 11'(rx_event[p][1]);
-      increment[C_RX_RUNTS + p]         = 11'(rx_event[p][2]);
-      increment[C_RX_OVERSIZE + p]      = 11'(rx_event[p][3]);
-      increment[C_RX_CODE_ERRORS + p]   = 11'(rx_event[p][4]);
-      increment[C_RX_FULL_DROPS + p]    = 11'(rx_event[p][5]);
-      increment[C_RX_LINK_DROPS + p]    = 11'(rx_event[p][6]);
-      increment[C_RX_CLOCK_DROPS + p]   = 11'(rx_event[p][7]);
-      increment[C_RX_FALSE_CARRIER + p] = 11'(rx_event[p][8]);
-      increment[C_RX_IPV4_ERRORS + p]   = 11'(rx_ipv4_error[p]);
-      increment[C_RX_L4_ERRORS + p]     = 11'(rx_l4_error[p]);
-    end
-  end
-
-  function automatic bit counter_defined(input int n);
-    return n <= C_DROPPED_PACKETS || (n >= C_TX_FRAMES && n < C_TX_BYTES + 4) || n >= C_RX_FRAMES;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < COUNTERS; n++) begin
-      if (rst || !counter_defined(n))
-        counter[n] <= '0;
-      else
-        counter[n] <= counter[n] + 32'(increment[n]);
-    end
-  end
+  regs_counters counters (
+    .clk, .rst,
+    .ready (counters_ready),
+    .read_valid (counter_read), .read_index (s1_addr[6:0]), .read_value (counter_value),
+    .ev_template_parity, .ev_payload_parity, .ev_invalid_descriptor, .ev_refused (refused_event),
+    .ev_release_error, .ev_crc_error, .ev_replay, .ev_lock_loss, .ev_send_completed,
+    .ev_dropped_packet,
+    .ev_tx_frame, .ev_tx_bytes, .ev_tx_down_drop, .ev_speed_fault,
+    .ev_rx_valid, .ev_rx_code, .ev_rx_bytes, .ev_rx_ipv4_bad, .ev_rx_l4_bad, .ev_rx_core_link_drop
+  );
 
   // receive tables, written a cycle after the request executes
 
@@ -503,43 +440,54 @@ module regs
     s2_tag   <= s1_tag;
     s2_group <= s1_group;
 
-    case (s1_addr[2:0])
-      3'd0:    s2_misc <= ID_VALUE;
-      3'd1:    s2_misc <= VERSION_VALUE;
-      3'd2:    s2_misc <= {6'd0, free_count, 14'd0, flushing, link_up};
-      3'd3:    s2_misc <= scratch;
-      3'd4:    s2_misc <= {30'd0, inject};
-      3'd5:    s2_misc <= {27'd0, error};
-      3'd6:    s2_misc <= {5'd0, mdio_command};
-      3'd7:    s2_misc <= {mdio_data_seen, 15'd0, mdio_pending};
+    case (s1_addr[3:0])
+      4'd0:    s2_misc <= ID_VALUE;
+      4'd1:    s2_misc <= VERSION_VALUE;
+      4'd2:    s2_misc <= {6'd0, free_count, 14'd0, flushing, link_up};
+      4'd3:    s2_misc <= scratch;
+      4'd4:    s2_misc <= {30'd0, inject};
+      4'd5:    s2_misc <= {27'd0, error};
+      4'd6:    s2_misc <= {5'd0, mdio_command};
+      4'd7:    s2_misc <= {mdio_data_seen, 15'd0, mdio_pending};
+      default: s2_misc <= BUILD_VALUE;
     endcase
-    s2_port_status  <= {27'd0, port_status[s1_addr[1:0]]};
+    s2_port_status  <= {26'd0, port_status[s1_addr[1:0]]};
     s2_queue_config <= {26'd0, queue_port[s1_queue], 3'd0, queue_enable[s1_queue]};
     s2_queue_status <= {29'd0, queue_outstanding[s1_queue]};
     s2_rss_key      <= rss_key[s1_addr[3:0]];
-    for (int b = 0; b < 5; b++)
-      s2_counter[b] <= counter[{3'(b), s1_addr[3:0]}];
     for (int b = 0; b < 8; b++)
       s2_indirection[b] <= indirection[{3'(b), s1_addr[3:0]}];
   end
 
+  // Only one request is in the pipeline, so s3 loads only with a read and
+  // holds it until the response is pushed. A counter read waits for its
+  // value from regs_counters, four cycles after s1, and every other read
+  // waits as long so that responses keep one timing.
   always_ff @(posedge clk) begin
-    if (rst || flush)
+    if (rst || flush) begin
       s3_valid <= 1'b0;
-    else
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+    end else begin
       s3_valid <= s2_valid;
-    s3_addr <= s2_addr;
-    s3_tag  <= s2_tag;
-    case (s2_group)
-      GROUP_MISC:         s3_value <= s2_misc;
-      GROUP_PORT_STATUS:  s3_value <= s2_port_status;
-      GROUP_QUEUE_CONFIG: s3_value <= s2_queue_config;
-      GROUP_QUEUE_STATUS: s3_value <= s2_queue_status;
-      GROUP_COUNTER:      s3_value <= s2_counter[s2_addr[6:4]];
-      GROUP_RSS_KEY:      s3_value <= s2_rss_key;
-      GROUP_INDIRECTION:  s3_value <= {27'd0, s2_indirection[s2_addr[6:4]]};
-      default:            s3_value <= '0;
-    endcase
+      s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
+    end
+
+    if (s2_valid) begin
+      s3_addr    <= s2_addr;
+      s3_tag     <= s2_tag;
+      s3_counter <= s2_group == GROUP_COUNTER;
+      case (s2_group)
+        GROUP_MISC:         s3_value <= s2_misc;
+        GROUP_PORT_STATUS:  s3_value <= s2_port_status;
+        GROUP_QUEUE_CONFIG: s3_value <= s2_queue_config;
+        GROUP_QUEUE_STATUS: s3_value <= s2_queue_status;
+        GROUP_RSS_KEY:      s3_value <= s2_rss_key;
+        GROUP_INDIRECTION:  s3_value <= {27'd0, s2_indirection[s2_addr[6:4]]};
+        default:            s3_value <= '0;
+      endcase
+    end
   end
 
   // responses
@@ -549,8 +497,8 @@ module regs
     .clk       (clk),
     .rst       (rst),
     .clear     (flush),
-    .push      (s3_valid),
-    .push_data ({s3_value, s3_tag, s3_addr}),
+    .push      (s5_valid),
+    .push_data ({s3_counter ? counter_value : s3_value, s3_tag, s3_addr}),
     .pop       (resp_valid && resp_ready),
     .head      (fifo_head),
     .empty     (fifo_empty),

@@ -116,6 +116,10 @@ module regs_tb;
   logic [3:0]       ev_rx_ipv4_bad = '0;
   logic [3:0]       ev_rx_l4_bad = '0;
   logic [3:0][4:0]  rx_status = '0;
+  logic [3:0]       ev_tx_down_drop = '0;
+  logic [3:0]       ev_speed_fault = '0;
+  logic [3:0]       ev_rx_core_link_drop = '0;
+  logic [3:0]       port_held_down = '0;
   logic             mdio_start, mdio_read;
   logic [4:0]       mdio_phy, mdio_reg_address;
   logic [15:0]      mdio_write_data;
@@ -370,8 +374,12 @@ module regs_tb;
     check_read("SCRATCH", A_SCRATCH, 32'hDEAD_BEEF);
     write(A_ID, 32'h1234_5678);
     check_read("ID after a write", A_ID, VARIANT_B ? 32'h414E_5742 : 32'h414E_5741);
-    check_read("undefined 0x008", 16'h008, 32'd0);
-    check_read("undefined 0x150", 16'h150, 32'd0);
+    check_read("BUILD_ID", 16'h008, antwren_build_pkg::BUILD_ID);
+    check_read("undefined 0x009", 16'h009, 32'd0);
+    check_read("SPEED_FAULTS[0] reset", 16'h150, 32'd0);
+    check_read("undefined 0x154", 16'h154, 32'd0);
+    check_read("undefined 0x10A", 16'h10A, 32'd0);
+    check_read("undefined 0x11C", 16'h11C, 32'd0);
     check_read("undefined 0x30A", 16'h30A, 32'd0);
     check_read("undefined 0xFFFF", 16'hFFFF, 32'd0);
     write(16'h0014, 32'hFFFF_FFFF);
@@ -619,6 +627,154 @@ module regs_tb;
     end
   endtask
 
+  // PORT_STATUS bit 5 and the counters of held-down ports and of frames cut inside the core
+  task automatic test_port_speed();
+    logic [31:0] link_drops [4];
+    for (int p = 0; p < 4; p++)
+      read(16'h13C + 16'(p), link_drops[p]);
+
+    rx_status      <= '{5'b00000, 5'b10101, 5'b00011, 5'b00001};
+    port_held_down <= 4'b0100;
+    wait_cycles(3);
+    check_read("PORT_STATUS[2] held down", 16'h012, 32'h35);
+    check_read("PORT_STATUS[1]", 16'h011, 32'h03);
+    port_held_down <= 4'b0000;
+    wait_cycles(3);
+    check_read("PORT_STATUS[2] released", 16'h012, 32'h15);
+
+    ev_tx_down_drop <= 4'b1010;
+    repeat (3) @(posedge clk);
+    ev_tx_down_drop <= 4'b0000;
+    ev_speed_fault  <= 4'b0001;
+    @(posedge clk);
+    ev_speed_fault  <= 4'b1001;
+    @(posedge clk);
+    ev_speed_fault  <= 4'b0000;
+
+    // both sources of RX_LINK_DROPS at the inputs in one cycle (port 1), and
+    // one cycle apart so that they meet behind the receive decode (port 3)
+    ev_rx_valid          <= 4'b1010;
+    ev_rx_code           <= '{4'd6, 4'd0, 4'd6, 4'd0};
+    ev_rx_core_link_drop <= 4'b0010;
+    @(posedge clk);
+    ev_rx_valid          <= 4'b0000;
+    ev_rx_core_link_drop <= 4'b1000;
+    @(posedge clk);
+    ev_rx_core_link_drop <= 4'b0000;
+
+    check_read("TX_DOWN_DROPS[0]", 16'h118, 32'd0);
+    check_read("TX_DOWN_DROPS[1]", 16'h119, 32'd3);
+    check_read("TX_DOWN_DROPS[3]", 16'h11B, 32'd3);
+    check_read("SPEED_FAULTS[0]", 16'h150, 32'd2);
+    check_read("SPEED_FAULTS[2]", 16'h152, 32'd0);
+    check_read("SPEED_FAULTS[3]", 16'h153, 32'd1);
+    check_read("RX_LINK_DROPS[0]", 16'h13C, link_drops[0]);
+    check_read("RX_LINK_DROPS[1]", 16'h13D, link_drops[1] + 32'd2);
+    check_read("RX_LINK_DROPS[3]", 16'h13F, link_drops[3] + 32'd2);
+  endtask
+
+  // Every event input of a set of counters asserted in every cycle for longer
+  // than the scan takes to come round twice, with reads in between. Each read
+  // must lie between the counts at its request and at its response, and the
+  // totals must be exact.
+  localparam int STORM = 400;
+
+  int storm_cycles = 0;
+  bit storm_on = 0;
+
+  always @(posedge clk)
+    if (storm_on)
+      storm_cycles++;
+
+  task automatic test_counter_storm();
+    localparam int KINDS = 13;
+    logic [15:0] address [KINDS] = '{16'h105, 16'h100, 16'h110, 16'h114, 16'h115, 16'h120, 16'h124,
+                                     16'h144, 16'h148, 16'h13D, 16'h14E, 16'h153, 16'h11B};
+    logic [31:0] step [KINDS] = '{1, 4, 1, 2047, 1, 1, 2047, 1, 1, 2, 1, 1, 1};
+    logic [31:0] start [KINDS];
+    logic [31:0] value;
+
+    for (int k = 0; k < KINDS; k++)
+      read(address[k], start[k]);
+
+    fork
+      begin
+        ev_crc_error         <= 1'b1;
+        ev_template_parity   <= 4'b1111;
+        ev_tx_frame          <= 4'b0011;
+        ev_tx_bytes          <= '{11'd0, 11'd0, 11'd1, 11'd2047};
+        ev_rx_valid          <= 4'b0111;
+        ev_rx_code           <= '{4'd0, 4'd8, 4'd6, 4'd0};
+        ev_rx_bytes          <= '{11'd0, 11'd0, 11'd0, 11'd2047};
+        ev_rx_ipv4_bad       <= 4'b0001;
+        ev_rx_l4_bad         <= 4'b0001;
+        ev_rx_core_link_drop <= 4'b0010;
+        ev_speed_fault       <= 4'b1000;
+        ev_tx_down_drop      <= 4'b1000;
+        storm_on             <= 1'b1;
+        repeat (STORM) @(posedge clk);
+        ev_crc_error         <= 1'b0;
+        ev_template_parity   <= 4'b0000;
+        ev_tx_frame          <= 4'b0000;
+        ev_rx_valid          <= 4'b0000;
+        ev_rx_ipv4_bad       <= 4'b0000;
+        ev_rx_l4_bad         <= 4'b0000;
+        ev_rx_core_link_drop <= 4'b0000;
+        ev_speed_fault       <= 4'b0000;
+        ev_tx_down_drop      <= 4'b0000;
+        storm_on             <= 1'b0;
+      end
+      begin
+        @(posedge clk);
+        for (int n = 0; storm_on; n++) begin
+          int k = n % KINDS;
+          int requested = storm_cycles;
+          int answered;
+          read(address[k], value);
+          answered = storm_cycles;
+          // receive counts lag their inputs by the decode register
+          if (value < start[k] + step[k] * 32'(requested > 2 ? requested - 2 : 0) ||
+              value > start[k] + step[k] * 32'(answered))
+            fail($sformatf("read of %04h during the storm: %0d, expected %0d to %0d", address[k], value,
+                           start[k] + step[k] * 32'(requested > 2 ? requested - 2 : 0), start[k] + step[k] * 32'(answered)));
+        end
+      end
+    join
+
+    for (int k = 0; k < KINDS; k++)
+      check_read($sformatf("%04h after the storm", address[k]), address[k], start[k] + step[k] * STORM);
+
+    // a flush keeps every counter
+    flush <= 1'b1;
+    wait_cycles(10);
+    flush <= 1'b0;
+    wait_cycles(5);
+    for (int k = 0; k < KINDS; k++)
+      check_read($sformatf("%04h after a flush", address[k]), address[k], start[k] + step[k] * STORM);
+  endtask
+
+  // A core reset clears every counter, and events during the clearing pass
+  // that follows it are counted.
+  task automatic test_counter_reset();
+    wait_cycles(20);
+    rst <= 1'b1;
+    wait_cycles(5);
+    rst <= 1'b0;
+    requests_sent = 0;
+    ev_replay <= 1'b1;
+    repeat (10) @(posedge clk);
+    ev_replay <= 1'b0;
+    wait_cycles(40);
+    ev_replay <= 1'b1;
+    @(posedge clk);
+    ev_replay <= 1'b0;
+    check_read("LINK_REPLAYS after reset", 16'h106, 32'd11);
+    check_read("LINK_CRC_ERRORS after reset", 16'h105, 32'd0);
+    check_read("TX_BYTES[0] after reset", 16'h114, 32'd0);
+    check_read("RX_LINK_DROPS[1] after reset", 16'h13D, 32'd0);
+    check_read("SPEED_FAULTS[3] after reset", 16'h153, 32'd0);
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed))
@@ -637,6 +793,9 @@ module regs_tb;
     test_completion_format();
     test_frames();
     test_slots_and_flush();
+    test_port_speed();
+    test_counter_storm();
+    test_counter_reset();
 
     if (frames.size() != frames_sent)
       fail("unexpected packets on txp");

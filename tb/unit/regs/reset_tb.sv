@@ -106,6 +106,10 @@ module reset_tb;
   logic [3:0]       ev_rx_ipv4_bad = '0;
   logic [3:0]       ev_rx_l4_bad = '0;
   logic [3:0][4:0]  rx_status = '0;
+  logic [3:0]       ev_tx_down_drop = '0;
+  logic [3:0]       ev_speed_fault = '0;
+  logic [3:0]       ev_rx_core_link_drop = '0;
+  logic [3:0]       port_held_down = '0;
   logic             mdio_start, mdio_read;
   logic [4:0]       mdio_phy, mdio_reg_address;
   logic [15:0]      mdio_write_data;
@@ -123,6 +127,7 @@ module reset_tb;
   tx_arbiter arbiter (.*);
 
   int errors = 0;
+  int responses = 0;
 
   task automatic check(input string name, input logic [63:0] value);
     if ($isunknown(value)) begin
@@ -131,23 +136,37 @@ module reset_tb;
     end
   endtask
 
+  // one beat, offered at the falling edge and held until taken
+  task automatic drive_beat(input logic [63:0] data, input bit sop, input bit eop);
+    rxp_valid = 1'b1;
+    rxp_data  = data;
+    rxp_keep  = 2'b01;
+    rxp_sop   = sop;
+    rxp_eop   = eop;
+    #1;
+    while (!rxp_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(posedge clk);
+    #1;
+    rxp_valid = 1'b0;
+  endtask
+
   initial begin
     repeat (4) @(posedge clk);
-    rst = 1'b0;
-    // an access in the first cycle after reset
-    rxp_valid = 1'b1;
-    rxp_sop = 1'b1;
-    rxp_keep = 2'b01;
-    rxp_data = {32'd0, PKT_REG_READ, 28'd0};
-    for (int cycle = 0; cycle < 40; cycle++) begin
-      @(negedge clk);
-      if (cycle == 0) begin
-        rxp_sop = 1'b0;
-        rxp_eop = 1'b1;
-        rxp_data = '0;
-      end else if (cycle == 1) begin
-        rxp_valid = 1'b0;
+    rst <= 1'b0;
+    fork
+      begin
+        // a read of ID in the first cycle after reset
+        @(negedge clk);
+        drive_beat({32'd0, PKT_REG_READ, 28'd0}, 1'b1, 1'b0);
+        drive_beat(64'd0, 1'b0, 1'b1);
       end
+    join_none
+    // the counters' clearing pass holds the read for about 90 cycles
+    for (int cycle = 0; cycle < 160; cycle++) begin
+      @(negedge clk);
       check("rxp_ready", rxp_ready);
       check("txp_valid", txp_valid);
       check("reg_limit", reg_limit);
@@ -167,8 +186,18 @@ module reset_tb;
       check("queue_enable", queue_enable);
       check("events", {ev_send_accepted, ev_invalid_descriptor, ev_dropped_packet, ev_ring_overrun,
                        ev_credit_overrun, ev_send_completed});
-      if (txp_valid && (txp_eop === 1'b1))
+      if (txp_valid && (txp_eop === 1'b1)) begin
         check("response data", txp_data);
+        responses++;
+        if (txp_data[63:32] !== 32'h414E_5741) begin
+          errors++;
+          $display("ERROR %0t: ID read after reset gave %h", $time, txp_data[63:32]);
+        end
+      end
+    end
+    if (responses == 0) begin
+      errors++;
+      $display("ERROR %0t: no response to the read made in the first cycle after reset", $time);
     end
     if (errors == 0)
       $display("PASS reset four-state check");

@@ -12,8 +12,11 @@ for tool in verilator iverilog vvp; do
   command -v $tool >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-sources=("$repo/rtl/common/antwren_pkg.sv")
-for unit in lut_fifo dispatch regs ingest tx_arbiter; do
+build_id=$(python3 "$repo/scripts/gen_build_id.py" "$build/build_id/antwren_build_pkg.sv") \
+  || { echo "FAIL: BUILD_ID not generated"; exit 1; }
+
+sources=("$repo/rtl/common/antwren_pkg.sv" "$build_id")
+for unit in lut_fifo dispatch counter_pipe regs_counters regs ingest tx_arbiter; do
   if [ -n "$override" ] && [ -f "$override/$unit.sv" ]; then
     sources+=("$override/$unit.sv")
   else
@@ -23,7 +26,7 @@ done
 
 status=0
 for variant in $variants; do
-  verilator --binary --timing -j 8 -Wno-fatal --top-module regs_tb -GVARIANT_B=$variant \
+  verilator --binary --timing -j "${JOBS:-8}" -Wno-fatal --top-module regs_tb -GVARIANT_B=$variant \
     -Mdir "$build/obj_$variant" "${sources[@]}" "$repo/tb/unit/regs/regs_tb.sv" \
     > "$build/build_$variant.log" 2>&1 \
     || { echo "FAIL: build of variant $variant, see $build/build_$variant.log"; exit 1; }
