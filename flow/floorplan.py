@@ -10,9 +10,13 @@ REGIONS = {
     "core_ram": (23, 21, 124, 93),
 }
 
-# instance-name prefixes of the shell units
+# instance-name prefixes of the shell units, first match wins
+# The counters' pending counts and scan are left free. With them in the link
+# region the strict legaliser did not finish in 35 minutes, and free they let
+# core_clk reach 106.5 MHz on variant A, seed 1.
 MEMBERS = [
     ("link.", "shell_link"),
+    ("core.regs.counters.", None),
     ("core.regs.", "shell_link"),
     ("g_port[", "shell_mac"),
 ]
@@ -48,8 +52,9 @@ for name, cell in ctx.cells:
         continue
     for prefix, region in MEMBERS:
         if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, region)
-            constrained[region] += 1
+            if region is not None:
+                ctx.constrainCellToRegion(name, region)
+                constrained[region] += 1
             break
 
 for region, count in constrained.items():

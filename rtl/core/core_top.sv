@@ -176,9 +176,7 @@ module core_top
   // registered once here. The register block shows it and counts each rise,
   // and the gathers discard the frames of a port while it is set.
   logic [3:0] port_held_down;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] ev_speed_fault, ev_tx_down_drop;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk)
     if (rst_core) begin
@@ -222,17 +220,9 @@ module core_top
   logic [4:0]  mdio_phy, mdio_reg_address;
   logic [15:0] mdio_write_data, mdio_read_data;
 
-  // register inputs still to be driven
-  // Each stays low until its source is in.
-  logic [3:0] ev_tx_down_drop;       // one pulse per frame discarded at a held-down port
-  logic [3:0] ev_speed_fault;        // one pulse per entry into the held-down state
+  // register input still to be driven
   logic [3:0] ev_rx_core_link_drop;  // one pulse per received frame cut inside the core
-  logic [3:0] port_held_down;        // level, PORT_STATUS bit 5
-
-  assign ev_tx_down_drop      = '0;
-  assign ev_speed_fault       = '0;
   assign ev_rx_core_link_drop = '0;
-  assign port_held_down       = '0;
 
   regs #(.VARIANT_B(VARIANT_B)) regs (
     .clk, .rst (rst_regs), .flush (flush_regs),
