@@ -477,10 +477,10 @@ Unit                            Fmax, seeds 1 and 2    LUT4    FF     Other
 ``rx_steer`` (one of four)      290.8, 280.6           573     432
 ``rx_forward``                  150.8, 144.3           1,261   179    17 RAMW
 ``mdio_master``                 286.5, 270.6           84      67
-``regs``                        120.3, 120.2           6,791   3,984  16 RAMW
 ==============================  =====================  ======  =====  ====================
 
-The ``mac_rx`` and ``rx_buffer`` rows are from ``tb/unit/rxmac/timing.sh`` and
+The register block, which holds the receive counters, is timed on its own by
+``tb/unit/regs/timing.sh`` (Registers). The ``mac_rx`` and ``rx_buffer`` rows are from ``tb/unit/rxmac/timing.sh`` and
 ``tb/unit/rxbuf/timing.sh`` run on 817639b with the held-down port added.
 The same scripts on 817639b itself gave the figures below, so the speed
 detector costs 38 LUT4, 35 flip-flops and 15 carry cells per port, and the

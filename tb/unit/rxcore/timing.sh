@@ -6,7 +6,7 @@
 set -uo pipefail
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$repo/build/unit/rxcore}
-units=${UNITS:-"rx_steer rx_forward mdio_master regs"}
+units=${UNITS:-"rx_steer rx_forward mdio_master"}
 mkdir -p "$out"
 export TMPDIR=/tmp
 for tool in yosys nextpnr-ecp5 python3; do
