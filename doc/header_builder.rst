@@ -156,9 +156,10 @@ loaded it, goes to the gather as release-only with status 1, so the gather
 still walks and releases the payload cells. The slot's failed flag is cleared
 by the next load of the slot.
 
-A job whose send status is nonzero (an invalid descriptor or a disabled
-queue) is passed straight through as release-only with that status. It reads
-no slot and takes no staging buffer.
+A job whose send status is nonzero (an invalid descriptor, a disabled
+queue or a descriptor that found no free cell) is passed straight through as
+release-only with that status. It reads no slot and takes no staging buffer,
+and since it names no cell the gather releases nothing for it.
 
 A job whose segment has bit 16 of its send offset set closes a send that
 ingest cut off at a credit overrun. It goes to the gather as release-only
@@ -211,13 +212,15 @@ Phase                  What it covers
 fixed layouts          54-byte to longest templates, odd ``l3``, ``l4``, ``ol4`` and ``T``, odd segment sizes, tunnel and plain sends in B
 random layouts         24 sends on ten queues, random legal offsets, stalls on every handshake
 template parity        flipped template bytes, release-only jobs with status 1, one release per template cell
-invalid sends          status 3 and 4 passed through
+invalid sends          status 3, 4 and 5 passed through
 outer UDP zero (B)     a zero UDP field left zero, a computed zero sent as ``0xFFFF``
 rate                   24 back-to-back 256-byte segments behind the longest template, at most 230 cycles apart
 =====================  ===================================================================
 
 Run it with ``make -C tb/unit/builder BUILD=<dir> lint test`` and the timing
 with ``make -C tb/unit/builder BUILD=<dir> synth``. Both variants passed on
-seeds 1 to 8 (``SEED=<n>``). A planted fault in the payload swap and another
-in the UDP zero rule each made the testbench fail. Flush is exercised with the
+seeds 1 to 8 (``SEED=<n>``), and with a status 5 send among the invalid
+sends both pass on seeds 1 to 3 on 817639b with this change. A planted
+fault in the payload swap and another in the UDP zero rule each made the
+testbench fail. Flush is exercised with the
 gather in ``tb/unit/gather``.

@@ -51,7 +51,7 @@ Case                                                   Result
 ``ring_full[q]`` set, or four sends outstanding on q   dropped, no send record, credit returned, ``ev_ring_overrun`` and ``ev_dropped_packet``
 any rule of Interface, Sends broken                    send record with status 3, credit returned
 queue disabled                                         send record with status 4, credit returned
-no free cell                                           dropped, no send record, credit returned, ``ev_credit_overrun`` and ``ev_dropped_packet``
+no free cell                                           send record with status 5, credit returned, ``ev_credit_overrun`` and ``ev_dropped_packet``
 otherwise                                              template cell taken (``alloc_refs`` 1), send record with status 0
 =====================================================  ==================================================
 
@@ -68,6 +68,8 @@ template is in the cell. A dropped or refused send still gets a context, in
 discard mode, so its payload packets are recognised, dropped and credited
 without being counted as strays. For a send whose status is not 0 the
 record's ``template_cell`` names no cell and must not be released.
+``ev_invalid_descriptor`` is raised for status 3 and 4 only, because
+INVALID_DESCRIPTORS does not count a descriptor that found no free cell.
 
 Payload cells
 -------------
@@ -182,6 +184,55 @@ The overrun packet's credit is returned at once, and so is that of every
 later payload packet of the send. The queue's next descriptor resets the
 context as usual.
 
+A descriptor that finds no free cell is refused before it takes any cell,
+so there is nothing of it to free. Ingest still accepts it, with status 5
+in its send record, and the send then travels like an invalid one: the
+scheduler keeps it in the queue's ring behind any earlier send of the queue
+and issues it as one empty job once that send's last job has gone, the
+header builder passes it on as release-only, and the gather completes it
+with status 5 and a frame count of zero. Its completion therefore follows
+the earlier sends' completions, and the queue's ring entry comes back with
+it. The send counts as outstanding in QUEUE_STATUS until then, as the host's
+ring credit does. Its payload packets are dropped and credited back without
+being counted, like those of an invalid send. The ring check comes first,
+so a descriptor beyond its ring is still dropped without a send record
+(ERROR bit 2), and an invalid descriptor or a disabled queue keeps status 3
+or 4, since neither needs a cell. A loss of lock before the refused send
+completes drops it without a completion, like every other send in flight,
+and the flush clears its record wherever it is (ingest's record FIFO, the
+scheduler's ring, the builder or the gather).
+
+For example, a host that has broken its cell credit sends a descriptor on
+queue 5 while the queue's previous send still has three segments waiting in
+the scheduler. The descriptor finds the store empty: DROPPED_PACKETS rises
+by one, ERROR bit 3 is set, the previous send's frames and completion go
+out, and then the refused send completes with status 5 and no frame.
+
+Every kind of close can be reached at the pins by a host that ignores its
+cell credit on one port while that port drains at 1 Gb/s. Once the store is
+full, a cell freed by the gather is taken by the next packet that ingest
+sees. Which close a send gets depends on which of its packets comes next:
+
+==========================================  ===============================  ============================
+Packet that finds the store empty           Close                            Frames of the send sent
+==========================================  ===============================  ============================
+descriptor                                  failed send, status 5            0
+first payload packet                        record on the template cell      0
+packet inside a segment                     record with the bytes written    the complete segments
+packet that would begin a segment           mark on the last listed          the complete segments, or
+                                            segment, or an empty job         one fewer
+==========================================  ===============================  ============================
+
+Short sends (one to twelve payload packets) posted back to back on several
+queues of the overrunning port while the store is full reach the first two
+kinds. A descriptor is refused when no cell has come free since the packet
+before it, and a send closes on its template cell when one cell came free
+just before its descriptor and none before its first payload packet. The
+port frees a cell about every 2 us and the link brings a packet about every
+0.5 us, so both happen often, though which one a given send meets is a
+matter of timing. Long sends, such as the 64 KB sends that run the store
+out, reach the last two kinds.
+
 Flush and parity injection
 --------------------------
 
@@ -229,7 +280,7 @@ Port                                                  Dir     Connects to
 ``credit_return[3:0]``                                out     cell store
 ``send_*``, ``segment_*``, ``ring_full``              in/out  scheduler
 ``ev_send_accepted``, ``ev_send_accepted_queue``      out     regs, QUEUE_STATUS count up
-``ev_invalid_descriptor``                             out     regs, INVALID_DESCRIPTORS
+``ev_invalid_descriptor``                             out     regs, INVALID_DESCRIPTORS (status 3 and 4)
 ``ev_dropped_packet``                                 out     regs, DROPPED_PACKETS
 ``ev_ring_overrun``                                   out     regs, ERROR bit 2
 ``ev_credit_overrun``                                 out     regs, ERROR bit 3
@@ -262,22 +313,28 @@ sizes                       payloads of 1 to 5,000 bytes against nine segment si
 interleave                  12 and 16 queues with random sizes and odd segment sizes, packets interleaved, input gaps and scheduler back-pressure
 cell end                    segment size 512, the finished cell reused by another send before the next segment starts
 invalid                     each descriptor rule, disabled queue, tunnel, strays, a cut descriptor, the ring and ``ring_full``
-overrun                     no free cell at a descriptor and at a first payload packet
+overrun                     no free cell at a descriptor (alone, behind records of its queue still waiting for the scheduler, and for an invalid descriptor and a disabled queue) and at a first payload packet
 inject                      one payload and one template word poisoned
-flush                       loss of lock in mid-traffic, then fresh traffic
+flush                       loss of lock in mid-traffic, with a refused descriptor's record still in ingest, then fresh traffic
 ==========================  ================================================================
 
 In the overrun phase a refused payload packet must be followed by the
 closing record: bit 16 of the send offset, the last flag, the bytes of the
 current segment written so far, and the cells it names released once each.
-The queue's next send must then complete normally. The top-level test
+A refused descriptor must give a send record with status 5 after every
+record of its queue that came before it, with no allocation, one credit,
+one ``ev_credit_overrun`` and one ``ev_dropped_packet`` and no
+``ev_invalid_descriptor``. The queue's next send must then complete
+normally. The top-level test
 ``credit_overrun`` covers the same case at the pins.
 
-The test runs for both variants on several seeds. A separate script plants
-nine faults in copies of ingest, among them the link written at a cell end,
-a reference count of one, a missing byte swap and a wrong ring check, and
-fails unless the test catches each. In a trial run with the testbench's
-direct link check turned off, the planted cell-end link corrupted another
+The test runs for both variants on several seeds (``JOBS`` sets
+Verilator's build jobs, 8 by default). A separate script
+(``tb/unit/ingest/mutants.py``) plants ten faults in copies of ingest,
+among them the link written at a cell end, a reference count of one, a
+missing byte swap, a wrong ring check and a refused descriptor dropped
+without a send record, and fails unless the test catches each. In a trial
+run with the testbench's direct link check turned off, the planted cell-end link corrupted another
 send's chain in the cell end phase, which the gather model reported as bytes
 from the wrong send and five leaked cells.
 
@@ -312,12 +369,29 @@ The first two rows are from before the closing record. The last is
 ``tb/unit/ingest/run.sh`` on the tree with it, after the overrun phase was
 changed to expect the closing record. The planted faults were not rerun.
 
+With the status 5 close of a refused descriptor, on 817639b with this
+change:
+
+=============================================  ========================================
+Run                                            Result
+=============================================  ========================================
+unit test, variants A and B, seeds 1 to 4      8 of 8 pass
+the same testbench on 817639b's ingest         fails on the refused descriptor
+                                               (``5 records of queue 13 waiting,
+                                               expected 4``, then ``send 337:
+                                               status 0, expected 5``), variant A,
+                                               seed 1
+``JOBS=3 tb/unit/ingest/mutants.py``           10 of 10 caught (seed 1, variant A)
+=============================================  ========================================
+
+The unit test here is the commands of ``tb/unit/ingest/run.sh`` with three
+build jobs. Out-of-context timing was not rerun.
+The change adds one multiplexer on the send record's status field and
+removes a term from ``descriptor_accept``.
+
 Known limits
 ------------
 
-* A descriptor that finds no free cell is dropped without a send record, so
-  the host never gets its completion and has to retrain to recover the ring
-  entry.
 * A payload packet shorter than its position requires (a host error) leaves
   its send incomplete in the same way. A longer one only writes unused
   bytes of its own cell.

@@ -30,6 +30,7 @@ Unit                Instance                        Clock         Job
 ``eth_rx_port``     ``g_port[p].receive``           RXC, core     the four units above
 ``rx_steer``        ``core.g_port[p].steer``        ``core_clk``  Toeplitz hash, one per port
 ``rx_forward``      ``core.forward``                ``core_clk``  round-robin, indirection, host credits, packets
+``rx_link_drops``   ``core.rx_link_drops``          ``core_clk``  frames cut inside the core by a loss of lock
 ``mdio_master``     ``core.mdio``                   ``core_clk``  clause 22 reads and writes
 ==================  ==============================  ============  ===============================================
 
@@ -267,6 +268,87 @@ are offered back to back to the arbiter, which may put completions and read
 responses between them. On a flush the forwarder drops the frame it is
 sending and its count of host buffers used restarts at zero with the link.
 
+Frames cut by a loss of lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Interface, Receive counters, counts a kept frame again in RX_LINK_DROPS if
+the link goes down before the card has passed the frame's last packet to the
+link. The port's buffer and the core share this out between them at one
+boundary, the cycle in which the frame's last word leaves the buffer
+(``rx_rd_valid``, ``rx_rd_ready`` and ``rx_rd_last`` of the port, at the
+entry register of ``core_top``). We say that the link goes down in the first
+``core_clk`` cycle in which the core sees ``link_active`` low, and that a
+frame has passed to the link when the core's ``txp`` handshake has taken the
+last beat of its last packet in a cycle in which the link was up.
+
+===============================================  ==========================================
+Kept frame when the link goes down               Counted by
+===============================================  ==========================================
+in the buffer, whole or partly read              the buffer, one link-drop event (code 6)
+out of the buffer, last packet not yet passed    ``rx_link_drops``, one pulse on
+                                                 ``ev_rx_core_link_drop[p]``
+last packet passed to the link                   nothing, even if the host never gets it
+===============================================  ==========================================
+
+A frame whose first packets have already gone to the link belongs to the
+second row. The core's flush follows at once, so every frame of the second
+row is lost. A frame of the third row may still be lost inside the link
+(its crossing FIFO, the replay buffer, or a host that has restarted
+training and ignores what it receives), and no counter sees it.
+
+Over any stretch of time, then, every good frame of a port is either passed
+to the link or counted in RX_FULL_DROPS or RX_LINK_DROPS, exactly once:
+
+   good frames = passed to the link + RX_FULL_DROPS + RX_LINK_DROPS
+
+The host receives at most the frames passed to the link, and the rest of
+them were lost inside the link. Only a probe can count the frames passed:
+``passed`` and ``passed_port`` of ``core.rx_link_drops`` mark each one. At
+the pins the host can only bound them, and one loss of lock can cost a port
+more than one frame in the link. When the host restarts training the card
+goes on sending until its receiver has seen 75 words of training, which
+alone is room for three 19-word packets of 60-byte frames, and more packets
+can wait in the link's crossing FIFO.
+
+The ports can still hand over words in the cycle in which the link goes
+down and in the next one, because ``rx_accept`` is registered in
+``core_top`` and again in the buffer. A frame whose last word leaves in
+those cycles is counted by the core. From the third cycle the buffer
+discards, and ``rd_valid`` does not rise again before the link is back up,
+so the two counts never meet. The core's flush
+empties the entry register, the steering units, the forwarder and the
+arbiter, and the arbiter takes and drops any packet offered during the
+flush, so none of these frames reaches the link afterwards.
+
+``rx_link_drops`` keeps a four-bit count per port of the frames between the
+two boundaries. It adds one for each last word taken from the port and takes
+one away when a frame's last packet passes to the link. The port of a frame
+is read from bits 13:12 of record word 0, the first payload word of the
+frame's first packet, as it passes to the link. The packets of one frame go
+to the link in order and never interleave with another frame's, so the port
+holds until the frame's last packet. Completions and read responses between
+them are recognised by their type and left alone. While the link is down,
+each port's count is reported one frame a cycle on
+``ev_rx_core_link_drop[p]``, so a port with three frames inside gives three
+pulses in the first three cycles of the flush. A simulation assertion flags
+a count above eight.
+
+For example, port 2 hands the forwarder a 60-byte frame and its last word
+leaves the buffer. Its packet reaches the arbiter, and the link goes down
+while the packet's third beat waits for ``txp_ready``. The buffer does not
+count the frame, the core does, and RX_LINK_DROPS[2] rises by one. Had the
+link gone down one beat after the last one was taken, neither would count
+it, and the host would see the frame or lose it in the link.
+
+``core_top`` carries the pulses as ``ev_rx_core_link_drop[3:0]`` to the
+register block, which adds them to RX_LINK_DROPS[p], also in a cycle in
+which the port's own event stream brings a link drop.
+
+A frame can only pass to the link before its last word leaves the port if
+its word count disagrees with its record length, which the buffer's own
+assertion rules out. The count then stays at zero rather than going below
+it, so a later frame of the port could be missed at a loss of lock.
+
 Ports of the units
 ------------------
 
@@ -356,6 +438,18 @@ loss of lock, see the specification, Flush after a loss of lock).
      output logic               frame_eop
    );
 
+   module rx_link_drops (
+     input  logic        clk, rst,
+     input  logic        up,             // core running and link_active
+     input  logic [3:0]  port_last,      // last word of a frame taken from port p
+     input  logic        txp_valid,      // the core's packets to the link
+     input  logic        txp_ready,
+     input  logic [31:0] txp_word,       // low link word of the beat
+     input  logic        txp_sop,
+     input  logic        txp_eop,
+     output logic [3:0]  drop            // ev_rx_core_link_drop
+   );
+
    module mdio_master (
      input  logic        clk, rst,
      input  logic        start,
@@ -405,6 +499,7 @@ Unit                            Fmax, seeds 1 and 2    LUT4    FF     Other
 ``rx_buffer``, core side        162.2, 164.5           625     988    93 CCU2C, 5 LUT RAM
 ``rx_steer`` (one of four)      290.8, 280.6           573     432
 ``rx_forward``                  150.8, 144.3           1,261   179    17 RAMW
+``rx_link_drops``               309.1, 307.2           67      21
 ``mdio_master``                 286.5, 270.6           84      67
 ``regs``                        120.3, 120.2           6,791   3,984  16 RAMW
 ==============================  =====================  ======  =====  ====================
@@ -415,8 +510,46 @@ its worst path is the queue refusal count, not the new registers. In the
 whole design every receive clock closes at 131 MHz or better on every seed
 (Both variants on four seeds, with the receive path, in ``runs/``).
 
+``tb/unit/rx/link_drops_tb.sv`` drives ``rx_link_drops`` alone. It keeps
+a list of frames in link order, each of one to three packets with
+completions and read responses between them, hands each frame's last word
+over at random but before the last beat of its last packet, and stalls
+``txp_ready`` at random. It takes the link down after every number of
+cycles from 0 to 39 and then 300 times at random, lets the ports hand over
+words in the first two cycles down, and expects as many pulses per port as it
+has frames handed over and not passed. Payload words carry the frame header
+type at random, so a decoder that looks past the header beat fails.
+
 The unit tests (``tb/unit/rx``) were written from this note and the
 documents it cites, before the units' RTL was read, with the reference model
 as the oracle. They pass for seeds 1 to 17, and each caught a fault
 planted in a copy of its unit (``make -C tb/unit/rx faults``, 9 of 9). The
 top-level tests of the receive path are listed in Verification.
+
+The figures for ``rx_link_drops`` come from ``UNITS=rx_link_drops
+tb/unit/rxcore/timing.sh 1 2`` on 817639b with this change. On the same
+tree ``make -C tb/unit/rx test`` passes all six testbenches on seed 1, and
+``link_drops`` passes on seeds 1 to 5 (2,457 to 2,480 frames dropped in
+340 losses, up to seven frames of one port inside at once). Two faults
+planted in copies of ``rx_link_drops`` are caught by ``link_drops``
+(``plant_faults.py every_packet port_bits``): counting every packet's end
+instead of a frame's, and taking the port from bits 12:11. A third plant,
+taking a frame as passed also while the link is down, gives the same
+counts, because such a frame is inside the core and its pass and its drop
+pulse take one count together. The other nine faults were not rerun.
+
+The top-level tests that lose lock (``lock_loss``, ``link_reset``,
+``link_pll_unlock`` and ``core_reset``, full set, seed 1, variants A and B)
+pass on this change, in which the register block does not yet count
+``ev_rx_core_link_drop``. We also ran them with the pulses merged into the
+ports' event streams in ``core_top``, a change we did not keep because it
+cost variant A its ``core_clk`` margin on seed 1. Their receive counts then
+equal those of 817639b (``lock_loss`` in A, for instance, delivers 48, 50,
+50 and 40 frames on the four ports with 61, 66, 68 and 58 link drops on
+both trees), so none of them has a frame inside the core when the link goes
+down. A test that wants such a frame needs receive near line rate with
+short frames and a loss of lock that the card sees at once, such as a
+stopped forwarded clock or a link PLL losing lock. When the host restarts
+training instead, the card's transmitter runs on until its receiver has seen
+75 words of training, and the frames it sends meanwhile have passed to the
+link and are not counted.

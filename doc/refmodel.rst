@@ -61,6 +61,43 @@ bytes and a segment size of 600 gives three frames of 658, 658 and 158 bytes
 on the wire. The sequence numbers advance by 600, the identification by one,
 and only the last frame keeps FIN and PSH.
 
+Credit overruns
+~~~~~~~~~~~~~~~
+
+A host that breaks its cell credit can make a send meet an empty cell store
+(Interface, Completions). ``overrun_close(variant, descriptor,
+refused_packet)`` gives what the host then sees, for a send refused at its
+descriptor (``refused_descriptor``) or at payload packet ``k``, counted
+from 0 in 256-byte packets. The frames that go out are always the first ones
+of ``segment_send``, and the model gives their fewest and most. Which of the
+two it is depends on timing, because a segment that is complete but has not
+left when the send closes is dropped with it.
+
+=================================  ================  ==========================  =========  ================
+Refused                            Status            Frames sent                 Dropped    Credited back
+=================================  ================  ==========================  =========  ================
+descriptor                         5                 0                           1          ``1 + P``
+packet ``k``, inside a segment     5                 ``c``                       1          ``P - k``
+packet ``k`` at a segment start    5                 ``c - 1`` to ``c``          1          ``P - k``
+any, invalid descriptor            3                 0                           0          ``1 + P``
+=================================  ================  ==========================  =========  ================
+
+Here ``P = ceil(L / 256)`` is the send's payload packets and
+``c = floor(256k / S)`` the segments that end before packet ``k``. A packet
+is at a segment start when ``256k`` is a multiple of ``S``, and at packet 0
+the range is just 0. "Dropped" is the rise of DROPPED_PACKETS, which sets
+ERROR bit 3 for status 5, and "credited back" counts the packets whose cell
+credit returns without a cell being taken. The model does not know the
+ring or the queue state, so a caller checks a full ring (the descriptor is
+dropped without a completion) and a disabled queue (status 4) first. For
+example, with ``L = 3,000`` and ``S = 600``, a refused packet 3 leaves bytes
+0 to 767 in the card, segment 0 goes out, and packets 3 to 11 are credited
+back.
+
+``antwren_overrun_close`` is the flat form. It takes the four descriptor
+words and ``refused_packet`` (-1 for the descriptor), writes the four counts
+and returns the status, or -1 for a packet beyond the send.
+
 Received frames
 ---------------
 
@@ -153,6 +190,9 @@ Case file              Contents
                        computes to zero and goes out as 0xffff, inner headers
                        at odd offsets, a plain send with a 200-byte template
 ``descriptors.txt``    every kind of invalid descriptor next to its valid limit
+``overrun.txt``        sends refused at the descriptor, the first payload packet,
+                       inside a segment, at a segment start, the last packet of
+                       the largest send, and invalid descriptors, with hand working
 ``crc_and_link.txt``   CRC-32 check value, link CRC, packets, training blocks
 ``toeplitz.txt``       the published Toeplitz vectors for IPv4, 2- and 4-tuple
 ``receive.txt``        received frames: TCP, UDP, VLAN, options, fragments,
@@ -176,5 +216,13 @@ against every rule of the segment tables (each unpatched byte, the payload,
 padding, FCS and all checksums) and a 65,536-byte send in 256 segments. They
 also cover round trips of descriptors and link packets, single-bit errors in
 packets, the packet builders, linearity of the Toeplitz hash, the receive
-path on frames the model sent, the checkers' rejection of a changed byte and
-the agreement of the flat API with the C++ one.
+path on frames the model sent, the checkers' rejection of a changed byte,
+the agreement of the flat API with the C++ one, and the close of 300 random
+sends refused at every packet against the segment lengths of
+``segment_send``.
+
+``make refmodel`` on 817639b with the credit-overrun close gives 100 passed,
+0 failed (the ten cases of ``overrun.txt`` and the new property test among
+them). With the model planted to give the same fewest and most frames at a
+segment start, three fail: the ``segment_start`` and
+``every_packet_a_segment`` cases and the property test.

@@ -124,11 +124,15 @@ that nothing worse happens.
 Failed sends
 ------------
 
-A send that arrives with a nonzero status (invalid descriptor or disabled
-queue) has no segments. When it reaches the ring head it is issued as one job
+A send that arrives with a nonzero status (an invalid descriptor, a
+disabled queue or a descriptor that found no free cell) has no segments. When it reaches the ring head it is issued as one job
 with ``segment.length = 0``, ``first = last = 1``, ``load = 0``, slot 0 and
 the send's status, so that its completion comes out in order with the
 queue's other sends. Its other segment fields are zero. It takes no slot.
+The scheduler does not look at the status beyond its being nonzero, so a
+status 5 send that ingest made of a refused descriptor waits behind the
+queue's open send like any other and does not disturb the rule of one open
+send per queue.
 
 A send that ingest closes at a credit overrun ends with a segment record
 that has bit 16 of its send offset set (Ingest). When the record carries
@@ -184,7 +188,7 @@ Case                Checks
 round-robin         three queues of one port with four segments each are served in a fixed rotation, one segment at a time
 open sends          sixteen queues, six sends each, one open send per queue and slots reused
 twenty queues       twenty queues on one port, all sixteen slots held at once, no slot shared
-failed sends        failed sends mixed with valid ones, each one empty job in order
+failed sends        failed sends with status 3, 4 and 5 mixed with valid ones, each one empty job in order
 ring full           ``ring_full`` after four sends and ``send_ready`` low for a fifth
 random              300 sends over all 32 queues
 flush               flush in mid-traffic leaves no job or ring behind, then traffic again
@@ -194,3 +198,7 @@ flush               flush in mid-traffic leaves no job or ring behind, then traf
 (a stuck round-robin pointer, a slot never freed, a load on every job, a
 failed job without ``last`` and a lost list tail) and checks that the
 testbench fails on each. All five were caught.
+
+With status 5 among the failed sends, the test passes on seeds 1 to 4
+(``make -C tb/unit/scheduler test SEED=<n>`` on 817639b with this change).
+The planted faults were not rerun on it.

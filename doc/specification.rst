@@ -593,8 +593,8 @@ descriptor for a disabled queue        status 4, as above                       
 refused queue configuration write      register unchanged                               ``REFUSED_WRITES``, ERROR bit 0
 release of a free cell                 ignored, assertion in simulation                 ``RELEASE_ERRORS``, ERROR bit 1
 descriptor beyond its ring             dropped, cell credit returned                    ``DROPPED_PACKETS``, ERROR bit 2
-packet beyond its cell credit          dropped, credit returned, a payload packet       ``DROPPED_PACKETS``, ERROR bit 3
-                                       closes its send with status 5
+packet beyond its cell credit          dropped, credit returned, its send completes     ``DROPPED_PACKETS``, ERROR bit 3
+                                       with status 5 (no frame for a descriptor)
 payload packet with no open send       dropped, credit returned                         ``DROPPED_PACKETS``
 link packet with a bad CRC             dropped, replay requested, framing recovery      ``LINK_CRC_ERRORS``
 replay started by the card             idle run, then every packet from the oldest      ``LINK_REPLAYS``
@@ -604,6 +604,8 @@ received frame with RX_ER              dropped                                  
 received runt, bad FCS, oversize       dropped                                          ``RX_RUNTS``, ``RX_FCS_ERRORS``,
                                                                                         ``RX_OVERSIZE``
 good frame while the link is down      dropped whole                                    ``RX_LINK_DROPS``
+kept frame cut by a loss of lock       dropped, wherever it is in the card, unless      ``RX_LINK_DROPS`` as well as
+                                       its last packet has passed to the link           ``RX_FRAMES``
 good frame, buffer below 193 words     dropped whole                                    ``RX_FULL_DROPS``
 RXC stops in mid-frame                 partial frame dropped, earlier frames kept       ``RX_CLOCK_DROPS``
 bad IPv4 or TCP/UDP checksum           kept, record bit clear                           ``RX_IPV4_ERRORS``, ``RX_L4_ERRORS``
@@ -633,8 +635,9 @@ the send's end, or, when all of the send's segments have already gone,
 issues an empty last job. A send that overruns at its first payload packet
 closes on its template cell instead. The rest of the send's payload is
 dropped and credited back as it arrives, and the queue's next descriptor
-starts a new send. A descriptor that finds no cell is still dropped without
-a send record.
+starts a new send. A descriptor that finds no cell holds none, and ingest
+passes it on as a failed send with status 5, which completes with no frame
+in its queue's order (Ingest, Credits and drops).
 
 Resets and link loss
 --------------------

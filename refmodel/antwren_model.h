@@ -97,6 +97,25 @@ Bytes build_segment(const Descriptor& descriptor, const Bytes& template_bytes,
                     const Bytes& payload, unsigned index,
                     FrameForm form = FrameForm::wire);
 
+// A send whose descriptor or one of whose payload packets finds the cell
+// store empty completes with status 5. The frames that go out are the first
+// frames of segment_send, between frames_min and frames_max of them.
+constexpr unsigned status_credit_overrun = 5;
+constexpr int refused_descriptor = -1;
+
+struct OverrunClose {
+    unsigned status = status_credit_overrun;
+    unsigned frames_min = 0;
+    unsigned frames_max = 0;
+    unsigned dropped_packets = 0;     // DROPPED_PACKETS, ERROR bit 3 with it
+    unsigned credited_packets = 0;    // cell credits returned for packets that took no cell
+};
+
+// refused_packet is the payload packet's index in the send, or
+// refused_descriptor. An invalid descriptor gives status 3, as it needs no
+// cell. The caller decides a full ring and a disabled queue first.
+OverrunClose overrun_close(Variant variant, const Descriptor& descriptor, int refused_packet);
+
 Bytes pad_frame(const Bytes& frame);
 Bytes append_fcs(const Bytes& frame);
 
@@ -313,6 +332,13 @@ int antwren_frame_count(void);
 int antwren_frame_length(int index, int with_fcs);
 int antwren_frame_copy(int index, int with_fcs, unsigned char* out,
                        int capacity);
+
+// returns the status of a send refused at its descriptor (refused_packet
+// -1) or at a payload packet, and fills the four counts; -1 when the packet
+// lies outside the send
+int antwren_overrun_close(int variant_b, const unsigned int* descriptor_words,
+                          int refused_packet, int* frames_min, int* frames_max,
+                          int* dropped_packets, int* credited_packets);
 
 // returns 0 accepted, 1 runt, 2 bad FCS, 3 too long; record and queue are
 // written only for an accepted frame

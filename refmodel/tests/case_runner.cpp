@@ -173,6 +173,11 @@ private:
     Bytes payload_;
     SendResult result_;
 
+    // close at a credit overrun
+    bool overrun_ = false;
+    int refused_ = refused_descriptor;
+    OverrunClose close_;
+
     // other subjects
     std::uint64_t value_ = 0;
     bool value_set_ = false;
@@ -215,6 +220,14 @@ private:
             send_ = true;
             for (std::size_t index = 0; index + 1 < args.size(); index += 2)
                 set_field(args[index], number(args[index + 1]));
+        } else if (name == "refused") {
+            overrun_ = true;
+            if (args.at(0) == "descriptor")
+                refused_ = refused_descriptor;
+            else if (args.at(0) == "packet")
+                refused_ = int(number(args.at(1)));
+            else
+                throw std::invalid_argument("refused takes descriptor or packet N");
         } else if (name == "template") {
             template_ = hex_bytes(args, 0);
         } else if (name == "payload") {
@@ -276,7 +289,8 @@ private:
     static bool is_expectation(const std::string& name)
     {
         static const char* names[] = {"status", "fault", "frames", "frame", "expect", "expect_words",
-                                      "drop", "record0", "hash", "queue"};
+                                      "drop", "record0", "hash", "queue", "close_status", "close_frames",
+                                      "close_dropped", "close_credited"};
         for (const char* known : names)
             if (name == known)
                 return true;
@@ -376,7 +390,9 @@ private:
 
     void act()
     {
-        if (send_) {
+        if (overrun_) {
+            close_ = overrun_close(variant_, descriptor_, refused_);
+        } else if (send_) {
             if (!template_length_given_)
                 descriptor_.template_length = std::uint32_t(template_.size());
             if (!payload_length_given_)
@@ -432,6 +448,15 @@ private:
             expect(line, "hash", rx_result_.words[1], number(args.at(0)));
         } else if (name == "queue") {
             expect(line, "queue", rx_result_.queue, number(args.at(0)));
+        } else if (name == "close_status") {
+            expect(line, "close status", close_.status, number(args.at(0)));
+        } else if (name == "close_frames") {
+            expect(line, "fewest frames sent", close_.frames_min, number(args.at(0)));
+            expect(line, "most frames sent", close_.frames_max, number(args.at(1)));
+        } else if (name == "close_dropped") {
+            expect(line, "dropped packets", close_.dropped_packets, number(args.at(0)));
+        } else if (name == "close_credited") {
+            expect(line, "credited packets", close_.credited_packets, number(args.at(0)));
         }
     }
 

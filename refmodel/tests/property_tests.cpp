@@ -522,6 +522,51 @@ void test_flat_api(Tally& tally)
     tally.record(good, "flat API agrees with the C++ API");
 }
 
+// The close at every packet of random sends, against the segment lengths of
+// segment_send, and the flat entry point against the C++ one
+void test_overrun_close(Tally& tally)
+{
+    int bad = 0;
+    for (int round = 0; round < 300; ++round) {
+        SendCase send = random_send(round % 2 == 1, round % 10 == 0 ? 65536 : 6000);
+        const Descriptor& d = send.descriptor;
+        SendResult result = segment_send(send.variant, d, send.template_bytes, send.payload);
+        DescriptorWords words = encode_descriptor(d);
+        int packets = int((d.payload_length + payload_packet_bytes - 1) / payload_packet_bytes);
+        for (int refused = refused_descriptor; refused < packets; ++refused) {
+            unsigned written = refused < 0 ? 0 : unsigned(refused) * payload_packet_bytes;
+            unsigned complete = 0;
+            unsigned end = 0;
+            for (std::uint32_t length : result.segment_lengths) {
+                if (end + length > written)
+                    break;
+                end += length;
+                ++complete;
+            }
+            unsigned fewest = complete > 0 && end == written ? complete - 1 : complete;
+            OverrunClose close = overrun_close(send.variant, d, refused);
+            int low = -1, high = -1, dropped = -1, credited = -1;
+            int status = antwren_overrun_close(send.variant == Variant::b, words.data(), refused,
+                                               &low, &high, &dropped, &credited);
+            bool good = close.status == status_credit_overrun && close.frames_max == complete &&
+                        close.frames_min == fewest && close.dropped_packets == 1 &&
+                        close.credited_packets == unsigned(packets - std::max(refused, 0) + (refused < 0)) &&
+                        status == int(close.status) && low == int(close.frames_min) &&
+                        high == int(close.frames_max) && dropped == 1 &&
+                        credited == int(close.credited_packets);
+            if (!good && bad++ < 5)
+                std::cout << "overrun close: send " << round << " refused at " << refused << " gives frames "
+                          << close.frames_min << " to " << close.frames_max << ", expected " << fewest
+                          << " to " << complete << "\n";
+        }
+        int unused = 0;
+        if (antwren_overrun_close(send.variant == Variant::b, words.data(), packets, &unused, &unused,
+                                  &unused, &unused) != -1 && bad++ < 5)
+            std::cout << "overrun close: a packet past the send's end was accepted\n";
+    }
+    tally.record(bad == 0, "property overrun close agrees with the segment lengths");
+}
+
 }  // namespace
 
 void run_property_tests(Tally& tally)
@@ -536,4 +581,5 @@ void run_property_tests(Tally& tally)
     test_toeplitz_linear(tally);
     test_receive_of_sent_frames(tally);
     test_flat_api(tally);
+    test_overrun_close(tally);
 }

@@ -197,6 +197,11 @@ module core_top
   logic [3:0]  ev_template_parity, ev_payload_parity;
   logic        ev_invalid_descriptor, ev_release_error, ev_dropped_packet;
   logic        ev_ring_overrun, ev_credit_overrun;
+  // Frames cut inside the core, for RX_LINK_DROPS. They have no load until
+  // the register block takes them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  ev_rx_core_link_drop;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0][31:0]  rss_key;
   logic [127:0][4:0] indirection;
   logic        mdio_start, mdio_read, mdio_busy;
@@ -447,6 +452,19 @@ module core_top
     .in_first (steer_first), .in_last (steer_last),
     .indirection, .host_rx_limit,
     .frame_valid, .frame_ready, .frame_data, .frame_keep, .frame_sop, .frame_eop
+  );
+
+  // received frames cut by a loss of lock
+  logic [3:0] rx_port_last;
+
+  assign rx_port_last = rx_rd_valid & rx_rd_ready & rx_rd_last;
+
+  rx_link_drops rx_link_drops (
+    .clk, .rst (rst_forward),
+    .up (state == CORE_RUN && link_active),
+    .port_last (rx_port_last),
+    .txp_valid, .txp_ready, .txp_word (txp_data[31:0]), .txp_sop, .txp_eop,
+    .drop (ev_rx_core_link_drop)
   );
 
   // card to host packets

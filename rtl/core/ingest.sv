@@ -72,6 +72,7 @@ module ingest
 );
 
   localparam int TEMPLATE_MAX = VARIANT_B ? TEMPLATE_MAX_B : TEMPLATE_MAX_A;
+  localparam logic [3:0] STATUS_CREDIT_OVERRUN = 4'd5;
   localparam int RECORD_BITS  = $bits(send_info_t);
   localparam int FIFO_DEPTH   = 16;
   // records that the beats in flight can still push: five beats, two of
@@ -428,11 +429,13 @@ module ingest
   end
 
   // descriptor decision, on its second data beat
+  // A valid descriptor that finds no free cell is still accepted, as a failed
+  // send with status 5, so that the scheduler completes it in its queue's order.
   assign take_template      = decide && !d_over_ring
                            && descriptor_status == STATUS_OK && alloc_avail;
   assign descriptor_no_cell = decide && !d_over_ring
                            && descriptor_status == STATUS_OK && !alloc_avail;
-  assign descriptor_accept  = decide && !d_over_ring && !descriptor_no_cell;
+  assign descriptor_accept  = decide && !d_over_ring;
   assign descriptor_truncated = (header_descriptor && s1_eop)
                              || (descriptor_beat && pk_first && s1_eop);
 
@@ -667,7 +670,7 @@ module ingest
       s2_send.tunnel          <= tunnel;
       s2_send.cookie          <= s1_data[47:32];
       s2_send.template_cell   <= alloc_cell;
-      s2_send.status          <= descriptor_status;
+      s2_send.status          <= descriptor_no_cell ? STATUS_CREDIT_OVERRUN : descriptor_status;
     end
   end
 

@@ -234,6 +234,7 @@ module builder_tb;
     batch.push_back(invalid_send(3, STATUS_INVALID));
     batch.push_back(random_send(4, 1'b0, 2));
     batch.push_back(invalid_send(5, STATUS_QUEUE_DISABLED));
+    batch.push_back(invalid_send(6, 4'd5));
     schedule(batch);
     wait_idle("invalid sends");
     reset_cells();

@@ -7,6 +7,7 @@ module ingest_tb;
   parameter bit VARIANT_B = 1'b0;
 
   localparam int TEMPLATE_LIMIT = VARIANT_B ? TEMPLATE_MAX_B : TEMPLATE_MAX_A;
+  localparam int STATUS_NO_CELL = 5;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -576,15 +577,16 @@ module ingest_tb;
       words.push_back(pack_bytes(s.template_bytes, i, s.template_bytes.size()));
 
     cells_used[s.port]++;
+    // a valid descriptor that finds no free cell becomes a failed send with status 5
+    if (!over_ring && s.status == int'(STATUS_OK) && starved) begin
+      s.status = STATUS_NO_CELL;
+      expected_dropped++;
+      expected_credit_overrun++;
+    end
     if (over_ring) begin
       s.dropped = 1;
       expected_dropped++;
       expected_ring_overrun++;
-      expected_credit[s.port]++;
-    end else if (s.status == int'(STATUS_OK) && starved) begin
-      s.dropped = 1;
-      expected_dropped++;
-      expected_credit_overrun++;
       expected_credit[s.port]++;
     end else begin
       Event e = new();
@@ -594,7 +596,8 @@ module ingest_tb;
       host_outstanding[s.queue]++;
       expected_accepted++;
       if (s.status != int'(STATUS_OK)) begin
-        expected_invalid++;
+        if (s.status != STATUS_NO_CELL)
+          expected_invalid++;
         expected_credit[s.port]++;
       end else begin
         Allocation a = new();
@@ -951,6 +954,33 @@ module ingest_tb;
     starve_around(1'b0);
     for (int k = 0; k < s.packets; k++)
       send_payload(s, k, 1'b0);
+
+    // A refused descriptor right behind a send of its own queue whose records
+    // are still held back by the scheduler must come out after them.
+    ready_percent = 0;
+    s = new_send(13, 1200, 600, 60);
+    send_whole(s);
+    starve_around(1'b1);
+    s = new_send(13, 2000, 700, 60);
+    send_descriptor(s, 1'b1);
+    starve_around(1'b0);
+    for (int k = 0; k < s.packets; k++)
+      send_payload(s, k, 1'b0);
+    repeat (20) @(posedge clk);
+    if (events[13].size() != 4)
+      fail($sformatf("refused descriptors: %0d records of queue 13 waiting, expected 4", events[13].size()));
+    ready_percent = 100;
+
+    // An invalid descriptor or a disabled queue needs no cell, so the store
+    // being empty does not change its status.
+    configure(15, 1'b0, 1);
+    starve_around(1'b1);
+    s = new_send(13, 1000, 255, 60);
+    send_descriptor(s, 1'b1);
+    s = new_send(15, 1000, 512, 60);
+    send_descriptor(s, 1'b1);
+    starve_around(1'b0);
+    drain("refused descriptors");
     s = new_send(13, 1000, 512, 60);
     send_descriptor(s, 1'b0);
     starve_around(1'b1);
@@ -990,10 +1020,19 @@ module ingest_tb;
       configure(q, 1'b1, q % 4);
       sends.push_back(new_send(q, $urandom_range(3000, 9000), random_segment(), 60));
     end
+    // A refused descriptor's record is still in ingest when the flush comes,
+    // because the scheduler takes nothing until then. The phase after the
+    // flush fails on any record that survives it.
+    configure(20, 1'b1, 0);
+    ready_percent = 0;
+    starve_around(1'b1);
+    send_descriptor(new_send(20, 1000, 512, 60), 1'b1);
+    starve_around(1'b0);
     flush_countdown = 400;
     interleave(sends);
     while (!link_down)
       @(posedge clk);
+    ready_percent = 100;
     beat_valid = 1'b0;
     repeat (20) @(posedge clk);
     // the allocator rebuilds its free list and every count restarts

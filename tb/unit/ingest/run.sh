@@ -15,7 +15,7 @@ done
 
 status=0
 for variant in $variants; do
-  verilator --binary --timing -j 8 -Wno-fatal --top-module ingest_tb -GVARIANT_B=$variant \
+  verilator --binary --timing -j ${JOBS:-8} -Wno-fatal --top-module ingest_tb -GVARIANT_B=$variant \
     -Mdir "$build/obj_$variant" \
     "$repo/rtl/common/antwren_pkg.sv" "$repo/rtl/core/lut_fifo.sv" "$dut" \
     "$repo/tb/unit/ingest/ingest_tb.sv" > "$build/build_$variant.log" 2>&1 \

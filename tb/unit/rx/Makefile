@@ -18,7 +18,7 @@ MODEL   := $(addprefix $(REPO)/refmodel/,arithmetic.cpp checkers.cpp segment.cpp
 SIM := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
        -I$(HERE) -y $(RTL)/common -y $(RTL)/core -y $(RTL)/eth -CFLAGS -I$(REPO)/refmodel -CFLAGS -std=c++17
 
-TESTS := mac_parse port steer forward mdio
+TESTS := mac_parse port steer forward link_drops mdio
 
 .PHONY: all test $(addprefix test-,$(TESTS)) faults clean
 .SECONDARY:
@@ -42,6 +42,11 @@ $(BUILD)/steer/tb: steer_tb.sv $(MODEL) $(COMMON) $(RTL)/core/rx_steer.sv
 $(BUILD)/forward/tb: forward_tb.sv $(MODEL) $(COMMON) $(RTL)/core/rx_forward.sv
 	@mkdir -p $(@D)
 	$(SIM) --top-module forward_tb -Mdir $(@D) -o tb $(COMMON) $(RTL)/core/rx_forward.sv forward_tb.sv $(MODEL) \
+	  > $(@D).log 2>&1 || (tail -30 $(@D).log; false)
+
+$(BUILD)/link_drops/tb: link_drops_tb.sv $(PACKAGE) $(RTL)/core/rx_link_drops.sv
+	@mkdir -p $(@D)
+	$(SIM) --top-module link_drops_tb -Mdir $(@D) -o tb $(PACKAGE) $(RTL)/core/rx_link_drops.sv link_drops_tb.sv \
 	  > $(@D).log 2>&1 || (tail -30 $(@D).log; false)
 
 $(BUILD)/mdio/tb: mdio_tb.sv $(COMMON) $(RTL)/core/mdio_master.sv
@@ -72,6 +77,9 @@ test-steer: $(BUILD)/steer/tb
 
 test-forward: $(BUILD)/forward/tb
 	$(call run,forward,+seed=$(SEED))
+
+test-link_drops: $(BUILD)/link_drops/tb
+	$(call run,link_drops,+seed=$(SEED))
 
 test-mdio: $(BUILD)/mdio/tb
 	$(call run,mdio,+seed=$(SEED))

@@ -352,7 +352,7 @@ module scheduler_tb;
     for (int n = 0; n < 8; n++)
       for (int q = 0; q < 8; q++)
         if ((n + q) % 3 == 1)
-          add_send(q, port_of_queue[q], 3 + (n % 2), 0);
+          add_send(q, port_of_queue[q], 3 + (n % 3), 0);
         else
           add_send(q, port_of_queue[q], 0, 1 + n % 4);
     drive(8000, 20);
