@@ -225,11 +225,12 @@ oversize, RX_ER, clock-drop and false-carrier counts exactly, and
 ``delivered + RX_FULL_DROPS + RX_LINK_DROPS`` against the good frames sent.
 Outside a buffer-full window RX_FULL_DROPS must rise by exactly the frames
 that the buffer model drops (none when it is off), and RX_LINK_DROPS must
-stay zero without a loss of lock. RX_FRAMES, RX_BYTES and the checksum counters must
-match the delivered frames exactly unless a kept frame was lost with the
-link. A frame whose packets are on the link when lock is lost may be
-counted in none of them, so each loss may take one frame more than the host
-saw cut (see Not covered yet).
+stay zero without a loss of lock. Every good frame must be delivered, counted in RX_FULL_DROPS or
+RX_LINK_DROPS, or have had its last packet handed to the link before a loss
+of lock, which a monitor on the arbiter's output reports in RTL builds. That
+sum is exact. RX_FRAMES, RX_BYTES and the checksum counters must match the
+delivered frames exactly, unless a dropped frame started within 5 us of a
+link edge, when they are bounded by those frames.
 
 Cell monitor
 ~~~~~~~~~~~~
@@ -1254,12 +1255,11 @@ These rules are needed for the checks and are not stated in the documents.
 * DELAYF steps on the falling edge of MOVE and goes up with DIRECTION low, as
   we read Lattice's description. The models lock in 5 us, far shorter than
   the data sheet's figure.
-* A received frame whose packets are on the link when lock is lost may be
-  counted neither as delivered nor in RX_LINK_DROPS. Interface counts a kept
-  frame in RX_LINK_DROPS "if the link goes down before it has been sent to
-  the host", which does not say whether a frame handed to the link is sent.
-  The counter check allows one such frame per loss of lock beyond those the
-  host saw cut.
+* A received frame whose last packet the card has passed to the link before
+  a loss of lock is lost with the link and counted nowhere (Interface,
+  Receive counters). The host learns which frames those are from the
+  arbiter monitor, so netlist and self-test runs, which have no monitor,
+  cannot check the receive counts exactly across a loss of lock.
 * A frame whose RX_DV rises while its port is still in abort after RXC comes
   back may be lost and counted nowhere (receive path, Loss of RXC: the MAC
   takes no frame until it has seen RX_DV low). Only the first frame after a
@@ -1297,14 +1297,13 @@ Not covered yet
   by OR, so a master that drives MDIO during a read is caught only where it
   drives a one against the PHY's zero (and in the wrong read data).
 * ``phy_reset`` is in the full set only (11 ms of simulated time).
-* Ring overruns by the host (ERROR bit 2), a descriptor that finds no free
-  cell, and the retraining both need.
-* Of the four ways a credit overrun can close a send, ``credit_overrun``
-  reaches three in our run of variant A (two closing records with bytes, one
-  mark on a queued segment, one empty closing job, as its note reports). The
-  close on a template cell, for a send refused at its first payload packet,
-  has not been reached. Which way a send closes depends on where the refused
-  packet falls, so the test only notes the counts.
+* Ring overruns by the host (ERROR bit 2) and the retraining they need.
+* ``credit_overrun`` reaches three of the four ways a credit overrun can
+  close a send in our run of variant A (two closing records with bytes, one
+  mark on a queued segment, one empty closing job, as its note reports).
+  The fourth, the close on a template cell, is reached by
+  ``template_cell_refusal``, and a refused descriptor by
+  ``descriptor_no_cell``.
 * ``idle_link_recovery`` and ``both_recovery`` are weak (see Test plan).
 * ``segment_512`` can hold at most 180 cells with paused sends (30 queues of
   six cells), so the free list is never short, and whether a freed cell is

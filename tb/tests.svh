@@ -722,9 +722,8 @@ task automatic test_credit_overrun();
   #20_000_000;
 
   // Four 64 KB sends fill the store in about 250 us while port 0 drains
-  // 1 Gb/s. Their descriptors go in first, while cells are left. A
-  // descriptor that finds no cell is dropped without a completion, which is
-  // not this case.
+  // 1 Gb/s. Their descriptors go in first, while cells are left, so no
+  // descriptor is refused here (descriptor_no_cell has that case).
   // Queues 2 and 3 use 256-byte segments, so every packet starts a segment
   // and a refused packet leaves nothing of its current segment written.
   // Queue 16 on port 2 keeps to its credit, and its segments leave as soon
