@@ -315,9 +315,11 @@ passed on the same tree.
        was dropped with no completion, so the host waited for its send
        forever and had to retrain the link to recover the ring entry.
      - serious
-     - The send completes with status 5 and no frame, its cells are freed
-       and its payload packets are dropped as they arrive.
-     - open
+     - The send completes with status 5 and no frame in its queue's order,
+       its cells are freed and its payload packets are dropped as they
+       arrive (Interface, Completions).
+     - tests ``descriptor_no_cell`` and ``template_cell_refusal``; ingest
+       unit test; reference model case
      - open
 
    * - B10
@@ -325,8 +327,11 @@ passed on the same tree.
        arbiter when the link lost lock was lost without being counted, so
        the port's receive counters did not add up to the frames it saw.
      - lesser
-     - The frame is counted in RX_LINK_DROPS.
-     - open
+     - ``rx_link_drops`` counts every frame whose last word has left the
+       port's buffer but whose last packet the link has not taken, into
+       RX_LINK_DROPS (Receive path).
+     - tests ``lock_loss_rx_in_core``, ``lock_loss`` and ``link_reset``
+       with exact receive counts; unit test ``link_drops``
      - open
 
    * - B11
@@ -336,8 +341,8 @@ passed on the same tree.
        defined behaviour at 10 or 100 Mb/s.
      - serious
      - The port is held down at any speed but 1000 Mb/s (Interface, Port
-       speed).
-     - open
+       speed), and a lost RXC takes 128 core cycles without a change.
+     - test ``port_speed`` at the pins; unit tests ``speed`` and gather
      - open
 
    * - B12
@@ -346,8 +351,9 @@ passed on the same tree.
        were in variant A only.
      - serious
      - Rate runs of B with tunneled sends, 256-byte templates and a mix of
-       plain and tunneled sends.
-     - open
+       plain and tunneled sends, and both transmit-only runs in B.
+     - ``make rates``: ``rate_tunnel_receive_full``,
+       ``rate_tunnel_receive_small``, ``rate_template_256``, ``rate_mixed``
      - open
 
    * - B13
@@ -357,7 +363,7 @@ passed on the same tree.
      - lesser
      - The check finds synchronizers that start at an input pin, and the
        row is back in the list.
-     - open
+     - crossing check cases ``pin`` and ``pin_raw``; ``make crossings``
      - open
 
    * - B14
@@ -366,8 +372,8 @@ passed on the same tree.
        look for such reconvergence.
      - lesser
      - The check finds reconvergent synchronized bits and fails on any that
-       is not listed with the rule that makes it safe.
-     - open
+       is not listed with the rule that makes it safe (Clock crossings).
+     - crossing check case ``reconverge``; ``make crossings``
      - open
 
    * - B15

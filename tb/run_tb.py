@@ -474,6 +474,9 @@ def main():
     started = time.time()
     wanted = set(options.test) if options.test else None
     library, problem = build_refmodel(build)
+    # read with the package, so that a commit made during the build cannot
+    # part them; without a commit the build_id test finds no plusarg and fails
+    head = head_commit()
     build_id, id_problem = build_id_package(build)
     if build_id is None:
         print(id_problem)
@@ -515,8 +518,6 @@ def main():
             print(f"build of {name} failed, see {build / ('build_' + name + '.log')}")
     print(f"build finished in {time.time() - started:.0f} s")
 
-    # without a commit the build_id test finds no plusarg and fails
-    head = head_commit()
     jobs = []
     for variant in variants:
         for name, sets, allowed, plusargs, limit_us in TESTS:

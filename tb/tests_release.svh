@@ -21,7 +21,7 @@ real store_allocation_ns = 0.0;
 real store_available_ns = 0.0;
 
 // Received frames passed to the link: packets that the arbiter hands to the
-// link's input FIFO outside a flush. Once a frame's last packet has gone, a
+// link's input FIFO while the core has the link up. Once a frame's last packet has gone, a
 // loss of lock no longer counts it in RX_LINK_DROPS, so the host must know
 // which frames left this way. The frame's number is read from its source
 // address. A frame with some of its beats passed and the rest still in the
@@ -64,7 +64,9 @@ initial begin
 end
 
 always @(posedge dut.core.tx_arbiter.clk) begin
-  if (dut.core.tx_arbiter.flush) boundary_open = 1'b0;
+  // A handover once the core has seen the link go down is not a pass
+  // (Interface, Receive counters), so the core's own link-up term decides.
+  if (dut.core.tx_arbiter.flush || !dut.core.rx_link_drops.up) boundary_open = 1'b0;
   else if (dut.core.tx_arbiter.txp_valid && dut.core.tx_arbiter.txp_ready) begin
     boundary_data = dut.core.tx_arbiter.txp_data;
     if (dut.core.tx_arbiter.txp_sop) begin
@@ -523,7 +525,7 @@ task automatic test_port_speed();
   tb_hold_send(paused, -1);
   down.push_back(send(1, 3000, 1000, 54));
   down.push_back(send(1, 1, 1460, 54));
-  down.push_back(send(2, 5000, 1460, 60));
+  down.push_back(send(2, 5000, 1400, 60));
   foreach (down[i]) tb_expect_status(down[i], 6, 0);
   for (int i = 0; i < 4; i++) begin
     phase.push_back(send(0, 4000, 1000, 54));
@@ -538,8 +540,10 @@ task automatic test_port_speed();
   foreach (phase[i])
     `WAIT_UNTIL(tb_send_value(phase[i], "completed") != 0, 1000.0, $sformatf("send %0d to complete", phase[i]))
   `WAIT_UNTIL(tb_rx_get("rx_idle", 1) != 0 && tb_rx_get("rx_idle", 2) != 0, 300.0, "the slow frames")
-  discarded = '{0, int'(tb_send_value(paused, "segments")) - 2, 0, 0};
-  foreach (down[i]) discarded[i < 2 ? 1 : 2] += int'(tb_send_value(down[i], "segments"));
+  // The host trims a send's expected frames to its completion's count, so
+  // the discarded frames come from the sends' own sizes.
+  discarded = '{0, (20000 + 999) / 1000 - 2, (5000 + 1399) / 1400, 0};
+  discarded[1] += (3000 + 999) / 1000 + 1;
   for (int port = 1; port < 3; port++)
     speed_expect(port, "held down", start[port], 0, 0, discarded[port], 1);
 

@@ -750,7 +750,8 @@ void Host::rx_counters(bool check) {
                 error(where + counter_names[k] + " rose by " + std::to_string(value) + ", expected " +
                       std::to_string(low) + " to " + std::to_string(high));
         };
-        std::uint64_t full_frames = full ? change[6] : 0;
+        // frames dropped for a full buffer, predicted or not, never enter RX_FRAMES
+        std::uint64_t full_frames = change[6];
         kept(0, c.delivered, c.lost, c.dropped, c.down, c.maybe, full_frames);
         if (link_event) {
             kept(1, c.delivered_bytes, c.lost_bytes, c.dropped_bytes, c.down_bytes, c.maybe_bytes, 0);
