@@ -36,6 +36,7 @@ Module                   Clock                   Job
 ``link_replay``          ``link_tx_clk``         replay buffer, packet table, rules 8 to 14, frame credit
 ``link_crc32``           none                    one word of CRC-32 as a linear map
 ``link_skid``            either link clock       two-entry skid buffer in front of and behind the crossings
+``link_ram``             either link clock       simple dual-port block RAM built from DP16KD with its output register
 =======================  ======================  ===============================================================
 
 ``host_link`` has one parameter, ``RX_DELAY``, the shell's delay setting of
@@ -86,6 +87,13 @@ their initial values.
 Receive alignment
 -----------------
 
+Every lane's four samples pass two plain registers before any logic. The
+first has no other load and is fixed in the logic tile beside its IOLOGIC by
+the floorplan (Resources and timing, Full device), and the second may sit
+wherever the placer puts the alignment logic. Without them the IDDRX2F
+output ran straight into the marker and history logic, up to 40 rows away on
+the full device. The two registers add two words to the receive path.
+
 Alignment runs whenever the receive domain leaves reset, on the peer's
 training blocks. It took 0.25 ms in the PHY test run with the full 128-word
 measurement (the committed test uses 64 words to save time), so it adds
@@ -98,7 +106,8 @@ The DELAYF taps are about 25 ps, so 128 taps cover about two bit times. All
 lanes step together. They first walk down from their shell setting to tap 0,
 then the sweep visits every tap. At each tap we wait 24 words for the delay
 and the history to settle and then compare every sample with the one taken
-16 words earlier, over 128 words. A training block is 16 words, so a clean
+16 words earlier, over 128 words (the comparison is registered, so the
+window runs a word behind). A training block is 16 words, so a clean
 lane repeats exactly and any difference is a sampling error. This works
 before the word boundary is known and whatever the lane number or flags. A
 change of the peer's flags during the sweep shows as one difference, so a
@@ -169,7 +178,9 @@ Lock is lost on any of these, and then both link domains are reset:
 
 ``link_train_detect`` follows the sequence word by word. It allows at most
 twelve eye words in a row, so no packet payload can look like a run, and it
-flags a whole block with aligned and ready for the TRAIN state.
+flags a whole block with aligned and ready for the TRAIN state. Each word is
+checked against a one-hot register of the class that the next word must
+have, and the run of 75 is reported a word after its last word.
 ``ev_lock_loss`` is a one-cycle pulse when ``link_active`` falls.
 
 Packets and framing
@@ -182,15 +193,15 @@ the state part in the loop.
 
 The sender first chooses each word (training, idle, control payload, or an
 address in the replay buffer). The word then passes five registers: the
-replay buffer's read register, a fabric register for the block RAM output,
-the chosen word, the word with its CRC terms, and the output, where the CRC
-word is filled in. A word that is not read from the buffer is only named in
-the first cycle (a training word, the control header, a payload index) and
-built in the second, beside the block RAM read, with the training flags
-taken in the first, so neither step is more than about three LUT levels.
-The end of a data packet is compared with a count worked out when the
-packet is taken. The CRC state is set to all ones in the cycle before a
-header, which is never inside a packet. Packets may go back to back.
+replay buffer's core register, its output register, the chosen word, the
+word with its CRC terms, and the output, where the CRC word is filled in. A
+word that is not read from the buffer is only named in the first cycle (a
+training word, the control header, a payload index) and built in the second,
+beside the block RAM read, with the training flags taken in the first, so
+neither step is more than about three LUT levels. The end of a data packet
+is compared with a count worked out when the packet is taken. The CRC state
+is set to all ones in the cycle before a header, which is never inside a
+packet. Packets may go back to back.
 
 The framer registers each word with its CRC terms and its tests (idle, a
 possible header) first. A header must have a type from 0x8 to 0xC, at most
@@ -217,7 +228,10 @@ wire, and comes again by replay. This only happens when the core stops taking
 ``rxp`` for longer than the buffer covers.
 
 The packet buffer holds 256 beats of 68 bits (two block RAMs). Each entry is
-an ``rxp`` beat with its flags: a header alone, or two payload words. The
+an ``rxp`` beat with its flags: a header alone, or two payload words. A read
+lands in the block RAMs' core registers and moves on into their output
+registers, which hold the beat for the skid buffer, so both stages are in
+the block RAMs. The
 write pointer moves only at a commit, and a dropped packet rewinds it, so the
 reader in the same clock domain sees committed packets only. The reader
 copies beats through a two-entry skid buffer into a 16-entry ``async_fifo``
@@ -283,14 +297,16 @@ Control packets and credits
 
 A control packet has four payload words: ``E`` and the request bit, the
 register slot limit, and the four cell limits (Interface, Control packet).
-Its contents are taken as its header leaves. One is due when 1,024 cycles
-(6.8 us) have passed since the last, or when the receiver wants one: after a
-delivery, after the request flag is set, and when the core's limits change.
-A wanted one waits while data packets are waiting and none has gone since the
-last control packet, so at most one control packet goes between two data
-packets. On an idle wire it goes at once. While the card's receiver is in
-framing recovery, every control packet is preceded by an idle run of 80 words
-(rule 7).
+Its contents are taken in the cycle after its header is chosen, the cycle in
+which the wanted count and the limits it serves are recorded, so what is
+recorded as served is never newer than what is sent. One is due when 1,024
+cycles (6.8 us) have passed since the last, or when the receiver wants one:
+after a delivery, after the request flag is set, and when the core's limits
+change. A wanted one waits while data packets are waiting and none has gone
+since the last control packet, so at most one control packet goes between
+two data packets. On an idle wire it goes at once. While the card's receiver
+is in framing recovery, every control packet is preceded by an idle run of
+80 words (rule 7).
 
 The host's receive-buffer limit (word 1 of its control packets) goes to the
 core as ``host_rx_limit``, through a handshake, and is zero until the host's
@@ -451,70 +467,131 @@ third above each clock (200 MHz for the link clocks, 125 MHz for
 out of context. The run fails only if a clock misses its own frequency
 (150 MHz for the link clocks, 93.75 MHz for ``core_clk``).
 
-We pipelined the link's deep paths against this aim. The table gives the
-run on the RTL before that work (seeds 1 to 4) and after it, with
-``BUILD_DIR=<dir> tb/unit/link/timing.sh 1 2`` and then seeds 3 and 4 on the
-same netlist, three place-and-route jobs at a time at most.
+Block RAM reads
+~~~~~~~~~~~~~~~
 
-======  =========  =========  =========  =========  =========  =========
-Seed    ``link_rx_clk``       ``link_tx_clk``       ``core_clk``
-------  --------------------  --------------------  --------------------
-\       before     after      before     after      before     after
-======  =========  =========  =========  =========  =========  =========
-1       174.7      172.6      182.7      184.9      229.5      237.1
-2       169.6      172.7      178.2      198.6      217.7      223.1
-3       172.7      193.9      181.9      180.6      237.5      234.2
-4       184.0      166.7      172.0      180.5      254.7      245.3
-======  =========  =========  =========  =========  =========  =========
+Yosys maps a behavioural memory onto DP16KD without the output register, and
+nextpnr's model gives the core register 4.26 ns of clock-to-output, so a
+block RAM read into a fabric register could not pass about 200 MHz even with
+a short route. Every link memory is therefore a ``link_ram``, which
+instantiates DP16KD with ``REGMODE_B "OUTREG"`` (and ``REGMODE_A`` too at 36
+bits, where port A's pins carry the low half of the read word). The output
+register takes the place of the fabric register that used to follow each
+block RAM, so no latency changed: a word read at cycle n leaves the output
+register at n + 2, as it left the fabric register before. In the synthesized
+netlist all eight DP16KD carry ``REGMODE_B "OUTREG"`` (checked in
+``link_logic.json`` and in the full design's ``antwren_B.json``), and a test
+design of one ``link_ram`` shows 0.72 ns of clock-to-output in nextpnr.
 
-Figures are MHz. nextpnr counts 3,556 LUTs before and 3,603 after.
-Every seed meets 150 and 93.75 MHz with at least 11% to spare on the link
-clocks. The aim of 200 MHz is still missed, and what limits every link
-figure now is the block RAM read. Before the work, four of the eight
-worst link paths were control logic of five to seven LUT levels: the
-replay store's take decision from the skid buffer's output (5.61 ns, seed
-2), the receive buffer's last-beat flags into its block RAM (5.90 ns, seed
-2), the sender's literal word, and the alignment's eye-length and arrival
-decisions. On the full device (A, seed 1) the sender's literal word
-(6.60 ns) and the alignment's wait load (6.50 ns) were the worst link paths.
-After it, all eight worst paths are a block RAM output into its first fabric
-register, the replay buffer's into the sender and the receive buffer's into
-its beat register:
+=====================  ==============  ======  ======================================
+Memory                 Words x bits    DP16KD  Read enable, output enable
+=====================  ==============  ======  ======================================
+replay buffer          2,048 x 32      4 x 9   sender's DATA state, always
+packet table (send)    128 x 20        1 x 36  always, always
+packet table (free)    128 x 12        1 x 18  always, always
+receive buffer, low    256 x 36        1 x 36  ``read``, ``advance``
+receive buffer, high   256 x 32        1 x 36  ``read``, ``advance``
+=====================  ==============  ======  ======================================
 
-.. code-block:: text
+The receive buffer's output registers are the beat register of the read
+pipeline, so ``advance`` (the beat moves on to the skid buffer) drives their
+output enable. Yosys's black boxes for ``read_slang`` (``cells_bb.v``) lack
+DP16KD, so ``link_ram.sv`` carries one under ``SYNTHESIS``, which
+``read_slang`` defines and Verilator does not.
 
-   clk-to-q  4.26  4.26 Source protocol.receiver.buffer.low_half.0.0.DOB15
-   routing   1.74  6.00 Net protocol.receiver.buffer.read_low[33] (35,22) -> (35,5)
+Out of context
+~~~~~~~~~~~~~~
 
-Yosys maps every block RAM without its output register, and nextpnr's model
-gives 4.26 ns of clock-to-output, so with the 0.8 to 1.7 ns of routing seen
-here no such path passes about 200 MHz. With ``REGMODE "OUTREG"`` the same
-model gives 0.70 ns, and the fabric register behind each block RAM would go,
-so the latency would not change. That takes DP16KD instances in place of the
-behavioural memories and a mode that the block RAM model of the netlist
-runs does not have (it stops on any output register), so it was not done.
-By our count of LUT levels between registers in the synthesized netlist, no
-link path is deeper than five levels, against seven before.
+With the block RAMs off the worst paths, the next ones were control logic,
+and five were shortened: the history comparison of the eye search is
+registered, the word alignment tests the registered ``found`` and the
+arrival window a registered ``counting`` flag in place of two 8-lane
+reductions, the sender loads the control payload on ``control_start`` in
+place of a decode of its state and count, and the training tracker checks
+each word against a one-hot ``want`` register. Restarting the control
+period from ``control_start`` as well took the period counter's reset off
+the worst transmit paths, but the loopback test then no longer caught the
+planted ``recovery_idle`` fault, so that change was left out. Run with
+``BUILD_DIR=<dir> tb/unit/link/timing.sh 1 2 3 4`` (four place-and-route
+jobs side by side) on the tree of this change, parent commit 817639b:
 
-The changes leave the word latency of the transmit pipeline and of the
-acknowledgement path as it was. From the RTL we count about 30 link words
-from the last word of a card packet leaving the replay buffer to the host's
-acknowledgement being applied, host time and wire excluded: 7 to the pins
-(five registers and the ODDRX2F) and about 23 back (IDDRX2F, up to five in
-the alignment and deskew, two in the framer, two into the handshake, about
-five across it and four in the check). That is within the 48 words that
-the specification's replay buffer budget assumes for the card's transmit and
-receive pipelines. The only cycle added is on the way to the core, where a
-committed packet's first beat is read a cycle later.
+======  ===============  ===============  ============  ====================================================================
+Seed    ``link_rx_clk``  ``link_tx_clk``  ``core_clk``  Worst link paths (rx, then tx)
+======  ===============  ===============  ============  ====================================================================
+1       193.7            202.6            238.0         training tracker's classes into the reset of ``want``, 5.16 ns;
+                                                        ``link_up`` into the core skid buffer's enable, 4.94 ns
+2       202.8            197.3            221.3         ``want`` into the position enable, 4.93 ns; one bit of the
+                                                        sender's CRC state step, 5.07 ns
+3       203.5            176.0            253.6         framer word into the sequence check's ``ahead``, 4.91 ns;
+                                                        ``link_up`` into the replay store's ``beat_high`` enable, 5.68 ns
+4       213.2            194.2            224.8         alignment tap count into ``delay_move``, 4.69 ns; replay
+                                                        buffer's used count into ``room``, 5.15 ns
+======  ===============  ===============  ============  ====================================================================
 
-Synthesis (seed independent) now gives 2,341 LUT4, 275 CCU2C, 75
-TRELLIS_DPR16X4, 2,757 flip-flops and 8 DP16KD, against 2,294 LUT4 and
-2,766 flip-flops before. nextpnr counts 3,603 LUTs (TRELLIS_COMB) and 75
-RAMW cells. The eight block RAMs are the replay buffer (4), the two copies
-of the packet table (2) and the receive packet buffer (2). The requirements
-estimate 3,500 LUTs and 8 RAMs for the link, so the LUTs are 3% over. The
-parts below come from a hierarchical synthesis made before the timing
-work, which was not repeated:
+Figures are MHz. The 200 MHz aim is met by ``link_rx_clk`` on seeds 2, 3
+and 4 and by ``link_tx_clk`` on seed 1, at 176 to 213 MHz in all. Every
+worst link path is now four to six LUT levels, or a short carry chain, with
+2.8 to 4.4 ns of routing. On the transmit side the limits are ``link_up``
+and the replay store's combinational ready, which reach the enables of the
+69-bit registers in the core skid buffer and of the store itself. Before
+this change the link reached 167 to 199 MHz on four seeds, limited on every
+seed by a block RAM read.
+
+Full device
+~~~~~~~~~~~
+
+On the full device the receive lanes set the limit. Variant B missed
+``link_rx_clk`` on seeds 3 and 4 at 144.4 and 148.6 MHz, on a path from lane
+3's IOLOGIC, 37 rows from the alignment logic that the placer had put with
+the rest of the link, through four LUT levels into ``marker_any`` (6.92 ns,
+5.52 ns of it routing). Each lane now has the two registers of Receive
+alignment, and ``flow/floorplan.py`` fixes the first register of each lane
+in the logic tile beside its IOLOGIC (column 2, the IOLOGIC's row, slices A
+and B). It finds these cells by their connection, every link flip-flop
+whose data input an IOLOGIC drives, and fails if it finds none. A 2 by
+3-tile region per lane was tried first and left nextpnr's strict legaliser
+running for over 30 minutes, so the cells get sites of their own.
+
+With ``make synth-B`` and then ``make pnr-B SEED=n`` for seeds 1 to 4 side
+by side, on the same tree (run record Link timing on the full device):
+
+======  ===============  ===============  ============  ====================
+Seed    ``link_rx_clk``  ``link_tx_clk``  ``core_clk``  Every clock
+======  ===============  ===============  ============  ====================
+1       169.4            162.6            97.6          met
+2       165.6            175.5            92.4          ``core_clk`` missed
+3       176.7            186.0            98.8          met
+4       171.4            158.7            96.9          met
+======  ===============  ===============  ============  ====================
+
+The link clocks meet 150 MHz with 5% or more to spare on every seed. Seed 2
+misses ``core_clk`` in the register block, on a path with no link cell. The
+routes from an IOLOGIC to its lane's first register take 0.86 to 1.47 ns
+and those on to the second 1.49 to 3.42 ns. The worst link paths are now
+framing recovery, the alignment's tap step and the training tracker on the
+receive side (5.7 to 6.0 ns) and the sender's word count on the transmit
+side (5.4 to 6.3 ns, eight LUT levels).
+
+Latency and size
+~~~~~~~~~~~~~~~~
+
+From the RTL we count about 32 link words from the last word of a card
+packet leaving the replay buffer to the host's acknowledgement being
+applied, host time and wire excluded: 7 to the pins (five registers and the
+ODDRX2F) and about 25 back (IDDRX2F, two lane registers, up to five in the
+alignment and deskew, two in the framer, two into the handshake, about five
+across it and four in the check). That is within the 48 words that the
+specification's replay buffer budget assumes for the card's transmit and
+receive pipelines.
+
+Synthesis (seed independent) gives 2,365 LUT4, 275 CCU2C, 75
+TRELLIS_DPR16X4, 2,706 flip-flops and 8 DP16KD, and nextpnr counts 3,629
+LUTs (TRELLIS_COMB) and 75 RAMW cells. Before this change it gave 2,341
+LUT4 and 2,757 flip-flops, and nextpnr 3,603 LUTs. The eight block RAMs are
+the replay buffer (4), the two packet tables (2) and the receive packet
+buffer (2). The requirements estimate 3,500 LUTs and 8 RAMs for the link,
+so the LUTs are 4% over. The parts below come from a hierarchical synthesis
+made before the timing work, which was not repeated:
 
 =========================================  ===============  ====
 Part                                       LUTs and carry   EBR
@@ -537,15 +614,28 @@ A scratch run of the whole ``host_link`` with the project's pins
 (``constraints/antwren.lpf``), both PLLs and a stand-in core placed the I/O
 cells (eight DELAYF with IDDRX2F, nine ODDRX2F, three ECLKSYNCB, two CLKDIVF)
 and routed at 151 MHz (``link_rx_clk``) and 162 MHz (``link_tx_clk``) against
-a 150 MHz target, seed 1. I/O timing at the pins is outside these runs.
+a 150 MHz target, seed 1. It was made before the lane registers and was not
+repeated. I/O timing at the pins is outside these runs.
 
 Verification
 ------------
 
 ``make -C tb/unit/link`` lints ``host_link`` (Verilator ``-Wall``, with Yosys's
-black boxes for the I/O cells) and runs the unit tests with Verilator through
-``run.sh``. The targets ``timing`` and ``mutants`` run the timing above and
-the planted faults below.
+black boxes for the I/O cells and the project's DP16KD model) and runs the
+unit tests with Verilator through ``run.sh``. The targets ``timing`` and
+``mutants`` run the timing above and the planted faults below.
+
+Every simulation of the link's block RAMs uses ``sim/ecp5/DP16KD.sv``: the
+unit tests, the top-level testbench on the RTL and on the netlist, and the
+four-state run in Icarus, which reads it through ``tb/netlist/DP16KD.v``.
+The model has the output register, loaded on CLK with OCE, and stops on a
+REGMODE other than ``NOREG`` or ``OUTREG``, on a 36-bit read whose two
+REGMODE or OCE settings differ, and on chip select decoding. A copy of it
+that treats ``OUTREG`` as ``NOREG``, a word early, fails the loopback test
+(no packet delivered, 1,278 CRC errors), ``send_a_short`` of the top-level
+testbench on the RTL (variant A) and on the variant B netlist (sends time
+out after 500 us). The four-state run cannot see a wrong latency, because
+its link lanes carry no data.
 
 ==============  ===============================================================================
 Test            Covers
@@ -576,10 +666,17 @@ built in all the same.
 Known limits
 ------------
 
-* The 200 MHz aim for the link clocks is missed (167 to 199 MHz out of
-  context on four seeds), limited by the block RAMs' clock-to-output
-  without their output registers, and the LUTs are 3% over the estimate,
-  see Resources and timing.
+* The 200 MHz aim for the link clocks is met out of context on four of
+  eight figures (176 to 213 MHz in all), limited by control paths with 2.8
+  to 4.4 ns of routing, and the LUTs are 4% over the estimate, see
+  Resources and timing.
+* In the 36-bit mode the read word's low half leaves on port A's pins. We
+  set both REGMODE and both OCE alike, because which of the two governs
+  that half's output register was not found in the tools' sources. The
+  model assumes port B's and stops if they differ.
+* The floorplan fixes each lane's first register at column 2 of its
+  IOLOGIC's row. A pin plan that put a receive lane in a row without logic
+  tiles at column 2 would stop nextpnr with an unknown site.
 * The eye search runs only at training. A drifting eye shows as CRC errors,
   loses lock and retrains.
 * ALIGNWD is taken to move one bit a pulse and the DELAYF tap to be about

@@ -1,4 +1,6 @@
 # nextpnr pre-place hook: shell regions and RAM placement, identical in both variants
+import re
+
 # Tile grid of the LFE5U-85F is 126 x 95. The link and register block take the
 # left edge next to the link banks, and the MACs with their transmit FIFOs and
 # receive ports the top edge next to banks 0 and 1. The core takes the rest.
@@ -19,6 +21,39 @@ MEMBERS = [
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+# link receive lanes
+# Each link flip-flop fed straight by an IOLOGIC is fixed in the logic tile
+# beside it, two to a slice. Left to the placer, the logic behind a lane sat
+# up to 40 rows from its pin and the route alone took 2.4 ns of the 6.67 ns
+# link_rx_clk period. A 2 x 3-tile region per lane was tried first, and
+# nextpnr's strict legaliser did not finish in 30 minutes, so the cells get
+# sites of their own. The IOLOGIC's site is known before placement from the
+# pin constraints.
+LANE_COLUMN = 2
+LANE_SITES = [f"SLICE{slice}.FF{ff}" for slice in "ABCD" for ff in (0, 1)]
+lane_rows = {}
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or not name.startswith("link."):
+        continue
+    for port in ("DI", "M"):
+        if port not in cell.ports or cell.ports[port].net is None:
+            continue
+        driver = cell.ports[port].net.driver.cell
+        if driver is not None and driver.type == "IOLOGIC" and "BEL" in driver.attrs:
+            row = int(re.match(r"X\d+/Y(\d+)/", str(driver.attrs["BEL"])).group(1))
+            lane_rows.setdefault(row, []).append(name)
+if not lane_rows:
+    raise RuntimeError("floorplan: no link flip-flop is fed by an IOLOGIC")
+
+lane_cells = set()
+for row, names in sorted(lane_rows.items()):
+    if len(names) > len(LANE_SITES):
+        raise RuntimeError(f"floorplan: {len(names)} flip-flops behind the IOLOGIC in row {row}")
+    for name, site in zip(sorted(names), LANE_SITES):
+        ctx.cells[name].setAttr("BEL", f"X{LANE_COLUMN}/Y{row}/{site}")
+        lane_cells.add(name)
+print(f"floorplan: {len(lane_cells)} link lane flip-flops fixed beside their IOLOGIC in {len(lane_rows)} rows")
 
 # block RAMs by owner
 # The link's RAMs stay in its own columns, and the core's stay out of them.
@@ -42,7 +77,7 @@ for name, cell in ctx.cells:
                 constrained[region] += 1
                 break
         continue
-    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
+    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF") or name in lane_cells:
         continue
     if cell.type == "TRELLIS_COMB" and "MODE" in cell.params and str(cell.params["MODE"]) != "LOGIC":
         continue

@@ -68,14 +68,6 @@ module link_replay #(
 
   assign replaying = idle_due || resend != next;
 
-  // memories
-  (* no_rw_check *)
-  logic [31:0] buffer [SIZE];
-  (* no_rw_check *)
-  entry_t      table_send [128];
-  (* no_rw_check *)
-  address_t    table_free [128];
-
   logic                    write;
   logic [ADDRESS_BITS-1:0] write_address;
   logic [31:0]             write_data;
@@ -96,27 +88,28 @@ module link_replay #(
     write_data_q    <= write_data;
   end
 
-  always_ff @(posedge clk)
-    if (write_q)
-      buffer[write_address_q] <= write_data_q;
-
-  always_ff @(posedge clk)
-    if (read_enable)
-      read_data <= buffer[read_address];
-
-  always_ff @(posedge clk)
-    if (commit) begin
-      table_send[tail[6:0]] <= commit_entry;
-      table_free[tail[6:0]] <= commit_entry.start;
-    end
+  // The sender's read reaches read_data two cycles after its address,
+  // through the block RAMs' output registers.
+  link_ram #(
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .WIDTH        (32)
+  ) buffer (
+    .clk           (clk),
+    .write         (write_q),
+    .write_address (write_address_q),
+    .write_data    (write_data_q),
+    .read          (read_enable),
+    .advance       (1'b1),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
 
   // next packet to send
-  // The table is read two cycles ahead, into the memory's own register and
-  // then a fabric register, because the block RAM's output is too slow to
-  // feed logic at this clock. An entry counts only if it was written before
-  // the read and the candidate has not moved since.
+  // The table is read two cycles ahead, through the block RAM's core and
+  // output registers, because the core register is too slow to feed logic at
+  // this clock. An entry counts only if it was written before the read and
+  // the candidate has not moved since.
   logic [7:0] candidate;
-  entry_t     entry_read;
   logic [7:0] candidate_first, candidate_read;
   logic       valid_first, candidate_valid;
   entry_t     candidate_entry;
@@ -126,11 +119,23 @@ module link_replay #(
 
   assign candidate = resend;
 
+  link_ram #(
+    .ADDRESS_BITS (7),
+    .WIDTH        ($bits(entry_t))
+  ) table_send (
+    .clk           (clk),
+    .write         (commit),
+    .write_address (tail[6:0]),
+    .write_data    (commit_entry),
+    .read          (1'b1),
+    .advance       (1'b1),
+    .read_address  (candidate[6:0]),
+    .read_data     (candidate_entry)
+  );
+
   always_ff @(posedge clk) begin
-    entry_read      <= table_send[candidate[6:0]];
     candidate_first <= candidate;
     valid_first     <= !rst && candidate != tail;
-    candidate_entry <= entry_read;
     candidate_read  <= candidate_first;
     candidate_valid <= !rst && valid_first;
   end
@@ -189,15 +194,26 @@ module link_replay #(
   logic       room;
   logic [1:0] commit_last;
 
-  address_t   start_read;
   logic [7:0] acked_first;
   logic       acked_first_valid;
 
+  link_ram #(
+    .ADDRESS_BITS (7),
+    .WIDTH        ($bits(address_t))
+  ) table_free (
+    .clk           (clk),
+    .write         (commit),
+    .write_address (tail[6:0]),
+    .write_data    (commit_entry.start),
+    .read          (1'b1),
+    .advance       (1'b1),
+    .read_address  (acked[6:0]),
+    .read_data     (acked_start)
+  );
+
   always_ff @(posedge clk) begin
-    start_read        <= table_free[acked[6:0]];
     acked_first       <= acked;
     acked_first_valid <= !rst && acked != tail;
-    acked_start       <= start_read;
     acked_read        <= acked_first;
     acked_valid       <= !rst && acked_first_valid;
   end

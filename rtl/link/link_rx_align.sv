@@ -67,12 +67,15 @@ module link_rx_align #(
   logic [7:0]      slip;
   logic [7:0][1:0] arrival;
   logic [7:0]      arrived;
+  logic            counting;
   logic [7:0][1:0] lane_delay;
   logic [1:0]      arrival_count;
 
   // samples, history and lane pipeline
+  logic [7:0][3:0] lane_sample;
   logic [7:0][3:0] raw_last;
   logic [7:0][3:0] history_out;
+  logic [7:0]      mismatch;
   logic [3:0]      history_pointer;
   logic [7:0][3:0] s0, s1, s2, s3;
   logic [7:0]      marker, marker_next;
@@ -91,18 +94,34 @@ module link_rx_align #(
       history_pointer <= history_pointer + 1'b1;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    // Each lane is registered twice before any logic. The first register
+    // has no other load, so the floorplan keeps it beside the lane's
+    // IOLOGIC, and the second can sit by the logic below, which on the full
+    // device may be 40 rows from the pins.
+    logic [3:0] capture;
+
+    always_ff @(posedge clk) begin
+      capture           <= sample[lane];
+      lane_sample[lane] <= capture;
+    end
+
     // Sixteen words of history, read before the write at the same address,
     // give the sample one training block ago.
     logic [3:0] history [16];
 
     always_ff @(posedge clk)
-      history[history_pointer] <= sample[lane];
+      history[history_pointer] <= lane_sample[lane];
 
     assign history_out[lane] = history[history_pointer];
 
+    // The comparison with the history is registered, so the measurement
+    // window runs a word behind the phase, well inside the settling time.
+    always_ff @(posedge clk)
+      mismatch[lane] <= lane_sample[lane] != history_out[lane];
+
     always_ff @(posedge clk) begin
-      raw_last[lane] <= sample[lane];
-      s0[lane]       <= slip[lane] ? {sample[lane][2:0], raw_last[lane][3]} : sample[lane];
+      raw_last[lane] <= lane_sample[lane];
+      s0[lane]       <= slip[lane] ? {lane_sample[lane][2:0], raw_last[lane][3]} : lane_sample[lane];
       s1[lane]       <= s0[lane];
       s2[lane]       <= s1[lane];
       s3[lane]       <= s2[lane];
@@ -110,7 +129,7 @@ module link_rx_align #(
     end
 
     assign marker_next[lane] = s1[lane] == 4'h5 && s0[lane] == 4'h1 &&
-                               (slip[lane] ? {sample[lane][2:0], raw_last[lane][3]} : sample[lane]) == 4'h0;
+                               (slip[lane] ? {lane_sample[lane][2:0], raw_last[lane][3]} : lane_sample[lane]) == 4'h0;
 
     always_comb
       case (lane_delay[lane])
@@ -262,6 +281,7 @@ module link_rx_align #(
       slip            <= '0;
       arrival         <= '0;
       arrived         <= '0;
+      counting        <= 1'b0;
       lane_delay      <= '0;
       arrival_count   <= '0;
     end else begin
@@ -311,7 +331,7 @@ module link_rx_align #(
 
         MEASURING: begin
           for (int lane = 0; lane < 8; lane++)
-            if (sample[lane] != history_out[lane])
+            if (mismatch[lane])
               error[lane] <= 1'b1;
           if (wait_done)
             phase <= JUDGE;
@@ -398,9 +418,12 @@ module link_rx_align #(
             wait_load  <= 1'b1;
           end
 
+        // The test of all lanes is made on the registered found, a word
+        // after the marker, so a marker in the last word of a look is
+        // caught in WORD_RETRY.
         WORD_LOOK: begin
           found <= found | marker;
-          if ((found | marker) == '1) begin
+          if (found == '1) begin
             phase      <= QUIET;
             wait_value <= 11'd4;
             wait_load  <= 1'b1;
@@ -408,23 +431,29 @@ module link_rx_align #(
             phase <= WORD_RETRY;
         end
 
-        WORD_RETRY: begin
-          phase      <= attempts == 3'd7 ? FAIL : WORD_SETTLE;
-          wait_value <= 11'd16;
-          wait_load  <= 1'b1;
-          attempts   <= attempts + 1'b1;
-          for (int lane = 0; lane < 8; lane++)
-            if (!found[lane]) begin
-              align_word[lane] <= 1'b1;
-              if (attempts == 3'd3)
-                slip[lane] <= 1'b1;
-            end
-        end
+        WORD_RETRY:
+          if (found == '1) begin
+            phase      <= QUIET;
+            wait_value <= 11'd4;
+            wait_load  <= 1'b1;
+          end else begin
+            phase      <= attempts == 3'd7 ? FAIL : WORD_SETTLE;
+            wait_value <= 11'd16;
+            wait_load  <= 1'b1;
+            attempts   <= attempts + 1'b1;
+            for (int lane = 0; lane < 8; lane++)
+              if (!found[lane]) begin
+                align_word[lane] <= 1'b1;
+                if (attempts == 3'd3)
+                  slip[lane] <= 1'b1;
+              end
+          end
 
         // Wait for four words without any marker, then time the markers of
         // one block against the first lane to show its marker.
         QUIET: begin
           arrived       <= '0;
+          counting      <= 1'b0;
           arrival_count <= '0;
           if (marker_any) begin
             wait_value <= 11'd4;
@@ -433,8 +462,11 @@ module link_rx_align #(
             phase <= ARRIVAL;
         end
 
+        // counting stands for arrived != '0, which took two LUT levels in
+        // front of the wait load
         ARRIVAL:
-          if (marker_any || arrived != '0) begin
+          if (marker_any || counting) begin
+            counting      <= 1'b1;
             arrival_count <= arrival_count + 1'b1;
             for (int lane = 0; lane < 8; lane++)
               if (marker[lane] && !arrived[lane]) begin
@@ -442,16 +474,20 @@ module link_rx_align #(
                 arrival[lane] <= arrival_count;
               end
             if (arrival_count == 2'd3) begin
-              phase      <= (arrived | marker) == '1 ? VERIFY_SETTLE : FAIL;
+              phase      <= VERIFY_SETTLE;
               wait_value <= 11'd8;
               wait_load  <= 1'b1;
             end
           end
 
+        // a lane without its marker in the arrival window fails here, on
+        // the registered arrivals
         VERIFY_SETTLE: begin
           for (int lane = 0; lane < 8; lane++)
             lane_delay[lane] <= max_arrival - arrival[lane];
-          if (wait_done) begin
+          if (arrived != '1)
+            phase <= FAIL;
+          else if (wait_done) begin
             phase      <= VERIFY_LOOK;
             wait_value <= 11'd48;
             wait_load  <= 1'b1;

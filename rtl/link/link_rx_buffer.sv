@@ -36,12 +36,6 @@ module link_rx_buffer #(
 
   typedef logic [ADDRESS_BITS:0] pointer_t;
 
-  // low half with the flags {sop, eop, keep}, high half
-  (* no_rw_check *)
-  logic [35:0] low_half  [SIZE];
-  (* no_rw_check *)
-  logic [31:0] high_half [SIZE];
-
   pointer_t write_pointer;
   pointer_t commit_pointer;
   pointer_t read_pointer;
@@ -64,15 +58,14 @@ module link_rx_buffer #(
   assign beat_address  = header_word ? write_pointer[ADDRESS_BITS-1:0] : payload_address;
   assign last_beat     = index[6:1] == last_pair;
 
-  always_ff @(posedge clk) begin
-    if (write_header)
-      low_half[beat_address] <= {1'b1, write_data[19:13] == '0, 2'b01, write_data};
-    else if (write_payload && !index[0])
-      low_half[beat_address] <= {1'b0, last_beat, last_beat && !words[0] ? 2'b11 : last_beat ? 2'b01 : 2'b11,
-                                 write_data};
-    if (write_payload && index[0])
-      high_half[beat_address] <= write_data;
-  end
+  // low half with the flags {sop, eop, keep}, high half
+  logic        write_low, write_high;
+  logic [35:0] low_data;
+
+  assign write_low  = write_header || (write_payload && !index[0]);
+  assign write_high = write_payload && index[0];
+  assign low_data   = write_header ? {1'b1, write_data[19:13] == '0, 2'b01, write_data} :
+                      {1'b0, last_beat, last_beat && !words[0] ? 2'b11 : last_beat ? 2'b01 : 2'b11, write_data};
 
   always_ff @(posedge clk)
     if (header_word)
@@ -123,11 +116,12 @@ module link_rx_buffer #(
       spare_words <= SPARE_BITS'(2 * (SIZE - RESERVE_BEATS)) - {1'b0, used, 1'b0};
 
   // read side
-  // The memory's registered output is the first stage and the beat
-  // register the second. A read is issued only when its word has somewhere
-  // to go, because the memory's output changes on every read. A two-entry
-  // skid buffer in front of the crossing gives a registered ready, so the
-  // crossing's ready never reaches the block RAM's enable.
+  // The block RAMs' core register is the first stage and their output
+  // register, which holds the beat, the second. A read is issued only when
+  // its word has somewhere to go, because the core register changes on
+  // every read. A two-entry skid buffer in front of the crossing gives a
+  // registered ready, so the crossing's ready never reaches the block RAMs'
+  // enables.
   logic        stage_valid;
   logic        beat_valid;
   logic [67:0] beat;
@@ -151,11 +145,33 @@ module link_rx_buffer #(
     else
       waiting <= read ? read_pointer + 1'b1 != commit_pointer : read_pointer != commit_pointer;
 
-  always_ff @(posedge clk)
-    if (read) begin
-      read_low  <= low_half[read_pointer[ADDRESS_BITS-1:0]];
-      read_high <= high_half[read_pointer[ADDRESS_BITS-1:0]];
-    end
+  link_ram #(
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .WIDTH        (36)
+  ) low_half (
+    .clk           (clk),
+    .write         (write_low),
+    .write_address (beat_address),
+    .write_data    (low_data),
+    .read          (read),
+    .advance       (advance),
+    .read_address  (read_pointer[ADDRESS_BITS-1:0]),
+    .read_data     (read_low)
+  );
+
+  link_ram #(
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .WIDTH        (32)
+  ) high_half (
+    .clk           (clk),
+    .write         (write_high),
+    .write_address (beat_address),
+    .write_data    (write_data),
+    .read          (read),
+    .advance       (advance),
+    .read_address  (read_pointer[ADDRESS_BITS-1:0]),
+    .read_data     (read_high)
+  );
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -170,9 +186,7 @@ module link_rx_buffer #(
         beat_valid <= stage_valid;
     end
 
-  always_ff @(posedge clk)
-    if (advance)
-      beat <= {read_low[35:32], read_high, read_low[31:0]};
+  assign beat = {read_low[35:32], read_high, read_low[31:0]};
 
   logic        out_valid, out_ready;
   logic [67:0] out_beat;

@@ -28,45 +28,62 @@ module link_train_detect (
   logic       whole;
   logic [2:1] flags;
 
-  // Each word is classified a cycle ahead.
-  logic       eye, mark, mark_end, lane_word, flags_word;
+  // Each word is classified a cycle ahead, one bit a class, and want holds
+  // the class that the next word must have, or nothing when out of step.
+  // A word is then checked against the sequence in two LUT levels. The
+  // check through the position counter and a multiplexer took nine levels
+  // into the run count on the full device.
+  localparam logic [4:0] IS_EYE      = 5'b00001;
+  localparam logic [4:0] IS_MARK     = 5'b00010;
+  localparam logic [4:0] IS_MARK_END = 5'b00100;
+  localparam logic [4:0] IS_LANES    = 5'b01000;
+  localparam logic [4:0] IS_FLAGS    = 5'b10000;
+
+  logic [4:0] classes;
+  logic [4:0] want;
   logic [2:1] word_flags;
+  logic       eye, mark, expected;
 
   always_ff @(posedge clk) begin
-    eye        <= word == EYE;
-    mark       <= word == MARK;
-    mark_end   <= word == MARK_END;
-    lane_word  <= word == LANE_WORD;
-    flags_word <= word == {8{word[3:0]}} && !word[3];
+    classes    <= {word == {8{word[3:0]}} && !word[3], word == LANE_WORD, word == MARK_END,
+                   word == MARK, word == EYE};
     word_flags <= word[2:1];
   end
 
+  assign eye      = classes[0];
+  assign mark     = classes[1];
+  assign expected = (want & classes) != '0;
+
+  function automatic logic [4:0] class_at(logic [3:0] at);
+    case (at)
+      4'd8:    return IS_MARK;
+      4'd9:    return IS_MARK_END;
+      4'd10:   return IS_LANES;
+      4'd11:   return IS_FLAGS;
+      default: return IS_EYE;
+    endcase
+  endfunction
+
   logic [3:0] next_position;
-  logic       expected;
 
   assign next_position = position + 1'b1;
 
-  always_comb
-    case (next_position)
-      4'd8:    expected = mark;
-      4'd9:    expected = mark_end;
-      4'd10:   expected = lane_word;
-      4'd11:   expected = flags_word;
-      default: expected = eye;
-    endcase
-
+  // The run count stops once it has reached the limit, which run_full shows
+  // a cycle later.
   always_ff @(posedge clk)
     if (rst) begin
       synced     <= 1'b0;
+      want       <= '0;
       position   <= '0;
       eyes       <= '0;
       run        <= '0;
       whole      <= 1'b0;
       flags      <= '0;
       peer_ready <= 1'b0;
-    end else if (synced && expected) begin
+    end else if (expected) begin
       position <= next_position;
-      if (run != 7'd127)
+      want     <= class_at(position + 4'd2);
+      if (!run_full)
         run <= run + 1'b1;
       if (next_position == 4'd11)
         flags <= word_flags;
@@ -78,11 +95,13 @@ module link_train_detect (
       // Eight eye words before the marker mean that this block was seen
       // from its first word.
       synced   <= 1'b1;
+      want     <= IS_MARK_END;
       position <= 4'd8;
       whole    <= !synced && eyes >= 4'd8;
       run      <= synced ? 7'd1 : run + 1'b1;
     end else if (eye) begin
       synced <= 1'b0;
+      want   <= '0;
       if (synced || eyes == 4'd12) begin
         // A thirteenth eye word cannot follow the sequence, but the last
         // twelve still can.
@@ -94,10 +113,12 @@ module link_train_detect (
       end
     end else begin
       synced <= 1'b0;
+      want   <= '0;
       eyes   <= '0;
       run    <= '0;
     end
 
-  assign run_full = run >= 7'(RUN);
+  always_ff @(posedge clk)
+    run_full <= !rst && run >= 7'(RUN);
 
 endmodule

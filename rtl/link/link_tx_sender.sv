@@ -231,27 +231,36 @@ module link_tx_sender #(
           end
       endcase
 
-      // control contents are taken as the header goes out
       if (state == CONTROL && count == '0) begin
         since_control      <= '0;
         data_since_control <= 1'b0;
         control_start      <= 1'b1;
-        control_payload[0] <= {23'h0, ack_request, ack_expected};
-        control_payload[1] <= {16'h0, reg_limit};
-        control_payload[2] <= {cell_limit[1], cell_limit[0]};
-        control_payload[3] <= {cell_limit[3], cell_limit[2]};
       end
     end
 
-  // stage B: the buffer's word arrives in the memory's register and is
-  // taken straight into a fabric register, since the block RAM's output
-  // leaves no time for logic at this clock
+  // control contents
+  // They are taken with control_start, a cycle after the header is named,
+  // so the enable of the 128 registers is a register and not a five-level
+  // decode of the state and count. The served wanted count and limits are
+  // recorded in the same cycle, so they never run ahead of what is sent.
+  // Stage B reads the first payload word a cycle later.
+  always_ff @(posedge clk)
+    if (control_start) begin
+      control_payload[0] <= {23'h0, ack_request, ack_expected};
+      control_payload[1] <= {16'h0, reg_limit};
+      control_payload[2] <= {cell_limit[1], cell_limit[0]};
+      control_payload[3] <= {cell_limit[3], cell_limit[2]};
+    end
+
+  // stages B and R: the buffer's word passes the block RAM's core register
+  // and then its output register, which stands for stage R, because the
+  // core register leaves no time for logic at this clock
   logic        b_buffer, b_first, b_crc;
   literal_t    b_literal;
   logic [1:0]  b_index;
   logic [2:0]  b_flags;
   logic        r_buffer, r_first, r_crc;
-  logic [31:0] r_literal, r_data;
+  logic [31:0] r_literal;
 
   // stages W, T and O: word, CRC terms, output
   // The data half of the CRC step is taken two stages early, in two halves
@@ -276,8 +285,7 @@ module link_tx_sender #(
     .advanced (crc_term)
   );
 
-  // The flags are taken in stage A, as the training logic sees them. The
-  // control payload loads at the header, before stage B reads it.
+  // The flags are taken in stage A, as the training logic sees them.
   always_ff @(posedge clk) begin
     b_buffer  <= a_buffer;
     b_first   <= a_first;
@@ -285,7 +293,6 @@ module link_tx_sender #(
     b_literal <= a_literal;
     b_index   <= a_index;
     b_flags   <= flags;
-    r_data    <= read_data;
     r_buffer  <= b_buffer;
     r_first   <= b_first;
     r_crc     <= b_crc;
@@ -298,7 +305,7 @@ module link_tx_sender #(
       LIT_PAYLOAD: r_literal <= control_payload[b_index];
       default:     r_literal <= '0;
     endcase
-    w_word    <= r_buffer ? r_data : r_literal;
+    w_word    <= r_buffer ? read_data : r_literal;
     w_first   <= r_first;
     w_crc     <= r_crc;
     t_word    <= w_word;

@@ -37,9 +37,10 @@ PY
   (
     cd "$out/$name"
     files=$(for f in link_protocol link_receiver link_rx_framer link_rx_sequence link_rx_buffer link_train_detect \
-                       link_tx_sender link_replay link_crc32 link_skid; do echo rtl/$f.sv; done)
+                       link_tx_sender link_replay link_crc32 link_skid link_ram; do echo rtl/$f.sv; done)
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_link_loopback -Mdir obj -o tb \
-      "$OLDPWD/tb/unit/link/tb_link_loopback.sv" $files $(for f in $common; do echo "$OLDPWD/$f"; done) > build.log 2>&1 \
+      "$OLDPWD/tb/unit/link/tb_link_loopback.sv" $files "$OLDPWD/sim/ecp5/DP16KD.sv" \
+      $(for f in $common; do echo "$OLDPWD/$f"; done) > build.log 2>&1 \
       && timeout 1800 ./obj/tb > run.log 2>&1
   ) &
 done <<< "$faults"

@@ -13,7 +13,8 @@ common="rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/cdc_handshake.
         rtl/common/async_fifo.sv rtl/common/reset_sync.sv"
 protocol="rtl/link/link_protocol.sv rtl/link/link_receiver.sv rtl/link/link_rx_framer.sv
           rtl/link/link_rx_sequence.sv rtl/link/link_rx_buffer.sv rtl/link/link_train_detect.sv
-          rtl/link/link_tx_sender.sv rtl/link/link_replay.sv rtl/link/link_crc32.sv rtl/link/link_skid.sv"
+          rtl/link/link_tx_sender.sv rtl/link/link_replay.sv rtl/link/link_crc32.sv rtl/link/link_skid.sv
+          rtl/link/link_ram.sv sim/ecp5/DP16KD.sv"
 phy="rtl/link/link_phy_rx.sv rtl/link/link_phy_tx.sv rtl/link/link_rx_align.sv rtl/link/link_reset.sv
      rtl/link/link_clock_start.sv"
 vflags="--binary --timing -Wno-fatal -Wno-lint -Wno-style -j 0"
