@@ -986,7 +986,7 @@ Cells                           Model
 ==============================  ========================================================
 LUT4, TRELLIS_FF, CCU2C,        Yosys's ``common_sim.vh`` and ``ccu2c_sim.vh``, read from
 TRELLIS_DPR16X4 and the rest    Yosys's data directory
-DP16KD                          ``tb/netlist/DP16KD.v``, because Yosys has the block RAM
+DP16KD                          ``sim/ecp5/DP16KD.sv``, because Yosys has the block RAM
                                 only as a black box
 PLLs, clock gates, dividers,    ``sim/ecp5``, as in the RTL runs
 DDR cells, delays
@@ -995,9 +995,12 @@ DDR cells, delays
 ``cells_sim.v`` itself is not read, because its DP16KD black box would
 clash with ours. The DP16KD model holds 1024 words of 18 bits, takes
 INITVAL, every width from 1 to 36 bits with the byte enables of the 18- and
-36-bit widths and all three write modes, and stops on output registers or
-chip select decoding, which the netlists do not use. It is checked only
-through the smoke tests. The netlist build compiles each generated file on
+36-bit widths, all three write modes and the output register (REGMODE
+OUTREG, which the link's memories use), and stops on chip select decoding,
+which the netlists do not use. The Icarus four-state run reads the same
+model through ``tb/netlist/DP16KD.v``. A copy of the model that treated
+OUTREG as NOREG failed the link loopback unit test and ``send_a_short``
+(Host link). The netlist build compiles each generated file on
 its own at ``-O1``, because grouped files at ``-O2`` took more than 25
 minutes for one group.
 

@@ -20,8 +20,8 @@ sources="$cells/common_sim.vh $cells/ccu2c_sim.vh tb/netlist/DP16KD.v tb/netlist
 image=$out/four_state.vvp
 
 # the compile alone takes several minutes, so an image whose sources have
-# the same content is kept
-digest=$(sha256sum $sources | sha256sum | cut -d' ' -f1)
+# the same content is kept (tb/netlist/DP16KD.v includes the RAM model)
+digest=$(sha256sum $sources sim/ecp5/DP16KD.sv | sha256sum | cut -d' ' -f1)
 if [ ! -f "$image" ] || [ "$(cat "$image.sources" 2>/dev/null)" != "$digest" ]; then
   rm -f "$image" "$image.sources"
   iverilog -g2012 -DNO_INCLUDES -s four_state_tb -o "$image" $sources 2>&1 | tee "$out/compile.log"
