@@ -10,7 +10,7 @@ RTL_INPUTS := rtl flow constraints
 BUILD_ID_FILE := $(BUILD_DIR)/build_id/antwren_build_pkg.sv
 GEN_BUILD_ID := python3 scripts/gen_build_id.py $(BUILD_ID_FILE) > /dev/null
 
-.PHONY: ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
+.PHONY: release-simulation release-implementation ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
         tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams shell shell-cases
 
 # The long steps of CI are independent, so they run side by side.
@@ -91,7 +91,18 @@ pnr-%: synth-%
 	  flow/pnr.sh $* $(SEED) $(BUILD_DIR)/synth-$*
 
 # release: every full-size check from a clean checkout
-release: lint refmodel tb-full coverage netlist-smoke four-state rates seeds crossings shell io-check bitstreams
+# The simulations and the implementation run side by side. Everything that
+# reads the synthesized netlists is in the second lane, after seeds, so that
+# no two makes build one stage at once.
+release:
+	$(MAKE) lint refmodel
+	$(MAKE) -k -j2 release-simulation release-implementation
+
+release-simulation:
+	$(MAKE) -k tb-full coverage rates
+
+release-implementation:
+	$(MAKE) -k seeds crossings shell io-check bitstreams netlist-smoke four-state
 
 tb-full:
 	scripts/run_tb.sh --variant A --set full & a=$$!; \
@@ -125,4 +136,4 @@ four-state: synth-A synth-B
 	scripts/release_check.sh $@
 
 bitstreams: seeds
-	@ls $(BUILD_DIR)/pnr-*-seed$(SEED)/antwren_*.bit
+	sha256sum $(foreach v,$(VARIANTS),$(BUILD_DIR)/pnr-$(v)-seed$(SEED)/antwren_$(v).bit)

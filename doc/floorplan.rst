@@ -58,9 +58,10 @@ region's columns. Rows 10, 34 and 58 hold DSP blocks and no logic.
 Only three kinds of cell are constrained: LUTs in logic mode, flip-flops and
 block RAMs. Carry chains and LUT RAM are left free, because nextpnr places
 each as one cluster, and a cluster with some of its cells inside a region
-and some outside can never be legalised. The counters of the register block
-are built from carry chains, so its adders are free to leave the link
-region, and in the pictures they do.
+and some outside can never be legalised. The register block's counters are
+in a block RAM, which stays in the link region, but their pending counts
+and scan (``core.regs.counters.``) are left free: with them in the region
+the strict legaliser did not finish in 35 minutes on variant A, seed 1.
 
 A region binds only the cells constrained to it. Every other cell may go
 anywhere, shell regions included, and in the seed-1 pictures a few tiles of
@@ -130,17 +131,23 @@ pipeline's owner-port RAM in the link's columns (Timing closure on the full
 device, Causes and fixes, ``runs/``). The region has 36 EBR sites, so the
 link uses fewer than a quarter of them.
 
-The register block is the weak spot. Its logic spreads along the left edge,
-rows 40 to 85 in A on seed 1, and it holds A's worst core path there, 10.28 ns
-with 8.99 ns of routing (Both variants on four seeds, with the receive path).
+The register block was the weak spot while its counters were flip-flops.
+Its logic spread along the left edge, rows 40 to 85 in A on seed 1, and held
+A's worst core path there, 10.28 ns with 8.99 ns of routing (Both variants
+on four seeds, with the receive path). The counters are now in a block RAM
+(Registers).
 
 Link lanes
 ~~~~~~~~~~
 
-The lane-side registers of the link are kept next to their pins, in a small
-region of their own. On the seeds where B missed ``link_rx_clk``, the worst
-path ran from a lane's input cell into the alignment logic and was mostly
-routing.
+On the seeds where B missed ``link_rx_clk``, the worst path ran from a
+lane's input cell into the alignment logic and was mostly routing. Each
+lane is now registered twice before any logic, and the floorplan fixes the
+first register of every lane in the logic tile beside its IOLOGIC (column
+2, the IOLOGIC's row, one flip-flop site each). The script finds these
+flip-flops by their driver, an IOLOGIC, not by name, and stops if it finds
+none. A region of 2 by 3 tiles per lane was tried first, and the strict
+legaliser did not finish in 30 minutes (Host link, Timing).
 
 Top region
 ----------

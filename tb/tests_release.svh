@@ -382,11 +382,35 @@ endtask
 //
 // Ports 1 and 2 link at 100 and 10 Mb/s while ports 0 and 3 stay at 1000
 // with traffic. PORT_STATUS of every port is read back to back throughout.
-// Interface gives no figure yet for the detector's window or its entry and
-// exit times, so the limits below are ours.
+// Register reads wait behind the sends, up to tens of microseconds, so the
+// limits on what the reads see are loose. In RTL builds a probe on the
+// core's held-down level times entry and exit against Interface, Port speed:
+// at most 6.4 us to enter, 10.7 to 13.7 us to leave.
 
 localparam real SPEED_ENTRY_LIMIT_US = 50.0;
 localparam real SPEED_EXIT_LIMIT_US = 200.0;
+localparam real SPEED_ENTRY_MOST_US = 6.4;
+localparam real SPEED_EXIT_LEAST_US = 10.7;
+localparam real SPEED_EXIT_MOST_US = 13.7;
+// the detector's output to core_top's registered level, and rounding
+localparam real SPEED_PROBE_SLACK_US = 0.05;
+
+real speed_probe_rise_ns [4] = '{-1.0, -1.0, -1.0, -1.0};
+real speed_probe_fall_ns [4] = '{-1.0, -1.0, -1.0, -1.0};
+bit  speed_probe = 1'b0;
+`ifndef TB_NETLIST
+`ifndef TB_SELFTEST
+logic [3:0] speed_probe_level = '0;
+initial speed_probe = 1'b1;
+always @(posedge dut.core.clk) begin
+  for (int port = 0; port < 4; port++) begin
+    if (dut.core.port_held_down[port] && !speed_probe_level[port]) speed_probe_rise_ns[port] = now_ns();
+    if (!dut.core.port_held_down[port] && speed_probe_level[port]) speed_probe_fall_ns[port] = now_ns();
+  end
+  speed_probe_level <= dut.core.port_held_down;
+end
+`endif
+`endif
 localparam real SPEED_WATCH_US = 300.0;
 localparam real SPEED_INBAND_SETTLE_US = 20.0;
 
@@ -584,6 +608,18 @@ task automatic test_port_speed();
         fail($sformatf("port %0d held down only %0.1f us after the change", port, (speed_rise_ns[port] - changed_ns) / 1000.0));
       if (speed_fall_ns[port] - returned_ns > SPEED_EXIT_LIMIT_US * 1000.0)
         fail($sformatf("port %0d released only %0.1f us after the return", port, (speed_fall_ns[port] - returned_ns) / 1000.0));
+      if (speed_probe) begin
+        automatic real entry_us = (speed_probe_rise_ns[port] - changed_ns) / 1000.0;
+        automatic real exit_us = (speed_probe_fall_ns[port] - returned_ns) / 1000.0;
+        note($sformatf("port %0d probe: held down %0.2f us after the change, released %0.2f us after the return",
+                       port, entry_us, exit_us));
+        if (speed_probe_rise_ns[port] < changed_ns || entry_us > SPEED_ENTRY_MOST_US + SPEED_PROBE_SLACK_US)
+          fail($sformatf("port %0d held down %0.2f us after the change, Interface gives at most %0.1f", port,
+                         entry_us, SPEED_ENTRY_MOST_US));
+        if (exit_us < SPEED_EXIT_LEAST_US - SPEED_PROBE_SLACK_US || exit_us > SPEED_EXIT_MOST_US + SPEED_PROBE_SLACK_US)
+          fail($sformatf("port %0d released %0.2f us after the return, Interface gives %0.1f to %0.1f", port,
+                         exit_us, SPEED_EXIT_LEAST_US, SPEED_EXIT_MOST_US));
+      end
     end
   end
   end_checks();
