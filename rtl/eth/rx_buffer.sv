@@ -117,11 +117,30 @@ module rx_buffer (
     .rst  (clear)
   );
 
+  logic abort_chain;
+
   reset_sync abort_reset (
     .clk  (rxc),
     .arst (abort_request),
-    .rst  (abort)
+    .rst  (abort_chain)
   );
+
+  // local abort
+  // The chain is placed with the core-side logic that sets it, across the
+  // die from the write side on some seeds. This copy is set at once and
+  // released one RXC cycle after the chain, and its only loads are on RXC,
+  // so the long route is a path of its own.
+  /* verilator lint_off PROCASSINIT */
+  logic abort_copy = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rxc or posedge abort_chain)
+    if (abort_chain)
+      abort_copy <= 1'b1;
+    else
+      abort_copy <= 1'b0;
+
+  assign abort = abort_copy;
 
   // Write side, on RXC
 
@@ -136,7 +155,7 @@ module rx_buffer (
 
   // space check
   logic     accept_seen;
-  pointer_t read_seen, read_binary;
+  pointer_t read_seen, read_local, read_binary;
   pointer_t base;
   logic     room;
 
@@ -152,8 +171,12 @@ module rx_buffer (
     .q   (read_seen)
   );
 
+  // The synchronizer's last stage can sit with the core side, so its Gray
+  // value is registered once more before the conversion. The extra cycle
+  // only makes the room check later to see freed words.
   always_ff @(posedge rxc) begin
-    read_binary <= pointer_binary(read_seen);
+    read_local  <= read_seen;
+    read_binary <= pointer_binary(read_local);
     room        <= pointer_t'(base - read_binary) <= pointer_t'(USED_LIMIT);
   end
 
