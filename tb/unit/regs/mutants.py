@@ -41,6 +41,12 @@ MUTANTS = [
     ("no forwarding of the word written at the read", "counter_pipe.sv",
      "else if (written_valid && written_index == s1_index)",
      "else if (1'b0)"),
+    ("two link drop sources of one cycle counted once", "regs_counters.sv",
+     "11'(rx_event[p][6]) + 11'(ev_rx_core_link_drop[p]);",
+     "11'(rx_event[p][6] | ev_rx_core_link_drop[p]);"),
+    ("event in the cycle of its counter's visit lost", "regs_counters.sv",
+     "count <= BITS'(increment[n]);",
+     "count <= '0;"),
 ]
 
 

@@ -40,6 +40,21 @@ for variant in $variants; do
     status=1
   fi
 done
+
+# counter pipeline against a reference model
+verilator --binary --timing -j "${JOBS:-8}" -Wno-fatal --top-module counters_tb \
+  -Mdir "$build/obj_counters" "${sources[@]}" "$repo/tb/unit/regs/counters_tb.sv" \
+  > "$build/counters_build.log" 2>&1 \
+  || { echo "FAIL: build of counters_tb, see $build/counters_build.log"; exit 1; }
+timeout 300 "$build/obj_counters/Vcounters_tb" > "$build/counters.log" 2>&1 || true
+if grep -q "^PASS" "$build/counters.log"; then
+  grep "^PASS" "$build/counters.log"
+else
+  echo "FAIL: counter pipeline, see $build/counters.log"
+  grep -m 5 -E "ERROR|FAIL|Error" "$build/counters.log" || tail -5 "$build/counters.log"
+  status=1
+fi
+
 # four-state run in Icarus
 iverilog -g2012 -o "$build/reset.vvp" -s reset_tb "${sources[@]}" "$repo/tb/unit/regs/reset_tb.sv" \
   > "$build/reset_build.log" 2>&1 \
