@@ -381,8 +381,10 @@ passed on the same tree.
        on a path from a receive lane's IOLOGIC across the die into the
        alignment logic, 5.52 ns of 6.92 ns in routing.
      - serious
-     - open
-     - open
+     - Each lane is registered twice before any logic, and the floorplan
+       fixes the first register beside the lane's IOLOGIC. The link's block
+       RAMs are read through their output registers (Host link, Timing).
+     - ``make seeds``, every clock of both variants on seeds 1 to 4
      - open
 
    * - B16

@@ -566,8 +566,8 @@ Unit                            Fmax, seeds 1 and 2    LUT4    FF     Other
 ==============================  =====================  ======  =====  ====================
 ``mac_rx``                      258.3, 258.8 (RXC)     104     114    12 CCU2C
 ``rx_parse``                    217.9, 230.8 (RXC)     239     250    75 CCU2C
-``rx_buffer``, RXC side         190.8, 197.3                          4 DP16KD
-``rx_buffer``, core side        165.8, 156.5           663     1,023  108 CCU2C, 5 LUT RAM
+``rx_buffer``, RXC side         181.2, 169.3                          4 DP16KD
+``rx_buffer``, core side        157.2, 166.9           666     1,035  108 CCU2C, 5 LUT RAM
 ``rx_steer`` (one of four)      290.8, 280.6           573     432
 ``rx_forward``                  150.8, 144.3           1,261   179    17 RAMW
 ``rx_link_drops``               309.1, 307.2           67      21
@@ -575,9 +575,15 @@ Unit                            Fmax, seeds 1 and 2    LUT4    FF     Other
 ==============================  =====================  ======  =====  ====================
 
 The register block, which holds the receive counters, is timed on its own by
-``tb/unit/regs/timing.sh`` (Registers). The ``mac_rx`` and ``rx_buffer`` rows are from ``tb/unit/rxmac/timing.sh`` and
-``tb/unit/rxbuf/timing.sh`` run on 817639b with the held-down port added.
-The same scripts on 817639b itself gave the figures below, so the speed
+``tb/unit/regs/timing.sh`` (Registers). The ``rx_buffer`` rows are from
+``tb/unit/rxbuf/timing.sh`` at 3fe63a1. There the abort and the read pointer
+are registered once more on RXC, because on the full device the placer put
+the abort chain and the read pointer's synchronizer with the buffer's core
+side, across the die from the write side, and port 0's RXC missed at 109 to
+120 MHz on six of eight seeds (``runs/``, closure record). The ``mac_rx``
+row is from ``tb/unit/rxmac/timing.sh`` run on 817639b with the held-down
+port added, and the table below from both scripts before and after the
+held-down port. The same scripts on 817639b itself gave these, so the speed
 detector costs 38 LUT4, 35 flip-flops and 15 carry cells per port, and the
 core side stays near 160 MHz.
 
