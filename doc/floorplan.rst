@@ -47,6 +47,19 @@ Regions
      - 172
      - block RAMs of ``core.``, except those of ``core.regs.``
 
+Two sets of regions sit inside those three. ``shell_counters`` (columns 23
+to 34, rows 21 to 93) holds the register block's pending counts and scan
+(``core.regs.counters.``), whose block RAM stays in the link region. With
+them in the link region the strict legaliser did not finish in 35 minutes,
+and left free they spread into the ports' rows. ``shell_rx0`` to
+``shell_rx3`` each hold one port's receive unit (``g_port[p].receive.``),
+RXC side and core side, in the 30 columns of rows 1 to 20 nearest the
+port's RGMII receive pins, which the script reads from the pin placement.
+Left to the placer inside the whole top region, port 0's core side and the
+crossing registers beside it went 60 columns from its write side, and its
+RXC missed at 109 to 124 MHz on six of eight seeds (``runs/``, closure
+record). The transmit ports stay in ``shell_mac``.
+
 Every region has as many flip-flop sites as LUT sites. Together the three
 cover all 83,640 LUT sites and all 208 EBR sites of the LFE5U-85F. We
 counted the sites with a throwaway pre-pack script that walks nextpnr's bels

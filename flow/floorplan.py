@@ -13,15 +13,41 @@ REGIONS = {
 }
 
 # instance-name prefixes of the shell units, first match wins
-# The counters' pending counts and scan are left free. With them in the link
-# region the strict legaliser did not finish in 35 minutes, and free they let
-# core_clk reach 106.5 MHz on variant A, seed 1.
 MEMBERS = [
     ("link.", "shell_link"),
-    ("core.regs.counters.", None),
+    ("core.regs.counters.", "shell_counters"),
     ("core.regs.", "shell_link"),
+    ("g_port[0].receive.", "shell_rx0"),
+    ("g_port[1].receive.", "shell_rx1"),
+    ("g_port[2].receive.", "shell_rx2"),
+    ("g_port[3].receive.", "shell_rx3"),
     ("g_port[", "shell_mac"),
 ]
+
+# register block counters
+# The pending counts and scan go in a strip of the core beside the link
+# region. In the link region itself the strict legaliser did not finish in
+# 35 minutes, and left free they spread into the ports' rows.
+REGIONS["shell_counters"] = (23, 21, 34, 93)
+
+# receive ports
+# Each port's receive unit, RXC side and core side, is kept within the 30
+# columns of the top region nearest its RGMII receive pins. Left to the
+# placer, port 0's core side and the crossing registers beside it went 60
+# columns from its write side, and its RXC missed on six of eight seeds.
+RECEIVE_WIDTH = 30
+for port in range(4):
+    pins = [f"rgmii_rxd[{4 * port + bit}]" for bit in range(4)] + [f"rgmii_rx_ctl[{port}]"]
+    columns = []
+    for name, cell in ctx.cells:
+        if any(name.startswith(pin + "$") for pin in pins) and "BEL" in cell.attrs:
+            columns.append(int(re.match(r"X(\d+)/", str(cell.attrs["BEL"])).group(1)))
+    if not columns:
+        raise RuntimeError(f"floorplan: no placed receive pin of port {port}")
+    centre = sum(columns) // len(columns)
+    first = min(max(23, centre - RECEIVE_WIDTH // 2), 124 - RECEIVE_WIDTH + 1)
+    REGIONS[f"shell_rx{port}"] = (first, 1, first + RECEIVE_WIDTH - 1, 20)
+    print(f"floorplan: receive port {port} in columns {first} to {first + RECEIVE_WIDTH - 1}")
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
