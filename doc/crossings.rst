@@ -210,20 +210,22 @@ Column         Meaning
 synchronizers  instance paths of the synchronizers that meet, separated by spaces, ``*``
                matches any text
 from, to       source and destination domains, ``*`` matches any text
-rule           ``gray``, ``handshake``, ``qualifier`` or ``exclusive``
+rule           ``gray``, ``handshake``, ``qualifier``, ``exclusive`` or ``independent``
 =============  ==========================================================================
 
-==========  ====================================================================================
-Rule        Why the meeting is safe
-==========  ====================================================================================
-gray        the bits are one Gray code that steps by one, so a sample is the old or the new value
-handshake   the bits are the two levels of a four-phase handshake, and the logic is right for
-            every order in which they can change
-qualifier   one of the bits is a qualifier that holds the others out of use while they change,
-            and releases them only after they have settled
-exclusive   the bits are read in different states of one machine, so no decision depends on
-            two of them and a late bit acts as a later change of that bit alone
-==========  ====================================================================================
+===========  ====================================================================================
+Rule         Why the meeting is safe
+===========  ====================================================================================
+gray         the bits are one Gray code that steps by one, so a sample is the old or the new value
+handshake    the bits are the two levels of a four-phase handshake, and the logic is right for
+             every order in which they can change
+qualifier    one of the bits is a qualifier that holds the others out of use while they change,
+             and releases them only after they have settled
+exclusive    the bits are read in different states of one machine, so no decision depends on
+             two of them and a late bit acts as a later change of that bit alone
+independent  the bits are unrelated levels, each judged over a window far longer than the
+             skew between them, so a late bit only moves the decision to a later window
+===========  ====================================================================================
 
 The list is the designer's word, as the crossing list is. The check does not
 prove the rule.
@@ -253,7 +255,13 @@ transmit FIFO. The other 63 are listed, and ``g_port[*]`` and
      - The hold masks the request and acknowledge while a reset clears them. In normal running the hold is steady and only one toggle moves.
    * - ``receive.buffer.state_sync`` with ``receive.buffer.toggle_sync`` (4)
      - qualifier
-     - ``in_frame`` is used only after the RXC toggle has been steady for eight core cycles, when RXC has stopped and ``in_frame`` cannot change.
+     - ``in_frame`` is used only after the RXC toggle has been steady for 128 core cycles, when RXC has stopped and ``in_frame`` cannot change.
+   * - ``receive.buffer.events.reset_bridge.b_sync`` with ``state_sync`` and ``toggle_sync`` in ``cut_pending`` (4)
+     - qualifier
+     - ``cut_pending`` is set from ``in_frame`` only under the rule above, and cleared by the event FIFO's own qualified output or by a restart, which needs 16 changes of the toggle.
+   * - ``receive.buffer.speed_sync`` with ``receive.buffer.toggle_sync`` in the held-down state (4)
+     - independent
+     - The in-band speed and the RXC toggle are unrelated levels. The speed bit is ORed over a window of 256 cycles and the toggle counted over the same window, so a skew of a cycle or two between them moves a decision by at most one window and never forms a value that neither source had.
    * - Two ``link_rx_clk`` bits of ``link.logic_part.protocol.flags_to_tx`` (1)
      - exclusive
      - ``peer_ready`` is read only in ``TRAIN`` and ``rx_recovering`` only between packets, in different states of the sender's ``state``.

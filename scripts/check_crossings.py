@@ -703,7 +703,7 @@ STAGE_NAME = re.compile(r"\.cdc_stage(\[\d+\])*$")
 COMB_OUTPUTS = ("F", "OFX", "FCO")
 RAMW_OUTPUTS = ("WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3")
 FF_INPUTS = ("DI", "M", "CE", "LSR")
-RECONVERGENCE_RULES = ("gray", "handshake", "qualifier", "exclusive")
+RECONVERGENCE_RULES = ("gray", "handshake", "qualifier", "exclusive", "independent")
 
 
 class Reconvergence:
