@@ -47,12 +47,13 @@ Regions
      - 172
      - block RAMs of ``core.``, except those of ``core.regs.``
 
-Two sets of regions sit inside those three. ``shell_counters`` (columns 23
-to 34, rows 21 to 93) holds the register block's pending counts and scan
-(``core.regs.counters.``), whose block RAM stays in the link region. With
-them in the link region the strict legaliser did not finish in 35 minutes,
-and left free they spread into the ports' rows. ``shell_rx0`` to
-``shell_rx3`` each hold one port's receive unit (``g_port[p].receive.``),
+The register block's pending counts and scan (``core.regs.counters.``)
+are the one part of the shell that is left free, while their block RAM
+stays in the link region. With them in the link region the strict
+legaliser did not finish in 35 minutes, and with them in a strip of 12
+columns beside it (columns 23 to 34, rows 21 to 93) not in 6 minutes.
+Four regions sit inside the top region: ``shell_rx0`` to ``shell_rx3`` each
+hold one port's receive unit (``g_port[p].receive.``),
 RXC side and core side, in the 30 columns of rows 1 to 20 nearest the
 port's RGMII receive pins, which the script reads from the pin placement.
 Left to the placer inside the whole top region, port 0's core side and the

@@ -13,9 +13,12 @@ REGIONS = {
 }
 
 # instance-name prefixes of the shell units, first match wins
+# The counters' pending counts and scan are left free. In the link region the
+# strict legaliser did not finish in 35 minutes, nor in a strip of 12 columns
+# beside it in 6.
 MEMBERS = [
     ("link.", "shell_link"),
-    ("core.regs.counters.", "shell_counters"),
+    ("core.regs.counters.", None),
     ("core.regs.", "shell_link"),
     ("g_port[0].receive.", "shell_rx0"),
     ("g_port[1].receive.", "shell_rx1"),
@@ -23,12 +26,6 @@ MEMBERS = [
     ("g_port[3].receive.", "shell_rx3"),
     ("g_port[", "shell_mac"),
 ]
-
-# register block counters
-# The pending counts and scan go in a strip of the core beside the link
-# region. In the link region itself the strict legaliser did not finish in
-# 35 minutes, and left free they spread into the ports' rows.
-REGIONS["shell_counters"] = (23, 21, 34, 93)
 
 # receive ports
 # Each port's receive unit, RXC side and core side, is kept within the 30
