@@ -94,9 +94,14 @@ pnr-%: synth-%
 # The simulations and the implementation run side by side. Everything that
 # reads the synthesized netlists is in the second lane, after seeds, so that
 # no two makes build one stage at once.
+# Two plain makes, not one with -j2, whose shared job slots held the seeds'
+# own -j8 back behind a single place and route.
 release:
 	$(MAKE) lint refmodel
-	$(MAKE) -k -j2 release-simulation release-implementation
+	$(MAKE) -k release-simulation & simulation=$$!; \
+	$(MAKE) -k release-implementation; implementation=$$?; \
+	wait $$simulation; simulation=$$?; \
+	test $$simulation -eq 0 -a $$implementation -eq 0
 
 release-simulation:
 	$(MAKE) -k tb-full coverage rates

@@ -52,14 +52,17 @@ are the one part of the shell that is left free, while their block RAM
 stays in the link region. With them in the link region the strict
 legaliser did not finish in 35 minutes, and with them in a strip of 12
 columns beside it (columns 23 to 34, rows 21 to 93) not in 6 minutes.
-Four regions sit inside the top region: ``shell_rx0`` to ``shell_rx3`` each
-hold one port's receive unit (``g_port[p].receive.``),
-RXC side and core side, in the 30 columns of rows 1 to 20 nearest the
-port's RGMII receive pins, which the script reads from the pin placement.
-Left to the placer inside the whole top region, port 0's core side and the
-crossing registers beside it went 60 columns from its write side, and its
-RXC missed at 109 to 124 MHz on six of eight seeds (``runs/``, closure
-record). The transmit ports stay in ``shell_mac``.
+
+The four receive ports share the top region with the transmit ports. Port
+0's receive pins lie in columns 13 to 18, and the placer puts its buffer's
+core side and the RXC registers at its crossings near the core, 60 columns
+from its write side, so its RXC misses on some seeds (``runs/``, closure
+record). We tried a region per receive port, the 30 columns of rows 1 to 20
+nearest its receive pins. With the ports' LUTs and flip-flops in them the
+strict legaliser finished on B seed 1 and A seed 2 but not on A seed 1, and
+with the flip-flops alone it finished on A seeds 1 and 2 and B seed 2 but
+had not finished after 3 to 5 minutes on the other five. Both were taken
+out, and the miss is a known issue.
 
 Every region has as many flip-flop sites as LUT sites. Together the three
 cover all 83,640 LUT sites and all 208 EBR sites of the LFE5U-85F. We

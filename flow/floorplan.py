@@ -15,36 +15,14 @@ REGIONS = {
 # instance-name prefixes of the shell units, first match wins
 # The counters' pending counts and scan are left free. In the link region the
 # strict legaliser did not finish in 35 minutes, nor in a strip of 12 columns
-# beside it in 6.
+# beside it in 6. Regions for the receive ports stalled it on most seeds too
+# (Floorplan, Regions).
 MEMBERS = [
     ("link.", "shell_link"),
     ("core.regs.counters.", None),
     ("core.regs.", "shell_link"),
-    ("g_port[0].receive.", "shell_rx0"),
-    ("g_port[1].receive.", "shell_rx1"),
-    ("g_port[2].receive.", "shell_rx2"),
-    ("g_port[3].receive.", "shell_rx3"),
     ("g_port[", "shell_mac"),
 ]
-
-# receive ports
-# Each port's receive unit, RXC side and core side, is kept within the 30
-# columns of the top region nearest its RGMII receive pins. Left to the
-# placer, port 0's core side and the crossing registers beside it went 60
-# columns from its write side, and its RXC missed on six of eight seeds.
-RECEIVE_WIDTH = 30
-for port in range(4):
-    pins = [f"rgmii_rxd[{4 * port + bit}]" for bit in range(4)] + [f"rgmii_rx_ctl[{port}]"]
-    columns = []
-    for name, cell in ctx.cells:
-        if any(name.startswith(pin + "$") for pin in pins) and "BEL" in cell.attrs:
-            columns.append(int(re.match(r"X(\d+)/", str(cell.attrs["BEL"])).group(1)))
-    if not columns:
-        raise RuntimeError(f"floorplan: no placed receive pin of port {port}")
-    centre = sum(columns) // len(columns)
-    first = min(max(23, centre - RECEIVE_WIDTH // 2), 124 - RECEIVE_WIDTH + 1)
-    REGIONS[f"shell_rx{port}"] = (first, 1, first + RECEIVE_WIDTH - 1, 20)
-    print(f"floorplan: receive port {port} in columns {first} to {first + RECEIVE_WIDTH - 1}")
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
