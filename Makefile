@@ -10,7 +10,7 @@ RTL_INPUTS := rtl flow constraints
 BUILD_ID_FILE := $(BUILD_DIR)/build_id/antwren_build_pkg.sv
 GEN_BUILD_ID := python3 scripts/gen_build_id.py $(BUILD_ID_FILE) > /dev/null
 
-.PHONY: release-simulation release-implementation ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
+.PHONY: release-simulation release-implementation routed-checks bitstream-digests ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
         tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams shell shell-cases
 
 # The long steps of CI are independent, so they run side by side.
@@ -106,8 +106,21 @@ release:
 release-simulation:
 	$(MAKE) -k tb-full coverage rates
 
+# The checks of the routed designs read whatever the seeds left, so a seed
+# that misses a clock does not keep them from running, and they fail on a
+# missing design.
 release-implementation:
-	$(MAKE) -k seeds crossings shell io-check bitstreams netlist-smoke four-state
+	$(MAKE) seeds; seeds=$$?; \
+	$(MAKE) -k units routed-checks io-check bitstream-digests netlist-smoke four-state; rest=$$?; \
+	test $$seeds -eq 0 -a $$rest -eq 0
+
+routed-checks:
+	scripts/release_check.sh crossings; crossings=$$?; \
+	scripts/release_check.sh shell; shell=$$?; \
+	test $$crossings -eq 0 -a $$shell -eq 0
+
+bitstream-digests:
+	sha256sum $(foreach v,$(VARIANTS),$(BUILD_DIR)/pnr-$(v)-seed$(SEED)/antwren_$(v).bit)
 
 tb-full:
 	scripts/run_tb.sh --variant A --set full & a=$$!; \
@@ -141,4 +154,4 @@ four-state: synth-A synth-B
 	scripts/release_check.sh $@
 
 bitstreams: seeds
-	sha256sum $(foreach v,$(VARIANTS),$(BUILD_DIR)/pnr-$(v)-seed$(SEED)/antwren_$(v).bit)
+	$(MAKE) bitstream-digests
