@@ -26,9 +26,10 @@ lint:
 	scripts/lint.sh B
 	python3 scripts/check_docs.py
 
-# pins, banks, I/O standards and clock frequencies
+# pins, banks, I/O standards, clock frequencies and the I/O timing budgets
 constraints:
 	python3 scripts/check_constraints.py
+	python3 scripts/check_io_budgets.py
 
 # the crossing check on its own small designs
 crossing-cases:

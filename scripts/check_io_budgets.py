@@ -174,7 +174,7 @@ def link_deskew(tree):
 
 def link_slip(tree):
     path, text = link_rx_align(tree)
-    find(r"\{sample\[lane\]\[2:0\],\s*raw_last\[lane\]\[3\]\}", text, path, "the one-bit fabric slip")
+    find(r"\{(?:lane_)?sample\[lane\]\[2:0\],\s*raw_last\[lane\]\[3\]\}", text, path, "the one-bit fabric slip")
     return link_rx_ui(tree)
 
 
