@@ -611,12 +611,17 @@ task automatic test_port_speed();
       if (speed_probe) begin
         automatic real entry_us = (speed_probe_rise_ns[port] - changed_ns) / 1000.0;
         automatic real exit_us = (speed_probe_fall_ns[port] - returned_ns) / 1000.0;
+        // The PHY model changes speed at its next clock edge, up to two
+        // periods of the slow RXC after the call (0.08 us at 25 MHz, 0.8 us
+        // at 2.5 MHz), and Interface counts from the change at the pins.
+        automatic real phy_us = port == 1 ? 0.08 : 0.8;
         note($sformatf("port %0d probe: held down %0.2f us after the change, released %0.2f us after the return",
                        port, entry_us, exit_us));
         if (speed_probe_rise_ns[port] < changed_ns || entry_us > SPEED_ENTRY_MOST_US + SPEED_PROBE_SLACK_US)
           fail($sformatf("port %0d held down %0.2f us after the change, Interface gives at most %0.1f", port,
                          entry_us, SPEED_ENTRY_MOST_US));
-        if (exit_us < SPEED_EXIT_LEAST_US - SPEED_PROBE_SLACK_US || exit_us > SPEED_EXIT_MOST_US + SPEED_PROBE_SLACK_US)
+        if (exit_us < SPEED_EXIT_LEAST_US - SPEED_PROBE_SLACK_US ||
+            exit_us > SPEED_EXIT_MOST_US + phy_us + SPEED_PROBE_SLACK_US)
           fail($sformatf("port %0d released %0.2f us after the return, Interface gives %0.1f to %0.1f", port,
                          exit_us, SPEED_EXIT_LEAST_US, SPEED_EXIT_MOST_US));
       end
