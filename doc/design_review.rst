@@ -320,7 +320,7 @@ passed on the same tree.
        arrive (Interface, Completions).
      - tests ``descriptor_no_cell`` and ``template_cell_refusal``; ingest
        unit test; reference model case
-     - open
+     - passed in the full set of ``make release`` at 03bbb34
 
    * - B10
      - A received frame already in the steering unit, the forwarder or the
@@ -332,7 +332,7 @@ passed on the same tree.
        RX_LINK_DROPS (Receive path).
      - tests ``lock_loss_rx_in_core``, ``lock_loss`` and ``link_reset``
        with exact receive counts; unit test ``link_drops``
-     - open
+     - passed in the full set of ``make release`` at 03bbb34
 
    * - B11
      - A PHY that links at 100 Mb/s gives an RXC of 25 MHz, whose toggle
@@ -343,7 +343,7 @@ passed on the same tree.
      - The port is held down at any speed but 1000 Mb/s (Interface, Port
        speed), and a lost RXC takes 128 core cycles without a change.
      - test ``port_speed`` at the pins; unit tests ``speed`` and gather
-     - open
+     - passed in the full set of ``make release`` at 03bbb34
 
    * - B12
      - Variant B's tunnel header path had never run at line rate. Every rate
@@ -354,7 +354,7 @@ passed on the same tree.
        plain and tunneled sends, and both transmit-only runs in B.
      - ``make rates``: ``rate_tunnel_receive_full``,
        ``rate_tunnel_receive_small``, ``rate_template_256``, ``rate_mixed``
-     - open
+     - passed in ``make release`` at 03bbb34, every port at line rate
 
    * - B13
      - The crossing check traced crossings from flip-flops and could not see
@@ -364,7 +364,7 @@ passed on the same tree.
      - The check finds synchronizers that start at an input pin, and the
        row is back in the list.
      - crossing check cases ``pin`` and ``pin_raw``; ``make crossings``
-     - open
+     - passed in ``make release`` at 03bbb34 (175 crossings per variant)
 
    * - B14
      - Two bits synchronized separately from one domain and combined in the
@@ -374,7 +374,7 @@ passed on the same tree.
      - The check finds reconvergent synchronized bits and fails on any that
        is not listed with the rule that makes it safe (Clock crossings).
      - crossing check case ``reconverge``; ``make crossings``
-     - open
+     - passed in ``make release`` at 03bbb34 (83 meetings per variant)
 
    * - B15
      - Variant B missed link_rx_clk on seeds 3 and 4 (144.4 and 148.6 MHz),
@@ -385,7 +385,7 @@ passed on the same tree.
        fixes the first register beside the lane's IOLOGIC. The link's block
        RAMs are read through their output registers (Host link, Timing).
      - ``make seeds``, every clock of both variants on seeds 1 to 4
-     - open
+     - link_rx_clk met on every seed at 03bbb34; B misses link_tx_clk on seeds 1 and 2, open
 
    * - B16
      - Every RGMII receive input was programmed with 0 taps of input delay,
@@ -397,4 +397,15 @@ passed on the same tree.
        restores 39 taps (seen on the shell check's own test design).
      - shell check (``make shell``), which compares each DELAYG's taps with
        its mode in the routed configuration
-     - open until the next full-size run
+     - passed in the shell check at 03bbb34, 39 taps on every RGMII receive input
+
+   * - B17
+     - Port 0's receive pins lie in columns 13 to 18, and the placer put its
+       receive buffer's core side and the RXC registers at its crossings
+       near the core, 60 columns from its write side, so port 0's RXC
+       missed 125 MHz on six of eight seeds (109.3 to 124.8 MHz).
+     - serious
+     - The abort and the read pointer get a second RXC register. Regions
+       per receive port were tried and stalled nextpnr's strict legaliser.
+     - ``make seeds``
+     - open: 121.2 to 123.5 MHz on four of eight runs at 03bbb34

@@ -173,10 +173,8 @@ I/O timing
 ----------
 
 Each external interface has a hand-worked budget (I/O timing). All 14 have a
-positive margin. We ran ``scripts/check_io_budgets.py`` on this tree
-(commit 817639b) for this note, and it reported these margins with no error.
-``make release`` (io-check) gave the same result at 40ccec6 from a fresh
-clone (README, Status).
+positive margin. ``scripts/check_io_budgets.py`` reported these margins
+with no error at 48ed735, where it runs in CI (README, Status).
 
 =============================================  ===========
 Budget                                         Margin
@@ -483,8 +481,7 @@ From power-up the card and its host go through these steps:
    1 (in-band link) are set with the in-band speed at 1000 Mb/s. Bit 5 means
    the port is held down at another speed. Such a port receives nothing and
    discards its frames, and its sends complete with status 6 (Interface,
-   Port speed). README, Known issues says that the present design still
-   takes an RXC below 125 MHz for a lost clock.
+   Port speed).
 9. The driver writes RSS_KEY, INDIRECTION and QUEUE_CONFIG, grants receive
    buffers in its control packets, and starts sending.
 
@@ -529,10 +526,8 @@ Credits and sends
   port).
 * The host never exceeds a credit. A host over its cell credit can find
   the store empty, and a payload packet that does ends its send with
-  status 5 (Interface, Completions). Interface defines the same close for a
-  descriptor that finds no free cell, but the present design still drops
-  such a descriptor without a completion, so its ring entry comes back only
-  at the next link-up (Ingest, Known limits, and README, Known issues).
+  status 5 (Interface, Completions), and so does a descriptor that finds no
+  free cell, with a frame count of zero.
 
 Serving open sends
 ~~~~~~~~~~~~~~~~~~

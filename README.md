@@ -24,6 +24,7 @@ only in the header builders, selected by the top-level parameter
 | [Hand-off](doc/handoff.rst) | for the board, PHY and host-driver designers: pins, clocks, timing requirements, bring-up and driver rules |
 | [Host link](doc/link.rst), [Registers](doc/registers.rst), [Ingest](doc/ingest.rst), [Cell store](doc/cell_store.rst), [Scheduler](doc/scheduler.rst), [Header builder](doc/header_builder.rst), [Gather](doc/gather.rst), [Receive path](doc/receive.rst) | unit notes |
 | [Reference model](doc/refmodel.rst), [Verification](doc/verification.rst) | the bit-exact model and the test plan |
+| [Release notes](doc/release_notes.rst) | what release 1.0 contains, its figures and known issues |
 | [runs/](runs/) | records of the runs that decided something |
 
 ## Building and testing
@@ -33,7 +34,8 @@ The test command is
     make ci
 
 which runs lint (Verilator on the whole design, both variants, and a parse of
-every document), the pin-plan check, the crossing check's own test designs,
+every document), the pin-plan check, the I/O timing budgets, the crossing
+and shell checks' own test designs,
 the reference model's unit tests, every unit testbench, the short top-level
 testbench for both variants, the short set of variant B again with random
 initial values, synthesis of both variants, a nextpnr pack and the
@@ -41,10 +43,10 @@ planted-fault run. `.ci/run` installs what it needs and calls it.
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above, 8 minutes 35 seconds on 15 cores at be5a461 |
+| `make ci` | the CI set above, CI_TIME |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
-| `make release` | every full-size check from a clean checkout |
+| `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (about 50 minutes on 15 cores) |
 
 `build/` holds every result and is never committed. A stage is redone when
 the content of its inputs changes (`scripts/cached.py`).
@@ -54,86 +56,113 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, and Debian's rumur.
 
 ## Status
 
-Both variants are built at full size, transmit and receive, with MDIO and
-the port statistics, and both meet every clock on the committed seed and on
-another. The first release is not complete: the items in Known issues are
-open. Each figure names the run that made it.
+Release 1.0 is **not cut**. `make release` from a fresh clone of 03bbb34
+passed every simulation, coverage, rate, crossing, shell and netlist check,
+but five of the eight place-and-route runs miss a clock, so the committed
+seed gave no bitstream, and the I/O budget check failed on a pattern fixed
+since (`runs/2026-12-22-release.md`). The figures below come from that run
+unless the row names another.
 
 | Item | State | Source |
 |---|---|---|
-| Interface, specification, review table, pin plan, I/O timing budgets | written | documents above |
+| Interface, specification, review table, pin plan, floorplan, I/O budgets, hand-off, release notes | written | documents above |
 | Link and reference-count models | pass: 2,744,632 and 2,035,984 states | `make model`, `runs/2026-12-21-models.md` |
-| Reference model | 89 cases and property tests pass | `make ci` at be5a461 |
-| RTL, both variants | transmit and receive paths, MDIO and statistics at full size | `rtl/` |
-| Unit testbenches | 9 of 9 pass | `make ci` at be5a461 |
-| Top-level testbench, short set | 83 of 83 pass (42 in A, 41 in B) | `make ci` at be5a461 |
-| Short set with random initial values (B) | 41 of 41 pass | `make ci` at be5a461 |
-| Planted faults | 7 of 7 caught (six RTL, one constraint) | `make ci` at be5a461 |
-| Synthesis and pack, both variants | pass | `make ci` at be5a461 |
-| Top-level testbench, full set | 85 of 85 pass (42 in A, 43 in B) | `make tb-full` at 436f47f, fresh clone |
-| Line coverage | 97.2% of RTL lines (16 lines excluded), bar 90% | `make coverage` at 436f47f, fresh clone |
-| Rates | six runs meet line rate on every port with nothing dropped: transmit with full-size and one-segment sends (A), and receive at line rate on all four ports beside full-size transmit and beside one-segment sends with 60-byte frames (A and B) | `make rates` at 436f47f, fresh clone |
-| `make release`, fresh clone | every check passes but three testbench failures fixed since, which pass on rerun | `runs/2026-12-21-release.md`, 40ccec6 and 436f47f |
-| Netlist smoke test | 4 of 4 tests pass on each variant's synthesized netlist | `make release` at 40ccec6, fresh clone |
-| Four-state run (Icarus, netlist, variant A) | no unknown output from reset release (46.5 us) to 80 us | same |
-| Every clock met, seeds 1 to 4 | A on all four, B on seeds 1 and 2 | `runs/2026-12-21-full-device.md`, 247ebc9, and the same figures from `make release` at 40ccec6 |
-| core_clk 93.75 MHz, seed 1 | 97.2 MHz (A), 102.2 MHz (B) | same |
-| link_rx_clk and link_tx_clk 150 MHz, seed 1 | 151.1 and 172.5 MHz (A), 155.0 and 170.7 MHz (B) | same |
-| eth_tx_clk 125 MHz, seed 1 | 140.0 MHz (A), 141.3 MHz (B) | same |
-| Four RXC at 125 MHz, seed 1 | 154.0 MHz or better (A), 133.4 MHz or better (B) | same |
-| Hold | bounded on all eight runs, worst margin 0.591 ns with assumed skew and hold time | same |
-| Clock crossings | 170 per variant, all synchronized and within bounds | `make crossings`, same runs |
-| Pins and I/O standards | every port on its planned pin, bank and standard, both PLLs on their sites | `make ci` at be5a461 |
-| I/O timing budgets | 14 budgets, every margin positive (assumed figures marked) | `make release` (io-check) at 40ccec6, fresh clone |
-| Bitstreams | pack for the six runs that met every clock | same runs |
+| Reference model | 103 cases and property tests pass | `make release` at 03bbb34 |
+| Top-level testbench, full set | 99 of 99 pass (50 in A, 49 in B) | same |
+| Line coverage | 96.8% of RTL lines (16 lines excluded), bar 90% | same |
+| Rates | 12 runs at 1.000000 of line rate on every port, nothing dropped: transmit with full-size and one-segment sends (A and B), receive at line rate beside full-size and one-segment transmit (A and B), and in B tunneled sends with full-size and with 64-byte receive, 256-byte templates, and a mix of plain and tunneled sends | same |
+| Netlist smoke test | 4 of 4 on each variant's synthesized netlist | same |
+| Four-state run (Icarus, netlists of A and B) | FOUR_STATE_ROW | same |
+| Every clock met, seeds 1 to 4 | **no**: A meets on seeds 2 and 4, B on seed 3 | `runs/2026-12-22-closure.md`, same run |
+| core_clk 93.75 MHz | 94.4 to 106.3 MHz (A), 99.1 to 102.8 MHz (B), every seed | same |
+| link_rx_clk and link_tx_clk 150 MHz | 163.1 to 186.1 and 156.4 to 174.2 MHz, but **146.0 and 146.7** link_tx_clk on B seeds 1 and 2 | same |
+| eth_tx_clk 125 MHz | 136.1 to 152.4 MHz, every seed | same |
+| Four RXC at 125 MHz | ports 1 to 3 125.3 MHz or better; port 0 **121.2 to 123.5** on A seeds 1 and 3 and B seeds 1 and 4 | same |
+| Hold | bounded on all eight runs, worst margin 0.108 ns with database hold times and an assumed 0.30 ns skew | same |
+| Clock crossings | 175 per variant, and 83 reconvergent meetings, each listed with its rule | same |
+| Shell alike in A and B | 170 I/O, edge clock and PLL tile sections and 141 cells compared, no difference; every link and RGMII data pin's register in its IOLOGIC | same |
+| I/O timing budgets | 14 budgets, every margin positive, at 48ed735 (the release run's check failed to read one RTL term) | `make ci` at the commit of this README |
+| Bitstreams | packed for A seeds 2 and 4 and B seed 3; none for seed 1; a second clone reproduced B seed 1's configuration byte for byte | `runs/2026-12-22-release.md` |
+| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at the commit of this README, fresh clone, empty HOME |
 
-Resources at 247ebc9, seed 1 (LUT4 sites and EBRs): A 44,266 and 114, B
-46,719 and 118, against the requirements' estimates of 50,200 and 148 (A) and
-55,000 and 152 (B). The per-unit table and how the design differs from each
-estimate are in `runs/2026-12-21-full-device.md`.
+Resources at 03bbb34, seed 1 (LUT4 sites and EBRs): A 42,355 and 115, B
+45,210 and 119, against the requirements' estimates of 50,200 and 148 (A)
+and 55,000 and 152 (B). The per-unit table is in
+`runs/2026-12-22-closure.md`.
+
+Every figure above is reproduced by `make release` on a fresh clone with an
+empty build folder.
 
 ## Known issues
 
+- **Port 0's RXC on some seeds**: port 0's receive pins lie in columns 13 to
+  18, and the placer puts its receive buffer's core side, with the RXC
+  registers at its crossings (`publish`, the event FIFO, the abort and read
+  pointer synchronizers), near the core, 60 columns from its write side. A
+  path from the write side to those registers then misses 125 MHz (121.2 to
+  123.5 MHz). Three fixes were tried: a second RXC register on the abort and
+  the read pointer (kept; it raised every port 0 figure but not enough), a
+  placement region per receive port, and one for the ports' flip-flops
+  alone. nextpnr's strict legaliser stalled with either region on most seeds,
+  so both were taken out (`runs/2026-12-22-closure.md`). In the release run port 0
+  missed on A seeds 1 and 3 and B seeds 1 and 4.
+- **Link transmit clock on some seeds**: B misses `link_tx_clk` on seeds 1
+  and 2 (146.0 and 146.7 MHz), on six LUT levels in the
+  link sender (5.27 ns of 6.85 ns in routing on B seed 1 of 3fe63a1). Out of
+  context the link reaches 176 to 213 MHz, four of its eight figures short of
+  the 200 MHz aimed at.
+- **Register block**: 5,141 LUTs and one block RAM with dispatch and the tx
+  arbiter (A, 03bbb34), against the plan's 3,000 LUTs and 6 RAMs. The counters are in a
+  block RAM, but their pending counts and scan (1,758 LUTs) are the one part
+  of the shell outside its placement regions, because the strict legaliser
+  stalled with them in a region. The indirection table and RSS key are
+  flip-flops.
 - **Fairness of the host**: the rate runs meet line rate with a host that
   serves its open sends in turn. With the sends picked at random
   (`+host_interleave_random`, not in the rate set) the one-segment receive
   run falls to 0.990 to 0.998 of line rate on some ports, because 5.1% of
   link headroom refills a port's backlog slowly once a random pick has left
   it short. No card can send a frame whose payload has not arrived.
-- **Link timing margin**: variant B misses link_rx_clk on seeds 3 and 4
-  (144.4 and 148.6 MHz). Out of context the link reaches 167 to 199 MHz
-  against the 200 MHz aimed at, and every worst link path is now a block RAM
-  read. Using the block RAMs' output registers is the next step.
-- **Register block**: 7,148 LUTs against 3,000, because every counter is in
-  flip-flops, and it holds the worst core path of A (10.28 ns on seed 1, 9 ns
-  of it routing along the left edge). Counters in LUT RAM would save about
-  2,000 LUTs.
-- **Received frames cut by a loss of lock**: a frame whose words are already
-  in the core (steering unit, forwarder or arbiter) when the link drops is
-  lost without being counted in RX_LINK_DROPS. The tests allow for it.
-- **Gigabit only**: RXC below 125 MHz is taken for a loss of clock. At
-  100 Mb/s the detector's toggle changes every 80 ns against its 85 ns
-  limit, so a port could flicker between running and lost.
-- **Hold** is bounded from nextpnr's report with an assumed 0.10 ns hold time
-  and 0.30 ns skew between tiles, because nextpnr-ecp5 does not time hold.
-- **Crossing check limits**: the MDIO pin's synchronizer is not found by the
-  check, which traces paths from flip-flops. LUT RAM read delays are
-  estimated from the read address, hold is not checked, and reconvergent
-  synchronized bits are not detected.
+- **Held-down ports**: the in-band status has no hysteresis, so a PHY that
+  keeps changing it makes the port follow. Frames that end between a change
+  of speed and the held-down state (up to 6.4 us) can land in any receive
+  counter, and frames already in a port's transmit FIFO when it is held down
+  still leave at gigabit timing. A gap in RXC shorter than 1.37 us inside a
+  frame is no longer a loss of clock, so the frame is judged by its FCS.
+  After a stop, a port restarts with the in-band status from before the stop
+  and can be held down for about 11 us.
+- **Hold** is bounded from nextpnr's report with hold times from the Trellis
+  database and an assumed clock skew of 0.30 ns between tiles, because
+  nextpnr-ecp5 does not time hold and the tools carry no clock-tree skew.
+  The worst margin in the release run is 0.108 ns. The database gives slice DI and M a setup time of 0 and a hold
+  time of 0.232 ns, which may be swapped; if so, nextpnr's setup figures are
+  up to 0.23 ns optimistic.
+- **Crossing check limits**: reconvergent bits that meet only after a further
+  register are not found, except within one register's own bits, and reset
+  synchronizers, handshake data and memory reads are not counted. LUT RAM
+  read delays are bounded with the database's write-clock-to-output figure,
+  0.5 to 0.6 ns pessimistic. Every reconvergence rule (Clock crossings) rests
+  on reading the RTL, and the `independent` rule for the held-down detector
+  on its 256-cycle window.
 - **Assumed primitive and board figures**: the DELAYF tap (about 25 ps),
-  ALIGNWD slipping one bit per pulse and the GDDRX1 data-sheet setup and hold
-  figures are assumed, and so are every host, board and PHY figure of the I/O
-  budgets. Nothing is checked on hardware.
-- **Credit overruns**: a send whose payload packet finds no free cell now
-  closes with status 5, but a descriptor that finds no free cell is still
-  dropped without a completion, and the close on a template cell (a send
-  refused at its first payload packet) has not been reached in a test.
-- **Testbench limits**: `idle_link_recovery` and `both_recovery` cannot tell
-  the model's rules 12 and 7 from an idle link's own idle words (the link
-  loopback unit test does); `rxc_stop` never cuts RXC while the forwarder
-  holds part of a frame of that port; buffer-full drops are tested on one
-  port only; the MDIO model sees a wire resolved by OR; the transmit-only
-  rate runs are in variant A only.
+  ALIGNWD slipping one bit per pulse, the GDDRX1 data-sheet setup and hold
+  figures, the DP16KD output register's control in the 36-bit mode (both
+  halves set alike) and every host, board and PHY figure of the I/O budgets
+  are assumed (Hand-off lists them as requirements). Nothing is checked on
+  hardware.
+- **Testbench limits**: the 193-word buffer rule is checked only to within
+  the eight words that the buffer model leaves open, so an off-by-one in it
+  passes `rx_full_all_ports`; `idle_link_recovery` and `both_recovery`
+  cannot tell the model's rules 12 and 7 from an idle link's own idle words
+  (the link loopback unit test does); the exact receive counts across a loss
+  of lock need the arbiter monitor, so netlist and self-test runs do not
+  check them; the counter test does not model a block RAM read that meets a
+  write to the same word, which Verilator returns as the old value; the link
+  RAMs start at zero in the runs with random initial values; the refusal
+  tests rely on port 0 freeing cells about every 12 us and fail after three
+  misses; the MDIO model sees a wire resolved by OR; the rate runs use one
+  seed each.
+- **BUILD_ID** is taken from the commit and ignores uncommitted changes.
 - **Event FIFO bound**: that a receive port's event FIFO never fills rests on
   the rate argument in Receive path, Events, and a simulation assertion.
 - **Gather state**: the gather's per-queue state is not reset. Nothing reads
