@@ -10,7 +10,10 @@ against the documents or by its tests and checks. A test named here is in the to
 says otherwise. Status gives the commit at which the top-level test last
 passed in both variants, from a fresh clone through ``make ci``, or says why
 it is still open. The unit tests named here run in ``make ci`` too, and
-passed on the same tree.
+passed on the same tree. Every short-set test is also in the full set, which
+passed in both variants (99 of 99) in ``make release`` from a fresh clone of
+03bbb34, so the top-level tests of every row marked passed at be5a461
+passed there again.
 
 .. list-table::
    :header-rows: 1

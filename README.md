@@ -43,10 +43,10 @@ planted-fault run. `.ci/run` installs what it needs and calls it.
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above, CI_TIME |
+| `make ci` | the CI set above, 17 minutes 28 seconds on 15 cores at ff787cd (fresh clone, empty HOME) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
-| `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (about 50 minutes on 15 cores) |
+| `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (43 minutes on 15 cores at 03bbb34) |
 
 `build/` holds every result and is never committed. A stage is redone when
 the content of its inputs changes (`scripts/cached.py`).
@@ -72,7 +72,7 @@ unless the row names another.
 | Line coverage | 96.8% of RTL lines (16 lines excluded), bar 90% | same |
 | Rates | 12 runs at 1.000000 of line rate on every port, nothing dropped: transmit with full-size and one-segment sends (A and B), receive at line rate beside full-size and one-segment transmit (A and B), and in B tunneled sends with full-size and with 64-byte receive, 256-byte templates, and a mix of plain and tunneled sends | same |
 | Netlist smoke test | 4 of 4 on each variant's synthesized netlist | same |
-| Four-state run (Icarus, netlists of A and B) | FOUR_STATE_ROW | same |
+| Four-state run (Icarus, netlists of A and B) | no unknown output from reset release (46.5 us) to 80 us, both variants | same |
 | Every clock met, seeds 1 to 4 | **no**: A meets on seeds 2 and 4, B on seed 3 | `runs/2026-12-22-closure.md`, same run |
 | core_clk 93.75 MHz | 94.4 to 106.3 MHz (A), 99.1 to 102.8 MHz (B), every seed | same |
 | link_rx_clk and link_tx_clk 150 MHz | 163.1 to 186.1 and 156.4 to 174.2 MHz, but **146.0 and 146.7** link_tx_clk on B seeds 1 and 2 | same |
@@ -81,9 +81,9 @@ unless the row names another.
 | Hold | bounded on all eight runs, worst margin 0.108 ns with database hold times and an assumed 0.30 ns skew | same |
 | Clock crossings | 175 per variant, and 83 reconvergent meetings, each listed with its rule | same |
 | Shell alike in A and B | 170 I/O, edge clock and PLL tile sections and 141 cells compared, no difference; every link and RGMII data pin's register in its IOLOGIC | same |
-| I/O timing budgets | 14 budgets, every margin positive, at 48ed735 (the release run's check failed to read one RTL term) | `make ci` at the commit of this README |
+| I/O timing budgets | 14 budgets, every margin positive, at 48ed735 (the release run's check failed to read one RTL term) | `make ci` at ff787cd |
 | Bitstreams | packed for A seeds 2 and 4 and B seed 3; none for seed 1; a second clone reproduced B seed 1's configuration byte for byte | `runs/2026-12-22-release.md` |
-| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at the commit of this README, fresh clone, empty HOME |
+| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at ff787cd, fresh clone, empty HOME (17 min 28 s) |
 
 Resources at 03bbb34, seed 1 (LUT4 sites and EBRs): A 42,355 and 115, B
 45,210 and 119, against the requirements' estimates of 50,200 and 148 (A)

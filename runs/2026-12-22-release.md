@@ -1,7 +1,7 @@
 # make release at 03bbb34
 
 `make release` ran on a fresh clone of 03bbb34 with an empty build folder,
-started at 03:41 UTC. The simulations and the implementation ran as two
+started at 03:41 UTC, and took 43 minutes. The simulations and the implementation ran as two
 plain makes side by side. The release did not pass: five of the eight
 place-and-route runs miss a clock (`runs/2026-12-22-closure.md`), so the
 committed seed gave no bitstream, and the I/O budget check could not read
@@ -20,7 +20,7 @@ one term from the link RTL. Release 1.0 is therefore not cut.
 | I/O budgets | **fail**: `cannot read the one-bit fabric slip from rtl/link/link_rx_align.sv` |
 | bitstreams of seed 1 | **none**, both seed-1 runs missed a clock |
 | netlist smoke | 4 of 4 on each variant |
-| four-state (A and B) | FOUR_STATE_RESULT |
+| four-state (A and B) | pass, no unknown output from reset release (46.5 us) to 80 us in either |
 
 The I/O budget check looked for the fabric slip in the form the link had
 before its lanes were registered twice. The pattern now accepts the
