@@ -6,9 +6,16 @@ import re
 # receive ports the top edge next to banks 0 and 1. The core takes the rest.
 # With the receive ports in 12 rows the strict legaliser never finished, so
 # the top region is 20 rows deep.
+#
+# The top region runs over the link region's columns too, because port 0's
+# receive pins lie in columns 13 to 18. With the top region starting at
+# column 23, port 0's receive logic was packed against that edge, and the
+# legaliser, which can give a logic tile only two clocks and two set/reset
+# signals, put 91 of its RXC flip-flops 60 columns away. The link logic
+# sits in rows 40 to 90 and left those rows nearly empty.
 REGIONS = {
-    "shell_link": (1, 2, 22, 93),
-    "shell_mac": (23, 1, 124, 20),
+    "shell_link": (1, 21, 22, 93),
+    "shell_mac": (1, 1, 124, 20),
     "core_ram": (23, 21, 124, 93),
 }
 

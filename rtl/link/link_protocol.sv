@@ -343,7 +343,7 @@ module link_protocol #(
 
   // packets from the core
   logic        fifo_valid, fifo_ready;
-  logic [68:0] fifo_data;
+  logic [69:0] fifo_data;
 
   logic        crossed_valid, crossed_ready;
   logic [67:0] crossed_data;
@@ -365,20 +365,23 @@ module link_protocol #(
   );
 
   // The crossing's valid follows its reset logic, so the store sees it
-  // through a skid buffer. The header type check is made on the way in and
-  // carried as a 69th bit, because it feeds the store's take decision.
-  logic crossed_header_good;
+  // through a skid buffer. The header checks are made on the way in and
+  // carried as two more bits, because they feed the store's take decision:
+  // the header type check, and the same check together with the start of
+  // packet.
+  logic crossed_header_good, crossed_header_take;
 
   assign crossed_header_good = crossed_data[31] && crossed_data[30:28] <= 3'd3;
+  assign crossed_header_take = crossed_header_good && crossed_data[67];
 
   link_skid #(
-    .WIDTH (69)
+    .WIDTH (70)
   ) core_skid (
     .clk       (tx_clk),
     .rst       (tx_rst),
     .in_valid  (crossed_valid),
     .in_ready  (crossed_ready),
-    .in_data   ({crossed_header_good, crossed_data}),
+    .in_data   ({crossed_header_take, crossed_header_good, crossed_data}),
     .out_valid (fifo_valid),
     .out_ready (fifo_ready),
     .out_data  (fifo_data)

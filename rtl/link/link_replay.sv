@@ -19,7 +19,7 @@ module link_replay #(
   // packets from the core
   input  logic                    fifo_valid,
   output logic                    fifo_ready,
-  input  logic [68:0]             fifo_data,
+  input  logic [69:0]             fifo_data,
 
   // the peer's control packets
   input  logic                    peer_control,
@@ -254,13 +254,22 @@ module link_replay #(
   logic       beat_low_unused;
   logic       beat_high;
   logic [63:0] beat_data;
-  logic       header_good;
+  logic       header_good, header_take;
   logic       last_word;
+  logic       quiet, commit_next;
 
-  // keep[0] is set on every beat, so only keep[1] is looked at. The top bit
-  // is the header type check, made before the skid buffer.
-  assign {header_good, beat_sop, beat_eop, beat_high, beat_low_unused, beat_data} = fifo_data;
+  // keep[0] is set on every beat, so only keep[1] is looked at. The top two
+  // bits are the header type check and the same check with the start of
+  // packet, made before the skid buffer.
+  assign {header_take, header_good, beat_sop, beat_eop, beat_high, beat_low_unused, beat_data} = fifo_data;
   assign last_word   = !beat_high || high_half;
+
+  // quiet is set when no packet was committed in this cycle or the two
+  // before it, which is when room is up to date. It is a register of its
+  // own, set from the next commit, so that the take decision, which loads
+  // the skid buffer's 140 registers, reads one register in place of three.
+  always_ff @(posedge clk)
+    quiet <= rst || (!commit_next && !commit && !commit_last[0]);
 
   always_comb begin
     fifo_ready    = 1'b0;
@@ -269,8 +278,8 @@ module link_replay #(
     write_data    = beat_data[31:0];
     case (store)
       WAIT_HEADER:
-        if (fifo_valid && !commit && commit_last == '0) begin
-          if (!link_up || !beat_sop || !header_good)
+        if (fifo_valid && quiet) begin
+          if (!link_up || !header_take)
             fifo_ready = 1'b1;
           else if (room) begin
             fifo_ready = 1'b1;
@@ -292,6 +301,18 @@ module link_replay #(
 
   assign commit_entry = '{frame: frame_packet, words: expected_words, start: tail_address};
 
+  always_comb
+    case (store)
+      WAIT_HEADER:
+        commit_next = fifo_valid && fifo_ready && link_up && header_take && beat_eop &&
+                      beat_data[19:13] == '0;
+      PAYLOAD:
+        commit_next = fifo_valid && last_word && beat_eop &&
+                      written + 1'b1 == expected_words && written != 7'd72;
+      default:
+        commit_next = 1'b0;
+    endcase
+
   always_ff @(posedge clk)
     if (rst) begin
       store          <= WAIT_HEADER;
@@ -301,7 +322,7 @@ module link_replay #(
       frame_packet   <= 1'b0;
       commit         <= 1'b0;
     end else begin
-      commit <= 1'b0;
+      commit <= commit_next;
       case (store)
         WAIT_HEADER:
           if (fifo_valid && fifo_ready) begin
@@ -314,9 +335,7 @@ module link_replay #(
               frame_packet   <= beat_data[31:28] == 4'hA;
               written        <= '0;
               high_half      <= 1'b0;
-              if (beat_eop)
-                commit <= beat_data[19:13] == '0;
-              else
+              if (!beat_eop)
                 store <= PAYLOAD;
             end
           end
@@ -325,10 +344,8 @@ module link_replay #(
             if (written != 7'd72)
               written <= written + 1'b1;
             high_half <= beat_high && !high_half;
-            if (last_word && beat_eop) begin
-              store  <= WAIT_HEADER;
-              commit <= written + 1'b1 == expected_words && written != 7'd72;
-            end
+            if (last_word && beat_eop)
+              store <= WAIT_HEADER;
           end
         default:
           if (fifo_valid && beat_eop)
@@ -509,5 +526,20 @@ module link_replay #(
       else if (pending_packets && !replaying_q && !timer_expired)
         timer <= timer + 1'b1;
     end
+
+`ifndef SYNTHESIS
+  // quiet stands for three registers of the take decision, so every cycle
+  // checks that it equals them.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    else if (reset_seen && quiet != (!commit && commit_last == '0))
+      $error("link_replay: quiet %0b with commit %0b and commit_last %b", quiet, commit, commit_last);
+  end
+`endif
 
 endmodule

@@ -231,10 +231,17 @@ module link_tx_sender #(
           end
       endcase
 
-      if (state == CONTROL && count == '0) begin
-        since_control      <= '0;
+      if (state == CONTROL && count == '0)
+        control_start <= 1'b1;
+
+      // The period restarts a cycle after the header, from control_start,
+      // and since_control is set to the count it would have reached, so
+      // the period is the same. Both are read only where the state is not
+      // CONTROL, and in that cycle it is. Decoding the header's state and
+      // count into their reset took six LUT levels.
+      if (control_start) begin
+        since_control      <= 11'd1;
         data_since_control <= 1'b0;
-        control_start      <= 1'b1;
       end
     end
 
