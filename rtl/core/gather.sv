@@ -156,9 +156,27 @@ module gather
   assign response = rdr_valid && !draining && !flush;
 
   // buffer head
-  assign pop_index   = pop_ptr[PTR_BITS-1:0];
-  assign entry_ready = pop_ptr != response_ptr;
-  assign release_space = (release_tail - release_head) != 3'd4;
+  // Whether an entry waits and whether the release queue has room are kept
+  // in registers of their own, set from the pointers' next values, so that
+  // the pop, which loads the chunk's 80 registers, does not compare the
+  // pointers first. The assertions at the end check both against the
+  // pointers.
+  logic entry_waiting, release_room, release_push, release_pop;
+
+  assign pop_index     = pop_ptr[PTR_BITS-1:0];
+  assign entry_ready   = entry_waiting;
+  assign release_space = release_room;
+  assign release_push  = pop && meta_cell_end[pop_index];
+  assign release_pop   = rel_valid && rel_ready;
+
+  always_ff @(posedge clk)
+    if (rst || flush) begin
+      entry_waiting <= 1'b0;
+      release_room  <= 1'b1;
+    end else begin
+      entry_waiting <= response_ptr + (PTR_BITS + 1)'(response) != pop_ptr + (PTR_BITS + 1)'(pop);
+      release_room  <= release_tail + 3'(release_push) - release_head - 3'(release_pop) != 3'd4;
+    end
 
   always_comb begin
     header_take = 1'b0;
@@ -255,7 +273,7 @@ module gather
 
     if (cpl_valid && cpl_ready)
       cpl_valid <= 1'b0;
-    if (rel_valid && rel_ready)
+    if (release_pop)
       release_head <= release_head + 1'b1;
 
     // read accounting, flush or not
@@ -312,7 +330,7 @@ module gather
         stage_free <= 1'b1;
     end else if (pop) begin
       pop_ptr <= pop_ptr + 1'b1;
-      if (meta_cell_end[pop_index]) begin
+      if (release_push) begin
         release_mem[release_tail[1:0]] <= meta_cell[pop_index];
         release_tail <= release_tail + 1'b1;
       end
@@ -450,5 +468,25 @@ module gather
       ev_tx_down_drop   <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // entry_waiting and release_room stand for comparisons of the pointers
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    else if (reset_seen) begin
+      if (entry_waiting != (pop_ptr != response_ptr))
+        $error("gather: entry_waiting %0b with pop_ptr %0d and response_ptr %0d",
+               entry_waiting, pop_ptr, response_ptr);
+      if (release_room != ((release_tail - release_head) != 3'd4))
+        $error("gather: release_room %0b with release_head %0d and release_tail %0d",
+               release_room, release_head, release_tail);
+    end
+  end
+`endif
 
 endmodule

@@ -113,6 +113,13 @@ module gather_tb;
   longint      cycle;
   longint      commits[$];
   int          ready_percent = 100;
+  // holds the gather's release stream so that its four-entry queue fills
+  bit          release_hold = 1'b0;
+  int          release_full_cycles = 0;
+
+  always @(negedge clk)
+    if (!rst && 3'(gather_unit.release_tail - gather_unit.release_head) == 3'd4)
+      release_full_cycles++;
   int          frames_checked, discards_seen, completions_checked;
   int          template_events, payload_events;
   int          expected_template_events, expected_payload_events;
@@ -127,7 +134,7 @@ module gather_tb;
     job_taken         <= job_valid && job_ready;
     fifo_wr_ready     <= !rst && int'($urandom_range(99)) < ready_percent;
     builder_rel_ready <= !rst && int'($urandom_range(99)) < ready_percent;
-    gather_rel_ready  <= !rst && int'($urandom_range(99)) < ready_percent;
+    gather_rel_ready  <= !rst && !release_hold && int'($urandom_range(99)) < ready_percent;
     cpl_ready         <= !rst && int'($urandom_range(99)) < ready_percent;
   end
 
@@ -556,6 +563,21 @@ module gather_tb;
       schedule(batch);
       wait_idle($sformatf("flush %0d", f));
     end
+
+    // release queue full: the store takes no release for 3,000 cycles while
+    // sends of many cells are read, so the gather stops at each cell end
+    ready_percent = 100;
+    batch.delete();
+    for (int i = 0; i < 4; i++)
+      batch.push_back(make_send(i, 1'b0, 54, 14, 34, 0, 0, 256 * 12 + 100 * i, 1460));
+    release_full_cycles = 0;
+    release_hold = 1'b1;
+    schedule(batch);
+    repeat (3000) @(negedge clk);
+    release_hold = 1'b0;
+    wait_idle("release queue full");
+    if (release_full_cycles < 1000)
+      fail($sformatf("release queue full for %0d cycles, 1000 or more expected", release_full_cycles));
 
     // rates at 1 Gb/s with no stalls
     ready_percent = 100;
