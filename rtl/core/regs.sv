@@ -177,6 +177,7 @@ module regs
   logic        s1_old_enable;
   port_t       s1_old_port;
   logic        s1_old_busy;
+  logic        s1_config, s1_port_change, s1_keep;
   logic [3:0]  port_full;
 
   always_ff @(posedge clk) begin
@@ -195,6 +196,12 @@ module regs
       s1_old_enable <= queue_enable[req_addr[4:0]];
       s1_old_port   <= queue_port[req_addr[4:0]];
       s1_old_busy   <= queue_outstanding[req_addr[4:0]] != 3'd0;
+      // the queue configuration write's tests that need only the request and
+      // the queue's present state, made here so the write is decided from
+      // registers in s1 (see queue configuration)
+      s1_config      <= req_write && req_group == GROUP_QUEUE_CONFIG;
+      s1_port_change <= req_data[5:4] != queue_port[req_addr[4:0]];
+      s1_keep        <= queue_enable[req_addr[4:0]] || queue_outstanding[req_addr[4:0]] != 3'd0;
     end
   end
 
@@ -267,16 +274,19 @@ module regs
   logic            config_write;
   logic            new_enable;
   port_t           new_port;
-  logic            old_enable;
-  port_t           old_port;
+  logic            keep;
   logic            port_change;
 
-  assign config_write = s1_wr && s1_group == GROUP_QUEUE_CONFIG;
+  // The group, the port change and whether the queue holds its place are
+  // taken from s1's registers, which s0 sets from the request and the
+  // queue's state at that time, the state s1_old_enable, s1_old_port and
+  // s1_old_busy hold. The write decision into the queue's enable, port and
+  // place took seven LUT levels with them decoded in s1.
+  assign config_write = s1_valid && s1_config;
   assign new_enable   = s1_data[0];
   assign new_port     = s1_data[5:4];
-  assign old_enable   = s1_old_enable;
-  assign old_port     = s1_old_port;
-  assign port_change  = new_port != old_port;
+  assign keep         = s1_keep;
+  assign port_change  = s1_port_change;
 
   // A queue holds its place on a port while it is enabled or still has sends
   // outstanding, because a disabled queue's open send keeps its template slot
@@ -323,20 +333,19 @@ module regs
     end
   end
 
+  // port_full is registered with the count it is taken from
   always_ff @(posedge clk) begin
     if (rst) begin
       placed      <= '0;
       port_active <= '0;
+      port_full   <= '0;
     end else begin
       placed <= placed_next;
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < 4; p++) begin
         port_active[p] <= count_places(port_places(placed, port_t'(p)));
+        port_full[p]   <= count_places(port_places(placed, port_t'(p))) >= 6'(QUEUES_PER_PORT);
+      end
     end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 4; p++)
-      port_full[p] = port_active[p] >= 6'(QUEUES_PER_PORT);
   end
 
   // A send that completes between lookup and commit can only make a port
@@ -344,9 +353,9 @@ module regs
   always_comb begin
     refused = 1'b0;
     if (config_write) begin
-      if (port_change && (old_enable || s1_old_busy))
+      if (port_change && keep)
         refused = 1'b1;
-      if (new_enable && !((old_enable || s1_old_busy) && !port_change) && port_full[new_port])
+      if (new_enable && !(keep && !port_change) && port_full[new_port])
         refused = 1'b1;
     end
   end
@@ -525,5 +534,21 @@ module regs
 
   logic unused;
   assign unused = &{1'b0, fifo_count};
+
+`ifndef SYNTHESIS
+  // s1's precomputed tests stand for decodes of its other registers
+  always_ff @(posedge clk)
+    if (!rst && s1_valid) begin
+      if (s1_config != (s1_write && s1_group == GROUP_QUEUE_CONFIG))
+        $error("regs: s1_config %0b with write %0b and group %0d", s1_config, s1_write, s1_group);
+      if (s1_port_change != (s1_data[5:4] != s1_old_port) ||
+          s1_keep != (s1_old_enable || s1_old_busy))
+        $error("regs: s1_port_change %0b, s1_keep %0b against port %0d to %0d, enable %0b, busy %0b",
+               s1_port_change, s1_keep, s1_old_port, s1_data[5:4], s1_old_enable, s1_old_busy);
+      if (port_full != {port_active[3] >= 6'(QUEUES_PER_PORT), port_active[2] >= 6'(QUEUES_PER_PORT),
+                        port_active[1] >= 6'(QUEUES_PER_PORT), port_active[0] >= 6'(QUEUES_PER_PORT)})
+        $error("regs: port_full %b against the active counts", port_full);
+    end
+`endif
 
 endmodule

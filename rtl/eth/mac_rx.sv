@@ -51,13 +51,21 @@ module mac_rx (
   endfunction
 
   // line register
+  // The byte values the frame logic looks for are decoded as the byte is
+  // registered, so the start delimiter and the VLAN tag reach their
+  // registers through fewer LUT levels.
   logic [7:0] line_data;
   logic       line_dv, line_err;
+  logic       line_preamble, line_delimiter, line_tpid_high, line_zero;
 
   always_ff @(posedge clk) begin
-    line_data <= rxd;
-    line_dv   <= rx_dv;
-    line_err  <= rx_err;
+    line_data      <= rxd;
+    line_dv        <= rx_dv;
+    line_err       <= rx_err;
+    line_preamble  <= rxd == PREAMBLE;
+    line_delimiter <= rxd == DELIMITER;
+    line_tpid_high <= rxd == 8'h81;
+    line_zero      <= rxd == 8'h00;
   end
 
   // frame state
@@ -71,7 +79,7 @@ module mac_rx (
 
   logic delimiter, frame_byte, ending;
 
-  assign delimiter  = line_dv && line_data == DELIMITER &&
+  assign delimiter  = line_dv && line_delimiter &&
                       (state == IDLE || state == PREAMBLE_BYTES);
   assign frame_byte = line_dv && state == FRAME;
   assign ending     = !line_dv && state == FRAME;
@@ -86,9 +94,9 @@ module mac_rx (
         IDLE, PREAMBLE_BYTES:
           if (!line_dv)
             state <= IDLE;
-          else if (line_data == PREAMBLE)
+          else if (line_preamble)
             state <= PREAMBLE_BYTES;
-          else if (line_data == DELIMITER)
+          else if (line_delimiter)
             state <= FRAME;
           else
             state <= DISCARD;
@@ -102,6 +110,23 @@ module mac_rx (
       endcase
 
   // byte count, CRC, RX_ER and length checks
+  // The counts that the tag and length checks look for are flags set a
+  // byte ahead, so no compare of the count lies on their enables.
+  logic at_12, at_13, at_plain, at_tagged;
+
+  always_ff @(posedge clk)
+    if (abort || delimiter) begin
+      at_12     <= 1'b0;
+      at_13     <= 1'b0;
+      at_plain  <= 1'b0;
+      at_tagged <= 1'b0;
+    end else if (frame_byte && count != '1) begin
+      at_12     <= count == 11'd11;
+      at_13     <= at_12;
+      at_plain  <= count == LONGEST_PLAIN - 11'd1;
+      at_tagged <= count == LONGEST_TAGGED - 11'd1;
+    end
+
   always_ff @(posedge clk)
     if (abort) begin
       count <= '0;
@@ -118,13 +143,13 @@ module mac_rx (
         count <= count + 1'b1;
       crc   <= crc_byte(crc, line_data);
       error <= error || line_err;
-      if (count == 11'd12)
-        tag_high <= line_data == 8'h81;
-      if (count == 11'd13)
-        vlan_tag <= tag_high && line_data == 8'h00;
-      if (count == LONGEST_PLAIN)
+      if (at_12)
+        tag_high <= line_tpid_high;
+      if (at_13)
+        vlan_tag <= tag_high && line_zero;
+      if (at_plain)
         long_plain <= 1'b1;
-      if (count == LONGEST_TAGGED)
+      if (at_tagged)
         long_tagged <= 1'b1;
     end
 
@@ -203,5 +228,27 @@ module mac_rx (
       inband_status <= line_data[3:0];
 
   assign inband = inband_status;
+
+`ifndef SYNTHESIS
+  // The flags stand for compares of the count and the line byte. The count
+  // means nothing before the first delimiter or abort.
+  /* verilator lint_off PROCASSINIT */
+  bit counted = 1'b0;
+  bit loaded  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    loaded <= 1'b1;
+    if (abort || delimiter)
+      counted <= 1'b1;
+    if (counted && {at_12, at_13, at_plain, at_tagged} !=
+        {count == 11'd12, count == 11'd13, count == LONGEST_PLAIN, count == LONGEST_TAGGED})
+      $error("mac_rx: count %0d with flags %b", count, {at_12, at_13, at_plain, at_tagged});
+    if (loaded && {line_preamble, line_delimiter, line_tpid_high, line_zero} !=
+        {line_data == PREAMBLE, line_data == DELIMITER, line_data == 8'h81, line_data == 8'h00})
+      $error("mac_rx: byte %h with flags %b", line_data,
+             {line_preamble, line_delimiter, line_tpid_high, line_zero});
+  end
+`endif
 
 endmodule
