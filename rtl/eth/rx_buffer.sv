@@ -191,17 +191,23 @@ module rx_buffer (
   logic [10:0] byte_count;
   logic [7:0] data_words;
   logic       at_limit;
-  logic       word_full, flush, data_ready, data_write, overflow;
+  logic       word_full, data_write, overflow;
   pointer_t   word_pointer;
-  logic       good_end, commit;
+  logic       commit;
+  logic       writing, lane_nonzero, word_due;
 
   assign link_now   = deciding ? !accept_seen : link_down;
-  assign flush      = frame_end && lane != '0;
-  assign data_ready = receiving && (word_full || flush);
-  assign overflow   = data_ready && taking && !overrun && at_limit;
-  assign data_write = data_ready && taking && !overrun && !overflow;
-  assign good_end   = receiving && frame_end && end_code == '0 && !abort;
-  assign commit     = good_end && taking && !overrun && !overflow;
+  // writing is receiving && taking && !overrun, and lane_nonzero is
+  // lane != 0, each a register of its own, so that a word's write, the
+  // overflow and the commit are decided in two LUT levels and the pointer
+  // behind them in two more. With the decodes in line those paths took seven
+  // levels and left RXC 2.5% of margin on the full device. The assertions
+  // at the end check both registers.
+  assign word_due   = word_full || (frame_end && lane_nonzero);
+  assign overflow   = writing && word_due && at_limit;
+  assign data_write = writing && word_due && !at_limit;
+  assign commit     = writing && frame_end && end_code == '0 && !abort &&
+                      !(at_limit && (word_full || lane_nonzero));
 
   always_ff @(posedge rxc)
     if (clear || abort) begin
@@ -211,6 +217,7 @@ module rx_buffer (
       link_down <= 1'b0;
       overrun   <= 1'b0;
       word_full <= 1'b0;
+      writing   <= 1'b0;
     end else begin
       word_full <= byte_valid && lane == 3'd7;
       if (frame_start) begin
@@ -218,6 +225,7 @@ module rx_buffer (
         deciding  <= 1'b1;
         taking    <= 1'b0;
         overrun   <= 1'b0;
+        writing   <= 1'b0;
       end else begin
         deciding  <= 1'b0;
         link_down <= link_now;
@@ -227,6 +235,9 @@ module rx_buffer (
           overrun <= 1'b1;
         if (frame_end)
           receiving <= 1'b0;
+        // no overflow can come while deciding, because taking is low
+        writing <= !frame_end && (deciding ? receiving && accept_seen && room
+                                           : writing && !overflow);
       end
     end
 
@@ -235,11 +246,13 @@ module rx_buffer (
   // its last word are zero and never those of an older frame.
   always_ff @(posedge rxc)
     if (frame_start) begin
-      lane       <= '0;
-      byte_count <= '0;
+      lane         <= '0;
+      lane_nonzero <= 1'b0;
+      byte_count   <= '0;
     end else if (byte_valid) begin
-      lane       <= lane + 1'b1;
-      byte_count <= byte_count + 1'b1;
+      lane         <= lane + 1'b1;
+      lane_nonzero <= lane != 3'd7;
+      byte_count   <= byte_count + 1'b1;
     end
 
   logic [63:0] assembly;
@@ -403,11 +416,14 @@ module rx_buffer (
   // from the core's reset. Runs with random initial values start there.
   /* verilator lint_off PROCASSINIT */
   bit cleared = 1'b0;
+  bit lane_started = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge rxc) begin
     if (clear)
       cleared <= 1'b1;
+    if (frame_start)
+      lane_started <= 1'b1;
     if (cleared && !clear) begin
       if (event_write && !event_room)
         $error("rx_buffer: event FIFO full, event %0d lost", event_word[16:13]);
@@ -420,6 +436,11 @@ module rx_buffer (
                byte_count, record[10:0], end_bytes);
       if (frame_start && (receiving || frame_end) && !abort)
         $error("rx_buffer: frame start inside a frame");
+      if (writing != (receiving && taking && !overrun))
+        $error("rx_buffer: writing %0b with receiving %0b, taking %0b, overrun %0b",
+               writing, receiving, taking, overrun);
+      if (lane_started && lane_nonzero != (lane != '0))
+        $error("rx_buffer: lane_nonzero %0b with lane %0d", lane_nonzero, lane);
     end
   end
 `endif

@@ -6,13 +6,13 @@ import sys
 
 MUTANTS = [
     ("port change allowed with a send outstanding", "regs.sv",
-     "if (port_change && (old_enable || s1_old_busy))",
-     "if (port_change && old_enable)"),
+     "if (port_change && keep)",
+     "if (port_change && s1_old_enable)"),
     ("seventeenth queue allowed on a port", "regs.sv",
-     "port_full[p] = port_active[p] >= 6'(QUEUES_PER_PORT);",
-     "port_full[p] = port_active[p] > 6'(QUEUES_PER_PORT);"),
+     "port_full[p]   <= count_places(port_places(placed, port_t'(p))) >= 6'(QUEUES_PER_PORT);",
+     "port_full[p]   <= count_places(port_places(placed, port_t'(p))) > 6'(QUEUES_PER_PORT);"),
     ("an enabled queue refused on its own full port", "regs.sv",
-     "if (new_enable && !((old_enable || s1_old_busy) && !port_change) && port_full[new_port])",
+     "if (new_enable && !(keep && !port_change) && port_full[new_port])",
      "if (new_enable && port_full[new_port])"),
     ("refused writes not counted", "regs_counters.sv",
      "increment[C_REFUSED]         = 11'(ev_refused);",
