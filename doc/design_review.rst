@@ -12,7 +12,7 @@ passed in both variants, from a fresh clone through ``make ci``, or says why
 it is still open. The unit tests named here run in ``make ci`` too, and
 passed on the same tree. Every short-set test is also in the full set, which
 passed in both variants (99 of 99) in ``make release`` from a fresh clone of
-03bbb34, so the top-level tests of every row marked passed at be5a461
+0e5e750, so the top-level tests of every row marked passed at be5a461
 passed there again.
 
 .. list-table::
@@ -323,7 +323,7 @@ passed there again.
        arrive (Interface, Completions).
      - tests ``descriptor_no_cell`` and ``template_cell_refusal``; ingest
        unit test; reference model case
-     - passed in the full set of ``make release`` at 03bbb34
+     - passed in the full set of ``make release`` at 0e5e750
 
    * - B10
      - A received frame already in the steering unit, the forwarder or the
@@ -335,7 +335,7 @@ passed there again.
        RX_LINK_DROPS (Receive path).
      - tests ``lock_loss_rx_in_core``, ``lock_loss`` and ``link_reset``
        with exact receive counts; unit test ``link_drops``
-     - passed in the full set of ``make release`` at 03bbb34
+     - passed in the full set of ``make release`` at 0e5e750
 
    * - B11
      - A PHY that links at 100 Mb/s gives an RXC of 25 MHz, whose toggle
@@ -346,7 +346,7 @@ passed there again.
      - The port is held down at any speed but 1000 Mb/s (Interface, Port
        speed), and a lost RXC takes 128 core cycles without a change.
      - test ``port_speed`` at the pins; unit tests ``speed`` and gather
-     - passed in the full set of ``make release`` at 03bbb34
+     - passed in the full set of ``make release`` at 0e5e750
 
    * - B12
      - Variant B's tunnel header path had never run at line rate. Every rate
@@ -357,7 +357,7 @@ passed there again.
        plain and tunneled sends, and both transmit-only runs in B.
      - ``make rates``: ``rate_tunnel_receive_full``,
        ``rate_tunnel_receive_small``, ``rate_template_256``, ``rate_mixed``
-     - passed in ``make release`` at 03bbb34, every port at line rate
+     - passed in ``make release`` at 0e5e750, every port at line rate
 
    * - B13
      - The crossing check traced crossings from flip-flops and could not see
@@ -367,7 +367,7 @@ passed there again.
      - The check finds synchronizers that start at an input pin, and the
        row is back in the list.
      - crossing check cases ``pin`` and ``pin_raw``; ``make crossings``
-     - passed in ``make release`` at 03bbb34 (175 crossings per variant)
+     - passed in ``make release`` at 0e5e750 (175 crossings per variant)
 
    * - B14
      - Two bits synchronized separately from one domain and combined in the
@@ -377,7 +377,7 @@ passed there again.
      - The check finds reconvergent synchronized bits and fails on any that
        is not listed with the rule that makes it safe (Clock crossings).
      - crossing check case ``reconverge``; ``make crossings``
-     - passed in ``make release`` at 03bbb34 (83 meetings per variant)
+     - passed in ``make release`` at 0e5e750 (83 meetings per variant)
 
    * - B15
      - Variant B missed link_rx_clk on seeds 3 and 4 (144.4 and 148.6 MHz),
@@ -388,7 +388,8 @@ passed there again.
        fixes the first register beside the lane's IOLOGIC. The link's block
        RAMs are read through their output registers (Host link, Timing).
      - ``make seeds``, every clock of both variants on seeds 1 to 4
-     - link_rx_clk met on every seed at 03bbb34; B misses link_tx_clk on seeds 1 and 2, open
+     - passed in ``make release`` at 0e5e750: link_rx_clk 165.2 to
+       183.8 MHz on the eight runs
 
    * - B16
      - Every RGMII receive input was programmed with 0 taps of input delay,
@@ -400,7 +401,7 @@ passed there again.
        restores 39 taps (seen on the shell check's own test design).
      - shell check (``make shell``), which compares each DELAYG's taps with
        its mode in the routed configuration
-     - passed in the shell check at 03bbb34, 39 taps on every RGMII receive input
+     - passed in the shell check of ``make release`` at 0e5e750, 39 taps on every RGMII receive input
 
    * - B17
      - Port 0's receive pins lie in columns 13 to 18, and the placer put its
@@ -408,7 +409,47 @@ passed there again.
        near the core, 60 columns from its write side, so port 0's RXC
        missed 125 MHz on six of eight seeds (109.3 to 124.8 MHz).
      - serious
-     - The abort and the read pointer get a second RXC register. Regions
-       per receive port were tried and stalled nextpnr's strict legaliser.
+     - The legaliser had put 91 of port 0's RXC flip-flops 60 columns from
+       the rest, for want of room beside its pins. The top region now runs
+       over the link region's empty top rows (Floorplan, Placement of port
+       0). Before that the abort and the read pointer got a second RXC
+       register (kept), and regions per receive port stalled nextpnr's
+       strict legaliser.
      - ``make seeds``
-     - open: 121.2 to 123.5 MHz on four of eight runs at 03bbb34
+     - passed in ``make release`` at 0e5e750: port 0's RXC 174.7 to
+       189.8 MHz on the eight runs
+
+   * - B18
+     - B missed link_tx_clk on seeds 1 and 2 of the release run of 03bbb34
+       (146.0 and 146.7 MHz): the link sender decoded the control header's
+       state and count into the reset of ``data_since_control`` (six LUT
+       levels), and the replay store's take decision reached the enables of
+       the skid buffer's registers through seven.
+     - serious
+     - The control period restarts from ``control_start`` with
+       ``since_control`` set to the count it would have had, and the take
+       decision reads a ``quiet`` register and a header bit made before the
+       skid buffer (Host link, Transmit decisions from registers).
+     - ``make seeds``; link loopback test with its five planted faults; an
+       assertion on ``quiet``
+     - passed in ``make release`` at 0e5e750: link_tx_clk 166.1 to
+       183.1 MHz on the eight runs; link loopback test in ``make ci``
+
+   * - B19
+     - Once every clock met, the runs showed paths of six and seven LUT
+       levels with little margin or a miss on one seed: the gather's pop
+       into the chunk registers (B core_clk 95.7 MHz on the committed
+       seed), the queue configuration write (A seed 2, 93.55 MHz), the MAC
+       receiver's delimiter and count compares (B seed 1, port 3 RXC
+       123.3 MHz) and the receive buffer's commit (A seed 1, port 2 RXC
+       128.2 MHz).
+     - serious
+     - Each decode is a register of its own set from next values, with a
+       simulation assertion that it equals the decode (Gather, Registers,
+       Receive path).
+     - ``make seeds``; gather unit test's full release queue; the
+       assertions, each seen to fail once on a fault planted by hand (these
+       faults are not in the planted-fault run)
+     - passed in ``make release`` at 0e5e750: every clock on the eight
+       runs, least margin 6.2% (B seed 4, core_clk 99.6 MHz); unit tests in
+       ``make ci``

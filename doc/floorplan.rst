@@ -29,14 +29,14 @@ Regions
      - Cells constrained to it
    * - ``shell_link``
      - 1 to 22
-     - 2 to 93
-     - 14,280
+     - 21 to 93
+     - 11,256
      - 36
      - logic, flip-flops and block RAMs of ``link.`` and ``core.regs.``
    * - ``shell_mac``
-     - 23 to 124
+     - 1 to 124
      - 1 to 20
-     - 14,688
+     - 17,712
      - 0
      - logic and flip-flops of ``g_port[``, the four transmit and receive
        ports
@@ -53,16 +53,28 @@ stays in the link region. With them in the link region the strict
 legaliser did not finish in 35 minutes, and with them in a strip of 12
 columns beside it (columns 23 to 34, rows 21 to 93) not in 6 minutes.
 
-The four receive ports share the top region with the transmit ports. Port
-0's receive pins lie in columns 13 to 18, and the placer puts its buffer's
-core side and the RXC registers at its crossings near the core, 60 columns
-from its write side, so its RXC misses on some seeds (``runs/``, closure
-record). We tried a region per receive port, the 30 columns of rows 1 to 20
-nearest its receive pins. With the ports' LUTs and flip-flops in them the
-strict legaliser finished on B seed 1 and A seed 2 but not on A seed 1, and
-with the flip-flops alone it finished on A seeds 1 and 2 and B seed 2 but
-had not finished after 3 to 5 minutes on the other five. Both were taken
-out, and the miss is a known issue.
+The four receive ports share the top region with the transmit ports, and
+the top region runs over the link region's columns, because port 0's receive
+pins lie in columns 13 to 18. While the top region started at column 23,
+port 0's RXC missed 125 MHz on four of the eight runs of the release netlist
+(121.2 to 123.5 MHz). Its receive logic was packed against the region's left
+edge, and a logic tile takes only two clocks and two set/reset signals
+(four clock enables), so the strict legaliser found no room for part of
+port 0's flip-flops near the rest: on A seed 3, 91 of its RXC flip-flops
+(the byte assembly register, the clear and abort chains, header registers
+and `publish`) sat at columns 89 to 100, 60 columns from the write side, and
+the worst RXC path ran into them. The link region's rows 2 to 20 held 215
+cells, since the link's logic sits in rows 40 to 90, so the top region took
+them and the link region now starts at row 21 (Top region, Placement of
+port 0).
+
+Before that we tried a second RXC register on the abort and the read
+pointer (kept), a region per receive port (the 30 columns of rows 1 to 20
+nearest its receive pins) and one for the ports' flip-flops alone. With the
+ports' LUTs and flip-flops in such regions the strict legaliser finished on
+B seed 1 and A seed 2 but not on A seed 1, and with the flip-flops alone it
+finished on A seeds 1 and 2 and B seed 2 but had not finished after 3 to 5
+minutes on the other five. Both kinds of region were taken out.
 
 Every region has as many flip-flop sites as LUT sites. Together the three
 cover all 83,640 LUT sites and all 208 EBR sites of the LFE5U-85F. We
@@ -99,8 +111,8 @@ columns.
      - ``shell_link``, 8
    * - register block
      - ``core.regs``
-     - ``shell_link``
-     - none
+     - ``shell_link``, except ``core.regs.counters``'s logic (free)
+     - ``shell_link``, 1
    * - transmit port (MAC, transmit FIFO, RGMII cells)
      - ``g_port[p].transmit``
      - ``shell_mac``
@@ -127,17 +139,20 @@ columns.
      - free
      - none
 
-The block RAM counts are those of the per-unit table in Both variants on four
-seeds, with the receive path (``runs/``, commit 247ebc9). The transmit FIFOs
+The block RAM counts are those of the per-unit table of Release 1.0
+(``runs/``, commit 0e5e750). The transmit FIFOs
 appear there with the gathers and the receive buffers with the receive row,
 but both sit in the Ethernet ports' hierarchy at the top level.
 
 Link region
 -----------
 
-The link region takes the left edge from row 2 to row 93, beside banks 6 and
-7, which carry every link lane, and around the link PLL in the upper-left
-corner (Clock and reset plan, PLL placement). The register block sits in the
+The link region takes the left edge from row 21 to row 93, beside banks 6 and
+7, which carry every link lane, below the link PLL in the upper-left corner
+(Clock and reset plan, PLL placement). The lanes whose pins lie above row
+21 keep their first registers beside their IOLOGIC (Link lanes), inside the
+top region's columns, since those registers are fixed to sites and not
+held by a region. The register block sits in the
 core's hierarchy, but it is part of the shell and is placed with the link
 (Specification, Shell and core).
 
@@ -169,8 +184,9 @@ legaliser did not finish in 30 minutes (Host link, Timing).
 Top region
 ----------
 
-The top region runs from column 23 to column 124 and from row 1 to row 20,
-beside banks 0 and 1, which hold every RGMII pin. It holds both halves of
+The top region runs from column 1 to column 124 and from row 1 to row 20,
+beside banks 0 and 1, which hold every RGMII pin, and over the link region
+(Placement of port 0). It holds both halves of
 each Ethernet port: the transmit side (MAC, transmit FIFO control, the
 registers behind the RGMII output cells and the port's own reset copies) and
 the receive side (MAC receiver, parser and receive buffer control, all on the
@@ -209,11 +225,17 @@ against both kinds of site together:
      - 11,354
      - 70%
      - not finished after 18 minutes
-   * - transmit and receive ports, as committed
+   * - transmit and receive ports, columns 23 to 124
      - 1 to 20
      - 29,376
      - 11,354
      - 39%
+     - finished
+   * - transmit and receive ports, columns 1 to 124, as committed
+     - 1 to 20
+     - 35,424
+     - 12,111 (A), 12,157 (B)
+     - 34%
      - finished
 
 The 12-row region has ten rows of logic (rows 2 to 12 less the DSP row 10),
@@ -223,6 +245,28 @@ first row's figure comes. So the limit we know is a top region filled to
 70% that does not legalise and one filled to 39% that does. We did not look
 for the point in between, and a change to the shell should keep the region
 near its present share.
+
+The last row's counts are those that ``flow/floorplan.py`` prints for
+0e5e750; the ports grew since the 11,354 of the first receive runs.
+
+Placement of port 0
+~~~~~~~~~~~~~~~~~~~
+
+Port 0's receive pins lie in columns 13 to 18, above the link region. While
+the top region began at column 23, the placer packed port 0's receive
+logic against that edge: on A seed 3 of the release netlist of 03bbb34,
+columns 23 to 52 of the top rows held 3,154 LUTs and 3,153 flip-flops in
+4,320 sites of each kind. A logic tile takes only two clocks and two
+set/reset signals (and four clock enables), and the strict legaliser put 91
+of port 0's 798 RXC flip-flops in columns 89 to 100: all 64 bits of the byte
+assembly register, the clear and abort chains, the accept and event pointer
+synchronizers, 12 header register bits and one bit of ``publish``. Their
+LUTs stayed by the write side, and the worst RXC paths ran into them. The
+link region's rows 2 to 20 held only 215 cells, so the top region now takes
+columns 1 to 22 of its rows and the link region starts at row 21. With the
+same netlists and only this change, port 0's RXC on the four runs that had
+missed rose from 121.2 to 123.5 MHz to 158.0 to 181.8 MHz (Port 0's RXC,
+the link sender and the gather, ``runs/``).
 
 The top region contains no EBR row, and the ports' 32 block RAMs (four for
 each transmit FIFO and four for each receive buffer) are not constrained.
@@ -234,20 +278,22 @@ Core region
 
 ``core_ram`` covers everything to the right of the link region and below the
 top region. It constrains block RAMs only: the 74 of the core in A and 78 in
-B (cell store 67, template slots 4 or 8, scheduler 3). With the ports' 32,
-the pictures show 106 (A) and 110 (B) block RAMs in the region, against its
-172 sites:
+B (cell store 67, template slots 4 or 8, scheduler 3). The ports' 32 are
+free and take sites in the same rows (Top region), so 106 (A) and 110 (B)
+block RAMs compete for the region's 172 sites. Seed 1 of ``make release``
+at 0e5e750 placed every block RAM by row so:
 
 ======================  ====  ====  ====  ====  ====
 EBR row                 22    46    70    82    All
 ======================  ====  ====  ====  ====  ====
 sites in ``core_ram``   43    43    43    43    172
-used, A                 32    26    44    12    114
-used, B                 32    30    44    12    118
+used, A                 33    40    38    4     115
+used, B                 34    43    41    1     119
 ======================  ====  ====  ====  ====  ====
 
-The "used" rows count every block RAM in the row, the link's eight in the
-link region's columns included.
+The "used" rows count every block RAM in the row, the link's eight and the
+counters' one in the link region's columns included (15 in A and 13 in B
+lie in columns 0 to 22).
 
 The cell store's eight banks are not pinned to rows. Its write and read trees
 have one register stage per pair of banks, planned for two banks in each EBR
@@ -268,8 +314,8 @@ Placement
 The pictures come from ``flow/dump_placement.py``, a pre-route hook that
 writes every placed cell's location, and ``scripts/placement_png.py``. A
 tile is a block of 4 by 4 pixels, drawn in the colour of the last cell
-written to it. Both are seed 1 at commit 247ebc9, the run Both variants on four
-seeds, with the receive path.
+written to it. Both are seed 1 of ``make release`` at commit 0e5e750, the
+run Release 1.0 (``runs/``).
 
 ===================  ===========================================================
 Colour               Cells
@@ -287,19 +333,19 @@ grey                 everything else: steering units, forwarder, MDIO master,
                      clocks, I/O cells
 ===================  ===========================================================
 
-.. figure:: ../runs/2026-12-21-full-device-A1.png
+.. figure:: ../runs/2026-12-22-release10-A1.png
    :alt: placement of variant A, seed 1
 
-   Variant A, seed 1. Every clock met, ``core_clk`` at 97.2 MHz.
+   Variant A, seed 1. Every clock met, ``core_clk`` at 105.4 MHz.
 
-.. figure:: ../runs/2026-12-21-full-device-B1.png
+.. figure:: ../runs/2026-12-22-release10-B1.png
    :alt: placement of variant B, seed 1
 
-   Variant B, seed 1. Every clock met, ``core_clk`` at 102.2 MHz.
+   Variant B, seed 1. Every clock met, ``core_clk`` at 108.7 MHz.
 
-The yellow tiles that reach column 51 in A are the register block's free
-carry chains together with dispatch and the tx arbiter, which are not
-constrained. The magenta tiles in rows 21 to 24 can only be the ports'
+The yellow block in the middle of the die, right of the link region, is the
+register block's counter logic (``core.regs.counters``), which is not
+constrained, together with dispatch and the tx arbiter. The magenta tiles in rows 21 to 24 can only be the ports'
 unconstrained cells, their carry chains and LUT RAM.
 
 Variant B
@@ -318,20 +364,21 @@ That B closes in the region rests on these points:
 
 * The builders' logic is not constrained, and their block RAMs go to
   ``core_ram`` like every other core RAM. B's builders are 2,876 LUTs and 4
-  EBRs larger than A's (per-unit table of Both variants on four seeds, with
-  the receive path), and the region has 54,672 LUT sites and 172 EBR sites,
-  of which B's pictures show 110 in use.
-* B meets ``core_clk`` on all four seeds, at 102.2, 101.1, 103.9 and
-  107.2 MHz, above A's 97.2, 97.2, 100.3 and 97.3 MHz on the same seeds (Both
-  variants on four seeds, with the receive path). B's worst core path on
-  seed 1 runs from a gather into its header builder's staging read, 9.78 ns
-  with 8.13 ns of routing.
-* In the pictures, 2 of the 1,604 tiles drawn in the builders' colour in A and
-  4 of the 2,127 in B lie in the link region's columns, and every other one
-  inside ``core_ram``. We counted them by decoding the committed pictures
-  (the placements themselves are not kept), so a tile shared with another
-  unit counts for whichever cell was drawn last.
+  EBRs larger than A's (per-unit table of Release 1.0: 10,921 LUTs and 8
+  EBRs against 8,156 and 4), and the region has 54,672 LUT sites and 172 EBR
+  sites, of which B uses 119 with the ports' and the link's.
+* B meets ``core_clk`` on all four seeds of ``make release`` at 0e5e750, at
+  108.7, 107.6, 108.4 and 99.6 MHz, against A's 105.4, 104.5, 103.0 and
+  106.2 MHz on the same seeds. No worst core path of B's four runs passes
+  through a header builder: seed 1's runs from the scheduler's ring count
+  into ingest, seeds 2 to 4's through the register block.
+* In the placements of seed 1 of that run (``placement.csv``, not kept), none
+  of the builders' 14,363 cells in A and 17,977 in B lies in the link
+  region, and 64 in A and 587 in B lie in rows 1 to 20 under the top region,
+  which binds only the shell's cells.
 
-B misses ``link_rx_clk`` on seeds 3 and 4 (144.4 and 148.6 MHz). That path
-runs from a receive lane's input cell into the link's alignment logic, not
-through the builders, and it is what the link lane region above is for.
+In the runs of 247ebc9 B missed ``link_rx_clk`` on seeds 3 and 4 (144.4
+and 148.6 MHz), on a path from a receive lane's input cell into the link's
+alignment logic, not through the builders. With the lane registers beside
+their IOLOGIC (Link lanes) B meets it on all four seeds of the release run,
+at 165.2 to 183.2 MHz.

@@ -231,6 +231,16 @@ combinational input cone of each output) shows that no input reaches
 ``gather_rd_valid``, ``builder_rd_valid`` and ``rd_accept`` all did. The
 full-device figures are in the timing closure run record.
 
+On the full device the gather held B's worst core path on seed 1 of
+0d1c1b0 (95.7 MHz, 2.1% of margin), and those of B seed 4 and A seed 2:
+from the read buffer's pointers through their comparison and the pop into
+the enables of the chunk's 80 registers, seven LUT levels with up to
+8.8 ns of routing. Whether an entry waits (``entry_waiting``) and whether
+the release queue has room (``release_room``) are now registers set from
+the pointers' next values, with simulation assertions that they equal the
+comparisons. B's core clock on seed 1 then rose to 107.4 MHz (Port 0's
+RXC, the link sender and the gather, ``runs/``).
+
 Verification
 ------------
 
@@ -254,6 +264,7 @@ held down on and off     ``held_down`` changing every 0 to 1,500 cycles under 30
 outer UDP zero (B)       a computed zero UDP checksum sent as ``0xFFFF``
 long send                a 65,536-byte send of 1,460-byte segments beside short sends
 flush                    four flushes at random points, then clean traffic
+release queue full       four sends of 3,072 to 3,372 bytes (12 to 14 cells) with the release stream held for 3,000 cycles; the four-entry release queue must be full for 1,000 of them or more
 rates                    the table above, and template reads never waiting more than 12 cycles
 =======================  ===================================================================
 

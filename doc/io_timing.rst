@@ -785,6 +785,11 @@ cases), which shows that it can. The inputs of IOLOGIC (the data that the
 fabric hands to ODDRX1F and ODDRX2F, and the delay controls) are not
 checked, because the database gives no hold time for ODDRX1F.
 
+In ``make release`` at 0e5e750 (Release 1.0, ``runs/``) every one of the
+eight runs passes: the worst margin is 0.027 ns on A seeds 2 to 4 and B
+seeds 2 and 4, and 0.108 ns on the other three, each at a block RAM address
+input.
+
 Shell of the two images
 -----------------------
 

@@ -572,6 +572,52 @@ framing recovery, the alignment's tap step and the training tracker on the
 receive side (5.7 to 6.0 ns) and the sender's word count on the transmit
 side (5.4 to 6.3 ns, eight LUT levels).
 
+Transmit decisions from registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the release run of 03bbb34, B missed ``link_tx_clk`` on seeds 1 and 2
+(146.0 and 146.7 MHz) on two paths (Port 0's RXC, the link sender and the
+gather, ``runs/``):
+
+* the sender's ``count`` through the decode of the control header's state
+  and count into the reset of ``data_since_control``, six LUT levels. The
+  control period now restarts from ``control_start``, a cycle after the
+  header, and ``since_control`` is set to 1, the count it would have
+  reached, so the period is unchanged. Both registers are read only where
+  the state is not CONTROL, and in that cycle it is. A bounded equivalence
+  check of the sender before and after (SymbiYosys, 80 cycles, control
+  period 10, the CRC step replaced by one stand-in in both) found no
+  difference; it is not committed, since it compares with the old file.
+  The loopback test still catches all five planted faults, ``recovery_idle``
+  among them, which the earlier one-cycle change of the period let through.
+* the replay store's take decision, from the skid buffer's ``beat_sop``
+  through the header check, room and the three commit registers into the
+  enables of the skid buffer's registers, seven LUT levels. The start of
+  packet and the header check are one bit made before the skid buffer
+  (``header_take``), and the commit registers are one register, ``quiet``,
+  set from the next commit, with an assertion that it equals them (a
+  planted fault in ``quiet`` fails the loopback test there).
+
+``tb/unit/link/timing.sh 1 2 3 4`` on 0d1c1b0, whose link is the one of
+this release:
+
+======  ===============  ===============  ============
+Seed    ``link_rx_clk``  ``link_tx_clk``  ``core_clk``
+======  ===============  ===============  ============
+1       199.1            187.1            227.2
+2       200.6            174.3            157.2
+3       194.9            199.8            196.0
+4       197.8            188.1            195.5
+======  ===============  ===============  ============
+
+The receive side, which did not change, moved by up to 15 MHz from the
+figures above, so these runs spread by about that much with any change to
+the netlist. The worst transmit path is now the take decision into the
+skid buffer's enables, five LUT levels. A skid buffer that moves only
+pointers on the store's ready (``FAST_READY``) gave 171.3 to 193.4 MHz on
+the same seeds and was not kept. The 200 MHz aim is met on one figure in
+eight.
+
 Latency and size
 ~~~~~~~~~~~~~~~~
 

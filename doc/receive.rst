@@ -615,6 +615,33 @@ its worst path is the queue refusal count, not the new registers. In the
 whole design every receive clock closes at 131 MHz or better on every seed
 (Both variants on four seeds, with the receive path, in ``runs/``).
 
+On the full device, once port 0's receive logic had room beside its pins
+(Floorplan, Top region), the RXC paths that limit every port ran through
+two decodes. In the MAC receiver the start delimiter and the VLAN tag were
+compares of the line byte and of the byte count on the tag's enable (six
+LUT levels, port 3's RXC at 123.3 MHz on B seed 1 of c7e7a5e). The MAC now
+decodes the preamble, delimiter, 0x81 and 0x00 bytes as the byte is
+registered and keeps flags for the counts 12, 13, 1522 and 1526 set a byte
+ahead. In the buffer's write side the word write, overflow and commit were
+decided from ``receiving``, ``taking``, ``overrun`` and ``lane`` through
+seven levels into the word pointer and count (A seed 1's port 2 at
+128.2 MHz on 4257ccd). ``receiving && taking && !overrun`` is now the
+register ``writing`` and ``lane != 0`` the register ``lane_nonzero``.
+Simulation assertions check every such register against what it stands
+for, and a planted fault in each fails the receive unit tests there. Out
+of context on 0e5e750 (``timing.sh`` seeds 1 and 2):
+
+==============================  ===================  ===================
+Unit                            before               after
+==============================  ===================  ===================
+``mac_rx``                      258.3, 258.8         262.1, 284.1
+``rx_buffer``, RXC side         181.2, 169.3         199.2, 215.2
+``rx_buffer``, core side        157.2, 166.9         145.3, 153.8
+==============================  ===================  ===================
+
+The core side did not change, so its figures show how far placement alone
+moves them.
+
 ``tb/unit/rx/link_drops_tb.sv`` drives ``rx_link_drops`` alone. It keeps
 a list of frames in link order, each of one to three packets with
 completions and read responses between them, hands each frame's last word

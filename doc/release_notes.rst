@@ -8,11 +8,10 @@ Release 1.0 is both images of the card, A (plain TCP over IPv4) and B (A
 plus TCP in a UDP tunnel). VERSION reads 0x00010000 and BUILD_ID the first
 32 bits of the commit an image is built from.
 
-Release 1.0 is not cut yet. The release run of 03bbb34 passed every
-simulation and every check of the routed designs, but five of its eight
-place-and-route runs miss a clock (port 0's RXC on four, B's link transmit
-clock on two), so the committed seed gave no bitstream. Until both variants
-meet every clock on every seed, the images below are candidates.
+Release 1.0 is cut at commit 0e5e750. ``make release`` on a fresh clone of
+that commit passed every simulation, rate, coverage and netlist check, and
+both variants met every clock and the hold bound on all four seeds. The
+images are those of seed 1.
 
 What it contains
 ~~~~~~~~~~~~~~~~
@@ -56,12 +55,21 @@ Changes since the runs of 2026-12-21
   their IOLOGIC and its block RAMs are read through their output registers,
   and the RGMII receive inputs now get the 39 taps of SCLK_CENTERED that the
   netlist's DEL_VALUE had overridden.
+* The top placement region runs over the link region's empty top rows, so
+  that port 0's receive logic has room beside its pins (Floorplan, Placement
+  of port 0); port 0's RXC went from 121.2 to 123.5 MHz on four seeds to
+  174.7 MHz or more on all eight runs.
+* The link sender restarts its control period from ``control_start``, and
+  the replay store takes its header decision from one register (Host link,
+  Transmit decisions from registers).
+* The gather, the queue configuration write, the MAC receiver and the
+  receive buffer decide from registers set a cycle ahead, each checked by a
+  simulation assertion.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-From ``make release`` on a fresh clone of 03bbb34 (``runs/``, release and
-closure records of 2026-12-22).
+From ``make release`` on a fresh clone of 0e5e750 (``runs/``, Release 1.0).
 
 ==========================================  ==========================================
 Item                                        Figure
@@ -70,17 +78,23 @@ Full top-level set                          99 of 99 (50 in A, 49 in B)
 Line coverage                               96.8% of RTL lines, bar 90%
 Rate runs                                   12 of 12 at line rate on every port
 Netlist smoke test                          4 of 4 on each variant
-core_clk, target 93.75 MHz                  94.4 to 106.3 MHz on every seed
-link_rx_clk, target 150 MHz                 163.1 to 186.1 MHz on every seed
-link_tx_clk, target 150 MHz                 156.4 to 174.2 MHz, 146.0 and 146.7 on B seeds 1 and 2
-eth_tx_clk, target 125 MHz                  136.1 to 152.4 MHz on every seed
-RXC of ports 1 to 3, target 125 MHz         125.3 MHz or better on every seed
-RXC of port 0, target 125 MHz               121.2 to 123.5 MHz on four runs, 126.9 to 139.5 on four
-Hold                                        worst margin 0.108 ns, every run
+Four-state run                              no unknown output, both variants
+core_clk, target 93.75 MHz                  99.6 to 108.7 MHz on every seed
+link_rx_clk, target 150 MHz                 165.2 to 183.8 MHz on every seed
+link_tx_clk, target 150 MHz                 166.1 to 183.1 MHz on every seed
+eth_tx_clk, target 125 MHz                  145.0 to 154.0 MHz on every seed
+RXC of the four ports, target 125 MHz       155.3 to 191.0 MHz on every seed
+Hold                                        worst margin 0.027 ns, every run
 Clock crossings                             175 per variant, none failed
 Shell alike in A and B                      no difference
-Resources, seed 1                           A 42,355 LUTs and 115 EBRs, B 45,210 and 119
+I/O timing budgets                          14, every margin positive
+Resources, seed 1                           A 42,457 LUTs and 115 EBRs, B 45,257 and 119
 ==========================================  ==========================================
+
+Bitstreams of seed 1 (SHA-256):
+
+* A: ``257f213066b1cb74fe7244d3def2c192425b4442d3a643dc4770820be44307bd``
+* B: ``5c3651917a40453d11302f25773c64f921b72dc2032e607e1f2b835eb09a3d84``
 
 Known issues
 ~~~~~~~~~~~~
@@ -88,7 +102,8 @@ Known issues
 The README lists every known issue with its figure and cause. The ones that
 matter to a user of the card are:
 
-* The timing misses above, with their causes and the fixes tried.
+* The least timing margin is 6.2% (B seed 4, core clock), and the link
+  alone reaches the 200 MHz aimed at out of context on one figure of eight.
 * A host that serves its open sends at random rather than in turn can leave
   a port slightly below line rate (0.990 to 0.998) in the one-segment
   receive run.
@@ -100,8 +115,7 @@ matter to a user of the card are:
 Reproducing the figures
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make release`` on a fresh clone of 03bbb34 with an empty build
-folder runs every check behind the figures above. Bitstreams are not kept
-in the repository. A second clone of 03bbb34 gave a
-byte-identical routed netlist and configuration for B seed 1, and both pack
-to the same bitstream.
+``make release`` on a fresh clone of 0e5e750 with an empty build folder
+runs every check behind the figures above and packs both bitstreams.
+Bitstreams are not kept in the repository. Two release runs on two fresh
+clones, and ``make pnr-A`` on a third, gave A's bitstream byte for byte.

@@ -46,7 +46,7 @@ planted-fault run. `.ci/run` installs what it needs and calls it.
 | `make ci` | the CI set above, 17 minutes 28 seconds on 15 cores at ff787cd (fresh clone, empty HOME) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
-| `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (43 minutes on 15 cores at 03bbb34) |
+| `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (39 to 46 minutes on 15 cores at 0e5e750) |
 
 `build/` holds every result and is never committed. A stage is redone when
 the content of its inputs changes (`scripts/cached.py`).
@@ -56,67 +56,59 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, and Debian's rumur.
 
 ## Status
 
-Release 1.0 is **not cut**. `make release` from a fresh clone of 03bbb34
-passed every simulation, coverage, rate, crossing, shell and netlist check,
-but five of the eight place-and-route runs miss a clock, so the committed
-seed gave no bitstream, and the I/O budget check failed on a pattern fixed
-since (`runs/2026-12-22-release.md`). The figures below come from that run
-unless the row names another.
+Release 1.0 is cut at **0e5e750**. `make release` on a fresh clone of
+0e5e750 with an empty build folder passed end to end in 46 minutes
+(`runs/2026-12-22-release-1.0.md`), and every figure below comes from that
+run unless the row names another.
 
 | Item | State | Source |
 |---|---|---|
 | Interface, specification, review table, pin plan, floorplan, I/O budgets, hand-off, release notes | written | documents above |
 | Link and reference-count models | pass: 2,744,632 and 2,035,984 states | `make model`, `runs/2026-12-21-models.md` |
-| Reference model | 103 cases and property tests pass | `make release` at 03bbb34 |
+| Reference model | 103 cases and property tests pass | `make release` at 0e5e750 |
 | Top-level testbench, full set | 99 of 99 pass (50 in A, 49 in B) | same |
-| Line coverage | 96.8% of RTL lines (16 lines excluded), bar 90% | same |
+| Line coverage | 96.8% of RTL lines (4,117 of 4,252, 16 lines excluded), bar 90% | same |
 | Rates | 12 runs at 1.000000 of line rate on every port, nothing dropped: transmit with full-size and one-segment sends (A and B), receive at line rate beside full-size and one-segment transmit (A and B), and in B tunneled sends with full-size and with 64-byte receive, 256-byte templates, and a mix of plain and tunneled sends | same |
 | Netlist smoke test | 4 of 4 on each variant's synthesized netlist | same |
 | Four-state run (Icarus, netlists of A and B) | no unknown output from reset release (46.5 us) to 80 us, both variants | same |
-| Every clock met, seeds 1 to 4 | **no**: A meets on seeds 2 and 4, B on seed 3 | `runs/2026-12-22-closure.md`, same run |
-| core_clk 93.75 MHz | 94.4 to 106.3 MHz (A), 99.1 to 102.8 MHz (B), every seed | same |
-| link_rx_clk and link_tx_clk 150 MHz | 163.1 to 186.1 and 156.4 to 174.2 MHz, but **146.0 and 146.7** link_tx_clk on B seeds 1 and 2 | same |
-| eth_tx_clk 125 MHz | 136.1 to 152.4 MHz, every seed | same |
-| Four RXC at 125 MHz | ports 1 to 3 125.3 MHz or better; port 0 **121.2 to 123.5** on A seeds 1 and 3 and B seeds 1 and 4 | same |
-| Hold | bounded on all eight runs, worst margin 0.108 ns with database hold times and an assumed 0.30 ns skew | same |
+| Every clock met, seeds 1 to 4 | **yes**, all eight runs | same |
+| core_clk 93.75 MHz | 103.0 to 106.2 MHz (A), 99.6 to 108.7 MHz (B) | same |
+| link_rx_clk and link_tx_clk 150 MHz | 165.2 to 183.8 and 166.1 to 183.1 MHz | same |
+| eth_tx_clk 125 MHz | 145.0 to 154.0 MHz | same |
+| Four RXC at 125 MHz | 155.3 to 191.0 MHz | same |
+| Least margin | 6.2% (B seed 4, core_clk); 12.4% on the committed seed 1 (A, core_clk) | same |
+| Hold | bounded on all eight runs, worst margin 0.027 ns with database hold times and an assumed 0.30 ns skew | same |
 | Clock crossings | 175 per variant, and 83 reconvergent meetings, each listed with its rule | same |
 | Shell alike in A and B | 170 I/O, edge clock and PLL tile sections and 141 cells compared, no difference; every link and RGMII data pin's register in its IOLOGIC | same |
-| I/O timing budgets | 14 budgets, every margin positive, at 48ed735 (the release run's check failed to read one RTL term) | `make ci` at ff787cd |
-| Bitstreams | packed for A seeds 2 and 4 and B seed 3; none for seed 1; a second clone reproduced B seed 1's configuration byte for byte | `runs/2026-12-22-release.md` |
+| I/O timing budgets | 14 budgets, every margin positive | same |
+| Bitstreams, seed 1 | A 257f2130...07bd, B 5c365191...3d84 (SHA-256 in full in the release record); A rebuilt byte for byte on a second fresh clone | same |
 | Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at ff787cd, fresh clone, empty HOME (17 min 28 s) |
 
-Resources at 03bbb34, seed 1 (LUT4 sites and EBRs): A 42,355 and 115, B
-45,210 and 119, against the requirements' estimates of 50,200 and 148 (A)
-and 55,000 and 152 (B). The per-unit table is in
-`runs/2026-12-22-closure.md`.
+Resources at 0e5e750, seed 1 (LUT4 sites and EBRs): A 42,457 and 115, B
+45,257 and 119, against the requirements' estimates of 50,200 and 148 (A)
+and 55,000 and 152 (B). The per-unit table is in the release record.
 
 Every figure above is reproduced by `make release` on a fresh clone with an
 empty build folder.
 
 ## Known issues
 
-- **Port 0's RXC on some seeds**: port 0's receive pins lie in columns 13 to
-  18, and the placer puts its receive buffer's core side, with the RXC
-  registers at its crossings (`publish`, the event FIFO, the abort and read
-  pointer synchronizers), near the core, 60 columns from its write side. A
-  path from the write side to those registers then misses 125 MHz (121.2 to
-  123.5 MHz). Three fixes were tried: a second RXC register on the abort and
-  the read pointer (kept; it raised every port 0 figure but not enough), a
-  placement region per receive port, and one for the ports' flip-flops
-  alone. nextpnr's strict legaliser stalled with either region on most seeds,
-  so both were taken out (`runs/2026-12-22-closure.md`). In the release run port 0
-  missed on A seeds 1 and 3 and B seeds 1 and 4.
-- **Link transmit clock on some seeds**: B misses `link_tx_clk` on seeds 1
-  and 2 (146.0 and 146.7 MHz), on six LUT levels in the
-  link sender (5.27 ns of 6.85 ns in routing on B seed 1 of 3fe63a1). Out of
-  context the link reaches 176 to 213 MHz, four of its eight figures short of
-  the 200 MHz aimed at.
-- **Register block**: 5,141 LUTs and one block RAM with dispatch and the tx
-  arbiter (A, 03bbb34), against the plan's 3,000 LUTs and 6 RAMs. The counters are in a
-  block RAM, but their pending counts and scan (1,758 LUTs) are the one part
-  of the shell outside its placement regions, because the strict legaliser
-  stalled with them in a region. The indirection table and RSS key are
-  flip-flops.
+- **Link out of context**: `tb/unit/link/timing.sh` on 0d1c1b0 gives the
+  link alone 194.9 to 200.6 MHz on `link_rx_clk` and 174.3 to 199.8 MHz on
+  `link_tx_clk`, so the 200 MHz aimed at (a third over 150 MHz) is met on
+  one figure of eight. The worst transmit path is the replay store's take
+  decision into its skid buffer's enables, five LUT levels. On the full
+  device both link clocks meet with 10% margin or more on every seed.
+- **Core margin**: B seed 4's core clock has 6.2% margin (99.6 MHz). Six of
+  the eight runs' worst core paths go through the register block's queue
+  configuration write into the `placed` flags' reset, nine logic cells with
+  about 7 ns of routing.
+- **Register block**: 5,106 LUTs and one block RAM with dispatch and the tx
+  arbiter (A, 0e5e750), against the plan's 3,000 LUTs and 6 RAMs. The
+  counters are in a block RAM, but their pending counts and scan are the
+  one part of the shell outside its placement regions, because the strict
+  legaliser stalled with them in a region. The indirection table and RSS
+  key are flip-flops.
 - **Fairness of the host**: the rate runs meet line rate with a host that
   serves its open sends in turn. With the sends picked at random
   (`+host_interleave_random`, not in the rate set) the one-segment receive
@@ -134,7 +126,7 @@ empty build folder.
 - **Hold** is bounded from nextpnr's report with hold times from the Trellis
   database and an assumed clock skew of 0.30 ns between tiles, because
   nextpnr-ecp5 does not time hold and the tools carry no clock-tree skew.
-  The worst margin in the release run is 0.108 ns. The database gives slice DI and M a setup time of 0 and a hold
+  The worst margin in the release run of 0e5e750 is 0.027 ns, at a block RAM address input. The database gives slice DI and M a setup time of 0 and a hold
   time of 0.232 ns, which may be swapped; if so, nextpnr's setup figures are
   up to 0.23 ns optimistic.
 - **Crossing check limits**: reconvergent bits that meet only after a further
