@@ -43,7 +43,7 @@ planted-fault run. `.ci/run` installs what it needs and calls it.
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above, 17 minutes 28 seconds on 15 cores at ff787cd (fresh clone, empty HOME) |
+| `make ci` | the CI set above, 21 minutes 22 seconds on 15 cores at 2e361ab (fresh clone, empty HOME) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
 | `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (39 to 46 minutes on 15 cores at 0e5e750) |
@@ -82,7 +82,7 @@ run unless the row names another.
 | Shell alike in A and B | 170 I/O, edge clock and PLL tile sections and 141 cells compared, no difference; every link and RGMII data pin's register in its IOLOGIC | same |
 | I/O timing budgets | 14 budgets, every margin positive | same |
 | Bitstreams, seed 1 | A 257f2130...07bd, B 5c365191...3d84 (SHA-256 in full in the release record); A rebuilt byte for byte on a second fresh clone | same |
-| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at ff787cd, fresh clone, empty HOME (17 min 28 s) |
+| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at 2e361ab, fresh clone, empty HOME (21 min 22 s) |
 
 Resources at 0e5e750, seed 1 (LUT4 sites and EBRs): A 42,457 and 115, B
 45,257 and 119, against the requirements' estimates of 50,200 and 148 (A)
