@@ -93,6 +93,8 @@ empty build folder.
 
 ## Known issues
 
+- **UDP segmentation** (the requirements' step after the first release) is
+  not in release 1.0.
 - **Link out of context**: `tb/unit/link/timing.sh` on 0d1c1b0 gives the
   link alone 194.9 to 200.6 MHz on `link_rx_clk` and 174.3 to 199.8 MHz on
   `link_tx_clk`, so the 200 MHz aimed at (a third over 150 MHz) is met on
