@@ -5,8 +5,9 @@ Each port has one header builder between the scheduler and the gather. It
 keeps the templates of the port's open sends in sixteen slots, and for every
 segment it writes a finished header into one of two staging buffers: the
 template with its lengths, identifications, sequence number and flags
-patched and every checksum computed. The gather sees the job only after the
-last byte of that header is in the buffer. The RTL is
+patched and every checksum computed. A UDP send gets its UDP length and
+checksum patched instead of the TCP fields (see UDP sends). The gather sees
+the job only after the last byte of that header is in the buffer. The RTL is
 ``rtl/core/header_builder.sv``. The builder shares its port's cell-store read
 slot with the gather through ``rtl/core/port_reader.sv``, which is described
 with the gather.
@@ -40,17 +41,27 @@ Step          Cycles                      Work
 CHECK         1 or more                   failed slot: release-only with status 1; otherwise wait for a free staging buffer
 SETUP         1                           the new lengths, such as ``T - l3 + len``
 STREAM        ``ceil(T / 4)`` and 4       copy the slot into the staging buffer four bytes a cycle, summing as it goes
-FIELD_READ    ``2F`` and 4                read the fields that change (``F`` is 7, or 12 for a tunnel send)
-MATH          25 or 51 steps, and 5       the checksum program
-PATCH         10 or 16, and 2             write the new fields over the copy with byte enables
+FIELD_READ    ``2F`` and 5                read the fields that change (``F`` in the table below)
+MATH          the steps below, and 5      the checksum program
+PATCH         ``2W`` and 2                write the ``W`` changed fields over the copy with byte enables
 EMIT          1 or more                   hand ``gjob`` over once the output register is free
 ============  ==========================  ==============================================
 
-With back-to-back 256-byte segments the testbench measured at most 96 cycles
-between headers in A (128-byte template) and 170 cycles in B (256-byte tunnel
+===================  ===========  ==============  ===========
+Send                 Fields F     Program steps   Patches W
+===================  ===========  ==============  ===========
+TCP                  7            25              5
+UDP                  5            21              3
+tunnel, inner TCP    12           52              8
+tunnel, inner UDP    10           48              6
+===================  ===========  ==============  ===========
+
+With back-to-back 256-byte segments the testbench measured at most 97 cycles
+between headers in A (128-byte template) and 172 cycles in B (256-byte tunnel
 template). Such a segment leaves a 1 Gb/s port every 250 cycles behind a
-54-byte template and every 402 cycles behind a 256-byte one, so the builder
-is not the limit.
+54-byte template, every 241 cycles behind a 42-byte UDP template and every
+402 cycles behind a 256-byte one, so the builder is not the limit. By the
+table a UDP send behind a 42-byte template takes about 65 cycles.
 
 The output register holds one ``gather_job_t``, so the builder can take the
 next job while the gather has not yet taken the last one. A job that is not
@@ -94,8 +105,9 @@ Range          Steps
 =============  =======================================================================
 IPv4           ``P(l4) - P(l3)``, minus old and plus new total length and identification, minus the old checksum
 TCP            ``P(T) - P(l4)``, old and new sequence (two words) and flags word, minus the old checksum, the pseudo-header (addresses, 6, ``T - l4 + len``), the payload sum
+UDP            ``P(T) - P(l4)``, minus the old and plus the new UDP length, minus the old checksum, the pseudo-header (addresses, 17, ``T - l4 + len``), the payload sum
 outer IPv4     as IPv4, at ``ol3`` and ``ol4``
-outer UDP      ``P(l3) - P(ol4)``, old and new UDP length, minus the old checksum, the outer pseudo-header (addresses, 17, ``T - ol4 + len``), minus the TCP pseudo-header
+outer UDP      ``P(l3) - P(ol4)``, old and new UDP length, minus the old checksum, the outer pseudo-header (addresses, 17, ``T - ol4 + len``), minus the inner pseudo-header, minus an inner UDP checksum that was kept at zero
 =============  =======================================================================
 
 The payload sum from ingest starts at the payload's first byte. It is
@@ -111,6 +123,54 @@ pseudo-header. The UDP program therefore sums only the tunnel part
 ``l4 - ol4`` is odd. The payload sum does not appear in it, so its position in
 the UDP range needs no separate swap. A template UDP checksum of zero is kept,
 and a computed zero is sent as ``0xFFFF``.
+
+UDP sends
+---------
+
+A UDP send (``udp`` in the send record, descriptor bit 17) has an 8-byte UDP
+header at ``l4`` and goes through the same stages and the same program as a
+TCP send. The UDP length and checksum sit at ``l4 + 4``, in the four bytes
+where TCP keeps its sequence number, so we reuse that field slot and that
+patch. Only the fields at ``l4 + 12`` and ``l4 + 16`` (TCP flags and
+checksum) have no UDP meaning. They are neither read nor written, because a
+42-byte template ends at ``l4 + 8``. The IPv4 fields, the payload swap when
+``T - l4`` is odd and the tunnel's outer fields are handled as for TCP.
+
+For a UDP send ``seq_new`` holds the new UDP length ``T - l4 + len`` in its
+high half, so program steps 10 to 12 subtract the old length and the old
+checksum and add the new length. Steps 13 to 16 (the new sequence low word
+and the flags word, and the old TCP checksum) are skipped, and the
+pseudo-header takes protocol 17 from the same operand that gives 6 for TCP.
+The checksum rules then differ from TCP in two ways:
+
+* a template checksum of zero (``inner_csum_zero``) is kept, and every
+  segment carries zero;
+* a computed zero is sent as ``0xFFFF``.
+
+Once the program has closed, the low half of ``seq_new`` takes the finished
+UDP checksum from ``tcp_csum``, and the wide patch at ``l4 + 4`` writes the
+length and the checksum together. We apply the two rules a cycle after
+``tcp_csum`` is written rather than in the program's last stage, where the
+zero tests made the worst path of a trial placement. The patch comes at
+least two cycles later.
+
+A tunnel send in B may carry a UDP send inside. The outer UDP program then
+subtracts an inner pseudo-header with protocol 17. An inner UDP checksum
+that is kept at zero needs one more step, because the inner UDP range no
+longer sums to minus its pseudo-header. It falls short by the checksum
+``c`` that it would have carried, which ``tcp_csum`` still holds, and step
+50 subtracts ``c`` as well. For example, if the inner UDP header with a zero
+checksum and the payload sum to 0x1234 and the inner pseudo-header sums to
+0x4000, then ``c`` is ``~0x5234 = 0xADCB``, and the inner bytes as sent sum to
+``-0x4000 - 0xADCB = 0x1234``. For every other send step 50 adds 0xFFFF, a
+ones' complement zero.
+
+Nothing in the builder needs a template of 54 bytes or more. The load, the
+stream and the staging copy run on ``T``, and a 42-byte template fills six
+staging words. Each field read fetches two slot words, and when the template
+ends at ``l4 + 8`` the second word of the ``l4 + 4`` read can lie past
+``T``. Its bytes are dropped by the extract, as they already are for the TCP
+checksum read of a template that ends at ``l4 + 20``.
 
 Memories
 --------
@@ -177,18 +237,28 @@ Results
 
 Synthesized alone with ``synth_ecp5 -nowidelut`` and placed with
 ``nextpnr-ecp5 --85k --package CABGA381 --out-of-context --freq 125``, 125 MHz
-being a third above ``core_clk``:
+being a third above ``core_clk``. The columns before UDP segmentation were
+measured again for this table, with the same tools and seeds as the columns
+with it:
 
-=======================  ==============  ==============  ================
-Figure                   A               B               Budget (A, B)
-=======================  ==============  ==============  ================
-LUT4 (Yosys)             1,377           1,818
-TRELLIS_COMB (nextpnr)   2,207           2,900           2,800, 4,000
-TRELLIS_FF               1,525           1,722
-LUT RAM (DPR16X4)        32              64
-DP16KD                   1               2               2, 3
-Fmax, seeds 1 to 4       136.4 to 141.5  131.5 to 139.0  125 MHz
-=======================  ==============  ==============  ================
+=======================  ==============  ==============  ==============  ==============  ================
+Figure                   A before        A with UDP      B before        B with UDP      Budget (A, B)
+=======================  ==============  ==============  ==============  ==============  ================
+LUT4 (Yosys)             1,376           1,434           1,821           1,942
+TRELLIS_COMB (nextpnr)   2,206           2,252           2,903           3,014           2,800, 4,000
+TRELLIS_FF               1,525           1,541           1,722           1,742
+LUT RAM (DPR16X4)        32              32              64              64
+DP16KD                   1               1               2               2               2, 3
+Fmax, seeds 1 to 6       128.8 to 139.5  135.6 to 145.6  125.9 to 135.1  126.2 to 138.8  125 MHz
+=======================  ==============  ==============  ==============  ==============  ================
+
+UDP segmentation may grow each builder by a tenth. A grew by 4.2% in Yosys
+LUT4 cells and 2.1% in TRELLIS_COMB, and B by 6.6% and 3.8%. Most of it is
+the UDP values multiplexed into ``seq_new``, the jumps over the TCP steps and
+fields, and in B the extra outer UDP step. To keep the clock, the field reads
+now register their base and delta a cycle before the offset adder, and the
+stream registers its last-word test a cycle before the pair sums. Both were
+among the worst paths before the change, and each adds one cycle to a job.
 
 TRELLIS_COMB counts every LUT site, including carry cells and LUT RAM, so we
 compare it with the budget. The out-of-context runs do not time paths through
@@ -213,6 +283,8 @@ fixed layouts          54-byte to longest templates, odd ``l3``, ``l4``, ``ol4``
 random layouts         24 sends on ten queues, random legal offsets, stalls on every handshake
 template parity        flipped template bytes, release-only jobs with status 1, one release per template cell
 invalid sends          status 3, 4 and 5 passed through
+UDP layouts            42-byte and longest templates, odd ``T - l4``, a zero UDP field, a computed zero sent as ``0xFFFF``, TCP sends after UDP ones on the same queues, tunnels with inner UDP in B
+random UDP layouts     24 sends, UDP and TCP mixed on ten queues
 outer UDP zero (B)     a zero UDP field left zero, a computed zero sent as ``0xFFFF``
 rate                   24 back-to-back 256-byte segments behind the longest template, at most 230 cycles apart
 =====================  ===================================================================
@@ -224,3 +296,8 @@ sends both pass on seeds 1 to 3 on 817639b with this change. A planted
 fault in the payload swap and another in the UDP zero rule each made the
 testbench fail. Flush is exercised with the
 gather in ``tb/unit/gather``.
+
+With UDP segmentation both variants pass on seeds 1 to 4. Simulation checks
+in the RTL compare ``inner_csum_zero`` and both halves of ``seq_new`` with
+the values they stand for while a UDP send is in MATH and PATCH. Each check
+fired once on a copy of the builder with its register changed by hand.

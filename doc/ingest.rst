@@ -62,6 +62,18 @@ register write (see Registers, Link order). The outstanding count is that of
 QUEUE_STATUS, so the ring check matches the host's own ring credit even while
 earlier sends of the queue still wait in the record FIFO.
 
+Bit 17 of word 3 marks a UDP send, in either variant. A UDP send needs
+``l4 + 8 <= T`` and a template of at least 42 bytes, where a TCP send needs
+``l4 + 20 <= T`` and at least 54 bytes. The bit arrives in the second beat
+with the offsets, so the first beat checks only the template maximum, and
+the L4 check made as the second beat enters s1 applies the length rule and
+the minimum of the kind of send. The decision stays a short AND of
+registered terms, and the bit goes on to the builder as ``udp`` in the send
+record. A simulation check compares the registered L4 check with the rules
+worked out from the decided descriptor. For example, a UDP descriptor with
+``l3 = 14``, ``l4 = 34`` and ``T = 42`` is valid, and the same descriptor
+without bit 17 is invalid with status 3.
+
 Template beats follow and are written from byte 0 of the template cell.
 The send record leaves with the descriptor's last beat, once the whole
 template is in the cell. A dropped or refused send still gets a context, in
@@ -388,6 +400,19 @@ The unit test here is the commands of ``tb/unit/ingest/run.sh`` with three
 build jobs. Out-of-context timing was not rerun.
 The change adds one multiplexer on the send record's status field and
 removes a term from ``descriptor_accept``.
+
+With UDP sends, the timing was measured again before and after the change
+with ``tb/unit/ingest/timing.sh`` and the same tools:
+
+===================  ==============================  ==========  ==========  ====  ===
+Unit                 Fmax, seeds 1 to 4 (MHz)        LUT4 cells  Flip-flops  RAMW  EBR
+===================  ==============================  ==========  ==========  ====  ===
+ingest before        130.2, 134.0, 133.2, 129.4      2,941       1,818       101   0
+ingest with UDP      131.1, 135.8, 137.7, 137.9      2,989       1,823       101   0
+===================  ==============================  ==========  ==========  ====  ===
+
+The unit test passes on variants A and B, seeds 1 to 3. Its testbench sends
+no UDP descriptor, so these runs cover the TCP rules only.
 
 Known limits
 ------------

@@ -256,22 +256,24 @@ Word   Bits        Field
 0      ``16:0``    payload length in bytes, 1 to 65,536
 1      ``10:0``    segment size in bytes, 256 to 1,460
 1      ``24:16``   template length in bytes
-2      ``7:0``     L3 offset: the IPv4 header of the segmented TCP
-2      ``15:8``    L4 offset: its TCP header
+2      ``7:0``     L3 offset: the IPv4 header of the segmented TCP or UDP
+2      ``15:8``    L4 offset: its TCP or UDP header
 2      ``23:16``   outer L3 offset (tunnel only)
 2      ``31:24``   outer L4 offset, the UDP header (tunnel only)
 3      ``15:0``    cookie, returned in the completion
 3      ``16``      tunnel
+3      ``17``      UDP: the segmented header at the L4 offset is UDP, not TCP
 =====  ==========  ===========================================================
 
 Unused bits are zero. A descriptor is invalid, and its send completes with
 status 3 and no frame, unless all of these hold:
 
 * the payload and segment sizes are within the ranges above;
-* the template is 54 bytes or longer and at most 128 bytes (variant A) or
-  256 bytes (variant B);
+* the template is 54 bytes or longer (42 bytes or longer for a UDP send)
+  and at most 128 bytes (variant A) or 256 bytes (variant B);
 * the template plus one segment is at most 1,518 bytes;
-* ``l3_offset + 20 <= l4_offset`` and ``l4_offset + 20 <= template_len``;
+* ``l3_offset + 20 <= l4_offset``, and ``l4_offset + 20 <= template_len``
+  (``l4_offset + 8 <= template_len`` for a UDP send);
 * for a tunnel, the image is variant B,
   ``outer_l3_offset + 20 <= outer_l4_offset`` and
   ``outer_l4_offset + 8 <= l3_offset``.
@@ -280,8 +282,10 @@ A descriptor for a disabled queue completes with status 4. The payload
 packets of an invalid or refused send are read and dropped, and their cells
 are credited back at once.
 
-The segmentation rules, which fields change per segment and how, are in the
-specification under Segment rules.
+A UDP send (bit 17) is cut the same way, and each segment is a UDP datagram
+of its own with its length and checksum patched; a tunnel send may carry a
+UDP send inside it. The segmentation rules, which fields change per segment
+and how, are in the specification under Segment rules.
 
 Completions
 -----------
@@ -358,7 +362,7 @@ Register map
 Address        Name                 Access  Reset        Fields
 =============  ===================  ======  ===========  =======================
 0x000          ID                   RO      see fields   ``0x414E5741`` (A), ``0x414E5742`` (B)
-0x001          VERSION              RO      0x00010000   major ``[31:16]``, minor ``[15:0]``
+0x001          VERSION              RO      0x00010001   major ``[31:16]``, minor ``[15:0]``; minor 1 and later segment UDP
 0x002          STATUS               RO      --           ``[0]`` link up, ``[1]`` flushing, ``[25:16]`` free cells
 0x003          SCRATCH              RW      0            any value
 0x004          INJECT               RW, SC  0            ``[0]`` payload parity, ``[1]`` template parity

@@ -61,6 +61,49 @@ bytes and a segment size of 600 gives three frames of 658, 658 and 158 bytes
 on the wire. The sequence numbers advance by 600, the identification by one,
 and only the last frame keeps FIN and PSH.
 
+UDP sends
+~~~~~~~~~
+
+A descriptor with ``udp`` set (word 3 bit 17) has a UDP header at ``l4``.
+The template may then be as short as 42 bytes
+(``template_length_min_udp``), and the header at ``l4`` needs 8 bytes of
+it instead of 20. Every other validity rule is the TCP one. The IPv4 fields
+are patched as for TCP, and at ``l4`` only the UDP length and checksum
+change. Nothing after the UDP header's eight bytes is touched, but those
+bytes count in the UDP length and the sum. The pseudo-header always uses
+protocol 17, whatever the template's protocol byte says. A template whose
+UDP checksum is zero gets zero in every segment, and a checksum that
+computes to zero is sent as 0xFFFF. In a tunnel (variant B) the inner UDP
+header is finished first, so the outer UDP checksum covers its final
+length and checksum.
+
+The model sums the UDP header and the payload as one range, so it never
+swaps the payload sum when ``T - l4`` is odd. The card's byte-swapped
+payload sum gives the same checksum, because swapping the bytes of every
+word swaps the bytes of their ones' complement sum. The cases with an odd
+range (``a_udp_odd_range`` and ``b_udp_in_tunnel_inner_off``) are the ones
+that exercise the swap in the header builder.
+
+As a worked example, take ``a_udp_checksum_computes_zero`` in
+``send_udp.txt``. Its 42-byte template (IPv4 at 14, UDP at 34, source
+192.168.0.1, destination 192.168.0.2, ports 5001 and 5002, checksum field
+0xFFFF) carries 16 payload bytes, so the IPv4 total length is 0x002C and the
+UDP length 0x0018.
+
+=================================================================  =======
+Words                                                              Sum
+=================================================================  =======
+IPv4 header ``4500 002c 0007 4000 4011 0000 c0a8 0001 c0a8 0002``  0x4699
+pseudo-header ``c0a8 0001 c0a8 0002 0011 0018``                    0x817D
+UDP header ``1389 138a 0018 0000``                                 0x272B
+payload ``0102 0304 0506 0708 090a 0b0c 0d0e``                     0x3138
+=================================================================  =======
+
+The IPv4 checksum is the complement of its sum, 0xB966. The UDP words so
+far add to 0xD9E0, so the last payload word was chosen as
+0xFFFF - 0xD9E0 = 0x261F. The sum is then 0xFFFF, its complement is zero,
+and the frame carries 0xFFFF in the checksum field.
+
 Credit overruns
 ~~~~~~~~~~~~~~~
 
@@ -147,8 +190,9 @@ Function                                               Checks
 ``ipv4_checksum_valid(frame, l3, l4)``                 header ``l3 .. l4 - 1`` sums to zero
 ``tcp_checksum_valid(frame, l3, l4)``                  pseudo-header and TCP segment, up to
                                                        ``l3`` plus the IPv4 total length
-``udp_checksum_valid(frame, outer_l3, outer_l4)``      outer pseudo-header and datagram, up to
-                                                       the UDP length (a zero field passes)
+``udp_checksum_valid(frame, l3, l4)``                  pseudo-header and datagram, up to the UDP
+                                                       length (a zero field passes), for the
+                                                       outer UDP of a tunnel or a UDP send
 ``tcp_sequence(frame, l4)`` and the other readers      one big-endian field at the offset
 =====================================================  =========================================
 
@@ -189,7 +233,12 @@ Case file              Contents
 ``send_tunnel.txt``    variant B: UDP checksum on and off, a UDP checksum that
                        computes to zero and goes out as 0xffff, inner headers
                        at odd offsets, a plain send with a 200-byte template
-``descriptors.txt``    every kind of invalid descriptor next to its valid limit
+``send_udp.txt``       UDP sends: a 42-byte template in three segments, the
+                       checksum off, a checksum that computes to zero, an odd
+                       ``T - l4``, a TCP protocol byte, a 150-byte template in
+                       B, and UDP inside a tunnel with either checksum off
+``descriptors.txt``    every kind of invalid descriptor next to its valid limit,
+                       for TCP and UDP sends
 ``overrun.txt``        sends refused at the descriptor, the first payload packet,
                        inside a segment, at a segment start, the last packet of
                        the largest send, and invalid descriptors, with hand working
@@ -208,16 +257,24 @@ expectation fails.
 The expected values were worked out by hand where the case file shows the
 working, and otherwise by ``refmodel/tests/independent.py``, a second
 implementation in Python that shares no code with the model and takes its CRC
-from zlib. Running it with ``plain``, ``tunnel``, ``limits`` or ``receive``
-prints the values in the case-file syntax.
+from zlib. Running it with ``plain``, ``tunnel``, ``limits``, ``udp``,
+``udp_limits`` or ``receive`` prints the values in the case-file syntax.
+In a case file, ``l4_udp_length`` and ``l4_udp_checksum`` read the UDP
+header at ``l4``, while ``udp_length`` and ``udp_checksum`` read the outer
+one of a tunnel.
 
-The property tests check about 3,000 random valid sends in both variants
-against every rule of the segment tables (each unpatched byte, the payload,
-padding, FCS and all checksums) and a 65,536-byte send in 256 segments. They
-also cover round trips of descriptors and link packets, single-bit errors in
-packets, the packet builders, linearity of the Toeplitz hash, the receive
-path on frames the model sent, the checkers' rejection of a changed byte,
-the agreement of the flat API with the C++ one, and the close of 300 random
+The property tests check 4,000 random valid sends in both variants, TCP
+and UDP, plain and tunneled, against every rule of the segment tables (each
+unpatched byte, the payload, padding, FCS and all checksums, the UDP ones
+also against a separate sum in the test) and a 65,536-byte send in 256
+segments. The payload joined back from each send's frames must equal the
+send. A further 400 UDP sends have segment 0's payload steered to a UDP sum
+of 0xFFFF, and must carry 0xFFFF, or zero when the template asks for no
+checksum. They also cover round trips of descriptors and link packets,
+single-bit errors in packets, the packet builders, linearity of the Toeplitz
+hash, the receive path on TCP, tunnel and UDP frames the model sent, the
+checkers' rejection of a changed byte (TCP and UDP inside a tunnel), the
+agreement of the flat API with the C++ one, and the close of 300 random
 sends refused at every packet against the segment lengths of
 ``segment_send``.
 
@@ -226,3 +283,12 @@ sends refused at every packet against the segment lengths of
 them). With the model planted to give the same fewest and most frames at a
 segment start, three fail: the ``segment_start`` and
 ``every_packet_a_segment`` cases and the property test.
+
+With UDP segmentation, ``make -C refmodel test`` gives 125 passed, 0 failed
+(nine cases in ``send_udp.txt``, eleven new ones in ``descriptors.txt`` and
+two new property tests). Each of these faults, planted in a copy of the
+model, made the run fail: a computed zero sent as zero, the pseudo-header
+protocol taken from the template, the 20-byte header rule kept for UDP, the
+54-byte minimum kept for UDP, a zero checksum field computed anyway, and a
+UDP checker that drops the last byte. A changed checksum byte in the
+expected wire frame of ``a_udp_checksum_computes_zero`` failed that case.

@@ -163,7 +163,7 @@ Limit                                        Value
 ===========================================  ==========================================
 send payload length                          1 to 65,536 bytes
 segment size                                 256 to 1,460 bytes
-template length                              54 to 128 bytes (A), 54 to 256 bytes (B)
+template length                              54 to 128 bytes (A), 54 to 256 bytes (B), from 42 bytes for a UDP send
 frame before FCS                             at most 1,518 bytes, one VLAN tag included
 frame on the wire                            at least 60 bytes before FCS (padded by the MAC)
 transmit queues                              32, at most 16 enabled on one port
@@ -203,6 +203,22 @@ TCP checksum         computed over the pseudo-header, ``l4 .. T - 1`` with the f
 every other byte     as in the template
 ===================  ========================================================
 
+A UDP send (descriptor bit 17) has a UDP header at ``l4``, and the UDP range
+runs from ``l4`` to the end of the template. Its IPv4 fields follow the
+table above, and its TCP rows are replaced by these:
+
+===================  ========================================================
+Field                Value in segment ``j`` of a UDP send
+===================  ========================================================
+UDP length           ``T - l4 + len_j``
+UDP checksum         zero if the template's field is zero; otherwise computed over the pseudo-header (protocol 17, length as the UDP length), ``l4 .. T - 1`` with the length patched and the checksum as zero, and the payload, with a result of zero sent as ``0xFFFF``
+===================  ========================================================
+
+Bytes after the UDP header's eight, up to ``T``, are sent as the template
+has them and are summed as part of the UDP range. The IPv4 protocol byte is
+not checked; the pseudo-header uses 17 for a UDP send and 6 for a TCP send
+whatever the template holds.
+
 The pseudo-header is the IPv4 source and destination addresses of the
 template, a zero byte, protocol 6 and the TCP length ``T - l4 + len_j``. A
 checksum is the ones' complement of the ones' complement sum of 16-bit
@@ -212,7 +228,8 @@ even when it is zero.
 
 A tunnel send (variant B only) has an outer Ethernet, IPv4 and UDP header in
 front, then the tunnel header, then the inner headers at ``l3`` and ``l4``.
-The inner fields follow the table above. Then the outer fields are patched:
+The inner fields follow the tables above, TCP or, with bit 17, UDP. Then
+the outer fields are patched:
 
 ===========================  ===================================================
 Field                        Value in segment ``j``
@@ -231,7 +248,8 @@ the UDP range, and its sum is taken byte-swapped.
 Checksum arithmetic
 ~~~~~~~~~~~~~~~~~~~
 
-The TCP checksum range is the TCP header and the payload taken as one range.
+The TCP checksum range is the TCP header and the payload taken as one range,
+and a UDP send's range the UDP header and the payload in the same way.
 Ingest sums each segment's payload as if it started at an even position, so
 when ``T - l4`` is odd the payload sum enters the TCP sum byte-swapped, as it
 does for the UDP range. An IPv4 header range of odd length (possible because
@@ -241,6 +259,11 @@ Sums use end-around carry and start from zero, and the checksum is the
 inverted sum. A sum is 0x0000 only when every word added is zero, and the
 patched IPv4 total length and the pseudo-header's protocol are never zero, so
 a computed IPv4 or TCP checksum can be 0x0000 but is never 0xFFFF.
+
+A computed UDP checksum of zero can only come from a range whose sum is
+0xFFFF; it is sent as ``0xFFFF``, which a receiver reads as the same sum. A
+template whose UDP checksum field is zero asks for no checksum, and every
+segment then carries zero there.
 
 As an example, take a 54-byte template (IPv4 at 14, TCP at 34), ``L = 1,300``
 and ``S = 600``. The three frames carry 600, 600 and 100 payload bytes and
@@ -261,6 +284,10 @@ The validity rules are those of Interface, Sends, with these readings:
 * Descriptor bits that carry no field are ignored. The host must send them as
   zero, but nonzero values do not make a descriptor invalid.
 * The outer offsets are ignored in a plain send (tunnel bit clear).
+* A UDP send with ``S = 1,460`` and a 42-byte template gives 1,502-byte
+  frames; the largest UDP payload per datagram is therefore 1,460 bytes, not
+  the 1,472 that a 1,500-byte IPv4 packet could carry, because the segment
+  size field is limited to 1,460 for both kinds of send.
 * The template's IPv4 protocol byte, IHL and TCP data offset are never
   checked. They are sent as the template has them.
 

@@ -31,6 +31,7 @@ constexpr unsigned payload_length_max = 65536;
 constexpr unsigned segment_size_min = 256;
 constexpr unsigned segment_size_max = 1460;
 constexpr unsigned template_length_min = 54;
+constexpr unsigned template_length_min_udp = 42;
 constexpr unsigned template_length_max_a = 128;
 constexpr unsigned template_length_max_b = 256;
 constexpr unsigned frame_length_max = 1518;
@@ -47,6 +48,7 @@ struct Descriptor {
     std::uint32_t outer_l4_offset = 0;
     std::uint16_t cookie = 0;
     bool tunnel = false;
+    bool udp = false;   // word 3 bit 17, the header at l4 is UDP
 };
 
 using DescriptorWords = std::array<std::uint32_t, 4>;
@@ -183,10 +185,11 @@ constexpr std::uint8_t tcp_cwr = 0x80;
 // l3 + IPv4 total length, and the UDP datagram at l4 + UDP length. A range
 // outside the frame gives false. A UDP checksum field of zero counts as
 // valid, so callers that need a computed checksum also check the field.
+// udp_checksum_valid serves the outer UDP of a tunnel and the segmented UDP
+// of a UDP send alike, given the offsets of its own IPv4 and UDP headers.
 bool ipv4_checksum_valid(const Bytes& frame, std::size_t l3, std::size_t l4);
 bool tcp_checksum_valid(const Bytes& frame, std::size_t l3, std::size_t l4);
-bool udp_checksum_valid(const Bytes& frame, std::size_t outer_l3,
-                        std::size_t outer_l4);
+bool udp_checksum_valid(const Bytes& frame, std::size_t l3, std::size_t l4);
 
 // Toeplitz hash
 using RssKey = std::array<std::uint8_t, 40>;
@@ -387,7 +390,7 @@ int antwren_ipv4_checksum_valid(const unsigned char* frame, int length,
 int antwren_tcp_checksum_valid(const unsigned char* frame, int length,
                                int l3, int l4);
 int antwren_udp_checksum_valid(const unsigned char* frame, int length,
-                               int outer_l3, int outer_l4);
+                               int l3, int l4);
 unsigned int antwren_ipv4_identification(const unsigned char* frame,
                                          int length, int l3);
 unsigned int antwren_tcp_sequence(const unsigned char* frame, int length,

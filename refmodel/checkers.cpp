@@ -53,17 +53,17 @@ bool tcp_checksum_valid(const Bytes& frame, std::size_t l3, std::size_t l4)
     return fold(total) == 0xFFFF;
 }
 
-bool udp_checksum_valid(const Bytes& frame, std::size_t outer_l3, std::size_t outer_l4)
+bool udp_checksum_valid(const Bytes& frame, std::size_t l3, std::size_t l4)
 {
-    if (outer_l4 < outer_l3 + 20 || outer_l4 + 8 > frame.size())
+    if (l4 < l3 + 20 || l4 + 8 > frame.size())
         return false;
-    std::size_t length = big16(frame, outer_l4 + 4);
-    std::size_t end = outer_l4 + length;
+    std::size_t length = big16(frame, l4 + 4);
+    std::size_t end = l4 + length;
     if (length < 8 || end > frame.size())
         return false;
-    if (big16(frame, outer_l4 + 6) == 0)
+    if (big16(frame, l4 + 6) == 0)
         return true;
-    std::uint64_t total = address_sum(frame, outer_l3) + 17 + length + raw_sum(frame, outer_l4, end);
+    std::uint64_t total = address_sum(frame, l3) + 17 + length + raw_sum(frame, l4, end);
     return fold(total) == 0xFFFF;
 }
 

@@ -164,9 +164,9 @@ int antwren_tcp_checksum_valid(const unsigned char* frame, int length, int l3, i
     return tcp_checksum_valid(to_bytes(frame, length), std::size_t(l3), std::size_t(l4));
 }
 
-int antwren_udp_checksum_valid(const unsigned char* frame, int length, int outer_l3, int outer_l4)
+int antwren_udp_checksum_valid(const unsigned char* frame, int length, int l3, int l4)
 {
-    return udp_checksum_valid(to_bytes(frame, length), std::size_t(outer_l3), std::size_t(outer_l4));
+    return udp_checksum_valid(to_bytes(frame, length), std::size_t(l3), std::size_t(l4));
 }
 
 unsigned int antwren_ipv4_identification(const unsigned char* frame, int length, int l3)

@@ -13,7 +13,8 @@ DescriptorWords encode_descriptor(const Descriptor& descriptor)
     words[1] = (descriptor.segment_size & 0x7FF) | (descriptor.template_length & 0x1FF) << 16;
     words[2] = (descriptor.l3_offset & 0xFF) | (descriptor.l4_offset & 0xFF) << 8 |
                (descriptor.outer_l3_offset & 0xFF) << 16 | (descriptor.outer_l4_offset & 0xFF) << 24;
-    words[3] = descriptor.cookie | std::uint32_t(descriptor.tunnel) << 16;
+    words[3] = descriptor.cookie | std::uint32_t(descriptor.tunnel) << 16 |
+               std::uint32_t(descriptor.udp) << 17;
     return words;
 }
 
@@ -29,31 +30,34 @@ Descriptor decode_descriptor(const DescriptorWords& words)
     descriptor.outer_l4_offset = words[2] >> 24;
     descriptor.cookie = std::uint16_t(words[3]);
     descriptor.tunnel = (words[3] >> 16) & 1;
+    descriptor.udp = (words[3] >> 17) & 1;
     return descriptor;
 }
 
 bool descriptor_unused_bits_zero(const DescriptorWords& words)
 {
     return (words[0] & ~0x1FFFFu) == 0 && (words[1] & ~0x01FF07FFu) == 0 &&
-           (words[3] & ~0x1FFFFu) == 0;
+           (words[3] & ~0x3FFFFu) == 0;
 }
 
 DescriptorFault check_descriptor(Variant variant, const Descriptor& descriptor)
 {
     const Descriptor& d = descriptor;
     unsigned template_max = variant == Variant::b ? template_length_max_b : template_length_max_a;
+    unsigned template_min = d.udp ? template_length_min_udp : template_length_min;
+    unsigned l4_header = d.udp ? 8 : 20;
 
     if (d.payload_length < payload_length_min || d.payload_length > payload_length_max)
         return DescriptorFault::payload_length;
     if (d.segment_size < segment_size_min || d.segment_size > segment_size_max)
         return DescriptorFault::segment_size;
-    if (d.template_length < template_length_min)
+    if (d.template_length < template_min)
         return DescriptorFault::template_short;
     if (d.template_length > template_max)
         return DescriptorFault::template_long;
     if (d.template_length + d.segment_size > frame_length_max)
         return DescriptorFault::frame_long;
-    if (d.l3_offset + 20 > d.l4_offset || d.l4_offset + 20 > d.template_length)
+    if (d.l3_offset + 20 > d.l4_offset || d.l4_offset + l4_header > d.template_length)
         return DescriptorFault::offsets;
     if (d.tunnel && variant != Variant::b)
         return DescriptorFault::tunnel_in_a;
@@ -105,6 +109,20 @@ std::uint16_t pseudo_sum(const Bytes& frame, std::size_t l3, unsigned protocol, 
     return ones_add(sum, std::uint16_t(length));
 }
 
+// UDP length and checksum of the datagram from l4 to the frame's end
+void patch_udp(Bytes& frame, std::size_t l3, std::size_t l4)
+{
+    std::size_t udp_length = frame.size() - l4;
+    write16(frame, l4 + 4, std::uint16_t(udp_length));
+    if (read16(frame, l4 + 6) == 0)
+        return;
+    write16(frame, l4 + 6, 0);
+    std::uint16_t udp_sum = ones_add(pseudo_sum(frame, l3, 17, unsigned(udp_length)),
+                                     ones_sum(frame, l4, frame.size()));
+    std::uint16_t checksum = std::uint16_t(~udp_sum);
+    write16(frame, l4 + 6, checksum == 0 ? 0xFFFF : checksum);
+}
+
 }  // namespace
 
 Bytes build_segment(const Descriptor& descriptor, const Bytes& template_bytes,
@@ -134,19 +152,23 @@ Bytes build_segment(const Descriptor& descriptor, const Bytes& template_bytes,
     write16(frame, l3 + 10, 0);
     write16(frame, l3 + 10, std::uint16_t(~ones_sum(frame, l3, l4)));
 
-    // inner TCP
-    write32(frame, l4 + 4, std::uint32_t(read32(frame, l4 + 4) + offset));
-    std::uint8_t flags = frame[l4 + 13];
-    if (!last)
-        flags &= std::uint8_t(~(tcp_fin | tcp_psh));
-    if (!first)
-        flags &= std::uint8_t(~tcp_cwr);
-    frame[l4 + 13] = flags;
-    write16(frame, l4 + 16, 0);
-    std::size_t tcp_length = total - l4 + length;
-    std::uint16_t tcp_sum = ones_add(pseudo_sum(frame, l3, 6, unsigned(tcp_length)),
-                                     ones_sum(frame, l4, frame.size()));
-    write16(frame, l4 + 16, std::uint16_t(~tcp_sum));
+    // inner UDP or TCP
+    if (descriptor.udp) {
+        patch_udp(frame, l3, l4);
+    } else {
+        write32(frame, l4 + 4, std::uint32_t(read32(frame, l4 + 4) + offset));
+        std::uint8_t flags = frame[l4 + 13];
+        if (!last)
+            flags &= std::uint8_t(~(tcp_fin | tcp_psh));
+        if (!first)
+            flags &= std::uint8_t(~tcp_cwr);
+        frame[l4 + 13] = flags;
+        write16(frame, l4 + 16, 0);
+        std::size_t tcp_length = total - l4 + length;
+        std::uint16_t tcp_sum = ones_add(pseudo_sum(frame, l3, 6, unsigned(tcp_length)),
+                                         ones_sum(frame, l4, frame.size()));
+        write16(frame, l4 + 16, std::uint16_t(~tcp_sum));
+    }
 
     if (descriptor.tunnel) {
         const std::size_t outer_l3 = descriptor.outer_l3_offset;
@@ -158,16 +180,8 @@ Bytes build_segment(const Descriptor& descriptor, const Bytes& template_bytes,
         write16(frame, outer_l3 + 10, 0);
         write16(frame, outer_l3 + 10, std::uint16_t(~ones_sum(frame, outer_l3, outer_l4)));
 
-        // outer UDP
-        std::size_t udp_length = total - outer_l4 + length;
-        write16(frame, outer_l4 + 4, std::uint16_t(udp_length));
-        if (read16(frame, outer_l4 + 6) != 0) {
-            write16(frame, outer_l4 + 6, 0);
-            std::uint16_t udp_sum = ones_add(pseudo_sum(frame, outer_l3, 17, unsigned(udp_length)),
-                                             ones_sum(frame, outer_l4, frame.size()));
-            std::uint16_t checksum = std::uint16_t(~udp_sum);
-            write16(frame, outer_l4 + 6, checksum == 0 ? 0xFFFF : checksum);
-        }
+        // outer UDP, over the finished inner headers
+        patch_udp(frame, outer_l3, outer_l4);
     }
 
     if (form == FrameForm::unpadded)

@@ -320,6 +320,8 @@ private:
             descriptor_.cookie = std::uint16_t(v);
         } else if (field == "tunnel") {
             descriptor_.tunnel = v != 0;
+        } else if (field == "udp") {
+            descriptor_.udp = v != 0;
         } else {
             throw std::invalid_argument("unknown descriptor field " + field);
         }
@@ -504,7 +506,8 @@ private:
         } else if (field == "checkers") {
             ++checks_;
             Bytes bare(frame.begin(), frame.end() - 4);
-            bool good = ipv4_checksum_valid(bare, l3, l4) && tcp_checksum_valid(bare, l3, l4);
+            bool good = ipv4_checksum_valid(bare, l3, l4) &&
+                        (descriptor_.udp ? udp_checksum_valid(bare, l3, l4) : tcp_checksum_valid(bare, l3, l4));
             if (descriptor_.tunnel)
                 good = good && ipv4_checksum_valid(bare, outer_l3, outer_l4) &&
                        udp_checksum_valid(bare, outer_l3, outer_l4);
@@ -547,6 +550,10 @@ private:
             return ipv4_identification(frame, outer_l3);
         if (field == "outer_ipv4_checksum")
             return ipv4_checksum(frame, outer_l3);
+        if (field == "l4_udp_length")
+            return udp_length(frame, l4);
+        if (field == "l4_udp_checksum")
+            return udp_checksum(frame, l4);
         if (field == "udp_length")
             return udp_length(frame, outer_l4);
         if (field == "udp_checksum")

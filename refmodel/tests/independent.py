@@ -44,7 +44,17 @@ def hex_lines(data):
     return "\n".join("    " + " ".join("%02x" % x for x in data[i:i + 16]) for i in range(0, len(data), 16))
 
 
-def segment(template, payload, size, l3, l4, index, tunnel=None):
+def put_udp(frame, l3, l4, template):
+    udp_length = len(frame) - l4
+    put16(frame, l4 + 4, udp_length)
+    if get16(template, l4 + 6):
+        put16(frame, l4 + 6, 0)
+        pseudo = bytes(frame[l3 + 12:l3 + 20]) + bytes([0, 17]) + struct.pack(">H", udp_length)
+        value = checksum(pseudo + bytes(frame[l4:]))
+        put16(frame, l4 + 6, value or 0xFFFF)
+
+
+def segment(template, payload, size, l3, l4, index, tunnel=None, udp=False):
     """Wire bytes of one segment, FCS included."""
     total = len(template)
     count = -(-len(payload) // size)
@@ -56,16 +66,19 @@ def segment(template, payload, size, l3, l4, index, tunnel=None):
     put16(frame, l3 + 10, 0)
     put16(frame, l3 + 10, checksum(bytes(frame[l3:l4])))
 
-    put32(frame, l4 + 4, get32(template, l4 + 4) + index * size)
-    flags = template[l4 + 13]
-    if index != count - 1:
-        flags &= ~0x09
-    if index != 0:
-        flags &= ~0x80
-    frame[l4 + 13] = flags
-    put16(frame, l4 + 16, 0)
-    pseudo = bytes(frame[l3 + 12:l3 + 20]) + bytes([0, 6]) + struct.pack(">H", total - l4 + len(part))
-    put16(frame, l4 + 16, checksum(pseudo + bytes(frame[l4:])))
+    if udp:
+        put_udp(frame, l3, l4, template)
+    else:
+        put32(frame, l4 + 4, get32(template, l4 + 4) + index * size)
+        flags = template[l4 + 13]
+        if index != count - 1:
+            flags &= ~0x09
+        if index != 0:
+            flags &= ~0x80
+        frame[l4 + 13] = flags
+        put16(frame, l4 + 16, 0)
+        pseudo = bytes(frame[l3 + 12:l3 + 20]) + bytes([0, 6]) + struct.pack(">H", total - l4 + len(part))
+        put16(frame, l4 + 16, checksum(pseudo + bytes(frame[l4:])))
 
     if tunnel:
         outer_l3, outer_l4 = tunnel
@@ -73,36 +86,36 @@ def segment(template, payload, size, l3, l4, index, tunnel=None):
         put16(frame, outer_l3 + 4, get16(template, outer_l3 + 4) + index)
         put16(frame, outer_l3 + 10, 0)
         put16(frame, outer_l3 + 10, checksum(bytes(frame[outer_l3:outer_l4])))
-        udp_length = total - outer_l4 + len(part)
-        put16(frame, outer_l4 + 4, udp_length)
-        if get16(template, outer_l4 + 6):
-            put16(frame, outer_l4 + 6, 0)
-            pseudo = bytes(frame[outer_l3 + 12:outer_l3 + 20]) + bytes([0, 17]) + struct.pack(">H", udp_length)
-            value = checksum(pseudo + bytes(frame[outer_l4:]))
-            put16(frame, outer_l4 + 6, value or 0xFFFF)
+        put_udp(frame, outer_l3, outer_l4, template)
 
     frame = bytes(frame).ljust(60, b"\0")
     return frame + struct.pack("<I", zlib.crc32(frame) & 0xFFFFFFFF)
 
 
-def send_case(name, variant, template, payload, size, l3, l4, payload_text, tunnel=None, wire=False):
+def send_case(name, variant, template, payload, size, l3, l4, payload_text, tunnel=None, wire=False, udp=False):
     lines = ["case " + name, "variant " + variant]
     descriptor = "descriptor segment_size %d l3 %d l4 %d" % (size, l3, l4)
     if tunnel:
         descriptor += " outer_l3 %d outer_l4 %d tunnel 1" % tunnel
+    if udp:
+        descriptor += " udp 1"
     lines += [descriptor, "template", hex_lines(template), payload_text, "status 0"]
     count = -(-len(payload) // size)
     lines.append("frames %d" % count)
     for index in range(count):
-        data = segment(template, payload, size, l3, l4, index, tunnel)
+        data = segment(template, payload, size, l3, l4, index, tunnel, udp)
         frame = data[:-4]
         fields = [("length", len(data), 0),
                   ("ipv4_total_length", get16(frame, l3 + 2), 4),
                   ("ipv4_identification", get16(frame, l3 + 4), 4),
-                  ("ipv4_checksum", get16(frame, l3 + 10), 4),
-                  ("tcp_sequence", get32(frame, l4 + 4), 8),
-                  ("tcp_flags", frame[l4 + 13], 2),
-                  ("tcp_checksum", get16(frame, l4 + 16), 4)]
+                  ("ipv4_checksum", get16(frame, l3 + 10), 4)]
+        if udp:
+            fields += [("l4_udp_length", get16(frame, l4 + 4), 4),
+                       ("l4_udp_checksum", get16(frame, l4 + 6), 4)]
+        else:
+            fields += [("tcp_sequence", get32(frame, l4 + 4), 8),
+                       ("tcp_flags", frame[l4 + 13], 2),
+                       ("tcp_checksum", get16(frame, l4 + 16), 4)]
         if tunnel:
             outer_l3, outer_l4 = tunnel
             fields += [("outer_ipv4_total_length", get16(frame, outer_l3 + 2), 4),
@@ -195,6 +208,64 @@ def limits():
     outer = tunnel_template(0xFFFF)[:42]
     print(send_case("tunnel_offsets_tight", "b", outer + ipv4 + tcp, counter(40), 256, 42, 62,
                     "payload counter 40", tunnel=(14, 34)))
+
+
+def udp_template(udp_checksum=0x1111, trailer=b"", protocol=17, ethernet=ETHERNET, identification=0x1000):
+    ipv4 = bytes.fromhex("4500 0000 0000 4000 40 00 0000 c0a80001 c0a80002".replace(" ", ""))
+    ipv4 = bytearray(ipv4)
+    put16(ipv4, 4, identification)
+    ipv4[9] = protocol
+    udp = struct.pack(">HHHH", 5001, 5002, 0, udp_checksum)
+    return ethernet + bytes(ipv4) + udp + trailer
+
+
+def udp():
+    print(send_case("a_udp_three_segments", "a", udp_template(), counter(1200), 500, 14, 34,
+                    "payload counter 1200", udp=True))
+    print(send_case("a_udp_checksum_off", "a", udp_template(0), counter(600, 0x20), 512, 14, 34,
+                    "payload counter 600 0x20", udp=True))
+
+    template = udp_template(0xFFFF, identification=7)
+    payload = bytes(range(1, 15)) + bytes.fromhex("261f")
+    print(send_case("a_udp_checksum_computes_zero", "a", template, payload, 256, 14, 34,
+                    "payload hex " + payload.hex(), udp=True, wire=True))
+
+    template = udp_template(0x2222, trailer=bytes.fromhex("deadbeef01"))
+    print(send_case("a_udp_odd_range", "a", template, counter(700, 0x33), 300, 14, 34,
+                    "payload counter 700 0x33", udp=True))
+
+    template = udp_template(0x3333, protocol=6)
+    print(send_case("a_udp_protocol_byte_ignored", "a", template, counter(100, 0x90), 256, 14, 34,
+                    "payload counter 100 0x90", udp=True))
+
+    ethernet = bytes.fromhex("020000000001" "020000000002" "8100 0064 0800".replace(" ", ""))
+    template = udp_template(0x4444, trailer=bytes(range(0x40, 0x40 + 104)), ethernet=ethernet)
+    print(send_case("b_udp_plain_long_template", "b", template, counter(2000, 5), 1368, 18, 38,
+                    "payload counter 2000 5", udp=True))
+
+    inner = ETHERNET + udp_template(0x5555)[14:]
+    template = tunnel_template()[:50] + inner
+    print(send_case("b_udp_in_tunnel", "b", template, counter(2500, 9), 1000, 64, 84,
+                    "payload counter 2500 9", tunnel=(14, 34), udp=True))
+
+    inner = ETHERNET + udp_template(0)[14:]
+    template = tunnel_template(tunnel_header=bytes.fromhex("30000000000065"))[:49] + inner
+    print(send_case("b_udp_in_tunnel_inner_off", "b", template, counter(600, 0x7f), 256, 63, 83,
+                    "payload counter 600 0x7f", tunnel=(14, 34), udp=True))
+
+    template = tunnel_template(0)[:50] + ETHERNET + udp_template(0x6666)[14:]
+    print(send_case("b_udp_in_tunnel_outer_off", "b", template, counter(300, 1), 256, 64, 84,
+                    "payload counter 300 1", tunnel=(14, 34), udp=True))
+
+
+def udp_limits():
+    print(send_case("udp_template_shortest", "a", udp_template(), counter(1460), 1460, 14, 34,
+                    "payload counter 1460", udp=True))
+    template = bytearray(udp_template(0x7777))
+    template[34:34] = bytes([1] * 8)
+    template[14] = 0x47
+    print(send_case("udp_header_at_template_end", "a", bytes(template), counter(10), 256, 14, 42,
+                    "payload counter 10", udp=True))
 
 
 # addresses and ports of the Toeplitz vectors: destination, port, source, port
@@ -296,7 +367,8 @@ def receive():
 
 
 if __name__ == "__main__":
-    commands = {"plain": plain, "tunnel": tunnel, "limits": limits, "receive": receive}
+    commands = {"plain": plain, "tunnel": tunnel, "limits": limits, "udp": udp, "udp_limits": udp_limits,
+                "receive": receive}
     if len(sys.argv) != 2 or sys.argv[1] not in commands:
         sys.exit("usage: independent.py " + "|".join(commands))
     commands[sys.argv[1]]()

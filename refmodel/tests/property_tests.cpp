@@ -34,17 +34,20 @@ struct SendCase {
 };
 
 // a valid send with offsets spread over the whole template
-SendCase random_send(bool tunnel, unsigned payload_max)
+SendCase random_send(bool tunnel, unsigned payload_max, bool udp = false)
 {
     SendCase send;
     Descriptor& d = send.descriptor;
     send.variant = tunnel || pick(0, 1) ? Variant::b : Variant::a;
     unsigned template_max = send.variant == Variant::b ? template_length_max_b : template_length_max_a;
+    unsigned l4_header = udp ? 8 : 20;
     d.tunnel = tunnel;
+    d.udp = udp;
 
     if (tunnel) {
-        d.template_length = pick(68, template_max);
-        unsigned slack = d.template_length - 68;
+        unsigned shortest = 48 + l4_header;
+        d.template_length = pick(shortest, template_max);
+        unsigned slack = d.template_length - shortest;
         unsigned gaps[5] = {};
         for (unsigned index = 0; index < 5 && slack > 0; ++index) {
             gaps[index] = pick(0, slack);
@@ -55,9 +58,9 @@ SendCase random_send(bool tunnel, unsigned payload_max)
         d.l3_offset = d.outer_l4_offset + 8 + gaps[2];
         d.l4_offset = d.l3_offset + 20 + gaps[3];
     } else {
-        d.template_length = pick(54, template_max);
-        d.l3_offset = pick(0, d.template_length - 40);
-        d.l4_offset = pick(d.l3_offset + 20, d.template_length - 20);
+        d.template_length = pick(20 + l4_header + 14, template_max);
+        d.l3_offset = pick(0, d.template_length - 20 - l4_header);
+        d.l4_offset = pick(d.l3_offset + 20, d.template_length - l4_header);
     }
     d.segment_size = pick(segment_size_min, std::min(segment_size_max, frame_length_max - d.template_length));
     d.payload_length = pick(1, payload_max);
@@ -68,8 +71,29 @@ SendCase random_send(bool tunnel, unsigned payload_max)
         send.template_bytes[d.outer_l4_offset + 6] = 0;
         send.template_bytes[d.outer_l4_offset + 7] = 0;
     }
+    if (udp && pick(0, 2) == 0) {
+        send.template_bytes[d.l4_offset + 6] = 0;
+        send.template_bytes[d.l4_offset + 7] = 0;
+    }
     send.payload = random_bytes(d.payload_length);
     return send;
+}
+
+// Plain 32-bit sum of a UDP range and its pseudo-header with the checksum
+// field taken as zero, folded at the end. It shares nothing with the model.
+std::uint16_t udp_range_sum(const Bytes& frame, std::size_t l3, std::size_t l4)
+{
+    std::uint32_t total = 17 + std::uint32_t(frame.size() - l4);
+    for (std::size_t position = l3 + 12; position < l3 + 20; position += 2)
+        total += std::uint32_t(frame[position]) << 8 | frame[position + 1];
+    for (std::size_t position = l4; position < frame.size(); ++position) {
+        bool field = position == l4 + 6 || position == l4 + 7;
+        std::uint32_t byte = field ? 0 : frame[position];
+        total += (position - l4) % 2 == 0 ? byte << 8 : byte;
+    }
+    while (total > 0xFFFF)
+        total = (total & 0xFFFF) + (total >> 16);
+    return std::uint16_t(total);
 }
 
 std::uint16_t be16(const Bytes& bytes, std::size_t offset)
@@ -106,7 +130,10 @@ std::string check_frame(const SendCase& send, const Bytes& wire, unsigned index,
             return "payload bytes";
 
     std::set<std::size_t> patched = {l3 + 2, l3 + 3, l3 + 4, l3 + 5, l3 + 10, l3 + 11,
-                                     l4 + 4, l4 + 5, l4 + 6, l4 + 7, l4 + 13, l4 + 16, l4 + 17};
+                                     l4 + 4, l4 + 5, l4 + 6, l4 + 7};
+    if (!d.udp)
+        for (std::size_t position : {l4 + 13, l4 + 16, l4 + 17})
+            patched.insert(position);
     if (d.tunnel)
         for (std::size_t position : {outer_l3 + 2, outer_l3 + 3, outer_l3 + 4, outer_l3 + 5,
                                      outer_l3 + 10, outer_l3 + 11, outer_l4 + 4, outer_l4 + 5,
@@ -120,17 +147,37 @@ std::string check_frame(const SendCase& send, const Bytes& wire, unsigned index,
         return "IPv4 total length";
     if (be16(frame, l3 + 4) != std::uint16_t(be16(base, l3 + 4) + index))
         return "IPv4 identification";
-    if (be32(frame, l4 + 4) != std::uint32_t(be32(base, l4 + 4) + offset))
-        return "TCP sequence";
-    std::uint8_t flags = base[l4 + 13];
-    if (index + 1 != count)
-        flags &= std::uint8_t(~0x09);
-    if (index != 0)
-        flags &= std::uint8_t(~0x80);
-    if (frame[l4 + 13] != flags)
-        return "TCP flags";
-    if (!ipv4_checksum_valid(frame, l3, l4) || !tcp_checksum_valid(frame, l3, l4))
-        return "inner checksums";
+    if (!ipv4_checksum_valid(frame, l3, l4))
+        return "inner IPv4 checksum";
+
+    if (d.udp) {
+        if (be16(frame, l4 + 4) != total - l4 + length)
+            return "inner UDP length";
+        if (l3 + be16(frame, l3 + 2) != l4 + be16(frame, l4 + 4))
+            return "inner UDP and IPv4 ends differ";
+        bool zero_in_template = be16(base, l4 + 6) == 0;
+        std::uint16_t sent = be16(frame, l4 + 6);
+        if (zero_in_template != (sent == 0))
+            return "inner UDP checksum zero rule";
+        Bytes datagram(frame.begin(), frame.begin() + total + length);
+        std::uint16_t want = std::uint16_t(~udp_range_sum(datagram, l3, l4));
+        if (!zero_in_template && sent != (want == 0 ? 0xFFFF : want))
+            return "inner UDP checksum";
+        if (!udp_checksum_valid(frame, l3, l4))
+            return "inner UDP checker";
+    } else {
+        if (be32(frame, l4 + 4) != std::uint32_t(be32(base, l4 + 4) + offset))
+            return "TCP sequence";
+        std::uint8_t flags = base[l4 + 13];
+        if (index + 1 != count)
+            flags &= std::uint8_t(~0x09);
+        if (index != 0)
+            flags &= std::uint8_t(~0x80);
+        if (frame[l4 + 13] != flags)
+            return "TCP flags";
+        if (!tcp_checksum_valid(frame, l3, l4))
+            return "inner TCP checksum";
+    }
 
     if (d.tunnel) {
         if (be16(frame, outer_l3 + 2) != total - outer_l3 + length)
@@ -150,28 +197,76 @@ std::string check_frame(const SendCase& send, const Bytes& wire, unsigned index,
     return "";
 }
 
+// Rounds go TCP, tunnel TCP, UDP, tunnel UDP in turn. The payload is also
+// joined back from the frames, at the offsets that the IPv4 length gives.
 void test_random_sends(Tally& tally)
 {
     int bad = 0;
-    for (int round = 0; round < 3000; ++round) {
-        SendCase send = random_send(round % 2 == 1, round % 10 == 0 ? 6000 : 1600);
-        SendResult result = segment_send(send.variant, send.descriptor, send.template_bytes, send.payload);
+    for (int round = 0; round < 4000; ++round) {
+        SendCase send = random_send(round % 2 == 1, round % 10 == 0 ? 6000 : 1600, round % 4 >= 2);
+        const Descriptor& d = send.descriptor;
+        SendResult result = segment_send(send.variant, d, send.template_bytes, send.payload);
         unsigned count = unsigned(result.frames.size());
-        unsigned want = (send.descriptor.payload_length + send.descriptor.segment_size - 1) /
-                        send.descriptor.segment_size;
+        unsigned want = (d.payload_length + d.segment_size - 1) / d.segment_size;
         if (result.status != status_ok || count != want) {
             ++bad;
             continue;
         }
+
+        Bytes joined;
+        std::size_t length_total = 0;
         for (unsigned index = 0; index < count; ++index) {
-            std::string problem = check_frame(send, result.frames[index], index, count);
-            if (!problem.empty()) {
-                if (bad++ < 5)
-                    std::cout << "random send " << round << " frame " << index << ": " << problem << "\n";
-            }
+            const Bytes& wire = result.frames[index];
+            std::string problem = check_frame(send, wire, index, count);
+            if (!problem.empty() && bad++ < 5)
+                std::cout << "random send " << round << " frame " << index << ": " << problem << "\n";
+            std::size_t end = d.l3_offset + be16(wire, d.l3_offset + 2);
+            joined.insert(joined.end(), wire.begin() + d.template_length, wire.begin() + end);
+            length_total += result.segment_lengths.at(index);
         }
+        if ((joined != send.payload || length_total != d.payload_length) && bad++ < 5)
+            std::cout << "random send " << round << ": payload joined from the frames differs\n";
     }
     tally.record(bad == 0, "property random sends follow the segment rules");
+}
+
+// Segment 0's payload is steered so that its UDP sum is 0xffff. The checksum
+// must go out as 0xffff, or as zero when the template's field is zero.
+void test_udp_zero_checksum(Tally& tally)
+{
+    int steered = 0;
+    int bad = 0;
+    for (int round = 0; round < 400; ++round) {
+        SendCase send = random_send(round % 2 == 1, 1600, true);
+        const Descriptor& d = send.descriptor;
+        if (d.payload_length < 3)
+            continue;
+        std::size_t l3 = d.l3_offset, l4 = d.l4_offset;
+        std::size_t at = (d.template_length - l4) % 2;
+        send.payload[at] = 0;
+        send.payload[at + 1] = 0;
+        Bytes first = build_segment(d, send.template_bytes, send.payload, 0, FrameForm::unpadded);
+        std::uint16_t word = std::uint16_t(0xFFFF - udp_range_sum(first, l3, l4));
+        send.payload[at] = std::uint8_t(word >> 8);
+        send.payload[at + 1] = std::uint8_t(word);
+
+        SendResult result = segment_send(send.variant, d, send.template_bytes, send.payload);
+        if (result.frames.empty()) {
+            ++bad;
+            continue;
+        }
+        const Bytes& wire = result.frames[0];
+        Bytes frame(wire.begin(), wire.end() - 4);
+        bool zero_in_template = be16(send.template_bytes, l4 + 6) == 0;
+        std::uint16_t sent = be16(frame, l4 + 6);
+        bool good = sent == (zero_in_template ? 0 : 0xFFFF) && udp_checksum_valid(frame, l3, l4) &&
+                    check_frame(send, wire, 0, unsigned(result.frames.size())).empty();
+        if (!zero_in_template)
+            ++steered;
+        if (!good && bad++ < 5)
+            std::cout << "steered UDP send " << round << ": checksum " << sent << "\n";
+    }
+    tally.record(bad == 0 && steered > 100, "property a UDP checksum that computes to zero goes out as 0xffff");
 }
 
 // the checkers must reject a frame with any one byte changed in their range
@@ -179,23 +274,35 @@ void test_checkers_reject(Tally& tally)
 {
     bool good = true;
     for (int round = 0; round < 200 && good; ++round) {
-        SendCase send = random_send(true, 600);
+        bool udp = round % 2 == 1;
+        SendCase send = random_send(true, 600, udp);
         const Descriptor& d = send.descriptor;
         send.template_bytes[d.outer_l4_offset + 6] |= 0x01;
+        if (udp)
+            send.template_bytes[d.l4_offset + 6] |= 0x01;
         SendResult result = segment_send(send.variant, d, send.template_bytes, send.payload,
                                          FrameForm::unpadded);
-        Bytes frame = result.frames.at(0);
+        if (result.frames.empty()) {
+            good = false;
+            break;
+        }
+        Bytes frame = result.frames[0];
         std::size_t l3 = d.l3_offset, l4 = d.l4_offset;
         std::size_t outer_l3 = d.outer_l3_offset, outer_l4 = d.outer_l4_offset;
-        good = ipv4_checksum_valid(frame, l3, l4) && tcp_checksum_valid(frame, l3, l4) &&
+        auto inner_valid = [&](const Bytes& bytes) {
+            return udp ? udp_checksum_valid(bytes, l3, l4) : tcp_checksum_valid(bytes, l3, l4);
+        };
+        good = ipv4_checksum_valid(frame, l3, l4) && inner_valid(frame) &&
                ipv4_checksum_valid(frame, outer_l3, outer_l4) && udp_checksum_valid(frame, outer_l3, outer_l4);
 
         Bytes broken = frame;
         broken[pick(unsigned(l3), unsigned(l4 - 1))] ^= std::uint8_t(pick(1, 255));
         good = good && !ipv4_checksum_valid(broken, l3, l4);
         broken = frame;
-        broken[pick(unsigned(l4), unsigned(frame.size() - 1))] ^= std::uint8_t(pick(1, 255));
-        good = good && !tcp_checksum_valid(broken, l3, l4);
+        std::size_t inner_position = pick(unsigned(l4), unsigned(frame.size() - 1));
+        broken[inner_position] ^= std::uint8_t(pick(1, 255));
+        bool inner_field = udp && (inner_position == l4 + 6 || inner_position == l4 + 7);
+        good = good && (inner_field || !inner_valid(broken));
         broken = frame;
         broken[pick(unsigned(outer_l3), unsigned(outer_l4 - 1))] ^= std::uint8_t(pick(1, 255));
         good = good && !ipv4_checksum_valid(broken, outer_l3, outer_l4);
@@ -207,7 +314,7 @@ void test_checkers_reject(Tally& tally)
 
         // a range past the end of the frame is never valid
         Bytes cut(frame.begin(), frame.end() - 1);
-        good = good && !tcp_checksum_valid(cut, l3, l4) && !udp_checksum_valid(cut, outer_l3, outer_l4);
+        good = good && !inner_valid(cut) && !udp_checksum_valid(cut, outer_l3, outer_l4);
     }
     tally.record(good, "property checkers reject a changed byte");
 }
@@ -228,7 +335,7 @@ void test_largest_send(Tally& tally)
 
 void test_forms(Tally& tally)
 {
-    SendCase send = random_send(false, 20);
+    SendCase send = random_send(false, 6);
     send.descriptor.template_length = 54;
     send.descriptor.l3_offset = 14;
     send.descriptor.l4_offset = 34;
@@ -245,14 +352,19 @@ void test_descriptor_words(Tally& tally)
 {
     bool good = true;
     for (int round = 0; round < 1000; ++round) {
-        Descriptor d = random_send(round % 2 == 1, 65536).descriptor;
+        Descriptor d = random_send(round % 2 == 1, 65536, round % 4 >= 2).descriptor;
         DescriptorWords words = encode_descriptor(d);
         Descriptor back = decode_descriptor(words);
         good = good && encode_descriptor(back) == words && back.payload_length == d.payload_length &&
-               back.tunnel == d.tunnel && back.cookie == d.cookie && descriptor_unused_bits_zero(words);
+               back.tunnel == d.tunnel && back.udp == d.udp && back.cookie == d.cookie &&
+               descriptor_unused_bits_zero(words) && ((words[3] >> 17) & 1) == d.udp;
     }
     DescriptorWords dirty = {0, 0x00000800, 0, 0};
-    good = good && !descriptor_unused_bits_zero(dirty);
+    DescriptorWords past_udp = {0, 0, 0, 0x00040000};
+    DescriptorWords udp_only = {0, 0, 0, 0x00020000};
+    good = good && !descriptor_unused_bits_zero(dirty) && !descriptor_unused_bits_zero(past_udp) &&
+           descriptor_unused_bits_zero(udp_only) && decode_descriptor(udp_only).udp &&
+           !decode_descriptor(past_udp).udp;
     tally.record(good, "property descriptor words round trip");
 }
 
@@ -471,13 +583,41 @@ void test_receive_of_sent_frames(Tally& tally)
         }
     }
     tally.record(good, "property sent tunnel frames pass the receive checks");
+
+    // UDP sends arrive as UDP with a good checksum, or with none
+    good = true;
+    for (int round = 0; round < 200 && good; ++round) {
+        SendCase send = random_send(false, 3000, true);
+        Descriptor& d = send.descriptor;
+        d.template_length = 42;
+        d.l3_offset = 14;
+        d.l4_offset = 34;
+        d.segment_size = std::min(d.segment_size, frame_length_max - 42);
+        Bytes& base = send.template_bytes;
+        base.resize(42);
+        base[12] = 0x08;
+        base[13] = 0x00;
+        base[14] = 0x45;
+        base[20] = 0x00;
+        base[21] = 0x00;
+        base[23] = 17;
+        SendResult result = segment_send(send.variant, d, base, send.payload);
+        for (const Bytes& wire : result.frames) {
+            RxResult rx = receive_frame(wire, key, table, 3);
+            Bytes input(wire.begin() + 26, wire.begin() + 38);
+            good = good && rx.drop == RxDrop::none && rx.record.udp && !rx.record.tcp &&
+                   rx.record.l4_checksum_good && rx.record.ipv4_checksum_good &&
+                   rx.record.hash == toeplitz(key, input.data(), 12);
+        }
+    }
+    tally.record(good, "property sent UDP frames pass the receive checks");
 }
 
 void test_flat_api(Tally& tally)
 {
     bool good = true;
     for (int round = 0; round < 50 && good; ++round) {
-        SendCase send = random_send(round % 2 == 1, 4000);
+        SendCase send = random_send(round % 2 == 1, 4000, round % 4 >= 2);
         DescriptorWords words = encode_descriptor(send.descriptor);
         int status = antwren_send(send.variant == Variant::b, words.data(), send.template_bytes.data(),
                                   int(send.template_bytes.size()), send.payload.data(),
@@ -491,9 +631,9 @@ void test_flat_api(Tally& tally)
             good = copy == result.frames[index] &&
                    antwren_frame_length(index, 0) == int(result.frames[index].size()) - 4;
             const Bytes& frame = result.frames[index];
-            good = good && antwren_tcp_checksum_valid(frame.data(), int(frame.size()) - 4,
-                                                      int(send.descriptor.l3_offset),
-                                                      int(send.descriptor.l4_offset));
+            auto checker = send.descriptor.udp ? antwren_udp_checksum_valid : antwren_tcp_checksum_valid;
+            good = good && checker(frame.data(), int(frame.size()) - 4, int(send.descriptor.l3_offset),
+                                   int(send.descriptor.l4_offset));
         }
     }
 
@@ -621,6 +761,7 @@ void test_overrun_close(Tally& tally)
 void run_property_tests(Tally& tally)
 {
     test_random_sends(tally);
+    test_udp_zero_checksum(tally);
     test_checkers_reject(tally);
     test_largest_send(tally);
     test_forms(tally);

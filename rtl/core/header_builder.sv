@@ -7,6 +7,8 @@
 // write the patched fields and checksums over the copy. The job goes to the
 // gather only after the last patch is written. Loading and building are two
 // stages, so the next send's template loads while a header is being built.
+// A UDP send runs the TCP steps with the UDP length and checksum in the slots
+// of the sequence number, and skips the TCP flags and checksum fields.
 module header_builder
   import antwren_pkg::*;
 #(
@@ -70,14 +72,15 @@ module header_builder
   // in the next cycle, to keep a 37-way mux out of one cycle.
   typedef enum logic [5:0] {
     SRC_P_L3 = 6'd0, SRC_P_L4, SRC_P_END, SRC_P_OL3, SRC_P_OL4, SRC_PAYLOAD,
-    SRC_TCP_PROTO, SRC_UDP_PROTO, SRC_IP_LEN_NEW, SRC_TCP_LEN, SRC_OIP_LEN_NEW,
+    SRC_L4_PROTO, SRC_UDP_PROTO, SRC_IP_LEN_NEW, SRC_TCP_LEN, SRC_OIP_LEN_NEW,
     SRC_UDP_LEN_NEW,
     SRC_IP_LEN_OLD = 6'd16, SRC_IP_ID_OLD, SRC_IP_ID_NEW, SRC_IP_CSUM_OLD,
     SRC_ADDR0, SRC_ADDR1, SRC_ADDR2, SRC_ADDR3,
     SRC_SEQ_HI_OLD, SRC_SEQ_HI_NEW, SRC_SEQ_LO_OLD, SRC_SEQ_LO_NEW,
     SRC_TCP_WORD_OLD, SRC_TCP_WORD_NEW, SRC_TCP_CSUM_OLD,
     SRC_OIP_LEN_OLD = 6'd32, SRC_OIP_ID_OLD, SRC_OIP_ID_NEW, SRC_OIP_CSUM_OLD,
-    SRC_OADDR0, SRC_OADDR1, SRC_OADDR2, SRC_OADDR3, SRC_UDP_LEN_OLD, SRC_UDP_CSUM_OLD
+    SRC_OADDR0, SRC_OADDR1, SRC_OADDR2, SRC_OADDR3, SRC_UDP_LEN_OLD, SRC_UDP_CSUM_OLD,
+    SRC_INNER_FIX
   } source_t;
 
   // byte swap conditions, each an odd distance between two positions
@@ -120,6 +123,9 @@ module header_builder
   // one. The UDP range reuses the finished inner headers. A valid IPv4
   // header sums to zero, and the TCP bytes with the payload sum to minus the
   // TCP pseudo-header, so only the tunnel part [ol4, l3) is summed directly.
+  // An inner UDP checksum that stays zero leaves its range summing to minus
+  // the pseudo-header minus the checksum it would have carried, so step 50
+  // subtracts that checksum as well.
   function automatic step_t program_step(input logic [5:0] step);
     case (step)
       // inner IPv4 header
@@ -131,21 +137,23 @@ module header_builder
       6'd5:  return sum_step(SRC_IP_ID_NEW, 1'b0);
       6'd6:  return sum_step(SRC_IP_CSUM_OLD, 1'b1);
       6'd7:  return close_step(OP_CSUM_IP);
-      // TCP header, pseudo-header and payload
+      // TCP or UDP header, pseudo-header and payload
       6'd8:  return sum_step(SRC_P_END, 1'b0, SWAP_L4, 1'b1);
       6'd9:  return sum_step(SRC_P_L4, 1'b1, SWAP_L4);
       6'd10: return sum_step(SRC_SEQ_HI_OLD, 1'b1);
       6'd11: return sum_step(SRC_SEQ_HI_NEW, 1'b0);
       6'd12: return sum_step(SRC_SEQ_LO_OLD, 1'b1);
+      // TCP only
       6'd13: return sum_step(SRC_SEQ_LO_NEW, 1'b0);
       6'd14: return sum_step(SRC_TCP_WORD_OLD, 1'b1);
       6'd15: return sum_step(SRC_TCP_WORD_NEW, 1'b0);
       6'd16: return sum_step(SRC_TCP_CSUM_OLD, 1'b1);
+      // pseudo-header, payload and close
       6'd17: return sum_step(SRC_ADDR0, 1'b0);
       6'd18: return sum_step(SRC_ADDR1, 1'b0);
       6'd19: return sum_step(SRC_ADDR2, 1'b0);
       6'd20: return sum_step(SRC_ADDR3, 1'b0);
-      6'd21: return sum_step(SRC_TCP_PROTO, 1'b0);
+      6'd21: return sum_step(SRC_L4_PROTO, 1'b0);
       6'd22: return sum_step(SRC_TCP_LEN, 1'b0);
       6'd23: return sum_step(SRC_PAYLOAD, 1'b0, SWAP_PAYLOAD);
       6'd24: return close_step(OP_CSUM_TCP);
@@ -174,8 +182,9 @@ module header_builder
       6'd45: return sum_step(SRC_ADDR1, 1'b1, SWAP_INNER);
       6'd46: return sum_step(SRC_ADDR2, 1'b1, SWAP_INNER);
       6'd47: return sum_step(SRC_ADDR3, 1'b1, SWAP_INNER);
-      6'd48: return sum_step(SRC_TCP_PROTO, 1'b1, SWAP_INNER);
+      6'd48: return sum_step(SRC_L4_PROTO, 1'b1, SWAP_INNER);
       6'd49: return sum_step(SRC_TCP_LEN, 1'b1, SWAP_INNER);
+      6'd50: return sum_step(SRC_INNER_FIX, 1'b1, SWAP_INNER);
       default: return close_step(OP_CSUM_UDP);
     endcase
   endfunction
@@ -212,6 +221,7 @@ module header_builder
   logic [8:0]   tlen;
   logic [7:0]   l3, l4, ol3, ol4;
   logic         tunnel;
+  logic         udp;
   logic         release_only;
   logic [3:0]   status;
 
@@ -278,6 +288,7 @@ module header_builder
   logic [2:0]  last_lanes;
   logic        s0_valid, s1_valid, s2_valid, s3_valid;
   logic [6:0]  s0_index, s1_index;
+  logic        s1_last;
   logic [31:0] low_word;
   logic [16:0] s2_run, s2_cap;
   logic [2:0]  s2_sel, s3_sel;
@@ -291,7 +302,6 @@ module header_builder
   logic [FIELD_BITS:0] f0_index, f1_index;
   logic [31:0] field_low;
   logic [31:0] field [FIELDS];
-  logic [4:0]  fields_got;
 
   // checksum program
   logic [5:0]  step, last_step;
@@ -318,6 +328,7 @@ module header_builder
   logic [15:0] ip_len_new, tcp_len, oip_len_new, udp_len_new;
   logic [15:0] ip_id_new, oip_id_new;
   logic [31:0] seq_new;
+  logic        inner_csum_zero;
   logic [7:0]  tcp_flags;
   logic [15:0] tcp_word_new;
 
@@ -365,16 +376,23 @@ module header_builder
       tcp_flags = tcp_flags & 8'h7F;
   end
 
-  // patched values, settled long before the program reads them
+  // Patched values, settled long before the program or the patches read
+  // them. A UDP send has its length and checksum where TCP has the sequence
+  // number, so seq_new holds the new UDP length and, once the program has
+  // finished, the UDP checksum. Taking the checksum from tcp_csum a cycle
+  // later keeps its zero tests off the program's last stage.
   always_ff @(posedge clk) begin
-    ip_id_new    <= ip_id_old + {8'h00, job_q.segment.index};
-    oip_id_new   <= oip_id_old + {8'h00, job_q.segment.index};
-    seq_new      <= seq_old + {15'h0000, job_q.segment.send_offset};
-    tcp_word_new <= {tcp_word_old[15:8], tcp_flags};
+    ip_id_new       <= ip_id_old + {8'h00, job_q.segment.index};
+    oip_id_new      <= oip_id_old + {8'h00, job_q.segment.index};
+    seq_new         <= !udp ? seq_old + {15'h0000, job_q.segment.send_offset}
+                     : {tcp_len, inner_csum_zero       ? 16'h0000 :
+                                 tcp_csum == 16'h0000 ? 16'hFFFF : tcp_csum};
+    inner_csum_zero <= seq_old[15:0] == 16'h0000;
+    tcp_word_new    <= {tcp_word_old[15:8], tcp_flags};
   end
 
-  // byte offset of each field read, two reads a field, four bytes apart
-  function automatic logic [8:0] field_read_offset(input logic [4:0] read);
+  // base and byte delta of each field read, two reads a field, four bytes apart
+  function automatic logic [12:0] field_read_place(input logic [4:0] read);
     logic [7:0] base;
     logic [4:0] delta;
     case (read[4:1])
@@ -391,7 +409,7 @@ module header_builder
       4'd10:   begin base = ol3; delta = 5'd18; end
       default: begin base = ol4; delta = 5'd4;  end
     endcase
-    return {1'b0, base} + {4'b0000, delta} + {6'b000000, read[0], 2'b00};
+    return {base, delta + {2'b00, read[0], 2'b00}};
   endfunction
 
   // four big-endian bytes starting at lane `shift` of two slot words
@@ -401,13 +419,19 @@ module header_builder
     return {lanes[7:0], lanes[15:8], lanes[23:16], lanes[31:24]};
   endfunction
 
-  // word part of a field offset for the slot address, byte part for the extract
+  // Field reads pick the base and delta in one cycle and add them in the
+  // next, to keep the offset mux and its carry chain apart. The word part of
+  // the offset is the slot address, the byte part goes to the extract.
+  logic       fz_valid;
+  logic [FIELD_BITS:0] fz_index;
+  logic [7:0] fz_base;
+  logic [4:0] fz_delta;
   logic [8:0] read_offset;
   logic [WORD_BITS-1:0] field_word;
   logic       fa_valid;
   logic [FIELD_BITS:0] fa_index;
   logic [1:0] fa_shift, f0_shift, f1_shift;
-  assign read_offset = field_read_offset(field_sent);
+  assign read_offset = {1'b0, fz_base} + {4'b0000, fz_delta};
 
   // job intake
   assign job_ready = load_state == LOAD_IDLE && !flush && !rst;
@@ -453,7 +477,7 @@ module header_builder
       4'(SRC_P_OL3):       group_value[0] = p_ol3;
       4'(SRC_P_OL4):       group_value[0] = p_ol4;
       4'(SRC_PAYLOAD):     group_value[0] = job_q.segment.payload_sum;
-      4'(SRC_TCP_PROTO):   group_value[0] = 16'd6;
+      4'(SRC_L4_PROTO):    group_value[0] = udp ? 16'd17 : 16'd6;
       4'(SRC_UDP_PROTO):   group_value[0] = 16'd17;
       4'(SRC_IP_LEN_NEW):  group_value[0] = ip_len_new;
       4'(SRC_TCP_LEN):     group_value[0] = tcp_len;
@@ -490,6 +514,8 @@ module header_builder
       4'(SRC_OADDR3):       group_value[2] = oaddr3;
       4'(SRC_UDP_LEN_OLD):  group_value[2] = udp_len_old;
       4'(SRC_UDP_CSUM_OLD): group_value[2] = udp_csum_old;
+      4'(SRC_INNER_FIX):    group_value[2] = VARIANT_B && udp && inner_csum_zero ? tcp_csum
+                                                                                : 16'h0000;
       default:              group_value[2] = 16'h0000;
     endcase
   end
@@ -541,7 +567,7 @@ module header_builder
                         p1_value[31:24]} << (8 * p1_offset[2:0]);
     patch_lanes = patch_wide_lanes[63:0] | patch_wide_lanes[127:64];
   end
-  assign patch_count = tunnel ? 4'd8 : 4'd5;
+  assign patch_count = tunnel ? 4'd8 : udp ? 4'd3 : 4'd5;
 
   // main sequence
   always_ff @(posedge clk) begin
@@ -582,12 +608,13 @@ module header_builder
     s0_valid <= 1'b0;
     s1_valid <= s0_valid;
     s1_index <= s0_index;
+    s1_last  <= s0_index[5:0] == last_word;
     s2_valid <= s1_valid;
     s3_valid <= s2_valid && s2_sel != 3'd0;
     s3_sel   <= s2_sel;
 
     if (s1_valid) begin
-      s2_run <= pair_sum(slot_q, s1_index[5:0] == last_word ? last_lanes : 3'd4);
+      s2_run <= pair_sum(slot_q, s1_last ? last_lanes : 3'd4);
       s2_sel <= 3'd0;
       s2_cap <= '0;
       if (l3[7:2] == s1_index[5:0]) begin
@@ -647,8 +674,12 @@ module header_builder
       stage_waddr <= {build_stage, STAGE_BITS'(p1_offset[8:3])};
     end
 
-    // field reads: address, slot read, then two slot words per field
-    fa_valid <= 1'b0;
+    // field reads: place, address, slot read, then two slot words per field
+    fz_valid   <= 1'b0;
+    fa_valid   <= fz_valid;
+    fa_index   <= fz_index;
+    field_word <= WORD_BITS'(read_offset[8:2]);
+    fa_shift   <= read_offset[1:0];
     f0_valid <= fa_valid;
     f0_index <= fa_index;
     f0_shift <= fa_shift;
@@ -660,7 +691,6 @@ module header_builder
         field_low <= slot_q;
       end else begin
         field[f1_index[FIELD_BITS:1]] <= extract({slot_q, field_low}, f1_shift);
-        fields_got                    <= fields_got + 1'b1;
       end
     end
 
@@ -756,6 +786,7 @@ module header_builder
         if (load_state == LOAD_HOLD) begin
           job_q        <= load_job;
           tunnel       <= VARIANT_B && load_job.send.tunnel;
+          udp          <= load_job.send.udp;
           release_only <= load_job.send.status != 4'd0;
           status       <= load_job.send.status;
           state        <= load_job.send.status != 4'd0 ? EMIT : CHECK;
@@ -788,11 +819,10 @@ module header_builder
         stream_sent  <= '0;
         run_sum      <= '0;
         field_sent   <= '0;
-        field_total  <= tunnel ? 5'd24 : 5'd14;
-        fields_got   <= '0;
+        field_total  <= tunnel ? 5'd24 : udp ? 5'd10 : 5'd14;
         end_folded   <= 1'b0;
         step         <= '0;
-        last_step    <= tunnel ? 6'd50 : 6'd24;
+        last_step    <= tunnel ? 6'd51 : 6'd24;
         steps_done   <= 1'b0;
         math_done    <= 1'b0;
         patch_step   <= '0;
@@ -808,18 +838,19 @@ module header_builder
       end
 
       FIELD_READ: begin
+        // a UDP send has no TCP flags or checksum to read
         if (field_sent != field_total) begin
-          fa_valid   <= 1'b1;
-          fa_index   <= field_sent[FIELD_BITS:0];
-          field_word <= WORD_BITS'(read_offset[8:2]);
-          fa_shift   <= read_offset[1:0];
-          field_sent <= field_sent + 1'b1;
+          fz_valid   <= 1'b1;
+          fz_index   <= field_sent[FIELD_BITS:0];
+          {fz_base, fz_delta} <= field_read_place(field_sent);
+          field_sent <= tunnel && udp && field_sent == 5'd9 ? 5'd14 : field_sent + 1'b1;
         end
         if (!s0_valid && !s1_valid && !s2_valid && !s3_valid && !end_folded) begin
           p_end      <= fold(run_sum);
           end_folded <= 1'b1;
         end
-        if (end_folded && fields_got == {1'b0, field_total[4:1]})
+        if (end_folded && field_sent == field_total && !fz_valid && !fa_valid && !f0_valid &&
+            !f1_valid)
           state <= MATH;
       end
 
@@ -827,7 +858,7 @@ module header_builder
         if (!steps_done) begin
           ctl_a       <= program_step(step);
           ctl_a_valid <= 1'b1;
-          step        <= step + 1'b1;
+          step        <= udp && step == 6'd12 ? 6'd17 : step + 1'b1;
           steps_done  <= step == last_step;
         end
         if (math_done)
@@ -840,7 +871,7 @@ module header_builder
         p1_value   <= patch_value;
         p1_wide    <= patch_wide;
         p1_high    <= patch_step[0];
-        patch_step <= patch_step + 1'b1;
+        patch_step <= tunnel && udp && patch_step == 5'd5 ? 5'd10 : patch_step + 1'b1;
         if (patch_step + 1'b1 == {patch_count, 1'b0})
           state <= EMIT;
       end
@@ -881,6 +912,7 @@ module header_builder
       s1_valid    <= 1'b0;
       s2_valid    <= 1'b0;
       s3_valid    <= 1'b0;
+      fz_valid    <= 1'b0;
       fa_valid    <= 1'b0;
       f0_valid    <= 1'b0;
       f1_valid    <= 1'b0;
@@ -902,6 +934,32 @@ module header_builder
   always_ff @(posedge clk) begin
     if (!rst && load_state == LOAD_READ && response && load_high)
       $error("header_builder: template responses closer than two cycles");
+  end
+
+  // s1_last and the field read place stand for decodes of their stage's index
+  logic [12:0] place_check;
+  logic [8:0]  offset_check;
+  assign place_check  = field_read_place(5'(fa_index));
+  assign offset_check = {1'b0, place_check[12:5]} + {4'b0000, place_check[4:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst && s1_valid && s1_last != (s1_index[5:0] == last_word))
+      $error("header_builder: s1_last %0b for stream word %0d", s1_last, s1_index);
+    if (!rst && fa_valid && {field_word, fa_shift} != {WORD_BITS'(offset_check[8:2]), offset_check[1:0]})
+      $error("header_builder: field read %0d at word %0d, expected offset %0d", fa_index, field_word,
+             offset_check);
+  end
+
+  // the UDP values stand for the template field, the new length and the checksum
+  always_ff @(posedge clk) begin
+    if (!rst && state == MATH && inner_csum_zero != (seq_old[15:0] == 16'h0000))
+      $error("header_builder: inner_csum_zero %0b with field %04x", inner_csum_zero, seq_old[15:0]);
+    if (!rst && state == MATH && udp && seq_new[31:16] != tcp_len)
+      $error("header_builder: seq_new %08x for a UDP length of %0d", seq_new, tcp_len);
+    if (!rst && state == PATCH && udp && seq_new[15:0] != (seq_old[15:0] == 16'h0000 ? 16'h0000 :
+                                                           tcp_csum == 16'h0000 ? 16'hFFFF : tcp_csum))
+      $error("header_builder: seq_new %08x with checksum %04x and field %04x",
+             seq_new, tcp_csum, seq_old[15:0]);
   end
 `endif
 

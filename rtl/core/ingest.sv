@@ -177,8 +177,14 @@ module ingest
       s1_l3_ok     <= 9'(beat_data[7:0]) + 9'd20 <= 9'(beat_data[15:8]);
       s1_tunnel_ok <= 9'(beat_data[23:16]) + 9'd20 <= 9'(beat_data[31:24])
                    && 9'(beat_data[31:24]) + 9'd8 <= 9'(beat_data[7:0]);
-      // s1 still holds the beat before, which for this word is the template length
-      s1_l4_ok     <= 10'(beat_data[15:8]) + 10'd20 <= 10'(s1_data[56:48]);
+      // s1 still holds the beat before, which for this word is the template
+      // length. The UDP bit comes in this word, so the L4 header's room and
+      // the template minimum of either kind of send are checked here.
+      s1_l4_ok     <= beat_data[49]
+                    ? 10'(beat_data[15:8]) + 10'd8 <= 10'(s1_data[56:48])
+                      && s1_data[56:48] >= 9'(TEMPLATE_MIN_UDP)
+                    : 10'(beat_data[15:8]) + 10'd20 <= 10'(s1_data[56:48])
+                      && s1_data[56:48] >= 9'(TEMPLATE_MIN);
     end
   end
 
@@ -290,7 +296,7 @@ module ingest
   assign w1_tlen = s1_data[56:48];
   assign len_ok  = w0_len != 17'd0 && w0_len <= 17'(SEND_MAX);
   assign seg_ok  = w1_seg >= 11'(SEGMENT_MIN) && w1_seg <= 11'(SEGMENT_MAX);
-  assign tlen_ok = w1_tlen >= 9'(TEMPLATE_MIN) && 10'(w1_tlen) <= 10'(TEMPLATE_MAX);
+  assign tlen_ok = 10'(w1_tlen) <= 10'(TEMPLATE_MAX);
   assign frame_ok = 12'(w1_tlen) + 12'(w1_seg) <= 12'(FRAME_MAX);
   assign len_over_seg = w0_len > 17'(w1_seg);
 
@@ -299,6 +305,7 @@ module ingest
   logic [7:0] outer_l3_offset;
   logic [7:0] outer_l4_offset;
   logic       tunnel;
+  logic       udp;
   logic       offsets_ok;
   logic       tunnel_ok;
   logic       descriptor_valid;
@@ -309,6 +316,7 @@ module ingest
   assign outer_l3_offset = s1_data[23:16];
   assign outer_l4_offset = s1_data[31:24];
   assign tunnel          = s1_data[48];
+  assign udp             = s1_data[49];
   assign offsets_ok = s1_l3_ok && s1_l4_ok;
   assign tunnel_ok  = !tunnel || (VARIANT_B && s1_tunnel_ok);
   assign descriptor_valid  = d_sizes_ok && offsets_ok && tunnel_ok;
@@ -668,6 +676,7 @@ module ingest
       s2_send.outer_l3_offset <= outer_l3_offset;
       s2_send.outer_l4_offset <= outer_l4_offset;
       s2_send.tunnel          <= tunnel;
+      s2_send.udp             <= udp;
       s2_send.cookie          <= s1_data[47:32];
       s2_send.template_cell   <= alloc_cell;
       s2_send.status          <= descriptor_no_cell ? STATUS_CREDIT_OVERRUN : descriptor_status;
@@ -946,6 +955,17 @@ module ingest
       $error("ingest: held record collides with a new record");
     if (!rst && push_q && fifo_full)
       $error("ingest: record FIFO overflow");
+  end
+
+  // s1_l4_ok stands for the L4 and template length rules of the kind of send
+  logic l4_rules_ok;
+  assign l4_rules_ok = udp ? 10'(l4_offset) + 10'd8 <= 10'(d_tlen) && d_tlen >= 9'(TEMPLATE_MIN_UDP)
+                           : 10'(l4_offset) + 10'd20 <= 10'(d_tlen) && d_tlen >= 9'(TEMPLATE_MIN);
+
+  always @(posedge clk) begin
+    if (!rst && decide && s1_l4_ok != l4_rules_ok)
+      $error("ingest: s1_l4_ok %0b, expected %0b for l4 %0d, template %0d, udp %0b",
+             s1_l4_ok, l4_rules_ok, l4_offset, d_tlen, udp);
   end
 `endif
 

@@ -91,7 +91,7 @@ module regs
 );
 
   localparam logic [31:0] ID_VALUE      = VARIANT_B ? 32'h414E_5742 : 32'h414E_5741;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
   localparam logic [31:0] BUILD_VALUE   = antwren_build_pkg::BUILD_ID;
 
   // counters at 0x100 to 0x153, the gaps reading zero

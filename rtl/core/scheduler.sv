@@ -119,7 +119,8 @@ module scheduler
     send_word_data[SEND_BITS-1:0] = {send_held.port, send_held.payload_len,
       send_held.segment_size, send_held.template_len, send_held.l3_offset,
       send_held.l4_offset, send_held.outer_l3_offset, send_held.outer_l4_offset,
-      send_held.tunnel, send_held.cookie, send_held.template_cell, send_held.status};
+      send_held.tunnel, send_held.udp, send_held.cookie, send_held.template_cell,
+      send_held.status};
   end
 
   always_ff @(posedge clk)
@@ -322,7 +323,8 @@ module scheduler
     {job_next.send.port, job_next.send.payload_len, job_next.send.segment_size,
      job_next.send.template_len, job_next.send.l3_offset, job_next.send.l4_offset,
      job_next.send.outer_l3_offset, job_next.send.outer_l4_offset, job_next.send.tunnel,
-     job_next.send.cookie, job_next.send.template_cell, job_next.send.status} = send_body;
+     job_next.send.udp, job_next.send.cookie, job_next.send.template_cell,
+     job_next.send.status} = send_body;
     job_next.send.queue     = queue_pick;
     job_next.segment.queue  = queue_pick;
     if (failed_pick) begin

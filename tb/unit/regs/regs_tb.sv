@@ -367,7 +367,7 @@ module regs_tb;
   task automatic test_identity();
     logic [31:0] value;
     check_read("ID", A_ID, VARIANT_B ? 32'h414E_5742 : 32'h414E_5741);
-    check_read("VERSION", A_VERSION, 32'h0001_0000);
+    check_read("VERSION", A_VERSION, 32'h0001_0001);
     check_read("STATUS", A_STATUS, {6'd0, 10'd512, 14'd0, 1'b0, 1'b1});
     check_read("SCRATCH reset", A_SCRATCH, 32'd0);
     write(A_SCRATCH, 32'hDEAD_BEEF);
