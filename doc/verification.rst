@@ -25,6 +25,7 @@ File                                Contents
 ``tb/tb_top.sv``                    clocks, the card, the pin models, ``tests.svh``
 ``tb/tests.svh``                    the directed tests and the tasks they share
 ``tb/tests_rx.svh``                 the receive, MDIO and receive-reset tests
+``tb/tests_udp.svh``                the UDP segmentation tests
 ``tb/tb_pkg.sv``                    DPI imports, register addresses, shared monitor state
 ``tb/host_link_pins.sv``            host serializer with lane skew and jitter, and the sampler of the card's lanes
 ``tb/rgmii_phy.sv``                 RGMII transmit decoder and receive player of one PHY, on its own drifting RXC
@@ -179,6 +180,13 @@ send without relying on order. Then:
   TCP checksum, and in a tunnel the outer IPv4 fields, the outer UDP length
   and checksum (zero only when the template's is zero), every other template
   byte unchanged, the payload bytes, and zero padding;
+* in a UDP send, in place of the TCP fields: the UDP length, and a UDP
+  checksum that is zero exactly when the template's field is zero and
+  otherwise verifies with protocol 17 in the pseudo-header, whatever the
+  template's protocol byte, and is never sent as zero (a computed zero goes
+  out as 0xFFFF). The host counts the frames that carry 0xFFFF or zero there
+  and in the outer UDP header, so a test can see that a steered case reached
+  the pins;
 * every send completes once, in order within its queue, with its cookie, the
   expected status and the number of frames that appeared;
 * a send with an injected parity error completes with status 1 or 2, and its
@@ -672,6 +680,60 @@ sends) and its time limits eight times longer.
        every counter exact.
      - Delivery, Receive counters
      - short
+   * - ``udp_send``
+     - UDP sends (descriptor bit 17) on four ports: whole segments, a short
+       last segment, one segment of 1,460 bytes (a 1,502-byte frame), one
+       byte (padded), 42-byte and longer templates with bytes after the UDP
+       header, VLAN, IP options, 128 bytes (256 in B), protocol byte 6, and
+       a UDP header placed so that ``l4 + 8 = T`` with ``l4 + 20 > T``. Each
+       completion must count ``ceil(L / S)`` frames, and TX_FRAMES must add
+       up to them. Full: a 64 KB send on every port.
+     - Segment rules, UDP
+     - short
+   * - ``udp_checksum_zero``
+     - Five UDP sends whose template checksum field is zero (odd
+       ``T - l4``, VLAN, IP options, one byte). Every segment carries zero.
+       Two later sends on the same queues compute their checksums again.
+     - Checksum arithmetic
+     - short
+   * - ``udp_checksum_ffff``
+     - Five one-segment UDP sends whose computed checksum is steered to zero
+       through a payload word (the word at byte 1 when ``T - l4`` is odd),
+       one with a 4-byte payload in a padded frame. Every one goes out as
+       0xFFFF.
+     - Checksum arithmetic
+     - short
+   * - ``udp_odd_header``
+     - UDP sends with ``T - l4`` odd (9 to 93 bytes), odd segment sizes and
+       lengths, VLAN, IP options, a zero checksum field, and IPv4 at offset
+       15, so the payload sum enters byte-swapped.
+     - Checksum arithmetic
+     - short
+   * - ``udp_descriptor_invalid``
+     - A 41-byte UDP template with the usual offsets and with IPv4 at 13
+       (only the length rule broken), ``l4 + 8 = T + 1``, a 53-byte template
+       and ``l4 + 20 > T`` without bit 17, ``l3 + 20 > l4``, 59 + 1,460
+       bytes, segment sizes 1,461 and 255, a template one byte over the
+       variant's limit, and in A a UDP send in a tunnel. Each completes with
+       status 3 and no frame, the model must agree, and a good UDP send on
+       the same queue completes after it. A UDP send to a disabled queue
+       gets status 4. INVALID_DESCRIPTORS, SENDS_COMPLETED, TX_FRAMES.
+     - Interface, Sends
+     - short
+   * - ``udp_mixed``
+     - UDP and TCP sends in turn on one queue, protocol bytes swapped, then
+       120 random sends (600 in full) of both kinds on eight queues in
+       random interleaving, tunneled in B.
+     - Segment rules, UDP
+     - short
+   * - ``udp_tunnel``
+     - B only. UDP inside the tunnel with the outer and inner checksum
+       fields each set and zero, odd ``T - l4`` and ``T - outer_l4``, VLAN,
+       IP options, a 256-byte template, a tunneled TCP send among them, a
+       computed outer zero and two computed inner zeros, each sent as
+       0xFFFF. The outer checksum covers the patched inner UDP header.
+     - Segment rules, tunnel
+     - short
    * - ``phy_reset``
      - Run with ``+phy_honour_reset``. PHYs in reset: no RXC in
        PORT_STATUS, MDIO reads 0xFFFF. ``phy_reset_n`` rises at 11 ms
@@ -761,7 +823,35 @@ port 0's first frame 76 bytes long, so its buffer      ``rx_full_all_ports`` fai
 holds 832 words when frame 84 starts (testbench copy)  cannot decide frame 84, 192 to 200 words free
 =====================================================  ====================================================
 
-Every test runs in both variants. With five parallel jobs on a shared
+The UDP checks were run against the behavioural card (``--set selftest``)
+with one fault at a time planted in a copy of the reference model. The
+expected frames then carry the fault too, so only the testbench's own
+arithmetic can catch it. Each run covered both variants.
+
+=====================================================  ====================================================
+Fault                                                  Result
+=====================================================  ====================================================
+a computed UDP checksum of zero sent as zero           ``udp_checksum_ffff`` and ``udp_tunnel`` fail: UDP
+                                                       checksum sent as zero, inner and outer, and too few
+                                                       frames with 0xFFFF
+a UDP checksum computed where the template's is zero   ``udp_checksum_zero``, ``udp_odd_header`` and
+                                                       ``udp_tunnel`` fail: UDP checksum not zero as in
+                                                       the template
+UDP length one byte short                              every UDP test fails on the UDP length
+protocol 6 in a UDP pseudo-header                      every UDP test fails: UDP checksum wrong
+41-byte UDP templates accepted                         ``udp_descriptor_invalid`` fails: the model takes
+                                                       the template at ``l3 = 13`` as valid
+=====================================================  ====================================================
+
+Against the release 1.0 RTL, which ignores bit 17, all thirteen UDP runs of
+the short set failed. Templates under 54 bytes completed with status 3, and
+longer ones had their UDP length and checksum patched as a TCP sequence
+number. The header builder's unit test, built with the new send record
+that the old builder ignores, failed in its two UDP phases and passed the
+others.
+
+Every test of the short set runs in both variants except ``udp_tunnel``, which
+runs in B only. With five parallel jobs on a shared
 machine the short set of both variants (87 runs) took 428 s, about 200 s of
 it the two builds. Each receive or MDIO test of the short set takes 10 to 38 s.
 

@@ -28,6 +28,9 @@ package tb_pkg;
   import "DPI-C" function void tb_config_queue(input int queue_number, input int port, input int enable);
   import "DPI-C" function int tb_post_send(input int queue_number, input int payload_length, input int segment_size,
                                            input int template_length, input int tunnel, input int options);
+  import "DPI-C" function int tb_post_send_at(input int queue_number, input int payload_length,
+                                              input int segment_size, input int template_length, input int l3,
+                                              input int l4, input int options);
   import "DPI-C" function void tb_expect_parity(input int send_id, input int status);
   import "DPI-C" function void tb_hold_send(input int send_id, input int packets);
   import "DPI-C" function int tb_send_frames(input int send_id);
@@ -134,5 +137,9 @@ package tb_pkg;
   localparam int SEND_IP_OPTIONS = 16;
   localparam int SEND_TCP_SUM_ZERO = 32;
   localparam int SEND_UDP_SUM_ZERO = 64;
+  localparam int SEND_UDP = 128;                  // descriptor bit 17, a UDP header at l4
+  localparam int SEND_INNER_UDP_ZERO = 256;       // that header's checksum field zero
+  localparam int SEND_INNER_UDP_SUM_ZERO = 512;   // its computed checksum steered to zero
+  localparam int SEND_OTHER_PROTOCOL = 1024;      // IPv4 protocol byte 6 in a UDP send, 17 in a TCP one
 
 endpackage

@@ -131,6 +131,19 @@ int tb_post_send(int queue, int payload_length, int segment_size, int template_l
     return static_cast<int>(host->post_send(static_cast<unsigned>(queue), shape, static_cast<unsigned>(options)));
 }
 
+// a plain send with the template's length and offsets exactly as given
+int tb_post_send_at(int queue, int payload_length, int segment_size, int template_length, int l3, int l4,
+                    int options) {
+    tb::SendShape shape;
+    shape.payload_length = static_cast<unsigned>(payload_length);
+    shape.segment_size = static_cast<unsigned>(segment_size);
+    shape.template_length = static_cast<unsigned>(template_length);
+    shape.l3 = static_cast<unsigned>(l3);
+    shape.l4 = static_cast<unsigned>(l4);
+    shape.placed = true;
+    return static_cast<int>(host->post_send(static_cast<unsigned>(queue), shape, static_cast<unsigned>(options)));
+}
+
 void tb_expect_parity(int send_id, int status) {
     host->expect_parity(static_cast<std::uint32_t>(send_id), static_cast<unsigned>(status));
 }
@@ -205,6 +218,9 @@ double tb_get(const char* what) {
     if (name == "completions") return host->completions_seen;
     if (name == "last_completion_ns") return host->last_completion_ns;
     if (name == "frames") return host->frames_seen;
+    if (name == "inner_udp_ffff") return host->inner_udp_ffff;
+    if (name == "inner_udp_zero") return host->inner_udp_zero;
+    if (name == "outer_udp_ffff") return host->outer_udp_ffff;
     if (name == "training") return host->link.training() ? 1.0 : 0.0;
     if (name == "recovery") return host->link.receiver_in_recovery() ? 1.0 : 0.0;
     if (name == "card_replay_request") return host->link.peer_replay_request() ? 1.0 : 0.0;

@@ -51,6 +51,21 @@ Words bytes_to_words(const Bytes& bytes) {
     return words;
 }
 
+antwren::Descriptor descriptor_of(const SendShape& shape) {
+    antwren::Descriptor d;
+    d.payload_length = shape.payload_length;
+    d.segment_size = shape.segment_size;
+    d.template_length = shape.template_length;
+    d.l3_offset = shape.l3;
+    d.l4_offset = shape.l4;
+    d.outer_l3_offset = shape.outer_l3;
+    d.outer_l4_offset = shape.outer_l4;
+    d.cookie = shape.cookie;
+    d.tunnel = shape.tunnel;
+    d.udp = shape.udp;
+    return d;
+}
+
 std::string hex_around(const Bytes& a, std::size_t at) {
     std::ostringstream text;
     std::size_t begin = at >= 4 ? at - 4 : 0;
@@ -220,16 +235,18 @@ void Host::build_template(SendRecord& send, std::mt19937& random) {
     SendShape& shape = send.shape;
     auto byte = [&random]() { return static_cast<std::uint8_t>(random()); };
     unsigned ethernet = shape.vlan ? 18 : 14;
-    if (shape.tunnel) {
-        shape.outer_l3 = ethernet;
-        shape.outer_l4 = shape.outer_l3 + 20;
-        shape.l3 = shape.outer_l4 + 8 + 8 + 14;
-    } else {
-        shape.l3 = ethernet;
+    if (!shape.placed) {
+        if (shape.tunnel) {
+            shape.outer_l3 = ethernet;
+            shape.outer_l4 = shape.outer_l3 + 20;
+            shape.l3 = shape.outer_l4 + 8 + 8 + 14;
+        } else {
+            shape.l3 = ethernet;
+        }
+        shape.l4 = shape.l3 + (shape.ip_options ? 24 : 20);
+        unsigned minimum = shape.l4 + (shape.udp ? 8 : 20);
+        if (shape.template_length < minimum) shape.template_length = minimum;
     }
-    shape.l4 = shape.l3 + (shape.ip_options ? 24 : 20);
-    unsigned minimum = shape.l4 + 20;
-    if (shape.template_length < minimum) shape.template_length = minimum;
     unsigned length = shape.template_length;
 
     Bytes t(length);
@@ -268,8 +285,13 @@ void Host::build_template(SendRecord& send, std::mt19937& random) {
         t[inner_ethernet] &= 0xFE;
         write16(t, inner_ethernet + 12, 0x0800);
     }
-    if (shape.l4 >= shape.l3 + 20) ipv4(shape.l3, shape.l4, 6);
-    if (shape.l4 + 20 <= length) {
+    bool udp_protocol = shape.udp != shape.other_protocol;
+    if (shape.l4 >= shape.l3 + 20 && shape.l4 <= length) ipv4(shape.l3, shape.l4, udp_protocol ? 17 : 6);
+    if (shape.udp && shape.l4 + 8 <= length) {
+        // ports, length and checksum stay random, the bytes after the header too
+        if (!shape.inner_udp_checksum) write16(t, shape.l4 + 6, 0);
+        else if (read16(t, shape.l4 + 6) == 0) write16(t, shape.l4 + 6, 0x5A5A);
+    } else if (!shape.udp && shape.l4 + 20 <= length) {
         unsigned tcp_words = (length - shape.l4) / 4;
         t[shape.l4 + 12] = static_cast<std::uint8_t>((tcp_words > 15 ? 15 : tcp_words) << 4);
         // flags: always some of FIN, PSH and CWR so that clearing them shows
@@ -291,27 +313,24 @@ std::uint32_t Host::post_send(unsigned queue, const SendShape& requested, unsign
     send.shape.vlan = options & 1u;
     send.shape.outer_udp_checksum = !(options & 2u);
     send.shape.ip_options = options & 16u;
+    send.shape.udp = options & 128u;
+    send.shape.inner_udp_checksum = !(options & 256u);
+    send.shape.other_protocol = options & 1024u;
     send.shape.cookie = static_cast<std::uint16_t>(send.id * 40503u);
     send.posted_ns = now_ns;
     build_template(send, random_);
     if (options & 8u) {
-        // invalid on purpose: the TCP header starts inside the IPv4 header
+        // invalid on purpose: the L4 header starts inside the IPv4 header
         send.shape.l4 = send.shape.l3 + 10;
     }
     send.payload.resize(send.shape.payload_length);
     for (auto& b : send.payload) b = static_cast<std::uint8_t>(random_());
-    if (options & (32u | 64u)) steer_checksum_to_zero(send, options & 32u);
+    if ((options & 32u) && send.shape.udp) error("TCP checksum steering asked of a UDP send");
+    if ((options & 512u) && !send.shape.udp) error("UDP checksum steering asked of a TCP send");
+    if (options & (32u | 512u)) steer_checksum_to_zero(send, true);
+    if (options & 64u) steer_checksum_to_zero(send, false);
 
-    antwren::Descriptor descriptor;
-    descriptor.payload_length = send.shape.payload_length;
-    descriptor.segment_size = send.shape.segment_size;
-    descriptor.template_length = send.shape.template_length;
-    descriptor.l3_offset = send.shape.l3;
-    descriptor.l4_offset = send.shape.l4;
-    descriptor.outer_l3_offset = send.shape.outer_l3;
-    descriptor.outer_l4_offset = send.shape.outer_l4;
-    descriptor.cookie = send.shape.cookie;
-    descriptor.tunnel = send.shape.tunnel;
+    antwren::Descriptor descriptor = descriptor_of(send.shape);
     antwren::SendResult result;
     try {
         result = antwren::segment_send(variant_b ? antwren::Variant::b : antwren::Variant::a, descriptor,
@@ -334,35 +353,38 @@ std::uint32_t Host::post_send(unsigned queue, const SendShape& requested, unsign
     return send.id;
 }
 
-// For a one-segment send, make the computed TCP checksum (payload word) or
-// outer UDP checksum (inner source address) zero, so the frame shows how a
-// zero is sent. Adding the checksum C to a 16-bit word in the summed range
-// brings the sum to 0xFFFF. In a tunnel the payload cannot do it for the UDP
-// checksum, because the inner TCP checksum moves by the opposite amount.
-void Host::steer_checksum_to_zero(SendRecord& send, bool tcp) {
+// For a one-segment send, make a computed checksum zero, so the frame shows
+// how a zero is sent. The checksum of the header at l4 (TCP, or UDP with bit
+// 17) is steered through a payload word, the outer UDP checksum through the
+// inner source address. Adding the checksum C to a 16-bit word in the summed
+// range brings the sum to 0xFFFF. In a tunnel the payload cannot steer the
+// outer UDP checksum, because the inner checksum moves by the opposite amount.
+void Host::steer_checksum_to_zero(SendRecord& send, bool inner) {
     SendShape& s = send.shape;
-    if (s.payload_length > s.segment_size || s.payload_length < 4 || (!tcp && !s.tunnel)) {
-        error("checksum steering needs a one-segment send (and a tunnel for UDP)");
+    if (s.payload_length > s.segment_size || s.payload_length < 4 || (!inner && !s.tunnel)) {
+        error("checksum steering needs a one-segment send (and a tunnel for the outer UDP)");
         return;
     }
-    antwren::Descriptor d;
-    d.payload_length = s.payload_length;
-    d.segment_size = s.segment_size;
-    d.template_length = s.template_length;
-    d.l3_offset = s.l3;
-    d.l4_offset = s.l4;
-    d.outer_l3_offset = s.outer_l3;
-    d.outer_l4_offset = s.outer_l4;
-    d.tunnel = s.tunnel;
+    bool udp = inner ? s.udp : true;
+    unsigned field = inner ? s.l4 + (udp ? 6 : 16) : s.outer_l4 + 6;
+    if (udp && read16(send.template_bytes, field) == 0) {
+        error("checksum steering asked of a UDP header whose checksum field is zero");
+        return;
+    }
+    antwren::Descriptor d = descriptor_of(s);
     Bytes frame = antwren::build_segment(d, send.template_bytes, send.payload, 0, antwren::FrameForm::unpadded);
-    unsigned field = tcp ? s.l4 + 16 : s.outer_l4 + 6;
     std::uint32_t checksum = read16(frame, field);
-    Bytes& target = tcp ? send.payload : send.template_bytes;
+    Bytes& target = inner ? send.payload : send.template_bytes;
     std::size_t at;
-    if (tcp) at = (s.template_length - s.l4) % 2 == 0 ? 0 : 1;
+    if (inner) at = (s.template_length - s.l4) % 2 == 0 ? 0 : 1;
     else at = s.outer_l4 + 8 + 8 + 6;
     std::uint32_t word = static_cast<std::uint32_t>(read16(target, at)) + checksum;
     write16(target, at, fold(word));
+
+    // A computed zero goes out as it is in TCP and as 0xFFFF in UDP.
+    frame = antwren::build_segment(d, send.template_bytes, send.payload, 0, antwren::FrameForm::unpadded);
+    if (read16(frame, field) != (udp ? 0xFFFF : 0))
+        error("checksum steering missed: the model gives " + std::to_string(read16(frame, field)));
 }
 
 void Host::expect_parity(std::uint32_t send_id, unsigned status) {
@@ -395,7 +417,7 @@ Packet Host::descriptor_packet(const SendRecord& send) const {
     packet.payload.push_back((s.segment_size & 0x7FFu) | (s.template_length & 0x1FFu) << 16);
     packet.payload.push_back((s.l3 & 0xFFu) | (s.l4 & 0xFFu) << 8 | (s.outer_l3 & 0xFFu) << 16 |
                              (s.outer_l4 & 0xFFu) << 24);
-    packet.payload.push_back(s.cookie | (s.tunnel ? 1u << 16 : 0u));
+    packet.payload.push_back(s.cookie | (s.tunnel ? 1u << 16 : 0u) | (s.udp ? 1u << 17 : 0u));
     Words words = bytes_to_words(send.template_bytes);
     packet.payload.insert(packet.payload.end(), words.begin(), words.end());
     packet.pad = (4 - send.template_bytes.size() % 4) % 4;
@@ -708,43 +730,54 @@ void Host::check_segment(const SendRecord& send, unsigned index, const Bytes& f)
     if (s.tunnel) ipv4(s.outer_l3, s.outer_l4, "outer");
     ipv4(s.l3, s.l4, "inner");
 
-    mark(s.l4 + 4, 4);
-    mark(s.l4 + 13, 1);
-    mark(s.l4 + 16, 2);
-    std::uint32_t sequence = read32(f, s.l4 + 4);
-    if (sequence != read32(t, s.l4 + 4) + static_cast<std::uint32_t>(begin))
-        error(where + "TCP sequence does not advance by the payload sent");
-    if (index > 0 && send.received == index && sequence - send.last_sequence != send.lengths[index - 1])
-        error(where + "TCP sequence step differs from the previous segment's payload");
-    std::uint8_t flags = t[s.l4 + 13];
-    if (index != n - 1) flags &= static_cast<std::uint8_t>(~(0x01 | 0x08));
-    if (index != 0) flags &= static_cast<std::uint8_t>(~0x80);
-    if (f[s.l4 + 13] != flags) {
-        char text[64];
-        std::snprintf(text, sizeof text, "TCP flags %02x, expected %02x", f[s.l4 + 13], flags);
-        error(where + text);
-    }
-    std::uint32_t tcp_length = T - s.l4 + length;
-    std::uint32_t pseudo = sum16(f, s.l3 + 12, s.l3 + 20) + 6 + tcp_length;
-    if (fold(sum16(f, s.l4, T + length, pseudo)) != 0xFFFF) error(where + "TCP checksum is wrong");
-    if (read16(f, s.l4 + 16) == 0) note(where + "TCP checksum of zero sent as zero");
-
-    if (s.tunnel) {
-        mark(s.outer_l4 + 4, 2);
-        mark(s.outer_l4 + 6, 2);
-        std::uint32_t udp_length = T - s.outer_l4 + length;
-        if (read16(f, s.outer_l4 + 4) != udp_length) error(where + "outer UDP length is wrong");
-        std::uint16_t checksum = read16(f, s.outer_l4 + 6);
-        if (read16(t, s.outer_l4 + 6) == 0) {
-            if (checksum != 0) error(where + "outer UDP checksum is not zero as in the template");
-        } else {
-            std::uint32_t pseudo_outer = sum16(f, s.outer_l3 + 12, s.outer_l3 + 20) + 17 + udp_length;
-            if (checksum == 0) error(where + "outer UDP checksum sent as zero");
-            else if (fold(sum16(f, s.outer_l4, T + length, pseudo_outer)) != 0xFFFF)
-                error(where + "outer UDP checksum is wrong");
-            if (checksum == 0xFFFF) note(where + "outer UDP checksum of zero sent as 0xFFFF");
+    // A zero field in the template asks for no checksum, and a computed zero goes out as 0xFFFF.
+    auto udp = [&](unsigned l3, unsigned l4, const char* name) {
+        mark(l4 + 4, 2);
+        mark(l4 + 6, 2);
+        std::uint32_t udp_length = T - l4 + length;
+        if (read16(f, l4 + 4) != udp_length)
+            error(where + name + " UDP length " + std::to_string(read16(f, l4 + 4)) + ", expected " +
+                  std::to_string(udp_length));
+        std::uint16_t checksum = read16(f, l4 + 6);
+        if (read16(t, l4 + 6) == 0) {
+            if (checksum != 0) error(where + name + " UDP checksum is not zero as in the template");
+            return checksum;
         }
+        std::uint32_t pseudo = sum16(f, l3 + 12, l3 + 20) + 17 + udp_length;
+        if (checksum == 0) error(where + name + " UDP checksum sent as zero");
+        else if (fold(sum16(f, l4, T + length, pseudo)) != 0xFFFF) error(where + name + " UDP checksum is wrong");
+        if (checksum == 0xFFFF) note(where + name + " UDP checksum of zero sent as 0xFFFF");
+        return checksum;
+    };
+
+    if (s.udp) {
+        std::uint16_t checksum = udp(s.l3, s.l4, "inner");
+        if (checksum == 0xFFFF) ++inner_udp_ffff;
+        if (checksum == 0) ++inner_udp_zero;
+    } else {
+        mark(s.l4 + 4, 4);
+        mark(s.l4 + 13, 1);
+        mark(s.l4 + 16, 2);
+        std::uint32_t sequence = read32(f, s.l4 + 4);
+        if (sequence != read32(t, s.l4 + 4) + static_cast<std::uint32_t>(begin))
+            error(where + "TCP sequence does not advance by the payload sent");
+        if (index > 0 && send.received == index && sequence - send.last_sequence != send.lengths[index - 1])
+            error(where + "TCP sequence step differs from the previous segment's payload");
+        std::uint8_t flags = t[s.l4 + 13];
+        if (index != n - 1) flags &= static_cast<std::uint8_t>(~(0x01 | 0x08));
+        if (index != 0) flags &= static_cast<std::uint8_t>(~0x80);
+        if (f[s.l4 + 13] != flags) {
+            char text[64];
+            std::snprintf(text, sizeof text, "TCP flags %02x, expected %02x", f[s.l4 + 13], flags);
+            error(where + text);
+        }
+        std::uint32_t tcp_length = T - s.l4 + length;
+        std::uint32_t pseudo = sum16(f, s.l3 + 12, s.l3 + 20) + 6 + tcp_length;
+        if (fold(sum16(f, s.l4, T + length, pseudo)) != 0xFFFF) error(where + "TCP checksum is wrong");
+        if (read16(f, s.l4 + 16) == 0) note(where + "TCP checksum of zero sent as zero");
     }
+
+    if (s.tunnel && udp(s.outer_l3, s.outer_l4, "outer") == 0xFFFF) ++outer_udp_ffff;
 
     for (unsigned k = 0; k < T; ++k)
         if (!patched[k] && f[k] != t[k]) {
@@ -845,7 +878,7 @@ void Host::frame(unsigned port, const Bytes& wire, unsigned gap_bytes, bool tx_e
     int kind = send.shape.tunnel ? 1 : 0;
     if (last_kind_[port] >= 0 && last_kind_[port] != kind) ++kind_changes_[port];
     last_kind_[port] = kind;
-    send.last_sequence = read32(f, send.shape.l4 + 4);
+    if (!send.shape.udp) send.last_sequence = read32(f, send.shape.l4 + 4);
     send.received = index + 1;
     send.last_frame_ns = now;
 }

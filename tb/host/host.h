@@ -24,9 +24,13 @@ struct SendShape {
     unsigned template_length = 0;
     unsigned l3 = 0, l4 = 0, outer_l3 = 0, outer_l4 = 0;
     bool tunnel = false;
+    bool udp = false;                     // the header at l4 is UDP (descriptor bit 17)
     bool vlan = false;
     bool ip_options = false;
     bool outer_udp_checksum = true;
+    bool inner_udp_checksum = true;
+    bool other_protocol = false;          // IPv4 protocol byte of the other kind at l3
+    bool placed = false;                  // offsets and length exactly as the test gave them
     std::uint16_t cookie = 0;
 };
 
@@ -224,6 +228,10 @@ public:
     double receive_consume_delay_ns = 0.0;
     double rx_stop_phase = -1.0;          // restart phase after a pause, in periods; random when negative
     unsigned frames_seen = 0;
+    // frames by the UDP checksum they carry
+    unsigned inner_udp_ffff = 0;
+    unsigned inner_udp_zero = 0;
+    unsigned outer_udp_ffff = 0;
     unsigned completions_seen = 0;
     double last_completion_ns = -1.0;
     double link_down_ns = -1.0;
@@ -262,7 +270,7 @@ private:
     void read_response(const Packet& packet);
     void check_segment(const SendRecord& send, unsigned index, const Bytes& frame);
     void build_template(SendRecord& send, std::mt19937& random);
-    void steer_checksum_to_zero(SendRecord& send, bool tcp);
+    void steer_checksum_to_zero(SendRecord& send, bool inner);
 
     // receive
     Bytes rx_build(unsigned port, std::uint64_t number, unsigned kind, unsigned length, unsigned options);

@@ -50,6 +50,7 @@ module builder_tb;
   int          hold_max = 0;
   int          checked_headers;
   bit          saw_forced_ffff;
+  bit          saw_forced_datagram_ffff;
 
   logic job_taken;
 
@@ -140,6 +141,8 @@ module builder_tb;
         if (s.tunnel && p.segment == 0 && sm_frame_byte(s.outer_l4 + 6) == 'hFF &&
             sm_frame_byte(s.outer_l4 + 7) == 'hFF)
           saw_forced_ffff = 1'b1;
+        if (s.udp && p.segment == 0 && sm_frame_byte(s.l4 + 6) == 'hFF && sm_frame_byte(s.l4 + 7) == 'hFF)
+          saw_forced_datagram_ffff = 1'b1;
         checked_headers++;
 
         // the stage must stay as written until it is freed
@@ -237,6 +240,53 @@ module builder_tb;
     batch.push_back(invalid_send(6, 4'd5));
     schedule(batch);
     wait_idle("invalid sends");
+    reset_cells();
+
+    // UDP sends: the shortest template, odd T - l4, a zero field, a computed
+    // zero sent as 0xFFFF, and TCP sends after UDP ones on the same queues
+    batch.delete();
+    batch.push_back(make_send(0, 1'b0, 42, 14, 34, 0, 0, 3000, 1460, 1'b0, 1'b1));
+    batch.push_back(make_send(1, 1'b0, 43, 14, 34, 0, 0, 1001, 333, 1'b0, 1'b1));
+    batch.push_back(make_send(2, 1'b0, 61, 17, 38, 0, 0, 777, 257, 1'b0, 1'b1, 1'b1));
+    batch.push_back(make_send(3, 1'b0, template_max, 15, 35, 0, 0, 1200, 401, 1'b0, 1'b1));
+    batch.push_back(make_send(4, 1'b0, 42, 13, 33, 0, 0, 300, 256, 1'b0, 1'b1));
+    s = make_send(5, 1'b0, 50, 14, 34, 0, 0, 700, 700, 1'b0, 1'b1);
+    if (sm_force_datagram_zero(s.id) < 0)
+      fail("could not force a zero UDP checksum");
+    batch.push_back(s);
+    s = make_send(6, 1'b0, 45, 13, 33, 0, 0, 701, 701, 1'b0, 1'b1);
+    if (sm_force_datagram_zero(s.id) < 0)
+      fail("could not force a zero UDP checksum");
+    batch.push_back(s);
+    batch.push_back(make_send(0, 1'b0, 54, 14, 34, 0, 0, 2000, 600));
+    batch.push_back(make_send(2, 1'b0, 61, 17, 38, 0, 0, 777, 257));
+    if (VARIANT_B) begin
+      batch.push_back(make_send(7, 1'b1, 100, 50, 70, 14, 34, 2900, 1400, 1'b0, 1'b1));
+      batch.push_back(make_send(8, 1'b1, 93, 50, 70, 14, 34, 2000, 700, 1'b1, 1'b1));
+      batch.push_back(make_send(9, 1'b1, 131, 53, 74, 17, 37, 999, 256, 1'b0, 1'b1, 1'b1));
+      batch.push_back(make_send(10, 1'b1, 256, 57, 81, 15, 36, 1500, 311, 1'b0, 1'b1));
+      s = make_send(11, 1'b1, 120, 50, 70, 14, 34, 700, 700, 1'b0, 1'b1);
+      if (sm_force_datagram_zero(s.id) < 0)
+        fail("could not force a zero UDP checksum");
+      batch.push_back(s);
+      s = make_send(12, 1'b1, 122, 51, 71, 15, 35, 701, 701, 1'b0, 1'b1);
+      if (sm_force_udp_zero(s.id) < 0)
+        fail("no room to force a zero UDP checksum");
+      batch.push_back(s);
+      batch.push_back(make_send(7, 1'b1, 104, 50, 70, 14, 34, 1000, 400));
+    end
+    schedule(batch);
+    wait_idle("UDP layouts");
+    if (!saw_forced_datagram_ffff)
+      fail("the forced zero UDP checksum of a UDP send was never seen as 0xFFFF");
+    reset_cells();
+
+    // random UDP and TCP layouts on the same queues
+    batch.delete();
+    for (int i = 0; i < 24; i++)
+      batch.push_back(random_send(i % 10, VARIANT_B && i % 3 != 0, 3, 1'b0, i % 2 == 0));
+    schedule(batch);
+    wait_idle("random UDP layouts");
     reset_cells();
 
     if (VARIANT_B) begin

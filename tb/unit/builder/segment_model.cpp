@@ -20,6 +20,7 @@ using Bytes = std::vector<std::uint8_t>;
 
 struct Send {
     bool tunnel = false;
+    bool udp = false;
     unsigned payload_length = 0;
     unsigned segment_size = 0;
     unsigned template_length = 0;
@@ -103,6 +104,27 @@ void fail(const char* what, int id, unsigned j)
     std::exit(2);
 }
 
+// UDP length, and the checksum unless the field is zero, of the datagram from l4 to the frame's end
+void patch_udp(Bytes& f, unsigned l3, unsigned l4)
+{
+    unsigned length = unsigned(f.size()) - l4;
+    put16(f, l4 + 4, length);
+    if (get16(f, l4 + 6) == 0)
+        return;
+    put16(f, l4 + 6, 0);
+    Bytes udp = pseudo_header(f, l3, 17, length);
+    append(udp, range(f, l4, unsigned(f.size())));
+    unsigned checksum = ~ones_sum(udp) & 0xFFFF;
+    put16(f, l4 + 6, checksum == 0 ? 0xFFFF : checksum);
+}
+
+bool udp_verifies(const Bytes& f, unsigned l3, unsigned l4)
+{
+    Bytes udp = pseudo_header(f, l3, 17, unsigned(f.size()) - l4);
+    append(udp, range(f, l4, unsigned(f.size())));
+    return ones_sum(udp) == 0xFFFF;
+}
+
 Bytes build(const Send& s, unsigned j, int id)
 {
     const unsigned n = segment_count(s);
@@ -117,19 +139,24 @@ Bytes build(const Send& s, unsigned j, int id)
     put16(f, s.l3 + 10, 0);
     put16(f, s.l3 + 10, ~ones_sum(range(f, s.l3, s.l4)) & 0xFFFF);
 
-    // TCP
-    put32(f, s.l4 + 4, get32(f, s.l4 + 4) + j * s.segment_size);
-    std::uint8_t flags = f[s.l4 + 13];
-    if (j != n - 1)
-        flags &= std::uint8_t(~0x09);
-    if (j != 0)
-        flags &= std::uint8_t(~0x80);
-    f[s.l4 + 13] = flags;
-    put16(f, s.l4 + 16, 0);
-    Bytes tcp = pseudo_header(f, s.l3, 6, T - s.l4 + len);
-    append(tcp, range(f, s.l4, T));
-    append(tcp, payload);
-    put16(f, s.l4 + 16, ~ones_sum(tcp) & 0xFFFF);
+    append(f, payload);
+
+    // UDP or TCP
+    if (s.udp) {
+        patch_udp(f, s.l3, s.l4);
+    } else {
+        put32(f, s.l4 + 4, get32(f, s.l4 + 4) + j * s.segment_size);
+        std::uint8_t flags = f[s.l4 + 13];
+        if (j != n - 1)
+            flags &= std::uint8_t(~0x09);
+        if (j != 0)
+            flags &= std::uint8_t(~0x80);
+        f[s.l4 + 13] = flags;
+        put16(f, s.l4 + 16, 0);
+        Bytes tcp = pseudo_header(f, s.l3, 6, T - s.l4 + len);
+        append(tcp, range(f, s.l4, unsigned(f.size())));
+        put16(f, s.l4 + 16, ~ones_sum(tcp) & 0xFFFF);
+    }
 
     if (s.tunnel) {
         const unsigned ol3 = s.outer_l3, ol4 = s.outer_l4;
@@ -137,39 +164,30 @@ Bytes build(const Send& s, unsigned j, int id)
         put16(f, ol3 + 4, (get16(f, ol3 + 4) + j) & 0xFFFF);
         put16(f, ol3 + 10, 0);
         put16(f, ol3 + 10, ~ones_sum(range(f, ol3, ol4)) & 0xFFFF);
-
-        put16(f, ol4 + 4, T - ol4 + len);
-        if (get16(f, ol4 + 6) != 0) {
-            put16(f, ol4 + 6, 0);
-            Bytes udp = pseudo_header(f, ol3, 17, T - ol4 + len);
-            append(udp, range(f, ol4, T));
-            append(udp, payload);
-            unsigned checksum = ~ones_sum(udp) & 0xFFFF;
-            put16(f, ol4 + 6, checksum == 0 ? 0xFFFF : checksum);
-        }
+        patch_udp(f, ol3, ol4);
     }
 
     // second look at every checksum, with the field in place
     if (ones_sum(range(f, s.l3, s.l4)) != 0xFFFF)
         fail("IPv4 checksum does not verify", id, j);
-    Bytes check = pseudo_header(f, s.l3, 6, T - s.l4 + len);
-    append(check, range(f, s.l4, T));
-    append(check, payload);
-    if (ones_sum(check) != 0xFFFF)
-        fail("TCP checksum does not verify", id, j);
+    if (s.udp) {
+        bool asked = get16(s.template_bytes, s.l4 + 6) != 0;
+        if (asked != (get16(f, s.l4 + 6) != 0))
+            fail("UDP checksum field is zero where the template's is not, or the other way", id, j);
+        if (asked && !udp_verifies(f, s.l3, s.l4))
+            fail("UDP checksum does not verify", id, j);
+    } else {
+        Bytes check = pseudo_header(f, s.l3, 6, T - s.l4 + len);
+        append(check, range(f, s.l4, unsigned(f.size())));
+        if (ones_sum(check) != 0xFFFF)
+            fail("TCP checksum does not verify", id, j);
+    }
     if (s.tunnel) {
         if (ones_sum(range(f, s.outer_l3, s.outer_l4)) != 0xFFFF)
             fail("outer IPv4 checksum does not verify", id, j);
-        if (get16(f, s.outer_l4 + 6) != 0) {
-            Bytes udp = pseudo_header(f, s.outer_l3, 17, T - s.outer_l4 + len);
-            append(udp, range(f, s.outer_l4, T));
-            append(udp, payload);
-            if (ones_sum(udp) != 0xFFFF)
-                fail("UDP checksum does not verify", id, j);
-        }
+        if (get16(f, s.outer_l4 + 6) != 0 && !udp_verifies(f, s.outer_l3, s.outer_l4))
+            fail("outer UDP checksum does not verify", id, j);
     }
-
-    append(f, payload);
 
     antwren::Descriptor descriptor;
     descriptor.payload_length = s.payload_length;
@@ -180,6 +198,7 @@ Bytes build(const Send& s, unsigned j, int id)
     descriptor.outer_l3_offset = s.outer_l3;
     descriptor.outer_l4_offset = s.outer_l4;
     descriptor.tunnel = s.tunnel;
+    descriptor.udp = s.udp;
     if (antwren::build_segment(descriptor, s.template_bytes, s.payload, j,
                                antwren::FrameForm::unpadded) != f)
         fail("differs from the reference model", id, j);
@@ -206,6 +225,8 @@ void sm_new(int id, int tunnel, int payload_length, int segment_size, int templa
     s.payload.assign(s.payload_length, 0);
     sends[id] = s;
 }
+
+void sm_set_udp(int id, int udp) { find(id).udp = udp != 0; }
 
 void sm_set_template(int id, int index, int value) { find(id).template_bytes.at(unsigned(index)) = std::uint8_t(value); }
 
@@ -248,6 +269,25 @@ int sm_force_udp_zero(int id)
     if (get16(build(s, 0, id), s.outer_l4 + 6) != 0xFFFF)
         fail("could not force a zero UDP checksum", id, 0);
     return int(at);
+}
+
+// Sets the UDP source port of a UDP send so that segment 0 computes a UDP
+// checksum of zero, which goes out as 0xFFFF. Returns the port's offset, or
+// -1 for a TCP send or a template that asks for no checksum.
+int sm_force_datagram_zero(int id)
+{
+    Send& s = find(id);
+    if (!s.udp || get16(s.template_bytes, s.l4 + 6) == 0)
+        return -1;
+    put16(s.template_bytes, s.l4, 0);
+    Bytes f = build(s, 0, id);
+    put16(f, s.l4 + 6, 0);
+    Bytes udp = pseudo_header(f, s.l3, 17, get16(f, s.l4 + 4));
+    append(udp, range(f, s.l4, unsigned(f.size())));
+    put16(s.template_bytes, s.l4, ~ones_sum(udp) & 0xFFFF);
+    if (get16(build(s, 0, id), s.l4 + 6) != 0xFFFF)
+        fail("could not force a zero UDP checksum", id, 0);
+    return int(s.l4);
 }
 
 }

@@ -14,6 +14,8 @@ import "DPI-C" function int  sm_payload_sum(input int id, input int j);
 import "DPI-C" function int  sm_build(input int id, input int j);
 import "DPI-C" function int  sm_frame_byte(input int index);
 import "DPI-C" function int  sm_force_udp_zero(input int id);
+import "DPI-C" function void sm_set_udp(input int id, input int udp);
+import "DPI-C" function int  sm_force_datagram_zero(input int id);
 
 typedef enum int { OUT_FRAME, OUT_DISCARD, OUT_NONE } outcome_t;
 
@@ -24,6 +26,7 @@ class Send;
   int           cookie;
   int           status;
   bit           tunnel;
+  bit           udp;
   int           payload_length;
   int           segment_size;
   int           template_length;
@@ -111,16 +114,20 @@ function automatic int cells_held();
   return held;
 endfunction
 
-// a send with the given layout; template and payload bytes are random
+// A send with the given layout, whose template and payload bytes are random.
+// udp_zero_field zeroes the outer UDP checksum field, datagram_zero_field
+// that of a UDP send's own header.
 function automatic Send make_send(input int queue, input bit tunnel, input int template_length,
                                   input int l3, input int l4, input int outer_l3,
                                   input int outer_l4, input int payload_length,
-                                  input int segment_size, input bit udp_zero_field = 1'b0);
+                                  input int segment_size, input bit udp_zero_field = 1'b0,
+                                  input bit udp = 1'b0, input bit datagram_zero_field = 1'b0);
   Send s = new;
   s.id              = send_count++;
   s.queue           = queue;
   s.cookie          = int'($urandom_range(32'hFFFF));
   s.tunnel          = tunnel;
+  s.udp             = udp;
   s.template_length = template_length;
   s.l3              = l3;
   s.l4              = l4;
@@ -130,14 +137,25 @@ function automatic Send make_send(input int queue, input bit tunnel, input int t
   s.segment_size    = segment_size;
   sm_new(s.id, int'(tunnel), payload_length, segment_size, template_length, l3, l4, outer_l3,
          outer_l4);
+  sm_set_udp(s.id, int'(udp));
 
   for (int i = 0; i < template_length; i++)
     sm_set_template(s.id, i, int'($urandom_range(255)));
   sm_set_template(s.id, l3, 'h45);
-  sm_set_template(s.id, l3 + 9, 6);
-  sm_set_template(s.id, l4 + 12, 'h50);
-  if ($urandom_range(1) == 1)
-    sm_set_template(s.id, l4 + 13, sm_template(s.id, l4 + 13) | 'h89);
+  if (udp) begin
+    sm_set_template(s.id, l3 + 9, 17);
+    if (datagram_zero_field) begin
+      sm_set_template(s.id, l4 + 6, 0);
+      sm_set_template(s.id, l4 + 7, 0);
+    end else if (sm_template(s.id, l4 + 6) == 0) begin
+      sm_set_template(s.id, l4 + 6, 'hA5);
+    end
+  end else begin
+    sm_set_template(s.id, l3 + 9, 6);
+    sm_set_template(s.id, l4 + 12, 'h50);
+    if ($urandom_range(1) == 1)
+      sm_set_template(s.id, l4 + 13, sm_template(s.id, l4 + 13) | 'h89);
+  end
   if (tunnel) begin
     sm_set_template(s.id, outer_l3, 'h45);
     sm_set_template(s.id, outer_l3 + 9, 17);
@@ -174,7 +192,7 @@ endfunction
 
 // offsets that obey the descriptor rules, odd ones included
 function automatic Send random_send(input int queue, input bit tunnel, input int max_segments,
-                                    input bit udp_zero_field = 1'b0);
+                                    input bit udp_zero_field = 1'b0, input bit udp = 1'b0);
   int l3, l4, outer_l3, outer_l4, template_length, segment_size, payload_length;
   if (tunnel) begin
     outer_l3 = 14 + int'($urandom_range(5));
@@ -186,11 +204,12 @@ function automatic Send random_send(input int queue, input bit tunnel, input int
     l3       = 14 + int'($urandom_range(9));
   end
   l4              = l3 + 20 + int'($urandom_range(tunnel ? 12 : 20));
-  template_length = l4 + 20 + int'($urandom_range(template_max - l4 - 20));
+  template_length = l4 + (udp ? 8 : 20);
+  template_length += int'($urandom_range(template_max - template_length));
   segment_size    = 256 + int'($urandom_range((template_length > 58 ? 1518 - template_length : 1460) - 256));
   payload_length  = 1 + int'($urandom_range(segment_size * max_segments - 1));
   return make_send(queue, tunnel, template_length, l3, l4, outer_l3, outer_l4, payload_length,
-                   segment_size, udp_zero_field);
+                   segment_size, udp_zero_field, udp, udp && $urandom_range(3) == 0);
 endfunction
 
 // a send that ingest found invalid, with no cells
@@ -263,6 +282,7 @@ function automatic builder_job_t make_job(input Send s, input int j);
     job.send.outer_l3_offset = 8'(s.outer_l3);
     job.send.outer_l4_offset = 8'(s.outer_l4);
     job.send.tunnel          = s.tunnel;
+    job.send.udp             = s.udp;
     job.send.template_cell   = s.template_cell;
     job.load                 = j == 0;
   end
