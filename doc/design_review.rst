@@ -453,3 +453,18 @@ passed there again.
      - passed in ``make release`` at 0e5e750: every clock on the eight
        runs, least margin 6.2% (B seed 4, core_clk 99.6 MHz); unit tests in
        ``make ci``
+
+   * - B20
+     - In B the outer UDP checksum takes the inner TCP range as summing to
+       minus its pseudo-header, which holds only while the inner checksum
+       is in the frame. A UDP send inside a tunnel whose inner checksum
+       field is zero (no checksum) would have had a wrong outer checksum.
+     - serious
+     - One more program step subtracts the inner checksum that the
+       template's zero field leaves out (Header builder, UDP sends).
+     - tests ``udp_tunnel`` (inner checksum on and off, outer on and off)
+       and ``udp_mixed`` in B; builder unit test's tunneled UDP layouts;
+       reference model cases with the inner checksum off
+     - passed at 76b462e (short set and builder unit test, both
+       variants); with the step removed by hand, a builder testbench with
+       tunneled UDP sends failed in B
