@@ -1219,6 +1219,24 @@ Test                           Load
                                the last frames come from the 64 KB queues
 =============================  ==========================================================
 
+Both variants add two runs of UDP sends. In A the template is 42 bytes
+(Ethernet, IPv4 and UDP) with 1,460-byte segments, so a full frame is 1,506
+bytes with FCS. In B it is a tunneled UDP send with a 92-byte template and
+1,426-byte segments, 1,522 bytes with FCS, the longest frame.
+
+==============================  ==========================================================
+Test                            Load
+==============================  ==========================================================
+``rate_udp_receive_full``       ``rate_receive_full`` with eight 64 KB UDP sends a port
+``rate_udp_receive_small``      ``rate_receive_small`` with one-segment UDP sends
+==============================  ==========================================================
+
+Run alone (``--test``) on 8b2114d with the UDP runs added, both variants
+measured 1.000000 of line rate on every port with every gap at 12 bytes,
+and every received frame reached the host (0 dropped, latency at most
+10.30 us in the 64 KB runs and 1.92 us in the one-segment runs). The link
+carried 87.4% to 90.6% data and 7.4% to 9.5% control words from the host.
+
 Result of ``scripts/run_tb.sh --variant both --set rate --jobs 5``, which is
 ``make rates`` with five jobs, on 817639b with these tests added (seed 1).
 The twelve runs took 496 s of wall time on a machine shared with other work,

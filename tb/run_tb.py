@@ -82,6 +82,8 @@ TESTS = [
     ("rate_tunnel_receive_small", "rate", "B", "+phy_drift_ppm=100", 12000),
     ("rate_template_256", "rate", "B", "+phy_drift_ppm=100", 12000),
     ("rate_mixed", "rate", "B", "+phy_drift_ppm=100", 12000),
+    ("rate_udp_receive_full", "rate", "AB", "+phy_drift_ppm=100", 12000),
+    ("rate_udp_receive_small", "rate", "AB", "+phy_drift_ppm=100", 12000),
 ]
 
 # The behavioural card has no shared cell store that a host could run out of,

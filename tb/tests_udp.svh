@@ -245,10 +245,43 @@ task automatic test_udp_tunnel();
   end_checks();
 endtask
 
+// UDP sends at line rate beside receive at line rate. A sends 42-byte
+// templates with 1,460-byte segments, B tunneled UDP with a 92-byte
+// template (outer headers, tunnel header, inner Ethernet, IPv4 and UDP) and
+// 1,426-byte segments, the longest frame.
+task automatic test_rate_udp_receive_full();
+  int sends = 8;
+  int segment = VARIANT_B ? 1426 : 1460;
+  int template_length = VARIANT_B ? 92 : 42;
+  wait_link();
+  enable_ports();
+  rate_receive_start(370, 1514);
+  for (int i = 0; i < sends; i++)
+    for (int queue = 0; queue < 4; queue++)
+      void'(send(queue, 65536, segment, template_length, VARIANT_B, SEND_UDP));
+  rate_receive_finish("64 KB UDP sends with receive", sends * 4 - 8, sends * 1000.0);
+  end_checks();
+endtask
+
+// one-segment UDP sends on four queues a port, with 64-byte frames received
+task automatic test_rate_udp_receive_small();
+  int sends = 320;
+  int segment = VARIANT_B ? 1426 : 1460;
+  int template_length = VARIANT_B ? 92 : 42;
+  wait_link();
+  for (int queue = 0; queue < 16; queue++) config_queue(queue, queue % 4, 1);
+  rate_receive_start(5800, 60);
+  for (int i = 0; i < sends; i++)
+    for (int port = 0; port < 4; port++)
+      void'(send(port + 4 * (i % 4), segment, segment, template_length, VARIANT_B, SEND_UDP));
+  rate_receive_finish("one-segment UDP sends with 64-byte receive", sends * 4 - 64, sends * 20.0);
+  end_checks();
+endtask
+
 function automatic bit is_udp_test(string name);
   case (name)
     "udp_send", "udp_checksum_zero", "udp_checksum_ffff", "udp_odd_header", "udp_descriptor_invalid",
-    "udp_mixed", "udp_tunnel": return 1'b1;
+    "udp_mixed", "udp_tunnel", "rate_udp_receive_full", "rate_udp_receive_small": return 1'b1;
     default: return 1'b0;
   endcase
 endfunction
@@ -262,5 +295,7 @@ task automatic run_udp_test(string name);
     "udp_descriptor_invalid": test_udp_descriptor_invalid();
     "udp_mixed":              test_udp_mixed();
     "udp_tunnel":             test_udp_tunnel();
+    "rate_udp_receive_full":  test_rate_udp_receive_full();
+    "rate_udp_receive_small": test_rate_udp_receive_small();
   endcase
 endtask
