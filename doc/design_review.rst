@@ -466,5 +466,5 @@ passed there again.
        and ``udp_mixed`` in B; builder unit test's tunneled UDP layouts;
        reference model cases with the inner checksum off
      - passed at 76b462e (short set and builder unit test, both
-       variants); with the step removed by hand, a builder testbench with
+       variants) and in the full set of ``make release`` at ccdb502; with the step removed by hand, a builder testbench with
        tunneled UDP sends failed in B

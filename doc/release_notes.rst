@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Version 1.1 adds UDP segmentation to both variants and reads 0x00010001 in
+VERSION. It changes the header builders, ingest's descriptor checks and the
+scheduler's ring entry, and nothing in the shell.
+
+* A send with descriptor bit 17 set is cut into UDP datagrams. Each segment
+  gets its IPv4 total length, identification and checksum as a TCP segment
+  does, and its UDP length and checksum. A template whose UDP checksum is
+  zero gives segments without a checksum, and a computed zero goes out as
+  0xFFFF. In B a UDP send can ride inside the tunnel (Interface, Sends;
+  Specification, Segment rules).
+* A UDP template can be as short as 42 bytes. The segment size stays at 256
+  to 1,460 bytes.
+* The header builders grew by 2.6% (A) and 3.9% (B) against the tenth
+  allowed, with no new block RAM.
+
+``make release`` on a fresh clone of ccdb502 passed: the full top-level set
+(112 of 112), line coverage 96.8%, 16 rate runs at line rate on every port with nothing dropped (the four new ones with UDP sends), the netlist smoke and
+four-state runs, every clock on seeds 1 to 4 of both variants (least margin
+3.4%, B seed 3's ``link_tx_clk``), hold, crossings, the shell comparison
+and the I/O budgets (``runs/``, UDP segmentation). Its seed-1 images match
+release 1.0's shell in every I/O, edge clock and PLL setting, a comparison
+run by hand. Bitstreams of seed 1 (SHA-256):
+
+* A: ``2ba515aafe32279658c705d5c01420a55281497ffac5aca6e7cb0c9752111432``
+* B: ``f10600b3148456f8dc9f35659460c987b9595e511beab0dc168054aa5a5550b6``
+
 Release 1.0
 -----------
 

@@ -8,7 +8,8 @@ link with their checksum status and a receive queue chosen by a Toeplitz
 hash. Variant A segments plain TCP over IPv4. Variant B also segments TCP
 carried in a UDP tunnel. Both come from one SystemVerilog source and differ
 only in the header builders, selected by the top-level parameter
-`VARIANT_B`.
+`VARIANT_B`. Since release 1.0 both variants also segment UDP sends, tunneled
+or not in B (VERSION 0x00010001).
 
 ## Documents
 
@@ -24,7 +25,7 @@ only in the header builders, selected by the top-level parameter
 | [Hand-off](doc/handoff.rst) | for the board, PHY and host-driver designers: pins, clocks, timing requirements, bring-up and driver rules |
 | [Host link](doc/link.rst), [Registers](doc/registers.rst), [Ingest](doc/ingest.rst), [Cell store](doc/cell_store.rst), [Scheduler](doc/scheduler.rst), [Header builder](doc/header_builder.rst), [Gather](doc/gather.rst), [Receive path](doc/receive.rst) | unit notes |
 | [Reference model](doc/refmodel.rst), [Verification](doc/verification.rst) | the bit-exact model and the test plan |
-| [Release notes](doc/release_notes.rst) | what release 1.0 contains, its figures and known issues |
+| [Release notes](doc/release_notes.rst) | what release 1.0 and version 1.1 contain, their figures and known issues |
 | [runs/](runs/) | records of the runs that decided something |
 
 ## Building and testing
@@ -46,7 +47,7 @@ planted-fault run. `.ci/run` installs what it needs and calls it.
 | `make ci` | the CI set above, 21 minutes 22 seconds on 15 cores at 2e361ab (fresh clone, empty HOME) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
-| `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (39 to 46 minutes on 15 cores at 0e5e750) |
+| `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (39 to 46 minutes on 15 cores at 0e5e750, 59 minutes at ccdb502 beside a CI run) |
 
 `build/` holds every result and is never committed. A stage is redone when
 the content of its inputs changes (`scripts/cached.py`).
@@ -56,55 +57,71 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, and Debian's rumur.
 
 ## Status
 
-Release 1.0 is cut at **0e5e750**. `make release` on a fresh clone of
-0e5e750 with an empty build folder passed end to end in 46 minutes
-(`runs/2026-12-22-release-1.0.md`), and every figure below comes from that
+Release 1.0 was cut at 0e5e750 (tag v1.0), and its figures are in the
+release notes and `runs/2026-12-22-release-1.0.md`. Since then both
+variants segment UDP sends, and `make release` on a fresh clone of
+**ccdb502** with an empty build folder passed end to end
+(`runs/2026-12-22-udp-segmentation.md`). Every figure below comes from that
 run unless the row names another.
 
 | Item | State | Source |
 |---|---|---|
 | Interface, specification, review table, pin plan, floorplan, I/O budgets, hand-off, release notes | written | documents above |
 | Link and reference-count models | pass: 2,744,632 and 2,035,984 states | `make model`, `runs/2026-12-21-models.md` |
-| Reference model | 103 cases and property tests pass | `make release` at 0e5e750 |
-| Top-level testbench, full set | 99 of 99 pass (50 in A, 49 in B) | same |
-| Line coverage | 96.8% of RTL lines (4,117 of 4,252, 16 lines excluded), bar 90% | same |
-| Rates | 12 runs at 1.000000 of line rate on every port, nothing dropped: transmit with full-size and one-segment sends (A and B), receive at line rate beside full-size and one-segment transmit (A and B), and in B tunneled sends with full-size and with 64-byte receive, 256-byte templates, and a mix of plain and tunneled sends | same |
+| Reference model | 125 cases and property tests pass, UDP sends included | `make release` at ccdb502 |
+| Top-level testbench, full set | 112 of 112 pass (56 in A, 56 in B) | same |
+| Line coverage | 96.8% of RTL lines (4,143 of 4,279, 16 lines excluded), bar 90% | same |
+| Rates | 16 runs at 1.000000 of line rate on every port, nothing dropped: the 12 runs of release 1.0 (transmit and receive beside transmit in A and B, B's tunnel runs) and 64 KB and one-segment UDP sends beside receive at line rate in A and B (tunneled UDP in B) | same |
+| UDP segmentation | seven top-level tests (six in A), UDP phases of the builder unit test, two UDP rate runs a variant | same |
+| Header builders against the requirement of a tenth | A 8,156 to 8,372 LUTs (2.6%), B 10,921 to 11,352 (3.9%), no new EBR | `make units`, `runs/2026-12-22-udp-segmentation.md` |
 | Netlist smoke test | 4 of 4 on each variant's synthesized netlist | same |
 | Four-state run (Icarus, netlists of A and B) | no unknown output from reset release (46.5 us) to 80 us, both variants | same |
 | Every clock met, seeds 1 to 4 | **yes**, all eight runs | same |
-| core_clk 93.75 MHz | 103.0 to 106.2 MHz (A), 99.6 to 108.7 MHz (B) | same |
-| link_rx_clk and link_tx_clk 150 MHz | 165.2 to 183.8 and 166.1 to 183.1 MHz | same |
-| eth_tx_clk 125 MHz | 145.0 to 154.0 MHz | same |
-| Four RXC at 125 MHz | 155.3 to 191.0 MHz | same |
-| Least margin | 6.2% (B seed 4, core_clk); 12.4% on the committed seed 1 (A, core_clk) | same |
+| core_clk 93.75 MHz | 104.2 to 105.1 MHz (A), 106.8 to 108.4 MHz (B) | same |
+| link_rx_clk and link_tx_clk 150 MHz | 164.0 to 191.5 and 155.1 to 182.4 MHz | same |
+| eth_tx_clk 125 MHz | 137.7 to 154.7 MHz | same |
+| Four RXC at 125 MHz | 155.7 to 196.3 MHz | same |
+| Least margin | 3.4% (B seed 3, link_tx_clk 155.1 MHz); 9.3% on the committed seed 1 (B, link_rx_clk) | same |
 | Hold | bounded on all eight runs, worst margin 0.027 ns with database hold times and an assumed 0.30 ns skew | same |
 | Clock crossings | 175 per variant, and 83 reconvergent meetings, each listed with its rule | same |
 | Shell alike in A and B | 170 I/O, edge clock and PLL tile sections and 141 cells compared, no difference; every link and RGMII data pin's register in its IOLOGIC | same |
+| Shell unmoved since release 1.0 | each seed-1 image alike with release 1.0's image of its variant (the same check, run by hand) | `runs/2026-12-22-udp-segmentation.md` |
 | I/O timing budgets | 14 budgets, every margin positive | same |
-| Bitstreams, seed 1 | A 257f2130...07bd, B 5c365191...3d84 (SHA-256 in full in the release record); A rebuilt byte for byte on a second fresh clone | same |
-| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at 2e361ab, fresh clone, empty HOME (21 min 22 s) |
+| Bitstreams, seed 1 | A 2ba515aa...1432, B f10600b3...50b6 (SHA-256 in full in the run record) | same |
+| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at ccdb502, fresh clone, empty HOME (43 min 16 s beside a `make release`; 21 min 22 s alone at 2e361ab) |
 
-Resources at 0e5e750, seed 1 (LUT4 sites and EBRs): A 42,457 and 115, B
-45,257 and 119, against the requirements' estimates of 50,200 and 148 (A)
-and 55,000 and 152 (B). The per-unit table is in the release record.
+Resources at ccdb502, seed 1 (LUT4 sites and EBRs): A 42,699 and 115, B
+45,614 and 119, against the requirements' estimates of 50,200 and 148 (A)
+and 55,000 and 152 (B). The per-unit table is in the release 1.0 record,
+and the builders' growth in the UDP record.
 
 Every figure above is reproduced by `make release` on a fresh clone with an
 empty build folder.
 
 ## Known issues
 
-- **UDP segmentation** (the requirements' step after the first release) is
-  not in release 1.0.
+- **UDP limits**: a UDP datagram carries at most 1,460 bytes of payload,
+  because the segment size field is limited to 1,460 for both kinds of send
+  (a 1,500-byte IPv4 packet could carry 1,472). That the shell did not move
+  since release 1.0 was checked by hand on one seed per variant;
+  `make release` compares A with B of one commit only. The ingest unit test
+  sends no UDP descriptor (the top-level test `udp_descriptor_invalid`
+  checks those rules), and the random sends of the stall, drift and
+  many-sends tests are TCP only.
+- **Link transmit margin**: B seed 3 meets `link_tx_clk` with 3.4% margin
+  (155.1 MHz) on the link sender's count, eight logic cells with 4.61 ns of
+  routing. The link did not change with UDP segmentation, only its
+  placement.
 - **Link out of context**: `tb/unit/link/timing.sh` on 0d1c1b0 gives the
   link alone 194.9 to 200.6 MHz on `link_rx_clk` and 174.3 to 199.8 MHz on
   `link_tx_clk`, so the 200 MHz aimed at (a third over 150 MHz) is met on
   one figure of eight. The worst transmit path is the replay store's take
   decision into its skid buffer's enables, five LUT levels. On the full
   device both link clocks meet with 10% margin or more on every seed.
-- **Core margin**: B seed 4's core clock has 6.2% margin (99.6 MHz). Six of
-  the eight runs' worst core paths go through the register block's queue
-  configuration write into the `placed` flags' reset, nine logic cells with
-  about 7 ns of routing.
+- **Core margin**: the core clock has 11.1% margin or more on every run
+  at ccdb502 (6.2% on B seed 4 of release 1.0). Its worst paths are in the
+  cell store's allocator (16 logic cells, a carry chain among them), the
+  register block's queue configuration write and the receive drop count.
 - **Register block**: 5,106 LUTs and one block RAM with dispatch and the tx
   arbiter (A, 0e5e750), against the plan's 3,000 LUTs and 6 RAMs. The
   counters are in a block RAM, but their pending counts and scan are the
