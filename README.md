@@ -44,7 +44,7 @@ planted-fault run. `.ci/run` installs what it needs and calls it.
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above, 21 minutes 22 seconds on 15 cores at 2e361ab (fresh clone, empty HOME) |
+| `make ci` | the CI set above, 22 minutes 9 seconds on 15 cores at ded3a1e (fresh clone, empty HOME) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
 | `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (39 to 46 minutes on 15 cores at 0e5e750, 59 minutes at ccdb502 beside a CI run) |
@@ -88,7 +88,7 @@ run unless the row names another.
 | Shell unmoved since release 1.0 | each seed-1 image alike with release 1.0's image of its variant (the same check, run by hand) | `runs/2026-12-22-udp-segmentation.md` |
 | I/O timing budgets | 14 budgets, every margin positive | same |
 | Bitstreams, seed 1 | A 2ba515aa...1432, B f10600b3...50b6 (SHA-256 in full in the run record) | same |
-| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at ccdb502, fresh clone, empty HOME (43 min 16 s beside a `make release`; 21 min 22 s alone at 2e361ab) |
+| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at ded3a1e, fresh clone, empty HOME (22 min 9 s) |
 
 Resources at ccdb502, seed 1 (LUT4 sites and EBRs): A 42,699 and 115, B
 45,614 and 119, against the requirements' estimates of 50,200 and 148 (A)
