@@ -174,6 +174,9 @@ empty build folder.
   misses; the MDIO model sees a wire resolved by OR; the rate runs use one
   seed each.
 - **BUILD_ID** is taken from the commit and ignores uncommitted changes.
+- **CI time**: `make ci` takes 22 minutes on 15 cores, two over the 20
+  aimed at. Most of it is the two short sets (110 tests) and the
+  planted-fault run, which rebuilds the testbench for each fault.
 - **Event FIFO bound**: that a receive port's event FIFO never fills rests on
   the rate argument in Receive path, Events, and a simulation assertion.
 - **Gather state**: the gather's per-queue state is not reset. Nothing reads
