@@ -118,12 +118,12 @@ Type   Host to card     Card to host    Sequenced  Credit
 0x8    register write   read response   yes        one register slot (host to card)
 0x9    register read    completion      yes        one register slot (host to card)
 0xA    send descriptor  received frame  yes        a ring entry and one cell of the queue's port (descriptor), one host buffer (frame)
-0xB    send payload     --              yes        one cell of the queue's port
+0xB    send payload     transmit stamp  yes        one cell of the queue's port (payload), none (stamp)
 0xC    control          control         no         none
 =====  ===============  ==============  =========  ==============================
 
-Read responses and completions need no credit, because the host always
-accepts them.
+Read responses, completions and transmit stamps need no credit, because the
+host always accepts them.
 
 Framing recovery
 ----------------
@@ -263,10 +263,12 @@ Word   Bits        Field
 3      ``15:0``    cookie, returned in the completion
 3      ``16``      tunnel
 3      ``17``      UDP: the segmented header at the L4 offset is UDP, not TCP
+3      ``18``      plain frame: template and payload leave as one frame, unchanged
+3      ``19``      stamp: the send's first frame is time stamped
 =====  ==========  ===========================================================
 
-Unused bits are zero. A descriptor is invalid, and its send completes with
-status 3 and no frame, unless all of these hold:
+Unused bits are zero. A descriptor without bit 18 is invalid, and its send
+completes with status 3 and no frame, unless all of these hold:
 
 * the payload and segment sizes are within the ranges above;
 * the template is 54 bytes or longer (42 bytes or longer for a UDP send)
@@ -286,6 +288,71 @@ A UDP send (bit 17) is cut the same way, and each segment is a UDP datagram
 of its own with its length and checksum patched; a tunnel send may carry a
 UDP send inside it. The segmentation rules, which fields change per segment
 and how, are in the specification under Segment rules.
+
+Plain frames
+~~~~~~~~~~~~
+
+A plain frame send (bit 18) is one frame made of the template followed by
+the payload, exactly as the host gave them. No byte is changed, no offset is
+read and the segment size is ignored, so it carries any frame: ARP, ICMP,
+IPv6, LLDP or an IEEE 802.1AS message. The MAC adds zero padding up to 60
+bytes and the FCS, as for every frame. A plain frame send is invalid (status
+3, no frame) unless all of these hold:
+
+* the template is 14 bytes or longer and at most 128 bytes (variant A) or
+  256 bytes (variant B);
+* the payload is 1 byte or longer, and the template plus the payload is at
+  most 1,518 bytes;
+* bits 16 and 17 are clear.
+
+Every send has at least one payload packet, so a frame shorter than the
+template limit is split anywhere between template and payload (an ARP frame
+of 42 bytes as a 14-byte template and a 28-byte payload, for example). A
+plain frame send completes like any other send, with a frame count of 0 or 1.
+
+Transmit stamps
+~~~~~~~~~~~~~~~
+
+A send with bit 19 set asks for a transmit stamp of its first frame, which
+is the card's clock when the first bit after that frame's start delimiter
+left the card's TXD pins, plus TX_LATENCY of the port (Hardware clock). Any
+send can ask, plain frame or segmented. The completion is unchanged, and the
+stamp comes back in a transmit stamp packet of its own (type 0xB, four
+payload words, sequenced, no credit), usually some microseconds after the
+completion, because the completion is sent when the frame enters the port's
+transmit FIFO.
+
+=====  ===========  =================================================
+Word   Bits         Field
+=====  ===========  =================================================
+0      ``15:0``     cookie of the descriptor
+0      ``20:16``    queue
+0      ``23:22``    port
+0      ``27:24``    stamp status, table below
+1      ``29:0``     nanoseconds
+2      ``31:0``     seconds, bits 31:0
+3      ``15:0``     seconds, bits 47:32
+=====  ===========  =================================================
+
+======  ================================================================
+Status  Meaning
+======  ================================================================
+0       stamp taken, words 1 to 3 hold it
+1       the first frame never left (its completion has status 1, 2, 5 or
+        6 for it), words 1 to 3 are zero
+======  ================================================================
+
+Every stamped send whose completion has status 0, 1, 2, 5 or 6 gives exactly
+one stamp packet. A send that completes with status 3 or 4 gives none. The
+header's queue field holds the queue. The host pairs a stamp with its send
+by queue and cookie: stamp packets of one port come in the order of their
+sends' first frames on that port, but a stamp packet may arrive before or
+after its send's completion, and stamps of different ports in any order.
+
+A loss of lock loses every transmit stamp that has not reached the host,
+including those of frames that leave the card after the loss, because their
+sends were dropped from the host's point of view (Completions). No stamp
+from before a loss of lock is sent after it.
 
 Completions
 -----------
@@ -358,50 +425,63 @@ read-only or undefined address is ignored.
 Register map
 ------------
 
-=============  ===================  ======  ===========  =======================
-Address        Name                 Access  Reset        Fields
-=============  ===================  ======  ===========  =======================
-0x000          ID                   RO      see fields   ``0x414E5741`` (A), ``0x414E5742`` (B)
-0x001          VERSION              RO      0x00010001   major ``[31:16]``, minor ``[15:0]``; minor 1 and later segment UDP
-0x002          STATUS               RO      --           ``[0]`` link up, ``[1]`` flushing, ``[25:16]`` free cells
-0x003          SCRATCH              RW      0            any value
-0x004          INJECT               RW, SC  0            ``[0]`` payload parity, ``[1]`` template parity
-0x005          ERROR                W1C     0            ``[0]`` refused queue write, ``[1]`` release of a free cell, ``[2]`` descriptor over ring, ``[3]`` credit overrun, ``[4]`` MDIO command while busy
-0x006          MDIO_COMMAND         RW      0            ``[15:0]`` write data, ``[20:16]`` PHY register, ``[25:21]`` PHY address, ``[26]`` read
-0x007          MDIO_STATUS          RO      0            ``[0]`` busy, ``[31:16]`` data of the last read
-0x008          BUILD_ID             RO      see fields   the first 32 bits of the commit the image was built from
-0x010 + p      PORT_STATUS[p]       RO      0            ``[0]`` RXC running, ``[1]`` in-band link, ``[3:2]`` in-band speed, ``[4]`` in-band full duplex, ``[5]`` held down (not 1000 Mb/s)
-0x020 + q      QUEUE_CONFIG[q]      RW      0            ``[0]`` enable, ``[5:4]`` port
-0x040 + q      QUEUE_STATUS[q]      RO      0            ``[2:0]`` sends outstanding
-0x100          TEMPLATE_PARITY      RO      0            counter
-0x101          PAYLOAD_PARITY       RO      0            counter
-0x102          INVALID_DESCRIPTORS  RO      0            counter, status 3 and 4
-0x103          REFUSED_WRITES       RO      0            counter
-0x104          RELEASE_ERRORS       RO      0            counter
-0x105          LINK_CRC_ERRORS      RO      0            counter
-0x106          LINK_REPLAYS         RO      0            counter
-0x107          LOCK_LOSSES          RO      0            counter
-0x108          SENDS_COMPLETED      RO      0            counter
-0x109          DROPPED_PACKETS      RO      0            counter, packets over ring or credit
-0x110 + p      TX_FRAMES[p]         RO      0            counter
-0x114 + p      TX_BYTES[p]          RO      0            counter, frame bytes with FCS
-0x118 + p      TX_DOWN_DROPS[p]     RO      0            counter, frames discarded while the port is held down
-0x120 + p      RX_FRAMES[p]         RO      0            counter, frames kept
-0x124 + p      RX_BYTES[p]          RO      0            counter, bytes of kept frames with FCS
-0x128 + p      RX_FCS_ERRORS[p]     RO      0            counter
-0x12C + p      RX_RUNTS[p]          RO      0            counter
-0x130 + p      RX_OVERSIZE[p]       RO      0            counter
-0x134 + p      RX_CODE_ERRORS[p]    RO      0            counter, frames with RX_ER
-0x138 + p      RX_FULL_DROPS[p]     RO      0            counter
-0x13C + p      RX_LINK_DROPS[p]     RO      0            counter
-0x140 + p      RX_CLOCK_DROPS[p]    RO      0            counter, frames cut by a loss of RXC
-0x144 + p      RX_IPV4_ERRORS[p]    RO      0            counter, kept frames with a bad IPv4 header checksum
-0x148 + p      RX_L4_ERRORS[p]      RO      0            counter, kept frames with a bad TCP or UDP checksum
-0x14C + p      RX_FALSE_CARRIER[p]  RO      0            counter
-0x150 + p      SPEED_FAULTS[p]      RO      0            counter, times the port was held down
-0x300 + i      RSS_KEY[i], i < 10   RW      0            key bytes ``4i .. 4i+3``, byte ``4i`` in ``[31:24]``
-0x380 + i      INDIRECTION[i]       RW      0            ``[4:0]`` receive queue, i < 128
-=============  ===================  ======  ===========  =======================
+=============  ======================  ======  ===========  =======================
+Address        Name                    Access  Reset        Fields
+=============  ======================  ======  ===========  =======================
+0x000          ID                      RO      see fields   ``0x414E5741`` (A), ``0x414E5742`` (B)
+0x001          VERSION                 RO      0x00010002   major ``[31:16]``, minor ``[15:0]``; minor 1 and later segment UDP, minor 2 and later have the hardware clock, time stamps and plain frame sends
+0x002          STATUS                  RO      --           ``[0]`` link up, ``[1]`` flushing, ``[25:16]`` free cells
+0x003          SCRATCH                 RW      0            any value
+0x004          INJECT                  RW, SC  0            ``[0]`` payload parity, ``[1]`` template parity
+0x005          ERROR                   W1C     0            ``[0]`` refused queue write, ``[1]`` release of a free cell, ``[2]`` descriptor over ring, ``[3]`` credit overrun, ``[4]`` MDIO command while busy
+0x006          MDIO_COMMAND            RW      0            ``[15:0]`` write data, ``[20:16]`` PHY register, ``[25:21]`` PHY address, ``[26]`` read
+0x007          MDIO_STATUS             RO      0            ``[0]`` busy, ``[31:16]`` data of the last read
+0x008          BUILD_ID                RO      see fields   the first 32 bits of the commit the image was built from
+0x010 + p      PORT_STATUS[p]          RO      0            ``[0]`` RXC running, ``[1]`` in-band link, ``[3:2]`` in-band speed, ``[4]`` in-band full duplex, ``[5]`` held down (not 1000 Mb/s)
+0x020 + q      QUEUE_CONFIG[q]         RW      0            ``[0]`` enable, ``[5:4]`` port
+0x040 + q      QUEUE_STATUS[q]         RO      0            ``[2:0]`` sends outstanding
+0x100          TEMPLATE_PARITY         RO      0            counter
+0x101          PAYLOAD_PARITY          RO      0            counter
+0x102          INVALID_DESCRIPTORS     RO      0            counter, status 3 and 4
+0x103          REFUSED_WRITES          RO      0            counter
+0x104          RELEASE_ERRORS          RO      0            counter
+0x105          LINK_CRC_ERRORS         RO      0            counter
+0x106          LINK_REPLAYS            RO      0            counter
+0x107          LOCK_LOSSES             RO      0            counter
+0x108          SENDS_COMPLETED         RO      0            counter
+0x109          DROPPED_PACKETS         RO      0            counter, packets over ring or credit
+0x110 + p      TX_FRAMES[p]            RO      0            counter
+0x114 + p      TX_BYTES[p]             RO      0            counter, frame bytes with FCS
+0x118 + p      TX_DOWN_DROPS[p]        RO      0            counter, frames discarded while the port is held down
+0x120 + p      RX_FRAMES[p]            RO      0            counter, frames kept
+0x124 + p      RX_BYTES[p]             RO      0            counter, bytes of kept frames with FCS
+0x128 + p      RX_FCS_ERRORS[p]        RO      0            counter
+0x12C + p      RX_RUNTS[p]             RO      0            counter
+0x130 + p      RX_OVERSIZE[p]          RO      0            counter
+0x134 + p      RX_CODE_ERRORS[p]       RO      0            counter, frames with RX_ER
+0x138 + p      RX_FULL_DROPS[p]        RO      0            counter
+0x13C + p      RX_LINK_DROPS[p]        RO      0            counter
+0x140 + p      RX_CLOCK_DROPS[p]       RO      0            counter, frames cut by a loss of RXC
+0x144 + p      RX_IPV4_ERRORS[p]       RO      0            counter, kept frames with a bad IPv4 header checksum
+0x148 + p      RX_L4_ERRORS[p]         RO      0            counter, kept frames with a bad TCP or UDP checksum
+0x14C + p      RX_FALSE_CARRIER[p]     RO      0            counter
+0x150 + p      SPEED_FAULTS[p]         RO      0            counter, times the port was held down
+0x180          TIME_CONTROL            RW      0            ``[0]`` receive stamps on (three-word record)
+0x181          TIME_COMMAND            W       --           ``[0]`` set the time from TIME_SET, ``[1]`` step the time by TIME_STEP
+0x182          TIME_FRACTION           RO      0            captured time, fraction of a nanosecond in units of 2^-32 ns
+0x183          TIME_NANOSECONDS        RO      0            ``[29:0]`` captured time, nanoseconds; a read captures the whole time
+0x184          TIME_SECONDS_LOW        RO      0            captured time, seconds ``[31:0]``
+0x185          TIME_SECONDS_HIGH       RO      0            ``[15:0]`` captured time, seconds ``[47:32]``
+0x186          TIME_SET_NANOSECONDS    RW      0            ``[29:0]`` nanoseconds for a set, below 10^9
+0x187          TIME_SET_SECONDS_LOW    RW      0            seconds ``[31:0]`` for a set
+0x188          TIME_SET_SECONDS_HIGH   RW      0            ``[15:0]`` seconds ``[47:32]`` for a set
+0x189          TIME_STEP               RW      0            signed nanoseconds of a step, -999,999,999 to 999,999,999
+0x18A          TIME_INCREMENT          RW      0x80000000   nanoseconds added each 8 ns period, ``[31:28]`` whole, ``[27:0]`` fraction in units of 2^-28 ns
+0x190 + p      RX_LATENCY[p]           RW      0            ``[15:0]`` PHY receive latency of port p in nanoseconds
+0x194 + p      TX_LATENCY[p]           RW      0            ``[15:0]`` PHY transmit latency of port p in nanoseconds
+0x300 + i      RSS_KEY[i], i < 10      RW      0            key bytes ``4i .. 4i+3``, byte ``4i`` in ``[31:24]``
+0x380 + i      INDIRECTION[i]          RW      0            ``[4:0]`` receive queue, i < 128
+=============  ======================  ======  ===========  =======================
 
 Counters are 32 bits, wrap, and are cleared only by a core reset. SC means
 self-clearing: an INJECT bit clears when the injected error has been written.
@@ -430,6 +510,58 @@ written to the cell store, and bit 1 does the same for the next template word.
 The bit clears when the flipped word is written. The send that owns the word
 then completes with status 1 or 2.
 
+Hardware clock
+~~~~~~~~~~~~~~
+
+The card keeps a clock of 48-bit seconds, 30-bit nanoseconds and a 32-bit
+fraction of a nanosecond, which every time stamp reads. It runs on the
+125 MHz transmit clock and adds TIME_INCREMENT to the time every 8 ns, with
+the nanoseconds wrapping at 10^9 into the seconds. The reset value of
+TIME_INCREMENT is exactly 8 ns. The host trims the clock's rate by writing
+another increment, for example 0x8020C49C for +1,000 ppm (8.008 ns) and
+0x7FDF3B64 for -1,000 ppm (7.992 ns). A new increment is used from a cycle
+within 0.5 us of the write.
+
+A read of TIME_NANOSECONDS captures the whole time (seconds, nanoseconds and
+fraction) in one cycle and returns its nanoseconds. Reads of TIME_FRACTION,
+TIME_SECONDS_LOW and TIME_SECONDS_HIGH return the captured parts until the
+next read of TIME_NANOSECONDS, so the host reads TIME_NANOSECONDS first. The
+read's response waits for the capture, at most 0.5 us.
+
+A write of TIME_COMMAND bit 0 sets the time to TIME_SET_SECONDS_HIGH,
+TIME_SET_SECONDS_LOW and TIME_SET_NANOSECONDS with a fraction of zero. A write
+of bit 1 adds TIME_STEP to the time, with carry or borrow across the second.
+A write with both bits set or with TIME_SET_NANOSECONDS of 10^9 or more, or a
+step outside its range, is ignored. Either command is applied on one cycle of
+the clock, its landing cycle: the time shown in that cycle is the new time,
+and the time in the cycle before it is the old time plus one increment. The
+landing cycle comes after the write packet has arrived at the card and
+before the card's response to any register read that follows the write on
+the link, and at most 0.5 us after the write was executed. A stamp whose time
+stamp point falls within 16 ns of the landing cycle may carry a time of
+either the old or the new clock.
+
+Only a core reset (power-up or the core PLL losing lock) clears the clock. It
+keeps running through losses of link lock and host reboots.
+
+Time stamps
+~~~~~~~~~~~
+
+Stamps are taken at the message time stamp point of IEEE 1588, the first bit
+after the start frame delimiter, at the card's RGMII pins, and refer to the
+wire on the far side of the PHY:
+
+* a receive stamp is the clock at the pins minus RX_LATENCY[p], with borrow
+  across the second;
+* a transmit stamp is the clock at the pins plus TX_LATENCY[p], with carry
+  across the second.
+
+A PHY with a receive latency of 250 ns is programmed as RX_LATENCY = 250.
+Each stamp's error bound against the true pin time, and what it assumes, is
+given in the specification under Time stamps. RX_LATENCY and TX_LATENCY are
+used from a cycle within 0.5 us of the write, and a stamp taken in that time
+may use the old or the new value.
+
 Requests that meet
 ------------------
 
@@ -448,6 +580,9 @@ RSS_KEY written while frames wait              a frame is hashed with the key as
 INDIRECTION written while frames wait          a frame's queue is read when its first packet is formed
 a frame that starts after such a write         hashed and steered with the new values, if it starts at the port after the host has the response to a read sent after the write
 MDIO_COMMAND written while busy                ignored, ERROR bit 4 set
+TIME_COMMAND and a stamp in the landing cycle   the stamp carries the old or the new time (Hardware clock)
+TIME_CONTROL written while frames wait         a frame's record size follows TIME_CONTROL as it stands when the frame's first packet is formed
+reads of the captured time and a new capture   the parts read belong to the capture of the latest read of TIME_NANOSECONDS before them on the link
 =============================================  ================================
 
 Received frames
@@ -456,8 +591,9 @@ Received frames
 A frame received on a port goes to the host as one or more received-frame
 packets (type 0xA) of the frame's receive queue, each using one host buffer
 credit. The first packet has ``first`` set and the last has ``last`` set. The
-first packet's payload starts with two record words, and the frame bytes
-(without FCS) follow them and continue in later packets. Every packet except
+first packet's payload starts with the record, two words while
+TIME_CONTROL bit 0 is clear and three while it is set, and the frame bytes
+(without FCS) follow it and continue in later packets. Every packet except
 the last carries 64 payload words.
 
 =====  ==========  ============================================================
@@ -473,8 +609,22 @@ Word   Bits        Field
 0      ``21``      TCP or UDP checksum good (a UDP checksum of zero counts as good)
 0      ``22``      fragment (no L4 check, two-tuple hash)
 0      ``23``      hash valid
+0      ``24``      receive stamp valid (three-word record only)
 1      ``31:0``    Toeplitz hash
+2      ``29:0``    receive stamp, nanoseconds (three-word record only)
+2      ``31:30``   receive stamp, seconds bits 1:0 (three-word record only)
 =====  ==========  ============================================================
+
+Every received frame is stamped (Time stamps), and the three-word record
+carries the stamp. Bit 24 is clear, and word 2 is zero, when the card could
+not tie a stamp to the frame, which happens only when a fragment or runt
+came a few cycles before it, or when RXC stopped or the port was held down
+while the stamp was taken. The host extends the stamp from a reading of the
+clock's seconds ``s`` taken within one second of the stamp, before or after
+it: the stamp's seconds are the one value in ``s - 2`` to ``s + 1`` whose two
+low bits equal word 2 ``[31:30]``. With bit 0 of TIME_CONTROL clear the
+record is the two words of version 1.1, which a driver of that version
+reads unchanged.
 
 The parser follows at most one VLAN tag (0x8100) to an IPv4 header. For TCP
 and UDP in an unfragmented IPv4 packet the hash covers the source address,

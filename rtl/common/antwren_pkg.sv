@@ -39,6 +39,7 @@ package antwren_pkg;
   localparam logic [3:0] PKT_READ_RESPONSE = 4'h8;
   localparam logic [3:0] PKT_COMPLETION    = 4'h9;
   localparam logic [3:0] PKT_RX_FRAME      = 4'hA;
+  localparam logic [3:0] PKT_TX_STAMP      = 4'hB;
 
   typedef struct packed {
     logic [3:0] kind;
@@ -114,5 +115,17 @@ package antwren_pkg;
     logic [3:0]  status;
     logic [8:0]  frames;
   } completion_t;
+
+  // hardware clock time, without the fraction
+  localparam logic [29:0] NANOSECONDS_PER_SECOND = 30'd1_000_000_000;
+
+  typedef struct packed {
+    logic [47:0] seconds;
+    logic [29:0] nanoseconds;
+  } clock_time_t;
+
+  // transmit stamp status
+  localparam logic [3:0] STAMP_TAKEN    = 4'd0;
+  localparam logic [3:0] STAMP_NOT_SENT = 4'd1;
 
 endpackage
