@@ -345,9 +345,9 @@ Status  Meaning
 Every stamped send whose completion has status 0, 1, 2, 5 or 6 gives exactly
 one stamp packet. A send that completes with status 3 or 4 gives none. The
 header's queue field holds the queue. The host pairs a stamp with its send
-by queue and cookie: stamp packets of one port come in the order of their
-sends' first frames on that port, but a stamp packet may arrive before or
-after its send's completion, and stamps of different ports in any order.
+by queue and cookie. Stamp packets come in no set order, among themselves or
+against completions, and a stamp packet may arrive before or after its
+send's completion.
 
 A loss of lock loses every transmit stamp that has not reached the host,
 including those of frames that leave the card after the loss, because their
