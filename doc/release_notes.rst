@@ -5,7 +5,7 @@ Version 1.1
 -----------
 
 Version 1.1 adds UDP segmentation to both variants and reads 0x00010001 in
-VERSION. It changes the header builders, ingest's descriptor checks and the
+VERSION. It is commit ccdb502. It changes the header builders, ingest's descriptor checks and the
 scheduler's ring entry, and nothing in the shell.
 
 * A send with descriptor bit 17 set is cut into UDP datagrams. Each segment

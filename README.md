@@ -57,7 +57,7 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, and Debian's rumur.
 
 ## Status
 
-Release 1.0 was cut at 0e5e750 (tag v1.0), and its figures are in the
+Release 1.0 was cut at commit 0e5e750, and its figures are in the
 release notes and `runs/2026-12-22-release-1.0.md`. Since then both
 variants segment UDP sends, and `make release` on a fresh clone of
 **ccdb502** with an empty build folder passed end to end
