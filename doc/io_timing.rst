@@ -741,9 +741,26 @@ CE, WE, CS                  block RAM    0.154
 ==========================  ===========  ======
 
 The table gives the largest figure of each group, and the check uses each
-pin's own. The database lists a slice DI with no setup time and 0.232 ns of
-hold, which looks like the two figures swapped. We take it as it stands,
-which is the safe reading for hold.
+pin's own.
+
+The database gives a slice's DI and M a setup time of zero and a hold time of
+0.213 to 0.232 ns, and CE zero and 0.116 ns, which looks like the two figures
+swapped. They are not swapped on the way into the tools. Trellis's SDF reader
+(``timing/util/parse_sdf.py`` of the Trellis installation) takes the first
+value of each SETUPHOLD entry as setup and the second as hold, the order of
+the SDF standard, and nextpnr-ecp5 (``getPortClockingInfo`` in
+``ecp5/arch.cc``) copies the database's setup and hold of SLOGICB into its
+own for a flip-flop's DI, M, CE and LSR. The same reader gives the slice's
+LSR a setup of 0.187 to 0.287 ns with no hold, and a block RAM's data inputs
+0.179 ns of setup and 0.030 ns of hold, so it does not swap the columns in
+general. Setup and hold in the tools are therefore the vendor's own slice
+figures, and whether the vendor's zero setup is right cannot be settled here
+without its data sheet's register figures, which we do not have. We keep the
+database's figures for the sign-off, and every release record also gives the
+least margin of each run with 0.232 ns added to each clock's worst path
+(``scripts/seed_summary.py``), the margin that remains if the vendor's setup
+were in fact 0.232 ns. For hold we take the database as it stands, which is
+the safe reading.
 
 The clock skew is assumed: 0.30 ns between two tiles, and none when a
 flip-flop feeds one in its own tile. The tools carry no figure for it. The

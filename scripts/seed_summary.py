@@ -44,6 +44,22 @@ def read(path):
     return clocks, None
 
 
+# The slice's DI and M setup is zero in the timing database. The margins are
+# also given as if it were the 0.232 ns listed as hold (I/O timing, Hold).
+SLICE_SETUP_DOUBT = 0.232
+
+
+def least_margin(clocks, extra_ns):
+    """Least margin over the clocks, the achieved frequency over the target,
+    with extra_ns added to every clock's worst path."""
+    worst = None
+    for name, (achieved, target, _, _) in clocks.items():
+        margin = 100.0 * (1000.0 / (1000.0 / achieved + extra_ns) / target - 1.0)
+        if worst is None or margin < worst[0]:
+            worst = (margin, name)
+    return f"{worst[0]:.1f}% ({worst[1]})"
+
+
 def missing(clocks, pins, nets):
     """Constrained clocks that the report lacks: a pin must be the source of a
     reported clock, through buffers and dividers, and a PLL clock must be
@@ -74,6 +90,8 @@ def main(build, committed, seeds):
             worst = ", ".join(f"{name} {achieved:.1f}/{target:.1f}"
                               for name, (achieved, target, _, _) in sorted(clocks.items()))
             print(f"  seed {seed}: {'met' if results[seed] else 'NOT MET'}: {worst}")
+            print(f"  seed {seed}: least margin {least_margin(clocks, 0.0)}, "
+                  f"with {SLICE_SETUP_DOUBT} ns more setup {least_margin(clocks, SLICE_SETUP_DOUBT)}")
             if absent:
                 print(f"  seed {seed}: the report lacks constrained clocks: {', '.join(absent)}")
             if not hold_met:
