@@ -749,7 +749,8 @@ swapped. They are not swapped on the way into the tools. Trellis's SDF reader
 (``timing/util/parse_sdf.py`` of the Trellis installation) takes the first
 value of each SETUPHOLD entry as setup and the second as hold, the order of
 the SDF standard, and nextpnr-ecp5 (``getPortClockingInfo`` in
-``ecp5/arch.cc``) copies the database's setup and hold of SLOGICB into its
+``ecp5/arch.cc``, read in the published source, since the installed
+binary carries none) copies the database's setup and hold of SLOGICB into its
 own for a flip-flop's DI, M, CE and LSR. The same reader gives the slice's
 LSR a setup of 0.187 to 0.287 ns with no hold, and a block RAM's data inputs
 0.179 ns of setup and 0.030 ns of hold, so it does not swap the columns in
