@@ -388,27 +388,47 @@ B, 256 bytes, 1,262 bytes                              85.6%              93.4%
 Card-to-host link
 ~~~~~~~~~~~~~~~~~
 
-A received frame is sent as two record words and the frame without FCS, in
-packets of at most 64 payload words, each with a header and a CRC word. No
-idle words are needed between packets. Idle runs of 75 words are sent only
-after training and in error recovery. Completions are four words (header, two
-payload words, CRC), one per send. The card acknowledges host packets, so its
-control packets are bounded by the host's data packet rate.
+A received frame is sent as its record (two words, or three with receive
+stamps on) and the frame without FCS, in packets of at most 64 payload
+words, each with a header and a CRC word. No idle words are needed between
+packets. Idle runs of 75 words are sent only after training and in error
+recovery. Completions are four words (header, two payload words, CRC), one
+per send, and a transmit stamp packet is six. The card acknowledges host
+packets, so its control packets are bounded by the host's data packet rate.
 
-=====================================================  =================  ================
-Term (M words/s and share of the link)                 1,514-byte frames  60-byte frames
-=====================================================  =================  ================
-payload words per frame (record and frame)             2 + 379 = 381      2 + 15 = 17
-packets and link words per frame                       6 and 393          1 and 19
-frames per second, four ports                          325,098            5,952,381
-frames (3.94 and 2.86 Gb/s of frame bytes)             127.76, 85.2%      113.10, 75.4%
-completions of one-segment sends, 4 words each         1.30, 0.9%         1.30, 0.9%
-control, one per host data packet (one-segment sends)  13.65, 9.1%        13.65, 9.1%
-**worst total**                                        **95.1%**          **85.4%**
-=====================================================  =================  ================
+The worst case is not at either end of the frame lengths, because a frame
+that just spills into another packet pays a header and a CRC word for a few
+bytes. We take the transmit load of the rate requirement, one-segment sends
+of full-size segments at line rate on four ports (325,098 sends a second,
+seven host data packets each), which gives the most completions and control
+packets, and receive at line rate on four ports at every frame length from
+60 to 1,518 bytes. The figures come from ``scripts/card_to_host_budget.py``.
 
-With 64 KB sends the host sends fewer packets, and the totals are 92.6% and
-82.9%.
+====================================================  ==============  ==============  ==============
+Term (M words/s and share of the link)                60 bytes        1,514 bytes     peak
+====================================================  ==============  ==============  ==============
+frames with the two-word record                       113.10, 75.4%   127.76, 85.2%   128.37, 85.6% (1,273 bytes)
+frames with the three-word record                     119.05, 79.4%   128.09, 85.4%   128.77, 85.8% (1,269 bytes)
+completions, 4 words each                             1.30, 0.9%      1.30, 0.9%      1.30, 0.9%
+control, one per host data packet                     13.65, 9.1%     13.65, 9.1%     13.65, 9.1%
+transmit stamps, one per send, 6 words each           1.95, 1.3%      1.95, 1.3%      1.95, 1.3%
+**total, two-word record, no stamps**                 **85.4%**       **95.1%**       **95.6%**
+**total, three-word record, every send stamped**      **90.6%**       **96.7%**       **97.1%**
+====================================================  ==============  ==============  ==============
+
+So the link carries receive at line rate on four ports at every length
+together with the rate requirement's transmit load, with the three-word
+record and a transmit stamp for every send, and the worst case is 97.1% at
+1,269 bytes. The budget allows every send to be stamped, and the rate runs
+with stamps on stamp every send and receive 1,269-byte frames. With 64 KB
+sends the host sends fewer packets, and the totals with two-word records are
+92.6% and 82.9% at 1,514 and 60 bytes.
+
+A PTP host stamps far fewer frames (an 802.1AS port sends about ten event
+messages a second), and short stamped sends cost 22 card-to-host words each
+(completion, stamp and the control packets of two host packets), so 60-byte
+stamped sends at line rate on four ports, with no receive load, take 87% of
+the link.
 
 The card-to-host arbiter serves its six sources (read responses, the four
 ports' completions and received frames) round-robin, one packet each per
