@@ -468,3 +468,25 @@ passed there again.
      - passed at 76b462e (short set and builder unit test, both
        variants) and in the full set of ``make release`` at ccdb502; with the step removed by hand, a builder testbench with
        tunneled UDP sends failed in B
+   * - B21
+     - The README said that the timing database's slice setup (zero) and
+       hold (0.232 ns) might be swapped, so every setup figure of the
+       release could have been up to 0.23 ns optimistic and B seed 3's
+       ``link_tx_clk`` (155.1 MHz at ccdb502) would then miss 150 MHz.
+     - moderate
+     - Trellis's SDF reader and nextpnr's ECP5 timing code were read: the
+       figures reach nextpnr in the SDF's own order, unswapped, and the
+       block RAM's entries of the same database have the usual shape
+       (I/O timing, Hold). Whether the vendor's zero setup is right cannot
+       be settled here, so the seed table gives each run's least margin
+       also with 0.232 ns added to every clock's worst path.
+     - ``scripts/seed_summary.py`` in ``make release``
+     - open until the next release run gives both margins
+   * - B22
+     - The README and release notes named tags v1.0 and v1.1, which the
+       repository does not hold, so a reader could not find the release
+       commits by those names.
+     - minor
+     - The documents name the release commits (0e5e750, ccdb502).
+     - reading the README and release notes
+     - fixed at 99fa8f6
