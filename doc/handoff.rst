@@ -418,6 +418,10 @@ Addresses       Contents
 0x040 + q       QUEUE_STATUS of queue q (sends outstanding)
 0x100 to 0x109  card counters (parity, descriptors, link errors, sends, drops)
 0x110 to 0x153  per-port transmit and receive counters
+0x180 to 0x18A  hardware clock: control, command, captured time, set value,
+                step, increment
+0x190 + p       RX_LATENCY of port p
+0x194 + p       TX_LATENCY of port p
 0x300 + i       RSS_KEY, ten words
 0x380 + i       INDIRECTION, 128 entries
 ==============  =================================================================
@@ -580,6 +584,7 @@ Case (Specification, Budgets)               Host to card         Card to host
 one-segment sends, without and with acks    86.0% and 95.1%
 1,514-byte received frames, worst                                95.1%
 60-byte received frames, worst                                   85.4%
+1,269-byte frames, three words, stamps                            97.1%
 ==========================================  ===================  ====================
 
 Link loss and resets
@@ -595,3 +600,33 @@ Link loss and resets
 * Register requests take effect in link order with the sends around them,
   so a descriptor after an enabling write sees its queue enabled (Interface,
   Register access).
+
+Time stamps
+~~~~~~~~~~~
+
+* Receive stamps stay off after reset, and the record is then the two words
+  of version 1.1. A driver that knows stamps sets TIME_CONTROL bit 0 and
+  then reads a three-word record for every frame whose first packet is
+  formed after the write (Interface, Requests that meet).
+* A receive stamp holds the two low bits of the seconds. The driver keeps a
+  reading of the clock no older than about half a second and takes the
+  stamp's seconds as the one value from two below to one above the reading
+  whose two low bits match (Interface, Received frames). A stamp whose valid
+  bit is clear is not used.
+* RX_LATENCY and TX_LATENCY are the PHY's own latencies in nanoseconds, both
+  positive: the card subtracts the receive latency and adds the transmit
+  latency, so every stamp refers to the wire beyond the PHY (Interface,
+  Time stamps). A PHY with 250 ns of receive latency is written as 250.
+* The clock is read by a read of TIME_NANOSECONDS first, which captures the
+  whole time, and then of the fraction and seconds. It is set with the three
+  TIME_SET registers and TIME_COMMAND bit 0, stepped with TIME_STEP and bit
+  1, and trimmed with TIME_INCREMENT (Interface, Hardware clock).
+* A stamped send gives one transmit stamp packet, paired with the send by
+  queue and cookie, in any order against the completions. Sends that
+  complete with status 3 or 4 give none, and a stamp packet with status 1
+  says the first frame never left (Interface, Transmit stamps).
+* A loss of lock loses every transmit stamp not yet delivered. After
+  link-up the driver treats every stamped send without its stamp packet as
+  unstamped. The clock itself keeps running through the loss and through a
+  host reboot, and only a core reset clears it.
+
