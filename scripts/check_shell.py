@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Shell check: the I/O, edge clock and PLL settings of two images are the same, and every link and RGMII
-data pin has its first or last register in its IOLOGIC."""
+data pin has its first or last register in its IOLOGIC. With --write-record it writes the board-facing shell
+of two agreeing images to a record, and with --record it compares routed images with that record."""
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -16,6 +18,7 @@ SHELL_CELLS = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG", "ECLKSYN
                "EHXPLLL")
 CLOCK_PORTS = ("CLK", "ECLK", "CLKI", "ECLKI", "CLKFB")
 REFERENCE_ROUTE = re.compile(r"^arc: \S*REFCLK\S* ")
+IO_WIRE = re.compile(r"(INDD[A-D]_S?IOLOGIC|(^|_)JDI[A-D]|BNK_ECLK\d|(^|_)ECLK[A-D]|JPADDI|(^|_)JINCK)$")
 
 REGISTERED_PINS = (r"link_rx_data_p\[\d+\]", r"link_tx_data_p\[\d+\]", r"link_tx_clk_p",
                    r"rgmii_rxd\[\d+\]", r"rgmii_rx_ctl\[\d+\]", r"rgmii_txd\[\d+\]", r"rgmii_tx_ctl\[\d+\]",
@@ -95,6 +98,15 @@ def read_config(path):
     shell = {header: sorted(line for line in body
                             if not (any(t.startswith("PLL") for t in types) and REFERENCE_ROUTE.match(line)))
              for header, (types, body) in sections.items() if any(SHELL_TILE.match(t) for t in types)}
+
+    # Some I/O paths are set in the routing tile beside the pin (a delay into
+    # its IOLOGIC, an edge clock into a lane, a clock pin's input), so those
+    # arcs are taken from every other tile as well.
+    for header, (types, body) in sections.items():
+        arcs = sorted(line for line in body if line.startswith("arc: ")
+                      and any(IO_WIRE.search(wire) for wire in line.split()[1:]))
+        if header not in shell and arcs:
+            shell[header] = arcs
     if not any("IOLOGIC" in line for body in shell.values() for line in body):
         raise ShellError(f"{path} has no IOLOGIC settings in its I/O tiles")
     if not any(any(t.startswith("PLL") for t in sections[h][0]) for h in shell):
@@ -295,6 +307,224 @@ def check_delays(routed, synthesized, label):
     return failures, delays
 
 
+# board-facing record
+RECORD_KINDS = ("device", "tile", "site", "pin", "register", "delay", "clock")
+
+# A wire of the general routing, whose use follows the placement of the logic
+# on either side. Arcs that touch one are left out of the record.
+FABRIC_WIRE = re.compile(r"(^|_)[HV]0[0-6][NSEWLRTB]\d{4}$")
+IO_ATTRIBUTE = re.compile(r"^[A-Z][A-Z0-9_]*$")
+BUFFERS = ("DCCA",)
+
+
+def config_entries(config):
+    device, tiles = config
+    entries = {f"device {device}"}
+    for header, body in tiles.items():
+        key = "+".join(header.split()[1:])
+        for line in body:
+            if line.startswith("arc: ") and any(FABRIC_WIRE.search(w) for w in line.split()[1:]):
+                continue
+            entries.add(f"tile {key} {line}")
+    return entries
+
+
+def clock_source(routed, cell, port):
+    """The shell site that drives a clock pin, seen through global buffers."""
+    bit = routed.pin(cell, port)
+    for _ in range(8):
+        if bit is None:
+            return "none"
+        if bit not in routed.driver:
+            return "undriven"
+        name, output = routed.driver[bit]
+        kind = routed.cells[name]["type"]
+        if kind in BUFFERS:
+            bit = routed.pin(name, "CLKI")
+            continue
+        if kind in SHELL_CELLS:
+            return f"{kind} {routed.cells[name].get('attributes', {}).get('NEXTPNR_BEL', 'unplaced')} {output}"
+        return f"fabric {kind}"
+    return "a loop of buffers"
+
+
+def io_pins(routed):
+    return sorted(name[:-len("$tr_io")] for name, cell in routed.cells.items()
+                  if cell["type"] == "TRELLIS_IO" and name.endswith("$tr_io"))
+
+
+def register_entry(routed, pin):
+    io, direction, logic, failure = io_logic(routed, pin)
+    if failure or check_registers(routed, [pin], ""):
+        return f"register {pin} {(direction or 'unknown').lower()} outside its IOLOGIC"
+    parameters = routed.cells[logic].get("parameters", {})
+    mode = str(parameters.get("MODE", "")).strip()
+    wanted = ("RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3", "INFF") if direction == "INPUT" else \
+        ("TXDATA0", "TXDATA1", "TXDATA2", "TXDATA3")
+    if direction == "INPUT":
+        used = [p for p in wanted if routed.users.get(routed.pin(logic, p))]
+    else:
+        used = [p for p in wanted if routed.pin(logic, p) is not None]
+    site = routed.cells[logic].get("attributes", {}).get("NEXTPNR_BEL", "unplaced")
+    return f"register {pin} {direction.lower()} {site} {mode} {' '.join(used) or 'none'}"
+
+
+def image_entries(routed, config):
+    """Every board-facing fact of one image, one line each, with no cell or net name of the RTL."""
+    entries = config_entries(config)
+    for name, cell in routed.cells.items():
+        if cell["type"] not in SHELL_CELLS:
+            continue
+        site = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        if not site:
+            raise ShellError(f"{routed.path}: shell cell {name} has no site")
+        entries.add(f"site {site} {cell['type']}")
+        for key, value in cell.get("parameters", {}).items():
+            entries.add(f"site {site} {cell['type']} {key} {str(value).strip()}")
+        if cell["type"] == "TRELLIS_IO":
+            for key, value in cell.get("attributes", {}).items():
+                if IO_ATTRIBUTE.match(key) and key not in ("BEL_STRENGTH", "NEXTPNR_BEL"):
+                    entries.add(f"site {site} {cell['type']} {key} {str(value).strip()}")
+        for port in CLOCK_PORTS:
+            if routed.pin(name, port) is not None:
+                entries.add(f"clock {site} {port} {clock_source(routed, name, port)}")
+
+    pins = io_pins(routed)
+    if not pins:
+        raise ShellError(f"{routed.path} has no I/O buffers")
+    for pin in pins:
+        site = routed.cells[f"{pin}$tr_io"].get("attributes", {}).get("NEXTPNR_BEL", "unplaced")
+        entries.add(f"pin {pin} {site}")
+    for pattern in REGISTERED_PINS:
+        if not any(re.fullmatch(pattern, p) for p in pins):
+            raise ShellError(f"{routed.path} has no pin matching {pattern}")
+    registered = [p for p in pins if any(re.fullmatch(pattern, p) for pattern in REGISTERED_PINS)]
+    for pin in registered:
+        entries.add(register_entry(routed, pin))
+        _, direction, logic, failure = io_logic(routed, pin)
+        if not failure and direction == "INPUT":
+            taps = routed.cells[logic].get("parameters", {}).get("DELAY.DEL_VALUE")
+            entries.add(f"delay {pin} {number(taps) if taps is not None else 'none'}")
+    return entries, registered
+
+
+def group(entries):
+    """Entries by kind and key."""
+    grouped = {}
+    for entry in entries:
+        kind, key = entry.split(" ", 2)[:2]
+        grouped.setdefault((kind, key), set()).add(entry.split(" ", 2)[2] if entry.count(" ") >= 2 else "")
+    return grouped
+
+
+def compare_entries(record, image, names):
+    failures = []
+    first, second = group(record), group(image)
+    for kind, key in sorted(set(first) | set(second)):
+        only_first = sorted(first.get((kind, key), set()) - second.get((kind, key), set()))
+        only_second = sorted(second.get((kind, key), set()) - first.get((kind, key), set()))
+        if (kind, key) not in second:
+            failures.append(f"{kind} {key} is in {names[0]} only: {'; '.join(only_first)}")
+        elif (kind, key) not in first:
+            failures.append(f"{kind} {key} is in {names[1]} only: {'; '.join(only_second)}")
+        elif only_first or only_second:
+            failures.append(f"{kind} {key} differs: {names[0]} has {'; '.join(only_first) or 'nothing more'}, "
+                            f"{names[1]} has {'; '.join(only_second) or 'nothing more'}")
+    return failures
+
+
+def read_record(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ShellError(f"cannot read record {path}: {error.strerror}")
+    entries = set()
+    digests = []
+    for index, line in enumerate(lines, start=1):
+        if line.startswith("# Digest: "):
+            digests.append(line.split()[-1])
+        if not line.strip() or line.startswith("#"):
+            continue
+        if line.split(" ", 1)[0] not in RECORD_KINDS or line.count(" ") < 1:
+            raise ShellError(f"record {path} line {index} not understood: {line[:80]}")
+        entries.add(line)
+    for kind in RECORD_KINDS:
+        if not any(e.startswith(kind + " ") for e in entries):
+            raise ShellError(f"record {path} has no {kind} entries")
+
+    # The record is only ever written by this script, so an entry edited by
+    # hand fails here and the record has to be made again from the images.
+    if len(digests) != 1:
+        raise ShellError(f"record {path} has no single digest line")
+    if digests[0] != record_digest(entries):
+        raise ShellError(f"record {path} does not match its digest, so it was edited after it was written")
+    return entries
+
+
+def record_digest(entries):
+    return hashlib.sha256("\n".join(sorted(entries)).encode()).hexdigest()
+
+
+def count_kinds(entries):
+    lines = {kind: sum(1 for e in entries if e.startswith(kind + " ")) for kind in RECORD_KINDS}
+    keys = {kind: sum(1 for k, _ in group(entries) if k == kind) for kind in RECORD_KINDS}
+    return ", ".join(f"{kind} {lines[kind]}" + (f" over {keys[kind]} keys" if keys[kind] != lines[kind] else "")
+                     for kind in RECORD_KINDS)
+
+
+def write_record(args):
+    images = [(Routed(routed), read_config(config)) for routed, config in zip(args.routed, args.config)]
+    extracted = [image_entries(routed, config) for routed, config in images]
+    failures = compare_entries(extracted[0][0], extracted[1][0], ("A", "B"))
+    for label, (routed, _), (_, pins) in zip(("A", "B"), images, extracted):
+        failures += check_registers(routed, pins, label)
+    for failure in failures:
+        print("FAIL " + failure)
+    if failures:
+        print("record: not written, the two images disagree or break a rule")
+        return 1
+
+    entries = extracted[0][0]
+    run = f"$CLONE/build/pnr-%s-seed{args.seed}"
+    header = [
+        f"# Board-facing shell of commit {args.commit}, seed {args.seed}, variants A and B, which agree on every line.",
+        "# Generated by scripts/check_shell.py, do not edit. To regenerate it, build both variants of that commit",
+        f"# in a clone at $CLONE (git checkout {args.commit}; make pnr-A pnr-B SEED={args.seed}) and run in this tree:",
+        f"#   python3 scripts/check_shell.py --write-record {args.write_record} --commit {args.commit} --seed {args.seed} \\",
+        f"#     --routed {run % 'A'}/routed.json {run % 'B'}/routed.json \\",
+        f"#     --config {run % 'A'}/antwren_A.config {run % 'B'}/antwren_B.config",
+        f"# Entries: {count_kinds(entries)}",
+        f"# Digest: {record_digest(entries)}",
+    ]
+    Path(args.write_record).write_text("\n".join(header + sorted(entries)) + "\n")
+    print(f"record: {len(entries)} entries written to {args.write_record} ({count_kinds(entries)})")
+    return 0
+
+
+def check_record(args):
+    record = read_record(args.record)
+    print(f"record: {args.record}, {count_kinds(record)}")
+    failed = 0
+    unreadable = 0
+    for routed_path, config_path in args.image:
+        try:
+            routed = Routed(routed_path)
+            entries, pins = image_entries(routed, read_config(config_path))
+        except ShellError as error:
+            print(f"FAIL {routed_path}: {error}")
+            unreadable += 1
+            continue
+        failures = compare_entries(record, entries, ("the record", "the image"))
+        failures += check_registers(routed, pins, "image")
+        for failure in failures:
+            print(f"FAIL {routed_path}: {failure}")
+        print(f"{routed_path}: {'differs' if failures else 'alike'}, {len(entries)} entries")
+        failed += bool(failures)
+    print(f"record: {len(args.image)} images, {failed} differ, {unreadable} missing or unreadable")
+    print("shell record: FAIL" if failed or unreadable else "shell record: PASS")
+    return 2 if unreadable else 1 if failed else 0
+
+
 def default_runs():
     build = Path(os.environ.get("BUILD_DIR", ROOT / "build"))
     seed = os.environ.get("SEED", "1")
@@ -312,8 +542,33 @@ def main():
     parser.add_argument("--synth", nargs=2, default=synth_default, metavar=("A", "B"),
                         help="Yosys netlists the two runs were made from")
     parser.add_argument("--lpf", default=str(ROOT / "constraints" / "antwren.lpf"))
+    parser.add_argument("--write-record", metavar="RECORD",
+                        help="write the shell that the two images of --routed and --config share")
+    parser.add_argument("--commit", help="commit the images were built from, for the record's header")
+    parser.add_argument("--seed", help="seed the images were placed with, for the record's header")
+    parser.add_argument("--record", metavar="RECORD", help="compare each --image with this record")
+    parser.add_argument("--image", nargs=2, action="append", default=[], metavar=("ROUTED", "CONFIG"),
+                        help="routed netlist and --textcfg file of one run, for --record")
     args = parser.parse_args()
     names = ("A", "B")
+
+    if args.write_record or args.record:
+        try:
+            if args.write_record:
+                if not args.commit or not args.seed:
+                    raise ShellError("--write-record needs --commit and --seed")
+                return write_record(args)
+            if not args.image:
+                raise ShellError("--record needs at least one --image")
+            return check_record(args)
+        except ShellError as error:
+            print(f"check_shell: {error}", file=sys.stderr)
+            print("shell record: FAIL")
+            return 2
+        except (KeyError, IndexError, TypeError, ValueError, AttributeError) as error:
+            print(f"check_shell: input not understood ({type(error).__name__}: {error})", file=sys.stderr)
+            print("shell record: FAIL")
+            return 2
 
     try:
         pins = read_pins(args.lpf)
