@@ -117,7 +117,7 @@ release-implementation:
 
 routed-checks:
 	scripts/release_check.sh crossings; crossings=$$?; \
-	scripts/release_check.sh shell; shell=$$?; \
+	SEEDS="$(SEEDS)" scripts/release_check.sh shell; shell=$$?; \
 	test $$crossings -eq 0 -a $$shell -eq 0
 
 bitstream-digests:
@@ -138,9 +138,10 @@ pnr-seed-%:
 crossings: pnr
 	scripts/release_check.sh $@
 
-# I/O, edge clock and PLL settings alike in both images, and the pins' IOLOGIC registers
+# I/O, edge clock and PLL settings alike in both images and in release 1.0's,
+# and the pins' IOLOGIC registers
 shell: pnr
-	scripts/release_check.sh $@
+	SEEDS=$(SEED) scripts/release_check.sh $@
 
 shell-cases:
 	tests/cases/shell/run.sh

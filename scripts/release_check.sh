@@ -39,7 +39,20 @@ case $check in
   rates)
     BUILD_DIR=$build/rates exec scripts/run_tb.sh --variant both --set rate ;;
   crossings)     tests/cases/crossings/run.sh && exec python3 scripts/check_crossings.py ;;
-  shell)         tests/cases/shell/run.sh && exec python3 scripts/check_shell.py ;;
+  shell)
+    tests/cases/shell/run.sh
+    status=0
+    python3 scripts/check_shell.py || status=$?
+
+    # every seed's image against release 1.0, whatever its timing
+    images=()
+    for variant in A B; do
+      for seed in ${SEEDS:-1 2 3 4}; do
+        images+=(--image "$build/pnr-$variant-seed$seed/routed.json" "$build/pnr-$variant-seed$seed/antwren_$variant.config")
+      done
+    done
+    python3 scripts/check_shell.py --record constraints/shell_release_1.0.txt "${images[@]}" || status=$?
+    exit $status ;;
   io-check)
     python3 scripts/check_constraints.py
     python3 scripts/check_io_budgets.py --self-test
