@@ -93,5 +93,95 @@ grep -v "rgmii_txc" $cases/shell.lpf > "$out/short.lpf"
 check short a b --lpf "$out/short.lpf"
 expect short 2 $status "has no pin matching rgmii_txc" "$out/short.check.txt"
 
+# record NAME [ARGS]: the check in record mode, ARGS name the record and images
+record() {
+  local name=$1
+  shift
+  status=0
+  python3 scripts/check_shell.py "$@" > "$out/$name.check.txt" 2>&1 || status=$?
+}
+
+# images a and b as a release's record, then edited images compared with it
+record record-write --write-record "$out/record.txt" --commit case --seed 1 \
+  --routed "$out/a.routed.json" "$out/b.routed.json" --config "$out/a.config" "$out/b.config"
+expect record-write 0 $status "record: .* entries written" "$out/record-write.check.txt"
+record record-disagree --write-record "$out/disagree.txt" --commit case --seed 1 \
+  --routed "$out/a.routed.json" "$out/fabric.routed.json" --config "$out/a.config" "$out/fabric.config"
+expect record-disagree 1 $status "record: not written" "$out/record-disagree.check.txt"
+
+record record-same --record "$out/record.txt" --image "$out/a.routed.json" "$out/a.config" \
+  --image "$out/b.routed.json" "$out/b.config"
+expect record-same 0 $status "shell record: PASS" "$out/record-same.check.txt"
+
+python3 - "$out" <<'PY'
+import json, sys
+out = sys.argv[1]
+
+def edit(name, change):
+    netlist = json.load(open(f"{out}/b.routed.json"))
+    cells = next(iter(netlist["modules"].values()))["cells"]
+    change(cells)
+    json.dump(netlist, open(f"{out}/{name}.routed.json", "w"))
+
+def lane_delay(cells):
+    site = cells["link_rx_data_p[0]$tr_io"]["attributes"]["NEXTPNR_BEL"].replace("PIO", "SIOLOGIC")
+    logic = next(c for c in cells.values() if c["attributes"].get("NEXTPNR_BEL") == site)
+    taps = logic["parameters"]["DELAY.DEL_VALUE"]
+    logic["parameters"]["DELAY.DEL_VALUE"] = format(int(taps, 2) + 1, f"0{len(taps)}b")
+
+def pll_phase(cells):
+    cells["link_pll"]["parameters"]["CLKOP_CPHASE"] = format(4, "032b")
+
+edit("lane-delay", lane_delay)
+edit("pll-phase", pll_phase)
+PY
+record record-lane-delay --record "$out/record.txt" --image "$out/lane-delay.routed.json" "$out/b.config"
+expect record-lane-delay 1 $status "delay link_rx_data_p\[0\] differs: the record has 64, the image has 65" \
+  "$out/record-lane-delay.check.txt"
+record record-lane-config --record "$out/record.txt" --image "$out/b.routed.json" "$out/delay.config"
+expect record-lane-config 1 $status \
+  "differs: the record has word: IOLOGIC.\.DELAY.DEL_VALUE 1000000, the image has word: IOLOGIC.\.DELAY.DEL_VALUE 1000001" \
+  "$out/record-lane-config.check.txt"
+record record-pll-phase --record "$out/record.txt" --image "$out/pll-phase.routed.json" "$out/b.config"
+expect record-pll-phase 1 $status "site X1/Y4/EHXPLL_UL differs: the record has EHXPLLL CLKOP_CPHASE 0*11, the image has EHXPLLL CLKOP_CPHASE 0*100" \
+  "$out/record-pll-phase.check.txt"
+
+# the link PLL's output divider, 4 and so 3 in the bitstream, set to 5
+sed '0,/word: CLKOP_DIV 0000011/s//word: CLKOP_DIV 0000100/' "$out/b.config" > "$out/pll-divider.config"
+cmp -s "$out/b.config" "$out/pll-divider.config" && { echo "shell cases: no link PLL divider found in b.config" >&2; exit 1; }
+record record-pll-divider --record "$out/record.txt" --image "$out/b.routed.json" "$out/pll-divider.config"
+expect record-pll-divider 1 $status "differs: the record has word: CLKOP_DIV 0000011, the image has word: CLKOP_DIV 0000100" \
+  "$out/record-pll-divider.check.txt"
+
+record record-moved --record "$out/record.txt" --image "$out/moved.routed.json" "$out/b.config"
+expect record-moved 1 $status "site X2/Y4/EHXPLL_UL is in the image only" "$out/record-moved.check.txt"
+record record-fabric --record "$out/record.txt" --image "$out/fabric.routed.json" "$out/fabric.config"
+expect record-fabric 1 $status "register rgmii_rxd\[0\] differs: .*the image has input outside its IOLOGIC" \
+  "$out/record-fabric.check.txt"
+record record-output --record "$out/record.txt" --image "$out/output.routed.json" "$out/b.config"
+expect record-output 1 $status "register rgmii_txd\[0\] differs: .*the image has output outside its IOLOGIC" \
+  "$out/record-output.check.txt"
+
+# missing or broken inputs
+record record-no-image --record "$out/record.txt" --image "$out/a.routed.json" "$out/a.config" \
+  --image "$out/none.routed.json" "$out/none.config"
+expect record-no-image 2 $status "cannot read routed netlist" "$out/record-no-image.check.txt"
+record record-no-record --record "$out/none.txt" --image "$out/a.routed.json" "$out/a.config"
+expect record-no-record 2 $status "cannot read record" "$out/record-no-record.check.txt"
+grep -v "^clock " "$out/record.txt" > "$out/no-clock.txt"
+record record-no-section --record "$out/no-clock.txt" --image "$out/a.routed.json" "$out/a.config"
+expect record-no-section 2 $status "has no clock entries" "$out/record-no-section.check.txt"
+sed 's/^delay link_rx_data_p\[0\] 64$/delay link_rx_data_p[0] 65/' "$out/record.txt" > "$out/hand.txt"
+cmp -s "$out/record.txt" "$out/hand.txt" && { echo "shell cases: no lane delay found in record.txt" >&2; exit 1; }
+record record-hand-edit --record "$out/hand.txt" --image "$out/lane-delay.routed.json" "$out/b.config"
+expect record-hand-edit 2 $status "does not match its digest" "$out/record-hand-edit.check.txt"
+
+# the committed record of release 1.0 reads whole
+status=0
+python3 -c "import sys; sys.path.insert(0, 'scripts'); import check_shell as c
+print('committed:', c.count_kinds(c.read_record('constraints/shell_release_1.0.txt')))" \
+  > "$out/record-committed.check.txt" 2>&1 || status=$?
+expect record-committed 0 $status "committed: device 1, tile" "$out/record-committed.check.txt"
+
 echo "shell cases: $failed failed"
 [ $failed -eq 0 ]
