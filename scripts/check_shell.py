@@ -354,7 +354,7 @@ def io_pins(routed):
 
 
 def register_entry(routed, pin):
-    io, direction, logic, failure = io_logic(routed, pin)
+    _, direction, logic, failure = io_logic(routed, pin)
     if failure or check_registers(routed, [pin], ""):
         return f"register {pin} {(direction or 'unknown').lower()} outside its IOLOGIC"
     parameters = routed.cells[logic].get("parameters", {})
@@ -507,18 +507,20 @@ def check_record(args):
     failed = 0
     unreadable = 0
     for routed_path, config_path in args.image:
+        folder = Path(routed_path).parent
+        label = str(folder) if Path(config_path).parent == folder else f"{routed_path} with {config_path}"
         try:
             routed = Routed(routed_path)
             entries, pins = image_entries(routed, read_config(config_path))
         except ShellError as error:
-            print(f"FAIL {routed_path}: {error}")
+            print(f"FAIL {label}: {error}")
             unreadable += 1
             continue
         failures = compare_entries(record, entries, ("the record", "the image"))
         failures += check_registers(routed, pins, "image")
         for failure in failures:
-            print(f"FAIL {routed_path}: {failure}")
-        print(f"{routed_path}: {'differs' if failures else 'alike'}, {len(entries)} entries")
+            print(f"FAIL {label}: {failure}")
+        print(f"{label}: {'differs' if failures else 'alike'}, {len(entries)} entries")
         failed += bool(failures)
     print(f"record: {len(args.image)} images, {failed} differ, {unreadable} missing or unreadable")
     print("shell record: FAIL" if failed or unreadable else "shell record: PASS")
