@@ -330,21 +330,26 @@ def config_entries(config):
 
 
 def clock_source(routed, cell, port):
-    """The shell site that drives a clock pin, seen through global buffers."""
+    """The shell site that drives a clock pin, seen through global buffers, whose sites are not kept."""
     bit = routed.pin(cell, port)
+    buffers = []
     for _ in range(8):
         if bit is None:
-            return "none"
-        if bit not in routed.driver:
-            return "undriven"
-        name, output = routed.driver[bit]
-        kind = routed.cells[name]["type"]
-        if kind in BUFFERS:
-            bit = routed.pin(name, "CLKI")
-            continue
-        if kind in SHELL_CELLS:
-            return f"{kind} {routed.cells[name].get('attributes', {}).get('NEXTPNR_BEL', 'unplaced')} {output}"
-        return f"fabric {kind}"
+            source = "none"
+        elif bit not in routed.driver:
+            source = "undriven"
+        else:
+            name, output = routed.driver[bit]
+            kind = routed.cells[name]["type"]
+            if kind in BUFFERS:
+                buffers.append(kind)
+                bit = routed.pin(name, "CLKI")
+                continue
+            if kind in SHELL_CELLS:
+                source = f"{kind} {routed.cells[name].get('attributes', {}).get('NEXTPNR_BEL', 'unplaced')} {output}"
+            else:
+                source = f"fabric {kind}"
+        return source + "".join(f" through {kind}" for kind in buffers)
     return "a loop of buffers"
 
 
