@@ -801,6 +801,11 @@ ECLK, PLL, DQS and DDRDLL types, which hold the PIO, IOLOGIC, DELAYF and
 DELAYG settings, the bank settings, the edge clocks and CLKDIVF, and both
 PLLs, and it compares every line, routing arcs included. The one exception
 is the route of the reference clock into a PLL, which follows placement.
+Some I/O paths are set in the routing tile beside the pin instead, so the
+check also takes from every other tile the arcs that join a delay to its
+IOLOGIC, an edge clock to a lane or a clock pin to its clock input. Link
+lane 3's delay and edge clock arcs sit in such a tile (``MIB_R22C0``), and
+so do the clock inputs of two RXC pins (``MIB_R0C67``).
 From the routed netlists it compares every I/O buffer, IOLOGIC, edge clock
 buffer, divider and PLL by name: its type, its site, its settings and the
 clock nets on its clock pins. It requires exactly two PLLs.
@@ -816,9 +821,10 @@ that nextpnr's packer uses for the mode (39 taps for ``SCLK_CENTERED``). The
 check reads the Yosys netlists for the modes.
 
 ``make shell`` runs the check's test cases (``tests/cases/shell/run.sh``,
-about 12 seconds) and then the check on both variants at seed ``$SEED``. The
-exit status is 0 on a pass, 1 on a difference or a rule broken, and 2 when an
-input is missing or a line of it cannot be read.
+about 20 seconds), the check on both variants at seed ``$SEED`` and the
+comparison of both images with release 1.0's record (below). The exit status
+is 0 on a pass, 1 on a difference or a rule broken, and 2 when an input is
+missing or a line of it cannot be read.
 
 =========  ================================================================  ====
 Case       Input                                                             Exit
@@ -834,18 +840,103 @@ cut        B's configuration with a line that is not a configuration line    2
 short      an LPF without the ``rgmii_txc`` pins                             2
 =========  ================================================================  ====
 
-On the release results (40ccec6, seed 1) the two images are the same: 170
-tile sections and 141 cells compared with no difference, both PLLs on their
-sites (``X2/Y94/EHXPLL_LL`` and ``X1/Y4/EHXPLL_UL``), and all 61 link and
-RGMII pins registered in their IOLOGIC in both images. The check still fails,
-on the delays. All 20 RGMII receive inputs of each image are programmed with
-0 taps, although ``rgmii_rx`` asks for ``SCLK_CENTERED``. ``read_slang``
-gives every DELAYG an explicit ``DEL_VALUE`` of 0 from the primitive's
-default, and nextpnr lets an explicit value override the mode's figure. The
-RGMII receive budgets above count on that delay, and without it the hold
-side at the PHY is the -0.345 ns found before the delay was added. On the
-shell test design a ``DEL_VALUE`` of ``"DELAY0"`` keeps the mode's 39 taps,
-which is one way to mend it in ``rgmii_rx``.
+The check once failed on the RGMII receive delays, which ``read_slang``
+set to 0 taps with an explicit ``DEL_VALUE`` that overrode the
+``SCLK_CENTERED`` figure. Synthesis now unsets that value
+(``flow/synth.sh``). On the seed-1 images of 0e5e750, built again for the
+record below, the check passes: 172 tile sections and 141 cells alike, both
+PLLs on their sites (``X2/Y94/EHXPLL_LL`` and ``X1/Y4/EHXPLL_UL``), all 61
+link and RGMII pins registered in their IOLOGIC, and the 28 delays of each
+image as the RTL asks, the 20 RGMII inputs at 39 taps and the eight link
+lanes at 64.
+
+Record of release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The shell must also stay where release 1.0 put it, so that the board, these
+budgets and the link delay settings made for 1.0 serve every later image.
+``constraints/shell_release_1.0.txt`` holds what the two seed-1 images of
+0e5e750 share on the board side, one fact a line, and ``make release``
+compares every routed image of both variants on all four seeds with it. A
+seed that missed a clock is compared all the same, and a missing image
+fails the step. ``make shell`` compares the committed seed only.
+
+No entry names a cell or a net of the RTL, and none holds general routing,
+so re-placing the core or redrawing a placement region leaves the record as
+it is. An entry is a kind, a key and the rest of the line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 56 18
+
+   * - Kind
+     - Key
+     - Content
+     - Lines at 0e5e750
+   * - ``device``
+     - device
+     - the device of the configuration
+     - 1
+   * - ``tile``
+     - configuration tile
+     - every line that the comparison of two images reads, less any arc
+       through general routing (there were none)
+     - 1,278 in 172 tiles
+   * - ``site``
+     - site
+     - type and every parameter of each I/O buffer, IOLOGIC, ECLKSYNCB,
+       edge clock buffer, CLKDIVF and PLL, and each I/O buffer's LPF
+       attributes (``IO_TYPE``, ``DIFFRESISTOR`` and the like)
+     - 1,391 at 141 sites
+   * - ``pin``
+     - port
+     - the PIO site of the pin
+     - 70
+   * - ``register``
+     - link or RGMII pin
+     - direction, IOLOGIC site, mode and the data ports in use, or
+       ``outside its IOLOGIC`` when the register rule above fails
+     - 61
+   * - ``delay``
+     - link or RGMII input
+     - taps programmed in its IOLOGIC
+     - 28
+   * - ``clock``
+     - site
+     - for each clock pin of those cells, the site and output that drives
+       it and the global buffers on the way, without their sites
+       (``CLKDIVF X0/Y46/CLKDIV1 CDIVX through DCCA`` for the link receive
+       lanes' ``CLK``)
+     - 90 at 71 sites
+
+A change of one lane delay, of a PLL divider or phase or of a pin's IOLOGIC
+mode therefore shows as a ``tile`` line, and in most cases as a ``site``,
+``delay`` or ``register`` line that names the pin or site.
+
+The record leaves out, because the global clock router or the placer
+decides them:
+
+* which global buffer (DCC) each clock takes, and the route into it. Port
+  3's RXC (``X69/Y0``) reaches its buffer through general routing, and so
+  does ``clk25`` on its way to the core PLL (the link PLL takes it from the
+  pad), so the delays of those two routes can change with placement
+  although the record does not.
+* the first fabric register of each link lane, which the floorplan fixes
+  beside its IOLOGIC (Floorplan, Link lanes), and every placement region.
+
+The file begins with the commands that made it. To write it again, clone
+the repository, check out 0e5e750, run ``make pnr-A pnr-B SEED=1`` in the
+clone, and run ``check_shell.py --write-record`` from this tree on the
+clone's two images. The script refuses to write when the two images differ
+on any line or break the register rule. A digest of the entries sits in the
+header, so a record edited by hand fails the comparison with exit status 2.
+
+The seed-1 bitstreams of that rebuild have the SHA-256 that the run record
+Release 1.0 gives, so the record is that of the released images. The check
+reads the routed netlist and the configuration of each image, about 6
+seconds each. Its test cases are listed in Verification (Shell record
+cases), and the run that made the record and checked the current images
+against it is Shell record of release 1.0 (``runs/``).
 
 What the budgets leave out
 --------------------------

@@ -1343,6 +1343,44 @@ dropped                                                 0.974750 of line rate an
                                                         leave the link more room to replay
 ======================================================  ======================================================
 
+Shell record cases
+~~~~~~~~~~~~~~~~~~
+
+The comparison with release 1.0's shell record (I/O timing, Record of
+release 1.0) has its own cases in ``tests/cases/shell/run.sh``, which
+``make shell-cases`` runs in CI after the comparison of two images. They
+use the same small design: its images ``a`` and ``b`` are written as a
+record, and edited copies of ``b``'s routed netlist or configuration are
+compared with it. Each case must give its exit status and a line naming
+the difference.
+
+==================  ==========================================================  ====
+Case                Input                                                       Exit
+==================  ==========================================================  ====
+record-write        ``a`` and ``b`` written as a record                         0
+record-disagree     a record written from ``a`` and the fabric capture build    1
+record-same         ``a`` and ``b`` against the record                          0
+record-lane-delay   link lane 0's delay a tap longer in the routed netlist      1
+record-lane-config  a link lane's delay word a tap longer in the configuration  1
+record-pll-phase    the link PLL's ``CLKOP_CPHASE`` 4 instead of 3              1
+record-pll-divider  the link PLL's ``CLKOP_DIV`` word for 5 instead of 4        1
+record-moved        the link PLL on another site                                1
+record-fabric       the fabric capture build (``rgmii_rxd[0]`` in the fabric)   1
+record-output       ``rgmii_txd[0]`` driven from the fabric past its ODDRX1F    1
+record-no-image     the second of two images missing                            2
+record-no-record    no record                                                   2
+record-no-section   the record without its ``clock`` lines                      2
+record-hand-edit    the record with one ``delay`` line edited by hand           2
+record-committed    ``constraints/shell_release_1.0.txt`` read whole            0
+==================  ==========================================================  ====
+
+With the comparison changed by hand to report no difference, the runner
+failed seven cases: the five that expect exit 1 from a difference alone, and
+``record-fabric`` and ``record-output``, which still exited 1 on the
+register rule but lacked their difference line. The same kinds of fault
+planted in the full-size images of 0e5e750 are in the run record Shell
+record of release 1.0 (``runs/``).
+
 Assumptions
 -----------
 
