@@ -48,7 +48,8 @@ case $check in
     images=()
     for variant in A B; do
       for seed in ${SEEDS:-1 2 3 4}; do
-        images+=(--image "$build/pnr-$variant-seed$seed/routed.json" "$build/pnr-$variant-seed$seed/antwren_$variant.config")
+        run=$build/pnr-$variant-seed$seed
+        images+=(--image "$run/routed.json" "$run/antwren_$variant.config")
       done
     done
     python3 scripts/check_shell.py --record constraints/shell_release_1.0.txt "${images[@]}" || status=$?

@@ -143,14 +143,16 @@ expect record-lane-config 1 $status \
   "differs: the record has word: IOLOGIC.\.DELAY.DEL_VALUE 1000000, the image has word: IOLOGIC.\.DELAY.DEL_VALUE 1000001" \
   "$out/record-lane-config.check.txt"
 record record-pll-phase --record "$out/record.txt" --image "$out/pll-phase.routed.json" "$out/b.config"
-expect record-pll-phase 1 $status "site X1/Y4/EHXPLL_UL differs: the record has EHXPLLL CLKOP_CPHASE 0*11, the image has EHXPLLL CLKOP_CPHASE 0*100" \
+expect record-pll-phase 1 $status \
+  "site X1/Y4/EHXPLL_UL differs: the record has EHXPLLL CLKOP_CPHASE 0*11, the image has EHXPLLL CLKOP_CPHASE 0*100" \
   "$out/record-pll-phase.check.txt"
 
 # the link PLL's output divider, 4 and so 3 in the bitstream, set to 5
 sed '0,/word: CLKOP_DIV 0000011/s//word: CLKOP_DIV 0000100/' "$out/b.config" > "$out/pll-divider.config"
 cmp -s "$out/b.config" "$out/pll-divider.config" && { echo "shell cases: no link PLL divider found in b.config" >&2; exit 1; }
 record record-pll-divider --record "$out/record.txt" --image "$out/b.routed.json" "$out/pll-divider.config"
-expect record-pll-divider 1 $status "differs: the record has word: CLKOP_DIV 0000011, the image has word: CLKOP_DIV 0000100" \
+expect record-pll-divider 1 $status \
+  "differs: the record has word: CLKOP_DIV 0000011, the image has word: CLKOP_DIV 0000100" \
   "$out/record-pll-divider.check.txt"
 
 record record-moved --record "$out/record.txt" --image "$out/moved.routed.json" "$out/b.config"
