@@ -21,7 +21,9 @@ the SHA-256 that the run record Release 1.0 gives:
 ```
 
 `check_shell.py --write-record` on the two images found no difference
-between them and no pin outside its IOLOGIC, and wrote 2,919 entries:
+between them and no pin outside its IOLOGIC, and wrote 2,919 entries. The
+command in the record's header, run as given with `CLONE` set to the clone,
+writes the same file byte for byte.
 
 | Kind | Lines | Keys |
 |---|---|---|
