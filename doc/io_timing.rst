@@ -831,6 +831,7 @@ Case       Input                                                             Exi
 =========  ================================================================  ====
 same       two builds of a small design that differ only in fabric logic     0
 delay      the same, with one link receive delay of B set a tap longer       1
+lane-arc   B's configuration with a delay arc in the routing tile of a pin   1
 fabric     B captures one RGMII data input in a fabric register              1
 centered   an RGMII input with ``DELAYG`` in ``SCLK_CENTERED`` mode          1
 moved      B's routed netlist with the link PLL on another site              1

@@ -1362,6 +1362,7 @@ record-disagree     a record written from ``a`` and the fabric capture build    
 record-same         ``a`` and ``b`` against the record                          0
 record-lane-delay   link lane 0's delay a tap longer in the routed netlist      1
 record-lane-config  a link lane's delay word a tap longer in the configuration  1
+record-lane-arc     a delay arc added in a routing tile beside a pin              1
 record-pll-phase    the link PLL's ``CLKOP_CPHASE`` 4 instead of 3              1
 record-pll-divider  the link PLL's ``CLKOP_DIV`` word for 5 instead of 4        1
 record-moved        the link PLL on another site                                1

@@ -155,6 +155,14 @@ expect record-pll-divider 1 $status \
   "differs: the record has word: CLKOP_DIV 0000011, the image has word: CLKOP_DIV 0000100" \
   "$out/record-pll-divider.check.txt"
 
+# a delay joined to its IOLOGIC in the routing tile beside the pin, as link lane 3's is in the full design
+{ cat "$out/b.config"; printf '.tile MIB_R22C0:MIB_CIB_LR\narc: N2_JDIC N2_INDDC_IOLOGIC\n'; } > "$out/lane-arc.config"
+check lane-arc a b --config "$out/a.config" "$out/lane-arc.config"
+expect lane-arc 1 $status "MIB_R22C0:MIB_CIB_LR is set in B only" "$out/lane-arc.check.txt"
+record record-lane-arc --record "$out/record.txt" --image "$out/b.routed.json" "$out/lane-arc.config"
+expect record-lane-arc 1 $status "tile MIB_R22C0:MIB_CIB_LR is in the image only: arc: N2_JDIC N2_INDDC_IOLOGIC" \
+  "$out/record-lane-arc.check.txt"
+
 record record-moved --record "$out/record.txt" --image "$out/moved.routed.json" "$out/b.config"
 expect record-moved 1 $status "site X2/Y4/EHXPLL_UL is in the image only" "$out/record-moved.check.txt"
 record record-fabric --record "$out/record.txt" --image "$out/fabric.routed.json" "$out/fabric.config"

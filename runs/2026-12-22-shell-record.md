@@ -41,7 +41,10 @@ Link lane 3's delay and edge clock arcs (`N2_JDIC N2_INDDC_IOLOGIC`,
 a PIC tile, and two RXC pins' clock inputs in `MIB_R0C67:TMID_0`. The check
 read only PIO, PIC, BANKREF, ECLK, PLL, DQS and DDRDLL tiles, so these arcs
 were never compared. It now takes the I/O arcs of every tile, and the A and
-B comparison reads 172 tile sections where it read 170.
+B comparison reads 172 tile sections where it read 170. With such an arc
+added to one image of the small test design, the check of bb7461e still
+passed (`shell: PASS`, exit 0), and the present one fails (case
+`lane-arc`).
 
 ## Current images against the record
 
@@ -99,7 +102,7 @@ the record. All three fail (exit 1):
 The CI cases (`make shell-cases`, Verification, Shell record cases) plant
 the same kinds of fault in the small test design, the lane delay once in
 the netlist and once in the configuration, the PLL as a phase in the
-netlist and as a divider in the configuration: 24 cases, all as expected,
+netlist and as a divider in the configuration: 26 cases, all as expected,
 in about 20 seconds.
 
 ## Not checked
