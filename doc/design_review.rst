@@ -490,3 +490,25 @@ passed there again.
      - The documents name the release commits (0e5e750, ccdb502).
      - reading the README and release notes
      - fixed at 99fa8f6
+   * - B23
+     - The shell was compared with release 1.0 by hand on seed 1 only, and
+       ``make release`` compared only A with B of one commit, so a PLL
+       output or lane delay that moved on another seed, or alike in both
+       variants, would have passed a release. I/O arcs in routing tiles
+       (link lane 3's delay and edge clock, two RXC inputs) were never
+       compared at all.
+     - moderate
+     - A record of release 1.0's board-facing shell
+       (``constraints/shell_release_1.0.txt``), written by
+       ``check_shell.py --write-record`` from 0e5e750 seed 1, whose rebuilt
+       bitstreams match release 1.0's digests. ``make release`` compares
+       every routed image of both variants and four seeds with it and
+       fails on a difference or a missing image, record or section. The
+       check reads I/O arcs from every tile.
+     - ``make shell-cases`` in CI (a lane delay in the netlist and in the
+       configuration, a lane arc, a PLL phase, divider and site, RGMII
+       registers outside their IOLOGIC, missing image, record or section,
+       a hand edit); the run record Shell record of release 1.0 (eight
+       images of bb7461e match, three faults planted in full-size images
+       caught)
+     - shell cases pass at 33900b0; the release run is open
