@@ -9,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -227,13 +228,13 @@ def verilate(name, build, library, build_id, variant_b, selftest, trace, jobs, c
     cpp = sorted((ROOT / "tb/host").glob("*.cpp"))
     if selftest:
         cpp.append(ROOT / "tb/selftest/card.cpp")
+    obj = directory / "obj"
     command = [
-        "verilator", "--binary", "--timing", "--top-module", "tb_top", "-Mdir", directory / "obj",
+        "verilator", "--main", "--exe", "--timing", "--top-module", "tb_top", "-Mdir", obj,
         "-o", "tb_sim", "--timescale", "1ps/1fs", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         # FPGA flops power up at zero; explicit X assignments still randomize
         "--x-assign", "unique", "--x-initial", "unique" if random_init else "0",
-        f"-GVARIANT_B={1 if variant_b else 0}", "--build-jobs", str(jobs),
-        "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" if netlist else "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2",
+        f"-GVARIANT_B={1 if variant_b else 0}",
         "-CFLAGS", f"-I{ROOT / 'refmodel'} -I{ROOT / 'tb/host'}",
         "-LDFLAGS", str(library),
         "-I" + str(ROOT / "tb"),
@@ -257,8 +258,50 @@ def verilate(name, build, library, build_id, variant_b, selftest, trace, jobs, c
     command += sources + cpp
     if run(command, log) != 0:
         return None
-    binary = directory / "obj/tb_sim"
+
+    programs = test_program_files(obj)
+    if len(programs) != 1:
+        with open(log, "a") as out:
+            out.write(f"expected one file holding the test program, found {len(programs)}\n")
+        return None
+    (obj / "test_program.mk").write_text(
+        f"{programs[0].stem}.o: override OPT_FAST = {PROGRAM_OPT}\n"
+        f"{programs[0].stem}.o: VK_PCH_I_FAST = -include Vtb_top__pch.h\n")
+    optimization = ["OPT_FAST=-O1", "OPT_SLOW=-O1", "OPT_GLOBAL=-O1"] if netlist else \
+        ["OPT_FAST=-O2", "OPT_SLOW=-O1", "OPT_GLOBAL=-O2"]
+    compile_command = ["make", "-C", obj, "-f", "Vtb_top.mk", "-f", "test_program.mk", "-j", str(jobs)] + \
+        optimization + ["tb_sim"]
+    if run(compile_command, log) != 0:
+        return None
+    binary = obj / "tb_sim"
     return binary if binary.exists() else None
+
+
+# Verilator inlines every test into the initial block that picks the test,
+# so the test program is one coroutine of about 80,000 lines of C++, which
+# cannot be split. Its file is compiled at -Og, in a quarter of the time of
+# -O2 with the tests running as fast, and without the PCH, which is -O2's.
+PROGRAM_OPT = "-Og"
+PROGRAM_LINES = 10000
+
+
+def test_program_files(obj):
+    """Generated files holding an initial-block coroutine of PROGRAM_LINES or more."""
+    start = re.compile(r"^VlCoroutine \w+___eval_initial__\w+\(")
+    found = []
+    for path in sorted(obj.glob("Vtb_top___024root__*.cpp")):
+        if "__Slow" in path.name:
+            continue
+        first = None
+        for number, line in enumerate(path.read_text(errors="replace").splitlines()):
+            if start.match(line):
+                first = number
+            elif line == "}" and first is not None:
+                if number - first >= PROGRAM_LINES:
+                    found.append(path)
+                    break
+                first = None
+    return found
 
 
 def build_primitives(build, jobs):
@@ -284,19 +327,28 @@ def simulate(job):
     # Verilator takes seed 0 as "pick one", so seeds start at 1.
     arguments = [binary, f"+test={test}", f"+timeout_us={limit_us}", "+verilator+rand+reset+2",
                  f"+verilator+seed+{job_seed(label)}"] + plusargs.split()
+    if STOP.is_set():
+        return label, False, "not run, the run stopped at an earlier failure", 0.0
     with open(log, "w") as out:
         out.write("$ " + " ".join(str(a) for a in arguments) + "\n")
         out.flush()
-        try:
-            result = subprocess.run([str(a) for a in arguments], stdout=out, stderr=subprocess.STDOUT,
-                                    timeout=wall_limit, cwd=log.parent)
-            code = result.returncode
-        except subprocess.TimeoutExpired:
-            code = None
+        process = subprocess.Popen([str(a) for a in arguments], stdout=out, stderr=subprocess.STDOUT,
+                                   cwd=log.parent)
+        code = None
+        while code is None and time.time() - start < wall_limit and not STOP.is_set():
+            try:
+                code = process.wait(timeout=1)
+            except subprocess.TimeoutExpired:
+                pass
+        if code is None:
+            process.kill()
+            process.wait()
     elapsed = time.time() - start
     text = log.read_text(errors="replace")
     verdict = re.search(rf"^TEST {re.escape(test)} (PASS|FAIL)(.*)$", text, re.M)
-    if code is None:
+    if code is None and STOP.is_set():
+        passed, reason = False, "stopped at another test's failure"
+    elif code is None:
         passed, reason = False, f"wall-clock time-out after {wall_limit} s"
     elif verdict is None:
         passed, reason = False, f"no result line (exit code {code})"
@@ -311,8 +363,11 @@ def simulate(job):
                 reason += f"; first: {first.group(1)[:160]}"
     if expect_fail:
         if passed:
-            return label, False, "expected a failure and got a pass", elapsed
-        return label, True, f"failed as it must ({reason[:100]})", elapsed
+            passed, reason = False, "expected a failure and got a pass"
+        else:
+            passed, reason = True, f"failed as it must ({reason[:100]})"
+    if not passed and STOP_AT_FAILURE:
+        STOP.set()
     return label, passed, reason, elapsed
 
 
@@ -417,6 +472,8 @@ def compress(numbers):
 
 
 SEEDS = {}
+STOP = threading.Event()
+STOP_AT_FAILURE = False
 
 
 def job_seed(label):
@@ -437,11 +494,15 @@ def main():
     parser.add_argument("--coverage", action="store_true", help="measure line coverage of rtl/")
     parser.add_argument("--coverage-minimum", type=float, default=90.0, help="coverage bar in percent")
     parser.add_argument("--plusargs", default="", help="extra plusargs for every test (debug)")
+    parser.add_argument("--stop-at-failure", action="store_true",
+                        help="end the run at the first failing test (planted faults)")
     parser.add_argument("--random-init", action="store_true",
                         help="build with random initial values (--x-initial unique) instead of zeros")
     parser.add_argument("--init-seed", type=int,
                         help="seed of the random initial values (default: a new one each run)")
     options = parser.parse_args()
+    global STOP_AT_FAILURE
+    STOP_AT_FAILURE = options.stop_at_failure
 
     build = Path(os.environ.get("BUILD_DIR", ROOT / "build/tb"))
     if not build.is_absolute():
@@ -567,6 +628,10 @@ def main():
                              log, 900, True))
     if run_primitives:
         jobs.append(("ecp5_models", primitives, "ecp5_models", "", 100, logs / "ecp5_models.log", 300, False))
+
+    # Longest first, by the simulated-time limit, so that the run does not
+    # end on one long test started last.
+    jobs.sort(key=lambda job: -job[4])
 
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
