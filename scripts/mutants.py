@@ -12,9 +12,11 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -43,9 +45,10 @@ OPERATORS = {
     "lpf-iotype-lvcmos": (re.compile(r"IO_TYPE=LVDS"), "IO_TYPE=LVCMOS25"),
 }
 
+# A fault is caught once one test fails, so the testbench runs stop there.
 CHECKS = {
-    "tb-short": ["scripts/run_tb.sh", "--variant", "A", "--set", "short"],
-    "tb-short-B": ["scripts/run_tb.sh", "--variant", "B", "--set", "short"],
+    "tb-short": ["scripts/run_tb.sh", "--variant", "A", "--set", "short", "--stop-at-failure"],
+    "tb-short-B": ["scripts/run_tb.sh", "--variant", "B", "--set", "short", "--stop-at-failure"],
     "constraints": ["python3", "scripts/check_constraints.py"],
     "lint": ["scripts/lint.sh", "A"],
     "unit-rx": ["bash", "-c", "make -C tb/unit/rx test BUILD=$BUILD_DIR/rx"],
@@ -119,15 +122,19 @@ def run_row(row, args):
         except (ValueError, FileNotFoundError) as error:
             return False, f"mutant {row['id']}: cannot apply: {error}"
         env = dict(os.environ, BUILD_DIR=str(Path(tmp) / "build"))
+        start = time.time()
+        # own session, so that a time-out ends the simulations too
+        process = subprocess.Popen(CHECKS[row["check"]], cwd=copy, env=env, stdout=subprocess.DEVNULL,
+                                   stderr=subprocess.DEVNULL, start_new_session=True)
         try:
-            result = subprocess.run(CHECKS[row["check"]], cwd=copy, env=env,
-                                    stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL,
-                                    timeout=args.timeout)
+            code = process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            return False, f"mutant {row['id']}: check {row['check']} timed out"
-        caught = result.returncode != 0
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return False, f"mutant {row['id']}: check {row['check']} timed out after {args.timeout} s"
+        caught = code != 0
         return caught, (f"mutant {row['id']} {row['operator']} in {row['file']}: "
-                        f"{'caught' if caught else 'MISSED'} by {row['check']}")
+                        f"{'caught' if caught else 'MISSED'} by {row['check']} in {time.time() - start:.0f} s")
 
 
 def run(args):
