@@ -13,12 +13,13 @@ GEN_BUILD_ID := python3 scripts/gen_build_id.py $(BUILD_ID_FILE) > /dev/null
 .PHONY: release-simulation release-implementation routed-checks bitstream-digests ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
         tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams shell shell-cases
 
-# The long steps of CI are independent, so they run side by side.
+# Every CI stage runs side by side, the longest first. The reference model
+# goes ahead of them, because the testbench runs build its library in the
+# same folder. With -k a failing stage does not keep the others from running.
 ci:
-	$(MAKE) lint constraints crossing-cases shell-cases refmodel
-	$(MAKE) -j5 unit-tests tb-short tb-random-init synth-A synth-B
-	$(MAKE) -j2 pack-A pack-B
-	$(MAKE) mutants
+	$(MAKE) refmodel
+	$(MAKE) -k -j12 --output-sync=target mutants tb-short tb-random-init unit-tests synth-A synth-B pack-A pack-B \
+	  lint constraints crossing-cases shell-cases
 
 # lint
 lint:
