@@ -121,7 +121,11 @@ def run_row(row, args):
             target.write_text(apply(target.read_text(), row["anchor"], row["operator"]))
         except (ValueError, FileNotFoundError) as error:
             return False, f"mutant {row['id']}: cannot apply: {error}"
-        env = dict(os.environ, BUILD_DIR=str(Path(tmp) / "build"))
+        # The check runs as from a shell. With the calling make's -k and job
+        # slots a unit check went on building after its first failure.
+        env = {name: value for name, value in os.environ.items()
+               if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+        env["BUILD_DIR"] = str(Path(tmp) / "build")
         start = time.time()
         # own session, so that a time-out ends the simulations too
         process = subprocess.Popen(CHECKS[row["check"]], cwd=copy, env=env, stdout=subprocess.DEVNULL,
