@@ -870,13 +870,28 @@ Running
 
 The build folder is ``$BUILD_DIR`` (``build/tb`` when unset). The runner
 builds the reference model library with its own Makefile, verilates each
-variant (``--binary --timing``, ``OPT_FAST=-O2``, no tracing unless asked),
-runs the tests in parallel and prints one line per test and then ``N passed,
-M failed``. It exits non-zero on any failure, crash, time-out, missing result
-line or failed build. Each test has a simulated time limit inside the
-testbench and a wall-clock limit in the runner. Logs are in
-``$BUILD_DIR/logs``, one per test, with the host's notes and every error with
-its time.
+variant (``--timing``, no tracing unless asked), compiles the C++ at
+``-O2``, runs the tests in parallel, longest first by their simulated time
+limit, and prints one line per test and then ``N passed, M failed``. It
+exits non-zero on any failure, crash, time-out, missing result line or
+failed build. ``--stop-at-failure`` ends the run at the first failing test.
+Each test has a simulated time limit inside the testbench and a wall-clock
+limit in the runner. Logs are in ``$BUILD_DIR/logs``, one per test, with the
+host's notes and every error with its time.
+
+Verilator inlines every test task into the initial block that picks the
+test, so the whole test program becomes one C++ coroutine of about 80,000
+lines, and Verilator cannot split a coroutine. At ``-O2`` its file took 454
+to 488 s of CPU in the CI run of bb7461e (``runs/2026-12-22-ci-time.md``),
+three times the rest of the build, and every build waited for it. The runner therefore verilates without building, finds
+that file (the one with an initial-block coroutine of 10,000 lines or more)
+and compiles it at ``-Og`` without the precompiled header, which is built
+at ``-O2``. The build fails unless exactly one such file is found. On the
+same machine the file took 105 s at ``-Og``, 157 s at ``-O1`` and 23 s at
+``-O0``. At ``-Og`` the tests ran as fast as at ``-O2`` within the noise of
+a shared machine (CPU time of ``sixteen_queues``, ``rx_back_to_back`` and
+``lock_loss_rx_in_core`` within -9% to +2%), and at ``-O0`` 15 to 21%
+slower.
 
 A test can also be run by hand from the logs folder, for example
 ``../variant_A/obj/tb_sim +test=lock_loss +seed=3 +verbose``. Useful plusargs
@@ -895,6 +910,59 @@ extra plusargs to every test with ``--plusargs``.
 under ``rtl/`` over all the tests run to ``$BUILD_DIR/coverage.txt`` and
 fails below ``--coverage-minimum`` (90 unless given). Release checks, Line
 coverage, says how the figure is formed.
+
+CI
+~~
+
+``make ci``, which ``.ci/run`` calls on a clean checkout, builds the
+reference model and then starts every other stage at once in one ``make -k
+-j12``, the longest first. The testbench runs share the reference model's
+build folder, which is why it goes ahead.
+
+==========================  ====================================================================
+Stage                       What runs
+==========================  ====================================================================
+``mutants``                 the planted faults of ``tests/mutants.csv`` (below)
+``tb-short``                the short set of A and of B, each from one build
+``tb-random-init``          the short set of B with random initial values
+``unit-tests``              every unit testbench, each in its own build folder
+``synth-A``, ``synth-B``    synthesis, then ``pack-A`` and ``pack-B``
+others                      ``lint``, ``constraints``, ``crossing-cases``, ``shell-cases``
+==========================  ====================================================================
+
+Each short set runs up to 15 tests at a time from its one build. The three
+sets and the planted faults' builds run side by side, so on a loaded
+machine a build can take several minutes of wall time for about 200 s of
+CPU.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``scripts/mutants.py run`` takes every active row of ``tests/mutants.csv``,
+copies the tree (without ``.git`` and ``build``), plants the row's fault on
+its anchor line and runs the row's check in the copy, with a build folder
+of its own and without the calling make's flags. The rows run side by side,
+eight at a time. A row passes only when its check fails, and the run fails
+unless every row passes, at least three rows are active and one of them is
+in constraints or flow settings. A fault in RTL needs its own testbench
+build. A fault in constraints is checked by ``check_constraints.py`` and
+needs no build at all.
+
+================  ================================================================
+Check             Command in the copy
+================  ================================================================
+``tb-short``      ``run_tb.sh --variant A --set short --stop-at-failure``
+``tb-short-B``    the same for variant B
+``constraints``   ``check_constraints.py``
+``lint``          ``lint.sh A``
+``unit-rx``       ``make -C tb/unit/rx test``
+================  ================================================================
+
+One failing test is enough to catch a fault, so a testbench check stops
+there. A check still running after 1,200 s is killed together with every
+process it started, and its row counts as missed. A check that fails for any
+reason counts as a catch, a failed build included, so a row whose fault
+stops the copy from building would pass without any test having run.
 
 Random initial values
 ~~~~~~~~~~~~~~~~~~~~~

@@ -40,11 +40,12 @@ and shell checks' own test designs,
 the reference model's unit tests, every unit testbench, the short top-level
 testbench for both variants, the short set of variant B again with random
 initial values, synthesis of both variants, a nextpnr pack and the
-planted-fault run. `.ci/run` installs what it needs and calls it.
+planted-fault run. After the reference model every stage runs side by side
+(Verification, CI). `.ci/run` installs what it needs and calls it.
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above, 22 minutes 9 seconds on 15 cores at ded3a1e (fresh clone, empty HOME) |
+| `make ci` | the CI set above, 18 minutes 39 seconds on 15 cores shared with other jobs (load 11 to 71) at 0de5ef2, fresh clone, empty HOME (`runs/2026-12-22-ci-time.md`) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
 | `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (39 to 46 minutes on 15 cores at 0e5e750, 59 minutes at ccdb502 beside a CI run) |
