@@ -962,7 +962,10 @@ One failing test is enough to catch a fault, so a testbench check stops
 there. A check still running after 1,200 s is killed together with every
 process it started, and its row counts as missed. A check that fails for any
 reason counts as a catch, a failed build included, so a row whose fault
-stops the copy from building would pass without any test having run.
+stops the copy from building would pass without any test having run. Each
+of the seven rows was run once by hand with its output kept, and each was
+caught by a failing test or, for the constraint row, by the constraint
+check (``runs/2026-12-22-ci-time.md``).
 
 Random initial values
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1160,7 +1163,8 @@ model through ``tb/netlist/DP16KD.v``. A copy of the model that treated
 OUTREG as NOREG failed the link loopback unit test and ``send_a_short``
 (Host link). The netlist build compiles each generated file on
 its own at ``-O1``, because grouped files at ``-O2`` took more than 25
-minutes for one group.
+minutes for one group. Its test program file is compiled at ``-Og`` like
+that of every other build (Running).
 
 The cell monitor is bound to ``cell_store``, which a flat netlist no longer
 contains, so the netlist build leaves the monitor out and ``end_checks``

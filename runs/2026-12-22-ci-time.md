@@ -76,10 +76,25 @@ syntheses ended within 40 s of each other, so the run was limited by the
 CPU it was given and not by a chain of stages. Under such a load the total
 CPU, not the schedule, now sets the time.
 
+## Checked by hand afterwards
+
+Faults 1, 2 and 4 to 7 were planted again in copies and their checks run
+with the output kept. Each was caught by a failing test, not by a failed
+build: `descriptor_no_cell` (send 8 completed with status 5) for fault 1,
+`credit_overrun` (port 1's send did not start) for fault 2, `mac_parse` for
+faults 4 and 5, `port` for fault 6 and `forward` for fault 7. Fault 3 is
+caught by the constraint check, which has no build. For the netlist smoke
+build of `make release`, which goes through the same compile step, the
+netlist of A was verilated, the test program file was found, and that file
+compiled at `-Og` in 107 s of CPU. The rest of that build and its tests
+were not run.
+
 ## Not checked
 
 The run after the fix was made before 7bd615c, so the full CI has not been
-run with that change. Only faults 4 and 7 were run with it. The netlist
-smoke build of `make release` goes through the same new compile step, and
-only its verilation and the search for the test program were run. No run
-was made on an idle machine.
+run with that change. Only faults 4 and 7 were run through `mutants.py`
+with it. No run was made on an idle machine. In the run after the fix the
+longest short test (`lock_loss_rx_in_core` of B) took 593 s of wall time
+against the runner's limit of 900 s, because up to 45 simulations of the
+three short sets ran at once on the loaded machine. A busier machine could
+make a test run into that limit and fail.
