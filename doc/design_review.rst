@@ -512,3 +512,18 @@ passed there again.
        images of bb7461e match, three faults planted in full-size images
        caught)
      - shell cases pass at 33900b0; the release run is open
+   * - B24
+     - ``make ci`` took 22 min 9 s at ded3a1e against the 20 aimed at.
+       Every testbench build spent 454 to 488 s of CPU compiling one
+       82,806-line block of Verilator's output at ``-O2``, and the planted
+       faults rebuilt the testbench twice only after everything else had
+       finished; on a loaded machine one fault hit its 1,200 s time-out.
+     - minor
+     - That block is compiled at ``-Og`` (tests run as fast within noise),
+       tests start longest first, a planted fault's check stops at its
+       first failing test and is killed whole on a time-out, and one
+       ``make -k -j12`` runs every stage side by side after the reference
+       model (Verification, CI).
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     - 18 min 39 s at 0de5ef2 on a shared machine (load 11 to 71), every
+       check passing
