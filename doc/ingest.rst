@@ -322,9 +322,10 @@ the credits returned equal to those expected for each port.
 Phase                       Content
 ==========================  ================================================================
 sizes                       payloads of 1 to 5,000 bytes against nine segment sizes, 65,536-byte sends, a segment end and the send end in one beat
-interleave                  12 and 16 queues with random sizes and odd segment sizes, packets interleaved, input gaps and scheduler back-pressure
+interleave                  12 and 16 queues with random sizes and odd segment sizes, a quarter of the sends UDP with templates from 42 bytes, packets interleaved, input gaps and scheduler back-pressure
 cell end                    segment size 512, the finished cell reused by another send before the next segment starts
 invalid                     each descriptor rule, disabled queue, tunnel, strays, a cut descriptor, the ring and ``ring_full``
+udp                         each UDP rule of Interface, Sends on both sides of its boundary, tunneled UDP, and a disabled queue
 overrun                     no free cell at a descriptor (alone, behind records of its queue still waiting for the scheduler, and for an invalid descriptor and a disabled queue) and at a first payload packet
 inject                      one payload and one template word poisoned
 flush                       loss of lock in mid-traffic, with a refused descriptor's record still in ingest, then fresh traffic
@@ -342,10 +343,11 @@ normally. The top-level test
 
 The test runs for both variants on several seeds (``JOBS`` sets
 Verilator's build jobs, 8 by default). A separate script
-(``tb/unit/ingest/mutants.py``) plants ten faults in copies of ingest,
+(``tb/unit/ingest/mutants.py``) plants thirteen faults in copies of ingest,
 among them the link written at a cell end, a reference count of one, a
-missing byte swap, a wrong ring check and a refused descriptor dropped
-without a send record, and fails unless the test catches each. In a trial
+missing byte swap, a wrong ring check, a refused descriptor dropped
+without a send record and three faults in the UDP rules, and fails unless
+the test catches each. In a trial
 run with the testbench's direct link check turned off, the planted cell-end link corrupted another
 send's chain in the cell end phase, which the gather model reported as bytes
 from the wrong send and five leaked cells.
@@ -411,8 +413,39 @@ ingest before        130.2, 134.0, 133.2, 129.4      2,941       1,818       101
 ingest with UDP      131.1, 135.8, 137.7, 137.9      2,989       1,823       101   0
 ===================  ==============================  ==========  ==========  ====  ===
 
-The unit test passes on variants A and B, seeds 1 to 3. Its testbench sends
-no UDP descriptor, so these runs cover the TCP rules only.
+The unit test passes on variants A and B, seeds 1 to 3. Its testbench sent
+no UDP descriptor then, so these runs cover the TCP rules only.
+
+The udp phase came later. Its valid sends use the shortest template
+(42 bytes, ``l3 = 14``, ``l4 = 34``) and ``l4 + 8 = T`` where a TCP header
+would not fit (``T = 60``, ``l4 = 52``), and each has an invalid twin one
+byte over: a 41-byte template with ``l4 + 8 = T`` (``l3 = 13``,
+``l4 = 33``), ``l4 + 8 = T + 1``, and the same layouts without bit 17,
+which must keep the TCP rules. The rules shared with TCP sends are tried on
+UDP sends too. Tunneled UDP is valid only in B, and is tried with
+``T = 56`` (``ol3 = 0``, ``ol4 = 20``, ``l3 = 28``, ``l4 = 48``, the
+shortest tunnel that the rules allow) against 55, with each tunnel offset
+rule one byte either side, and with ``l4 + 8 = T`` at 100 bytes. In A every
+tunneled UDP descriptor must give status 3. Each send record must carry
+status 3 or 0 as the rules give, and for status 0 the ``udp`` bit, the
+template in its cell and every segment through the gather model.
+
+======================================================  ==========================================
+Run                                                     Result
+======================================================  ==========================================
+unit test with the udp phase, variants A and B,         6 of 6 pass
+seeds 1 to 3
+the three UDP faults of ``mutants.py`` (seed 1,         3 of 3 caught
+variant A)
+======================================================  ==========================================
+
+The two rule faults (a 41-byte UDP template accepted, a UDP header one
+byte past the template accepted) are planted both in the decision and in
+ingest's own simulation check of it, so only the testbench can catch them.
+It does so at the first such descriptor, through the cell that ingest
+allocates for a send that must have none. A ``udp`` bit lost on its way to
+the send record gives ``send 215: udp 0 in the send record, expected 1``.
+The other ten faults were not run again.
 
 Known limits
 ------------

@@ -8,6 +8,7 @@ module ingest_tb;
 
   localparam int TEMPLATE_LIMIT = VARIANT_B ? TEMPLATE_MAX_B : TEMPLATE_MAX_A;
   localparam int STATUS_NO_CELL = 5;
+  localparam int UDP_TEMPLATE_MIN = 42;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -88,6 +89,7 @@ module ingest_tb;
     int ol3;
     int ol4;
     int tunnel;
+    int udp;
     int cookie;
     int status;
     bit dropped;
@@ -191,9 +193,9 @@ module ingest_tb;
     bit valid = 1'b1;
     if (s.len < 1 || s.len > SEND_MAX) valid = 0;
     if (s.seg < SEGMENT_MIN || s.seg > SEGMENT_MAX) valid = 0;
-    if (s.tlen < TEMPLATE_MIN || s.tlen > TEMPLATE_LIMIT) valid = 0;
+    if (s.tlen < (s.udp ? UDP_TEMPLATE_MIN : TEMPLATE_MIN) || s.tlen > TEMPLATE_LIMIT) valid = 0;
     if (s.tlen + s.seg > FRAME_MAX) valid = 0;
-    if (s.l3 + 20 > s.l4 || s.l4 + 20 > s.tlen) valid = 0;
+    if (s.l3 + 20 > s.l4 || s.l4 + (s.udp ? 8 : 20) > s.tlen) valid = 0;
     if (s.tunnel != 0) begin
       if (!VARIANT_B) valid = 0;
       if (s.ol3 + 20 > s.ol4 || s.ol4 + 8 > s.l3) valid = 0;
@@ -215,6 +217,7 @@ module ingest_tb;
     s.ol3    = 0;
     s.ol4    = 0;
     s.tunnel = 0;
+    s.udp    = 0;
     s.cookie = $urandom_range(0, 65535);
     s.payload = new[len > 0 && len <= SEND_MAX ? len : 0];
     foreach (s.payload[i])
@@ -395,6 +398,8 @@ module ingest_tb;
         || int'(send_info.outer_l3_offset) != s.ol3 || int'(send_info.outer_l4_offset) != s.ol4
         || int'(send_info.tunnel) != s.tunnel)
       fail($sformatf("send %0d: wrong offsets", s.id));
+    if (s.status == int'(STATUS_OK) && int'(send_info.udp) != s.udp)
+      fail($sformatf("send %0d: udp %0d in the send record, expected %0d", s.id, send_info.udp, s.udp));
     if (s.status == int'(STATUS_OK)) begin
       int c = send_info.template_cell;
       if (c != s.template_cell)
@@ -572,7 +577,7 @@ module ingest_tb;
     words.push_back(32'(s.len));
     words.push_back({7'd0, 9'(s.tlen), 5'd0, 11'(s.seg)});
     words.push_back({8'(s.ol4), 8'(s.ol3), 8'(s.l4), 8'(s.l3)});
-    words.push_back({15'd0, 1'(s.tunnel), 16'(s.cookie)});
+    words.push_back({14'd0, 1'(s.udp), 1'(s.tunnel), 16'(s.cookie)});
     for (int i = 0; i < s.template_bytes.size(); i += 4)
       words.push_back(pack_bytes(s.template_bytes, i, s.template_bytes.size()));
 
@@ -784,11 +789,31 @@ module ingest_tb;
     endcase
   endfunction
 
-  function automatic int random_template(input int seg);
+  function automatic int random_template(input int seg, input bit udp = 1'b0);
     int limit = TEMPLATE_LIMIT;
     if (FRAME_MAX - seg < limit)
       limit = FRAME_MAX - seg;
-    return $urandom_range(TEMPLATE_MIN, limit);
+    return $urandom_range(udp ? UDP_TEMPLATE_MIN : TEMPLATE_MIN, limit);
+  endfunction
+
+  // a UDP send with its offsets as given
+  function automatic Send new_udp_send(input int queue, input int len, input int seg, input int tlen,
+                                       input int l3 = 14, input int l4 = 34);
+    Send s = new_send(queue, len, seg, tlen);
+    s.udp = 1;
+    s.l3  = l3;
+    s.l4  = l4;
+    return s;
+  endfunction
+
+  // a tunneled UDP send, valid in B when the offsets are
+  function automatic Send new_tunnel_udp_send(input int queue, input int tlen, input int ol3, input int ol4,
+                                              input int l3, input int l4);
+    Send s = new_udp_send(queue, 900, 300, tlen, l3, l4);
+    s.tunnel = 1;
+    s.ol3    = ol3;
+    s.ol4    = ol4;
+    return s;
   endfunction
 
   // ---------------------------------------------------------------- phases
@@ -831,7 +856,10 @@ module ingest_tb;
       for (int q = 0; q < queues; q++) begin
         int seg = random_segment();
         int len = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 600) : $urandom_range(1, 12000);
-        sends.push_back(new_send(q, len, seg, random_template(seg)));
+        if ($urandom_range(0, 3) == 0)
+          sends.push_back(new_udp_send(q, len, seg, random_template(seg, 1'b1)));
+        else
+          sends.push_back(new_send(q, len, seg, random_template(seg)));
       end
     interleave(sends);
     drain("interleave");
@@ -935,6 +963,64 @@ module ingest_tb;
     send_whole(s);
     drain("ring full");
     check_no_leak("invalid");
+  endtask
+
+  // Each UDP rule of Interface, Sends at its boundary, on both sides. Each
+  // invalid send is followed on its queue by a valid one, which must be
+  // passed on with the udp bit set.
+  task automatic phase_udp();
+    Send s;
+    configure(24, 1'b1, 0);
+    configure(25, 1'b0, 3);
+
+    // shortest template, l4 + 8 = T
+    s = new_udp_send(24, 1000, 512, 42);                   send_whole(s);
+    s = new_udp_send(24, 1000, 512, 41, 13, 33);           send_whole(s);
+    s = new_udp_send(24, 1000, 512, 42, 13, 33);           send_whole(s);
+    s = new_udp_send(24, 1000, 512, 41);                   send_whole(s);
+    s = new_udp_send(24, 1000, 512, 42, 14, 35);           send_whole(s);
+    s = new_udp_send(24, 1, 256, 42);                      send_whole(s);
+
+    // l4 + 8 = T and T + 1, where a TCP header would not fit
+    s = new_udp_send(24, 2000, 700, 60, 14, 52);           send_whole(s);
+    s = new_udp_send(24, 2000, 700, 60, 14, 53);           send_whole(s);
+    s = new_udp_send(24, 777, 300, 61, 15, 53);            send_whole(s);
+    s = new_udp_send(24, 777, 300, 61, 15, 54);            send_whole(s);
+
+    // the same layouts without bit 17 keep the TCP rules
+    s = new_send(24, 1000, 512, 42);                       send_whole(s);
+    s = new_send(24, 2000, 700, 60);  s.l4 = 52;           send_whole(s);
+    s = new_udp_send(24, 600, 256, 42);                    send_whole(s);
+
+    // rules shared with TCP sends
+    s = new_udp_send(24, 1000, 512, 42, 15, 34);           send_whole(s);
+    s = new_udp_send(24, 1000, 1460, 58);                  send_whole(s);
+    s = new_udp_send(24, 1000, 1460, 59);                  send_whole(s);
+    s = new_udp_send(24, 1000, 1461, 42);                  send_whole(s);
+    s = new_udp_send(24, 1000, 255, 42);                   send_whole(s);
+    s = new_udp_send(24, 1000, 256, 42);                   send_whole(s);
+    s = new_udp_send(24, 1000, 512, TEMPLATE_LIMIT);       send_whole(s);
+    s = new_udp_send(24, 1000, 512, TEMPLATE_LIMIT + 1);   send_whole(s);
+    s = new_udp_send(24, 0, 512, 42);                      send_whole(s);
+    s = new_udp_send(24, SEND_MAX, 1460, 42);              send_whole(s);
+
+    // tunneled UDP: valid in B only, each tunnel rule and the UDP length rule at its boundary
+    s = new_tunnel_udp_send(24, 56, 0, 20, 28, 48);        send_whole(s);
+    s = new_tunnel_udp_send(24, 55, 0, 20, 28, 48);        send_whole(s);
+    s = new_tunnel_udp_send(24, 70, 14, 34, 42, 62);       send_whole(s);
+    s = new_tunnel_udp_send(24, 70, 14, 34, 41, 62);       send_whole(s);
+    s = new_tunnel_udp_send(24, 70, 14, 33, 42, 62);       send_whole(s);
+    s = new_tunnel_udp_send(24, 100, 14, 34, 50, 92);      send_whole(s);
+    s = new_tunnel_udp_send(24, 100, 14, 34, 50, 93);      send_whole(s);
+    s = new_tunnel_udp_send(24, 100, 14, 34, 50, 70);      send_whole(s);
+    s = new_udp_send(24, 600, 256, 42);                    send_whole(s);
+
+    // a disabled queue: status 4 when valid, 3 when not
+    s = new_udp_send(25, 600, 256, 42);                    send_whole(s);
+    s = new_udp_send(25, 600, 256, 41);                    send_whole(s);
+    s = new_tunnel_udp_send(25, 56, 0, 20, 28, 48);        send_whole(s);
+    drain("udp");
+    check_no_leak("udp");
   endtask
 
   task automatic starve_around(input bit on);
@@ -1095,6 +1181,7 @@ module ingest_tb;
     max_gap = 2;
     phase_cell_end();
     phase_invalid();
+    phase_udp();
     phase_overrun();
     phase_inject();
     phase_flush();

@@ -35,6 +35,17 @@ MUTANTS = [
     ("last byte of a send dropped from a second segment in one beat",
      "&& (!send_end_beat || 3'(i) <= w.last_byte[2:0]);",
      "&& (!send_end_beat || 3'(i) < w.last_byte[2:0]);"),
+    # The UDP rules are planted in the decision and in the simulation check
+    # beside it, so that only the testbench can catch them.
+    ("UDP template of 41 bytes accepted",
+     ("&& s1_data[56:48] >= 9'(TEMPLATE_MIN_UDP)", "&& d_tlen >= 9'(TEMPLATE_MIN_UDP)"),
+     ("&& s1_data[56:48] >= 9'(TEMPLATE_MIN_UDP - 1)", "&& d_tlen >= 9'(TEMPLATE_MIN_UDP - 1)")),
+    ("UDP header one byte past the template accepted",
+     ("? 10'(beat_data[15:8]) + 10'd8 <= 10'(s1_data[56:48])", "? 10'(l4_offset) + 10'd8 <= 10'(d_tlen)"),
+     ("? 10'(beat_data[15:8]) + 10'd7 <= 10'(s1_data[56:48])", "? 10'(l4_offset) + 10'd7 <= 10'(d_tlen)")),
+    ("UDP bit lost on its way to the send record",
+     "s2_send.udp             <= udp;",
+     "s2_send.udp             <= 1'b0;"),
 ]
 
 
@@ -45,15 +56,20 @@ def main():
     source = open(os.path.join(repo, "rtl", "core", "ingest.sv")).read()
     failures = 0
     for number, (name, old, new) in enumerate(MUTANTS):
-        if source.count(old) != 1:
+        olds = (old,) if isinstance(old, str) else old
+        news = (new,) if isinstance(new, str) else new
+        if any(source.count(line) != 1 for line in olds):
             print(f"FAIL: mutant {number} ({name}): its line is not found once in ingest.sv")
             failures += 1
             continue
+        mutated = source
+        for line, replacement in zip(olds, news):
+            mutated = mutated.replace(line, replacement)
         folder = os.path.join(build, f"mutant_{number}")
         os.makedirs(folder, exist_ok=True)
         path = os.path.join(folder, "ingest.sv")
         with open(path, "w") as handle:
-            handle.write(source.replace(old, new))
+            handle.write(mutated)
         env = dict(os.environ, BUILD_DIR=folder, SEEDS=os.environ.get("SEEDS", "1"),
                    VARIANTS=os.environ.get("VARIANTS", "0"))
         result = subprocess.run([os.path.join(here, "run.sh"), path], env=env,
