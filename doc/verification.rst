@@ -384,8 +384,10 @@ sends) and its time limits eight times longer.
      - short
    * - ``many_small_sends``
      - 400 random sends of one to three segments on eight queues, no cell
-       leaked.
-     - R1
+       leaked. A third of them are UDP sends (descriptor bit 17), with
+       templates from 42 bytes, a third of those tunneled in B. The test
+       fails if the mix holds no UDP send, or in B no tunneled one.
+     - R1, Interface, Sends
      - short
    * - ``sixteen_queues``
      - 16 queues on port 0 with 16 KB sends (64 KB in full) interleaved in
@@ -500,12 +502,13 @@ sends) and its time limits eight times longer.
      - short
    * - ``random_stalls``
      - Random idle gaps in the host's data, random interleaving, delayed
-       buffer returns, random reads, lane skew.
+       buffer returns, random reads, lane skew. 150 random sends, UDP as in
+       ``many_small_sends``.
      - Verification and flow
      - short
    * - ``drifting_clocks``
      - Host link 300 ppm fast swinging 150 ppm, PHY clocks swinging 100 ppm,
-       clk25 70 ppm slow.
+       clk25 70 ppm slow. 150 random sends, UDP as in ``many_small_sends``.
      - Clocks
      - short
    * - ``disabled_queue_counts``
@@ -1396,6 +1399,8 @@ Not covered yet
 * A frame that finds the buffer full while its port's head frame is being
   forwarded. ``rx_credit`` and ``rx_full_all_ports`` fill the buffers with
   the host's buffers withheld.
+* ``lost_control``, ``data_errors`` and ``corrupt_header_length`` still
+  draw TCP sends only, and ``udp_mixed`` draws its own mix.
 * The 193-word rule is checked only to within the eight words that the
   buffer model leaves open. A buffer that takes a frame with one word fewer
   free than the rule passed ``rx_full_all_ports`` (Planted faults for the

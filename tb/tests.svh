@@ -157,6 +157,26 @@ function automatic int random_send(int queue, bit allow_tunnel);
   return send(queue, length, segment, template_length, tunnel, random_range(0, 1) | (random_range(0, 3) == 0 ? SEND_IP_OPTIONS : 0));
 endfunction
 
+int mixed_sends = 0;
+int mixed_udp_sends = 0;
+
+// a random valid send, UDP one time in three (tunneled now and then in B)
+function automatic int random_mixed_send(int queue);
+  mixed_sends++;
+  if (random_range(0, 2) == 0) begin
+    mixed_udp_sends++;
+    return random_udp_send(queue);
+  end
+  return random_send(queue, 1'b1);
+endfunction
+
+function automatic void check_mixed_sends();
+  note($sformatf("%0d of %0d random sends were UDP, %0d of them tunneled", mixed_udp_sends, mixed_sends,
+                 random_udp_tunnels));
+  if (mixed_udp_sends == 0) fail("the random sends held no UDP send");
+  if (VARIANT_B && random_udp_tunnels == 0) fail("the random sends held no tunneled UDP send");
+endfunction
+
 // tests
 
 task automatic test_link_training();
@@ -253,10 +273,11 @@ task automatic test_many_small_sends();
   wait_link();
   for (int queue = 0; queue < 8; queue++) config_queue(queue, queue % 4, 1);
   for (int i = 0; i < count; i++) begin
-    void'(random_send(i % 8, 1'b1));
+    void'(random_mixed_send(i % 8));
     if (i % 64 == 63) `WAIT_UNTIL(tb_get("completions") >= i - 96, 2000.0, "sends to drain")
   end
   settle(full_set ? 30000.0 : 3000.0);
+  check_mixed_sends();
   end_checks();
 endtask
 
@@ -565,20 +586,22 @@ task automatic test_random_stalls();
   tb_set("interleave_random", 1);
   tb_set("receive_delay_ns", 2000.0);
   for (int i = 0; i < (full_set ? 600 : 150); i++) begin
-    void'(random_send(random_range(0, 7), 1'b1));
+    void'(random_mixed_send(random_range(0, 7)));
     if (random_range(0, 5) == 0) void'(tb_reg_read(REG_SCRATCH));
     if (random_range(0, 7) == 0) #(random_range(1, 20) * 1_000_000);
   end
   settle(full_set ? 20000.0 : 3000.0);
   tb_set("stall", 0.0);
+  check_mixed_sends();
   end_checks();
 endtask
 
 task automatic test_drifting_clocks();
   wait_link();
   for (int queue = 0; queue < 8; queue++) config_queue(queue, queue % 4, 1);
-  for (int i = 0; i < (full_set ? 400 : 150); i++) void'(random_send(i % 8, 1'b1));
+  for (int i = 0; i < (full_set ? 400 : 150); i++) void'(random_mixed_send(i % 8));
   settle(full_set ? 20000.0 : 3000.0);
+  check_mixed_sends();
   end_checks();
 endtask
 

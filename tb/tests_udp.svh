@@ -2,6 +2,7 @@
 
 int udp_segments = 0;
 int invalid_sends = 0;
+int random_udp_tunnels = 0;
 
 // The completion must report ceil(L / S) frames, counted here and not taken from the model.
 function automatic int udp_send(int queue, int length, int segment, int template_length, int options = 0,
@@ -54,6 +55,7 @@ function automatic int random_udp_send(int queue);
   shortest = (options & SEND_VLAN ? 18 : 14) + (tunnel ? 50 : 0) + (options & SEND_IP_OPTIONS ? 24 : 20) + 8;
   template_length = random_range(shortest, VARIANT_B ? 200 : 128);
   if (template_length + segment > 1518) segment = 1518 - template_length;
+  if (tunnel) random_udp_tunnels++;
   return udp_send(queue, random_range(1, 3 * segment), segment, template_length, options, tunnel);
 endfunction
 
