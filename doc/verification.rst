@@ -215,17 +215,27 @@ version from the last one confirmed before it ended (a read posted after the
 write returned) to the last one sent before its first packet arrived, and
 its queue may come from a later version than its key.
 
-While a test withholds the host's buffers nothing leaves a port's buffer,
+While a test withholds the host's buffers no frame leaves a port's buffer,
 so the host can work out which frames the card keeps. Its buffer model
 counts the words of each kept frame (two header words and ``ceil(L / 8)``
-for ``L`` bytes without FCS) and keeps a frame when at least 193 of the
-1,024 words are free at its start delimiter. The steering unit still reads
-the head frame's two header words, and perhaps a data word or two, so those
-words are free again. The model takes the free words to lie between its own
-count and eight more, and a frame whose outcome depends on where in that
-range they lie is an error of the test. A frame that the model keeps must
-arrive even inside a buffer-full window, and one that it drops must never
-arrive.
+for ``L`` bytes without FCS) and keeps a good frame when at least 193 of the
+1,024 words are free at its start delimiter. The core still takes the first
+words of each port's head frame into its steering unit before it needs host
+buffers, and the documents do not say how many, so a probe counts them. It
+watches ``rd_valid`` and ``rd_ready`` of each ``eth_rx_port`` (Receive path,
+Core side) and reports every word taken, with its time.
+
+The read pointer steps by one for each word taken and crosses to RXC as a
+Gray code through two flops, bounded to one period (Clock crossings), so a
+word taken is free for the room test within a few RXC cycles. The model
+counts a word taken more than 200 ns before the frame's start delimiter at
+the PHY's pins as free, and one taken more than 200 ns after it as not. A
+frame whose outcome depends on a word taken within 200 ns of its delimiter
+is an error of the test. The model decides each good frame at its end, when
+the words taken just after its delimiter are known. A frame that the model
+keeps must arrive even inside a buffer-full window, and one that it drops
+must never arrive. The behavioural card reports the words it frees itself.
+A netlist has no probe, and the model refuses to run there.
 
 The receive counters are read in one batch of 48 reads. A check compares
 their rise since the last batch with what the players sent: FCS, runt,
@@ -674,13 +684,19 @@ sends) and its time limits eight times longer.
      - short
    * - ``rx_full_all_ports``
      - Host buffers withheld while all four ports receive back to back
-       until their buffers are full: 100 frames of 60 bytes (84 kept), 12 of
-       1,514 bytes with one of 60 after the fifth drop (5 kept), 1,000 and
-       200 bytes in turn (11 of 16 kept), and on port 3 a frame that starts
-       with exactly 193 words free (6 of 12 kept, a bad FCS before and after
-       the buffer fills). RX_FRAMES and RX_FULL_DROPS against the buffer
-       model before any buffer is granted, then every kept frame in order and
-       every counter exact.
+       until their buffers are full. Each port's first frame (60, 1,514,
+       1,000 and 1,522 tagged bytes) is its head frame, and the probe says
+       how many of its words the core has taken. Then port 0 is filled with
+       60-byte frames to exactly 193 free words and its next frame is kept,
+       port 1 with 1,514-byte frames to 192 free words and a 60-byte frame
+       is dropped, and port 2 with 1,000-byte frames to 193 free words and a
+       tagged 1,522-byte frame is kept, which leaves no word free. On port 3
+       frames with a bad FCS, in the fill, at 193 free words and at the one
+       word left after the next frame, must take no room. The test's own
+       count, the buffer model, RX_FRAMES and RX_FULL_DROPS must agree
+       exactly before any buffer is granted, and the core must take no
+       further word. Then every kept frame arrives in order and every
+       counter is exact.
      - Delivery, Receive counters
      - short
    * - ``udp_send``
@@ -1380,10 +1396,15 @@ These rules are needed for the checks and are not stated in the documents.
   restart is allowed to vanish.
 * The PHYs ignore ``phy_reset_n`` except in ``phy_reset``, so that tests need
   not wait 11 ms.
-* While the host withholds its buffers, the core holds at most eight words
-  of a port's head frame (its two header words and what the steering unit's
-  output stage takes), so the buffer model's free words lie between its own
-  count and eight more.
+* A word that the core takes from a receive buffer is free for the room
+  test of a frame whose start delimiter comes more than 200 ns later at the
+  PHY's pins, and not for one whose delimiter comes more than 200 ns
+  earlier. The documents give the crossing (a Gray read pointer, two flops)
+  but not the time from the pins to the room test.
+* While the host withholds its buffers, the core takes words of each
+  port's head frame only. ``rx_full_all_ports`` fails if it takes any
+  later, because its fill is worked out from the words taken after the
+  head frame.
 
 Not covered yet
 ---------------
@@ -1401,11 +1422,6 @@ Not covered yet
   the host's buffers withheld.
 * ``lost_control``, ``data_errors`` and ``corrupt_header_length`` still
   draw TCP sends only, and ``udp_mixed`` draws its own mix.
-* The 193-word rule is checked only to within the eight words that the
-  buffer model leaves open. A buffer that takes a frame with one word fewer
-  free than the rule passed ``rx_full_all_ports`` (Planted faults for the
-  newer checks), and the test avoids frames that start with 185 to 192
-  words free, because the model cannot decide them.
 * The first cycle after an RXC restart is aimed at, not hit: ``rxc_phase``
   starts a frame 20 to 60 cycles after the restart, and the end of the abort
   is not visible at the pins.

@@ -562,13 +562,60 @@ task automatic test_rxc_stop_forwarding();
   end_checks();
 endtask
 
+import "DPI-C" function void tb_rx_read_probe();
+import "DPI-C" function void tb_rx_words_taken(input int port, input int total, input real now_ps);
+
+// Words that the core takes from each port's receive buffer (Receive path,
+// Core side), for the host's buffer model. The behavioural card reports its
+// own, and a netlist has no such signals, so the model refuses to run there.
+`ifndef TB_NETLIST
+initial begin
+  #1;
+  tb_rx_read_probe();
+end
+`ifndef TB_SELFTEST
+for (genvar port = 0; port < 4; port++) begin : buffer_read_probes
+  int taken = 0;
+  always @(posedge dut.g_port[port].receive.core_clk)
+    if (dut.g_port[port].receive.rd_valid && dut.g_port[port].receive.rd_ready) begin
+      taken++;
+      tb_rx_words_taken(port, taken, $realtime);
+    end
+end
+`endif
+`endif
+
+// Good frames that take exactly `words` words of a port's buffer, in frames
+// of `step` words where possible (10 to 192 words, untagged)
+function automatic int rx_fill(int port, int words, int step, int kind);
+  int frames = 0;
+  if (words < 10 || step < 10 || step > 192) begin
+    fail($sformatf("port %0d: cannot fill %0d words in frames of %0d", port, words, step));
+    return 0;
+  end
+  while (words > 0) begin
+    automatic int size = words <= 192 ? words : (words - step >= 10 ? step : words - 10);
+    void'(tb_rx_frame(port, kind, 8 * size - 20, 0));
+    words -= size;
+    frames++;
+  end
+  return frames;
+endfunction
+
 // Host buffers withheld while all four ports receive back to back until
-// their buffers are full. The host's buffer model predicts which frames
-// each port keeps. RX_FRAMES and RX_FULL_DROPS must match it before any
-// buffer is granted, and the kept frames must then arrive in order.
+// their buffers are full. Each port's first frame is its head frame, of
+// which the core takes a few words before it needs host buffers, and those
+// words are free again. Once they are known, each port is filled to exactly
+// 193 or 192 free words, so the frame that starts there tests the room
+// rule to the word. The buffer model and the test's own count must agree,
+// and RX_FRAMES and RX_FULL_DROPS must match them before any buffer is
+// granted. The kept frames must then arrive in order.
 task automatic test_rx_full_all_ports();
-  int kept [4] = '{84, 5, 11, 6};
-  int dropped [4] = '{16, 7, 5, 6};
+  int head_words [4] = '{10, 192, 127, 193};
+  int taken [4];
+  int free_words [4];
+  int kept [4];
+  int dropped [4];
   int frames_before [4];
   int drops_before [4];
   tb_set("receive_hold", 1);
@@ -581,31 +628,58 @@ task automatic test_rx_full_all_ports();
   end
   tb_set("rx_predict_full", 1);
 
-  // port 0: shortest frames of ten words each, so 84 fit below 832 words
-  rx_frames(0, 100, RX_RANDOM, 60);
-
-  // port 1: five longest frames, then a short one that would fit in the
-  // words left but finds less than a longest frame's room
-  rx_frames(1, 8, RX_TCP, 1514);
-  void'(tb_rx_frame(1, RX_TCP, 60, 0));
-  rx_frames(1, 3, RX_UDP, 1514);
-
-  // port 2: 127 and 27 words in turn
-  for (int i = 0; i < 8; i++) begin
-    void'(tb_rx_frame(2, RX_TCP, 1000, 0));
-    void'(tb_rx_frame(2, RX_UDP, 200, 0));
+  // head frames
+  void'(tb_rx_frame(0, RX_RANDOM, 60, 0));
+  void'(tb_rx_frame(1, RX_TCP, 1514, 0));
+  void'(tb_rx_frame(2, RX_TCP, 1000, 0));
+  void'(tb_rx_frame(3, RX_UDP, 1522, RX_VLAN));
+  `WAIT_UNTIL(tb_rx_get("rx_queued", 0) + tb_rx_get("rx_queued", 1) + tb_rx_get("rx_queued", 2) +
+              tb_rx_get("rx_queued", 3) == 0, 100.0, "the head frames to be played")
+  #5_000_000;
+  for (int port = 0; port < 4; port++) begin
+    taken[port] = int'(tb_rx_get("rx_taken", port));
+    free_words[port] = 1024 - head_words[port] + taken[port];
+    kept[port] = 1;
+    note($sformatf("port %0d: the core took %0d words of the head frame, %0d words free", port, taken[port],
+                   free_words[port]));
   end
 
-  // Port 3 holds 4 x 193 + 59 = 831 words when its next frame starts, so
-  // exactly a longest frame's room is free and that frame is kept. Frames
-  // with a bad FCS take no room, before and after the buffer is full.
-  rx_frames(3, 4, RX_UDP, 1522, RX_VLAN);
+  // port 0: shortest frames to exactly 193 free words, one more kept there,
+  // and ten that find 183
+  kept[0] += rx_fill(0, free_words[0] - 193, 10, RX_RANDOM);
+  void'(tb_rx_frame(0, RX_RANDOM, 60, 0));
+  kept[0]++;
+  rx_frames(0, 10, RX_RANDOM, 60);
+  dropped[0] = 10;
+
+  // port 1: longest untagged frames to 192 free words, then a short frame
+  // that would fit in them but finds one word less than a longest frame's room
+  kept[1] += rx_fill(1, free_words[1] - 192, 192, RX_TCP);
+  void'(tb_rx_frame(1, RX_TCP, 60, 0));
+  rx_frames(1, 3, RX_UDP, 1514);
+  dropped[1] = 4;
+
+  // port 2: 127-word frames to 193 free words, then a longest tagged frame
+  // that fills the buffer to its last word, and two that find none
+  kept[2] += rx_fill(2, free_words[2] - 193, 127, RX_TCP);
+  void'(tb_rx_frame(2, RX_UDP, 1522, RX_VLAN));
+  kept[2]++;
+  void'(tb_rx_frame(2, RX_TCP, 60, 0));
+  void'(tb_rx_frame(2, RX_UDP, 200, 0));
+  dropped[2] = 2;
+
+  // port 3: frames with a bad FCS take no room, in the middle of the fill,
+  // at 193 free words and at the single word left after the next frame
+  kept[3] += rx_fill(3, 400, 192, RX_TCP);
   void'(tb_rx_frame(3, RX_TCP, 300, RX_BAD_FCS));
-  void'(tb_rx_frame(3, RX_TCP, 456, 0));
-  void'(tb_rx_frame(3, RX_TCP, 60, 0));
-  rx_frames(3, 4, RX_TCP, 1514);
+  kept[3] += rx_fill(3, free_words[3] - 193 - 400, 192, RX_TCP);
+  void'(tb_rx_frame(3, RX_UDP, 1000, RX_BAD_FCS));
+  void'(tb_rx_frame(3, RX_TCP, 1516, 0));
+  kept[3]++;
   void'(tb_rx_frame(3, RX_UDP, 100, RX_BAD_FCS));
-  rx_frames(3, 2, RX_TCP, 60);
+  void'(tb_rx_frame(3, RX_TCP, 60, 0));
+  void'(tb_rx_frame(3, RX_UDP, 1522, RX_VLAN));
+  dropped[3] = 2;
 
   `WAIT_UNTIL(tb_rx_get("rx_queued", 0) + tb_rx_get("rx_queued", 1) + tb_rx_get("rx_queued", 2) +
               tb_rx_get("rx_queued", 3) == 0, 400.0, "the frames to be played")
@@ -616,6 +690,9 @@ task automatic test_rx_full_all_ports();
     int frames;
     int drops;
     if (tb_rx_get("rx_delivered", port) != 0) fail($sformatf("port %0d delivered frames with no buffer granted", port));
+    if (int'(tb_rx_get("rx_taken", port)) != taken[port])
+      fail($sformatf("port %0d: the core took %0d words with no buffer granted, %0d after the head frame", port,
+                     int'(tb_rx_get("rx_taken", port)), taken[port]));
     if (model_kept != kept[port] || model_drops != dropped[port])
       fail($sformatf("port %0d: buffer model keeps %0d and drops %0d, the test expects %0d and %0d", port,
                      model_kept, model_drops, kept[port], dropped[port]));

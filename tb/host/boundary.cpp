@@ -1,4 +1,5 @@
-// Received frames handed to the card's link, as the testbench's monitor reports them
+// Received frames handed to the card's link and words taken from the receive
+// buffers, as the testbench's monitors report them
 #include "host.h"
 
 namespace tb {
@@ -23,6 +24,15 @@ extern "C" {
 
 void tb_rx_link_boundary() {
     if (tb::Host* host = tb::current_host()) host->rx_link_boundary();
+}
+
+void tb_rx_read_probe() {
+    if (tb::Host* host = tb::current_host()) host->rx_read_probe();
+}
+
+void tb_rx_words_taken(int port, int total, double now_ps) {
+    if (tb::Host* host = tb::current_host())
+        host->rx_words_taken(static_cast<unsigned>(port & 3), static_cast<std::uint32_t>(total), now_ps / 1000.0);
 }
 
 void tb_rx_passed(int port, int number) {

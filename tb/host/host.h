@@ -77,7 +77,7 @@ struct RxItem {
     double stop_ns = 0.0;
     bool stop_on_request = false;  // RXC stops at the first byte from stop_from after the test asks
     unsigned stop_from = 0;
-    int prediction = 0;          // buffer model at the start delimiter: 1 kept, 2 full drop
+    bool predict = false;        // the buffer model was on at the start delimiter
     unsigned gap = 12;           // idle cycles after the item
     bool may_vanish = false;     // starts while the port may still be in abort
     std::uint64_t number = 0;
@@ -118,7 +118,10 @@ struct RxPlayer {
     unsigned last_gap = 0;
     bool stop_requested = false;
     std::uint64_t requested_stops = 0;
-    unsigned buffer_words = 0;   // buffer model: words of kept frames, nothing forwarded
+    unsigned buffer_words = 0;   // buffer model: words of kept frames
+    std::uint64_t taken = 0;     // words the core has taken from the buffer, as the probe reports
+    std::uint64_t taken_base = 0;  // the same when the buffer model started
+    std::vector<std::pair<double, std::uint64_t>> taken_changes;  // while the buffer model runs
 };
 
 // per port, since the last mark
@@ -187,6 +190,8 @@ public:
     double rx_value(const std::string& name, unsigned port) const;
     void rx_full_drops(bool allowed);
     void rx_predict_full(bool on);
+    void rx_read_probe() { rx_read_probe_ = true; }
+    void rx_words_taken(unsigned port, std::uint64_t total, double now);
     void rx_stop_request(unsigned port);
     void rx_rate_report(double minimum_fraction);
 
@@ -277,6 +282,7 @@ private:
     void rx_start_item(unsigned port);
     void rx_frame_ended(unsigned port, const RxItem& item, double now);
     int rx_predict(unsigned port, const RxItem& item);
+    std::uint64_t rx_taken_at(unsigned port, double when) const;
     void rx_packet(const Packet& packet, double now);
     void rx_check_frame(const std::array<std::uint32_t, 2>& record, const Bytes& frame, unsigned queue,
                         double first_ns);
@@ -345,6 +351,7 @@ private:
     double rx_last_delivery_port_ns_[4] = {};
     unsigned credit_broken_ = 0;          // ports whose cell credit the host has ever ignored
     bool rx_predicting_ = false;          // buffer model on, host credit withheld
+    bool rx_read_probe_ = false;          // a probe reports the words taken from each receive buffer
     unsigned kind_changes_[4] = {};       // frames that follow a frame of the other kind, plain or tunnel
     int last_kind_[4] = {-1, -1, -1, -1};
     unsigned rx_speed_[4] = {1000, 1000, 1000, 1000};

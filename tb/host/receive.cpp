@@ -53,11 +53,11 @@ constexpr double link_margin_ns = 2000.0;
 constexpr unsigned buffer_words = 1024;
 constexpr unsigned longest_frame_words = 193;
 
-// While host credit is withheld the core still takes a port's head frame
-// into its steering unit: the two header words, and a few data words at most
-// in its output stage. Those words are free in the buffer again, so the
-// model counts them as anywhere from none to eight.
-constexpr unsigned read_ahead_most = 8;
+// While host credit is withheld the core still takes the first words of a
+// port's head frame, and those are free again once the read pointer has
+// crossed back. A probe reports every word taken. A word taken this close to
+// a start delimiter may or may not count for that frame.
+constexpr double read_crossing_ns = 200.0;
 
 unsigned frame_words(std::size_t bytes_with_fcs) {
     return 2 + static_cast<unsigned>((bytes_with_fcs - 4 + 7) / 8);
@@ -300,7 +300,7 @@ unsigned Host::rx_cycle(unsigned port, double now) {
         if (position == 0) player.last_start_ns = now;
         if (position == 7) {
             player.start_ns = now;
-            if (rx_predicting_) item.prediction = rx_predict(port, item);
+            item.predict = rx_predicting_;
         }
         int index = static_cast<int>(position) - static_cast<int>(preamble_positions);
         if (index >= 0 && index == item.error_at) code |= 0x200u;
@@ -363,20 +363,39 @@ unsigned Host::rx_cycle(unsigned port, double now) {
     return idle_code(player.inband);
 }
 
-// Buffer model, on while the host withholds its buffers, so that nothing
-// leaves a port's buffer. A frame is kept when a longest frame's room is
-// free at its start delimiter. The test must choose frames for which the
-// read-ahead cannot change the outcome.
+// Buffer model, on while the host withholds its buffers, so that only the
+// words the core takes before it needs host buffers leave a port's buffer. A
+// good frame is kept when a longest frame's room is free at its start
+// delimiter. It is decided at its end, once the words taken just after the
+// delimiter are known too.
+std::uint64_t Host::rx_taken_at(unsigned port, double when) const {
+    const RxPlayer& player = rx_players_[port];
+    std::uint64_t total = player.taken_base;
+    for (const auto& [time, value] : player.taken_changes) {
+        if (time > when) break;
+        total = value;
+    }
+    return total - player.taken_base;
+}
+
 int Host::rx_predict(unsigned port, const RxItem& item) {
-    RxPlayer& player = rx_players_[port];
-    unsigned read_ahead = player.buffer_words ? read_ahead_most : 0;
-    unsigned free_least = buffer_words - player.buffer_words;
-    unsigned free_most = free_least + read_ahead;
+    const RxPlayer& player = rx_players_[port];
+    long long stored = static_cast<long long>(player.buffer_words);
+    long long free_least = buffer_words - stored +
+                           static_cast<long long>(rx_taken_at(port, player.start_ns - read_crossing_ns));
+    long long free_most = buffer_words - stored +
+                          static_cast<long long>(rx_taken_at(port, player.start_ns + read_crossing_ns));
     if (free_least >= longest_frame_words) return 1;
     if (free_most < longest_frame_words) return 2;
     error("port " + std::to_string(port) + ": buffer model cannot decide frame " + std::to_string(item.number) +
           ", " + std::to_string(free_least) + " to " + std::to_string(free_most) + " words free");
     return 0;
+}
+
+void Host::rx_words_taken(unsigned port, std::uint64_t total, double now) {
+    RxPlayer& player = rx_players_[port & 3];
+    player.taken = total;
+    if (rx_predicting_) player.taken_changes.emplace_back(now, total);
 }
 
 // Every frame is classified as Interface, Receive counters, orders it:
@@ -406,11 +425,12 @@ void Host::rx_frame_ended(unsigned port, const RxItem& item, double now) {
     expected.start_ns = rx_players_[port].start_ns;
     expected.end_ns = now;
     expected.may_vanish = item.may_vanish;
-    if (item.prediction == 1) {
+    int prediction = item.predict ? rx_predict(port, item) : 0;
+    if (prediction == 1) {
         expected.predicted_kept = true;
         rx_players_[port].buffer_words += frame_words(item.bytes.size());
         ++counts.predicted_kept;
-    } else if (item.prediction == 2) {
+    } else if (prediction == 2) {
         expected.predicted_drop = true;
         ++counts.predicted_drops;
     }
@@ -420,8 +440,13 @@ void Host::rx_frame_ended(unsigned port, const RxItem& item, double now) {
 
 void Host::rx_predict_full(bool on) {
     if (on && !receive_hold) error("the buffer model needs the host's buffers withheld (receive_hold)");
+    if (on && !rx_read_probe_) error("the buffer model needs a probe of the words taken from each receive buffer");
     rx_predicting_ = on;
-    for (RxPlayer& player : rx_players_) player.buffer_words = 0;
+    for (RxPlayer& player : rx_players_) {
+        player.buffer_words = 0;
+        player.taken_base = player.taken;
+        player.taken_changes.clear();
+    }
 }
 
 void Host::rx_stop_request(unsigned port) {
@@ -808,6 +833,7 @@ double Host::rx_value(const std::string& name, unsigned port) const {
     if (name == "rx_frames_delivered") return static_cast<double>(rx_frames_delivered_);
     if (name == "rx_predicted_kept") return static_cast<double>(rx_counts_[port].predicted_kept);
     if (name == "rx_predicted_drops") return static_cast<double>(rx_counts_[port].predicted_drops);
+    if (name == "rx_taken") return static_cast<double>(rx_players_[port].taken - rx_players_[port].taken_base);
     if (name == "rx_buffer_words") return player.buffer_words;
     if (name == "rx_requested_stops") return static_cast<double>(player.requested_stops);
     if (name == "tx_kind_changes") return kind_changes_[port];

@@ -11,6 +11,8 @@
 #include "antwren_model.h"
 #include "../host/link.h"
 
+extern "C" void tb_rx_words_taken(int port, int total, double now_ps);
+
 namespace {
 
 using Bytes = std::vector<std::uint8_t>;
@@ -444,7 +446,10 @@ private:
                 frame_out_.push_back(out);
             }
             host_used_ = static_cast<std::uint16_t>(host_used_ + packets);
-            rx.words -= 2 + static_cast<unsigned>(frame.size() + 7) / 8;
+            unsigned stored = 2 + static_cast<unsigned>(frame.size() + 7) / 8;
+            rx.words -= stored;
+            rx.taken += stored;
+            tb_rx_words_taken(static_cast<int>(port), static_cast<int>(rx.taken), now_ns_ * 1000.0);
             rx.buffer.erase(rx.buffer.begin() + static_cast<long>(pick));
             rx_turn_ = port + 1;
             return;
@@ -573,6 +578,7 @@ private:
         Bytes bytes;
         std::deque<Bytes> buffer;   // kept frames with FCS
         unsigned words = 0;         // 64-bit words they take, headers included
+        unsigned taken = 0;         // words freed by frames sent, reported to the buffer model
     };
     struct OutPacket {
         tb::Packet packet;
