@@ -688,9 +688,10 @@ sends) and its time limits eight times longer.
        1,000 and 1,522 tagged bytes) is its head frame, and the probe says
        how many of its words the core has taken. Then port 0 is filled with
        60-byte frames to exactly 193 free words and its next frame is kept,
-       port 1 with 1,514-byte frames to 192 free words and a 60-byte frame
-       is dropped, and port 2 with 1,000-byte frames to 193 free words and a
-       tagged 1,522-byte frame is kept, which leaves no word free. On port 3
+       port 1 with 1,516-byte frames to 192 free words and a 60-byte frame
+       is dropped, and port 2 with 996-byte frames to 193 free words and a
+       tagged 1,522-byte frame is kept, which leaves no word free. The last
+       frame of each fill is cut to the words left. On port 3
        frames with a bad FCS, in the fill, at 193 free words and at the one
        word left after the next frame, must take no room. The test's own
        count, the buffer model, RX_FRAMES and RX_FULL_DROPS must agree
@@ -832,7 +833,8 @@ receive buffer takes a frame only with 202 words free  ``rx_full_all_ports`` fai
                                                        84 and 16, port 3 by 5 and 7 against 6 and 6.
                                                        ``rx_credit`` passes
 the same, one word lower (194 words free)              ``rx_full_all_ports`` passes: the words that the
-                                                       steering unit has read hide it (Not covered yet)
+                                                       steering unit has read hide it (the exact model
+                                                       below catches it)
 receive buffer flips bit 0 of every word it hands the  ``rxc_stop_forwarding`` fails: port 0's frame in
 core while RXC is lost                                 the forwarder differs from byte 776. ``rxc_stop``
                                                        passes, ``rxc_phase`` fails too
@@ -841,6 +843,30 @@ has the whole frame (testbench copy)                   the forwarder held no fra
 port 0's first frame 76 bytes long, so its buffer      ``rx_full_all_ports`` fails: the buffer model
 holds 832 words when frame 84 starts (testbench copy)  cannot decide frame 84, 192 to 200 words free
 =====================================================  ====================================================
+
+The buffer model later came to count the words that the core takes
+(Received frames), and ``rx_full_all_ports`` to fill each port to exactly
+193 or 192 free words. We ran it again in variant A on copies of the tree
+with that testbench and one fault each, none of them committed:
+
+=====================================================  ====================================================
+Fault                                                  Result
+=====================================================  ====================================================
+receive buffer takes a frame only with 194 words free  fails: port 0 RX_FRAMES rose by 66 and
+(``<`` for ``<=`` in the room compare)                 RX_FULL_DROPS by 11 against the model's 67 and 10,
+                                                       ports 2 and 3 likewise
+receive buffer takes a frame with 192 words free       fails: port 1 RX_FRAMES rose by 6 and RX_FULL_DROPS
+(``USED_LIMIT + 1`` in the room compare)               by 3 against 5 and 4, and frame 6 reached the host
+                                                       although the model has it dropped
+the probe not announced (testbench copy, self-test)    fails: the buffer model needs a probe of the words
+                                                       taken from each receive buffer
+no UDP send in the random mix (testbench copy,         ``many_small_sends`` fails: the random sends held no
+self-test)                                             UDP send
+=====================================================  ====================================================
+
+The 200 ns window around a start delimiter, inside which a word taken
+leaves the frame undecided, was never reached, so that check has not been
+seen to fail.
 
 The UDP checks were run against the behavioural card (``--set selftest``)
 with one fault at a time planted in a copy of the reference model. The
