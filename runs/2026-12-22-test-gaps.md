@@ -66,4 +66,12 @@ Three UDP faults added to `tb/unit/ingest/mutants.py` were each caught
 | the five changed tests (`udp_mixed` shares the helper), A and B | 10 of 10 pass |
 | `--set selftest --variant A`, `rx_full_all_ports` and `many_small_sends` | 2 of 2 pass |
 | the room compare off by one, each way, variant A | both fail as above |
+| `--set selftest --variant B`, the four changed tests | 4 of 4 pass |
+| `scripts/run_tb.sh --variant A --set short` at a9c60de | 55 of 55 pass (54 tests and the ECP5 models), 1,249 s |
+| `scripts/run_tb.sh --variant B --set short` at 8587c37 (testbench as at a9c60de) | 55 of 55 pass, 1,116 s |
+| `--variant B --set short --random-init --init-seed 73349793`, the four changed tests | 4 of 4 pass, 5 words taken on every port |
 | self-test copies without the probe's announcement and without UDP in the mix | both fail: `the buffer model needs a probe of the words taken from each receive buffer` and `the random sends held no UDP send` |
+
+The full set and the rate set were not run. The ten older faults of the
+ingest `mutants.py` were not run again, nor was the 200 ns window of the
+buffer model ever reached.
