@@ -43,7 +43,7 @@ was committed.
 ## UDP in the random mixes and the ingest unit test
 
 A third of the random sends of the three tests are now UDP, drawn by the
-helper of `udp_mixed`, with a third of those tunneled in B.
+function of `udp_mixed` (`random_udp_send`), with a third of those tunneled in B.
 
 | Test | UDP sends, A | UDP sends, B (tunneled) |
 |---|---|---|
@@ -63,7 +63,7 @@ Three UDP faults added to `tb/unit/ingest/mutants.py` were each caught
 |---|---|
 | `tb/unit/ingest/run.sh`, A and B, seeds 1 to 3 | 6 of 6 pass |
 | the three new faults of `mutants.py` | 3 of 3 caught |
-| the five changed tests (`udp_mixed` shares the helper), A and B | 10 of 10 pass |
+| the five changed tests (`udp_mixed` shares the UDP function), A and B | 10 of 10 pass |
 | `--set selftest --variant A`, `rx_full_all_ports` and `many_small_sends` | 2 of 2 pass |
 | the room compare off by one, each way, variant A | both fail as above |
 | `--set selftest --variant B`, the four changed tests | 4 of 4 pass |
