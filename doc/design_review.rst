@@ -527,3 +527,33 @@ passed there again.
      - ``.ci/run`` on a fresh clone with an empty HOME
      - 18 min 39 s at 0de5ef2 on a shared machine (load 11 to 71), every
        check passing
+   * - B25
+     - No random send of ``many_small_sends``, ``random_stalls`` or
+       ``drifting_clocks`` set descriptor bit 17, so UDP sends never ran
+       under stalls, drifting clocks or many short sends.
+     - minor
+     - A third of those tests' random sends are UDP sends, tunneled now and
+       then in B, and each test fails if its draw holds none.
+     - those three tests in A and B; a self-test copy with no UDP drawn
+       fails
+     - passed at 8587c37 (short sets of both variants)
+   * - B26
+     - The ingest unit test never set descriptor bit 17, so a 41-byte UDP
+       template or a UDP header one byte past the template could have been
+       accepted with ingest's own check faulted the same way.
+     - minor
+     - A UDP phase covers every UDP rule on both sides of its boundary,
+       tunneled UDP in A and B and a disabled queue, and checks the send
+       record's UDP bit.
+     - ingest unit test; three UDP faults in its own fault list, all caught
+     - passed at 8587c37
+   * - B27
+     - ``rx_full_all_ports`` checked the 193-word buffer rule only to within
+       eight words, so a room compare that needs 194 free words passed.
+     - minor
+     - A probe counts the words the core takes from each buffer, each port
+       is filled to exactly 193 or 192 free words, and each frame is
+       judged at its end with a 200 ns window around its start.
+     - ``rx_full_all_ports``; the room compare planted off by one each way
+       (194 and 192 words, by hand, not committed) fails it
+     - passed at 8587c37 (short sets of both variants)
