@@ -7,7 +7,7 @@ CXX = g++
 FLAGS := -O2 -std=c++17 -Wall -Wextra -fPIC $(CXXFLAGS)
 ARFLAGS = rcs
 
-MODEL_SOURCES := arithmetic.cpp checkers.cpp segment.cpp receive.cpp link.cpp flat_api.cpp overrun.cpp
+MODEL_SOURCES := arithmetic.cpp checkers.cpp segment.cpp receive.cpp link.cpp flat_api.cpp overrun.cpp stamps.cpp
 TEST_SOURCES := tests/main.cpp tests/case_runner.cpp tests/property_tests.cpp
 
 MODEL_OBJECTS := $(MODEL_SOURCES:%.cpp=$(BUILD_DIR)/%.o)

@@ -36,6 +36,7 @@ constexpr unsigned template_length_max_a = 128;
 constexpr unsigned template_length_max_b = 256;
 constexpr unsigned frame_length_max = 1518;
 constexpr unsigned frame_length_min = 60;
+constexpr unsigned template_length_min_plain = 14;
 
 // send descriptor
 struct Descriptor {
@@ -48,7 +49,9 @@ struct Descriptor {
     std::uint32_t outer_l4_offset = 0;
     std::uint16_t cookie = 0;
     bool tunnel = false;
-    bool udp = false;   // word 3 bit 17, the header at l4 is UDP
+    bool udp = false;     // word 3 bit 17, the header at l4 is UDP
+    bool plain = false;   // word 3 bit 18, template and payload leave as one frame
+    bool stamp = false;   // word 3 bit 19, the first frame is time stamped
 };
 
 using DescriptorWords = std::array<std::uint32_t, 4>;
@@ -69,6 +72,7 @@ enum class DescriptorFault {
     offsets,
     tunnel_in_a,
     outer_offsets,
+    plain_flags,
 };
 
 DescriptorFault check_descriptor(Variant variant, const Descriptor& descriptor);
@@ -302,6 +306,89 @@ struct Completion {
 LinkPacket completion_packet(unsigned seq, const Completion& completion);
 Completion decode_completion(const LinkPacket& packet);
 
+// transmit stamps
+constexpr unsigned packet_transmit_stamp = 0xB;
+constexpr unsigned transmit_stamp_words = 4;
+constexpr unsigned stamp_taken = 0;
+constexpr unsigned stamp_not_sent = 1;
+
+struct TransmitStamp {
+    std::uint16_t cookie = 0;
+    unsigned queue = 0;
+    unsigned port = 0;
+    unsigned status = stamp_taken;
+    std::uint64_t seconds = 0;        // 48 bits
+    std::uint32_t nanoseconds = 0;    // below 10^9
+};
+
+// A stamped send gives one stamp packet exactly when its completion status
+// is 0, 1, 2, 5 or 6, and none for 3 or 4.
+bool stamp_packet_expected(unsigned completion_status);
+// status 0 when the send's first frame left the card, 1 when it never did
+unsigned transmit_stamp_status(bool first_frame_left);
+
+LinkPacket transmit_stamp_packet(unsigned seq, const TransmitStamp& stamp);
+// false unless the packet has type 0xB, four words and zero unused bits
+bool decode_transmit_stamp(const LinkPacket& packet, TransmitStamp& stamp);
+
+// hardware clock
+constexpr std::uint32_t nanoseconds_per_second = 1000000000u;
+constexpr std::uint64_t seconds_mask = (std::uint64_t(1) << 48) - 1;
+constexpr std::uint32_t increment_nominal = 0x80000000u;   // 8 ns, [31:28] whole, [27:0] in 2^-28 ns
+constexpr std::int64_t step_most = 999999999;
+
+struct ClockTime {
+    std::uint64_t seconds = 0;        // 48 bits
+    std::uint32_t nanoseconds = 0;    // below 10^9
+    std::uint32_t fraction = 0;       // 2^-32 ns
+};
+
+bool operator==(const ClockTime& a, const ClockTime& b);
+
+// whole nanoseconds added with carry or borrow across the second, seconds
+// wrapping at 2^48; the fraction is kept
+ClockTime add_nanoseconds(const ClockTime& time, std::int64_t nanoseconds);
+// wire time: pin time minus RX_LATENCY on receive, plus TX_LATENCY on transmit
+ClockTime receive_stamp_time(const ClockTime& pins, unsigned rx_latency);
+ClockTime transmit_stamp_time(const ClockTime& pins, unsigned tx_latency);
+// signed difference a - b in nanoseconds, fractions included
+double difference_ns(const ClockTime& a, const ClockTime& b);
+
+class HardwareClock {
+public:
+    const ClockTime& now() const { return now_; }
+    std::uint32_t increment() const { return increment_; }
+    void tick();
+    void set_increment(std::uint32_t increment) { increment_ = increment; }
+    // TIME_COMMAND: bit 0 set, bit 1 step; false when the command is ignored
+    bool command(unsigned bits, const ClockTime& set_value, std::int32_t step);
+    void reset();
+
+private:
+    ClockTime now_;
+    std::uint32_t increment_ = increment_nominal;
+};
+
+// The host extends a receive stamp's two seconds bits from a reading s of
+// the clock taken within one second of the stamp: the one value in s - 2
+// to s + 1 whose two low bits are low_bits, modulo 2^48.
+std::uint64_t extend_seconds(unsigned low_bits, std::uint64_t reading);
+
+// three-word receive record: word 0 bit 24 stamp valid, word 2 the stamp
+constexpr unsigned record_words_plain = 2;
+constexpr unsigned record_words_stamped = 3;
+
+struct RxStamp {
+    bool valid = false;
+    unsigned seconds_low = 0;         // seconds bits 1:0
+    std::uint32_t nanoseconds = 0;
+};
+
+Words encode_record_stamped(const RxRecord& record, const RxStamp& stamp);
+// record words of either size; false when word 0 bit 24 is set in a
+// two-word record, or a three-word record marks no stamp and word 2 is not zero
+bool decode_record_stamp(const Words& record, RxStamp& stamp);
+
 enum class Direction { host_to_card, card_to_host };
 
 struct Control {
@@ -321,12 +408,21 @@ std::vector<LinkPacket> received_frame_packets(unsigned first_seq,
                                                const std::array<std::uint32_t, 2>& record,
                                                const Bytes& frame_without_fcs);
 
+std::vector<LinkPacket> received_frame_packets(unsigned first_seq, unsigned queue, const Words& record,
+                                               const Bytes& frame_without_fcs);
+
 // Joins the packets of one received frame. False unless the first has
 // first set, only the last has last set, and every packet but the last
 // carries 64 words.
 bool join_received_frame(const std::vector<LinkPacket>& packets,
                          std::array<std::uint32_t, 2>& record,
                          Bytes& frame_without_fcs);
+// the same with a record of record_words words
+bool join_received_frame(const std::vector<LinkPacket>& packets, unsigned record_words, Words& record,
+                         Bytes& frame_without_fcs);
+// record words of a joined frame: the payload words less those of the frame
+// bytes, given the length in word 0; 0 when neither size fits
+unsigned received_record_words(const std::vector<LinkPacket>& packets);
 
 // training
 constexpr unsigned training_state_reset = 0x1;

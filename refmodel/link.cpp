@@ -197,11 +197,10 @@ Control decode_control(Direction direction, const LinkPacket& packet)
     return control;
 }
 
-std::vector<LinkPacket> received_frame_packets(unsigned first_seq, unsigned queue,
-                                               const std::array<std::uint32_t, 2>& record,
+std::vector<LinkPacket> received_frame_packets(unsigned first_seq, unsigned queue, const Words& record,
                                                const Bytes& frame_without_fcs)
 {
-    Words stream(record.begin(), record.end());
+    Words stream(record);
     Words body = bytes_to_words(frame_without_fcs);
     stream.insert(stream.end(), body.begin(), body.end());
 
@@ -218,7 +217,14 @@ std::vector<LinkPacket> received_frame_packets(unsigned first_seq, unsigned queu
     return packets;
 }
 
-bool join_received_frame(const std::vector<LinkPacket>& packets, std::array<std::uint32_t, 2>& record,
+std::vector<LinkPacket> received_frame_packets(unsigned first_seq, unsigned queue,
+                                               const std::array<std::uint32_t, 2>& record,
+                                               const Bytes& frame_without_fcs)
+{
+    return received_frame_packets(first_seq, queue, Words(record.begin(), record.end()), frame_without_fcs);
+}
+
+bool join_received_frame(const std::vector<LinkPacket>& packets, unsigned record_words, Words& record,
                          Bytes& frame_without_fcs)
 {
     if (packets.empty() || !packets.front().first)
@@ -233,11 +239,36 @@ bool join_received_frame(const std::vector<LinkPacket>& packets, std::array<std:
             return false;
         stream.insert(stream.end(), packet.payload.begin(), packet.payload.end());
     }
-    if (stream.size() < 2)
+    if (stream.size() < record_words)
         return false;
-    record = {stream[0], stream[1]};
-    frame_without_fcs = words_to_bytes(Words(stream.begin() + 2, stream.end()), packets.back().pad);
+    record.assign(stream.begin(), stream.begin() + record_words);
+    frame_without_fcs = words_to_bytes(Words(stream.begin() + record_words, stream.end()), packets.back().pad);
     return true;
+}
+
+bool join_received_frame(const std::vector<LinkPacket>& packets, std::array<std::uint32_t, 2>& record,
+                         Bytes& frame_without_fcs)
+{
+    Words words;
+    if (!join_received_frame(packets, record_words_plain, words, frame_without_fcs))
+        return false;
+    record = {words[0], words[1]};
+    return true;
+}
+
+unsigned received_record_words(const std::vector<LinkPacket>& packets)
+{
+    std::size_t total = 0;
+    for (const LinkPacket& packet : packets)
+        total += packet.payload.size();
+    if (packets.empty() || packets.front().payload.empty())
+        return 0;
+    std::size_t length = packets.front().payload[0] & 0x7FF;
+    std::size_t body = (length + 3) / 4;
+    for (unsigned words : {record_words_plain, record_words_stamped})
+        if (total == words + body)
+            return words;
+    return 0;
 }
 
 std::array<std::uint32_t, 16> training_block(unsigned flags)

@@ -31,11 +31,17 @@ OverrunClose overrun_close(Variant variant, const Descriptor& descriptor, int re
     // The segments that end before the refused packet are complete. When the
     // refused packet would have begun a segment, the last complete one is
     // dropped if it has not left yet.
+    close.credited_packets = packets - unsigned(refused_packet);
+
+    // A plain frame is whole only when its last packet is in, so a refused
+    // packet always leaves it unsent.
+    if (descriptor.plain)
+        return close;
+
     unsigned written = unsigned(refused_packet) * payload_packet_bytes;
     close.frames_max = written / descriptor.segment_size;
     bool at_segment_start = written % descriptor.segment_size == 0;
     close.frames_min = at_segment_start && close.frames_max > 0 ? close.frames_max - 1 : close.frames_max;
-    close.credited_packets = packets - unsigned(refused_packet);
     return close;
 }
 

@@ -14,7 +14,8 @@ DescriptorWords encode_descriptor(const Descriptor& descriptor)
     words[2] = (descriptor.l3_offset & 0xFF) | (descriptor.l4_offset & 0xFF) << 8 |
                (descriptor.outer_l3_offset & 0xFF) << 16 | (descriptor.outer_l4_offset & 0xFF) << 24;
     words[3] = descriptor.cookie | std::uint32_t(descriptor.tunnel) << 16 |
-               std::uint32_t(descriptor.udp) << 17;
+               std::uint32_t(descriptor.udp) << 17 | std::uint32_t(descriptor.plain) << 18 |
+               std::uint32_t(descriptor.stamp) << 19;
     return words;
 }
 
@@ -31,13 +32,15 @@ Descriptor decode_descriptor(const DescriptorWords& words)
     descriptor.cookie = std::uint16_t(words[3]);
     descriptor.tunnel = (words[3] >> 16) & 1;
     descriptor.udp = (words[3] >> 17) & 1;
+    descriptor.plain = (words[3] >> 18) & 1;
+    descriptor.stamp = (words[3] >> 19) & 1;
     return descriptor;
 }
 
 bool descriptor_unused_bits_zero(const DescriptorWords& words)
 {
     return (words[0] & ~0x1FFFFu) == 0 && (words[1] & ~0x01FF07FFu) == 0 &&
-           (words[3] & ~0x3FFFFu) == 0;
+           (words[3] & ~0xFFFFFu) == 0;
 }
 
 DescriptorFault check_descriptor(Variant variant, const Descriptor& descriptor)
@@ -46,6 +49,22 @@ DescriptorFault check_descriptor(Variant variant, const Descriptor& descriptor)
     unsigned template_max = variant == Variant::b ? template_length_max_b : template_length_max_a;
     unsigned template_min = d.udp ? template_length_min_udp : template_length_min;
     unsigned l4_header = d.udp ? 8 : 20;
+
+    // A plain frame is checked on its sizes alone, and the segment size and
+    // offsets are ignored.
+    if (d.plain) {
+        if (d.payload_length < payload_length_min || d.payload_length > payload_length_max)
+            return DescriptorFault::payload_length;
+        if (d.template_length < template_length_min_plain)
+            return DescriptorFault::template_short;
+        if (d.template_length > template_max)
+            return DescriptorFault::template_long;
+        if (d.template_length + d.payload_length > frame_length_max)
+            return DescriptorFault::frame_long;
+        if (d.tunnel || d.udp)
+            return DescriptorFault::plain_flags;
+        return DescriptorFault::none;
+    }
 
     if (d.payload_length < payload_length_min || d.payload_length > payload_length_max)
         return DescriptorFault::payload_length;
@@ -78,6 +97,7 @@ const char* fault_name(DescriptorFault fault)
     case DescriptorFault::offsets: return "offsets";
     case DescriptorFault::tunnel_in_a: return "tunnel_in_a";
     case DescriptorFault::outer_offsets: return "outer_offsets";
+    case DescriptorFault::plain_flags: return "plain_flags";
     }
     return "unknown";
 }
@@ -135,6 +155,16 @@ Bytes build_segment(const Descriptor& descriptor, const Bytes& template_bytes,
     const std::size_t count = (descriptor.payload_length + size - 1) / size;
     if (template_bytes.size() != total || payload.size() != descriptor.payload_length)
         throw std::invalid_argument("buffer length differs from the descriptor");
+    if (descriptor.plain) {
+        if (index != 0)
+            throw std::invalid_argument("a plain frame send has one frame");
+        Bytes frame(template_bytes);
+        frame.insert(frame.end(), payload.begin(), payload.end());
+        if (form == FrameForm::unpadded)
+            return frame;
+        frame = pad_frame(frame);
+        return form == FrameForm::no_fcs ? frame : append_fcs(frame);
+    }
     if (index >= count)
         throw std::invalid_argument("segment index past the send");
 
@@ -204,6 +234,13 @@ SendResult segment_send(Variant variant, const Descriptor& descriptor,
     if (template_bytes.size() != descriptor.template_length ||
         payload.size() != descriptor.payload_length)
         throw std::invalid_argument("buffer length differs from the descriptor");
+
+    if (descriptor.plain) {
+        result.segment_lengths.push_back(descriptor.payload_length);
+        result.frames.push_back(build_segment(descriptor, template_bytes, payload, 0, form));
+        result.status = status_ok;
+        return result;
+    }
 
     unsigned count = (descriptor.payload_length + descriptor.segment_size - 1) / descriptor.segment_size;
     for (unsigned index = 0; index < count; ++index) {

@@ -187,6 +187,16 @@ private:
     std::string rx_fcs_ = "good";
     unsigned rx_port_ = 0;
     RxResult rx_result_;
+    bool rx_stamped_ = false;
+    RxStamp rx_stamp_;
+    Words rx_words_;
+
+    // clock and stamp arithmetic
+    bool clock_ = false;
+    HardwareClock clock_model_;
+    std::vector<bool> command_results_;
+    ClockTime time_;
+    bool time_set_ = false;
 
     void fail(int line, const std::string& message)
     {
@@ -281,6 +291,58 @@ private:
             rx_fcs_ = args.at(0);
         } else if (name == "port") {
             rx_port_ = unsigned(number(args.at(0)));
+        } else if (name == "rx_stamp") {
+            rx_stamped_ = true;
+            if (args.at(0) == "invalid") {
+                rx_stamp_.valid = false;
+            } else {
+                rx_stamp_.valid = true;
+                rx_stamp_.seconds_low = unsigned(number(args.at(0)));
+                rx_stamp_.nanoseconds = std::uint32_t(number(args.at(1)));
+            }
+        } else if (name == "stamp_packet") {
+            TransmitStamp stamp;
+            stamp.cookie = std::uint16_t(number(args.at(0)));
+            stamp.queue = unsigned(number(args.at(1)));
+            stamp.port = unsigned(number(args.at(2)));
+            stamp.status = unsigned(number(args.at(3)));
+            stamp.seconds = number(args.at(4));
+            stamp.nanoseconds = std::uint32_t(number(args.at(5)));
+            words_ = encode_packet(transmit_stamp_packet(unsigned(number(args.at(6))), stamp));
+        } else if (name == "stamp_expected") {
+            value_set_ = true;
+            value_ = stamp_packet_expected(unsigned(number(args.at(0)))) ? 1 : 0;
+        } else if (name == "extend") {
+            value_set_ = true;
+            value_ = extend_seconds(unsigned(number(args.at(0))), number(args.at(1)));
+        } else if (name == "time") {
+            time_set_ = true;
+            time_.seconds = number(args.at(0));
+            time_.nanoseconds = std::uint32_t(number(args.at(1)));
+            time_.fraction = args.size() > 2 ? std::uint32_t(number(args.at(2))) : 0;
+        } else if (name == "rx_latency") {
+            time_ = receive_stamp_time(time_, unsigned(number(args.at(0))));
+        } else if (name == "tx_latency") {
+            time_ = transmit_stamp_time(time_, unsigned(number(args.at(0))));
+        } else if (name == "clock_increment") {
+            clock_ = true;
+            clock_model_.set_increment(std::uint32_t(number(args.at(0))));
+        } else if (name == "clock_ticks") {
+            clock_ = true;
+            for (std::uint64_t tick = number(args.at(0)); tick > 0; --tick)
+                clock_model_.tick();
+        } else if (name == "clock_set") {
+            clock_ = true;
+            ClockTime value;
+            value.seconds = number(args.at(0));
+            value.nanoseconds = std::uint32_t(number(args.at(1)));
+            command_results_.push_back(clock_model_.command(unsigned(args.size() > 2 ? number(args.at(2)) : 1),
+                                                            value, 0));
+        } else if (name == "clock_step") {
+            clock_ = true;
+            std::int64_t step = std::stoll(args.at(0), nullptr, 0);
+            command_results_.push_back(clock_model_.command(unsigned(args.size() > 1 ? number(args.at(1)) : 2),
+                                                            ClockTime(), std::int32_t(step)));
         } else if (!is_expectation(name)) {
             throw std::invalid_argument("unknown directive " + name);
         }
@@ -290,7 +352,8 @@ private:
     {
         static const char* names[] = {"status", "fault", "frames", "frame", "expect", "expect_words",
                                       "drop", "record0", "hash", "queue", "close_status", "close_frames",
-                                      "close_dropped", "close_credited"};
+                                      "close_dropped", "close_credited", "record2", "stamp_valid",
+                                      "clock", "accepted", "wire_time"};
         for (const char* known : names)
             if (name == known)
                 return true;
@@ -322,6 +385,10 @@ private:
             descriptor_.tunnel = v != 0;
         } else if (field == "udp") {
             descriptor_.udp = v != 0;
+        } else if (field == "plain") {
+            descriptor_.plain = v != 0;
+        } else if (field == "stamp") {
+            descriptor_.stamp = v != 0;
         } else {
             throw std::invalid_argument("unknown descriptor field " + field);
         }
@@ -406,6 +473,16 @@ private:
             if (rx_fcs_ == "bad")
                 wire.back() ^= 0x01;
             rx_result_ = receive_frame(wire, state_.key, state_.indirection, rx_port_);
+            if (rx_stamped_) {
+                rx_words_ = encode_record_stamped(rx_result_.record, rx_stamp_);
+                RxStamp back;
+                if (!decode_record_stamp(rx_words_, back) || back.valid != rx_stamp_.valid ||
+                    (back.valid && (back.nanoseconds != rx_stamp_.nanoseconds ||
+                                    back.seconds_low != rx_stamp_.seconds_low)))
+                    fail(test_.line, "three-word record does not decode back to its stamp");
+            } else {
+                rx_words_.assign(rx_result_.words.begin(), rx_result_.words.end());
+            }
         }
     }
 
@@ -445,7 +522,32 @@ private:
             static const char* names[] = {"none", "runt", "bad_fcs", "too_long"};
             expect_text(line, "drop", names[int(rx_result_.drop)], args.at(0));
         } else if (name == "record0") {
-            expect(line, "record word 0", rx_result_.words[0], number(args.at(0)));
+            expect(line, "record word 0", rx_words_.at(0), number(args.at(0)));
+        } else if (name == "record2") {
+            if (rx_words_.size() != 3) {
+                ++checks_;
+                fail(line, "record has " + std::to_string(rx_words_.size()) + " words, expected 3");
+            } else {
+                expect(line, "record word 2", rx_words_[2], number(args.at(0)));
+            }
+        } else if (name == "clock") {
+            const ClockTime& now = clock_model_.now();
+            expect(line, "clock seconds", now.seconds, number(args.at(0)));
+            expect(line, "clock nanoseconds", now.nanoseconds, number(args.at(1)));
+            if (args.size() > 2)
+                expect(line, "clock fraction", now.fraction, number(args.at(2)));
+        } else if (name == "accepted") {
+            std::size_t index = std::size_t(number(args.at(0)));
+            ++checks_;
+            if (index >= command_results_.size())
+                fail(line, "no clock command " + std::to_string(index));
+            else if (command_results_[index] != (number(args.at(1)) != 0))
+                fail(line, "clock command " + std::to_string(index) + (command_results_[index] ? " taken" : " ignored"));
+        } else if (name == "wire_time") {
+            if (!time_set_)
+                throw std::invalid_argument("wire_time without a time");
+            expect(line, "wire seconds", time_.seconds, number(args.at(0)));
+            expect(line, "wire nanoseconds", time_.nanoseconds, number(args.at(1)));
         } else if (name == "hash") {
             expect(line, "hash", rx_result_.words[1], number(args.at(0)));
         } else if (name == "queue") {

@@ -3,6 +3,7 @@
 
 #include "antwren_model.h"
 
+#include <cmath>
 #include <random>
 #include <set>
 #include <stdexcept>
@@ -360,12 +361,70 @@ void test_descriptor_words(Tally& tally)
                descriptor_unused_bits_zero(words) && ((words[3] >> 17) & 1) == d.udp;
     }
     DescriptorWords dirty = {0, 0x00000800, 0, 0};
-    DescriptorWords past_udp = {0, 0, 0, 0x00040000};
+    DescriptorWords past_stamp = {0, 0, 0, 0x00100000};
     DescriptorWords udp_only = {0, 0, 0, 0x00020000};
-    good = good && !descriptor_unused_bits_zero(dirty) && !descriptor_unused_bits_zero(past_udp) &&
+    DescriptorWords plain_only = {0, 0, 0, 0x00040000};
+    DescriptorWords stamp_only = {0, 0, 0, 0x00080000};
+    good = good && !descriptor_unused_bits_zero(dirty) && !descriptor_unused_bits_zero(past_stamp) &&
            descriptor_unused_bits_zero(udp_only) && decode_descriptor(udp_only).udp &&
-           !decode_descriptor(past_udp).udp;
+           !decode_descriptor(plain_only).udp && decode_descriptor(plain_only).plain &&
+           !decode_descriptor(plain_only).stamp && decode_descriptor(stamp_only).stamp &&
+           !decode_descriptor(stamp_only).plain && descriptor_unused_bits_zero(stamp_only);
     tally.record(good, "property descriptor words round trip");
+}
+
+// A plain frame send gives its template and payload back as one frame.
+void test_plain_frames(Tally& tally)
+{
+    bool good = true;
+    for (int round = 0; round < 500 && good; ++round) {
+        Variant variant = round % 2 ? Variant::b : Variant::a;
+        Descriptor d;
+        d.plain = true;
+        d.stamp = round % 3 == 0;
+        d.template_length = pick(14, variant == Variant::b ? 256 : 128);
+        d.payload_length = pick(1, frame_length_max - d.template_length);
+        d.segment_size = pick(0, 2047);
+        d.l3_offset = pick(0, 255);
+        d.l4_offset = pick(0, 255);
+        Bytes header = random_bytes(d.template_length);
+        Bytes payload = random_bytes(d.payload_length);
+        SendResult result = segment_send(variant, d, header, payload, FrameForm::unpadded);
+        Bytes joined = header;
+        joined.insert(joined.end(), payload.begin(), payload.end());
+        good = result.status == status_ok && result.frames.size() == 1 && result.frames[0] == joined &&
+               encode_descriptor(decode_descriptor(encode_descriptor(d))) == encode_descriptor(d);
+        d.payload_length = frame_length_max - d.template_length + 1;
+        good = good && check_descriptor(variant, d) == DescriptorFault::frame_long;
+    }
+    tally.record(good, "property plain frames unchanged");
+}
+
+// The clock after n ticks is n increments of 2^-32 ns from where it began,
+// and a step there and back leaves it where it was.
+void test_clock(Tally& tally)
+{
+    bool good = true;
+    for (int round = 0; round < 200 && good; ++round) {
+        HardwareClock clock;
+        std::uint32_t increment = 0x7FDF3B64u + pick(0, 0x00418738u);
+        clock.set_increment(increment);
+        ClockTime start;
+        start.seconds = (std::uint64_t(pick(0, 0xFFFF)) << 32 | pick(0, 0xFFFFFFFFu)) & seconds_mask;
+        start.nanoseconds = pick(999990000u, 999999999u);
+        good = clock.command(1, start, 0);
+        unsigned ticks = pick(1, 5000);
+        for (unsigned tick = 0; tick < ticks; ++tick)
+            clock.tick();
+        double expected = double(ticks) * double(increment) / 268435456.0;
+        good = good && std::abs(difference_ns(clock.now(), start) - expected) < 1e-3;
+        ClockTime before = clock.now();
+        std::int32_t step = std::int32_t(pick(0, 1999999998)) - 999999999;
+        good = good && clock.command(2, ClockTime(), step) && clock.command(2, ClockTime(), -step) &&
+               clock.now() == before;
+        good = good && add_nanoseconds(add_nanoseconds(before, 250), -250) == before;
+    }
+    tally.record(good, "property clock ticks, steps and wire times");
 }
 
 void test_link_packets(Tally& tally)
@@ -767,6 +826,8 @@ void run_property_tests(Tally& tally)
     test_forms(tally);
     test_descriptor_words(tally);
     test_link_packets(tally);
+    test_plain_frames(tally);
+    test_clock(tally);
     test_builders(tally);
     test_toeplitz_linear(tally);
     test_receive_of_sent_frames(tally);
