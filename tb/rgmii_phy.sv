@@ -148,7 +148,15 @@ module rgmii_phy #(
     last_data_change = $realtime;
   end
 
+  // The card's clock runs on the transmit clock, and TXC is that clock at the
+  // pins, so the testbench's copy of the clock ticks on port 0's TXC.
+  int tx_bytes = 0;
+
   always @(posedge txc) begin
+    if (PORT == 0) tb_time_tick($realtime);
+    // the first nibble after the delimiter: it left the pins a quarter
+    // period before this edge (TXC is sent 90 degrees after the data)
+    if (tx_ctl && in_frame && tx_bytes == 8) tb_phy_tx_first_bit(PORT, $realtime - 2_000.0);
     if (last_rise > 0.0 && ($realtime - last_rise < 7_900.0 || $realtime - last_rise > 8_100.0) && in_frame)
       tb_fail($sformatf("port %0d: TXC period %0.1f ps in a frame", PORT, $realtime - last_rise));
     last_rise = $realtime;
@@ -167,7 +175,9 @@ module rgmii_phy #(
       if (!in_frame) begin
         in_frame = 1'b1;
         tx_error = 1'b0;
+        tx_bytes = 0;
       end
+      tx_bytes++;
       if (tx_ctl != enable) tx_error = 1'b1;
       tb_phy_byte(PORT, int'({txd, low}));
     end else if (tx_ctl) begin

@@ -74,6 +74,15 @@ TESTS = [
     ("udp_mixed", "short full", "AB", "", 5000),
     ("udp_tunnel", "short full", "B", "", 1500),
     ("phy_reset", "full", "AB", "+phy_honour_reset", 1600),
+    ("stamp_registers", "short full", "AB", "", 600),
+    ("stamp_traffic", "short full", "AB", "", 2000),
+    ("stamp_rollover", "short full", "AB", "", 2000),
+    ("stamp_increment", "full", "AB", "", 4000),
+    ("stamp_plain", "short full", "AB", "", 2000),
+    ("stamp_lock_loss", "short full", "AB", "", 8000),
+    ("stamp_backpressure", "short full", "AB", "", 3000),
+    ("stamp_fragments", "short full", "AB", "", 3000),
+    ("stamp_mark_delay", "short full", "AB", "", 2000),
     ("rate_full_segments", "rate", "AB", "", 12000),
     ("rate_one_segment", "rate", "AB", "", 12000),
     ("rate_receive_full", "rate", "AB", "+phy_drift_ppm=100", 12000),
@@ -84,12 +93,29 @@ TESTS = [
     ("rate_mixed", "rate", "B", "+phy_drift_ppm=100", 12000),
     ("rate_udp_receive_full", "rate", "AB", "+phy_drift_ppm=100", 12000),
     ("rate_udp_receive_small", "rate", "AB", "+phy_drift_ppm=100", 12000),
+    ("rate_stamp_peak", "rate", "AB", "+phy_drift_ppm=100", 12000),
 ]
 
+# The RTL delays each port's delimiter mark by +stamp_mark_delay_ps<p> in
+# simulation and prints one line per port, so that a run can show it was
+# honoured. The delays are drawn from the run's seed within the routed
+# spread of the mark (+stamp_mark_spread_ps, Specification, Time stamps).
+MARK_DELAY_TEST = "stamp_mark_delay"
+MARK_SPREAD_PS = 1500
+MARK_DELAY_LINE = re.compile(r"stamp mark delay port (\d): (\d+) ps")
+
+
+def mark_delays(seed, spread_ps):
+    import random
+    draw = random.Random(seed * 7919 + 17)
+    return [draw.randint(0, spread_ps) for _ in range(4)]
+
 # The behavioural card has no shared cell store that a host could run out of,
-# no link boundary to watch, no speed detector and no BUILD_ID.
+# no link boundary to watch, no speed detector, no BUILD_ID and no clock.
 SELFTEST_SKIP = {"credit_overrun", "descriptor_no_cell", "template_cell_refusal", "lock_loss_rx_in_core",
-                 "port_speed", "build_id"}
+                 "port_speed", "build_id", "stamp_registers", "stamp_traffic", "stamp_rollover", "stamp_increment",
+                 "stamp_plain", "stamp_lock_loss", "stamp_backpressure", "stamp_fragments", "stamp_mark_delay",
+                 "rate_stamp_peak"}
 
 # short tests run on the synthesized netlist
 SMOKE = ["link_training", "register_access", "send_a_short", "send_b_short"]
@@ -309,6 +335,16 @@ def simulate(job):
             first = re.search(r"ERROR: (.*)$", text, re.M)
             if first:
                 reason += f"; first: {first.group(1)[:160]}"
+    if passed and test == MARK_DELAY_TEST:
+        wanted = {}
+        for argument in plusargs.split():
+            found = re.fullmatch(r"\+stamp_mark_delay_ps(\d)=(\d+)", argument)
+            if found:
+                wanted[int(found.group(1))] = int(found.group(2))
+        seen = {int(p): int(d) for p, d in MARK_DELAY_LINE.findall(text)}
+        if len(wanted) != 4 or seen != wanted:
+            passed, reason = False, (f"the RTL did not report the mark delays asked for: asked {wanted}, "
+                                     f"reported {seen or 'none'}")
     if expect_fail:
         if passed:
             return label, False, "expected a failure and got a pass", elapsed
@@ -441,6 +477,10 @@ def main():
                         help="build with random initial values (--x-initial unique) instead of zeros")
     parser.add_argument("--init-seed", type=int,
                         help="seed of the random initial values (default: a new one each run)")
+    parser.add_argument("--stamps", choices=["on", "off"], default="off",
+                        help="receive stamps on and one send in four stamped in every test")
+    parser.add_argument("--mark-spread-ps", type=int, default=MARK_SPREAD_PS,
+                        help="routed spread of the delimiter mark, for stamp_mark_delay")
     options = parser.parse_args()
 
     build = Path(os.environ.get("BUILD_DIR", ROOT / "build/tb"))
@@ -543,10 +583,16 @@ def main():
                 # the behavioural card has no input delay search, so a
                 # fraction of a bit of lane skew would close its eye
                 plusargs = re.sub(r"\+link_skew_fraction=\S+", "", plusargs)
-            log = logs / f"{prefix.replace('variant_', '')}{variant}_{name}.log"
+            stamps = options.stamps == "on"
+            log = logs / f"{prefix.replace('variant_', '')}{'stamps_' if stamps else ''}{variant}_{name}.log"
             # a full-set test named in a self-test run keeps its full size
             run_full = full or (selftest and sets.split() == ["full"])
             extra = plusargs + (" +full" if run_full else "") + f" +seed={options.seed} {options.plusargs}"
+            if stamps:
+                extra += " +stamps"
+            if name == MARK_DELAY_TEST:
+                delays = mark_delays(options.seed, options.mark_spread_ps)
+                extra += "".join(f" +stamp_mark_delay_ps{port}={delay}" for port, delay in enumerate(delays))
             if head:
                 extra += f" +build_id={head}"
             if options.trace:
@@ -554,7 +600,7 @@ def main():
             if options.coverage:
                 extra += f" +verilator+coverage+file+{log.with_suffix('.dat')}"
             limit = limit_us * (8 if run_full else 1)
-            label = f"{variant} {name}"
+            label = f"{variant} {name}" + (" (stamps on)" if stamps else "")
             # each test gets its own initial values, all derived from the run's seed
             SEEDS[label] = init_seed + len(jobs) if init_seed else options.seed
             wall = 3600 if full or options.test_set in ("rate", "smoke") else 900
@@ -578,8 +624,8 @@ def main():
                 failed += 1
                 print(f"FAIL {label} ({elapsed:.0f} s): {reason}")
             if options.test_set == "rate":
-                log = logs / f"{label.replace(' ', '_')}.log"
-                if log.exists():
+                log = next((job[5] for job in jobs if job[0] == label), None)
+                if log is not None and log.exists():
                     for line in log.read_text(errors="replace").splitlines():
                         if line.startswith("RATE "):
                             print("  " + line[5:])

@@ -40,6 +40,13 @@ package tb_pkg;
   import "DPI-C" function real tb_get(input string what);
   import "DPI-C" function void tb_fail(input string message);
   import "DPI-C" function void tb_note(input string message);
+  import "DPI-C" function void tb_time_tick(input real now_ps);
+  import "DPI-C" function void tb_phy_tx_first_bit(input int port, input real now_ps);
+  import "DPI-C" function int tb_post_plain(input int queue_number, input int kind, input int template_length,
+                                            input int payload_length, input int options);
+  import "DPI-C" function void tb_rx_fragment(input int port, input int length, input int preamble,
+                                              input int code_error);
+  import "DPI-C" function real tb_stamp_get(input string what, input int port);
   import "DPI-C" function int tb_final_check(input int expect_all_cells);
   import "DPI-C" function int tb_error_count();
   import "DPI-C" function void tb_summary();
@@ -84,6 +91,19 @@ package tb_pkg;
   localparam int REG_RX_FULL_DROPS = 'h138;
   localparam int REG_RX_LINK_DROPS = 'h13C;
   localparam int REG_RX_CLOCK_DROPS = 'h140;
+  localparam int REG_TIME_CONTROL = 'h180;
+  localparam int REG_TIME_COMMAND = 'h181;
+  localparam int REG_TIME_FRACTION = 'h182;
+  localparam int REG_TIME_NANOSECONDS = 'h183;
+  localparam int REG_TIME_SECONDS_LOW = 'h184;
+  localparam int REG_TIME_SECONDS_HIGH = 'h185;
+  localparam int REG_TIME_SET_NANOSECONDS = 'h186;
+  localparam int REG_TIME_SET_SECONDS_LOW = 'h187;
+  localparam int REG_TIME_SET_SECONDS_HIGH = 'h188;
+  localparam int REG_TIME_STEP = 'h189;
+  localparam int REG_TIME_INCREMENT = 'h18A;
+  localparam int REG_RX_LATENCY = 'h190;
+  localparam int REG_TX_LATENCY = 'h194;
   localparam int REG_RSS_KEY = 'h300;
   localparam int REG_INDIRECTION = 'h380;
 
@@ -118,6 +138,7 @@ package tb_pkg;
   localparam int RXE_STOP_AT = 7;         // RXC stops after a byte of the last frame, for ns
   localparam int RXE_MAY_VANISH = 8;      // the last frame may be lost in the port's abort
   localparam int RXE_GAP = 9;             // idle cycles after the last item
+  localparam int RXE_PREAMBLE = 11;       // preamble bytes of the last frame, 0 to 7
 
   // PHY management: board addresses of the PHYs of ports 0 to 3
   localparam logic [4:0] PHY_ADDRESS [4] = '{5'd1, 5'd6, 5'd11, 5'd28};
@@ -141,5 +162,30 @@ package tb_pkg;
   localparam int SEND_INNER_UDP_ZERO = 256;       // that header's checksum field zero
   localparam int SEND_INNER_UDP_SUM_ZERO = 512;   // its computed checksum steered to zero
   localparam int SEND_OTHER_PROTOCOL = 1024;      // IPv4 protocol byte 6 in a UDP send, 17 in a TCP one
+  localparam int SEND_STAMP = 2048;               // descriptor bit 19
+  localparam int SEND_TUNNEL_BIT = 4096;          // bit 16 on a plain send, which makes it invalid
+
+  // plain frames of tb_post_plain
+  localparam int PLAIN_RAW = 0;
+  localparam int PLAIN_SYNC = 1;                  // IEEE 802.1AS Sync, EtherType 0x88F7
+  localparam int PLAIN_PDELAY_REQ = 2;            // IEEE 802.1AS Pdelay_Req
+  localparam int PLAIN_PTP_UDP = 3;               // IEEE 1588 Sync over IPv4 and UDP port 319
+  localparam int PLAIN_ARP = 4;
+  localparam int PLAIN_IPV6 = 5;
+
+  // Interface, Register map and Hardware clock
+  localparam int VERSION_1_2 = 'h0001_0002;
+  localparam int INCREMENT_NOMINAL = 'h8000_0000;
+  localparam int INCREMENT_PLUS_1000_PPM = 'h8020_C49C;
+  localparam int INCREMENT_MINUS_1000_PPM = 'h7FDF_3B64;
+
+  // Stamp bounds default to the aim of plus or minus 8 ns. The derived figure
+  // of Specification, Time stamps, is given with +stamp_rx_bound_ns and
+  // +stamp_tx_bound_ns.
+  localparam real STAMP_BOUND_AIM_NS = 8.0;
+  // latencies of the PHY models, which the stamp runs write into RX_LATENCY
+  // and TX_LATENCY
+  localparam int PHY_RX_LATENCY_NS = 250;
+  localparam int PHY_TX_LATENCY_NS = 150;
 
 endpackage

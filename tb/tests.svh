@@ -166,7 +166,7 @@ task automatic test_link_training();
   flags = int'(tb_get("card_flags"));
   note($sformatf("card training flags at the first link-up: %0d", flags));
   expect_reg(REG_ID, id_register);
-  expect_reg(REG_VERSION, 'h0001_0001);
+  expect_reg(REG_VERSION, VERSION_1_2);
   expect_reg(REG_STATUS, 512 << 16 | 1, 'h03FF_0003);
   end_checks();
 endtask
@@ -186,7 +186,7 @@ task automatic test_register_access();
   reg_write(REG_ID, 'h1234_5678);
   expect_reg(REG_ID, id_register);
   reg_write(REG_VERSION, 0);
-  expect_reg(REG_VERSION, 'h0001_0001);
+  expect_reg(REG_VERSION, VERSION_1_2);
   reg_write('h7FF, 'h1111_1111);
   expect_reg('h7FF, 0);
 
@@ -1073,6 +1073,7 @@ endtask
 
 `include "tests_rx.svh"
 `include "tests_udp.svh"
+`include "tests_stamp.svh"
 
 // dispatch
 
@@ -1102,6 +1103,24 @@ initial begin
   if ($test$plusargs("host_without_ack_window")) tb_set("rule_ack_window", 0);
   if ($test$plusargs("host_interleave_random")) tb_set("interleave_random", 1);
   begin
+    automatic real rx_bound = STAMP_BOUND_AIM_NS;
+    automatic real tx_bound = STAMP_BOUND_AIM_NS;
+    automatic int every = 4;
+    void'($value$plusargs("stamp_rx_bound_ns=%f", rx_bound));
+    void'($value$plusargs("stamp_tx_bound_ns=%f", tx_bound));
+    tb_set("stamp_rx_bound_ns", rx_bound);
+    tb_set("stamp_tx_bound_ns", tx_bound);
+    tb_set("phy_rx_latency_ns", PHY_RX_LATENCY_NS);
+    tb_set("phy_tx_latency_ns", PHY_TX_LATENCY_NS);
+    // the stamps run: receive stamps on from link-up and one send in four stamped
+    if ($test$plusargs("stamps")) begin
+      void'($value$plusargs("stamp_every=%d", every));
+      tb_set("stamps_mode", 1);
+      tb_set("stamp_every", every);
+    end
+    if ($test$plusargs("mutate_stamp")) tb_set("mutate_stamp", 1);
+  end
+  begin
     int every;
     if ($value$plusargs("host_data_drops=%d", every)) begin
       tb_set("tx_data_kind", INJECT_DROP);
@@ -1109,6 +1128,7 @@ initial begin
     end
   end
   if (is_release_test(test_name)) run_release_test(test_name);
+  else if (is_stamp_test(test_name)) run_stamp_test(test_name);
   else if (is_udp_test(test_name)) run_udp_test(test_name);
   else
   case (test_name)

@@ -65,6 +65,31 @@ void tb_phy_frame_end(int port, int gap_bytes, int tx_error, double now_ps) {
     frame.clear();
 }
 
+void tb_time_tick(double now_ps) {
+    if (host) host->clock_tick(ns(now_ps));
+}
+
+void tb_phy_tx_first_bit(int port, double now_ps) {
+    if (host) host->phy_tx_first_bit(static_cast<unsigned>(port & 3), ns(now_ps));
+}
+
+int tb_post_plain(int queue, int kind, int template_length, int payload_length, int options) {
+    return static_cast<int>(host->post_plain(static_cast<unsigned>(queue), static_cast<unsigned>(kind),
+                                             static_cast<unsigned>(template_length),
+                                             static_cast<unsigned>(payload_length), static_cast<unsigned>(options)));
+}
+
+void tb_rx_fragment(int port, int length, int preamble, int code_error) {
+    host->rx_fragment(static_cast<unsigned>(port & 3), static_cast<unsigned>(length), static_cast<unsigned>(preamble),
+                      code_error != 0);
+}
+
+double tb_stamp_get(const char* what, int port) {
+    double value = host->stamp_value(what, static_cast<unsigned>(port & 3));
+    if (value < 0.0) host->error(std::string("unknown stamp value ") + what);
+    return value;
+}
+
 int tb_phy_rx_cycle(int port, double now_ps) {
     if (!host) return 0;
     return static_cast<int>(host->rx_cycle(static_cast<unsigned>(port & 3), ns(now_ps)));
@@ -196,6 +221,15 @@ void tb_set(const char* knob, double value) {
     else if (name == "trace_packets") link.trace_packets = value != 0.0;
     else if (name == "ack_deadline_ns") link.ack_deadline_ns = value;
     else if (name == "drop_lock") link.drop_lock("testbench restarts training", host->now_ns);
+    else if (name == "stamps_mode") host->stamps_mode = value != 0.0;
+    else if (name == "stamp_every") host->stamp_every = static_cast<unsigned>(value);
+    else if (name == "stamp_rx_bound_ns") host->stamp_bound_ns[0] = value;
+    else if (name == "stamp_tx_bound_ns") host->stamp_bound_ns[1] = value;
+    else if (name == "phy_rx_latency_ns") host->phy_latency_ns[0] = static_cast<unsigned>(value);
+    else if (name == "phy_tx_latency_ns") host->phy_latency_ns[1] = static_cast<unsigned>(value);
+    else if (name == "invalid_window_ns") host->invalid_window_ns = value;
+    else if (name == "mutate_stamp") host->stamp_fault_ = value != 0.0;
+    else if (name == "clock_restart") host->clock_epoch_restart("restarted by the test", host->now_ns);
     else host->error("unknown testbench knob " + name);
 }
 

@@ -63,6 +63,8 @@ antwren::Descriptor descriptor_of(const SendShape& shape) {
     d.cookie = shape.cookie;
     d.tunnel = shape.tunnel;
     d.udp = shape.udp;
+    d.plain = shape.plain;
+    d.stamp = shape.stamp;
     return d;
 }
 
@@ -80,7 +82,10 @@ std::string hex_around(const Bytes& a, std::size_t at) {
 }  // namespace
 
 Host::Host(bool variant_b_, std::uint32_t seed)
-    : link(*this, true, seed), variant_b(variant_b_), random_(seed ^ 0x5bd1e995u), rx_random_(seed * 2654435761u) {}
+    : link(*this, true, seed), variant_b(variant_b_), random_(seed ^ 0x5bd1e995u),
+      stamp_random_(seed * 40503u + 7u), rx_random_(seed * 2654435761u) {
+    time_shadow_[0x18A - 0x180] = antwren::increment_nominal;
+}
 
 void Host::note(const std::string& message) {
     std::printf("[%12.3f ns] host: %s\n", now_ns, message.c_str());
@@ -139,6 +144,10 @@ void Host::link_up(unsigned peer_flags, double now) {
         for (unsigned i = 0; i < 128; ++i)
             if (table[i]) reload(static_cast<std::uint16_t>(0x380 + i), table[i]);
     }
+    if ((peer_flags & flag_state_reset) && link_ups > 1)
+        clock_epoch_restart("after the core reset at " + std::to_string(link_down_ns / 1000.0) + " us",
+                            link_down_ns >= 0.0 ? link_down_ns : now);
+    if (stamps_mode && (link_ups == 1 || (peer_flags & flag_state_reset))) queue_clock_setup();
     reload_done = reload_.empty();
     char text[160];
     std::snprintf(text, sizeof text, "link up, card flags %u, %zu registers to reload, %s",
@@ -202,6 +211,7 @@ std::uint32_t Host::register_write(std::uint16_t address, std::uint32_t data) {
     ops_[op.id] = op;
     items_.push_back(Item{true, op.id});
     rx_steering_write(op.id, address, data);
+    time_write_queued(op.id, address, data);
     return op.id;
 }
 
@@ -317,6 +327,7 @@ std::uint32_t Host::post_send(unsigned queue, const SendShape& requested, unsign
     send.shape.inner_udp_checksum = !(options & 256u);
     send.shape.other_protocol = options & 1024u;
     send.shape.cookie = static_cast<std::uint16_t>(send.id * 40503u);
+    send.shape.stamp = (options & 2048u) != 0 || (stamp_every && stamp_random_() % stamp_every == 0);
     send.posted_ns = now_ns;
     build_template(send, random_);
     if (options & 8u) {
@@ -417,7 +428,8 @@ Packet Host::descriptor_packet(const SendRecord& send) const {
     packet.payload.push_back((s.segment_size & 0x7FFu) | (s.template_length & 0x1FFu) << 16);
     packet.payload.push_back((s.l3 & 0xFFu) | (s.l4 & 0xFFu) << 8 | (s.outer_l3 & 0xFFu) << 16 |
                              (s.outer_l4 & 0xFFu) << 24);
-    packet.payload.push_back(s.cookie | (s.tunnel ? 1u << 16 : 0u) | (s.udp ? 1u << 17 : 0u));
+    packet.payload.push_back(s.cookie | (s.tunnel ? 1u << 16 : 0u) | (s.udp ? 1u << 17 : 0u) |
+                             (s.plain ? 1u << 18 : 0u) | (s.stamp ? 1u << 19 : 0u));
     Words words = bytes_to_words(send.template_bytes);
     packet.payload.insert(packet.payload.end(), words.begin(), words.end());
     packet.pad = (4 - send.template_bytes.size() % 4) % 4;
@@ -456,6 +468,9 @@ bool Host::pick_register(Packet& packet) {
         packet.payload = {static_cast<std::uint32_t>(op.address) | static_cast<std::uint32_t>(op.tag) << 16};
     }
     op.sent = true;
+    op.sent_ns = now_ns;
+    if (op.write) time_write_sent(op);
+    else if (op.address == 0x183) read_views_[op.id] = clock_view(now_ns);
     ++slots_used_;
     auto version = op_to_version_.find(id);
     if (version != op_to_version_.end() && steering_[version->second].sent_ns < 0.0)
@@ -514,6 +529,7 @@ bool Host::pick_send(Packet& packet) {
             }
             packet = descriptor_packet(send);
             send.descriptor_sent = true;
+            send.link_epoch = link_ups;
             send.descriptor_ns = now_ns;
             ++ring_used_[send.queue];
         } else {
@@ -550,9 +566,12 @@ bool Host::next_packet(Packet& packet, double now) {
 }
 
 void Host::acknowledged(const Packet& packet, double now) {
-    (void)now;
+    now_ns = now;
     if (packet.type == type_register_write && !unacked_writes_.empty()) {
-        ops_[unacked_writes_.front()].done = true;
+        RegisterOp& op = ops_[unacked_writes_.front()];
+        op.done = true;
+        op.done_ns = now_ns;
+        time_write_acknowledged(op);
         unacked_writes_.pop_front();
     }
 }
@@ -610,8 +629,12 @@ void Host::read_response(const Packet& packet) {
     RegisterOp& op = ops_[it->second];
     if (op.address != address) error("read response for the wrong address");
     op.done = true;
+    op.done_ns = now_ns;
     op.value = packet.payload[1];
     tag_to_op_.erase(it);
+    time_read_done(op);
+    for (TimeControlWrite& write : time_control_)
+        if (write.settled_ns < 0.0 && write.op != 0 && write.op < op.id) write.settled_ns = now_ns;
 
     // a read posted after a steering write has returned, so the write holds
     for (SteeringVersion& version : steering_)
@@ -684,6 +707,9 @@ void Host::deliver(const Packet& packet, double now) {
         break;
     case type_completion:
         completion(packet);
+        break;
+    case antwren::packet_transmit_stamp:
+        transmit_stamp(packet);
         break;
     case type_received_frame:
         ++received_frame_packets_;
@@ -874,11 +900,23 @@ void Host::frame(unsigned port, const Bytes& wire, unsigned gap_bytes, bool tx_e
               std::to_string(f.size()) + " (expected " + std::to_string(expected.size()) + "): got " +
               hex_around(f, at) + " expected " + hex_around(expected, at));
     }
-    check_segment(send, index, f);
+    if (send.shape.plain) check_plain(send, f);
+    else check_segment(send, index, f);
+    if (index == 0 && send.shape.stamp) {
+        if (tx_first_bit_ns_[port] < 0.0) {
+            error(where + "no time stamp point recorded for a stamped frame");
+        } else {
+            send.first_left = true;
+            send.first_view = tx_first_view_[port];
+            send.first_latencies = tx_first_latencies_[port];
+            send.first_bit_ns = tx_first_bit_ns_[port];
+            match_stamp(send);
+        }
+    }
     int kind = send.shape.tunnel ? 1 : 0;
     if (last_kind_[port] >= 0 && last_kind_[port] != kind) ++kind_changes_[port];
     last_kind_[port] = kind;
-    if (!send.shape.udp) send.last_sequence = read32(f, send.shape.l4 + 4);
+    if (!send.shape.udp && !send.shape.plain) send.last_sequence = read32(f, send.shape.l4 + 4);
     send.received = index + 1;
     send.last_frame_ns = now;
 }
@@ -898,6 +936,9 @@ bool Host::sends_settled() const {
         if (send.dropped) continue;
         if (!send.completed) return false;
         if (send.received < send.completion_frames && !send.cut_by_reset) return false;
+        if (send.shape.stamp && send.stamps == 0 && !send.cut_by_reset &&
+            antwren::stamp_packet_expected(send.completion_status))
+            return false;
     }
     for (const auto& [id, op] : ops_)
         if (!op.done) return false;
@@ -930,6 +971,7 @@ unsigned Host::final_check(bool expect_all_cells) {
     for (const auto& [id, op] : ops_)
         if (!op.done) error("register request " + std::to_string(id) + " never finished");
     rx_final_check();
+    stamp_final_check();
     if (link.stats.coalescing_violations && allow_uncoalesced)
         note("acknowledgements not coalesced " + std::to_string(link.stats.coalescing_violations) +
              " times, first: " + link.first_coalescing_violation);
@@ -960,6 +1002,13 @@ std::string Host::summary() const {
          << ", card replays " << s.peer_replays_seen << ", CRC errors seen " << s.crc_errors
          << ", injected " << s.injected_tx << "+" << s.injected_rx << ", lock losses " << s.lock_losses
          << ", received frames " << rx_frames_delivered_;
+    if (stamp_packets || records_stamped || captures_checked)
+        text << ", transmit stamps " << stamp_packets << " (" << stamps_taken << " taken, " << stamps_not_sent
+             << " not sent, " << stamps_lost_with_link << " lost with the link), three-word records " << records_stamped
+             << " (" << rx_stamps_checked << " stamps checked, " << rx_stamps_invalid << " invalid, "
+             << rx_stamps_invalid_allowed << " of them allowed), two-word records " << records_plain
+             << ", clock captures " << captures_checked << ", plain frames " << plain_frames_seen
+             << stamp_summary(epochs_);
     // completion latencies, per port
     for (unsigned port = 0; port < 4; ++port) {
         double after_frame = 0.0, worst = 0.0, total = 0.0;

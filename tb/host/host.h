@@ -4,6 +4,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <limits>
 #include <map>
 #include <memory>
 #include <random>
@@ -31,7 +32,51 @@ struct SendShape {
     bool inner_udp_checksum = true;
     bool other_protocol = false;          // IPv4 protocol byte of the other kind at l3
     bool placed = false;                  // offsets and length exactly as the test gave them
+    bool plain = false;                   // descriptor bit 18, the frame leaves as given
+    bool stamp = false;                   // descriptor bit 19
+    unsigned plain_kind = 0;              // frame built for a plain send, tb_pkg PLAIN_*
     std::uint16_t cookie = 0;
+};
+
+// The card's clock as the testbench knows it. Each epoch runs its own copy of
+// the clock on the TXC edges of port 0. The landing cycle of a set is known
+// only within Interface's window, so an epoch begun by a set (or by a reset)
+// has an unknown offset, kept as an interval that every stamp and capture
+// read narrows. A step keeps its epoch's interval.
+struct ClockAnchor {
+    double lowest = -std::numeric_limits<double>::infinity();
+    double highest = std::numeric_limits<double>::infinity();
+    unsigned uses = 0;
+    double error_min[2] = {1e300, 1e300};    // per kind (receive, transmit): stamp less nominal
+    double error_max[2] = {-1e300, -1e300};
+    std::string name;
+};
+
+struct ClockEpoch {
+    antwren::HardwareClock clock;
+    std::shared_ptr<ClockAnchor> anchor;
+    double valid_from_ns = -1e300;
+    double valid_to_ns = 1e300;
+    double last_tick_ns = -1.0;
+    std::uint32_t command_op = 0;         // the TIME_COMMAND write that begins or ends it
+    bool from_set = false;
+};
+
+// one epoch's clock at an instant, interpolated between TXC edges
+struct ClockSnapshot {
+    std::shared_ptr<ClockAnchor> anchor;
+    antwren::ClockTime nominal;
+    double extra_ns = 0.0;
+};
+using ClockView = std::vector<ClockSnapshot>;
+
+// RX_LATENCY or TX_LATENCY of one port: the value before a write stays
+// possible until 0.5 us after the write's acknowledgement
+struct LatencyWrite {
+    unsigned value = 0;
+    std::uint32_t op = 0;
+    double sent_ns = -1.0;
+    double until_ns = 1e300;
 };
 
 struct SendRecord {
@@ -64,6 +109,17 @@ struct SendRecord {
     double descriptor_ns = -1.0;
     std::uint32_t last_sequence = 0;
     std::uint16_t last_identification = 0;
+    // transmit stamp
+    bool first_left = false;
+    ClockView first_view;                 // the clock when the first frame's first bit left the pins
+    std::vector<unsigned> first_latencies;
+    double first_bit_ns = -1.0;
+    unsigned stamps = 0;
+    unsigned stamp_status = 0;
+    antwren::ClockTime stamp_time;
+    bool stamp_checked = false;
+    double stamp_ns = -1.0;
+    unsigned link_epoch = 0;              // link-ups before its descriptor was sent
 };
 
 // receive side: what a PHY plays onto its RX pins
@@ -81,6 +137,7 @@ struct RxItem {
     unsigned gap = 12;           // idle cycles after the item
     bool may_vanish = false;     // starts while the port may still be in abort
     std::uint64_t number = 0;
+    unsigned preamble = 7;       // preamble bytes ahead of the start delimiter
 };
 
 // a good frame on its way to the host
@@ -92,6 +149,10 @@ struct RxExpected {
     bool l4_bad = false;
     double start_ns = 0.0;       // start delimiter at the pins
     double end_ns = 0.0;         // last byte at the pins
+    double first_bit_ns = 0.0;   // first bit after the delimiter at the pins
+    ClockView view;              // the clock then
+    std::vector<unsigned> latencies;   // RX_LATENCY values possible then
+    bool invalid_allowed = false;      // a fragment, runt, stop or held-down time came close
     bool may_vanish = false;
     bool predicted_kept = false; // the buffer model says the card keeps it
     bool predicted_drop = false; // the buffer model says it finds the buffer full
@@ -106,6 +167,10 @@ struct RxPlayer {
     unsigned inband = 0xD;       // link up, 1000 Mb/s, full duplex
     double pause_ps = 0.0;
     double start_ns = 0.0;
+    double first_bit_ns = 0.0;
+    ClockView first_view;
+    std::vector<unsigned> first_latencies;
+    double disturbed_ns = -1e300;   // last end of a fragment, runt, false carrier, error or stop
     std::uint64_t next_number = 1;
     unsigned background_gap = 0; // random frames while idle, gaps up to this many cycles
     std::uint64_t cycles = 0;
@@ -155,6 +220,8 @@ struct RegisterOp {
     std::uint16_t tag = 0;
     bool sent = false;
     bool done = false;
+    double sent_ns = -1.0;
+    double done_ns = -1.0;
     std::uint32_t value = 0;
     unsigned seq = 0;
 };
@@ -178,6 +245,7 @@ public:
     unsigned rx_cycle(unsigned port, double now_ns);
     double rx_pause_ps(unsigned port) const { return rx_players_[port & 3].pause_ps; }
     std::uint64_t rx_frame(unsigned port, unsigned kind, unsigned length, unsigned options);
+    void rx_fragment(unsigned port, unsigned length, unsigned preamble, bool code_error);
     void rx_event(unsigned port, unsigned what, unsigned value, unsigned value2);
     void rx_background(unsigned mask, unsigned gap_max);
     bool rx_settled() const;
@@ -199,6 +267,18 @@ public:
     void expect_status(std::uint32_t send_id, unsigned status, int frames);
     double send_value(std::uint32_t send_id, const std::string& name) const;
     unsigned status_count(unsigned status) const;
+
+    // hardware clock and stamps
+    void clock_tick(double now);
+    void phy_tx_first_bit(unsigned port, double now);
+    ClockView clock_view(double at) const;
+    std::vector<unsigned> latencies(unsigned kind, unsigned port, double at) const;
+    bool check_stamp(unsigned kind, const ClockView& view, const std::vector<unsigned>& latency_values,
+                     const antwren::ClockTime& stamp, const std::string& where);
+    void clock_epoch_restart(const std::string& why, double from_ns);
+    double stamp_value(const std::string& name, unsigned port) const;
+    std::uint32_t post_plain(unsigned queue, unsigned kind, unsigned template_length, unsigned payload_length,
+                             unsigned options);
 
     // tests
     std::uint32_t register_write(std::uint16_t address, std::uint32_t data);
@@ -250,6 +330,22 @@ public:
     bool expected_mutation_ = false;   // debug: plant one wrong byte in an expected frame
     bool expected_mutated_ = false;
 
+    // stamps: bounds (the aim of Interface, Time stamps, unless a plusarg gives
+    // the specification's figure), the PHY models' latencies and the stamps run
+    double stamp_bound_ns[2] = {8.0, 8.0};     // receive, transmit
+    unsigned phy_latency_ns[2] = {250, 150};   // receive, transmit, what the stamps run programs
+    bool stamps_mode = false;                  // TIME_CONTROL on and stamped sends mixed in
+    unsigned stamp_every = 0;                  // 1 send in N asks for a stamp (0: only when asked)
+    double invalid_window_ns = 400.0;          // a fragment this close before a frame may spoil its stamp
+    unsigned stamp_packets = 0, stamps_taken = 0, stamps_not_sent = 0, stamps_checked = 0;
+    unsigned rx_stamps_checked = 0, rx_stamps_invalid = 0, rx_stamps_invalid_allowed = 0;
+    unsigned records_stamped = 0, records_plain = 0;
+    unsigned captures_checked = 0;
+    unsigned plain_frames_seen = 0;
+    unsigned stamps_lost_with_link = 0;
+    bool stamp_fault_ = false;                 // debug: one planted stamp error
+    bool stamp_faulted_ = false;
+
 private:
     struct ActiveSend {
         std::uint32_t send_id;
@@ -278,7 +374,7 @@ private:
     void rx_frame_ended(unsigned port, const RxItem& item, double now);
     int rx_predict(unsigned port, const RxItem& item);
     void rx_packet(const Packet& packet, double now);
-    void rx_check_frame(const std::array<std::uint32_t, 2>& record, const Bytes& frame, unsigned queue,
+    void rx_check_frame(const std::vector<std::uint32_t>& record, const Bytes& frame, unsigned queue,
                         double first_ns);
     bool rx_droppable(const RxExpected& frame) const;
     void rx_drop(unsigned port, const RxExpected& frame);
@@ -286,7 +382,43 @@ private:
     void rx_steering_write(std::uint32_t op, std::uint16_t address, std::uint32_t data);
     void rx_final_check();
 
+    // hardware clock and stamps
+    void time_write_queued(std::uint32_t op, std::uint16_t address, std::uint32_t data);
+    void time_write_sent(RegisterOp& op);
+    void time_write_acknowledged(RegisterOp& op);
+    void time_read_done(RegisterOp& op);
+    void transmit_stamp(const Packet& packet);
+    void match_stamp(SendRecord& send);
+    void stamp_final_check();
+    void check_plain(const SendRecord& send, const Bytes& frame);
+    void queue_clock_setup();
+    void rx_check_stamp(const RxExpected& match, const std::vector<std::uint32_t>& record, unsigned port);
+    unsigned record_words_allowed(double first_ns) const;   // bit 0 two words, bit 1 three
+
+public:
+    std::vector<ClockEpoch> epochs_;
+
+private:
+    std::map<std::uint32_t, std::uint32_t> time_writes_;    // op to address, of TIME_* writes
+    std::uint32_t time_shadow_[0x20] = {};                  // 0x180 .. 0x19F as written
+    std::vector<LatencyWrite> latency_writes_[2][4];
+    ClockView tx_first_view_[4];
+    std::vector<unsigned> tx_first_latencies_[4];
+    double tx_first_bit_ns_[4] = {-1.0, -1.0, -1.0, -1.0};
+    struct TimeControlWrite { bool on; std::uint32_t op; double sent_ns; double settled_ns; };
+    std::vector<TimeControlWrite> time_control_{TimeControlWrite{false, 0, 0.0, 0.0}};
+    struct Capture { bool open = false; std::uint32_t op = 0; double sent_ns = 0, done_ns = 0;
+                     ClockView at_send, at_done; antwren::ClockTime value; unsigned parts = 0; };
+    Capture capture_;
+    bool reading_valid_ = false;
+    std::uint64_t reading_seconds_ = 0;
+    double reading_ns_ = -1.0;
+    unsigned epoch_names_ = 0;
+
     std::mt19937 random_;
+    std::mt19937 stamp_random_;
+    std::map<std::uint32_t, ClockView> read_views_;
+    double speed_changed_ns_[4] = {-1e300, -1e300, -1e300, -1e300};
     unsigned errors_ = 0;
     bool state_reset_ = true;
 
@@ -356,5 +488,8 @@ private:
 
 // the host of the running test, for DPI entry points outside dpi.cpp
 Host* current_host();
+
+// the clock epochs' offsets and stamp errors, for the summary
+std::string stamp_summary(const std::vector<ClockEpoch>& epochs);
 
 }  // namespace tb

@@ -38,6 +38,7 @@ enum : unsigned {
     event_may_vanish = 8,
     event_gap = 9,
     event_stop_on_request = 10,
+    event_preamble = 11,
 };
 
 // counter registers: 0x120 + 4 * index + port
@@ -46,7 +47,6 @@ const char* const counter_names[12] = {
     "RX_FULL_DROPS", "RX_LINK_DROPS", "RX_CLOCK_DROPS", "RX_IPV4_ERRORS", "RX_L4_ERRORS", "RX_FALSE_CARRIER",
 };
 
-constexpr unsigned preamble_positions = 8;
 constexpr double link_margin_ns = 2000.0;
 
 // receive buffer, in 64-bit words (Specification, Receive buffer)
@@ -189,12 +189,24 @@ std::uint64_t Host::rx_frame(unsigned port, unsigned kind, unsigned length, unsi
     return item.number;
 }
 
+// A fragment: preamble bytes, the start delimiter and a few bytes, no FCS.
+void Host::rx_fragment(unsigned port, unsigned length, unsigned preamble, bool code_error) {
+    RxPlayer& player = rx_players_[port & 3];
+    RxItem item;
+    item.kind = RxItem::frame;
+    item.number = player.next_number++;
+    item.preamble = std::min(preamble, 7u);
+    for (unsigned k = 0; k < std::max(length, 1u); ++k) item.bytes.push_back(static_cast<std::uint8_t>(rx_random_()));
+    if (code_error) item.error_at = static_cast<int>(item.bytes.size() / 2);
+    player.items.push_back(item);
+}
+
 void Host::rx_event(unsigned port, unsigned what, unsigned value, unsigned value2) {
     RxPlayer& player = rx_players_[port & 3];
     RxItem item;
     RxItem* last = player.items.empty() ? nullptr : &player.items.back();
     bool needs_frame = what == event_error_at || what == event_stop_at || what == event_may_vanish ||
-                       what == event_stop_on_request;
+                       what == event_stop_on_request || what == event_preamble;
     if ((needs_frame || what == event_gap) && (!last || (needs_frame && last->kind != RxItem::frame))) {
         error("receive event " + std::to_string(what) + " has no queued item to act on");
         return;
@@ -243,6 +255,9 @@ void Host::rx_event(unsigned port, unsigned what, unsigned value, unsigned value
     case event_gap:
         last->gap = value;
         return;
+    case event_preamble:
+        last->preamble = std::min(value, 7u);
+        return;
     default:
         error("unknown receive event " + std::to_string(what));
         return;
@@ -290,19 +305,27 @@ unsigned Host::rx_cycle(unsigned port, double now) {
     switch (item.kind) {
     case RxItem::frame: {
         unsigned code;
-        if (position < 7) code = 0x155;
-        else if (position == 7) code = 0x1D5;
-        else code = 0x100u | item.bytes[position - preamble_positions];
+        unsigned delimiter = item.preamble;
+        if (position < delimiter) code = 0x155;
+        else if (position == delimiter) code = 0x1D5;
+        else code = 0x100u | item.bytes[position - delimiter - 1];
         if (position == 0 && player.first_start_ns < 0.0) {
             player.first_start_ns = now;
             player.first_cycle = player.cycles;
         }
         if (position == 0) player.last_start_ns = now;
-        if (position == 7) {
+        if (position == delimiter) {
             player.start_ns = now;
             if (rx_predicting_) item.prediction = rx_predict(port, item);
         }
-        int index = static_cast<int>(position) - static_cast<int>(preamble_positions);
+        // The time stamp point: the first bit after the delimiter appears on
+        // RXD now, a quarter period ahead of the RXC edge that samples it.
+        if (position == delimiter + 1) {
+            player.first_bit_ns = now;
+            player.first_view = clock_view(now);
+            player.first_latencies = latencies(0, port, now);
+        }
+        int index = static_cast<int>(position) - static_cast<int>(delimiter) - 1;
         if (index >= 0 && index == item.error_at) code |= 0x200u;
         bool requested = item.stop_on_request && player.stop_requested && index >= static_cast<int>(item.stop_from);
         if (requested) {
@@ -317,13 +340,14 @@ unsigned Host::rx_cycle(unsigned port, double now) {
             ++rx_counts_[port].clock;
             player.active = false;
             player.gap_left = item.gap;
+            player.disturbed_ns = now + item.stop_ns;
             return code | 0x400u;
         }
-        if (position + 1 == preamble_positions + item.bytes.size()) {
+        if (position == delimiter + item.bytes.size()) {
             player.active = false;
             player.gap_left = item.gap;
             ++player.frames_played;
-            player.frame_cycles += preamble_positions + item.bytes.size() + item.gap;
+            player.frame_cycles += delimiter + 1 + item.bytes.size() + item.gap;
             player.last_end_ns = now;
             player.last_end_cycle = player.cycles;
             player.last_gap = item.gap;
@@ -339,6 +363,7 @@ unsigned Host::rx_cycle(unsigned port, double now) {
             player.active = false;
             player.gap_left = item.gap;
             ++rx_counts_[port].false_carrier;
+            player.disturbed_ns = now;
         }
         return 0x20Eu;
     case RxItem::no_delimiter:
@@ -346,6 +371,7 @@ unsigned Host::rx_cycle(unsigned port, double now) {
         if (position + 1 >= item.count + 2) {
             player.active = false;
             player.gap_left = item.gap;
+            player.disturbed_ns = now;
         }
         return position < item.count ? 0x155u : 0x100u | (position == item.count ? 0x5Du : 0xA7u);
     case RxItem::pause: {
@@ -353,9 +379,14 @@ unsigned Host::rx_cycle(unsigned port, double now) {
         player.pause_ps = item.count * 1000.0 + phase * 8000.0;
         player.active = false;
         player.gap_left = item.gap;
+        // a capture in flight when RXC stops may be lost with it
+        for (RxExpected& frame : rx_expected_[port])
+            if (frame.first_bit_ns >= now - 2000.0) frame.invalid_allowed = true;
+        player.disturbed_ns = now + item.count;
         return idle_code(player.inband) | 0x400u;
     }
     case RxItem::inband:
+        if (item.count != player.inband) speed_changed_ns_[port] = now;
         player.inband = item.count;
         player.active = false;
         return idle_code(player.inband);
@@ -383,14 +414,20 @@ int Host::rx_predict(unsigned port, const RxItem& item) {
 // RX_ER first, then the reference model's runt, FCS and length checks.
 void Host::rx_frame_ended(unsigned port, const RxItem& item, double now) {
     RxCounts& counts = rx_counts_[port];
-    if (rx_held_down(port)) return;
+    RxPlayer& player = rx_players_[port];
+    if (rx_held_down(port)) {
+        player.disturbed_ns = now;
+        return;
+    }
     if (item.error_at >= 0) {
         ++counts.code;
+        player.disturbed_ns = now;
         return;
     }
     antwren::RssKey key{};
     antwren::IndirectionTable table{};
     antwren::RxResult result = antwren::receive_frame(item.bytes, key, table, port);
+    if (result.drop != antwren::RxDrop::none) player.disturbed_ns = now;
     switch (result.drop) {
     case antwren::RxDrop::runt: ++counts.runts; return;
     case antwren::RxDrop::bad_fcs: ++counts.fcs; return;
@@ -406,6 +443,15 @@ void Host::rx_frame_ended(unsigned port, const RxItem& item, double now) {
     expected.start_ns = rx_players_[port].start_ns;
     expected.end_ns = now;
     expected.may_vanish = item.may_vanish;
+    expected.first_bit_ns = player.first_bit_ns;
+    expected.view = player.first_view;
+    expected.latencies = player.first_latencies;
+    // Interface allows no stamp after a fragment or runt a few cycles ahead,
+    // or around a stop of RXC or a held-down time (of up to 14 us after an
+    // in-band change)
+    expected.invalid_allowed = item.may_vanish || player.first_bit_ns - player.disturbed_ns <= invalid_window_ns ||
+                               player.first_bit_ns - speed_changed_ns_[port] <= 20000.0 ||
+                               rx_speed_[port] != 1000;
     if (item.prediction == 1) {
         expected.predicted_kept = true;
         rx_players_[port].buffer_words += frame_words(item.bytes.size());
@@ -452,7 +498,7 @@ void Host::rx_packet(const Packet& packet, double now) {
         }
         // a frame starts only when the host's limit covers all of its packets
         unsigned length = packet.payload[0] & 0x7FFu;
-        unsigned words = 2 + (length + 3) / 4;
+        unsigned words = (record_words_allowed(now) & 1u ? 2u : 3u) + (length + 3) / 4;
         unsigned packets = (words + 63) / 64;
         std::uint16_t room = static_cast<std::uint16_t>(receive_limit_sent_ - (received_frame_packets_ - 1));
         if (room > 32767 || room < packets)
@@ -474,16 +520,29 @@ void Host::rx_packet(const Packet& packet, double now) {
         return;
     }
 
-    std::array<std::uint32_t, 2> record{};
+    std::vector<std::uint32_t> record;
     Bytes frame;
     std::vector<antwren::LinkPacket> packets;
     packets.swap(rx_assembly_);
-    if (!antwren::join_received_frame(packets, record, frame)) {
+    // The record size follows from the word count and the length in word
+    // 0, and TIME_CONTROL as written decides which sizes may come.
+    unsigned record_words = antwren::received_record_words(packets);
+    if (record_words == 0) {
+        error("received frame whose words fit neither a two-word nor a three-word record");
+        return;
+    }
+    unsigned allowed = record_words_allowed(rx_assembly_ns_);
+    if (!(allowed & (record_words == 3 ? 2u : 1u)))
+        error("received frame with a " + std::to_string(record_words) + "-word record while TIME_CONTROL bit 0 is " +
+              (allowed & 2u ? "set" : "clear"));
+    if (record_words == 3) ++records_stamped;
+    else ++records_plain;
+    if (!antwren::join_received_frame(packets, record_words, record, frame)) {
         error("received-frame packets do not join: " + std::to_string(packets.size()) +
               " packets, first/last flags or 64-word packets wrong");
         return;
     }
-    unsigned words = 2 + (static_cast<unsigned>(frame.size()) + 3) / 4;
+    unsigned words = record_words + (static_cast<unsigned>(frame.size()) + 3) / 4;
     if (packets.size() != (words + 63) / 64)
         error("received frame of " + std::to_string(frame.size()) + " bytes in " + std::to_string(packets.size()) +
               " packets");
@@ -542,7 +601,7 @@ unsigned Host::rx_arrived_down(const RxExpected& frame) const {
 // have been dropped. The record and queue must be the reference model's,
 // with RSS_KEY and INDIRECTION as they stood at some point that Interface,
 // Requests that meet, allows.
-void Host::rx_check_frame(const std::array<std::uint32_t, 2>& record, const Bytes& frame, unsigned queue,
+void Host::rx_check_frame(const std::vector<std::uint32_t>& record, const Bytes& frame, unsigned queue,
                           double first_ns) {
     unsigned port = (record[0] >> 12) & 3u;
     std::string where = "received frame on port " + std::to_string(port) + ": ";
@@ -591,9 +650,12 @@ void Host::rx_check_frame(const std::array<std::uint32_t, 2>& record, const Byte
         error(where + "frame " + std::to_string(match.number) + " reached the host, but the buffer model has it "
               "dropped for a full buffer");
 
-    if (record[0] != match.word0)
+    // bit 24 is the stamp's, and set only in a three-word record
+    std::uint32_t word0 = record.size() == 3 ? record[0] & ~(1u << 24) : record[0];
+    if (word0 != match.word0)
         error(where + "frame " + std::to_string(match.number) + " record word 0 is " + record_fields(record[0]) +
               ", expected " + record_fields(match.word0));
+    if (record.size() == 3) rx_check_stamp(match, record, port);
 
     // steering versions that the frame may have seen
     std::size_t lowest = 0, highest = 0;
