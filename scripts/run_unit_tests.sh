@@ -15,6 +15,7 @@ declare -A commands=(
   [link]="env BUILD_DIR=$root/link make -C tb/unit/link test BUILD=$root/link"
   [eth]="make -C tb/unit/eth test BUILD=$root/eth"
   [rx]="make -C tb/unit/rx test BUILD=$root/rx"
+  [clock]="make -C tb/unit/clock test BUILD=$root/clock"
 )
 
 # run side by side, one log each

@@ -124,6 +124,24 @@ package antwren_pkg;
     logic [29:0] nanoseconds;
   } clock_time_t;
 
+  // A signed offset of less than a second, with carry or borrow into the
+  // seconds. Both stamps use it for the PHY latencies and fixed delays.
+  function automatic clock_time_t time_add_nanoseconds(clock_time_t value, logic signed [31:0] offset);
+    logic signed [32:0] sum;
+    clock_time_t        result;
+    sum    = signed'({3'b000, value.nanoseconds}) + 33'(offset);
+    result = value;
+    if (sum < 0) begin
+      result.nanoseconds = 30'(sum + 33'(NANOSECONDS_PER_SECOND));
+      result.seconds     = value.seconds - 48'd1;
+    end else if (sum >= 33'(NANOSECONDS_PER_SECOND)) begin
+      result.nanoseconds = 30'(sum - 33'(NANOSECONDS_PER_SECOND));
+      result.seconds     = value.seconds + 48'd1;
+    end else
+      result.nanoseconds = sum[29:0];
+    return result;
+  endfunction
+
   // transmit stamp status
   localparam logic [3:0] STAMP_TAKEN    = 4'd0;
   localparam logic [3:0] STAMP_NOT_SENT = 4'd1;

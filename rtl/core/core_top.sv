@@ -68,7 +68,14 @@ module core_top
   output logic              mdc,
   output logic              mdio_out,
   output logic              mdio_oe,
-  input  logic              mdio_in
+  input  logic              mdio_in,
+
+  output logic              clock_command_valid,
+  input  logic              clock_command_ready,
+  output logic [2:0]        clock_command_kind,
+  output logic [77:0]       clock_command_value,
+  input  logic              clock_answer_valid,
+  input  logic [109:0]      clock_answer_time
 );
   // flush sequencing
   // A loss of lock holds every transmit unit in flush for a fixed time, so
@@ -215,6 +222,9 @@ module core_top
   logic        ev_invalid_descriptor, ev_release_error, ev_dropped_packet;
   logic        ev_ring_overrun, ev_credit_overrun;
   logic [3:0]  ev_rx_core_link_drop;
+  logic              time_control;
+  logic              unused_time_control;
+  assign unused_time_control = time_control;
   logic [9:0][31:0]  rss_key;
   logic [127:0][4:0] indirection;
   logic        mdio_start, mdio_read, mdio_busy;
@@ -238,7 +248,9 @@ module core_top
     .rx_status, .port_held_down,
     .mdio_start, .mdio_read, .mdio_phy, .mdio_reg_address, .mdio_write_data,
     .mdio_busy, .mdio_read_data,
-    .rss_key, .indirection
+    .rss_key, .indirection,
+    .time_control, .clock_command_valid, .clock_command_ready, .clock_command_kind,
+    .clock_command_value, .clock_answer_valid, .clock_answer_time
   );
 
   mdio_master mdio (

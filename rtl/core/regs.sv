@@ -1,10 +1,12 @@
-// Register block: identity, status, queue configuration, counters, MDIO command and receive tables
+// Register block: identity, status, queue configuration, counters, MDIO command, receive tables and clock
 //
 // A request is registered and executed in the next cycle, where a write
 // commits. A read picks its value in two steps, or from the counter pipeline
 // in regs_counters, and enters the response FIFO five cycles after the
 // request. Only one request is in the pipeline at a time. Queue configuration
-// writes are checked against the refusal rules as they commit.
+// writes are checked against the refusal rules as they commit. The hardware
+// clock's registers are kept here and sent to the clock as commands, and a
+// read of TIME_NANOSECONDS waits in s3 for the clock's capture.
 module regs
   import antwren_pkg::*;
 #(
@@ -87,17 +89,26 @@ module regs
 
   // receive tables
   output logic [9:0][31:0]  rss_key,
-  output logic [127:0][4:0] indirection
+  output logic [127:0][4:0] indirection,
+
+  // hardware clock
+  output logic              time_control,
+  output logic              clock_command_valid,
+  input  logic              clock_command_ready,
+  output logic [2:0]        clock_command_kind,
+  output logic [77:0]       clock_command_value,
+  input  logic              clock_answer_valid,
+  input  logic [109:0]      clock_answer_time
 );
 
   localparam logic [31:0] ID_VALUE      = VARIANT_B ? 32'h414E_5742 : 32'h414E_5741;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
   localparam logic [31:0] BUILD_VALUE   = antwren_build_pkg::BUILD_ID;
 
   // counters at 0x100 to 0x153, the gaps reading zero
   localparam int COUNTERS = 84;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     GROUP_NONE,
     GROUP_MISC,
     GROUP_PORT_STATUS,
@@ -105,8 +116,30 @@ module regs
     GROUP_QUEUE_STATUS,
     GROUP_COUNTER,
     GROUP_RSS_KEY,
-    GROUP_INDIRECTION
+    GROUP_INDIRECTION,
+    GROUP_TIME,
+    GROUP_LATENCY
   } group_t;
+
+  // clock commands, as hardware_clock decodes them
+  localparam logic [2:0] COMMAND_CAPTURE    = 3'd0;
+  localparam logic [2:0] COMMAND_SET        = 3'd1;
+  localparam logic [2:0] COMMAND_STEP       = 3'd2;
+  localparam logic [2:0] COMMAND_INCREMENT  = 3'd3;
+  localparam logic [2:0] COMMAND_RX_LATENCY = 3'd4;
+  localparam logic [2:0] COMMAND_TX_LATENCY = 3'd5;
+
+  localparam logic [3:0] TIME_CONTROL          = 4'h0;
+  localparam logic [3:0] TIME_COMMAND          = 4'h1;
+  localparam logic [3:0] TIME_FRACTION         = 4'h2;
+  localparam logic [3:0] TIME_NANOSECONDS      = 4'h3;
+  localparam logic [3:0] TIME_SECONDS_LOW      = 4'h4;
+  localparam logic [3:0] TIME_SECONDS_HIGH     = 4'h5;
+  localparam logic [3:0] TIME_SET_NANOSECONDS  = 4'h6;
+  localparam logic [3:0] TIME_SET_SECONDS_LOW  = 4'h7;
+  localparam logic [3:0] TIME_SET_SECONDS_HIGH = 4'h8;
+  localparam logic [3:0] TIME_STEP             = 4'h9;
+  localparam logic [3:0] TIME_INCREMENT        = 4'hA;
 
   // request pipeline
   logic        s1_valid;
@@ -125,12 +158,16 @@ module regs
   logic [31:0] s2_queue_status;
   logic [31:0] s2_rss_key;
   logic [7:0][4:0] s2_indirection;
+  logic [31:0] s2_time;
+  logic [31:0] s2_latency;
+  logic        s2_capture;
 
   logic        s3_valid;
   logic [15:0] s3_addr;
   logic [15:0] s3_tag;
   logic [31:0] s3_value;
   logic        s3_counter;
+  logic        s3_capture;
 
   logic        s4_valid;
   logic        s5_valid;
@@ -146,7 +183,10 @@ module regs
   logic [6:0]  table_index;
   logic [31:0] table_data;
 
-  assign req_idle  = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !key_write && !table_write;
+  logic        clock_busy;
+
+  assign req_idle  = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !key_write && !table_write
+                     && !clock_busy;
   // one request at a time, so a FIFO that is not full has room for its response
   assign req_ready = req_idle && !fifo_full && !flush && counters_ready;
 
@@ -171,6 +211,10 @@ module regs
       req_group = GROUP_RSS_KEY;
     else if (req_addr[15:7] == 9'h007)
       req_group = GROUP_INDIRECTION;
+    else if (req_addr[15:4] == 12'h018 && req_addr[3:0] <= TIME_INCREMENT)
+      req_group = GROUP_TIME;
+    else if (req_addr[15:3] == 13'h0032)
+      req_group = GROUP_LATENCY;
   end
 
   // the queue's present state is looked up as the request is registered
@@ -439,6 +483,114 @@ module regs
     end
   end
 
+  // hardware clock
+  // Each write that the clock must see, and each read of TIME_NANOSECONDS,
+  // becomes one command in the cycle after s1. No request is taken until the
+  // clock has answered, so a set or step has landed before any later read
+  // is answered, and a captured time is in place before its read leaves s3.
+  logic [29:0]      time_set_nanoseconds;
+  logic [47:0]      time_set_seconds;
+  logic [31:0]      time_step;
+  logic [31:0]      time_increment;
+  logic [3:0][15:0] rx_latency, tx_latency;
+  logic             set_in_range, step_in_range;
+  logic [109:0]     captured_time;
+  logic             clock_waiting, capture_waiting;
+  logic             time_write, time_capture;
+
+  assign time_write   = s1_wr && s1_group == GROUP_TIME;
+  assign time_capture = s1_valid && !s1_write && s1_group == GROUP_TIME && s1_addr[3:0] == TIME_NANOSECONDS;
+  assign clock_busy   = clock_command_valid || clock_waiting || !clock_command_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      time_control         <= 1'b0;
+      time_set_nanoseconds <= '0;
+      time_set_seconds     <= '0;
+      time_step            <= '0;
+      time_increment       <= 32'h8000_0000;
+      rx_latency           <= '0;
+      tx_latency           <= '0;
+      set_in_range         <= 1'b1;
+      step_in_range        <= 1'b1;
+    end else begin
+      if (time_write)
+        unique case (s1_addr[3:0])
+          TIME_CONTROL:          time_control <= s1_data[0];
+          TIME_SET_NANOSECONDS: begin
+            time_set_nanoseconds <= s1_data[29:0];
+            set_in_range         <= s1_data[29:0] < NANOSECONDS_PER_SECOND;
+          end
+          TIME_SET_SECONDS_LOW:  time_set_seconds[31:0]  <= s1_data;
+          TIME_SET_SECONDS_HIGH: time_set_seconds[47:32] <= s1_data[15:0];
+          TIME_STEP: begin
+            time_step     <= s1_data;
+            step_in_range <= signed'(s1_data) > -32'sd1_000_000_000 && signed'(s1_data) < 32'sd1_000_000_000;
+          end
+          TIME_INCREMENT:        time_increment <= s1_data;
+          default: ;
+        endcase
+      if (s1_wr && s1_group == GROUP_LATENCY) begin
+        if (s1_addr[2])
+          tx_latency[s1_addr[1:0]] <= s1_data[15:0];
+        else
+          rx_latency[s1_addr[1:0]] <= s1_data[15:0];
+      end
+    end
+  end
+
+  logic command_due;
+
+  always_comb begin
+    command_due = 1'b0;
+    if (time_capture)
+      command_due = 1'b1;
+    if (time_write && s1_addr[3:0] == TIME_COMMAND)
+      command_due = (s1_data[1:0] == 2'b01 && set_in_range) || (s1_data[1:0] == 2'b10 && step_in_range);
+    if (time_write && s1_addr[3:0] == TIME_INCREMENT)
+      command_due = 1'b1;
+    if (s1_wr && s1_group == GROUP_LATENCY)
+      command_due = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clock_command_valid <= 1'b0;
+      clock_waiting       <= 1'b0;
+      capture_waiting     <= 1'b0;
+      captured_time       <= '0;
+    end else begin
+      clock_command_valid <= command_due;
+      if (command_due) begin
+        clock_waiting   <= 1'b1;
+        capture_waiting <= time_capture;
+      end else if (clock_answer_valid) begin
+        clock_waiting   <= 1'b0;
+        capture_waiting <= 1'b0;
+        if (capture_waiting)
+          captured_time <= clock_answer_time;
+      end
+    end
+
+    if (time_capture)
+      clock_command_kind <= COMMAND_CAPTURE;
+    else if (s1_group == GROUP_LATENCY)
+      clock_command_kind <= s1_addr[2] ? COMMAND_TX_LATENCY : COMMAND_RX_LATENCY;
+    else if (s1_addr[3:0] == TIME_INCREMENT)
+      clock_command_kind <= COMMAND_INCREMENT;
+    else
+      clock_command_kind <= s1_data[0] ? COMMAND_SET : COMMAND_STEP;
+
+    if (s1_group == GROUP_LATENCY)
+      clock_command_value <= {60'd0, s1_addr[1:0], s1_data[15:0]};
+    else if (s1_addr[3:0] == TIME_INCREMENT)
+      clock_command_value <= {46'd0, s1_data};
+    else if (s1_data[0])
+      clock_command_value <= {time_set_seconds, time_set_nanoseconds};
+    else
+      clock_command_value <= {46'd0, time_step};
+  end
+
   // reads, group values then the group
   always_ff @(posedge clk) begin
     if (rst || flush)
@@ -464,6 +616,20 @@ module regs
     s2_queue_config <= {26'd0, queue_port[s1_queue], 3'd0, queue_enable[s1_queue]};
     s2_queue_status <= {29'd0, queue_outstanding[s1_queue]};
     s2_rss_key      <= rss_key[s1_addr[3:0]];
+    s2_capture      <= time_capture;
+    case (s1_addr[3:0])
+      TIME_CONTROL:          s2_time <= {31'd0, time_control};
+      TIME_FRACTION:         s2_time <= captured_time[31:0];
+      TIME_SECONDS_LOW:      s2_time <= captured_time[93:62];
+      TIME_SECONDS_HIGH:     s2_time <= {16'd0, captured_time[109:94]};
+      TIME_SET_NANOSECONDS:  s2_time <= {2'd0, time_set_nanoseconds};
+      TIME_SET_SECONDS_LOW:  s2_time <= time_set_seconds[31:0];
+      TIME_SET_SECONDS_HIGH: s2_time <= {16'd0, time_set_seconds[47:32]};
+      TIME_STEP:             s2_time <= time_step;
+      TIME_INCREMENT:        s2_time <= time_increment;
+      default:               s2_time <= '0;
+    endcase
+    s2_latency <= {16'd0, s1_addr[2] ? tx_latency[s1_addr[1:0]] : rx_latency[s1_addr[1:0]]};
     for (int b = 0; b < 8; b++)
       s2_indirection[b] <= indirection[{3'(b), s1_addr[3:0]}];
   end
@@ -478,8 +644,8 @@ module regs
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
+      s3_valid <= s2_valid || (s3_valid && s3_capture && capture_waiting);
+      s4_valid <= s3_valid && !(s3_capture && capture_waiting);
       s5_valid <= s4_valid;
     end
 
@@ -487,6 +653,7 @@ module regs
       s3_addr    <= s2_addr;
       s3_tag     <= s2_tag;
       s3_counter <= s2_group == GROUP_COUNTER;
+      s3_capture <= s2_capture;
       case (s2_group)
         GROUP_MISC:         s3_value <= s2_misc;
         GROUP_PORT_STATUS:  s3_value <= s2_port_status;
@@ -494,6 +661,8 @@ module regs
         GROUP_QUEUE_STATUS: s3_value <= s2_queue_status;
         GROUP_RSS_KEY:      s3_value <= s2_rss_key;
         GROUP_INDIRECTION:  s3_value <= {27'd0, s2_indirection[s2_addr[6:4]]};
+        GROUP_TIME:         s3_value <= s2_time;
+        GROUP_LATENCY:      s3_value <= s2_latency;
         default:            s3_value <= '0;
       endcase
     end
@@ -507,7 +676,8 @@ module regs
     .rst       (rst),
     .clear     (flush),
     .push      (s5_valid),
-    .push_data ({s3_counter ? counter_value : s3_value, s3_tag, s3_addr}),
+    .push_data ({s3_counter ? counter_value : s3_capture ? {2'd0, captured_time[61:32]} : s3_value,
+                 s3_tag, s3_addr}),
     .pop       (resp_valid && resp_ready),
     .head      (fifo_head),
     .empty     (fifo_empty),

@@ -1,5 +1,7 @@
 // Top level: clocks, host link, core and the four Ethernet ports
-module antwren_top #(
+module antwren_top
+  import antwren_pkg::*;
+#(
   parameter bit VARIANT_B = 1'b0
 ) (
   input  logic        clk25,
@@ -98,6 +100,10 @@ module antwren_top #(
   logic [3:0][4:0]  rx_status;
   logic [3:0]       rx_held_down;
   logic             mdio_out, mdio_oe;
+  logic             clock_command_valid, clock_command_ready, clock_answer_valid;
+  logic [2:0]       clock_command_kind;
+  logic [77:0]      clock_command_value;
+  logic [109:0]     clock_answer_time;
 
   core_top #(.VARIANT_B(VARIANT_B)) core (
     .clk             (core_clk),
@@ -145,8 +151,52 @@ module antwren_top #(
     .mdc             (mdc),
     .mdio_out        (mdio_out),
     .mdio_oe         (mdio_oe),
-    .mdio_in         (mdio)
+    .mdio_in         (mdio),
+    .clock_command_valid (clock_command_valid),
+    .clock_command_ready (clock_command_ready),
+    .clock_command_kind  (clock_command_kind),
+    .clock_command_value (clock_command_value),
+    .clock_answer_valid  (clock_answer_valid),
+    .clock_answer_time   (clock_answer_time)
   );
+
+  // hardware clock
+  clock_time_t      clock_time;
+  logic [3:0][15:0] rx_latency, tx_latency;
+
+  hardware_clock clock (
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .command_valid (clock_command_valid),
+    .command_ready (clock_command_ready),
+    .command_kind  (clock_command_kind),
+    .command_value (clock_command_value),
+    .answer_valid  (clock_answer_valid),
+    .answer_time   (clock_answer_time),
+    .eth_tx_clk    (eth_tx_clk),
+    .eth_tx_rst    (eth_tx_rst),
+    .time_now      (clock_time),
+    .rx_latency    (rx_latency),
+    .tx_latency    (tx_latency)
+  );
+
+  // time at each port
+  // Each port takes its own registered copy, so the 78-bit time does not
+  // run from the clock to all four ports in one cycle. The copies are kept
+  // apart so that they are placed with their ports.
+  (* keep *) clock_time_t [3:0] port_time;
+  (* keep *) logic [3:0][15:0]  port_rx_latency, port_tx_latency;
+
+  always_ff @(posedge eth_tx_clk)
+    for (int p = 0; p < 4; p++) begin
+      port_time[p]       <= clock_time;
+      port_rx_latency[p] <= rx_latency[p];
+      port_tx_latency[p] <= tx_latency[p];
+    end
+
+  // taken by the stamp logic of the ports
+  logic unused_stamp_inputs;
+  assign unused_stamp_inputs = &{1'b0, port_time, port_rx_latency, port_tx_latency};
 
   // Ethernet ports
   for (genvar p = 0; p < 4; p++) begin : g_port

@@ -132,9 +132,36 @@ module regs_tb;
 
   dispatch dispatcher (.*);
 
+  logic             time_control;
+  logic             clock_command_valid, clock_command_ready, clock_answer_valid;
+  logic [2:0]       clock_command_kind;
+  logic [77:0]      clock_command_value;
+  logic [109:0]     clock_answer_time;
+  logic             eth_tx_clk = 1'b0;
+  clock_time_t      clock_time;
+  logic [3:0][15:0] clock_rx_latency, clock_tx_latency;
+
+  always #4 eth_tx_clk = ~eth_tx_clk;
+
   regs #(.VARIANT_B(VARIANT_B)) registers (
     .flushing (flush),
     .*
+  );
+
+  hardware_clock clock (
+    .core_clk      (clk),
+    .core_rst      (rst),
+    .command_valid (clock_command_valid),
+    .command_ready (clock_command_ready),
+    .command_kind  (clock_command_kind),
+    .command_value (clock_command_value),
+    .answer_valid  (clock_answer_valid),
+    .answer_time   (clock_answer_time),
+    .eth_tx_clk    (eth_tx_clk),
+    .eth_tx_rst    (rst),
+    .time_now      (clock_time),
+    .rx_latency    (clock_rx_latency),
+    .tx_latency    (clock_tx_latency)
   );
 
   ingest #(.VARIANT_B(VARIANT_B)) ingest_unit (.*);
@@ -367,7 +394,7 @@ module regs_tb;
   task automatic test_identity();
     logic [31:0] value;
     check_read("ID", A_ID, VARIANT_B ? 32'h414E_5742 : 32'h414E_5741);
-    check_read("VERSION", A_VERSION, 32'h0001_0001);
+    check_read("VERSION", A_VERSION, 32'h0001_0002);
     check_read("STATUS", A_STATUS, {6'd0, 10'd512, 14'd0, 1'b0, 1'b1});
     check_read("SCRATCH reset", A_SCRATCH, 32'd0);
     write(A_SCRATCH, 32'hDEAD_BEEF);
@@ -753,6 +780,81 @@ module regs_tb;
       check_read($sformatf("%04h after a flush", address[k]), address[k], start[k] + step[k] * STORM);
   endtask
 
+  // Clock registers: reset values, read back, commands reaching the clock,
+  // a capture that matches the clock, and the writes that are ignored.
+  task automatic test_clock();
+    logic [31:0] nanoseconds, seconds_low, seconds_high, fraction;
+    check_read("TIME_CONTROL reset", 16'h180, 32'd0);
+    check_read("TIME_INCREMENT reset", 16'h18A, 32'h8000_0000);
+    check_read("TIME_NANOSECONDS reset", 16'h182, 32'd0);
+    write(16'h180, 32'hFFFF_FFFF);
+    check_read("TIME_CONTROL", 16'h180, 32'd1);
+    expect_equal("time_control output", 32'(time_control), 32'd1);
+    write(16'h180, 32'd0);
+    for (int p = 0; p < 4; p++) begin
+      write(16'h190 + 16'(p), 32'hABCD_0000 | 32'(250 + p));
+      write(16'h194 + 16'(p), 32'(150 + p));
+    end
+    for (int p = 0; p < 4; p++) begin
+      check_read($sformatf("RX_LATENCY[%0d]", p), 16'h190 + 16'(p), 32'(250 + p));
+      check_read($sformatf("TX_LATENCY[%0d]", p), 16'h194 + 16'(p), 32'(150 + p));
+      expect_equal($sformatf("clock rx_latency[%0d]", p), 32'(clock_rx_latency[p]), 32'(250 + p));
+      expect_equal($sformatf("clock tx_latency[%0d]", p), 32'(clock_tx_latency[p]), 32'(150 + p));
+    end
+
+    // set, then a capture read
+    write(16'h186, 32'd999_999_000);
+    write(16'h187, 32'h0000_0005);
+    write(16'h188, 32'hFFFF_0001);
+    check_read("TIME_SET_SECONDS_HIGH", 16'h188, 32'h0000_0001);
+    write(16'h181, 32'd1);
+    read(16'h183, nanoseconds);
+    read(16'h184, seconds_low);
+    read(16'h185, seconds_high);
+    read(16'h182, fraction);
+    if (seconds_high != 32'd1 || seconds_low != 32'd5 || nanoseconds < 999_999_000 || nanoseconds > 999_999_999)
+      fail($sformatf("time after a set: %0d:%0d s %0d ns", seconds_high, seconds_low, nanoseconds));
+    if (fraction != 32'd0)
+      fail($sformatf("fraction %h with the nominal increment", fraction));
+    wait_cycles(200);
+    read(16'h183, nanoseconds);
+    read(16'h184, seconds_low);
+    if (seconds_low != 32'd6 || nanoseconds > 10_000)
+      fail($sformatf("time after the wrap: %0d s %0d ns", seconds_low, nanoseconds));
+    if ({16'(clock_time.seconds >> 32), 32'(clock_time.seconds)} != {16'd1, 32'd6})
+      fail("clock seconds differ from the captured ones");
+
+    // a step back across the second
+    write(16'h189, -32'sd20_000);
+    check_read("TIME_STEP", 16'h189, -32'sd20_000);
+    write(16'h181, 32'd2);
+    read(16'h183, nanoseconds);
+    read(16'h184, seconds_low);
+    if (seconds_low != 32'd5 || nanoseconds < 999_980_000)
+      fail($sformatf("time after a step back: %0d s %0d ns", seconds_low, nanoseconds));
+
+    // ignored commands
+    write(16'h186, 32'd1_000_000_000);
+    write(16'h181, 32'd1);
+    write(16'h189, 32'sd1_000_000_000);
+    write(16'h181, 32'd2);
+    write(16'h181, 32'd3);
+    read(16'h184, seconds_low);
+    if (seconds_low != 32'd5)
+      fail("a captured part changed without a read of TIME_NANOSECONDS");
+    fraction = nanoseconds;
+    read(16'h183, nanoseconds);
+    read(16'h184, seconds_low);
+    if (seconds_low != 32'd5 || nanoseconds < fraction || nanoseconds > fraction + 20_000)
+      fail($sformatf("an ignored command changed the time: %0d s %0d ns", seconds_low, nanoseconds));
+    write(16'h183, 32'd5);
+    write(16'h18A, 32'h8020_C49C);
+    check_read("TIME_INCREMENT", 16'h18A, 32'h8020_C49C);
+    wait_cycles(10);
+    expect_equal("clock increment", {clock.increment_whole, clock.increment_fraction}, 32'h8020_C49C);
+    write(16'h18A, 32'h8000_0000);
+  endtask
+
   // A core reset clears every counter, and events during the clearing pass
   // that follows it are counted.
   task automatic test_counter_reset();
@@ -795,6 +897,7 @@ module regs_tb;
     test_slots_and_flush();
     test_port_speed();
     test_counter_storm();
+    test_clock();
     test_counter_reset();
 
     if (frames.size() != frames_sent)

@@ -121,6 +121,33 @@ module reset_tb;
   logic [9:0][31:0]  rss_key;
   logic [127:0][4:0] indirection;
 
+  logic             time_control;
+  logic             clock_command_valid, clock_command_ready, clock_answer_valid;
+  logic [2:0]       clock_command_kind;
+  logic [77:0]      clock_command_value;
+  logic [109:0]     clock_answer_time;
+  logic             eth_tx_clk = 1'b0;
+  clock_time_t      clock_time;
+  logic [3:0][15:0] clock_rx_latency, clock_tx_latency;
+
+  always #4 eth_tx_clk = ~eth_tx_clk;
+
+  hardware_clock clock (
+    .core_clk      (clk),
+    .core_rst      (rst),
+    .command_valid (clock_command_valid),
+    .command_ready (clock_command_ready),
+    .command_kind  (clock_command_kind),
+    .command_value (clock_command_value),
+    .answer_valid  (clock_answer_valid),
+    .answer_time   (clock_answer_time),
+    .eth_tx_clk    (eth_tx_clk),
+    .eth_tx_rst    (rst),
+    .time_now      (clock_time),
+    .rx_latency    (clock_rx_latency),
+    .tx_latency    (clock_tx_latency)
+  );
+
   dispatch dispatcher (.*);
   regs registers (.*);
   ingest ingest_unit (.*);

@@ -16,6 +16,10 @@ build_id=$(python3 "$repo/scripts/gen_build_id.py" "$build/build_id/antwren_buil
   || { echo "FAIL: BUILD_ID not generated"; exit 1; }
 
 sources=("$repo/rtl/common/antwren_pkg.sv" "$build_id")
+for common in cdc_sync cdc_reset cdc_handshake; do
+  sources+=("$repo/rtl/common/$common.sv")
+done
+sources+=("$repo/rtl/top/hardware_clock.sv")
 for unit in lut_fifo dispatch counter_pipe regs_counters regs ingest tx_arbiter; do
   if [ -n "$override" ] && [ -f "$override/$unit.sv" ]; then
     sources+=("$override/$unit.sv")
