@@ -166,7 +166,7 @@ task automatic test_link_training();
   flags = int'(tb_get("card_flags"));
   note($sformatf("card training flags at the first link-up: %0d", flags));
   expect_reg(REG_ID, id_register);
-  expect_reg(REG_VERSION, 'h0001_0001);
+  expect_reg(REG_VERSION, 'h0001_0002);
   expect_reg(REG_STATUS, 512 << 16 | 1, 'h03FF_0003);
   end_checks();
 endtask
@@ -186,7 +186,7 @@ task automatic test_register_access();
   reg_write(REG_ID, 'h1234_5678);
   expect_reg(REG_ID, id_register);
   reg_write(REG_VERSION, 0);
-  expect_reg(REG_VERSION, 'h0001_0001);
+  expect_reg(REG_VERSION, 'h0001_0002);
   reg_write('h7FF, 'h1111_1111);
   expect_reg('h7FF, 0);
 

@@ -638,7 +638,7 @@ task automatic test_build_id();
   int    value;
   wait_link();
   expect_reg(REG_ID, id_register);
-  expect_reg(REG_VERSION, 'h0001_0001);
+  expect_reg(REG_VERSION, 'h0001_0002);
   if (!$value$plusargs("build_id=%s", text)) begin
     fail("no +build_id plusarg with the commit of the tree");
     end_checks();

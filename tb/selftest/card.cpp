@@ -280,7 +280,7 @@ private:
     void reset_registers() {
         registers_.clear();
         registers_[0x000] = variant_b_ ? 0x414E5742u : 0x414E5741u;
-        registers_[0x001] = 0x00010001u;
+        registers_[0x001] = 0x00010002u;
     }
 
     void cells_done(unsigned port, unsigned cells) {
