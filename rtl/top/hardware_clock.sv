@@ -81,11 +81,15 @@ module hardware_clock
   state_t      state;
   logic [2:0]  kind;
   logic [77:0] value;
+  logic        carry, step_carry;
   logic        landing_set, landing_step;
 
+  // A step lands only in a cycle whose fraction carry is the one its
+  // operands were summed with, so the carry stays off the landing sums.
+  // Taking the carry that is more common waits two cycles at most.
   assign command_take = state == IDLE;
   assign landing_set  = state == LAND && kind == COMMAND_SET;
-  assign landing_step = state == LAND && kind == COMMAND_STEP;
+  assign landing_step = state == LAND && kind == COMMAND_STEP && carry == step_carry;
 
   always_ff @(posedge eth_tx_clk)
     if (eth_tx_rst) begin
@@ -109,7 +113,9 @@ module hardware_clock
           else
             state <= LAND;
         PREPARE_STEP: state <= LAND;
-        LAND:         state <= ANSWER;
+        LAND:
+          if (kind != COMMAND_STEP || carry == step_carry)
+            state <= ANSWER;
         ANSWER: begin
           answer_send <= 1'b1;
           state       <= IDLE;
@@ -139,10 +145,10 @@ module hardware_clock
 
   // set and step operands
   // A step lands as nanoseconds + step + this cycle's add, and the add is
-  // the whole increment plus the fraction's carry, so the step and the whole
-  // increment are summed here and the carry goes in at the landing. Each
-  // operand has a second form for the sum that crosses the second, and two
-  // more that tell whether the result lies in the zone.
+  // the whole increment plus the fraction's carry, so all three but the
+  // nanoseconds are summed here. Each operand has a second form for the sum
+  // that crosses the second, and two more that tell whether the result lies
+  // in the zone.
   logic               set_zone;
   logic               step_back;
   logic signed [32:0] step_operand, step_other, zone_operand, zone_other;
@@ -151,7 +157,8 @@ module hardware_clock
     if (state == PREPARE) begin
       set_zone     <= value[29:6] == ZONE;
       step_back    <= value[31];
-      step_operand <= 33'(signed'(value[31:0])) + 33'(increment_whole);
+      step_carry   <= increment_fraction[27];
+      step_operand <= 33'(signed'(value[31:0])) + 33'(increment_whole) + 33'(increment_fraction[27]);
     end
     if (state == PREPARE_STEP) begin
       step_other   <= step_back ? step_operand + BILLION : step_operand - BILLION;
@@ -162,7 +169,6 @@ module hardware_clock
 
   // time
   logic [31:0] fraction_ahead;
-  logic        carry;
   logic [4:0]  add;
   logic        zone;
 
@@ -183,10 +189,10 @@ module hardware_clock
   assign unused = &{1'b0, step_sum[31:30], step_sum_other[31:30], zone_sum[31:0], zone_sum_other[31:0]};
 
   assign nanoseconds_wide = signed'({3'b000, nanoseconds});
-  assign step_sum         = nanoseconds_wide + step_operand + 33'(carry);
-  assign step_sum_other   = nanoseconds_wide + step_other + 33'(carry);
-  assign zone_sum         = nanoseconds_wide + zone_operand + 33'(carry);
-  assign zone_sum_other   = nanoseconds_wide + zone_other + 33'(carry);
+  assign step_sum         = nanoseconds_wide + step_operand;
+  assign step_sum_other   = nanoseconds_wide + step_other;
+  assign zone_sum         = nanoseconds_wide + zone_operand;
+  assign zone_sum_other   = nanoseconds_wide + zone_other;
   assign step_crosses     = step_back ? step_sum[32] : !step_sum_other[32];
 
   always_ff @(posedge eth_tx_clk)
