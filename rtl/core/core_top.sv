@@ -55,6 +55,7 @@ module core_top
   input  logic [3:0]        rx_rd_valid,
   output logic [3:0]        rx_rd_ready,
   input  logic [3:0][63:0]  rx_rd_data,
+  input  logic [3:0][15:0]  rx_rd_stamp,
   input  logic [3:0]        rx_rd_last,
   input  logic [3:0]        rx_ev_valid,
   input  logic [3:0][3:0]   rx_ev_code,
@@ -223,8 +224,6 @@ module core_top
   logic        ev_ring_overrun, ev_credit_overrun;
   logic [3:0]  ev_rx_core_link_drop;
   logic              time_control;
-  logic              unused_time_control;
-  assign unused_time_control = time_control;
   logic [9:0][31:0]  rss_key;
   logic [127:0][4:0] indirection;
   logic        mdio_start, mdio_read, mdio_busy;
@@ -324,6 +323,7 @@ module core_top
   completion_t [3:0] cpl;
   logic [3:0]        steer_valid, steer_ready, steer_first, steer_last;
   logic [3:0][63:0]  steer_data;
+  logic [3:0][31:0]  steer_stamp;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic        builder_rd_valid, builder_rd_accept, builder_rdr_valid;
@@ -447,22 +447,25 @@ module core_top
     logic        rst_steer, clear_receive;
     logic        entry_valid, entry_ready, entry_last;
     logic [63:0] entry_data;
+    logic [15:0] entry_stamp;
 
     (* keep *) always_ff @(posedge clk) rst_steer     <= rst;
     (* keep *) always_ff @(posedge clk) clear_receive <= rst || flush_root;
 
-    skid_buffer #(.WIDTH(65)) receive_entry (
+    skid_buffer #(.WIDTH(81)) receive_entry (
       .clk, .rst (clear_receive),
       .in_valid (rx_rd_valid[p]), .in_ready (rx_rd_ready[p]),
-      .in_data ({rx_rd_last[p], rx_rd_data[p]}),
-      .out_valid (entry_valid), .out_ready (entry_ready), .out_data ({entry_last, entry_data})
+      .in_data ({rx_rd_last[p], rx_rd_stamp[p], rx_rd_data[p]}),
+      .out_valid (entry_valid), .out_ready (entry_ready), .out_data ({entry_last, entry_stamp, entry_data})
     );
 
     rx_steer steer (
       .clk, .rst (rst_steer), .flush (flush_steer[p]),
-      .rd_valid (entry_valid), .rd_ready (entry_ready), .rd_data (entry_data), .rd_last (entry_last),
+      .rd_valid (entry_valid), .rd_ready (entry_ready), .rd_data (entry_data), .rd_stamp (entry_stamp),
+      .rd_last (entry_last),
       .rss_key,
       .out_valid (steer_valid[p]), .out_ready (steer_ready[p]), .out_data (steer_data[p]),
+      .out_stamp (steer_stamp[p]),
       .out_first (steer_first[p]), .out_last (steer_last[p])
     );
   end
@@ -475,8 +478,8 @@ module core_top
   rx_forward forward (
     .clk, .rst (rst_forward), .flush (flush_forward),
     .in_valid (steer_valid), .in_ready (steer_ready), .in_data (steer_data),
-    .in_first (steer_first), .in_last (steer_last),
-    .indirection, .host_rx_limit,
+    .in_first (steer_first), .in_last (steer_last), .in_stamp (steer_stamp),
+    .indirection, .host_rx_limit, .time_control,
     .frame_valid, .frame_ready, .frame_data, .frame_keep, .frame_sop, .frame_eop
   );
 

@@ -4,7 +4,10 @@
 // offer a record beat, size it in packets, look up its queue and check the
 // host buffer credit, so the next frame can start in the cycle after the
 // last beat. A frame starts only when the credit covers all its packets. Each
-// packet is a header beat followed by the payload two words to a beat.
+// packet is a header beat followed by the payload two words to a beat. With
+// receive stamps on, the stamp follows the record as its third word, so the
+// frame's words move up by one and each beat takes the high word of the beat
+// before it.
 module rx_forward
   import antwren_pkg::*;
 (
@@ -17,6 +20,8 @@ module rx_forward
   input  logic [3:0][63:0]   in_data,
   input  logic [3:0]         in_first,
   input  logic [3:0]         in_last,
+  input  logic [3:0][31:0]   in_stamp,
+  input  logic               time_control,
 
   input  logic [127:0][4:0]  indirection,
   input  logic [15:0]        host_rx_limit,
@@ -60,6 +65,7 @@ module rx_forward
   logic [3:0]       candidate_packets;
   logic [6:0]       candidate_last_words;
   logic [1:0]       candidate_pad;
+  logic             candidate_stamped;
   logic [7:0][4:0]  candidate_group;
   queue_t           candidate_queue;
   logic             credit_ok;
@@ -93,10 +99,13 @@ module rx_forward
     end else if (!candidate_valid) begin
       candidate_valid <= pick_valid;
       candidate_age   <= '0;
+    end else if (candidate_stamped != time_control) begin
+      candidate_age   <= '0;
     end else if (candidate_age != 2'd2) begin
       candidate_age   <= candidate_age + 2'd1;
     end
 
+    candidate_stamped <= time_control;
     if (!candidate_valid) begin
       candidate_port   <= pick;
       candidate_length <= record_beat[10:0];
@@ -105,10 +114,14 @@ module rx_forward
     end
   end
 
-  // sizes: W = 2 + ceil(L / 4) payload words in ceil(W / 64) packets
+  // sizes: W = 2 + ceil(L / 4) payload words, or 3 + ceil(L / 4) with the
+  // stamp, in ceil(W / 64) packets
+  // TIME_CONTROL is taken for the candidate every cycle, and a change starts
+  // its sizing again, so a frame's record size is the one of two cycles
+  // before its first packet.
   logic [9:0] candidate_words;
 
-  assign candidate_words = 10'd2 + 10'((candidate_length + 11'd3) >> 2);
+  assign candidate_words = (candidate_stamped ? 10'd3 : 10'd2) + 10'((candidate_length + 11'd3) >> 2);
 
   always_ff @(posedge clk) begin
     candidate_packets    <= 4'((candidate_words + 10'd63) >> 6);
@@ -142,6 +155,8 @@ module rx_forward
   logic [6:0]  last_words;
   logic [1:0]  pad;
   logic [2:0]  tail_bytes;
+  logic        stamped, record_next, early_last;
+  logic [31:0] carried;
   queue_t      frame_queue;
   logic        draining;
   logic        padding;
@@ -189,11 +204,17 @@ module rx_forward
                    && in_valid[current_port];
 
   // The buffer leaves whatever it held in the last word's unused bytes, and
-  // the host expects zeros there.
+  // the host expects zeros there. The record's stamp bit is cleared in a
+  // two-word record.
   logic [63:0] data_word;
 
   always_comb begin
-    data_word = padding ? 64'd0 : in_data[current_port];
+    if (record_next)
+      data_word = {in_data[current_port][63:25], stamped && in_data[current_port][24], in_data[current_port][23:0]};
+    else if (stamped)
+      data_word = {padding ? 32'd0 : in_data[current_port][31:0], carried};
+    else
+      data_word = padding ? 64'd0 : in_data[current_port];
     if (frame_end)
       for (int lane = 0; lane < 8; lane++)
         if (tail_bytes != 3'd0 && 3'(lane) >= tail_bytes)
@@ -242,7 +263,10 @@ module rx_forward
       packets_left <= candidate_packets - 4'd1;
       last_words   <= candidate_last_words;
       pad          <= candidate_pad;
-      tail_bytes   <= candidate_length[2:0];
+      tail_bytes   <= candidate_length[2:0] + (candidate_stamped ? 3'd4 : 3'd0);
+      stamped      <= candidate_stamped;
+      record_next  <= 1'b1;
+      early_last   <= candidate_stamped && candidate_words[0];
       beats_left   <= beats_of(candidate_packets == 4'd1 ? candidate_last_words : 7'(PACKET_WORDS));
     end else if (busy && header_next) begin
       if (output_room) begin
@@ -255,7 +279,14 @@ module rx_forward
         busy     <= 1'b0;
       end
     end else if (busy && push) begin
-      beats_left <= beats_left - 6'd1;
+      beats_left  <= beats_left - 6'd1;
+      record_next <= 1'b0;
+      if (record_next)
+        carried <= in_data[current_port][24] ? in_stamp[current_port] : 32'd0;
+      else if (take)
+        carried <= in_data[current_port][63:32];
+      else
+        carried <= 32'd0;
       if (take && in_last[current_port] && !frame_end)
         padding <= 1'b1;
       if (frame_end) begin
@@ -275,7 +306,7 @@ module rx_forward
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!clear && take && (frame_end != in_last[current_port]))
+    if (!clear && take && (frame_end ? !in_last[current_port] : in_last[current_port] && !early_last))
       $error("rx_forward: port %0d frame ends at %s, not where its record length says",
              current_port, in_last[current_port] ? "an earlier word" : "a later word");
 `endif

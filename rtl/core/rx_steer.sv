@@ -3,7 +3,8 @@
 // We take a frame's two header words and copy the first 16 key bytes in the
 // same cycle as the first, then hash the tuple a byte per cycle, 12 bytes for
 // TCP or UDP and 8 otherwise. The record beat {hash, record word 0} goes out
-// next, and the frame's data words follow as they come.
+// next, and the frame's data words follow as they come. The receive stamp
+// comes in 16 bits beside each header word and leaves beside the record beat.
 module rx_steer (
   input  logic             clk,
   input  logic             rst,
@@ -12,6 +13,7 @@ module rx_steer (
   input  logic             rd_valid,
   output logic             rd_ready,
   input  logic [63:0]      rd_data,
+  input  logic [15:0]      rd_stamp,
   input  logic             rd_last,
 
   input  logic [9:0][31:0] rss_key,
@@ -19,6 +21,7 @@ module rx_steer (
   output logic             out_valid,
   input  logic             out_ready,
   output logic [63:0]      out_data,
+  output logic [31:0]      out_stamp,
   output logic             out_first,
   output logic             out_last
 );
@@ -33,6 +36,7 @@ module rx_steer (
 
   state_t       state;
   logic [31:0]  record;
+  logic [31:0]  stamp;
   logic [95:0]  tuple;
   logic [127:0] key;
   logic [31:0]  hash;
@@ -92,14 +96,16 @@ module rx_steer (
       STATE_HEADER0:
         if (rd_valid) begin
           record        <= rd_data[31:0];
+          stamp[15:0]   <= rd_stamp;
           tuple[95:64]  <= rd_data[63:32];
           key           <= {rss_key[0], rss_key[1], rss_key[2], rss_key[3]};
           hash          <= '0;
         end
       STATE_HEADER1:
         if (rd_valid) begin
-          tuple[63:0] <= {rd_data[31:0], rd_data[63:32]};
-          bytes_left  <= four_tuple ? 4'd12 : 4'd8;
+          tuple[63:0]  <= {rd_data[31:0], rd_data[63:32]};
+          stamp[31:16] <= rd_stamp;
+          bytes_left   <= four_tuple ? 4'd12 : 4'd8;
         end
       STATE_HASH: begin
         hash       <= hash_step;
@@ -113,14 +119,14 @@ module rx_steer (
 
   // output slice
   logic        push;
-  logic [65:0] push_beat;
+  logic [97:0] push_beat;
 
   always_comb begin
     push      = 1'b0;
-    push_beat = {rd_last, 1'b0, rd_data};
+    push_beat = {rd_last, 1'b0, stamp, rd_data};
     if (state == STATE_RECORD) begin
       push      = 1'b1;
-      push_beat = {1'b0, 1'b1, hash, record};
+      push_beat = {1'b0, 1'b1, stamp, hash, record};
     end else if (state == STATE_DATA) begin
       push      = rd_valid;
     end
@@ -129,7 +135,7 @@ module rx_steer (
   assign rd_ready = !clear && (state == STATE_HEADER0 || state == STATE_HEADER1
                                || (state == STATE_DATA && slice_ready));
 
-  skid_buffer #(.WIDTH(66)) slice (
+  skid_buffer #(.WIDTH(98)) slice (
     .clk,
     .rst       (clear),
     .in_valid  (push),
@@ -137,7 +143,7 @@ module rx_steer (
     .in_data   (push_beat),
     .out_valid,
     .out_ready,
-    .out_data  ({out_last, out_first, out_data})
+    .out_data  ({out_last, out_first, out_stamp, out_data})
   );
 
 endmodule

@@ -1,5 +1,7 @@
-// Receive side of one port: RGMII pins, MAC, parser and receive buffer
-module eth_rx_port #(
+// Receive side of one port: RGMII pins, MAC, parser, receive stamp and receive buffer
+module eth_rx_port
+  import antwren_pkg::*;
+#(
   parameter logic [1:0] PORT = 2'd0
 ) (
   input  logic        rgmii_rxc,
@@ -12,6 +14,7 @@ module eth_rx_port #(
   output logic        rd_valid,
   input  logic        rd_ready,
   output logic [63:0] rd_data,
+  output logic [15:0] rd_stamp,
   output logic        rd_last,
   output logic        ev_valid,
   output logic [3:0]  ev_code,
@@ -19,7 +22,11 @@ module eth_rx_port #(
   output logic        ev_ipv4_bad,
   output logic        ev_l4_bad,
   output logic [4:0]  status,
-  output logic        held_down
+  output logic        held_down,
+
+  input  logic        eth_tx_clk,
+  input  clock_time_t port_time,
+  input  logic [15:0] rx_latency
 );
 
   // The core reset is registered once here, as in the transmit port, and kept
@@ -84,6 +91,32 @@ module eth_rx_port #(
     .l4_bad      (l4_bad)
   );
 
+  // receive stamp
+  // Its eth_tx_clk side is held with the RXC side's abort, so a capture
+  // made before a loss of RXC or a held-down spell never reaches a frame
+  // after it.
+  logic        abort_request, eth_abort;
+  logic        stamp_valid;
+  logic [31:0] stamp;
+
+  reset_sync stamp_reset (
+    .clk  (eth_tx_clk),
+    .arst (abort_request),
+    .rst  (eth_abort)
+  );
+
+  rx_stamp stamping (
+    .rxc         (rgmii_rxc),
+    .abort       (abort),
+    .frame_start (frame_start),
+    .stamp_valid (stamp_valid),
+    .stamp       (stamp),
+    .eth_tx_clk  (eth_tx_clk),
+    .eth_abort   (eth_abort),
+    .port_time   (port_time),
+    .rx_latency  (rx_latency)
+  );
+
   rx_buffer buffer (
     .rxc           (rgmii_rxc),
     .abort         (abort),
@@ -100,12 +133,15 @@ module eth_rx_port #(
     .tuple         (tuple),
     .ipv4_bad      (ipv4_bad),
     .l4_bad        (l4_bad),
+    .stamp_valid   (stamp_valid),
+    .stamp         (stamp),
     .core_clk      (core_clk),
     .core_rst      (core_rst_local),
     .accept        (accept),
     .rd_valid      (rd_valid),
     .rd_ready      (rd_ready),
     .rd_data       (rd_data),
+    .rd_stamp      (rd_stamp),
     .rd_last       (rd_last),
     .ev_valid      (ev_valid),
     .ev_code       (ev_code),
@@ -113,7 +149,8 @@ module eth_rx_port #(
     .ev_ipv4_bad   (ev_ipv4_bad),
     .ev_l4_bad     (ev_l4_bad),
     .status        (status),
-    .held_down     (held_down)
+    .held_down     (held_down),
+    .abort_request (abort_request)
   );
 
 endmodule

@@ -1,7 +1,8 @@
 // Receive buffer of one port: 8 KB of whole frames, RXC to core_clk
 //
 // The write side packs the MAC's bytes into 64-bit words behind a two-word
-// header slot, fills in the header when the frame ends good and only then
+// header slot, fills in the header and the frame's receive stamp, which rides
+// in 16 more bits of each header word, when the frame ends good and only then
 // adds one to the committed-frame count, which crosses to the core as a Gray
 // code while the core's read pointer comes back the same way. The core side
 // streams committed frames, or discards them while accept is low. It also
@@ -27,6 +28,8 @@ module rx_buffer (
   input  logic [95:0] tuple,
   input  logic        ipv4_bad,
   input  logic        l4_bad,
+  input  logic        stamp_valid,
+  input  logic [31:0] stamp,
 
   input  logic        core_clk,
   input  logic        core_rst,
@@ -34,6 +37,7 @@ module rx_buffer (
   output logic        rd_valid,
   input  logic        rd_ready,
   output logic [63:0] rd_data,
+  output logic [15:0] rd_stamp,
   output logic        rd_last,
   output logic        ev_valid,
   output logic [3:0]  ev_code,
@@ -41,7 +45,8 @@ module rx_buffer (
   output logic        ev_ipv4_bad,
   output logic        ev_l4_bad,
   output logic [4:0]  status,
-  output logic        held_down
+  output logic        held_down,
+  output logic        abort_request
 );
 
   localparam int ADDRESS_BITS = 10;
@@ -89,7 +94,7 @@ module rx_buffer (
   endfunction
 
   (* no_rw_check *)
-  logic [63:0] words [1 << ADDRESS_BITS];
+  logic [79:0] words [1 << ADDRESS_BITS];
 
   // Registers that cross
   // The RXC-side sources power up at zero like the flip-flops, because with
@@ -103,7 +108,6 @@ module rx_buffer (
   pointer_t   read_gray;
   logic       core_accept;
   logic       clear_request;
-  logic       abort_request;
 
   // Chains into RXC
   // Both are set at once from the core and released on RXC, so they work
@@ -299,7 +303,7 @@ module rx_buffer (
   // frame of fewer than eight bytes, which is never kept. A commit in
   // progress is finished under abort, because its frame has already been
   // counted as kept.
-  logic [63:0]             header_first, header_second;
+  logic [79:0]             header_first, header_second;
   logic [ADDRESS_BITS-1:0] header_address;
   logic [1:0]              header_pending;
   logic [1:0]              publish;
@@ -308,13 +312,17 @@ module rx_buffer (
   always_ff @(posedge rxc)
     if (commit) begin
       header_address <= base[ADDRESS_BITS-1:0];
-      header_first   <= {tuple[95:64], record[31:11], byte_count};
-      header_second  <= {tuple[31:0], tuple[63:32]};
+      header_first   <= {stamp[15:0], tuple[95:64], record[31:25], stamp_valid, record[23:11], byte_count};
+      header_second  <= {stamp[31:16], tuple[31:0], tuple[63:32]};
     end
+
+  // bit 24 of the parser's record is the stamp's place
+  logic unused_record;
+  assign unused_record = record[24];
 
   logic                    write_enable;
   logic [ADDRESS_BITS-1:0] write_address;
-  logic [63:0]             write_data;
+  logic [79:0]             write_data;
 
   always_ff @(posedge rxc) begin
     write_enable <= !clear && (data_write || header_pending != '0);
@@ -326,7 +334,7 @@ module rx_buffer (
       write_data    <= header_second;
     end else begin
       write_address <= word_pointer[ADDRESS_BITS-1:0];
-      write_data    <= assembly;
+      write_data    <= {16'd0, assembly};
     end
   end
 
@@ -651,7 +659,7 @@ module rx_buffer (
   always_ff @(posedge core_clk)
     committed_count <= count_binary(committed_seen);
 
-  logic [63:0] read_word, stage_data;
+  logic [79:0] read_word, stage_data;
   logic        read_valid, stage_valid, read_last, stage_last;
   word_t       read_kind, stage_kind;
 
@@ -751,14 +759,14 @@ module rx_buffer (
   // pointer moves by one per pop, whichever way the word left. rd_valid and
   // ev_valid drop in the first cycle of a reset, a cycle before the state
   // behind them clears.
-  logic [3:0][64:0] slots;
+  logic [3:0][80:0] slots;
   logic [1:0]       head, tail;
   logic [2:0]       filled;
   logic             head_valid, head_last, discard, pop, partway, dropping, link_drop;
   pointer_t         read_pointer;
 
   assign head_valid           = filled != '0;
-  assign {head_last, rd_data} = slots[head];
+  assign {head_last, rd_stamp, rd_data} = slots[head];
   assign rd_last              = head_last;
   assign discard              = head_valid && (!core_accept || dropping);
   assign rd_valid             = head_valid && core_accept && !dropping && !core_rst;

@@ -94,6 +94,7 @@ module antwren_top
   logic [3:0][10:0] ev_tx_bytes;
   logic [3:0]       rx_accept, rx_rd_valid, rx_rd_ready, rx_rd_last;
   logic [3:0][63:0] rx_rd_data;
+  logic [3:0][15:0] rx_rd_stamp;
   logic [3:0]       rx_ev_valid, rx_ev_ipv4_bad, rx_ev_l4_bad;
   logic [3:0][3:0]  rx_ev_code;
   logic [3:0][10:0] rx_ev_bytes;
@@ -140,6 +141,7 @@ module antwren_top
     .rx_rd_valid     (rx_rd_valid),
     .rx_rd_ready     (rx_rd_ready),
     .rx_rd_data      (rx_rd_data),
+    .rx_rd_stamp     (rx_rd_stamp),
     .rx_rd_last      (rx_rd_last),
     .rx_ev_valid     (rx_ev_valid),
     .rx_ev_code      (rx_ev_code),
@@ -194,9 +196,9 @@ module antwren_top
       port_tx_latency[p] <= tx_latency[p];
     end
 
-  // taken by the stamp logic of the ports
+  // for the transmit stamps
   logic unused_stamp_inputs;
-  assign unused_stamp_inputs = &{1'b0, port_time, port_rx_latency, port_tx_latency};
+  assign unused_stamp_inputs = &{1'b0, port_tx_latency};
 
   // Ethernet ports
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -229,6 +231,7 @@ module antwren_top
       .rd_valid     (rx_rd_valid[p]),
       .rd_ready     (rx_rd_ready[p]),
       .rd_data      (rx_rd_data[p]),
+      .rd_stamp     (rx_rd_stamp[p]),
       .rd_last      (rx_rd_last[p]),
       .ev_valid     (rx_ev_valid[p]),
       .ev_code      (rx_ev_code[p]),
@@ -236,7 +239,10 @@ module antwren_top
       .ev_ipv4_bad  (rx_ev_ipv4_bad[p]),
       .ev_l4_bad    (rx_ev_l4_bad[p]),
       .status       (rx_status[p]),
-      .held_down    (rx_held_down[p])
+      .held_down    (rx_held_down[p]),
+      .eth_tx_clk   (eth_tx_clk),
+      .port_time    (port_time[p]),
+      .rx_latency   (port_rx_latency[p])
     );
   end
 

@@ -9,7 +9,7 @@ COMMON  := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard $(RTL)/common/*.
 # testbenches drive from initial blocks on purpose
 SIM := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY
 
-TESTS := clock
+TESTS := clock stamp
 
 .PHONY: all test
 .SECONDARY:
@@ -18,6 +18,11 @@ all: test
 $(BUILD)/clock/tb: clock_tb.sv $(COMMON) $(RTL)/top/hardware_clock.sv
 	@mkdir -p $(@D)
 	$(SIM) --top-module clock_tb -Mdir $(@D) -o tb $(COMMON) $(RTL)/top/hardware_clock.sv clock_tb.sv \
+	  > $(@D).log 2>&1 || (tail -30 $(@D).log; false)
+
+$(BUILD)/stamp/tb: stamp_tb.sv $(COMMON) $(RTL)/eth/rx_stamp.sv
+	@mkdir -p $(@D)
+	$(SIM) --top-module stamp_tb -Mdir $(@D) -o tb $(COMMON) $(RTL)/eth/rx_stamp.sv stamp_tb.sv \
 	  > $(@D).log 2>&1 || (tail -30 $(@D).log; false)
 
 # A run passes only when it exits cleanly, prints PASS and reports no error.
@@ -33,3 +38,6 @@ test-clock: $(BUILD)/clock/tb
 	$(call run,clock)
 
 test: $(addprefix test-,$(TESTS))
+
+test-stamp: $(BUILD)/stamp/tb
+	$(call run,stamp)

@@ -41,6 +41,8 @@ module forward_tb;
   logic               frame_valid, frame_ready = 1'b1, frame_sop, frame_eop;
   logic [63:0]        frame_data;
   logic [1:0]         frame_keep;
+  logic [3:0][31:0]   in_stamp = '0;
+  logic               time_control = 1'b0;
 
   rx_forward dut (.*);
 

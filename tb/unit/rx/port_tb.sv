@@ -92,6 +92,14 @@ module port_tb;
   logic [10:0] ev_bytes;
   logic [4:0]  status;
   logic        held_down;
+  logic [15:0] rd_stamp;
+
+  // stamps are checked in the clock unit test, so the time stands still here
+  logic        eth_tx_clk = 1'b0;
+  antwren_pkg::clock_time_t port_time = '0;
+  logic [15:0] rx_latency = '0;
+
+  always #4000 eth_tx_clk = ~eth_tx_clk;
 
   eth_rx_port #(.PORT(PORT)) dut (.*);
 
@@ -154,7 +162,8 @@ module port_tb;
     logic [95:0] tuple;
     if (words.size() != count)
       return $sformatf("%0d words, expected %0d", words.size(), count);
-    if (words[0][31:0] != rx_record(id))
+    // bit 24 is the receive stamp's valid bit, which the clock unit test checks
+    if ((words[0][31:0] & ~32'h0100_0000) != rx_record(id))
       return $sformatf("record %h, expected %h", words[0][31:0], rx_record(id));
     tuple = {words[0][63:32], words[1][31:0], words[1][63:32]};
     if (tuple_length >= 8 && tuple[95:32] != {rx_tuple_word(id, 0), rx_tuple_word(id, 1)})

@@ -75,6 +75,14 @@ module speed_tb;
   logic [10:0] ev_bytes;
   logic [4:0]  status;
   logic        held_down;
+  logic [15:0] rd_stamp;
+
+  // stamps are checked in the clock unit test, so the time stands still here
+  logic        eth_tx_clk = 1'b0;
+  antwren_pkg::clock_time_t port_time = '0;
+  logic [15:0] rx_latency = '0;
+
+  always #4000 eth_tx_clk = ~eth_tx_clk;
 
   eth_rx_port #(.PORT(2'd1)) dut (.*);
 

@@ -37,6 +37,8 @@ module steer_tb;
   logic [9:0][31:0] rss_key = '0;
   logic             out_valid, out_ready = 1'b1, out_first, out_last;
   logic [63:0]      out_data;
+  logic [15:0]      rd_stamp = '0;
+  logic [31:0]      out_stamp;
 
   rx_steer dut (.*);
 
