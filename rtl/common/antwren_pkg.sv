@@ -16,6 +16,7 @@ package antwren_pkg;
   localparam int FRAME_MAX       = 1518;
   localparam int TEMPLATE_MIN    = 54;
   localparam int TEMPLATE_MIN_UDP = 42;
+  localparam int TEMPLATE_MIN_PLAIN = 14;
   localparam int TEMPLATE_MAX_A  = 128;
   localparam int TEMPLATE_MAX_B  = 256;
   localparam int REG_SLOTS       = 8;
@@ -72,6 +73,9 @@ package antwren_pkg;
     logic [7:0]  outer_l4_offset;
     logic        tunnel;
     logic        udp;
+    logic        plain;
+    logic        stamp;
+    logic        epoch;
     logic [15:0] cookie;
     cell_t       template_cell;
     logic [3:0]  status;
@@ -107,6 +111,8 @@ package antwren_pkg;
     logic [8:0]  header_len;
     logic        stage;
     logic        release_only;
+    logic        stamp;
+    logic        epoch;
   } gather_job_t;
 
   typedef struct packed {
@@ -145,5 +151,33 @@ package antwren_pkg;
   // transmit stamp status
   localparam logic [3:0] STAMP_TAKEN    = 4'd0;
   localparam logic [3:0] STAMP_NOT_SENT = 4'd1;
+
+  // stamp request of a frame, kept with its length in the transmit FIFO
+  typedef struct packed {
+    logic        stamp;
+    logic        epoch;
+    queue_t      queue;
+    logic [15:0] cookie;
+  } stamp_request_t;
+
+  // stamp taken at the pins, from the MAC back to core_clk through a FIFO
+  // of 64 entries per port
+  localparam int STAMP_DEPTH_LOG2 = 6;
+  localparam int STAMP_DEPTH      = 1 << STAMP_DEPTH_LOG2;
+
+  typedef struct packed {
+    logic        epoch;
+    queue_t      queue;
+    logic [15:0] cookie;
+    clock_time_t taken;
+  } tx_stamp_t;
+
+  // stamp packet as the arbiter sends it
+  typedef struct packed {
+    queue_t      queue;
+    logic [15:0] cookie;
+    logic [3:0]  status;
+    clock_time_t taken;
+  } stamp_record_t;
 
 endpackage

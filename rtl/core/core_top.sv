@@ -44,7 +44,13 @@ module core_top
   output logic [3:0][63:0]  fifo_wr_data,
   output logic [3:0]        fifo_commit,
   output logic [3:0][10:0]  fifo_commit_len,
+  output stamp_request_t [3:0] fifo_commit_request,
   output logic [3:0]        fifo_discard,
+
+  // transmit stamps from the ports
+  input  logic [3:0]        stamp_valid,
+  output logic [3:0]        stamp_ready,
+  input  tx_stamp_t [3:0]   stamp,
 
   // transmit statistics
   input  logic [3:0]        ev_tx_frame,
@@ -119,12 +125,18 @@ module core_top
   logic        store_rebuilding;
   logic [9:0]  free_count;
   logic        link_seen;
+  logic [3:0]  stamp_stale;
 
+  // The run state also waits for the last transmit stamp of the epoch before,
+  // because the epoch is one bit and its next change would make such a stamp
+  // current again. Frames of that epoch still in a transmit FIFO leave at
+  // line rate, so this adds at most about 70 us.
   always_comb begin
     state_next = state;
     unique case (state)
       CORE_INIT, CORE_REBUILD:
-        if (!store_rebuilding && free_count == 10'(CELLS)) state_next = CORE_RUN;
+        if (!store_rebuilding && free_count == 10'(CELLS) && stamp_stale == '0)
+          state_next = CORE_RUN;
       CORE_FLUSH:
         if (flush_count == 7'(FLUSH_CYCLES - 1)) state_next = CORE_REBUILD;
       CORE_RUN:
@@ -152,6 +164,18 @@ module core_top
 
   always_ff @(posedge clk)
     flush_root <= state == CORE_FLUSH;
+
+  // link epoch
+  // It changes as the flush starts, two cycles before any unit sees the
+  // flush. Every send that ingest accepts takes it, and a transmit stamp of
+  // another epoch is dropped.
+  logic epoch;
+
+  always_ff @(posedge clk)
+    if (rst_core)
+      epoch <= 1'b0;
+    else if (state_next == CORE_FLUSH && state != CORE_FLUSH)
+      epoch <= !epoch;
 
   (* keep *) always_ff @(posedge clk) flush_dispatch  <= flush_root;
   (* keep *) always_ff @(posedge clk) flush_regs      <= flush_root;
@@ -275,7 +299,7 @@ module core_top
   logic [31:0] ring_full;
 
   ingest #(.VARIANT_B(VARIANT_B)) ingest (
-    .clk, .rst (rst_ingest), .flush (flush_ingest),
+    .clk, .rst (rst_ingest), .flush (flush_ingest), .epoch,
     .beat_valid, .beat_ready, .beat_data, .beat_keep, .beat_sop, .beat_eop, .ingest_idle,
     .queue_enable, .queue_port, .queue_outstanding, .inject, .inject_done,
     .wr_valid, .wr_cell, .wr_word, .wr_data, .wr_byte_en, .wr_poison,
@@ -322,6 +346,8 @@ module core_top
   // per-port transmit path and receive steering
   logic [3:0]        cpl_valid, cpl_ready;
   completion_t [3:0] cpl;
+  logic [3:0]          stamp_out_valid, stamp_out_ready;
+  stamp_record_t [3:0] stamp_out;
   logic [3:0]        steer_valid, steer_ready, steer_first, steer_last;
   logic [3:0][63:0]  steer_data;
 
@@ -340,8 +366,10 @@ module core_top
     gather_job_t gjob;
     logic [5:0]  stage_rd_addr;
     logic [63:0] stage_rd_data;
+    logic        stamp_room, stamp_miss_valid, stamp_miss_ready;
+    stamp_request_t stamp_miss;
     /* verilator lint_off PROCASSINIT */
-    logic        rst_builder = 1'b1, rst_gather = 1'b1, rst_reader = 1'b1;
+    logic        rst_builder = 1'b1, rst_gather = 1'b1, rst_reader = 1'b1, rst_stamps = 1'b1;
     /* verilator lint_on PROCASSINIT */
     logic        builder_rel_valid, builder_rel_ready, gather_rel_valid, gather_rel_ready;
     cell_t       builder_rel_cell, gather_rel_cell;
@@ -352,6 +380,7 @@ module core_top
     (* keep *) always_ff @(posedge clk) rst_builder <= rst;
     (* keep *) always_ff @(posedge clk) rst_gather  <= rst;
     (* keep *) always_ff @(posedge clk) rst_reader  <= rst;
+    (* keep *) always_ff @(posedge clk) rst_stamps  <= rst;
 
     header_builder #(.VARIANT_B(VARIANT_B)) builder (
       .clk, .rst (rst_builder), .flush (flush_builder[p]),
@@ -377,9 +406,22 @@ module core_top
       .rel_cell (gather_rel_cell),
       .fifo_wr_valid (fifo_wr_valid[p]), .fifo_wr_ready (fifo_wr_ready[p]),
       .fifo_wr_data (fifo_wr_data[p]), .fifo_commit (fifo_commit[p]),
-      .fifo_commit_len (fifo_commit_len[p]), .fifo_discard (fifo_discard[p]),
+      .fifo_commit_len (fifo_commit_len[p]), .fifo_commit_request (fifo_commit_request[p]),
+      .fifo_discard (fifo_discard[p]),
+      .stamp_room, .stamp_miss_valid, .stamp_miss_ready, .stamp_miss,
       .cpl_valid (cpl_valid[p]), .cpl_ready (cpl_ready[p]), .cpl (cpl[p]),
       .ev_payload_parity (ev_payload_parity[p]), .ev_tx_down_drop (ev_tx_down_drop[p])
+    );
+
+    // transmit stamps
+    stamp_return stamps (
+      .clk, .rst (rst_stamps), .flush (flush_gather[p]), .epoch,
+      .commit (fifo_commit[p] && fifo_commit_request[p].stamp),
+      .commit_epoch (fifo_commit_request[p].epoch),
+      .room (stamp_room), .stale (stamp_stale[p]),
+      .miss_valid (stamp_miss_valid), .miss_ready (stamp_miss_ready), .miss (stamp_miss),
+      .fifo_valid (stamp_valid[p]), .fifo_ready (stamp_ready[p]), .fifo_stamp (stamp[p]),
+      .out_valid (stamp_out_valid[p]), .out_ready (stamp_out_ready[p]), .out (stamp_out[p])
     );
 
     port_reader reader (
@@ -498,6 +540,7 @@ module core_top
     .clk, .rst (rst_arbiter), .flush (flush_arbiter),
     .resp_valid, .resp_ready, .resp_addr, .resp_tag, .resp_data,
     .cpl_valid, .cpl_ready, .cpl,
+    .stamp_valid (stamp_out_valid), .stamp_ready (stamp_out_ready), .stamp (stamp_out),
     .frame_valid, .frame_ready, .frame_data, .frame_keep, .frame_sop, .frame_eop,
     .txp_valid, .txp_ready, .txp_data, .txp_keep, .txp_sop, .txp_eop,
     .ev_send_completed, .ev_send_completed_queue

@@ -7,7 +7,10 @@
 // cell is released when the last word that the segment needs from it leaves
 // the buffer. A release-only job reads one word per cell just to walk the
 // chain. While the port is held down, a frame is read and checked in the same
-// way but never written, and its cells are released as usual.
+// way but never written, and its cells are released as usual. A stamped first
+// frame is committed with its stamp request, and only while the port's stamp
+// FIFO has room for it. If it is not committed, a notice goes back instead so
+// that the send still gets its stamp packet.
 module gather
   import antwren_pkg::*;
 (
@@ -42,7 +45,14 @@ module gather
   output logic [63:0]  fifo_wr_data,
   output logic         fifo_commit,
   output logic [10:0]  fifo_commit_len,
+  output stamp_request_t fifo_commit_request,
   output logic         fifo_discard,
+
+  // stamps
+  input  logic         stamp_room,
+  output logic         stamp_miss_valid,
+  input  logic         stamp_miss_ready,
+  output stamp_request_t stamp_miss,
 
   output logic         cpl_valid,
   input  logic         cpl_ready,
@@ -136,6 +146,14 @@ module gather
   logic        release_space;
 
   assign gjob_ready = state == IDLE && !flush && !rst;
+
+  // A job finishes once its completion, its commit's stamp room and its
+  // stamp notice can all be taken.
+  logic sending, finish_go;
+
+  assign sending   = !walk && !frame_bad && !down;
+  assign finish_go = (!job_q.segment.last || !cpl_valid || cpl_ready)
+                  && (!job_q.stamp || (sending ? stamp_room : !stamp_miss_valid || stamp_miss_ready));
 
   // read issue
   assign end_lane   = 3'(job_q.segment.offset[2:0] + 3'(job_q.segment.length) - 3'd1);
@@ -258,7 +276,7 @@ module gather
       meta_cell_end[issue_ptr[PTR_BITS-1:0]] <= leave_cell || issue_left == 8'd1;
       meta_last[issue_ptr[PTR_BITS-1:0]]     <= issue_left == 8'd1;
     end
-    if (state == FINISH && (!job_q.segment.last || !cpl_valid || cpl_ready))
+    if (state == FINISH && finish_go)
       queue_state[job_q.queue] <= {failed_before || frame_bad,
                                    down_before || (down && !frame_bad),
                                    frames_before + 9'(!walk && !frame_bad && !down)};
@@ -273,6 +291,8 @@ module gather
 
     if (cpl_valid && cpl_ready)
       cpl_valid <= 1'b0;
+    if (stamp_miss_valid && stamp_miss_ready)
+      stamp_miss_valid <= 1'b0;
     if (release_pop)
       release_head <= release_head + 1'b1;
 
@@ -424,10 +444,17 @@ module gather
       end
 
       FINISH: begin
-        if (!job_q.segment.last || !cpl_valid || cpl_ready) begin
-          fifo_commit     <= !walk && !frame_bad && !down;
+        if (finish_go) begin
+          fifo_commit     <= sending;
           fifo_discard    <= !walk && frame_bad && !down;
           fifo_commit_len <= 11'(job_q.header_len) + job_q.segment.length;
+          fifo_commit_request <= '{stamp: job_q.stamp, epoch: job_q.epoch,
+                                   queue: job_q.queue, cookie: job_q.cookie};
+          if (job_q.stamp && !sending) begin
+            stamp_miss_valid <= 1'b1;
+            stamp_miss       <= '{stamp: 1'b1, epoch: job_q.epoch,
+                                  queue: job_q.queue, cookie: job_q.cookie};
+          end
           ev_tx_down_drop <= down && !frame_bad;
           if (job_q.segment.last) begin
             cpl_valid  <= 1'b1;
@@ -451,6 +478,7 @@ module gather
       fifo_commit  <= 1'b0;
       stage_free   <= 1'b0;
       cpl_valid    <= 1'b0;
+      stamp_miss_valid <= 1'b0;
       chunk_valid  <= 1'b0;
       tail_pending <= 1'b0;
       issue_left   <= '0;

@@ -8,7 +8,9 @@
 // gather only after the last patch is written. Loading and building are two
 // stages, so the next send's template loads while a header is being built.
 // A UDP send runs the TCP steps with the UDP length and checksum in the slots
-// of the sequence number, and skips the TCP flags and checksum fields.
+// of the sequence number, and skips the TCP flags and checksum fields. A plain
+// frame is only copied: it leaves the stream for EMIT with no field read,
+// program or patch.
 module header_builder
   import antwren_pkg::*;
 #(
@@ -222,6 +224,7 @@ module header_builder
   logic [7:0]   l3, l4, ol3, ol4;
   logic         tunnel;
   logic         udp;
+  logic         plain;
   logic         release_only;
   logic [3:0]   status;
 
@@ -787,6 +790,7 @@ module header_builder
           job_q        <= load_job;
           tunnel       <= VARIANT_B && load_job.send.tunnel;
           udp          <= load_job.send.udp;
+          plain        <= load_job.send.plain;
           release_only <= load_job.send.status != 4'd0;
           status       <= load_job.send.status;
           state        <= load_job.send.status != 4'd0 ? EMIT : CHECK;
@@ -819,7 +823,7 @@ module header_builder
         stream_sent  <= '0;
         run_sum      <= '0;
         field_sent   <= '0;
-        field_total  <= tunnel ? 5'd24 : udp ? 5'd10 : 5'd14;
+        field_total  <= plain ? 5'd0 : tunnel ? 5'd24 : udp ? 5'd10 : 5'd14;
         end_folded   <= 1'b0;
         step         <= '0;
         last_step    <= tunnel ? 6'd51 : 6'd24;
@@ -851,7 +855,7 @@ module header_builder
         end
         if (end_folded && field_sent == field_total && !fz_valid && !fa_valid && !f0_valid &&
             !f1_valid)
-          state <= MATH;
+          state <= plain ? EMIT : MATH;
       end
 
       MATH: begin
@@ -887,6 +891,8 @@ module header_builder
           gjob.header_len   <= tlen;
           gjob.stage        <= build_stage;
           gjob.release_only <= release_only;
+          gjob.stamp        <= job_q.send.stamp && job_q.segment.first;
+          gjob.epoch        <= job_q.send.epoch;
           if (!release_only) begin
             stage_busy[build_stage] <= 1'b1;
             build_stage             <= !build_stage;

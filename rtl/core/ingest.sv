@@ -19,6 +19,7 @@ module ingest
   input  logic        clk,
   input  logic        rst,
   input  logic        flush,
+  input  logic        epoch,
 
   // packets from dispatch
   input  logic        beat_valid,
@@ -274,6 +275,7 @@ module ingest
   logic [10:0] d_seg;
   logic [8:0]  d_tlen;
   logic        d_sizes_ok;
+  logic        d_plain_ok;
   logic [15:0] d_first_last;
   logic [10:0] d_first_len;
   logic [15:0] d_first_remaining;
@@ -306,6 +308,8 @@ module ingest
   logic [7:0] outer_l4_offset;
   logic       tunnel;
   logic       udp;
+  logic       plain;
+  logic       stamp;
   logic       offsets_ok;
   logic       tunnel_ok;
   logic       descriptor_valid;
@@ -317,9 +321,14 @@ module ingest
   assign outer_l4_offset = s1_data[31:24];
   assign tunnel          = s1_data[48];
   assign udp             = s1_data[49];
+  assign plain           = s1_data[50];
+  assign stamp           = s1_data[51];
   assign offsets_ok = s1_l3_ok && s1_l4_ok;
   assign tunnel_ok  = !tunnel || (VARIANT_B && s1_tunnel_ok);
-  assign descriptor_valid  = d_sizes_ok && offsets_ok && tunnel_ok;
+
+  // A plain frame reads no offset and ignores the segment size.
+  assign descriptor_valid  = plain ? d_plain_ok && !tunnel && !udp
+                                   : d_sizes_ok && offsets_ok && tunnel_ok;
   assign descriptor_status = !descriptor_valid ? STATUS_INVALID
                            : !d_enable        ? STATUS_QUEUE_DISABLED
                            :                    STATUS_OK;
@@ -426,6 +435,7 @@ module ingest
 
   // The template cell stands in as the first cell until the first payload
   // packet, so a send that overruns at that packet closes on a cell of its own.
+  // A plain frame is one segment of the whole payload.
   always_comb begin
     context_init            = '0;
     context_init.first_cell = alloc_cell;
@@ -434,6 +444,11 @@ module ingest
     context_init.seg_last   = d_first_last;
     context_init.seg_len    = d_first_len;
     context_init.remaining  = d_first_remaining;
+    if (plain) begin
+      context_init.seg_last  = d_len[15:0] - 16'd1;
+      context_init.seg_len   = d_len[10:0];
+      context_init.remaining = 16'd0;
+    end
   end
 
   // descriptor decision, on its second data beat
@@ -586,6 +601,8 @@ module ingest
       d_seg             <= w1_seg;
       d_tlen            <= w1_tlen;
       d_sizes_ok        <= len_ok && seg_ok && tlen_ok && frame_ok;
+      d_plain_ok        <= w0_len != 17'd0 && w1_tlen >= 9'(TEMPLATE_MIN_PLAIN) && tlen_ok
+                        && 18'(w1_tlen) + 18'(w0_len) <= 18'(FRAME_MAX);
       d_first_last      <= len_over_seg ? 16'(w1_seg) - 16'd1 : w0_len[15:0] - 16'd1;
       d_first_len       <= len_over_seg ? w1_seg : w0_len[10:0];
       d_first_remaining <= len_over_seg ? w0_len[15:0] - 16'(w1_seg) : 16'd0;
@@ -677,6 +694,9 @@ module ingest
       s2_send.outer_l4_offset <= outer_l4_offset;
       s2_send.tunnel          <= tunnel;
       s2_send.udp             <= udp;
+      s2_send.plain           <= plain;
+      s2_send.stamp           <= stamp && descriptor_valid && d_enable;
+      s2_send.epoch           <= epoch;
       s2_send.cookie          <= s1_data[47:32];
       s2_send.template_cell   <= alloc_cell;
       s2_send.status          <= descriptor_no_cell ? STATUS_CREDIT_OVERRUN : descriptor_status;

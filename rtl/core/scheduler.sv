@@ -39,6 +39,10 @@ module scheduler
   localparam int SEND_BITS = $bits(send_info_t) - $bits(queue_t);
   typedef logic [SEND_BITS-1:0] send_body_t;
 
+  if (SEND_BITS > 108) begin : g_send_check
+    $error("scheduler: a send of %0d bits does not fit three ring words", SEND_BITS);
+  end
+
   // A segment is kept without its queue and first cell, which the list already knows.
   typedef struct packed {
     logic [7:0]  offset;
@@ -119,8 +123,8 @@ module scheduler
     send_word_data[SEND_BITS-1:0] = {send_held.port, send_held.payload_len,
       send_held.segment_size, send_held.template_len, send_held.l3_offset,
       send_held.l4_offset, send_held.outer_l3_offset, send_held.outer_l4_offset,
-      send_held.tunnel, send_held.udp, send_held.cookie, send_held.template_cell,
-      send_held.status};
+      send_held.tunnel, send_held.udp, send_held.plain, send_held.stamp, send_held.epoch,
+      send_held.cookie, send_held.template_cell, send_held.status};
   end
 
   always_ff @(posedge clk)
@@ -323,8 +327,8 @@ module scheduler
     {job_next.send.port, job_next.send.payload_len, job_next.send.segment_size,
      job_next.send.template_len, job_next.send.l3_offset, job_next.send.l4_offset,
      job_next.send.outer_l3_offset, job_next.send.outer_l4_offset, job_next.send.tunnel,
-     job_next.send.udp, job_next.send.cookie, job_next.send.template_cell,
-     job_next.send.status} = send_body;
+     job_next.send.udp, job_next.send.plain, job_next.send.stamp, job_next.send.epoch,
+     job_next.send.cookie, job_next.send.template_cell, job_next.send.status} = send_body;
     job_next.send.queue     = queue_pick;
     job_next.segment.queue  = queue_pick;
     if (failed_pick) begin

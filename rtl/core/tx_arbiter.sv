@@ -1,9 +1,10 @@
-// Card-to-host packet arbiter: read responses, completions and received frames onto txp
+// Card-to-host packet arbiter: read responses, completions, transmit stamps and received frames onto txp
 //
-// Read responses and completions are built here as two-beat packets.
-// Completions wait in one FIFO per port, which keeps each queue's completions
-// in order. Received frames arrive as whole packets and pass through. Sources
-// are served round-robin, one packet at a time.
+// Read responses and completions are built here as two-beat packets, and
+// transmit stamps as three-beat packets. Completions wait in one FIFO per
+// port, which keeps each queue's completions in order. Each port's stamps
+// wait in its stamp_return. Received frames arrive as whole packets and pass
+// through. Sources are served round-robin, one packet at a time.
 module tx_arbiter
   import antwren_pkg::*;
 (
@@ -22,6 +23,11 @@ module tx_arbiter
   input  logic [3:0]        cpl_valid,
   output logic [3:0]        cpl_ready,
   input  completion_t [3:0] cpl,
+
+  // transmit stamps, one stream per port
+  input  logic [3:0]          stamp_valid,
+  output logic [3:0]          stamp_ready,
+  input  stamp_record_t [3:0] stamp,
 
   // received-frame packets
   input  logic        frame_valid,
@@ -43,9 +49,10 @@ module tx_arbiter
   output queue_t      ev_send_completed_queue
 );
 
-  localparam int SOURCES = 6;
+  localparam int SOURCES = 10;
   localparam int SOURCE_RESPONSE = 0;
   localparam int SOURCE_FRAME    = 5;
+  localparam int SOURCE_STAMP    = 6;
 
   typedef struct packed {
     logic [63:0] data;
@@ -54,11 +61,12 @@ module tx_arbiter
     logic        eop;
   } beat_t;
 
-  function automatic logic [31:0] header_word(input logic [3:0] kind, input queue_t queue);
+  function automatic logic [31:0] header_word(input logic [3:0] kind, input queue_t queue,
+                                              input logic [6:0] words = 7'd2);
     link_header_t header;
     header       = '0;
     header.kind  = kind;
-    header.words = 7'd2;
+    header.words = words;
     header.queue = queue;
     return header;
   endfunction
@@ -129,25 +137,28 @@ module tx_arbiter
   end
 
   // source selection
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_HEADER,
     STATE_SECOND,
+    STATE_THIRD,
     STATE_FRAME
   } state_t;
 
   state_t              state;
   logic [SOURCES-1:0]  request;
-  logic [2:0]          grant;
-  logic [2:0]          pick;
+  logic [3:0]          grant;
+  logic [3:0]          pick;
   logic                pick_valid;
-  logic [2:0]          next_pick;
+  logic [3:0]          next_pick;
   logic                next_pick_valid;
 
   always_comb begin
     request[SOURCE_RESPONSE] = resp_valid;
-    for (int p = 0; p < 4; p++)
-      request[1 + p] = !cpl_empty[p];
+    for (int p = 0; p < 4; p++) begin
+      request[1 + p]            = !cpl_empty[p];
+      request[SOURCE_STAMP + p] = stamp_valid[p];
+    end
     request[SOURCE_FRAME] = frame_valid && frame_sop;
   end
 
@@ -155,12 +166,12 @@ module tx_arbiter
   // leaving STATE_IDLE, so the choice is made against the current grant, and
   // a source that stopped asking in the meantime is passed over for a cycle.
   always_comb begin
-    logic [2:0] index;
+    logic [3:0] index;
     next_pick_valid = 1'b0;
     next_pick       = '0;
     index           = grant;
     for (int k = 0; k < SOURCES; k++) begin
-      index = (index == 3'(SOURCES - 1)) ? 3'd0 : index + 3'd1;
+      index = (index == 4'(SOURCES - 1)) ? 4'd0 : index + 4'd1;
       if (!next_pick_valid && request[index]) begin
         next_pick_valid = 1'b1;
         next_pick       = index;
@@ -192,15 +203,21 @@ module tx_arbiter
   end
 
   // beat generation from the granted source
-  completion_t granted_cpl;
-  logic [1:0]  granted_port;
-  logic        granted_response;
-  logic        granted_frame;
+  completion_t   granted_cpl;
+  stamp_record_t granted_stamp;
+  logic [1:0]    granted_port;
+  logic [1:0]    granted_stamp_port;
+  logic          granted_response;
+  logic          granted_frame;
+  logic          granted_stamp_source;
 
-  assign granted_port     = 2'(grant - 3'd1);
-  assign granted_cpl      = cpl_copy[granted_port];
-  assign granted_response = grant == 3'(SOURCE_RESPONSE);
-  assign granted_frame    = grant == 3'(SOURCE_FRAME);
+  assign granted_port         = 2'(grant - 4'd1);
+  assign granted_stamp_port   = 2'(grant - 4'(SOURCE_STAMP));
+  assign granted_cpl          = cpl_copy[granted_port];
+  assign granted_stamp        = stamp[granted_stamp_port];
+  assign granted_response     = grant == 4'(SOURCE_RESPONSE);
+  assign granted_frame        = grant == 4'(SOURCE_FRAME);
+  assign granted_stamp_source = grant >= 4'(SOURCE_STAMP);
 
   always_comb begin
     out_push    = 1'b0;
@@ -208,6 +225,7 @@ module tx_arbiter
     resp_ready  = 1'b0;
     frame_ready = 1'b0;
     cpl_pop     = '0;
+    stamp_ready = '0;
 
     case (state)
       STATE_IDLE: begin
@@ -222,6 +240,9 @@ module tx_arbiter
           end else if (granted_frame) begin
             out_beat    = '{frame_data, frame_keep, frame_sop, frame_eop};
             frame_ready = frame_valid;
+          end else if (granted_stamp_source) begin
+            out_beat = '{{32'd0, header_word(PKT_TX_STAMP, granted_stamp.queue, 7'd4)},
+                         2'b01, 1'b1, 1'b0};
           end else begin
             out_beat = '{{32'd0, header_word(PKT_COMPLETION, granted_cpl.queue)}, 2'b01, 1'b1, 1'b0};
           end
@@ -233,12 +254,24 @@ module tx_arbiter
           if (granted_response) begin
             out_beat   = '{{resp_data_copy, resp_tag_copy, resp_addr_copy}, 2'b11, 1'b0, 1'b1};
             resp_ready = 1'b1;
+          end else if (granted_stamp_source) begin
+            out_beat = '{{2'd0, granted_stamp.taken.nanoseconds,
+                          4'd0, granted_stamp.status, granted_stamp_port, 1'b0,
+                          granted_stamp.queue, granted_stamp.cookie},
+                         2'b11, 1'b0, 1'b0};
           end else begin
             out_beat = '{{23'd0, granted_cpl.frames,
                           4'd0, granted_cpl.status, 3'd0, granted_cpl.queue, granted_cpl.cookie},
                          2'b11, 1'b0, 1'b1};
             cpl_pop[granted_port] = 1'b1;
           end
+        end
+      end
+      STATE_THIRD: begin
+        if (out_room) begin
+          out_push = 1'b1;
+          out_beat = '{{16'd0, granted_stamp.taken.seconds}, 2'b11, 1'b0, 1'b1};
+          stamp_ready[granted_stamp_port] = 1'b1;
         end
       end
       default: begin
@@ -256,13 +289,14 @@ module tx_arbiter
       frame_ready = !rst;
       resp_ready  = 1'b0;
       cpl_pop     = '0;
+      stamp_ready = '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       state <= STATE_IDLE;
-      grant <= 3'(SOURCES - 1);
+      grant <= 4'(SOURCES - 1);
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -282,6 +316,10 @@ module tx_arbiter
           end
         end
         STATE_SECOND: begin
+          if (out_push)
+            state <= granted_stamp_source ? STATE_THIRD : STATE_IDLE;
+        end
+        STATE_THIRD: begin
           if (out_push)
             state <= STATE_IDLE;
         end

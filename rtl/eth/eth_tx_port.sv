@@ -1,5 +1,7 @@
-// Transmit side of one port: FIFO, MAC, RGMII pins and frame statistics
-module eth_tx_port (
+// Transmit side of one port: FIFO, MAC, RGMII pins, frame statistics and transmit stamps
+module eth_tx_port
+  import antwren_pkg::*;
+(
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        wr_valid,
@@ -7,13 +9,19 @@ module eth_tx_port (
   input  logic [63:0] wr_data,
   input  logic        commit,
   input  logic [10:0] commit_len,
+  input  stamp_request_t commit_request,
   input  logic        discard,
   output logic        ev_tx_frame,
   output logic [10:0] ev_tx_bytes,
+  output logic        stamp_valid,
+  input  logic        stamp_ready,
+  output tx_stamp_t   stamp,
 
   input  logic        eth_tx_clk,
   input  logic        eth_tx_rst,
   input  logic        eth_txc_clk,
+  input  clock_time_t port_time,
+  input  logic [15:0] tx_latency,
   output logic        rgmii_txc,
   output logic [3:0]  rgmii_txd,
   output logic        rgmii_tx_ctl
@@ -34,6 +42,7 @@ module eth_tx_port (
   logic        fifo_ready, frame_valid, frame_pop, data_pop;
   logic [10:0] frame_len;
   logic [63:0] data;
+  stamp_request_t frame_request;
 
   tx_fifo fifo (
     .core_clk    (core_clk),
@@ -43,12 +52,14 @@ module eth_tx_port (
     .wr_data     (wr_data),
     .commit      (commit),
     .commit_len  (commit_len),
+    .commit_request (commit_request),
     .discard     (discard),
     .eth_clk     (eth_tx_clk),
     .eth_rst     (eth_rst_local),
     .eth_ready   (fifo_ready),
     .frame_valid (frame_valid),
     .frame_len   (frame_len),
+    .frame_request (frame_request),
     .frame_pop   (frame_pop),
     .data_pop    (data_pop),
     .data        (data)
@@ -58,6 +69,11 @@ module eth_tx_port (
   logic        tx_en, tx_er;
   logic        stat_valid, stat_ready;
   logic [10:0] stat_bytes;
+  logic        stamp_launch;
+  // the stamp bit is used inside the MAC
+  /* verilator lint_off UNUSEDSIGNAL */
+  stamp_request_t stamp_request;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   mac_tx mac (
     .clk         (eth_tx_clk),
@@ -65,12 +81,15 @@ module eth_tx_port (
     .fifo_ready  (fifo_ready),
     .frame_valid (frame_valid),
     .frame_len   (frame_len),
+    .frame_request (frame_request),
     .frame_pop   (frame_pop),
     .data_pop    (data_pop),
     .data        (data),
     .txd         (txd),
     .tx_en       (tx_en),
     .tx_er       (tx_er),
+    .stamp_launch  (stamp_launch),
+    .stamp_request (stamp_request),
     .stat_valid  (stat_valid),
     .stat_ready  (stat_ready),
     .stat_bytes  (stat_bytes)
@@ -86,6 +105,91 @@ module eth_tx_port (
     .rgmii_txd    (rgmii_txd),
     .rgmii_tx_ctl (rgmii_tx_ctl)
   );
+
+  // transmit stamps
+  // The time is taken in the cycle that the frame's first byte after the
+  // delimiter leaves the ODDR. It is PORT_TIME_LAG cycles old by then, and
+  // the pins are OUTPUT_DELAY_NS behind the ODDR's clock edge, so both are
+  // added with TX_LATENCY. The sum is split over two cycles, the carry into
+  // the seconds decided in the second.
+  localparam int PORT_TIME_LAG   = 1;
+  localparam int OUTPUT_DELAY_NS = 3;
+  localparam int PIN_OFFSET_NS   = 8 * PORT_TIME_LAG + OUTPUT_DELAY_NS;
+
+  logic [16:0] stamp_offset;
+  logic        captured_valid, summed_valid, stamp_write, stamp_room;
+  tx_stamp_t   captured, summed;
+  logic [30:0] nanoseconds_sum;
+  logic [47:0] seconds_next;
+
+  always_ff @(posedge eth_tx_clk) begin
+    stamp_offset <= 17'(tx_latency) + 17'(PIN_OFFSET_NS);
+
+    if (stamp_launch)
+      captured <= '{epoch: stamp_request.epoch, queue: stamp_request.queue,
+                    cookie: stamp_request.cookie, taken: port_time};
+
+    nanoseconds_sum <= 31'(captured.taken.nanoseconds) + 31'(stamp_offset);
+    seconds_next    <= captured.taken.seconds + 48'd1;
+    summed          <= captured;
+
+    if (eth_rst_local) begin
+      captured_valid <= 1'b0;
+      summed_valid   <= 1'b0;
+    end else begin
+      captured_valid <= stamp_launch;
+      summed_valid   <= captured_valid;
+    end
+  end
+
+  tx_stamp_t stamp_entry;
+
+  always_comb begin
+    stamp_entry = summed;
+    stamp_entry.taken.nanoseconds = nanoseconds_sum[29:0];
+    if (nanoseconds_sum >= 31'(NANOSECONDS_PER_SECOND)) begin
+      stamp_entry.taken.nanoseconds = 30'(nanoseconds_sum - 31'(NANOSECONDS_PER_SECOND));
+      stamp_entry.taken.seconds     = seconds_next;
+    end
+  end
+
+  assign stamp_write = summed_valid;
+
+`ifndef SYNTHESIS
+  // the two-cycle sum against the package's own addition
+  tx_stamp_t expected_entry;
+
+  always_ff @(posedge eth_tx_clk) begin
+    expected_entry       <= captured;
+    expected_entry.taken <= time_add_nanoseconds(captured.taken, 32'(stamp_offset));
+    if (summed_valid && stamp_entry != expected_entry)
+      $error("eth_tx_port: stamp %0d.%09d, expected %0d.%09d", stamp_entry.taken.seconds,
+             stamp_entry.taken.nanoseconds, expected_entry.taken.seconds,
+             expected_entry.taken.nanoseconds);
+  end
+`endif
+
+  // The gather commits a stamped frame only while this FIFO has room for
+  // its stamp, counted on core_clk, so a write never finds it full.
+  async_fifo #(.WIDTH($bits(tx_stamp_t)), .DEPTH_LOG2(STAMP_DEPTH_LOG2)) stamps (
+    .wr_clk   (eth_tx_clk),
+    .wr_rst   (eth_rst_local),
+    .wr_valid (stamp_write),
+    .wr_ready (stamp_room),
+    .wr_data  (stamp_entry),
+    .rd_clk   (core_clk),
+    .rd_rst   (core_rst_local),
+    .rd_valid (stamp_valid),
+    .rd_ready (stamp_ready),
+    .rd_data  (stamp)
+  );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge eth_tx_clk)
+    if (stamp_write && !stamp_room)
+      $error("eth_tx_port: transmit stamp FIFO overflow, stamp of queue %0d cookie %04x lost",
+             stamp_entry.queue, stamp_entry.cookie);
+`endif
 
   // statistics into the core domain
   cdc_handshake #(.WIDTH(11)) statistics (

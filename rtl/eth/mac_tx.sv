@@ -6,13 +6,18 @@
 // byte of each word first), zero padding up to 60 bytes and the FCS, then at
 // least 12 idle bytes. If the FIFO's eth side is reset during a frame, the
 // frame ends at once with an error byte so that the link partner drops it.
-module mac_tx (
+// A marker follows the frame's first byte down to the pins, so the stamp
+// logic knows the cycle in which that byte leaves the ODDR.
+module mac_tx
+  import antwren_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
 
   input  logic        fifo_ready,
   input  logic        frame_valid,
   input  logic [10:0] frame_len,
+  input  stamp_request_t frame_request,
   output logic        frame_pop,
   output logic        data_pop,
   input  logic [63:0] data,
@@ -20,6 +25,9 @@ module mac_tx (
   output logic [7:0]  txd,
   output logic        tx_en,
   output logic        tx_er,
+
+  output logic        stamp_launch,
+  output stamp_request_t stamp_request,
 
   output logic        stat_valid,
   input  logic        stat_ready,
@@ -53,7 +61,7 @@ module mac_tx (
 
   // next byte for the line and how it is treated
   logic [7:0] slot_byte;
-  logic       slot_send, slot_error, slot_crc, slot_fcs;
+  logic       slot_send, slot_error, slot_crc, slot_fcs, slot_first;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -62,6 +70,7 @@ module mac_tx (
       slot_error <= 1'b0;
       slot_crc   <= 1'b0;
       slot_fcs   <= 1'b0;
+      slot_first <= 1'b0;
       stat_valid <= 1'b0;
     end else begin
       slot_byte  <= 8'h00;
@@ -69,13 +78,15 @@ module mac_tx (
       slot_error <= 1'b0;
       slot_crc   <= 1'b0;
       slot_fcs   <= 1'b0;
+      slot_first <= 1'b0;
       if (stat_ready)
         stat_valid <= 1'b0;
 
       unique case (state)
         IDLE:
           if (start) begin
-            length <= frame_len;
+            length        <= frame_len;
+            stamp_request <= frame_request;
             last   <= frame_len - 1'b1;
             count  <= '0;
             state  <= PREAMBLE;
@@ -96,9 +107,10 @@ module mac_tx (
               state <= PAYLOAD;
             end
           end else begin
-            slot_send <= 1'b1;
-            slot_crc  <= 1'b1;
-            slot_byte <= data[8 * count[2:0] +: 8];
+            slot_send  <= 1'b1;
+            slot_crc   <= 1'b1;
+            slot_first <= count == '0;
+            slot_byte  <= data[8 * count[2:0] +: 8];
             count     <= count + 1'b1;
             if (count == last) begin
               if (count < 11'(MIN_FRAME - 1))
@@ -145,18 +157,25 @@ module mac_tx (
     end
 
   // line bytes and CRC, which restarts whenever the line is idle
+  // The ODDR takes txd at the end of the cycle that txd_first marks, and the
+  // byte is at the pins in the cycle after, which stamp_launch marks.
   logic [31:0] crc;
+  logic        txd_first;
 
   always_ff @(posedge clk)
     if (rst) begin
-      txd   <= 8'h00;
-      tx_en <= 1'b0;
-      tx_er <= 1'b0;
-      crc   <= '1;
+      txd          <= 8'h00;
+      tx_en        <= 1'b0;
+      tx_er        <= 1'b0;
+      txd_first    <= 1'b0;
+      stamp_launch <= 1'b0;
+      crc          <= '1;
     end else begin
-      txd   <= slot_fcs ? ~crc[7:0] : slot_byte;
-      tx_en <= slot_send;
-      tx_er <= slot_error;
+      txd          <= slot_fcs ? ~crc[7:0] : slot_byte;
+      tx_en        <= slot_send;
+      tx_er        <= slot_error;
+      txd_first    <= slot_first;
+      stamp_launch <= txd_first && stamp_request.stamp;
       if (!slot_send)
         crc <= '1;
       else if (slot_crc)

@@ -2,12 +2,14 @@
 //
 // The gather writes a frame as 64-bit words, byte k of the frame in bits
 // [8(k%8)+7 : 8(k%8)] of word k/8, and then commits it with its length in
-// bytes or discards it. Each commit pushes the length into a small dual-clock
-// length FIFO, so the MAC sees a frame only once all of its words are in
-// memory. The committed write pointer jumps by a whole frame and never
-// crosses. Only the length FIFO's pointers and the data read pointer do, and
-// each steps by one.
-module tx_fifo (
+// bytes or discards it. Each commit pushes the length, with the frame's
+// stamp request, into a small dual-clock length FIFO, so the MAC sees a frame
+// only once all of its words are in memory. The committed write pointer jumps
+// by a whole frame and never crosses. Only the length FIFO's pointers and the
+// data read pointer do, and each steps by one.
+module tx_fifo
+  import antwren_pkg::*;
+(
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        wr_valid,
@@ -15,6 +17,7 @@ module tx_fifo (
   input  logic [63:0] wr_data,
   input  logic        commit,
   input  logic [10:0] commit_len,
+  input  stamp_request_t commit_request,
   input  logic        discard,
 
   input  logic        eth_clk,
@@ -22,6 +25,7 @@ module tx_fifo (
   output logic        eth_ready,
   output logic        frame_valid,
   output logic [10:0] frame_len,
+  output stamp_request_t frame_request,
   input  logic        frame_pop,
   input  logic        data_pop,
   output logic [63:0] data
@@ -67,7 +71,7 @@ module tx_fifo (
   );
 
   logic [63:0] words [1 << WORDS_LOG2];
-  logic [10:0] lengths [1 << FRAMES_LOG2];
+  logic [$bits(stamp_request_t) + 10:0] lengths [1 << FRAMES_LOG2];
 
   // published pointers
   frame_pointer_t length_wr_gray, length_rd_gray;
@@ -126,7 +130,7 @@ module tx_fifo (
 
   always_ff @(posedge core_clk)
     if (keep)
-      lengths[length_wr_binary[FRAMES_LOG2-1:0]] <= commit_len;
+      lengths[length_wr_binary[FRAMES_LOG2-1:0]] <= {commit_request, commit_len};
 
   always_ff @(posedge core_clk)
     if (core_clear) begin
@@ -200,7 +204,7 @@ module tx_fifo (
 
   always_ff @(posedge eth_clk)
     if (fetch)
-      frame_len <= lengths[length_rd_binary[FRAMES_LOG2-1:0]];
+      {frame_request, frame_len} <= lengths[length_rd_binary[FRAMES_LOG2-1:0]];
 
   always_ff @(posedge eth_clk)
     if (eth_clear) begin

@@ -90,6 +90,9 @@ module antwren_top
   logic [3:0]       fifo_wr_valid, fifo_wr_ready, fifo_commit, fifo_discard;
   logic [3:0][63:0] fifo_wr_data;
   logic [3:0][10:0] fifo_commit_len;
+  stamp_request_t [3:0] fifo_commit_request;
+  logic [3:0]       stamp_valid, stamp_ready;
+  tx_stamp_t [3:0]  stamp;
   logic [3:0]       ev_tx_frame;
   logic [3:0][10:0] ev_tx_bytes;
   logic [3:0]       rx_accept, rx_rd_valid, rx_rd_ready, rx_rd_last;
@@ -133,7 +136,11 @@ module antwren_top
     .fifo_wr_data    (fifo_wr_data),
     .fifo_commit     (fifo_commit),
     .fifo_commit_len (fifo_commit_len),
+    .fifo_commit_request (fifo_commit_request),
     .fifo_discard    (fifo_discard),
+    .stamp_valid     (stamp_valid),
+    .stamp_ready     (stamp_ready),
+    .stamp           (stamp),
     .ev_tx_frame     (ev_tx_frame),
     .ev_tx_bytes     (ev_tx_bytes),
     .rx_accept       (rx_accept),
@@ -208,12 +215,18 @@ module antwren_top
       .wr_data      (fifo_wr_data[p]),
       .commit       (fifo_commit[p]),
       .commit_len   (fifo_commit_len[p]),
+      .commit_request (fifo_commit_request[p]),
       .discard      (fifo_discard[p]),
       .ev_tx_frame  (ev_tx_frame[p]),
       .ev_tx_bytes  (ev_tx_bytes[p]),
+      .stamp_valid  (stamp_valid[p]),
+      .stamp_ready  (stamp_ready[p]),
+      .stamp        (stamp[p]),
       .eth_tx_clk   (eth_tx_clk),
       .eth_tx_rst   (eth_tx_rst),
       .eth_txc_clk  (eth_txc_clk),
+      .port_time    (port_time[p]),
+      .tx_latency   (port_tx_latency[p]),
       .rgmii_txc    (rgmii_txc[p]),
       .rgmii_txd    (rgmii_txd[4 * p +: 4]),
       .rgmii_tx_ctl (rgmii_tx_ctl[p])

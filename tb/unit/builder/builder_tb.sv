@@ -121,6 +121,9 @@ module builder_tb;
         fail($sformatf("send %0d segment %0d: queue or cookie wrong", s.id, p.segment));
       if (g.release_only != (outcome(s, p.segment) == OUT_NONE))
         fail($sformatf("send %0d segment %0d: release_only %0d", s.id, p.segment, g.release_only));
+      if (g.stamp != (s.stamp && p.job.segment.first) || g.epoch != s.epoch)
+        fail($sformatf("send %0d segment %0d: stamp %0b epoch %0b", s.id, p.segment, g.stamp,
+                       g.epoch));
       if (g.status != completion(s).status)
         fail($sformatf("send %0d segment %0d: status %0d, expected %0d", s.id, p.segment,
                        g.status, completion(s).status));
@@ -307,6 +310,36 @@ module builder_tb;
         fail("the forced zero UDP checksum was never seen as 0xFFFF");
       reset_cells();
     end
+
+    // plain frames: templates from 14 bytes to the slot size, none patched,
+    // beside segmented sends that reuse their slots, some of them stamped
+    batch.delete();
+    batch.push_back(make_plain(0, 14, 28, 1'b1));
+    batch.push_back(make_plain(1, 15, 1503));
+    batch.push_back(make_plain(2, template_max, FRAME_MAX - template_max, 1'b1));
+    batch.push_back(make_send(0, 1'b0, 54, 14, 34, 0, 0, 3000, 1460));
+    batch.push_back(make_plain(3, 61, 1));
+    s = make_send(1, 1'b0, 75, 17, 38, 0, 0, 777, 257);
+    s.stamp = 1'b1;
+    s.epoch = 1'b1;
+    batch.push_back(s);
+    batch.push_back(make_plain(1, 42, 600, 1'b1));
+    s = make_plain(4, 77, 300, 1'b1);
+    flip_template(s);
+    expected_template_events++;
+    batch.push_back(s);
+    s = invalid_send(5, 4'd5);
+    s.stamp = 1'b1;
+    batch.push_back(s);
+    for (int i = 0; i < 12; i++) begin
+      int length;
+      length = 14 + int'($urandom_range(template_max - 14));
+      batch.push_back(make_plain(i % 6, length, 1 + int'($urandom_range(FRAME_MAX - length - 1)),
+                                 1'($urandom_range(1))));
+    end
+    schedule(batch);
+    wait_idle("plain frames");
+    reset_cells();
 
     // rate: back-to-back shortest segments behind the longest template
     ready_percent = 100;

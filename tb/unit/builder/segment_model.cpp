@@ -3,7 +3,8 @@
 // Each frame is built the plain way: copy the template, patch the fields,
 // then sum every checksum range byte by byte. Every frame built is checked
 // again by summing each range with its checksum in place, and compared with
-// the project's reference model.
+// the project's reference model. A plain frame send is the template and the
+// whole payload, unchanged, and is not compared with the reference model.
 
 #include "antwren_model.h"
 
@@ -21,6 +22,7 @@ using Bytes = std::vector<std::uint8_t>;
 struct Send {
     bool tunnel = false;
     bool udp = false;
+    bool plain = false;
     unsigned payload_length = 0;
     unsigned segment_size = 0;
     unsigned template_length = 0;
@@ -133,6 +135,13 @@ Bytes build(const Send& s, unsigned j, int id)
     const Bytes payload = segment_payload(s, j);
     Bytes f = s.template_bytes;
 
+    if (s.plain) {
+        if (n != 1)
+            fail("plain frame send with more than one frame", id, j);
+        append(f, payload);
+        return f;
+    }
+
     // inner IPv4
     put16(f, s.l3 + 2, T - s.l3 + len);
     put16(f, s.l3 + 4, (get16(f, s.l3 + 4) + j) & 0xFFFF);
@@ -227,6 +236,14 @@ void sm_new(int id, int tunnel, int payload_length, int segment_size, int templa
 }
 
 void sm_set_udp(int id, int udp) { find(id).udp = udp != 0; }
+
+// one frame of the whole payload, whatever the segment size
+void sm_set_plain(int id)
+{
+    Send& s = find(id);
+    s.plain = true;
+    s.segment_size = s.payload_length;
+}
 
 void sm_set_template(int id, int index, int value) { find(id).template_bytes.at(unsigned(index)) = std::uint8_t(value); }
 

@@ -16,6 +16,7 @@ import "DPI-C" function int  sm_frame_byte(input int index);
 import "DPI-C" function int  sm_force_udp_zero(input int id);
 import "DPI-C" function void sm_set_udp(input int id, input int udp);
 import "DPI-C" function int  sm_force_datagram_zero(input int id);
+import "DPI-C" function void sm_set_plain(input int id);
 
 typedef enum int { OUT_FRAME, OUT_DISCARD, OUT_NONE } outcome_t;
 
@@ -27,6 +28,9 @@ class Send;
   int           status;
   bit           tunnel;
   bit           udp;
+  bit           plain;
+  bit           stamp;
+  bit           epoch;
   int           payload_length;
   int           segment_size;
   int           template_length;
@@ -212,6 +216,40 @@ function automatic Send random_send(input int queue, input bit tunnel, input int
                    segment_size, udp_zero_field, udp, udp && $urandom_range(3) == 0);
 endfunction
 
+// A plain frame send: any template bytes, one frame of template and payload.
+// The segment size stands for the whole payload, as ingest cuts it.
+function automatic Send make_plain(input int queue, input int template_length,
+                                   input int payload_length, input bit stamp = 1'b0);
+  Send s = new;
+  s.id              = send_count++;
+  s.queue           = queue;
+  s.cookie          = int'($urandom_range(32'hFFFF));
+  s.plain           = 1'b1;
+  s.stamp           = stamp;
+  s.template_length = template_length;
+  s.payload_length  = payload_length;
+  s.segment_size    = payload_length;
+  sm_new(s.id, 0, payload_length, payload_length, template_length, 0, 0, 0, 0);
+  sm_set_plain(s.id);
+  for (int i = 0; i < template_length; i++)
+    sm_set_template(s.id, i, int'($urandom_range(255)));
+  s.payload = new[payload_length];
+  for (int i = 0; i < payload_length; i++) begin
+    s.payload[i] = byte'($urandom_range(255));
+    sm_set_payload(s.id, i, int'(s.payload[i]));
+  end
+  s.segments = 1;
+  s.template_cell = take_cell();
+  refs[s.template_cell]++;
+  for (int c = 0; c < (payload_length + CELL_BYTES - 1) / CELL_BYTES; c++)
+    s.cells.push_back(take_cell());
+  if (COUNT_PAYLOAD_REFS)
+    foreach (s.cells[c])
+      refs[s.cells[c]]++;
+  sends_by_id[s.id] = s;
+  return s;
+endfunction
+
 // a send that ingest found invalid, with no cells
 function automatic Send invalid_send(input int queue, input logic [3:0] status);
   Send s = new;
@@ -262,11 +300,13 @@ function automatic builder_job_t make_job(input Send s, input int j);
   int first = j * s.segment_size;
   job.segment.queue = queue_t'(s.queue);
   job.segment.index = 8'(j);
-  job.segment.first = s.status != 0 ? 1'($urandom_range(1)) : j == 0;
+  job.segment.first = s.status != 0 ? s.stamp || 1'($urandom_range(1)) : j == 0;
   job.segment.last  = j == s.segments - 1;
   job.send.queue    = queue_t'(s.queue);
   job.send.cookie   = 16'(s.cookie);
   job.send.status   = 4'(s.status);
+  job.send.stamp    = s.stamp;
+  job.send.epoch    = s.epoch;
   job.slot          = 4'(s.slot);
   if (s.status == 0) begin
     job.segment.first_cell  = s.cells[first / CELL_BYTES];
@@ -283,6 +323,7 @@ function automatic builder_job_t make_job(input Send s, input int j);
     job.send.outer_l4_offset = 8'(s.outer_l4);
     job.send.tunnel          = s.tunnel;
     job.send.udp             = s.udp;
+    job.send.plain           = s.plain;
     job.send.template_cell   = s.template_cell;
     job.load                 = j == 0;
   end

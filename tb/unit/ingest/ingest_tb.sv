@@ -12,6 +12,7 @@ module ingest_tb;
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic flush = 1'b0;
+  logic epoch = 1'b0;
 
   always #5 clk = ~clk;
 
@@ -88,6 +89,11 @@ module ingest_tb;
     int ol3;
     int ol4;
     int tunnel;
+    bit udp;
+    bit plain;
+    bit stamp;
+    bit epoch;
+    int cut;             // bytes per segment as cut, the whole payload for a plain frame
     int cookie;
     int status;
     bit dropped;
@@ -149,12 +155,12 @@ module ingest_tb;
   int cells_back [4];
 
   function automatic int segment_count(input Send s);
-    return (s.len + s.seg - 1) / s.seg;
+    return (s.len + s.cut - 1) / s.cut;
   endfunction
 
   function automatic int segment_length(input Send s, input int j);
-    int start = j * s.seg;
-    return (s.len - start < s.seg) ? s.len - start : s.seg;
+    int start = j * s.cut;
+    return (s.len - start < s.cut) ? s.len - start : s.cut;
   endfunction
 
   // segments overlapping payload packet k, the cell's reference count
@@ -165,7 +171,7 @@ module ingest_tb;
     if (last > s.len)
       last = s.len;
     for (int j = 0; j < segment_count(s); j++) begin
-      int a = j * s.seg;
+      int a = j * s.cut;
       int b = a + segment_length(s, j);
       if (a < last && b > first)
         count++;
@@ -176,7 +182,7 @@ module ingest_tb;
   // ones' complement sum of a segment's payload, big-endian pairs from its first byte
   function automatic logic [15:0] reference_sum(input Send s, input int j);
     int unsigned sum = 0;
-    int start = j * s.seg;
+    int start = j * s.cut;
     int length = segment_length(s, j);
     for (int i = 0; i < length; i++) begin
       int unsigned value = (i % 2 == 0) ? (int'(s.payload[start + i]) << 8) : int'(s.payload[start + i]);
@@ -189,6 +195,14 @@ module ingest_tb;
 
   function automatic int descriptor_status(input Send s, input bit enabled);
     bit valid = 1'b1;
+    if (s.plain) begin
+      valid = s.len >= 1 && s.tlen >= TEMPLATE_MIN_PLAIN && s.tlen <= TEMPLATE_LIMIT
+           && s.tlen + s.len <= FRAME_MAX && s.tunnel == 0 && !s.udp;
+      if (!valid) return int'(STATUS_INVALID);
+      if (!enabled) return int'(STATUS_QUEUE_DISABLED);
+      return int'(STATUS_OK);
+    end
+    if (s.udp) valid = 0;
     if (s.len < 1 || s.len > SEND_MAX) valid = 0;
     if (s.seg < SEGMENT_MIN || s.seg > SEGMENT_MAX) valid = 0;
     if (s.tlen < TEMPLATE_MIN || s.tlen > TEMPLATE_LIMIT) valid = 0;
@@ -209,6 +223,7 @@ module ingest_tb;
     s.queue  = queue;
     s.len    = len;
     s.seg    = seg;
+    s.cut    = seg;
     s.tlen   = tlen;
     s.l3     = 14;
     s.l4     = 34;
@@ -395,6 +410,12 @@ module ingest_tb;
         || int'(send_info.outer_l3_offset) != s.ol3 || int'(send_info.outer_l4_offset) != s.ol4
         || int'(send_info.tunnel) != s.tunnel)
       fail($sformatf("send %0d: wrong offsets", s.id));
+    if (send_info.plain != s.plain || send_info.udp != s.udp || send_info.epoch != s.epoch)
+      fail($sformatf("send %0d: plain %0b udp %0b epoch %0b, expected %0b %0b %0b", s.id,
+                     send_info.plain, send_info.udp, send_info.epoch, s.plain, s.udp, s.epoch));
+    // status 3 and 4 give no stamp packet, so their stamp request is dropped here
+    if (send_info.stamp != (s.stamp && s.status inside {STATUS_OK, STATUS_NO_CELL}))
+      fail($sformatf("send %0d: stamp %0b with status %0d", s.id, send_info.stamp, s.status));
     if (s.status == int'(STATUS_OK)) begin
       int c = send_info.template_cell;
       if (c != s.template_cell)
@@ -430,7 +451,7 @@ module ingest_tb;
     e = events[q].pop_front();
     s = e.send;
     j = e.index;
-    start = j * s.seg;
+    start = j * s.cut;
     length = segment_length(s, j);
     segments_checked++;
 
@@ -568,11 +589,14 @@ module ingest_tb;
     wait_credit(s.port, 1'b1, s.queue);
     over_ring = host_outstanding[s.queue] >= RING_DEPTH || ring_full[s.queue];
     s.status = descriptor_status(s, enabled);
+    s.epoch  = epoch;
+    if (s.plain)
+      s.cut = s.len > 0 ? s.len : 1;
 
     words.push_back(32'(s.len));
     words.push_back({7'd0, 9'(s.tlen), 5'd0, 11'(s.seg)});
     words.push_back({8'(s.ol4), 8'(s.ol3), 8'(s.l4), 8'(s.l3)});
-    words.push_back({15'd0, 1'(s.tunnel), 16'(s.cookie)});
+    words.push_back({12'd0, s.stamp, s.plain, s.udp, 1'(s.tunnel), 16'(s.cookie)});
     for (int i = 0; i < s.template_bytes.size(); i += 4)
       words.push_back(pack_bytes(s.template_bytes, i, s.template_bytes.size()));
 
@@ -641,13 +665,13 @@ module ingest_tb;
         Event close = new();
         for (int i = events[s.queue].size() - 1; i >= 0; i--)
           if (!events[s.queue][i].is_send && events[s.queue][i].send == s
-              && (events[s.queue][i].index + 1) * s.seg > first)
+              && (events[s.queue][i].index + 1) * s.cut > first)
             events[s.queue].delete(i);
         close.is_send      = 0;
         close.send         = s;
-        close.index        = first / s.seg;
+        close.index        = first / s.cut;
         close.closing      = 1;
-        close.close_start  = (first / s.seg) * s.seg;
+        close.close_start  = (first / s.cut) * s.cut;
         close.close_length = first - close.close_start;
         events[s.queue].push_back(close);
       end
@@ -656,7 +680,7 @@ module ingest_tb;
       a.send = s;
       a.packet = k;
       a.refs = cell_refs(s, k);
-      a.link = k > 0 && (first % s.seg) != 0;
+      a.link = k > 0 && (first % s.cut) != 0;
       allocations.push_back(a);
     end
     drive_packet(PKT_PAYLOAD, s.queue, words);
@@ -937,6 +961,53 @@ module ingest_tb;
     check_no_leak("invalid");
   endtask
 
+  // plain frames at each boundary of their rules, stamps and the epoch
+  function automatic Send plain_send(input int queue, input int len, input int tlen);
+    Send s = new_send(queue, len, 0, tlen);
+    s.plain = 1;
+    s.l3    = $urandom_range(0, 255);
+    s.l4    = $urandom_range(0, 255);
+    s.seg   = $urandom_range(0, 2047);
+    return s;
+  endfunction
+
+  task automatic phase_plain();
+    Send s;
+    int biggest = FRAME_MAX - TEMPLATE_LIMIT;
+    configure(13, 1'b1, 0);
+    configure(14, 1'b0, 3);
+
+    // valid at every edge
+    s = plain_send(13, 1, TEMPLATE_MIN_PLAIN);            send_whole(s);
+    s = plain_send(13, 28, 14);                            send_whole(s);
+    s = plain_send(13, FRAME_MAX - 14, 14);                send_whole(s);
+    s = plain_send(13, biggest, TEMPLATE_LIMIT);           send_whole(s);
+    s = plain_send(13, 257, TEMPLATE_LIMIT);               s.stamp = 1; send_whole(s);
+    s = plain_send(13, 60, 54);                            s.stamp = 1; s.seg = 0; send_whole(s);
+    drain("plain valid");
+
+    // one byte past each edge
+    s = plain_send(13, 0, 14);                             send_whole(s);
+    s = plain_send(13, 10, TEMPLATE_MIN_PLAIN - 1);        s.stamp = 1; send_whole(s);
+    s = plain_send(13, 10, TEMPLATE_LIMIT + 1);            send_whole(s);
+    s = plain_send(13, FRAME_MAX - 13, 14);                s.stamp = 1; send_whole(s);
+    s = plain_send(13, biggest + 1, TEMPLATE_LIMIT);       send_whole(s);
+    s = plain_send(13, 100, 60);                           s.tunnel = 1; send_whole(s);
+    s = plain_send(13, 100, 60);                           s.udp = 1; s.stamp = 1; send_whole(s);
+    s = plain_send(14, 100, 60);                           s.stamp = 1; send_whole(s);
+    drain("plain invalid");
+
+    // a segmented send with a stamp, and the epoch taken at the descriptor
+    epoch = 1'b1;
+    s = new_send(13, 3000, 1000, 60);                      s.stamp = 1; send_whole(s);
+    s = plain_send(13, 300, 20);                           s.stamp = 1; send_whole(s);
+    drain("plain epoch");
+    epoch = 1'b0;
+    s = plain_send(13, 300, 20);                           s.stamp = 1; send_whole(s);
+    drain("plain epoch back");
+    check_no_leak("plain");
+  endtask
+
   task automatic starve_around(input bit on);
     // nothing else may be in flight while the store is starved
     while (!ingest_idle)
@@ -1095,6 +1166,7 @@ module ingest_tb;
     max_gap = 2;
     phase_cell_end();
     phase_invalid();
+    phase_plain();
     phase_overrun();
     phase_inject();
     phase_flush();
