@@ -10,7 +10,7 @@ RTL_INPUTS := rtl flow constraints
 BUILD_ID_FILE := $(BUILD_DIR)/build_id/antwren_build_pkg.sv
 GEN_BUILD_ID := python3 scripts/gen_build_id.py $(BUILD_ID_FILE) > /dev/null
 
-.PHONY: release-simulation release-implementation routed-checks bitstream-digests ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
+.PHONY: tb-full-stamps rates-stamps release-simulation release-implementation routed-checks bitstream-digests ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
         tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams shell shell-cases
 
 # The long steps of CI are independent, so they run side by side.
@@ -105,7 +105,7 @@ release:
 	test $$simulation -eq 0 -a $$implementation -eq 0
 
 release-simulation:
-	$(MAKE) -k tb-full coverage rates
+	$(MAKE) -k tb-full tb-full-stamps coverage rates rates-stamps
 
 # The checks of the routed designs read whatever the seeds left, so a seed
 # that misses a clock does not keep them from running, and they fail on a
@@ -128,6 +128,12 @@ tb-full:
 	scripts/run_tb.sh --variant B --set full; b=$$?; \
 	wait $$a; a=$$?; test $$a -eq 0 -a $$b -eq 0
 
+# the full set again with receive stamps on and one send in four stamped
+tb-full-stamps:
+	scripts/run_tb.sh --variant A --set full --stamps on & a=$$!; \
+	scripts/run_tb.sh --variant B --set full --stamps on; b=$$?; \
+	wait $$a; a=$$?; test $$a -eq 0 -a $$b -eq 0
+
 seeds: synth
 	$(MAKE) -k -j8 $(foreach v,$(VARIANTS),$(foreach s,$(SEEDS),pnr-seed-$(v)-$(s))); \
 	python3 scripts/seed_summary.py $(BUILD_DIR) $(SEEDS)
@@ -145,7 +151,7 @@ shell: pnr
 shell-cases:
 	tests/cases/shell/run.sh
 
-coverage rates io-check:
+coverage rates rates-stamps io-check:
 	scripts/release_check.sh $@
 
 netlist-smoke: synth-A synth-B

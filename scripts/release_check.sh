@@ -38,6 +38,8 @@ case $check in
     exit $((a || b)) ;;
   rates)
     BUILD_DIR=$build/rates exec scripts/run_tb.sh --variant both --set rate ;;
+  rates-stamps)
+    BUILD_DIR=$build/rates-stamps exec scripts/run_tb.sh --variant both --set rate --stamps on ;;
   crossings)     tests/cases/crossings/run.sh && exec python3 scripts/check_crossings.py ;;
   shell)         tests/cases/shell/run.sh && exec python3 scripts/check_shell.py ;;
   io-check)
