@@ -160,6 +160,43 @@ lies inside the frame. The transport checksum covers the IPv4 payload as the
 total length gives it, so Ethernet padding is left out. A bad IPv4 header
 checksum clears only its own bit.
 
+Plain frames and time stamps
+----------------------------
+
+A descriptor with bit 18 is a plain frame send. ``check_descriptor`` then
+checks only the template length (14 bytes up to the variant's limit), the
+payload length, their sum of at most 1,518 bytes and that bits 16 and 17 are
+clear (``plain_flags``), and ``segment_send`` returns one frame of the
+template and payload as given, padded and with its FCS. Bit 19 asks for a
+stamp and changes no frame. ``overrun_close`` never lets a refused plain send
+count a frame, because the frame is whole only after its last packet.
+
+For stamps the model gives the arithmetic and the formats, never a time:
+
+=================================  ===========================================================
+Function                           Result
+=================================  ===========================================================
+``stamp_packet_expected``          true for completion statuses 0, 1, 2, 5 and 6
+``transmit_stamp_packet``,         the four words of a transmit stamp packet and their reverse,
+``decode_transmit_stamp``          which refuses unused bits
+``HardwareClock``                  the clock: ``tick`` adds TIME_INCREMENT (its 28 fraction
+                                   bits go to the top of the 32-bit fraction), ``command``
+                                   applies a set or step of TIME_COMMAND or ignores it
+``add_nanoseconds``,               carry and borrow across the second, seconds modulo 2^48,
+``receive_stamp_time``,            and the wire time from the pin time and a latency register
+``transmit_stamp_time``
+``extend_seconds``                 the host's rule for the two seconds bits of a receive stamp
+``encode_record_stamped``,         the three-word record and its stamp
+``decode_record_stamp``
+``received_record_words``          the record size of a joined frame, from its word count and
+                                   the length in word 0
+=================================  ===========================================================
+
+For example, TIME_INCREMENT 0x7FDF3B64 (-1,000 ppm) adds 7 ns and
+0xFDF3B640 in units of 2^-32 ns a tick, so 1,000 ticks from zero give
+7,991 ns and a fraction of 0xFFFFEA00, just short of 7,992 ns because the
+register rounds the rate down.
+
 Link packets
 ------------
 
@@ -246,6 +283,14 @@ Case file              Contents
 ``toeplitz.txt``       the published Toeplitz vectors for IPv4, 2- and 4-tuple
 ``receive.txt``        received frames: TCP, UDP, VLAN, options, fragments,
                        bad checksums, non-IPv4, runts, bad FCS, long frames
+``plain_frames.txt``   plain frame sends: 802.1AS Sync (padded) and
+                       Pdelay_Req, ARP, an IPv4 TCP template left unpatched,
+                       the longest frame of A, and a stamped segmented send
+``stamps.txt``         the clock at a second's rollover, at the top of the
+                       seconds, at +-1,000 ppm, sets, steps at both limits and
+                       ignored commands, wire times with borrow and carry, a
+                       transmit stamp packet, the statuses that give a stamp,
+                       the seconds extension and the three-word record
 =====================  ======================================================
 
 A case starts with ``case NAME``, followed by the directives that set up its
@@ -283,6 +328,16 @@ sends refused at every packet against the segment lengths of
 them). With the model planted to give the same fewest and most frames at a
 segment start, three fail: the ``segment_start`` and
 ``every_packet_a_segment`` cases and the property test.
+
+With plain frames and stamps, ``make -C refmodel test`` gives 171 passed,
+0 failed (ten plain cases in ``descriptors.txt``, six in
+``plain_frames.txt``, 29 in ``stamps.txt`` and two property tests, on plain
+frames and on the clock). Each of these faults, planted in a copy of the
+model, made the run fail: no padding of a plain frame (three cases), the
+seconds extension taken from ``s - 1`` (two cases), a plain UDP send
+accepted (one), and the increment's fraction shifted by three bits (two
+cases and the property test). A borrow that starts only below -1 ns passed
+until ``wire_time_receive_borrow_one`` was added, and is caught by it.
 
 With UDP segmentation, ``make -C refmodel test`` gives 125 passed, 0 failed
 (nine cases in ``send_udp.txt``, eleven new ones in ``descriptors.txt`` and

@@ -26,6 +26,7 @@ File                                Contents
 ``tb/tests.svh``                    the directed tests and the tasks they share
 ``tb/tests_rx.svh``                 the receive, MDIO and receive-reset tests
 ``tb/tests_udp.svh``                the UDP segmentation tests
+``tb/tests_stamp.svh``              the hardware clock, time stamp and plain frame tests
 ``tb/tb_pkg.sv``                    DPI imports, register addresses, shared monitor state
 ``tb/host_link_pins.sv``            host serializer with lane skew and jitter, and the sampler of the card's lanes
 ``tb/rgmii_phy.sv``                 RGMII transmit decoder and receive player of one PHY, on its own drifting RXC
@@ -36,6 +37,7 @@ File                                Contents
 ``tb/host/host.cpp``                register access, sends, credits, scoreboard and segment checks
 ``tb/host/receive.cpp``             frames for the PHYs to receive, received-frame checks, receive counters,
                                     the buffer model
+``tb/host/stamps.cpp``              the host's copy of the card's clock, stamp checks, plain frames
 ``tb/host/dpi.cpp``                 DPI entry points and test knobs
 ``tb/selftest/``                    a behavioural card with the same pins, to check the testbench
 ``tb/prim/prim_check.sv``           check of the ECP5 models
@@ -239,6 +241,82 @@ of lock, which a monitor on the arbiter's output reports in RTL builds. That
 sum is exact. RX_FRAMES, RX_BYTES and the checksum counters must match the
 delivered frames exactly, unless a dropped frame started within 5 us of a
 link edge, when they are bounded by those frames.
+
+Time stamps
+~~~~~~~~~~~
+
+The card's clock cannot be read at the pins more closely than a register
+round trip, so the testbench keeps its own copy and learns the one thing the
+pins do not show, the cycle on which the copy and the card agree. The copy
+runs on port 0's TXC, which is the card's transmit clock at the pins, and
+adds the TIME_INCREMENT that the host last wrote on every rising edge. Each
+host write of TIME_SET_*, TIME_STEP and TIME_INCREMENT goes into the copy in
+link order, and a TIME_COMMAND starts a new epoch of it.
+
+A set lands on some cycle between the write leaving the host and 0.5 us
+after the host has its acknowledgement (Interface, Hardware clock), so the
+epoch it starts has an unknown offset from the copy, kept as an interval.
+The interval starts as that window, and every stamp and every capture read
+narrows it: a stamp is right when it lies within its bound of the copy plus
+some offset that every earlier stamp and capture of the epoch also allowed.
+A step keeps its epoch's interval, because old plus step is exact whatever
+the landing cycle. A new increment starts somewhere in the same window, so
+the interval widens by the rate difference over it (0.5 ns for 1,000 ppm).
+A stamp whose time stamp point lies from 16 ns before the write to 16 ns
+after the window may carry the old or the new epoch, and either is accepted.
+The same window holds for RX_LATENCY and TX_LATENCY writes, where either
+value is accepted. The power-up epoch, and the one after a core reset, start
+with no bound at all, and their first stamp or capture gives the interval.
+
+================================  ==========================================================
+Point                             Where the testbench takes it
+================================  ==========================================================
+receive time stamp point          the RXD change that carries the first nibble after the
+                                  start delimiter, a quarter period before the RXC edge that
+                                  samples it
+transmit time stamp point         the TXD change of the first nibble after the delimiter,
+                                  taken as 2 ns before the TXC edge that samples it
+expected receive stamp            the copy at the receive point, minus RX_LATENCY of the port
+expected transmit stamp           the copy at the transmit point, plus TX_LATENCY
+bounds                            8 ns for each (the aim), or ``+stamp_rx_bound_ns`` and
+                                  ``+stamp_tx_bound_ns`` with Specification's derived figure
+PHY latencies                     250 ns receive and 150 ns transmit, which the stamp tests
+                                  and the stamps run write into RX_LATENCY and TX_LATENCY, so
+                                  the expected stamp is the time on the wire
+================================  ==========================================================
+
+The checks:
+
+* every received frame in a three-word record has its stamp checked, after
+  the seconds are extended as Interface says from the host's latest capture
+  read (the stamps run reads the clock at every link-up that reset it);
+* bit 24 clear, with word 2 zero, is accepted only within 400 ns after a
+  fragment, runt, RX_ER frame, false carrier or burst without delimiter, in
+  the 2 us before a stop of RXC, after a stop until the first frame, or
+  within 20 us of an in-band status change; anywhere else it is an error;
+* the record size follows TIME_CONTROL: two words before the write, three
+  after a read posted after it has returned, either in between. The size is
+  worked out from the packets' word count and the length in word 0, and a
+  two-word record must have bit 24 clear and word 0 exactly the model's, as
+  in version 1.1;
+* a stamp packet is paired with its send by queue and cookie. Every stamped
+  send whose completion has status 0, 1, 2, 5 or 6 has exactly one, and one
+  with status 3 or 4 none. Status 0 must come with the first frame seen at
+  the pins, status 1 without it and with words 1 to 3 zero. A second stamp,
+  a stamp packet for no stamped send, a wrong port or unused bits set are
+  errors, and so is a stamp packet after a link-up for a send whose
+  descriptor went before the loss of lock;
+* a capture read (TIME_NANOSECONDS, then FRACTION, SECONDS_LOW and HIGH)
+  must fit the copy for some capture cycle between the read leaving the host
+  and its response, within 10 ns;
+* tests end only when every stamp that a completion calls for has come.
+
+The summary line of each test gives, for every epoch, how far its stamps
+narrowed the offset and the least and greatest error of the receive and the
+transmit stamps against the copy, so the spread of the stamps shows.
+
+``+mutate_stamp`` adds 20 ns to the first stamp checked, to see the check
+fail.
 
 Cell monitor
 ~~~~~~~~~~~~

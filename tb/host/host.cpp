@@ -187,6 +187,8 @@ void Host::link_down(const std::string& reason, double now) {
             send.dropped = true;
             ++dropped;
         }
+        // Interface, Transmit stamps: a loss of lock loses every stamp not yet delivered
+        if (send.descriptor_sent && send.shape.stamp && send.stamps == 0) send.stamp_lost = true;
     }
     active_.clear();
     // register requests without an answer go again after link-up
@@ -936,7 +938,7 @@ bool Host::sends_settled() const {
         if (send.dropped) continue;
         if (!send.completed) return false;
         if (send.received < send.completion_frames && !send.cut_by_reset) return false;
-        if (send.shape.stamp && send.stamps == 0 && !send.cut_by_reset &&
+        if (send.shape.stamp && send.stamps == 0 && !send.cut_by_reset && !send.stamp_lost &&
             antwren::stamp_packet_expected(send.completion_status))
             return false;
     }

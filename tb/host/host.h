@@ -47,6 +47,8 @@ struct ClockAnchor {
     double lowest = -std::numeric_limits<double>::infinity();
     double highest = std::numeric_limits<double>::infinity();
     unsigned uses = 0;
+    bool has_reading = false;             // a capture read that fits this offset
+    std::uint64_t reading_seconds = 0;
     double error_min[2] = {1e300, 1e300};    // per kind (receive, transmit): stamp less nominal
     double error_max[2] = {-1e300, -1e300};
     std::string name;
@@ -118,6 +120,7 @@ struct SendRecord {
     unsigned stamp_status = 0;
     antwren::ClockTime stamp_time;
     bool stamp_checked = false;
+    bool stamp_lost = false;              // not yet come when lock was lost, so it never will
     double stamp_ns = -1.0;
     unsigned link_epoch = 0;              // link-ups before its descriptor was sent
 };
@@ -274,7 +277,7 @@ public:
     ClockView clock_view(double at) const;
     std::vector<unsigned> latencies(unsigned kind, unsigned port, double at) const;
     bool check_stamp(unsigned kind, const ClockView& view, const std::vector<unsigned>& latency_values,
-                     const antwren::ClockTime& stamp, const std::string& where);
+                     const std::vector<antwren::ClockTime>& stamps, const std::string& where);
     void clock_epoch_restart(const std::string& why, double from_ns);
     double stamp_value(const std::string& name, unsigned port) const;
     std::uint32_t post_plain(unsigned queue, unsigned kind, unsigned template_length, unsigned payload_length,

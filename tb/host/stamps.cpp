@@ -153,19 +153,24 @@ unsigned Host::record_words_allowed(double first_ns) const {
 // A stamp is right when, for some epoch valid at its time stamp point and
 // some latency then possible, it lies within the bound of that epoch's clock
 // plus an offset that every earlier stamp of the epoch also allows.
+// stamps holds the stamp as read against each epoch of the view, because a
+// receive stamp's seconds are extended from that epoch's own reading.
 bool Host::check_stamp(unsigned kind, const ClockView& view, const std::vector<unsigned>& latency_values,
-                       const antwren::ClockTime& stamp_in, const std::string& where) {
-    antwren::ClockTime stamp = stamp_in;
+                       const std::vector<antwren::ClockTime>& stamps_in, const std::string& where) {
+    std::vector<antwren::ClockTime> stamps = stamps_in;
     if (stamp_fault_ && !stamp_faulted_) {
-        stamp = antwren::add_nanoseconds(stamp, 20);
+        for (antwren::ClockTime& stamp : stamps) stamp = antwren::add_nanoseconds(stamp, 20);
         stamp_faulted_ = true;
         note(where + "debug: 20 ns added to this stamp");
     }
+    antwren::ClockTime stamp = stamps.empty() ? antwren::ClockTime() : stamps.front();
     double bound = stamp_bound_ns[kind];
     struct Fit { std::shared_ptr<ClockAnchor> anchor; double error; };
     std::vector<Fit> fits;
     std::string tried;
-    for (const ClockSnapshot& snapshot : view) {
+    for (std::size_t at = 0; at < view.size(); ++at) {
+        const ClockSnapshot& snapshot = view[at];
+        stamp = stamps[std::min(at, stamps.size() - 1)];
         for (unsigned latency : latency_values) {
             antwren::ClockTime expected = kind == kind_receive
                                               ? antwren::receive_stamp_time(snapshot.nominal, latency)
@@ -316,10 +321,8 @@ void Host::time_read_done(RegisterOp& op) {
     default:
         return;
     }
-    if (!capture_.open || !(capture_.parts & 4)) {
-        error("TIME_SECONDS_HIGH read without a capture and TIME_SECONDS_LOW before it");
-        return;
-    }
+    // a part read with no capture open is a plain register read
+    if (!capture_.open || !(capture_.parts & 4)) return;
     if (op.value >> 16) error("TIME_SECONDS_HIGH has bits above 15 set");
     capture_.value.seconds = std::uint64_t(op.value & 0xFFFFu) << 32 | (capture_.value.seconds & 0xFFFFFFFFull);
     capture_.open = false;
@@ -358,6 +361,10 @@ void Host::time_read_done(RegisterOp& op) {
     if (fits.size() == 1) {
         fits[0].anchor->lowest = std::max(fits[0].anchor->lowest, fits[0].low);
         fits[0].anchor->highest = std::min(fits[0].anchor->highest, fits[0].high);
+    }
+    for (const Fit& fit : fits) {
+        fit.anchor->has_reading = true;
+        fit.anchor->reading_seconds = capture_.value.seconds;
     }
 }
 
@@ -465,7 +472,7 @@ void Host::match_stamp(SendRecord& send) {
     }
     if (!send.first_left) return;
     send.stamp_checked = true;
-    check_stamp(kind_transmit, send.first_view, send.first_latencies, send.stamp_time, where);
+    check_stamp(kind_transmit, send.first_view, send.first_latencies, {send.stamp_time}, where);
 }
 
 void Host::stamp_final_check() {
@@ -473,7 +480,7 @@ void Host::stamp_final_check() {
     for (auto& [id, send] : sends_) {
         if (!send.shape.stamp || !send.descriptor_sent) continue;
         std::string where = "stamped send " + std::to_string(id) + " (queue " + std::to_string(send.queue) + "): ";
-        if (send.dropped) {
+        if (send.dropped || send.stamp_lost) {
             lost += send.stamps == 0;
             continue;
         }
@@ -662,18 +669,26 @@ void Host::rx_check_stamp(const RxExpected& match, const std::vector<std::uint32
         return;
     }
     ++rx_stamps_checked;
-    // the host's rule: extend from a reading of the clock within one second
-    std::uint64_t reading = 0;
-    if (reading_valid_ && std::abs(now_ns - reading_ns_) < 1.0e9) {
-        reading = reading_seconds_;
-    } else {
-        error(where + "no reading of the clock within a second to extend the stamp's seconds");
+    // The host's rule: extend from a reading of the clock within one second.
+    // A reading after a set does not serve a stamp from before it, so each
+    // epoch takes the latest capture that fits it.
+    std::vector<antwren::ClockTime> fulls;
+    for (const ClockSnapshot& snapshot : match.view) {
+        std::uint64_t reading = snapshot.anchor->has_reading ? snapshot.anchor->reading_seconds : reading_seconds_;
+        if (!snapshot.anchor->has_reading && !reading_valid_) {
+            error(where + "no reading of the clock to extend the stamp's seconds");
+            return;
+        }
+        antwren::ClockTime full;
+        full.seconds = antwren::extend_seconds(stamp.seconds_low, reading);
+        full.nanoseconds = stamp.nanoseconds;
+        fulls.push_back(full);
+    }
+    if (fulls.empty()) {
+        error(where + "no clock epoch at the time stamp point");
         return;
     }
-    antwren::ClockTime full;
-    full.seconds = antwren::extend_seconds(stamp.seconds_low, reading);
-    full.nanoseconds = stamp.nanoseconds;
-    check_stamp(kind_receive, match.view, match.latencies, full, where);
+    check_stamp(kind_receive, match.view, match.latencies, fulls, where);
 }
 
 double Host::stamp_value(const std::string& name, unsigned port) const {
@@ -699,7 +714,8 @@ double Host::stamp_value(const std::string& name, unsigned port) const {
     if (name == "stamps_pending") {
         unsigned count = 0;
         for (const auto& [id, send] : sends_)
-            count += send.shape.stamp && send.completed && !send.dropped && send.stamps == 0 &&
+            count += send.shape.stamp && send.completed && !send.dropped && !send.stamp_lost && !send.cut_by_reset &&
+                     send.stamps == 0 &&
                      antwren::stamp_packet_expected(send.completion_status);
         return count;
     }
