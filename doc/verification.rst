@@ -818,6 +818,86 @@ sends) and its time limits eight times longer.
        (within 10 us), then RXC, MDIO and received frames work.
      - PHY reset
      - full
+   * - ``stamp_registers``
+     - VERSION 0x00010002, the reset values of TIME_* and the latency
+       registers, every read and write field, captures 20 us apart, a set
+       near the top of the 48-bit seconds, steps of 123,456,789 and both
+       limits, a set to 7 s 999,999,990 ns read across its rollover, and
+       the commands that must be ignored (both bits, a set of 10^9 ns,
+       steps of 10^9 either way, no bit). Every capture against the host's
+       copy of the clock.
+     - Interface, Hardware clock; T9
+     - short
+   * - ``stamp_traffic``
+     - Frames of 60 to 1,514 bytes with and without VLAN on every port with
+       TIME_CONTROL clear, which must come in the two-word record of version
+       1.1. Then stamps on with RX_LATENCY 250 and TX_LATENCY 150, a set,
+       and frames on all ports with stamped segmented, UDP, Sync,
+       Pdelay_Req and PTP-over-UDP sends. At least 80 receive and 80
+       transmit stamps checked (400 each in full).
+     - Interface, Time stamps, Received frames; T6
+     - short
+   * - ``stamp_rollover``
+     - Background frames on every port and stamped sends every 10 us while
+       the clock crosses 7 s to 8 s, then 0xFFFFFFFF s to 0x100000000 s,
+       then four steps and a set land in mid-traffic, then RX_LATENCY[1]
+       and TX_LATENCY[2] change in mid-traffic. Either value is taken
+       inside each landing window. At least 100 receive and 300 transmit
+       stamps.
+     - Interface, Hardware clock, Time stamps; T6, T9
+     - short
+   * - ``stamp_increment``
+     - TIME_INCREMENT at +1,000 ppm and then -1,000 ppm, 10 ms each, with
+       background frames, a stamped Sync every 200 us and a capture every
+       millisecond. The captured rate within 120 ppm of 1.001 and 0.999,
+       and every stamp within its bound of the trimmed copy.
+     - Interface, Hardware clock
+     - full
+   * - ``stamp_plain``
+     - Plain sends on every port: stamped 802.1AS Sync and Pdelay_Req,
+       PTP over UDP, ARP, IPv6 stamped and not, a 15-byte frame (padded),
+       the variant's longest template and 1,518-byte frames, and a plain
+       send between segmented ones of one queue, each byte for byte against
+       the model and the testbench's own comparison. A template of 13
+       bytes, one over the variant's limit, 1,519-byte frames both ways and
+       plain sends with bit 16 or 17 complete with status 3 and no stamp,
+       a stamped send to a disabled queue with status 4 and no stamp.
+     - Interface, Plain frames, Transmit stamps; T2
+     - short
+   * - ``stamp_lock_loss``
+     - Three rounds (eight in full): on every port a 20-segment send with a
+       stamped Sync, a stamped one-segment send and a stamped Pdelay_Req
+       behind it, lock lost 20 to 250 us later, and in odd rounds lost again
+       0.1 to 2 us after the first, inside the flush. New stamped sends
+       after each link-up. No stamp of a send from before a loss may come
+       after the link-up, and every later stamp is checked.
+     - Interface, Transmit stamps; T1
+     - short
+   * - ``stamp_backpressure``
+     - 120 stamped 60-byte sends per port (400 in full) over eight queues a
+       port, with the host's acknowledgements held for 50 us. Every stamp
+       comes, exactly once.
+     - T4
+     - short
+   * - ``stamp_fragments``
+     - On every port, 12 rounds (40 in full) of a fragment of 1 to 10
+       bytes behind 0 to 7 preamble bytes, sometimes with RX_ER, 1 to 12
+       idle cycles, a good frame with 0 to 7 preamble bytes and a 60-byte
+       frame. Then RXC stopped 2 to 39 bytes after a delimiter (to 63 in
+       full), each followed by good frames. Every stamp right or, near a
+       fragment or stop, marked invalid. Counters exact.
+     - Interface, Received frames; T5
+     - short
+   * - ``rxc_stop_first_bytes``
+     - RXC stopped after the first and the second byte behind a delimiter
+       on every port. Each cut frame counted once in RX_CLOCK_DROPS.
+     - Interface, Receive counters
+     - short
+   * - ``stamp_mark_delay``
+     - ``stamp_traffic`` with each port's delimiter mark delayed in the RTL
+       by a random amount within the mark's routed spread (below).
+     - T3
+     - short
    * - ``ecp5_models``
      - The primitive models (once, with variant A).
      - sim/ecp5
@@ -833,6 +913,33 @@ The tests check the outcome only and would pass with either rule removed.
 At the pins the card cannot be made to send control packets closer than
 that without traffic that also ends recovery. The rules are told apart in
 the host link's unit test (below).
+
+Stamp runs
+~~~~~~~~~~
+
+``--stamps on`` runs any set with ``+stamps``: the host writes TIME_CONTROL
+bit 0, RX_LATENCY 250 and TX_LATENCY 150 of every port and reads the clock
+at the first link-up and after every core reset, and one send in four asks
+for a stamp (``+stamp_every=N`` changes it). Every test then checks every
+received frame's stamp and every stamped send's stamp as above, on top of
+its own checks. ``make release`` runs the full set and the rate set once
+with it and once without, in both variants (``tb-full-stamps`` and
+``rates-stamps``).
+
+``rate_stamp_peak`` (rate set) receives frames of ``RX_PEAK_LENGTH`` bytes
+(1,269, the card-to-host worst case with the three-word record, or
+``+peak_length``) on all four ports while every port sends one-segment
+sends, one in ``STAMP_RATE_EVERY`` (16, or ``+stamp_every``) stamped. Both
+are test parameters until Specification, Budgets gives the derived figures.
+
+``stamp_mark_delay`` needs a hook in the RTL. In simulation only, the
+receive stamp logic of port ``p`` reads ``+stamp_mark_delay_ps<p>=N``,
+delays the mark on its way into the synchronizer by ``N`` ps, and prints
+``stamp mark delay port <p>: <N> ps`` once. The runner draws the four delays
+from the run's seed between 0 and ``--mark-spread-ps`` (1,500 unless given,
+the mark's routed bound of about 1.5 ns until the crossing list gives the
+spread) and fails the test unless the log shows exactly those four lines. A
+force from the testbench cannot delay a signal, so the hook is the RTL's.
 
 Host link unit test
 ~~~~~~~~~~~~~~~~~~~
@@ -964,8 +1071,10 @@ a one-byte difference in the first expected frame, to see the comparison
 fail), ``+allow_uncoalesced`` (reports the coalescing check as a note),
 ``+host_data_drops=N`` (the host drops one data packet in N),
 ``+mdio_delay_ns``, ``+phy_honour_reset``, ``+host_interleave_random`` (the
-host sends packets of its open sends in random order) and the clock and skew
-settings above. ``--set selftest`` with ``--test`` runs the named tests of any set
+host sends packets of its open sends in random order), ``+stamps`` and
+``+stamp_every=N`` (the stamps run), ``+stamp_rx_bound_ns`` and
+``+stamp_tx_bound_ns`` (the stamp bounds), ``+mutate_stamp`` and the clock
+and skew settings above. ``--set selftest`` with ``--test`` runs the named tests of any set
 against the behavioural card. The runner passes
 extra plusargs to every test with ``--plusargs``.
 
@@ -1459,6 +1568,28 @@ These rules are needed for the checks and are not stated in the documents.
   of a port's head frame (its two header words and what the steering unit's
   output stage takes), so the buffer model's free words lie between its own
   count and eight more.
+
+* The time stamp point at the pins is where the first nibble after the
+  start delimiter appears on RXD or TXD, a quarter period (2 ns) before the
+  RXC or TXC edge that samples it. Interface names the pins but not the
+  edge, and a card that takes the clock edge instead is 2 ns off on that
+  side, a quarter of the aim.
+* A set, step, new increment or new latency takes effect no later than
+  0.5 us after the host has the write's acknowledgement, because Interface
+  bounds it from the write's execution, which comes before the
+  acknowledgement. A stamp from 16 ns before the write leaves the host to
+  16 ns after that may carry the old or the new value.
+* A frame's record size may change only between the TIME_CONTROL write
+  leaving the host and the response to a later read, because a frame whose
+  first packet was formed before the write executed leaves before that
+  response.
+* A receive stamp may be marked invalid within 400 ns after a fragment,
+  runt, RX_ER frame, false carrier or burst without delimiter, within 2 us
+  before an RXC stop, and within 20 us of an in-band status change.
+  Interface says only "a few cycles".
+* A TIME_COMMAND that is sent again after a loss of lock because it had no
+  acknowledgement could be applied twice. No test issues clock commands
+  around a loss of lock.
 
 Not covered yet
 ---------------

@@ -245,6 +245,9 @@ void Host::time_write_sent(RegisterOp& op) {
         if (next.from_set) {
             next.anchor = std::make_shared<ClockAnchor>();
             next.anchor->highest = landing_slack_ns;
+            // the host knows the seconds it set, which serve as its reading
+            next.anchor->has_reading = true;
+            next.anchor->reading_seconds = set_value.seconds;
             char text[80];
             std::snprintf(text, sizeof text, "set at %.3f us", now_ns / 1000.0);
             next.anchor->name = text;
