@@ -333,6 +333,87 @@ For example, a 60-byte frame carrying a TCP segment with no payload has an
 IPv4 total length of 40 and six bytes of padding. The TCP checksum covers the
 20-byte TCP header only, and the frame gets the four-tuple hash.
 
+Time stamps
+-----------
+
+The hardware clock (``rtl/top/hardware_clock.sv``) runs on ``eth_tx_clk``
+and is cleared only by the core reset. It holds 48-bit seconds, 30-bit
+nanoseconds and a 32-bit fraction, and each 8 ns cycle adds TIME_INCREMENT,
+whose 4 whole bits and 28 fraction bits give a step of 2^-28 ns. That step
+is 3.7e-9 ns, or 4.7e-7 ppm of 8 ns. The increment spans 0 to 16 ns, so the
+trim range is far wider than the plus or minus 1,000 ppm that Interface
+gives as an example (0x8020C49C and 0x7FDF3B64). The fraction is kept a
+cycle ahead, so the nanoseconds to add in each cycle (the whole increment
+plus the fraction's carry) are a register. A zone flag, set a cycle ahead,
+says that the nanoseconds are 10^9 - 64 or more. 10^9 - 64 is a multiple of
+64, so the wrap into the seconds is decided from the flag and a 6-bit sum.
+
+Commands reach the clock one at a time over a handshake, and the register
+block takes no request until the clock has answered. A set lands two cycles
+after the clock takes it and a step three to five cycles after. A step is
+summed ahead with the whole increment and the fraction carry that is more
+common at the present increment, and lands in the first cycle that has that
+carry, which is at most two cycles away. The landing cycle is the first
+cycle that shows the new time, so the cycle before it shows the old time
+plus one increment, as Interface requires. The clock's own unit test checks
+every cycle against a reference clock over sets near the second, 400
+random steps with borrow and carry, 300 random increments, and 2 ms each at
+plus and minus 1,000 ppm (``tb/unit/clock``).
+
+Out of context (``tb/unit/clock/timing.sh 1 2``) the clock reaches 169.9
+and 171.1 MHz on ``eth_tx_clk``, against 167 MHz, a third over 125 MHz, with
+891 LUT4 and 937 flip-flops, most of them the two handshakes' hold and
+capture registers.
+
+Receive stamp error
+~~~~~~~~~~~~~~~~~~~
+
+The stamp point is the start of the first nibble after the start
+delimiter at the RXC and RXD pins, which is 2 ns (a quarter period) before
+the RXC edge that samples it. The mark number changes three RXC periods
+after that edge (the IDDR, the MAC's line register and ``frame_start``) and
+crosses to ``eth_tx_clk`` through two flip-flops. The capture holds the
+clock of the cycle in which the first of them took the mark, because the
+port's copy of the time and the capture register each add one cycle. The
+hardware therefore subtracts 2 + 24 + 4 ns (a quarter period, three RXC
+periods and half an ``eth_tx_clk`` period, the mean wait for the first
+stage) and 2 ns for the middle of the terms below, 32 ns in all, and then
+RX_LATENCY.
+
+======================================================  ================  ===========================
+Term                                                    Range (ns)        Source
+======================================================  ================  ===========================
+wait for the first synchronizer edge, less its mean     -4.0 to +4.0      one 8 ns period
+first stage's setup and hold window                     0 to +0.2         assumed
+the clock's fraction, dropped from the stamp            -1.0 to 0         30-bit nanoseconds
+mark clock-to-output                                    +0.4              Trellis database
+mark route, bounded by the crossing check               0 to +1.5         ``constraints/crossings.csv``
+RXC insertion less ``eth_tx_clk`` insertion             0 to +2.0         **assumed**, nextpnr reports neither
+middle of the three terms above, subtracted             -2.0              ``rtl/eth/rx_stamp.sv``
+**receive stamp error against the pin time**            **-6.6 to +6.1**
+======================================================  ================  ===========================
+
+The bound is plus or minus 6.6 ns, inside the aim of plus or minus 8 ns. It
+holds only while the insertion difference stays within its assumed range,
+and nothing here measures it. The stamp unit test has no route or insertion
+and sees errors of -6 to +2 ns (the quantization, the dropped fraction's
+share being zero with an 8 ns increment, and the 2 ns subtracted for the
+middle of the terms). The plain sum of the terms' widths is 8 + 0.2 + 1 +
+1.5 + 2 = 12.7 ns, so a stamp is within 6.6 ns of the pin time but two
+stamps may differ by up to 12.7 ns from their true difference.
+
+A fragment or runt whose mark is still in flight when a frame starts can
+leave that frame without a stamp, and the frame never takes the fragment's,
+because the stamp comes back with its mark number. Four marks inside one
+round trip of the handshake (about ten RXC cycles) would bring the number
+round to the same value, and only then could a frame take an earlier mark's
+time. That needs four start delimiters within about 80 ns.
+
+Transmit stamp error
+~~~~~~~~~~~~~~~~~~~~
+
+The transmit stamp's bound is derived with the transmit stamp logic.
+
 Budgets
 -------
 

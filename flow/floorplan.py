@@ -100,5 +100,35 @@ for name, cell in ctx.cells:
                 constrained[region] += 1
             break
 
-for region, count in constrained.items():
+# receive stamp marks
+# Each port's mark number and the two eth_tx_clk flip-flops that take it are
+# kept in a small region of the top region beside the port's receive pins,
+# so that the mark's route stays within the 1.5 ns that the crossing list
+# gives it (Specification, Time stamps). The columns come from the port's
+# input registers, whose sites follow from the pin plan, so both variants get
+# the same regions.
+MARK_HALF_WIDTH = 4
+MARK_ROWS = (1, 8)
+mark_cells = {}
+for port in range(4):
+    columns = []
+    for name, cell in ctx.cells:
+        if cell.type == "IOLOGIC" and name.startswith(f"g_port[{port}].receive.pins.") and "BEL" in cell.attrs:
+            columns.append(int(re.match(r"X(\d+)/Y\d+/", str(cell.attrs["BEL"])).group(1)))
+    if not columns:
+        raise RuntimeError(f"floorplan: no placed input register of port {port}")
+    middle = sorted(columns)[len(columns) // 2]
+    region = f"mark_{port}"
+    ctx.createRectangularRegion(region, max(1, middle - MARK_HALF_WIDTH), MARK_ROWS[0],
+                                min(124, middle + MARK_HALF_WIDTH), MARK_ROWS[1])
+    mark_cells[region] = 0
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_FF" and (name.startswith(f"g_port[{port}].receive.stamping.mark_sync.")
+                                          or name.startswith(f"g_port[{port}].receive.stamping.mark_gray")):
+            ctx.constrainCellToRegion(name, region)
+            mark_cells[region] += 1
+    if mark_cells[region] == 0:
+        raise RuntimeError(f"floorplan: no mark flip-flops of port {port}")
+
+for region, count in list(constrained.items()) + list(mark_cells.items()):
     print(f"floorplan: {count} cells in {region}")

@@ -513,6 +513,7 @@ class Crossing:
         self.synchronizer = None
         self.row = None
         self.bound_periods = None
+        self.bound_ns = False
         self.delay = self.bound = self.skew = self.skew_bound = self.slack = None
 
     def fault(self, text):
@@ -929,11 +930,13 @@ def read_list(path):
         try:
             pattern = re.compile("^" + re.escape(row["crossing"].strip()).replace(r"\*", ".*") + "$")
             bound = row["bound"].strip()
+            # A bound in destination periods, or in nanoseconds when it ends in ns.
+            nanoseconds = bound.endswith("ns")
             rows.append({
                 "text": row["crossing"].strip(), "pattern": pattern, "from": row["from"].strip(),
                 "to": row["to"].strip(), "synchronizer": row["synchronizer"].strip(),
-                "bits": int(row["bits"]), "bound": None if bound in ("", "none") else float(bound),
-                "used": False})
+                "bits": int(row["bits"]), "bound": None if bound in ("", "none") else float(bound.rstrip("ns")),
+                "bound_ns": nanoseconds, "used": False})
         except (KeyError, ValueError, AttributeError):
             raise CheckError(f"{path} row {number} is malformed")
     return rows
@@ -952,6 +955,7 @@ def apply_list(crossings, rows):
         item.row = row
         item.synchronizer = row["synchronizer"]
         item.bound_periods = row["bound"]
+        item.bound_ns = row["bound_ns"]
         if row["synchronizer"] not in SYNCHRONIZERS[item.kind]:
             found = "/".join(SYNCHRONIZERS[item.kind]) or "no synchronizer"
             item.fault(f"listed as {row['synchronizer']}, found {found}")
@@ -982,7 +986,10 @@ def apply_bounds(item, have_timing):
     if item.synchronizer == "gray" and source is None:
         item.fault(f"{item.source.name} has no known frequency")
         return
-    item.bound = (item.bound_periods if item.bound_periods is not None else 1.0) * destination
+    if item.bound_ns:
+        item.bound = item.bound_periods
+    else:
+        item.bound = (item.bound_periods if item.bound_periods is not None else 1.0) * destination
     if item.kind == "ebr":
         item.fault("an EBR crossing has no routed path to bound, so its row must say none")
         return

@@ -103,6 +103,14 @@ PY
 check slow good good "$out/good.routed.json" --report "$out/slow.report.json" --synth "$out/good.json"
 expect slow 1 $status "over the bound" "$out/slow.check.txt"
 
+# A bound in nanoseconds, as the receive stamps' marks have, holds on this
+# routing when it is loose and fails when it is shorter than the route.
+check mark-loose mark_loose good "$out/good.routed.json" --report "$out/good.report.json" --synth "$out/good.json"
+expect mark-loose 0 $status "0 failures" "$out/mark-loose.check.txt"
+check mark-tight mark_tight good "$out/good.routed.json" --report "$out/good.report.json" --synth "$out/good.json"
+expect mark-tight 1 $status "level_sync (rxc to core_clk): routed delay .* over the bound of 0.05 ns" \
+  "$out/mark-tight.check.txt"
+
 check unlisted none good "$out/good.routed.json" --report "$out/good.report.json" --synth "$out/good.json"
 expect unlisted 1 $status "not in the crossing list" "$out/unlisted.check.txt"
 check no-report good good "$out/good.routed.json" --synth "$out/good.json"
