@@ -272,3 +272,15 @@ stand-ins for the link and the core (``make -C tb/unit/eth timing``, seed 1),
 the longest ``core_clk`` to ``eth_tx_clk`` path was 1.17 ns and the longest
 path the other way 1.20 ns, and both clocks met their frequencies
 (``eth_tx_clk`` 174 MHz, ``core_clk`` 148 MHz).
+
+Hardware clock
+--------------
+
+The IEEE 1588 clock (``clock``, ``rtl/top/hardware_clock.sv``) runs on
+``eth_tx_clk`` and is reset only with it, which happens only with the core
+reset, so it keeps running through losses of link lock and host reboots.
+Each port takes its own registered copy of the time and of its latencies
+(``port_time``, ``port_rx_latency`` and ``port_tx_latency`` in
+``antwren_top``), kept apart so that each copy is placed with its port.
+Each port's receive stamp logic has an ``eth_tx_clk`` side, reset from that
+port's abort through ``g_port[p].receive.stamp_reset``.

@@ -151,6 +151,22 @@ destination period, as the clock and reset plan asks. A LUT RAM read gets one
 read period, the same as a pointer. Quasi-static levels, reset assertions, the
 internal path of a block RAM and the clock start-up controls get none.
 
+A bound that ends in ``ns`` in the list is in nanoseconds. Each port's
+receive stamp mark (``g_port[p].receive.stamping.mark_sync``, RXC to
+``eth_tx_clk``) has 1.5 ns, because its routed delay goes straight into the
+receive stamp's error (Specification, Time stamps), and a seed that routes
+it longer fails the check. The test case ``mark_tight`` shows such a bound
+failing on the good design's routing and ``mark_loose`` passing.
+
+The hardware clock's two handshakes (``clock.command_crossing``, 81 bits
+into ``eth_tx_clk``, and ``clock.answer_crossing``, 110 bits into
+``core_clk``) and each port's stamp handshake
+(``g_port[p].receive.stamping.stamp_crossing``, 34 bits into RXC) get two
+destination periods like the statistics handshake. ``stamp_reset`` takes
+each port's abort request into ``eth_tx_clk`` and has no bound, like the
+other reset synchronizers. None of these rows has been checked on routed
+designs yet, because no place and route was run with them.
+
 For every two-flop and reset synchronizer the table also gives the settling
 slack, the destination period minus the routed delay from the first stage to
 the second. It is the time left for a metastable first stage to resolve. The

@@ -118,16 +118,19 @@ meaningful only for a frame that ends good.
 Receive buffer
 --------------
 
-The buffer is 1,024 words of 64 bits in four EBRs, written on RXC and read on
-``core_clk``. A frame takes two header words and then its bytes, eight to a
+The buffer is 1,024 words of 80 bits in five EBRs, written on RXC and read on
+``core_clk``. Bits 79:64 of the two header words carry the frame's receive
+stamp, and those bits of data words are zero. We widened the words rather
+than add a third header word, which would have moved the 193-word rule and
+every frame's size in the buffer, at the cost of one EBR a port. A frame takes two header words and then its bytes, eight to a
 word with byte 0 in bits 7:0, starting at the word after the header words.
 The header words are written last, when the frame ends:
 
 ======  ==================================================================
 Word    Contents
 ======  ==================================================================
-0       ``[31:0]`` record word 0, ``[63:32]`` tuple bits 95:64
-1       ``[31:0]`` tuple bits 63:32, ``[63:32]`` tuple bits 31:0
+0       ``[31:0]`` record word 0 with the stamp's valid bit in 24, ``[63:32]`` tuple bits 95:64, ``[79:64]`` stamp bits 15:0
+1       ``[31:0]`` tuple bits 63:32, ``[63:32]`` tuple bits 31:0, ``[79:64]`` stamp bits 31:16
 2 ...   frame bytes, ``ceil(length / 8)`` words
 ======  ==================================================================
 
@@ -693,3 +696,38 @@ stopped forwarded clock or a link PLL losing lock. When the host restarts
 training instead, the card's transmitter runs on until its receiver has seen
 75 words of training, and the frames it sends meanwhile have passed to the
 link and are not counted.
+
+Receive stamps
+--------------
+
+``rx_stamp`` (``g_port[p].receive.stamping``) stamps every frame start on
+RXC. A ``frame_start`` advances a 2-bit mark number, kept as a Gray code,
+and ``mark_sync`` takes it into ``eth_tx_clk``. A new number there captures
+the port's registered time (``port_time[p]`` at the top level), and the next
+cycle subtracts 32 ns and RX_LATENCY with borrow across the second. The
+stamp goes back to RXC with its mark number over a handshake, and a newer
+capture replaces one that still waits for it. On RXC the stamp is kept
+only when its number is the open frame's, and ``frame_start`` and
+``abort`` clear it. The buffer writes it into the header words at the
+commit, with bit 24 of record word 0 set when it is valid. A frame whose
+stamp has not come back by its end is committed without one.
+
+The ``eth_tx_clk`` side is reset from the core side's ``abort_request``
+through ``stamp_reset``, and the handshake's RXC side with ``abort``, so a
+loss of RXC or a held-down spell empties both sides and no capture from
+before it reaches a later frame. The mark number itself is never reset.
+
+The steering unit takes the stamp from the header words and passes it
+beside the record beat. The forwarder decides the record size from
+TIME_CONTROL bit 0 at most two cycles before the frame's first packet: a
+change of the bit restarts the sizing of the waiting candidate. In a
+three-word record the stamp (or zero, when bit 24 is clear) follows the
+hash, so every frame word moves up by one: each beat takes the low word of
+its input beat and the high word of the one before, and when the frame's
+last input word is a high word, one more beat follows the input's end. In a
+two-word record bit 24 is cleared. The stamp's timing and error bound are in
+the specification under Time stamps, and the unit tests in
+``tb/unit/clock`` (``stamp_tb``) cover fragments 1 to 24 cycles ahead of a
+frame, bursts of four marks and an abort at every point of the handshake.
+The forwarder's three-word record has no unit test of its own; the
+top-level stamp tests are to cover it.
