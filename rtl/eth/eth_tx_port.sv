@@ -185,8 +185,10 @@ module eth_tx_port
   );
 
 `ifndef SYNTHESIS
+  // A stamp taken while the FIFO is held for a reset of either side is
+  // dropped with that reset and is no overflow.
   always_ff @(posedge eth_tx_clk)
-    if (stamp_write && !stamp_room)
+    if (stamp_write && !stamp_room && !stamps.wr_hold)
       $error("eth_tx_port: transmit stamp FIFO overflow, stamp of queue %0d cookie %04x lost",
              stamp_entry.queue, stamp_entry.cookie);
 `endif

@@ -59,6 +59,7 @@ bit    retired [CELLS];
 int    send_count;
 int    errors;
 int    template_max;
+bit    current_epoch;
 
 function automatic void fail(input string message);
   errors++;
@@ -129,6 +130,7 @@ function automatic Send make_send(input int queue, input bit tunnel, input int t
   Send s = new;
   s.id              = send_count++;
   s.queue           = queue;
+  s.epoch           = current_epoch;
   s.cookie          = int'($urandom_range(32'hFFFF));
   s.tunnel          = tunnel;
   s.udp             = udp;
@@ -223,6 +225,7 @@ function automatic Send make_plain(input int queue, input int template_length,
   Send s = new;
   s.id              = send_count++;
   s.queue           = queue;
+  s.epoch           = current_epoch;
   s.cookie          = int'($urandom_range(32'hFFFF));
   s.plain           = 1'b1;
   s.stamp           = stamp;
@@ -255,6 +258,7 @@ function automatic Send invalid_send(input int queue, input logic [3:0] status);
   Send s = new;
   s.id             = send_count++;
   s.queue          = queue;
+  s.epoch          = current_epoch;
   s.cookie         = int'($urandom_range(32'hFFFF));
   s.status         = int'(status);
   s.segments       = 1;

@@ -7,7 +7,8 @@ CELLS  := /usr/local/share/yosys/ecp5/cells_bb.v
 CDC    := $(RTL)/common/cdc_sync.sv $(RTL)/common/cdc_reset.sv
 FIFO   := $(CDC) $(RTL)/common/async_fifo.sv
 XING   := $(CDC) $(RTL)/common/cdc_handshake.sv $(RTL)/common/cdc_pulse.sv
-ETH    := $(CDC) $(RTL)/common/cdc_handshake.sv $(RTL)/eth/tx_fifo.sv $(RTL)/eth/mac_tx.sv \
+PKG    := $(RTL)/common/antwren_pkg.sv
+ETH    := $(CDC) $(RTL)/common/cdc_handshake.sv $(RTL)/common/async_fifo.sv $(RTL)/eth/tx_fifo.sv $(RTL)/eth/mac_tx.sv \
           $(RTL)/eth/rgmii_tx.sv $(RTL)/eth/eth_tx_port.sv
 TOP    := $(RTL)/common/cdc_sync.sv $(RTL)/common/reset_sync.sv $(RTL)/top/lock_filter.sv \
           $(RTL)/top/clock_reset.sv
@@ -24,7 +25,7 @@ lint:
 	$(LINT) $(XING) --top-module cdc_handshake
 	$(LINT) $(XING) --top-module cdc_pulse
 	$(LINT) $(RTL)/common/reset_sync.sv --top-module reset_sync
-	$(LINT) $(ETH) --top-module eth_tx_port
+	$(LINT) $(PKG) $(ETH) --top-module eth_tx_port
 	$(LINT) $(RTL)/eth/rgmii_rx.sv --top-module rgmii_rx
 	$(LINT) $(TOP) --top-module clock_reset
 
@@ -36,7 +37,7 @@ $(BUILD)/cdc/tb: tb_cdc.sv $(XING)
 	@mkdir -p $(@D)
 	$(SIM) --top-module tb_cdc $^ -Mdir $(@D) -o tb >$(@D).log 2>&1 || (cat $(@D).log; false)
 
-$(BUILD)/eth_tx/tb: tb_eth_tx.sv ecp5_oddrx1f.sv $(ETH)
+$(BUILD)/eth_tx/tb: $(PKG) tb_eth_tx.sv ecp5_oddrx1f.sv $(ETH)
 	@mkdir -p $(@D)
 	$(SIM) --top-module tb_eth_tx $^ -Mdir $(@D) -o tb >$(@D).log 2>&1 || (cat $(@D).log; false)
 

@@ -38,6 +38,10 @@ FAULTS = [
      "(dropping || length_space)", "eth_tx"),
     ("eth/tx_fifo.sv", "    data            <= data_read;", "", "eth_tx"),
     ("eth/tx_fifo.sv", "      length_wr_binary <= '0;\n      length_wr_gray   <= '0;\n", "", "eth_tx"),
+    ("eth/mac_tx.sv", "slot_first <= count == '0;", "slot_first <= count == 11'd1;", "eth_tx"),
+    ("eth/eth_tx_port.sv", "localparam int PORT_TIME_LAG   = 1;",
+     "localparam int PORT_TIME_LAG   = 0;", "eth_tx"),
+    ("eth/eth_tx_port.sv", "      stamp_entry.taken.seconds     = seconds_next;\n", "", "eth_tx"),
 ]
 
 

@@ -1,6 +1,7 @@
-// Transmit port: gather model, tx_fifo, mac_tx and RGMII pins on unrelated clocks
+// Transmit port: gather model, tx_fifo, mac_tx, RGMII pins and transmit stamps on unrelated clocks
 `timescale 1ps/1ps
 module tb_eth_tx;
+  import antwren_pkg::*;
 
   int core_period = 10671;
   int eth_period  = 8000;
@@ -40,6 +41,11 @@ module tb_eth_tx;
   logic        commit, commit_late = 1'b0, commit_with_last = 1'b0, last_word = 1'b0;
   logic [10:0] commit_len = '0;
   logic        discard = 1'b0;
+  stamp_request_t commit_request = '0;
+  logic        stamp_valid, stamp_ready = 1'b0;
+  tx_stamp_t   stamp;
+  clock_time_t port_time;
+  logic [15:0] tx_latency = 16'd250;
   logic        ev_tx_frame;
   logic [10:0] ev_tx_bytes;
   logic        rgmii_txc, rgmii_tx_ctl;
@@ -48,6 +54,34 @@ module tb_eth_tx;
   assign commit = commit_late || (commit_with_last && last_word && wr_valid && wr_ready);
 
   eth_tx_port dut (.*);
+
+  // hardware clock model: 8 ns a cycle, and each port sees it a cycle late.
+  // It is set just below a second at random idle cycles, so that stamps
+  // carry into the seconds.
+  localparam int OUTPUT_DELAY_NS = 3;
+  clock_time_t clock_now = '{seconds: 48'h0000_1234_5678, nanoseconds: 30'd999_990_000};
+  int          clock_sets = 0;
+
+  function automatic clock_time_t clock_plus(clock_time_t value, int nanoseconds);
+    longint total = longint'(value.nanoseconds) + nanoseconds;
+    clock_time_t result = value;
+    if (total >= 1_000_000_000) begin
+      total -= 1_000_000_000;
+      result.seconds = value.seconds + 1;
+    end
+    result.nanoseconds = 30'(total);
+    return result;
+  endfunction
+
+  always @(posedge eth_tx_clk) begin
+    port_time <= clock_now;
+    if (!rgmii_tx_ctl && dut.mac.state == dut.mac.IDLE && $urandom_range(7) == 0) begin
+      clock_now <= '{seconds: clock_now.seconds,
+                     nanoseconds: 30'(1_000_000_000 - 8 * $urandom_range(10, 90))};
+      clock_sets++;
+    end else
+      clock_now <= clock_plus(clock_now, 8);
+  end
 
   // frame contents and CRC
   function automatic logic [7:0] content(int id, int k);
@@ -113,6 +147,8 @@ module tb_eth_tx;
       wr_data          = word;
       last_word        = (w == words - 1);
       commit_len       = 11'(len);
+      commit_request   = '{stamp: id % 3 == 0, epoch: 1'(id >> 2), queue: queue_t'(id),
+                           cookie: 16'(id)};
       commit_with_last = discard_after < 0 && last_word && $urandom_range(1) == 1;
       do begin
         @(posedge core_clk);
@@ -181,9 +217,16 @@ module tb_eth_tx;
   int         wire_bytes[$];
   bit         wire_near_reset[$];
 
+  clock_time_t launch_time;
+  int          launch_latency;
+
   always @(posedge rgmii_txc) begin
     low_nibble = rgmii_txd;
     tx_en_rise = rgmii_tx_ctl;
+    if (tx_en_rise && line.size() == 8) begin
+      launch_time    = clock_now;
+      launch_latency = int'(tx_latency);
+    end
   end
 
   logic [7:0] value;
@@ -248,6 +291,15 @@ module tb_eth_tx;
       if (frame_matches(expected_id[0], expected_len[0], length)) begin
         if (expected_id[0] <= stale_id && $time > stale_after)
           fail($sformatf("frame %0d from before a reset sent after it", expected_id[0]));
+        if (expected_id[0] % 3 == 0) begin
+          int id;
+          id = expected_id[0];
+          launch_seconds[16'(id)] = launch_time.seconds;
+          stamp_expected[16'(id)] = '{epoch: 1'(id >> 2), queue: queue_t'(id), cookie: 16'(id),
+                                      taken: clock_plus(launch_time, OUTPUT_DELAY_NS + launch_latency)};
+          stamp_near_reset[16'(id)] = near_reset();
+          check_stamp(16'(id));
+        end
         received++;
         wire_bytes.push_back(length + 4);
         wire_near_reset.push_back(near_reset());
@@ -265,6 +317,49 @@ module tb_eth_tx;
     end
     fail($sformatf("unexpected frame of %0d bytes", length));
   endfunction
+
+  // Stamps in the core domain against the clock at the pins. A stamp can
+  // cross before its frame has ended on the line, so both sides wait for
+  // each other by cookie, and stamps come in frame order.
+  tx_stamp_t stamp_expected [logic [15:0]];
+  bit        stamp_near_reset [logic [15:0]];
+  tx_stamp_t stamp_seen [logic [15:0]];
+  bit        stamp_seen_near_reset [logic [15:0]];
+  int        stamps = 0, stamps_carried = 0, stamps_checked = 0;
+  int        last_stamp_cookie = -1;
+
+  function automatic void check_stamp(logic [15:0] cookie);
+    if (!stamp_expected.exists(cookie) || !stamp_seen.exists(cookie))
+      return;
+    if (stamp_seen[cookie] != stamp_expected[cookie] && !stamp_near_reset[cookie])
+      fail($sformatf("stamp of cookie %0d: epoch %0b queue %0d %0d.%09d, expected epoch %0b queue %0d %0d.%09d",
+                     cookie, stamp_seen[cookie].epoch, stamp_seen[cookie].queue,
+                     stamp_seen[cookie].taken.seconds, stamp_seen[cookie].taken.nanoseconds,
+                     stamp_expected[cookie].epoch, stamp_expected[cookie].queue,
+                     stamp_expected[cookie].taken.seconds, stamp_expected[cookie].taken.nanoseconds));
+    if (stamp_expected[cookie].taken.seconds != launch_seconds[cookie])
+      stamps_carried++;
+    stamps_checked++;
+    stamp_expected.delete(cookie);
+    stamp_near_reset.delete(cookie);
+    stamp_seen.delete(cookie);
+  endfunction
+
+  logic [47:0] launch_seconds [logic [15:0]];
+
+  always @(posedge core_clk) begin
+    stamp_ready <= $urandom_range(3) != 0;
+    if (stamp_valid && stamp_ready && !dut.core_rst_local) begin
+      stamps++;
+      if (int'(stamp.cookie) <= last_stamp_cookie && !near_reset())
+        fail($sformatf("stamp of cookie %0d after that of cookie %0d", stamp.cookie,
+                       last_stamp_cookie));
+      last_stamp_cookie = int'(stamp.cookie);
+      stamp_seen[stamp.cookie] = stamp;
+      stamp_seen_near_reset[stamp.cookie] = near_reset();
+      check_stamp(stamp.cookie);
+    end
+  end
 
   // statistics in the core domain, compared in order with the frames seen
   int statistics = 0;
@@ -291,8 +386,15 @@ module tb_eth_tx;
       fail("wr_ready during the port's core reset");
 
   // resets of one side alone
+  // a stamp already back may belong to the frame that the reset cuts
+  function automatic void forgive_stamps();
+    foreach (stamp_seen_near_reset[cookie])
+      stamp_seen_near_reset[cookie] = 1'b1;
+  endfunction
+
   task automatic reset_eth(int cycles);
     in_reset = 1'b1;
+    forgive_stamps();
     foreach (expected_may_lose[i]) expected_may_lose[i] = 1'b1;
     @(negedge eth_tx_clk) eth_tx_rst = 1'b1;
     stale_id = last_committed;
@@ -305,6 +407,7 @@ module tb_eth_tx;
 
   task automatic reset_core(int cycles);
     in_reset = 1'b1;
+    forgive_stamps();
     foreach (expected_may_lose[i]) expected_may_lose[i] = 1'b1;
     @(negedge core_clk) core_rst = 1'b1;
     core_resets++;
@@ -350,7 +453,9 @@ module tb_eth_tx;
     join
     first += frames / 2;
 
-    // the first frames after the resets must all arrive
+    // the first frames after the resets must all arrive, with the longest
+    // transmit latency
+    tx_latency = 16'hFFFF;
     gather(40, first);
 
     // drain
@@ -368,6 +473,16 @@ module tb_eth_tx;
       fail($sformatf("shortest gap %0d bytes, back-to-back frames need 12", min_gap));
     if (lost == 0 || bad_frames == 0)
       fail("the resets lost no frame, so they were not in mid-traffic");
+    foreach (stamp_near_reset[cookie])
+      if (!stamp_near_reset[cookie])
+        fail($sformatf("stamp of cookie %0d never came", cookie));
+    foreach (stamp_seen[cookie])
+      if (!stamp_seen_near_reset[cookie])
+        fail($sformatf("stamp of cookie %0d for no frame on the line", cookie));
+    if (stamps_carried == 0)
+      fail("no stamp carried into the seconds");
+    $display("stamps %0d, %0d checked, %0d of them carried into the next second, %0d clock sets",
+             stamps, stamps_checked, stamps_carried, clock_sets);
     $display("committed %0d, discarded %0d, received %0d, lost in resets %0d, cut %0d, statistics %0d",
              committed, discarded, received, lost, bad_frames, statistics);
     if (errors == 0) $display("PASS tb_eth_tx");

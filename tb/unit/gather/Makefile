@@ -8,7 +8,7 @@ SHARED := ../builder
 
 PACKAGE := $(REPO)/rtl/common/antwren_pkg.sv
 UNITS   := $(REPO)/rtl/core/header_builder.sv $(REPO)/rtl/core/port_reader.sv \
-           $(REPO)/rtl/core/gather.sv
+           $(REPO)/rtl/core/gather.sv $(REPO)/rtl/core/stamp_return.sv
 TB      := $(SHARED)/cell_store_model.sv gather_tb.sv $(SHARED)/segment_model.cpp
 MODEL   := $(addprefix $(REPO)/refmodel/,arithmetic.cpp checkers.cpp segment.cpp \
              receive.cpp link.cpp flat_api.cpp)
@@ -37,6 +37,7 @@ $(BUILD)/b/Vgather_tb: $(PACKAGE) $(UNITS) $(TB) $(MODEL) $(SHARED)/send_library
 lint:
 	verilator --lint-only -Wall $(SHARED)/package.vlt --top-module gather $(PACKAGE) $(REPO)/rtl/core/gather.sv
 	verilator --lint-only -Wall $(SHARED)/package.vlt --top-module port_reader $(PACKAGE) $(REPO)/rtl/core/port_reader.sv
+	verilator --lint-only -Wall $(SHARED)/package.vlt --top-module stamp_return $(PACKAGE) $(REPO)/rtl/core/stamp_return.sv
 
 # timing alone at 125 MHz, a third above core_clk
 synth: $(BUILD)/gather.pnr.log $(BUILD)/port_reader.pnr.log

@@ -1,4 +1,4 @@
-// Transmit path testbench: header builder, port reader and gather against the segment model
+// Transmit path testbench: header builder, port reader, gather and stamp return against the segment model
 module gather_tb;
   import antwren_pkg::*;
 
@@ -59,6 +59,7 @@ module gather_tb;
   logic         fifo_commit;
   logic [10:0]  fifo_commit_len;
   logic         fifo_discard;
+  stamp_request_t fifo_commit_request;
   logic         cpl_valid;
   logic         cpl_ready = 1'b0;
   completion_t  cpl;
@@ -90,8 +91,30 @@ module gather_tb;
     .rd_word(gather_rd_word), .rdr_valid(gather_rdr_valid), .rdr_data(gather_rdr_data),
     .rdr_parity_ok(gather_rdr_parity_ok), .rdr_next(gather_rdr_next),
     .rel_valid(gather_rel_valid), .rel_ready(gather_rel_ready), .rel_cell(gather_rel_cell),
-    .fifo_wr_valid, .fifo_wr_ready, .fifo_wr_data, .fifo_commit, .fifo_commit_len, .fifo_discard,
+    .fifo_wr_valid, .fifo_wr_ready, .fifo_wr_data, .fifo_commit, .fifo_commit_len,
+    .fifo_commit_request, .fifo_discard,
+    .stamp_room, .stamp_miss_valid, .stamp_miss_ready, .stamp_miss,
     .cpl_valid, .cpl_ready, .cpl, .ev_payload_parity, .ev_tx_down_drop
+  );
+
+  // transmit stamps: the transmit FIFO and the port are a model, stamp_return is real
+  logic           epoch;
+  logic           stamp_room, stamp_stale, stamp_miss_valid, stamp_miss_ready;
+  stamp_request_t stamp_miss;
+  logic           port_valid = 1'b0;
+  logic           port_ready;
+  tx_stamp_t      port_stamp;
+  logic           record_valid;
+  logic           record_ready = 1'b0;
+  stamp_record_t  record;
+
+  stamp_return stamps (
+    .clk, .rst, .flush, .epoch,
+    .commit (fifo_commit && fifo_commit_request.stamp), .commit_epoch (fifo_commit_request.epoch),
+    .room (stamp_room), .stale (stamp_stale),
+    .miss_valid (stamp_miss_valid), .miss_ready (stamp_miss_ready), .miss (stamp_miss),
+    .fifo_valid (port_valid), .fifo_ready (port_ready), .fifo_stamp (port_stamp),
+    .out_valid (record_valid), .out_ready (record_ready), .out (record)
   );
 
   cell_store_model #(.LATENCY(LATENCY)) store (
@@ -126,6 +149,111 @@ module gather_tb;
   int          down_drops, expected_down_drops;
   int          down_frames [int];         // frames of a send discarded at the held-down port
   bit          flushing;
+
+  // Stamps: each committed stamped frame waits frame_delay cycles in the
+  // transmit FIFO model, then its stamp enters a port FIFO model of
+  // STAMP_DEPTH entries, which must never overflow.
+  typedef struct {
+    longint    due;
+    tx_stamp_t entry;
+  } pending_stamp_t;
+
+  pending_stamp_t frames_waiting[$];
+  tx_stamp_t      port_fifo[$];
+  bit             stamp_taken_of [int];     // send id to first frame committed
+  bit             stamp_due [int];          // stamped sends still owed a stamp packet
+  bit             stamp_dropped [int];      // sends of an old epoch, owed nothing
+  clock_time_t    stamp_time_of [int];
+  int             frame_delay = 40;
+  int             stamp_hold = 0;
+  int             port_fifo_peak, stamps_checked, stamps_dropped;
+  int             stamped_commits;
+  longint         stamp_serial;
+
+  function automatic int send_of(input queue_t queue, input logic [15:0] cookie);
+    int found = -1;
+    int ids[$];
+    foreach (stamp_due[id])
+      ids.push_back(id);
+    foreach (stamp_dropped[id])
+      ids.push_back(id);
+    foreach (ids[i]) begin
+      Send candidate = sends_by_id[ids[i]];
+      if (queue_t'(candidate.queue) == queue && 16'(candidate.cookie) == cookie)
+        found = ids[i];
+    end
+    return found;
+  endfunction
+
+  always @(posedge clk) begin
+    record_ready <= !rst && stamp_hold == 0 && int'($urandom_range(99)) < ready_percent;
+    if (!rst) begin
+      if (fifo_commit && fifo_commit_request.stamp) begin
+        int id;
+        id = send_of(fifo_commit_request.queue, fifo_commit_request.cookie);
+        stamped_commits++;
+        if (id < 0 || stamp_taken_of.exists(id))
+          fail($sformatf("stamped commit of queue %0d cookie %04x that was not expected",
+                         fifo_commit_request.queue, fifo_commit_request.cookie));
+        else begin
+          if (fifo_commit_request.epoch != sends_by_id[id].epoch)
+            fail($sformatf("send %0d: committed with epoch %0b", id, fifo_commit_request.epoch));
+          stamp_taken_of[id] = 1'b1;
+          stamp_time_of[id]  = '{seconds: 48'(id), nanoseconds: 30'(stamp_serial++)};
+          frames_waiting.push_back('{cycle + longint'(frame_delay),
+                                    '{epoch: fifo_commit_request.epoch,
+                                      queue: fifo_commit_request.queue,
+                                      cookie: fifo_commit_request.cookie,
+                                      taken: stamp_time_of[id]}});
+        end
+      end
+      if (frames_waiting.size() != 0 && frames_waiting[0].due <= cycle) begin
+        if (port_fifo.size() == STAMP_DEPTH)
+          fail("stamp FIFO overflow: a stamp arrived with all 64 entries taken");
+        else
+          port_fifo.push_back(frames_waiting[0].entry);
+        void'(frames_waiting.pop_front());
+        if (port_fifo.size() > port_fifo_peak)
+          port_fifo_peak = port_fifo.size();
+      end
+      if (port_valid && port_ready)
+        void'(port_fifo.pop_front());
+
+      if (record_valid && record_ready) begin
+        int id;
+        id = send_of(record.queue, record.cookie);
+        if (id < 0 || !stamp_due.exists(id))
+          fail($sformatf("stamp packet of queue %0d cookie %04x that was not expected",
+                         record.queue, record.cookie));
+        else begin
+          if (stamp_taken_of.exists(id) != (record.status == STAMP_TAKEN))
+            fail($sformatf("send %0d: stamp status %0d, first frame %s", id, record.status,
+                           stamp_taken_of.exists(id) ? "committed" : "not committed"));
+          else if (record.status == STAMP_TAKEN && record.taken != stamp_time_of[id])
+            fail($sformatf("send %0d: stamp of another frame", id));
+          else if (record.status != STAMP_TAKEN && record.taken != '0)
+            fail($sformatf("send %0d: time in a status 1 stamp packet", id));
+          stamp_due.delete(id);
+          stamps_checked++;
+        end
+      end
+    end
+  end
+
+  assign epoch = current_epoch;
+
+  // the port FIFO model's head, shown a cycle after it arrives
+  always @(negedge clk) begin
+    port_valid <= port_fifo.size() != 0;
+    if (port_fifo.size() != 0)
+      port_stamp <= port_fifo[0];
+  end
+
+  // a stamped send is owed one stamp packet unless it completes with status 3 or 4
+  function automatic void owe_stamp(input Send s);
+    if (s.stamp && !(s.status inside {STATUS_INVALID, STATUS_QUEUE_DISABLED}))
+      stamp_due[s.id] = 1'b1;
+  endfunction
 
   logic job_taken;
 
@@ -309,6 +437,8 @@ module gather_tb;
           continue;
         if (outcome(s, p.segment) != OUT_NONE)
           expected.push_back('{p.send_id, p.segment, outcome(s, p.segment)});
+        if (p.job.segment.first)
+          owe_stamp(s);
         if (p.segment == s.segments - 1)
           expected_completions.push_back(s.id);
         if (int'($urandom_range(99)) >= ready_percent)
@@ -324,14 +454,15 @@ module gather_tb;
       @(negedge clk);
       waited++;
       if (plan.size() == 0 && expected.size() == 0 && expected_completions.size() == 0 &&
-          !job_valid && cells_held() == 0)
+          !job_valid && cells_held() == 0 && stamp_due.size() == 0 && frames_waiting.size() == 0 &&
+          port_fifo.size() == 0 && !record_valid)
         quiet++;
       else
         quiet = 0;
       if (waited > 400000) begin
-        fail($sformatf("%s: no progress, %0d jobs, %0d frames, %0d completions and %0d cell references left",
+        fail($sformatf("%s: no progress, %0d jobs, %0d frames, %0d completions, %0d cell references and %0d stamps left",
                        phase, plan.size(), expected.size(), expected_completions.size(),
-                       cells_held()));
+                       cells_held(), stamp_due.size()));
         $fatal(1, "FAIL gather_tb VARIANT_B=%0d", VARIANT_B);
       end
     end
@@ -344,8 +475,11 @@ module gather_tb;
     if (down_drops != expected_down_drops)
       fail($sformatf("%s: %0d frames discarded at the held-down port, expected %0d", phase,
                      down_drops, expected_down_drops));
-    $display("%0t %s done: %0d frames, %0d discards, %0d held-down discards, %0d completions, %0d errors",
-             $time, phase, frames_checked, discards_seen, down_drops, completions_checked, errors);
+    if (stamp_stale)
+      fail($sformatf("%s: stamps of an old epoch outstanding with none left", phase));
+    $display("%0t %s done: %0d frames, %0d discards, %0d held-down discards, %0d completions, %0d stamps, %0d errors",
+             $time, phase, frames_checked, discards_seen, down_drops, completions_checked,
+             stamps_checked, errors);
   endtask
 
   // flush at a random point of the batch, then check that nothing of it remains
@@ -353,6 +487,13 @@ module gather_tb;
     recycle_retired();
     schedule(batch);
     repeat (after) @(negedge clk);
+    // A loss of lock starts a new epoch as the flush begins, and every
+    // stamp still owed is lost with the link.
+    current_epoch = !current_epoch;
+    foreach (stamp_due[id])
+      stamp_dropped[id] = 1'b1;
+    stamp_due.delete();
+    @(negedge clk);
     flush    <= 1'b1;
     flushing <= 1'b1;
     repeat (2) @(negedge clk);
@@ -491,6 +632,94 @@ module gather_tb;
     schedule(batch);
     wait_idle("invalid sends");
 
+    // plain frames and stamps: the first frame of a stamped send is
+    // committed with its request, and a send whose first frame never
+    // leaves gets a stamp packet with status 1
+    ready_percent = 70;
+    batch.delete();
+    batch.push_back(make_plain(0, 14, 28, 1'b1));
+    batch.push_back(make_plain(1, 14, 46, 1'b1));
+    batch.push_back(make_plain(2, template_max, FRAME_MAX - template_max, 1'b1));
+    batch.push_back(make_plain(3, 15, 1));
+    batch.push_back(make_plain(3, 61, FRAME_MAX - 61));
+    s = random_send(4, VARIANT_B, 4);
+    s.stamp = 1'b1;
+    batch.push_back(s);
+    s = make_plain(5, 42, 300, 1'b1);
+    flip_template(s);
+    expected_template_events++;
+    batch.push_back(s);
+    s = make_plain(6, 20, 700, 1'b1);
+    flip_payload(s, 0);
+    expected_payload_events++;
+    batch.push_back(s);
+    s = random_send(7, 1'b0, 4);
+    s.stamp = 1'b1;
+    flip_payload(s, s.segments - 1);
+    expected_payload_events++;
+    batch.push_back(s);
+    s = invalid_send(8, 4'd5);
+    s.stamp = 1'b1;
+    batch.push_back(s);
+    batch.push_back(invalid_send(9, STATUS_INVALID));
+    for (int i = 0; i < 10; i++) begin
+      int length;
+      length = 14 + int'($urandom_range(template_max - 14));
+      batch.push_back(make_plain(i, length, 1 + int'($urandom_range(FRAME_MAX - length - 1)),
+                                 1'($urandom_range(1))));
+    end
+    schedule(batch);
+    wait_idle("plain frames and stamps");
+
+    // stamp FIFO room: the host link stalls while 60-byte stamped frames are
+    // sent, so the gather must stop at 64 stamps outstanding and go on
+    // when they drain
+    ready_percent = 100;
+    frame_delay   = 60;
+    stamp_hold    = 1;
+    stamped_commits = 0;
+    port_fifo_peak  = 0;
+    batch.delete();
+    for (int i = 0; i < 100; i++)
+      batch.push_back(make_plain(i % 16, 14, 46, 1'b1));
+    schedule(batch);
+    repeat (30000) @(negedge clk);
+    $display("stamp room: %0d stamped frames committed while stalled, %0d at most in the port FIFO",
+             stamped_commits, port_fifo_peak);
+    if (stamped_commits < STAMP_DEPTH || stamped_commits > STAMP_DEPTH + 1)
+      fail($sformatf("%0d stamped frames committed with the stamps stalled, expected %0d or %0d",
+                     stamped_commits, STAMP_DEPTH, STAMP_DEPTH + 1));
+    if (stamp_room)
+      fail("stamp room shown with the FIFO full");
+    stamp_hold = 0;
+    wait_idle("stamp room");
+    if (stamps_checked < 100)
+      fail("stamps of the stalled sends missing");
+
+    // epoch: stamps still in the transmit FIFO when the epoch changes are
+    // dropped, and later sends are stamped as usual
+    frame_delay = 3000;
+    stamped_commits = 0;
+    batch.delete();
+    for (int i = 0; i < 6; i++)
+      batch.push_back(make_plain(i, 14, 100 + i, 1'b1));
+    schedule(batch);
+    while (stamped_commits < 6)
+      @(negedge clk);
+    current_epoch = !current_epoch;
+    foreach (stamp_due[id])
+      stamp_dropped[id] = 1'b1;
+    stamp_due.delete();
+    repeat (2) @(negedge clk);
+    if (!stamp_stale)
+      fail("no stale stamps shown after the epoch changed");
+    frame_delay = 40;
+    batch.delete();
+    for (int i = 0; i < 6; i++)
+      batch.push_back(make_plain(i, 14, 60, 1'b1));
+    schedule(batch);
+    wait_idle("epoch");
+
     // held down throughout: every frame read, checked and released, none written
     held_mode = 1;
     batch.delete();
@@ -505,6 +734,8 @@ module gather_tb;
     expected_template_events++;
     batch.push_back(s);
     batch.push_back(invalid_send(8, STATUS_INVALID));
+    batch.push_back(make_plain(9, 14, 46, 1'b1));
+    batch.push_back(make_plain(10, 30, 900, 1'b1));
     schedule(batch);
     wait_idle("held down");
 
@@ -554,6 +785,7 @@ module gather_tb;
         s = random_send(i, VARIANT_B && i % 2 == 0, 4);
         if (i == 3)
           flip_payload(s, s.segments - 1);
+        s.stamp = i % 3 == 0;
         batch.push_back(s);
       end
       flush_during(batch, 200 + int'($urandom_range(4000)));

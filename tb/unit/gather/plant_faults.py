@@ -43,8 +43,8 @@ FAULTS = [
      "cpl.frames <= frames_before;",
      "completion misses the last frame"),
     ("gather.sv",
-     "fifo_commit     <= !walk && !frame_bad && !down;",
-     "fifo_commit     <= !walk && !frame_bad;",
+     "assign sending   = !walk && !frame_bad && !down;",
+     "assign sending   = !walk && !frame_bad;",
      "frame of a held-down port committed"),
     ("gather.sv",
      "ev_tx_down_drop <= down && !frame_bad;",
@@ -64,6 +64,18 @@ FAULTS = [
      "fifo_discard <= !rst && state != IDLE && state != START && !walk;",
      "fifo_discard <= 1'b0;",
      "flush leaves a partial frame in the FIFO"),
+    ("gather.sv",
+     "&& (!job_q.stamp || (sending ? stamp_room : !stamp_miss_valid || stamp_miss_ready));",
+     "&& (!job_q.stamp || sending || !stamp_miss_valid || stamp_miss_ready);",
+     "stamped frame committed without room in the stamp FIFO"),
+    ("gather.sv",
+     "if (job_q.stamp && !sending) begin",
+     "if (job_q.stamp && !sending && !walk) begin",
+     "no stamp packet for a send that failed before the gather"),
+    ("header_builder.sv",
+     "gjob.stamp        <= job_q.send.stamp && job_q.segment.first;",
+     "gjob.stamp        <= job_q.send.stamp;",
+     "every frame of a stamped send stamped"),
     ("port_reader.sv",
      "(!builder_rd_valid || builder_lost < RUN_BITS'(GATHER_RUN));",
      "1'b1;",
@@ -81,7 +93,7 @@ def run_fault(index, fault, build, sim):
     shutil.rmtree(work, ignore_errors=True)
     rtl = work / "rtl"
     rtl.mkdir(parents=True)
-    for unit in ("header_builder.sv", "port_reader.sv", "gather.sv"):
+    for unit in ("header_builder.sv", "port_reader.sv", "gather.sv", "stamp_return.sv"):
         shutil.copy(REPO / "rtl/core" / unit, rtl / unit)
     text = (rtl / name).read_text()
     if text.count(old) != 1:
@@ -89,7 +101,8 @@ def run_fault(index, fault, build, sim):
     (rtl / name).write_text(text.replace(old, new))
 
     sources = [str(REPO / "rtl/common/antwren_pkg.sv")]
-    sources += [str(rtl / unit) for unit in ("header_builder.sv", "port_reader.sv", "gather.sv")]
+    sources += [str(rtl / unit) for unit in ("header_builder.sv", "port_reader.sv", "gather.sv",
+                                              "stamp_return.sv")]
     sources += [str(SHARED / "cell_store_model.sv"), str(HERE / "gather_tb.sv"),
                 str(SHARED / "segment_model.cpp")]
     sources += [str(REPO / "refmodel" / name) for name in MODEL]
