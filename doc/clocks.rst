@@ -213,6 +213,31 @@ If the MAC side is reset while the core side has a frame open, the frame's
 first words are lost with the clear, so the core side takes and drops the
 rest of that frame up to its commit or discard.
 
+Each length entry also holds the frame's stamp request (stamp bit, link
+epoch, queue and cookie, 23 bits), so the request crosses with the length
+and is read on the MAC side only after the length FIFO's pointer has. The
+epoch is never sampled as a live signal on the MAC side.
+
+Transmit stamps
+~~~~~~~~~~~~~~~
+
+Each port's stamps go back to ``core_clk`` through an ``async_fifo`` of 64
+entries of 100 bits (``transmit.stamps``), written on ``eth_tx_clk`` by the
+port's stamp logic and read by the port's ``stamp_return`` in the core. It
+is reset from both sides together like every dual-clock FIFO, with the
+port's two registered resets. The core side counts the stamps it has
+committed and not yet read, so the write side never finds the FIFO full
+(Specification, Transmit stamp FIFO). A stamp taken while a reset holds the
+FIFO is lost with that reset. This accounting assumes that the core and
+Ethernet transmit resets come together, as they do, since a lone
+``eth_tx_clk`` reset would empty the transmit FIFO and leave its stamps
+counted on the core side until the next core reset.
+
+The held-down state adds no crossing for stamps. The gather decides from
+``port_held_down``, which is registered in the core from the receive port's
+speed detector as before, and a frame in the transmit FIFO leaves whatever
+that state, so its stamp is always taken.
+
 Crossings
 ---------
 
@@ -241,7 +266,11 @@ Crossing (instance)                                                     From    
 ``transmit.fifo.length_wr_sync``, length write pointer (6 bits)         ``core_clk``    ``eth_tx_clk``  Gray, two-flop               8.0 ns
 ``transmit.fifo.length_rd_sync``, length read pointer (6 bits)          ``eth_tx_clk``  ``core_clk``    Gray, two-flop               10.6 ns
 ``transmit.fifo.words``, 8 KB data memory (EBR)                         ``core_clk``    ``eth_tx_clk``  read after pointer crossing  none
-``transmit.fifo.lengths`` to ``frame_len`` (LUT RAM)                    ``core_clk``    ``eth_tx_clk``  read after pointer crossing  8.0 ns
+``transmit.fifo.lengths`` to ``frame_len`` and the request (LUT RAM)    ``core_clk``    ``eth_tx_clk``  read after pointer crossing  8.0 ns
+``transmit.stamps``, ``cdc_reset``, request and acknowledge             both ways                       ``cdc_reset``                one destination period
+``transmit.stamps.wr_pointer_sync``, write pointer (7 bits)             ``eth_tx_clk``  ``core_clk``    Gray, two-flop               10.6 ns
+``transmit.stamps.rd_pointer_sync``, read pointer (7 bits)              ``core_clk``    ``eth_tx_clk``  Gray, two-flop               8.0 ns
+``transmit.stamps.memory``, 64 x 100 bits (EBR)                         ``eth_tx_clk``  ``core_clk``    read after pointer crossing  none
 ``transmit.statistics``, request and acknowledge                        both ways                       toggle handshake             one destination period
 ``transmit.statistics``, frame bytes (11 bits) to ``cdc_data_capture``  ``eth_tx_clk``  ``core_clk``    held by the handshake        10.6 ns
 ======================================================================  ==============  ==============  ===========================  ======================

@@ -266,6 +266,12 @@ transmit FIFO. The other 63 are listed, and ``g_port[*]`` and
      - exclusive
      - ``peer_ready`` is read only in ``TRAIN`` and ``rx_recovering`` only between packets, in different states of the sender's ``state``.
 
+Each port's transmit stamp FIFO (``transmit.stamps``, an ``async_fifo``)
+adds two ``cdc_reset`` rows of the first kind and its two pointers with
+their own side's bridge sync of the second kind, 4 and 8 per variant, and
+its block RAM to the crossing list. The counts in the table are those of
+the release routing, before the stamps.
+
 ``flags_to_tx`` is the only meeting outside the library's own structures,
 and the ``exclusive`` rule for it rests on reading ``link_tx_sender`` as it
 stands. A change that reads both flags in one state breaks the rule without

@@ -188,9 +188,14 @@ The top region runs from column 1 to column 124 and from row 1 to row 20,
 beside banks 0 and 1, which hold every RGMII pin, and over the link region
 (Placement of port 0). It holds both halves of
 each Ethernet port: the transmit side (MAC, transmit FIFO control, the
-registers behind the RGMII output cells and the port's own reset copies) and
+registers behind the RGMII output cells, the transmit stamp logic with both
+sides of its stamp FIFO's control, and the port's own reset copies) and
 the receive side (MAC receiver, parser and receive buffer control, all on the
-port's RXC).
+port's RXC). The stamp FIFO is under ``g_port[p].transmit`` and so falls in
+the region by the same prefix, in both variants, with no change to
+``flow/floorplan.py``. Its three block RAMs per port are not constrained,
+like the transmit FIFO's, and the port's ``stamp_return`` belongs to the
+core.
 
 The region was first 12 rows deep and held the transmit ports only. With the
 receive ports added to it, nextpnr's strict legaliser had not finished after

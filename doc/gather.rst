@@ -5,7 +5,8 @@ Each port has one gather behind its header builder. For every job it writes
 the frame into the port's transmit FIFO: the staged header, then the
 segment's payload read from the cell store and shifted to follow the header.
 It then releases every cell that the segment overlaps, and at the last segment
-of a send it issues the send's completion. The RTL is ``rtl/core/gather.sv``,
+of a send it issues the send's completion. For a send that asks for a
+transmit stamp it also starts the stamp on its way. The RTL is ``rtl/core/gather.sv``,
 with ``rtl/core/port_reader.sv``, which shares the port's cell-store read
 slot between the gather and the header builder.
 
@@ -20,7 +21,7 @@ State    Work
 IDLE     take ``gjob``, show staging word 0 at ``stage_rd_addr``
 START    read the queue's state, decide between a frame and a walk
 RUN      stream the header, read and pack the payload, release cells
-FINISH   commit or discard the frame, write the queue's state, issue the completion
+FINISH   commit or discard the frame, write the queue's state, issue the completion and the stamp notice
 =======  ===================================================================
 
 Each queue has a failed flag, a flag for a frame discarded at a held-down
@@ -68,6 +69,10 @@ rest of the segment to release its cells, and then discards the frame
 instead of committing it. The queue's failed flag is set, and the rest of the
 send is walked with status 2.
 
+A plain frame send reaches the gather as one job like any one-segment send.
+Its header is the template as the host gave it, and the gather appends the
+payload in the same way, so the gather has no case of its own for it.
+
 Held-down port
 --------------
 
@@ -113,18 +118,57 @@ send whose job status is 1, 3 or 4 reports no frames. A completion waits in
 its output register for ``cpl_ready``, and the next last segment waits behind
 it.
 
+Transmit stamps
+---------------
+
+The header builder marks a job ``stamp`` when its send asked for a stamp and
+the job is the send's first (``segment.first``), and every job carries the
+send's link epoch. Ingest has already cleared the request of a send with
+status 3 or 4, so those never give a stamp packet. In FINISH a stamped job
+goes one of two ways:
+
+* The frame is committed. ``fifo_commit_request`` carries the stamp bit,
+  the epoch, the queue and the cookie into the frame-length FIFO with the
+  length, and the MAC takes the stamp when the frame leaves.
+* The frame is not committed, because the job is a walk (template parity,
+  credit overrun, a failed send), the frame had a payload parity error or
+  the port is held down. The gather then raises ``stamp_miss_valid`` with
+  the same request, and ``stamp_return`` sends a stamp packet with status 1.
+
+A stamped commit waits in FINISH until ``stamp_room`` is set, and a notice
+waits there until the one before it has been taken. ``stamp_room`` comes from
+the port's ``stamp_return`` in ``core_top``, which counts the stamps committed
+and not yet read from the port's stamp FIFO and shows room while there are
+fewer than 64. It is a register a cycle behind the count, which is safe
+because two commits are always many cycles apart. The completion is not held
+back by any of this: a send's completion still leaves with its last
+segment's commit, usually before its stamp (Specification, Transmit stamp
+FIFO).
+
+``stamp_return`` drops, as they arrive, stamps and notices whose epoch is
+not the core's present one, and it keeps one count for each epoch value.
+It is not cleared by a flush, because frames already committed still leave
+and their stamps still come back to be dropped. The core waits for the count
+of the old epoch to reach zero before it runs again (Specification, Flush
+after a loss of lock).
+
 Transmit FIFO
 -------------
 
-======================  =========  ====================================================
-Signal                  Direction  Use
-======================  =========  ====================================================
-``fifo_wr_valid/data``  out        one frame word, byte 0 of the frame in bits 7:0
-``fifo_wr_ready``       in         the FIFO takes the word
-``fifo_commit``         out        one-cycle pulse, the frame is complete
-``fifo_commit_len``     out        frame length in bytes, valid with ``fifo_commit``
-``fifo_discard``        out        one-cycle pulse, rewind to the last commit
-======================  =========  ====================================================
+========================  =========  ====================================================
+Signal                    Direction  Use
+========================  =========  ====================================================
+``fifo_wr_valid/data``    out        one frame word, byte 0 of the frame in bits 7:0
+``fifo_wr_ready``         in         the FIFO takes the word
+``fifo_commit``           out        one-cycle pulse, the frame is complete
+``fifo_commit_len``       out        frame length in bytes, valid with ``fifo_commit``
+``fifo_commit_request``   out        stamp bit, epoch, queue and cookie, valid with ``fifo_commit``
+``fifo_discard``          out        one-cycle pulse, rewind to the last commit
+``stamp_room``            in         a stamped frame may be committed
+``stamp_miss_valid``      out        a stamped first frame was not committed
+``stamp_miss_ready``      in         ``stamp_return`` takes the notice
+``stamp_miss``            out        request of that frame
+========================  =========  ====================================================
 
 A commit or discard always comes at least one cycle after the frame's last
 word was taken, and never in the same cycle as a write. The gather writes
@@ -133,8 +177,8 @@ exactly ``ceil(fifo_commit_len / 8)`` words for a committed frame.
 Flush
 -----
 
-``flush`` abandons the job in hand, drops the pending releases and the
-pending completion, and returns to IDLE. If a frame was open, ``fifo_discard``
+``flush`` abandons the job in hand, drops the pending releases, the
+pending completion and the pending stamp notice, and returns to IDLE. If a frame was open, ``fifo_discard``
 pulses in the cycle after ``flush`` rises, and no word is written in between.
 Nothing is released after ``flush`` falls for work from before it. Reads that
 were already accepted still come back, so no new read is issued and every
@@ -244,11 +288,17 @@ RXC, the link sender and the gather, ``runs/``).
 Verification
 ------------
 
-``tb/unit/gather`` runs the header builder, port reader and gather together
-against the same behavioural cell store and segment model as the builder's
-testbench. It compares every committed frame byte for byte, expects each
-discard, counts every release against each cell's reference count (template
-cells too) and checks every completion and parity event.
+``tb/unit/gather`` runs the header builder, port reader, gather and
+``stamp_return`` together against the same behavioural cell store and
+segment model as the builder's testbench. It compares every committed frame
+byte for byte, expects each discard, counts every release against each
+cell's reference count (template cells too) and checks every completion and
+parity event. For stamps it models the transmit FIFO (each stamped frame
+comes back after a set delay with a time of its own) and the port's stamp
+FIFO of 64 entries, which fails the test if a stamp arrives while it is
+full. Every stamped send must give exactly one stamp packet, with status 0
+and its own time when its first frame was committed and status 1 when it
+was not, and a stamped commit must name a stamped first frame.
 
 =======================  ===================================================================
 Phase                    What it covers
@@ -259,18 +309,21 @@ unwritten lanes          each segment's payload written only after the frame bef
 template parity          release-only sends, among them segments that end on a cell boundary
 payload parity           errors in the first, a middle and the last segment, then the queue's next send
 invalid sends            status 3 and 4
-held down                ``held_down`` set throughout, with a payload parity error, a template parity error and an invalid send
+plain frames and stamps  plain frames of 14 to 256-byte templates and 1 to 1,504-byte payloads, stamped sends whose first frame leaves, and stamped sends with a template parity error, a parity error in the first or the last frame and status 5
+stamp room               100 stamped 60-byte plain frames with the stamp output held for 30,000 cycles: exactly 64 or 65 commits, no overflow, then all 100 stamps
+epoch                    six stamped frames committed, the epoch changed while their stamps are in the FIFO model, those stamps dropped and later sends stamped
+held down                ``held_down`` set throughout, with a payload parity error, a template parity error, an invalid send and two stamped plain frames
 held down on and off     ``held_down`` changing every 0 to 1,500 cycles under 30 sends of up to six segments, one with a parity error
 outer UDP zero (B)       a computed zero UDP checksum sent as ``0xFFFF``
 long send                a 65,536-byte send of 1,460-byte segments beside short sends
-flush                    four flushes at random points, then clean traffic
+flush                    four flushes at random points, each with a new epoch and some stamped sends, then clean traffic
 release queue full       four sends of 3,072 to 3,372 bytes (12 to 14 cells) with the release stream held for 3,000 cycles; the four-entry release queue must be full for 1,000 of them or more
 rates                    the table above, and template reads never waiting more than 12 cycles
 =======================  ===================================================================
 
 Run it with ``make -C tb/unit/gather BUILD=<dir> lint test``, the timing with
 ``make -C tb/unit/gather BUILD=<dir> synth``, and ``make -C tb/unit/gather
-BUILD=<dir> mutants`` plants fourteen faults in copies of the units and
+BUILD=<dir> mutants`` plants seventeen faults in copies of the units and
 fails unless the testbench catches each one. Both variants passed on seeds 1 to 8
 and with store latencies of 2, 7, 13 and 30 cycles before the port reader
 gave its slots a cycle ahead. With that change both variants have been run
@@ -294,4 +347,11 @@ held-down status wins over a parity error          completion status
 flush leaves a partial frame in the FIFO           uncommitted words after the flush
 gather always wins the read slot                   template read wait
 slot given away two cycles ahead                   port reader's slot assertion
+stamped frame committed without stamp room         ``stamp_return``'s count assertion
+no stamp notice for a walked send                  stamps left at the end of a phase
+every frame of a stamped send stamped              unexpected stamped commit
 =================================================  ====================================
+
+The three stamp faults were run on their own (variant B, seed 1) together
+with the rewritten held-down fault, and all four were caught. The full
+fault run and seeds other than 1 were not run after the stamp changes.

@@ -54,7 +54,15 @@ TCP                  7            25              5
 UDP                  5            21              3
 tunnel, inner TCP    12           52              8
 tunnel, inner UDP    10           48              6
+plain frame          0            none            none
 ===================  ===========  ==============  ===========
+
+A plain frame send (``send.plain``) is only copied. It loads, checks parity
+and streams its template into the staging buffer like any other send, then
+waits in FIELD_READ for the stream's last staging write and goes straight to
+EMIT with no field read, program or patch. No byte of the template changes.
+A 60-byte template therefore takes about 25 cycles from CHECK to EMIT. The
+plain path adds one flag and one state choice, and no new arithmetic.
 
 With back-to-back 256-byte segments the testbench measured at most 97 cycles
 between headers in A (128-byte template) and 172 cycles in B (256-byte tunnel
@@ -207,6 +215,12 @@ Port                    Direction  Use
 ``flush``               in         drop everything, see below
 ======================  =========  ==================================================
 
+``gjob.stamp`` is the send's stamp request on its first job only, and
+``gjob.epoch`` is the send's link epoch. The builder passes both through
+for every job, release-only ones too, because a stamped send whose first
+frame never leaves still gets a stamp packet from the gather (Transmit
+gather, Transmit stamps).
+
 Errors and flush
 ----------------
 
@@ -286,6 +300,7 @@ invalid sends          status 3, 4 and 5 passed through
 UDP layouts            42-byte and longest templates, odd ``T - l4``, a zero UDP field, a computed zero sent as ``0xFFFF``, TCP sends after UDP ones on the same queues, tunnels with inner UDP in B
 random UDP layouts     24 sends, UDP and TCP mixed on ten queues
 outer UDP zero (B)     a zero UDP field left zero, a computed zero sent as ``0xFFFF``
+plain frames           templates of 14 bytes to the slot size left byte for byte as given, segmented sends reusing their slots, a stamped segmented send, a plain send with a template parity error and a stamped status 5 send; the stamp bit only on first jobs, and the epoch on every job
 rate                   24 back-to-back 256-byte segments behind the longest template, at most 230 cycles apart
 =====================  ===================================================================
 
@@ -301,3 +316,8 @@ With UDP segmentation both variants pass on seeds 1 to 4. Simulation checks
 in the RTL compare ``inner_csum_zero`` and both halves of ``seq_new`` with
 the values they stand for while a UDP send is in MATH and PATCH. Each check
 fired once on a copy of the builder with its register changed by hand.
+
+With plain frames both variants pass on seed 1. The C++ model gives a plain
+frame as the template followed by the payload and does not ask the
+reference model for it. The gather's planted fault that stamps every frame
+of a send is caught in the gather testbench, not here.

@@ -74,6 +74,25 @@ worked out from the decided descriptor. For example, a UDP descriptor with
 ``l3 = 14``, ``l4 = 34`` and ``T = 42`` is valid, and the same descriptor
 without bit 17 is invalid with status 3.
 
+Bit 18 of word 3 marks a plain frame send. Its rules are those of
+Interface, Plain frames: a template of 14 bytes up to the variant's limit, a
+payload of at least one byte, at most 1,518 bytes together, and bits 16 and
+17 clear. They are worked out on the first beat into one register
+(``d_plain_ok``), because the template and payload lengths are both in it,
+and the second beat only chooses between that register and the usual checks
+by bit 18. No offset is read and the segment size is ignored. The context of
+a plain send is set up as one segment of the whole payload (its last byte,
+its length and nothing remaining), so the payload of up to 1,504 bytes
+fills up to six cells with a reference count of 1 each and gives one segment
+record with both first and last set. For example, a 42-byte ARP frame sent
+as a 14-byte template and a 28-byte payload is valid, and the same frame as a
+13-byte template and a 29-byte payload is invalid with status 3.
+
+Bit 19 asks for a transmit stamp. Ingest passes it on in the send record
+only when the send's status is 0 or 5, because a send with status 3 or 4
+gives no stamp packet (Interface, Transmit stamps). Every send record also
+takes the core's link epoch (``epoch``) as the descriptor is decided.
+
 Template beats follow and are written from byte 0 of the template cell.
 The send record leaves with the descriptor's last beat, once the whole
 template is in the cell. A dropped or refused send still gets a context, in
@@ -283,6 +302,7 @@ Ports
 Port                                                  Dir     Connects to
 ====================================================  ======  ==================================
 ``clk``, ``rst``, ``flush``                           in      core clock, core reset, link flush
+``epoch``                                             in      core_top, link epoch for each send record
 ``beat_*``                                            in/out  dispatch
 ``ingest_idle``                                       out     dispatch, no beat in flight
 ``queue_enable``, ``queue_port``                      in      regs, QUEUE_CONFIG
@@ -325,6 +345,7 @@ sizes                       payloads of 1 to 5,000 bytes against nine segment si
 interleave                  12 and 16 queues with random sizes and odd segment sizes, packets interleaved, input gaps and scheduler back-pressure
 cell end                    segment size 512, the finished cell reused by another send before the next segment starts
 invalid                     each descriptor rule, disabled queue, tunnel, strays, a cut descriptor, the ring and ``ring_full``
+plain                       plain frames at each edge of their rules and one byte past it (template 13, 14 and the limit and one more, payload 0 and 1, 1,518 and 1,519 bytes together, bit 16 or 17 set, a disabled queue), random offsets and segment sizes that must be ignored, the stamp bit with status 0, 3 and 4, and the epoch before and after a change
 overrun                     no free cell at a descriptor (alone, behind records of its queue still waiting for the scheduler, and for an invalid descriptor and a disabled queue) and at a first payload packet
 inject                      one payload and one template word poisoned
 flush                       loss of lock in mid-traffic, with a refused descriptor's record still in ingest, then fresh traffic
@@ -341,7 +362,10 @@ normally. The top-level test
 ``credit_overrun`` covers the same case at the pins.
 
 The test runs for both variants on several seeds (``JOBS`` sets
-Verilator's build jobs, 8 by default). A separate script
+Verilator's build jobs, 8 by default). With plain frames it was run on
+variant A, seed 1, and a copy of ingest with the 1,518-byte rule made
+strict, and another with the stamp bit kept for status 3 and 4, each failed
+it (by hand, not in ``mutants.py``). A separate script
 (``tb/unit/ingest/mutants.py``) plants ten faults in copies of ingest,
 among them the link written at a cell end, a reference count of one, a
 missing byte swap, a wrong ring check and a refused descriptor dropped

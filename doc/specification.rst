@@ -165,6 +165,7 @@ send payload length                          1 to 65,536 bytes
 segment size                                 256 to 1,460 bytes
 template length                              54 to 128 bytes (A), 54 to 256 bytes (B), from 42 bytes for a UDP send
 frame before FCS                             at most 1,518 bytes, one VLAN tag included
+plain frame send                             template of 14 to 128 bytes (A) or 256 bytes (B), payload of 1 byte or more, at most 1,518 bytes together
 frame on the wire                            at least 60 bytes before FCS (padded by the MAC)
 transmit queues                              32, at most 16 enabled on one port
 receive queues                               32
@@ -412,7 +413,87 @@ time. That needs four start delimiters within about 80 ns.
 Transmit stamp error
 ~~~~~~~~~~~~~~~~~~~~
 
-The transmit stamp's bound is derived with the transmit stamp logic.
+On transmit the card itself decides when the first byte after the start
+delimiter leaves, so the capture cycle is known exactly and there is no
+synchronizer to wait for. The MAC carries a marker down its pipeline with the
+frame's first byte (``rtl/eth/mac_tx.sv``). The byte sits in ``txd`` at the
+ODDRX1F inputs for one ``eth_tx_clk`` cycle, the ODDRX1F takes it at the end
+of that cycle, and its low nibble is on TXD from that edge on (``rgmii_tx``
+and the primitive model in ``sim/ecp5``). In the next cycle, while the
+nibble is at the pins, the port takes its copy of the time, which is one
+cycle behind the clock (``antwren_top``). The port then adds 8 ns for that
+cycle, 3 ns for the ODDRX1F's clock-to-output and the output buffer, and
+TX_LATENCY, with carry into the seconds, over two cycles
+(``rtl/eth/eth_tx_port.sv``). A simulation check compares the sum with the
+package's ``time_add_nanoseconds``.
+
+So the stamp is the clock at the ``eth_tx_clk`` edge that puts the first
+nibble after the delimiter on TXD, plus 3 ns, plus TX_LATENCY. In a
+simulation with zero-delay primitives that is what a testbench sees at the
+pins: a stamp 3 ns after the clock shown in the cycle that TXD changes,
+before TX_LATENCY. The Ethernet unit test checks every stamp to the
+nanosecond against this rule (``tb/unit/eth``).
+
+======================================================  ================  ===========================
+Term                                                    Range (ns)        Source
+======================================================  ================  ===========================
+the clock's fraction, dropped from the stamp            -1.0 to 0         30-bit nanoseconds
+one increment counted as 8 ns, at 1,000 ppm of trim     -0.01 to +0.01    Interface, Hardware clock
+ODDRX1F clock-to-output and output buffer, 2.0 to 4.0   -1.0 to +1.0      **assumed**, nextpnr reports neither
+ns, less the 3 ns added
+``eth_tx_clk`` insertion at the IOLOGIC less that at    -0.3 to +0.3      **assumed**, one primary clock net
+the clock's registers
+**transmit stamp error against the pin time**           **-2.3 to +1.3**
+======================================================  ================  ===========================
+
+The bound is 2.3 ns either way. It refers to TXD at the card's pins. The PHY
+samples that nibble on the TXC edge that the core PLL puts 2.0 ns later
+(I/O timing, RGMII transmit), and that edge moves against the data by the
+ODDRX1F's 0.3 ns, the 0.1 ns clock skew and the 0.05 ns phase error of
+those budgets. A PHY whose transmit latency is quoted from its TXC input
+is therefore programmed with TX_LATENCY 2 ns more than that figure, and its
+stamps carry another 0.45 ns of spread either way. Nothing here measures the
+output delay, so the middle of the assumed range is what the 3 ns stands
+for.
+
+Transmit stamp FIFO
+~~~~~~~~~~~~~~~~~~~
+
+Each port sends its stamps back to ``core_clk`` through a FIFO of 64 entries
+of 100 bits (``STAMP_DEPTH`` in the package): queue, cookie, epoch, 48-bit
+seconds and 30-bit nanoseconds. The gather commits a stamped frame only while
+the stamps committed and not yet taken from the FIFO are fewer than 64
+(``stamp_return``), so the MAC never finds it full and never drops a stamp.
+The depth only decides how long the port keeps sending stamped frames while
+the card-to-host link stands still.
+
+The worst stall of normal operation is a replay timeout (32 us) followed by a
+replay of a full buffer (14.15 us, Replay buffer), 46.2 us. A port sending
+stamped 60-byte one-segment sends at line rate (one frame every 84 byte
+times, 0.672 us) would need 69 stamps of room for that alone. But every such
+send also has a completion, and completions wait in the arbiter's 16-entry
+FIFO of the port, behind which the gather holds one more. Once those 17 are
+taken the gather stops at the next send's last segment whatever the stamps
+do. So at most these stamps are outstanding on one port:
+
+==================================================  ========
+Stamps committed and not yet drained                Stamps
+==================================================  ========
+frames in the transmit FIFO (its frame limit)       31
+sends completed during the stall (16 + 1)           17
+the send in progress, its first frame committed     1
+stamps in the MAC's sum and the FIFO's pointer      3
+synchronizers
+**worst case**                                      **52**
+==================================================  ========
+
+The frames in the transmit FIFO count whether their completions left before
+the stall or not, because a stamp returns only when its frame has left. 64
+entries therefore never hold a port back in normal operation, and the room
+rule is only a guard, with a simulation assertion that the count never
+exceeds 64. In the gather unit test, 100 stamped 60-byte sends against a
+stalled stamp output stop at 65 commits (64 in the FIFO and one in the
+output register) and finish once the stamps drain.
 
 Budgets
 -------
@@ -491,16 +572,20 @@ control, one per host data packet (one-segment sends)  13.65, 9.1%        13.65,
 With 64 KB sends the host sends fewer packets, and the totals are 92.6% and
 82.9%.
 
-The card-to-host arbiter serves its six sources (read responses, the four
-ports' completions and received frames) round-robin, one packet each per
-turn, and the forwarder offers the packets of one frame back to back. So
-transmit cannot starve receive, and a completion or read response waits
-behind at most one received-frame packet per round. That packet is 33 beats
-(35 core cycles with the arbiter's choice, 0.37 us) at the arbiter and 66
-link words (0.44 us) on the wire. With up to 20 beats already queued toward
-the link (0.27 us) and four other two-word packets of the same round
-(0.11 us), a completion or read response leaves the card at most 0.82 us
-after it is ready, whatever the receive load. The forwarder's 4-entry output
+The card-to-host arbiter serves its ten sources (read responses, the four
+ports' completions, received frames and the four ports' transmit stamps)
+round-robin, one packet each per turn, and the forwarder offers the packets
+of one frame back to back. So transmit cannot starve receive, and a
+completion, stamp or read response waits behind at most one received-frame
+packet per round. That packet is 33 beats (35 core cycles with the
+arbiter's choice, 0.37 us) at the arbiter and 66 link words (0.44 us) on the
+wire. With up to 20 beats already queued toward the link (0.27 us), four
+other two-word packets of the same round (0.11 us) and four stamp packets of
+six link words (0.16 us), a completion, stamp or read response leaves the
+card at most 0.98 us after it is ready, whatever the receive load. A port's
+stamps and completions are served at the same rate, one packet each per
+round, so a port's stamps never fall behind its completions by more than
+the frames in its transmit FIFO. The forwarder's 4-entry output
 buffer keeps a 60-byte frame to 12 core cycles, against the 15.75 available
 per frame with all four ports receiving at line rate.
 
@@ -812,16 +897,30 @@ been up:
 2. Rebuild. The allocator writes cells 0 to 511 into the free list, one per
    cycle, and clears each reference count. Every port's cell limit restarts
    at 128. This takes 512 cycles (5.5 us).
-3. Run. The core reports ready only when the rebuild is done and the free
-   count is 512, and only then does the link set its ready flag in training.
+3. Run. The core reports ready only when the rebuild is done, the free
+   count is 512 and no transmit stamp of the previous epoch is outstanding,
+   and only then does the link set its ready flag in training.
+
+The link epoch is one bit in ``core_top`` that changes as the flush starts,
+two cycles before any unit sees the flush. Ingest copies it into every send
+it accepts, and it travels with the send to the gather, into the transmit
+FIFO's frame entry and back with the stamp. ``stamp_return`` drops every
+stamp and every status 1 notice of another epoch as it arrives, and counts
+the stamps outstanding for each epoch value. Because the bit only toggles,
+a stamp two epochs old would look current, so the run state also waits for
+the old epoch's count to reach zero. The next loss of lock needs a link-up
+first, so an old stamp can never meet an epoch of its own value. Frames of
+the old epoch still in a transmit FIFO leave at line rate, 8 KB in 66 us,
+and the wait is over well before the link has retrained.
 
 Every read, write and release already in flight must finish within the
 flush. The longest of these in the store is a read, which returns nine cycles
 after its slot takes it, so 64 cycles leave a wide margin. The whole sequence takes
 about 580 core cycles (6.2 us), well inside the 1 ms allowed after retraining.
 Frames already committed to a transmit FIFO still go out, so part of a
-dropped send may have reached the wire. The host treats every send without a
-completion as dropped (Interface, Completions).
+dropped send may have reached the wire, and their stamps are dropped by
+epoch. The host treats every send without a completion as dropped
+(Interface, Completions).
 
 Rules of the design
 -------------------
