@@ -363,10 +363,10 @@ normally. The top-level test
 
 The test runs for both variants on several seeds (``JOBS`` sets
 Verilator's build jobs, 8 by default). With plain frames it was run on
-variant A, seed 1, and a copy of ingest with the 1,518-byte rule made
-strict, and another with the stamp bit kept for status 3 and 4, each failed
-it (by hand, not in ``mutants.py``). A separate script
-(``tb/unit/ingest/mutants.py``) plants ten faults in copies of ingest,
+variant A, seed 1. Two more faults in ``mutants.py``, the 1,518-byte rule
+made strict and the stamp bit kept for status 3 and 4, each failed it when
+planted by hand on variant A, seed 1. The script itself was not run again. A separate script
+(``tb/unit/ingest/mutants.py``) plants twelve faults in copies of ingest,
 among them the link written at a cell end, a reference count of one, a
 missing byte swap, a wrong ring check and a refused descriptor dropped
 without a send record, and fails unless the test catches each. In a trial

@@ -360,6 +360,12 @@ The 2.0 ns shift lies 0.2 ns above the 1.8 ns middle of TskewR, which leaves
 the late limit only 0.100 ns. A CLKOS2_FPHASE of 3 (1.833 ns) would give
 0.333 ns early and 0.267 ns late.
 
+These budgets fix TXC against TXD, not TXD against the ``eth_tx_clk`` edge
+inside the device. The transmit stamp needs the latter, and takes it as an
+assumed 2.0 to 4.0 ns for the ODDRX1F's clock-to-output and the LVCMOS25
+output buffer, of which it adds the middle, 3 ns (Specification, Transmit
+stamp error). Neither nextpnr nor the Trellis database gives that figure.
+
 RGMII receive
 -------------
 

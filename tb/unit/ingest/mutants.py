@@ -35,6 +35,12 @@ MUTANTS = [
     ("last byte of a send dropped from a second segment in one beat",
      "&& (!send_end_beat || 3'(i) <= w.last_byte[2:0]);",
      "&& (!send_end_beat || 3'(i) < w.last_byte[2:0]);"),
+    ("plain frame of exactly 1,518 bytes refused",
+     "&& 18'(w1_tlen) + 18'(w0_len) <= 18'(FRAME_MAX);",
+     "&& 18'(w1_tlen) + 18'(w0_len) < 18'(FRAME_MAX);"),
+    ("stamp kept for an invalid or disabled send",
+     "s2_send.stamp           <= stamp && descriptor_valid && d_enable;",
+     "s2_send.stamp           <= stamp;"),
 ]
 
 
