@@ -77,7 +77,9 @@ The flags are:
 * **aligned**: the sender has aligned all of its receive lanes to the peer's
   training.
 * **ready**: the sender can take traffic. The card clears it until the flush
-  after a loss of lock has returned all 512 cells.
+  after a loss of lock has returned all 512 cells and every frame that was
+  already in a transmit FIFO with a transmit stamp request has left the
+  card, which takes at most about 70 us more.
 
 Each end sends training blocks until it is aligned and has seen a whole block
 from the peer with both aligned and ready set. It then finishes the block it
