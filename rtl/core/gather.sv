@@ -96,6 +96,9 @@ module gather
   cell_t       issue_cell, next_cell;
   logic [4:0]  issue_word;
   logic [7:0]  issue_left;
+  logic        issue_last;
+  logic [7:0]  last_mask;
+  logic [3:0]  last_count;
   logic        issue_first, issue_cell_first, wait_next, next_valid;
   logic [2:0]  end_lane;
   logic [2:0]  first_lane;
@@ -123,6 +126,7 @@ module gather
   logic        chunk_valid, chunk_take, chunk_free;
   logic [63:0] chunk_data;
   logic [2:0]  chunk_first;
+  logic [2:0]  chunk_shift, payload_shift;
   logic [3:0]  chunk_count;
   logic        chunk_error, chunk_last;
 
@@ -160,9 +164,11 @@ module gather
   assign leave_cell = walk || issue_word == 5'd31;
 
   // byte lanes of the segment in the word being read
+  // Whether the word is the segment's last, and that word's lanes, are
+  // registers, which keeps the count's compare and the end lane's adder off
+  // the read buffer's write data.
   assign first_lane  = issue_first ? job_q.segment.offset[2:0] : 3'd0;
-  assign issue_lanes = (8'hFF << first_lane) &
-                       (issue_left == 8'd1 ? 8'hFF >> (3'd7 - end_lane) : 8'hFF);
+  assign issue_lanes = (8'hFF << first_lane) & (issue_last ? last_mask : 8'hFF);
 
   assign rd_valid = state == RUN && issue_left != '0 && !wait_next &&
                     (issue_ptr - pop_ptr) != (PTR_BITS + 1)'(DEPTH) && !flush && !draining;
@@ -210,12 +216,16 @@ module gather
   assign stage_rd_addr = {job_q.stage, header_take ? header_word + 5'd1 : header_word};
 
   // packer
+  // The rotation is a register of the chunk. It is 0 for every header word,
+  // which leaves the packer empty, and (H - offset) mod 8 for every payload
+  // word, so it needs neither the fill nor a subtraction in the cycle. An
+  // assertion at the end checks it against fill - chunk_first.
   // Two output words are held, and a chunk is taken only while fewer than two
   // are waiting. The FIFO's ready then reaches no further than the queue
   // pointers, because it comes from the shell at the edge of the die.
   assign out_free = out_count != 2'd2;
   assign total    = {1'b0, fill} + chunk_count;
-  assign rotated  = rotate_lanes(chunk_data, fill - chunk_first);
+  assign rotated  = rotate_lanes(chunk_data, chunk_shift);
 
   always_comb begin
     for (int i = 0; i < 8; i++)
@@ -270,11 +280,10 @@ module gather
     if (rd_valid && rd_accept) begin
       meta_cell[issue_ptr[PTR_BITS-1:0]]     <= issue_cell;
       meta_first[issue_ptr[PTR_BITS-1:0]]    <= first_lane;
-      meta_count[issue_ptr[PTR_BITS-1:0]]    <= (issue_left == 8'd1 ? {1'b0, end_lane} + 4'd1 : 4'd8) -
-                                                {1'b0, first_lane};
+      meta_count[issue_ptr[PTR_BITS-1:0]]    <= (issue_last ? last_count : 4'd8) - {1'b0, first_lane};
       meta_lanes[issue_ptr[PTR_BITS-1:0]]    <= issue_lanes;
-      meta_cell_end[issue_ptr[PTR_BITS-1:0]] <= leave_cell || issue_left == 8'd1;
-      meta_last[issue_ptr[PTR_BITS-1:0]]     <= issue_left == 8'd1;
+      meta_cell_end[issue_ptr[PTR_BITS-1:0]] <= leave_cell || issue_last;
+      meta_last[issue_ptr[PTR_BITS-1:0]]     <= issue_last;
     end
     if (state == FINISH && finish_go)
       queue_state[job_q.queue] <= {failed_before || frame_bad,
@@ -311,11 +320,12 @@ module gather
       meta_cell_first[issue_ptr[PTR_BITS-1:0]] <= issue_cell_first;
       issue_ptr   <= issue_ptr + 1'b1;
       issue_left  <= issue_left - 1'b1;
+      issue_last  <= issue_left == 8'd2;
       issue_first <= 1'b0;
       if (leave_cell) begin
         issue_word       <= 5'd0;
         issue_cell_first <= 1'b1;
-        wait_next        <= issue_left != 8'd1;
+        wait_next        <= !issue_last;
       end else begin
         issue_word       <= issue_word + 1'b1;
         issue_cell_first <= 1'b0;
@@ -341,6 +351,7 @@ module gather
       chunk_valid <= 1'b1;
       chunk_data  <= stage_rd_data;
       chunk_first <= 3'd0;
+      chunk_shift <= 3'd0;
       chunk_count <= header_left == 6'd1 && header_tail != 3'd0 ? {1'b0, header_tail} : 4'd8;
       chunk_error <= 1'b0;
       chunk_last  <= 1'b0;
@@ -358,6 +369,7 @@ module gather
         chunk_valid <= 1'b1;
         chunk_data  <= buffer_data[pop_index];
         chunk_first <= meta_first[pop_index];
+        chunk_shift <= payload_shift;
         chunk_count <= meta_count[pop_index];
         chunk_error <= (meta_lanes[pop_index] & ~buffer_parity[pop_index]) != 8'h00;
         chunk_last  <= meta_last[pop_index];
@@ -401,7 +413,8 @@ module gather
       end
 
       START: begin
-        logic failed;
+        logic       failed;
+        logic [7:0] reads;
         failed         = !job_q.segment.first && queue_read[10];
         failed_before <= failed;
         down_before   <= !job_q.segment.first && queue_read[9];
@@ -416,6 +429,7 @@ module gather
 
         header_left   <= 6'((job_q.header_len + 9'd7) >> 3);
         header_tail   <= job_q.header_len[2:0];
+        payload_shift <= job_q.header_len[2:0] - job_q.segment.offset[2:0];
 
         issue_cell       <= job_q.segment.first_cell;
         issue_word       <= job_q.segment.offset[7:3];
@@ -424,11 +438,15 @@ module gather
         wait_next        <= 1'b0;
         next_valid       <= 1'b0;
         if (job_q.segment.length == 11'd0)
-          issue_left <= 8'd0;
+          reads = 8'd0;
         else if (job_q.release_only || failed)
-          issue_left <= 8'((12'(job_q.segment.offset) + 12'(job_q.segment.length) + 12'd255) >> 8);
+          reads = 8'((12'(job_q.segment.offset) + 12'(job_q.segment.length) + 12'd255) >> 8);
         else
-          issue_left <= 8'((12'(job_q.segment.offset[2:0]) + 12'(job_q.segment.length) + 12'd7) >> 3);
+          reads = 8'((12'(job_q.segment.offset[2:0]) + 12'(job_q.segment.length) + 12'd7) >> 3);
+        issue_left <= reads;
+        issue_last <= reads == 8'd1;
+        last_mask  <= 8'hFF >> (3'd7 - end_lane);
+        last_count <= {1'b0, end_lane} + 4'd1;
 
         fill         <= 3'd0;
         tail_pending <= 1'b0;
@@ -482,6 +500,7 @@ module gather
       chunk_valid  <= 1'b0;
       tail_pending <= 1'b0;
       issue_left   <= '0;
+      issue_last   <= 1'b0;
       wait_next    <= 1'b0;
       issue_ptr    <= '0;
       response_ptr <= '0;
@@ -513,6 +532,11 @@ module gather
       if (release_room != ((release_tail - release_head) != 3'd4))
         $error("gather: release_room %0b with release_head %0d and release_tail %0d",
                release_room, release_head, release_tail);
+      if (issue_last != (issue_left == 8'd1))
+        $error("gather: issue_last %0b with %0d reads left", issue_last, issue_left);
+      if (chunk_take && !frame_bad && !tail_pending && chunk_shift != 3'(fill - chunk_first))
+        $error("gather: chunk shift %0d with fill %0d and first lane %0d", chunk_shift, fill,
+               chunk_first);
     end
   end
 `endif
