@@ -278,8 +278,10 @@ transmit time stamp point         the TXD change of the first nibble after the d
                                   taken as 2 ns before the TXC edge that samples it
 expected receive stamp            the copy at the receive point, minus RX_LATENCY of the port
 expected transmit stamp           the copy at the transmit point, plus TX_LATENCY
-bounds                            8 ns for each (the aim), or ``+stamp_rx_bound_ns`` and
-                                  ``+stamp_tx_bound_ns`` with Specification's derived figure
+bounds                            Specification, Time stamps: 6.6 ns either way on receive
+                                  and 2.3 ns on transmit, in ``tb_pkg.sv`` only
+                                  (``+stamp_rx_bound_ns`` and ``+stamp_tx_bound_ns`` override
+                                  them)
 PHY latencies                     250 ns receive and 150 ns transmit, which the stamp tests
                                   and the stamps run write into RX_LATENCY and TX_LATENCY, so
                                   the expected stamp is the time on the wire

@@ -179,10 +179,10 @@ package tb_pkg;
   localparam int INCREMENT_PLUS_1000_PPM = 'h8020_C49C;
   localparam int INCREMENT_MINUS_1000_PPM = 'h7FDF_3B64;
 
-  // Stamp bounds default to the aim of plus or minus 8 ns. The derived figure
-  // of Specification, Time stamps, is given with +stamp_rx_bound_ns and
-  // +stamp_tx_bound_ns.
-  localparam real STAMP_BOUND_AIM_NS = 8.0;
+  // Stamp bounds, either way, from Specification, Time stamps (the aim was
+  // 8 ns). +stamp_rx_bound_ns and +stamp_tx_bound_ns override them.
+  localparam real STAMP_RX_BOUND_NS = 6.6;
+  localparam real STAMP_TX_BOUND_NS = 2.3;
   // latencies of the PHY models, which the stamp runs write into RX_LATENCY
   // and TX_LATENCY
   localparam int PHY_RX_LATENCY_NS = 250;

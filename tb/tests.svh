@@ -1103,8 +1103,8 @@ initial begin
   if ($test$plusargs("host_without_ack_window")) tb_set("rule_ack_window", 0);
   if ($test$plusargs("host_interleave_random")) tb_set("interleave_random", 1);
   begin
-    automatic real rx_bound = STAMP_BOUND_AIM_NS;
-    automatic real tx_bound = STAMP_BOUND_AIM_NS;
+    automatic real rx_bound = STAMP_RX_BOUND_NS;
+    automatic real tx_bound = STAMP_TX_BOUND_NS;
     automatic int every = 4;
     void'($value$plusargs("stamp_rx_bound_ns=%f", rx_bound));
     void'($value$plusargs("stamp_tx_bound_ns=%f", tx_bound));
