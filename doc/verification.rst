@@ -275,7 +275,9 @@ receive time stamp point          the RXD change that carries the first nibble a
                                   start delimiter, a quarter period before the RXC edge that
                                   samples it
 transmit time stamp point         the TXD change of the first nibble after the delimiter,
-                                  taken as 2 ns before the TXC edge that samples it
+                                  taken as 2 ns before the TXC edge that samples it, plus
+                                  the 3 ns of output delay that the card adds and the
+                                  zero-delay ODDRX1F model lacks (``TX_OUTPUT_DELAY_NS``)
 expected receive stamp            the copy at the receive point, minus RX_LATENCY of the port
 expected transmit stamp           the copy at the transmit point, plus TX_LATENCY
 bounds                            Specification, Time stamps: 6.6 ns either way on receive

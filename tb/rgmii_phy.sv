@@ -151,12 +151,17 @@ module rgmii_phy #(
   // The card's clock runs on the transmit clock, and TXC is that clock at the
   // pins, so the testbench's copy of the clock ticks on port 0's TXC.
   int tx_bytes = 0;
+  real tx_output_delay_ps = TX_OUTPUT_DELAY_NS * 1000.0;
+  initial begin
+    real delay_ns;
+    if ($value$plusargs("tx_output_delay_ns=%f", delay_ns)) tx_output_delay_ps = delay_ns * 1000.0;
+  end
 
   always @(posedge txc) begin
     if (PORT == 0) tb_time_tick($realtime);
     // the first nibble after the delimiter: it left the pins a quarter
     // period before this edge (TXC is sent 90 degrees after the data)
-    if (tx_ctl && in_frame && tx_bytes == 8) tb_phy_tx_first_bit(PORT, $realtime - 2_000.0);
+    if (tx_ctl && in_frame && tx_bytes == 8) tb_phy_tx_first_bit(PORT, $realtime - 2_000.0 + tx_output_delay_ps);
     if (last_rise > 0.0 && ($realtime - last_rise < 7_900.0 || $realtime - last_rise > 8_100.0) && in_frame)
       tb_fail($sformatf("port %0d: TXC period %0.1f ps in a frame", PORT, $realtime - last_rise));
     last_rise = $realtime;

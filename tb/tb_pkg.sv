@@ -183,6 +183,11 @@ package tb_pkg;
   // 8 ns). +stamp_rx_bound_ns and +stamp_tx_bound_ns override them.
   localparam real STAMP_RX_BOUND_NS = 6.6;
   localparam real STAMP_TX_BOUND_NS = 2.3;
+  // The ODDRX1F model has no output delay, and the card adds the 3 ns that it
+  // assumes for the real cell and buffer (Specification, Transmit stamp
+  // error), so the transmit time stamp point is taken 3 ns after TXD changes.
+  // +tx_output_delay_ns overrides it.
+  localparam real TX_OUTPUT_DELAY_NS = 3.0;
   // latencies of the PHY models, which the stamp runs write into RX_LATENCY
   // and TX_LATENCY
   localparam int PHY_RX_LATENCY_NS = 250;

@@ -333,9 +333,9 @@ public:
     bool expected_mutation_ = false;   // debug: plant one wrong byte in an expected frame
     bool expected_mutated_ = false;
 
-    // stamps: bounds (the aim of Interface, Time stamps, unless a plusarg gives
-    // the specification's figure), the PHY models' latencies and the stamps run
-    double stamp_bound_ns[2] = {8.0, 8.0};     // receive, transmit
+    // stamps: bounds (set from tb_pkg at the start of every test), the PHY
+    // models' latencies and the stamps run
+    double stamp_bound_ns[2] = {0.0, 0.0};     // receive, transmit
     unsigned phy_latency_ns[2] = {250, 150};   // receive, transmit, what the stamps run programs
     bool stamps_mode = false;                  // TIME_CONTROL on and stamped sends mixed in
     unsigned stamp_every = 0;                  // 1 send in N asks for a stamp (0: only when asked)
