@@ -26,6 +26,7 @@ File                                Contents
 ``tb/tests.svh``                    the directed tests and the tasks they share
 ``tb/tests_rx.svh``                 the receive, MDIO and receive-reset tests
 ``tb/tests_udp.svh``                the UDP segmentation tests
+``tb/tests_stamp.svh``              the hardware clock, time stamp and plain frame tests
 ``tb/tb_pkg.sv``                    DPI imports, register addresses, shared monitor state
 ``tb/host_link_pins.sv``            host serializer with lane skew and jitter, and the sampler of the card's lanes
 ``tb/rgmii_phy.sv``                 RGMII transmit decoder and receive player of one PHY, on its own drifting RXC
@@ -36,6 +37,7 @@ File                                Contents
 ``tb/host/host.cpp``                register access, sends, credits, scoreboard and segment checks
 ``tb/host/receive.cpp``             frames for the PHYs to receive, received-frame checks, receive counters,
                                     the buffer model
+``tb/host/stamps.cpp``              the host's copy of the card's clock, stamp checks, plain frames
 ``tb/host/dpi.cpp``                 DPI entry points and test knobs
 ``tb/selftest/``                    a behavioural card with the same pins, to check the testbench
 ``tb/prim/prim_check.sv``           check of the ECP5 models
@@ -249,6 +251,86 @@ of lock, which a monitor on the arbiter's output reports in RTL builds. That
 sum is exact. RX_FRAMES, RX_BYTES and the checksum counters must match the
 delivered frames exactly, unless a dropped frame started within 5 us of a
 link edge, when they are bounded by those frames.
+
+Time stamps
+~~~~~~~~~~~
+
+The card's clock cannot be read at the pins more closely than a register
+round trip, so the testbench keeps its own copy and learns the one thing the
+pins do not show, the cycle on which the copy and the card agree. The copy
+runs on port 0's TXC, which is the card's transmit clock at the pins, and
+adds the TIME_INCREMENT that the host last wrote on every rising edge. Each
+host write of TIME_SET_*, TIME_STEP and TIME_INCREMENT goes into the copy in
+link order, and a TIME_COMMAND starts a new epoch of it.
+
+A set lands on some cycle between the write leaving the host and 0.5 us
+after the host has its acknowledgement (Interface, Hardware clock), so the
+epoch it starts has an unknown offset from the copy, kept as an interval.
+The interval starts as that window, and every stamp and every capture read
+narrows it: a stamp is right when it lies within its bound of the copy plus
+some offset that every earlier stamp and capture of the epoch also allowed.
+A step keeps its epoch's interval, because old plus step is exact whatever
+the landing cycle. A new increment starts somewhere in the same window, so
+the interval widens by the rate difference over it (0.5 ns for 1,000 ppm).
+A stamp whose time stamp point lies from 16 ns before the write to 16 ns
+after the window may carry the old or the new epoch, and either is accepted.
+The same window holds for RX_LATENCY and TX_LATENCY writes, where either
+value is accepted. The power-up epoch, and the one after a core reset, start
+with no bound at all, and their first stamp or capture gives the interval.
+
+================================  ==========================================================
+Point                             Where the testbench takes it
+================================  ==========================================================
+receive time stamp point          the RXD change that carries the first nibble after the
+                                  start delimiter, a quarter period before the RXC edge that
+                                  samples it
+transmit time stamp point         the TXD change of the first nibble after the delimiter,
+                                  taken as 2 ns before the TXC edge that samples it, plus
+                                  the 3 ns of output delay that the card adds and the
+                                  zero-delay ODDRX1F model lacks (``TX_OUTPUT_DELAY_NS``)
+expected receive stamp            the copy at the receive point, minus RX_LATENCY of the port
+expected transmit stamp           the copy at the transmit point, plus TX_LATENCY
+bounds                            Specification, Time stamps: 6.6 ns either way on receive
+                                  and 2.3 ns on transmit, in ``tb_pkg.sv`` only
+                                  (``+stamp_rx_bound_ns`` and ``+stamp_tx_bound_ns`` override
+                                  them)
+PHY latencies                     250 ns receive and 150 ns transmit, which the stamp tests
+                                  and the stamps run write into RX_LATENCY and TX_LATENCY, so
+                                  the expected stamp is the time on the wire
+================================  ==========================================================
+
+The checks:
+
+* every received frame in a three-word record has its stamp checked, after
+  the seconds are extended as Interface says from the host's latest capture
+  read (the stamps run reads the clock at every link-up that reset it);
+* bit 24 clear, with word 2 zero, is accepted only within 400 ns after a
+  fragment, runt, RX_ER frame, false carrier or burst without delimiter, in
+  the 2 us before a stop of RXC, after a stop until the first frame, or
+  within 20 us of an in-band status change; anywhere else it is an error;
+* the record size follows TIME_CONTROL: two words before the write, three
+  after a read posted after it has returned, either in between. The size is
+  worked out from the packets' word count and the length in word 0, and a
+  two-word record must have bit 24 clear and word 0 exactly the model's, as
+  in version 1.1;
+* a stamp packet is paired with its send by queue and cookie. Every stamped
+  send whose completion has status 0, 1, 2, 5 or 6 has exactly one, and one
+  with status 3 or 4 none. Status 0 must come with the first frame seen at
+  the pins, status 1 without it and with words 1 to 3 zero. A second stamp,
+  a stamp packet for no stamped send, a wrong port or unused bits set are
+  errors, and so is a stamp packet after a link-up for a send whose
+  descriptor went before the loss of lock;
+* a capture read (TIME_NANOSECONDS, then FRACTION, SECONDS_LOW and HIGH)
+  must fit the copy for some capture cycle between the read leaving the host
+  and its response, within 10 ns;
+* tests end only when every stamp that a completion calls for has come.
+
+The summary line of each test gives, for every epoch, how far its stamps
+narrowed the offset and the least and greatest error of the receive and the
+transmit stamps against the copy, so the spread of the stamps shows.
+
+``+mutate_stamp`` adds 20 ns to the first stamp checked, to see the check
+fail.
 
 Cell monitor
 ~~~~~~~~~~~~
@@ -760,6 +842,86 @@ sends) and its time limits eight times longer.
        (within 10 us), then RXC, MDIO and received frames work.
      - PHY reset
      - full
+   * - ``stamp_registers``
+     - VERSION 0x00010002, the reset values of TIME_* and the latency
+       registers, every read and write field, captures 20 us apart, a set
+       near the top of the 48-bit seconds, steps of 123,456,789 and both
+       limits, a set to 7 s 999,999,990 ns read across its rollover, and
+       the commands that must be ignored (both bits, a set of 10^9 ns,
+       steps of 10^9 either way, no bit). Every capture against the host's
+       copy of the clock.
+     - Interface, Hardware clock; T9
+     - short
+   * - ``stamp_traffic``
+     - Frames of 60 to 1,514 bytes with and without VLAN on every port with
+       TIME_CONTROL clear, which must come in the two-word record of version
+       1.1. Then stamps on with RX_LATENCY 250 and TX_LATENCY 150, a set,
+       and frames on all ports with stamped segmented, UDP, Sync,
+       Pdelay_Req and PTP-over-UDP sends. At least 80 receive and 80
+       transmit stamps checked (400 each in full).
+     - Interface, Time stamps, Received frames; T6
+     - short
+   * - ``stamp_rollover``
+     - Background frames on every port and stamped sends every 10 us while
+       the clock crosses 7 s to 8 s, then 0xFFFFFFFF s to 0x100000000 s,
+       then four steps and a set land in mid-traffic, then RX_LATENCY[1]
+       and TX_LATENCY[2] change in mid-traffic. Either value is taken
+       inside each landing window. At least 100 receive and 300 transmit
+       stamps.
+     - Interface, Hardware clock, Time stamps; T6, T9
+     - short
+   * - ``stamp_increment``
+     - TIME_INCREMENT at +1,000 ppm and then -1,000 ppm, 10 ms each, with
+       background frames, a stamped Sync every 200 us and a capture every
+       millisecond. The captured rate within 120 ppm of 1.001 and 0.999,
+       and every stamp within its bound of the trimmed copy.
+     - Interface, Hardware clock
+     - full
+   * - ``stamp_plain``
+     - Plain sends on every port: stamped 802.1AS Sync and Pdelay_Req,
+       PTP over UDP, ARP, IPv6 stamped and not, a 15-byte frame (padded),
+       the variant's longest template and 1,518-byte frames, and a plain
+       send between segmented ones of one queue, each byte for byte against
+       the model and the testbench's own comparison. A template of 13
+       bytes, one over the variant's limit, 1,519-byte frames both ways and
+       plain sends with bit 16 or 17 complete with status 3 and no stamp,
+       a stamped send to a disabled queue with status 4 and no stamp.
+     - Interface, Plain frames, Transmit stamps; T2
+     - short
+   * - ``stamp_lock_loss``
+     - Three rounds (eight in full): on every port a 20-segment send with a
+       stamped Sync, a stamped one-segment send and a stamped Pdelay_Req
+       behind it, lock lost 20 to 250 us later, and in odd rounds lost again
+       0.1 to 2 us after the first, inside the flush. New stamped sends
+       after each link-up. No stamp of a send from before a loss may come
+       after the link-up, and every later stamp is checked.
+     - Interface, Transmit stamps; T1
+     - short
+   * - ``stamp_backpressure``
+     - 120 stamped 60-byte sends per port (400 in full) over eight queues a
+       port, with the host's acknowledgements held for 50 us. Every stamp
+       comes, exactly once.
+     - T4
+     - short
+   * - ``stamp_fragments``
+     - On every port, 12 rounds (40 in full) of a fragment of 1 to 10
+       bytes behind 0 to 7 preamble bytes, sometimes with RX_ER, 1 to 12
+       idle cycles, a good frame with 0 to 7 preamble bytes and a 60-byte
+       frame. Then RXC stopped 2 to 39 bytes after a delimiter (to 63 in
+       full), each followed by good frames. Every stamp right or, near a
+       fragment or stop, marked invalid. Counters exact.
+     - Interface, Received frames; T5
+     - short
+   * - ``rxc_stop_first_bytes``
+     - RXC stopped after the first and the second byte behind a delimiter
+       on every port. Each cut frame counted once in RX_CLOCK_DROPS.
+     - Interface, Receive counters
+     - short
+   * - ``stamp_mark_delay``
+     - ``stamp_traffic`` with each port's delimiter mark delayed in the RTL
+       by a random amount within the mark's routed spread (below).
+     - T3
+     - short
    * - ``ecp5_models``
      - The primitive models (once, with variant A).
      - sim/ecp5
@@ -775,6 +937,33 @@ The tests check the outcome only and would pass with either rule removed.
 At the pins the card cannot be made to send control packets closer than
 that without traffic that also ends recovery. The rules are told apart in
 the host link's unit test (below).
+
+Stamp runs
+~~~~~~~~~~
+
+``--stamps on`` runs any set with ``+stamps``: the host writes TIME_CONTROL
+bit 0, RX_LATENCY 250 and TX_LATENCY 150 of every port and reads the clock
+at the first link-up and after every core reset, and one send in four asks
+for a stamp (``+stamp_every=N`` changes it). Every test then checks every
+received frame's stamp and every stamped send's stamp as above, on top of
+its own checks. ``make release`` runs the full set and the rate set once
+with it and once without, in both variants (``tb-full-stamps`` and
+``rates-stamps``).
+
+``rate_stamp_peak`` (rate set) receives frames of ``RX_PEAK_LENGTH`` bytes
+(1,269, the card-to-host worst case with the three-word record, or
+``+peak_length``) on all four ports while every port sends one-segment
+sends, one in ``STAMP_RATE_EVERY`` (16, or ``+stamp_every``) stamped. Both
+are test parameters until Specification, Budgets gives the derived figures.
+
+``stamp_mark_delay`` needs a hook in the RTL. In simulation only, the
+receive stamp logic of port ``p`` reads ``+stamp_mark_delay_ps<p>=N``,
+delays the mark on its way into the synchronizer by ``N`` ps, and prints
+``stamp mark delay port <p>: <N> ps`` once. The runner draws the four delays
+from the run's seed between 0 and ``--mark-spread-ps`` (1,500 unless given,
+the mark's routed bound of about 1.5 ns until the crossing list gives the
+spread) and fails the test unless the log shows exactly those four lines. A
+force from the testbench cannot delay a signal, so the hook is the RTL's.
 
 Host link unit test
 ~~~~~~~~~~~~~~~~~~~
@@ -946,8 +1135,10 @@ a one-byte difference in the first expected frame, to see the comparison
 fail), ``+allow_uncoalesced`` (reports the coalescing check as a note),
 ``+host_data_drops=N`` (the host drops one data packet in N),
 ``+mdio_delay_ns``, ``+phy_honour_reset``, ``+host_interleave_random`` (the
-host sends packets of its open sends in random order) and the clock and skew
-settings above. ``--set selftest`` with ``--test`` runs the named tests of any set
+host sends packets of its open sends in random order), ``+stamps`` and
+``+stamp_every=N`` (the stamps run), ``+stamp_rx_bound_ns`` and
+``+stamp_tx_bound_ns`` (the stamp bounds), ``+mutate_stamp`` and the clock
+and skew settings above. ``--set selftest`` with ``--test`` runs the named tests of any set
 against the behavioural card. The runner passes
 extra plusargs to every test with ``--plusargs``.
 
@@ -1542,6 +1733,28 @@ These rules are needed for the checks and are not stated in the documents.
   port's head frame only. ``rx_full_all_ports`` fails if it takes any
   later, because its fill is worked out from the words taken after the
   head frame.
+
+* The time stamp point at the pins is where the first nibble after the
+  start delimiter appears on RXD or TXD, a quarter period (2 ns) before the
+  RXC or TXC edge that samples it. Interface names the pins but not the
+  edge, and a card that takes the clock edge instead is 2 ns off on that
+  side, a quarter of the aim.
+* A set, step, new increment or new latency takes effect no later than
+  0.5 us after the host has the write's acknowledgement, because Interface
+  bounds it from the write's execution, which comes before the
+  acknowledgement. A stamp from 16 ns before the write leaves the host to
+  16 ns after that may carry the old or the new value.
+* A frame's record size may change only between the TIME_CONTROL write
+  leaving the host and the response to a later read, because a frame whose
+  first packet was formed before the write executed leaves before that
+  response.
+* A receive stamp may be marked invalid within 400 ns after a fragment,
+  runt, RX_ER frame, false carrier or burst without delimiter, within 2 us
+  before an RXC stop, and within 20 us of an in-band status change.
+  Interface says only "a few cycles".
+* A TIME_COMMAND that is sent again after a loss of lock because it had no
+  acknowledgement could be applied twice. No test issues clock commands
+  around a loss of lock.
 
 Not covered yet
 ---------------

@@ -44,7 +44,13 @@ module core_top
   output logic [3:0][63:0]  fifo_wr_data,
   output logic [3:0]        fifo_commit,
   output logic [3:0][10:0]  fifo_commit_len,
+  output stamp_request_t [3:0] fifo_commit_request,
   output logic [3:0]        fifo_discard,
+
+  // transmit stamps from the ports
+  input  logic [3:0]        stamp_valid,
+  output logic [3:0]        stamp_ready,
+  input  tx_stamp_t [3:0]   stamp,
 
   // transmit statistics
   input  logic [3:0]        ev_tx_frame,
@@ -55,6 +61,7 @@ module core_top
   input  logic [3:0]        rx_rd_valid,
   output logic [3:0]        rx_rd_ready,
   input  logic [3:0][63:0]  rx_rd_data,
+  input  logic [3:0][15:0]  rx_rd_stamp,
   input  logic [3:0]        rx_rd_last,
   input  logic [3:0]        rx_ev_valid,
   input  logic [3:0][3:0]   rx_ev_code,
@@ -68,7 +75,14 @@ module core_top
   output logic              mdc,
   output logic              mdio_out,
   output logic              mdio_oe,
-  input  logic              mdio_in
+  input  logic              mdio_in,
+
+  output logic              clock_command_valid,
+  input  logic              clock_command_ready,
+  output logic [2:0]        clock_command_kind,
+  output logic [77:0]       clock_command_value,
+  input  logic              clock_answer_valid,
+  input  logic [109:0]      clock_answer_time
 );
   // flush sequencing
   // A loss of lock holds every transmit unit in flush for a fixed time, so
@@ -112,12 +126,18 @@ module core_top
   logic        store_rebuilding;
   logic [9:0]  free_count;
   logic        link_seen;
+  logic [3:0]  stamp_stale;
 
+  // The run state also waits for the last transmit stamp of the epoch before,
+  // because the epoch is one bit and its next change would make such a stamp
+  // current again. Frames of that epoch still in a transmit FIFO leave at
+  // line rate, so this adds at most about 70 us.
   always_comb begin
     state_next = state;
     unique case (state)
       CORE_INIT, CORE_REBUILD:
-        if (!store_rebuilding && free_count == 10'(CELLS)) state_next = CORE_RUN;
+        if (!store_rebuilding && free_count == 10'(CELLS) && stamp_stale == '0)
+          state_next = CORE_RUN;
       CORE_FLUSH:
         if (flush_count == 7'(FLUSH_CYCLES - 1)) state_next = CORE_REBUILD;
       CORE_RUN:
@@ -145,6 +165,18 @@ module core_top
 
   always_ff @(posedge clk)
     flush_root <= state == CORE_FLUSH;
+
+  // link epoch
+  // It changes as the flush starts, two cycles before any unit sees the
+  // flush. Every send that ingest accepts takes it, and a transmit stamp of
+  // another epoch is dropped.
+  logic epoch;
+
+  always_ff @(posedge clk)
+    if (rst_core)
+      epoch <= 1'b0;
+    else if (state_next == CORE_FLUSH && state != CORE_FLUSH)
+      epoch <= !epoch;
 
   (* keep *) always_ff @(posedge clk) flush_dispatch  <= flush_root;
   (* keep *) always_ff @(posedge clk) flush_regs      <= flush_root;
@@ -215,6 +247,7 @@ module core_top
   logic        ev_invalid_descriptor, ev_release_error, ev_dropped_packet;
   logic        ev_ring_overrun, ev_credit_overrun;
   logic [3:0]  ev_rx_core_link_drop;
+  logic              time_control;
   logic [9:0][31:0]  rss_key;
   logic [127:0][4:0] indirection;
   logic        mdio_start, mdio_read, mdio_busy;
@@ -238,7 +271,9 @@ module core_top
     .rx_status, .port_held_down,
     .mdio_start, .mdio_read, .mdio_phy, .mdio_reg_address, .mdio_write_data,
     .mdio_busy, .mdio_read_data,
-    .rss_key, .indirection
+    .rss_key, .indirection,
+    .time_control, .clock_command_valid, .clock_command_ready, .clock_command_kind,
+    .clock_command_value, .clock_answer_valid, .clock_answer_time
   );
 
   mdio_master mdio (
@@ -263,7 +298,7 @@ module core_top
   logic [31:0] ring_full;
 
   ingest #(.VARIANT_B(VARIANT_B)) ingest (
-    .clk, .rst (rst_ingest), .flush (flush_ingest),
+    .clk, .rst (rst_ingest), .flush (flush_ingest), .epoch,
     .beat_valid, .beat_ready, .beat_data, .beat_keep, .beat_sop, .beat_eop, .ingest_idle,
     .queue_enable, .queue_port, .queue_outstanding, .inject, .inject_done,
     .wr_valid, .wr_cell, .wr_word, .wr_data, .wr_byte_en, .wr_poison,
@@ -310,8 +345,11 @@ module core_top
   // per-port transmit path and receive steering
   logic [3:0]        cpl_valid, cpl_ready;
   completion_t [3:0] cpl;
+  logic [3:0]          stamp_out_valid, stamp_out_ready;
+  stamp_record_t [3:0] stamp_out;
   logic [3:0]        steer_valid, steer_ready, steer_first, steer_last;
   logic [3:0][63:0]  steer_data;
+  logic [3:0][31:0]  steer_stamp;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic        builder_rd_valid, builder_rd_accept, builder_rdr_valid;
@@ -328,8 +366,10 @@ module core_top
     gather_job_t gjob;
     logic [5:0]  stage_rd_addr;
     logic [63:0] stage_rd_data;
+    logic        stamp_room, stamp_miss_valid, stamp_miss_ready;
+    stamp_request_t stamp_miss;
     /* verilator lint_off PROCASSINIT */
-    logic        rst_builder = 1'b1, rst_gather = 1'b1, rst_reader = 1'b1;
+    logic        rst_builder = 1'b1, rst_gather = 1'b1, rst_reader = 1'b1, rst_stamps = 1'b1;
     /* verilator lint_on PROCASSINIT */
     logic        builder_rel_valid, builder_rel_ready, gather_rel_valid, gather_rel_ready;
     cell_t       builder_rel_cell, gather_rel_cell;
@@ -340,6 +380,7 @@ module core_top
     (* keep *) always_ff @(posedge clk) rst_builder <= rst;
     (* keep *) always_ff @(posedge clk) rst_gather  <= rst;
     (* keep *) always_ff @(posedge clk) rst_reader  <= rst;
+    (* keep *) always_ff @(posedge clk) rst_stamps  <= rst;
 
     header_builder #(.VARIANT_B(VARIANT_B)) builder (
       .clk, .rst (rst_builder), .flush (flush_builder[p]),
@@ -365,9 +406,22 @@ module core_top
       .rel_cell (gather_rel_cell),
       .fifo_wr_valid (fifo_wr_valid[p]), .fifo_wr_ready (fifo_wr_ready[p]),
       .fifo_wr_data (fifo_wr_data[p]), .fifo_commit (fifo_commit[p]),
-      .fifo_commit_len (fifo_commit_len[p]), .fifo_discard (fifo_discard[p]),
+      .fifo_commit_len (fifo_commit_len[p]), .fifo_commit_request (fifo_commit_request[p]),
+      .fifo_discard (fifo_discard[p]),
+      .stamp_room, .stamp_miss_valid, .stamp_miss_ready, .stamp_miss,
       .cpl_valid (cpl_valid[p]), .cpl_ready (cpl_ready[p]), .cpl (cpl[p]),
       .ev_payload_parity (ev_payload_parity[p]), .ev_tx_down_drop (ev_tx_down_drop[p])
+    );
+
+    // transmit stamps
+    stamp_return stamps (
+      .clk, .rst (rst_stamps), .flush (flush_gather[p]), .epoch,
+      .commit (fifo_commit[p] && fifo_commit_request[p].stamp),
+      .commit_epoch (fifo_commit_request[p].epoch),
+      .room (stamp_room), .stale (stamp_stale[p]),
+      .miss_valid (stamp_miss_valid), .miss_ready (stamp_miss_ready), .miss (stamp_miss),
+      .fifo_valid (stamp_valid[p]), .fifo_ready (stamp_ready[p]), .fifo_stamp (stamp[p]),
+      .out_valid (stamp_out_valid[p]), .out_ready (stamp_out_ready[p]), .out (stamp_out[p])
     );
 
     port_reader reader (
@@ -435,22 +489,25 @@ module core_top
     logic        rst_steer, clear_receive;
     logic        entry_valid, entry_ready, entry_last;
     logic [63:0] entry_data;
+    logic [15:0] entry_stamp;
 
     (* keep *) always_ff @(posedge clk) rst_steer     <= rst;
     (* keep *) always_ff @(posedge clk) clear_receive <= rst || flush_root;
 
-    skid_buffer #(.WIDTH(65)) receive_entry (
+    skid_buffer #(.WIDTH(81)) receive_entry (
       .clk, .rst (clear_receive),
       .in_valid (rx_rd_valid[p]), .in_ready (rx_rd_ready[p]),
-      .in_data ({rx_rd_last[p], rx_rd_data[p]}),
-      .out_valid (entry_valid), .out_ready (entry_ready), .out_data ({entry_last, entry_data})
+      .in_data ({rx_rd_last[p], rx_rd_stamp[p], rx_rd_data[p]}),
+      .out_valid (entry_valid), .out_ready (entry_ready), .out_data ({entry_last, entry_stamp, entry_data})
     );
 
     rx_steer steer (
       .clk, .rst (rst_steer), .flush (flush_steer[p]),
-      .rd_valid (entry_valid), .rd_ready (entry_ready), .rd_data (entry_data), .rd_last (entry_last),
+      .rd_valid (entry_valid), .rd_ready (entry_ready), .rd_data (entry_data), .rd_stamp (entry_stamp),
+      .rd_last (entry_last),
       .rss_key,
       .out_valid (steer_valid[p]), .out_ready (steer_ready[p]), .out_data (steer_data[p]),
+      .out_stamp (steer_stamp[p]),
       .out_first (steer_first[p]), .out_last (steer_last[p])
     );
   end
@@ -463,8 +520,8 @@ module core_top
   rx_forward forward (
     .clk, .rst (rst_forward), .flush (flush_forward),
     .in_valid (steer_valid), .in_ready (steer_ready), .in_data (steer_data),
-    .in_first (steer_first), .in_last (steer_last),
-    .indirection, .host_rx_limit,
+    .in_first (steer_first), .in_last (steer_last), .in_stamp (steer_stamp),
+    .indirection, .host_rx_limit, .time_control,
     .frame_valid, .frame_ready, .frame_data, .frame_keep, .frame_sop, .frame_eop
   );
 
@@ -486,6 +543,7 @@ module core_top
     .clk, .rst (rst_arbiter), .flush (flush_arbiter),
     .resp_valid, .resp_ready, .resp_addr, .resp_tag, .resp_data,
     .cpl_valid, .cpl_ready, .cpl,
+    .stamp_valid (stamp_out_valid), .stamp_ready (stamp_out_ready), .stamp (stamp_out),
     .frame_valid, .frame_ready, .frame_data, .frame_keep, .frame_sop, .frame_eop,
     .txp_valid, .txp_ready, .txp_data, .txp_keep, .txp_sop, .txp_eop,
     .ev_send_completed, .ev_send_completed_queue

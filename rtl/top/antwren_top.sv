@@ -1,5 +1,7 @@
 // Top level: clocks, host link, core and the four Ethernet ports
-module antwren_top #(
+module antwren_top
+  import antwren_pkg::*;
+#(
   parameter bit VARIANT_B = 1'b0
 ) (
   input  logic        clk25,
@@ -88,16 +90,24 @@ module antwren_top #(
   logic [3:0]       fifo_wr_valid, fifo_wr_ready, fifo_commit, fifo_discard;
   logic [3:0][63:0] fifo_wr_data;
   logic [3:0][10:0] fifo_commit_len;
+  stamp_request_t [3:0] fifo_commit_request;
+  logic [3:0]       stamp_valid, stamp_ready;
+  tx_stamp_t [3:0]  stamp;
   logic [3:0]       ev_tx_frame;
   logic [3:0][10:0] ev_tx_bytes;
   logic [3:0]       rx_accept, rx_rd_valid, rx_rd_ready, rx_rd_last;
   logic [3:0][63:0] rx_rd_data;
+  logic [3:0][15:0] rx_rd_stamp;
   logic [3:0]       rx_ev_valid, rx_ev_ipv4_bad, rx_ev_l4_bad;
   logic [3:0][3:0]  rx_ev_code;
   logic [3:0][10:0] rx_ev_bytes;
   logic [3:0][4:0]  rx_status;
   logic [3:0]       rx_held_down;
   logic             mdio_out, mdio_oe;
+  logic             clock_command_valid, clock_command_ready, clock_answer_valid;
+  logic [2:0]       clock_command_kind;
+  logic [77:0]      clock_command_value;
+  logic [109:0]     clock_answer_time;
 
   core_top #(.VARIANT_B(VARIANT_B)) core (
     .clk             (core_clk),
@@ -127,13 +137,18 @@ module antwren_top #(
     .fifo_wr_data    (fifo_wr_data),
     .fifo_commit     (fifo_commit),
     .fifo_commit_len (fifo_commit_len),
+    .fifo_commit_request (fifo_commit_request),
     .fifo_discard    (fifo_discard),
+    .stamp_valid     (stamp_valid),
+    .stamp_ready     (stamp_ready),
+    .stamp           (stamp),
     .ev_tx_frame     (ev_tx_frame),
     .ev_tx_bytes     (ev_tx_bytes),
     .rx_accept       (rx_accept),
     .rx_rd_valid     (rx_rd_valid),
     .rx_rd_ready     (rx_rd_ready),
     .rx_rd_data      (rx_rd_data),
+    .rx_rd_stamp     (rx_rd_stamp),
     .rx_rd_last      (rx_rd_last),
     .rx_ev_valid     (rx_ev_valid),
     .rx_ev_code      (rx_ev_code),
@@ -145,8 +160,52 @@ module antwren_top #(
     .mdc             (mdc),
     .mdio_out        (mdio_out),
     .mdio_oe         (mdio_oe),
-    .mdio_in         (mdio)
+    .mdio_in         (mdio),
+    .clock_command_valid (clock_command_valid),
+    .clock_command_ready (clock_command_ready),
+    .clock_command_kind  (clock_command_kind),
+    .clock_command_value (clock_command_value),
+    .clock_answer_valid  (clock_answer_valid),
+    .clock_answer_time   (clock_answer_time)
   );
+
+  // hardware clock
+  clock_time_t      clock_time;
+  logic [3:0][15:0] rx_latency, tx_latency;
+
+  hardware_clock clock (
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .command_valid (clock_command_valid),
+    .command_ready (clock_command_ready),
+    .command_kind  (clock_command_kind),
+    .command_value (clock_command_value),
+    .answer_valid  (clock_answer_valid),
+    .answer_time   (clock_answer_time),
+    .eth_tx_clk    (eth_tx_clk),
+    .eth_tx_rst    (eth_tx_rst),
+    .time_now      (clock_time),
+    .rx_latency    (rx_latency),
+    .tx_latency    (tx_latency)
+  );
+
+  // time at each port
+  // Each port takes its own registered copy, so the 78-bit time does not
+  // run from the clock to all four ports in one cycle. The copies are kept
+  // apart so that they are placed with their ports.
+  (* keep *) clock_time_t [3:0] port_time;
+  (* keep *) logic [3:0][15:0]  port_rx_latency, port_tx_latency;
+
+  always_ff @(posedge eth_tx_clk)
+    for (int p = 0; p < 4; p++) begin
+      port_time[p]       <= clock_time;
+      port_rx_latency[p] <= rx_latency[p];
+      port_tx_latency[p] <= tx_latency[p];
+    end
+
+  // for the transmit stamps
+  logic unused_stamp_inputs;
+  assign unused_stamp_inputs = &{1'b0, port_tx_latency};
 
   // Ethernet ports
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -158,12 +217,18 @@ module antwren_top #(
       .wr_data      (fifo_wr_data[p]),
       .commit       (fifo_commit[p]),
       .commit_len   (fifo_commit_len[p]),
+      .commit_request (fifo_commit_request[p]),
       .discard      (fifo_discard[p]),
       .ev_tx_frame  (ev_tx_frame[p]),
       .ev_tx_bytes  (ev_tx_bytes[p]),
+      .stamp_valid  (stamp_valid[p]),
+      .stamp_ready  (stamp_ready[p]),
+      .stamp        (stamp[p]),
       .eth_tx_clk   (eth_tx_clk),
       .eth_tx_rst   (eth_tx_rst),
       .eth_txc_clk  (eth_txc_clk),
+      .port_time    (port_time[p]),
+      .tx_latency   (port_tx_latency[p]),
       .rgmii_txc    (rgmii_txc[p]),
       .rgmii_txd    (rgmii_txd[4 * p +: 4]),
       .rgmii_tx_ctl (rgmii_tx_ctl[p])
@@ -179,6 +244,7 @@ module antwren_top #(
       .rd_valid     (rx_rd_valid[p]),
       .rd_ready     (rx_rd_ready[p]),
       .rd_data      (rx_rd_data[p]),
+      .rd_stamp     (rx_rd_stamp[p]),
       .rd_last      (rx_rd_last[p]),
       .ev_valid     (rx_ev_valid[p]),
       .ev_code      (rx_ev_code[p]),
@@ -186,7 +252,10 @@ module antwren_top #(
       .ev_ipv4_bad  (rx_ev_ipv4_bad[p]),
       .ev_l4_bad    (rx_ev_l4_bad[p]),
       .status       (rx_status[p]),
-      .held_down    (rx_held_down[p])
+      .held_down    (rx_held_down[p]),
+      .eth_tx_clk   (eth_tx_clk),
+      .port_time    (port_time[p]),
+      .rx_latency   (port_rx_latency[p])
     );
   end
 

@@ -46,6 +46,12 @@ MUTANTS = [
     ("UDP bit lost on its way to the send record",
      "s2_send.udp             <= udp;",
      "s2_send.udp             <= 1'b0;"),
+    ("plain frame of exactly 1,518 bytes refused",
+     "&& 18'(w1_tlen) + 18'(w0_len) <= 18'(FRAME_MAX);",
+     "&& 18'(w1_tlen) + 18'(w0_len) < 18'(FRAME_MAX);"),
+    ("stamp kept for an invalid or disabled send",
+     "s2_send.stamp           <= stamp && descriptor_valid && d_enable;",
+     "s2_send.stamp           <= stamp;"),
 ]
 
 
