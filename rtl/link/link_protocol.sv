@@ -257,6 +257,7 @@ module link_protocol #(
   );
 
   logic limits_changed;
+  logic limits_load;
   logic limits_new;
   logic limits_compared;
   logic [4:0] limits_differ;
@@ -271,6 +272,7 @@ module link_protocol #(
       reg_limit_tx   <= '0;
       cell_limit_tx  <= '0;
       limits_changed <= 1'b0;
+      limits_load     <= 1'b0;
       limits_new      <= 1'b0;
       limits_compared <= 1'b0;
       limits_differ   <= '0;
@@ -278,11 +280,15 @@ module link_protocol #(
     end else begin
       if (ack_valid)
         {wanted_tx, request_tx, expected_tx} <= ack_data;
-      // A change of the limits is found two cycles after they arrive, by
-      // parts.
-      limits_new  <= limits_valid_tx;
+      // A change of the limits is found two cycles after they are loaded,
+      // by parts. They are loaded a cycle after the crossing shows them, so
+      // the crossing's reset logic does not reach the 80 enables. Its data
+      // register holds for several cycles, until the next request has gone
+      // round.
+      limits_load <= limits_valid_tx;
+      limits_new  <= limits_load;
       limits_last <= {reg_limit_tx, cell_limit_tx};
-      if (limits_valid_tx)
+      if (limits_load)
         {reg_limit_tx, cell_limit_tx} <= limits_data_tx;
       limits_differ <= {limits_last[79:64] != reg_limit_tx,
                         limits_last[63:48] != cell_limit_tx[3], limits_last[47:32] != cell_limit_tx[2],
@@ -295,6 +301,7 @@ module link_protocol #(
     end
 
   // transmitter
+  logic        link_up_next;
   logic        idle_due, idle_sent;
   logic        data_ready, data_take;
   logic [10:0] data_address;
@@ -323,6 +330,7 @@ module link_protocol #(
     .rx_recovering     (recovering_tx),
     .trained           (trained),
     .link_up           (link_up),
+    .link_up_next      (link_up_next),
     .ack_expected      (expected_tx),
     .ack_request       (request_tx),
     .reg_limit         (reg_limit_tx),
@@ -393,6 +401,7 @@ module link_protocol #(
     .clk          (tx_clk),
     .rst          (tx_rst),
     .link_up      (link_up),
+    .link_up_next (link_up_next),
     .fifo_valid   (fifo_valid),
     .fifo_ready   (fifo_ready),
     .fifo_data    (fifo_data),

@@ -15,6 +15,7 @@ module link_replay #(
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    link_up,
+  input  logic                    link_up_next,
 
   // packets from the core
   input  logic                    fifo_valid,
@@ -61,6 +62,7 @@ module link_replay #(
   logic [15:0] frames_used;
   logic [15:0] frames_limit;
   logic        replaying;
+  logic        at_next;
   logic        control_pending;
   logic        evaluated;
   logic        apply;
@@ -115,6 +117,7 @@ module link_replay #(
   entry_t     candidate_entry;
   logic [7:0] outstanding;
   logic [15:0] frame_credit;
+  logic        credit_less_top;
   logic       credit_ok;
 
   assign candidate = resend;
@@ -142,30 +145,39 @@ module link_replay #(
 
   assign outstanding  = next - acked;
 
-  // registered for the window check, which waits a cycle after a take
+  // registered for the window check, which waits a cycle after a take, and
+  // for the offer
   logic [7:0] outstanding_q;
 
   always_ff @(posedge clk)
     outstanding_q <= outstanding;
-  assign frame_credit = frames_limit - frames_used;
 
   // The credit test is registered. It lags a take or a new limit by a
   // cycle, and the offer below is withheld for two cycles after either.
+  // A credit of 1 to 0x7FFF is one whose top bit is clear both as it is
+  // and less one, so the test is two carry chains side by side and not a
+  // chain followed by a 16-bit reduction.
   logic frame_credit_ok;
 
+  assign frame_credit    = frames_limit - frames_used;
+  assign credit_less_top = 1'((frames_limit + ~frames_used) >> 15);
+
   always_ff @(posedge clk)
-    frame_credit_ok <= frame_credit != '0 && !frame_credit[15];
+    frame_credit_ok <= !frame_credit[15] && !credit_less_top;
 
   assign credit_ok = !candidate_entry.frame || frame_credit_ok;
 
   // The offer is registered. It is withheld in the cycle after anything
   // that moves the pointers, the credit or the replay state, and while a
   // control packet is being applied, so it is never stale when taken.
+  // The same rule lets it read at_next and outstanding_q, a cycle old, in
+  // place of an 8-bit compare and a subtraction: whenever ready_now is not
+  // masked, nothing moved resend, next or acked in the cycle before.
   logic ready_now;
 
   assign ready_now = candidate_valid && candidate_read == candidate && candidate != tail &&
                      !idle_due && !control_pending &&
-                     (resend != next || (outstanding < 8'd128 && credit_ok));
+                     (!at_next || (!outstanding_q[7] && credit_ok));
 
   logic event_last;
 
@@ -190,8 +202,9 @@ module link_replay #(
   address_t   acked_start;
   logic [7:0] acked_read;
   logic       acked_valid;
-  address_t   used;
-  logic       room;
+  address_t   gap;
+  address_t   free;
+  logic       room_open;
   logic [1:0] commit_last;
 
   logic [7:0] acked_first;
@@ -229,12 +242,18 @@ module link_replay #(
   // Room is worked out over two registered steps. It is two cycles behind
   // the tail, so no header is taken in the cycle of a commit or the two
   // after it. An acknowledgement only adds room, so its lag is safe.
+  // Adding SIZE to the gap only flips its top bit, so the free count is one
+  // subtraction and the room test one compare.
+  // room_open is the take decision's test of room or no link, set a cycle
+  // ahead from the next link_up.
   logic       count_room;
 
+  assign gap = acked_address - tail_address;
+
   always_ff @(posedge clk) begin
-    used        <= tail_address - acked_address;
+    free        <= {~gap[ADDRESS_BITS], gap[ADDRESS_BITS-1:0]};
     count_room  <= 8'(tail - acked) < 8'd128;
-    room        <= !rst && address_t'(SIZE) - used >= address_t'(MAX_WORDS) && count_room;
+    room_open   <= !link_up_next || (!rst && free >= address_t'(MAX_WORDS) && count_room);
     commit_last <= rst ? 2'b00 : {commit_last[0], commit};
   end
 
@@ -257,6 +276,7 @@ module link_replay #(
   logic       header_good, header_take;
   logic       last_word;
   logic       quiet, commit_next;
+  logic       final_word;
 
   // keep[0] is set on every beat, so only keep[1] is looked at. The top two
   // bits are the header type check and the same check with the start of
@@ -271,31 +291,31 @@ module link_replay #(
   always_ff @(posedge clk)
     quiet <= rst || (!commit_next && !commit && !commit_last[0]);
 
+  // take decision
+  // It loads the skid buffer's 140 registers, so it reads as few registers
+  // as it can: the state, quiet, room_open and two bits of the beat.
+  always_comb
+    case (store)
+      WAIT_HEADER: fifo_ready = fifo_valid && quiet && (room_open || !header_take);
+      PAYLOAD:     fifo_ready = fifo_valid && last_word;
+      default:     fifo_ready = fifo_valid;
+    endcase
+
   always_comb begin
-    fifo_ready    = 1'b0;
     write         = 1'b0;
     write_address = tail_address[ADDRESS_BITS-1:0];
     write_data    = beat_data[31:0];
     case (store)
-      WAIT_HEADER:
-        if (fifo_valid && quiet) begin
-          if (!link_up || !header_take)
-            fifo_ready = 1'b1;
-          else if (room) begin
-            fifo_ready = 1'b1;
-            write      = 1'b1;
-            write_data = {beat_data[31:28], tail, beat_data[19:0]};
-          end
-        end
-      PAYLOAD:
-        if (fifo_valid) begin
-          fifo_ready    = last_word;
-          write         = written != 7'd72;
-          write_address = tail_address[ADDRESS_BITS-1:0] + ADDRESS_BITS'(written) + 1'b1;
-          write_data    = high_half ? beat_data[63:32] : beat_data[31:0];
-        end
-      default:
-        fifo_ready = fifo_valid;
+      WAIT_HEADER: begin
+        write      = fifo_valid && quiet && link_up && header_take && room_open;
+        write_data = {beat_data[31:28], tail, beat_data[19:0]};
+      end
+      PAYLOAD: begin
+        write         = fifo_valid && written != 7'd72;
+        write_address = tail_address[ADDRESS_BITS-1:0] + ADDRESS_BITS'(written) + 1'b1;
+        write_data    = high_half ? beat_data[63:32] : beat_data[31:0];
+      end
+      default: ;
     endcase
   end
 
@@ -307,8 +327,7 @@ module link_replay #(
         commit_next = fifo_valid && fifo_ready && link_up && header_take && beat_eop &&
                       beat_data[19:13] == '0;
       PAYLOAD:
-        commit_next = fifo_valid && last_word && beat_eop &&
-                      written + 1'b1 == expected_words && written != 7'd72;
+        commit_next = fifo_valid && last_word && beat_eop && final_word;
       default:
         commit_next = 1'b0;
     endcase
@@ -352,6 +371,18 @@ module link_replay #(
             store <= WAIT_HEADER;
       endcase
     end
+
+  // last payload word
+  // final_word stands for written + 1 == expected_words with written short
+  // of 72, and is set a cycle ahead. The compare through an adder took five
+  // logic levels into the commit and quiet.
+  always_ff @(posedge clk)
+    if (rst)
+      final_word <= 1'b0;
+    else if (store == WAIT_HEADER)
+      final_word <= beat_data[19:13] == 7'd1;
+    else if (store == PAYLOAD && fifo_valid)
+      final_word <= written != 7'd71 && written != 7'd72 && written + 7'd2 == expected_words;
 
   // The committed length is the header's, which the check above has matched
   // against the words that came.
@@ -465,6 +496,13 @@ module link_replay #(
   assign start_by_timer = timer_expired && !control_pending && !idle_due && !replay_event;
   assign state_event    = data_take || apply || start_by_timer || peer_control;
 
+  // A take finds resend and next as they were a cycle before, because the
+  // offer is withheld for two cycles after either moves, so whether the
+  // packet is new is read from a register and not an 8-bit compare in front
+  // of the 16-bit frame count's enable.
+  always_ff @(posedge clk)
+    at_next <= resend == next;
+
   // sequence updates
   always_ff @(posedge clk)
     if (rst) begin
@@ -488,7 +526,7 @@ module link_replay #(
 
       if (data_take) begin
         resend <= resend + 1'b1;
-        if (resend == next) begin
+        if (at_next) begin
           next <= next + 1'b1;
           if (candidate_entry.frame)
             frames_used <= frames_used + 1'b1;
@@ -528,17 +566,45 @@ module link_replay #(
     end
 
 `ifndef SYNTHESIS
-  // quiet stands for three registers of the take decision, so every cycle
-  // checks that it equals them.
+  // quiet, room_open, final_word, at_next and the two credit tests each
+  // stand for a test made late, which is rebuilt here and compared in every
+  // cycle that reads them. room, used and data_ready_late are the tests as
+  // they were made before.
   /* verilator lint_off PROCASSINIT */
   bit reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic     room;
+  address_t used;
+  logic     data_ready_late;
+
+  always_ff @(posedge clk)
+    data_ready_late <= !rst && !state_event && !event_last &&
+                       candidate_valid && candidate_read == candidate && candidate != tail &&
+                       !idle_due && !control_pending &&
+                       (resend != next || (outstanding < 8'd128 && credit_ok));
+
+  always_ff @(posedge clk) begin
+    used <= tail_address - acked_address;
+    room <= !rst && address_t'(SIZE) - used >= address_t'(MAX_WORDS) && count_room;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
       reset_seen <= 1'b1;
-    else if (reset_seen && quiet != (!commit && commit_last == '0))
-      $error("link_replay: quiet %0b with commit %0b and commit_last %b", quiet, commit, commit_last);
+    else if (reset_seen) begin
+      if (quiet != (!commit && commit_last == '0))
+        $error("link_replay: quiet %0b with commit %0b and commit_last %b", quiet, commit, commit_last);
+      if (room_open != (!link_up || room))
+        $error("link_replay: room_open %0b with link_up %0b and room %0b", room_open, link_up, room);
+      if (store == PAYLOAD && final_word != (written + 1'b1 == expected_words && written != 7'd72))
+        $error("link_replay: final_word %0b with written %0d of %0d", final_word, written, expected_words);
+      if (frame_credit_ok != $past(frame_credit != '0 && !frame_credit[15]))
+        $error("link_replay: frame_credit_ok %0b with credit %0d a cycle before", frame_credit_ok, $past(frame_credit));
+      if (data_ready != data_ready_late)
+        $error("link_replay: data_ready %0b against %0b", data_ready, data_ready_late);
+      if (data_take && at_next != (resend == next))
+        $error("link_replay: take with at_next %0b, resend %0d and next %0d", at_next, resend, next);
+    end
   end
 `endif
 

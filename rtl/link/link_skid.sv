@@ -71,13 +71,28 @@ module link_skid #(
         in_ready <= !(spare_valid || (out_valid && !out_ready && push));
       end
 
+    // The spare entry loads whenever it is empty, so its enable is a
+    // register and not the push and out_ready. A full spare never meets a
+    // push, because in_ready is low while it holds a beat.
     always_ff @(posedge clk)
-      if (!out_valid || out_ready) begin
+      if (!out_valid || out_ready)
         out_data <= spare_valid ? spare_data : in_data;
-        if (spare_valid)
-          spare_data <= in_data;
-      end else if (push)
+
+    always_ff @(posedge clk)
+      if (!spare_valid)
         spare_data <= in_data;
+
+`ifndef SYNTHESIS
+    /* verilator lint_off PROCASSINIT */
+    bit reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk)
+      if (rst)
+        reset_seen <= 1'b1;
+      else if (reset_seen && spare_valid && in_ready)
+        $error("link_skid: in_ready with the spare entry full");
+`endif
   end
 
 endmodule

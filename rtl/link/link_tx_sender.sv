@@ -24,6 +24,7 @@ module link_tx_sender #(
   input  logic                    rx_recovering,
   output logic                    trained,
   output logic                    link_up,
+  output logic                    link_up_next,
 
   // control packet contents
   input  logic [7:0]              ack_expected,
@@ -55,11 +56,13 @@ module link_tx_sender #(
   state_t                  after_run;
   logic                    replay_run;
   logic [6:0]              count;
+  logic                    count_end;
+  logic                    crc_slot;
   logic [3:0]              position;
   logic                    flags_sent;
   logic [2:0]              flags;
   logic [ADDRESS_BITS-1:0] address;
-  logic [6:0]              last_count;
+  logic [6:0]              final_count;
   logic [10:0]             since_control;
   logic                    data_since_control;
   logic [3:0][31:0]        control_payload;
@@ -78,11 +81,10 @@ module link_tx_sender #(
   assign flags = {core_ready, rx_aligned, state_reset};
 
   // registered, because it crosses to the other domains
+  assign link_up_next = !rst && trained && peer_control_seen;
+
   always_ff @(posedge clk)
-    if (rst)
-      link_up <= 1'b0;
-    else
-      link_up <= trained && peer_control_seen;
+    link_up <= link_up_next;
 
   // control timing
   // A control packet is due when the period has run out or when the
@@ -135,9 +137,9 @@ module link_tx_sender #(
           default: a_literal = LIT_PAYLOAD;
         endcase
       DATA: begin
-        a_buffer = count != '0;
+        a_buffer = !crc_slot;
         a_first  = count == 7'd1;
-        a_crc    = count == '0;
+        a_crc    = crc_slot;
       end
       default: ;
     endcase
@@ -149,7 +151,30 @@ module link_tx_sender #(
   // The replay logic moves its pointers in the same cycle as these, so it
   // never offers a packet or an idle run twice.
   assign data_take = state == BETWEEN && !idle_due && !control_due && data_ready && link_up;
-  assign idle_sent = state == RUN && replay_run && count == 7'(RUN_LENGTH - 1);
+  assign idle_sent = state == RUN && replay_run && count_end;
+
+  // end of a run, control packet or data packet
+  // count_end is set a cycle ahead of the count it stands for (the run's
+  // last word, control count 5, or a packet's last payload word), so the
+  // count and the state read one register in place of three compares. On
+  // the full device the compare with the packet's length took eight logic
+  // levels into the count.
+  always_ff @(posedge clk)
+    if (rst)
+      count_end <= 1'b0;
+    else
+      case (state)
+        RUN:     count_end <= !count_end && count == 7'(RUN_LENGTH - 2);
+        CONTROL: count_end <= !count_end && count == 7'd4;
+        DATA:    count_end <= !count_end && count != '0 && count == final_count;
+        BETWEEN: count_end <= data_take && data_words == '0;
+        default: count_end <= 1'b0;
+      endcase
+
+  // A data packet's count is 0 only in its CRC slot, the cycle after its
+  // count_end.
+  always_ff @(posedge clk)
+    crc_slot <= !rst && state == DATA && count_end;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -161,7 +186,7 @@ module link_tx_sender #(
       flags_sent         <= 1'b0;
       trained            <= 1'b0;
       address            <= '0;
-      last_count         <= 7'd1;
+      final_count        <= '0;
       since_control      <= '0;
       data_since_control <= 1'b0;
       control_start      <= 1'b0;
@@ -184,7 +209,7 @@ module link_tx_sender #(
 
         RUN: begin
           count <= count + 1'b1;
-          if (count == 7'(RUN_LENGTH - 1)) begin
+          if (count_end) begin
             count      <= '0;
             state      <= after_run;
             replay_run <= 1'b0;
@@ -193,7 +218,7 @@ module link_tx_sender #(
 
         CONTROL: begin
           count <= count + 1'b1;
-          if (count == 7'd5) begin
+          if (count_end) begin
             count   <= '0;
             state   <= BETWEEN;
             trained <= 1'b1;
@@ -204,8 +229,8 @@ module link_tx_sender #(
           // count 1 is the header, then the payload; count wraps to 0 for
           // the CRC slot
           address <= address + 1'b1;
-          count   <= count == last_count ? '0 : count + 1'b1;
-          if (count == '0)
+          count   <= count_end ? '0 : count + 1'b1;
+          if (crc_slot)
             state <= BETWEEN;
         end
 
@@ -225,7 +250,7 @@ module link_tx_sender #(
           end else if (data_take) begin
             state              <= DATA;
             address            <= data_address;
-            last_count         <= data_words + 7'd1;
+            final_count        <= data_words;
             count              <= 7'd1;
             data_since_control <= 1'b1;
           end
@@ -332,5 +357,33 @@ module link_tx_sender #(
         crc <= crc_term ^ t_low ^ t_high;
       tx_word <= t_crc ? ~crc : t_word;
     end
+
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the registers hold no
+  // meaning before it.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  // count_end against the compares it replaces
+  always_ff @(posedge clk)
+    if (!rst && reset_seen && count_end != ((state == RUN && count == 7'(RUN_LENGTH - 1)) ||
+                              (state == CONTROL && count == 7'd5) ||
+                              (state == DATA && count == final_count + 7'd1)))
+      $error("link_tx_sender: count_end %0b in state %s at count %0d, final count %0d",
+             count_end, state.name(), count, final_count);
+
+  always_ff @(posedge clk)
+    if (!rst && reset_seen && crc_slot != (state == DATA && count == '0))
+      $error("link_tx_sender: crc_slot %0b in state %s at count %0d", crc_slot, state.name(), count);
+
+  initial
+    if (RUN_LENGTH < 2)
+      $error("link_tx_sender: RUN_LENGTH %0d is below 2, which count_end does not cover", RUN_LENGTH);
+`endif
 
 endmodule
