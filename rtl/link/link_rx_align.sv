@@ -45,6 +45,10 @@ module link_rx_align #(
   // the phase logic never decodes a counter. A wait asked for in one cycle
   // is loaded in the next, and wait_load masks the old end in that cycle,
   // so the end register does not depend on the phase logic.
+  // Each phase that asks for a wait sets wait_value in every cycle, whether
+  // or not it asks, so the value's enable is a decode of the phase alone.
+  // It is read only under wait_load. With the conditions in its enable it
+  // was the worst receive path out of context, five logic levels.
   logic [10:0] wait_count;
   logic [10:0] wait_value;
   logic        wait_load;
@@ -61,8 +65,12 @@ module link_rx_align #(
 
   // per-lane state
   logic [7:0]      error;
+  logic            error_seen;
   logic [7:0]      first_error;
   logic [7:0][6:0] centre;
+  logic [7:0]      down_move;
+  logic [7:0]      centre_move;
+  logic            centre_stale;
   logic [7:0]      found;
   logic [7:0]      slip;
   logic [7:0][1:0] arrival;
@@ -170,7 +178,7 @@ module link_rx_align #(
       lane_bad[lane] = remeasure ? (first_error[lane] && error[lane]) : error[lane];
 
   always_ff @(posedge clk)
-    if (phase == JUDGE && !(!remeasure && error != '0))
+    if (phase == JUDGE && !(!remeasure && error_seen))
       good_map[tap] <= ~lane_bad;
 
   assign good_row = good_map[tap];
@@ -225,6 +233,18 @@ module link_rx_align #(
       end
     end
 
+  // lane tests against the tap
+  // They are registered, so a step reads a register and not a carry chain.
+  // The tap moves only at a step, four cycles apart, so a test is fresh at
+  // every step of DOWN, where the tap has been 127 since LOAD. CENTER starts
+  // with a new tap and centre, so it lets its first cycle pass without a
+  // step, at a cost of at most four cycles.
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 8; lane++) begin
+      down_move[lane]   <= RX_DELAY[lane] >= tap;
+      centre_move[lane] <= tap > centre[lane];
+    end
+
   // move strobe
   // DELAYF steps on the falling edge of MOVE, so each step is a two-cycle
   // pulse followed by two quiet cycles.
@@ -275,8 +295,10 @@ module link_rx_align #(
       scan_lane       <= '0;
       attempts        <= '0;
       error           <= '0;
+      error_seen      <= 1'b0;
       first_error     <= '0;
       centre          <= '0;
+      centre_stale    <= 1'b0;
       found           <= '0;
       slip            <= '0;
       arrival         <= '0;
@@ -309,30 +331,33 @@ module link_rx_align #(
           end
         end
 
-        DOWN:
+        DOWN: begin
+          wait_value <= 11'(SETTLE);
           if (move_strobe) begin
-            for (int lane = 0; lane < 8; lane++)
-              delay_move[lane] <= RX_DELAY[lane] >= tap;
+            delay_move <= down_move;
             tap <= tap - 1'b1;
             if (tap == 7'd1) begin
-              phase      <= SETTLING;
-              wait_value <= 11'(SETTLE);
-              wait_load  <= 1'b1;
+              phase     <= SETTLING;
+              wait_load <= 1'b1;
             end
           end
+        end
 
-        SETTLING:
+        SETTLING: begin
+          wait_value <= 11'(MEASURE);
           if (wait_done) begin
             phase      <= MEASURING;
-            wait_value <= 11'(MEASURE);
             wait_load  <= 1'b1;
             error      <= '0;
+            error_seen <= 1'b0;
           end
+        end
 
         MEASURING: begin
           for (int lane = 0; lane < 8; lane++)
             if (mismatch[lane])
               error[lane] <= 1'b1;
+          error_seen <= error_seen || mismatch != '0;
           if (wait_done)
             phase <= JUDGE;
         end
@@ -340,14 +365,15 @@ module link_rx_align #(
         // A flag change in the peer's training shows as one mismatch, so a
         // lane with errors is measured a second time and is bad only if
         // both measurements fail.
-        JUDGE:
-          if (!remeasure && error != '0) begin
+        JUDGE: begin
+          wait_value <= 11'(MEASURE);
+          if (!remeasure && error_seen) begin
             remeasure   <= 1'b1;
             first_error <= error;
             error       <= '0;
+            error_seen  <= 1'b0;
             phase       <= MEASURING;
-            wait_value <= 11'(MEASURE);
-            wait_load  <= 1'b1;
+            wait_load   <= 1'b1;
           end else begin
             remeasure <= 1'b0;
             if (tap == 7'd127) begin
@@ -357,16 +383,17 @@ module link_rx_align #(
             end else
               phase <= STEP_UP;
           end
+        end
 
         // DELAYF takes DIRECTION at the falling edge of MOVE, so the
         // direction is set a cycle or more before the step.
         STEP_UP: begin
           delay_direction <= 1'b0;
+          wait_value      <= 11'(SETTLE);
           if (move_strobe && !delay_direction) begin
             delay_move <= '1;
             tap        <= tap + 1'b1;
             phase      <= SETTLING;
-            wait_value <= 11'(SETTLE);
             wait_load  <= 1'b1;
           end
         end
@@ -387,6 +414,7 @@ module link_rx_align #(
               phase           <= CENTER;
               tap             <= 7'd127;
               delay_direction <= 1'b1;
+              centre_stale    <= 1'b1;
             end else begin
               phase     <= SCAN;
               scan_lane <= scan_lane + 1'b1;
@@ -395,43 +423,47 @@ module link_rx_align #(
 
         // From tap 127, a lane steps down while the step count is above its
         // eye centre.
-        CENTER:
-          if (move_strobe) begin
-            for (int lane = 0; lane < 8; lane++)
-              delay_move[lane] <= tap > centre[lane];
+        CENTER: begin
+          wait_value   <= 11'd16;
+          centre_stale <= 1'b0;
+          if (move_strobe && !centre_stale) begin
+            delay_move <= centre_move;
             tap <= tap - 1'b1;
             if (tap == 7'd1) begin
-              phase      <= WORD_SETTLE;
-              wait_value <= 11'd16;
-              wait_load  <= 1'b1;
+              phase     <= WORD_SETTLE;
+              wait_load <= 1'b1;
             end
           end
+        end
 
         // Each try gives ALIGNWD 16 words to act and then looks for the
         // marker over 48 words, three blocks. A lane that misses it slips one
         // bit with ALIGNWD. After four tries it also takes the fabric's
         // one-bit slip, in case ALIGNWD moves by two bits.
-        WORD_SETTLE:
+        WORD_SETTLE: begin
+          wait_value <= 11'd48;
           if (wait_done) begin
-            phase      <= WORD_LOOK;
-            wait_value <= 11'd48;
-            wait_load  <= 1'b1;
+            phase     <= WORD_LOOK;
+            wait_load <= 1'b1;
           end
+        end
 
         // The test of all lanes is made on the registered found, a word
         // after the marker, so a marker in the last word of a look is
         // caught in WORD_RETRY.
         WORD_LOOK: begin
-          found <= found | marker;
+          found      <= found | marker;
+          wait_value <= 11'd4;
           if (found == '1) begin
-            phase      <= QUIET;
-            wait_value <= 11'd4;
-            wait_load  <= 1'b1;
+            phase     <= QUIET;
+            wait_load <= 1'b1;
           end else if (wait_done)
             phase <= WORD_RETRY;
         end
 
-        WORD_RETRY:
+        // A lane without its marker means that not all lanes have it, so
+        // the lanes' slips are not gated by the test of all lanes.
+        WORD_RETRY: begin
           if (found == '1) begin
             phase      <= QUIET;
             wait_value <= 11'd4;
@@ -441,13 +473,14 @@ module link_rx_align #(
             wait_value <= 11'd16;
             wait_load  <= 1'b1;
             attempts   <= attempts + 1'b1;
-            for (int lane = 0; lane < 8; lane++)
-              if (!found[lane]) begin
-                align_word[lane] <= 1'b1;
-                if (attempts == 3'd3)
-                  slip[lane] <= 1'b1;
-              end
           end
+          for (int lane = 0; lane < 8; lane++)
+            if (!found[lane]) begin
+              align_word[lane] <= 1'b1;
+              if (attempts == 3'd3)
+                slip[lane] <= 1'b1;
+            end
+        end
 
         // Wait for four words without any marker, then time the markers of
         // one block against the first lane to show its marker.
@@ -455,16 +488,17 @@ module link_rx_align #(
           arrived       <= '0;
           counting      <= 1'b0;
           arrival_count <= '0;
-          if (marker_any) begin
-            wait_value <= 11'd4;
-            wait_load  <= 1'b1;
-          end else if (wait_done)
+          wait_value    <= 11'd4;
+          if (marker_any)
+            wait_load <= 1'b1;
+          else if (wait_done)
             phase <= ARRIVAL;
         end
 
         // counting stands for arrived != '0, which took two LUT levels in
         // front of the wait load
-        ARRIVAL:
+        ARRIVAL: begin
+          wait_value <= 11'd8;
           if (marker_any || counting) begin
             counting      <= 1'b1;
             arrival_count <= arrival_count + 1'b1;
@@ -474,29 +508,29 @@ module link_rx_align #(
                 arrival[lane] <= arrival_count;
               end
             if (arrival_count == 2'd3) begin
-              phase      <= VERIFY_SETTLE;
-              wait_value <= 11'd8;
-              wait_load  <= 1'b1;
+              phase     <= VERIFY_SETTLE;
+              wait_load <= 1'b1;
             end
           end
+        end
 
         // a lane without its marker in the arrival window fails here, on
         // the registered arrivals
         VERIFY_SETTLE: begin
           for (int lane = 0; lane < 8; lane++)
             lane_delay[lane] <= max_arrival - arrival[lane];
+          wait_value <= 11'd48;
           if (arrived != '1)
             phase <= FAIL;
           else if (wait_done) begin
-            phase      <= VERIFY_LOOK;
-            wait_value <= 11'd48;
-            wait_load  <= 1'b1;
+            phase     <= VERIFY_LOOK;
+            wait_load <= 1'b1;
           end
         end
 
-        VERIFY_LOOK:
+        VERIFY_LOOK: begin
+          wait_value <= 11'd48;
           if (block_good) begin
-            wait_value <= 11'd48;
             wait_load  <= 1'b1;
             block_seen <= 1'b1;
             if (block_seen) begin
@@ -505,28 +539,58 @@ module link_rx_align #(
             end
           end else if (wait_done)
             phase <= FAIL;
+        end
 
         DONE: ;
 
         // a pause of 2,047 words before a new try
-        default:
+        // FAIL is named, not left to a default, because a default decodes
+        // as none of the other seventeen phases, three logic levels.
+        FAIL: begin
+          wait_value <= fail_loaded ? 11'd8 : '1;
           if (!fail_loaded) begin
             fail_loaded <= 1'b1;
-            wait_value <= '1;
-            wait_load  <= 1'b1;
+            wait_load   <= 1'b1;
           end else if (wait_done) begin
             fail_loaded <= 1'b0;
-            phase      <= LOAD;
-            wait_value <= 11'd8;
-            wait_load  <= 1'b1;
-            remeasure  <= 1'b0;
-            block_seen <= 1'b0;
-            attempts   <= '0;
-            found      <= '0;
-            slip       <= '0;
-            lane_delay <= '0;
+            phase       <= LOAD;
+            wait_load   <= 1'b1;
+            remeasure   <= 1'b0;
+            block_seen  <= 1'b0;
+            attempts    <= '0;
+            found       <= '0;
+            slip        <= '0;
+            lane_delay  <= '0;
           end
+        end
+
+        default: ;
       endcase
     end
+
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the registers hold no
+  // meaning before it.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!rst && reset_seen) begin
+      if (error_seen != (error != '0))
+        $error("link_rx_align: error_seen %0b with error %b", error_seen, error);
+      for (int lane = 0; lane < 8; lane++) begin
+        if (phase == DOWN && move_strobe && down_move[lane] != (RX_DELAY[lane] >= tap))
+          $error("link_rx_align: lane %0d down_move %0b at tap %0d", lane, down_move[lane], tap);
+        if (phase == CENTER && move_strobe && !centre_stale && centre_move[lane] != (tap > centre[lane]))
+          $error("link_rx_align: lane %0d centre_move %0b at tap %0d, centre %0d",
+                 lane, centre_move[lane], tap, centre[lane]);
+      end
+    end
+`endif
 
 endmodule

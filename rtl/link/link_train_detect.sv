@@ -28,31 +28,35 @@ module link_train_detect (
   logic       whole;
   logic [2:1] flags;
 
-  // Each word is classified a cycle ahead, one bit a class, and want holds
-  // the class that the next word must have, or nothing when out of step.
-  // A word is then checked against the sequence in two LUT levels. The
-  // check through the position counter and a multiplexer took nine levels
-  // into the run count on the full device.
+  // Each word is classified two cycles ahead, one bit a class, and want
+  // holds the class that the next word must have, or nothing when out of
+  // step. The check of a word against want is made a cycle ahead too, from
+  // the next word's classes and the next want, so expected is a register.
+  // The check through the position counter and a multiplexer took nine
+  // levels into the run count on the full device, and the check of want
+  // against the classes five levels into want's reset out of context. The
+  // extra stage delays run_full and peer_ready by a word.
   localparam logic [4:0] IS_EYE      = 5'b00001;
   localparam logic [4:0] IS_MARK     = 5'b00010;
   localparam logic [4:0] IS_MARK_END = 5'b00100;
   localparam logic [4:0] IS_LANES    = 5'b01000;
   localparam logic [4:0] IS_FLAGS    = 5'b10000;
 
-  logic [4:0] classes;
-  logic [4:0] want;
-  logic [2:1] word_flags;
+  logic [4:0] classes, classes_next;
+  logic [4:0] want, want_next;
+  logic [2:1] word_flags, flags_next;
   logic       eye, mark, expected;
 
   always_ff @(posedge clk) begin
-    classes    <= {word == {8{word[3:0]}} && !word[3], word == LANE_WORD, word == MARK_END,
-                   word == MARK, word == EYE};
-    word_flags <= word[2:1];
+    classes_next <= {word == {8{word[3:0]}} && !word[3], word == LANE_WORD, word == MARK_END,
+                     word == MARK, word == EYE};
+    flags_next   <= word[2:1];
+    classes      <= classes_next;
+    word_flags   <= flags_next;
   end
 
-  assign eye      = classes[0];
-  assign mark     = classes[1];
-  assign expected = (want & classes) != '0;
+  assign eye  = classes[0];
+  assign mark = classes[1];
 
   function automatic logic [4:0] class_at(logic [3:0] at);
     case (at)
@@ -68,12 +72,26 @@ module link_train_detect (
 
   assign next_position = position + 1'b1;
 
+  always_comb
+    if (rst)
+      want_next = '0;
+    else if (expected)
+      want_next = class_at(position + 4'd2);
+    else if (mark)
+      want_next = IS_MARK_END;
+    else
+      want_next = '0;
+
+  always_ff @(posedge clk) begin
+    want     <= want_next;
+    expected <= (want_next & classes_next) != '0;
+  end
+
   // The run count stops once it has reached the limit, which run_full shows
   // a cycle later.
   always_ff @(posedge clk)
     if (rst) begin
       synced     <= 1'b0;
-      want       <= '0;
       position   <= '0;
       eyes       <= '0;
       run        <= '0;
@@ -82,7 +100,6 @@ module link_train_detect (
       peer_ready <= 1'b0;
     end else if (expected) begin
       position <= next_position;
-      want     <= class_at(position + 4'd2);
       if (!run_full)
         run <= run + 1'b1;
       if (next_position == 4'd11)
@@ -95,13 +112,11 @@ module link_train_detect (
       // Eight eye words before the marker mean that this block was seen
       // from its first word.
       synced   <= 1'b1;
-      want     <= IS_MARK_END;
       position <= 4'd8;
       whole    <= !synced && eyes >= 4'd8;
       run      <= synced ? 7'd1 : run + 1'b1;
     end else if (eye) begin
       synced <= 1'b0;
-      want   <= '0;
       if (synced || eyes == 4'd12) begin
         // A thirteenth eye word cannot follow the sequence, but the last
         // twelve still can.
@@ -113,12 +128,27 @@ module link_train_detect (
       end
     end else begin
       synced <= 1'b0;
-      want   <= '0;
       eyes   <= '0;
       run    <= '0;
     end
 
   always_ff @(posedge clk)
     run_full <= !rst && run >= 7'(RUN);
+
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the registers hold no
+  // meaning before it.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!rst && reset_seen && expected != ((want & classes) != '0))
+      $error("link_train_detect: expected %0b with want %b and classes %b", expected, want, classes);
+`endif
 
 endmodule
