@@ -1,4 +1,4 @@
-// Two-entry skid buffer with a registered ready on its input side
+// Skid buffer with a registered ready on its input side
 module link_skid #(
   parameter int WIDTH      = 68,
   parameter bit FAST_READY = 1'b0
@@ -22,17 +22,19 @@ module link_skid #(
   assign push = in_valid && in_ready;
 
   if (FAST_READY) begin : g_pointers
-    // The two entries are written in turn and never move, so out_ready only
+    // Three entries are written in turn and never move, so out_ready only
     // steps the read pointer and the count. The output passes a multiplexer.
-    logic [WIDTH-1:0] entry [2];
-    logic [1:0]       count, count_next;
-    logic             head, tail;
+    // in_ready is worked out as if nothing were read, from the count and the
+    // push alone, and the third entry covers the read it does not wait for.
+    // With two entries out_ready reached in_ready, and a crossing's ready
+    // behind it took eight logic levels on the full device.
+    logic [WIDTH-1:0] entry [3];
+    logic [1:0]       count, head, tail;
     logic             pop;
 
-    assign pop        = out_valid && out_ready;
-    assign count_next = count + 2'(push) - 2'(pop);
-    assign out_valid  = count != 2'd0;
-    assign out_data   = entry[head];
+    assign pop       = out_valid && out_ready;
+    assign out_valid = count != 2'd0;
+    assign out_data  = entry[head];
 
     always_ff @(posedge clk)
       if (push)
@@ -41,17 +43,29 @@ module link_skid #(
     always_ff @(posedge clk)
       if (rst) begin
         count    <= '0;
-        head     <= 1'b0;
-        tail     <= 1'b0;
+        head     <= '0;
+        tail     <= '0;
         in_ready <= 1'b0;
       end else begin
-        count    <= count_next;
-        in_ready <= count_next != 2'd2;
+        count    <= count + 2'(push) - 2'(pop);
+        in_ready <= 3'(count) + 3'(push) <= 3'd2;
         if (push)
-          tail <= !tail;
+          tail <= tail == 2'd2 ? 2'd0 : tail + 1'b1;
         if (pop)
-          head <= !head;
+          head <= head == 2'd2 ? 2'd0 : head + 1'b1;
       end
+
+`ifndef SYNTHESIS
+    /* verilator lint_off PROCASSINIT */
+    bit reset_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk)
+      if (rst)
+        reset_seen <= 1'b1;
+      else if (reset_seen && push && count == 2'd3)
+        $error("link_skid: push with all three entries full");
+`endif
   end else begin : g_registered
     // The output is a register of its own, and out_ready loads it.
     logic             spare_valid;
