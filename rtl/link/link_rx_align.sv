@@ -569,6 +569,16 @@ module link_rx_align #(
     end
 
 `ifndef SYNTHESIS
+  phase_t          phase_before;
+  logic [6:0]      tap_before;
+  logic [7:0][6:0] centre_before;
+
+  always_ff @(posedge clk) begin
+    phase_before  <= phase;
+    tap_before    <= tap;
+    centre_before <= centre;
+  end
+
   // Checks start at the first reset, because the registers hold no
   // meaning before it.
   /* verilator lint_off PROCASSINIT */
@@ -583,13 +593,14 @@ module link_rx_align #(
     if (!rst && reset_seen) begin
       if (error_seen != (error != '0))
         $error("link_rx_align: error_seen %0b with error %b", error_seen, error);
-      for (int lane = 0; lane < 8; lane++) begin
-        if (phase == DOWN && move_strobe && down_move[lane] != (RX_DELAY[lane] >= tap))
-          $error("link_rx_align: lane %0d down_move %0b at tap %0d", lane, down_move[lane], tap);
-        if (phase == CENTER && move_strobe && !centre_stale && centre_move[lane] != (tap > centre[lane]))
-          $error("link_rx_align: lane %0d centre_move %0b at tap %0d, centre %0d",
-                 lane, centre_move[lane], tap, centre[lane]);
-      end
+      // A step of DOWN or CENTER is seen by the tap moving down, and the
+      // moves it loaded are checked against the compares they replace.
+      if ((phase_before == DOWN || phase_before == CENTER) && tap == tap_before - 7'd1)
+        for (int lane = 0; lane < 8; lane++)
+          if (delay_move[lane] != (phase_before == DOWN ? RX_DELAY[lane] >= tap_before
+                                                        : tap_before > centre_before[lane]))
+            $error("link_rx_align: lane %0d moved %0b at tap %0d in %s", lane, delay_move[lane],
+                   tap_before, phase_before.name());
     end
 `endif
 

@@ -199,12 +199,12 @@ module link_rx_framer (
         $error("link_rx_framer: idle_full %0b with idle_run %0d", idle_full, idle_run);
       if (state == CHECK && crc_match != (word_q == ~crc))
         $error("link_rx_framer: crc_match %0b with word %h and state %h", crc_match, word_q, crc);
-      if (header_open != (!recovering_now || idle_full))
-        $error("link_rx_framer: header_open %0b with recovering %0b and idle_full %0b",
-               header_open, recovering_now, idle_full);
       if (recovering_now != recovering_late)
         $error("link_rx_framer: recovering %0b and crc_failed %0b against %0b",
                recovering, crc_failed, recovering_late);
+      if (header_open != (!recovering_now || idle_full))
+        $error("link_rx_framer: header_open %0b with recovering %0b and idle_full %0b",
+               header_open, recovering_now, idle_full);
     end
 `endif
 
