@@ -35,7 +35,7 @@ Module                   Clock                   Job
 ``link_tx_sender``       ``link_tx_clk``         training, idle runs, control packets, word pipeline with CRC
 ``link_replay``          ``link_tx_clk``         replay buffer, packet table, rules 8 to 14, frame credit
 ``link_crc32``           none                    one word of CRC-32 as a linear map
-``link_skid``            either link clock       two-entry skid buffer in front of and behind the crossings
+``link_skid``            either link clock       skid buffer in front of and behind the crossings
 ``link_ram``             either link clock       simple dual-port block RAM built from DP16KD with its output register
 =======================  ======================  ===============================================================
 
@@ -116,11 +116,16 @@ measurements fail.
 
 The results go into a map of 128 taps by eight lanes. The map is then
 scanned one lane at a time for the longest run of good taps, and each lane
-walks back from tap 127 to the middle of its run. A lane whose longest run is
-shorter than eight taps (200 ps) fails the search, and alignment starts again
-after a pause of 2,047 words. For example, in the PHY test lane 0 has a skew
-of 300 ps and up to 300 ps of edge jitter. It settled at tap 49, 692 ps from
-the nearest data edge, where half the clean bit time would be 683 ps.
+walks back from tap 127 to the middle of its run. The lanes' tests against
+the tap are registered, so a step reads them a cycle late. That is exact in
+the walk down, where the tap moves only at a step. The walk back lets its
+first cycle pass without a step, because the tap and the last lane's centre
+are set in the cycle before, which delays it by up to four cycles. A lane
+whose longest run is shorter than eight taps (200 ps) fails the search, and
+alignment starts again after a pause of 2,047 words. For example, in the PHY
+test lane 0 has a skew of 300 ps and up to 300 ps of edge jitter. It settled
+at tap 49, 692 ps from the nearest data edge, where half the clean bit time
+would be 683 ps.
 
 Word alignment
 ~~~~~~~~~~~~~~
@@ -179,8 +184,11 @@ Lock is lost on any of these, and then both link domains are reset:
 ``link_train_detect`` follows the sequence word by word. It allows at most
 twelve eye words in a row, so no packet payload can look like a run, and it
 flags a whole block with aligned and ready for the TRAIN state. Each word is
-checked against a one-hot register of the class that the next word must
-have, and the run of 75 is reported a word after its last word.
+classified two cycles ahead and checked against a one-hot register of the
+class that the next word must have. That check is itself made a cycle ahead,
+from the next word's classes and the next class wanted, so the tracker's
+decisions read one register. The run of 75 is reported two words after its
+last word.
 ``ev_lock_loss`` is a one-cycle pulse when ``link_active`` falls.
 
 Packets and framing
@@ -198,10 +206,12 @@ word with its CRC terms, and the output, where the CRC word is filled in. A
 word that is not read from the buffer is only named in the first cycle (a
 training word, the control header, a payload index) and built in the second,
 beside the block RAM read, with the training flags taken in the first, so
-neither step is more than about three LUT levels. The end of a data packet
-is compared with a count worked out when the packet is taken. The CRC state
-is set to all ones in the cycle before a header, which is never inside a
-packet. Packets may go back to back.
+neither step is more than about three LUT levels. The last word of an idle
+run, a control packet or a data packet is flagged a cycle ahead
+(``count_end``), and so is a data packet's CRC slot (``crc_slot``), so the
+word count and the state read registers and not compares with the count. The
+CRC state is set to all ones in the cycle before a header, which is never
+inside a packet. Packets may go back to back.
 
 The framer registers each word with its CRC terms and its tests (idle, a
 possible header) first. A header must have a type from 0x8 to 0xC, at most
@@ -210,6 +220,15 @@ training words are never taken for packets. After a CRC error or a bad
 header in step it discards words until 75 idle words in a row and takes the
 next non-idle word as a header (rule 1). A CRC error or a bad header in step
 pulses ``ev_crc_error``.
+
+Whether a header may be taken, which is not recovering or a full idle run,
+is kept in a register set a cycle ahead (``header_open``), and so is the
+full idle run. The CRC word is tested through a carry chain (it matches when
+it XOR the state is all ones, and only then does adding one carry out of
+bit 31) into ``crc_failed``, which joins ``recovering`` a cycle later. The
+framer reads the two together, so nothing but the ``recovering`` output,
+which crosses to the transmitter as a quasi-static flag, sees the extra
+cycle.
 
 Acknowledgement and replay
 --------------------------
@@ -231,21 +250,23 @@ The packet buffer holds 256 beats of 68 bits (two block RAMs). Each entry is
 an ``rxp`` beat with its flags: a header alone, or two payload words. A read
 lands in the block RAMs' core registers and moves on into their output
 registers, which hold the beat for the skid buffer, so both stages are in
-the block RAMs. The
-write pointer moves only at a commit, and a dropped packet rewinds it, so the
-reader in the same clock domain sees committed packets only. The reader
-copies beats through a two-entry skid buffer into a 16-entry ``async_fifo``
-to ``core_clk``. That FIFO's pointers step by one, so no pointer that jumps at
-a packet end crosses a clock boundary. Whether a committed beat waits to be
-read is a register, worked out for both possible read pointers, so no
-compare sits in front of the block RAM's read enable. It sees a commit one
-cycle late, which delays only the first beat of a packet on its way to the
-core. The flags of a packet's last payload beat come from an index that is
-worked out with the header. The room check keeps a whole largest
-packet (37 beats) in hand, because the registered free count may not yet show
-the packet committed just before the header. The buffer gives its room as
-spare words above that reserve, registered, so the check is a single signed
-compare.
+the block RAMs. The write pointer moves only at a commit, and a dropped
+packet rewinds it, so the reader in the same clock domain sees committed
+packets only. The reader copies beats through a three-entry skid buffer into
+a 16-entry ``async_fifo`` to ``core_clk``. The skid buffer's ready is worked
+out from its count and the push alone, as if nothing were read, and the
+third entry covers the read it does not wait for, so the crossing's ready
+reaches only the buffer's count and read pointer. That FIFO's pointers step
+by one, so no pointer that jumps at a packet end crosses a clock boundary.
+Whether a committed beat waits to be read is a register, worked out for both
+possible read pointers, so no compare sits in front of the block RAM's read
+enable. It sees a commit one cycle late, which delays only the first beat of
+a packet on its way to the core. The flags of a packet's last payload beat
+come from an index that is worked out with the header. The room check keeps
+a whole largest packet (37 beats) in hand, because the registered free count
+may not yet show the packet committed just before the header. The buffer
+gives its room as spare words above that reserve, registered, so the check
+is a single signed compare.
 
 Transmitter
 ~~~~~~~~~~~
@@ -260,8 +281,15 @@ length and kind. A packet is stored only with 73 words of room and fewer than
 header. It reads the core's beats through a skid buffer behind the
 crossing, so the crossing's ready logic does not reach the store's
 decisions, and the header type check is made in front of the skid buffer
-and carried through it as a 69th bit. While the link is down, or in the middle of a packet that began
-before the link came up, the core's beats are read and dropped.
+and carried through it as a 69th bit. While the link is down, or in the
+middle of a packet that began before the link came up, the core's beats are
+read and dropped.
+
+The store's take decision loads the skid buffer's 140 registers, so it reads
+only the store state, ``quiet``, two bits of the beat and ``room_open``,
+which is room or no link and is set a cycle ahead from the sender's next
+``link_up``. A packet's last payload word is flagged a cycle ahead
+(``final_word``), so the commit does not wait on an adder and a compare.
 
 The sequence state follows rules 8 to 14 with ``next`` (next new packet),
 ``acked``, ``resend`` and the replay's freshness.
@@ -272,7 +300,9 @@ The sequence state follows rules 8 to 14 with ``next`` (next new packet),
   host's receive-buffer limit is ahead of the frames sent (rule 8). Frames
   are charged when first sent. The offer is withheld for two cycles after
   anything moves the pointers, the credit or the replay state, and while a
-  control packet is being applied.
+  control packet is being applied. That rule also lets the offer read
+  whether ``resend`` is at ``next`` and the outstanding count from registers
+  a cycle old, and lets a take read the first from the same register.
 * A control packet from the peer is checked over two cycles and applied in
   the third, on its own copy, while no packet is taken. The acknowledgement
   is valid when ``(A - acked) <= (next - acked)`` (rule 9), and an invalid one
@@ -427,6 +457,10 @@ Every path between domains of the link ends on a synchronizer of
      - I/O cells
      - clock-control
      - none, straight from registers
+
+The limits are loaded a cycle after ``limits_to_tx`` shows them, from its
+capture register, which holds until the next request has gone round, so the
+crossing's reset logic does not reach the 80 enables.
 
 The ``ack_to_tx`` crossing samples the receiver's state continuously, and a
 change of its wanted count asks for a control packet however many events it
@@ -618,6 +652,85 @@ pointers on the store's ready (``FAST_READY``) gave 171.3 to 193.4 MHz on
 the same seeds and was not kept. The 200 MHz aim is met on one figure in
 eight.
 
+Decisions a cycle ahead
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At version 1.1, B seed 3 met ``link_tx_clk`` with 3.4% to spare (155.1
+MHz), on the sender's compare of ``count`` with the packet's length into
+``count`` (eight LUT levels, 4.61 ns of routing), and out of context the
+link reached 200 MHz on one figure in eight. Reading nextpnr's worst path
+of each clock, out of context on four seeds and on B seed 3 of the full
+device, gave one family of causes: a decision that compared a counter or
+pointer, or combined several registers, in the same cycle in which it
+loaded a wide enable. Each such test is now a register set a cycle ahead
+from the values that the registers it replaces will take, or, where that is
+not possible, moved out of the loaded path. In the order in which they
+showed up:
+
+* transmit: the sender's ``count_end`` and ``crc_slot``, the store's
+  ``room_open`` and ``final_word``, ``at_next`` and the outstanding count
+  in the offer, the free count as one subtraction, the frame credit test as
+  two carry chains, the core skid buffer's spare entry loaded whenever it is
+  empty, and the limits loaded a cycle after their crossing;
+* receive: the framer's ``idle_full`` and ``header_open``, its CRC word test
+  through a carry chain into ``crc_failed``, the eye search's ``error_seen``,
+  lane tests and ``wait_value`` (set in every cycle of a phase that asks for
+  a wait, so its enable is a phase decode), FAIL named in the phase case,
+  the training tracker's ``expected``, and a third entry in the receive
+  skid buffer, whose ready waited on the crossing's full test (eight LUT
+  levels on B seed 3 of the full device).
+
+Every early register has a simulation check in its module that it equals
+the test it replaces, in every cycle in which it is read, and each check was
+seen to fail on a fault planted by hand in a scratch copy (run record Link
+margin). None of the changes touches the link PHY wrappers or the link
+protocol.
+
+``tb/unit/link/timing.sh`` before (bb7461e, the link of 0d1c1b0) and after
+(954e2c3), figures in MHz:
+
+======  ===========================  ===========================  ============
+Seed    ``link_rx_clk`` before, now  ``link_tx_clk`` before, now  ``core_clk``
+======  ===========================  ===========================  ============
+1       199.1, 201.3                 187.1, 221.6                 216.6
+2       200.6, 202.7                 174.3, 211.0                 238.3
+3       194.9, 211.8                 199.8, 213.9                 244.2
+4       197.8, 202.6                 188.1, 225.6                 247.3
+======  ===========================  ===========================  ============
+
+The 200 MHz aim is now met on all eight figures, by 0.6% on the thinnest
+(``link_rx_clk`` seed 1, the eye search's map read into its row register).
+The worst paths are four to five LUT levels with 3 to 4 ns of routing: the
+map read, the sequence check's ``in_order``, and on the transmit side the
+sender's state enable, the frame count's enable and the crossing's read
+side. Runs of the same netlist differ by up to 15 MHz between seeds, so
+the thinnest figures can fall below 200 MHz again with any change.
+
+On the full device, ``flow/pnr.sh`` on the synthesized netlists of 954e2c3
+(``make pnr-A SEED=1`` and ``make pnr-B SEED=3``, the other six seeds from
+the same two netlists) met every clock on all eight runs, with 11.9% or more
+to spare on every clock (run record Link margin). The link clocks, in MHz,
+against ``make release`` at ccdb502:
+
+=======  ==========================  ==========================
+Run      ``link_rx_clk`` then, now   ``link_tx_clk`` then, now
+=======  ==========================  ==========================
+A, 1     165.2, 181.1                182.4, 198.6
+A, 2     191.5, 169.4                165.4, 194.8
+A, 3     174.8, 187.0                178.9, 189.0
+A, 4     172.4, 175.3                167.5, 192.8
+B, 1     164.0, 192.8                181.5, 186.5
+B, 2     173.3, 191.9                163.3, 187.8
+B, 3     167.6, 185.5                155.1, 180.2
+B, 4     169.6, 183.4                172.7, 180.1
+=======  ==========================  ==========================
+
+The worst link paths are now the training tracker's word classes (a 32-bit
+compare, seven or eight logic cells), the framer's ``header_open`` through
+the CRC carry chain and the store's take decision into ``written``'s enable
+(five to seven logic cells), and on single runs the sender's CRC state, the
+offer and the eye search's phase, with 2.8 to 4.1 ns of routing.
+
 Latency and size
 ~~~~~~~~~~~~~~~~
 
@@ -630,10 +743,10 @@ across it and four in the check). That is within the 48 words that the
 specification's replay buffer budget assumes for the card's transmit and
 receive pipelines.
 
-Synthesis (seed independent) gives 2,365 LUT4, 275 CCU2C, 75
-TRELLIS_DPR16X4, 2,706 flip-flops and 8 DP16KD, and nextpnr counts 3,629
-LUTs (TRELLIS_COMB) and 75 RAMW cells. Before this change it gave 2,341
-LUT4 and 2,757 flip-flops, and nextpnr 3,603 LUTs. The eight block RAMs are
+Synthesis (seed independent) gives 2,329 LUT4, 293 CCU2C, 75
+TRELLIS_DPR16X4, 2,726 flip-flops and 8 DP16KD at 954e2c3, and nextpnr
+counts 3,633 LUTs (TRELLIS_COMB). Before the decisions a cycle ahead it gave
+2,368 LUT4, 275 CCU2C and 2,708 flip-flops, and nextpnr 3,630 LUTs. The eight block RAMs are
 the replay buffer (4), the two packet tables (2) and the receive packet
 buffer (2). The requirements estimate 3,500 LUTs and 8 RAMs for the link,
 so the LUTs are 4% over. The parts below come from a hierarchical synthesis
@@ -712,10 +825,12 @@ built in all the same.
 Known limits
 ------------
 
-* The 200 MHz aim for the link clocks is met out of context on four of
-  eight figures (176 to 213 MHz in all), limited by control paths with 2.8
-  to 4.4 ns of routing, and the LUTs are 4% over the estimate, see
-  Resources and timing.
+* The 200 MHz aim for the link clocks is met out of context on all eight
+  figures, by 0.6% on the thinnest, and the LUTs are 4% over the estimate,
+  see Resources and timing.
+* The walk back of the eye search skips a step in its first cycle. The PHY
+  test never entered the walk back on a step cycle, so a planted fault that
+  removes the skip was not caught.
 * In the 36-bit mode the read word's low half leaves on port A's pins. We
   set both REGMODE and both OCE alike, because which of the two governs
   that half's output register was not found in the tools' sources. The
