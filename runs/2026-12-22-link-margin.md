@@ -57,12 +57,16 @@ path was read again before the next change (nine out-of-context rounds).
 | eye search | `error_seen`, `down_move`, `centre_move`, `wait_value` without its conditions, FAIL named | `error != 0`, the two tap compares, the wait requests |
 | training tracker | `expected`, from the next word's classes and next `want` | `(want & classes) != 0` |
 
-Three changes alter timing inside the link, none of them on the wire or in
+Five changes alter timing inside the link, none of them on the wire or in
 the protocol: the framer's `recovering` output rises a cycle later after a
 CRC error (the framer itself reads it together with `crc_failed`), the
-training tracker reports a run and a whole block a word later, and the eye
-search's walk back skips a step in its first cycle (up to four cycles).
-The PHY wrappers and the I/O cells were not touched.
+training tracker reports a run and a whole block a word later, the eye
+search's walk back skips a step in its first cycle (up to four cycles), the
+core's limits are loaded a cycle later, and the receive skid buffer lowers
+its ready one beat earlier than it must, which its third entry covers.
+`wait_value` is read only under `wait_load`, so setting it in every cycle
+of a phase changes nothing that is read. The PHY wrappers and the I/O cells
+were not touched.
 
 ## Checks
 
