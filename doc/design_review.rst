@@ -557,3 +557,24 @@ passed there again.
      - ``rx_full_all_ports``; the room compare planted off by one each way
        (194 and 192 words, by hand, not committed) fails it
      - passed at 8587c37 (short sets of both variants)
+   * - B28
+     - In ``make release`` at ccdb502 B seed 3 met ``link_tx_clk`` with 3.4%
+       margin (155.1 MHz): the sender compared its word count with the
+       packet length and fed the result through the state multiplexer into
+       the count, eight logic cells in one cycle. Out of context the link
+       reached the 200 MHz aim on one figure of eight (``link_rx_clk`` 194.9
+       to 200.6, ``link_tx_clk`` 174.3 to 199.8 MHz).
+     - moderate
+     - The sender's count end, the replay store's take and last-word
+       decisions, the offer, the framer's header, idle-run and CRC
+       decisions, the eye search's tests and the training tracker's word
+       check come from registers set a cycle ahead, each with a simulation
+       check seen to fail once on a fault planted by hand, and the receive
+       skid buffer has a third entry. Protocol and shell unchanged (Host
+       link).
+     - ``tb/unit/link/timing.sh`` on seeds 1 to 4 (201.3 to 211.8 and 211.0
+       to 225.6 MHz); eight full-device runs at 954e2c3 (least margin
+       11.9%, link clocks 12.9% or more); link unit tests and their five
+       planted protocol faults; run record Link margin
+     - short sets of both variants passed at 954e2c3; the release run is
+       open
