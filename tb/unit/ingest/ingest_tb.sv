@@ -203,7 +203,6 @@ module ingest_tb;
       if (!enabled) return int'(STATUS_QUEUE_DISABLED);
       return int'(STATUS_OK);
     end
-    if (s.udp) valid = 0;
     if (s.len < 1 || s.len > SEND_MAX) valid = 0;
     if (s.seg < SEGMENT_MIN || s.seg > SEGMENT_MAX) valid = 0;
     if (s.tlen < (s.udp ? UDP_TEMPLATE_MIN : TEMPLATE_MIN) || s.tlen > TEMPLATE_LIMIT) valid = 0;
@@ -1044,6 +1043,8 @@ module ingest_tb;
     s = new_tunnel_udp_send(25, 56, 0, 20, 28, 48);        send_whole(s);
     drain("udp");
     check_no_leak("udp");
+  endtask
+
   // plain frames at each boundary of their rules, stamps and the epoch
   function automatic Send plain_send(input int queue, input int len, input int tlen);
     Send s = new_send(queue, len, 0, tlen);
