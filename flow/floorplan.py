@@ -20,15 +20,15 @@ REGIONS = {
 }
 
 # instance-name prefixes of the shell units, first match wins
-# The counters' pending counts and scan are left free. In the link region the
-# strict legaliser did not finish in 35 minutes, nor in a strip of 12 columns
-# beside it in 6. Regions for the receive ports stalled it on most seeds too
-# (Floorplan, Regions).
 MEMBERS = [
     ("link.", "shell_link"),
-    ("core.regs.counters.", None),
     ("core.regs.", "shell_link"),
     ("g_port[", "shell_mac"),
+]
+
+# units whose carry chains and LUT RAM are held too
+CLUSTER_MEMBERS = [
+    ("core.regs.", "shell_link"),
 ]
 
 for name, (x0, y0, x1, y1) in REGIONS.items():
@@ -77,28 +77,150 @@ RAM_MEMBERS = [
     ("core.", "core_ram"),
 ]
 
-# Only plain logic, flip-flops and block RAMs are constrained. A carry chain
-# or a LUT RAM is placed as one cluster, and a cluster with only some of its
-# cells in a region can never be legalised.
-constrained = {region: 0 for region in REGIONS}
+# Plain logic, flip-flops and block RAMs are constrained by name.
+region_of = {}
 for name, cell in ctx.cells:
     if cell.type == "DP16KD":
-        for prefix, region in RAM_MEMBERS:
-            if name.startswith(prefix):
-                ctx.constrainCellToRegion(name, region)
-                constrained[region] += 1
-                break
+        region = next((region for prefix, region in RAM_MEMBERS if name.startswith(prefix)), None)
+    elif cell.type in ("TRELLIS_COMB", "TRELLIS_FF") and name not in lane_cells:
+        if cell.type == "TRELLIS_COMB" and "MODE" in cell.params and str(cell.params["MODE"]) != "LOGIC":
+            continue
+        region = next((region for prefix, region in MEMBERS if name.startswith(prefix)), None)
+    else:
         continue
-    if cell.type not in ("TRELLIS_COMB", "TRELLIS_FF") or name in lane_cells:
-        continue
-    if cell.type == "TRELLIS_COMB" and "MODE" in cell.params and str(cell.params["MODE"]) != "LOGIC":
-        continue
-    for prefix, region in MEMBERS:
-        if name.startswith(prefix):
-            if region is not None:
-                ctx.constrainCellToRegion(name, region)
-                constrained[region] += 1
-            break
+    if region is not None:
+        region_of[name] = region
 
+# LUTs paired with a flip-flop
+# nextpnr packs a LUT with the flip-flop that its output feeds through DI
+# into one slice, so the LUT takes the flip-flop's region. Yosys names a LUT
+# after a net near it, which can belong to another unit: the LUT in front of
+# the counters' rx_l4_error is g_port[3].receive.buffer.ev_l4_bad_LUT4_C.
+# Constrained by their own names, 56 such pairs of the counters had one cell
+# in each shell region and no legal site, and the strict legaliser never
+# finished.
+paired = 0
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or name not in region_of or "DI" not in cell.ports:
+        continue
+    net = cell.ports["DI"].net
+    driver = net.driver.cell if net is not None else None
+    if driver is None or driver.type != "TRELLIS_COMB":
+        continue
+    if "MODE" in driver.params and str(driver.params["MODE"]) != "LOGIC":
+        continue
+    if region_of.get(driver.name) != region_of[name]:
+        region_of[driver.name] = region_of[name]
+        paired += 1
+print(f"floorplan: {paired} LUTs take the region of the flip-flop they feed")
+
+# carry chains and LUT RAM
+# A carry chain or a LUT RAM is placed as one cluster, and a cluster with
+# only some of its cells in a region can never be legalised, so clusters are
+# taken whole. A chain is followed through its carry nets, which also brings
+# in the feed cells that nextpnr adds without a hierarchical name. The cells
+# of one LUT RAM share the name of the RAM before the "$". A cluster is held
+# only when every named cell in it belongs to one unit of CLUSTER_MEMBERS.
+cluster_of = {}
+
+
+def cluster_root(name):
+    while cluster_of[name] != name:
+        cluster_of[name] = cluster_of[cluster_of[name]]
+        name = cluster_of[name]
+    return name
+
+
+def join(first, second):
+    cluster_of.setdefault(first, first)
+    cluster_of.setdefault(second, second)
+    cluster_of[cluster_root(first)] = cluster_root(second)
+
+
+for name, cell in ctx.cells:
+    mode = str(cell.params["MODE"]) if "MODE" in cell.params else "LOGIC"
+    if cell.type == "TRELLIS_RAMW" or (cell.type == "TRELLIS_COMB" and mode != "LOGIC"):
+        cluster_of.setdefault(name, name)
+        if mode == "CCU2":
+            if "FCI" in cell.ports and cell.ports["FCI"].net is not None:
+                driver = cell.ports["FCI"].net.driver.cell
+                if driver is not None:
+                    join(name, driver.name)
+        else:
+            join(name, "ram " + name.split("$")[0])
+
+clusters = {}
+for name in list(cluster_of):
+    if not name.startswith("ram "):
+        clusters.setdefault(cluster_root(name), []).append(name)
+held = 0
+for names in clusters.values():
+    owners = {next((region for prefix, region in CLUSTER_MEMBERS if name.startswith(prefix)), None)
+              for name in names if not name.startswith("$")}
+    if len(owners) != 1 or None in owners:
+        continue
+    region = owners.pop()
+    for name in names:
+        region_of[name] = region
+        held += 1
+
+# Every flip-flop fed through DI shares a slice with the cell that feeds it,
+# so two regions there can never be met. Stop here rather than leave the
+# legaliser to search without end.
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or "DI" not in cell.ports or cell.ports["DI"].net is None:
+        continue
+    driver = cell.ports["DI"].net.driver.cell
+    if driver is None or name not in region_of or driver.name not in region_of:
+        continue
+    if region_of[name] != region_of[driver.name]:
+        raise RuntimeError(f"floorplan: {name} in {region_of[name]} is fed through DI by {driver.name} "
+                           f"in {region_of[driver.name]}")
+
+constrained = {region: 0 for region in REGIONS}
+for name, region in region_of.items():
+    ctx.constrainCellToRegion(name, region)
+    constrained[region] += 1
 for region, count in constrained.items():
     print(f"floorplan: {count} cells in {region}")
+print(f"floorplan: {held} of them in carry chains and LUT RAM")
+
+# flip-flop tiles
+# nextpnr-ecp5 puts the flip-flops of one logic tile on one clock and one
+# set/reset net (none is a net of its own), and those of one slice on one
+# clock enable too. The tiles that a region's flip-flops need at the least,
+# packed by these rules, are printed beside the tiles it has.
+def net_name(cell, port):
+    if port not in cell.ports or cell.ports[port].net is None:
+        return ""
+    return str(cell.ports[port].net.name)
+
+
+pairs = {region: {} for region in REGIONS}
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or name in lane_cells:
+        continue
+    region = next((region for prefix, region in MEMBERS if name.startswith(prefix)), None)
+    if region is None:
+        continue
+    enables = pairs[region].setdefault((net_name(cell, "CLK"), net_name(cell, "LSR")), {})
+    enable = net_name(cell, "CE")
+    enables[enable] = enables.get(enable, 0) + 1
+
+tiles = {region: set() for region in REGIONS}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) != "TRELLIS_FF":
+        continue
+    loc = ctx.getBelLocation(bel)
+    for region, (x0, y0, x1, y1) in REGIONS.items():
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            tiles[region].add((loc.x, loc.y))
+
+for region, found in pairs.items():
+    if not found:
+        continue
+    slices = [sum((count + 1) // 2 for count in enables.values()) for enables in found.values()]
+    need = sum((count + 3) // 4 for count in slices)
+    flip_flops = sum(sum(enables.values()) for enables in found.values())
+    print(f"floorplan: {region} flip-flops {flip_flops} in {len(found)} clock and set/reset pairs, "
+          f"at least {need} of its {len(tiles[region])} logic tiles")
