@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Shell check: the I/O, edge clock and PLL settings of two images are the same, and every link and RGMII
-data pin has its first or last register in its IOLOGIC."""
+"""Shell check: the I/O, edge clock and PLL settings of two images are the same, every link and RGMII
+data pin has its first or last register in its IOLOGIC, and every shell cell lies in its placement region."""
 import argparse
+import ast
 import json
 import os
 import re
@@ -295,6 +296,174 @@ def check_delays(routed, synthesized, label):
     return failures, delays
 
 
+# every register-block cell, carry chains and LUT RAM included, is held
+WHOLE_UNITS = ("core.regs.",)
+CLUSTER_MODES = ("CCU2", "DPRAM", "RAMW_BLOCK")
+LOGIC_KINDS = ("TRELLIS_COMB", "TRELLIS_FF")
+
+
+def read_floorplan(path):
+    """REGIONS and the member lists of the pre-place script, read without running it."""
+    try:
+        tree = ast.parse(Path(path).read_text(), filename=str(path))
+    except OSError as error:
+        raise ShellError(f"cannot read floorplan {path}: {error.strerror}")
+    except SyntaxError as error:
+        raise ShellError(f"floorplan {path} does not parse ({error.msg}, line {error.lineno})")
+    found = {}
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
+            try:
+                found[node.targets[0].id] = ast.literal_eval(node.value)
+            except ValueError:
+                continue
+    missing = [name for name in ("REGIONS", "MEMBERS", "RAM_MEMBERS", "CLUSTER_MEMBERS") if name not in found]
+    if missing:
+        raise ShellError(f"floorplan {path} sets no {', '.join(missing)}")
+    for members in ("MEMBERS", "RAM_MEMBERS", "CLUSTER_MEMBERS"):
+        for prefix, region in found[members]:
+            if region not in found["REGIONS"]:
+                raise ShellError(f"floorplan {path} puts {prefix} in {region}, which it does not define")
+    for unit in WHOLE_UNITS:
+        if not any(prefix == unit for prefix, _ in found["CLUSTER_MEMBERS"]):
+            raise ShellError(f"floorplan {path} does not hold the carry chains and LUT RAM of {unit}")
+    return found
+
+
+def member(name, members):
+    return next(((prefix, region) for prefix, region in members if name.startswith(prefix)), (None, None))
+
+
+def cell_mode(routed, name):
+    return str(routed.cells[name].get("parameters", {}).get("MODE", "LOGIC")).strip()
+
+
+def clusters_of(routed, floorplan):
+    """The units of each carry chain and LUT RAM cell's cluster: chains by their carry nets, LUT RAM by name."""
+    parent = {}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    def join(first, second):
+        parent.setdefault(first, first)
+        parent.setdefault(second, second)
+        parent[root(first)] = root(second)
+
+    for name, cell in routed.cells.items():
+        if cell["type"] == "TRELLIS_RAMW" or (cell["type"] == "TRELLIS_COMB" and cell_mode(routed, name) != "LOGIC"):
+            mode = cell_mode(routed, name) if cell["type"] == "TRELLIS_COMB" else "RAMW"
+            if mode not in CLUSTER_MODES + ("RAMW",):
+                raise ShellError(f"{routed.path}: {name} has mode {mode}, which the check does not know")
+            parent.setdefault(name, name)
+            if mode == "CCU2":
+                carry = routed.pin(name, "FCI")
+                driver = routed.driver.get(carry) if carry is not None else None
+                if driver is not None:
+                    join(name, driver[0])
+            else:
+                join(name, "ram " + name.split("$")[0])
+    units = {}
+    for name in parent:
+        if not name.startswith("ram ") and not name.startswith("$"):
+            units.setdefault(root(name), set()).add(member(name, floorplan["MEMBERS"])[0])
+    return {name: units.get(root(name), set()) for name in parent if not name.startswith("ram ")}
+
+
+def lane_register(routed, name):
+    """A link flip-flop fed straight by an IOLOGIC, which the floorplan fixes beside it."""
+    for port in ("DI", "M"):
+        bit = routed.pin(name, port)
+        driver = routed.driver.get(bit) if bit is not None else None
+        if driver is not None and routed.cells[driver[0]]["type"] in ("IOLOGIC", "SIOLOGIC"):
+            return True
+    return False
+
+
+def paired_luts(routed, floorplan):
+    """LUTs that feed a held flip-flop through DI, with that flip-flop's unit and region."""
+    paired = {}
+    for name, cell in routed.cells.items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        unit, region = member(name, floorplan["MEMBERS"])
+        bit = routed.pin(name, "DI")
+        driver = routed.driver.get(bit) if bit is not None and unit is not None else None
+        if driver is None or routed.cells[driver[0]]["type"] != "TRELLIS_COMB":
+            continue
+        if cell_mode(routed, driver[0]) == "LOGIC" and not lane_register(routed, name):
+            paired[driver[0]] = (unit, region)
+    return paired
+
+
+def check_regions(routed, floorplan, label):
+    """Every cell that the floorplan holds lies in its region. Returns failures, held and free counts."""
+    regions = floorplan["REGIONS"]
+    clusters = clusters_of(routed, floorplan)
+    paired = paired_luts(routed, floorplan)
+    failures = []
+    held = {}
+    free = {}
+    for name, cell in sorted(routed.cells.items()):
+        kind = cell["type"]
+        if name in clusters:
+            units = clusters[name]
+            if len(units) != 1:
+                if units & set(WHOLE_UNITS):
+                    failures.append(f"{label}: the cluster of {name} mixes {', '.join(sorted(map(str, units)))}")
+                continue
+            unit = next(iter(units))
+            prefix, region = member(unit or "", floorplan["CLUSTER_MEMBERS"])
+            if unit is None:
+                continue
+            if prefix is None:
+                _, region = member(unit, floorplan["MEMBERS"])
+                key = f"{unit} carry chains and LUT RAM, not held"
+                free.setdefault(key, [0, 0])
+                free[key][0 if placed_in(routed, name, regions[region]) else 1] += 1
+                continue
+        elif kind == "DP16KD":
+            unit, region = member(name, floorplan["RAM_MEMBERS"])
+        elif kind in LOGIC_KINDS:
+            unit, region = paired.get(name) or member(name, floorplan["MEMBERS"])
+            if unit == "link." and kind == "TRELLIS_FF" and lane_register(routed, name):
+                held.setdefault("link. lane registers, fixed beside their IOLOGIC", [0, 0])[0] += 1
+                continue
+        else:
+            unit, region = member(name, floorplan["MEMBERS"])
+            if unit in WHOLE_UNITS:
+                failures.append(f"{label}: {name} is a {kind}, which no region holds")
+            continue
+        if unit is None:
+            continue
+        count = held.setdefault(f"{unit} in {region}", [0, 0])
+        if placed_in(routed, name, regions[region]):
+            count[0] += 1
+        else:
+            count[1] += 1
+            failures.append(f"{label}: {name} ({kind}) at {site_of(routed, name)} is outside {region}")
+    for unit in WHOLE_UNITS:
+        if not any(key.startswith(unit) for key in held):
+            raise ShellError(f"{routed.path} has no cell of {unit}")
+    return failures, held, free
+
+
+def site_of(routed, name):
+    bel = routed.cells[name].get("attributes", {}).get("NEXTPNR_BEL", "")
+    match = re.match(r"(X\d+/Y\d+)/", bel)
+    if not match:
+        raise ShellError(f"{routed.path}: {name} is not placed ({bel or 'no site'})")
+    return match.group(1)
+
+
+def placed_in(routed, name, box):
+    x, y = (int(n) for n in re.findall(r"\d+", site_of(routed, name)))
+    x0, y0, x1, y1 = box
+    return x0 <= x <= x1 and y0 <= y <= y1
+
 def default_runs():
     build = Path(os.environ.get("BUILD_DIR", ROOT / "build"))
     seed = os.environ.get("SEED", "1")
@@ -312,6 +481,8 @@ def main():
     parser.add_argument("--synth", nargs=2, default=synth_default, metavar=("A", "B"),
                         help="Yosys netlists the two runs were made from")
     parser.add_argument("--lpf", default=str(ROOT / "constraints" / "antwren.lpf"))
+    parser.add_argument("--floorplan", default=str(ROOT / "flow" / "floorplan.py"),
+                        help="pre-place script whose regions both images were placed with")
     args = parser.parse_args()
     names = ("A", "B")
 
@@ -328,6 +499,12 @@ def main():
             found, count = check_delays(netlist, synthesized, label)
             failures += found
             delays += count
+        floorplan = read_floorplan(args.floorplan)
+        placed = []
+        for label, netlist in zip(names, routed):
+            found, held, free = check_regions(netlist, floorplan, label)
+            failures += found
+            placed.append((label, held, free))
     except ShellError as error:
         print(f"check_shell: {error}", file=sys.stderr)
         print("shell: FAIL")
@@ -344,6 +521,11 @@ def main():
     print("PLLs: " + ", ".join(f"{name} at {site}" for name, site in plls))
     print(f"{len(pins)} link and RGMII pins checked for their IOLOGIC register in each image, "
           f"{delays} input and output delays checked in all")
+    for label, held, free in placed:
+        for key, (inside, outside) in sorted(held.items()):
+            print(f"{label}: {key}: {inside} cells inside, {outside} outside")
+        for key, (inside, outside) in sorted(free.items()):
+            print(f"{label}: {key}: {inside} cells inside the unit's region, {outside} outside")
     for failure in failures:
         print("FAIL " + failure)
     print("shell: FAIL" if failures else "shell: PASS")

@@ -32,7 +32,7 @@ build() {
     synth_ecp5 -top shell_case -json $out/$1.json
   "
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --placer static \
-    --json "$out/$1.json" --lpf $cases/shell.lpf \
+    --json "$out/$1.json" --lpf $cases/shell.lpf --pre-place $cases/floorplan.py \
     --write "$out/$1.routed.json" --textcfg "$out/$1.config" --log "$out/$1.pnr.log" >/dev/null 2>&1 ||
     { echo "shell cases: nextpnr failed on $1, see $out/$1.pnr.log" >&2; exit 1; }
 }
@@ -44,7 +44,7 @@ check() {
   status=0
   python3 scripts/check_shell.py --routed "$out/$first.routed.json" "$out/$second.routed.json" \
     --config "$out/$first.config" "$out/$second.config" --synth "$out/$first.json" "$out/$second.json" \
-    --lpf $cases/shell.lpf "$@" > "$out/$name.check.txt" 2>&1 || status=$?
+    --lpf $cases/shell.lpf --floorplan $cases/floorplan.py "$@" > "$out/$name.check.txt" 2>&1 || status=$?
 }
 
 build a 0 0 0
@@ -78,11 +78,25 @@ cells = next(iter(netlist["modules"].values()))["cells"]
 pin = cells["rgmii_txd[0]$tr_io"]["connections"]
 pin["I"], pin["IOLDO"] = pin["IOLDO"], []
 json.dump(netlist, open(f"{out}/output.routed.json", "w"))
+netlist = json.load(open(source))
+cells = next(iter(netlist["modules"].values()))["cells"]
+carry = sorted(n for n, c in cells.items() if n.startswith("core.regs.") and c["parameters"].get("MODE") == "CCU2")
+if not carry:
+    sys.exit("shell cases: no carry cell of core.regs. in " + source)
+site = cells[carry[0]]["attributes"]["NEXTPNR_BEL"]
+cells[carry[0]]["attributes"]["NEXTPNR_BEL"] = "X100/Y80/" + site.split("/", 2)[2]
+json.dump(netlist, open(f"{out}/region.routed.json", "w"))
 PY
 check moved a b --routed "$out/a.routed.json" "$out/moved.routed.json"
 expect moved 1 $status "link_pll site differ: A X1/Y4/EHXPLL_UL, B X2/Y4/EHXPLL_UL" "$out/moved.check.txt"
 check output a b --routed "$out/a.routed.json" "$out/output.routed.json"
 expect output 1 $status "B: output rgmii_txd\[0\] is driven from the fabric" "$out/output.check.txt"
+
+check region a b --routed "$out/a.routed.json" "$out/region.routed.json"
+expect region 1 $status "B: core.regs..* (TRELLIS_COMB) at X100/Y80 is outside case_regs" "$out/region.check.txt"
+sed "s/^CLUSTER_MEMBERS = /UNUSED = /" $cases/floorplan.py > "$out/loose.floorplan.py"
+check loose a b --floorplan "$out/loose.floorplan.py"
+expect loose 2 $status "sets no CLUSTER_MEMBERS" "$out/loose.check.txt"
 
 check missing a b --config "$out/a.config" "$out/none.config"
 expect missing 2 $status "cannot read configuration" "$out/missing.check.txt"

@@ -122,8 +122,13 @@ module shell_case #(
     end
   end
 
+  // a register block with a carry chain and a LUT RAM, held in its region
+  logic [7:0] table_value;
+
+  shell_case_core core (.clk(rgmii_rxc), .address({rise[1:0], fall[1:0]}), .value(table_value));
+
   always_ff @(posedge rgmii_rxc)
-    rx_out <= ^{rise, fall};
+    rx_out <= ^{rise, fall, table_value};
 
   // transmit pins
   logic [7:0] eth_count, link_count;
@@ -144,5 +149,33 @@ module shell_case #(
   end
 
   ODDRX1F link_clock_ddr (.D0(1'b1), .D1(1'b0), .SCLK(link_clk), .RST(1'b0), .Q(link_tx_clk_p));
+
+endmodule
+
+module shell_case_core (
+  input  logic       clk,
+  input  logic [3:0] address,
+  output logic [7:0] value
+);
+
+  shell_case_registers regs (.clk, .address, .value);
+
+endmodule
+
+module shell_case_registers (
+  input  logic       clk,
+  input  logic [3:0] address,
+  output logic [7:0] value
+);
+
+  logic [7:0] count;
+  logic [7:0] history [16];
+
+  always_ff @(posedge clk) begin
+    count <= count + 8'd1;
+    history[count[3:0]] <= count;
+  end
+
+  assign value = history[address];
 
 endmodule
