@@ -32,7 +32,8 @@ Regions
      - 21 to 93
      - 11,256
      - 36
-     - logic, flip-flops and block RAMs of ``link.`` and ``core.regs.``
+     - logic, flip-flops and block RAMs of ``link.`` and ``core.regs.``,
+       and every carry chain and LUT RAM of ``core.regs.``
    * - ``shell_mac``
      - 1 to 124
      - 1 to 20
@@ -47,19 +48,68 @@ Regions
      - 172
      - block RAMs of ``core.``, except those of ``core.regs.``
 
-The register block's pending counts and scan (``core.regs.counters.``)
-are the one part of the shell that is left free, while their block RAM
-stays in the link region. With them in the link region the strict
-legaliser did not finish in 35 minutes, and with them in a strip of 12
-columns beside it (columns 23 to 34, rows 21 to 93) not in 6 minutes.
+Every cell of the register block is held in the link region, the
+counters' pending counts and scan (``core.regs.counters.``) included. They
+had been the one part of the shell left free, because the strict legaliser
+never finished with them in a region. The cause was in the floorplan, not
+in the counters or the size of the region. nextpnr packs a LUT into one
+slice with the flip-flop that its output feeds through DI, and the script
+constrained each of the two by its own name. Yosys names a LUT after a net
+near it, which can belong to another unit: the LUT in front of the
+counters' ``rx_l4_error`` is ``g_port[3].receive.buffer.ev_l4_bad_LUT4_C``.
+With the counters in the link region, 56 such pairs had the flip-flop in
+``shell_link`` and the LUT in ``shell_mac``. No site meets both, and the
+legaliser's search for those cells has no end, so the run stalled at
+``Strict legalising ... cells...`` with no message. A LUT that feeds a held
+flip-flop through DI now takes the flip-flop's region, and the script stops
+with an error if any such pair is still split.
+
+Three attempts were made. The first two, before this change, were stopped
+in the legaliser. In the third we first looked for the cause with the
+release netlist of ccdb502 and then with a netlist whose pending counts
+share one set/reset net, all on variant A seed 1 (Register block in the
+shell regions, ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Counters' cells held in
+     - Outcome
+   * - ``shell_link``, columns 1 to 22, chains free (first attempt)
+     - not finished after 35 minutes, and again after 15 in the third
+   * - a strip of columns 23 to 34, rows 21 to 93 (second attempt)
+     - not finished after 6 minutes
+   * - ``shell_link``, with the register block's carry chains and LUT
+       RAM held whole
+     - not finished after 14 minutes
+   * - ``shell_link``, pending counts on one set/reset net, chains free
+       or held
+     - not finished after 21 minutes, and after 40 (time-out)
+   * - ``shell_link`` widened to columns 1 to 34, one set/reset net
+     - not finished after 24 minutes
+   * - a region of their own around the placer's choice (columns 35 to
+       70, rows 21 to 50), one set/reset net
+     - not finished after 10 minutes
+   * - ``shell_link``, each LUT with its flip-flop's region, release
+       counters or one set/reset net
+     - legalised in 8 seconds, every clock met
+
+The failed runs of the third attempt had 56 split pairs with the release
+counters and 12 with one set/reset net, counted by a pre-place script that
+ran the same rules. The netlists of the first two attempts were not kept,
+so their pairs were not counted, but they constrained the same cells by the
+same names. The clue was in a routed netlist with the counters free (A seed
+1): each of its 10,653 flip-flops that a LUT feeds through DI shares that
+LUT's slice, so to the legaliser a pair is one cluster.
 
 The four receive ports share the top region with the transmit ports, and
 the top region runs over the link region's columns, because port 0's receive
 pins lie in columns 13 to 18. While the top region started at column 23,
 port 0's RXC missed 125 MHz on four of the eight runs of the release netlist
 (121.2 to 123.5 MHz). Its receive logic was packed against the region's left
-edge, and a logic tile takes only two clocks and two set/reset signals
-(four clock enables), so the strict legaliser found no room for part of
+edge, and nextpnr gives a logic tile's flip-flops one clock and one
+set/reset net, so the strict legaliser found no room for part of
 port 0's flip-flops near the rest: on A seed 3, 91 of its RXC flip-flops
 (the byte assembly register, the clear and abort chains, header registers
 and `publish`) sat at columns 89 to 100, 60 columns from the write side, and
@@ -84,18 +134,40 @@ design, nextpnr 0.11.1), not from a run record. The block RAMs lie in four
 rows (22, 46, 70 and 82) of 52 sites each, nine of them in the link
 region's columns. Rows 10, 34 and 58 hold DSP blocks and no logic.
 
-Only three kinds of cell are constrained: LUTs in logic mode, flip-flops and
-block RAMs. Carry chains and LUT RAM are left free, because nextpnr places
-each as one cluster, and a cluster with some of its cells inside a region
-and some outside can never be legalised. The register block's counters are
-in a block RAM, which stays in the link region, but their pending counts
-and scan (``core.regs.counters.``) are left free: with them in the region
-the strict legaliser did not finish in 35 minutes on variant A, seed 1.
+LUTs in logic mode, flip-flops and block RAMs are constrained by the
+prefix of their names, and a LUT that feeds a held flip-flop through DI
+takes that flip-flop's region. A carry chain or a LUT RAM is placed as one
+cluster, and a cluster split across two regions can never be legalised, so
+the script follows each chain through its carry nets (which brings in the
+feed cells that nextpnr adds without a hierarchical name) and each LUT RAM
+by its name, and holds the whole cluster when all its named cells belong to
+the register block. The link's and the ports' carry chains and LUT RAM are
+still free, and the shell check counts how many of their cells lie outside
+their unit's region (I/O timing, Shell of the two images).
+
+The flip-flops of a region need more than their number of sites.
+nextpnr-ecp5 0.11.1 accepts only one clock net and one set/reset net (none
+counting as a net) among the flip-flops of a logic tile, and one clock
+enable in a slice. We found this by binding pairs of flip-flops into one
+tile through nextpnr's Python API and asking ``isBelLocationValid``. The
+script prints, for each region, the least number of tiles that its
+flip-flops need under these rules against the tiles it has. For A at
+ccdb502 with the counters held, ``shell_link`` has 5,382 flip-flops on 188
+pairs of clock and set/reset nets and needs at least 789 of its 1,407 tiles.
 
 A region binds only the cells constrained to it. Every other cell may go
 anywhere, shell regions included, and in the seed-1 pictures a few tiles of
 the cell store, ingest and the header builders sit in the link region's
 columns.
+
+A held cell can still end up outside its region. On seed 1 at 031d5c5,
+41 register-block cells of A and 27 of B lie up to five columns right of
+``shell_link``, with a few cells of the link and the ports near their own
+regions, and the shell check fails on them. The pre-place script had
+constrained every one of them, and the committed floorplan before this
+change shows the same with the counters free (27 register-block cells on A
+seed 1). We think nextpnr's refinement after legalisation moves them, which
+we have not confirmed (Register block in the shell regions, ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +183,7 @@ columns.
      - ``shell_link``, 8
    * - register block
      - ``core.regs``
-     - ``shell_link``, except ``core.regs.counters``'s logic (free)
+     - ``shell_link``, every cell
      - ``shell_link``, 1
    * - transmit port (MAC, transmit FIFO, RGMII cells)
      - ``g_port[p].transmit``
@@ -256,8 +328,8 @@ Port 0's receive pins lie in columns 13 to 18, above the link region. While
 the top region began at column 23, the placer packed port 0's receive
 logic against that edge: on A seed 3 of the release netlist of 03bbb34,
 columns 23 to 52 of the top rows held 3,154 LUTs and 3,153 flip-flops in
-4,320 sites of each kind. A logic tile takes only two clocks and two
-set/reset signals (and four clock enables), and the strict legaliser put 91
+4,320 sites of each kind. nextpnr gives a logic tile's flip-flops one clock
+and one set/reset net (Regions), and the strict legaliser put 91
 of port 0's 798 RXC flip-flops in columns 89 to 100: all 64 bits of the byte
 assembly register, the clear and abort chains, the accept and event pointer
 synchronizers, 12 header register bits and one bit of ``publish``. Their
@@ -344,8 +416,11 @@ grey                 everything else: steering units, forwarder, MDIO master,
    Variant B, seed 1. Every clock met, ``core_clk`` at 108.7 MHz.
 
 The yellow block in the middle of the die, right of the link region, is the
-register block's counter logic (``core.regs.counters``), which is not
-constrained, together with dispatch and the tx arbiter. The magenta tiles in rows 21 to 24 can only be the ports'
+register block's counter logic (``core.regs.counters``), which was not
+constrained in that run, together with dispatch and the tx arbiter. The
+counters are now held in the link region, and the run record Register
+block in the shell regions (``runs/``) has pictures of seed 1 with them
+there. The magenta tiles in rows 21 to 24 can only be the ports'
 unconstrained cells, their carry chains and LUT RAM.
 
 Variant B

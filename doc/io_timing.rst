@@ -815,6 +815,19 @@ RTL asks for: ``DEL_VALUE`` in ``USER_DEFINED`` mode, otherwise the figure
 that nextpnr's packer uses for the mode (39 taps for ``SCLK_CENTERED``). The
 check reads the Yosys netlists for the modes.
 
+Last, every shell cell must lie in its placement region. The check reads
+the regions and member lists of ``flow/floorplan.py`` without running it
+and applies the script's rules to each routed netlist: logic, flip-flops
+and block RAMs by the prefix of their names, a LUT that feeds a flip-flop
+through DI with that flip-flop, and the carry chains and LUT RAM of the
+units in ``CLUSTER_MEMBERS`` whole. Every cell of the register block
+(``core.regs.``) must be held so, and a floorplan that does not hold the
+register block's chains and LUT RAM is an input error. The link's and the
+ports' chains and LUT RAM are not held by the floorplan, so the check only
+counts how many of their cells lie outside the unit's region. The link
+lane registers, which the floorplan fixes beside their IOLOGIC, are counted
+apart.
+
 ``make shell`` runs the check's test cases (``tests/cases/shell/run.sh``,
 about 12 seconds) and then the check on both variants at seed ``$SEED``. The
 exit status is 0 on a pass, 1 on a difference or a rule broken, and 2 when an
@@ -828,10 +841,15 @@ delay      the same, with one link receive delay of B set a tap longer       1
 fabric     B captures one RGMII data input in a fabric register              1
 centered   an RGMII input with ``DELAYG`` in ``SCLK_CENTERED`` mode          1
 moved      B's routed netlist with the link PLL on another site              1
+region     B's routed netlist with a register-block carry cell moved out     1
+           of its region (the case design has a register block with a
+           carry chain and a LUT RAM, held by ``tests/cases/shell/
+           floorplan.py``)
 output     B's routed netlist with an RGMII output driven past its ODDRX1F   1
 missing    B's configuration missing                                         2
 cut        B's configuration with a line that is not a configuration line    2
 short      an LPF without the ``rgmii_txc`` pins                             2
+loose      a floorplan without ``CLUSTER_MEMBERS``                           2
 =========  ================================================================  ====
 
 On the release results (40ccec6, seed 1) the two images are the same: 170

@@ -1,0 +1,150 @@
+# Register block in the shell regions
+
+The counters' pending counts and scan (`core.regs.counters.`, about 2,500
+cells) were the one part of the shell outside every placement region,
+because nextpnr's strict legaliser never finished with them in one. Two
+attempts had failed: the link region (stopped after 35 minutes) and a strip
+of columns 23 to 34 beside it (6 minutes). This is the third. We found the
+cause, fixed it in `flow/floorplan.py`, and the counters are now held in the
+link region with the rest of the register block. No RTL changed. Every run
+is Yosys 0.69 `synth_ecp5 -nowidelut` and nextpnr-ecp5 0.11.1
+`--placer static`, and the figures below are A seed 1 unless a row says
+otherwise.
+
+## Cause
+
+nextpnr packs a LUT into one slice with the flip-flop that its output feeds
+through DI, and the legaliser moves the two as one cluster. The floorplan
+constrained each cell by the prefix of its own name, and Yosys names a LUT
+after a net near it, which can belong to another unit. A pre-place script
+that ran the floorplan's rules and then compared each flip-flop's region
+with that of the LUT feeding its DI printed, for the release netlist of
+ccdb502 with the counters in the link region:
+
+```
+PAIRS FF region vs its DI LUT region: {... ('shell_link', 'shell_mac'): 56}
+PAIRS example ('core.regs.counters.g_pending[23].count_TRELLIS_FF_Q_9',
+               'g_port[3].transmit.statistics.valid_q_LUT4_C_Z_..._LUT4_Z_4')
+```
+
+No site lies in both regions, and the legaliser's search for one such cell
+never gives up, so the run stops at `Strict legalising 46810 cells...` with
+no further line. With the counters free, the flip-flop has no region and the
+pair follows the LUT, which is why every run that left the pending counts'
+flip-flops out had finished.
+
+The clue was the routed netlist of a run with the counters free: each of its
+10,653 flip-flops fed by a logic LUT through DI sits in that LUT's slice.
+
+The fix gives such a LUT the region of the flip-flop it feeds, holds the
+register block's carry chains and LUT RAM whole, and stops the script with
+an error if a DI pair is still split. The same run then legalised in 8
+seconds:
+
+```
+22:52:37 Info: Strict legalising 46810 cells...
+22:52:44 Info: HPWL after legalise: 323479.000000 (delta: 71844.656250)
+```
+
+## Attempts in this run
+
+We looked for the cause before the fix, so the first runs tested the
+other candidates: the carry chains left free, too many control sets and too
+small a region. To find the control-set rule we bound pairs of flip-flops
+into one tile through nextpnr's Python API. nextpnr-ecp5 0.11.1 accepts
+one clock net and one set/reset net (no net counts as one) among a tile's
+flip-flops, and one clock enable in a slice. A netlist whose pending counts
+clear through the adder's operand instead of the set/reset pin has 114
+clock and set/reset pairs in the link region instead of 188. That change was
+tried and then dropped, because the fix did not need it.
+
+| Counters' cells held in | Netlist | Minutes in the legaliser | Outcome |
+|---|---|---|---|
+| `shell_link` (first attempt repeated) | release | 15 | stopped |
+| `shell_link`, register block's chains and LUT RAM held whole | release | 14 | stopped |
+| `shell_link`, chains held | one set/reset net | 36 | time-out at 40 minutes |
+| `shell_link`, chains free | one set/reset net | 21 | stopped |
+| `shell_link` widened to columns 1 to 34 | one set/reset net | 24 | stopped |
+| own region, columns 35 to 70, rows 21 to 50, around the placer's choice | one set/reset net | 10 | stopped |
+| none (committed floorplan) | one set/reset net | 0.6 | every clock met, core_clk 102.07 MHz |
+| `shell_link`, LUTs with their flip-flops' region | one set/reset net | 0.1 | every clock met, core_clk 104.38 MHz |
+| `shell_link`, LUTs with their flip-flops' region | release | 0.1 | every clock met, core_clk 102.07 MHz |
+
+The stalled runs had 56 split pairs (release counters) or 12 (one set/reset
+net), counted by the same pre-place script for each floorplan. The first two
+attempts' netlists were not kept, so their pairs were not counted.
+
+## Results
+
+`make pnr-A pnr-B SEED=1`, then `make pnr-A SEED=2` and `make pnr-B SEED=2`,
+on 031d5c5. Before is `make release` at ccdb502 (UDP segmentation record).
+
+| Variant, seed | core_clk | link_rx_clk | link_tx_clk | eth_tx_clk | rgmii_rxc 0 | 1 | 2 | 3 |
+|---|---|---|---|---|---|---|---|---|
+| A, 1 before | 104.2 | 165.2 | 182.4 | 150.7 | 196.3 | 168.9 | 172.9 | 159.9 |
+| A, 1 after | 102.1 | 164.5 | 175.2 | 147.6 | 178.6 | 189.3 | 164.4 | 176.2 |
+| A, 2 before | 104.8 | 191.5 | 165.4 | 154.7 | 180.6 | 181.4 | 161.8 | 177.8 |
+| A, 2 after | 105.1 | 176.1 | 180.6 | 149.5 | 178.1 | 184.4 | 162.2 | 172.2 |
+| B, 1 before | 107.2 | 164.0 | 181.5 | 140.7 | 170.9 | 172.6 | 176.8 | 155.7 |
+| B, 1 after | 101.1 | 173.8 | 187.8 | 139.5 | 188.1 | 179.1 | 172.8 | 166.7 |
+| B, 2 before | 108.4 | 173.3 | 163.3 | 137.7 | 169.6 | 180.6 | 174.1 | 159.0 |
+| B, 2 after | 101.4 | 169.6 | 185.1 | 131.5 | 181.7 | 164.5 | 165.9 | 169.8 |
+
+Every clock is met on these four runs and the core clock keeps at least
+7.8% margin (101.1 MHz against 93.75 MHz). Hold passes on all four with the
+database hold times and the assumed 0.30 ns skew, worst margin 0.027 ns (B
+seed 1, a block RAM address input of the allocator). The link region now
+holds 5,382 flip-flops of the shell. On A seed 1, 1,307 of its 1,407 tiles
+hold a flip-flop, against 1,240 in the run with the counters free.
+
+Placement of seed 1, A then B (`scripts/placement_png.py`; the register
+block, dispatch and the tx arbiter are yellow):
+
+![A seed 1](2026-12-22-register-region-A1.png) ![B seed 1](2026-12-22-register-region-B1.png)
+
+## Shell check
+
+The shell check now reads the floorplan's regions and rules and checks that
+every register-block cell, carry chains and LUT RAM included, lies in
+`shell_link`, and that every named logic cell, flip-flop and block RAM of the
+link and the ports lies in its region. Its test cases pass, the new `region`
+case (a carry cell moved out) fails with exit 1 and `loose` (no
+`CLUSTER_MEMBERS`) with exit 2. On seed 1 of both variants it **fails**:
+
+```
+A: core.regs. in shell_link: 6887 cells inside, 41 outside
+B: core.regs. in shell_link: 6935 cells inside, 27 outside
+FAIL B: core.regs.s5_valid_LUT4_C_Z_LUT4_D_Z_LUT4_Z (TRELLIS_COMB) at X24/Y63 is outside shell_link
+```
+
+| Unit | A outside | B outside | Farthest |
+|---|---|---|---|
+| register block, counters | 2 | 1 | at the region's edge |
+| register block, the rest | 39 | 26 | 5 columns |
+| host link | 4 | 5 | 4 columns |
+| Ethernet ports | 1 | 3 | 4 rows |
+
+These cells were constrained before placement (the pre-place script lists
+them in their region), and 34 of the 35 in B feed no flip-flop, so they are
+not split pairs. The committed floorplan shows the same with the counters
+free: 27 register-block cells, 7 link LUTs and 27 port cells outside on A
+seed 1. We think nextpnr's refinement after legalisation moves a held cell
+out when it swaps it with a free one, but did not confirm it in nextpnr.
+The shell is therefore not yet identical in both variants for about 30 to
+45 cells a variant, all within 5 tiles of their region. The link's and the
+ports' carry chains and LUT RAM are not held: 22 and 230 of their cells lie
+outside their unit's region in A, 114 and 174 in B.
+
+## Not run or not checked
+
+- Seeds 3 and 4 had not finished when this was written, so
+  `scripts/seed_summary.py` (which needs four seeds) was not run.
+- The top-level testbench, the register unit test and the netlist runs,
+  because no RTL changed. The one-set/reset-net version passed the register
+  unit test (both variants, the counter pipeline test and the four-state
+  run) before it was dropped.
+- Cells named for another unit are held under that unit. Carry chains that
+  feed register-block flip-flops but are named for the core, the link or a
+  port (151 carry cells in A, 127 in B) are not held as the register
+  block's, and lie in `shell_link` only because their flip-flops are.
+- The pairing rule of the shell check has no test case of its own.
