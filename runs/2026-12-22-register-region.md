@@ -76,8 +76,10 @@ attempts' netlists were not kept, so their pairs were not counted.
 
 ## Results
 
-`make pnr-A pnr-B SEED=1`, then `make pnr-A SEED=2` and `make pnr-B SEED=2`,
-on 031d5c5. Before is `make release` at ccdb502 (UDP segmentation record).
+`make pnr-A pnr-B SEED=1` and `make pnr-A` or `pnr-B` with `SEED=2`, 3 and 4,
+on 031d5c5 (B seed 4 by `flow/pnr.sh B 4` on the same synthesis, after the
+documents were committed). Before is `make release` at ccdb502 (UDP
+segmentation record). `scripts/seed_summary.py build 1 2 3 4` passes.
 
 | Variant, seed | core_clk | link_rx_clk | link_tx_clk | eth_tx_clk | rgmii_rxc 0 | 1 | 2 | 3 |
 |---|---|---|---|---|---|---|---|---|
@@ -85,15 +87,27 @@ on 031d5c5. Before is `make release` at ccdb502 (UDP segmentation record).
 | A, 1 after | 102.1 | 164.5 | 175.2 | 147.6 | 178.6 | 189.3 | 164.4 | 176.2 |
 | A, 2 before | 104.8 | 191.5 | 165.4 | 154.7 | 180.6 | 181.4 | 161.8 | 177.8 |
 | A, 2 after | 105.1 | 176.1 | 180.6 | 149.5 | 178.1 | 184.4 | 162.2 | 172.2 |
+| A, 3 before | 105.1 | 174.8 | 178.9 | 143.3 | 178.6 | 169.6 | 161.6 | 159.8 |
+| A, 3 after | 106.2 | 160.8 | 179.4 | 138.1 | 187.6 | 161.4 | 149.3 | 173.0 |
+| A, 4 before | 105.1 | 172.4 | 167.5 | 150.9 | 179.8 | 171.4 | 159.2 | 159.9 |
+| A, 4 after | 105.2 | 167.4 | 182.1 | 147.9 | 176.7 | 184.7 | 152.6 | 151.9 |
 | B, 1 before | 107.2 | 164.0 | 181.5 | 140.7 | 170.9 | 172.6 | 176.8 | 155.7 |
 | B, 1 after | 101.1 | 173.8 | 187.8 | 139.5 | 188.1 | 179.1 | 172.8 | 166.7 |
 | B, 2 before | 108.4 | 173.3 | 163.3 | 137.7 | 169.6 | 180.6 | 174.1 | 159.0 |
 | B, 2 after | 101.4 | 169.6 | 185.1 | 131.5 | 181.7 | 164.5 | 165.9 | 169.8 |
+| B, 3 before | 106.8 | 167.6 | 155.1 | 150.8 | 176.5 | 175.6 | 171.4 | 156.4 |
+| B, 3 after | 104.9 | 164.2 | 181.4 | 136.0 | 165.9 | 168.8 | 154.4 | 176.4 |
+| B, 4 before | 108.3 | 169.6 | 172.7 | 152.2 | 180.8 | 172.1 | 185.3 | 169.1 |
+| B, 4 after | 102.9 | 173.2 | 183.1 | 140.6 | 180.4 | 175.6 | 167.6 | 174.5 |
 
-Every clock is met on these four runs and the core clock keeps at least
-7.8% margin (101.1 MHz against 93.75 MHz). Hold passes on all four with the
-database hold times and the assumed 0.30 ns skew, worst margin 0.027 ns (B
-seed 1, a block RAM address input of the allocator). The link region now
+Every clock is met on all eight runs and the core clock keeps at least
+7.8% margin (101.05 MHz on B seed 1 against 93.75 MHz). The least margin of
+any clock is 5.2% (`eth_tx_clk` 131.5 MHz, B seed 2), and B seed 3's
+`link_tx_clk`, 155.1 MHz before, is now 181.4 MHz. The core clock is 1.9 to
+7.0 MHz lower than before on five of the eight runs (every B seed and A
+seed 1) and up to 1.1 MHz higher on the other three. Hold passes on all
+eight with the database hold times and the assumed 0.30 ns skew, worst
+margin 0.027 ns (block RAM address inputs, as in the release). The link region now
 holds 5,382 flip-flops of the shell. On A seed 1, 1,307 of its 1,407 tiles
 hold a flip-flop, against 1,240 in the run with the counters free.
 
@@ -109,7 +123,9 @@ every register-block cell, carry chains and LUT RAM included, lies in
 `shell_link`, and that every named logic cell, flip-flop and block RAM of the
 link and the ports lies in its region. Its test cases pass, the new `region`
 case (a carry cell moved out) fails with exit 1 and `loose` (no
-`CLUSTER_MEMBERS`) with exit 2. On seed 1 of both variants it **fails**:
+`CLUSTER_MEMBERS`) with exit 2. On every seed of both variants it **fails**, on
+region cells only (the I/O, edge clock and PLL sections, the 141 shell cells,
+the 61 pins' IOLOGIC registers and the 56 delays pass). Seed 1:
 
 ```
 A: core.regs. in shell_link: 6887 cells inside, 41 outside
@@ -124,6 +140,9 @@ FAIL B: core.regs.s5_valid_LUT4_C_Z_LUT4_D_Z_LUT4_Z (TRELLIS_COMB) at X24/Y63 is
 | host link | 4 | 5 | 4 columns |
 | Ethernet ports | 1 | 3 | 4 rows |
 
+Register-block cells outside on seeds 2 to 4: 38, 40 and 42 in A, 46, 39 and
+42 in B.
+
 These cells were constrained before placement (the pre-place script lists
 them in their region), and 34 of the 35 in B feed no flip-flop, so they are
 not split pairs. The committed floorplan shows the same with the counters
@@ -137,8 +156,11 @@ outside their unit's region in A, 114 and 174 in B.
 
 ## Not run or not checked
 
-- Seeds 3 and 4 had not finished when this was written, so
-  `scripts/seed_summary.py` (which needs four seeds) was not run.
+- The shell of these images was not compared with release 1.0's. The
+  floorplan change touches no I/O cell, edge clock, PLL or delay, and the
+  lane registers keep their sites, but that was not run.
+- The rate runs, coverage, the netlist smoke test and the four-state runs
+  were not run again.
 - The top-level testbench, the register unit test and the netlist runs,
   because no RTL changed. The one-set/reset-net version passed the register
   unit test (both variants, the counter pipeline test and the four-state
