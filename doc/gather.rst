@@ -275,6 +275,20 @@ combinational input cone of each output) shows that no input reaches
 ``gather_rd_valid``, ``builder_rd_valid`` and ``rd_accept`` all did. The
 full-device figures are in the timing closure run record.
 
+With the transmit stamps (the FINISH wait on stamp room and notices, and the
+request beside the commit) the same command first gave 115.8 MHz on seed 1.
+The worst path then ran from ``chunk_first`` through the rotation's
+subtraction and the packer's byte select into the output words, eight LUT
+levels with 6.5 ns of routing, and after that was cut, 124.9 MHz from the
+read count's compare with one through the last word's lanes into the read
+buffer. The rotation is now a register of each chunk (0 for header words,
+``(H - offset) mod 8`` for payload words) and the last read's flag, lanes
+and count are registers set at START, each with a simulation assertion
+against the expression it replaces. The gather then gives 133.9 MHz on
+seed 1 with 813 LUT4, 1,253 TRELLIS_COMB, 439 flip-flops and 50 LUT RAMs,
+and the reader 184.8 MHz. Its worst path is the pop into the chunk's
+enables again (below). Only seed 1 was run.
+
 On the full device the gather held B's worst core path on seed 1 of
 0d1c1b0 (95.7 MHz, 2.1% of margin), and those of B seed 4 and A seed 2:
 from the read buffer's pointers through their comparison and the pop into

@@ -274,6 +274,12 @@ now register their base and delta a cycle before the offset adder, and the
 stream registers its last-word test a cycle before the pair sums. Both were
 among the worst paths before the change, and each adds one cycle to a job.
 
+With plain frame sends and the stamp and epoch bits passed on (seed 1 only,
+same command), A has 1,437 LUT4, 2,255 TRELLIS_COMB, 1,550 flip-flops and
+133.9 MHz, and B 1,948 LUT4, 3,020 TRELLIS_COMB, 1,751 flip-flops and
+134.5 MHz, against 2,252 and 3,014 TRELLIS_COMB with UDP, so the plain path
+costs 3 and 6 LUT sites and no EBR. Its worst paths were not read.
+
 TRELLIS_COMB counts every LUT site, including carry cells and LUT RAM, so we
 compare it with the budget. The out-of-context runs do not time paths through
 the unit's ports. The one to watch at the top level is ``stage_rd_addr``,
