@@ -352,9 +352,11 @@ against completions, and a stamp packet may arrive before or after its
 send's completion.
 
 A loss of lock loses every transmit stamp that has not reached the host,
-including those of frames that leave the card after the loss, because their
-sends were dropped from the host's point of view (Completions). No stamp
-from before a loss of lock is sent after it.
+whether or not its send's completion has. A send completes when its last
+frame enters the transmit FIFO, so a stamped frame can still be waiting
+there, behind others, when lock is lost. It leaves after the loss, and its
+stamp is dropped. No stamp from before a loss of lock is sent after it, so
+at a loss of lock the host gives up every stamp it is still waiting for.
 
 Completions
 -----------
