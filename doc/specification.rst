@@ -99,6 +99,7 @@ link receive buffer               512 link words (2 KB), then a 16-entry       1
                                   crossing FIFO of 64-bit beats
 transmit FIFO, per port           8 KB, 1,024 x 64 bits, and a 32-entry        4
                                   frame-length FIFO
+transmit stamp FIFO, per port     64 x 100 bits, dual-clock                    3
 template slots, per port          16 slots of 128 bytes (A, 512 x 32) or       1 (A), 2 (B)
                                   256 bytes (B, 1,024 x 32)
 staging buffers, per port         two headers of up to 128 or 256 bytes        distributed RAM
