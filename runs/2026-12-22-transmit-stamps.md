@@ -71,9 +71,11 @@ alone is over it. No place and route was run.
 | Ethernet unit, three runs | pass, 250 stamps checked per run, 11 carried into the next second |
 | Ethernet planted faults, the three stamp faults | all caught |
 | scheduler unit, seed 1, and one planted field swap | pass, fault caught |
+| ingest unit, B seed 1 | pass |
 | top-level short set, A, before 5ec30a9 | 57 of 63 pass |
+| top-level short set, B, at 5ec30a9 | 57 of 63 pass, the same six failures |
 
-The six failures in A are `stamp_registers`, `stamp_traffic`,
+The six failures in each variant are `stamp_registers`, `stamp_traffic`,
 `stamp_rollover`, `stamp_fragments` and `stamp_mark_delay`, whose first
 errors are in the clock's registers and the receive records, and
 `stamp_lock_loss`. A copy of the RTL with debug prints showed what
@@ -88,4 +90,8 @@ had completed. The core waited 18.2 us in its rebuild state for them:
 
 The twelve stamps were dropped by epoch as Interface requires, and the test
 then waits for them until it times out. The sends after the link came up
-were stamped. The test expects stamps that Interface says are lost.
+were stamped. The test expects stamps that Interface says are lost. In both
+variants the transmit stamps that the other stamp tests take (32 in
+`stamp_plain`, 480 in `stamp_backpressure`, 420 in `stamp_rollover`, 80 in
+`stamp_traffic`) are all within the testbench's bound of 8 ns, and none is
+reported missing or not sent.
