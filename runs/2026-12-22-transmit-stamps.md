@@ -73,6 +73,7 @@ alone is over it. No place and route was run.
 | scheduler unit, seed 1, and one planted field swap | pass, fault caught |
 | ingest unit, B seed 1 | pass |
 | top-level short set, A, before 5ec30a9 | 57 of 63 pass |
+| top-level short set, A, at beb5a75 | 57 of 63 pass, the same six failures |
 | top-level short set, B, at 5ec30a9 | 57 of 63 pass, the same six failures |
 
 The six failures in each variant are `stamp_registers`, `stamp_traffic`,
