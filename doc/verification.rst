@@ -918,6 +918,45 @@ At the pins the card cannot be made to send control packets closer than
 that without traffic that also ends recovery. The rules are told apart in
 the host link's unit test (below).
 
+Stamp results
+~~~~~~~~~~~~~
+
+Run on 7f5ca4e (stamp-rx and stamp-tx merged), seed 1, variant A, the
+short set. The offsets are in ns from the testbench's copy of the clock.
+Within one epoch the receive stamps spread over 7.9 ns, the one 8 ns period
+of the synchronizer, and the transmit stamps not at all.
+
+======================  =========  =========  ====================================  ======================
+Test                    Receive    Transmit   Errors against the copy (ns)          Offset left open
+                        stamps     stamps
+======================  =========  =========  ====================================  ======================
+``stamp_traffic``       80         80         receive -252.0 to -244.2, transmit    -248.3 to -245.4
+                                              -246.0
+``stamp_rollover``      339        420        three sets, each as above (the 459    2.9 to 3.0 ns each
+                                              us set 8 ns later)
+``stamp_fragments``     210        0          receive -46,020.0 to -46,012.0,       -46,018.6 to -46,013.4
+                                              none marked invalid
+``stamp_lock_loss``     0          48         transmit -46,014.0, 12 stamps lost    -46,016.3 to -46,011.7
+                                              with the link as Interface allows
+``stamp_backpressure``  0          480        transmit -46,014.0, one card replay   -46,016.3 to -46,011.7
+                                              while the host held its
+                                              acknowledgements
+``stamp_plain``         0          32         none for the invalid and disabled     -46,016.3 to -46,011.7
+                                              sends
+======================  =========  =========  ====================================  ======================
+
+The first run with the transmit time stamp point at the TXD change itself
+failed ``stamp_traffic`` with 80 errors and ``stamp_rollover`` with 6: the
+transmit stamps sat at -243.0 and the receive stamps at -252.0 to -244.1,
+so with Specification's bounds of 2.3 and 6.6 ns no offset fitted both, by
+0.1 ns. Specification, Transmit stamp error, adds 3 ns for an output delay
+that the zero-delay ODDRX1F model does not have, and the receive stamp
+takes off 2 ns for route and insertion that the simulation does not have
+either. With the transmit point moved by the 3 ns the offsets overlap by
+2.9 ns. The receive stamps' own range in simulation is the -6 to +2 ns that
+Specification quotes for the stamp unit test, so nothing in these runs
+tells the receive error apart from the transmit one beyond that overlap.
+
 Stamp runs
 ~~~~~~~~~~
 
@@ -1598,6 +1637,25 @@ These rules are needed for the checks and are not stated in the documents.
 Not covered yet
 ---------------
 
+* The card's clock is seen only through stamps and captures, so every
+  stamp of an epoch must fit one offset from the testbench's copy. A shift
+  common to all stamps of an epoch, receive and transmit alike, is not seen
+  as long as the receive and transmit errors still fit one offset. A shift
+  of the receive stamps against the transmit ones shows (a 0.1 ns excess
+  did, see Stamp results), but each side's own error is known only within
+  the sum of the two bounds less the spread.
+* A port held down during the receive stamp's handshake: ``stamp_fragments``
+  stops RXC at every byte from 2 to 39 after a delimiter, but an in-band
+  status change cannot be placed on a cycle, and no stamp test holds a
+  port down.
+* The three planted faults in the stamp logic (rows 8 to 10 of the table)
+  were drawn and have not been run.
+* The stamps run changes the record size, and the receive buffer model's
+  193-word rule of ``rx_credit`` and ``rx_full_all_ports`` counts two
+  record words. Whether the card's buffer rule changes with the stamp is
+  in Receive path, not here.
+* The self-test card has no clock, so the stamp tests do not run in
+  ``--set selftest``, and the netlist smoke set has none.
 * The 128 received-frame case of ``full_window_ack``, and
   ``both_recovery`` with the host buffer credit used up.
 * In ``rxc_stop_forwarding`` RXC came back while the forwarder was still
