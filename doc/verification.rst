@@ -1573,6 +1573,25 @@ dropped                                                 0.974750 of line rate an
                                                         leave the link more room to replay
 ======================================================  ======================================================
 
+Misses
+------
+
+These tests fail on 7f5ca4e in both variants (seed 1) and stay in the set:
+
+==========================  ==============================================================
+Test                        Seen against expected
+==========================  ==============================================================
+``rxc_stop_first_bytes``    RXC stopped one or two bytes after a start delimiter (byte 0
+                            or 1 of the frame) on every port: RX_CLOCK_DROPS rose by 0 on
+                            every port, expected 2, and the frames were counted nowhere.
+                            Interface counts a frame from its delimiter, and a frame cut
+                            by a loss of RXC only in RX_CLOCK_DROPS. Stops two or more
+                            bytes in are counted (``stamp_fragments``, ``rxc_stop``)
+``stamp_mark_delay``        no ``stamp mark delay port`` lines in the log: the RTL does not
+                            yet take ``+stamp_mark_delay_ps<p>`` (Stamp runs). Its stamps
+                            pass as in ``stamp_traffic``
+==========================  ==============================================================
+
 Assumptions
 -----------
 

@@ -580,6 +580,9 @@ def main():
                 continue
             if variant not in allowed or (selftest and name in SELFTEST_SKIP):
                 continue
+            # the stamp tests set TIME_CONTROL and the latencies themselves
+            if options.stamps == "on" and (name.startswith("stamp_") or name == "rate_stamp_peak"):
+                continue
             if selftest:
                 # the behavioural card has no input delay search, so a
                 # fraction of a bit of lane skew would close its eye

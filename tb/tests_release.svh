@@ -36,11 +36,12 @@ logic [63:0] boundary_data;
 bit          boundary_open = 1'b0;
 int          boundary_open_beats = 0;
 int          boundary_frame_beats = 0;
+int          boundary_record = 2;
 
 // beats of a received frame of `length` bytes: a header beat per packet
 // and its payload words two to a beat
-function automatic int frame_beats(int length);
-  int words = 2 + (length + 3) / 4;
+function automatic int frame_beats(int length, int record_words = 2);
+  int words = record_words + (length + 3) / 4;
   int beats = 0;
   for (int left = words; left > 0; left -= 64) beats += 1 + ((left < 64 ? left : 64) + 1) / 2;
   return beats;
@@ -82,12 +83,17 @@ always @(posedge dut.core.tx_arbiter.clk) begin
       boundary_open_beats = 0;
     end
     if (boundary_frame) boundary_open_beats++;
+    // The frame number sits in bytes 8 to 11 of the frame, after a record
+    // of two words, or three while receive stamps are on.
     if (boundary_frame && boundary_first && boundary_beat == 1) begin
       boundary_port = int'(boundary_data[13:12]);
-      boundary_frame_beats = frame_beats(int'(boundary_data[10:0]));
+      boundary_record = tb_stamp_get("record_words_now", 0) == 3.0 ? 3 : 2;
+      boundary_frame_beats = frame_beats(int'(boundary_data[10:0]), boundary_record);
     end
     if (boundary_frame && boundary_first && boundary_beat == 3)
-      boundary_number = {boundary_data[7:0], boundary_data[15:8], boundary_data[23:16], boundary_data[31:24]};
+      boundary_number = boundary_record == 3
+        ? {boundary_data[39:32], boundary_data[47:40], boundary_data[55:48], boundary_data[63:56]}
+        : {boundary_data[7:0], boundary_data[15:8], boundary_data[23:16], boundary_data[31:24]};
     if (boundary_frame && boundary_last && dut.core.tx_arbiter.txp_eop) begin
       tb_rx_passed(boundary_port, int'(boundary_number));
       boundary_open = 1'b0;

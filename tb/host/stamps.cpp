@@ -709,6 +709,11 @@ double Host::stamp_value(const std::string& name, unsigned port) const {
     if (name == "plain_frames") return plain_frames_seen;
     if (name == "reading_seconds") return double(reading_seconds_);
     if (name == "epochs") return double(epochs_.size());
+    // the record size of a frame formed now, 2 or 3, and 0 while either may come
+    if (name == "record_words_now") {
+        unsigned allowed = record_words_allowed(now_ns);
+        return allowed == 2u ? 3.0 : allowed == 1u ? 2.0 : 0.0;
+    }
     if (name == "stamped_sends") {
         unsigned count = 0;
         for (const auto& [id, send] : sends_) count += send.shape.stamp;
