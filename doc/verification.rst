@@ -957,6 +957,28 @@ either. With the transmit point moved by the 3 ns the offsets overlap by
 Specification quotes for the stamp unit test, so nothing in these runs
 tells the receive error apart from the transmit one beyond that overlap.
 
+``stamp_increment`` (full set, run alone on 7f5ca4e in A) measured the
+captured clock at 1.0009216 and 0.9989261 times the testbench's time over
+10.01 ms each, within the 120 ppm that the reads' windows leave, and all
+4,349 receive and 100 transmit stamps of the 20 ms fitted one offset range
+of 3.3 ns against the trimmed copy, which holds the trim to about 0.2 ppm.
+``rate_stamp_peak`` (A, seed 1) ran every port at 1.000000 of line rate
+with 12-byte gaps while all four ports received 387 frames of 1,269 bytes
+each at 1.000000 of their cycles, none dropped, latency at most 9.15 us,
+with 80 stamped sends and the host's link at 90.6% data and 8.0% control
+words. Variant B and the rest of the rate set with stamps on were not run.
+
+The short set of variant A with ``--stamps on`` on 7f5ca4e gave 56 passed
+and 8 failed. ``stamp_registers``, ``stamp_traffic`` and
+``stamp_mark_delay`` failed because they begin with TIME_CONTROL clear, and
+the stamps run now leaves the stamp tests out. ``link_reset`` and
+``lock_loss_rx_in_core`` lost count of one frame a port because the
+monitor at the link boundary read the frame number at the two-word offset,
+fixed since. ``rxc_stop_first_bytes`` failed as without stamps.
+``rx_steering`` timed out waiting for received frames and
+``ack_during_replay`` saw the card resend two acknowledged packets, and
+neither has been looked into (Misses). Variant B was not run with stamps on.
+
 Stamp runs
 ~~~~~~~~~~
 
@@ -1561,6 +1583,14 @@ smoke set on a netlist with one FCS LUT inverted        ``send_a_short`` fails: 
                                                         frame differs from the model at byte 1,054
 four-state run on a netlist with ``mdc`` set to X       only MDC and MDIO reported, the run fails
 four-state run with the link data lanes at X            only MDIO reported, the X reaches no output
+``stamp_traffic +mutate_stamp`` (20 ns added to the     fails with 148 errors: the first stamp narrows the
+first stamp checked)                                    offset around the planted one, and every later
+                                                        receive and transmit stamp then misses it
+``stamp_traffic`` with the transmit point at the TXD    fails with 80 errors, receive and transmit stamps
+change, before the 3 ns output delay was added          fit no common offset by 0.1 ns (Stamp results)
+``stamp_rollover`` extending the seconds from the       fails: stamps a second or 2^32 s off, from a reading
+latest reading whatever its epoch (testbench copy)      taken after a set
+``stamp_mark_delay`` on RTL without the mark hook       fails on the missing ``stamp mark delay`` lines
 rate set with one host data packet in 40 dropped        ``rate_one_segment`` fails: port 0 at 0.996547 of
                                                         line rate, a largest gap of 708 bytes. The 64 KB
                                                         sends still reach line rate
@@ -1590,6 +1620,12 @@ Test                        Seen against expected
 ``stamp_mark_delay``        no ``stamp mark delay port`` lines in the log: the RTL does not
                             yet take ``+stamp_mark_delay_ps<p>`` (Stamp runs). Its stamps
                             pass as in ``stamp_traffic``
+``rx_steering``, stamps on  A: time-out after 1,000 us waiting for received frames to
+                            reach the host, while it withholds and grants buffers a few
+                            at a time
+``ack_during_replay``,      A: the card resent 2 acknowledged packets. The test times its
+stamps on                   acknowledgement from the card's measured replay period, and
+                            the stamps run adds the clock's register writes at link-up
 ==========================  ==============================================================
 
 Assumptions
