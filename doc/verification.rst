@@ -973,8 +973,10 @@ and 8 failed. ``stamp_registers``, ``stamp_traffic`` and
 ``stamp_mark_delay`` failed because they begin with TIME_CONTROL clear, and
 the stamps run now leaves the stamp tests out. ``link_reset`` and
 ``lock_loss_rx_in_core`` lost count of one frame a port because the
-monitor at the link boundary read the frame number at the two-word offset,
-fixed since. ``rxc_stop_first_bytes`` failed as without stamps.
+monitor at the link boundary read the frame number at the two-word offset.
+With that fixed (acccda7) both pass with stamps on, and ``link_reset``,
+``lock_loss``, ``lock_loss_rx_in_core`` and ``stamp_lock_loss`` pass
+without. ``rxc_stop_first_bytes`` failed as without stamps.
 ``rx_steering`` timed out waiting for received frames and
 ``ack_during_replay`` saw the card resend two acknowledged packets, and
 neither has been looked into (Misses). Variant B was not run with stamps on.
