@@ -938,6 +938,69 @@ At the pins the card cannot be made to send control packets closer than
 that without traffic that also ends recovery. The rules are told apart in
 the host link's unit test (below).
 
+Stamp results
+~~~~~~~~~~~~~
+
+Run on 7f5ca4e (stamp-rx and stamp-tx merged), seed 1, variant A, the
+short set. The offsets are in ns from the testbench's copy of the clock.
+Within one epoch the receive stamps spread over 7.9 ns, the one 8 ns period
+of the synchronizer, and the transmit stamps not at all.
+
+======================  =========  =========  ====================================  ======================
+Test                    Receive    Transmit   Errors against the copy (ns)          Offset left open
+                        stamps     stamps
+======================  =========  =========  ====================================  ======================
+``stamp_traffic``       80         80         receive -252.0 to -244.2, transmit    -248.3 to -245.4
+                                              -246.0
+``stamp_rollover``      339        420        three sets, each as above (the 459    2.9 to 3.0 ns each
+                                              us set 8 ns later)
+``stamp_fragments``     210        0          receive -46,020.0 to -46,012.0,       -46,018.6 to -46,013.4
+                                              none marked invalid
+``stamp_lock_loss``     0          48         transmit -46,014.0, 12 stamps lost    -46,016.3 to -46,011.7
+                                              with the link as Interface allows
+``stamp_backpressure``  0          480        transmit -46,014.0, one card replay   -46,016.3 to -46,011.7
+                                              while the host held its
+                                              acknowledgements
+``stamp_plain``         0          32         none for the invalid and disabled     -46,016.3 to -46,011.7
+                                              sends
+======================  =========  =========  ====================================  ======================
+
+The first run with the transmit time stamp point at the TXD change itself
+failed ``stamp_traffic`` with 80 errors and ``stamp_rollover`` with 6: the
+transmit stamps sat at -243.0 and the receive stamps at -252.0 to -244.1,
+so with Specification's bounds of 2.3 and 6.6 ns no offset fitted both, by
+0.1 ns. Specification, Transmit stamp error, adds 3 ns for an output delay
+that the zero-delay ODDRX1F model does not have, and the receive stamp
+takes off 2 ns for route and insertion that the simulation does not have
+either. With the transmit point moved by the 3 ns the offsets overlap by
+2.9 ns. The receive stamps' own range in simulation is the -6 to +2 ns that
+Specification quotes for the stamp unit test, so nothing in these runs
+tells the receive error apart from the transmit one beyond that overlap.
+
+``stamp_increment`` (full set, run alone on 7f5ca4e in A) measured the
+captured clock at 1.0009216 and 0.9989261 times the testbench's time over
+10.01 ms each, within the 120 ppm that the reads' windows leave, and all
+4,349 receive and 100 transmit stamps of the 20 ms fitted one offset range
+of 3.3 ns against the trimmed copy, which holds the trim to about 0.2 ppm.
+``rate_stamp_peak`` (A, seed 1) ran every port at 1.000000 of line rate
+with 12-byte gaps while all four ports received 387 frames of 1,269 bytes
+each at 1.000000 of their cycles, none dropped, latency at most 9.15 us,
+with 80 stamped sends and the host's link at 90.6% data and 8.0% control
+words. Variant B and the rest of the rate set with stamps on were not run.
+
+The short set of variant A with ``--stamps on`` on 7f5ca4e gave 56 passed
+and 8 failed. ``stamp_registers``, ``stamp_traffic`` and
+``stamp_mark_delay`` failed because they begin with TIME_CONTROL clear, and
+the stamps run now leaves the stamp tests out. ``link_reset`` and
+``lock_loss_rx_in_core`` lost count of one frame a port because the
+monitor at the link boundary read the frame number at the two-word offset.
+With that fixed (acccda7) both pass with stamps on, and ``link_reset``,
+``lock_loss``, ``lock_loss_rx_in_core`` and ``stamp_lock_loss`` pass
+without. ``rxc_stop_first_bytes`` failed as without stamps.
+``rx_steering`` timed out waiting for received frames and
+``ack_during_replay`` saw the card resend two acknowledged packets, and
+neither has been looked into (Misses). Variant B was not run with stamps on.
+
 Stamp runs
 ~~~~~~~~~~
 
@@ -1639,6 +1702,14 @@ smoke set on a netlist with one FCS LUT inverted        ``send_a_short`` fails: 
                                                         frame differs from the model at byte 1,054
 four-state run on a netlist with ``mdc`` set to X       only MDC and MDIO reported, the run fails
 four-state run with the link data lanes at X            only MDIO reported, the X reaches no output
+``stamp_traffic +mutate_stamp`` (20 ns added to the     fails with 148 errors: the first stamp narrows the
+first stamp checked)                                    offset around the planted one, and every later
+                                                        receive and transmit stamp then misses it
+``stamp_traffic`` with the transmit point at the TXD    fails with 80 errors, receive and transmit stamps
+change, before the 3 ns output delay was added          fit no common offset by 0.1 ns (Stamp results)
+``stamp_rollover`` extending the seconds from the       fails: stamps a second or 2^32 s off, from a reading
+latest reading whatever its epoch (testbench copy)      taken after a set
+``stamp_mark_delay`` on RTL without the mark hook       fails on the missing ``stamp mark delay`` lines
 rate set with one host data packet in 40 dropped        ``rate_one_segment`` fails: port 0 at 0.996547 of
                                                         line rate, a largest gap of 708 bytes. The 64 KB
                                                         sends still reach line rate
@@ -1689,6 +1760,30 @@ failed seven cases: the five that expect exit 1 from a difference alone, and
 register rule but lacked their difference line. The same kinds of fault
 planted in the full-size images of 0e5e750 are in the run record Shell
 record of release 1.0 (``runs/``).
+Misses
+------
+
+These tests fail on 7f5ca4e in both variants (seed 1) and stay in the set:
+
+==========================  ==============================================================
+Test                        Seen against expected
+==========================  ==============================================================
+``rxc_stop_first_bytes``    RXC stopped one or two bytes after a start delimiter (byte 0
+                            or 1 of the frame) on every port: RX_CLOCK_DROPS rose by 0 on
+                            every port, expected 2, and the frames were counted nowhere.
+                            Interface counts a frame from its delimiter, and a frame cut
+                            by a loss of RXC only in RX_CLOCK_DROPS. Stops two or more
+                            bytes in are counted (``stamp_fragments``, ``rxc_stop``)
+``stamp_mark_delay``        no ``stamp mark delay port`` lines in the log: the RTL does not
+                            yet take ``+stamp_mark_delay_ps<p>`` (Stamp runs). Its stamps
+                            pass as in ``stamp_traffic``
+``rx_steering``, stamps on  A: time-out after 1,000 us waiting for received frames to
+                            reach the host, while it withholds and grants buffers a few
+                            at a time
+``ack_during_replay``,      A: the card resent 2 acknowledged packets. The test times its
+stamps on                   acknowledgement from the card's measured replay period, and
+                            the stamps run adds the clock's register writes at link-up
+==========================  ==============================================================
 
 Assumptions
 -----------
@@ -1759,6 +1854,25 @@ These rules are needed for the checks and are not stated in the documents.
 Not covered yet
 ---------------
 
+* The card's clock is seen only through stamps and captures, so every
+  stamp of an epoch must fit one offset from the testbench's copy. A shift
+  common to all stamps of an epoch, receive and transmit alike, is not seen
+  as long as the receive and transmit errors still fit one offset. A shift
+  of the receive stamps against the transmit ones shows (a 0.1 ns excess
+  did, see Stamp results), but each side's own error is known only within
+  the sum of the two bounds less the spread.
+* A port held down during the receive stamp's handshake: ``stamp_fragments``
+  stops RXC at every byte from 2 to 39 after a delimiter, but an in-band
+  status change cannot be placed on a cycle, and no stamp test holds a
+  port down.
+* The three planted faults in the stamp logic (rows 8 to 10 of the table)
+  were drawn and have not been run.
+* The stamps run changes the record size, and the receive buffer model's
+  193-word rule of ``rx_credit`` and ``rx_full_all_ports`` counts two
+  record words. Whether the card's buffer rule changes with the stamp is
+  in Receive path, not here.
+* The self-test card has no clock, so the stamp tests do not run in
+  ``--set selftest``, and the netlist smoke set has none.
 * The 128 received-frame case of ``full_window_ack``, and
   ``both_recovery`` with the host buffer credit used up.
 * In ``rxc_stop_forwarding`` RXC came back while the forwarder was still

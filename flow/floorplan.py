@@ -102,9 +102,11 @@ MARK_HALF_WIDTH = 4
 MARK_ROWS = (1, 8)
 mark_cells = {}
 for port in range(4):
+    # the packer names an I/O register after its pin
+    receive_pins = {f"rgmii_rxd[{4 * port + bit}]$tr_io$IOL" for bit in range(4)} | {f"rgmii_rx_ctl[{port}]$tr_io$IOL"}
     columns = []
     for name, cell in ctx.cells:
-        if cell.type == "IOLOGIC" and name.startswith(f"g_port[{port}].receive.pins.") and "BEL" in cell.attrs:
+        if cell.type in ("IOLOGIC", "SIOLOGIC") and name in receive_pins and "BEL" in cell.attrs:
             columns.append(int(re.match(r"X(\d+)/Y\d+/", str(cell.attrs["BEL"])).group(1)))
     if not columns:
         raise RuntimeError(f"floorplan: no placed input register of port {port}")
