@@ -10,7 +10,7 @@ RTL_INPUTS := rtl flow constraints
 BUILD_ID_FILE := $(BUILD_DIR)/build_id/antwren_build_pkg.sv
 GEN_BUILD_ID := python3 scripts/gen_build_id.py $(BUILD_ID_FILE) > /dev/null
 
-.PHONY: tb-full-stamps rates-stamps release-simulation release-implementation routed-checks bitstream-digests ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
+.PHONY: ooc tb-full-stamps rates-stamps release-simulation release-implementation routed-checks bitstream-digests ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
         tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams shell shell-cases
 
 # Every CI stage runs side by side, the longest first. The reference model
@@ -113,7 +113,7 @@ release-simulation:
 # missing design.
 release-implementation:
 	$(MAKE) seeds; seeds=$$?; \
-	$(MAKE) -k units routed-checks io-check bitstream-digests netlist-smoke four-state; rest=$$?; \
+	$(MAKE) -k units routed-checks io-check bitstream-digests netlist-smoke four-state ooc; rest=$$?; \
 	test $$seeds -eq 0 -a $$rest -eq 0
 
 routed-checks:
@@ -123,6 +123,12 @@ routed-checks:
 
 bitstream-digests:
 	sha256sum $(foreach v,$(VARIANTS),$(BUILD_DIR)/pnr-$(v)-seed$(SEED)/antwren_$(v).bit)
+
+# the link and the hardware clock alone, out of context, on four seeds
+ooc:
+	BUILD_DIR=$(BUILD_DIR) tb/unit/link/timing.sh 1 2 3 4; link=$$?; \
+	BUILD_DIR=$(BUILD_DIR)/unit/clock tb/unit/clock/timing.sh 1 2 3 4; clock=$$?; \
+	test $$link -eq 0 -a $$clock -eq 0
 
 tb-full:
 	scripts/run_tb.sh --variant A --set full & a=$$!; \
