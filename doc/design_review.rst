@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reading concrete cases through
 it. Each row below is a fault that the review could show with a failing case,
 the fix that the design carries, and the test or run that covers it. Rows
-D1 to D5 come from a second reading of the plan, rows M1 onwards from the
-protocol models, and rows B1 onwards from the RTL, found by reading it
+D1 to D5 come from a second reading of the plan, rows T1 to T9 from the
+review of the time stamp and plain frame plan before its RTL, rows M1
+onwards from the protocol models, and rows B1 onwards from the RTL, found by
+reading it
 against the documents or by its tests and checks. A test named here is in the top-level testbench unless it
 says otherwise. Status gives the commit at which the top-level test last
 passed in both variants, from a fresh clone through ``make ci``, or says why
@@ -578,3 +580,116 @@ passed there again.
        planted protocol faults; run record Link margin
      - short sets of both variants passed at 954e2c3; the release run is
        open
+   * - B29
+     - The register block's counters (their pending counts and scan) lay
+       outside every placement region, so they landed differently in A and
+       B. With them in a region the strict legaliser never finished: 56 LUT
+       and flip-flop pairs that nextpnr packs into one slice had the LUT in
+       the top region (Yosys named it after a port's net) and the flip-flop
+       in the link region, and no site met both.
+     - serious
+     - A LUT that feeds a held flip-flop takes the flip-flop's region, the
+       register block's carry chains and LUT RAM are held whole, and the
+       pre-place script stops on a pair split between regions (Floorplan).
+       The shell check covers every register-block cell.
+     - shell cases ``region`` and ``loose``; place and route on seeds 1 to 4
+       of both variants at 031d5c5, every clock met
+     - legalised and met on all eight runs; the shell check's region part
+       failed on 26 to 46 register-block cells a run placed outside the
+       region after legalisation (row B30)
+   * - T1
+     - Transmit stamps paired by order outlive a loss of lock: a stamped
+       Sync queued behind five full frames leaves after the flush, and its
+       stamp pairs with the next stamped send after link-up.
+     - serious
+     - Each stamp request carries queue, cookie and a link epoch bit from
+       ingest through the gather into the transmit FIFO's frame entry and
+       back with the stamp. Stamps of an old epoch are dropped, and the
+       core stays not ready until no old stamp is outstanding (Interface,
+       Transmit stamps).
+     - ``stamp_lock_loss`` (stamped sends behind full sends on four ports,
+       lock lost at random points and again inside the flush); gather unit
+       phases epoch and flush
+     - passed at 7f5ca4e in A and B (seed 1)
+   * - T2
+     - No frame without IPv4 and TCP or UDP could be sent: an 802.1AS
+       Pdelay_Req sent as a UDP send has its correctionField overwritten.
+     - serious
+     - Plain frame send, descriptor bit 18: template and payload leave
+       unchanged (Interface, Plain frames).
+     - ``stamp_plain`` (stamped Sync, Pdelay_Req, PTP over UDP, ARP and IPv6
+       on every port, byte for byte, every validity rule); ingest, builder
+       and gather unit phases; reference model cases
+     - passed at 7f5ca4e in A and B (seed 1)
+   * - T3
+     - The receive stamp's bound had no budget: the capture falls anywhere
+       in an 8 ns period and the mark's route was not bounded.
+     - serious
+     - The mean synchronizer delay and the fixed delays are subtracted (32
+       ns), each port's mark flip-flops are held beside its receive pins,
+       the mark's route is bounded at 1.5 ns in the crossing list, and the
+       bound is derived as -6.6 to +6.1 ns with the insertion difference
+       assumed (Specification, Time stamps).
+     - stamp unit test; crossing cases ``mark_tight`` and ``mark_loose``;
+       the crossing check on the eight routed images; ``stamp_mark_delay``
+     - open until the release run; ``stamp_mark_delay`` failed at 7f5ca4e
+       for want of its simulation hook
+   * - T4
+     - The transmit stamp FIFO could overflow while the card-to-host link
+       waits out a replay.
+     - serious
+     - A 64-entry stamp FIFO per port, and the gather commits a stamped
+       frame only while it has room, with an overflow assertion; the depth
+       is derived (Specification, Time stamps).
+     - ``stamp_backpressure`` (stamped 60-byte sends on four ports with
+       acknowledgements withheld for 50 us, 480 stamps); gather unit phase
+       stamp room
+     - passed at 7f5ca4e in A and B (seed 1)
+   * - T5
+     - A frame could carry another frame's receive stamp after a fragment
+       just ahead of it, and a capture in flight across a stop of RXC could
+       be delivered after it.
+     - serious
+     - 2-bit mark numbers returned with each stamp, a stamp kept only on a
+       match, and the eth_tx_clk side reset with the port's RXC abort.
+     - stamp unit test (fragments, bursts of four marks, an abort at every
+       point); ``stamp_fragments``
+     - passed at 7f5ca4e in A and B (seed 1); a port held down during the
+       handshake is not tested at the top level
+   * - T6
+     - RX_LATENCY had the wrong sign, so offset and path delay came out
+       250 ns wrong with a 250 ns PHY.
+     - serious
+     - Wire time is pin time minus RX_LATENCY on receive and plus
+       TX_LATENCY on transmit, with borrow and carry across the second.
+     - ``stamp_traffic`` and ``stamp_rollover`` with PHY models at 250 and
+       150 ns; stamp and Ethernet unit tests across the second
+     - passed at 7f5ca4e in A and B (seed 1)
+   * - T7
+     - The card-to-host worst case lies between 60 and 1,514 bytes, and the
+       three-word record and transmit stamps were not counted.
+     - serious
+     - The record is three words only with TIME_CONTROL bit 0 set, and the
+       worst case is derived over every length with stamps (97.1% at 1,269
+       bytes, Specification, Budgets).
+     - ``rate_stamp_peak`` with every send stamped; the rate set with stamps
+       on
+     - open until the release run
+   * - T8
+     - The clock's update path at 125 MHz: a step on top of the increment
+       with the wrap both ways, and an 80-bit time fanned out to four
+       ports.
+     - moderate
+     - The wrap decided a cycle ahead from a zone flag, step sums
+       precomputed, and the time registered near each port.
+     - clock unit test; the clock out of context (169.9 and 171.1 MHz on
+       seeds 1 and 2 against 167); the eight full-device runs
+     - open until the release run
+   * - T9
+     - The set and step cycle had no test oracle.
+     - moderate
+     - Interface names the landing cycle and allows either value for a
+       stamp within 16 ns of it.
+     - clock unit test (every cycle); ``stamp_registers`` and
+       ``stamp_rollover`` with landing windows
+     - passed at 7f5ca4e in A and B (seed 1)
