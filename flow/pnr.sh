@@ -9,7 +9,7 @@ out=${STAGE_DIR:?}
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf constraints/antwren.lpf \
-  --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
+  --pre-place flow/floorplan.py --pre-route flow/keep_regions.py --pre-route flow/dump_placement.py \
   --placer static --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --textcfg "$out/antwren_$variant.config" \
