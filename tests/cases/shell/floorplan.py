@@ -18,11 +18,11 @@ for name, (x0, y0, x1, y1) in REGIONS.items():
 
 # Every cell of the block is named after it here, the carry cells included,
 # so no cluster needs to be followed through its nets.
-held = 0
+region_of = {}
 for name, cell in ctx.cells:
     if name.startswith("core.regs."):
         ctx.constrainCellToRegion(name, "case_regs")
-        held += 1
-if not held:
+        region_of[name] = "case_regs"
+if not region_of:
     raise RuntimeError("case floorplan: no cell of core.regs.")
-print(f"case floorplan: {held} cells in case_regs")
+print(f"case floorplan: {len(region_of)} cells in case_regs")

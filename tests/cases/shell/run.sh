@@ -24,17 +24,21 @@ expect() {
   fi
 }
 
-# build NAME VARIANT_B FABRIC_CAPTURE CENTERED
+# build NAME VARIANT_B FABRIC_CAPTURE CENTERED [NEXTPNR_ARGS]
 build() {
-  yosys -q -l "$out/$1.synth.log" -p "
-    read_slang -G VARIANT_B=$2 -G FABRIC_CAPTURE=$3 -G CENTERED=$4 --top shell_case $primitives $cases/shell_case.sv
+  local name=$1 variant_b=$2 fabric=$3 centered=$4
+  shift 4
+  yosys -q -l "$out/$name.synth.log" -p "
+    read_slang -G VARIANT_B=$variant_b -G FABRIC_CAPTURE=$fabric -G CENTERED=$centered --top shell_case \
+      $primitives $cases/shell_case.sv
     hierarchy -check -top shell_case
-    synth_ecp5 -top shell_case -json $out/$1.json
+    synth_ecp5 -top shell_case -json $out/$name.json
   "
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --placer static \
-    --json "$out/$1.json" --lpf $cases/shell.lpf --pre-place $cases/floorplan.py \
-    --write "$out/$1.routed.json" --textcfg "$out/$1.config" --log "$out/$1.pnr.log" >/dev/null 2>&1 ||
-    { echo "shell cases: nextpnr failed on $1, see $out/$1.pnr.log" >&2; exit 1; }
+    --json "$out/$name.json" --lpf $cases/shell.lpf --pre-place $cases/floorplan.py "$@" \
+    --write "$out/$name.routed.json" --textcfg "$out/$name.config" --log "$out/$name.pnr.log" \
+    >"$out/$name.pnr.out" 2>&1 ||
+    { echo "shell cases: nextpnr failed on $name, see $out/$name.pnr.log and $out/$name.pnr.out" >&2; exit 1; }
 }
 
 # check NAME FIRST SECOND [ARGS]: the check on two builds, ARGS override the inputs
@@ -51,6 +55,8 @@ build a 0 0 0
 build b 1 0 0
 build fabric 1 1 0
 build centered 0 0 1
+build strayed 0 0 0 --pre-route $cases/push_out.py
+build kept 0 0 0 --pre-route $cases/push_out.py --pre-route flow/keep_regions.py
 
 check same a b
 expect same 0 $status "shell: PASS" "$out/same.check.txt"
@@ -94,6 +100,14 @@ expect output 1 $status "B: output rgmii_txd\[0\] is driven from the fabric" "$o
 
 check region a b --routed "$out/a.routed.json" "$out/region.routed.json"
 expect region 1 $status "B: core.regs..* (TRELLIS_COMB) at X100/Y80 is outside case_regs" "$out/region.check.txt"
+
+# a held flip-flop moved out after placement, as the placer's refinement can,
+# and the pre-route hook of the full flow putting it back
+check strayed a strayed
+expect strayed 1 $status "B: core.regs.sample.* (TRELLIS_FF) at X43/Y.* is outside case_regs" "$out/strayed.check.txt"
+expect kept-moved 0 0 "keep_regions: 1 of .* held cells moved back into their regions" "$out/kept.pnr.out"
+check kept a kept
+expect kept 0 $status "shell: PASS" "$out/kept.check.txt"
 sed "s/^CLUSTER_MEMBERS = /UNUSED = /" $cases/floorplan.py > "$out/loose.floorplan.py"
 check loose a b --floorplan "$out/loose.floorplan.py"
 expect loose 2 $status "sets no CLUSTER_MEMBERS" "$out/loose.check.txt"

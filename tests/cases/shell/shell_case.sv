@@ -168,14 +168,16 @@ module shell_case_registers (
   output logic [7:0] value
 );
 
-  logic [7:0] count;
+  logic [7:0] count, sample;
   logic [7:0] history [16];
 
   always_ff @(posedge clk) begin
     count <= count + 8'd1;
+    sample <= count;
     history[count[3:0]] <= count;
   end
 
-  assign value = history[address];
+  // sample is a flip-flop of its own, with no LUT in its slice
+  assign value = history[address] ^ sample;
 
 endmodule
