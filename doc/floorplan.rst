@@ -160,14 +160,30 @@ anywhere, shell regions included, and in the seed-1 pictures a few tiles of
 the cell store, ingest and the header builders sit in the link region's
 columns.
 
-A held cell can still end up outside its region. On seed 1 at 031d5c5,
-41 register-block cells of A and 27 of B lie up to five columns right of
-``shell_link``, with a few cells of the link and the ports near their own
-regions, and the shell check fails on them. The pre-place script had
-constrained every one of them, and the committed floorplan before this
-change shows the same with the counters free (27 register-block cells on A
-seed 1). We think nextpnr's refinement after legalisation moves them, which
-we have not confirmed (Register block in the shell regions, ``runs/``).
+A held cell could still end up outside its region, so a pre-route
+hook, ``flow/keep_regions.py``, puts it back before routing. nextpnr's
+simulated-annealing refinement runs after the strict legaliser and moves a
+cell only to a site in the cell's own region. When that site is taken it
+swaps the two cells, and it does not test the region of the one it
+displaces (``try_swap_position`` in nextpnr's ``common/place/placer1.cc``,
+read in the source and not traced in a run). A free core cell just right
+of ``shell_link`` that moves onto a held cell's site sends the held cell to
+the site it came from. In the eight runs at 031d5c5, 362 held cells lay
+outside their regions, 282 of them one tile out and none more than eight.
+Every one was a lone LUT or flip-flop. None was in a carry chain, a LUT RAM
+or a LUT and flip-flop pair, because the refinement moves clusters with a
+chain swap, which tests the region of every cell it moves. The carry chains
+were therefore not the cause.
+
+The hook moves each held cell outside its region to the nearest free site
+inside it on which nextpnr's legality check passes, and prints each move.
+A cell that shares its slice with another is left where it is, for the
+shell check to fail. The hook reads ``REGIONS`` and ``region_of``, which
+``flow/floorplan.py`` leaves in nextpnr's Python interpreter. Near the
+region's right edge no site is often free and legal for the cell, so a
+moved cell can land up to 13 tiles from where the placer put it. The router
+sees the final sites, and every clock still meets (Register block in the
+shell regions, ``runs/``).
 
 .. list-table::
    :header-rows: 1

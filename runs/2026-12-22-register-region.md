@@ -170,3 +170,104 @@ outside their unit's region in A, 114 and 174 in B.
   port (151 carry cells in A, 127 in B) are not held as the register
   block's, and lie in `shell_link` only because their flip-flops are.
 - The pairing rule of the shell check has no test case of its own.
+
+## Held cells pushed out by the refinement
+
+The cells outside their regions were not carry chains running on past the
+region's edge. We classified every cell that the shell check reported in the
+eight routed images of 031d5c5: 362 cells, every one a lone LUT or
+flip-flop, none in a carry chain, a LUT RAM or a LUT and flip-flop pair, 282
+of them one tile out and the farthest eight tiles out.
+
+| Variant | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| A, cells outside | 46 | 43 | 45 | 47 |
+| B, cells outside | 35 | 51 | 45 | 50 |
+
+That pattern fits nextpnr's simulated-annealing refinement, which runs after
+the strict legaliser. Its swap move picks a new site in the moving cell's
+own region, and when a cell sits there the two change places without a
+region test for the displaced one (`try_swap_position` in
+`common/place/placer1.cc`). A free core cell at column 23 that moves onto a
+held cell at column 22 leaves the held cell at column 23. Clusters move by a
+chain swap, which tests every moved cell's region, and that is why no
+cluster cell was out. We read this in nextpnr's source and did not trace a
+swap in a run.
+
+The fix is a pre-route hook, `flow/keep_regions.py`, run before
+`flow/dump_placement.py`. It moves each held cell outside its region to the
+nearest free site in the region on which `isBelLocationValid` passes, and
+leaves a cell that shares its slice for the shell check to fail (none did).
+It reads the regions and each cell's region from `flow/floorplan.py`, which
+nextpnr runs in the same Python interpreter. From A seed 1:
+
+```
+keep_regions: 38 of 24215 held cells moved back into their regions, farthest 10 tiles
+keep_regions: core.regs.s2_queue_status_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_3_D_LUT4_Z X23/Y81 to X14/Y81
+```
+
+Two new shell cases cover it. In `strayed` a pre-route script moves a
+flip-flop of the case's register block three columns out of its region and
+the check fails with exit 1. In `kept` the same script runs before the hook,
+which moves the flip-flop back, and the check passes.
+
+`make pnr-A pnr-B SEED=1` and `SEED=2`, then `SEED=3` and 4, on 3d84f72.
+Before is the same seed at 031d5c5 (Results above). The netlists differ from
+031d5c5's in the build identifier too, so the placements differ beyond the
+hook's moves.
+
+| Variant, seed | core_clk | link_rx_clk | link_tx_clk | eth_tx_clk | rgmii_rxc 0 | 1 | 2 | 3 | Moved, farthest |
+|---|---|---|---|---|---|---|---|---|---|
+| A, 1 before | 102.1 | 164.5 | 175.2 | 147.6 | 178.6 | 189.3 | 164.4 | 176.2 | |
+| A, 1 after | 105.1 | 164.8 | 206.6 | 135.4 | 170.8 | 184.2 | 175.2 | 163.7 | 38, 10 tiles |
+| A, 2 before | 105.1 | 176.1 | 180.6 | 149.5 | 178.1 | 184.4 | 162.2 | 172.2 | |
+| A, 2 after | 101.7 | 171.1 | 187.7 | 146.8 | 174.8 | 190.6 | 158.0 | 164.7 | 49, 10 tiles |
+| A, 3 before | 106.2 | 160.8 | 179.4 | 138.1 | 187.6 | 161.4 | 149.3 | 173.0 | |
+| A, 3 after | 105.7 | 186.2 | 191.1 | **127.7** | 180.9 | 170.1 | 167.6 | 175.2 | 36, 12 tiles |
+| A, 4 before | 105.2 | 167.4 | 182.1 | 147.9 | 176.7 | 184.7 | 152.6 | 151.9 | |
+| A, 4 after | 103.2 | 176.0 | 199.2 | 140.2 | 179.6 | 171.4 | 167.7 | 168.1 | 49, 9 tiles |
+| B, 1 before | 101.1 | 173.8 | 187.8 | 139.5 | 188.1 | 179.1 | 172.8 | 166.7 | |
+| B, 1 after | 103.8 | 184.5 | 194.4 | 134.1 | 193.7 | 168.3 | 149.6 | 182.8 | 43, 12 tiles |
+| B, 2 before | 101.4 | 169.6 | 185.1 | 131.5 | 181.7 | 164.5 | 165.9 | 169.8 | |
+| B, 2 after | 105.5 | 180.3 | 183.8 | 135.5 | 180.5 | 160.7 | 171.6 | 147.1 | 39, 9 tiles |
+| B, 3 before | 104.9 | 164.2 | 181.4 | 136.0 | 165.9 | 168.8 | 154.4 | 176.4 | |
+| B, 3 after | 101.3 | 187.3 | 161.7 | 145.3 | 187.5 | 192.1 | 175.8 | 164.2 | 39, 13 tiles |
+| B, 4 before | 102.9 | 173.2 | 183.1 | 140.6 | 180.4 | 175.6 | 167.6 | 174.5 | |
+| B, 4 after | 105.0 | 200.1 | 188.3 | 132.2 | 167.5 | 179.6 | 152.3 | 187.4 | 33, 9 tiles |
+
+Every clock is met on all eight runs and `scripts/seed_summary.py build 1 2
+3 4` passes. Hold passes on all eight, worst margin 0.027 ns.
+`SEEDS="1 2 3 4" scripts/release_check.sh shell` passes (exit 0): its 31
+cases, the check of seed 1, and every one of the eight images alike with
+release 1.0's record (2,919 entries each). The shell check passes on seeds 2
+to 4 as well (`SEED=n scripts/check_shell.py`), with no register-block,
+link or port cell outside its region on any seed:
+
+```
+A: core.regs. in shell_link: 7044 cells inside, 0 outside
+B: core.regs. in shell_link: 6905 cells inside, 0 outside
+shell: PASS
+```
+
+A seed 3 meets `eth_tx_clk` with only 2.1% margin (127.7 MHz), below the 5%
+asked for, and would miss it with the database's 0.232 ns DI setup time
+(-0.8% in `seed_summary.py`). Its worst path is port 1's transmit FIFO open
+flag into the MAC's byte count, eight logic cells at columns 84 to 89 and
+rows 11 to 13 with 5.82 ns of routing. The hook moved none of its cells.
+Every other clock of the eight runs has 5.8% margin or more (B seed 4,
+`eth_tx_clk` 132.2 MHz).
+
+### Not run or not checked
+
+- The hook moves cells after the timing-driven refinement, which never
+  sees the new sites. A moved cell lands up to 13 tiles from where the
+  placer put it, because nearer sites were taken or illegal for it. The
+  nearest legal site is chosen, not the best one for timing.
+- The link's and the ports' carry chains and LUT RAM are still not held:
+  53 to 148 port cells (A) and 237 to 352 (B) and 46 to 135 link cells lie
+  outside their unit's region on these runs, which the check counts but does
+  not fail.
+- `make release` was not run, nor the testbenches, because no RTL changed.
+  `scripts/release_check.sh shell` checks the regions on seed 1 only (it
+  runs `check_shell.py` with the default seed), so seeds 2 to 4 were checked
+  by hand as above.
