@@ -254,6 +254,16 @@ asked for, and would miss it with the database's 0.232 ns DI setup time
 (-0.8% in `seed_summary.py`). Its worst path is port 1's transmit FIFO open
 flag into the MAC's byte count, eight logic cells at columns 84 to 89 and
 rows 11 to 13 with 5.82 ns of routing. The hook moved none of its cells.
+We placed and routed A seed 3 again on the same netlist without the hook.
+Its pre-route placement differs from the hooked run's in exactly the 36
+moved cells, and it gives `eth_tx_clk` 126.9 MHz, so the low margin comes
+from this seed's placement and not from the hook:
+
+| A seed 3 | core_clk | link_rx_clk | link_tx_clk | eth_tx_clk | rgmii_rxc 0 | 1 | 2 | 3 |
+|---|---|---|---|---|---|---|---|---|
+| without the hook | 106.6 | 187.9 | 189.9 | 126.9 | 182.8 | 177.1 | 169.5 | 180.7 |
+| with the hook | 105.7 | 186.2 | 191.1 | 127.7 | 180.9 | 170.1 | 167.6 | 175.2 |
+
 Every other clock of the eight runs has 5.8% margin or more (B seed 4,
 `eth_tx_clk` 132.2 MHz).
 
