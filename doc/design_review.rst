@@ -578,3 +578,18 @@ passed there again.
        planted protocol faults; run record Link margin
      - short sets of both variants passed at 954e2c3; the release run is
        open
+   * - B30
+     - Constrained shell cells were placed outside their regions: on seeds 1
+       to 4 of both variants at 031d5c5, 35 to 51 held LUTs and flip-flops
+       a run (register block, link and ports) lay one to eight tiles out,
+       so the shell differed between A and B. nextpnr's annealing
+       refinement moves a cell only into its own region but sends the cell
+       it displaces to the mover's old site without testing that cell's
+       region.
+     - serious
+     - A pre-route hook (``flow/keep_regions.py``) moves each held cell that
+       lies outside its region to the nearest free legal site inside it
+       (Floorplan).
+     - shell cases ``strayed`` and ``kept``; the shell check on seeds 1 to 4
+       of both variants at 3d84f72 (no held cell outside, every clock met)
+     - passed at 3d84f72; the release run is open
