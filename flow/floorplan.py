@@ -101,6 +101,8 @@ for name, cell in ctx.cells:
 MARK_HALF_WIDTH = 4
 MARK_ROWS = (1, 8)
 mark_cells = {}
+mark_members = []
+mark_boxes = {}
 for port in range(4):
     # the packer names an I/O register after its pin
     receive_pins = {f"rgmii_rxd[{4 * port + bit}]$tr_io$IOL" for bit in range(4)} | {f"rgmii_rx_ctl[{port}]$tr_io$IOL"}
@@ -112,13 +114,14 @@ for port in range(4):
         raise RuntimeError(f"floorplan: no placed input register of port {port}")
     middle = sorted(columns)[len(columns) // 2]
     region = f"mark_{port}"
-    ctx.createRectangularRegion(region, max(1, middle - MARK_HALF_WIDTH), MARK_ROWS[0],
-                                min(124, middle + MARK_HALF_WIDTH), MARK_ROWS[1])
+    box = (max(1, middle - MARK_HALF_WIDTH), MARK_ROWS[0], min(124, middle + MARK_HALF_WIDTH), MARK_ROWS[1])
+    ctx.createRectangularRegion(region, *box)
+    mark_boxes[region] = box
     mark_cells[region] = 0
     for name, cell in ctx.cells:
         if cell.type == "TRELLIS_FF" and (name.startswith(f"g_port[{port}].receive.stamping.mark_sync.")
                                           or name.startswith(f"g_port[{port}].receive.stamping.mark_gray")):
-            region_of[name] = region
+            mark_members.append((name, region))
             mark_cells[region] += 1
     if mark_cells[region] == 0:
         raise RuntimeError(f"floorplan: no mark flip-flops of port {port}")
@@ -208,6 +211,13 @@ for name, cell in ctx.cells:
     if region_of[name] != region_of[driver.name]:
         raise RuntimeError(f"floorplan: {name} in {region_of[name]} is fed through DI by {driver.name} "
                            f"in {region_of[driver.name]}")
+
+# The marks' flip-flops join the map only now. Their LUTs stay in the top
+# region, which holds the marks' regions: with the LUTs drawn into the small
+# regions too, the strict legaliser never finished (A, seed 1).
+for name, region in mark_members:
+    region_of[name] = region
+REGIONS.update(mark_boxes)
 
 constrained = {region: 0 for region in list(REGIONS) + list(mark_cells)}
 for name, region in region_of.items():
