@@ -44,7 +44,12 @@ case $check in
   shell)
     tests/cases/shell/run.sh
     status=0
-    python3 scripts/check_shell.py || status=$?
+
+    # A against B, and every held cell in its region, on every seed
+    for seed in ${SEEDS:-1 2 3 4}; do
+      echo "seed $seed:"
+      SEED=$seed python3 scripts/check_shell.py || status=$?
+    done
 
     # every seed's image against release 1.0, whatever its timing
     images=()
