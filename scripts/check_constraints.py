@@ -32,14 +32,40 @@ PLL_SITES = {"UL": "X1/Y4/EHXPLL_UL", "UR": "X125/Y4/EHXPLL_UR",
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$")
 
 
-def ports():
-    text = TOP.read_text()
-    header = text[text.index("(", text.index("module antwren_top") + len("module antwren_top #(")):]
-    header = header[1:header.index(");")]
+def port_list(text):
+    """The text between the parentheses of antwren_top's port list, after any
+    package imports and the parameter list."""
+    position = text.index("module antwren_top") + len("module antwren_top")
+    header = re.compile(r"\s*import\s+[\w:*,\s]+;")
+    while m := header.match(text, position):
+        position = m.end()
+    blank = re.compile(r"\s*")
+    position = blank.match(text, position).end()
+    if text.startswith("#", position):
+        position = closing(text, blank.match(text, position + 1).end()) + 1
+        position = blank.match(text, position).end()
+    if not text.startswith("(", position):
+        raise SystemExit("check_constraints: no port list after the module header of antwren_top")
+    return text[position + 1:closing(text, position)]
+
+
+def closing(text, position):
+    """Index of the parenthesis that closes the one at position."""
+    if not text.startswith("(", position):
+        raise SystemExit(f"check_constraints: expected '(' in the module header, found {text[position:position + 20]!r}")
+    depth = 0
+    for index in range(position, len(text)):
+        depth += {"(": 1, ")": -1}.get(text[index], 0)
+        if depth == 0:
+            return index
+    raise SystemExit("check_constraints: unbalanced parentheses in the module header")
+
+
+def ports(top):
+    text = re.sub(r"//.*", "", top.read_text())
     found = []
-    for line in header.splitlines():
-        line = line.split("//")[0]
-        if not line.strip() or "parameter" in line:
+    for line in port_list(text).splitlines():
+        if not line.strip():
             continue
         m = PORT.match(line)
         if not m:
@@ -128,7 +154,7 @@ def main():
     frequencies = {n: float(f) for n, f in re.findall(r'FREQUENCY (?:PORT|NET) "([^"]+)" ([\d.]+) MHz;', lpf)}
     pin_bank, functions = banks()
 
-    directions = dict(ports())
+    directions = dict(ports(Path(sys.argv[1]) if len(sys.argv) > 1 else TOP))
     names = list(directions)
     for name in names:
         base = name.split("[")[0]
