@@ -105,7 +105,7 @@ module eth_rx_port
     .rst  (eth_abort)
   );
 
-  rx_stamp stamping (
+  rx_stamp #(.PORT(PORT)) stamping (
     .rxc         (rgmii_rxc),
     .abort       (abort),
     .frame_start (frame_start),

@@ -8,7 +8,9 @@
 // The RXC side keeps a stamp only when the number is its frame's own.
 module rx_stamp
   import antwren_pkg::*;
-(
+#(
+  parameter logic [1:0] PORT = 2'd0
+) (
   input  logic        rxc,
   /* verilator lint_off SYMRSVDWORD */
   input  logic        abort,
@@ -45,8 +47,11 @@ module rx_stamp
   // marks, on RXC
   // The number runs free from power-up, so an abort on either side never
   // shows up as a mark.
+  // The simulation hook below also reads the number with an event control.
   /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off SYNCASYNCNET */
   logic [1:0] mark_gray = '0;
+  /* verilator lint_on SYNCASYNCNET */
   /* verilator lint_on PROCASSINIT */
   logic [1:0] frame_mark;
 
@@ -63,9 +68,36 @@ module rx_stamp
   clock_time_t captured_time;
   logic [16:0] delay;
 
+  logic [1:0] mark_routed;
+
+`ifndef SYNTHESIS
+  // A run can delay the mark by +stamp_mark_delay_ps<port>=N to stand for
+  // its routed delay, which a zero-delay simulation never shows.
+  int unsigned mark_delay_ps;
+  bit          mark_delayed_on;
+  logic [1:0]  mark_delayed;
+
+  initial begin
+    static string name = $sformatf("stamp_mark_delay_ps%0d=%%d", PORT);
+    mark_delayed    = '0;
+    mark_delayed_on = bit'($value$plusargs(name, mark_delay_ps));
+    if (mark_delayed_on)
+      $display("stamp mark delay port %0d: %0d ps", PORT, mark_delay_ps);
+  end
+
+  /* verilator lint_off ZERODLY */
+  always @(mark_gray)
+    mark_delayed <= #(mark_delay_ps * 1ps) mark_gray;
+  /* verilator lint_on ZERODLY */
+
+  assign mark_routed = mark_delayed_on ? mark_delayed : mark_gray;
+`else
+  assign mark_routed = mark_gray;
+`endif
+
   cdc_sync #(.WIDTH(2)) mark_sync (
     .clk (eth_tx_clk),
-    .d   (mark_gray),
+    .d   (mark_routed),
     .q   (mark_seen)
   );
 
