@@ -577,7 +577,7 @@ int fw_expect(int id, int queue_number)
     Forwarded& one = find_forwarded(id);
     std::size_t length = one.record & 0x7FF;
     Bytes frame(one.bytes.begin(), one.bytes.begin() + std::ptrdiff_t(length));
-    one.packets = antwren::received_frame_packets(0, unsigned(queue_number), {one.record, one.hash}, frame);
+    one.packets = antwren::received_frame_packets(0, unsigned(queue_number), std::array<std::uint32_t, 2>{one.record, one.hash}, frame);
     return int(one.packets.size());
 }
 
