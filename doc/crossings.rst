@@ -531,7 +531,8 @@ Crossing in ``buffer``  Direction   Synchronizer    Bits  Bound       Carries
 ``clear_sync``          to core     two-flop        1     one period  the clear chain's output, read back by the core
 ``accept_sync``         to RXC      two-flop        1     none        ``accept``, sampled once per frame
 ``toggle_sync``         to core     two-flop        1     none        RXC divided by four, for the clock-loss detector
-``state_sync``          to core     two-flop        5     none        the MAC's ``in_frame`` and in-band status
+``state_sync``          to core     two-flop        6     none        the MAC's ``in_frame``, ``delimiter_ahead`` and
+                                                                      in-band status
 ``committed_sync``      to core     Gray            10    one period  committed-frame count
 ``read_sync``           to RXC      Gray            11    one period  read pointer
 ``words``               to core     memory (EBR)    64    none        frame memory, read after the count has crossed
@@ -539,10 +540,11 @@ Crossing in ``buffer``  Direction   Synchronizer    Bits  Bound       Carries
                                                                       pointers and its own ``cdc_reset``
 ======================  ==========  ==============  ====  ==========  ===================================================
 
-``accept``, ``in_frame`` and the in-band status are quasi-static for their
-readers. The write side samples ``accept`` once, in the cycle after a start
+``accept``, ``in_frame``, ``delimiter_ahead`` and the in-band status are
+quasi-static for their readers. The write side samples ``accept`` once, in the cycle after a start
 delimiter, and a frame that starts while it changes is either taken or
-refused, and counted either way. ``in_frame`` is read only when the clock has
+refused, and counted either way. ``in_frame`` and ``delimiter_ahead`` are
+read only when the clock has
 just been declared lost, after eight core cycles without a change, and the
 in-band status changes only between frames. The toggle needs no bound either,
 because a sample one cycle late moves a change by one core cycle, well inside

@@ -213,7 +213,8 @@ clock lost. The limit sits well above the 75 cycles of 10 Mb/s, so every
 RGMII speed counts as running, and only a stopped clock or one below
 1.46 MHz is lost. The core then asserts ``abort`` into the RXC domain
 (asserted at once, released on RXC through a synchronizer) and, if the last
-synchronized ``in_frame`` was set, counts one clock-loss drop. The write side
+synchronized ``in_frame`` or ``delimiter_ahead`` was set, counts one
+clock-loss drop. The write side
 rewinds to the first word of the partial frame on the first RXC edges under
 ``abort``.
 
@@ -234,6 +235,18 @@ forgets it at the restart in any case. ``in_frame`` is the MAC's register
 (set with ``frame_start``, cleared in the cycle after ``frame_end``), which
 holds the same state that decides whether a frame's end makes an event, so
 no frame is counted twice or not at all.
+
+A delimiter reaches ``frame_start`` two rising edges after it leaves the
+IDDR, so a clock that stops on the first or second byte of a frame would
+leave ``in_frame`` low although the frame has begun. The MAC therefore
+registers ``delimiter_ahead`` on the falling edge of RXC, set while a
+delimiter that the MAC will take sits at the IDDR outputs or in the line
+register, and the core counts a loss when either flag is set. For example,
+a clock that stops after byte 0 has given one rising edge, which brought the
+delimiter to the IDDR outputs, and the falling edge after it sets the flag.
+The write side reports nothing at the restart for such a frame, because it
+wrote no word of it, and the core forgets the pending report at the restart
+as before. The path from the IDDR outputs to the flag is half an RXC period.
 
 Port speed
 ~~~~~~~~~~
@@ -444,6 +457,7 @@ loss of lock, see the specification, Flush after a loss of lock).
      output logic [2:0]  end_code,
      output logic [10:0] end_bytes,
      output logic        in_frame,       // frame_start to frame_end
+     output logic        delimiter_ahead,  // on the falling edge, a delimiter not yet at frame_start
      output logic        false_carrier,
      output logic [3:0]  inband
    );

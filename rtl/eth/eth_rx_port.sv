@@ -51,27 +51,28 @@ module eth_rx_port
   /* verilator lint_off SYMRSVDWORD */
   logic        abort;
   /* verilator lint_on SYMRSVDWORD */
-  logic        frame_start, byte_valid, frame_end, in_frame, false_carrier;
+  logic        frame_start, byte_valid, frame_end, in_frame, delimiter_ahead, false_carrier;
   logic [7:0]  byte_data;
   logic [2:0]  end_code;
   logic [10:0] end_bytes;
   logic [3:0]  inband;
 
   mac_rx mac (
-    .clk           (rgmii_rxc),
-    .abort         (abort),
-    .rxd           (rxd),
-    .rx_dv         (rx_dv),
-    .rx_err        (rx_err),
-    .frame_start   (frame_start),
-    .byte_valid    (byte_valid),
-    .byte_data     (byte_data),
-    .frame_end     (frame_end),
-    .end_code      (end_code),
-    .end_bytes     (end_bytes),
-    .in_frame      (in_frame),
-    .false_carrier (false_carrier),
-    .inband        (inband)
+    .clk             (rgmii_rxc),
+    .abort           (abort),
+    .rxd             (rxd),
+    .rx_dv           (rx_dv),
+    .rx_err          (rx_err),
+    .frame_start     (frame_start),
+    .byte_valid      (byte_valid),
+    .byte_data       (byte_data),
+    .frame_end       (frame_end),
+    .end_code        (end_code),
+    .end_bytes       (end_bytes),
+    .in_frame        (in_frame),
+    .delimiter_ahead (delimiter_ahead),
+    .false_carrier   (false_carrier),
+    .inband          (inband)
   );
 
   logic [31:0] record;
@@ -118,39 +119,40 @@ module eth_rx_port
   );
 
   rx_buffer buffer (
-    .rxc           (rgmii_rxc),
-    .abort         (abort),
-    .frame_start   (frame_start),
-    .byte_valid    (byte_valid),
-    .byte_data     (byte_data),
-    .frame_end     (frame_end),
-    .end_code      (end_code),
-    .end_bytes     (end_bytes),
-    .in_frame      (in_frame),
-    .false_carrier (false_carrier),
-    .inband        (inband),
-    .record        (record),
-    .tuple         (tuple),
-    .ipv4_bad      (ipv4_bad),
-    .l4_bad        (l4_bad),
-    .stamp_valid   (stamp_valid),
-    .stamp         (stamp),
-    .core_clk      (core_clk),
-    .core_rst      (core_rst_local),
-    .accept        (accept),
-    .rd_valid      (rd_valid),
-    .rd_ready      (rd_ready),
-    .rd_data       (rd_data),
-    .rd_stamp      (rd_stamp),
-    .rd_last       (rd_last),
-    .ev_valid      (ev_valid),
-    .ev_code       (ev_code),
-    .ev_bytes      (ev_bytes),
-    .ev_ipv4_bad   (ev_ipv4_bad),
-    .ev_l4_bad     (ev_l4_bad),
-    .status        (status),
-    .held_down     (held_down),
-    .abort_request (abort_request)
+    .rxc             (rgmii_rxc),
+    .abort           (abort),
+    .frame_start     (frame_start),
+    .byte_valid      (byte_valid),
+    .byte_data       (byte_data),
+    .frame_end       (frame_end),
+    .end_code        (end_code),
+    .end_bytes       (end_bytes),
+    .in_frame        (in_frame),
+    .delimiter_ahead (delimiter_ahead),
+    .false_carrier   (false_carrier),
+    .inband          (inband),
+    .record          (record),
+    .tuple           (tuple),
+    .ipv4_bad        (ipv4_bad),
+    .l4_bad          (l4_bad),
+    .stamp_valid     (stamp_valid),
+    .stamp           (stamp),
+    .core_clk        (core_clk),
+    .core_rst        (core_rst_local),
+    .accept          (accept),
+    .rd_valid        (rd_valid),
+    .rd_ready        (rd_ready),
+    .rd_data         (rd_data),
+    .rd_stamp        (rd_stamp),
+    .rd_last         (rd_last),
+    .ev_valid        (ev_valid),
+    .ev_code         (ev_code),
+    .ev_bytes        (ev_bytes),
+    .ev_ipv4_bad     (ev_ipv4_bad),
+    .ev_l4_bad       (ev_l4_bad),
+    .status          (status),
+    .held_down       (held_down),
+    .abort_request   (abort_request)
   );
 
 endmodule

@@ -20,6 +20,7 @@ module mac_rx (
   output logic [2:0]  end_code,
   output logic [10:0] end_bytes,
   output logic        in_frame,
+  output logic        delimiter_ahead,
   output logic        false_carrier,
   output logic [3:0]  inband
 );
@@ -199,6 +200,23 @@ module mac_rx (
           end_code <= END_GOOD;
       end
     end
+
+  // delimiter still in the capture pipeline
+  // A delimiter that has reached the IDDR outputs or the line register sets
+  // in_frame only two or one rising edges later. If RXC stops in between,
+  // the frame must still count as cut, so the falling edge registers whether
+  // a delimiter is on its way. The path from the IDDR outputs is a half
+  // cycle. The core reads the flag only after RXC has stopped.
+  logic delimiter_next;
+
+  assign delimiter_next = rx_dv && rxd == DELIMITER &&
+                          (!line_dv || (line_preamble && (state == IDLE || state == PREAMBLE_BYTES)));
+
+  always_ff @(negedge clk)
+    if (abort)
+      delimiter_ahead <= 1'b0;
+    else
+      delimiter_ahead <= delimiter_next || delimiter;
 
   // in-band status and false carrier between frames
   logic carrier_false, carrier_false_before;

@@ -22,6 +22,7 @@ module rx_buffer (
   input  logic [2:0]  end_code,
   input  logic [10:0] end_bytes,
   input  logic        in_frame,
+  input  logic        delimiter_ahead,
   input  logic        false_carrier,
   input  logic [3:0]  inband,
   input  logic [31:0] record,
@@ -513,11 +514,17 @@ module rx_buffer (
     .q   (toggle_seen)
   );
 
-  cdc_sync #(.WIDTH(5)) state_sync (
+  // A frame counts from its delimiter, so one still in the MAC's pipeline
+  // when RXC stops is cut as well.
+  logic in_frame_seen, delimiter_seen;
+
+  cdc_sync #(.WIDTH(6)) state_sync (
     .clk (core_clk),
-    .d   ({inband_level, in_frame}),
-    .q   ({inband_seen, frame_seen})
+    .d   ({inband_level, delimiter_ahead, in_frame}),
+    .q   ({inband_seen, delimiter_seen, in_frame_seen})
   );
+
+  assign frame_seen = in_frame_seen || delimiter_seen;
 
   cdc_sync speed_sync (
     .clk (core_clk),

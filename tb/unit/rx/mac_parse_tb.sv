@@ -29,7 +29,7 @@ module mac_parse_tb;
   logic [7:0]  rxd = '0;
   logic        rx_dv = 1'b0;
   logic        rx_err = 1'b0;
-  logic        frame_start, byte_valid, frame_end, in_frame, false_carrier;
+  logic        frame_start, byte_valid, frame_end, in_frame, delimiter_ahead, false_carrier;
   logic [7:0]  byte_data;
   logic [2:0]  end_code;
   logic [10:0] end_bytes;
