@@ -889,7 +889,13 @@ task automatic test_ack_during_replay();
   real base;
   real release_at;
   real duplicates;
+  int value;
   wait_link();
+
+  // The stamps run sets up the clock at link-up. A read answered after
+  // those writes and reads leaves none of their responses to be replayed
+  // with the ten below.
+  reg_read(REG_SCRATCH, value);
   base = tb_get("card_data");
   tb_set("hold_acks", 1);
   foreach (ids[i]) ids[i] = tb_reg_read(REG_SCRATCH);

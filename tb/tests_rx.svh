@@ -302,6 +302,9 @@ endtask
 // frames that end after a read has confirmed the writes
 task automatic test_rx_steering();
   int id;
+  // The stamps run's three-word record leaves room for 244 bytes in one
+  // packet, against 246 with two words (Interface, Received frames).
+  int longest = $test$plusargs("stamps") ? 244 : 246;
   tb_set("receive_hold", 1);
   wait_link();
   rss_random();
@@ -310,7 +313,7 @@ task automatic test_rx_steering();
   // one-packet frames of many flows, granted one buffer each
   for (int port = 0; port < 4; port++)
     for (int i = 0; i < (full_set ? 200 : 24); i++)
-      void'(tb_rx_frame(port, random_range(0, 2), random_range(60, 246), random_range(0, 1)));
+      void'(tb_rx_frame(port, random_range(0, 2), random_range(60, longest), random_range(0, 1)));
   tb_set("receive_grant", full_set ? 800 : 96);
   rx_settle();
 
