@@ -1,9 +1,10 @@
 // Hardware clock, time stamp and plain frame tests
 
-// receive frames at the card-to-host worst case with the three-word record
-// (Specification, Budgets), unless +peak_length gives another figure
+// receive frames at the card-to-host worst case with the three-word record,
+// and every send stamped, as the budget allows (Specification, Budgets),
+// unless +peak_length or +stamp_every give other figures
 localparam int RX_PEAK_LENGTH = 1269;
-localparam int STAMP_RATE_EVERY = 16;
+localparam int STAMP_RATE_EVERY = 1;
 
 // clock registers
 
@@ -499,8 +500,8 @@ task automatic test_rxc_stop_first_bytes();
 endtask
 
 // Receive at the card-to-host peak length with the three-word record on all
-// four ports at line rate, while every port sends one-segment sends of which
-// one in STAMP_RATE_EVERY is stamped.
+// four ports at line rate, while every port sends one-segment sends, every
+// one stamped unless +stamp_every asks for one in N.
 task automatic test_rate_stamp_peak();
   int sends = 320;
   int frames;
