@@ -128,7 +128,10 @@ def run_row(row, args):
         env["BUILD_DIR"] = str(Path(tmp) / "build")
         start = time.time()
         # own session, so that a time-out ends the simulations too
-        process = subprocess.Popen(CHECKS[row["check"]], cwd=copy, env=env, stdout=subprocess.DEVNULL,
+        command = list(CHECKS[row["check"]])
+        if args.tb_jobs and command[0] == "scripts/run_tb.sh":
+            command += ["--jobs", str(args.tb_jobs)]
+        process = subprocess.Popen(command, cwd=copy, env=env, stdout=subprocess.DEVNULL,
                                    stderr=subprocess.DEVNULL, start_new_session=True)
         try:
             code = process.wait(timeout=args.timeout)
@@ -149,6 +152,14 @@ def run(args):
     if not any(r["file"].startswith("constraints/") or r["file"].startswith("flow/") for r in rows):
         print("mutants: no row plants a fault in constraints or flow settings", file=sys.stderr)
         return 1
+
+    if args.rows:
+        chosen = {row.strip() for row in args.rows.split(",")}
+        unknown = chosen - {r["id"] for r in rows}
+        if unknown:
+            print(f"mutants: no active row {', '.join(sorted(unknown))}", file=sys.stderr)
+            return 1
+        rows = [r for r in rows if r["id"] in chosen]
 
     # rows are independent copies, so they run side by side
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -173,6 +184,8 @@ def main():
     r.add_argument("--work", default=None)
     r.add_argument("--timeout", type=int, default=1200)
     r.add_argument("--jobs", type=int, default=8)
+    r.add_argument("--rows", help="only these row ids, comma-separated")
+    r.add_argument("--tb-jobs", type=int, help="jobs of each testbench check")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 
