@@ -68,14 +68,12 @@ module rx_stamp
   clock_time_t captured_time;
   logic [16:0] delay;
 
-  logic [1:0] mark_routed;
-
 `ifndef SYNTHESIS
   // A run can delay the mark by +stamp_mark_delay_ps<port>=N to stand for
   // its routed delay, which a zero-delay simulation never shows.
   int unsigned mark_delay_ps;
   bit          mark_delayed_on;
-  logic [1:0]  mark_delayed;
+  logic [1:0]  mark_delayed, mark_routed;
 
   initial begin
     static string name = $sformatf("stamp_mark_delay_ps%0d=%%d", PORT);
@@ -91,13 +89,17 @@ module rx_stamp
   /* verilator lint_on ZERODLY */
 
   assign mark_routed = mark_delayed_on ? mark_delayed : mark_gray;
-`else
-  assign mark_routed = mark_gray;
 `endif
 
+  // The synthesized mark goes straight into the synchronizer, because even
+  // an alias in front of it changed the netlist.
   cdc_sync #(.WIDTH(2)) mark_sync (
     .clk (eth_tx_clk),
+`ifndef SYNTHESIS
     .d   (mark_routed),
+`else
+    .d   (mark_gray),
+`endif
     .q   (mark_seen)
   );
 
