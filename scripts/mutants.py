@@ -126,6 +126,7 @@ def run_row(row, args):
         env = {name: value for name, value in os.environ.items()
                if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
         env["BUILD_DIR"] = str(Path(tmp) / "build")
+        env["ANTWREN_BUILD_ID"] = args.build_id
         start = time.time()
         # own session, so that a time-out ends the simulations too
         command = list(CHECKS[row["check"]])
@@ -152,6 +153,12 @@ def run(args):
     if not any(r["file"].startswith("constraints/") or r["file"].startswith("flow/") for r in rows):
         print("mutants: no row plants a fault in constraints or flow settings", file=sys.stderr)
         return 1
+
+    # The copies have no .git, so without the commit every testbench check
+    # failed to compile and each row looked caught.
+    args.build_id = os.environ.get("ANTWREN_BUILD_ID") or subprocess.run(
+        [sys.executable, str(ROOT / "scripts/gen_build_id.py"), "--print"],
+        capture_output=True, text=True, check=True).stdout.strip()
 
     if args.rows:
         chosen = {row.strip() for row in args.rows.split(",")}
