@@ -986,7 +986,26 @@ of 3.3 ns against the trimmed copy, which holds the trim to about 0.2 ppm.
 with 12-byte gaps while all four ports received 387 frames of 1,269 bytes
 each at 1.000000 of their cycles, none dropped, latency at most 9.15 us,
 with 80 stamped sends and the host's link at 90.6% data and 8.0% control
-words. Variant B and the rest of the rate set with stamps on were not run.
+words. With every send stamped (5c62683, seed 1) it gave the same figures
+in both variants:
+
+=========================  ==========================================================
+Figure                     A and B
+=========================  ==========================================================
+transmit, every port       320 frames of 1,518 bytes, gaps of 12 bytes, 1.000000 of
+                           line rate
+receive, every port        387 frames of 1,269 bytes at 1.000000 of the port's
+                           cycles, 387 delivered, none dropped
+receive latency            mean 10.62 to 15.98 us, at most 24.26 us
+stamps                     1,280 transmit stamps of 1,280 sends, 1,548 three-word
+                           records, every stamp checked and none invalid
+host to card               90.3% data and 8.2% control packets
+=========================  ==========================================================
+
+The receive latency is higher than the 9.15 us with one send in 16
+stamped. The card-to-host link is then near the budget's 97.1%, where a
+queue grows quickly, but we did not look further. The rest of the rate set
+with stamps on was not run.
 
 The short set of variant A with ``--stamps on`` on 7f5ca4e gave 56 passed
 and 8 failed. ``stamp_registers``, ``stamp_traffic`` and
@@ -998,8 +1017,24 @@ With that fixed (acccda7) both pass with stamps on, and ``link_reset``,
 ``lock_loss``, ``lock_loss_rx_in_core`` and ``stamp_lock_loss`` pass
 without. ``rxc_stop_first_bytes`` failed as without stamps.
 ``rx_steering`` timed out waiting for received frames and
-``ack_during_replay`` saw the card resend two acknowledged packets, and
-neither has been looked into (Misses). Variant B was not run with stamps on.
+``ack_during_replay`` saw the card resend two acknowledged packets. Both
+were faults of the tests, given below, and both pass with stamps on in A
+and B with the fixes of 232e6b8. The rest of the short set was not run with
+stamps on in either variant after those fixes.
+
+``rx_steering`` grants one host buffer for each of its first 96 frames,
+which it draws from 60 to 246 bytes. With the three-word record a frame of
+245 or 246 bytes is 3 + 62 = 65 words and takes two packets (Interface,
+Received frames), so the grants ran out one frame early and the rest
+waited. The test now draws up to 244 bytes with stamps on, the longest
+frame that fits one packet with three words. ``ack_during_replay`` counts
+ten unacknowledged responses in each of the card's replays. In the stamps
+run the host sets up the clock at link-up with nine writes and four reads,
+and their responses still arriving after the test held its
+acknowledgements joined the ten, so the measured replay period and the
+release time were wrong. The test now completes a register read before it
+holds acknowledgements. We did not rerun the old tests to confirm either
+count, and the card's behaviour was not changed.
 
 Stamp runs
 ~~~~~~~~~~
@@ -1016,13 +1051,14 @@ with it and once without, in both variants (``tb-full-stamps`` and
 ``rate_stamp_peak`` (rate set) receives frames of ``RX_PEAK_LENGTH`` bytes
 (1,269, the card-to-host worst case with the three-word record, or
 ``+peak_length``) on all four ports while every port sends one-segment
-sends, one in ``STAMP_RATE_EVERY`` (16, or ``+stamp_every``) stamped. Both
-are test parameters until Specification, Budgets gives the derived figures.
+sends, every one stamped (``STAMP_RATE_EVERY`` is 1, and ``+stamp_every=N``
+stamps one in ``N``), which is the load that Specification, Budgets allows.
 
-``stamp_mark_delay`` needs a hook in the RTL. In simulation only, the
-receive stamp logic of port ``p`` reads ``+stamp_mark_delay_ps<p>=N``,
-delays the mark on its way into the synchronizer by ``N`` ps, and prints
-``stamp mark delay port <p>: <N> ps`` once. The runner draws the four delays
+``stamp_mark_delay`` uses a hook in the RTL. In simulation only
+(``ifndef SYNTHESIS``), the receive stamp logic of port ``p`` reads
+``+stamp_mark_delay_ps<p>=N``, delays the mark on its way into the
+synchronizer by ``N`` ps, and prints ``stamp mark delay port <p>: <N> ps``
+once. The synthesized netlist does not change with it. The runner draws the four delays
 from the run's seed between 0 and ``--mark-spread-ps`` (1,500 unless given,
 the mark's routed bound of about 1.5 ns until the crossing list gives the
 spread) and fails the test unless the log shows exactly those four lines. A
@@ -1261,7 +1297,12 @@ One failing test is enough to catch a fault, so a testbench check stops
 there. A check still running after 1,200 s is killed together with every
 process it started, and its row counts as missed. A check that fails for any
 reason counts as a catch, a failed build included, so a row whose fault
-stops the copy from building would pass without any test having run. Each
+stops the copy from building would pass without any test having run. The
+copies have no ``.git``, so the runner hands each one the commit as
+``ANTWREN_BUILD_ID``. Run without it from outside make, every testbench
+check once failed to compile and its row was caught in 3 s.
+``--rows 8,9,10`` runs chosen rows and ``--tb-jobs N`` bounds the jobs of
+each testbench check. Each
 of the seven rows was run once by hand with its output kept, and each was
 caught by a failing test or, for the constraint row, by the constraint
 check (``runs/2026-12-22-ci-time.md``).
@@ -1760,6 +1801,7 @@ failed seven cases: the five that expect exit 1 from a difference alone, and
 register rule but lacked their difference line. The same kinds of fault
 planted in the full-size images of 0e5e750 are in the run record Shell
 record of release 1.0 (``runs/``).
+
 Misses
 ------
 
