@@ -1805,27 +1805,32 @@ record of release 1.0 (``runs/``).
 Misses
 ------
 
-These tests fail on 7f5ca4e in both variants (seed 1) and stay in the set:
+The four misses found on 7f5ca4e are cleared:
 
 ==========================  ==============================================================
-Test                        Seen against expected
+Test                        Cause and fix
 ==========================  ==============================================================
-``rxc_stop_first_bytes``    RXC stopped one or two bytes after a start delimiter (byte 0
-                            or 1 of the frame) on every port: RX_CLOCK_DROPS rose by 0 on
-                            every port, expected 2, and the frames were counted nowhere.
-                            Interface counts a frame from its delimiter, and a frame cut
-                            by a loss of RXC only in RX_CLOCK_DROPS. Stops two or more
-                            bytes in are counted (``stamp_fragments``, ``rxc_stop``)
-``stamp_mark_delay``        no ``stamp mark delay port`` lines in the log: the RTL does not
-                            yet take ``+stamp_mark_delay_ps<p>`` (Stamp runs). Its stamps
-                            pass as in ``stamp_traffic``
-``rx_steering``, stamps on  A: time-out after 1,000 us waiting for received frames to
-                            reach the host, while it withholds and grants buffers a few
-                            at a time
-``ack_during_replay``,      A: the card resent 2 acknowledged packets. The test times its
-stamps on                   acknowledgement from the card's measured replay period, and
-                            the stamps run adds the clock's register writes at link-up
+``rxc_stop_first_bytes``    RTL. A delimiter reaches ``frame_start`` two rising edges after
+                            the IDDR outputs, so RXC stopping on byte 0 or 1 left
+                            ``in_frame`` low and the core counted no clock-loss drop. The
+                            MAC now flags a delimiter in its pipeline on the falling edge
+                            (Receive path, Loss of RXC), 6629cf6
+``stamp_mark_delay``        the RTL hook was missing. It is in ``rx_stamp`` (Stamp runs),
+                            1687d26 and 5c62683
+``rx_steering``, stamps on  the test. A 245 or 246-byte frame takes two packets with the
+                            three-word record, 232e6b8 (Stamp results)
+``ack_during_replay``,      the test. The stamps run's clock set-up at link-up was still
+stamps on                   being answered when the test held its acknowledgements,
+                            232e6b8 (Stamp results)
 ==========================  ==============================================================
+
+On d16e7c1 (seed 1) the short set of B passed 64 of 64 on a fresh build.
+The short set of A passed 62 of 64 on the binary of 6ad6ed5, whose RTL and
+testbench are those of d16e7c1 in simulation. ``build_id`` failed there
+because the commit had moved since that build, and ``ecp5_models`` because
+``--no-build`` found no primitive build. Both passed on a fresh build of
+d16e7c1. ``rx_steering`` and ``ack_during_replay`` pass in both variants
+with stamps on as well.
 
 Assumptions
 -----------
