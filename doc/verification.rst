@@ -1019,8 +1019,8 @@ without. ``rxc_stop_first_bytes`` failed as without stamps.
 ``rx_steering`` timed out waiting for received frames and
 ``ack_during_replay`` saw the card resend two acknowledged packets. Both
 were faults of the tests, given below, and both pass with stamps on in A
-and B with the fixes of 232e6b8. The rest of the short set was not run with
-stamps on in either variant after those fixes.
+and B with the fixes of 232e6b8, as does the rest of the short set
+(Misses).
 
 ``rx_steering`` grants one host buffer for each of its first 96 frames,
 which it draws from 60 to 246 bytes. With the three-word record a frame of
@@ -1829,8 +1829,10 @@ The short set of A passed 62 of 64 on the binary of 6ad6ed5, whose RTL and
 testbench are those of d16e7c1 in simulation. ``build_id`` failed there
 because the commit had moved since that build, and ``ecp5_models`` because
 ``--no-build`` found no primitive build. Both passed on a fresh build of
-d16e7c1. ``rx_steering`` and ``ack_during_replay`` pass in both variants
-with stamps on as well.
+d16e7c1. With ``--stamps on`` the short sets of A and B on the binaries of
+d16e7c1 passed 55 of 56 each (the stamp tests are left out of that run).
+The one failure in each was ``build_id``, because documents had been
+committed since the build.
 
 Assumptions
 -----------
