@@ -1914,16 +1914,16 @@ Not covered yet
   stops RXC at every byte from 2 to 39 after a delimiter, but an in-band
   status change cannot be placed on a cycle, and no stamp test holds a
   port down.
-* Of the three planted faults in the stamp logic, rows 8 (the receive
-  stamp's fixed delay added with the wrong sign) and 9 (the transmit stamp
-  count of an epoch decremented) were caught by the short set of A in 499 s
-  and 329 s. Row 10 inverts the condition under which the increment and the
-  latencies are written. Its check ran out of its 1,200 s with one job, and
-  every test that had ended by then passed, ``stamp_traffic`` and
-  ``stamp_rollover`` among them. With the condition inverted the registers
-  are written with the same command's value in the cycle after the answer
-  instead of with it, so only a stamp taken in that one cycle can differ,
-  and we expect the row to be missed.
+* Rows 8 to 10 of the table (the stamp logic) were run with ``--rows``.
+  Rows 8 and 9 were caught by the short set of A in 499 s and 329 s, and
+  row 10 in 800 s with two jobs, after a run with one job ran out of its
+  1,200 s with every finished test passing. These catches do not show that
+  a test saw the fault. A copy has no ``.git``, so ``run_tb.py`` finds no
+  commit, gives no ``+build_id`` and ``build_id`` fails in every copy. A
+  testbench row is therefore caught at the latest when ``build_id`` runs,
+  and the logs went with the copies. Row 10 writes the increment and the
+  latencies a cycle after the answer instead of with it, and we expect no
+  test to see it.
 * The stamps run changes the record size, and the receive buffer model's
   193-word rule of ``rx_credit`` and ``rx_full_all_ports`` counts two
   record words. Whether the card's buffer rule changes with the stamp is
