@@ -986,7 +986,26 @@ of 3.3 ns against the trimmed copy, which holds the trim to about 0.2 ppm.
 with 12-byte gaps while all four ports received 387 frames of 1,269 bytes
 each at 1.000000 of their cycles, none dropped, latency at most 9.15 us,
 with 80 stamped sends and the host's link at 90.6% data and 8.0% control
-words. Variant B and the rest of the rate set with stamps on were not run.
+words. With every send stamped (5c62683, seed 1) it gave the same figures
+in both variants:
+
+=========================  ==========================================================
+Figure                     A and B
+=========================  ==========================================================
+transmit, every port       320 frames of 1,518 bytes, gaps of 12 bytes, 1.000000 of
+                           line rate
+receive, every port        387 frames of 1,269 bytes at 1.000000 of the port's
+                           cycles, 387 delivered, none dropped
+receive latency            mean 10.62 to 15.98 us, at most 24.26 us
+stamps                     1,280 transmit stamps of 1,280 sends, 1,548 three-word
+                           records, every stamp checked and none invalid
+host to card               90.3% data and 8.2% control packets
+=========================  ==========================================================
+
+The receive latency is higher than the 9.15 us with one send in 16
+stamped. The card-to-host link is then near the budget's 97.1%, where a
+queue grows quickly, but we did not look further. The rest of the rate set
+with stamps on was not run.
 
 The short set of variant A with ``--stamps on`` on 7f5ca4e gave 56 passed
 and 8 failed. ``stamp_registers``, ``stamp_traffic`` and
@@ -998,8 +1017,24 @@ With that fixed (acccda7) both pass with stamps on, and ``link_reset``,
 ``lock_loss``, ``lock_loss_rx_in_core`` and ``stamp_lock_loss`` pass
 without. ``rxc_stop_first_bytes`` failed as without stamps.
 ``rx_steering`` timed out waiting for received frames and
-``ack_during_replay`` saw the card resend two acknowledged packets, and
-neither has been looked into (Misses). Variant B was not run with stamps on.
+``ack_during_replay`` saw the card resend two acknowledged packets. Both
+were faults of the tests, given below, and both pass with stamps on in A
+and B with the fixes of 232e6b8, as does the rest of the short set
+(Misses).
+
+``rx_steering`` grants one host buffer for each of its first 96 frames,
+which it draws from 60 to 246 bytes. With the three-word record a frame of
+245 or 246 bytes is 3 + 62 = 65 words and takes two packets (Interface,
+Received frames), so the grants ran out one frame early and the rest
+waited. The test now draws up to 244 bytes with stamps on, the longest
+frame that fits one packet with three words. ``ack_during_replay`` counts
+ten unacknowledged responses in each of the card's replays. In the stamps
+run the host sets up the clock at link-up with nine writes and four reads,
+and their responses still arriving after the test held its
+acknowledgements joined the ten, so the measured replay period and the
+release time were wrong. The test now completes a register read before it
+holds acknowledgements. We did not rerun the old tests to confirm either
+count, and the card's behaviour was not changed.
 
 Stamp runs
 ~~~~~~~~~~
@@ -1016,13 +1051,14 @@ with it and once without, in both variants (``tb-full-stamps`` and
 ``rate_stamp_peak`` (rate set) receives frames of ``RX_PEAK_LENGTH`` bytes
 (1,269, the card-to-host worst case with the three-word record, or
 ``+peak_length``) on all four ports while every port sends one-segment
-sends, one in ``STAMP_RATE_EVERY`` (16, or ``+stamp_every``) stamped. Both
-are test parameters until Specification, Budgets gives the derived figures.
+sends, every one stamped (``STAMP_RATE_EVERY`` is 1, and ``+stamp_every=N``
+stamps one in ``N``), which is the load that Specification, Budgets allows.
 
-``stamp_mark_delay`` needs a hook in the RTL. In simulation only, the
-receive stamp logic of port ``p`` reads ``+stamp_mark_delay_ps<p>=N``,
-delays the mark on its way into the synchronizer by ``N`` ps, and prints
-``stamp mark delay port <p>: <N> ps`` once. The runner draws the four delays
+``stamp_mark_delay`` uses a hook in the RTL. In simulation only
+(``ifndef SYNTHESIS``), the receive stamp logic of port ``p`` reads
+``+stamp_mark_delay_ps<p>=N``, delays the mark on its way into the
+synchronizer by ``N`` ps, and prints ``stamp mark delay port <p>: <N> ps``
+once. The synthesized netlist does not change with it. The runner draws the four delays
 from the run's seed between 0 and ``--mark-spread-ps`` (1,500 unless given,
 the mark's routed bound of about 1.5 ns until the crossing list gives the
 spread) and fails the test unless the log shows exactly those four lines. A
@@ -1261,7 +1297,12 @@ One failing test is enough to catch a fault, so a testbench check stops
 there. A check still running after 1,200 s is killed together with every
 process it started, and its row counts as missed. A check that fails for any
 reason counts as a catch, a failed build included, so a row whose fault
-stops the copy from building would pass without any test having run. Each
+stops the copy from building would pass without any test having run. The
+copies have no ``.git``, so the runner hands each one the commit as
+``ANTWREN_BUILD_ID``. Run without it from outside make, every testbench
+check once failed to compile and its row was caught in 3 s.
+``--rows 8,9,10`` runs chosen rows and ``--tb-jobs N`` bounds the jobs of
+each testbench check. Each
 of the seven rows was run once by hand with its output kept, and each was
 caught by a failing test or, for the constraint row, by the constraint
 check (``runs/2026-12-22-ci-time.md``).
@@ -1760,30 +1801,38 @@ failed seven cases: the five that expect exit 1 from a difference alone, and
 register rule but lacked their difference line. The same kinds of fault
 planted in the full-size images of 0e5e750 are in the run record Shell
 record of release 1.0 (``runs/``).
+
 Misses
 ------
 
-These tests fail on 7f5ca4e in both variants (seed 1) and stay in the set:
+The four misses found on 7f5ca4e are cleared:
 
 ==========================  ==============================================================
-Test                        Seen against expected
+Test                        Cause and fix
 ==========================  ==============================================================
-``rxc_stop_first_bytes``    RXC stopped one or two bytes after a start delimiter (byte 0
-                            or 1 of the frame) on every port: RX_CLOCK_DROPS rose by 0 on
-                            every port, expected 2, and the frames were counted nowhere.
-                            Interface counts a frame from its delimiter, and a frame cut
-                            by a loss of RXC only in RX_CLOCK_DROPS. Stops two or more
-                            bytes in are counted (``stamp_fragments``, ``rxc_stop``)
-``stamp_mark_delay``        no ``stamp mark delay port`` lines in the log: the RTL does not
-                            yet take ``+stamp_mark_delay_ps<p>`` (Stamp runs). Its stamps
-                            pass as in ``stamp_traffic``
-``rx_steering``, stamps on  A: time-out after 1,000 us waiting for received frames to
-                            reach the host, while it withholds and grants buffers a few
-                            at a time
-``ack_during_replay``,      A: the card resent 2 acknowledged packets. The test times its
-stamps on                   acknowledgement from the card's measured replay period, and
-                            the stamps run adds the clock's register writes at link-up
+``rxc_stop_first_bytes``    RTL. A delimiter reaches ``frame_start`` two rising edges after
+                            the IDDR outputs, so RXC stopping on byte 0 or 1 left
+                            ``in_frame`` low and the core counted no clock-loss drop. The
+                            MAC now flags a delimiter in its pipeline on the falling edge
+                            (Receive path, Loss of RXC), 6629cf6
+``stamp_mark_delay``        the RTL hook was missing. It is in ``rx_stamp`` (Stamp runs),
+                            1687d26 and 5c62683
+``rx_steering``, stamps on  the test. A 245 or 246-byte frame takes two packets with the
+                            three-word record, 232e6b8 (Stamp results)
+``ack_during_replay``,      the test. The stamps run's clock set-up at link-up was still
+stamps on                   being answered when the test held its acknowledgements,
+                            232e6b8 (Stamp results)
 ==========================  ==============================================================
+
+On d16e7c1 (seed 1) the short set of B passed 64 of 64 on a fresh build.
+The short set of A passed 62 of 64 on the binary of 6ad6ed5, whose RTL and
+testbench are those of d16e7c1 in simulation. ``build_id`` failed there
+because the commit had moved since that build, and ``ecp5_models`` because
+``--no-build`` found no primitive build. Both passed on a fresh build of
+d16e7c1. With ``--stamps on`` the short sets of A and B on the binaries of
+d16e7c1 passed 55 of 56 each (the stamp tests are left out of that run).
+The one failure in each was ``build_id``, because documents had been
+committed since the build.
 
 Assumptions
 -----------
@@ -1865,8 +1914,16 @@ Not covered yet
   stops RXC at every byte from 2 to 39 after a delimiter, but an in-band
   status change cannot be placed on a cycle, and no stamp test holds a
   port down.
-* The three planted faults in the stamp logic (rows 8 to 10 of the table)
-  were drawn and have not been run.
+* Rows 8 to 10 of the table (the stamp logic) were run with ``--rows``.
+  Rows 8 and 9 were caught by the short set of A in 499 s and 329 s, and
+  row 10 in 800 s with two jobs, after a run with one job ran out of its
+  1,200 s with every finished test passing. These catches do not show that
+  a test saw the fault. A copy has no ``.git``, so ``run_tb.py`` finds no
+  commit, gives no ``+build_id`` and ``build_id`` fails in every copy. A
+  testbench row is therefore caught at the latest when ``build_id`` runs,
+  and the logs went with the copies. Row 10 writes the increment and the
+  latencies a cycle after the answer instead of with it, and we expect no
+  test to see it.
 * The stamps run changes the record size, and the receive buffer model's
   193-word rule of ``rx_credit`` and ``rx_full_all_ports`` counts two
   record words. Whether the card's buffer rule changes with the stamp is
