@@ -178,13 +178,20 @@ def tb_sources(selftest, netlist=False):
 
 
 def head_commit():
-    """The commit the tree is built from, which BUILD_ID must carry."""
+    """The commit the tree is built from, which BUILD_ID must carry. A tree
+    that is not the top of a checkout (a planted-fault copy) takes it from
+    ANTWREN_BUILD_ID, as scripts/gen_build_id.py does."""
     try:
+        top = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--show-toplevel"], capture_output=True,
+                             text=True, check=True).stdout.strip()
         head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "HEAD"], capture_output=True, text=True,
                               check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
-        return None
-    return head if re.fullmatch(r"[0-9a-f]{40}", head) else None
+        top, head = "", ""
+    if Path(top).resolve() == ROOT and re.fullmatch(r"[0-9a-f]{40}", head):
+        return head
+    given = os.environ.get("ANTWREN_BUILD_ID", "").strip().lower()
+    return given if re.fullmatch(r"[0-9a-f]{8}", given) else None
 
 
 def run(command, log, cwd=None, timeout=None):
