@@ -3,11 +3,15 @@
 // Each pointer is a binary counter with a registered Gray copy that changes by
 // exactly one bit per write or read, and only the Gray copy crosses. The read
 // side prefetches into its output register, which is also the memory's read
-// register, so a large FIFO maps to EBR. Both sides are reset together through
-// cdc_reset and stay not ready until the far side is out of reset.
+// register, so a large FIFO maps to EBR. With OUTPUT_STAGE set, a fabric
+// register follows the memory's read register and the prefetch fills both, so
+// only that register sees the memory's slow output. Both sides are reset
+// together through cdc_reset and stay not ready until the far side is out of
+// reset.
 module async_fifo #(
-  parameter int WIDTH      = 64,
-  parameter int DEPTH_LOG2 = 9
+  parameter int WIDTH        = 64,
+  parameter int DEPTH_LOG2   = 9,
+  parameter bit OUTPUT_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -83,9 +87,10 @@ module async_fifo #(
     end
 
   // read side
-  pointer_t wr_gray_seen;
-  logic     valid_q;
-  logic     fetch;
+  pointer_t         wr_gray_seen;
+  logic             read_valid, read_ready, out_valid;
+  logic [WIDTH-1:0] read_data;
+  logic             fetch;
 
   cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) wr_pointer_sync (
     .clk (rd_clk),
@@ -93,24 +98,49 @@ module async_fifo #(
     .q   (wr_gray_seen)
   );
 
-  assign fetch = !rd_hold && (wr_gray_seen != rd_gray) && (!valid_q || rd_ready);
+  assign fetch = !rd_hold && (wr_gray_seen != rd_gray) && (!read_valid || read_ready);
 
   always_ff @(posedge rd_clk)
     if (fetch)
-      rd_data <= memory[rd_bin[DEPTH_LOG2-1:0]];
+      read_data <= memory[rd_bin[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge rd_clk)
     if (rd_clear) begin
-      rd_bin  <= '0;
-      rd_gray <= '0;
-      valid_q <= 1'b0;
+      rd_bin     <= '0;
+      rd_gray    <= '0;
+      read_valid <= 1'b0;
     end else if (fetch) begin
-      rd_bin  <= rd_bin + 1'b1;
-      rd_gray <= to_gray(rd_bin + 1'b1);
-      valid_q <= 1'b1;
-    end else if (rd_ready)
-      valid_q <= 1'b0;
+      rd_bin     <= rd_bin + 1'b1;
+      rd_gray    <= to_gray(rd_bin + 1'b1);
+      read_valid <= 1'b1;
+    end else if (read_ready)
+      read_valid <= 1'b0;
 
-  assign rd_valid = valid_q && !rd_hold;
+  // output stage
+  if (OUTPUT_STAGE) begin : g_output_stage
+    logic             stage_valid;
+    logic [WIDTH-1:0] stage_data;
+
+    assign read_ready = !stage_valid || rd_ready;
+
+    always_ff @(posedge rd_clk)
+      if (rd_clear)
+        stage_valid <= 1'b0;
+      else if (read_ready)
+        stage_valid <= read_valid;
+
+    always_ff @(posedge rd_clk)
+      if (read_ready && read_valid)
+        stage_data <= read_data;
+
+    assign out_valid = stage_valid;
+    assign rd_data   = stage_data;
+  end else begin : g_direct
+    assign read_ready = rd_ready;
+    assign out_valid  = read_valid;
+    assign rd_data    = read_data;
+  end
+
+  assign rd_valid = out_valid && !rd_hold;
 
 endmodule

@@ -110,8 +110,10 @@ module eth_tx_port
   // The time is taken in the cycle that the frame's first byte after the
   // delimiter leaves the ODDR. It is PORT_TIME_LAG cycles old by then, and
   // the pins are OUTPUT_DELAY_NS behind the ODDR's clock edge, so both are
-  // added with TX_LATENCY. The sum is split over two cycles, the carry into
-  // the seconds decided in the second.
+  // added with TX_LATENCY. The sum is split over two cycles. The first forms
+  // both the plain sum and the sum less one second, and the second picks one
+  // by the registered sign of the latter, so no cycle holds more than one
+  // carry chain.
   localparam int PORT_TIME_LAG   = 1;
   localparam int OUTPUT_DELAY_NS = 3;
   localparam int PIN_OFFSET_NS   = 8 * PORT_TIME_LAG + OUTPUT_DELAY_NS;
@@ -119,19 +121,22 @@ module eth_tx_port
   logic [16:0] stamp_offset;
   logic        captured_valid, summed_valid, stamp_write, stamp_room;
   tx_stamp_t   captured, summed;
-  logic [30:0] nanoseconds_sum;
+  logic [29:0] nanoseconds_sum;
+  logic [30:0] nanoseconds_wrapped, wrap_offset;
   logic [47:0] seconds_next;
 
   always_ff @(posedge eth_tx_clk) begin
     stamp_offset <= 17'(tx_latency) + 17'(PIN_OFFSET_NS);
+    wrap_offset  <= 31'(tx_latency) + 31'(PIN_OFFSET_NS) - 31'(NANOSECONDS_PER_SECOND);
 
     if (stamp_launch)
       captured <= '{epoch: stamp_request.epoch, queue: stamp_request.queue,
                     cookie: stamp_request.cookie, taken: port_time};
 
-    nanoseconds_sum <= 31'(captured.taken.nanoseconds) + 31'(stamp_offset);
-    seconds_next    <= captured.taken.seconds + 48'd1;
-    summed          <= captured;
+    nanoseconds_sum     <= captured.taken.nanoseconds + 30'(stamp_offset);
+    nanoseconds_wrapped <= 31'(captured.taken.nanoseconds) + wrap_offset;
+    seconds_next        <= captured.taken.seconds + 48'd1;
+    summed              <= captured;
 
     if (eth_rst_local) begin
       captured_valid <= 1'b0;
@@ -146,9 +151,9 @@ module eth_tx_port
 
   always_comb begin
     stamp_entry = summed;
-    stamp_entry.taken.nanoseconds = nanoseconds_sum[29:0];
-    if (nanoseconds_sum >= 31'(NANOSECONDS_PER_SECOND)) begin
-      stamp_entry.taken.nanoseconds = 30'(nanoseconds_sum - 31'(NANOSECONDS_PER_SECOND));
+    stamp_entry.taken.nanoseconds = nanoseconds_sum;
+    if (!nanoseconds_wrapped[30]) begin
+      stamp_entry.taken.nanoseconds = nanoseconds_wrapped[29:0];
       stamp_entry.taken.seconds     = seconds_next;
     end
   end
@@ -171,7 +176,7 @@ module eth_tx_port
 
   // The gather commits a stamped frame only while this FIFO has room for
   // its stamp, counted on core_clk, so a write never finds it full.
-  async_fifo #(.WIDTH($bits(tx_stamp_t)), .DEPTH_LOG2(STAMP_DEPTH_LOG2)) stamps (
+  async_fifo #(.WIDTH($bits(tx_stamp_t)), .DEPTH_LOG2(STAMP_DEPTH_LOG2), .OUTPUT_STAGE(1)) stamps (
     .wr_clk   (eth_tx_clk),
     .wr_rst   (eth_rst_local),
     .wr_valid (stamp_write),

@@ -78,14 +78,25 @@ module rx_stamp
   end
 
   // correction and the stamp waiting for the handshake
-  // A newer capture replaces one that is still waiting, because only the
-  // latest mark can belong to the frame on the RXC side.
-  clock_time_t corrected;
+  // The correction is split at the pending stamp. A capture loads both the
+  // plain difference and the difference plus one second, each a single carry
+  // chain from registers, and the registered borrow picks one on the way into
+  // the handshake's hold register. So the stamp is no later than with a
+  // one-cycle subtraction. The one-second offset is registered beside delay,
+  // so the two always agree. A newer capture replaces one that is still
+  // waiting, because only the latest mark can belong to the frame on the RXC
+  // side.
+  logic [29:0] borrow_offset;
   logic        pending, send, room;
-  logic [33:0] pending_stamp;
+  logic [1:0]  pending_mark, pending_seconds;
+  logic [30:0] difference;
+  logic [29:0] borrowed;
+  logic [31:0] corrected;
 
-  assign corrected = time_add_nanoseconds(captured_time, -32'(delay));
-  assign send      = pending && room;
+  always_ff @(posedge eth_tx_clk)
+    borrow_offset <= NANOSECONDS_PER_SECOND - 30'(FIXED_DELAY) - 30'(rx_latency);
+
+  assign send = pending && room;
 
   always_ff @(posedge eth_tx_clk) begin
     if (eth_abort)
@@ -94,9 +105,30 @@ module rx_stamp
       pending <= 1'b1;
     else if (send)
       pending <= 1'b0;
-    if (captured)
-      pending_stamp <= {captured_mark, corrected.seconds[1:0], corrected.nanoseconds};
+    if (captured) begin
+      pending_mark    <= captured_mark;
+      pending_seconds <= captured_time.seconds[1:0];
+      difference      <= {1'b0, captured_time.nanoseconds} - 31'(delay);
+      borrowed        <= captured_time.nanoseconds + borrow_offset;
+    end
   end
+
+  assign corrected = difference[30] ? {pending_seconds - 2'd1, borrowed}
+                                    : {pending_seconds, difference[29:0]};
+
+`ifndef SYNTHESIS
+  // split correction against the package's own subtraction
+  clock_time_t expected;
+
+  always_ff @(posedge eth_tx_clk)
+    if (captured)
+      expected <= time_add_nanoseconds(captured_time, -32'(delay));
+
+  always_ff @(posedge eth_tx_clk)
+    if (pending && corrected != {expected.seconds[1:0], expected.nanoseconds})
+      $error("rx_stamp: stamp %0d.%09d, expected %0d.%09d", corrected[31:30], corrected[29:0],
+             expected.seconds[1:0], expected.nanoseconds);
+`endif
 
   logic        returned;
   logic [33:0] returned_stamp;
@@ -106,7 +138,7 @@ module rx_stamp
     .src_rst   (eth_abort),
     .src_valid (send),
     .src_ready (room),
-    .src_data  (pending_stamp),
+    .src_data  ({pending_mark, corrected}),
     .dst_clk   (rxc),
     .dst_rst   (abort),
     .dst_valid (returned),
@@ -124,6 +156,6 @@ module rx_stamp
     end
 
   logic unused;
-  assign unused = &{1'b0, corrected.seconds[47:2]};
+  assign unused = &{1'b0, captured_time.seconds[47:2]};
 
 endmodule

@@ -33,6 +33,10 @@ $(BUILD)/async_fifo/tb: tb_async_fifo.sv $(FIFO)
 	@mkdir -p $(@D)
 	$(SIM) --top-module tb_async_fifo $^ -Mdir $(@D) -o tb >$(@D).log 2>&1 || (cat $(@D).log; false)
 
+$(BUILD)/async_fifo_stage/tb: tb_async_fifo.sv $(FIFO)
+	@mkdir -p $(@D)
+	$(SIM) --top-module tb_async_fifo -GOUTPUT_STAGE=1 $^ -Mdir $(@D) -o tb >$(@D).log 2>&1 || (cat $(@D).log; false)
+
 $(BUILD)/cdc/tb: tb_cdc.sv $(XING)
 	@mkdir -p $(@D)
 	$(SIM) --top-module tb_cdc $^ -Mdir $(@D) -o tb >$(@D).log 2>&1 || (cat $(@D).log; false)
@@ -50,10 +54,13 @@ endef
 
 test: test-async_fifo test-cdc test-eth_tx
 
-test-async_fifo: $(BUILD)/async_fifo/tb
+test-async_fifo: $(BUILD)/async_fifo/tb $(BUILD)/async_fifo_stage/tb
 	$(call run,$<,)
 	$(call run,$<,+wr_period=10300 +rd_period=6400 +seed=2)
 	$(call run,$<,+wr_period=3300 +rd_period=13000 +seed=3)
+	$(call run,$(word 2,$^),)
+	$(call run,$(word 2,$^),+wr_period=10300 +rd_period=6400 +seed=2)
+	$(call run,$(word 2,$^),+wr_period=3300 +rd_period=13000 +seed=3)
 
 test-cdc: $(BUILD)/cdc/tb
 	$(call run,$<,)

@@ -1,6 +1,8 @@
 // Dual-clock FIFO: order, stalls and one-sided resets on unrelated clocks
 `timescale 1ps/1ps
-module tb_async_fifo;
+module tb_async_fifo #(
+  parameter bit OUTPUT_STAGE = 1'b0
+);
 
   localparam int WIDTH      = 24;
   localparam int DEPTH_LOG2 = 4;
@@ -15,7 +17,7 @@ module tb_async_fifo;
   logic wr_valid = 1'b0, wr_ready, rd_valid, rd_ready = 1'b0;
   logic [WIDTH-1:0] wr_data = '0, rd_data;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .OUTPUT_STAGE(OUTPUT_STAGE)) dut (.*);
 
   initial begin
     void'($value$plusargs("wr_period=%d", wr_period));
