@@ -140,7 +140,10 @@ waits there until the one before it has been taken. ``stamp_room`` comes from
 the port's ``stamp_return`` in ``core_top``, which counts the stamps committed
 and not yet read from the port's stamp FIFO and shows room while there are
 fewer than 64. It is a register a cycle behind the count, which is safe
-because two commits are always many cycles apart. The completion is not held
+because two commits are always many cycles apart. The stamp FIFO has a
+fabric output register beside its block RAM, so the epoch compare and the
+notice arbitration in ``stamp_return`` start at a flip-flop (Specification,
+Transmit stamp FIFO). The completion is not held
 back by any of this: a send's completion still leaves with its last
 segment's commit, usually before its stamp (Specification, Transmit stamp
 FIFO).

@@ -382,6 +382,13 @@ periods and half an ``eth_tx_clk`` period, the mean wait for the first
 stage) and 2 ns for the middle of the terms below, 32 ns in all, and then
 RX_LATENCY.
 
+The subtraction is split over two ``eth_tx_clk`` cycles. A capture loads
+both the nanoseconds less the delay and the same plus one second, and the
+sign of the first picks one as the stamp enters the handshake's hold
+register, with the seconds' two low bits less one on a borrow. The stamp
+reaches the RXC side in the same cycle as with a one-cycle subtraction, and
+the constant is unchanged.
+
 ======================================================  ================  ===========================
 Term                                                    Range (ns)        Source
 ======================================================  ================  ===========================
@@ -425,8 +432,9 @@ nibble is at the pins, the port takes its copy of the time, which is one
 cycle behind the clock (``antwren_top``). The port then adds 8 ns for that
 cycle, 3 ns for the ODDRX1F's clock-to-output and the output buffer, and
 TX_LATENCY, with carry into the seconds, over two cycles
-(``rtl/eth/eth_tx_port.sv``). A simulation check compares the sum with the
-package's ``time_add_nanoseconds``.
+(``rtl/eth/eth_tx_port.sv``). The first cycle forms the sum and the sum less
+one second, and the second picks one by the sign of the latter. A simulation
+check compares the result with the package's ``time_add_nanoseconds``.
 
 So the stamp is the clock at the ``eth_tx_clk`` edge that puts the first
 nibble after the delimiter on TXD, plus 3 ns, plus TX_LATENCY. In a
@@ -467,6 +475,16 @@ the stamps committed and not yet taken from the FIFO are fewer than 64
 (``stamp_return``), so the MAC never finds it full and never drops a stamp.
 The depth only decides how long the port keeps sending stamped frames while
 the card-to-host link stands still.
+
+The FIFO's read side has two registers in the top region, the block RAM's
+read register and a fabric register beside it, and the prefetch keeps both
+full. The block RAM's output takes about 4.3 ns from the clock, and when it
+fed ``stamp_return`` and the gather in the core directly, that path came to
+11.95 ns of the 10.67 ns period. Now only the fabric register sees it, and
+every core path starts at a flip-flop. A stamp reaches ``stamp_return`` one
+``core_clk`` cycle later than before. The two registers hold stamps that
+``stamp_return`` has not yet taken, so they are still counted as outstanding
+and the 64 of the room rule cover them.
 
 The worst stall of normal operation is a replay timeout (32 us) followed by a
 replay of a full buffer (14.15 us, Replay buffer), 46.2 us. A port sending
