@@ -18,7 +18,7 @@ FAULTS = [
      "b_ack_seen;", "async_fifo"),
     ("common/async_fifo.sv", "assign wr_ready = !wr_hold &&", "assign wr_ready = !wr_rst &&",
      "async_fifo"),
-    ("common/async_fifo.sv", "rd_gray <= to_gray(rd_bin + 1'b1);", "rd_gray <= rd_bin + 1'b1;",
+    ("common/async_fifo.sv", "rd_gray    <= to_gray(rd_bin + 1'b1);", "rd_gray    <= rd_bin + 1'b1;",
      "async_fifo"),
     ("common/cdc_handshake.sv", "assign src_ready = !src_hold && (req == ack_seen);",
      "assign src_ready = !src_hold;", "cdc"),
