@@ -88,7 +88,7 @@ module async_fifo #(
 
   // read side
   pointer_t         wr_gray_seen;
-  logic             read_valid, read_ready, out_valid;
+  logic             read_valid, read_ready;
   logic [WIDTH-1:0] read_data;
   logic             fetch;
 
@@ -123,8 +123,12 @@ module async_fifo #(
 
     assign read_ready = !stage_valid || rd_ready;
 
+    // The bridge's hold clears the stage a cycle late rather than gating
+    // rd_valid, which keeps the bridge's logic out of the reader's paths, and
+    // only the side's own reset gates it. An entry taken in that cycle was
+    // written before the far side's reset and is delivered whole.
     always_ff @(posedge rd_clk)
-      if (rd_clear)
+      if (rd_clear || rd_hold)
         stage_valid <= 1'b0;
       else if (read_ready)
         stage_valid <= read_valid;
@@ -133,14 +137,12 @@ module async_fifo #(
       if (read_ready && read_valid)
         stage_data <= read_data;
 
-    assign out_valid = stage_valid;
-    assign rd_data   = stage_data;
+    assign rd_valid = stage_valid && !rd_rst;
+    assign rd_data  = stage_data;
   end else begin : g_direct
     assign read_ready = rd_ready;
-    assign out_valid  = read_valid;
+    assign rd_valid   = read_valid && !rd_hold;
     assign rd_data    = read_data;
   end
-
-  assign rd_valid = out_valid && !rd_hold;
 
 endmodule
