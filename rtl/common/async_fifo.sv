@@ -123,12 +123,19 @@ module async_fifo #(
 
     assign read_ready = !stage_valid || rd_ready;
 
-    // The bridge's hold clears the stage a cycle late rather than gating
-    // rd_valid, which keeps the bridge's logic out of the reader's paths, and
-    // only the side's own reset gates it. An entry taken in that cycle was
-    // written before the far side's reset and is delivered whole.
+    // The bridge's hold reaches rd_valid through a register, a cycle late,
+    // which keeps the bridge's logic out of the reader's paths, and only the
+    // side's own reset gates it at once. An entry taken in that cycle was
+    // written before the far side's reset and is delivered whole. The stage
+    // is cleared with the pointers only, so it adds no set/reset net to the
+    // top region, whose logic tiles take two each.
+    logic hold_seen;
+
     always_ff @(posedge rd_clk)
-      if (rd_clear || rd_hold)
+      hold_seen <= rd_hold;
+
+    always_ff @(posedge rd_clk)
+      if (rd_clear)
         stage_valid <= 1'b0;
       else if (read_ready)
         stage_valid <= read_valid;
@@ -137,7 +144,7 @@ module async_fifo #(
       if (read_ready && read_valid)
         stage_data <= read_data;
 
-    assign rd_valid = stage_valid && !rd_rst;
+    assign rd_valid = stage_valid && !hold_seen && !rd_rst;
     assign rd_data  = stage_data;
   end else begin : g_direct
     assign read_ready = rd_ready;
