@@ -101,6 +101,12 @@ empty build folder.
 
 ## Known issues
 
+- **Stamp timing**: on A seed 1 the stamp paths are gone, but `core_clk`
+  and `eth_tx_clk` still miss (89.0 and 100.5 MHz on 4b65e75), and
+  `rgmii_rxc[2]` falls to 108.8 MHz. The hardware clock and the ports'
+  copies of the time have no placement region, so each port's transmit
+  stamp logic sits at the left of the top region while its MAC sits at the
+  right (runs/2026-12-23-stamp-timing.md).
 - **UDP limits**: a UDP datagram carries at most 1,460 bytes of payload,
   because the segment size field is limited to 1,460 for both kinds of send
   (a 1,500-byte IPv4 packet could carry 1,472). That the shell did not move
