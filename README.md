@@ -102,8 +102,8 @@ empty build folder.
 ## Known issues
 
 - **Stamp timing**: on A seed 1 the stamp paths are gone, but `core_clk`
-  and `eth_tx_clk` still miss (89.0 and 100.5 MHz on 4b65e75), and
-  `rgmii_rxc[2]` falls to 108.8 MHz. The hardware clock and the ports'
+  and `eth_tx_clk` still miss (85.3 and 100.1 MHz on 60e2edd), and
+  `rgmii_rxc[2]` and `rgmii_rxc[3]` fall to 118.4 and 104.4 MHz. The hardware clock and the ports'
   copies of the time have no placement region, so each port's transmit
   stamp logic sits at the left of the top region while its MAC sits at the
   right (runs/2026-12-23-stamp-timing.md).

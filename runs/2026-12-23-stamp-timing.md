@@ -50,16 +50,17 @@ own reset.
 
 | Clock | target | 5% margin | e213606 A | 4b65e75 A | 4b65e75 B | final A | final B |
 |---|---|---|---|---|---|---|---|
-| `core_clk` | 93.75 | 98.4 | 83.68 | 89.04 | 85.32 | | |
-| `eth_tx_clk` | 125 | 131.3 | 117.94 | 100.49 | 112.87 | | |
-| `link_rx_clk` | 150 | 157.5 | 170.88 | 196.31 | 172.44 | | |
-| `link_tx_clk` | 150 | 157.5 | 186.39 | 192.64 | 183.55 | | |
-| `rgmii_rxc[0]` | 125 | 131.3 | 180.90 | 169.52 | 160.00 | | |
-| `rgmii_rxc[1]` | 125 | 131.3 | 159.59 | 142.76 | 150.72 | | |
-| `rgmii_rxc[2]` | 125 | 131.3 | 126.89 | 108.84 | 120.55 | | |
-| `rgmii_rxc[3]` | 125 | 131.3 | 163.59 | 170.15 | 183.22 | | |
+| `core_clk` | 93.75 | 98.4 | 83.68 | 89.04 | 85.32 | 85.25 | |
+| `eth_tx_clk` | 125 | 131.3 | 117.94 | 100.49 | 112.87 | 100.14 | |
+| `link_rx_clk` | 150 | 157.5 | 170.88 | 196.31 | 172.44 | 191.90 | |
+| `link_tx_clk` | 150 | 157.5 | 186.39 | 192.64 | 183.55 | 195.24 | |
+| `rgmii_rxc[0]` | 125 | 131.3 | 180.90 | 169.52 | 160.00 | 159.69 | |
+| `rgmii_rxc[1]` | 125 | 131.3 | 159.59 | 142.76 | 150.72 | 155.04 | |
+| `rgmii_rxc[2]` | 125 | 131.3 | 126.89 | 108.84 | 120.55 | 118.41 | |
+| `rgmii_rxc[3]` | 125 | 131.3 | 163.59 | 170.15 | 183.22 | 104.37 | |
 
-Hold passed on every run. 4b65e75 is the split corrections and the output
+Hold passed on every run. Final B had not finished routing when this was
+written. 4b65e75 is the split corrections and the output
 stage without the reset bridge change, and "final" is 60e2edd.
 
 ## Tests
@@ -69,13 +70,21 @@ without its output stage) and the gather unit test pass. The top-level
 stamp tests (`stamp_registers`, `stamp_traffic`, `stamp_rollover`,
 `stamp_plain`, `stamp_lock_loss`, `stamp_backpressure`, `stamp_fragments`)
 with `rx_frames`, `rx_back_to_back`, `core_reset` and `lock_loss` pass in A
-and B on e4acb58. The short set of A on e4acb58 passed 61 of 64. The misses
+and B on e4acb58, and all of them but `stamp_registers` and
+`rx_back_to_back` were run again on 60e2edd and pass. The short set of A on e4acb58 passed 61 of 64. The misses
 were `stamp_mark_delay` (no hook in the RTL), `rxc_stop_first_bytes`
 (`RX_CLOCK_DROPS rose by 0, expected 2`, in the receive MAC, which this
 work does not touch, and not rerun on e213606) and `ecp5_models`, which
 did not build under `--no-build`.
 
 ## What is left
+
+On 60e2edd the worst `core_clk` path is the same kind of hold gating in the
+transmit statistics' handshake, `g_port[2].transmit.core_rst_local` through
+`statistics.reset_bridge` and `statistics.valid_q` into the register
+block's pending counts (11.73 ns, 15 logic cells with a carry chain), which
+B of 4b65e75 also showed. Registering that hold as in the stamp FIFO is the
+next change. It was not made.
 
 With the stamp paths gone, the worst paths on `eth_tx_clk` and the RXC
 clocks are routes of 3 to 4.5 ns across the top region. The placement of
