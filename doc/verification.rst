@@ -848,8 +848,10 @@ sends) and its time limits eight times longer.
        near the top of the 48-bit seconds, steps of 123,456,789 and both
        limits, a set to 7 s 999,999,990 ns read across its rollover, and
        the commands that must be ignored (both bits, a set of 10^9 ns,
-       steps of 10^9 either way, no bit). Every capture against the host's
-       copy of the clock.
+       steps of 10^9 either way, no bit), then a set to 41 s 600,000,000 ns
+       and steps of +500,000,000 and -500,000,000 ns, each read back with
+       its seconds exactly. Every capture against the host's copy of the
+       clock.
      - Interface, Hardware clock; T9
      - short
    * - ``stamp_traffic``
@@ -864,7 +866,9 @@ sends) and its time limits eight times longer.
    * - ``stamp_rollover``
      - Background frames on every port and stamped sends every 10 us while
        the clock crosses 7 s to 8 s, then 0xFFFFFFFF s to 0x100000000 s,
-       then four steps and a set land in mid-traffic, then RX_LATENCY[1]
+       then four steps and a set land in mid-traffic, the steps of
+       -999,999,999 and +999,999,999 ns across 0x100000000 s each followed
+       by a capture whose seconds must match exactly, then RX_LATENCY[1]
        and TX_LATENCY[2] change in mid-traffic. Either value is taken
        inside each landing window. At least 100 receive and 300 transmit
        stamps.

@@ -177,9 +177,23 @@ task automatic test_stamp_registers();
   elapsed = nanoseconds_between(seconds[0], nanoseconds[0], seconds[1], nanoseconds[1]);
   if (elapsed < 0 || elapsed > 100_000) fail($sformatf("ignored commands moved the clock by %0d ns", elapsed));
   reg_read(REG_TIME_FRACTION, value);
+
+  // steps across a second, forward then back
+  clock_set(41, 600_000_000);
+  clock_step(500_000_000);
+  clock_read(seconds[0], nanoseconds[0]);
+  if (seconds[0] != 42 || nanoseconds[0] < 100_000_000 || nanoseconds[0] > 100_020_000)
+    fail($sformatf("a step of 500,000,000 ns from 41 s 600,000,000 ns reads %0d s %0d ns", seconds[0],
+                   nanoseconds[0]));
+  clock_step(-500_000_000);
+  clock_read(seconds[1], nanoseconds[1]);
+  if (seconds[1] != 41 || nanoseconds[1] < 600_000_000 || nanoseconds[1] > 600_040_000)
+    fail($sformatf("a step of -500,000,000 ns from 42 s %0d ns reads %0d s %0d ns", nanoseconds[0], seconds[1],
+                   nanoseconds[1]));
+
   note($sformatf("%0d captures checked against the host's clock", stamp_count("captures_checked")));
-  if (stamp_count("captures_checked") != 6)
-    fail($sformatf("%0d captures checked, the test made 6", stamp_count("captures_checked")));
+  if (stamp_count("captures_checked") != 8)
+    fail($sformatf("%0d captures checked, the test made 8", stamp_count("captures_checked")));
   end_checks();
 endtask
 
@@ -265,6 +279,14 @@ task automatic test_stamp_rollover();
   stamped_mix(1);
   clock_step(-999_999_999);
   stamped_mix(1);
+  clock_read(seconds, nanoseconds);
+  if (seconds != 64'h0000_FFFF_FFFF)
+    fail($sformatf("a step back across the top of the 32-bit seconds reads %0d s", seconds));
+  clock_step(999_999_999);
+  stamped_mix(1);
+  clock_read(seconds, nanoseconds);
+  if (seconds != 64'h0001_0000_0000)
+    fail($sformatf("a step forward across the top of the 32-bit seconds reads %0d s", seconds));
   clock_step(1);
   clock_set(3, 999_999_500);
   stamped_mix(1);
