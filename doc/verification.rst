@@ -926,6 +926,13 @@ sends) and its time limits eight times longer.
        by a random amount within the mark's routed spread (below).
      - T3
      - short
+   * - ``stamp_core_reset``
+     - TIME_INCREMENT written to +1,000 ppm as the last clock command, then
+       the core PLL unlocked for 2 us. After the link-up TIME_INCREMENT
+       reads nominal, and two captures 4 ms apart differ from the
+       testbench's time by less than 2 us.
+     - Interface, Hardware clock
+     - short
    * - ``ecp5_models``
      - The primitive models (once, with variant A).
      - sim/ecp5

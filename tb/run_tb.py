@@ -84,6 +84,7 @@ TESTS = [
     ("stamp_backpressure", "short full", "AB", "", 3000),
     ("stamp_fragments", "short full", "AB", "", 3000),
     ("stamp_mark_delay", "short full", "AB", "", 2000),
+    ("stamp_core_reset", "short full", "AB", "", 8000),
     ("rxc_stop_first_bytes", "short full", "AB", "", 1500),
     ("rate_full_segments", "rate", "AB", "", 12000),
     ("rate_one_segment", "rate", "AB", "", 12000),

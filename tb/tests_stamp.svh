@@ -557,10 +557,50 @@ task automatic test_rate_stamp_peak();
   end_checks();
 endtask
 
+// A core reset brings the increment back to nominal, whatever the last
+// command before it was.
+task automatic test_stamp_core_reset();
+  longint seconds [2];
+  int     nanoseconds [2];
+  real    host_ns [2];
+  real    drift;
+  int     pll;
+  wait_link();
+  reg_write(REG_TIME_INCREMENT, INCREMENT_PLUS_1000_PPM);
+  pll = ecp5_sim_pkg::pll_find_vco(750.0);
+  if (pll < 0) begin
+    fail("no PLL with a 750 MHz VCO, so no core PLL to unlock");
+    return;
+  end
+
+  note("core PLL loses lock");
+  tb_set("ack_deadline_ns", now_ns() + 2000.0);
+  tb_set("cut_window_ns", 4000.0);
+  ecp5_sim_pkg::pll_force_unlock[pll] = 1'b1;
+  #2_000_000;
+  ecp5_sim_pkg::pll_force_unlock[pll] = 1'b0;
+  wait_link(3000.0);
+  expect_reg(REG_TIME_INCREMENT, INCREMENT_NOMINAL);
+
+  // captures 4 ms apart at the nominal rate, where +1,000 ppm adds 4 us
+  host_ns[0] = now_ns();
+  clock_read(seconds[0], nanoseconds[0]);
+  #4_000_000_000;
+  host_ns[1] = now_ns();
+  clock_read(seconds[1], nanoseconds[1]);
+  drift = real'(nanoseconds_between(seconds[0], nanoseconds[0], seconds[1], nanoseconds[1])) -
+          (host_ns[1] - host_ns[0]);
+  note($sformatf("after the core reset the clock gained %0.1f ns in %0.2f ms", drift,
+                 (host_ns[1] - host_ns[0]) / 1.0e6));
+  if (drift < -2_000.0 || drift > 2_000.0)
+    fail($sformatf("after a core reset the clock gained %0.1f ns in 4 ms, expected under 2 us", drift));
+  end_checks();
+endtask
+
 function automatic bit is_stamp_test(string name);
   case (name)
     "stamp_registers", "stamp_traffic", "stamp_rollover", "stamp_increment", "stamp_plain", "stamp_lock_loss",
-    "stamp_backpressure", "stamp_fragments", "stamp_mark_delay", "rate_stamp_peak",
+    "stamp_backpressure", "stamp_fragments", "stamp_mark_delay", "stamp_core_reset", "rate_stamp_peak",
     "rxc_stop_first_bytes": return 1'b1;
     default: return 1'b0;
   endcase
@@ -577,6 +617,7 @@ task automatic run_stamp_test(string name);
     "stamp_lock_loss":    test_stamp_lock_loss();
     "stamp_backpressure": test_stamp_backpressure();
     "stamp_fragments":    test_stamp_fragments();
+    "stamp_core_reset":   test_stamp_core_reset();
     "rate_stamp_peak":    test_rate_stamp_peak();
     "rxc_stop_first_bytes": test_rxc_stop_first_bytes();
   endcase
