@@ -1318,6 +1318,23 @@ of the seven rows was run once by hand with its output kept, and each was
 caught by a failing test or, for the constraint row, by the constraint
 check (``runs/2026-12-22-ci-time.md``).
 
+Rows 10 and 11, both in the hardware clock, passed the short set at first.
+Row 11 takes one off the seconds when a step forward crosses a second. The
+only such steps came right before a set, so no capture or stamp ever read
+the stepped time, although a step keeps the offset of its set in the
+host's copy of the clock and any later reading would have failed. Now
+``stamp_registers`` steps from 41 s 600,000,000 ns across the second and
+back, and ``stamp_rollover`` steps back and forward across 0x100000000 s,
+each step followed by a capture whose seconds must match exactly. Row 10
+loads the increment and latency registers from the held command in every
+cycle but the answer. A new value then lands one cycle late, which
+Interface allows, so no check at the pins can see it in normal operation.
+The held command has no reset, though, and after a core reset the fault
+loads the increment or latency of the last command before it in place of
+the reset value. ``stamp_core_reset`` makes +1,000 ppm that last command,
+so the fault shows as about 4,000 ns gained over 4 ms, against 44 ns lost on
+the clean RTL.
+
 Random initial values
 ~~~~~~~~~~~~~~~~~~~~~
 
