@@ -848,8 +848,10 @@ sends) and its time limits eight times longer.
        near the top of the 48-bit seconds, steps of 123,456,789 and both
        limits, a set to 7 s 999,999,990 ns read across its rollover, and
        the commands that must be ignored (both bits, a set of 10^9 ns,
-       steps of 10^9 either way, no bit). Every capture against the host's
-       copy of the clock.
+       steps of 10^9 either way, no bit), then a set to 41 s 600,000,000 ns
+       and steps of +500,000,000 and -500,000,000 ns, each read back with
+       its seconds exactly. Every capture against the host's copy of the
+       clock.
      - Interface, Hardware clock; T9
      - short
    * - ``stamp_traffic``
@@ -864,7 +866,9 @@ sends) and its time limits eight times longer.
    * - ``stamp_rollover``
      - Background frames on every port and stamped sends every 10 us while
        the clock crosses 7 s to 8 s, then 0xFFFFFFFF s to 0x100000000 s,
-       then four steps and a set land in mid-traffic, then RX_LATENCY[1]
+       then four steps and a set land in mid-traffic, the steps of
+       -999,999,999 and +999,999,999 ns across 0x100000000 s each followed
+       by a capture whose seconds must match exactly, then RX_LATENCY[1]
        and TX_LATENCY[2] change in mid-traffic. Either value is taken
        inside each landing window. At least 100 receive and 300 transmit
        stamps.
@@ -921,6 +925,13 @@ sends) and its time limits eight times longer.
      - ``stamp_traffic`` with each port's delimiter mark delayed in the RTL
        by a random amount within the mark's routed spread (below).
      - T3
+     - short
+   * - ``stamp_core_reset``
+     - TIME_INCREMENT written to +1,000 ppm as the last clock command, then
+       the core PLL unlocked for 2 us. After the link-up TIME_INCREMENT
+       reads nominal, and two captures 4 ms apart differ from the
+       testbench's time by less than 2 us.
+     - Interface, Hardware clock
      - short
    * - ``ecp5_models``
      - The primitive models (once, with variant A).
@@ -1306,6 +1317,23 @@ each testbench check. Each
 of the seven rows was run once by hand with its output kept, and each was
 caught by a failing test or, for the constraint row, by the constraint
 check (``runs/2026-12-22-ci-time.md``).
+
+Rows 10 and 11, both in the hardware clock, passed the short set at first.
+Row 11 takes one off the seconds when a step forward crosses a second. The
+only such steps came right before a set, so no capture or stamp ever read
+the stepped time, although a step keeps the offset of its set in the
+host's copy of the clock and any later reading would have failed. Now
+``stamp_registers`` steps from 41 s 600,000,000 ns across the second and
+back, and ``stamp_rollover`` steps back and forward across 0x100000000 s,
+each step followed by a capture whose seconds must match exactly. Row 10
+loads the increment and latency registers from the held command in every
+cycle but the answer. A new value then lands one cycle late, which
+Interface allows, so no check at the pins can see it in normal operation.
+The held command has no reset, though, and after a core reset the fault
+loads the increment or latency of the last command before it in place of
+the reset value. ``stamp_core_reset`` makes +1,000 ppm that last command,
+so the fault shows as about 4,000 ns gained over 4 ms, against 44 ns lost on
+the clean RTL.
 
 Random initial values
 ~~~~~~~~~~~~~~~~~~~~~

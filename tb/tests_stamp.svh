@@ -177,9 +177,23 @@ task automatic test_stamp_registers();
   elapsed = nanoseconds_between(seconds[0], nanoseconds[0], seconds[1], nanoseconds[1]);
   if (elapsed < 0 || elapsed > 100_000) fail($sformatf("ignored commands moved the clock by %0d ns", elapsed));
   reg_read(REG_TIME_FRACTION, value);
+
+  // steps across a second, forward then back
+  clock_set(41, 600_000_000);
+  clock_step(500_000_000);
+  clock_read(seconds[0], nanoseconds[0]);
+  if (seconds[0] != 42 || nanoseconds[0] < 100_000_000 || nanoseconds[0] > 100_020_000)
+    fail($sformatf("a step of 500,000,000 ns from 41 s 600,000,000 ns reads %0d s %0d ns", seconds[0],
+                   nanoseconds[0]));
+  clock_step(-500_000_000);
+  clock_read(seconds[1], nanoseconds[1]);
+  if (seconds[1] != 41 || nanoseconds[1] < 600_000_000 || nanoseconds[1] > 600_040_000)
+    fail($sformatf("a step of -500,000,000 ns from 42 s %0d ns reads %0d s %0d ns", nanoseconds[0], seconds[1],
+                   nanoseconds[1]));
+
   note($sformatf("%0d captures checked against the host's clock", stamp_count("captures_checked")));
-  if (stamp_count("captures_checked") != 6)
-    fail($sformatf("%0d captures checked, the test made 6", stamp_count("captures_checked")));
+  if (stamp_count("captures_checked") != 8)
+    fail($sformatf("%0d captures checked, the test made 8", stamp_count("captures_checked")));
   end_checks();
 endtask
 
@@ -265,6 +279,14 @@ task automatic test_stamp_rollover();
   stamped_mix(1);
   clock_step(-999_999_999);
   stamped_mix(1);
+  clock_read(seconds, nanoseconds);
+  if (seconds != 64'h0000_FFFF_FFFF)
+    fail($sformatf("a step back across the top of the 32-bit seconds reads %0d s", seconds));
+  clock_step(999_999_999);
+  stamped_mix(1);
+  clock_read(seconds, nanoseconds);
+  if (seconds != 64'h0001_0000_0000)
+    fail($sformatf("a step forward across the top of the 32-bit seconds reads %0d s", seconds));
   clock_step(1);
   clock_set(3, 999_999_500);
   stamped_mix(1);
@@ -535,10 +557,50 @@ task automatic test_rate_stamp_peak();
   end_checks();
 endtask
 
+// A core reset brings the increment back to nominal, whatever the last
+// command before it was.
+task automatic test_stamp_core_reset();
+  longint seconds [2];
+  int     nanoseconds [2];
+  real    host_ns [2];
+  real    drift;
+  int     pll;
+  wait_link();
+  reg_write(REG_TIME_INCREMENT, INCREMENT_PLUS_1000_PPM);
+  pll = ecp5_sim_pkg::pll_find_vco(750.0);
+  if (pll < 0) begin
+    fail("no PLL with a 750 MHz VCO, so no core PLL to unlock");
+    return;
+  end
+
+  note("core PLL loses lock");
+  tb_set("ack_deadline_ns", now_ns() + 2000.0);
+  tb_set("cut_window_ns", 4000.0);
+  ecp5_sim_pkg::pll_force_unlock[pll] = 1'b1;
+  #2_000_000;
+  ecp5_sim_pkg::pll_force_unlock[pll] = 1'b0;
+  wait_link(3000.0);
+  expect_reg(REG_TIME_INCREMENT, INCREMENT_NOMINAL);
+
+  // captures 4 ms apart at the nominal rate, where +1,000 ppm adds 4 us
+  host_ns[0] = now_ns();
+  clock_read(seconds[0], nanoseconds[0]);
+  #4_000_000_000;
+  host_ns[1] = now_ns();
+  clock_read(seconds[1], nanoseconds[1]);
+  drift = real'(nanoseconds_between(seconds[0], nanoseconds[0], seconds[1], nanoseconds[1])) -
+          (host_ns[1] - host_ns[0]);
+  note($sformatf("after the core reset the clock gained %0.1f ns in %0.2f ms", drift,
+                 (host_ns[1] - host_ns[0]) / 1.0e6));
+  if (drift < -2_000.0 || drift > 2_000.0)
+    fail($sformatf("after a core reset the clock gained %0.1f ns in 4 ms, expected under 2 us", drift));
+  end_checks();
+endtask
+
 function automatic bit is_stamp_test(string name);
   case (name)
     "stamp_registers", "stamp_traffic", "stamp_rollover", "stamp_increment", "stamp_plain", "stamp_lock_loss",
-    "stamp_backpressure", "stamp_fragments", "stamp_mark_delay", "rate_stamp_peak",
+    "stamp_backpressure", "stamp_fragments", "stamp_mark_delay", "stamp_core_reset", "rate_stamp_peak",
     "rxc_stop_first_bytes": return 1'b1;
     default: return 1'b0;
   endcase
@@ -555,6 +617,7 @@ task automatic run_stamp_test(string name);
     "stamp_lock_loss":    test_stamp_lock_loss();
     "stamp_backpressure": test_stamp_backpressure();
     "stamp_fragments":    test_stamp_fragments();
+    "stamp_core_reset":   test_stamp_core_reset();
     "rate_stamp_peak":    test_rate_stamp_peak();
     "rxc_stop_first_bytes": test_rxc_stop_first_bytes();
   endcase
