@@ -632,8 +632,9 @@ passed there again.
        assumed (Specification, Time stamps).
      - stamp unit test; crossing cases ``mark_tight`` and ``mark_loose``;
        the crossing check on the eight routed images; ``stamp_mark_delay``
-     - open until the release run; ``stamp_mark_delay`` failed at 7f5ca4e
-       for want of its simulation hook
+     - open: ``stamp_mark_delay`` failed at 7f5ca4e and e213606 for want of
+       its simulation hook, and passes with the hook of 1687d26; the crossing
+       check has not yet reported on a routed image of the stamped tree
    * - T4
      - The transmit stamp FIFO could overflow while the card-to-host link
        waits out a replay.
@@ -674,7 +675,8 @@ passed there again.
        bytes, Specification, Budgets).
      - ``rate_stamp_peak`` with every send stamped; the rate set with stamps
        on
-     - open until the release run
+     - open: ``rate_stamp_peak`` passed at e213606 in A and B, but five
+       small-frame receive runs with stamps on lost frames there
    * - T8
      - The clock's update path at 125 MHz: a step on top of the increment
        with the wrap both ways, and an 80-bit time fanned out to four
@@ -684,7 +686,10 @@ passed there again.
        precomputed, and the time registered near each port.
      - clock unit test; the clock out of context (169.9 and 171.1 MHz on
        seeds 1 and 2 against 167); the eight full-device runs
-     - open until the release run
+     - open: at e213606 every finished run missed ``core_clk`` and
+       ``eth_tx_clk``, the worst paths the stamp FIFO's read and the receive
+       stamp's correction, since split; at 60e2edd the time copies' and the
+       clock's placement limit ``eth_tx_clk`` (run record Stamp timing)
    * - T9
      - The set and step cycle had no test oracle.
      - moderate

@@ -1,6 +1,33 @@
 Release notes
 =============
 
+Release 1.2 (not cut)
+---------------------
+
+Release 1.2 adds an IEEE 1588 hardware clock, time stamps and plain frame
+sends to both variants and reads 0x00010002 in VERSION. It is not cut,
+because both variants still miss ``core_clk`` and ``eth_tx_clk`` and five
+rate runs with stamps on lose frames (README, Known issues).
+
+* A send with descriptor bit 18 set leaves exactly as the host gave it, up
+  to 1,518 bytes before the FCS, padded to 60 bytes by the MAC. It can carry
+  any EtherType (ARP, IPv6, LLDP, IEEE 802.1AS).
+* The hardware clock runs on ``eth_tx_clk`` with 48-bit seconds, 30-bit
+  nanoseconds and a 32-bit fraction. The host reads it atomically, sets it,
+  steps it and trims its increment (Interface, Registers).
+* With TIME_CONTROL bit 0 set every received frame's record is three words,
+  the third holding its stamp at the message timestamp point at the pins.
+* A send with descriptor bit 19 set stamps its first segment as it leaves,
+  and the card returns the stamp in a transmit stamp packet. A loss of lock
+  loses every stamp not yet delivered.
+* The clock, its registers and the stamps are in the shell, alike in both
+  variants. The board-facing shell is unchanged from release 1.0.
+
+``make release`` on a fresh clone of e213606 was the first run of the
+stamped tree (``runs/``, First release run with time stamps). It missed both
+clocks on every seed that finished, and the machine stopped before the
+routed checks reported.
+
 Version 1.1
 -----------
 

@@ -9,7 +9,10 @@ hash. Variant A segments plain TCP over IPv4. Variant B also segments TCP
 carried in a UDP tunnel. Both come from one SystemVerilog source and differ
 only in the header builders, selected by the top-level parameter
 `VARIANT_B`. Since release 1.0 both variants also segment UDP sends, tunneled
-or not in B (VERSION 0x00010001).
+or not in B (version 1.1, VERSION 0x00010001). The tree now also holds the
+work of release 1.2, which is not cut: an IEEE 1588 hardware clock, a time
+stamp of every received frame and of each send that asks for one, and plain
+frame sends that leave exactly as the host gave them (VERSION 0x00010002).
 
 ## Documents
 
@@ -25,7 +28,7 @@ or not in B (VERSION 0x00010001).
 | [Hand-off](doc/handoff.rst) | for the board, PHY and host-driver designers: pins, clocks, timing requirements, bring-up and driver rules |
 | [Host link](doc/link.rst), [Registers](doc/registers.rst), [Ingest](doc/ingest.rst), [Cell store](doc/cell_store.rst), [Scheduler](doc/scheduler.rst), [Header builder](doc/header_builder.rst), [Gather](doc/gather.rst), [Receive path](doc/receive.rst) | unit notes |
 | [Reference model](doc/refmodel.rst), [Verification](doc/verification.rst) | the bit-exact model and the test plan |
-| [Release notes](doc/release_notes.rst) | what release 1.0 and version 1.1 contain, their figures and known issues |
+| [Release notes](doc/release_notes.rst) | what release 1.0 and version 1.1 contain, the state of release 1.2, their figures and known issues |
 | [runs/](runs/) | records of the runs that decided something |
 
 ## Building and testing
@@ -48,7 +51,7 @@ planted-fault run. After the reference model every stage runs side by side
 | `make ci` | the CI set above, 18 minutes 39 seconds on 15 cores shared with other jobs (load 11 to 71) at 0de5ef2, fresh clone, empty HOME (`runs/2026-12-22-ci-time.md`) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
-| `make release` | every full-size check from a clean checkout: lint, the full set, coverage and the rate runs beside place and route of both variants on four seeds, hold, crossings, the shell comparison, I/O budgets, netlist smoke, four-state runs of both variants and the bitstreams' SHA-256 (39 to 46 minutes on 15 cores at 0e5e750, 59 minutes at ccdb502 beside a CI run) |
+| `make release` | every full-size check from a clean checkout: lint, the full set with stamps off and on, coverage and the rate runs with stamps off and on, beside place and route of both variants on four seeds, hold, crossings, the shell checks (A against B and every image against release 1.0's record), I/O budgets, netlist smoke, four-state runs, the link and the hardware clock out of context, and the bitstreams' SHA-256 (59 minutes at ccdb502; the run at e213606 took about two hours on a machine shared with other jobs) |
 
 `build/` holds every result and is never committed. A stage is redone when
 the content of its inputs changes (`scripts/cached.py`).
@@ -58,83 +61,88 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, and Debian's rumur.
 
 ## Status
 
-Release 1.0 was cut at commit 0e5e750, and its figures are in the
-release notes and `runs/2026-12-22-release-1.0.md`. Since then both
-variants segment UDP sends, and `make release` on a fresh clone of
-**ccdb502** with an empty build folder passed end to end
-(`runs/2026-12-22-udp-segmentation.md`). Every figure below comes from that
-run unless the row names another.
+Release 1.0 was cut at commit 0e5e750 and version 1.1 (UDP segmentation) at
+ccdb502, whose `make release` on a fresh clone passed end to end
+(`runs/2026-12-22-udp-segmentation.md`). Version 1.1 is the last cut
+release. The tree now holds release 1.2's clock, stamps and plain frames,
+which is **not cut**: `make release` at e213606 missed `core_clk` and
+`eth_tx_clk` on every seed that finished and lost frames in five rate runs
+with stamps on (`runs/2026-12-23-release-1.2-attempt.md`). Figures of
+1.2's work come from that run or the runs named in the row. Figures of the
+shell, link and register block since 1.1 come from runs on main before the
+stamps joined it.
 
 | Item | State | Source |
 |---|---|---|
-| Interface, specification, review table, pin plan, floorplan, I/O budgets, hand-off, release notes | written | documents above |
+| Interface, specification, review table, pin plan, floorplan, I/O budgets, hand-off, release notes | written, with the 1.2 clock, stamps and plain frames | documents above |
 | Link and reference-count models | pass: 2,744,632 and 2,035,984 states | `make model`, `runs/2026-12-21-models.md` |
-| Reference model | 125 cases and property tests pass, UDP sends included | `make release` at ccdb502 |
-| Top-level testbench, full set | 112 of 112 pass (56 in A, 56 in B) | same |
-| Line coverage | 96.8% of RTL lines (4,143 of 4,279, 16 lines excluded), bar 90% | same |
-| Rates | 16 runs at 1.000000 of line rate on every port, nothing dropped: the 12 runs of release 1.0 (transmit and receive beside transmit in A and B, B's tunnel runs) and 64 KB and one-segment UDP sends beside receive at line rate in A and B (tunneled UDP in B) | same |
-| UDP segmentation | seven top-level tests (six in A), UDP phases of the builder unit test, two UDP rate runs a variant | same |
-| Header builders against the requirement of a tenth | A 8,156 to 8,372 LUTs (2.6%), B 10,921 to 11,352 (3.9%), no new EBR | `make units`, `runs/2026-12-22-udp-segmentation.md` |
-| Netlist smoke test | 4 of 4 on each variant's synthesized netlist | same |
-| Four-state run (Icarus, netlists of A and B) | no unknown output from reset release (46.5 us) to 80 us, both variants | same |
-| Every clock met, seeds 1 to 4 | **yes**, all eight runs | same |
-| core_clk 93.75 MHz | 104.2 to 105.1 MHz (A), 106.8 to 108.4 MHz (B) | same |
-| link_rx_clk and link_tx_clk 150 MHz | 164.0 to 191.5 and 155.1 to 182.4 MHz | same |
-| eth_tx_clk 125 MHz | 137.7 to 154.7 MHz | same |
-| Four RXC at 125 MHz | 155.7 to 196.3 MHz | same |
-| Least margin | 3.4% (B seed 3, link_tx_clk 155.1 MHz); 9.3% on the committed seed 1 (B, link_rx_clk) | same |
-| Hold | bounded on all eight runs, worst margin 0.027 ns with database hold times and an assumed 0.30 ns skew | same |
-| Clock crossings | 175 per variant, and 83 reconvergent meetings, each listed with its rule | same |
-| Shell alike in A and B | 170 I/O, edge clock and PLL tile sections and 141 cells compared, no difference; every link and RGMII data pin's register in its IOLOGIC | same |
-| Shell unmoved since release 1.0 | each seed-1 image alike with release 1.0's image of its variant (the same check, run by hand) | `runs/2026-12-22-udp-segmentation.md` |
-| I/O timing budgets | 14 budgets, every margin positive | same |
-| Bitstreams, seed 1 | A 2ba515aa...1432, B f10600b3...50b6 (SHA-256 in full in the run record) | same |
-| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass | `make ci` at ded3a1e, fresh clone, empty HOME (22 min 9 s) |
+| Reference model | 171 cases and property tests pass, plain and stamped sends included | `make release` at e213606 |
+| Full set, stamps off | 64 of 66 a variant; the two misses fixed since and passing alone | same, and `runs/2026-12-23-stamp-timing.md` |
+| Full set, stamps on | 54 of 57 a variant; the three misses fixed since and passing alone | same |
+| Line coverage | 96.9% (4,603 of 4,749 lines), bar 90% | same |
+| Rates, stamps off | 18 of 18 at line rate, nothing dropped | same |
+| Rates, stamps on | 11 of 16: the four-port small-frame receive runs lose frames | same |
+| Stamped sends at the budget's peak | `rate_stamp_peak` at line rate with every send stamped, A and B | same |
+| Card-to-host budget | 95.6% at 1,273 bytes with two-word records, 97.1% at 1,269 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
+| Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
+| Every clock met, seeds 1 to 4 | **no**: `core_clk` 81.0 to 87.2 MHz, `eth_tx_clk` 114.7 to 118.3 MHz on the five runs that finished, A seed 4 `rgmii_rxc[2]` 120.3 MHz | `make release` at e213606 |
+| Stamp timing after changes | still missed on seed 1 at 60e2edd: A `core_clk` 85.3, `eth_tx_clk` 100.1 MHz | `runs/2026-12-23-stamp-timing.md` |
+| Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4, aim 200 | `runs/2026-12-22-link-margin.md`, 954e2c3 |
+| Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
+| Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
+| Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
+| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass, 18 min 39 s | `make ci` at 0de5ef2, fresh clone, empty HOME (`runs/2026-12-22-ci-time.md`) |
 
-Resources at ccdb502, seed 1 (LUT4 sites and EBRs): A 42,699 and 115, B
-45,614 and 119, against the requirements' estimates of 50,200 and 148 (A)
-and 55,000 and 152 (B). The per-unit table is in the release 1.0 record,
-and the builders' growth in the UDP record.
-
-Every figure above is reproduced by `make release` on a fresh clone with an
-empty build folder.
+Resources of seed 1 at e213606 (LUT4 sites and EBRs): about A 46,200 and
+131, B 49,200 and 135, against the requirements' estimates of 50,200 and
+148 (A) and 55,000 and 152 (B). Each variant grew by about 3,500 LUTs and
+16 EBRs since ccdb502, nearly all of it the clock and stamps, against the
+plan's 1,500 LUTs and no block RAM.
 
 ## Known issues
 
-- **Stamp timing**: on A seed 1 the stamp paths are gone, but `core_clk`
-  and `eth_tx_clk` still miss (85.3 and 100.1 MHz on 60e2edd), and
-  `rgmii_rxc[2]` and `rgmii_rxc[3]` fall to 118.4 and 104.4 MHz. The hardware clock and the ports'
-  copies of the time have no placement region, so each port's transmit
-  stamp logic sits at the left of the top region while its MAC sits at the
-  right (runs/2026-12-23-stamp-timing.md).
+- **Release 1.2 timing**: both variants miss `core_clk` and `eth_tx_clk`.
+  The worst paths are the hold gating of a reset bridge in the transmit
+  statistics' handshake (core), and routes across the top region on
+  `eth_tx_clk` and the RXC clocks, because the hardware clock and each
+  port's copy of the time have no placement region and pull each port's
+  stamp logic away from its MAC (`runs/2026-12-23-stamp-timing.md`).
+- **Receive rates with stamps on**: the four-port small-frame receive runs
+  (`rate_receive_small`, `rate_udp_receive_small`, and
+  `rate_tunnel_receive_small` in B) lose frames with stamps on. The cause
+  is not yet known.
+- **Release 1.2 not run end to end**: the routed checks, netlist smoke,
+  four-state runs and the out-of-context runs of the clock were not reported
+  on the stamped tree, and the fixes made after e213606 were checked by the
+  named tests only.
+- **Stamp bounds rest on assumptions**: the receive bound assumes 0 to 2 ns
+  of RXC insertion against `eth_tx_clk`, and the transmit bound an ODDR
+  output delay of 2 to 4 ns. The stamp checks compare each stamp with the
+  testbench's reference clock, so an offset common to every stamp of one
+  clock epoch would pass. Four start delimiters within about 80 ns
+  (fragments) bring the 2-bit mark number round, and only then can a frame
+  take an earlier mark's time. The checks accept an invalid stamp up to
+  400 ns after a fragment or runt, where Interface says only "a few
+  cycles". The card's ready
+  flag can stay low about 70 us after a loss of lock while old stamps
+  drain. No top-level test holds a port down during the mark handshake.
+- **Planted faults 10 and 11** (stamp FIFO read pointer, clock seconds
+  step) passed the short set before the clock read-back tests were added;
+  that those tests now catch them is being checked.
+- **Resources over plan**: the clock and stamps take about 3,500 LUTs and
+  16 EBRs a variant against the plan's 1,500 LUTs and no block RAM. The
+  stamp FIFOs hold 64 entries (three EBRs a port) and the receive buffer's
+  words grew to 80 bits (one more EBR a port).
+- **eth_tx_clk on A seed 3 before the stamps**: 127.7 MHz at 3d84f72, 2.1%
+  margin against the 5% aimed at.
+- **Region hook**: the pre-route hook moves held cells back into their
+  regions by up to 13 tiles without timing them again until routing. The
+  link's and ports' carry chains are not held in regions. The shell record
+  does not list global-buffer routes (port 3's RXC and the 25 MHz clock).
 - **UDP limits**: a UDP datagram carries at most 1,460 bytes of payload,
   because the segment size field is limited to 1,460 for both kinds of send
-  (a 1,500-byte IPv4 packet could carry 1,472). That the shell did not move
-  since release 1.0 was checked by hand on one seed per variant;
-  `make release` compares A with B of one commit only. The ingest unit test
-  sends no UDP descriptor (the top-level test `udp_descriptor_invalid`
-  checks those rules), and the random sends of the stall, drift and
-  many-sends tests are TCP only.
-- **Link transmit margin**: B seed 3 meets `link_tx_clk` with 3.4% margin
-  (155.1 MHz) on the link sender's count, eight logic cells with 4.61 ns of
-  routing. The link did not change with UDP segmentation, only its
-  placement.
-- **Link out of context**: `tb/unit/link/timing.sh` on 0d1c1b0 gives the
-  link alone 194.9 to 200.6 MHz on `link_rx_clk` and 174.3 to 199.8 MHz on
-  `link_tx_clk`, so the 200 MHz aimed at (a third over 150 MHz) is met on
-  one figure of eight. The worst transmit path is the replay store's take
-  decision into its skid buffer's enables, five LUT levels. On the full
-  device both link clocks meet with 10% margin or more on every seed.
-- **Core margin**: the core clock has 11.1% margin or more on every run
-  at ccdb502 (6.2% on B seed 4 of release 1.0). Its worst paths are in the
-  cell store's allocator (16 logic cells, a carry chain among them), the
-  register block's queue configuration write and the receive drop count.
-- **Register block**: 5,106 LUTs and one block RAM with dispatch and the tx
-  arbiter (A, 0e5e750), against the plan's 3,000 LUTs and 6 RAMs. The
-  counters are in a block RAM, but their pending counts and scan are the
-  one part of the shell outside its placement regions, because the strict
-  legaliser stalled with them in a region. The indirection table and RSS
-  key are flip-flops.
+  (a 1,500-byte IPv4 packet could carry 1,472). `lost_control`,
+  `data_errors` and `corrupt_header_length` send TCP only.
 - **Fairness of the host**: the rate runs meet line rate with a host that
   serves its open sends in turn. With the sends picked at random
   (`+host_interleave_random`, not in the rate set) the one-segment receive
@@ -152,9 +160,6 @@ empty build folder.
 - **Hold** is bounded from nextpnr's report with hold times from the Trellis
   database and an assumed clock skew of 0.30 ns between tiles, because
   nextpnr-ecp5 does not time hold and the tools carry no clock-tree skew.
-  The worst margin in the release run of 0e5e750 is 0.027 ns, at a block RAM address input. The database gives slice DI and M a setup time of 0 and a hold
-  time of 0.232 ns, which may be swapped; if so, nextpnr's setup figures are
-  up to 0.23 ns optimistic.
 - **Crossing check limits**: reconvergent bits that meet only after a further
   register are not found, except within one register's own bits, and reset
   synchronizers, handshake data and memory reads are not counted. LUT RAM
@@ -168,22 +173,21 @@ empty build folder.
   halves set alike) and every host, board and PHY figure of the I/O budgets
   are assumed (Hand-off lists them as requirements). Nothing is checked on
   hardware.
-- **Testbench limits**: the 193-word buffer rule is checked only to within
-  the eight words that the buffer model leaves open, so an off-by-one in it
-  passes `rx_full_all_ports`; `idle_link_recovery` and `both_recovery`
-  cannot tell the model's rules 12 and 7 from an idle link's own idle words
-  (the link loopback unit test does); the exact receive counts across a loss
-  of lock need the arbiter monitor, so netlist and self-test runs do not
-  check them; the counter test does not model a block RAM read that meets a
-  write to the same word, which Verilator returns as the old value; the link
-  RAMs start at zero in the runs with random initial values; the refusal
-  tests rely on port 0 freeing cells about every 12 us and fail after three
+- **Testbench limits**: `rx_full_all_ports` counts the words the core takes
+  from each buffer with a probe, and leaves a frame within 200 ns of a take
+  undecided; `idle_link_recovery` and `both_recovery` cannot tell the
+  model's rules 12 and 7 from an idle link's own idle words (the link
+  loopback unit test does); the exact receive counts across a loss of lock
+  need the arbiter monitor, so netlist and self-test runs do not check
+  them; the counter test does not model a block RAM read that meets a write
+  to the same word, which Verilator returns as the old value; the link RAMs
+  start at zero in the runs with random initial values; the refusal tests
+  rely on port 0 freeing cells about every 12 us and fail after three
   misses; the MDIO model sees a wire resolved by OR; the rate runs use one
   seed each.
+- **CI time** depends on the machine's load: 18 min 39 s at 0de5ef2, with
+  the stamp tests added since.
 - **BUILD_ID** is taken from the commit and ignores uncommitted changes.
-- **CI time**: `make ci` takes 22 minutes on 15 cores, two over the 20
-  aimed at. Most of it is the two short sets (110 tests) and the
-  planted-fault run, which rebuilds the testbench for each fault.
 - **Event FIFO bound**: that a receive port's event FIFO never fills rests on
   the rate argument in Receive path, Events, and a simulation assertion.
 - **Gather state**: the gather's per-queue state is not reset. Nothing reads
