@@ -713,3 +713,25 @@ passed there again.
      - shell cases ``strayed`` and ``kept``; the shell check on seeds 1 to 4
        of both variants at 3d84f72 (no held cell outside, every clock met)
      - passed at 3d84f72; the release run is open
+   * - B31
+     - The register path's unit testbench connected ingest and the transmit
+       arbiter by name and lacked their new stamp ports, and Icarus refused
+       the arbiter's state assignment from a conditional of two enumeration
+       constants. The unit test and its four-state run did not build from
+       8a839f0 until the CI run of d0e84dc found it.
+     - moderate
+     - The testbench declares the epoch and the stamp sources, and the
+       arbiter's state takes its third-word step in an if.
+     - register unit test (``make unit-tests``), variants A and B, the
+       counter pipeline and the four-state run
+     - passed on the integration tree before CI
+   * - B32
+     - With random initial values the transmit stamp's sum check and the
+       stamp FIFO's overflow check fired at 0.43 us on the power-up value of
+       a valid flag, before the port's first reset, and stopped every test
+       of the random-initial-value set.
+     - moderate
+     - Both checks start at the port's first reset, and the receive stamp's
+       sum check at its first capture. The RTL is unchanged.
+     - ``make tb-random-init`` (short set of B with random initial values)
+     - passed on the integration tree before CI (seed 581828280, 65 of 65)

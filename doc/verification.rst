@@ -1299,6 +1299,8 @@ Check             Command in the copy
 ================  ================================================================
 ``tb-short``      ``run_tb.sh --variant A --set short --stop-at-failure``
 ``tb-short-B``    the same for variant B
+``tb-clock``      ``run_tb.sh --variant A`` with ``stamp_core_reset``, ``stamp_registers``
+                  and ``stamp_rollover`` only, ``--stop-at-failure``
 ``constraints``   ``check_constraints.py``
 ``lint``          ``lint.sh A``
 ``unit-rx``       ``make -C tb/unit/rx test``
@@ -1335,6 +1337,11 @@ the reset value. ``stamp_core_reset`` makes +1,000 ppm that last command,
 so the fault shows as about 4,000 ns gained over 4 ms, against 44 ns lost on
 the clean RTL.
 
+In the CI run of d0e84dc both rows still ran into the 1,200 s limit with
+``tb-short``, on a machine with a load of 45 to 90, while eleven rows built
+their testbenches side by side. Their check is now ``tb-clock``, the three
+tests above, so that each row's time is mostly its build.
+
 Random initial values
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1358,6 +1365,13 @@ saw TX_ER and broken preambles at about 0.43 us in every test.
 
 ``make ci`` runs the short set of variant B this way with a new seed
 (``make tb-random-init``).
+
+For the same reason the stamp checks in the Ethernet ports start only at
+the port's first reset, and the receive stamp's sum check at its first
+capture. In the CI run of d0e84dc (seed 581828280) every test of the
+random-initial-value set stopped at 0.43 us on the transmit stamp's sum
+check, and after that fix ``outstanding_128`` on the stamp FIFO's overflow
+check, both on the power-up value of a valid flag.
 
 What the runs found. The first run (seed 11) failed every test of both
 variants. The registered copies of the core reset in ``core_top``

@@ -49,6 +49,8 @@ OPERATORS = {
 CHECKS = {
     "tb-short": ["scripts/run_tb.sh", "--variant", "A", "--set", "short", "--stop-at-failure"],
     "tb-short-B": ["scripts/run_tb.sh", "--variant", "B", "--set", "short", "--stop-at-failure"],
+    "tb-clock": ["scripts/run_tb.sh", "--variant", "A", "--test", "stamp_core_reset", "--test", "stamp_registers",
+                 "--test", "stamp_rollover", "--stop-at-failure"],
     "constraints": ["python3", "scripts/check_constraints.py"],
     "lint": ["scripts/lint.sh", "A"],
     "unit-rx": ["bash", "-c", "make -C tb/unit/rx test BUILD=$BUILD_DIR/rx"],

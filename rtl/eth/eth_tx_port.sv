@@ -163,11 +163,16 @@ module eth_tx_port
 `ifndef SYNTHESIS
   // the two-cycle sum against the package's own addition
   tx_stamp_t expected_entry;
+  /* verilator lint_off PROCASSINIT */
+  bit        reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge eth_tx_clk) begin
     expected_entry       <= captured;
     expected_entry.taken <= time_add_nanoseconds(captured.taken, 32'(stamp_offset));
-    if (summed_valid && stamp_entry != expected_entry)
+    if (eth_rst_local)
+      reset_seen <= 1'b1;
+    if (reset_seen && !eth_rst_local && summed_valid && stamp_entry != expected_entry)
       $error("eth_tx_port: stamp %0d.%09d, expected %0d.%09d", stamp_entry.taken.seconds,
              stamp_entry.taken.nanoseconds, expected_entry.taken.seconds,
              expected_entry.taken.nanoseconds);
@@ -193,7 +198,7 @@ module eth_tx_port
   // A stamp taken while the FIFO is held for a reset of either side is
   // dropped with that reset and is no overflow.
   always_ff @(posedge eth_tx_clk)
-    if (stamp_write && !stamp_room && !stamps.wr_hold)
+    if (reset_seen && stamp_write && !stamp_room && !stamps.wr_hold)
       $error("eth_tx_port: transmit stamp FIFO overflow, stamp of queue %0d cookie %04x lost",
              stamp_entry.queue, stamp_entry.cookie);
 `endif

@@ -152,14 +152,20 @@ module rx_stamp
 
 `ifndef SYNTHESIS
   // split correction against the package's own subtraction
+  // Power-up state can hold pending with no capture behind it.
   clock_time_t expected;
+  /* verilator lint_off PROCASSINIT */
+  bit          expected_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge eth_tx_clk)
-    if (captured)
-      expected <= time_add_nanoseconds(captured_time, -32'(delay));
+    if (captured) begin
+      expected       <= time_add_nanoseconds(captured_time, -32'(delay));
+      expected_valid <= 1'b1;
+    end
 
   always_ff @(posedge eth_tx_clk)
-    if (pending && corrected != {expected.seconds[1:0], expected.nanoseconds})
+    if (expected_valid && pending && corrected != {expected.seconds[1:0], expected.nanoseconds})
       $error("rx_stamp: stamp %0d.%09d, expected %0d.%09d", corrected[31:30], corrected[29:0],
              expected.seconds[1:0], expected.nanoseconds);
 `endif
