@@ -126,9 +126,10 @@ plan's 1,500 LUTs and no block RAM.
   cycles". The card's ready
   flag can stay low about 70 us after a loss of lock while old stamps
   drain. No top-level test holds a port down during the mark handshake.
-- **Planted faults 10 and 11** (stamp FIFO read pointer, clock seconds
-  step) passed the short set before the clock read-back tests were added;
-  that those tests now catch them is being checked.
+- **Planted faults in the clock** (rows 10 and 11) are each caught by one
+  of three clock tests (`stamp_core_reset`, `stamp_registers`,
+  `stamp_rollover`) and run with those tests alone, because the whole short
+  set ran past the 1,200 s limit with them under the load of a CI run.
 - **Resources over plan**: the clock and stamps take about 3,500 LUTs and
   16 EBRs a variant against the plan's 1,500 LUTs and no block RAM. The
   stamp FIFOs hold 64 entries (three EBRs a port) and the receive buffer's
