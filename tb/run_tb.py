@@ -676,7 +676,9 @@ def main():
             label = f"{variant} {name}" + (" (stamps on)" if stamps else "")
             # each test gets its own initial values, all derived from the run's seed
             SEEDS[label] = init_seed + len(jobs) if init_seed else options.seed
-            wall = 3600 if full or options.test_set in ("rate", "smoke") else 900
+            # The wall-clock limit only catches a hang. Under a load of 40 to 60 the
+            # two longest short tests took 820 to 888 s and then over 900 s.
+            wall = 3600 if full or options.test_set in ("rate", "smoke") else 1800
             jobs.append((label, binaries.get(variant), name, extra, limit, log, wall, False))
         if selftest and not wanted:
             for index, (name, plusargs, what) in enumerate(NEGATIVE):

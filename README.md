@@ -186,8 +186,11 @@ plan's 1,500 LUTs and no block RAM.
   rely on port 0 freeing cells about every 12 us and fail after three
   misses; the MDIO model sees a wire resolved by OR; the rate runs use one
   seed each.
-- **CI time** depends on the machine's load: 18 min 39 s at 0de5ef2, with
-  the stamp tests added since.
+- **CI time** depends on the machine's load: 18 min 39 s at 0de5ef2. With
+  the stamp tests, a run of 04010ec on a fresh clone took 47 minutes at a
+  load of 35 to 60 from other jobs. It failed only because two tests ran past
+  the short set's 900 s wall-clock limit, which is now 1,800 s. No run of
+  the stamped tree on an idle machine has been timed.
 - **BUILD_ID** is taken from the commit and ignores uncommitted changes.
 - **Event FIFO bound**: that a receive port's event FIFO never fills rests on
   the rate argument in Receive path, Events, and a simulation assertion.
