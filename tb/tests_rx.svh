@@ -752,20 +752,29 @@ endtask
 // line rate, and nothing received is dropped.
 localparam real RECEIVE_RATE_FRACTION = 0.99;
 
-real link_words_start [3];
+real link_words_start [7];
 
 function automatic void link_words_mark();
   link_words_start[0] = tb_get("data_words");
   link_words_start[1] = tb_get("control_words");
   link_words_start[2] = now_ns();
+  link_words_start[3] = tb_get("peer_frame_words");
+  link_words_start[4] = tb_get("peer_other_words");
+  link_words_start[5] = tb_get("peer_control_words");
+  link_words_start[6] = tb_get("peer_idle_words");
 endfunction
 
-// share of the host-to-card link in data and control packets
+// share of each direction's words by kind
 function automatic void link_words_report(string what);
   real words = (now_ns() - link_words_start[2]) / (20.0 / 3.0);
   $display("RATE %s host to card: %0.1f%% data packets, %0.1f%% control packets, %0.0f words with the window full",
            what, 100.0 * (tb_get("data_words") - link_words_start[0]) / words,
            100.0 * (tb_get("control_words") - link_words_start[1]) / words, tb_get("window_full_words"));
+  $display("RATE %s card to host: %0.1f%% received-frame packets, %0.1f%% other data packets, %0.1f%% control packets, %0.1f%% idle",
+           what, 100.0 * (tb_get("peer_frame_words") - link_words_start[3]) / words,
+           100.0 * (tb_get("peer_other_words") - link_words_start[4]) / words,
+           100.0 * (tb_get("peer_control_words") - link_words_start[5]) / words,
+           100.0 * (tb_get("peer_idle_words") - link_words_start[6]) / words);
 endfunction
 
 task automatic test_rate_receive_full();

@@ -265,6 +265,10 @@ double tb_get(const char* what) {
     if (name == "data_words") return static_cast<double>(s.data_words);
     if (name == "control_words") return static_cast<double>(s.control_words);
     if (name == "window_full_words") return static_cast<double>(s.window_full_words);
+    if (name == "peer_frame_words") return static_cast<double>(s.peer_frame_words);
+    if (name == "peer_other_words") return static_cast<double>(s.peer_other_words);
+    if (name == "peer_control_words") return static_cast<double>(s.peer_control_words);
+    if (name == "peer_idle_words") return static_cast<double>(s.peer_idle_words);
     host->error("unknown testbench value " + name);
     return 0.0;
 }

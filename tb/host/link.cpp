@@ -544,6 +544,7 @@ void LinkEnd::rx_word(std::uint32_t word, double now_ns) {
 
     if (!in_packet_) {
         if (word == idle_word) {
+            ++stats.peer_idle_words;
             ++idle_run_;
             longest_idle_since_data_ = std::max(longest_idle_since_data_, idle_run_);
             return;
@@ -551,6 +552,10 @@ void LinkEnd::rx_word(std::uint32_t word, double now_ns) {
         idle_before_packet_ = idle_run_;
         idle_run_ = 0;
         unsigned type = word >> 28;
+        peer_words_ = type == type_control ? &stats.peer_control_words
+                    : type == type_received_frame ? &stats.peer_frame_words
+                                                         : &stats.peer_other_words;
+        ++*peer_words_;
         unsigned length = (word >> 13) & 0x7Fu;
         bool is_data = type != type_control;
         rx_current_injection_ = Injection::none;
@@ -577,6 +582,7 @@ void LinkEnd::rx_word(std::uint32_t word, double now_ns) {
         return;
     }
 
+    ++*peer_words_;
     if (packet_words_.size() == corrupt_index_) word ^= 1u << (random_() % 32);
     packet_words_.push_back(word);
     if (packet_words_.size() < packet_length_) return;

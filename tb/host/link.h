@@ -133,6 +133,8 @@ struct LinkStatistics {
     std::uint64_t peer_replays_seen = 0, peer_requests_seen = 0;
     std::uint64_t coalescing_violations = 0;
     std::uint64_t data_words = 0, control_words = 0, window_full_words = 0;
+    // words from the peer after training, by what they belong to
+    std::uint64_t peer_frame_words = 0, peer_other_words = 0, peer_control_words = 0, peer_idle_words = 0;
 };
 
 // One end of the link. The host's end and the self-test card's end are
@@ -248,6 +250,7 @@ private:
     Words packet_words_;
     unsigned packet_length_ = 0;
     bool in_packet_ = false;
+    std::uint64_t* peer_words_ = nullptr;
     Injection rx_current_injection_ = Injection::none;
     unsigned corrupt_index_ = ~0u;
     unsigned rx_data_counter_ = 0, rx_control_counter_ = 0;
