@@ -9,8 +9,9 @@
 // the CRC step get a cycle of their own.
 module link_tx_sender #(
   parameter int ADDRESS_BITS   = 11,
-  parameter int CONTROL_PERIOD = 1024,
-  parameter int RUN_LENGTH     = 80
+  parameter int CONTROL_PERIOD  = 1024,
+  parameter int CONTROL_SPACING = 4,
+  parameter int RUN_LENGTH      = 80
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -64,7 +65,8 @@ module link_tx_sender #(
   logic [ADDRESS_BITS-1:0] address;
   logic [6:0]              final_count;
   logic [10:0]             since_control;
-  logic                    data_since_control;
+  logic                    data_spaced;
+  logic [1:0]              data_count;
   logic [3:0][31:0]        control_payload;
 
   // stage A outputs
@@ -89,8 +91,10 @@ module link_tx_sender #(
   // control timing
   // A control packet is due when the period has run out or when the
   // receiver wants one. A wanted one waits while data packets are waiting
-  // and none has gone since the last control packet, so at most one control
-  // packet goes between two data packets.
+  // and fewer than CONTROL_SPACING have gone since the last control packet.
+  // The receiver wants one after nearly every host packet and every change
+  // of the core's limits, and at one per data packet the control packets
+  // took the room that 60-byte frames with three-word records need.
   // A packet counts as waiting from its first offer until it is taken. The
   // replay logic withdraws its offer for a cycle or two after every pointer
   // move and while a host control packet is applied, and a wanted control
@@ -112,7 +116,7 @@ module link_tx_sender #(
       control_due <= 1'b0;
     else
       control_due <= state != CONTROL && (period_done ||
-                     (control_wanted && (data_since_control ||
+                     (control_wanted && (data_spaced ||
                                          !((data_ready || data_waiting) && link_up))));
 
   always_comb begin
@@ -188,7 +192,8 @@ module link_tx_sender #(
       address            <= '0;
       final_count        <= '0;
       since_control      <= '0;
-      data_since_control <= 1'b0;
+      data_spaced        <= 1'b0;
+      data_count         <= '0;
       control_start      <= 1'b0;
     end else begin
       control_start <= 1'b0;
@@ -252,7 +257,8 @@ module link_tx_sender #(
             address            <= data_address;
             final_count        <= data_words;
             count              <= 7'd1;
-            data_since_control <= 1'b1;
+            data_count         <= data_count + 1'b1;
+            data_spaced        <= data_spaced || data_count == 2'(CONTROL_SPACING - 1);
           end
       endcase
 
@@ -266,7 +272,8 @@ module link_tx_sender #(
       // count into their reset took six LUT levels.
       if (control_start) begin
         since_control      <= 11'd1;
-        data_since_control <= 1'b0;
+        data_spaced        <= 1'b0;
+        data_count         <= '0;
       end
     end
 
@@ -381,9 +388,12 @@ module link_tx_sender #(
     if (!rst && reset_seen && crc_slot != (state == DATA && count == '0))
       $error("link_tx_sender: crc_slot %0b in state %s at count %0d", crc_slot, state.name(), count);
 
-  initial
+  initial begin
     if (RUN_LENGTH < 2)
       $error("link_tx_sender: RUN_LENGTH %0d is below 2, which count_end does not cover", RUN_LENGTH);
+    if (CONTROL_SPACING < 1 || CONTROL_SPACING > 4)
+      $error("link_tx_sender: CONTROL_SPACING %0d is outside 1 to 4, which data_count covers", CONTROL_SPACING);
+  end
 `endif
 
 endmodule
