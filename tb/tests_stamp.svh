@@ -3,7 +3,7 @@
 // receive frames at the card-to-host worst case with the three-word record,
 // and every send stamped, as the budget allows (Specification, Budgets),
 // unless +peak_length or +stamp_every give other figures
-localparam int RX_PEAK_LENGTH = 1269;
+localparam int RX_PEAK_LENGTH = 61;
 localparam int STAMP_RATE_EVERY = 1;
 
 // clock registers
