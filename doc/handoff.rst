@@ -567,8 +567,12 @@ Acknowledgements
 * It coalesces them: while a data packet waits, at most one control packet
   goes before it, and two control packets with no data packet between them
   are at least one idle word apart (Interface, Acknowledgement and replay).
-  The worst-case link budgets count exactly one control packet per data
-  packet (Specification, Budgets).
+  The host-to-card budgets count exactly one host control packet per host
+  data packet (Specification, Budgets).
+* The card spaces its own control packets to one per four of its data
+  packets while data waits, so its acknowledgements and cell limits can
+  reach the host up to four packets (1.8 us) late (Interface,
+  Acknowledgement and replay).
 * The card's 8 KB replay buffer covers a host acknowledgement latency of up
   to 12.3 us, against the 4 us assumed, and one that acknowledges only in
   its periodic control packet still fits (Specification, Replay buffer).
@@ -582,9 +586,9 @@ Case (Specification, Budgets)               Host to card         Card to host
 64 KB sends, periodic control only          82.2%
 64 KB sends, an ack per data packet         89.1%
 one-segment sends, without and with acks    86.0% and 95.1%
-1,514-byte received frames, worst                                95.1%
-60-byte received frames, worst                                   85.4%
-1,269-byte frames, three words, stamps                            97.1%
+1,514-byte received frames, worst                                90.9%
+60-byte received frames, worst                                   88.5%
+61-byte frames, three words, stamps                              97.2%
 ==========================================  ===================  ====================
 
 Link loss and resets

@@ -192,12 +192,15 @@ Acknowledgements are coalesced, so that a busy link spends at most one
 control packet per data packet:
 
 * while a data packet is waiting to be sent, at most one control packet goes
-  before it;
+  before it, and the card sends one then only once four data packets have
+  gone since its last control packet;
 * two control packets with no data packet between them are separated by at
   least one idle word (or by an idle run where framing recovery needs one).
 
-An end with nothing else to send may send control packets as often as these
-rules allow. The second rule can be checked at the pins, while the first
+The card's acknowledgements and limits can therefore reach the host up to
+four card data packets late, at most 268 link words (1.8 us) with 64-word
+frame packets. An end with nothing else to send may send control packets as
+often as these rules allow. The second rule can be checked at the pins, while the first
 needs the transmitter's queue state. The rules were checked in the link model (see Protocol models, Link
 protocol), which also gives a directed test for each fault it found.
 

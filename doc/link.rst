@@ -332,9 +332,14 @@ which the wanted count and the limits it serves are recorded, so what is
 recorded as served is never newer than what is sent. One is due when 1,024
 cycles (6.8 us) have passed since the last, or when the receiver wants one:
 after a delivery, after the request flag is set, and when the core's limits
-change. A wanted one waits while data packets are waiting and none has gone
-since the last control packet, so at most one control packet goes between
-two data packets. On an idle wire it goes at once. While the card's receiver
+change. A wanted one waits while data packets are waiting and fewer than
+four (``CONTROL_SPACING``) have gone since the last control packet, so at
+most one control packet goes between four data packets on a busy link. On
+an idle wire it goes at once. The receiver wants one after nearly every host
+packet and every returned cell, and with one allowed per data packet the
+control packets took 14.3% of the link in ``rate_receive_small`` with
+stamps on, enough to leave 60-byte frames with three-word records short of
+line rate (Specification, Card-to-host link). While the card's receiver
 is in framing recovery, every control packet is preceded by an idle run of
 80 words (rule 7).
 

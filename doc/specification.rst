@@ -571,45 +571,68 @@ Card-to-host link
 
 A received frame is sent as its record (two words, or three with receive
 stamps on) and the frame without FCS, in packets of at most 64 payload
-words, each with a header and a CRC word. No idle words are needed between
-packets. Idle runs of 75 words are sent only after training and in error
-recovery. Completions are four words (header, two payload words, CRC), one
-per send, and a transmit stamp packet is six. The card acknowledges host
-packets, so its control packets are bounded by the host's data packet rate.
+words, each with a header and a CRC word. The sender chooses each packet in
+a state of its own, which puts one idle word after every packet, so a packet
+costs its payload and three words. Completions (two payload words) cost five
+and transmit stamp packets (four) seven, one each per send. Idle runs of 75
+words are sent only after training and in error recovery.
+
+The card's control packets are not bounded by the host's data packets. Its
+receiver wants one after nearly every host packet and whenever the core's
+cell or register limits change, which at these rates is all the time. While
+data packets wait, the sender sends a wanted one only after every fourth
+data packet (``CONTROL_SPACING``), and a periodic one every 1,024 words, so
+we count ``(data packets / 4 + 146,484/s) x 7`` words. When no data packet
+waits, a wanted control packet goes at once, but only into time that the
+link would otherwise leave idle. Before the spacing, one control packet per
+data packet was allowed, and ``rate_receive_small`` with stamps on measured
+1.5 per host data packet (14.3% of the link) and 7.4% idle words, of which
+all but 0.9% were the words after each packet. The receive buffers filled,
+and each port dropped 66 of its 5,800 frames (``runs/``, receive rate with
+stamps).
 
 The worst case is not at either end of the frame lengths, because a frame
-that just spills into another packet pays a header and a CRC word for a few
-bytes. We take the transmit load of the rate requirement, one-segment sends
-of full-size segments at line rate on four ports (325,098 sends a second,
-seven host data packets each), which gives the most completions and control
-packets, and receive at line rate on four ports at every frame length from
-60 to 1,518 bytes. The figures come from ``scripts/card_to_host_budget.py``.
+that just spills into another word or packet pays for a few bytes, and the
+shortest frames pay the per-packet words most often. We take the transmit
+load of the rate requirement, one-segment sends of full-size segments at
+line rate on four ports (325,098 sends a second), and receive at line rate
+on four ports at every frame length from 60 to 1,518 bytes. The figures come
+from ``scripts/card_to_host_budget.py``.
 
 ====================================================  ==============  ==============  ==============
 Term (M words/s and share of the link)                60 bytes        1,514 bytes     peak
 ====================================================  ==============  ==============  ==============
-frames with the two-word record                       113.10, 75.4%   127.76, 85.2%   128.37, 85.6% (1,273 bytes)
-frames with the three-word record                     119.05, 79.4%   128.09, 85.4%   128.77, 85.8% (1,269 bytes)
-completions, 4 words each                             1.30, 0.9%      1.30, 0.9%      1.30, 0.9%
-control, one per host data packet                     13.65, 9.1%     13.65, 9.1%     13.65, 9.1%
-transmit stamps, one per send, 6 words each           1.95, 1.3%      1.95, 1.3%      1.95, 1.3%
-**total, two-word record, no stamps**                 **85.4%**       **95.1%**       **95.6%**
-**total, three-word record, every send stamped**      **90.6%**       **96.7%**       **97.1%**
+frames with the two-word record                       119.05, 79.4%   129.71, 86.5%   130.04, 86.7% (249 bytes)
+frames with the three-word record                     125.00, 83.3%   130.04, 86.7%   129.41, 86.3% (61 bytes)
+completions, 5 words each                             1.63, 1.1%      1.63, 1.1%      1.63, 1.1%
+transmit stamps, one per send, 7 words each           2.28, 1.5%      2.28, 1.5%      2.28, 1.5%
+control, two-word record, no stamps                   12.01, 8.0%     5.01, 3.3%      8.00, 5.3%
+control, three-word record, every send stamped        12.58, 8.4%     5.58, 3.7%      12.46, 8.3%
+**total, two-word record, no stamps**                 **88.5%**       **90.9%**       **93.1%**
+**total, three-word record, every send stamped**      **94.3%**       **93.0%**       **97.2%**
 ====================================================  ==============  ==============  ==============
 
 So the link carries receive at line rate on four ports at every length
 together with the rate requirement's transmit load, with the three-word
-record and a transmit stamp for every send, and the worst case is 97.1% at
-1,269 bytes. The budget allows every send to be stamped, and the rate runs
-with stamps on stamp every send and receive 1,269-byte frames. With 64 KB
-sends the host sends fewer packets, and the totals with two-word records are
-92.6% and 82.9% at 1,514 and 60 bytes.
+record and a transmit stamp for every send. The worst case is 97.2% at 61
+bytes, where a frame takes 19 record and data words against 18 at 60 bytes,
+at nearly the same frame rate. ``rate_stamp_peak`` receives 61-byte frames
+with every send stamped. With 64 KB sends there are fewer completions and
+fewer control packets, so the totals are lower.
+
+The replay store is a second limit. It writes a packet's header and then
+one payload word a cycle, and takes no header in the cycle of a commit or
+the two after it, so a packet costs its payload and four cycles of
+``link_tx_clk``. With three-word records and every send stamped that is
+93.2% at 61 bytes and 93.5% at its busiest (245 bytes), and with two-word
+records 90.4% at 249 bytes. The store carries no control packets, so it
+stays below the sender's load at every length.
 
 A PTP host stamps far fewer frames (an 802.1AS port sends about ten event
-messages a second), and short stamped sends cost 22 card-to-host words each
-(completion, stamp and the control packets of two host packets), so 60-byte
-stamped sends at line rate on four ports, with no receive load, take 87% of
-the link.
+messages a second). A short stamped send costs at most 15.5 card-to-host
+words on a busy link (completion, stamp and a quarter of a control packet
+for each of the two), so 60-byte stamped sends at line rate on four ports,
+with no receive load, take 62% of the link.
 
 The card-to-host arbiter serves its ten sources (read responses, the four
 ports' completions, received frames and the four ports' transmit stamps)
@@ -617,16 +640,21 @@ round-robin, one packet each per turn, and the forwarder offers the packets
 of one frame back to back. So transmit cannot starve receive, and a
 completion, stamp or read response waits behind at most one received-frame
 packet per round. That packet is 33 beats (35 core cycles with the
-arbiter's choice, 0.37 us) at the arbiter and 66 link words (0.44 us) on the
-wire. With up to 20 beats already queued toward the link (0.27 us), four
-other two-word packets of the same round (0.11 us) and four stamp packets of
-six link words (0.16 us), a completion, stamp or read response leaves the
-card at most 0.98 us after it is ready, whatever the receive load. A port's
+arbiter's choice, 0.37 us) at the arbiter and 67 link words with its idle
+word (0.45 us) on the wire. With up to 20 beats already queued toward the
+link (0.27 us), four other two-word packets of the same round (20 words,
+0.13 us), four stamp packets of seven words (0.19 us) and two control
+packets, one per four of these data packets (0.09 us), a completion, stamp
+or read response leaves the card at most 1.13 us after it is ready,
+whatever the receive load. A port's
 stamps and completions are served at the same rate, one packet each per
 round, so a port's stamps never fall behind its completions by more than
 the frames in its transmit FIFO. The forwarder's 4-entry output
 buffer keeps a 60-byte frame to 12 core cycles, against the 15.75 available
-per frame with all four ports receiving at line rate.
+per frame with all four ports receiving at line rate. The three-word record
+costs a 60-byte frame no cycle, because its 18 words fill the same nine
+beats as 17, and a frame of 61 to 64 bytes one beat more (13 cycles against
+15.94).
 
 Ingest into the core
 ~~~~~~~~~~~~~~~~~~~~
