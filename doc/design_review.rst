@@ -708,3 +708,22 @@ passed there again.
      - shell cases ``strayed`` and ``kept``; the shell check on seeds 1 to 4
        of both variants at 3d84f72 (no held cell outside, every clock met)
      - passed at 3d84f72; the release run is open
+   * - B31
+     - The card-to-host budget left out the idle word that the sender puts
+       after every packet and counted one card control packet per host data
+       packet, while the card sent one after nearly every one of its own
+       data packets (1.5 per host data packet). With 60-byte frames,
+       three-word records and one-segment sends at line rate, the link
+       carried 0.9% idle beyond those words, the receive buffers filled and
+       every port dropped 66 of 5,800 frames.
+     - serious
+     - While data packets wait, the card sends a wanted control packet
+       after every fourth data packet (``CONTROL_SPACING``). The budget
+       counts the idle words, the spaced control packets and the replay
+       store's cycles (97.2% at 61 bytes, Specification, Card-to-host link).
+     - ``rate_receive_small``, ``rate_udp_receive_small``,
+       ``rate_tunnel_receive_small`` and ``rate_stamp_peak`` (61 bytes,
+       every send stamped), in the rate set with stamps on and off
+     - passed at d88330d in A and B (seed 1): ``make rates`` 18 of 18 and
+       ``make rates-stamps`` 16 of 16, none dropped; no place and route run
+       since

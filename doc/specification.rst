@@ -583,8 +583,10 @@ cell or register limits change, which at these rates is all the time. While
 data packets wait, the sender sends a wanted one only after every fourth
 data packet (``CONTROL_SPACING``), and a periodic one every 1,024 words, so
 we count ``(data packets / 4 + 146,484/s) x 7`` words. When no data packet
-waits, a wanted control packet goes at once, but only into time that the
-link would otherwise leave idle. Before the spacing, one control packet per
+waits, a wanted control packet goes at once and can hold the next data
+packet back by up to seven words, but no queue can build on that, because
+once data packets wait the spacing holds again and the load is the one
+counted here. Before the spacing, one control packet per
 data packet was allowed, and ``rate_receive_small`` with stamps on measured
 1.5 per host data packet (14.3% of the link) and 7.4% idle words, of which
 all but 0.9% were the words after each packet. The receive buffers filled,
@@ -617,8 +619,13 @@ together with the rate requirement's transmit load, with the three-word
 record and a transmit stamp for every send. The worst case is 97.2% at 61
 bytes, where a frame takes 19 record and data words against 18 at 60 bytes,
 at nearly the same frame rate. ``rate_stamp_peak`` receives 61-byte frames
-with every send stamped. With 64 KB sends there are fewer completions and
-fewer control packets, so the totals are lower.
+with every send stamped. On d88330d the link there carried 86.2% in frame
+packets, 2.6% in completions and stamps and 9.3% in control packets, each
+with its idle word, and 1.9% spare. Control is a point above the bound,
+because the sender had often caught up with the replay store and sent its
+control packets while no data packet waited, and the receive latency stayed
+at 1.6 us or less. With 64 KB sends there are fewer completions and fewer
+control packets, so the totals are lower.
 
 The replay store is a second limit. It writes a packet's header and then
 one payload word a cycle, and takes no header in the cycle of a commit or

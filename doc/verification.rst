@@ -1016,7 +1016,10 @@ host to card               90.3% data and 8.2% control packets
 The receive latency is higher than the 9.15 us with one send in 16
 stamped. The card-to-host link is then near the budget's 97.1%, where a
 queue grows quickly, but we did not look further. The rest of the rate set
-with stamps on was not run.
+with stamps on was not run. These runs were at 1,269 bytes, the peak of the
+budget before it counted the idle word after each packet and the card's own
+control packets. The peak is now at 61 bytes (Rate sets with stamps on and
+off).
 
 The short set of variant A with ``--stamps on`` on 7f5ca4e gave 56 passed
 and 8 failed. ``stamp_registers``, ``stamp_traffic`` and
@@ -1060,7 +1063,7 @@ with it and once without, in both variants (``tb-full-stamps`` and
 ``rates-stamps``).
 
 ``rate_stamp_peak`` (rate set) receives frames of ``RX_PEAK_LENGTH`` bytes
-(1,269, the card-to-host worst case with the three-word record, or
+(61, the card-to-host worst case with the three-word record, or
 ``+peak_length``) on all four ports while every port sends one-segment
 sends, every one stamped (``STAMP_RATE_EVERY`` is 1, and ``+stamp_every=N``
 stamps one in ``N``), which is the load that Specification, Budgets allows.
@@ -1756,6 +1759,61 @@ at 0.9898 to 0.9985 of line rate. A random choice can leave one port below
 its line rate for a while, and the 5.1% margin makes up the backlog only
 slowly. This case is not in the rate set, and the tunnel runs have not been
 tried in random order.
+
+Rate sets with stamps on and off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``make release`` on d0e84dc five runs of ``rates-stamps`` lost frames
+(``rate_receive_small`` and ``rate_udp_receive_small`` in A and B,
+``rate_tunnel_receive_small`` in B). Each port's ``RX_FULL_DROPS`` rose by
+35 to 67 of its 5,800 frames, and the host received 0.9768 to 0.9820 of the
+frames a second that the pins carried, with latencies up to 69 us. The card
+dropped them because the card-to-host link was full (design review, B31,
+and Specification, Card-to-host link). The rate report now also prints the
+card-to-host link's share of received-frame packets, other data packets,
+control packets and idle words, in which each packet's own idle word counts
+as idle.
+
+``make rates`` and ``make rates-stamps`` (here ``scripts/run_tb.sh --variant
+both --set rate --jobs 2 --no-build``, with and without ``--stamps on``, side
+by side on d88330d, seed 1) passed 18 of 18 and 16 of 16. Every port of
+every run sent at 1.000000 of line rate with every gap at 12 bytes, and every
+received frame reached the host with none dropped. The table gives the
+receive runs, A and B together where both run them, as the host's frame
+rate over the pins' (which differs from 1 only where the two spans begin and
+end), the largest latency and the card-to-host shares. Where A and B differ
+by 0.1 in a share, the table gives B's.
+
+=============================  ======  ===============  ========  ===============================
+Test                           Stamps  Host over pins   Latency   Card to host: frames, other,
+                                                        at most   control, idle
+=============================  ======  ===============  ========  ===============================
+``rate_receive_full``          off     0.9989-1.0007    10.01 us  84.9%, 0.0%, 3.7%, 11.4%
+                               on      0.9989-1.0008    9.98 us   85.1%, 0.0%, 3.6%, 11.3%
+``rate_receive_small``         off     1.0000-1.0001    1.29 us   75.4%, 0.9%, 11.2%, 12.6%
+                               on      1.0000-1.0001    1.40 us   79.3%, 1.2%, 10.0%, 9.5%
+``rate_udp_receive_full``      off     0.9989-1.0008    9.95 us   84.9%, 0.0%, 3.7%, 11.5%
+                               on      0.9989-1.0008    10.00 us  85.1%, 0.0%, 3.7%, 11.2%
+``rate_udp_receive_small``     off     1.0000-1.0001    1.29 us   75.4%, 0.9%, 11.3%, 12.5%
+                               on      1.0000-1.0002    1.43 us   79.3%, 1.2%, 10.1%, 9.4%
+``rate_tunnel_receive_full``   off     0.9990-1.0008    9.99 us   84.9%, 0.0%, 3.6%, 11.5%
+                               on      0.9990-1.0008    10.00 us  85.1%, 0.0%, 3.6%, 11.3%
+``rate_tunnel_receive_small``  off     1.0000-1.0002    1.32 us   75.4%, 0.9%, 11.3%, 12.4%
+                               on      1.0000-1.0001    1.39 us   79.3%, 1.2%, 10.0%, 9.5%
+``rate_template_256``          off     1.0000-1.0002    1.29 us   75.4%, 0.9%, 10.8%, 13.0%
+                               on      1.0000-1.0001    1.34 us   79.3%, 1.2%, 9.8%, 9.7%
+``rate_mixed``                 off     0.9996-1.0008    14.08 us  84.4%, 0.4%, 4.3%, 10.8%
+                               on      0.9982-1.0019    11.22 us  84.9%, 0.6%, 4.2%, 10.3%
+``rate_stamp_peak``            own     1.0000-1.0001    1.60 us   82.3%, 2.2%, 8.0%, 7.6%
+=============================  ======  ===============  ========  ===============================
+
+``rate_stamp_peak`` turns stamps on itself and runs only in ``make rates``.
+It received 5,882 frames of 61 bytes a port with all 1,280 sends stamped.
+On the tree before the fix, with only the report added, ``rate_receive_small``
+in A measured 77.1%, 1.2%, 14.3% and 7.4% with stamps on (66 frames a port
+dropped) and 75.4%, 0.9%, 14.6% and 9.2% with stamps off (none dropped,
+latency at most 1.82 us). Each packet's own idle word is about 6.6% of the
+link in these runs, so stamps off had 2.6% to spare and stamps on 0.9%.
 
 Seen to fail
 ~~~~~~~~~~~~

@@ -135,6 +135,13 @@ empty build folder.
   one part of the shell outside its placement regions, because the strict
   legaliser stalled with them in a region. The indirection table and RSS
   key are flip-flops.
+- **Card-to-host margin**: with three-word records and every send stamped,
+  the card-to-host worst case is 97.2% at 61 bytes, with control packets
+  spaced to one per four data packets and an idle word after every packet,
+  which alone costs about 6.6% with 60-byte frames. `rate_stamp_peak` left
+  1.9% of the link spare there, and the rate sets of d88330d pass with and
+  without stamps (runs/2026-12-23-receive-rate-stamps.md). The spacing's
+  effect on `link_tx_clk` has not been measured by place and route.
 - **Fairness of the host**: the rate runs meet line rate with a host that
   serves its open sends in turn. With the sends picked at random
   (`+host_interleave_random`, not in the rate set) the one-segment receive

@@ -1,0 +1,107 @@
+# Receive rate with stamps on
+
+In `make release` on d0e84dc, five runs of `rates-stamps` failed with
+"frame N is missing": `rate_receive_small` and `rate_udp_receive_small` in
+A and B, and `rate_tunnel_receive_small` in B. All of them receive 60-byte
+frames at line rate on four ports while sending one-segment sends. Every
+run here is `scripts/run_tb.sh --set rate` with Verilator 5.046, seed 1.
+
+## Cause
+
+The card dropped the frames, and it counted them. Each port's
+`RX_FULL_DROPS` rose by 35 to 67, the testbench's counts agreed, and no
+other counter moved:
+
+    host: port 0 receive: 5800 good (5734 delivered, 66 full drops, 0 link drops, ...)
+    receive port 0: ... 5734 delivered, 1453650 frames/s at the host, latency mean 46.35 us max 68.87 us, 66 dropped
+
+A mean latency of 46 us against 0.9 us with stamps off means that the
+receive buffers stood full. The first frame went missing at 2.6 ms, after
+about 3,480 frames a port, which fits a shortfall of 2 to 3% filling a
+buffer that holds about 80 60-byte frames beside the room kept for a
+longest one. We added a count of the card-to-host
+words by kind to the host model (e46b515) and ran `rate_receive_small` in A
+on the old RTL:
+
+| Card to host | frames | other data | control | idle |
+|---|---|---|---|---|
+| stamps off | 75.4% | 0.9% | 14.6% | 9.2% |
+| stamps on | 77.1% | 1.2% | 14.3% | 7.4% |
+
+The sender puts an idle word after every packet (its BETWEEN state), which
+here is about 6.6% of the link, so with stamps on only 0.9% was left. The
+card sent 14,063 control packets against 9,227 host data packets, 1.5 each,
+because its receiver wants one after nearly every host packet and after
+every change of the cell and register limits, and the sender allowed one
+after every data packet of its own. The budget in Specification counted no
+idle words and one control packet per host data packet (9.1%), so it showed
+90.6% where the link was full. The third record word costs 60-byte frames
+one word each, 4% of the link, and that was the last of the margin.
+
+The host model was not at fault: every frame that arrived was whole and in
+order, the drop counts matched, and all 22,935 records were three words with
+their stamps checked. The forwarder has its cycles as well. A 60-byte frame
+is nine beats with a two-word or a three-word record (17 and 18 words), 11
+to 12 core cycles with the arbiter's choice, against 15.75.
+
+## Fix
+
+While data packets wait, the link sender now sends a wanted control packet
+only after every fourth data packet since its last one (`CONTROL_SPACING`
+in `link_tx_sender`, 9b4600b). On an idle wire a wanted control packet still
+goes at once, and the periodic one is unchanged. The change is a 2-bit count
+and a flag in place of the old flag, read by the same register, and it
+leaves the sender's count and take decision as they were. The host's
+acknowledgements and cell limits can come up to four card packets (1.8 us)
+later, which Interface now says.
+
+The budget (`scripts/card_to_host_budget.py`, d88330d) now counts the idle
+word after each packet, the spaced control packets and the periodic ones,
+and the replay store's cycles. Its worst case with three-word records and
+every send stamped is 97.2% at 61 bytes (93.1% at 249 bytes with two-word
+records), so `rate_stamp_peak` now receives 61-byte frames instead of
+1,269-byte ones.
+
+## Results
+
+Fraction of line rate per port: transmit as measured by the TXC monitors,
+receive as the host's frame rate over the pins'. Rows of A and B are
+together where both gave the same figures.
+
+| Run | Variants | Stamps | d0e84dc transmit | d0e84dc receive, dropped a port | d88330d transmit | d88330d receive, dropped |
+|---|---|---|---|---|---|---|
+| `rate_receive_small` | A, B | on | 1.000000 | 0.9768 to 0.9770, 66 to 67 | 1.000000 | 1.0000 to 1.0001, 0 |
+| `rate_udp_receive_small` | A | on | 1.000000 | 0.9808 to 0.9810, 49 to 50 | 1.000000 | 1.0000 to 1.0002, 0 |
+| `rate_udp_receive_small` | B | on | 1.000000 | 0.9816 to 0.9820, 35 to 36 | 1.000000 | 1.0000 to 1.0001, 0 |
+| `rate_tunnel_receive_small` | B | on | 1.000000 | 0.9791 to 0.9794, 52 to 53 | 1.000000 | 1.0000 to 1.0001, 0 |
+| `rate_receive_small` | A | off | 1.000000 | 1.0000 to 1.0002, 0 (probe run) | 1.000000 | 1.0000 to 1.0001, 0 |
+| `rate_stamp_peak` (61 bytes) | A, B | own | not run | not run | 1.000000 | 1.0000 to 1.0001, 0 |
+
+On d88330d `make rates` passed 18 of 18 and `make rates-stamps` 16 of 16
+(the two sets side by side with two jobs each, 2,678 s and 2,303 s). Every port of every
+run sent at 1.000000 of line rate with 12-byte gaps and lost no received
+frame. The other receive runs and the card-to-host shares are in
+Verification, Rate sets with stamps on and off. With stamps on,
+`rate_receive_small` now shows 79.3% frames, 1.2% other data, 10.0% control
+and 9.5% idle, and at 61 bytes with every send stamped 82.3%, 2.2%, 8.0% and
+7.6%, which leaves 1.9% once each packet's idle word is taken out. The
+largest receive latency with 60-byte frames fell from 1.82 us to 1.29 us
+with stamps off, and is 1.43 us with stamps on.
+
+The link unit tests (`tb/unit/link/run.sh loopback framer pattern`) pass
+on d88330d (loopback 30 of 30), and `scripts/lint.sh` is clean for A and B.
+
+## Not checked
+
+- No place and route was run. The sender's change is small, but its effect
+  on `link_tx_clk`, whose worst path on B seed 3 is the sender's count, is
+  not measured, and neither is the link out of context.
+- The runs are seed 1 only, and the host serves its open sends in turn.
+  With `+host_interleave_random` the one-segment runs already fell short
+  before this change, and that was not tried again.
+- The stamps-off figures before the change come from the probe run of
+  `rate_receive_small` in A only. The last release run's stamps-off set
+  passed, but its logs were not at hand.
+- The 97.2% peak is a bound for a link on which data packets always wait. At
+  61 bytes the control packets were a point above it, because they also go
+  whenever the sender has caught up with the replay store.
