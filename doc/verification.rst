@@ -1815,6 +1815,11 @@ dropped) and 75.4%, 0.9%, 14.6% and 9.2% with stamps off (none dropped,
 latency at most 1.82 us). Each packet's own idle word is about 6.6% of the
 link in these runs, so stamps off had 2.6% to spare and stamps on 0.9%.
 
+The short sets on the same binaries passed 63 of 65 in A and 64 of 65 in B.
+``build_id`` failed in both only because the binaries carry d88330d while
+the checkout had moved on to 7a8b3ad, and ``ecp5_models`` (A) had no binary,
+because ``--no-build`` does not build the primitive check.
+
 Seen to fail
 ~~~~~~~~~~~~
 

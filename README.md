@@ -140,8 +140,9 @@ empty build folder.
   spaced to one per four data packets and an idle word after every packet,
   which alone costs about 6.6% with 60-byte frames. `rate_stamp_peak` left
   1.9% of the link spare there, and the rate sets of d88330d pass with and
-  without stamps (runs/2026-12-23-receive-rate-stamps.md). The spacing's
-  effect on `link_tx_clk` has not been measured by place and route.
+  without stamps (runs/2026-12-23-receive-rate-stamps.md). The spacing was
+  timed only with the link out of context (`link_tx_clk` 197.4 to
+  230.8 MHz on four seeds), not on the full device.
 - **Fairness of the host**: the rate runs meet line rate with a host that
   serves its open sends in turn. With the sends picked at random
   (`+host_interleave_random`, not in the rate set) the one-segment receive

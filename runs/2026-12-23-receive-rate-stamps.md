@@ -88,14 +88,34 @@ and 9.5% idle, and at 61 bytes with every send stamped 82.3%, 2.2%, 8.0% and
 largest receive latency with 60-byte frames fell from 1.82 us to 1.29 us
 with stamps off, and is 1.43 us with stamps on.
 
-The link unit tests (`tb/unit/link/run.sh loopback framer pattern`) pass
-on d88330d (loopback 30 of 30), and `scripts/lint.sh` is clean for A and B.
+The short sets on the same binaries (stamps off) passed 63 of 65 in A and
+64 of 65 in B. `build_id` failed in both, only because the binaries carry
+d88330d and the checkout had moved on to 7a8b3ad, and `ecp5_models` had no
+binary under `--no-build`. The link unit tests (`tb/unit/link/run.sh
+loopback framer pattern`) pass on d88330d (loopback 30 of 30), and
+`scripts/lint.sh` is clean for A and B.
+
+The link alone out of context (`tb/unit/link/timing.sh 1 2 3 4`, nextpnr
+aiming at 200 MHz) gave these, before on a copy of d0e84dc and after on
+f5cb3fa. The sender's change costs 6 LUT4 and 2 flip-flops (3,649 and 3,655
+LUTs in all).
+
+| Seed | `link_tx_clk` before | after | `link_rx_clk` before | after |
+|---|---|---|---|---|
+| 1 | 196.3 | 230.8 | 201.7 | 197.4 |
+| 2 | 208.5 | 229.5 | 217.3 | 203.1 |
+| 3 | 192.9 | 197.4 | 209.0 | 190.4 |
+| 4 | 201.8 | 215.2 | 208.3 | 197.0 |
+
+`link_rx_clk` came out lower on all four seeds although none of its logic
+changed. Its worst path after is in the lane aligner (`align.tap` into
+`align.centre_stale`), so we take it for placement.
 
 ## Not checked
 
-- No place and route was run. The sender's change is small, but its effect
-  on `link_tx_clk`, whose worst path on B seed 3 is the sender's count, is
-  not measured, and neither is the link out of context.
+- The full device was not placed and routed, so the change's effect on
+  `link_tx_clk` there (3.4% margin on B seed 3 of ccdb502, on the sender's
+  count) is known only from the runs out of context above.
 - The runs are seed 1 only, and the host serves its open sends in turn.
   With `+host_interleave_random` the one-segment runs already fell short
   before this change, and that was not tried again.
