@@ -1818,7 +1818,8 @@ link in these runs, so stamps off had 2.6% to spare and stamps on 0.9%.
 The short sets on the same binaries passed 63 of 65 in A and 64 of 65 in B.
 ``build_id`` failed in both only because the binaries carry d88330d while
 the checkout had moved on to 7a8b3ad, and ``ecp5_models`` (A) had no binary,
-because ``--no-build`` does not build the primitive check.
+because ``--no-build`` does not build the primitive check. Built again on
+77ea7ac, ``build_id`` passed in A and B and ``ecp5_models`` passed.
 
 Seen to fail
 ~~~~~~~~~~~~

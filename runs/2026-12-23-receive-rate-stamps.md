@@ -35,10 +35,10 @@ because its receiver wants one after nearly every host packet and after
 every change of the cell and register limits, and the sender allowed one
 after every data packet of its own. The budget in Specification counted no
 idle words and one control packet per host data packet (9.1%), so it showed
-90.6% where the link was full. The third record word costs 60-byte frames
+about 90% at 60 bytes where the link was full. The third record word costs 60-byte frames
 one word each, 4% of the link, and that was the last of the margin.
 
-The host model was not at fault: every frame that arrived was whole and in
+The host model was not at fault. Every frame that arrived was whole and in
 order, the drop counts matched, and all 22,935 records were three words with
 their stamps checked. The forwarder has its cycles as well. A 60-byte frame
 is nine beats with a two-word or a three-word record (17 and 18 words), 11
@@ -91,7 +91,8 @@ with stamps off, and is 1.43 us with stamps on.
 The short sets on the same binaries (stamps off) passed 63 of 65 in A and
 64 of 65 in B. `build_id` failed in both, only because the binaries carry
 d88330d and the checkout had moved on to 7a8b3ad, and `ecp5_models` had no
-binary under `--no-build`. The link unit tests (`tb/unit/link/run.sh
+binary under `--no-build`. Built again on 77ea7ac, `build_id` passed in A
+and B and `ecp5_models` passed. The link unit tests (`tb/unit/link/run.sh
 loopback framer pattern`) pass on d88330d (loopback 30 of 30), and
 `scripts/lint.sh` is clean for A and B.
 
