@@ -117,9 +117,13 @@ changed. Its worst path after is in the lane aligner (`align.tap` into
 - The full device was not placed and routed, so the change's effect on
   `link_tx_clk` there (3.4% margin on B seed 3 of ccdb502, on the sender's
   count) is known only from the runs out of context above.
-- The runs are seed 1 only, and the host serves its open sends in turn.
-  With `+host_interleave_random` the one-segment runs already fell short
-  before this change, and that was not tried again.
+- The sets ran on seed 1 only. On seed 2 (77ea7ac) we ran only
+  `rate_receive_small` with stamps on and `rate_stamp_peak`, both variants,
+  and all four passed with nothing dropped (latency at most 1.43 and
+  1.60 us). The host serves its open sends in turn. With
+  `+host_interleave_random` the one-segment runs already fell short before
+  this change, and that was not tried again.
+- `make tb-full`, `tb-full-stamps` and `coverage` were not run.
 - The stamps-off figures before the change come from the probe run of
   `rate_receive_small` in A only. The last release run's stamps-off set
   passed, but its logs were not at hand.
