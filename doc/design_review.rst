@@ -675,8 +675,10 @@ passed there again.
        bytes, Specification, Budgets).
      - ``rate_stamp_peak`` with every send stamped; the rate set with stamps
        on
-     - open: ``rate_stamp_peak`` passed at e213606 in A and B, but five
-       small-frame receive runs with stamps on lost frames there
+     - passed at d88330d in A and B (seed 1), after the budget was derived
+       again with the idle words and spaced control packets (97.2% at 61
+       bytes, row B33); at e213606 five small-frame receive runs with stamps
+       on lost frames
    * - T8
      - The clock's update path at 125 MHz: a step on top of the increment
        with the wrap both ways, and an 80-bit time fanned out to four
@@ -735,3 +737,22 @@ passed there again.
        sum check at its first capture. The RTL is unchanged.
      - ``make tb-random-init`` (short set of B with random initial values)
      - passed on the integration tree before CI (seed 581828280, 65 of 65)
+   * - B33
+     - The card-to-host budget left out the idle word that the sender puts
+       after every packet and counted one card control packet per host data
+       packet, while the card sent one after nearly every one of its own
+       data packets (1.5 per host data packet). With 60-byte frames,
+       three-word records and one-segment sends at line rate, the link
+       carried 0.9% idle beyond those words, the receive buffers filled and
+       every port dropped 66 of 5,800 frames.
+     - serious
+     - While data packets wait, the card sends a wanted control packet
+       after every fourth data packet (``CONTROL_SPACING``). The budget
+       counts the idle words, the spaced control packets and the replay
+       store's cycles (97.2% at 61 bytes, Specification, Card-to-host link).
+     - ``rate_receive_small``, ``rate_udp_receive_small``,
+       ``rate_tunnel_receive_small`` and ``rate_stamp_peak`` (61 bytes,
+       every send stamped), in the rate set with stamps on and off
+     - passed at d88330d in A and B (seed 1): ``make rates`` 18 of 18 and
+       ``make rates-stamps`` 16 of 16, none dropped; no place and route run
+       since

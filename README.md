@@ -81,9 +81,9 @@ stamps joined it.
 | Full set, stamps on | 54 of 57 a variant; the three misses fixed since and passing alone | same |
 | Line coverage | 96.9% (4,603 of 4,749 lines), bar 90% | same |
 | Rates, stamps off | 18 of 18 at line rate, nothing dropped | same |
-| Rates, stamps on | 11 of 16: the four-port small-frame receive runs lose frames | same |
-| Stamped sends at the budget's peak | `rate_stamp_peak` at line rate with every send stamped, A and B | same |
-| Card-to-host budget | 95.6% at 1,273 bytes with two-word records, 97.1% at 1,269 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
+| Rates, stamps on | 11 of 16 at e213606, where the small-frame receive runs lost frames to a full card-to-host link; 16 of 16 at line rate, nothing dropped, with the link sender's control spacing (and 18 of 18 with stamps off) | same, and `runs/2026-12-23-receive-rate-stamps.md` at d88330d |
+| Stamped sends at the budget's peak | `rate_stamp_peak` at line rate with every send stamped, receiving 61-byte frames, A and B, 1.9% of the link spare | `runs/2026-12-23-receive-rate-stamps.md` |
+| Card-to-host budget | 93.1% at 249 bytes with two-word records, 97.2% at 61 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
 | Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
 | Every clock met, seeds 1 to 4 | **no**: `core_clk` 81.0 to 87.2 MHz, `eth_tx_clk` 114.7 to 118.3 MHz on the five runs that finished, A seed 4 `rgmii_rxc[2]` 120.3 MHz | `make release` at e213606 |
 | Stamp timing after changes | still missed on seed 1 at 60e2edd: A `core_clk` 85.3, `eth_tx_clk` 100.1 MHz | `runs/2026-12-23-stamp-timing.md` |
@@ -107,10 +107,16 @@ plan's 1,500 LUTs and no block RAM.
   `eth_tx_clk` and the RXC clocks, because the hardware clock and each
   port's copy of the time have no placement region and pull each port's
   stamp logic away from its MAC (`runs/2026-12-23-stamp-timing.md`).
-- **Receive rates with stamps on**: the four-port small-frame receive runs
-  (`rate_receive_small`, `rate_udp_receive_small`, and
-  `rate_tunnel_receive_small` in B) lose frames with stamps on. The cause
-  is not yet known.
+- **Card-to-host margin**: with three-word records and every send stamped,
+  the card-to-host worst case is 97.2% at 61 bytes, with control packets
+  spaced to one per four data packets and an idle word after every packet,
+  which alone costs about 6.6% with 60-byte frames. `rate_stamp_peak` left
+  1.9% of the link spare there. Before the spacing, five small-frame receive
+  runs with stamps on lost frames to a full link
+  (`runs/2026-12-23-receive-rate-stamps.md`). The card's acknowledgements
+  and limits can reach the host up to four card packets (1.8 us) later than
+  before. The spacing was timed only with the link out of context
+  (`link_tx_clk` 197.4 to 230.8 MHz on four seeds), not on the full device.
 - **Release 1.2 not run end to end**: the routed checks, netlist smoke,
   four-state runs and the out-of-context runs of the clock were not reported
   on the stamped tree, and the fixes made after e213606 were checked by the
