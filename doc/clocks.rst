@@ -233,6 +233,28 @@ Ethernet transmit resets come together, as they do, since a lone
 ``eth_tx_clk`` reset would empty the transmit FIFO and leave its stamps
 counted on the core side until the next core reset.
 
+Statistics handshake
+~~~~~~~~~~~~~~~~~~~~
+
+Each frame that leaves sends its length to the counters through the
+``transmit.statistics`` handshake. Its reset bridge holds the core side
+while either side is in reset. The hold used to gate ``ev_tx_frame`` at
+once, and that put the bridge's logic in front of a route from the top edge
+to the register block (11.73 ns on A seed 1 of 60e2edd). The handshake is
+now built with ``REGISTERED_HOLD``, so the hold gates ``ev_tx_frame``
+through a register, a cycle late, and only the core side's own reset gates
+it at once. The counters register the event again on arrival.
+
+The late cycle is safe. A value can be valid in the first cycle of a hold
+only if it was captured in the cycle before, while the hold was low, and so
+it was handed over whole before the far side's reset was seen. It is
+delivered once, because the far side's clear drops it at the next edge, and
+the counters count a frame that did leave. No new value is captured while
+the hold is up, and ``valid_q`` is clear by the time the hold drops, so the
+extra cycle at the end masks nothing. ``tb_cdc`` runs with the option too
+and checks order, no repeats and no value during the reader's reset across
+resets of either side.
+
 The held-down state adds no crossing for stamps. The gather decides from
 ``port_held_down``, which is registered in the core from the receive port's
 speed detector as before, and a frame in the transmit FIFO leaves whatever

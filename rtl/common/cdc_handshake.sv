@@ -6,7 +6,8 @@
 // acknowledge. The source accepts the next value only when the acknowledge
 // has come back. Both sides are reset together through cdc_reset.
 module cdc_handshake #(
-  parameter int WIDTH = 32
+  parameter int WIDTH           = 32,
+  parameter bit REGISTERED_HOLD = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -82,7 +83,21 @@ module cdc_handshake #(
       end
     end
 
-  assign dst_valid = valid_q && !dst_hold;
-  assign dst_data  = cdc_data_capture;
+  // With REGISTERED_HOLD the bridge's hold reaches dst_valid a cycle late,
+  // which keeps the bridge's logic out of the reader's paths, and only the
+  // reader's own reset gates it at once. A value delivered in the hold's
+  // first cycle was captured before the hold rose and is delivered once.
+  if (REGISTERED_HOLD) begin : g_registered_hold
+    logic hold_seen;
+
+    always_ff @(posedge dst_clk)
+      hold_seen <= dst_hold;
+
+    assign dst_valid = valid_q && !hold_seen && !dst_rst;
+  end else begin : g_direct_hold
+    assign dst_valid = valid_q && !dst_hold;
+  end
+
+  assign dst_data = cdc_data_capture;
 
 endmodule

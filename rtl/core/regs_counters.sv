@@ -90,20 +90,24 @@ module regs_counters (
     return 1;
   endfunction
 
-  // receive events, decoded as they arrive from the ports
+  // port events, registered as they arrive from the top edge
   logic [8:0]       rx_event [4];
   logic [3:0]       rx_ipv4_error;
   logic [3:0]       rx_l4_error;
   logic [3:0][10:0] rx_bytes;
+  logic [3:0]       tx_frame;
+  logic [3:0][10:0] tx_bytes;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
+      tx_frame[p] <= !rst && ev_tx_frame[p];
       for (int code = 0; code < 9; code++)
         rx_event[p][code] <= !rst && ev_rx_valid[p] && ev_rx_code[p] == 4'(code);
       rx_ipv4_error[p] <= !rst && ev_rx_valid[p] && ev_rx_code[p] == 4'd0 && ev_rx_ipv4_bad[p];
       rx_l4_error[p]   <= !rst && ev_rx_valid[p] && ev_rx_code[p] == 4'd0 && ev_rx_l4_bad[p];
     end
     rx_bytes <= ev_rx_bytes;
+    tx_bytes <= ev_tx_bytes;
   end
 
   // increments
@@ -126,8 +130,8 @@ module regs_counters (
     increment[C_SENDS_COMPLETED] = 11'(ev_send_completed);
     increment[C_DROPPED_PACKETS] = 11'(ev_dropped_packet);
     for (int p = 0; p < 4; p++) begin
-      increment[C_TX_FRAMES + p]        = 11'(ev_tx_frame[p]);
-      increment[C_TX_BYTES + p]         = ev_tx_frame[p] ? ev_tx_bytes[p] : 11'd0;
+      increment[C_TX_FRAMES + p]        = 11'(tx_frame[p]);
+      increment[C_TX_BYTES + p]         = tx_frame[p] ? tx_bytes[p] : 11'd0;
       increment[C_TX_DOWN_DROPS + p]    = 11'(ev_tx_down_drop[p]);
       increment[C_RX_FRAMES + p]        = 11'(rx_event[p][0]);
       increment[C_RX_BYTES + p]         = rx_event[p][0] ? rx_bytes[p] : 11'd0;

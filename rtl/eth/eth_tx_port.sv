@@ -199,7 +199,7 @@ module eth_tx_port
 `endif
 
   // statistics into the core domain
-  cdc_handshake #(.WIDTH(11)) statistics (
+  cdc_handshake #(.WIDTH(11), .REGISTERED_HOLD(1'b1)) statistics (
     .src_clk   (eth_tx_clk),
     .src_rst   (eth_rst_local),
     .src_valid (stat_valid),

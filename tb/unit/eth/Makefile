@@ -41,6 +41,10 @@ $(BUILD)/cdc/tb: tb_cdc.sv $(XING)
 	@mkdir -p $(@D)
 	$(SIM) --top-module tb_cdc $^ -Mdir $(@D) -o tb >$(@D).log 2>&1 || (cat $(@D).log; false)
 
+$(BUILD)/cdc_registered_hold/tb: tb_cdc.sv $(XING)
+	@mkdir -p $(@D)
+	$(SIM) --top-module tb_cdc -GREGISTERED_HOLD=1 $^ -Mdir $(@D) -o tb >$(@D).log 2>&1 || (cat $(@D).log; false)
+
 $(BUILD)/eth_tx/tb: $(PKG) tb_eth_tx.sv ecp5_oddrx1f.sv $(ETH)
 	@mkdir -p $(@D)
 	$(SIM) --top-module tb_eth_tx $^ -Mdir $(@D) -o tb >$(@D).log 2>&1 || (cat $(@D).log; false)
@@ -62,9 +66,11 @@ test-async_fifo: $(BUILD)/async_fifo/tb $(BUILD)/async_fifo_stage/tb
 	$(call run,$(word 2,$^),+wr_period=10300 +rd_period=6400 +seed=2)
 	$(call run,$(word 2,$^),+wr_period=3300 +rd_period=13000 +seed=3)
 
-test-cdc: $(BUILD)/cdc/tb
+test-cdc: $(BUILD)/cdc/tb $(BUILD)/cdc_registered_hold/tb
 	$(call run,$<,)
 	$(call run,$<,+src_period=10671 +dst_period=3100 +seed=2)
+	$(call run,$(word 2,$^),)
+	$(call run,$(word 2,$^),+src_period=10671 +dst_period=3100 +seed=2)
 
 test-eth_tx: $(BUILD)/eth_tx/tb
 	$(call run,$<,)

@@ -1,6 +1,8 @@
 // Pulse and handshake crossings on unrelated clocks, with one-sided resets
 `timescale 1ps/1ps
-module tb_cdc;
+module tb_cdc #(
+  parameter bit REGISTERED_HOLD = 1'b0
+);
 
   int src_period = 8000;
   int dst_period = 10671;
@@ -41,7 +43,7 @@ module tb_cdc;
   int          next_value = 0, last_seen = -1, values_seen = 0;
   bit          resetting = 1'b0;
 
-  cdc_handshake #(.WIDTH(16)) handshake (.*);
+  cdc_handshake #(.WIDTH(16), .REGISTERED_HOLD(REGISTERED_HOLD)) handshake (.*);
 
   always @(posedge src_clk)
     if (src_valid && src_ready) begin

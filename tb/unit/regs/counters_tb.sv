@@ -70,9 +70,9 @@ module counters_tb;
   endfunction
 
   // ---------------------------------------------------------------- reference model
-  // Direct inputs count in the cycle they are asserted, receive inputs one
-  // cycle later, behind the decode register (registers.rst, Reads and the
-  // clearing pass).
+  // Direct inputs count in the cycle they are asserted, receive inputs and
+  // transmit frames one cycle later, behind the port event register
+  // (registers.rst, Reads and the clearing pass).
   logic [31:0] model [COUNTERS];
   longint      amount [COUNTERS];
   longint      cycle = 0;
@@ -82,6 +82,8 @@ module counters_tb;
   logic [3:0][10:0]  rx_bytes_before;
   logic [3:0]        rx_ipv4_bad_before;
   logic [3:0]        rx_l4_bad_before;
+  logic [3:0]        tx_frame_before = '0;
+  logic [3:0][10:0]  tx_bytes_before;
 
   function automatic int ones(input logic [3:0] bits);
     return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
@@ -101,8 +103,8 @@ module counters_tb;
     amount[SENDS_COMPLETED] = longint'(ev_send_completed);
     amount[DROPPED_PACKETS] = longint'(ev_dropped_packet);
     for (int p = 0; p < 4; p++) begin
-      amount[TX_FRAMES + p]     = longint'(ev_tx_frame[p]);
-      amount[TX_BYTES + p]      = ev_tx_frame[p] ? longint'(ev_tx_bytes[p]) : 0;
+      amount[TX_FRAMES + p]     = longint'(tx_frame_before[p]);
+      amount[TX_BYTES + p]      = tx_frame_before[p] ? longint'(tx_bytes_before[p]) : 0;
       amount[TX_DOWN_DROPS + p] = longint'(ev_tx_down_drop[p]);
       amount[SPEED_FAULTS + p]  = longint'(ev_speed_fault[p]);
       amount[RX_LINK_DROPS + p] = longint'(ev_rx_core_link_drop[p]);
@@ -166,6 +168,8 @@ module counters_tb;
     rx_bytes_before    <= ev_rx_bytes;
     rx_ipv4_bad_before <= ev_rx_ipv4_bad;
     rx_l4_bad_before   <= ev_rx_l4_bad;
+    tx_frame_before    <= rst ? 4'b0 : ev_tx_frame;
+    tx_bytes_before    <= ev_tx_bytes;
 
     // read requested
     if (!rst && read_valid) begin
