@@ -316,8 +316,10 @@ module tx_arbiter
           end
         end
         STATE_SECOND: begin
-          if (out_push)
-            state <= granted_stamp_source ? STATE_THIRD : STATE_IDLE;
+          if (out_push && granted_stamp_source)
+            state <= STATE_THIRD;
+          else if (out_push)
+            state <= STATE_IDLE;
         end
         STATE_THIRD: begin
           if (out_push)

@@ -94,6 +94,12 @@ module regs_tb;
   logic [3:0]        cpl_ready;
   completion_t [3:0] cpl = '0;
 
+  // no sends are stamped here, and the epoch stays put
+  logic                epoch = 1'b0;
+  logic [3:0]          stamp_valid = '0;
+  logic [3:0]          stamp_ready;
+  stamp_record_t [3:0] stamp = '0;
+
   logic        frame_valid = 1'b0;
   logic        frame_ready;
   logic [63:0] frame_data = '0;
