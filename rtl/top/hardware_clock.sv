@@ -60,7 +60,7 @@ module hardware_clock
   logic [29:0] nanoseconds;
   logic [31:0] fraction;
 
-  cdc_handshake #(.WIDTH(110)) answer_crossing (
+  cdc_handshake #(.WIDTH(110), .REGISTERED_HOLD(1'b1)) answer_crossing (
     .src_clk   (eth_tx_clk),
     .src_rst   (eth_tx_rst),
     .src_valid (answer_send),
