@@ -184,9 +184,10 @@ module regs
   logic [31:0] table_data;
 
   logic        clock_busy;
+  logic        config_settle;
 
   assign req_idle  = !s1_valid && !s2_valid && !s3_valid && !s4_valid && !s5_valid && !key_write && !table_write
-                     && !clock_busy;
+                     && !clock_busy && !config_settle;
   // one request at a time, so a FIFO that is not full has room for its response
   assign req_ready = req_idle && !fifo_full && !flush && counters_ready;
 
@@ -221,7 +222,7 @@ module regs
   logic        s1_old_enable;
   port_t       s1_old_port;
   logic        s1_old_busy;
-  logic        s1_config, s1_port_change, s1_keep;
+  logic        s1_config, s1_port_change, s1_keep, s1_port_full;
   logic [3:0]  port_full;
 
   always_ff @(posedge clk) begin
@@ -246,6 +247,7 @@ module regs
       s1_config      <= req_write && req_group == GROUP_QUEUE_CONFIG;
       s1_port_change <= req_data[5:4] != queue_port[req_addr[4:0]];
       s1_keep        <= queue_enable[req_addr[4:0]] || queue_outstanding[req_addr[4:0]] != 3'd0;
+      s1_port_full   <= port_full[req_data[5:4]];
     end
   end
 
@@ -327,6 +329,13 @@ module regs
   // s1_old_busy hold. The write decision into the queue's enable, port and
   // place took seven LUT levels with them decoded in s1.
   assign config_write = s1_valid && s1_config;
+
+  // A queue configuration write holds requests back for one more cycle, so
+  // the next one reaches s0 only once port_full counts this one, and s0 can
+  // look up the new port's full flag ahead of s1.
+  always_ff @(posedge clk)
+    config_settle <= !rst && config_write;
+
   assign new_enable   = s1_data[0];
   assign new_port     = s1_data[5:4];
   assign keep         = s1_keep;
@@ -336,7 +345,7 @@ module regs
   // outstanding, because a disabled queue's open send keeps its template slot
   // and cells until it completes. The count is registered, and a stale count
   // can only refuse a write one write early, which the host sees as a busy
-  // port. Register writes are at least two cycles apart.
+  // port. Queue configuration writes are at least three cycles apart.
   // Each queue's place is registered from the next values of its enable,
   // port and outstanding count. The count then adds up flip-flops only, and
   // a write still shows in it two cycles after it was checked.
@@ -399,7 +408,7 @@ module regs
     if (config_write) begin
       if (port_change && keep)
         refused = 1'b1;
-      if (new_enable && !(keep && !port_change) && port_full[new_port])
+      if (new_enable && !(keep && !port_change) && s1_port_full)
         refused = 1'b1;
     end
   end
@@ -500,7 +509,18 @@ module regs
 
   assign time_write   = s1_wr && s1_group == GROUP_TIME;
   assign time_capture = s1_valid && !s1_write && s1_group == GROUP_TIME && s1_addr[3:0] == TIME_NANOSECONDS;
-  assign clock_busy   = clock_command_valid || clock_waiting || !clock_command_ready;
+
+  // The handshake's ready is registered before it holds requests back,
+  // because it comes from the clock's reset bridge and its route to
+  // req_ready crossed the die. It falls only when a command is taken, which
+  // clock_command_valid and clock_waiting cover, or when a reset holds the
+  // handshake, and then the core is in reset as well.
+  logic clock_ready_seen;
+
+  always_ff @(posedge clk)
+    clock_ready_seen <= clock_command_ready;
+
+  assign clock_busy = clock_command_valid || clock_waiting || !clock_ready_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -718,7 +738,22 @@ module regs
       if (port_full != {port_active[3] >= 6'(QUEUES_PER_PORT), port_active[2] >= 6'(QUEUES_PER_PORT),
                         port_active[1] >= 6'(QUEUES_PER_PORT), port_active[0] >= 6'(QUEUES_PER_PORT)})
         $error("regs: port_full %b against the active counts", port_full);
+      // A send that completes can clear the flag after s0, which refuses
+      // one write early, but the flag must never rise after s0.
+      if (s1_config && !s1_port_full && port_full[s1_data[5:4]])
+        $error("regs: port %0d became full after s0 looked it up", s1_data[5:4]);
     end
+
+  // A clock command is never offered while the handshake cannot take it.
+  // The check looks a cycle later, because the handshake sees the core
+  // reset a cycle before this block does.
+  logic clock_command_refused;
+
+  always_ff @(posedge clk) begin
+    clock_command_refused <= clock_command_valid && !clock_command_ready;
+    if (!rst && clock_command_refused)
+      $error("regs: clock command dropped, the handshake was not ready");
+  end
 `endif
 
 endmodule
