@@ -330,8 +330,15 @@ Hardware clock
 The IEEE 1588 clock (``clock``, ``rtl/top/hardware_clock.sv``) runs on
 ``eth_tx_clk`` and is reset only with it, which happens only with the core
 reset, so it keeps running through losses of link lock and host reboots.
-Each port takes its own registered copy of the time and of its latencies
-(``port_time``, ``port_rx_latency`` and ``port_tx_latency`` in
-``antwren_top``), kept apart so that each copy is placed with its port.
+Each port registers the time twice, the whole time for its transmit stamps
+(``g_port[p].port_time``) and the two low bits of the seconds with the
+nanoseconds for its receive stamps (``g_port[p].receive_time``), and takes
+its own copies of its latencies. The transmit MAC and the receive logic of
+port 0 or 1 can sit 50 columns apart (Floorplan), so each copy is placed
+with the logic that reads it. Both copies are one cycle behind the clock,
+which the stamp corrections already take off. The copies carry ``keep`` on
+their processes. Until the release 1.2 timing work it was on the signals
+only, and synthesis merged the four copies into one register that fed every
+port from one place.
 Each port's receive stamp logic has an ``eth_tx_clk`` side, reset from that
 port's abort through ``g_port[p].receive.stamp_reset``.

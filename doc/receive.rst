@@ -717,7 +717,7 @@ Receive stamps
 ``rx_stamp`` (``g_port[p].receive.stamping``) stamps every frame start on
 RXC. A ``frame_start`` advances a 2-bit mark number, kept as a Gray code,
 and ``mark_sync`` takes it into ``eth_tx_clk``. A new number there captures
-the port's registered time (``port_time[p]`` at the top level), and the next
+the port's receive copy of the time (``g_port[p].receive_time``), and the next
 cycle subtracts 32 ns and RX_LATENCY with borrow across the second. The
 stamp goes back to RXC with its mark number over a handshake, and a newer
 capture replaces one that still waits for it. On RXC the stamp is kept

@@ -189,26 +189,32 @@ module antwren_top
     .tx_latency    (tx_latency)
   );
 
-  // time at each port
-  // Each port takes its own registered copy, so the 78-bit time does not
-  // run from the clock to all four ports in one cycle. The copies are kept
-  // apart so that they are placed with their ports.
-  (* keep *) clock_time_t [3:0] port_time;
-  (* keep *) logic [3:0][15:0]  port_rx_latency, port_tx_latency;
-
-  always_ff @(posedge eth_tx_clk)
-    for (int p = 0; p < 4; p++) begin
-      port_time[p]       <= clock_time;
-      port_rx_latency[p] <= rx_latency[p];
-      port_tx_latency[p] <= tx_latency[p];
-    end
-
-  // for the transmit stamps
-  logic unused_stamp_inputs;
-  assign unused_stamp_inputs = &{1'b0, port_tx_latency};
-
   // Ethernet ports
   for (genvar p = 0; p < 4; p++) begin : g_port
+    // time at the port
+    // Each port registers the time twice, the whole time for its transmit
+    // stamps and the two low bits of the seconds with the nanoseconds for
+    // its receive stamps, because the transmit MAC and the receive logic of
+    // a port can sit 50 columns apart. keep goes on the processes: on the
+    // signals alone, synthesis merged the four copies into one register,
+    // which then fed every port from one place.
+    clock_time_t port_time, receive_time;
+    logic [31:0] receive_time_bits;
+    logic [15:0] port_rx_latency, port_tx_latency;
+
+    (* keep *) always_ff @(posedge eth_tx_clk)
+      port_time <= clock_time;
+
+    (* keep *) always_ff @(posedge eth_tx_clk)
+      receive_time_bits <= {clock_time.seconds[1:0], clock_time.nanoseconds};
+
+    assign receive_time = '{seconds: 48'(receive_time_bits[31:30]), nanoseconds: receive_time_bits[29:0]};
+
+    always_ff @(posedge eth_tx_clk) begin
+      port_rx_latency <= rx_latency[p];
+      port_tx_latency <= tx_latency[p];
+    end
+
     eth_tx_port transmit (
       .core_clk     (core_clk),
       .core_rst     (core_rst),
@@ -227,8 +233,8 @@ module antwren_top
       .eth_tx_clk   (eth_tx_clk),
       .eth_tx_rst   (eth_tx_rst),
       .eth_txc_clk  (eth_txc_clk),
-      .port_time    (port_time[p]),
-      .tx_latency   (port_tx_latency[p]),
+      .port_time    (port_time),
+      .tx_latency   (port_tx_latency),
       .rgmii_txc    (rgmii_txc[p]),
       .rgmii_txd    (rgmii_txd[4 * p +: 4]),
       .rgmii_tx_ctl (rgmii_tx_ctl[p])
@@ -254,8 +260,8 @@ module antwren_top
       .status       (rx_status[p]),
       .held_down    (rx_held_down[p]),
       .eth_tx_clk   (eth_tx_clk),
-      .port_time    (port_time[p]),
-      .rx_latency   (port_rx_latency[p])
+      .port_time    (receive_time),
+      .rx_latency   (port_rx_latency)
     );
   end
 
