@@ -9,8 +9,10 @@ same regions, so the shell lands in the same place in A and B.
 
 It is one nextpnr pre-place script, ``flow/floorplan.py``, which
 ``flow/pnr.sh`` hands to nextpnr-ecp5 for every variant and seed. The script
-makes three rectangular regions on the device's grid of 126 columns by 95
-rows and constrains cells to them by the prefix of their instance names.
+makes three main rectangular regions on the device's grid of 126 columns by
+95 rows, with smaller boxes inside the top one for each port's receive
+logic and mark and one for the hardware clock, and constrains cells to them
+by the prefix of their instance names.
 Coordinates are nextpnr's: column 0 is the left edge and row 0 the top edge,
 as in the placement pictures below.
 
@@ -36,11 +38,41 @@ Regions
        and every carry chain and LUT RAM of ``core.regs.``
    * - ``shell_mac``
      - 1 to 124
-     - 1 to 20
-     - 17,712
-     - 0
+     - 1 to 26
+     - 22,632
+     - 52, none held
      - logic and flip-flops of ``g_port[``, the four transmit and receive
-       ports
+       ports with their copies of the time
+   * - ``receive_0`` to ``receive_3``
+     - 25 around the port's receive pins (3 to 27, 48 to 72, 68 to 92,
+       98 to 122)
+     - 1 to 26
+     - 4,600 each
+     - 10 or 11, none held
+     - the port's receive MAC, receive copy of the time and latency, and
+       receive stamp logic (``g_port[p].receive.mac.``,
+       ``g_port[p].receive_time``, ``g_port[p].port_rx_latency``,
+       ``g_port[p].receive.stamping.``, ``g_port[p].receive.stamp_reset.``)
+   * - ``mark_0`` to ``mark_3``
+     - 9 around the port's receive pins
+     - 1 to 8
+     - 504 each
+     - none
+     - the port's mark flip-flops (Specification, Time stamps)
+   * - ``delimiter_0`` to ``delimiter_3``
+     - 13 around the port's receive pins
+     - 1 to 10
+     - 832 each
+     - none
+     - the receive MAC's falling-edge delimiter flag and the LUTs of its
+       last three levels
+   * - ``hardware_clock``
+     - 50 to 76
+     - 23 to 33
+     - 2,376
+     - none
+     - logic and flip-flops of ``clock.``, the IEEE 1588 clock, except its
+       two handshakes
    * - ``core_ram``
      - 23 to 124
      - 21 to 93
@@ -127,7 +159,8 @@ finished on A seeds 1 and 2 and B seed 2 but had not finished after 3 to 5
 minutes on the other five. Both kinds of region were taken out.
 
 Every region has as many flip-flop sites as LUT sites. Together the three
-cover all 83,640 LUT sites and all 208 EBR sites of the LFE5U-85F. We
+main regions cover all 83,640 LUT sites and all 208 EBR sites of the
+LFE5U-85F, and the top region's rows 21 to 26 also lie in the other two. We
 counted the sites with a throwaway pre-pack script that walks nextpnr's bels
 (``nextpnr-ecp5 --85k --package CABGA381 --pack-only`` on a one-gate
 design, nextpnr 0.11.1), not from a run record. The block RAMs lie in four
@@ -221,6 +254,10 @@ shell regions, ``runs/``).
      - ``core.scheduler``
      - free
      - ``core_ram``, 3
+   * - hardware clock
+     - ``clock``
+     - ``hardware_clock``
+     - none
    * - dispatch, tx arbiter, MDIO master, ingest, gathers, port readers,
        steering units, forwarder, clocks
      - ``core.*``, ``clocks``
@@ -272,7 +309,7 @@ legaliser did not finish in 30 minutes (Host link, Timing).
 Top region
 ----------
 
-The top region runs from column 1 to column 124 and from row 1 to row 20,
+The top region runs from column 1 to column 124 and from row 1 to row 26,
 beside banks 0 and 1, which hold every RGMII pin, and over the link region
 (Placement of port 0). It holds both halves of
 each Ethernet port: the transmit side (MAC, transmit FIFO control, the
@@ -292,6 +329,17 @@ path, First attempt). The same netlist legalised in the usual time with the
 region 20 rows deep, or with only the transmit ports constrained. We kept 20
 rows, so the receive ports stay next to their pins and the core keeps rows 21
 to 93.
+
+Release 1.2 added the stamp logic to the ports, and at the merge the top
+region held 16,848 cells in 20 rows, 48% of its sites. Its flip-flops, on
+214 pairs of clock and set/reset nets, needed at least 1,499 of its 2,214
+logic tiles (68%), and A seed 1 sat in the strict legaliser for 17 minutes
+and was stopped (Stamp timing after the release 1.2 merge, ``runs/``). The
+region now runs down to row 26. Rows 21 to 26 also belong to the link
+region (columns 1 to 22) and to the core, whose block RAM row 22 lies
+among them. The top region holds no block RAM, and the core's logic may
+still use the rows. With the ports' copies of the time added the
+flip-flops need at least 1,583 of 2,829 tiles (56%).
 
 The constrained cells are LUTs and flip-flops, so their share is taken
 against both kinds of site together:
@@ -324,11 +372,23 @@ against both kinds of site together:
      - 11,354
      - 39%
      - finished
-   * - transmit and receive ports, columns 1 to 124, as committed
+   * - transmit and receive ports, columns 1 to 124 (0e5e750)
      - 1 to 20
      - 35,424
      - 12,111 (A), 12,157 (B)
      - 34%
+     - finished
+   * - the same with the stamp logic (release 1.2 merge, d0e84dc)
+     - 1 to 20
+     - 35,424
+     - 16,848 (A)
+     - 48%
+     - finished on B seed 1, not finished after 17 minutes on A seed 1
+   * - the same with the ports' copies of the time, as committed
+     - 1 to 26
+     - 45,264
+     - 17,484 (A)
+     - 39%
      - finished
 
 The 12-row region has ten rows of logic (rows 2 to 12 less the DSP row 10),
@@ -339,8 +399,9 @@ first row's figure comes. So the limit we know is a top region filled to
 for the point in between, and a change to the shell should keep the region
 near its present share.
 
-The last row's counts are those that ``flow/floorplan.py`` prints for
-0e5e750; the ports grew since the 11,354 of the first receive runs.
+The counts of the last three rows are those that ``flow/floorplan.py``
+prints, with the receive and mark boxes counted in the top region. The
+ports grew since the 11,354 of the first receive runs.
 
 Placement of port 0
 ~~~~~~~~~~~~~~~~~~~
@@ -365,6 +426,49 @@ The top region contains no EBR row, and the ports' 32 block RAMs (four for
 each transmit FIFO and four for each receive buffer) are not constrained.
 They take sites in the core's rows. Row 22, the nearest, holds 32 block RAMs
 in both seed-1 pictures, though the pictures do not tell owners apart.
+
+Receive boxes and the hardware clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 put a clock on ``eth_tx_clk`` into the shell and stamp logic
+into every port, and at the merge none of it had a region of its own. The
+clock (1,289 logic cells) sat in columns 14 to 34 beside the register
+block, with one copy of the time next to it, because synthesis had merged
+the four ports' copies (Clock and reset plan, Hardware clock). Every port's
+stamp logic followed that copy. Port 3's pending receive stamp sat in
+column 10, 90 columns from the logic that feeds it, and port 2's and port
+3's aborts, which
+the stamp logic also reads, were placed at the left edge with their loads
+in columns 75 to 121 (B seed 1 at d0e84dc, ``rgmii_rxc[2]`` 118.0 MHz,
+``rgmii_rxc[3]`` 107.2 MHz).
+
+Each port now has two copies of the time, and its receive MAC, receive
+copy, latency and receive stamp logic are held in a box 25 columns wide
+around its receive pins, rows 1 to 26, which also holds the mark box. The
+box is found from the pins' sites like the mark box, so both variants get
+the same one. The receive MAC is in the box because it takes the delimiter
+flag on the falling edge of RXC from the IDDR outputs, a half cycle. The
+transmit side has no box. Its MAC sits by the transmit FIFO, whose block
+RAMs the placer puts beside the gathers (columns 50 to 120 in the pictures
+of this release), so the transmit copy of the time and the transmit stamp
+logic are left to follow the MAC. The clock is held in columns 50 to 76,
+rows 23 to 33, in the middle of the die, which keeps every copy within
+about 50 columns of it. Its two handshakes with the register block are
+left free. Synthesis merges the core side's gates into the register
+block's enables and names the merged LUT after the handshake, so with the
+handshakes held a LUT of the register block's ``capture_waiting`` enable
+sat in the clock's box, 30 columns out and back (10.15 ns on A seed 2 in
+Stamp timing after the release 1.2 merge, ``runs/``).
+
+The receive MAC registers on the falling edge of RXC whether a delimiter
+is on its way, so that a frame cut by a stopped RXC is still counted. The
+flag is taken from the IDDR outputs through three LUT levels in half a
+period, 4.0 ns. In the receive box those cells still sat up to 12 columns
+from the pins, and the path took 4.17 to 4.37 ns on A seeds 1 and 2 of
+that record. The
+flag and the LUTs of its last three levels are now held in a box of 13
+columns and 10 rows at the pins (``delimiter_p``), which the script finds
+by walking back from the flag, not by name.
 
 Core region
 -----------

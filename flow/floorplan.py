@@ -4,8 +4,12 @@ import re
 # Tile grid of the LFE5U-85F is 126 x 95. The link and register block take the
 # left edge next to the link banks, and the MACs with their transmit FIFOs and
 # receive ports the top edge next to banks 0 and 1. The core takes the rest.
-# With the receive ports in 12 rows the strict legaliser never finished, so
-# the top region is 20 rows deep.
+# With the receive ports in 12 rows the strict legaliser never finished. At
+# 20 rows the ports' flip-flops needed at least 68% of its logic tiles
+# under nextpnr's one clock and one set/reset net per tile, and A seed 1 of
+# the release 1.2 merge did not finish either, so the top region runs down
+# to row 26, over the core's first block RAM row, whose sites it does not
+# hold.
 #
 # The top region runs over the link region's columns too, because port 0's
 # receive pins lie in columns 13 to 18. With the top region starting at
@@ -15,7 +19,7 @@ import re
 # sits in rows 40 to 90 and left those rows nearly empty.
 REGIONS = {
     "shell_link": (1, 21, 22, 93),
-    "shell_mac": (1, 1, 124, 20),
+    "shell_mac": (1, 1, 124, 26),
     "core_ram": (23, 21, 124, 93),
 }
 
@@ -126,6 +130,104 @@ for port in range(4):
     if mark_cells[region] == 0:
         raise RuntimeError(f"floorplan: no mark flip-flops of port {port}")
 
+# receive MAC and stamp logic of each port
+# Each port's receive MAC, its receive copy of the time and its receive
+# stamp logic (both sides of the stamp handshake) are held in a box of the
+# top region around the port's receive pins, which also holds its mark box.
+# Left free, the stamp logic followed the hardware clock to the left edge,
+# and the port's abort took its RXC paths across the die. The MAC's
+# delimiter flag is taken on the falling edge from the IDDR outputs, a half
+# cycle, and on A seed 1 port 1's MAC sat 15 to 30 columns from its pins
+# (4.90 ns). The transmit stamp logic and the port's transmit copy of the
+# time are not held, because the transmit MAC sits wherever its FIFO and
+# the gather draw it.
+RECEIVE_HALF_WIDTH = 12
+RECEIVE_ROWS = (1, 26)
+RECEIVE_PARTS = ("receive_time", "port_rx_latency", "receive.mac.", "receive.stamping.", "receive.stamp_reset.")
+receive_boxes = {}
+for port in range(4):
+    pins = {f"rgmii_rxd[{4 * port + bit}]$tr_io" for bit in range(4)} | {f"rgmii_rx_ctl[{port}]$tr_io"}
+    columns = sorted(int(re.match(r"X(\d+)/", str(ctx.cells[name].attrs["BEL"])).group(1))
+                     for name in pins if name in ctx.cells and "BEL" in ctx.cells[name].attrs)
+    if len(columns) != len(pins):
+        raise RuntimeError(f"floorplan: {len(columns)} of the {len(pins)} receive pins of port {port} placed")
+    middle = columns[len(columns) // 2]
+    mark = mark_boxes[f"mark_{port}"]
+    box = (max(1, min(middle - RECEIVE_HALF_WIDTH, mark[0])), RECEIVE_ROWS[0],
+           min(124, max(middle + RECEIVE_HALF_WIDTH, mark[2])), RECEIVE_ROWS[1])
+    region = f"receive_{port}"
+    ctx.createRectangularRegion(region, *box)
+    receive_boxes[region] = box
+    prefixes = tuple(f"g_port[{port}].{part}" for part in RECEIVE_PARTS)
+    for name in [name for name in region_of if name.startswith(prefixes)]:
+        region_of[name] = region
+    if not any(region == f"receive_{port}" for region in region_of.values()):
+        raise RuntimeError(f"floorplan: no receive logic of port {port}")
+
+# delimiter flag of each port
+# The receive MAC registers on the falling edge of RXC whether a delimiter
+# is on its way, from the IDDR outputs through three LUT levels, which
+# leaves half a period. In the receive box these cells still sat up to 12
+# columns from the pins (4.37 ns on A seed 2), so the flag and the LUTs
+# that feed it are held in a box of 13 columns and 10 rows at the pins.
+DELIMITER_HALF_WIDTH = 6
+DELIMITER_ROWS = (1, 10)
+DELIMITER_DEPTH = 3
+delimiter_boxes = {}
+for port in range(4):
+    mark = mark_boxes[f"mark_{port}"]
+    middle = (mark[0] + mark[2]) // 2
+    box = (max(1, middle - DELIMITER_HALF_WIDTH), DELIMITER_ROWS[0],
+           min(124, middle + DELIMITER_HALF_WIDTH), DELIMITER_ROWS[1])
+    region = f"delimiter_{port}"
+    ctx.createRectangularRegion(region, *box)
+    delimiter_boxes[region] = box
+    prefix = f"g_port[{port}].receive."
+    flags = []
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_FF" and name.startswith(prefix + "mac.delimiter_ahead"):
+            flags.append(name)
+    if len(flags) != 1:
+        raise RuntimeError(f"floorplan: {len(flags)} delimiter flags in port {port}")
+    cone = set(flags)
+    front = list(flags)
+    for _ in range(DELIMITER_DEPTH):
+        drivers = []
+        for name in front:
+            for _, port_info in ctx.cells[name].ports:
+                if port_info.net is None or port_info.net.driver.cell is None:
+                    continue
+                driver = port_info.net.driver.cell
+                mode = str(driver.params["MODE"]) if "MODE" in driver.params else "LOGIC"
+                if driver.type == "TRELLIS_COMB" and mode == "LOGIC" and driver.name.startswith(prefix) \
+                        and driver.name not in cone:
+                    cone.add(driver.name)
+                    drivers.append(driver.name)
+        front = drivers
+    for name in cone:
+        region_of[name] = region
+
+# hardware clock
+# The clock sits at the foot of the top region, in the middle of the die,
+# so that its time reaches every port's copies in one cycle. Left free, it
+# went to the left edge beside the register block. Its two handshakes stay
+# free, because synthesis merges the core side's gates into the register
+# block's enables, and held with the clock they put a LUT 30 columns out
+# of a core_clk path (10.15 ns on A seed 2).
+CLOCK_BOX = (50, 23, 76, 33)
+CLOCK_FREE = ("clock.command_crossing.", "clock.answer_crossing.")
+ctx.createRectangularRegion("hardware_clock", *CLOCK_BOX)
+clock_cells = 0
+for name, cell in ctx.cells:
+    if not name.startswith("clock.") or name.startswith(CLOCK_FREE) or cell.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
+        continue
+    if cell.type == "TRELLIS_COMB" and "MODE" in cell.params and str(cell.params["MODE"]) != "LOGIC":
+        continue
+    region_of[name] = "hardware_clock"
+    clock_cells += 1
+if clock_cells == 0:
+    raise RuntimeError("floorplan: no cell of the hardware clock")
+
 # LUTs paired with a flip-flop
 # nextpnr packs a LUT with the flip-flop that its output feeds through DI
 # into one slice, so the LUT takes the flip-flop's region. Yosys names a LUT
@@ -218,8 +320,11 @@ for name, cell in ctx.cells:
 for name, region in mark_members:
     region_of[name] = region
 REGIONS.update(mark_boxes)
+REGIONS.update(receive_boxes)
+REGIONS.update(delimiter_boxes)
+REGIONS["hardware_clock"] = CLOCK_BOX
 
-constrained = {region: 0 for region in list(REGIONS) + list(mark_cells)}
+constrained = {region: 0 for region in REGIONS}
 for name, region in region_of.items():
     ctx.constrainCellToRegion(name, region)
     constrained[region] += 1
