@@ -168,8 +168,11 @@ for port in range(4):
 # The receive MAC registers on the falling edge of RXC whether a delimiter
 # is on its way, from the IDDR outputs through three LUT levels, which
 # leaves half a period. In the receive box these cells still sat up to 12
-# columns from the pins (4.37 ns on A seed 2), so the flag and the LUTs
-# that feed it are held in a box of 13 columns and 10 rows at the pins.
+# columns from the pins (4.37 ns on A seed 2), so the two LUT levels nearest
+# the IDDR are held in a box of 13 columns and 10 rows at the pins. The flag
+# itself and the LUT in its slice stay in the receive box. With the flag in
+# the small box too, the strict legaliser did not finish on three of five
+# runs, because the flag's falling-edge clock needs a logic tile of its own.
 DELIMITER_HALF_WIDTH = 6
 DELIMITER_ROWS = (1, 10)
 DELIMITER_DEPTH = 3
@@ -191,7 +194,7 @@ for port in range(4):
         raise RuntimeError(f"floorplan: {len(flags)} delimiter flags in port {port}")
     cone = set(flags)
     front = list(flags)
-    for _ in range(DELIMITER_DEPTH):
+    for level in range(DELIMITER_DEPTH):
         drivers = []
         for name in front:
             for _, port_info in ctx.cells[name].ports:
@@ -204,7 +207,9 @@ for port in range(4):
                     cone.add(driver.name)
                     drivers.append(driver.name)
         front = drivers
-    for name in cone:
+        if level == 0:
+            slice_mates = set(drivers)
+    for name in cone - set(flags) - slice_mates:
         region_of[name] = region
 
 # hardware clock
