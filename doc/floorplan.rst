@@ -59,13 +59,6 @@ Regions
      - 504 each
      - none
      - the port's mark flip-flops (Specification, Time stamps)
-   * - ``delimiter_0`` to ``delimiter_3``
-     - 13 around the port's receive pins
-     - 1 to 10
-     - 832 each
-     - none
-     - the two LUT levels nearest the IDDR in front of the receive MAC's
-       falling-edge delimiter flag
    * - ``hardware_clock``
      - 50 to 76
      - 23 to 33
@@ -463,17 +456,13 @@ Stamp timing after the release 1.2 merge, ``runs/``).
 The receive MAC registers on the falling edge of RXC whether a delimiter
 is on its way, so that a frame cut by a stopped RXC is still counted. The
 flag is taken from the IDDR outputs through three LUT levels in half a
-period, 4.0 ns. In the receive box those cells still sat up to 12 columns
-from the pins, and the path took 4.17 to 4.37 ns on A seeds 1 and 2 of
-that record. The two LUT levels nearest the IDDR are now held in a box of
-13 columns and 10 rows at the pins (``delimiter_p``), which the script finds
-by walking back from the flag, not by name. The flag and the LUT in its
-slice stay in the receive box. We first held the flag in the small box as
-well, and the strict legaliser had not finished after 8 to 13 minutes on
-three of five runs (A seed 3, B seeds 1 and 2), while it had finished on A
-seeds 1 and 2. The flag is the only flip-flop of its port on the falling
-edge of RXC, so it needs a logic tile of its own, and in a box of 104
-tiles inside the full top region the legaliser can find none.
+period, 4.0 ns, and in the receive box it took 4.17 to 4.37 ns on A seeds
+1 and 2 (Stamp timing after the release 1.2 merge, ``runs/``). A box of 13
+columns and 10 rows at the pins for the flag and its last three LUT levels,
+and then for the two levels nearest the IDDR alone, left the strict
+legaliser unfinished after 8 to 17 minutes on three of five runs each
+time, while the same netlist legalised on four of four runs without it.
+The box was taken out, and the half-cycle path is a known miss.
 
 Core region
 -----------

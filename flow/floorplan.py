@@ -164,54 +164,6 @@ for port in range(4):
     if not any(region == f"receive_{port}" for region in region_of.values()):
         raise RuntimeError(f"floorplan: no receive logic of port {port}")
 
-# delimiter flag of each port
-# The receive MAC registers on the falling edge of RXC whether a delimiter
-# is on its way, from the IDDR outputs through three LUT levels, which
-# leaves half a period. In the receive box these cells still sat up to 12
-# columns from the pins (4.37 ns on A seed 2), so the two LUT levels nearest
-# the IDDR are held in a box of 13 columns and 10 rows at the pins. The flag
-# itself and the LUT in its slice stay in the receive box. With the flag in
-# the small box too, the strict legaliser did not finish on three of five
-# runs, because the flag's falling-edge clock needs a logic tile of its own.
-DELIMITER_HALF_WIDTH = 6
-DELIMITER_ROWS = (1, 10)
-DELIMITER_DEPTH = 3
-delimiter_boxes = {}
-for port in range(4):
-    mark = mark_boxes[f"mark_{port}"]
-    middle = (mark[0] + mark[2]) // 2
-    box = (max(1, middle - DELIMITER_HALF_WIDTH), DELIMITER_ROWS[0],
-           min(124, middle + DELIMITER_HALF_WIDTH), DELIMITER_ROWS[1])
-    region = f"delimiter_{port}"
-    ctx.createRectangularRegion(region, *box)
-    delimiter_boxes[region] = box
-    prefix = f"g_port[{port}].receive."
-    flags = []
-    for name, cell in ctx.cells:
-        if cell.type == "TRELLIS_FF" and name.startswith(prefix + "mac.delimiter_ahead"):
-            flags.append(name)
-    if len(flags) != 1:
-        raise RuntimeError(f"floorplan: {len(flags)} delimiter flags in port {port}")
-    cone = set(flags)
-    front = list(flags)
-    for level in range(DELIMITER_DEPTH):
-        drivers = []
-        for name in front:
-            for _, port_info in ctx.cells[name].ports:
-                if port_info.net is None or port_info.net.driver.cell is None:
-                    continue
-                driver = port_info.net.driver.cell
-                mode = str(driver.params["MODE"]) if "MODE" in driver.params else "LOGIC"
-                if driver.type == "TRELLIS_COMB" and mode == "LOGIC" and driver.name.startswith(prefix) \
-                        and driver.name not in cone:
-                    cone.add(driver.name)
-                    drivers.append(driver.name)
-        front = drivers
-        if level == 0:
-            slice_mates = set(drivers)
-    for name in cone - set(flags) - slice_mates:
-        region_of[name] = region
-
 # hardware clock
 # The clock sits at the foot of the top region, in the middle of the die,
 # so that its time reaches every port's copies in one cycle. Left free, it
@@ -326,7 +278,6 @@ for name, region in mark_members:
     region_of[name] = region
 REGIONS.update(mark_boxes)
 REGIONS.update(receive_boxes)
-REGIONS.update(delimiter_boxes)
 REGIONS["hardware_clock"] = CLOCK_BOX
 
 constrained = {region: 0 for region in REGIONS}
