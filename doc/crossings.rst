@@ -164,8 +164,11 @@ into ``eth_tx_clk``, and ``clock.answer_crossing``, 110 bits into
 (``g_port[p].receive.stamping.stamp_crossing``, 34 bits into RXC) get two
 destination periods like the statistics handshake. ``stamp_reset`` takes
 each port's abort request into ``eth_tx_clk`` and has no bound, like the
-other reset synchronizers. None of these rows has been checked on routed
-designs yet, because no place and route was run with them.
+other reset synchronizers. The check on a routed A image of the release
+1.2 timing work fails on these units. The handshakes have no rows in the
+reconvergence list, the stamp FIFO's block RAM data inputs are taken for
+unlisted crossings, and ``clock.answer_crossing`` has 106 of its 110 bits
+in the netlist (Stamp timing after the release 1.2 merge, ``runs/``).
 
 For every two-flop and reset synchronizer the table also gives the settling
 slack, the destination period minus the routed delay from the first stage to

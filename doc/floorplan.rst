@@ -442,9 +442,10 @@ box is found from the pins' sites like the mark box, so both variants get
 the same one. The receive MAC is in the box because it takes the delimiter
 flag on the falling edge of RXC from the IDDR outputs, a half cycle. The
 transmit side has no box. Its MAC sits by the transmit FIFO, whose block
-RAMs the placer puts beside the gathers (columns 50 to 120 in the pictures
-of this release), so the transmit copy of the time and the transmit stamp
-logic are left to follow the MAC. The clock is held in columns 50 to 76,
+RAMs the placer puts beside the gathers (columns 51 to 122 on A seed 1 of
+step 1 in Stamp timing after the release 1.2 merge, ``runs/``), so the
+transmit copy of the time and the transmit stamp logic are left to follow
+the MAC. The clock is held in columns 50 to 76,
 rows 23 to 33, in the middle of the die, which keeps every copy within
 about 50 columns of it. Its two handshakes with the register block are
 left free. Synthesis merges the core side's gates into the register
@@ -461,8 +462,8 @@ period, 4.0 ns, and in the receive box it took 4.17 to 4.37 ns on A seeds
 columns and 10 rows at the pins for the flag and its last three LUT levels,
 and then for the two levels nearest the IDDR alone, left the strict
 legaliser unfinished after 8 to 17 minutes on three of five runs each
-time, while the same netlist legalised on four of four runs without it.
-The box was taken out, and the half-cycle path is a known miss.
+time, while the step before, without the box, legalised on all four of its
+runs. The box was taken out, and the half-cycle path is a known miss.
 
 Core region
 -----------

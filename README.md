@@ -101,12 +101,20 @@ empty build folder.
 
 ## Known issues
 
-- **Stamp timing**: on A seed 1 the stamp paths are gone, but `core_clk`
-  and `eth_tx_clk` still miss (85.3 and 100.1 MHz on 60e2edd), and
-  `rgmii_rxc[2]` and `rgmii_rxc[3]` fall to 118.4 and 104.4 MHz. The hardware clock and the ports'
-  copies of the time have no placement region, so each port's transmit
-  stamp logic sits at the left of the top region while its MAC sits at the
-  right (runs/2026-12-23-stamp-timing.md).
+- **Stamp timing**: release 1.2 is not closed. Each port now has its own
+  copies of the time (synthesis had merged the four into one), and the
+  receive logic and the hardware clock have boxes in a deeper top region.
+  One run meets every clock (B seed 2 of step 2 in the record), but no
+  commit meets every clock on every seed, and none with 5% margin. The
+  strict legaliser does not finish on about half of the runs of the last
+  three floorplan commits, A seed 1 among them, and the cause is not
+  found. `eth_tx_clk` misses on some seeds (100.9 MHz at worst) because the
+  MAC's statistics logic is drawn towards the register block, `core_clk`
+  misses by 0.1% on A seed 2 of bd09dbe (stamp return into the gather), and
+  the falling-edge delimiter path of the receive MAC limits every RXC clock
+  (114.3 MHz at worst). The crossing check fails on the
+  release 1.2 crossings, which are not yet in its lists
+  (runs/2026-12-23-stamp-timing.md).
 - **UDP limits**: a UDP datagram carries at most 1,460 bytes of payload,
   because the segment size field is limited to 1,460 for both kinds of send
   (a 1,500-byte IPv4 packet could carry 1,472). That the shell did not move
