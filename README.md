@@ -86,7 +86,7 @@ stamps joined it.
 | Card-to-host budget | 93.1% at 249 bytes with two-word records, 97.2% at 61 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
 | Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
 | Every clock met, seeds 1 to 4 | **no**: `core_clk` 81.0 to 87.2 MHz, `eth_tx_clk` 114.7 to 118.3 MHz on the five runs that finished, A seed 4 `rgmii_rxc[2]` 120.3 MHz | `make release` at e213606 |
-| Stamp timing after changes | still missed on seed 1 at 60e2edd: A `core_clk` 85.3, `eth_tx_clk` 100.1 MHz | `runs/2026-12-23-stamp-timing.md` |
+| Stamp timing after changes | not closed: on the runs that legalised, `core_clk` 89.8 to 102.8 MHz, `eth_tx_clk` 100.9 to 132.3 MHz, RXC 114.3 MHz at worst, link clocks met; one run met every clock | `runs/2026-12-23-stamp-timing.md`, 66c825b to bd09dbe |
 | Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4, aim 200 | `runs/2026-12-22-link-margin.md`, 954e2c3 |
 | Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
@@ -101,12 +101,32 @@ plan's 1,500 LUTs and no block RAM.
 
 ## Known issues
 
-- **Release 1.2 timing**: both variants miss `core_clk` and `eth_tx_clk`.
-  The worst paths are the hold gating of a reset bridge in the transmit
-  statistics' handshake (core), and routes across the top region on
-  `eth_tx_clk` and the RXC clocks, because the hardware clock and each
-  port's copy of the time have no placement region and pull each port's
-  stamp logic away from its MAC (`runs/2026-12-23-stamp-timing.md`).
+- **Release 1.2 timing**: not closed. Each port now has its own copies of
+  the time (synthesis had merged the four into one), the statistics and
+  clock handshakes take their hold through a register, and the receive
+  logic and the hardware clock have boxes in a deeper top region. One run
+  met every clock (B seed 2 of an intermediate tree), but no commit meets
+  every clock on every seed, and none with 5% margin. `eth_tx_clk` misses
+  on some seeds (100.9 MHz at worst) because the transmit MAC's statistics
+  logic is drawn towards the register block, `core_clk` misses by 0.1% on
+  A seed 2 of bd09dbe (the arbiter's grant through stamp return into the
+  gather), and the receive MAC's falling-edge delimiter flag, three LUT
+  levels in half a period, limits every RXC clock (114.3 MHz at worst).
+  The hardware clock alone reaches 167.2 and 163.5 MHz on seeds 1 and 2,
+  short of the 167 MHz aimed at, on its step landing
+  (`runs/2026-12-23-stamp-timing.md`).
+- **Legaliser**: nextpnr's strict legaliser did not finish within 8 to 17
+  minutes on 9 of 14 runs of the last three floorplan commits and on A seed
+  1 of d0e84dc, on a machine loaded 40 to 80 by other jobs. Those runs were
+  stopped, so whether they stall or are only slow is not known.
+- **Crossing check on the stamped tree**: `check_crossings.py` on a routed
+  image of the stamped tree fails with 401 findings, all in the 1.2 logic:
+  the stamp FIFO's block RAM data inputs count as unlisted crossings, the
+  clock and receive stamp handshakes have no reconvergence rows, and the
+  clock's answer crossing is listed at 110 bits where 106 exist. The
+  mark's 1.5 ns route bound has therefore not been checked on a routed
+  image. On one run the region hook found no free site for a mark
+  flip-flop in its box and left it outside.
 - **Card-to-host margin**: with three-word records and every send stamped,
   the card-to-host worst case is 97.2% at 61 bytes, with control packets
   spaced to one per four data packets and an idle word after every packet,
@@ -117,10 +137,11 @@ plan's 1,500 LUTs and no block RAM.
   and limits can reach the host up to four card packets (1.8 us) later than
   before. The spacing was timed only with the link out of context
   (`link_tx_clk` 197.4 to 230.8 MHz on four seeds), not on the full device.
-- **Release 1.2 not run end to end**: the routed checks, netlist smoke,
-  four-state runs and the out-of-context runs of the clock were not reported
-  on the stamped tree, and the fixes made after e213606 were checked by the
-  named tests only.
+- **Release 1.2 not run end to end**: `make release` has not passed on
+  the stamped tree. The netlist smoke test passed 4 of 4 in each variant at
+  3785b34. The full sets, coverage and the routed checks have not been run
+  since e213606, and the changes after it were checked by the short sets,
+  the rate sets and the named tests only.
 - **Stamp bounds rest on assumptions**: the receive bound assumes 0 to 2 ns
   of RXC insertion against `eth_tx_clk`, and the transmit bound an ODDR
   output delay of 2 to 4 ns. The stamp checks compare each stamp with the
