@@ -48,7 +48,7 @@ planted-fault run. After the reference model every stage runs side by side
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above, 18 minutes 39 seconds on 15 cores shared with other jobs (load 11 to 71) at 0de5ef2, fresh clone, empty HOME (`runs/2026-12-22-ci-time.md`) |
+| `make ci` | the CI set above, 18 minutes 39 seconds on 15 cores shared with other jobs (load 11 to 71) at 0de5ef2, and 29 minutes 52 seconds with the stamp tests at 5781f38 (load 12 to 50), fresh clones, empty HOME (`runs/2026-12-22-ci-time.md`) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
 | `make release` | every full-size check from a clean checkout: lint, the full set with stamps off and on, coverage and the rate runs with stamps off and on, beside place and route of both variants on four seeds, hold, crossings, the shell checks (A against B and every image against release 1.0's record), I/O budgets, netlist smoke, four-state runs, the link and the hardware clock out of context, and the bitstreams' SHA-256 (59 minutes at ccdb502; the run at e213606 took about two hours on a machine shared with other jobs) |
@@ -91,7 +91,7 @@ stamps joined it.
 | Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
 | Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
-| Unit testbenches, short set, random initial values, planted faults, synthesis and pack | pass, 18 min 39 s | `make ci` at 0de5ef2, fresh clone, empty HOME (`runs/2026-12-22-ci-time.md`) |
+| Unit testbenches, short set (65 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass, 29 min 52 s | `make ci` at 5781f38, fresh clone, empty HOME |
 
 Resources of seed 1 at e213606 (LUT4 sites and EBRs): about A 46,200 and
 131, B 49,200 and 135, against the requirements' estimates of 50,200 and
@@ -167,6 +167,10 @@ plan's 1,500 LUTs and no block RAM.
   regions by up to 13 tiles without timing them again until routing. The
   link's and ports' carry chains are not held in regions. The shell record
   does not list global-buffer routes (port 3's RXC and the 25 MHz clock).
+- **Register request spacing**: Registers says that requests are at least
+  six cycles apart, with one in the pipeline at a time. A reading of the
+  register block's code during the stamp timing work found that writes can
+  be two cycles apart. This was not checked by a test.
 - **UDP limits**: a UDP datagram carries at most 1,460 bytes of payload,
   because the segment size field is limited to 1,460 for both kinds of send
   (a 1,500-byte IPv4 packet could carry 1,472). `lost_control`,
@@ -213,11 +217,12 @@ plan's 1,500 LUTs and no block RAM.
   rely on port 0 freeing cells about every 12 us and fail after three
   misses; the MDIO model sees a wire resolved by OR; the rate runs use one
   seed each.
-- **CI time** depends on the machine's load: 18 min 39 s at 0de5ef2. With
-  the stamp tests, a run of 04010ec on a fresh clone took 47 minutes at a
-  load of 35 to 60 from other jobs. It failed only because two tests ran past
-  the short set's 900 s wall-clock limit, which is now 1,800 s. No run of
-  the stamped tree on an idle machine has been timed.
+- **CI time** is over the 20 minutes aimed at with the stamp tests: 29 min
+  52 s at 5781f38 and 32 to 35 minutes at 09c00cf and 3785b34, each on a
+  fresh clone at a load of 10 to 80 from other jobs. A run of 04010ec took
+  47 minutes and failed only because two tests ran past the short set's
+  900 s wall-clock limit, which is now 1,800 s. No run of the stamped tree
+  on an idle machine has been timed.
 - **BUILD_ID** is taken from the commit and ignores uncommitted changes.
 - **Event FIFO bound**: that a receive port's event FIFO never fills rests on
   the rate argument in Receive path, Events, and a simulation assertion.
