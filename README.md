@@ -88,7 +88,7 @@ stamps joined it.
 | Card-to-host budget | 93.1% at 249 bytes with two-word records, 97.2% at 61 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
 | Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
 | Every clock met, seeds 1 to 4 | **no**: `core_clk` 81.0 to 87.2 MHz, `eth_tx_clk` 114.7 to 118.3 MHz on the five runs that finished, A seed 4 `rgmii_rxc[2]` 120.3 MHz | `make release` at e213606 |
-| Seeds 1 and 2 at 5781f38 | A seed 1 meets every clock (least margin 9.2%, `core_clk` 102.3 MHz), A seed 2 misses `eth_tx_clk` (114.4 MHz, the MAC's count into its state), B seeds 1 and 2 had not finished legalising after 40 minutes | `runs/2026-12-23-seeds-5781f38.md` |
+| Seeds 1 and 2 at 5781f38 | A seed 1 meets every clock (least margin 9.2%, `core_clk` 102.3 MHz), A seed 2 misses `eth_tx_clk` (114.4 MHz, the MAC's count into its state), B seeds 1 and 2 had not finished legalising after 31 minutes | `runs/2026-12-23-seeds-5781f38.md` |
 | Stamp timing after changes | not closed: on the runs that legalised, `core_clk` 89.8 to 102.8 MHz, `eth_tx_clk` 100.9 to 132.3 MHz, RXC 114.3 MHz at worst, link clocks met; one run met every clock | `runs/2026-12-23-stamp-timing.md`, 66c825b to bd09dbe |
 | Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4, aim 200 | `runs/2026-12-22-link-margin.md`, 954e2c3 |
 | Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72, and A seeds 1 and 2 at 5781f38 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
@@ -121,7 +121,7 @@ plan's 1,500 LUTs and no block RAM.
 - **Legaliser**: nextpnr's strict legaliser did not finish within 8 to 17
   minutes on 9 of 14 runs of the last three floorplan commits and on A seed
   1 of d0e84dc, on a machine loaded 40 to 80 by other jobs, and B seeds 1
-  and 2 of 5781f38 had not finished after 40 minutes at a load of 6 to 50,
+  and 2 of 5781f38 had not finished after 31 minutes at a load of 6 to 50,
   while A legalised in minutes. The static placer left the same overlap in
   both variants. The cause is not found, and `make release` would wait on
   these runs.

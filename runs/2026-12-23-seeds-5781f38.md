@@ -26,7 +26,7 @@ misses `eth_tx_clk`. Both A runs legalised and routed in about 35 minutes.
 A uses 48,158 of 83,640 logic cells, 37,269 flip-flops and 131 EBRs.
 
 B seeds 1 and 2 sat at `Strict legalising 57821 cells...` from 07:14 and
-had not finished at 07:55, when this record was written. The static
+had not finished at 07:45, 31 minutes later, when this record was written. The static
 placer's last iteration left the same overlap as in A (10.0% and 9.8% of
 the logic), so the overlap handed to the legaliser is not the difference.
 The cause was not found.
