@@ -691,7 +691,9 @@ passed there again.
      - open: at e213606 every finished run missed ``core_clk`` and
        ``eth_tx_clk``, the worst paths the stamp FIFO's read and the receive
        stamp's correction, since split; at 60e2edd the time copies' and the
-       clock's placement limit ``eth_tx_clk`` (run record Stamp timing)
+       clock's placement limit ``eth_tx_clk`` (run record Stamp timing); at
+       5781f38 A seed 1 meets every clock, A seed 2 misses ``eth_tx_clk``
+       and B seeds 1 and 2 did not legalise within 31 minutes
    * - T9
      - The set and step cycle had no test oracle.
      - moderate
