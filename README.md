@@ -88,6 +88,7 @@ stamps joined it.
 | Card-to-host budget | 93.1% at 249 bytes with two-word records, 97.2% at 61 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
 | Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
 | Every clock met, seeds 1 to 4 | **no**: `core_clk` 81.0 to 87.2 MHz, `eth_tx_clk` 114.7 to 118.3 MHz on the five runs that finished, A seed 4 `rgmii_rxc[2]` 120.3 MHz | `make release` at e213606 |
+| Netlist smoke test and four-state run | 4 of 4 on each variant's synthesized netlist; no unknown output from reset release (46.5 us) to 80 us in A or B | `make netlist-smoke four-state` at 3785b34 |
 | Seeds 1 and 2 at 5781f38 | A seed 1 meets every clock (least margin 9.2%, `core_clk` 102.3 MHz), A seed 2 misses `eth_tx_clk` (114.4 MHz, the MAC's count into its state), B seeds 1 and 2 had not finished legalising after 31 minutes | `runs/2026-12-23-seeds-5781f38.md` |
 | Stamp timing after changes | not closed: on the runs that legalised, `core_clk` 89.8 to 102.8 MHz, `eth_tx_clk` 100.9 to 132.3 MHz, RXC 114.3 MHz at worst, link clocks met; one run met every clock | `runs/2026-12-23-stamp-timing.md`, 66c825b to bd09dbe |
 | Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4, aim 200 | `runs/2026-12-22-link-margin.md`, 954e2c3 |
@@ -145,7 +146,8 @@ plan's 1,500 LUTs and no block RAM.
   (`link_tx_clk` 197.4 to 230.8 MHz on four seeds), not on the full device.
 - **Release 1.2 not run end to end**: `make release` has not passed on
   the stamped tree. The netlist smoke test passed 4 of 4 in each variant at
-  3785b34. The full sets, coverage and the routed checks have not been run
+  3785b34, and the four-state runs of both variants found no unknown output
+  from reset release to 80 us there. The full sets, coverage and the routed checks have not been run
   since e213606, and the changes after it were checked by the short sets,
   the rate sets and the named tests only.
 - **Stamp bounds rest on assumptions**: the receive bound assumes 0 to 2 ns
