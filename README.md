@@ -91,7 +91,7 @@ stamps joined it.
 | Netlist smoke test and four-state run | 4 of 4 on each variant's synthesized netlist; no unknown output from reset release (46.5 us) to 80 us in A or B | `make netlist-smoke four-state` at 3785b34 |
 | Seeds 1 and 2 at 5781f38 | A seed 1 meets every clock (least margin 9.2%, `core_clk` 102.3 MHz), A seed 2 misses `eth_tx_clk` (114.4 MHz, the MAC's count into its state), B seeds 1 and 2 had not finished legalising after 31 minutes | `runs/2026-12-23-seeds-5781f38.md` |
 | Stamp timing after changes | not closed: on the runs that legalised, `core_clk` 89.8 to 102.8 MHz, `eth_tx_clk` 100.9 to 132.3 MHz, RXC 114.3 MHz at worst, link clocks met; one run met every clock | `runs/2026-12-23-stamp-timing.md`, 66c825b to bd09dbe |
-| Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4, aim 200 | `runs/2026-12-22-link-margin.md`, 954e2c3 |
+| Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4 at 954e2c3, aim 200; on the stamped tree `link_tx_clk` 192.9 to 208.5 MHz (d0e84dc) and 197.4 to 230.8 MHz (f5cb3fa), and `link_rx_clk` 190.4 to 203.1 MHz at f5cb3fa, short of the aim on three seeds | `runs/2026-12-22-link-margin.md`, `runs/2026-12-23-receive-rate-stamps.md` |
 | Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72, and A seeds 1 and 2 at 5781f38 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
 | Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
@@ -119,6 +119,13 @@ plan's 1,500 LUTs and no block RAM.
   The hardware clock alone reaches 167.2 and 163.5 MHz on seeds 1 and 2,
   short of the 167 MHz aimed at, on its step landing
   (`runs/2026-12-23-stamp-timing.md`).
+- **Link out of context on the stamped tree**: the link alone no longer
+  reaches the 200 MHz aimed at on every seed. At f5cb3fa `link_rx_clk` is
+  190.4 to 203.1 MHz, although none of its logic changed since 954e2c3,
+  where it was 201.3 to 211.8 MHz; its worst path is in the lane aligner
+  (`align.tap` into `align.centre_stale`). `link_tx_clk` is 197.4 to
+  230.8 MHz. On the full device both link clocks meet with 17% margin or
+  more on every run of the stamped tree that finished.
 - **Legaliser**: nextpnr's strict legaliser did not finish within 8 to 17
   minutes on 9 of 14 runs of the last three floorplan commits and on A seed
   1 of d0e84dc, on a machine loaded 40 to 80 by other jobs, and B seeds 1
