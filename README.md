@@ -124,7 +124,7 @@ plan's 1,500 LUTs and no block RAM.
   190.4 to 203.1 MHz, although none of its logic changed since 954e2c3,
   where it was 201.3 to 211.8 MHz; its worst path is in the lane aligner
   (`align.tap` into `align.centre_stale`). `link_tx_clk` is 197.4 to
-  230.8 MHz. On the full device both link clocks meet with 17% margin or
+  230.8 MHz. On the full device both link clocks meet with 13% margin or
   more on every run of the stamped tree that finished.
 - **Legaliser**: nextpnr's strict legaliser did not finish within 8 to 17
   minutes on 9 of 14 runs of the last three floorplan commits and on A seed
