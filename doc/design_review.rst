@@ -758,3 +758,18 @@ passed there again.
      - passed at d88330d in A and B (seed 1): ``make rates`` 18 of 18 and
        ``make rates-stamps`` 16 of 16, none dropped; no place and route run
        since
+   * - B34
+     - The CI run of 15ab34a failed after 1,405 s: planted faults 1, 2, 8
+       and 9 ran into their 1,200 s limit. Each runs the short set in a copy
+       of its own, and every testbench build waited for one 112,000-line
+       file of Verilator's output compiled at ``-Og`` (4 min 20 s idle, about
+       18 minutes under CI's load), while eleven rows ran 15 tests each
+       beside the three short sets.
+     - minor
+     - The test program file is compiled at ``-O0`` (50 s idle, the tests
+       0 to 15% slower). Rows 1 and 2 run ``send_a_short`` and
+       ``send_b_short``, and rows 8 and 9 three stamp tests of the short
+       set, and every row's check runs four tests at a time (Verification,
+       Planted faults).
+     - ``.ci/run`` on a fresh clone with an empty HOME
+     - open

@@ -1227,18 +1227,25 @@ limit in the runner. Logs are in ``$BUILD_DIR/logs``, one per test, with the
 host's notes and every error with its time.
 
 Verilator inlines every test task into the initial block that picks the
-test, so the whole test program becomes one C++ coroutine of about 80,000
-lines, and Verilator cannot split a coroutine. At ``-O2`` its file took 454
-to 488 s of CPU in the CI run of bb7461e (``runs/2026-12-22-ci-time.md``),
-three times the rest of the build, and every build waited for it. The runner therefore verilates without building, finds
-that file (the one with an initial-block coroutine of 10,000 lines or more)
-and compiles it at ``-Og`` without the precompiled header, which is built
-at ``-O2``. The build fails unless exactly one such file is found. On the
-same machine the file took 105 s at ``-Og``, 157 s at ``-O1`` and 23 s at
-``-O0``. At ``-Og`` the tests ran as fast as at ``-O2`` within the noise of
-a shared machine (CPU time of ``sixteen_queues``, ``rx_back_to_back`` and
-``lock_loss_rx_in_core`` within -9% to +2%), and at ``-O0`` 15 to 21%
-slower.
+test, so the whole test program becomes one C++ coroutine, and Verilator
+cannot split a coroutine. It cannot leave the tasks out of line either,
+because a task that is not inlined may not touch the testbench's signals
+(``IMPURE`` in Verilator 5.046). The runner therefore verilates without
+building, finds that file (the one with an initial-block coroutine of
+10,000 lines or more) and compiles it at ``-O0`` without the precompiled
+header, which is built at ``-O2``. The build fails unless exactly one such
+file is found.
+
+The file has grown with the stamp tests to about 112,000 lines. On an idle
+machine at 15ab34a it took 4 min 20 s at ``-Og`` and 50 s at ``-O0``, and
+the whole build of A 304 s and 86 s. Under CI's load every build waited
+for it: the short set's build of A took 18 minutes in the CI run of
+5781f38. Four tests of A ran side by side from both builds, and at ``-O0``
+``many_small_sends`` took 71 s against 62 s, while ``credit_overrun``,
+``sixteen_queues`` and ``stamp_traffic`` were within 3 s, because the
+simulation of the card is in the other files. Earlier, at 80,000 lines, the
+file took 105 s at ``-Og`` and 23 s at ``-O0``, and the tests then ran 15 to
+21% slower at ``-O0``, so it was compiled at ``-Og``.
 
 A test can also be run by hand from the logs folder, for example
 ``../variant_A/obj/tb_sim +test=lock_loss +seed=3 +verbose``. Useful plusargs
@@ -1304,6 +1311,8 @@ Check             Command in the copy
 ``tb-short-B``    the same for variant B
 ``tb-clock``      ``run_tb.sh --variant A`` with ``stamp_core_reset``, ``stamp_registers``
                   and ``stamp_rollover`` only, ``--stop-at-failure``
+``tb-send``       the same with ``send_a_short`` and ``send_b_short``
+``tb-stamps``     the same with ``stamp_traffic``, ``stamp_backpressure`` and ``stamp_plain``
 ``constraints``   ``check_constraints.py``
 ``lint``          ``lint.sh A``
 ``unit-rx``       ``make -C tb/unit/rx test``
@@ -1317,8 +1326,8 @@ stops the copy from building would pass without any test having run. The
 copies have no ``.git``, so the runner hands each one the commit as
 ``ANTWREN_BUILD_ID``. Run without it from outside make, every testbench
 check once failed to compile and its row was caught in 3 s.
-``--rows 8,9,10`` runs chosen rows and ``--tb-jobs N`` bounds the jobs of
-each testbench check. Each
+``--rows 8,9,10`` runs chosen rows and ``--tb-jobs N`` (4 unless given)
+bounds the jobs of each testbench check. Each
 of the seven rows was run once by hand with its output kept, and each was
 caught by a failing test or, for the constraint row, by the constraint
 check (``runs/2026-12-22-ci-time.md``).
@@ -1344,6 +1353,12 @@ In the CI run of d0e84dc both rows still ran into the 1,200 s limit with
 ``tb-short``, on a machine with a load of 45 to 90, while eleven rows built
 their testbenches side by side. Their check is now ``tb-clock``, the three
 tests above, so that each row's time is mostly its build.
+
+In the CI run of 15ab34a rows 1, 2, 8 and 9 ran into the limit the same
+way with ``tb-short``. Each had been caught by it before (in 643 to 899 s in
+the CI run of 5781f38). Rows 1 and 2 stop every send, so their check is
+now ``tb-send``, and rows 8 and 9 break receive stamps and the stamp
+count, so theirs is ``tb-stamps``. ``tb-short`` stays for rows to come.
 
 Random initial values
 ~~~~~~~~~~~~~~~~~~~~~

@@ -46,8 +46,15 @@ OPERATORS = {
 }
 
 # A fault is caught once one test fails, so the testbench runs stop there.
+# The named test lists are tests of the short set: a row's check runs the
+# ones that reach its fault, so that a row takes one build and a few tests
+# rather than the whole set.
 CHECKS = {
     "tb-short": ["scripts/run_tb.sh", "--variant", "A", "--set", "short", "--stop-at-failure"],
+    "tb-send": ["scripts/run_tb.sh", "--variant", "A", "--test", "send_a_short", "--test", "send_b_short",
+                "--stop-at-failure"],
+    "tb-stamps": ["scripts/run_tb.sh", "--variant", "A", "--test", "stamp_traffic", "--test", "stamp_backpressure",
+                  "--test", "stamp_plain", "--stop-at-failure"],
     "tb-short-B": ["scripts/run_tb.sh", "--variant", "B", "--set", "short", "--stop-at-failure"],
     "tb-clock": ["scripts/run_tb.sh", "--variant", "A", "--test", "stamp_core_reset", "--test", "stamp_registers",
                  "--test", "stamp_rollover", "--stop-at-failure"],
@@ -194,7 +201,7 @@ def main():
     r.add_argument("--timeout", type=int, default=1200)
     r.add_argument("--jobs", type=int, default=8)
     r.add_argument("--rows", help="only these row ids, comma-separated")
-    r.add_argument("--tb-jobs", type=int, help="jobs of each testbench check")
+    r.add_argument("--tb-jobs", type=int, default=4, help="jobs of each testbench check")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 

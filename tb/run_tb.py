@@ -313,10 +313,16 @@ def verilate(name, build, library, build_id, variant_b, selftest, trace, jobs, c
 
 
 # Verilator inlines every test into the initial block that picks the test,
-# so the test program is one coroutine of about 80,000 lines of C++, which
-# cannot be split. Its file is compiled at -Og, in a quarter of the time of
-# -O2 with the tests running as fast, and without the PCH, which is -O2's.
-PROGRAM_OPT = "-Og"
+# so the test program is one coroutine of about 110,000 lines of C++, which
+# cannot be split (a task left out of line may not touch the testbench's
+# signals in Verilator 5.046). That one file was the build's longest step:
+# 4 min 20 s at -Og on an idle machine, and past 15 minutes with CI's
+# other stages running. At -O0 it compiles in 50 s, and four tests of the
+# short set ran 0 to 15% longer (many_small_sends 71 s against 62 s,
+# credit_overrun, sixteen_queues and stamp_traffic within 3 s), because
+# the simulation of the card is in the other files, still at -O2. It is
+# compiled without the PCH, which is -O2's.
+PROGRAM_OPT = "-O0"
 PROGRAM_LINES = 10000
 
 
