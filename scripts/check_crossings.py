@@ -330,12 +330,24 @@ class Netlist:
             match = re.match(r"^(?:DI|AD|DO|CS)([AB])\d+$|^(?:CE|OCE|WE|RST|CLK)([AB])$", port)
             if not match:
                 raise CheckError(f"unknown DP16KD port {cell_name}.{port}")
+            # nextpnr turns a PDPW16KD into a DP16KD of data width 36, whose
+            # data pins of both letters belong to one port: every DI is
+            # written on CLKA and every DO read on CLKB.
+            if self.wide_ebr(cell_name) and port[:2] in ("DI", "DO"):
+                return "A" if port.startswith("DI") else "B"
             return match.group(1) or match.group(2)
         if re.match(r"^(DI\d+|ADW\d+|BE\d+|CEW|CSW\d+|CLKW)$", port):
             return "W"
         if re.match(r"^(DO\d+|ADR\d+|CER|OCER|CSR\d+|RST|CLKR)$", port):
             return "R"
         raise CheckError(f"unknown PDPW16KD port {cell_name}.{port}")
+
+    def wide_ebr(self, cell_name):
+        widths = [parameter_int(self.parameter(cell_name, f"DATA_WIDTH_{side}", 18)) for side in ("A", "B")]
+        if widths[1] == 36 and widths[0] != 36:
+            raise CheckError(f"DP16KD {cell_name} has data width 36 on port B alone, "
+                             f"which the check does not model")
+        return widths[0] == 36
 
     def output_role(self, cell_name, port):
         """('source', domain, kind), ('comb', inputs), ('memory', domain, inputs) or ('none')."""
@@ -688,11 +700,10 @@ def ebr_crossings(netlist, crossing, cell_name):
             domains[side] = netlist.domain(netlist.pin(cell_name, clock))
     for writer, reader in pairs:
         if writer in domains and reader in domains and domains[writer] is not domains[reader]:
-            suffix = (writer, reader) if kind == "DP16KD" else ("", "")
-            written = [p for p in ports if re.match(r"^DI%s\d+$" % suffix[0], p) and netlist.connected(cell_name, p)
-                       and netlist.net_domains(netlist.pin(cell_name, p))]
-            read = [p for p in ports if re.match(r"^DO%s\d+$" % suffix[1], p) and netlist.connected(cell_name, p)
-                    and netlist.users.get(netlist.pin(cell_name, p))]
+            written = [p for p in ports if re.match(r"^DI[AB]?\d+$", p) and netlist.ebr_side(cell_name, p) == writer
+                       and netlist.connected(cell_name, p) and netlist.net_domains(netlist.pin(cell_name, p))]
+            read = [p for p in ports if re.match(r"^DO[AB]?\d+$", p) and netlist.ebr_side(cell_name, p) == reader
+                    and netlist.connected(cell_name, p) and netlist.users.get(netlist.pin(cell_name, p))]
             if written and read:
                 item = crossing("ebr", memory_name(cell_name), domains[writer], domains[reader])
                 item.bits.update((cell_name, p) for p in read)

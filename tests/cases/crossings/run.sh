@@ -49,7 +49,7 @@ check() {
     > "$out/$name.check.txt" 2>&1 || status=$?
 }
 
-for name in good raw gray_lut none pin pin_raw reconverge; do
+for name in good raw gray_lut none pin pin_raw reconverge stamps; do
   build $name
 done
 
@@ -110,6 +110,21 @@ expect mark-loose 0 $status "0 failures" "$out/mark-loose.check.txt"
 check mark-tight mark_tight good "$out/good.routed.json" --report "$out/good.report.json" --synth "$out/good.json"
 expect mark-tight 1 $status "level_sync (rxc to core_clk): routed delay .* over the bound of 0.05 ns" \
   "$out/mark-tight.check.txt"
+
+# The receive mark as a Gray pair with its bound in nanoseconds, and a stamp
+# FIFO whose block RAM is in the 36-bit mode, where the DIB pins are written
+# on CLKA.
+check stamps stamps stamps "$out/stamps.routed.json" --report "$out/stamps.report.json" --synth "$out/stamps.json"
+expect stamps 0 $status "0 failures" "$out/stamps.check.txt"
+expect stamps-memory 0 $status "^stamps.memory  *eth_tx_clk  *core_clk  *memory  *72 .*pass$" "$out/stamps.check.txt"
+expect stamps-mark 0 $status "^mark_sync  *rxc  *eth_tx_clk  *gray  *2  .* 1.50 .*pass$" "$out/stamps.check.txt"
+check stamps-unlisted stamps_unlisted stamps "$out/stamps.routed.json" --report "$out/stamps.report.json" \
+  --synth "$out/stamps.json"
+expect stamps-unlisted 1 $status "stamps.memory (eth_tx_clk to core_clk): not in the crossing list" \
+  "$out/stamps-unlisted.check.txt"
+check mark-over mark_over stamps "$out/stamps.routed.json" --report "$out/stamps.report.json" --synth "$out/stamps.json"
+expect mark-over 1 $status "mark_sync (rxc to eth_tx_clk): routed delay .* over the bound of 0.05 ns" \
+  "$out/mark-over.check.txt"
 
 check unlisted none good "$out/good.routed.json" --report "$out/good.report.json" --synth "$out/good.json"
 expect unlisted 1 $status "not in the crossing list" "$out/unlisted.check.txt"
