@@ -66,6 +66,19 @@ which the check finds no crossing at all fails, and so does a netlist or
 report that cannot be read, a cell type the check does not model, or a clock
 it cannot trace.
 
+A block RAM pin belongs to the clock of its port letter, so ``DIB3`` is
+written on ``CLKB``. The 36-bit mode is the exception. Yosys can map a
+memory with one write and one read port to ``PDPW16KD`` (512 words of 36
+bits), and nextpnr turns that into a ``DP16KD`` of data width 36 in which
+``DIA`` and ``DIB`` together are the write data on ``CLKA`` and ``DOA`` and
+``DOB`` the read data on ``CLKB``. The check reads every ``DI`` and ``DO``
+pin of such a block that way. Eleven blocks of the design were in this mode
+before release 1.2, all on one clock. The transmit stamp FIFOs (100 bits
+over three blocks per port) are the first written and read on two clocks,
+and before the check knew the mode, it took their ``DIB`` pins for
+unsynchronized ``eth_tx_clk`` inputs and their ``DOA`` pins for
+``eth_tx_clk`` sources, about 400 findings on one image.
+
 Register names
 ~~~~~~~~~~~~~~
 
@@ -154,21 +167,26 @@ internal path of a block RAM and the clock start-up controls get none.
 A bound that ends in ``ns`` in the list is in nanoseconds. Each port's
 receive stamp mark (``g_port[p].receive.stamping.mark_sync``, RXC to
 ``eth_tx_clk``) has 1.5 ns, because its routed delay goes straight into the
-receive stamp's error (Specification, Time stamps), and a seed that routes
-it longer fails the check. The test case ``mark_tight`` shows such a bound
-failing on the good design's routing and ``mark_loose`` passing.
+receive stamp's error (Specification, Receive stamp error), and a seed that
+routes it longer fails the check. The mark is a 2-bit Gray count, listed as
+``gray``, so its two bits must also arrive within 8 ns of each other. Note
+that the figure is nextpnr's arrival, which holds the mark register's
+clock-to-output as well as the route. The check therefore holds the route
+itself 0.4 ns below the 1.5 ns that the error budget allows. The test cases
+``mark-tight`` and ``mark-over`` show such bounds failing on a two-flop and
+on a Gray pair, and ``mark-loose`` and ``stamps`` passing.
 
 The hardware clock's two handshakes (``clock.command_crossing``, 81 bits
-into ``eth_tx_clk``, and ``clock.answer_crossing``, 110 bits into
+into ``eth_tx_clk``, and ``clock.answer_crossing``, 106 bits into
 ``core_clk``) and each port's stamp handshake
 (``g_port[p].receive.stamping.stamp_crossing``, 34 bits into RXC) get two
-destination periods like the statistics handshake. ``stamp_reset`` takes
-each port's abort request into ``eth_tx_clk`` and has no bound, like the
-other reset synchronizers. The check on a routed A image of the release
-1.2 timing work fails on these units. The handshakes have no rows in the
-reconvergence list, the stamp FIFO's block RAM data inputs are taken for
-unlisted crossings, and ``clock.answer_crossing`` has 106 of its 110 bits
-in the netlist (Stamp timing after the release 1.2 merge, ``runs/``).
+destination periods like the statistics handshake. The answer carries 110
+bits in the RTL, but the four low bits of the fraction are always zero,
+because the increment's fraction has 28 bits and the fraction register 32,
+so synthesis keeps 106 capture registers. ``stamp_reset`` takes each port's
+abort request into ``eth_tx_clk`` and has no bound, like the other reset
+synchronizers. The transmit stamp FIFOs are ``async_fifo`` instances with
+their memory in block RAM, listed like the transmit FIFOs.
 
 For every two-flop and reset synchronizer the table also gives the settling
 slack, the destination period minus the routed delay from the first stage to
@@ -188,7 +206,7 @@ crossing        instance path of the synchronizer, or of the memory, ``*`` match
 from, to        source and destination domains as the check names them
 synchronizer    ``two-flop``, ``gray``, ``reset``, ``handshake``, ``memory`` or ``clock-control``
 bits            number of destination registers or memory outputs
-bound           ``none``, or the bound in destination periods
+bound           ``none``, the bound in destination periods, or in ns when it ends in ``ns``
 ==============  ==============================================================================
 
 A ``cdc_sync`` whose bits come from several domains, such as
@@ -285,11 +303,30 @@ transmit FIFO. The other 63 are listed, and ``g_port[*]`` and
      - exclusive
      - ``peer_ready`` is read only in ``TRAIN`` and ``rx_recovering`` only between packets, in different states of the sender's ``state``.
 
-Each port's transmit stamp FIFO (``transmit.stamps``, an ``async_fifo``)
-adds two ``cdc_reset`` rows of the first kind and its two pointers with
-their own side's bridge sync of the second kind, 4 and 8 per variant, and
-its block RAM to the crossing list. The counts in the table are those of
-the release routing, before the stamps.
+The counts in the table are those of the release routing, before the time
+stamps. The stamped tree has 117 meetings, and the 38 new ones are all of
+kinds already in the table or passing as one Gray bus:
+
+- a ``reset_bridge.b_sync`` alone (``handshake``, 14), in each
+  ``transmit.stamps``, in each ``transmit.statistics`` now that its hold is
+  registered, in ``clock.command_crossing`` and ``clock.answer_crossing``,
+  and in each ``receive.stamping.stamp_crossing``,
+- a pointer of ``transmit.stamps`` with its own side's bridge sync
+  (``qualifier``, 8),
+- ``req_sync`` or ``ack_sync`` with its own bridge sync (``qualifier``, 12),
+  in the clock's two handshakes and each port's stamp handshake,
+- each port's ``receive.stamping.mark_sync`` (4), a Gray pair, which meets
+  in ``captured`` and ``captured_mark``.
+
+Some of these meet in the reader's own registers, as the statistics
+handshake's do in ``ev_tx_bytes``. The command handshake gives its hold to
+``dst_valid`` directly, so the bridge's two bits meet in the clock's
+command state machine (``kind``, ``value``, ``state``), and each port's
+stamp handshake does the same into ``stamp`` and ``stamp_valid`` on RXC. On
+the source sides ``src_ready`` reaches the register block's
+``clock_ready_seen`` and the stamp's ``pending``. The rule holds for all of
+them, because the hold keeps the value out of use while a reset clears the
+toggles.
 
 ``flags_to_tx`` is the only meeting outside the library's own structures,
 and the ``exclusive`` rule for it rests on reading ``link_tx_sender`` as it
@@ -320,12 +357,12 @@ bounded crossing fails.
 Test cases
 ~~~~~~~~~~
 
-``tests/cases/crossings/run.sh`` synthesizes seven small designs with Yosys
+``tests/cases/crossings/run.sh`` synthesizes eight small designs with Yosys
 (``read_slang`` and ``synth_ecp5``), places and routes them with nextpnr for
 the LFE5U-85F in CABGA381 (``crossings.lpf`` in the same folder), runs the
 check on each and on altered inputs, and fails unless every result is the
 expected one. It also runs the hold check of I/O timing on the good design.
-Its output goes to ``$BUILD_DIR/crossings-cases``, and it takes about 20
+Its output goes to ``$BUILD_DIR/crossings-cases``, and it takes about 40
 seconds. Each design has its crossing list (``NAME.csv``) next to it, and a
 reconvergence list (``NAME.reconvergence.csv``) where it needs one.
 
@@ -347,6 +384,12 @@ reconverge-listed   the same with the meeting listed                            
 reconverge-lost     the good design with the same meeting listed                    1     listed but not found
 reconverge-cut      the good design with its reconvergence list cut mid-row         2     malformed
 slow                the good design with every reported delay made 20 times longer  1     over the bound
+mark-loose          the good design with ``level_sync`` bounded at 6 ns             0
+mark-tight          the same bounded at 0.05 ns                                     1     over the bound
+stamps              a 2-bit Gray mark from ``rxc`` under 1.5 ns, and a 72-bit       0     (its rows must show the memory's 72 bits and
+                    ``async_fifo`` whose block RAMs are in the 36-bit mode                the mark's 1.5 ns bound)
+stamps-unlisted     the stamps design checked against a list without the memory     1     not in the crossing list
+mark-over           the stamps design with the mark's bound at 0.05 ns              1     over the bound
 unlisted            the good design checked against an empty list                   1     not in the crossing list
 no-report           the good design without ``--report``                            1     no timing report
 broken              a routed netlist cut short                                      2     not valid JSON
@@ -556,6 +599,54 @@ committed count once it sees the chain released, and the count was cleared at
 least two RXC edges before that release.
 
 The rows of all four ports are in the release table above.
+
+Time stamps
+~~~~~~~~~~~
+
+Release 1.2 adds 58 crossings, all in the shell. The clock's register
+access takes two handshakes between ``core_clk`` and ``eth_tx_clk``, and
+each port adds its receive mark, the stamp's way back to RXC and its
+transmit stamp FIFO. Every handshake and FIFO below also has the
+``req_sync``, ``ack_sync`` or pointer rows and the two ``reset_bridge`` rows
+of its library block, bounded at one destination period.
+
+=============================================  ===============  ==============  ====  ==========  ===============================================
+Crossing                                       Direction        Synchronizer    Bits  Bound       Carries
+=============================================  ===============  ==============  ====  ==========  ===============================================
+``clock.command_crossing``                     core to Eth. TX  handshake       81    2 periods   command kind and value
+``clock.answer_crossing``                      Eth. TX to core  handshake       106   2 periods   the time taken for a capture, less the
+                                                                                                  fraction's four zero bits
+``g_port[p].receive.stamping.mark_sync``       RXC to Eth. TX   Gray            2     1.5 ns      mark number of the last start delimiter
+``g_port[p].receive.stamp_reset``              core to Eth. TX  reset           3     none        the port's abort, into the capture side
+``g_port[p].receive.stamping.stamp_crossing``  Eth. TX to RXC   handshake       34    2 periods   mark number and stamp
+``g_port[p].transmit.stamps.wr_pointer_sync``  Eth. TX to core  Gray            7     1 period    write pointer of the 64-entry stamp FIFO
+``g_port[p].transmit.stamps.rd_pointer_sync``  core to Eth. TX  Gray            7     1 period    read pointer
+``g_port[p].transmit.stamps.memory``           Eth. TX to core  memory (EBR)    100   none        stamp entries, in the 36-bit mode
+=============================================  ===============  ==============  ====  ==========  ===============================================
+
+The stamp FIFO is safe for the usual reason. An entry is written on the
+same edge as the write pointer's Gray copy, and the core reads it only
+after that copy has crossed, while the writer cannot reach the entry again
+until the read pointer has crossed back.
+
+We ran the check on the routed images of 5781f38, whose RTL is that of this
+tree, with the lists of this tree. Both A images pass with 233 crossings
+(the 171 of the release table, each port's ``receive.buffer.speed_sync``
+and the 58 above) and 117 meetings. The mark figures are nextpnr's arrival at the first stage,
+the latest of the two bits.
+
+=========================  =========  ========  ========  =====================================  ================
+Image                      Crossings  Meetings  Failures  ``mark_sync`` port 0, 1, 2, 3 (ns)     Worst mark skew
+=========================  =========  ========  ========  =====================================  ================
+A seed 1                   233        117       0         0.92, 0.94, 0.97, 1.16                 0.24 ns
+A seed 2                   233        117       0         0.92, 1.14, 0.92, 1.02                 0.27 ns
+=========================  =========  ========  ========  =====================================  ================
+
+No routed B image of 5781f38 exists, because both B seeds stopped while
+legalising. Packed but not placed (``nextpnr-ecp5 --pack-only``), B has
+the same 233 crossings and 117 meetings, and every one of them matches its
+row. Its 156 bounded crossings fail for want of routed delays, as they
+must, so this says nothing about the mark's route in B.
 
 What the check does not cover
 -----------------------------

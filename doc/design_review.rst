@@ -758,3 +758,22 @@ passed there again.
      - passed at d88330d in A and B (seed 1): ``make rates`` 18 of 18 and
        ``make rates-stamps`` 16 of 16, none dropped; no place and route run
        since
+   * - B34
+     - The crossing check failed on the routed A image of 5781f38 with 401
+       findings, so the receive mark's 1.5 ns bound was checked on no image.
+       The check took the ``DIB`` pins of a block RAM in the 36-bit mode for
+       ``CLKB`` inputs and its ``DOA`` pins for ``CLKA`` outputs, which made
+       the stamp FIFOs' writes look unsynchronized (378 findings). The
+       clock's and stamp handshakes had no reconvergence rows (22), and
+       ``clock.answer_crossing`` was listed at 110 bits where synthesis keeps
+       106.
+     - moderate
+     - The check reads a ``DP16KD`` of data width 36 as nextpnr packs a
+       ``PDPW16KD``, with every ``DI`` pin on ``CLKA`` and every ``DO`` pin
+       on ``CLKB``. The mark is listed as a Gray pair under 1.5 ns, and the
+       new meetings and the answer's width are listed (Clock crossing
+       check, Time stamps). The RTL is unchanged.
+     - crossing cases ``stamps``, ``stamps-unlisted`` and ``mark-over``;
+       the check on A seeds 1 and 2 of 5781f38 (233 crossings, mark 0.92 to
+       1.16 ns)
+     - passed on A seeds 1 and 2 of 5781f38; no routed B image
