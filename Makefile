@@ -117,7 +117,7 @@ release-implementation:
 	test $$seeds -eq 0 -a $$rest -eq 0
 
 routed-checks:
-	scripts/release_check.sh crossings; crossings=$$?; \
+	SEEDS="$(SEEDS)" scripts/release_check.sh crossings; crossings=$$?; \
 	SEEDS="$(SEEDS)" scripts/release_check.sh shell; shell=$$?; \
 	test $$crossings -eq 0 -a $$shell -eq 0
 
@@ -149,7 +149,7 @@ pnr-seed-%:
 	$(MAKE) pnr-$(word 1,$(subst -, ,$*)) SEED=$(word 2,$(subst -, ,$*))
 
 crossings: pnr
-	scripts/release_check.sh $@
+	SEEDS=$(SEED) scripts/release_check.sh $@
 
 # I/O, edge clock and PLL settings alike in both images and in release 1.0's,
 # and the pins' IOLOGIC registers

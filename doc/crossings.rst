@@ -346,7 +346,8 @@ Running it
 
 checks one run against the list. Without a netlist argument it checks both
 variants under ``$BUILD_DIR`` at seed ``$SEED`` (1 unless set), which is what
-``make crossings`` does. ``--list``, ``--reconvergence`` and ``--lpf`` point
+``make crossings`` does. ``make release`` runs it on all four seeds, so the
+marks' routes are bounded on every image. ``--list``, ``--reconvergence`` and ``--lpf`` point
 to other lists and constraints, and ``--rst`` prints the crossing table in
 the form used below. The reconvergence table follows the crossing table. The
 exit status is 0 when everything passes, 1 when a crossing or a meeting fails

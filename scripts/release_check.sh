@@ -40,7 +40,16 @@ case $check in
     BUILD_DIR=$build/rates exec scripts/run_tb.sh --variant both --set rate ;;
   rates-stamps)
     BUILD_DIR=$build/rates-stamps exec scripts/run_tb.sh --variant both --set rate --stamps on ;;
-  crossings)     tests/cases/crossings/run.sh && exec python3 scripts/check_crossings.py ;;
+  crossings)
+    tests/cases/crossings/run.sh
+    status=0
+
+    # both variants on every seed, so that each image's mark routes are bounded
+    for seed in ${SEEDS:-1 2 3 4}; do
+      echo "seed $seed:"
+      SEED=$seed python3 scripts/check_crossings.py || status=$?
+    done
+    exit $status ;;
   shell)
     tests/cases/shell/run.sh
     status=0
