@@ -647,7 +647,11 @@ No routed B image of 5781f38 exists, because both B seeds stopped while
 legalising. Packed but not placed (``nextpnr-ecp5 --pack-only``), B has
 the same 233 crossings and 117 meetings, and every one of them matches its
 row. Its 156 bounded crossings fail for want of routed delays, as they
-must, so this says nothing about the mark's route in B.
+must, so this says nothing about the mark's route in B. A floorplan trial
+on the same RTL, whose regions are not in this tree, routed B on seeds 1
+and 2. Seed 2 passes, with marks of 0.91 to 0.97 ns. Seed 1 fails on port
+1's mark at 1.62 ns, a route of 1.22 ns between registers five columns
+apart (Crossing check on the stamped tree, ``runs/``).
 
 What the check does not cover
 -----------------------------

@@ -776,4 +776,6 @@ passed there again.
      - crossing cases ``stamps``, ``stamps-unlisted`` and ``mark-over``;
        the check on A seeds 1 and 2 of 5781f38 (233 crossings, mark 0.92 to
        1.16 ns)
-     - passed on A seeds 1 and 2 of 5781f38; no routed B image
+     - passed on A seeds 1 and 2 of 5781f38; open in B, whose only routed
+       images (a floorplan trial) pass on seed 2 and fail on seed 1 with
+       port 1's mark at 1.62 ns
