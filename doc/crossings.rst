@@ -651,7 +651,7 @@ must, so this says nothing about the mark's route in B. A floorplan trial
 on the same RTL, whose regions are not in this tree, routed B on seeds 1
 and 2. Seed 2 passes, with marks of 0.91 to 0.97 ns. Seed 1 fails on port
 1's mark at 1.62 ns, a route of 1.22 ns between registers five columns
-apart (Crossing check on the stamped tree, ``runs/``).
+and five rows apart (Crossing check on the stamped tree, ``runs/``).
 
 What the check does not cover
 -----------------------------

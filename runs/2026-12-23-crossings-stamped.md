@@ -57,8 +57,8 @@ Info:    routing  1.22  1.62 Net g_port[1].receive.stamping.mark_gray[1] (61,2) 
 ```
 
 The region hook had moved that first stage back into its box (X55/Y6 to
-X56/Y7), and the box still lets it sit five columns from the RXC-side
-register. The figure is nextpnr's arrival, which holds the 0.4 ns
+X56/Y7), and the box still lets it sit five columns and five rows from the
+RXC-side register. The figure is nextpnr's arrival, which holds the 0.4 ns
 clock-to-output, so the route alone is 1.22 ns. The receive stamp error
 table of Specification counts the clock-to-output as its own term and
 gives the route 1.5 ns. The list bounds the whole arrival at 1.5 ns,
