@@ -772,4 +772,27 @@ passed there again.
        set, and every row's check runs four tests at a time (Verification,
        Planted faults).
      - ``.ci/run`` on a fresh clone with an empty HOME
-     - open
+     - passed at a9bf9d8 (fresh clone, empty HOME, 42 min 46 s at a
+       lowered priority beside eight place-and-route runs, load 14 to 80;
+       no idle-machine figure)
+   * - B35
+     - The crossing check failed on the routed A image of 5781f38 with 401
+       findings, so the receive mark's 1.5 ns bound was checked on no image.
+       The check took the ``DIB`` pins of a block RAM in the 36-bit mode for
+       ``CLKB`` inputs and its ``DOA`` pins for ``CLKA`` outputs, which made
+       the stamp FIFOs' writes look unsynchronized (378 findings). The
+       clock's and stamp handshakes had no reconvergence rows (22), and
+       ``clock.answer_crossing`` was listed at 110 bits where synthesis keeps
+       106.
+     - moderate
+     - The check reads a ``DP16KD`` of data width 36 as nextpnr packs a
+       ``PDPW16KD``, with every ``DI`` pin on ``CLKA`` and every ``DO`` pin
+       on ``CLKB``. The mark is listed as a Gray pair under 1.5 ns, and the
+       new meetings and the answer's width are listed (Clock crossing
+       check, Time stamps). The RTL is unchanged.
+     - crossing cases ``stamps``, ``stamps-unlisted`` and ``mark-over``;
+       the check on A seeds 1 and 2 of 5781f38 (233 crossings, mark 0.92 to
+       1.16 ns)
+     - passed on A seeds 1 and 2 of 5781f38; open in B, whose only routed
+       images (a floorplan trial) pass on seed 2 and fail on seed 1 with
+       port 1's mark at 1.62 ns
