@@ -11,7 +11,7 @@ BUILD_ID_FILE := $(BUILD_DIR)/build_id/antwren_build_pkg.sv
 GEN_BUILD_ID := python3 scripts/gen_build_id.py $(BUILD_ID_FILE) > /dev/null
 
 .PHONY: ooc tb-full-stamps rates-stamps release-simulation release-implementation routed-checks bitstream-digests ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
-        tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams shell shell-cases
+        tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams shell shell-cases pnr-cases
 
 # Every CI stage runs side by side, the longest first. The reference model
 # goes ahead of them, because the testbench runs build its library in the
@@ -19,7 +19,7 @@ GEN_BUILD_ID := python3 scripts/gen_build_id.py $(BUILD_ID_FILE) > /dev/null
 ci:
 	$(MAKE) refmodel
 	$(MAKE) -k -j12 --output-sync=target mutants tb-short tb-random-init unit-tests synth-A synth-B pack-A pack-B \
-	  lint constraints crossing-cases shell-cases
+	  lint constraints crossing-cases shell-cases pnr-cases
 
 # lint
 lint:
@@ -158,6 +158,10 @@ shell: pnr
 
 shell-cases:
 	tests/cases/shell/run.sh
+
+# the place-and-route wrapper's legaliser watchdog
+pnr-cases:
+	tests/cases/pnr/run.sh
 
 coverage rates rates-stamps io-check:
 	scripts/release_check.sh $@
