@@ -1,18 +1,20 @@
 Floorplan
 =========
 
-The floorplan holds the shell beside its I/O and leaves the core to the
-placer. The host link and the register block sit along the left edge beside
-the link banks, the four Ethernet ports along the top edge beside banks 0
-and 1, and the core's block RAMs in the rest of the die. Both images use the
-same regions, so the shell lands in the same place in A and B.
+The floorplan holds the shell beside its I/O and the core in the rest of
+the die. The host link and the register block sit along the left edge
+beside the link banks, the four Ethernet ports and the hardware clock along
+the top edge beside banks 0 and 1, and the core's logic and block RAMs
+below and right of them. Both images use the same regions, so the shell
+lands in the same place in A and B.
 
 It is one nextpnr pre-place script, ``flow/floorplan.py``, which
 ``flow/pnr.sh`` hands to nextpnr-ecp5 for every variant and seed. The script
-makes three main rectangular regions on the device's grid of 126 columns by
+makes four main rectangular regions on the device's grid of 126 columns by
 95 rows, with smaller boxes inside the top one for each port's receive
-logic and mark and one for the hardware clock, and constrains cells to them
-by the prefix of their instance names.
+logic, each port's transmit MAC and the hardware clock, fixes each port's
+receive mark beside its pins, and constrains cells to the regions by the
+prefix of their instance names.
 Coordinates are nextpnr's: column 0 is the left edge and row 0 the top edge,
 as in the placement pictures below.
 
@@ -53,19 +55,26 @@ Regions
        receive stamp logic (``g_port[p].receive.mac.``,
        ``g_port[p].receive_time``, ``g_port[p].port_rx_latency``,
        ``g_port[p].receive.stamping.``, ``g_port[p].receive.stamp_reset.``)
-   * - ``mark_0`` to ``mark_3``
-     - 9 around the port's receive pins
-     - 1 to 8
-     - 504 each
-     - none
-     - the port's mark flip-flops (Specification, Time stamps)
+   * - ``transmit_0`` to ``transmit_3``
+     - the port's transmit pins and 8 columns either side (1 to 19, 10 to
+       64, 61 to 84, 75 to 113)
+     - 1 to 26
+     - 3,312 (port 0) to 10,120 (port 1)
+     - none held
+     - the port's transmit MAC and its statistics (``g_port[p].transmit.mac.``)
    * - ``hardware_clock``
-     - 50 to 76
-     - 23 to 33
-     - 2,376
+     - 40 to 86
+     - 12 to 26
+     - 5,264
      - none
      - logic and flip-flops of ``clock.``, the IEEE 1588 clock, except its
        two handshakes
+   * - ``core_logic``
+     - 23 to 124
+     - 27 to 93
+     - 50,592
+     - none held
+     - logic and flip-flops of ``core.``, except those of ``core.regs.``
    * - ``core_ram``
      - 23 to 124
      - 21 to 93
@@ -181,10 +190,11 @@ flip-flops need under these rules against the tiles it has. For A at
 ccdb502 with the counters held, ``shell_link`` has 5,382 flip-flops on 188
 pairs of clock and set/reset nets and needs at least 789 of its 1,407 tiles.
 
-A region binds only the cells constrained to it. Every other cell may go
-anywhere, shell regions included, and in the seed-1 pictures a few tiles of
-the cell store, ingest and the header builders sit in the link region's
-columns.
+A region binds only the cells constrained to it. Until the core's logic
+was held in ``core_logic``, it took tiles in the link and top regions
+(Legaliser stalls, below). The cells still free are the clock generation,
+the PHY reset, the hardware clock's two handshakes and the few flip-flops
+that a free carry chain feeds.
 
 A held cell could still end up outside its region, so a pre-route
 hook, ``flow/keep_regions.py``, puts it back before routing. nextpnr's
@@ -437,18 +447,35 @@ in columns 75 to 121 (B seed 1 at d0e84dc, ``rgmii_rxc[2]`` 118.0 MHz,
 
 Each port now has two copies of the time, and its receive MAC, receive
 copy, latency and receive stamp logic are held in a box 25 columns wide
-around its receive pins, rows 1 to 26, which also holds the mark box. The
-box is found from the pins' sites like the mark box, so both variants get
-the same one. The receive MAC is in the box because it takes the delimiter
-flag on the falling edge of RXC from the IDDR outputs, a half cycle. The
-transmit side has no box. Its MAC sits by the transmit FIFO, whose block
-RAMs the placer puts beside the gathers (columns 51 to 122 on A seed 1 of
-step 1 in Stamp timing after the release 1.2 merge, ``runs/``), so the
-transmit copy of the time and the transmit stamp logic are left to follow
-the MAC. The clock is held in columns 50 to 76,
-rows 23 to 33, in the middle of the die, which keeps every copy within
-about 50 columns of it. Its two handshakes with the register block are
-left free. Synthesis merges the core side's gates into the register
+around its receive pins, rows 1 to 26. The box is found from the pins'
+sites, so both variants get the same one. The receive MAC is in the box
+because it takes the delimiter flag on the falling edge of RXC from the
+IDDR outputs, a half cycle.
+
+The mark's seven cells of each port (the two RXC flip-flops of the Gray
+mark, the LUT in front of one of them, and the two eth_tx_clk stages of its
+synchronizer) are fixed in row 2, the RXC half in slice A of the tile in
+the middle column of the port's receive input registers and the
+synchronizer in slices A and B of the tile to its right. The mark's route
+is then one tile long on every run, well within its 1.5 ns in the crossing
+list. They had a 9 by 8-tile region of their own, which the port's RXC
+logic could fill before the legaliser reached them.
+
+Each port's transmit MAC, with its statistics, is held in a box over its
+transmit pins and 8 columns either side, rows 1 to 26. Without it the
+statistics followed the statistics handshake towards the register block,
+and port 3's byte count ran from column 103 to column 12 and back to the
+MAC's state (``eth_tx_clk`` 115.4 MHz on B seed 1 of the first trial in
+Legaliser stalls, below). The transmit FIFO, the transmit copy of the time
+and the transmit stamp logic are left to follow the MAC in the top region.
+
+The clock is held in columns 40 to 86, rows 12 to 26, in the middle of the
+top region, which keeps every copy within about 50 columns of it. Its box
+had been 27 by 11 tiles at rows 23 to 33, across the top region's foot,
+and on every routed image of that floorplan the core's ``core_clk``
+flip-flops held 113 to 188 of its 297 tiles and left 1 to 6 empty, so that
+the clock's own flip-flops could find no tile (Legaliser stalls). Its two
+handshakes with the register block are left free. Synthesis merges the core side's gates into the register
 block's enables and names the merged LUT after the handshake, so with the
 handshakes held a LUT of the register block's ``capture_waiting`` enable
 sat in the clock's box, 30 columns out and back (10.15 ns on A seed 2 in
@@ -468,8 +495,11 @@ runs. The box was taken out, and the half-cycle path is a known miss.
 Core region
 -----------
 
-``core_ram`` covers everything to the right of the link region and below the
-top region. It constrains block RAMs only: the 74 of the core in A and 78 in
+``core_ram`` covers everything to the right of the link region and below
+row 20, and ``core_logic`` the same columns below the top region. The core's
+logic and flip-flops are held in ``core_logic``, and its carry chains and LUT
+RAM follow the flip-flops they feed (Legaliser stalls). ``core_ram``
+constrains block RAMs only: the 74 of the core in A and 78 in
 B (cell store 67, template slots 4 or 8, scheduler 3). The ports' 32 are
 free and take sites in the same rows (Top region), so 106 (A) and 110 (B)
 block RAMs compete for the region's 172 sites. Seed 1 of ``make release``
@@ -499,6 +529,75 @@ its MAC, and the strict legaliser had not finished after 13 minutes. A band
 for each reader alone fixed one seed and broke another through the
 Ethernet port's reset, so the floorplan was left as it was (Timing closure on
 the full device, A port's gather and its reader far apart).
+
+Legaliser stalls
+----------------
+
+nextpnr's static placer spreads cells by density alone, without regard to
+regions, and its strict legaliser then takes one cell at a time and tries
+random sites around the cell's spread position, in a radius that grows,
+until it finds a legal one in the cell's region. It has no way out: a cell
+for which no legal site is left is searched for without end, and the run
+sits at ``Strict legalising ... cells...`` with no further message. A site
+is legal only where the logic tile's flip-flops share one clock and one
+set/reset net. With release 1.2's stamp logic the stamped tree stalled on
+about half the runs, in both variants, while the same runs that finished
+did so in 2 to 5 minutes even on a loaded machine.
+
+We tried the floorplans below on the netlists of 5781f38, each on the same
+seeds, and stopped a run that had not finished legalising after 8 minutes
+or more (HeAP is nextpnr's other placer, ``--placer heap``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - Floorplan
+     - Legaliser
+   * - 5781f38 (clock box at rows 23 to 33, mark regions)
+     - A seeds 1 and 2 finished, B seeds 1 and 2 stalled
+   * - the clock box cut out of every other region and the core held in
+       the rest of the die, clusters held by unit
+     - A seeds 1 and 2 stalled, B seeds 1 and 2 finished
+   * - 5781f38 with the clock box at columns 40 to 86, rows 8 to 30
+     - A and B seed 1 stalled, seed 2 finished
+   * - as above, with the marks fixed, transmit boxes, and each carry
+       chain and LUT RAM following the flip-flops it feeds
+     - A seed 1 stalled, B seed 1 finished
+   * - as above, without the receive boxes
+     - A seed 1 finished
+   * - as above, without the transmit boxes and the following clusters
+     - A seed 1 finished
+   * - as above, with the clock box at rows 23 to 33
+     - A seed 1 stalled
+   * - as above, HeAP
+     - A seed 1 stopped: no legal site for
+       ``g_port[3].receive.buffer.read_kind`` after 10,001 attempts, a
+       ``core_clk`` flip-flop whose set/reset is a LUT output of its own
+   * - as above, the core's logic held below the top region
+     - seven of eight runs finished, A seed 2 stalled
+   * - as above, the core also kept out of the link region (committed)
+     - A seed 2, the one run that had stalled, finished
+
+The routed images of the first floorplan explain the clock box. The
+core's ``core_clk`` flip-flops held 113 to 188 of its 297 tiles and left 1
+to 6 empty, so the clock's ``eth_tx_clk`` flip-flops had few tiles left,
+and B, whose core is larger, stalled. No single box was the cause, though:
+with any of the ports' boxes taken away one stalled run finished, and with
+the clock box moved another stalled. What the stalled runs share is that
+the core's logic was free. It took 155 to 250 tiles of the top region and
+95 of the link region on A seed 1 of 5781f38, spread there by density,
+and every flip-flop of the shell on a clock and set/reset pair of its own
+(the top region has 214 such pairs, the link region 195) needs a tile that
+no other pair holds. The core's logic is now held in ``core_logic``, which
+shares no tile with the link and top regions, and a carry chain or LUT RAM
+is held with the flip-flops it feeds through DI, because those share its
+slices.
+
+``flow/pnr.sh`` stops a run whose log has stood at the strict legaliser for
+40 minutes (``LEGALISE_LIMIT``) and fails it, so that ``make release``
+cannot wait on a stalled seed. ``tests/cases/pnr`` runs it against a
+stand-in nextpnr that stalls, which must fail, and one that fails at once.
 
 Placement
 ---------

@@ -17,17 +17,25 @@ import re
 # legaliser, which can give a logic tile only two clocks and two set/reset
 # signals, put 91 of its RXC flip-flops 60 columns away. The link logic
 # sits in rows 40 to 90 and left those rows nearly empty.
+#
+# The core's logic is held below the top region and right of the link
+# region. Left free, it took 155 to 250 of the top region's tiles and 95 of
+# the link region's, and nextpnr's strict legaliser, which can put a
+# flip-flop only in a tile whose flip-flops share its clock and set/reset
+# nets, then searched without end on about half the runs.
 REGIONS = {
     "shell_link": (1, 21, 22, 93),
     "shell_mac": (1, 1, 124, 26),
     "core_ram": (23, 21, 124, 93),
+    "core_logic": (23, 27, 124, 93),
 }
 
-# instance-name prefixes of the shell units, first match wins
+# instance-name prefixes of the units held by name, first match wins
 MEMBERS = [
     ("link.", "shell_link"),
     ("core.regs.", "shell_link"),
     ("g_port[", "shell_mac"),
+    ("core.", "core_logic"),
 ]
 
 # units whose carry chains and LUT RAM are held too
@@ -96,17 +104,18 @@ for name, cell in ctx.cells:
         region_of[name] = region
 
 # receive stamp marks
-# Each port's mark number and the two eth_tx_clk flip-flops that take it are
-# kept in a small region of the top region beside the port's receive pins,
-# so that the mark's route stays within the 1.5 ns that the crossing list
-# gives it (Specification, Time stamps). The columns come from the port's
-# input registers, whose sites follow from the pin plan, so both variants get
-# the same regions.
-MARK_HALF_WIDTH = 4
-MARK_ROWS = (1, 8)
-mark_cells = {}
-mark_members = []
-mark_boxes = {}
+# Each port's mark number (two RXC flip-flops and the LUT in front of one)
+# and the two eth_tx_clk stages that take it are fixed in two logic tiles
+# side by side, in row 2 under the port's receive input registers, so that
+# the mark's route stays well within the 1.5 ns that the crossing list
+# gives it (Specification, Time stamps). In a 9 x 8-tile region of their
+# own, the strict legaliser could find every tile of the region taken by
+# the port's RXC logic, and it searches without end for a cell with no
+# legal site. The columns come from the input registers, whose sites follow
+# from the pin plan, so both variants get the same sites.
+MARK_ROW = 2
+mark_cells = set()
+mark_columns = {}
 for port in range(4):
     # the packer names an I/O register after its pin
     receive_pins = {f"rgmii_rxd[{4 * port + bit}]$tr_io$IOL" for bit in range(4)} | {f"rgmii_rx_ctl[{port}]$tr_io$IOL"}
@@ -117,18 +126,46 @@ for port in range(4):
     if not columns:
         raise RuntimeError(f"floorplan: no placed input register of port {port}")
     middle = sorted(columns)[len(columns) // 2]
-    region = f"mark_{port}"
-    box = (max(1, middle - MARK_HALF_WIDTH), MARK_ROWS[0], min(124, middle + MARK_HALF_WIDTH), MARK_ROWS[1])
-    ctx.createRectangularRegion(region, *box)
-    mark_boxes[region] = box
-    mark_cells[region] = 0
+    mark_columns[port] = middle
+
+    stamping = f"g_port[{port}].receive.stamping."
+    gray, capture, stage = [], [], []
     for name, cell in ctx.cells:
-        if cell.type == "TRELLIS_FF" and (name.startswith(f"g_port[{port}].receive.stamping.mark_sync.")
-                                          or name.startswith(f"g_port[{port}].receive.stamping.mark_gray")):
-            mark_members.append((name, region))
-            mark_cells[region] += 1
-    if mark_cells[region] == 0:
-        raise RuntimeError(f"floorplan: no mark flip-flops of port {port}")
+        if cell.type != "TRELLIS_FF" or not name.startswith(stamping):
+            continue
+        if name.startswith(stamping + "mark_gray"):
+            gray.append(name)
+        elif name.startswith(stamping + "mark_sync.cdc_capture"):
+            capture.append(name)
+        elif name.startswith(stamping + "mark_sync.cdc_stage"):
+            stage.append(name)
+    capture.sort()
+    stage.sort()
+    if len(gray) != 2 or len(capture) != 2 or len(stage) != 2:
+        raise RuntimeError(f"floorplan: port {port} mark has {len(gray)} RXC, {len(capture)} capture and "
+                           f"{len(stage)} stage flip-flops, not two each")
+
+    # a flip-flop fed through DI takes the LUT beside it
+    sites = {}
+    gray.sort(key=lambda name: (ctx.cells[name].ports["DI"].net is None if "DI" in ctx.cells[name].ports else True, name))
+    for index, name in enumerate(gray):
+        sites[name] = f"X{middle}/Y{MARK_ROW}/SLICEA.FF{index}"
+        cell = ctx.cells[name]
+        net = cell.ports["DI"].net if "DI" in cell.ports else None
+        if net is not None:
+            driver = net.driver.cell
+            if driver is None or driver.type != "TRELLIS_COMB" or len(net.users) != 1:
+                raise RuntimeError(f"floorplan: {name} is fed through DI by a cell that cannot share its slice")
+            sites[driver.name] = f"X{middle}/Y{MARK_ROW}/SLICEA.K{index}"
+    for index, name in enumerate(capture):
+        sites[name] = f"X{middle + 1}/Y{MARK_ROW}/SLICEA.FF{index}"
+    for index, name in enumerate(stage):
+        sites[name] = f"X{middle + 1}/Y{MARK_ROW}/SLICEB.FF{index}"
+    for name, site in sites.items():
+        ctx.cells[name].setAttr("BEL", site)
+        mark_cells.add(name)
+print(f"floorplan: {len(mark_cells)} mark cells fixed in row {MARK_ROW} at columns "
+      f"{', '.join(str(column) for column in mark_columns.values())} and the next")
 
 # receive MAC and stamp logic of each port
 # Each port's receive MAC, its receive copy of the time and its receive
@@ -152,9 +189,8 @@ for port in range(4):
     if len(columns) != len(pins):
         raise RuntimeError(f"floorplan: {len(columns)} of the {len(pins)} receive pins of port {port} placed")
     middle = columns[len(columns) // 2]
-    mark = mark_boxes[f"mark_{port}"]
-    box = (max(1, min(middle - RECEIVE_HALF_WIDTH, mark[0])), RECEIVE_ROWS[0],
-           min(124, max(middle + RECEIVE_HALF_WIDTH, mark[2])), RECEIVE_ROWS[1])
+    box = (max(1, min(middle - RECEIVE_HALF_WIDTH, mark_columns[port])), RECEIVE_ROWS[0],
+           min(124, max(middle + RECEIVE_HALF_WIDTH, mark_columns[port] + 1)), RECEIVE_ROWS[1])
     region = f"receive_{port}"
     ctx.createRectangularRegion(region, *box)
     receive_boxes[region] = box
@@ -164,6 +200,32 @@ for port in range(4):
     if not any(region == f"receive_{port}" for region in region_of.values()):
         raise RuntimeError(f"floorplan: no receive logic of port {port}")
 
+# transmit MAC of each port
+# Each port's transmit MAC is held in a box of the top region over its
+# transmit pins. Left free, the MAC's statistics followed the statistics
+# handshake towards the register block, and port 3's byte count ran from
+# column 103 to column 12 (B seed 1, eth_tx_clk at 115.4 MHz).
+TRANSMIT_MARGIN = 8
+TRANSMIT_ROWS = (1, 26)
+transmit_boxes = {}
+for port in range(4):
+    pins = ({f"rgmii_txd[{4 * port + bit}]$tr_io" for bit in range(4)}
+            | {f"rgmii_tx_ctl[{port}]$tr_io", f"rgmii_txc[{port}]$tr_io"})
+    columns = sorted(int(re.match(r"X(\d+)/", str(ctx.cells[name].attrs["BEL"])).group(1))
+                     for name in pins if name in ctx.cells and "BEL" in ctx.cells[name].attrs)
+    if len(columns) != len(pins):
+        raise RuntimeError(f"floorplan: {len(columns)} of the {len(pins)} transmit pins of port {port} placed")
+    box = (max(1, columns[0] - TRANSMIT_MARGIN), TRANSMIT_ROWS[0],
+           min(124, columns[-1] + TRANSMIT_MARGIN), TRANSMIT_ROWS[1])
+    region = f"transmit_{port}"
+    ctx.createRectangularRegion(region, *box)
+    transmit_boxes[region] = box
+    prefix = f"g_port[{port}].transmit.mac."
+    for name in [name for name in region_of if name.startswith(prefix)]:
+        region_of[name] = region
+    if not any(region == f"transmit_{port}" for region in region_of.values()):
+        raise RuntimeError(f"floorplan: no transmit MAC logic of port {port}")
+
 # hardware clock
 # The clock sits at the foot of the top region, in the middle of the die,
 # so that its time reaches every port's copies in one cycle. Left free, it
@@ -171,7 +233,7 @@ for port in range(4):
 # free, because synthesis merges the core side's gates into the register
 # block's enables, and held with the clock they put a LUT 30 columns out
 # of a core_clk path (10.15 ns on A seed 2).
-CLOCK_BOX = (50, 23, 76, 33)
+CLOCK_BOX = (40, 12, 86, 26)
 CLOCK_FREE = ("clock.command_crossing.", "clock.answer_crossing.")
 ctx.createRectangularRegion("hardware_clock", *CLOCK_BOX)
 clock_cells = 0
@@ -247,16 +309,57 @@ clusters = {}
 for name in list(cluster_of):
     if not name.startswith("ram "):
         clusters.setdefault(cluster_root(name), []).append(name)
+#
+# A flip-flop that a held cluster feeds through DI shares its slice and
+# takes its region (the register block's response RAM feeds the transmit
+# arbiter's tag copy this way). A cluster of any other unit follows the
+# flip-flops that it feeds through DI: it is held where they all are held. When they
+# are held in different regions, or it feeds none, it stays free, and the
+# flip-flops it feeds are let free with it. Otherwise a free carry chain
+# placed outside the region of a flip-flop on its sum leaves that flip-flop
+# no legal site, and the strict legaliser searches for one without end.
+def fed_through_di(names):
+    fed = []
+    for name in names:
+        for port, info in ctx.cells[name].ports:
+            net = info.net
+            if net is None or net.driver.cell is None or net.driver.cell.name != name:
+                continue
+            for user in net.users:
+                if user.cell is not None and user.cell.type == "TRELLIS_FF" and str(user.port) == "DI":
+                    fed.append(user.cell.name)
+    return fed
+
+
 held = 0
+followed = 0
+released = 0
+widened = 0
 for names in clusters.values():
     owners = {next((region for prefix, region in CLUSTER_MEMBERS if name.startswith(prefix)), None)
               for name in names if not name.startswith("$")}
-    if len(owners) != 1 or None in owners:
-        continue
-    region = owners.pop()
+    fed = fed_through_di(names)
+    if len(owners) == 1 and None not in owners:
+        region = owners.pop()
+        for name in fed:
+            if region_of.get(name, region) != region:
+                region_of[name] = region
+                widened += 1
+    else:
+        regions = {region_of.get(name) for name in fed}
+        if len(regions) == 1 and None not in regions:
+            region = regions.pop()
+            followed += len(names)
+        else:
+            for name in fed:
+                if region_of.pop(name, None) is not None:
+                    released += 1
+            continue
     for name in names:
         region_of[name] = region
         held += 1
+print(f"floorplan: {followed} carry chain and LUT RAM cells follow the flip-flops they feed, "
+      f"{released} flip-flops let free with their cluster, {widened} take their held cluster's region")
 
 # Every flip-flop fed through DI shares a slice with the cell that feeds it,
 # so two regions there can never be met. Stop here rather than leave the
@@ -271,13 +374,8 @@ for name, cell in ctx.cells:
         raise RuntimeError(f"floorplan: {name} in {region_of[name]} is fed through DI by {driver.name} "
                            f"in {region_of[driver.name]}")
 
-# The marks' flip-flops join the map only now. Their LUTs stay in the top
-# region, which holds the marks' regions: with the LUTs drawn into the small
-# regions too, the strict legaliser never finished (A, seed 1).
-for name, region in mark_members:
-    region_of[name] = region
-REGIONS.update(mark_boxes)
 REGIONS.update(receive_boxes)
+REGIONS.update(transmit_boxes)
 REGIONS["hardware_clock"] = CLOCK_BOX
 
 constrained = {region: 0 for region in REGIONS}
