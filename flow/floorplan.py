@@ -313,9 +313,11 @@ for name in list(cluster_of):
 # A flip-flop that a held cluster feeds through DI shares its slice and
 # takes its region (the register block's response RAM feeds the transmit
 # arbiter's tag copy this way). A cluster of any other unit follows the
-# flip-flops that it feeds through DI: it is held where they all are held. When they
-# are held in different regions, or it feeds none, it stays free, and the
-# flip-flops it feeds are let free with it. Otherwise a free carry chain
+# flip-flops that it feeds through DI: it is held where they all are held,
+# or in its unit's region when they are held apart. A cluster that feeds no
+# held flip-flop stays free. When its cells belong to different units and
+# its flip-flops are held apart, the flip-flops are let free with it.
+# Otherwise a free carry chain
 # placed outside the region of a flip-flop on its sum leaves that flip-flop
 # no legal site, and the strict legaliser searches for one without end.
 def fed_through_di(names):
@@ -346,10 +348,21 @@ for names in clusters.values():
                 region_of[name] = region
                 widened += 1
     else:
-        regions = {region_of.get(name) for name in fed}
-        if len(regions) == 1 and None not in regions:
+        regions = {region_of[name] for name in fed if name in region_of}
+        units = {next((region for prefix, region in MEMBERS if name.startswith(prefix)), None)
+                 for name in names if not name.startswith("$")}
+        if not regions:
+            continue
+        if len(regions) == 1:
             region = regions.pop()
             followed += len(names)
+        elif len(units) == 1 and None not in units:
+            region = units.pop()
+            followed += len(names)
+            for name in fed:
+                if region_of.get(name, region) != region:
+                    region_of[name] = region
+                    widened += 1
         else:
             for name in fed:
                 if region_of.pop(name, None) is not None:
