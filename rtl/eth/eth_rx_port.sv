@@ -51,11 +51,12 @@ module eth_rx_port
   /* verilator lint_off SYMRSVDWORD */
   logic        abort;
   /* verilator lint_on SYMRSVDWORD */
-  logic        frame_start, byte_valid, frame_end, in_frame, delimiter_ahead, false_carrier;
+  logic        frame_start, byte_valid, frame_end, in_frame, false_carrier;
   logic [7:0]  byte_data;
   logic [2:0]  end_code;
   logic [10:0] end_bytes;
   logic [3:0]  inband;
+  logic [11:0] delimiter_ahead;
 
   mac_rx mac (
     .clk             (rgmii_rxc),

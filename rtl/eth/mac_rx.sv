@@ -20,7 +20,7 @@ module mac_rx (
   output logic [2:0]  end_code,
   output logic [10:0] end_bytes,
   output logic        in_frame,
-  output logic        delimiter_ahead,
+  output logic [11:0] delimiter_ahead,
   output logic        false_carrier,
   output logic [3:0]  inband
 );
@@ -69,6 +69,17 @@ module mac_rx (
     line_zero      <= rxd == 8'h00;
   end
 
+  // start delimiter, decided a cycle ahead
+  // delimiter_allowed is set while a delimiter at the IDDR outputs would
+  // start a frame, and delimiter while such a delimiter is in the line
+  // register. Both repeat the state machine's decision a cycle early.
+  logic delimiter_allowed, delimiter;
+
+  always_ff @(posedge clk) begin
+    delimiter_allowed <= !rx_dv || (rxd == PREAMBLE && !abort && delimiter_allowed);
+    delimiter         <= rx_dv && rxd == DELIMITER && !abort && delimiter_allowed;
+  end
+
   // frame state
   state_t      state;
   logic [10:0] count;
@@ -78,10 +89,8 @@ module mac_rx (
   logic        long_plain, long_tagged;
   logic [7:0]  delay [4];
 
-  logic delimiter, frame_byte, ending;
+  logic frame_byte, ending;
 
-  assign delimiter  = line_dv && line_delimiter &&
-                      (state == IDLE || state == PREAMBLE_BYTES);
   assign frame_byte = line_dv && state == FRAME;
   assign ending     = !line_dv && state == FRAME;
 
@@ -204,19 +213,13 @@ module mac_rx (
   // delimiter still in the capture pipeline
   // A delimiter that has reached the IDDR outputs or the line register sets
   // in_frame only two or one rising edges later. If RXC stops in between,
-  // the frame must still count as cut, so the falling edge registers whether
-  // a delimiter is on its way. The path from the IDDR outputs is a half
-  // cycle. The core reads the flag only after RXC has stopped.
-  logic delimiter_next;
-
-  assign delimiter_next = rx_dv && rxd == DELIMITER &&
-                          (!line_dv || (line_preamble && (state == IDLE || state == PREAMBLE_BYTES)));
-
+  // the frame must still count as cut. The falling edge copies the IDDR
+  // outputs, abort and the two delimiter decisions with no logic in between,
+  // because that path is half a period, and the core decides from the copies
+  // after RXC has stopped. Synthesis would rebuild any gate here into deeper
+  // logic shared with the line decodes.
   always_ff @(negedge clk)
-    if (abort)
-      delimiter_ahead <= 1'b0;
-    else
-      delimiter_ahead <= delimiter_next || delimiter;
+    delimiter_ahead <= {abort, delimiter, delimiter_allowed, rx_dv, rxd};
 
   // in-band status and false carrier between frames
   logic carrier_false, carrier_false_before;
@@ -253,12 +256,32 @@ module mac_rx (
   /* verilator lint_off PROCASSINIT */
   bit counted = 1'b0;
   bit loaded  = 1'b0;
+  bit settled = 1'b0;
   /* verilator lint_on PROCASSINIT */
+
+  // The registered delimiter decisions stand for decodes of the line
+  // register and the state, and the falling-edge copies for the flag that
+  // the core forms from them. Both hold from the first abort on.
+  logic line_watch, line_takes, reference_ahead;
+
+  assign line_watch = !line_dv || (line_preamble && (state == IDLE || state == PREAMBLE_BYTES));
+  assign line_takes = line_dv && line_delimiter && (state == IDLE || state == PREAMBLE_BYTES);
+
+  always_ff @(negedge clk)
+    reference_ahead <= !abort && ((rx_dv && rxd == DELIMITER && line_watch) || line_takes);
 
   always_ff @(posedge clk) begin
     loaded <= 1'b1;
     if (abort || delimiter)
       counted <= 1'b1;
+    if (abort)
+      settled <= 1'b1;
+    if (settled && {delimiter_allowed, delimiter} != {line_watch, line_takes})
+      $error("mac_rx: delimiter_allowed %0b, delimiter %0b in state %0d after byte %h (valid %0b)",
+             delimiter_allowed, delimiter, state, line_data, line_dv);
+    if (settled && reference_ahead != (!delimiter_ahead[11] &&
+        (delimiter_ahead[10] || (delimiter_ahead[9:8] == 2'b11 && delimiter_ahead[7:0] == DELIMITER))))
+      $error("mac_rx: delimiter copies %h where the flag would be %0b", delimiter_ahead, reference_ahead);
     if (counted && {at_12, at_13, at_plain, at_tagged} !=
         {count == 11'd12, count == 11'd13, count == LONGEST_PLAIN, count == LONGEST_TAGGED})
       $error("mac_rx: count %0d with flags %b", count, {at_12, at_13, at_plain, at_tagged});

@@ -22,7 +22,7 @@ module rx_buffer (
   input  logic [2:0]  end_code,
   input  logic [10:0] end_bytes,
   input  logic        in_frame,
-  input  logic        delimiter_ahead,
+  input  logic [11:0] delimiter_ahead,
   input  logic        false_carrier,
   input  logic [3:0]  inband,
   input  logic [31:0] record,
@@ -515,16 +515,23 @@ module rx_buffer (
   );
 
   // A frame counts from its delimiter, so one still in the MAC's pipeline
-  // when RXC stops is cut as well.
-  logic in_frame_seen, delimiter_seen;
+  // when RXC stops is cut as well. The MAC's falling-edge copies are decoded
+  // here, after the synchronizer, which is safe because they are read only
+  // once RXC has stopped.
+  logic        in_frame_seen, delimiter_seen;
+  logic [11:0] ahead_seen;
 
-  cdc_sync #(.WIDTH(6)) state_sync (
+  cdc_sync #(.WIDTH(17)) state_sync (
     .clk (core_clk),
     .d   ({inband_level, delimiter_ahead, in_frame}),
-    .q   ({inband_seen, delimiter_seen, in_frame_seen})
+    .q   ({inband_seen, ahead_seen, in_frame_seen})
   );
 
-  assign frame_seen = in_frame_seen || delimiter_seen;
+  // abort, a delimiter in the line register, or a start delimiter (0xD5)
+  // at the IDDR outputs that the MAC will take
+  assign delimiter_seen = !ahead_seen[11] &&
+                          (ahead_seen[10] || (ahead_seen[9:8] == 2'b11 && ahead_seen[7:0] == 8'hD5));
+  assign frame_seen     = in_frame_seen || delimiter_seen;
 
   cdc_sync speed_sync (
     .clk (core_clk),

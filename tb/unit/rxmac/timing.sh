@@ -3,7 +3,8 @@
 #
 # The IDDRX1F cells of rgmii_rx are left out, because nextpnr cannot place
 # them out of context. The placer aims a third above 125 MHz, and the run
-# fails if a unit misses 125 MHz on any seed.
+# fails if a unit misses 125 MHz on any seed, or if a falling-edge register
+# of mac_rx has more than one LUT level before it.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=${BUILD_DIR:-/var/cache/antwren-build}/rxmac/timing
@@ -22,6 +23,34 @@ for unit in $units; do
     tee -q -o $out/utilization_$unit.txt stat
   " || { echo "timing.sh: synthesis of $unit failed"; echo "0 passed, 1 failed"; exit 1; }
 done
+
+# Each falling-edge flip-flop of the MAC has half a period, so none may take
+# more than one LUT level after the IDDR outputs or a rising-edge register.
+python3 - "$out/mac_rx.json" <<'PY' || { echo "0 passed, 1 failed"; exit 1; }
+import json, sys
+from functools import lru_cache
+module = json.load(open(sys.argv[1]))["modules"]["mac_rx"]
+cells = module["cells"]
+driver = {bit: cell for name, cell in cells.items()
+          for port, direction in cell["port_directions"].items() if direction == "output"
+          for bit in cell["connections"][port] if isinstance(bit, int)}
+
+@lru_cache(None)
+def levels(bit):
+    cell = driver.get(bit)
+    if cell is None or cell["type"] != "LUT4":
+        return 0
+    return 1 + max([levels(b) for p in "ABCD" for b in cell["connections"][p] if isinstance(b, int)] or [0])
+
+falling = [cell for cell in cells.values()
+           if cell["type"] == "TRELLIS_FF" and cell["parameters"].get("CLKMUX") == "INV"]
+worst = max([levels(b) for cell in falling for p in ("DI", "M", "CE", "LSR")
+             for b in cell["connections"].get(p, []) if isinstance(b, int)] or [0])
+print(f"mac_rx: {len(falling)} falling-edge flip-flops, at most {worst} LUT levels before them")
+if not falling or worst > 1:
+    print("timing.sh: a falling-edge flip-flop of mac_rx has more than one LUT level before it")
+    sys.exit(1)
+PY
 
 cat > "$out/clocks.py" <<'PY'
 ctx.addClock("clk", 167)
