@@ -81,15 +81,16 @@ module hardware_clock
   state_t      state;
   logic [2:0]  kind;
   logic [77:0] value;
-  logic        carry, step_carry;
+  logic        carry, step_carry, step_ready;
   logic        landing_set, landing_step;
 
   // A step lands only in a cycle whose fraction carry is the one its
-  // operands were summed with, so the carry stays off the landing sums.
-  // Taking the carry that is more common waits two cycles at most.
+  // operands were summed with, and only after a cycle that summed them
+  // without a wrap (step_ready). Taking the carry that is more common waits
+  // two cycles at most, and a wrap adds one.
   assign command_take = state == IDLE;
   assign landing_set  = state == LAND && kind == COMMAND_SET;
-  assign landing_step = state == LAND && kind == COMMAND_STEP && carry == step_carry;
+  assign landing_step = state == LAND && kind == COMMAND_STEP && carry == step_carry && step_ready;
 
   always_ff @(posedge eth_tx_clk)
     if (eth_tx_rst) begin
@@ -114,7 +115,7 @@ module hardware_clock
             state <= LAND;
         PREPARE_STEP: state <= LAND;
         LAND:
-          if (kind != COMMAND_STEP || carry == step_carry)
+          if (landing_set || landing_step)
             state <= ANSWER;
         ANSWER: begin
           answer_send <= 1'b1;
@@ -144,11 +145,13 @@ module hardware_clock
     end
 
   // set and step operands
-  // A step lands as nanoseconds + step + this cycle's add, and the add is
-  // the whole increment plus the fraction's carry, so all three but the
-  // nanoseconds are summed here. Each operand has a second form for the sum
-  // that crosses the second, and two more that tell whether the result lies
-  // in the zone.
+  // A step landing at the end of cycle n gives nanoseconds(n) + step +
+  // add(n). The sums are formed a cycle early from nanoseconds(n - 1), which
+  // is nanoseconds(n) less add(n - 1) when cycle n - 1 does not wrap. So the
+  // operands hold the step, two whole increments and the landing carry, and
+  // the sums take carry(n - 1) as their carry in. Each operand has a second
+  // form for the sum that crosses the second, and two more that tell whether
+  // the result lies in the zone.
   logic               set_zone;
   logic               step_back;
   logic signed [32:0] step_operand, step_other, zone_operand, zone_other;
@@ -158,7 +161,7 @@ module hardware_clock
       set_zone     <= value[29:6] == ZONE;
       step_back    <= value[31];
       step_carry   <= increment_fraction[27];
-      step_operand <= 33'(signed'(value[31:0])) + 33'(increment_whole) + 33'(increment_fraction[27]);
+      step_operand <= 33'(signed'(value[31:0])) + 33'({increment_whole, 1'b0}) + 33'(increment_fraction[27]);
     end
     if (state == PREPARE_STEP) begin
       step_other   <= step_back ? step_operand + BILLION : step_operand - BILLION;
@@ -180,20 +183,36 @@ module hardware_clock
   assign low_sum      = {1'b0, nanoseconds[5:0]} + {2'b00, add};
   assign wrap         = zone && low_sum[6];
 
+  // step sums, a cycle ahead of the landing
+  // The carry goes in below a set bit, so that each sum is one adder.
+  function automatic logic signed [32:0] sum_with_carry(logic signed [32:0] left, logic signed [32:0] right,
+                                                       logic carry_in);
+    return 33'(({left, 1'b1} + {right, carry_in}) >> 1);
+  endfunction
+
   logic signed [32:0] nanoseconds_wide;
   logic signed [32:0] step_sum, step_sum_other, zone_sum, zone_sum_other;
-  logic               step_crosses;
+  logic               crosses;
+  logic [29:0]        step_nanoseconds;
+  logic               step_crosses, step_zone;
   logic               unused;
 
   // only the signs of the zone sums are wanted
   assign unused = &{1'b0, step_sum[31:30], step_sum_other[31:30], zone_sum[31:0], zone_sum_other[31:0]};
 
   assign nanoseconds_wide = signed'({3'b000, nanoseconds});
-  assign step_sum         = nanoseconds_wide + step_operand;
-  assign step_sum_other   = nanoseconds_wide + step_other;
-  assign zone_sum         = nanoseconds_wide + zone_operand;
-  assign zone_sum_other   = nanoseconds_wide + zone_other;
-  assign step_crosses     = step_back ? step_sum[32] : !step_sum_other[32];
+  assign step_sum         = sum_with_carry(nanoseconds_wide, step_operand, carry);
+  assign step_sum_other   = sum_with_carry(nanoseconds_wide, step_other, carry);
+  assign zone_sum         = sum_with_carry(nanoseconds_wide, zone_operand, carry);
+  assign zone_sum_other   = sum_with_carry(nanoseconds_wide, zone_other, carry);
+  assign crosses          = step_back ? step_sum[32] : !step_sum_other[32];
+
+  always_ff @(posedge eth_tx_clk) begin
+    step_nanoseconds <= crosses ? step_sum_other[29:0] : step_sum[29:0];
+    step_crosses     <= crosses;
+    step_zone        <= crosses ? !zone_sum_other[32] : !zone_sum[32];
+    step_ready       <= state == LAND && kind == COMMAND_STEP && !wrap;
+  end
 
   always_ff @(posedge eth_tx_clk)
     if (eth_tx_rst) begin
@@ -220,10 +239,10 @@ module hardware_clock
       add            <= {1'b0, increment_whole} + 5'(fraction_sum[32]);
 
       if (landing_step) begin
-        nanoseconds <= step_crosses ? step_sum_other[29:0] : step_sum[29:0];
+        nanoseconds <= step_nanoseconds;
         if (step_crosses)
           seconds <= step_back ? seconds - 1'b1 : seconds + 1'b1;
-        zone <= step_crosses ? !zone_sum_other[32] : !zone_sum[32];
+        zone <= step_zone;
       end else if (wrap) begin
         nanoseconds <= {24'd0, low_sum[5:0]};
         seconds     <= seconds + 1'b1;

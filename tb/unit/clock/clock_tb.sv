@@ -43,6 +43,10 @@ module clock_tb;
   longint     history_nanoseconds [longint];
   longint     history_fraction [longint];
 
+  // A step lands four to seven cycles after the clock takes it (Specification,
+  // Time stamps), the last only when the nanoseconds wrap while it waits.
+  longint     take_cycle = 0, step_wait_least = 1000, step_wait_most = 0, wraps_waiting = 0;
+
   function automatic void model_advance(logic [31:0] increment);
     longint sum;
     sum = model_fraction + (longint'(increment[27:0]) << 4);
@@ -63,8 +67,11 @@ module clock_tb;
     logic        land_set, land_step;
     logic [31:0] increment;
     logic [77:0] value;
+    bit          taken, wrap_waiting;
     land_set  = dut.landing_set;
     land_step = dut.landing_step;
+    taken     = dut.command_seen && dut.command_take;
+    wrap_waiting = dut.state == 3'd3 && dut.kind == 3'd2 && dut.wrap && !land_step;
     increment = increment_before;
     increment_before = {dut.increment_whole, dut.increment_fraction};
     value     = dut.value;
@@ -76,6 +83,18 @@ module clock_tb;
       model_running = 1'b1;
     end else if (model_running) begin
       cycle++;
+      if (taken)
+        take_cycle = cycle;
+      if (wrap_waiting)
+        wraps_waiting++;
+      if (land_step) begin
+        if (cycle - take_cycle < step_wait_least)
+          step_wait_least = cycle - take_cycle;
+        if (cycle - take_cycle > step_wait_most)
+          step_wait_most = cycle - take_cycle;
+        if (cycle - take_cycle < 4 || cycle - take_cycle > 7)
+          fail($sformatf("step landed %0d cycles after it was taken", cycle - take_cycle));
+      end
       if (land_set) begin
         model_seconds = longint'(value[77:30]);
         model_nanoseconds = longint'(value[29:0]);
@@ -210,6 +229,19 @@ module clock_tb;
       step_time(steps[i]);
       run(20);
     end
+    // steps that wait while the nanoseconds wrap, the wrap falling on
+    // every cycle around the landing, with and without alternating carries
+    for (int i = 0; i < 320; i++) begin
+      if (i == 160)
+        set_increment(32'h8800_0000);
+      set_time(3000 + i, 999_999_999 - 6 * (i % 40));
+      run(i / 40 % 4);
+      step_time(i % 2 ? -1000 : 1000);
+    end
+    set_increment(32'h8000_0000);
+    if (wraps_waiting == 0)
+      fail("no step waited on a wrap");
+
     for (int i = 0; i < 400; i++) begin
       set_time(64'h0000_FFFF_FFFF_FFFF - i, $urandom_range(999_999_999, 0));
       run($urandom_range(3, 0));
@@ -278,6 +310,8 @@ module clock_tb;
     if (wraps < 50)
       fail($sformatf("only %0d wraps", wraps));
     $display("%0d cycles checked, %0d landings, %0d wraps, %0d borrows", checked, landings, wraps, borrows);
+    $display("steps landed %0d to %0d cycles after they were taken, %0d waits on a wrap", step_wait_least,
+             step_wait_most, wraps_waiting);
     if (errors == 0)
       $display("PASS clock");
     else
