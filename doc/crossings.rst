@@ -534,8 +534,8 @@ Crossing in ``buffer``  Direction   Synchronizer    Bits  Bound       Carries
 ``clear_sync``          to core     two-flop        1     one period  the clear chain's output, read back by the core
 ``accept_sync``         to RXC      two-flop        1     none        ``accept``, sampled once per frame
 ``toggle_sync``         to core     two-flop        1     none        RXC divided by four, for the clock-loss detector
-``state_sync``          to core     two-flop        6     none        the MAC's ``in_frame``, ``delimiter_ahead`` and
-                                                                      in-band status
+``state_sync``          to core     two-flop        17    none        the MAC's ``in_frame``, its 12 falling-edge
+                                                                      ``delimiter_ahead`` copies and in-band status
 ``committed_sync``      to core     Gray            10    one period  committed-frame count
 ``read_sync``           to RXC      Gray            11    one period  read pointer
 ``words``               to core     memory (EBR)    64    none        frame memory, read after the count has crossed
@@ -549,7 +549,9 @@ delimiter, and a frame that starts while it changes is either taken or
 refused, and counted either way. ``in_frame`` and ``delimiter_ahead`` are
 read only when the clock has
 just been declared lost, after eight core cycles without a change, and the
-in-band status changes only between frames. The toggle needs no bound either,
+in-band status changes only between frames. The core decodes the 12
+``delimiter_ahead`` bits together (Receive path, Loss of RXC), which is
+safe only because they have stopped changing by then. The toggle needs no bound either,
 because a sample one cycle late moves a change by one core cycle, well inside
 the eight allowed. ``clear_sync`` has a bound because the core trusts the
 committed count once it sees the chain released, and the count was cleared at

@@ -758,3 +758,27 @@ passed there again.
      - passed at d88330d in A and B (seed 1): ``make rates`` 18 of 18 and
        ``make rates-stamps`` 16 of 16, none dropped; no place and route run
        since
+   * - B34
+     - Two paths of the stamped tree missed their clocks. The receive MAC
+       formed its delimiter flag on the falling edge of RXC from the IDDR
+       outputs through three LUT levels in 4 ns (up to 4.90 ns on the
+       stamped tree's runs, ``rgmii_rxc[3]`` at 107.2 MHz on B seed 1 of
+       d0e84dc). The hardware clock summed a step in its landing cycle and
+       fed the sign into the seconds' enable, 163.5 and 166.1 MHz out of
+       context on seeds 2 and 4 of 15ab34a against 167 MHz.
+     - serious
+     - The falling edge copies the IDDR outputs, ``abort`` and two
+       delimiter decisions that the rising edge makes a cycle ahead, with
+       no gate between, and the core decodes the copies after
+       ``state_sync`` (Receive path, Loss of RXC). The clock forms a step's
+       sums in the cycle before it lands and lands from registers, four to
+       seven cycles after taking it, within Interface's rule
+       (Specification, Time stamps).
+     - receive unit tests with a check of the copies against the former
+       flag; ``tb/unit/rxmac/timing.sh`` (at most one LUT level before a
+       falling-edge register); clock unit test with steps across wraps;
+       ``tb/unit/clock/timing.sh 1 2 3 4``; ``rxc_stop_first_bytes`` in
+       the short set
+     - passed at 221abb6: short sets of A and B 65 of 65 each, clock
+       182.6 to 192.0 MHz on seeds 1 to 4, no LUT before any falling-edge
+       register; no full-device run since

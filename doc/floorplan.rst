@@ -439,8 +439,8 @@ Each port now has two copies of the time, and its receive MAC, receive
 copy, latency and receive stamp logic are held in a box 25 columns wide
 around its receive pins, rows 1 to 26, which also holds the mark box. The
 box is found from the pins' sites like the mark box, so both variants get
-the same one. The receive MAC is in the box because it takes the delimiter
-flag on the falling edge of RXC from the IDDR outputs, a half cycle. The
+the same one. The receive MAC is in the box because it copies the IDDR
+outputs on the falling edge of RXC, a half cycle. The
 transmit side has no box. Its MAC sits by the transmit FIFO, whose block
 RAMs the placer puts beside the gathers (columns 51 to 122 on A seed 1 of
 step 1 in Stamp timing after the release 1.2 merge, ``runs/``), so the
@@ -463,7 +463,11 @@ columns and 10 rows at the pins for the flag and its last three LUT levels,
 and then for the two levels nearest the IDDR alone, left the strict
 legaliser unfinished after 8 to 17 minutes on three of five runs each
 time, while the step before, without the box, legalised on all four of its
-runs. The box was taken out, and the half-cycle path is a known miss.
+runs. The box was taken out. Since 264ce57 the falling edge takes plain
+copies of the IDDR outputs and of registers, with no LUT between, and the
+decision is made on the rising edge and in the core (Receive path, Loss of
+RXC). No full-device run has been made with that change, so its routed
+half-cycle figures are not known.
 
 Core region
 -----------

@@ -213,8 +213,8 @@ clock lost. The limit sits well above the 75 cycles of 10 Mb/s, so every
 RGMII speed counts as running, and only a stopped clock or one below
 1.46 MHz is lost. The core then asserts ``abort`` into the RXC domain
 (asserted at once, released on RXC through a synchronizer) and, if the last
-synchronized ``in_frame`` or ``delimiter_ahead`` was set, counts one
-clock-loss drop. The write side
+synchronized ``in_frame`` was set or ``delimiter_ahead`` shows a delimiter
+on its way (below), counts one clock-loss drop. The write side
 rewinds to the first word of the partial frame on the first RXC edges under
 ``abort``.
 
@@ -238,15 +238,32 @@ no frame is counted twice or not at all.
 
 A delimiter reaches ``frame_start`` two rising edges after it leaves the
 IDDR, so a clock that stops on the first or second byte of a frame would
-leave ``in_frame`` low although the frame has begun. The MAC therefore
-registers ``delimiter_ahead`` on the falling edge of RXC, set while a
-delimiter that the MAC will take sits at the IDDR outputs or in the line
-register, and the core counts a loss when either flag is set. For example,
-a clock that stops after byte 0 has given one rising edge, which brought the
-delimiter to the IDDR outputs, and the falling edge after it sets the flag.
-The write side reports nothing at the restart for such a frame, because it
+leave ``in_frame`` low although the frame has begun. The core therefore also
+counts a loss when a delimiter that the MAC will take sits at the IDDR
+outputs or in the line register. For example, a clock that stops after byte
+0 has given one rising edge, which brought the delimiter to the IDDR
+outputs, and one falling edge, which copied it for the core. The
+write side reports nothing at the restart for such a frame, because it
 wrote no word of it, and the core forgets the pending report at the restart
-as before. The path from the IDDR outputs to the flag is half an RXC period.
+as before.
+
+RXC can stop just after a falling edge, and then no rising edge follows,
+so that decision cannot wait for the next rising edge. The path from the IDDR
+outputs to a falling-edge register is half a period (4 ns), and we keep it
+free of logic. The MAC decides on the rising edge, a cycle ahead of its
+line register, whether a delimiter arriving now would be taken
+(``delimiter_allowed``: the byte before it was idle, or preamble in
+``IDLE`` or ``PREAMBLE_BYTES``) and whether one is in the line register
+(``delimiter``, which also drives the state machine). On the falling edge
+it copies those two, ``abort``, RX_DV and the data byte into
+``delimiter_ahead`` with no gate between, because synthesis merges even a
+one-gate decode there into the deeper line decodes. The core passes the 12
+copies through ``state_sync`` and takes a delimiter as on its way when
+``abort`` is clear and either ``delimiter`` is set or ``delimiter_allowed``
+and RX_DV are set with 0xD5 on the data. A simulation check in ``mac_rx``
+compares that decision on every falling edge with the same rule applied to
+the line register and the state, and ``tb/unit/rxmac/timing.sh`` fails when
+synthesis puts more than one LUT level before any falling-edge register.
 
 Port speed
 ~~~~~~~~~~
@@ -457,7 +474,7 @@ loss of lock, see the specification, Flush after a loss of lock).
      output logic [2:0]  end_code,
      output logic [10:0] end_bytes,
      output logic        in_frame,       // frame_start to frame_end
-     output logic        delimiter_ahead,  // on the falling edge, a delimiter not yet at frame_start
+     output logic [11:0] delimiter_ahead,  // falling-edge copies: abort, delimiter, delimiter_allowed, rx_dv, rxd
      output logic        false_carrier,
      output logic [3:0]  inband
    );
@@ -658,6 +675,26 @@ Unit                            before               after
 
 The core side did not change, so its figures show how far placement alone
 moves them.
+
+The MAC's falling-edge flag then became the worst RXC path of every port
+on the full device (3.12 to 4.90 ns against 4.0 ns on the stamped tree,
+Stamp timing after the release 1.2 merge in ``runs/``). It took the IDDR
+outputs through three LUT levels (the start delimiter compare and the
+state), and the decision now sits on the rising edge a cycle ahead (Loss of
+RXC). Synthesis of ``mac_rx`` alone by ``tb/unit/rxmac/timing.sh`` gives:
+
+==============================  ===================  ===================
+``mac_rx``                      15ab34a              264ce57
+==============================  ===================  ===================
+falling-edge flip-flops         1                    12
+LUT levels before them          3                    0
+LUT4, flip-flops, CCU2C         112, 123, 12         108, 136, 12
+Fmax, seeds 1 and 2 (MHz)       212.5, 183.8         237.0, 253.2
+==============================  ===================  ===================
+
+Out of context the IDDR outputs are ports, so these Fmax figures hold no
+half-cycle path from them. Each port's ``state_sync`` grows from 6 to 17
+bits. No full-device run has been made with this change.
 
 ``tb/unit/rx/link_drops_tb.sv`` drives ``rx_link_drops`` alone. It keeps
 a list of frames in link order, each of one to three packets with

@@ -352,20 +352,30 @@ says that the nanoseconds are 10^9 - 64 or more. 10^9 - 64 is a multiple of
 
 Commands reach the clock one at a time over a handshake, and the register
 block takes no request until the clock has answered. A set lands two cycles
-after the clock takes it and a step three to five cycles after. A step is
-summed ahead with the whole increment and the fraction carry that is more
-common at the present increment, and lands in the first cycle that has that
-carry, which is at most two cycles away. The landing cycle is the first
+after the clock takes it and a step four to seven cycles after. A step is
+summed ahead with two whole increments and the fraction carry that is more
+common at the present increment. While it waits, the clock adds the
+present nanoseconds to these operands every cycle, with the present carry
+as carry in, and registers the new nanoseconds, whether they cross the
+second, and the zone flag. The step lands in the next cycle if that cycle
+has the chosen carry and the present one did not wrap, because only then
+are the registered sums the next cycle's nanoseconds plus the step and
+that cycle's add. The chosen carry is at most two cycles away, and a wrap, at most
+one in a second, costs one cycle more. The landing cycle is the first
 cycle that shows the new time, so the cycle before it shows the old time
 plus one increment, as Interface requires. The clock's own unit test checks
 every cycle against a reference clock over sets near the second, 400
-random steps with borrow and carry, 300 random increments, and 2 ms each at
-plus and minus 1,000 ppm (``tb/unit/clock``).
+random steps with borrow and carry, 320 steps that wait while the
+nanoseconds wrap (at 8 and 8.5 ns a cycle), 300 random increments, and 2 ms
+each at plus and minus 1,000 ppm, and fails a step that lands outside four
+to seven cycles (``tb/unit/clock``).
 
-Out of context (``tb/unit/clock/timing.sh 1 2``) the clock reaches 169.9
-and 171.1 MHz on ``eth_tx_clk``, against 167 MHz, a third over 125 MHz, with
-891 LUT4 and 937 flip-flops, most of them the two handshakes' hold and
-capture registers.
+Out of context (``tb/unit/clock/timing.sh 1 2 3 4``) the clock reaches
+182.6 to 192.0 MHz on ``eth_tx_clk`` at 221abb6, against 167 MHz, a third
+over 125 MHz, with 896 LUT4 and 971 flip-flops, most of them the two
+handshakes' hold and capture registers. When the sums were formed in the
+landing cycle, the same seeds gave 163.5 to 176.6 MHz (15ab34a), on a path
+from the step operand through the 33-bit sum into the seconds' enable.
 
 Receive stamp error
 ~~~~~~~~~~~~~~~~~~~
