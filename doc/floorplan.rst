@@ -449,8 +449,8 @@ Each port now has two copies of the time, and its receive MAC, receive
 copy, latency and receive stamp logic are held in a box 25 columns wide
 around its receive pins, rows 1 to 26. The box is found from the pins'
 sites, so both variants get the same one. The receive MAC is in the box
-because it takes the delimiter flag on the falling edge of RXC from the
-IDDR outputs, a half cycle.
+because it copies the IDDR outputs on the falling edge of RXC, a half
+cycle.
 
 The mark's seven cells of each port (the two RXC flip-flops of the Gray
 mark, the LUT in front of one of them, and the two eth_tx_clk stages of its
@@ -490,7 +490,11 @@ columns and 10 rows at the pins for the flag and its last three LUT levels,
 and then for the two levels nearest the IDDR alone, left the strict
 legaliser unfinished after 8 to 17 minutes on three of five runs each
 time, while the step before, without the box, legalised on all four of its
-runs. The box was taken out, and the half-cycle path is a known miss.
+runs. The box was taken out. Since 264ce57 the falling edge takes plain
+copies of the IDDR outputs and of registers, with no LUT between, and the
+decision is made on the rising edge and in the core (Receive path, Loss of
+RXC). No full-device run has been made with that change, so its routed
+half-cycle figures are not known.
 
 Core region
 -----------
