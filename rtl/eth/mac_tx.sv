@@ -52,12 +52,20 @@ module mac_tx
   logic [10:0] count;
   logic        start;
 
+  // count_end is set while count holds the last value of its state (last in
+  // PAYLOAD, 59 in PAD, 3 in FCS, 10 in GAP). It is decided a cycle ahead, so
+  // the state logic reads one flag instead of an 11-bit compare. The frame's
+  // own terms are taken from last during the preamble.
+  logic        count_end;
+  logic [10:0] before_last;
+  logic        short_frame;
+
   // The FIFO shows a new word three cycles after a pop, so a word is popped
   // at its byte 5, or at the frame's last byte if that comes earlier.
   assign start     = (state == IDLE) && frame_valid && fifo_ready;
   assign frame_pop = start;
   assign data_pop  = (state == PAYLOAD) &&
-                     (count[2:0] == 3'd5 || (count == last && count[2:0] < 3'd5));
+                     (count[2:0] == 3'd5 || (count_end && count[2:0] < 3'd5));
 
   // next byte for the line and how it is treated
   logic [7:0] slot_byte;
@@ -65,20 +73,20 @@ module mac_tx
 
   always_ff @(posedge clk)
     if (rst) begin
-      state      <= IDLE;
-      slot_send  <= 1'b0;
-      slot_error <= 1'b0;
-      slot_crc   <= 1'b0;
-      slot_fcs   <= 1'b0;
-      slot_first <= 1'b0;
-      stat_valid <= 1'b0;
+      state       <= IDLE;
+      slot_send   <= 1'b0;
+      slot_error  <= 1'b0;
+      slot_crc    <= 1'b0;
+      slot_fcs    <= 1'b0;
+      slot_first  <= 1'b0;
+      stat_valid  <= 1'b0;
     end else begin
-      slot_byte  <= 8'h00;
-      slot_send  <= 1'b0;
-      slot_error <= 1'b0;
-      slot_crc   <= 1'b0;
-      slot_fcs   <= 1'b0;
-      slot_first <= 1'b0;
+      slot_byte   <= 8'h00;
+      slot_send   <= 1'b0;
+      slot_error  <= 1'b0;
+      slot_crc    <= 1'b0;
+      slot_fcs    <= 1'b0;
+      slot_first  <= 1'b0;
       if (stat_ready)
         stat_valid <= 1'b0;
 
@@ -97,11 +105,15 @@ module mac_tx
             slot_send  <= 1'b1;
             slot_error <= 1'b1;
             count      <= '0;
+            count_end  <= 1'b0;
             state      <= GAP;
           end else if (state == PREAMBLE) begin
-            slot_send <= 1'b1;
-            slot_byte <= (count[2:0] == 3'd7) ? 8'hD5 : 8'h55;
-            count     <= count + 1'b1;
+            slot_send   <= 1'b1;
+            slot_byte   <= (count[2:0] == 3'd7) ? 8'hD5 : 8'h55;
+            count       <= count + 1'b1;
+            before_last <= last - 1'b1;
+            short_frame <= last < 11'(MIN_FRAME - 1);
+            count_end   <= last == '0;
             if (count[2:0] == 3'd7) begin
               count <= '0;
               state <= PAYLOAD;
@@ -111,13 +123,16 @@ module mac_tx
             slot_crc   <= 1'b1;
             slot_first <= count == '0;
             slot_byte  <= data[8 * count[2:0] +: 8];
-            count     <= count + 1'b1;
-            if (count == last) begin
-              if (count < 11'(MIN_FRAME - 1))
+            count      <= count + 1'b1;
+            count_end  <= count == before_last;
+            if (count_end) begin
+              count_end <= count == 11'(MIN_FRAME - 2);
+              if (short_frame)
                 state <= PAD;
               else begin
-                count <= '0;
-                state <= FCS;
+                count     <= '0;
+                count_end <= 1'b0;
+                state     <= FCS;
               end
             end
           end
@@ -126,9 +141,11 @@ module mac_tx
           slot_send <= 1'b1;
           slot_crc  <= 1'b1;
           count     <= count + 1'b1;
-          if (count == 11'(MIN_FRAME - 1)) begin
-            count <= '0;
-            state <= FCS;
+          count_end <= count == 11'(MIN_FRAME - 2);
+          if (count_end) begin
+            count     <= '0;
+            count_end <= 1'b0;
+            state     <= FCS;
           end
         end
 
@@ -136,18 +153,21 @@ module mac_tx
           slot_send <= 1'b1;
           slot_fcs  <= 1'b1;
           count     <= count + 1'b1;
-          if (count == 11'd3) begin
-            stat_valid <= 1'b1;
-            stat_bytes <= ((length < 11'(MIN_FRAME)) ? 11'(MIN_FRAME) : length) + 11'd4;
-            count      <= '0;
-            state      <= GAP;
+          count_end <= count == 11'd2;
+          if (count_end) begin
+            stat_valid  <= 1'b1;
+            stat_bytes  <= ((length < 11'(MIN_FRAME)) ? 11'(MIN_FRAME) : length) + 11'd4;
+            count       <= '0;
+            count_end   <= 1'b0;
+            state       <= GAP;
           end
         end
 
         // The cycle spent in IDLE before the next start is the last gap byte.
         GAP: begin
-          count <= count + 1'b1;
-          if (count == 11'(GAP_BYTES - 2))
+          count     <= count + 1'b1;
+          count_end <= count == 11'(GAP_BYTES - 3);
+          if (count_end)
             state <= IDLE;
         end
 
@@ -187,8 +207,23 @@ module mac_tx
 `ifndef SYNTHESIS
   // Frames are at least 84 bytes apart, far longer than a statistics crossing.
   always_ff @(posedge clk)
-    if (!rst && state == FCS && count == 11'd3 && stat_valid && !stat_ready)
+    if (!rst && state == FCS && count_end && stat_valid && !stat_ready)
       $error("mac_tx: statistics event lost");
+
+  // the flag against the compare it replaces
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (state == PAYLOAD && count_end != (count == last))
+        $error("mac_tx: end flag %0b at byte %0d of %0d", count_end, count, last);
+      if (state == PAYLOAD && count_end && short_frame != (count < 11'(MIN_FRAME - 1)))
+        $error("mac_tx: short flag %0b at byte %0d", short_frame, count);
+      if (state == PAD && count_end != (count == 11'(MIN_FRAME - 1)))
+        $error("mac_tx: end flag %0b at pad byte %0d", count_end, count);
+      if (state == FCS && count_end != (count == 11'd3))
+        $error("mac_tx: end flag %0b at FCS byte %0d", count_end, count);
+      if (state == GAP && count_end != (count == 11'(GAP_BYTES - 2)))
+        $error("mac_tx: end flag %0b at gap byte %0d", count_end, count);
+    end
 `endif
 
 endmodule
