@@ -72,22 +72,37 @@ module stamp_return
   // stamps outstanding per epoch value
   // Neither count is cleared by a flush, because the frames already in the
   // transmit FIFO still leave and their stamps still come back to be dropped.
+  // A pop is counted a cycle late, so the arbiter's grant logic ends at
+  // popped instead of running on through the adders into room and stale.
+  // The counts can only be high for that cycle, which keeps room safe and
+  // holds stale a cycle longer.
+  logic popped, popped_epoch;
+
+  always_ff @(posedge clk) begin
+    popped       <= pop && !rst;
+    popped_epoch <= fifo_stamp.epoch;
+  end
+
   always_comb
     for (int e = 0; e < 2; e++)
       count_next[e] = count[e] + COUNT_BITS'(commit && commit_epoch == e[0])
-                               - COUNT_BITS'(pop && fifo_stamp.epoch == e[0]);
+                               - COUNT_BITS'(popped && popped_epoch == e[0]);
+
+  // total outstanding, and room for one more stamp after this cycle's commit
+  logic [COUNT_BITS:0] outstanding;
 
   always_ff @(posedge clk)
     if (rst) begin
-      count[0] <= '0;
-      count[1] <= '0;
-      room     <= 1'b1;
-      stale    <= 1'b0;
+      count[0]    <= '0;
+      count[1]    <= '0;
+      outstanding <= '0;
+      room        <= 1'b1;
+      stale       <= 1'b0;
     end else begin
-      count <= count_next;
-      room  <= (COUNT_BITS + 1)'(count_next[0]) + (COUNT_BITS + 1)'(count_next[1])
-               < (COUNT_BITS + 1)'(STAMP_DEPTH);
-      stale <= count_next[!epoch] != '0;
+      count       <= count_next;
+      outstanding <= outstanding + (COUNT_BITS + 1)'(commit) - (COUNT_BITS + 1)'(popped);
+      room        <= outstanding + (COUNT_BITS + 1)'(commit) < (COUNT_BITS + 1)'(STAMP_DEPTH);
+      stale       <= count_next[!epoch] != '0;
     end
 
 `ifndef SYNTHESIS
@@ -101,8 +116,12 @@ module stamp_return
       if (32'(count[0]) + 32'(count[1]) > STAMP_DEPTH)
         $error("stamp_return: %0d stamps outstanding for a FIFO of %0d",
                32'(count[0]) + 32'(count[1]), STAMP_DEPTH);
-      if (pop && count[fifo_stamp.epoch] == '0)
-        $error("stamp_return: stamp of epoch %0b with none committed", fifo_stamp.epoch);
+      if (32'(outstanding) != 32'(count[0]) + 32'(count[1]))
+        $error("stamp_return: total %0d against counts %0d and %0d", outstanding, count[0], count[1]);
+      if (room && 32'(outstanding) >= STAMP_DEPTH)
+        $error("stamp_return: room shown with %0d stamps outstanding", outstanding);
+      if (popped && count[popped_epoch] == '0)
+        $error("stamp_return: stamp of epoch %0b with none committed", popped_epoch);
       if (epoch != epoch_seen && count[epoch] != '0)
         $error("stamp_return: epoch %0b begins with %0d of its stamps still outstanding",
                epoch, count[epoch]);
