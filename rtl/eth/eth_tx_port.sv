@@ -67,7 +67,7 @@ module eth_tx_port
 
   logic [7:0]  txd;
   logic        tx_en, tx_er;
-  logic        stat_valid, stat_ready;
+  logic        stat_strobe;
   logic [10:0] stat_bytes;
   logic        stamp_launch;
   // the stamp bit is used inside the MAC
@@ -90,8 +90,7 @@ module eth_tx_port
     .tx_er       (tx_er),
     .stamp_launch  (stamp_launch),
     .stamp_request (stamp_request),
-    .stat_valid  (stat_valid),
-    .stat_ready  (stat_ready),
+    .stat_strobe (stat_strobe),
     .stat_bytes  (stat_bytes)
   );
 
@@ -204,12 +203,36 @@ module eth_tx_port
 `endif
 
   // statistics into the core domain
+  // The MAC's strobe is held here until the handshake takes it, so the
+  // handshake's ready and hold registers reach no logic inside the MAC,
+  // which stays by its pins instead of being drawn towards the counters.
+  logic        stat_valid, stat_ready;
+  logic [10:0] stat_held;
+
+  always_ff @(posedge eth_tx_clk) begin
+    if (eth_rst_local)
+      stat_valid <= 1'b0;
+    else if (stat_strobe)
+      stat_valid <= 1'b1;
+    else if (stat_ready)
+      stat_valid <= 1'b0;
+    if (stat_strobe)
+      stat_held <= stat_bytes;
+  end
+
+`ifndef SYNTHESIS
+  // Frames are at least 84 bytes apart, far longer than a statistics crossing.
+  always_ff @(posedge eth_tx_clk)
+    if (!eth_rst_local && stat_strobe && stat_valid && !stat_ready)
+      $error("eth_tx_port: statistics event lost");
+`endif
+
   cdc_handshake #(.WIDTH(11), .REGISTERED_HOLD(1'b1)) statistics (
     .src_clk   (eth_tx_clk),
     .src_rst   (eth_rst_local),
     .src_valid (stat_valid),
     .src_ready (stat_ready),
-    .src_data  (stat_bytes),
+    .src_data  (stat_held),
     .dst_clk   (core_clk),
     .dst_rst   (core_rst_local),
     .dst_valid (ev_tx_frame),

@@ -29,8 +29,7 @@ module mac_tx
   output logic        stamp_launch,
   output stamp_request_t stamp_request,
 
-  output logic        stat_valid,
-  input  logic        stat_ready,
+  output logic        stat_strobe,
   output logic [10:0] stat_bytes
 );
 
@@ -79,7 +78,7 @@ module mac_tx
       slot_crc    <= 1'b0;
       slot_fcs    <= 1'b0;
       slot_first  <= 1'b0;
-      stat_valid  <= 1'b0;
+      stat_strobe <= 1'b0;
     end else begin
       slot_byte   <= 8'h00;
       slot_send   <= 1'b0;
@@ -87,8 +86,7 @@ module mac_tx
       slot_crc    <= 1'b0;
       slot_fcs    <= 1'b0;
       slot_first  <= 1'b0;
-      if (stat_ready)
-        stat_valid <= 1'b0;
+      stat_strobe <= 1'b0;
 
       unique case (state)
         IDLE:
@@ -155,7 +153,7 @@ module mac_tx
           count     <= count + 1'b1;
           count_end <= count == 11'd2;
           if (count_end) begin
-            stat_valid  <= 1'b1;
+            stat_strobe <= 1'b1;
             stat_bytes  <= ((length < 11'(MIN_FRAME)) ? 11'(MIN_FRAME) : length) + 11'd4;
             count       <= '0;
             count_end   <= 1'b0;
@@ -205,11 +203,6 @@ module mac_tx
     end
 
 `ifndef SYNTHESIS
-  // Frames are at least 84 bytes apart, far longer than a statistics crossing.
-  always_ff @(posedge clk)
-    if (!rst && state == FCS && count_end && stat_valid && !stat_ready)
-      $error("mac_tx: statistics event lost");
-
   // the flag against the compare it replaces
   always_ff @(posedge clk)
     if (!rst) begin
