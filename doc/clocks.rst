@@ -255,6 +255,16 @@ extra cycle at the end masks nothing. ``tb_cdc`` runs with the option too
 and checks order, no repeats and no value during the reader's reset across
 resets of either side.
 
+The MAC gives a one-cycle strobe with the frame's byte count at the end of
+the FCS, and the port holds both in a register stage (``stat_valid``,
+``stat_held``) until the handshake takes them. The handshake's ready then
+reaches only that stage. When it cleared a valid flag inside the MAC, the
+flag's logic merged with the MAC's count and state and was placed up to 50
+columns from the MAC, towards the counters (B seed 2 of aedebd8). Frames are
+at least 84 byte times apart and a handshake takes far fewer, so the stage
+never holds two events, and a simulation check in the port reports one that
+would be lost.
+
 The held-down state adds no crossing for stamps. The gather decides from
 ``port_held_down``, which is registered in the core from the receive port's
 speed detector as before, and a frame in the transmit FIFO leaves whatever

@@ -140,7 +140,12 @@ waits there until the one before it has been taken. ``stamp_room`` comes from
 the port's ``stamp_return`` in ``core_top``, which counts the stamps committed
 and not yet read from the port's stamp FIFO and shows room while there are
 fewer than 64. It is a register a cycle behind the count, which is safe
-because two commits are always many cycles apart. The stamp FIFO has a
+because two commits are always many cycles apart. A stamp read from the FIFO
+is taken off the count one cycle later, through a register, so the
+arbiter's grant logic does not run on into the count's adders, and room is
+decided from a registered total and the cycle's commit. The count is then
+at most one high for a cycle, so room can return a cycle late but is never
+shown early. The stamp FIFO has a
 fabric output register beside its block RAM, so the epoch compare and the
 notice arbitration in ``stamp_return`` start at a flip-flop (Specification,
 Transmit stamp FIFO). The completion is not held

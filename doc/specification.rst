@@ -472,7 +472,8 @@ Each port sends its stamps back to ``core_clk`` through a FIFO of 64 entries
 of 100 bits (``STAMP_DEPTH`` in the package): queue, cookie, epoch, 48-bit
 seconds and 30-bit nanoseconds. The gather commits a stamped frame only while
 the stamps committed and not yet taken from the FIFO are fewer than 64
-(``stamp_return``), so the MAC never finds it full and never drops a stamp.
+(``stamp_return``, which counts a stamp as taken one cycle after the FIFO
+gives it up), so the MAC never finds it full and never drops a stamp.
 The depth only decides how long the port keeps sending stamped frames while
 the card-to-host link stands still.
 
