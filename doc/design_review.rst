@@ -758,3 +758,21 @@ passed there again.
      - passed at d88330d in A and B (seed 1): ``make rates`` 18 of 18 and
        ``make rates-stamps`` 16 of 16, none dropped; no place and route run
        since
+   * - B34
+     - The transmit MAC compared its 11-bit byte count with the frame's last
+       byte (and 59, 3 and 10) in the logic of its state, eight logic cells
+       (A seed 2 of 5781f38, ``eth_tx_clk`` 114.4 MHz). A stamp's pop ran
+       from the arbiter's output count through both epoch counts and their
+       sum into the stamp room flag, 14 to 15 cells (``core_clk``, 9.6 to
+       9.8 ns of 10.67).
+     - moderate
+     - The MAC decides each count end a cycle ahead into ``count_end``.
+       ``stamp_return`` counts a pop a cycle late and decides room from a
+       registered total and the cycle's commit, so room can only be late.
+       The MAC's statistic goes through a register stage in the port ahead
+       of its handshake.
+     - ``tb_eth_tx`` with flag checks against the compares; gather unit
+       test ``stamp room``; the short set; a formal equivalence of the MAC
+       with that of 15ab34a (``runs/``)
+     - tests and the equivalence passed at 56ed2d1; A seeds 1 and 2 did
+       not legalise, so no routed figure
