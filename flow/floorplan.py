@@ -247,6 +247,21 @@ for name, cell in ctx.cells:
 if clock_cells == 0:
     raise RuntimeError("floorplan: no cell of the hardware clock")
 
+# eth_tx_clk reset
+# The register that drives eth_tx_rst is held in the clock's box, in the
+# middle of the top region with the MACs and the clock that load it. Left
+# free, it went to the die's foot, column 6 or 42 in row 83 to 85, and its
+# route into the clock's handshake enables took 4.4 ns of an eth_tx_clk
+# path (121.8 MHz on A seed 2 of the committed floorplan's trial). Synthesis
+# may merge it with a reset bridge's register of the same value, so it is
+# found by its net.
+if "eth_tx_rst" not in ctx.nets or ctx.nets["eth_tx_rst"].driver.cell is None:
+    raise RuntimeError("floorplan: no driver of eth_tx_rst")
+reset_register = ctx.nets["eth_tx_rst"].driver.cell
+if reset_register.type != "TRELLIS_FF":
+    raise RuntimeError(f"floorplan: eth_tx_rst is driven by a {reset_register.type}")
+region_of[reset_register.name] = "hardware_clock"
+
 # LUTs paired with a flip-flop
 # nextpnr packs a LUT with the flip-flop that its output feeds through DI
 # into one slice, so the LUT takes the flip-flop's region. Yosys names a LUT
