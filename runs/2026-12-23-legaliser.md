@@ -46,8 +46,8 @@ nothing for 40 minutes.
 
 ## Timing of the seven runs that finished
 
-Core held in rows 27 to 93 (the row before the committed one), 5781f38
-netlists, MHz:
+Core held in rows 27 to 93 (the trial before the committed floorplan),
+5781f38 netlists, MHz:
 
 | Clock | target | A1 | A3 | A4 | B1 | B2 | B3 | B4 |
 |---|---|---|---|---|---|---|---|---|
@@ -68,6 +68,11 @@ arbiter's count into a port's stamp room. The least RXC margin (A3 port 1,
 `eth_tx_clk` reached only 115.4 to 120.8 MHz on B seeds 1 and 2 of the
 second trial, on the MAC's statistics 90 columns out. The picture is
 `2026-12-23-legaliser-A1.png` (A seed 1).
+
+The committed floorplan on A seed 2 met every clock but `eth_tx_clk`
+(121.76 MHz), on the same reset route: the register that drives
+`eth_tx_rst` sat at column 6, row 85, 4.4 ns from the clock's handshake
+enables. That register is now held in the clock's box (7e67f52).
 
 ## Not checked
 
