@@ -1283,7 +1283,8 @@ Stage                       What runs
 ``tb-random-init``          the short set of B with random initial values
 ``unit-tests``              every unit testbench, each in its own build folder
 ``synth-A``, ``synth-B``    synthesis, then ``pack-A`` and ``pack-B``
-others                      ``lint``, ``constraints``, ``crossing-cases``, ``shell-cases``
+others                      ``lint``, ``constraints``, ``crossing-cases``, ``shell-cases``,
+                            ``pnr-cases`` (the place-and-route wrapper's legaliser watchdog)
 ==========================  ====================================================================
 
 Each short set runs up to 15 tests at a time from its one build. The three
