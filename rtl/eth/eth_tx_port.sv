@@ -223,7 +223,7 @@ module eth_tx_port
 `ifndef SYNTHESIS
   // Frames are at least 84 bytes apart, far longer than a statistics crossing.
   always_ff @(posedge eth_tx_clk)
-    if (!eth_rst_local && stat_strobe && stat_valid && !stat_ready)
+    if (reset_seen && !eth_rst_local && stat_strobe && stat_valid && !stat_ready)
       $error("eth_tx_port: statistics event lost");
 `endif
 

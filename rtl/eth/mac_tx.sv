@@ -204,8 +204,19 @@ module mac_tx
 
 `ifndef SYNTHESIS
   // the flag against the compare it replaces
+  // Checked from the first reset on, because before it the registers hold
+  // their power-up values, which are random in a run with random initial
+  // values.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (reset_seen && !rst) begin
       if (state == PAYLOAD && count_end != (count == last))
         $error("mac_tx: end flag %0b at byte %0d of %0d", count_end, count, last);
       if (state == PAYLOAD && count_end && short_frame != (count < 11'(MIN_FRAME - 1)))

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=${BUILD_DIR:-build}/pnr-cases
 rm -rf "$out"
 mkdir -p "$out/bin"
+out=$(cd "$out" && pwd)
 failed=0
 
 # stand-in nextpnr
@@ -29,7 +30,7 @@ run() {
   local name=$1 hang=$2 wanted=$3 text=$4
   mkdir -p "$out/$name"
   status=0
-  STUB_HANG=$hang LEGALISE_LIMIT=5 STAGE_DIR="$out/$name" PATH="$PWD/$out/bin:$PATH" \
+  STUB_HANG=$hang LEGALISE_LIMIT=5 STAGE_DIR="$out/$name" PATH="$out/bin:$PATH" \
     timeout 300 flow/pnr.sh A 1 "$out" > "$out/$name.log" 2>&1 || status=$?
   if [ "$status" != "$wanted" ]; then
     echo "FAIL $name: pnr.sh exited with $status, expected $wanted"; failed=$((failed + 1))
