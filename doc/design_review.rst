@@ -838,3 +838,20 @@ passed there again.
        with that of 15ab34a (``runs/``)
      - tests and the equivalence passed at 56ed2d1; A seeds 1 and 2 did
        not legalise, so no routed figure
+   * - B38
+     - nextpnr's strict legaliser stalled on about half the runs of the
+       stamped tree, in both variants, with no message, so ``make release``
+       would have waited for ever. Its search has no way out for a cell with
+       no legal site, and the core's free logic filled tiles of the top and
+       link regions and of the clock's box, where the shell's flip-flops on
+       many clock and set/reset pairs each need tiles of their own.
+     - serious
+     - The core's logic is held below the top region, the marks are fixed
+       beside their pins, carry chains and LUT RAM follow the flip-flops
+       they feed, the clock's box moved into the top region and each
+       transmit MAC has a box (Floorplan, Legaliser stalls). ``flow/pnr.sh``
+       fails a run whose legaliser logs nothing for 40 minutes.
+     - eleven floorplan trials (``runs/2026-12-23-legaliser.md``); pnr cases
+       ``legaliser-stops`` and ``nextpnr-fails``
+     - open: seven of eight runs of the 5781f38 netlists legalised with the
+       core held, but only four of eight of the merged tree (9e36b3b)

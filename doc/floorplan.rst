@@ -581,7 +581,12 @@ or more (HeAP is nextpnr's other placer, ``--placer heap``):
    * - as above, the core's logic held below the top region
      - seven of eight runs finished, A seed 2 stalled
    * - as above, the core also kept out of the link region (committed)
-     - A seed 2, the one run that had stalled, finished
+     - A seed 2, the one run that had stalled, finished. With the merged
+       tree's netlists (9e36b3b) A seed 1 and B seeds 1, 2 and 4 finished
+       and A seeds 2 to 4 and B seed 3 stalled; HeAP named
+       ``core.regs.clock_command_value``
+   * - the merged tree, the core back in the link region's columns
+     - B seeds 1, 3 and 4 finished, every A seed and B seed 2 stalled
 
 The routed images of the first floorplan explain the clock box. The
 core's ``core_clk`` flip-flops held 113 to 188 of its 297 tiles and left 1

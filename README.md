@@ -48,7 +48,7 @@ planted-fault run. After the reference model every stage runs side by side
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above, 18 minutes 39 seconds on 15 cores shared with other jobs (load 11 to 71) at 0de5ef2, and 29 minutes 52 seconds with the stamp tests at 5781f38 (load 12 to 50), fresh clones, empty HOME (`runs/2026-12-22-ci-time.md`) |
+| `make ci` | the CI set above, 29 minutes 52 seconds with the stamp tests at 5781f38 (load 12 to 50) and 25 minutes 32 seconds at 9e36b3b beside eight place-and-route runs, fresh clones, empty HOME (`runs/2026-12-22-ci-time.md`) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
 | `make release` | every full-size check from a clean checkout: lint, the full set with stamps off and on, coverage and the rate runs with stamps off and on, beside place and route of both variants on four seeds, hold, crossings, the shell checks (A against B and every image against release 1.0's record), I/O budgets, netlist smoke, four-state runs, the link and the hardware clock out of context, and the bitstreams' SHA-256 (59 minutes at ccdb502; the run at e213606 took about two hours on a machine shared with other jobs) |
@@ -68,8 +68,10 @@ release. The tree now holds release 1.2's clock, stamps and plain frames,
 which is **not cut**: `make release` at e213606 missed `core_clk` and
 `eth_tx_clk` on every seed that finished and lost frames in five rate runs
 with stamps on (`runs/2026-12-23-release-1.2-attempt.md`). Since then the
-rate misses are fixed, and the latest tree, **5781f38**, passes CI and
-meets every clock on A seed 1 but not yet on every seed of both variants.
+rate misses are fixed, and the stamped tree's timing work, the crossing
+lists and a new floorplan have joined it. On the merged tree (RTL of
+**9e36b3b**) four of eight seeds legalise and the other four stall in
+nextpnr's strict legaliser, so release 1.2 is still not closed.
 Figures of 1.2's work come from the run named in each row. Figures of the
 shell, link and register block since 1.1 come from runs on main before the
 stamps joined it.
@@ -87,15 +89,17 @@ stamps joined it.
 | Stamped sends at the budget's peak | `rate_stamp_peak` at line rate with every send stamped, receiving 61-byte frames, A and B, 1.9% of the link spare | `runs/2026-12-23-receive-rate-stamps.md` |
 | Card-to-host budget | 93.1% at 249 bytes with two-word records, 97.2% at 61 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
 | Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
-| Every clock met, seeds 1 to 4 | **no**: `core_clk` 81.0 to 87.2 MHz, `eth_tx_clk` 114.7 to 118.3 MHz on the five runs that finished, A seed 4 `rgmii_rxc[2]` 120.3 MHz | `make release` at e213606 |
-| Netlist smoke test and four-state run | 4 of 4 on each variant's synthesized netlist; no unknown output from reset release (46.5 us) to 80 us in A or B | `make netlist-smoke four-state` at 3785b34 |
-| Seeds 1 and 2 at 5781f38 | A seed 1 meets every clock (least margin 9.2%, `core_clk` 102.3 MHz), A seed 2 misses `eth_tx_clk` (114.4 MHz, the MAC's count into its state), B seeds 1 and 2 had not finished legalising after 31 minutes | `runs/2026-12-23-seeds-5781f38.md` |
-| Stamp timing after changes | not closed: on the runs that legalised, `core_clk` 89.8 to 102.8 MHz, `eth_tx_clk` 100.9 to 132.3 MHz, RXC 114.3 MHz at worst, link clocks met; one run met every clock | `runs/2026-12-23-stamp-timing.md`, 66c825b to bd09dbe |
+| Every clock met, seeds 1 to 4 | **no**: with the committed floorplan's core region, A seed 1 and B seeds 1, 2 and 4 of the merged netlists (9e36b3b, before the reset register was held) routed: `core_clk` 99.7 to 102.3 MHz, RXC 151.9 MHz or more, link 167.0 MHz or more, hold passed, `eth_tx_clk` 111.2 to 126.5 MHz on the `eth_tx_rst` route; A seeds 2 to 4 and B seed 3 stalled in the legaliser | `runs/2026-12-23-legaliser.md` |
+| Reset register held in the clock's box | `eth_tx_clk` 143.5 to 157.3 MHz on B seeds 1, 3 and 4 of a trial with the core in the link region's columns too (`core_clk` 94.1 to 98.8, RXC 134.4 or more); every A seed of that trial stalled | same |
+| Legaliser stalls | about half the runs of the stamped tree stalled; with the core's logic held, 7 of 8 runs of the 5781f38 netlists legalised (six met every clock, A seed 4 `eth_tx_clk` 124.5 MHz), 4 of 8 of the merged tree; `flow/pnr.sh` fails a run after 40 minutes in the legaliser | `runs/2026-12-23-legaliser.md`, Floorplan |
+| Receive delimiter and clock step | no logic before a falling-edge RXC register (three LUT levels before); hardware clock alone 182.6 to 192.0 MHz on seeds 1 to 4, aim 167 | `runs/2026-12-23-delimiter-and-step.md` at 221abb6 |
+| Transmit count and stamp room | the MAC's count end decided a cycle ahead, stamp room from a registered total, the MAC's statistic registered; formal equivalence of the MAC with 15ab34a, short sets pass | `runs/2026-12-23-transmit-paths.md` at 56ed2d1 |
+| Crossings of the stamped tree | 233 crossings pass on A seeds 1 and 2 of 5781f38 (marks 0.92 to 1.16 ns); not run on the merged tree | `runs/2026-12-23-crossings-stamped.md` |
 | Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4 at 954e2c3, aim 200; on the stamped tree `link_tx_clk` 192.9 to 208.5 MHz (d0e84dc) and 197.4 to 230.8 MHz (f5cb3fa), and `link_rx_clk` 190.4 to 203.1 MHz at f5cb3fa, short of the aim on three seeds | `runs/2026-12-22-link-margin.md`, `runs/2026-12-23-receive-rate-stamps.md` |
 | Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72, and A seeds 1 and 2 at 5781f38 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
 | Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
-| Unit testbenches, short set (65 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass, 29 min 52 s | `make ci` at 5781f38, fresh clone, empty HOME |
+| Unit testbenches, short set (65 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at a9bf9d8 (42 min 46 s at lowered priority beside eight place-and-route runs); at 9e36b3b every stage but two passed in 25 min 32 s, and the two (power-up checks and the pnr cases' path) are fixed since | `make ci`, fresh clones, empty HOME |
 
 Resources of seed 1 at e213606 (LUT4 sites and EBRs): about A 46,200 and
 131, B 49,200 and 135, against the requirements' estimates of 50,200 and
@@ -105,20 +109,15 @@ plan's 1,500 LUTs and no block RAM.
 
 ## Known issues
 
-- **Release 1.2 timing**: not closed. Each port now has its own copies of
-  the time (synthesis had merged the four into one), the statistics and
-  clock handshakes take their hold through a register, and the receive
-  logic and the hardware clock have boxes in a deeper top region. One run
-  met every clock (B seed 2 of an intermediate tree), but no commit meets
-  every clock on every seed, and none with 5% margin. `eth_tx_clk` misses
-  on some seeds (100.9 MHz at worst) because the transmit MAC's statistics
-  logic is drawn towards the register block, `core_clk` misses by 0.1% on
-  A seed 2 of bd09dbe (the arbiter's grant through stamp return into the
-  gather), and the receive MAC's falling-edge delimiter flag, three LUT
-  levels in half a period, limits every RXC clock (114.3 MHz at worst).
-  The hardware clock alone reaches 167.2 and 163.5 MHz on seeds 1 and 2,
-  short of the 167 MHz aimed at, on its step landing
-  (`runs/2026-12-23-stamp-timing.md`).
+- **Release 1.2 timing**: not closed. On the merged tree the remaining
+  limit is the legaliser (below). Of the routed runs, `eth_tx_clk` missed
+  on the `eth_tx_rst` route from a register at the die's foot into the
+  clock's handshake enables (111.2 to 126.5 MHz); that register is now held
+  in the clock's box, which gave 143.5 to 157.3 MHz on three B runs of a
+  trial, but the committed floorplan has not been routed with it.
+  `core_clk` has 0.4 to 9% margin, less than the 5% aimed at on some runs,
+  its worst path the arbiter's count into a port's stamp room or the
+  gather.
 - **Link out of context on the stamped tree**: the link alone no longer
   reaches the 200 MHz aimed at on every seed. At f5cb3fa `link_rx_clk` is
   190.4 to 203.1 MHz, although none of its logic changed since 954e2c3,
@@ -126,21 +125,25 @@ plan's 1,500 LUTs and no block RAM.
   (`align.tap` into `align.centre_stale`). `link_tx_clk` is 197.4 to
   230.8 MHz. On the full device both link clocks meet with 13% margin or
   more on every run of the stamped tree that finished.
-- **Legaliser**: nextpnr's strict legaliser did not finish within 8 to 17
-  minutes on 9 of 14 runs of the last three floorplan commits and on A seed
-  1 of d0e84dc, on a machine loaded 40 to 80 by other jobs, and B seeds 1
-  and 2 of 5781f38 had not finished after 31 minutes at a load of 6 to 50,
-  while A legalised in minutes. The static placer left the same overlap in
-  both variants. The cause is not found, and `make release` would wait on
-  these runs.
-- **Crossing check on the stamped tree**: `check_crossings.py` on a routed
-  image of the stamped tree fails with 401 findings, all in the 1.2 logic:
-  the stamp FIFO's block RAM data inputs count as unlisted crossings, the
-  clock and receive stamp handshakes have no reconvergence rows, and the
-  clock's answer crossing is listed at 110 bits where 106 exist. The
-  mark's 1.5 ns route bound has therefore not been checked on a routed
-  image. On one run the region hook found no free site for a mark
-  flip-flop in its box and left it outside.
+- **Legaliser**: nextpnr's strict legaliser has no way out when a cell has
+  no legal site left, and on the stamped tree it stalled on about half the
+  runs while the core's logic was free (Floorplan, Legaliser stalls;
+  `runs/2026-12-23-legaliser.md`). Holding the core's logic in its own
+  region let 7 of 8 runs of the 5781f38 netlists legalise, but only 4 of 8
+  of the merged tree, whose falling-edge copies and register stages add
+  flip-flops. HeAP names register-block flip-flops (`clock_command_value`,
+  `indirection`) as the cells with no site, so the link region is the
+  likely place. The cause is shown only by trials, not by a count of the
+  sites left. `flow/pnr.sh` now fails a run whose legaliser logs nothing
+  for 40 minutes, so `make release` cannot wait for ever.
+- **Crossing check on the stamped tree**: the check now reads 36-bit block
+  RAMs as nextpnr packs them and lists the 1.2 crossings, and passed on the
+  A images of 5781f38 (233 crossings, marks 0.92 to 1.16 ns). On B seed 1
+  of a floorplan trial port 1's mark took 1.62 ns against the 1.5 ns listed,
+  before the marks were fixed beside their pins. The listed 1.5 ns holds the
+  mark register's 0.4 ns clock-to-output, which the Specification's error
+  table counts apart, so the check is 0.4 ns stricter than the table. A row
+  of the list set to `none` would pass without a bound.
 - **Card-to-host margin**: with three-word records and every send stamped,
   the card-to-host worst case is 97.2% at 61 bytes, with control packets
   spaced to one per four data packets and an idle word after every packet,
@@ -168,10 +171,12 @@ plan's 1,500 LUTs and no block RAM.
   cycles". The card's ready
   flag can stay low about 70 us after a loss of lock while old stamps
   drain. No top-level test holds a port down during the mark handshake.
-- **Planted faults in the clock** (rows 10 and 11) are each caught by one
-  of three clock tests (`stamp_core_reset`, `stamp_registers`,
-  `stamp_rollover`) and run with those tests alone, because the whole short
-  set ran past the 1,200 s limit with them under the load of a CI run.
+- **Planted faults with named tests**: rows 1, 2, 8 and 9 run two send
+  tests or three stamp tests of the short set, and rows 10 and 11 three
+  clock tests, because with the whole short set they ran past the 1,200 s
+  limit under CI's load (Verification, Planted faults). The eth unit's own
+  mutants and `make -C tb/unit/eth lint` (warnings in the package only)
+  were not run after the transmit MAC change.
 - **Resources over plan**: the clock and stamps take about 3,500 LUTs and
   16 EBRs a variant against the plan's 1,500 LUTs and no block RAM. The
   stamp FIFOs hold 64 entries (three EBRs a port) and the receive buffer's
@@ -182,6 +187,17 @@ plan's 1,500 LUTs and no block RAM.
   regions by up to 13 tiles without timing them again until routing. The
   link's and ports' carry chains are not held in regions. The shell record
   does not list global-buffer routes (port 3's RXC and the 25 MHz clock).
+- **Receive delimiter copies**: the falling edge of RXC now only copies
+  the IDDR outputs and two decisions made a cycle ahead, at a cost of about
+  33 flip-flops a port, and the core side of the receive buffer repeats the
+  MAC's delimiter rule (0xD5 included). Only the top-level tests check that
+  copy. Clock crossings says the flags are read after eight core cycles
+  without a change, and Receive path says 128.
+- **Stamp room and the transmit MAC**: the stamp count takes a pop a
+  cycle late, so room can return a cycle late, and the MAC decides its count
+  ends a cycle ahead. A formal equivalence of the new MAC with that of
+  15ab34a passed (`runs/2026-12-23-transmit-paths.md`); its script was a
+  scratch file and is not committed.
 - **Register request spacing**: Registers says that requests are at least
   six cycles apart, with one in the pipeline at a time. A reading of the
   register block's code during the stamp timing work found that writes can
@@ -232,12 +248,11 @@ plan's 1,500 LUTs and no block RAM.
   rely on port 0 freeing cells about every 12 us and fail after three
   misses; the MDIO model sees a wire resolved by OR; the rate runs use one
   seed each.
-- **CI time** is over the 20 minutes aimed at with the stamp tests: 29 min
-  52 s at 5781f38 and 32 to 35 minutes at 09c00cf and 3785b34, each on a
-  fresh clone at a load of 10 to 80 from other jobs. A run of 04010ec took
-  47 minutes and failed only because two tests ran past the short set's
-  900 s wall-clock limit, which is now 1,800 s. No run of the stamped tree
-  on an idle machine has been timed.
+- **CI time** is over the 20 minutes aimed at on a loaded machine: 25 min
+  32 s at 9e36b3b beside eight place-and-route runs, and 42 min 46 s at
+  a9bf9d8 at lowered priority under a load of 14 to 80. The testbench's
+  test program file is now compiled at `-O0`, which cut a build from 304 s
+  to 86 s on an idle machine. No run on an idle machine has been timed.
 - **BUILD_ID** is taken from the commit and ignores uncommitted changes.
 - **Event FIFO bound**: that a receive port's event FIFO never fills rests on
   the rate argument in Receive path, Events, and a simulation assertion.
