@@ -74,6 +74,29 @@ The committed floorplan on A seed 2 met every clock but `eth_tx_clk`
 `eth_tx_rst` sat at column 6, row 85, 4.4 ns from the clock's handshake
 enables. That register is now held in the clock's box (7e67f52).
 
+## Merged tree
+
+With the netlists of 9e36b3b (the transmit paths, delimiter copies and
+clock step merged) and the core kept out of the link region too, A seed 1
+and B seeds 1, 2 and 4 legalised and A seeds 2 to 4 and B seed 3 stalled.
+The four that routed (MHz, hold passed on all):
+
+| Clock | A1 | B1 | B2 | B4 |
+|---|---|---|---|---|
+| `core_clk` | 102.31 | 99.66 | 99.73 | 100.45 |
+| `eth_tx_clk` | 126.47 | **111.19** | **123.55** | **113.75** |
+| `link_rx_clk` | 179.69 | 178.95 | 184.43 | 173.49 |
+| `link_tx_clk` | 169.87 | 183.12 | 166.97 | 181.95 |
+| RXC, least | 161.08 | 153.87 | 151.93 | 166.36 |
+
+`eth_tx_clk` missed on the `eth_tx_rst` route. With the reset register
+held in the clock's box and the core allowed into the link region's
+columns again, B seeds 1, 3 and 4 routed with `eth_tx_clk` 150.72, 157.33
+and 143.47 MHz, `core_clk` 98.80, 98.44 and 94.08 MHz and RXC 134.35 MHz or
+more, and every A seed and B seed 2 stalled. HeAP on A seed 2 of the
+committed floorplan named `core.regs.clock_command_value` as the cell it
+could not place. The picture of A seed 1 is `2026-12-23-merged-A1.png`.
+
 ## Not checked
 
 These runs used the 5781f38 netlists, before the transmit path, delimiter
