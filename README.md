@@ -48,7 +48,7 @@ planted-fault run. After the reference model every stage runs side by side
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above, 29 minutes 52 seconds with the stamp tests at 5781f38 (load 12 to 50) and 25 minutes 32 seconds at 9e36b3b beside eight place-and-route runs, fresh clones, empty HOME (`runs/2026-12-22-ci-time.md`) |
+| `make ci` | the CI set above, 29 minutes 52 seconds with the stamp tests at 5781f38 (load 12 to 50) 25 minutes 32 seconds at 9e36b3b beside eight place-and-route runs, and 19 minutes 48 seconds at 77e020f on an idle machine, fresh clones, empty HOME (`runs/2026-12-22-ci-time.md`) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
 | `make release` | every full-size check from a clean checkout: lint, the full set with stamps off and on, coverage and the rate runs with stamps off and on, beside place and route of both variants on four seeds, hold, crossings, the shell checks (A against B and every image against release 1.0's record), I/O budgets, netlist smoke, four-state runs, the link and the hardware clock out of context, and the bitstreams' SHA-256 (59 minutes at ccdb502; the run at e213606 took about two hours on a machine shared with other jobs) |
@@ -99,7 +99,7 @@ stamps joined it.
 | Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72, and A seeds 1 and 2 at 5781f38 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
 | Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
-| Unit testbenches, short set (65 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at a9bf9d8 (42 min 46 s at lowered priority beside eight place-and-route runs); at 9e36b3b every stage but two passed in 25 min 32 s, and the two (power-up checks and the pnr cases' path) are fixed since | `make ci`, fresh clones, empty HOME |
+| Unit testbenches, short set (65 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at a9bf9d8 (42 min 46 s at lowered priority beside eight place-and-route runs); at 9e36b3b every stage but two passed in 25 min 32 s, and the two (power-up checks and the pnr cases' path) are fixed since; all pass at 77e020f in 19 min 48 s on an idle machine | `make ci`, fresh clones, empty HOME |
 
 Resources of seed 1 at e213606 (LUT4 sites and EBRs): about A 46,200 and
 131, B 49,200 and 135, against the requirements' estimates of 50,200 and
@@ -248,11 +248,12 @@ plan's 1,500 LUTs and no block RAM.
   rely on port 0 freeing cells about every 12 us and fail after three
   misses; the MDIO model sees a wire resolved by OR; the rate runs use one
   seed each.
-- **CI time** is over the 20 minutes aimed at on a loaded machine: 25 min
-  32 s at 9e36b3b beside eight place-and-route runs, and 42 min 46 s at
-  a9bf9d8 at lowered priority under a load of 14 to 80. The testbench's
-  test program file is now compiled at `-O0`, which cut a build from 304 s
-  to 86 s on an idle machine. No run on an idle machine has been timed.
+- **CI time** is 19 min 48 s on an idle machine at 77e020f (fresh clone,
+  empty HOME), just under the 20 minutes aimed at, and over it on a loaded
+  machine: 25 min 32 s at 9e36b3b beside eight place-and-route runs, and
+  42 min 46 s at a9bf9d8 at lowered priority under a load of 14 to 80. The
+  testbench's test program file is now compiled at `-O0`, which cut a
+  build from 304 s to 86 s on an idle machine.
 - **BUILD_ID** is taken from the commit and ignores uncommitted changes.
 - **Event FIFO bound**: that a receive port's event FIFO never fills rests on
   the rate argument in Receive path, Events, and a simulation assertion.
