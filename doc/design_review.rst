@@ -855,3 +855,18 @@ passed there again.
        ``legaliser-stops`` and ``nextpnr-fails``
      - open: seven of eight runs of the 5781f38 netlists legalised with the
        core held, but only four of eight of the merged tree (9e36b3b)
+   * - B39
+     - The CI run of e07e68a failed after 1,407 s: planted faults 2 and 10
+       ran into their 1,200 s limit and rows 1, 8, 9 and 11 were caught
+       only at 1,062 to 1,199 s. Six rows built the whole testbench, each
+       beside the three short sets' builds, and even the receive rows' unit
+       check ran four to seven times slower than on an idle machine.
+     - minor
+     - Rows whose fault lies in a unit with its own testbench run that
+       testbench: rows 2 and 9 the gather's, rows 8, 10 and 11 the clock's.
+       The clock's unit test checks that an increment or latency is in
+       force when its answer is sent, which row 10's late write breaks
+       (Verification, Planted faults). Row 1 keeps ``tb-send``.
+     - rows 2 and 8 to 11 run by hand in a copy of the tree; ``.ci/run`` on
+       a fresh clone with an empty HOME
+     - rows caught in 15 to 84 s on an idle machine; CI open until its run

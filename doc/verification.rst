@@ -1317,6 +1317,8 @@ Check             Command in the copy
 ``constraints``   ``check_constraints.py``
 ``lint``          ``lint.sh A``
 ``unit-rx``       ``make -C tb/unit/rx test``
+``unit-clock``    ``make -C tb/unit/clock test`` (hardware clock and receive stamp)
+``unit-gather``   ``make -C tb/unit/gather test`` (gather, port reader and stamp return)
 ================  ================================================================
 
 One failing test is enough to catch a fault, so a testbench check stops
@@ -1327,7 +1329,7 @@ stops the copy from building would pass without any test having run. The
 copies have no ``.git``, so the runner hands each one the commit as
 ``ANTWREN_BUILD_ID``. Run without it from outside make, every testbench
 check once failed to compile and its row was caught in 3 s.
-``--rows 8,9,10`` runs chosen rows and ``--tb-jobs N`` (4 unless given)
+``--rows 8,9,10`` runs chosen rows and ``--tb-jobs N`` (8 unless given)
 bounds the jobs of each testbench check. Each
 of the seven rows was run once by hand with its output kept, and each was
 caught by a failing test or, for the constraint row, by the constraint
@@ -1360,6 +1362,21 @@ way with ``tb-short``. Each had been caught by it before (in 643 to 899 s in
 the CI run of 5781f38). Rows 1 and 2 stop every send, so their check is
 now ``tb-send``, and rows 8 and 9 break receive stamps and the stamp
 count, so theirs is ``tb-stamps``. ``tb-short`` stays for rows to come.
+
+In the CI run of e07e68a rows 1, 2 and 8 to 11 again ran into or close to
+the limit (1,062 to 1,200 s), and the receive rows' unit check took 177 to
+1,126 s against 43 to 156 s on an idle machine: six top-level builds of
+the planted faults ran beside the three short sets' builds. The rows whose
+unit lies in a unit testbench now run that testbench: row 2 (gather) and
+row 9 (stamp return) ``unit-gather``, rows 8 (receive stamp), 10 and 11
+(hardware clock) ``unit-clock``. Run by hand on an idle machine, row 2 was
+caught in 84 s, row 8 in 26 s, row 9 in 81 s and row 11 in 17 s. Row 10
+passed the clock's unit test, because its late write only shows after a
+core reset. The unit test now checks that an increment or latency is in
+force in the cycle that its answer is sent, which is the unit's own rule
+(Interface allows 0.5 us), and row 10 was caught by it in 15 s. Row 1, in
+the core's state machine, is the one row left with a top-level build, and
+its check now runs eight jobs, four of them for the build.
 
 Random initial values
 ~~~~~~~~~~~~~~~~~~~~~

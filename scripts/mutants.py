@@ -61,6 +61,8 @@ CHECKS = {
     "constraints": ["python3", "scripts/check_constraints.py"],
     "lint": ["scripts/lint.sh", "A"],
     "unit-rx": ["bash", "-c", "make -C tb/unit/rx test BUILD=$BUILD_DIR/rx"],
+    "unit-clock": ["bash", "-c", "make -C tb/unit/clock test BUILD=$BUILD_DIR/clock"],
+    "unit-gather": ["bash", "-c", "make -C tb/unit/gather test BUILD=$BUILD_DIR/gather"],
 }
 
 
@@ -201,7 +203,7 @@ def main():
     r.add_argument("--timeout", type=int, default=1200)
     r.add_argument("--jobs", type=int, default=8)
     r.add_argument("--rows", help="only these row ids, comma-separated")
-    r.add_argument("--tb-jobs", type=int, default=4, help="jobs of each testbench check")
+    r.add_argument("--tb-jobs", type=int, default=8, help="jobs of each testbench check")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 

@@ -129,6 +129,24 @@ module clock_tb;
     end
   end
 
+  // The clock writes an increment or latency in the cycle that it answers
+  // the command, so the value is in force when the answer is sent. Interface
+  // allows up to 0.5 us; this is the unit's own, stricter rule.
+  longint written_checked = 0;
+  always @(posedge eth_tx_clk)
+    if (!eth_tx_rst && dut.answer_send) begin
+      written_checked++;
+      if (dut.kind == 3'd3 && {dut.increment_whole, dut.increment_fraction} != dut.value[31:0])
+        fail($sformatf("increment %h answered while the clock holds %h", dut.value[31:0],
+                       {dut.increment_whole, dut.increment_fraction}));
+      if (dut.kind == 3'd4 && rx_latency[dut.value[17:16]] != dut.value[15:0])
+        fail($sformatf("RX_LATENCY %0d of port %0d answered while the clock holds %0d", dut.value[15:0],
+                       dut.value[17:16], rx_latency[dut.value[17:16]]));
+      if (dut.kind == 3'd5 && tx_latency[dut.value[17:16]] != dut.value[15:0])
+        fail($sformatf("TX_LATENCY %0d of port %0d answered while the clock holds %0d", dut.value[15:0],
+                       dut.value[17:16], tx_latency[dut.value[17:16]]));
+    end
+
   // commands
   longint sent_cycle, answer_cycle;
 
@@ -309,7 +327,10 @@ module clock_tb;
     run(100);
     if (wraps < 50)
       fail($sformatf("only %0d wraps", wraps));
-    $display("%0d cycles checked, %0d landings, %0d wraps, %0d borrows", checked, landings, wraps, borrows);
+    if (written_checked < 10)
+      fail($sformatf("only %0d answers checked against the written value", written_checked));
+    $display("%0d cycles checked, %0d landings, %0d wraps, %0d borrows, %0d answers", checked, landings, wraps,
+             borrows, written_checked);
     $display("steps landed %0d to %0d cycles after they were taken, %0d waits on a wrap", step_wait_least,
              step_wait_most, wraps_waiting);
     if (errors == 0)
