@@ -870,3 +870,38 @@ passed there again.
      - rows 2 and 8 to 11 run by hand in a copy of the tree; ``.ci/run`` on
        a fresh clone with an empty HOME
      - rows caught in 15 to 84 s on an idle machine; CI open until its run
+   * - B40
+     - The strict legaliser still stalled on four of eight runs of the
+       merged tree with the core held. Yosys had made a synchronous reset of
+       every condition that forces a register to a constant, and nextpnr
+       gives a logic tile's eight flip-flops one set/reset net, so the
+       register block's per-queue flags and pending counts and the ports'
+       small controls took a tile each for two to seven flip-flops: 195
+       clock and set/reset pairs in the link region, 170 of them of eight or
+       fewer.
+     - serious
+     - Synthesis stops before flip-flop mapping; a synchronous reset shared
+       by fewer than eight flip-flops of one clock becomes a gate in front
+       of D (``flow/control_sets.py``, Floorplan, Control sets), 1,411
+       flip-flops in A and 1,423 in B for about 700 LUT4 more. The shell
+       check holds a flip-flop fed through DI by a held carry chain or LUT
+       RAM to that cluster's region, as the floorplan does.
+     - eight-seed trial on the synthesis of 8f8c775; crossing, shell and
+       release 1.0 record checks on its images
+     - seven of eight runs met every clock with hold bounded (A seed 3
+       stalled); 233 crossings pass on all seven, shell alike and every
+       held cell in its region on seeds 1, 2 and 4, seven images alike with
+       release 1.0
+   * - B41
+     - On the trial's images ``core_clk`` reached 97.1 to 103.6 MHz, under
+       the 5% margin on B seeds 1 and 3. The worst path ran from the tx
+       arbiter's output count through the stamp return's notice ready into
+       the gather's finish decision and on into its state and completion
+       enables, nine LUT levels (10.3 ns on B seed 1).
+     - moderate
+     - A stamped job that sends nothing finishes once its notice has gone
+       rather than in the cycle it is taken, which costs a cycle only after
+       such a frame.
+     - gather unit test (A and B); the short sets; the next full-device run
+     - gather unit test passed; short sets and routed figures in the run
+       record

@@ -587,6 +587,11 @@ or more (HeAP is nextpnr's other placer, ``--placer heap``):
        ``core.regs.clock_command_value``
    * - the merged tree, the core back in the link region's columns
      - B seeds 1, 3 and 4 finished, every A seed and B seed 2 stalled
+   * - the committed floorplan, with every synchronous reset that fewer
+       than eight flip-flops of one clock share made a gate in front of D
+       (RTL of 8f8c775)
+     - seven of eight finished, each in a few minutes, and met every clock;
+       A seed 3 stalled
 
 The routed images of the first floorplan explain the clock box. The
 core's ``core_clk`` flip-flops held 113 to 188 of its 297 tiles and left 1
@@ -602,6 +607,32 @@ no other pair holds. The core's logic is now held in ``core_logic``, which
 shares no tile with the link and top regions, and a carry chain or LUT RAM
 is held with the flip-flops it feeds through DI, because those share its
 slices.
+
+Control sets
+~~~~~~~~~~~~
+
+A pre-place count of the merged tree's control sets found where the tiles
+went. In the link region the register block's per-queue flags
+(``core.regs.placed``) had a synchronous clear per pair of flip-flops, and
+the counters' pending counts one per few bits, so that 195 clock and
+set/reset pairs held 6,034 flip-flops, 170 of them pairs of eight or fewer,
+each taking a whole tile's flip-flops for its few. The top region had 162
+pairs, 92 of eight or fewer. Yosys makes a synchronous reset of any
+condition that forces a register to a constant, so such pairs come from
+ordinary RTL.
+
+Synthesis now stops before it maps flip-flops (``flow/synth.tcl``), and
+``flow/control_sets.py`` groups every flip-flop with a synchronous reset by
+clock and reset net. A group of fewer than eight (``CONTROL_SET_LEAST``)
+gets its reset as a gate in front of D (``dffunmap -srst-only``), and
+synthesis goes on. At 8f8c775 that is 1,411 flip-flops of 492 groups in A
+and 1,423 of 504 in B, for 625 LUT4 more in A and 708 in B, and the link
+region's pairs fell from 195 to 36, the top region's from 214 to 114
+(counted on the whole unit's prefix) and the core's from 266 to 93.
+Asynchronous resets are left as they are. The reset gate can lie on a
+crossing's capture register only where that register has a synchronous
+reset of its own in the RTL, and the crossing check passed on every routed
+image of the trial.
 
 ``flow/pnr.sh`` stops a run whose log has stood at the strict legaliser for
 40 minutes (``LEGALISE_LIMIT``) and fails it, so that ``make release``

@@ -22,12 +22,7 @@ python3 scripts/gen_build_id.py --print > /dev/null
 # over the mode's own figure. Unsetting it leaves SCLK_CENTERED its 39 taps.
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
-yosys -q -l "$out/synth.log" -p "
-  read_slang -G VARIANT_B=$variant_b --top antwren_top $primitives $(rtl_sources | tr '\n' ' ')
-  hierarchy -check -top antwren_top
-  synth_ecp5 -top antwren_top -nowidelut
-  setparam -unset DEL_VALUE t:DELAYG r:DEL_MODE=SCLK_CENTERED %i
-  write_json $out/antwren_$variant.json
-  tee -q -o $out/utilization.txt stat
-"
+OUT=$out VARIANT=$variant VARIANT_B=$variant_b PRIMITIVES=$primitives SOURCES=$(rtl_sources) \
+  CONTROL_SET_LEAST=${CONTROL_SET_LEAST:-8} yosys -q -l "$out/synth.log" -c flow/synth.tcl
+cat "$out/control_sets.txt"
 grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|TRELLIS_DPR16X4|MULT18X18D|CCU2C|EHXPLLL" "$out/utilization.txt" || true

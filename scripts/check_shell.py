@@ -577,8 +577,11 @@ def cell_mode(routed, name):
     return str(routed.cells[name].get("parameters", {}).get("MODE", "LOGIC")).strip()
 
 
-def clusters_of(routed, floorplan):
-    """The units of each carry chain and LUT RAM cell's cluster: chains by their carry nets, LUT RAM by name."""
+def clusters_of(routed, floorplan, roots=None):
+    """The units of each carry chain and LUT RAM cell's cluster: chains by their carry nets, LUT RAM by name.
+
+    Each cell's cluster root goes into roots when it is given.
+    """
     parent = {}
 
     def root(name):
@@ -609,6 +612,8 @@ def clusters_of(routed, floorplan):
     for name in parent:
         if not name.startswith("ram ") and not name.startswith("$"):
             units.setdefault(root(name), set()).add(member(name, floorplan["MEMBERS"])[0])
+    if roots is not None:
+        roots.update({name: root(name) for name in parent if not name.startswith("ram ")})
     return {name: units.get(root(name), set()) for name in parent if not name.startswith("ram ")}
 
 
@@ -638,11 +643,48 @@ def paired_luts(routed, floorplan):
     return paired
 
 
+def widened_flip_flops(routed, floorplan, clusters):
+    """Flip-flops that a held carry chain or LUT RAM feeds through DI, with the cluster's unit and region.
+
+    They share the cluster's slices, so the floorplan holds them in the
+    cluster's region whatever their own names say.
+    """
+    roots = {}
+    clusters_of(routed, floorplan, roots)
+    fed = {}
+    for name, cell in routed.cells.items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        bit = routed.pin(name, "DI")
+        driver = routed.driver.get(bit) if bit is not None else None
+        if driver is not None and driver[0] in clusters and len(clusters[driver[0]]) == 1:
+            fed.setdefault(roots[driver[0]], []).append((name, driver[0]))
+    widened = {}
+    for group in fed.values():
+        unit = next(iter(clusters[group[0][1]]))
+        if unit is None:
+            continue
+        prefix, region = member(unit, floorplan["CLUSTER_MEMBERS"])
+        if prefix is not None:
+            for name, _ in group:
+                widened[name] = (f"{prefix} (flip-flops fed by its held carry chains and LUT RAM)", region)
+            continue
+        # A cluster that is not held follows the flip-flops it feeds, and
+        # when they lie in different regions, they all take its unit's.
+        regions = {member(name, floorplan["MEMBERS"])[1] for name, _ in group} - {None}
+        if len(regions) > 1:
+            prefix, region = member(unit, floorplan["MEMBERS"])
+            for name, _ in group:
+                widened[name] = (f"{prefix} (flip-flops fed by its carry chains and LUT RAM)", region)
+    return widened
+
+
 def check_regions(routed, floorplan, label):
     """Every cell that the floorplan holds lies in its region. Returns failures, held and free counts."""
     regions = floorplan["REGIONS"]
     clusters = clusters_of(routed, floorplan)
     paired = paired_luts(routed, floorplan)
+    widened = widened_flip_flops(routed, floorplan, clusters)
     failures = []
     held = {}
     free = {}
@@ -667,7 +709,7 @@ def check_regions(routed, floorplan, label):
         elif kind == "DP16KD":
             unit, region = member(name, floorplan["RAM_MEMBERS"])
         elif kind in LOGIC_KINDS:
-            unit, region = paired.get(name) or member(name, floorplan["MEMBERS"])
+            unit, region = widened.get(name) or paired.get(name) or member(name, floorplan["MEMBERS"])
             if unit == "link." and kind == "TRELLIS_FF" and lane_register(routed, name):
                 held.setdefault("link. lane registers, fixed beside their IOLOGIC", [0, 0])[0] += 1
                 continue

@@ -151,13 +151,18 @@ module gather
 
   assign gjob_ready = state == IDLE && !flush && !rst;
 
-  // A job finishes once its completion, its commit's stamp room and its
-  // stamp notice can all be taken.
+  // A job finishes once its completion and its commit's stamp room can be
+  // taken, and a stamped job that sends nothing once the last notice has
+  // gone. The notice's ready is not used: it comes from the tx arbiter's
+  // output through the stamp return, and on the full device that path ran
+  // on through this decision into the state and completion enables (nine
+  // LUT levels, core_clk at 97.1 MHz). Waiting for the notice to go costs a
+  // cycle only after a stamped frame that was not sent.
   logic sending, finish_go;
 
   assign sending   = !walk && !frame_bad && !down;
   assign finish_go = (!job_q.segment.last || !cpl_valid || cpl_ready)
-                  && (!job_q.stamp || (sending ? stamp_room : !stamp_miss_valid || stamp_miss_ready));
+                  && (!job_q.stamp || (sending ? stamp_room : !stamp_miss_valid));
 
   // read issue
   assign end_lane   = 3'(job_q.segment.offset[2:0] + 3'(job_q.segment.length) - 3'd1);
