@@ -69,9 +69,14 @@ which is **not cut**: `make release` at e213606 missed `core_clk` and
 `eth_tx_clk` on every seed that finished and lost frames in five rate runs
 with stamps on (`runs/2026-12-23-release-1.2-attempt.md`). Since then the
 rate misses are fixed, and the stamped tree's timing work, the crossing
-lists and a new floorplan have joined it. On the merged tree (RTL of
-**9e36b3b**) four of eight seeds legalise and the other four stall in
-nextpnr's strict legaliser, so release 1.2 is still not closed.
+lists and a new floorplan have joined it. At d6870dc synthesis gives
+every synchronous reset that fewer than eight flip-flops of one clock share
+to the logic in front of D (Floorplan, Control sets). On a trial of that
+step with the RTL of 8f8c775, seven of eight seeds legalised and met every
+clock, and on d6870dc's own netlists all eight legalised in a trial that was
+stopped while routing, to leave the machine to `make release` on a fresh
+clone of **fb9d997**, which is running. Release 1.2 is not cut until that
+run passes.
 Figures of 1.2's work come from the run named in each row. Figures of the
 shell, link and register block since 1.1 come from runs on main before the
 stamps joined it.
@@ -89,17 +94,16 @@ stamps joined it.
 | Stamped sends at the budget's peak | `rate_stamp_peak` at line rate with every send stamped, receiving 61-byte frames, A and B, 1.9% of the link spare | `runs/2026-12-23-receive-rate-stamps.md` |
 | Card-to-host budget | 93.1% at 249 bytes with two-word records, 97.2% at 61 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
 | Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
-| Every clock met, seeds 1 to 4 | **no**: with the committed floorplan's core region, A seed 1 and B seeds 1, 2 and 4 of the merged netlists (9e36b3b, before the reset register was held) routed: `core_clk` 99.7 to 102.3 MHz, RXC 151.9 MHz or more, link 167.0 MHz or more, hold passed, `eth_tx_clk` 111.2 to 126.5 MHz on the `eth_tx_rst` route; A seeds 2 to 4 and B seed 3 stalled in the legaliser | `runs/2026-12-23-legaliser.md` |
-| Reset register held in the clock's box | `eth_tx_clk` 143.5 to 157.3 MHz on B seeds 1, 3 and 4 of a trial with the core in the link region's columns too (`core_clk` 94.1 to 98.8, RXC 134.4 or more); every A seed of that trial stalled | same |
-| Legaliser stalls | about half the runs of the stamped tree stalled; with the core's logic held, 7 of 8 runs of the 5781f38 netlists legalised (six met every clock, A seed 4 `eth_tx_clk` 124.5 MHz), 4 of 8 of the merged tree; `flow/pnr.sh` fails a run after 40 minutes in the legaliser | `runs/2026-12-23-legaliser.md`, Floorplan |
+| Every clock met, seeds 1 to 4 | **seven of eight** in the control-set trial (RTL of 8f8c775): `core_clk` 97.1 to 103.6 MHz, `eth_tx_clk` 144.0 to 157.0, RXC 143.5 or more, link 166.4 or more, hold passed; A seed 3 stalled in the legaliser; B seeds 1 and 3 have 3.6% and 4.4% `core_clk` margin against the 5% aimed at, on a path changed since (d6870dc) | `runs/2026-12-23-control-sets.md` |
+| Legaliser stalls | with the core's logic held, 4 of 8 runs of the merged tree legalised; with the control-set step 7 of 8 (8f8c775) and 8 of 8 (d6870dc, a trial stopped while routing); `flow/pnr.sh` fails a run after 40 minutes in the legaliser | same, `runs/2026-12-23-legaliser.md`, Floorplan |
 | Receive delimiter and clock step | no logic before a falling-edge RXC register (three LUT levels before); hardware clock alone 182.6 to 192.0 MHz on seeds 1 to 4, aim 167 | `runs/2026-12-23-delimiter-and-step.md` at 221abb6 |
 | Transmit count and stamp room | the MAC's count end decided a cycle ahead, stamp room from a registered total, the MAC's statistic registered; formal equivalence of the MAC with 15ab34a, short sets pass | `runs/2026-12-23-transmit-paths.md` at 56ed2d1 |
-| Crossings of the stamped tree | 233 crossings pass on A seeds 1 and 2 of 5781f38 (marks 0.92 to 1.16 ns); not run on the merged tree | `runs/2026-12-23-crossings-stamped.md` |
+| Crossings of the stamped tree | 233 crossings pass on each of the seven routed images of the control-set trial (every mark 0.85 ns, bound 1.5 ns), and on A seeds 1 and 2 of 5781f38 | `runs/2026-12-23-control-sets.md`, `runs/2026-12-23-crossings-stamped.md` |
 | Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4 at 954e2c3, aim 200; on the stamped tree `link_tx_clk` 192.9 to 208.5 MHz (d0e84dc) and 197.4 to 230.8 MHz (f5cb3fa), and `link_rx_clk` 190.4 to 203.1 MHz at f5cb3fa, short of the aim on three seeds | `runs/2026-12-22-link-margin.md`, `runs/2026-12-23-receive-rate-stamps.md` |
-| Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72, and A seeds 1 and 2 at 5781f38 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
+| Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72, and the seven routed images of the control-set trial alike | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
 | Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
-| Unit testbenches, short set (65 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at a9bf9d8 (42 min 46 s at lowered priority beside eight place-and-route runs); at 9e36b3b every stage but two passed in 25 min 32 s, and the two (power-up checks and the pnr cases' path) are fixed since; all pass at 77e020f in 19 min 48 s on an idle machine | `make ci`, fresh clones, empty HOME |
+| Unit testbenches, short set (65 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at d6870dc in 22 min 21 s beside eight place-and-route runs and two syntheses; 19 min 48 s on an idle machine at 77e020f, before the control-set step, which adds about 3 minutes to each synthesis; at e07e68a the checking machine's run failed on planted faults past their 1,200 s limit, and six rows now run unit testbenches | `make ci`, fresh clones, empty HOME |
 
 Resources of seed 1 at e213606 (LUT4 sites and EBRs): about A 46,200 and
 131, B 49,200 and 135, against the requirements' estimates of 50,200 and
@@ -109,15 +113,13 @@ plan's 1,500 LUTs and no block RAM.
 
 ## Known issues
 
-- **Release 1.2 timing**: not closed. On the merged tree the remaining
-  limit is the legaliser (below). Of the routed runs, `eth_tx_clk` missed
-  on the `eth_tx_rst` route from a register at the die's foot into the
-  clock's handshake enables (111.2 to 126.5 MHz); that register is now held
-  in the clock's box, which gave 143.5 to 157.3 MHz on three B runs of a
-  trial, but the committed floorplan has not been routed with it.
-  `core_clk` has 0.4 to 9% margin, less than the 5% aimed at on some runs,
-  its worst path the arbiter's count into a port's stamp room or the
-  gather.
+- **Release 1.2 timing**: not closed until the release run passes. In the
+  control-set trial (RTL of 8f8c775) seven of eight runs met every clock,
+  but `core_clk` had 3.6% margin on B seed 1 and 4.4% on B seed 3, against
+  the 5% aimed at, on a path from the tx arbiter's output through the stamp
+  return's notice ready into the gather's finish decision (nine LUT
+  levels). The gather no longer uses that ready (d6870dc); that change has
+  been routed only by the release run now going.
 - **Link out of context on the stamped tree**: the link alone no longer
   reaches the 200 MHz aimed at on every seed. At f5cb3fa `link_rx_clk` is
   190.4 to 203.1 MHz, although none of its logic changed since 954e2c3,
@@ -126,24 +128,21 @@ plan's 1,500 LUTs and no block RAM.
   230.8 MHz. On the full device both link clocks meet with 13% margin or
   more on every run of the stamped tree that finished.
 - **Legaliser**: nextpnr's strict legaliser has no way out when a cell has
-  no legal site left, and on the stamped tree it stalled on about half the
-  runs while the core's logic was free (Floorplan, Legaliser stalls;
-  `runs/2026-12-23-legaliser.md`). Holding the core's logic in its own
-  region let 7 of 8 runs of the 5781f38 netlists legalise, but only 4 of 8
-  of the merged tree, whose falling-edge copies and register stages add
-  flip-flops. HeAP names register-block flip-flops (`clock_command_value`,
-  `indirection`) as the cells with no site, so the link region is the
-  likely place. The cause is shown only by trials, not by a count of the
-  sites left. `flow/pnr.sh` now fails a run whose legaliser logs nothing
-  for 40 minutes, so `make release` cannot wait for ever.
-- **Crossing check on the stamped tree**: the check now reads 36-bit block
-  RAMs as nextpnr packs them and lists the 1.2 crossings, and passed on the
-  A images of 5781f38 (233 crossings, marks 0.92 to 1.16 ns). On B seed 1
-  of a floorplan trial port 1's mark took 1.62 ns against the 1.5 ns listed,
-  before the marks were fixed beside their pins. The listed 1.5 ns holds the
-  mark register's 0.4 ns clock-to-output, which the Specification's error
-  table counts apart, so the check is 0.4 ns stricter than the table. A row
-  of the list set to `none` would pass without a bound.
+  no legal site left. The control-set step (Floorplan, Control sets) cut
+  the link region's clock and set/reset pairs from 195 to 36, and 7 of 8
+  runs legalised at 8f8c775 and 8 of 8 in a trial of d6870dc, against 4 of
+  8 before; A seed 3 of 8f8c775 still stalled, and HeAP was not run on it.
+  No count of free sites shows that a run will legalise, so a stall on a
+  new netlist remains possible; `flow/pnr.sh` fails such a run after 40
+  minutes rather than waiting. The step costs about 700 LUT4 a variant
+  and puts a gate in front of D where a register's synchronous reset was
+  shared by fewer than eight flip-flops.
+- **Crossing check on the stamped tree**: the check passed on the seven
+  routed images of the control-set trial, every mark at 0.85 ns. The listed
+  1.5 ns holds the mark register's 0.4 ns clock-to-output, which the
+  Specification's error table counts apart, so the check is 0.4 ns
+  stricter than the table. A row of the list set to `none` would pass
+  without a bound.
 - **Card-to-host margin**: with three-word records and every send stamped,
   the card-to-host worst case is 97.2% at 61 bytes, with control packets
   spaced to one per four data packets and an idle word after every packet,
@@ -171,12 +170,14 @@ plan's 1,500 LUTs and no block RAM.
   cycles". The card's ready
   flag can stay low about 70 us after a loss of lock while old stamps
   drain. No top-level test holds a port down during the mark handshake.
-- **Planted faults with named tests**: rows 1, 2, 8 and 9 run two send
-  tests or three stamp tests of the short set, and rows 10 and 11 three
-  clock tests, because with the whole short set they ran past the 1,200 s
-  limit under CI's load (Verification, Planted faults). The eth unit's own
-  mutants and `make -C tb/unit/eth lint` (warnings in the package only)
-  were not run after the transmit MAC change.
+- **Planted faults with named tests**: row 1 runs two send tests of the
+  short set; rows 2 and 9 run the gather's unit test and rows 8, 10 and 11
+  the clock's, because with top-level builds they ran past the 1,200 s
+  limit on the checking machine (Verification, Planted faults). Row 10 is
+  caught by a unit check stricter than Interface (an increment or latency
+  in force when answered, where Interface allows 0.5 us). The eth unit's
+  own mutants and `make -C tb/unit/eth lint` (warnings in the package
+  only) were not run after the transmit MAC change.
 - **Resources over plan**: the clock and stamps take about 3,500 LUTs and
   16 EBRs a variant against the plan's 1,500 LUTs and no block RAM. The
   stamp FIFOs hold 64 entries (three EBRs a port) and the receive buffer's
@@ -187,6 +188,9 @@ plan's 1,500 LUTs and no block RAM.
   regions by up to 13 tiles without timing them again until routing. The
   link's and ports' carry chains are not held in regions. The shell record
   does not list global-buffer routes (port 3's RXC and the 25 MHz clock).
+  The shell check holds a flip-flop fed through DI by a carry chain or LUT
+  RAM to the region that the floorplan gives it; that rule has no shell
+  case of its own.
 - **Receive delimiter copies**: the falling edge of RXC now only copies
   the IDDR outputs and two decisions made a cycle ahead, at a cost of about
   33 flip-flops a port, and the core side of the receive buffer repeats the
@@ -250,10 +254,13 @@ plan's 1,500 LUTs and no block RAM.
   seed each.
 - **CI time** is 19 min 48 s on an idle machine at 77e020f (fresh clone,
   empty HOME), just under the 20 minutes aimed at, and over it on a loaded
-  machine: 25 min 32 s at 9e36b3b beside eight place-and-route runs, and
+  machine: 22 min 21 s at d6870dc beside eight place-and-route runs and two
+  syntheses, 25 min 32 s at 9e36b3b beside eight place-and-route runs, and
   42 min 46 s at a9bf9d8 at lowered priority under a load of 14 to 80. The
   testbench's test program file is now compiled at `-O0`, which cut a
-  build from 304 s to 86 s on an idle machine.
+  build from 304 s to 86 s on an idle machine. The control-set step makes
+  each synthesis about 3 minutes longer (8 min 35 s for A beside other
+  runs); no idle-machine CI figure has been taken since.
 - **BUILD_ID** is taken from the commit and ignores uncommitted changes.
 - **Event FIFO bound**: that a receive port's event FIFO never fills rests on
   the rate argument in Receive path, Events, and a simulation assertion.
