@@ -71,12 +71,15 @@ with stamps on (`runs/2026-12-23-release-1.2-attempt.md`). Since then the
 rate misses are fixed, and the stamped tree's timing work, the crossing
 lists and a new floorplan have joined it. At d6870dc synthesis gives
 every synchronous reset that fewer than eight flip-flops of one clock share
-to the logic in front of D (Floorplan, Control sets). On a trial of that
-step with the RTL of 8f8c775, seven of eight seeds legalised and met every
-clock, and on d6870dc's own netlists all eight legalised in a trial that was
-stopped while routing, to leave the machine to `make release` on a fresh
-clone of **fb9d997**, which is running. Release 1.2 is not cut until that
-run passes.
+to the logic in front of D (Floorplan, Control sets). `make release` on a
+fresh clone of **fb9d997** (RTL and flow of d6870dc) has passed every step
+that had reported when this README was written: full sets of both
+variants with stamps off and on, coverage, every rate run, all eight seeds
+meeting every clock with at least 6.6% margin and hold bounded, crossings,
+the shell against A, B and release 1.0, I/O budgets, bitstreams and the
+netlist smoke test (`runs/2026-12-23-release-1.2.md`). Its four-state and
+out-of-context steps were still running, so release 1.2 is **not cut** by
+this README.
 Figures of 1.2's work come from the run named in each row. Figures of the
 shell, link and register block since 1.1 come from runs on main before the
 stamps joined it.
@@ -94,13 +97,14 @@ stamps joined it.
 | Stamped sends at the budget's peak | `rate_stamp_peak` at line rate with every send stamped, receiving 61-byte frames, A and B, 1.9% of the link spare | `runs/2026-12-23-receive-rate-stamps.md` |
 | Card-to-host budget | 93.1% at 249 bytes with two-word records, 97.2% at 61 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
 | Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
-| Every clock met, seeds 1 to 4 | **seven of eight** in the control-set trial (RTL of 8f8c775): `core_clk` 97.1 to 103.6 MHz, `eth_tx_clk` 144.0 to 157.0, RXC 143.5 or more, link 166.4 or more, hold passed; A seed 3 stalled in the legaliser; B seeds 1 and 3 have 3.6% and 4.4% `core_clk` margin against the 5% aimed at, on a path changed since (d6870dc) | `runs/2026-12-23-control-sets.md` |
-| Legaliser stalls | with the core's logic held, 4 of 8 runs of the merged tree legalised; with the control-set step 7 of 8 (8f8c775) and 8 of 8 (d6870dc, a trial stopped while routing); `flow/pnr.sh` fails a run after 40 minutes in the legaliser | same, `runs/2026-12-23-legaliser.md`, Floorplan |
+| Every clock met, seeds 1 to 4 | **yes** in the release run of fb9d997: `core_clk` 99.98 to 109.81 MHz, `eth_tx_clk` 145.58 to 168.63, RXC 150.67 or more, link 166.00 or more, hold bounded on all eight (worst 0.027 ns) | `runs/2026-12-23-release-1.2.md` |
+| Legaliser stalls | 8 of 8 legalised in the release run; 7 of 8 in the control-set trial (8f8c775), 4 of 8 before the control-set step; `flow/pnr.sh` fails a run after 40 minutes in the legaliser | same, `runs/2026-12-23-control-sets.md`, `runs/2026-12-23-legaliser.md` |
+| Full sets, coverage, rates, netlist smoke (release run) | 67 of 67 a variant stamps off, 57 of 57 stamps on; coverage 97.0%; rates 18 of 18 and 16 of 16 at line rate, nothing dropped; netlist smoke 4 of 4 a variant; four-state and out-of-context steps not yet reported | `runs/2026-12-23-release-1.2.md` |
 | Receive delimiter and clock step | no logic before a falling-edge RXC register (three LUT levels before); hardware clock alone 182.6 to 192.0 MHz on seeds 1 to 4, aim 167 | `runs/2026-12-23-delimiter-and-step.md` at 221abb6 |
 | Transmit count and stamp room | the MAC's count end decided a cycle ahead, stamp room from a registered total, the MAC's statistic registered; formal equivalence of the MAC with 15ab34a, short sets pass | `runs/2026-12-23-transmit-paths.md` at 56ed2d1 |
-| Crossings of the stamped tree | 233 crossings pass on each of the seven routed images of the control-set trial (every mark 0.85 ns, bound 1.5 ns), and on A seeds 1 and 2 of 5781f38 | `runs/2026-12-23-control-sets.md`, `runs/2026-12-23-crossings-stamped.md` |
+| Crossings of the stamped tree | 233 crossings pass on all eight images of the release run, and on the seven of the control-set trial (every mark 0.85 ns, bound 1.5 ns) | `runs/2026-12-23-release-1.2.md`, `runs/2026-12-23-control-sets.md` |
 | Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4 at 954e2c3, aim 200; on the stamped tree `link_tx_clk` 192.9 to 208.5 MHz (d0e84dc) and 197.4 to 230.8 MHz (f5cb3fa), and `link_rx_clk` 190.4 to 203.1 MHz at f5cb3fa, short of the aim on three seeds | `runs/2026-12-22-link-margin.md`, `runs/2026-12-23-receive-rate-stamps.md` |
-| Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike at 3d84f72, and the seven routed images of the control-set trial alike | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
+| Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike in the release run of fb9d997 and at 3d84f72 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
 | Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
 | Unit testbenches, short set (65 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at d6870dc in 22 min 21 s beside eight place-and-route runs and two syntheses; 19 min 48 s on an idle machine at 77e020f, before the control-set step, which adds about 3 minutes to each synthesis; at e07e68a the checking machine's run failed on planted faults past their 1,200 s limit, and six rows now run unit testbenches | `make ci`, fresh clones, empty HOME |
@@ -113,13 +117,11 @@ plan's 1,500 LUTs and no block RAM.
 
 ## Known issues
 
-- **Release 1.2 timing**: not closed until the release run passes. In the
-  control-set trial (RTL of 8f8c775) seven of eight runs met every clock,
-  but `core_clk` had 3.6% margin on B seed 1 and 4.4% on B seed 3, against
-  the 5% aimed at, on a path from the tx arbiter's output through the stamp
-  return's notice ready into the gather's finish decision (nine LUT
-  levels). The gather no longer uses that ready (d6870dc); that change has
-  been routed only by the release run now going.
+- **Release 1.2 not cut yet**: the release run of fb9d997 had passed
+  every step that had reported, with all eight seeds meeting every clock,
+  but its four-state and out-of-context steps had not reported when this
+  README was written, and its exit status is not known. The link alone out
+  of context is short of the 200 MHz aimed at on some seeds (below).
 - **Link out of context on the stamped tree**: the link alone no longer
   reaches the 200 MHz aimed at on every seed. At f5cb3fa `link_rx_clk` is
   190.4 to 203.1 MHz, although none of its logic changed since 954e2c3,
@@ -130,8 +132,8 @@ plan's 1,500 LUTs and no block RAM.
 - **Legaliser**: nextpnr's strict legaliser has no way out when a cell has
   no legal site left. The control-set step (Floorplan, Control sets) cut
   the link region's clock and set/reset pairs from 195 to 36, and 7 of 8
-  runs legalised at 8f8c775 and 8 of 8 in a trial of d6870dc, against 4 of
-  8 before; A seed 3 of 8f8c775 still stalled, and HeAP was not run on it.
+  runs legalised at 8f8c775 and 8 of 8 at d6870dc (a trial and the
+  release run), against 4 of 8 before; A seed 3 of 8f8c775 still stalled, and HeAP was not run on it.
   No count of free sites shows that a run will legalise, so a stall on a
   new netlist remains possible; `flow/pnr.sh` fails such a run after 40
   minutes rather than waiting. The step costs about 700 LUT4 a variant
@@ -153,12 +155,10 @@ plan's 1,500 LUTs and no block RAM.
   and limits can reach the host up to four card packets (1.8 us) later than
   before. The spacing was timed only with the link out of context
   (`link_tx_clk` 197.4 to 230.8 MHz on four seeds), not on the full device.
-- **Release 1.2 not run end to end**: `make release` has not passed on
-  the stamped tree. The netlist smoke test passed 4 of 4 in each variant at
-  3785b34, and the four-state runs of both variants found no unknown output
-  from reset release to 80 us there. The full sets, coverage and the routed checks have not been run
-  since e213606, and the changes after it were checked by the short sets,
-  the rate sets and the named tests only.
+- **Release run partly reported**: see the first item. The full sets,
+  coverage, rates, routed checks and netlist smoke test of fb9d997 passed;
+  `make model` was not part of it and was last run as recorded in
+  `runs/2026-12-21-models.md`.
 - **Stamp bounds rest on assumptions**: the receive bound assumes 0 to 2 ns
   of RXC insertion against `eth_tx_clk`, and the transmit bound an ODDR
   output delay of 2 to 4 ns. The stamp checks compare each stamp with the
