@@ -869,7 +869,8 @@ passed there again.
        (Verification, Planted faults). Row 1 keeps ``tb-send``.
      - rows 2 and 8 to 11 run by hand in a copy of the tree; ``.ci/run`` on
        a fresh clone with an empty HOME
-     - rows caught in 15 to 84 s on an idle machine; CI open until its run
+     - rows caught in 15 to 84 s on an idle machine; CI passed at 8f8c775
+       (22 min 33 s beside two syntheses, rows caught in 22 to 185 s)
    * - B40
      - The strict legaliser still stalled on four of eight runs of the
        merged tree with the core held. Yosys had made a synchronous reset of
@@ -888,10 +889,10 @@ passed there again.
        RAM to that cluster's region, as the floorplan does.
      - eight-seed trial on the synthesis of 8f8c775; crossing, shell and
        release 1.0 record checks on its images
-     - seven of eight runs met every clock with hold bounded (A seed 3
-       stalled); 233 crossings pass on all seven, shell alike and every
-       held cell in its region on seeds 1, 2 and 4, seven images alike with
-       release 1.0
+     - seven of eight trial runs met every clock with hold bounded (A seed
+       3 stalled); in the release run of fb9d997 all eight legalised and
+       met every clock, with crossings, shell and the release 1.0 record
+       passing on every image
    * - B41
      - On the trial's images ``core_clk`` reached 97.1 to 103.6 MHz, under
        the 5% margin on B seeds 1 and 3. The worst path ran from the tx
@@ -903,5 +904,6 @@ passed there again.
        rather than in the cycle it is taken, which costs a cycle only after
        such a frame.
      - gather unit test (A and B); the short sets; the next full-device run
-     - gather unit test passed; short sets and routed figures in the run
-       record
+     - gather unit test and CI passed at d6870dc; in the release run of
+       fb9d997 ``core_clk`` reached 99.98 to 109.81 MHz on eight seeds, its
+       worst path now the forwarder's read pointer into the arbiter's pick
