@@ -853,8 +853,9 @@ passed there again.
        fails a run whose legaliser logs nothing for 40 minutes.
      - eleven floorplan trials (``runs/2026-12-23-legaliser.md``); pnr cases
        ``legaliser-stops`` and ``nextpnr-fails``
-     - open: seven of eight runs of the 5781f38 netlists legalised with the
-       core held, but only four of eight of the merged tree (9e36b3b)
+     - seven of eight runs of the 5781f38 netlists legalised with the core
+       held, four of eight of the merged tree (9e36b3b); with the control-set
+       step (row B40) all eight of the release run of fb9d997
    * - B39
      - The CI run of e07e68a failed after 1,407 s: planted faults 2 and 10
        ran into their 1,200 s limit and rows 1, 8, 9 and 11 were caught

@@ -1,13 +1,12 @@
 Release notes
 =============
 
-Release 1.2 (not cut)
----------------------
+Release 1.2
+-----------
 
 Release 1.2 adds an IEEE 1588 hardware clock, time stamps and plain frame
-sends to both variants and reads 0x00010002 in VERSION. It is not cut,
-because both variants still miss ``core_clk`` and ``eth_tx_clk`` and five
-rate runs with stamps on lose frames (README, Known issues).
+sends to both variants and reads 0x00010002 in VERSION. It is commit
+fb9d997.
 
 * A send with descriptor bit 18 set leaves exactly as the host gave it, up
   to 1,518 bytes before the FCS, padded to 60 bytes by the MAC. It can carry
@@ -23,10 +22,27 @@ rate runs with stamps on lose frames (README, Known issues).
 * The clock, its registers and the stamps are in the shell, alike in both
   variants. The board-facing shell is unchanged from release 1.0.
 
-``make release`` on a fresh clone of e213606 was the first run of the
-stamped tree (``runs/``, First release run with time stamps). It missed both
-clocks on every seed that finished, and the machine stopped before the
-routed checks reported.
+* Synthesis gives a synchronous reset that fewer than eight flip-flops
+  share to the logic in front of D, so that nextpnr's strict legaliser
+  finds room in the shell regions (Floorplan, Control sets).
+
+``make release`` on a fresh clone of fb9d997 passed end to end in 3 h 15 min
+(``runs/``, Release run of fb9d997): the full sets with stamps off (67 of
+67 a variant) and on (57 of 57), line coverage 97.0%, 18 rate runs with
+stamps off and 16 with stamps on at line rate with nothing dropped, the
+netlist smoke and four-state runs, every clock on seeds 1 to 4 of both
+variants (least margin 6.6%, A seed 2's ``core_clk``), hold, 233 crossings
+on every image, the shell against release 1.0 on every image, the I/O
+budgets and the units out of context (the hardware clock 182.6 to 192.0
+MHz against 167). Bitstreams of seed 1 (SHA-256):
+
+* A: ``e8f135674446be96e2e32833a1eecfad5ce4c773988c3ec9f6aa2bb23861d2b1``
+* B: ``e6f1d8d6f5a4130aec29f7e61bc9bf9eea3cac9a7384c169726d8e0d6ec12cf4``
+
+The host link alone out of context is 190.4 to 203.1 MHz on
+``link_rx_clk`` and 197.4 to 230.8 MHz on ``link_tx_clk``, short of the
+200 MHz aimed at on some seeds, and meets its clocks on the full device
+with 10% margin or more (README, Known issues).
 
 Version 1.1
 -----------

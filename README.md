@@ -9,10 +9,10 @@ hash. Variant A segments plain TCP over IPv4. Variant B also segments TCP
 carried in a UDP tunnel. Both come from one SystemVerilog source and differ
 only in the header builders, selected by the top-level parameter
 `VARIANT_B`. Since release 1.0 both variants also segment UDP sends, tunneled
-or not in B (version 1.1, VERSION 0x00010001). The tree now also holds the
-work of release 1.2, which is not cut: an IEEE 1588 hardware clock, a time
+or not in B (version 1.1, VERSION 0x00010001). Release 1.2 (VERSION
+0x00010002, commit fb9d997) adds an IEEE 1588 hardware clock, a time
 stamp of every received frame and of each send that asks for one, and plain
-frame sends that leave exactly as the host gave them (VERSION 0x00010002).
+frame sends that leave exactly as the host gave them.
 
 ## Documents
 
@@ -61,25 +61,17 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, and Debian's rumur.
 
 ## Status
 
-Release 1.0 was cut at commit 0e5e750 and version 1.1 (UDP segmentation) at
-ccdb502, whose `make release` on a fresh clone passed end to end
-(`runs/2026-12-22-udp-segmentation.md`). Version 1.1 is the last cut
-release. The tree now holds release 1.2's clock, stamps and plain frames,
-which is **not cut**: `make release` at e213606 missed `core_clk` and
-`eth_tx_clk` on every seed that finished and lost frames in five rate runs
-with stamps on (`runs/2026-12-23-release-1.2-attempt.md`). Since then the
-rate misses are fixed, and the stamped tree's timing work, the crossing
-lists and a new floorplan have joined it. At d6870dc synthesis gives
-every synchronous reset that fewer than eight flip-flops of one clock share
-to the logic in front of D (Floorplan, Control sets). `make release` on a
-fresh clone of **fb9d997** (RTL and flow of d6870dc) has passed every step
-that had reported when this README was written: full sets of both
-variants with stamps off and on, coverage, every rate run, all eight seeds
-meeting every clock with at least 6.6% margin and hold bounded, crossings,
-the shell against A, B and release 1.0, I/O budgets, bitstreams and the
-netlist smoke test (`runs/2026-12-23-release-1.2.md`). Its four-state and
-out-of-context steps were still running, so release 1.2 is **not cut** by
-this README.
+**Release 1.2 is cut at commit fb9d997**: `make release` on a fresh clone
+of it passed end to end (`runs/2026-12-23-release-1.2.md`), with both
+variants meeting every clock on seeds 1 to 4 with at least 6.6% margin.
+Release 1.0 was cut at 0e5e750 and version 1.1 (UDP segmentation) at
+ccdb502 (`runs/2026-12-22-udp-segmentation.md`). Release 1.2 adds the
+IEEE 1588 hardware clock, receive and transmit time stamps and plain frame
+sends to both variants. Since 1.1, synthesis gives every synchronous reset
+that fewer than eight flip-flops of one clock share to the logic in front
+of D (Floorplan, Control sets), which let nextpnr's strict legaliser finish
+on every seed. Open items are in Known issues, the host link alone out of
+context short of 200 MHz among them.
 Figures of 1.2's work come from the run named in each row. Figures of the
 shell, link and register block since 1.1 come from runs on main before the
 stamps joined it.
@@ -99,7 +91,7 @@ stamps joined it.
 | Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
 | Every clock met, seeds 1 to 4 | **yes** in the release run of fb9d997: `core_clk` 99.98 to 109.81 MHz, `eth_tx_clk` 145.58 to 168.63, RXC 150.67 or more, link 166.00 or more, hold bounded on all eight (worst 0.027 ns) | `runs/2026-12-23-release-1.2.md` |
 | Legaliser stalls | 8 of 8 legalised in the release run; 7 of 8 in the control-set trial (8f8c775), 4 of 8 before the control-set step; `flow/pnr.sh` fails a run after 40 minutes in the legaliser | same, `runs/2026-12-23-control-sets.md`, `runs/2026-12-23-legaliser.md` |
-| Full sets, coverage, rates, netlist smoke (release run) | 67 of 67 a variant stamps off, 57 of 57 stamps on; coverage 97.0%; rates 18 of 18 and 16 of 16 at line rate, nothing dropped; netlist smoke 4 of 4 a variant; four-state and out-of-context steps not yet reported | `runs/2026-12-23-release-1.2.md` |
+| Full sets, coverage, rates, netlist smoke, four-state (release run) | 67 of 67 a variant stamps off, 57 of 57 stamps on; coverage 97.0%; rates 18 of 18 and 16 of 16 at line rate, nothing dropped; netlist smoke 4 of 4 a variant; four-state pass in A and B; units out of context pass | `runs/2026-12-23-release-1.2.md` |
 | Receive delimiter and clock step | no logic before a falling-edge RXC register (three LUT levels before); hardware clock alone 182.6 to 192.0 MHz on seeds 1 to 4, aim 167 | `runs/2026-12-23-delimiter-and-step.md` at 221abb6 |
 | Transmit count and stamp room | the MAC's count end decided a cycle ahead, stamp room from a registered total, the MAC's statistic registered; formal equivalence of the MAC with 15ab34a, short sets pass | `runs/2026-12-23-transmit-paths.md` at 56ed2d1 |
 | Crossings of the stamped tree | 233 crossings pass on all eight images of the release run, and on the seven of the control-set trial (every mark 0.85 ns, bound 1.5 ns) | `runs/2026-12-23-release-1.2.md`, `runs/2026-12-23-control-sets.md` |
@@ -117,11 +109,10 @@ plan's 1,500 LUTs and no block RAM.
 
 ## Known issues
 
-- **Release 1.2 not cut yet**: the release run of fb9d997 had passed
-  every step that had reported, with all eight seeds meeting every clock,
-  but its four-state and out-of-context steps had not reported when this
-  README was written, and its exit status is not known. The link alone out
-  of context is short of the 200 MHz aimed at on some seeds (below).
+- **Link out of context at the release**: in the release run of fb9d997
+  the host link alone gave `link_rx_clk` 197.4, 203.1, 190.4 and 197.0 MHz
+  and `link_tx_clk` 230.8, 229.5, 197.4 and 215.2 MHz on seeds 1 to 4,
+  short of the 200 MHz aimed at on four figures of eight (next item).
 - **Link out of context on the stamped tree**: the link alone no longer
   reaches the 200 MHz aimed at on every seed. At f5cb3fa `link_rx_clk` is
   190.4 to 203.1 MHz, although none of its logic changed since 954e2c3,
@@ -155,9 +146,8 @@ plan's 1,500 LUTs and no block RAM.
   and limits can reach the host up to four card packets (1.8 us) later than
   before. The spacing was timed only with the link out of context
   (`link_tx_clk` 197.4 to 230.8 MHz on four seeds), not on the full device.
-- **Release run partly reported**: see the first item. The full sets,
-  coverage, rates, routed checks and netlist smoke test of fb9d997 passed;
-  `make model` was not part of it and was last run as recorded in
+- **Models not in the release run**: `make model` is not part of
+  `make release` and was last run as recorded in
   `runs/2026-12-21-models.md`.
 - **Stamp bounds rest on assumptions**: the receive bound assumes 0 to 2 ns
   of RXC insertion against `eth_tx_clk`, and the transmit bound an ODDR

@@ -4,6 +4,7 @@
 an empty build folder and an empty HOME, started 18:26 UTC, beside a
 place-and-route trial for its first half hour. The figures below are
 copied from its log (`release.log` in the clone) and the build folder.
+The run passed end to end.
 
 ## Simulation lane
 
@@ -73,8 +74,12 @@ Floorplan, Placement).
 | Constraints and I/O budgets | 70 ports, 0 errors; 14 budgets, 0 errors; 18 of 18 bad budgets caught |
 | Bitstreams | packed for every seed; digests of seed 1 A e8f13567..., B e6f1d8d6... |
 | Netlist smoke test | 4 of 4 in each variant |
-| Four-state run | running when this record was written |
-| Units out of context (`make ooc`) | running when this record was written |
+| Four-state run | pass in A and B: no unknown output from reset release (46.498 us) to 80 us |
+| Units out of context (`make ooc`) | pass: host link `link_rx_clk` 197.4 / 203.1 / 190.4 / 197.0 MHz and `link_tx_clk` 230.8 / 229.5 / 197.4 / 215.2 on seeds 1 to 4 (3,655 LUTs, against 150); hardware clock `eth_tx_clk` 182.6 / 192.0 / 188.4 / 184.7 (896 LUT4, 971 flip-flops, against 167) |
 
-The run's exit status was not known when this record was written, so the
-release is not cut by this record.
+`make release` exited 0 after 11,681 s. Release 1.2 is cut at fb9d997.
+
+Not checked by this run: `make model` (the Murphi models, not part of the
+release target); the link alone reaching 200 MHz on every seed, which it
+does not (190.4 MHz on `link_rx_clk`, seed 3); timing of the full device
+with figures other than nextpnr's own; any board.
