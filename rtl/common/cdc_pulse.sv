@@ -1,6 +1,7 @@
 // Single-cycle event from one clock domain to another, by toggle
 module cdc_pulse (
   input  logic src_clk,
+  input  logic src_rst,
   input  logic src_pulse,
 
   input  logic dst_clk,
@@ -9,13 +10,16 @@ module cdc_pulse (
 );
 
   // The toggle has no reset, so a reset on either side alone never shows up
-  // as an edge. Pulses must be at least three destination periods apart.
+  // as an edge. It ignores the pulse while the source is in reset, because
+  // the source's first edges can come before its reset has cleared the
+  // pulse's power-up value. Pulses must be at least three destination
+  // periods apart.
   /* verilator lint_off PROCASSINIT */
   logic toggle = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge src_clk)
-    if (src_pulse)
+    if (src_pulse && !src_rst)
       toggle <= ~toggle;
 
   logic toggle_seen;

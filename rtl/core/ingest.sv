@@ -81,11 +81,14 @@ module ingest
   localparam int FIFO_RESERVE = 10;
 
   // Byte positions within a send are 16 bits: the last byte of a 65,536-byte
-  // send is 0xFFFF, so lengths are kept as "last byte" instead.
+  // send is 0xFFFF, so lengths are kept as "last byte" instead. The last byte
+  // and the packet count have one bit more, because an invalid send of up to
+  // 131,071 bytes must still count its 512 payload packets to drop them.
+  // Only the end of a send's packets looks at that bit.
   typedef struct packed {
-    logic [15:0] last_byte;
+    logic [16:0] last_byte;
     logic [10:0] seg_size;
-    logic [7:0]  packet;
+    logic [8:0]  packet;
     logic [15:0] seg_start;
     logic [15:0] seg_last;
     logic [10:0] seg_len;
@@ -388,7 +391,7 @@ module ingest
   assign descriptor_beat = data_beat && pk_type == PACKET_DESCRIPTOR;
   assign decide          = descriptor_beat && pk_second;
 
-  assign next_position  = {w.packet, pk_beat[4:0] + 5'd1};
+  assign next_position  = {w.packet[7:0], pk_beat[4:0] + 5'd1};
   assign last_segment   = w_last_segment;
   assign send_end_beat  = w_send_end;
   assign ends           = w_last_segment ? w_send_end : w_ends_inner;
@@ -418,7 +421,7 @@ module ingest
       w_next.seg_index  = w.seg_index + 8'd1;
       w_next.first_cell = beat_cell;
       if (remaining_fits) begin
-        w_next.seg_last  = w.last_byte;
+        w_next.seg_last  = w.last_byte[15:0];
         w_next.seg_len   = w.remaining[10:0];
         w_next.remaining = 16'd0;
       end else begin
@@ -428,7 +431,7 @@ module ingest
       end
     end
     if (in_payload && s1_eop) begin
-      w_next.packet    = w.packet + 8'd1;
+      w_next.packet    = w.packet + 9'd1;
       w_next.prev_cell = beat_cell;
     end
   end
@@ -439,7 +442,7 @@ module ingest
   always_comb begin
     context_init            = '0;
     context_init.first_cell = alloc_cell;
-    context_init.last_byte  = d_len[15:0] - 16'd1;
+    context_init.last_byte  = d_len - 17'd1;
     context_init.seg_size   = d_seg;
     context_init.seg_last   = d_first_last;
     context_init.seg_len    = d_first_len;
@@ -560,7 +563,7 @@ module ingest
         context_port[pk_queue] <= d_port;
       end
       if (payload_beat && s1_eop && pk_track) begin
-        active[pk_queue]  <= w.packet != w.last_byte[15:8];
+        active[pk_queue]  <= w.packet != w.last_byte[16:8];
         discard[pk_queue] <= discard[pk_queue] || pk_overrun || overrun;
       end
     end
@@ -571,12 +574,12 @@ module ingest
       w      <= context_current;
       w_port <= context_port[header_queue];
     end else if (prepare) begin
-      w_starts_here  <= w.seg_start == {w.packet, 8'h00};
+      w_starts_here  <= w.seg_start == {w.packet[7:0], 8'h00};
       w_refs         <= (w.remaining != 16'd0
-                         && w.seg_last[15:8] == w.packet
+                         && w.seg_last[15:8] == w.packet[7:0]
                          && w.seg_last[7:0] != 8'hFF) ? 2'd2 : 2'd1;
-      w_ends_inner   <= w.seg_last[15:3] == {w.packet, 5'd0};
-      w_send_end     <= w.last_byte[15:3] == {w.packet, 5'd0};
+      w_ends_inner   <= w.seg_last[15:3] == {w.packet[7:0], 5'd0};
+      w_send_end     <= w.last_byte[15:3] == {w.packet[7:0], 5'd0};
       w_last_segment <= w.remaining == 16'd0;
       w_fits         <= w.remaining <= 16'(w.seg_size);
     end else if (payload_beat) begin
@@ -663,7 +666,7 @@ module ingest
     s2_rec1.queue       <= pk_queue;
     s2_rec1.first_cell  <= overrun ? w.first_cell : seg_first_cell;
     s2_rec1.offset      <= w.seg_start[7:0];
-    s2_rec1.length      <= overrun ? 11'({w.packet, 8'h00} - w.seg_start) : w.seg_len;
+    s2_rec1.length      <= overrun ? 11'({w.packet[7:0], 8'h00} - w.seg_start) : w.seg_len;
     s2_rec1.send_offset <= {overrun, w.seg_start};
     s2_rec1.index       <= w.seg_index;
     s2_rec1.payload_sum <= '0;

@@ -92,6 +92,16 @@ module link_logic #(
     .rst  (rx_rst)
   );
 
+  // the receive domain's reset as seen by the transmit side, which runs
+  // when the host's clock does not
+  logic rx_held;
+
+  reset_sync rx_held_sync (
+    .clk  (link_tx_clk),
+    .arst (rx_arst),
+    .rst  (rx_held)
+  );
+
   // lane alignment
   logic [31:0] rx_word;
   logic        rx_aligned;
@@ -135,6 +145,7 @@ module link_logic #(
     .ev_replay     (ev_replay),
     .tx_clk        (link_tx_clk),
     .tx_rst        (tx_rst),
+    .rx_held       (rx_held),
     .tx_word       (tx_word),
     .link_up       (link_up),
     .rx_clk        (link_rx_clk),

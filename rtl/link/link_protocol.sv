@@ -32,6 +32,7 @@ module link_protocol #(
   // transmit side
   input  logic             tx_clk,
   input  logic             tx_rst,
+  input  logic             rx_held,
   output logic [31:0]      tx_word,
   output logic             link_up,
 
@@ -133,6 +134,7 @@ module link_protocol #(
 
   cdc_pulse crc_error_to_core (
     .src_clk   (rx_clk),
+    .src_rst   (rx_rst),
     .src_pulse (crc_error),
     .dst_clk   (core_clk),
     .dst_rst   (core_rst),
@@ -166,14 +168,24 @@ module link_protocol #(
       host_rx_limit <= limit_data;
 
   // receive state for the transmitter
+  logic        aligned_seen, peer_ready_seen, peer_control_seen_seen;
   logic        aligned_tx, peer_ready_tx, peer_control_seen_tx, recovering_tx;
   logic        core_ready_tx, state_reset_tx;
 
   cdc_sync #(.WIDTH(6)) flags_to_tx (
     .clk (tx_clk),
     .d   ({rx_aligned, peer_ready, peer_control_seen, recovering, core_ready_q, state_reset}),
-    .q   ({aligned_tx, peer_ready_tx, peer_control_seen_tx, recovering_tx, core_ready_tx, state_reset_tx})
+    .q   ({aligned_seen, peer_ready_seen, peer_control_seen_seen, recovering_tx, core_ready_tx, state_reset_tx})
   );
+
+  // The receive flags are cleared only on rx_clk, which stops with the
+  // host's forwarded clock and leaves them as they were. So they count only
+  // while the receive domain is out of reset, which rx_held shows on tx_clk.
+  always_ff @(posedge tx_clk) begin
+    aligned_tx           <= !rx_held && aligned_seen;
+    peer_ready_tx        <= !rx_held && peer_ready_seen;
+    peer_control_seen_tx <= !rx_held && peer_control_seen_seen;
+  end
 
   // Our acknowledgement state is sampled continuously. The wanted count
   // moves on every event that calls for a control packet, so a change of it
@@ -423,6 +435,7 @@ module link_protocol #(
 
   cdc_pulse replay_to_core (
     .src_clk   (tx_clk),
+    .src_rst   (tx_rst),
     .src_pulse (replay_event),
     .dst_clk   (core_clk),
     .dst_rst   (core_rst),

@@ -4,12 +4,13 @@
 // packets that the sequence check takes are written into the packet buffer
 // as they arrive and committed when their CRC passes. Control packets are
 // held until their CRC passes and then handed to the transmitter. Lock is
-// dropped on a run of CRC failures, or on a run of the peer's training
-// sequence once the link has been up long enough for the peer to have left
-// its own training.
+// dropped on a run of CRC failures, on a run of the peer's training sequence
+// once the link has been up long enough for the peer to have left its own
+// training, and on a long silence with neither a good packet nor training.
 module link_receiver #(
-  parameter int CRC_RUN   = 8,
-  parameter int ARM_DELAY = 255
+  parameter int CRC_RUN      = 8,
+  parameter int ARM_DELAY    = 255,
+  parameter int SILENCE_LOG2 = 14
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -51,8 +52,11 @@ module link_receiver #(
 
   // Nothing is looked at until the lanes are aligned. The reset of this
   // section is registered, because it reaches the buffer's block RAM
-  // enables through the crossing's ready.
-  logic section_rst;
+  // enables through the crossing's ready. It powers up set, so the framer
+  // never runs a cycle on its power-up state.
+  /* verilator lint_off PROCASSINIT */
+  logic section_rst = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
     section_rst <= rst || !aligned;
@@ -206,6 +210,23 @@ module link_receiver #(
       end
     end
 
+  // silence watch
+  // A peer that restarts training at another bit phase is never seen as
+  // training at our word boundary, and a framer held in recovery by it counts
+  // one CRC error and no more. So we also drop lock after 2^SILENCE_LOG2
+  // words (109 us) without a good packet or a training run, well above the
+  // peer's 8 us control period.
+  logic                  silence_clear;
+  logic [SILENCE_LOG2:0] silence;
+
+  always_ff @(posedge clk) begin
+    silence_clear <= (frame_done && frame_crc_ok) || run_full;
+    if (section_rst || silence_clear)
+      silence <= '0;
+    else if (!silence[SILENCE_LOG2])
+      silence <= silence + 1'b1;
+  end
+
   // lock
   logic [3:0] crc_failures;
 
@@ -220,7 +241,7 @@ module link_receiver #(
         crc_failures <= '0;
       else if (frame_error && crc_failures != 4'(CRC_RUN))
         crc_failures <= crc_failures + 1'b1;
-      if (crc_failures == 4'(CRC_RUN) || (armed && run_full))
+      if (crc_failures == 4'(CRC_RUN) || (armed && run_full) || silence[SILENCE_LOG2])
         lock_lost <= 1'b1;
     end
 
