@@ -75,7 +75,8 @@ The flags are:
   card sets it after a core reset, and the host must then reload every
   register before it resumes sending. The host sets it after its own reboot.
 * **aligned**: the sender has aligned all of its receive lanes to the peer's
-  training.
+  training since it last lost lock. It is clear while the peer's forwarded
+  clock is missing.
 * **ready**: the sender can take traffic. The card clears it until the flush
   after a loss of lock has returned all 512 cells and every frame that was
   already in a transmit FIFO with a transmit stamp request has left the
@@ -142,6 +143,13 @@ are both in recovery from waiting on each other for good.
 
 A run of 75 words that follow the training sequence in order means the peer
 has restarted training. The receiver then drops lock.
+
+A receiver that is aligned also drops lock after 16,384 words (109 us at
+600 Mb/s a lane) in which it has seen neither a packet with a good CRC nor a
+run of 75 training words. A peer that restarts training at another bit phase
+looks like neither, and since its training has no idle run the receiver
+would otherwise stay in recovery for good. The peer's control packets, at
+least one every 8 us, keep a working link well clear of the limit.
 
 Acknowledgement and replay
 --------------------------

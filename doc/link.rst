@@ -179,7 +179,19 @@ Lock is lost on any of these, and then both link domains are reset:
   count as CRC errors);
 * a run of 75 words that follow the training sequence in order, once the
   transmitter has been trained for 256 words. The delay lets the peer finish
-  its own last block after ours.
+  its own last block after ours;
+* 16,384 words (109 us) while aligned with neither a packet with a good CRC
+  nor a run of 75 training words. A peer that restarts training at another
+  bit phase is never seen as training at the old word boundary, and its
+  first word puts the framer into recovery, where it counts no more errors,
+  so only this rule ends such a link.
+
+The receive flags (aligned, peer ready, peer control seen) are cleared only
+by the receive domain's reset on ``link_rx_clk``, which stops with the
+forwarded clock. The transmitter therefore reads them only while
+``rx_held``, a ``link_tx_clk`` copy of the receive reset, is clear. Without
+it a stopped clock left them set, and the card trained and came up on the
+old link's flags while the host's clock was away.
 
 ``link_train_detect`` follows the sequence word by word. It allows at most
 twelve eye words in a row, so no packet payload can look like a run, and it
@@ -411,7 +423,7 @@ Every path between domains of the link ends on a synchronizer of
      - ``link_rx_clk``
      - ``link_tx_clk``
      - ``cdc_sync``
-     - none, quasi-static
+     - none, quasi-static while ``link_rx_clk`` runs, and masked by ``rx_held`` otherwise
    * - ``flags_to_tx``, core ready, state reset
      - ``core_clk``
      - ``link_tx_clk``
@@ -455,6 +467,11 @@ Every path between domains of the link ends on a synchronizer of
    * - ``tx_reset``, ``rx_reset``
      - ``core_clk``
      - link domains
+     - ``reset_sync``
+     - none
+   * - ``rx_held_sync``, the receive reset
+     - ``core_clk``
+     - ``link_tx_clk``
      - ``reset_sync``
      - none
    * - edge clock stops and DDR resets
