@@ -140,6 +140,13 @@ control packet after training, and before every control packet while its own
 receiver is in framing recovery. The last rule keeps two ends whose receivers
 are both in recovery from waiting on each other for good.
 
+A non-idle word that is due as a header and is not one (its type, word count
+or reserved bits are wrong) is a CRC error, counted in LINK_CRC_ERRORS and
+toward the eight in a row that drop lock (Host link, Training), unless the
+receiver is in framing recovery. A bad header as the first word after the
+idle run only restarts the search. A peer's training restart met in step
+therefore counts one.
+
 A run of 75 words that follow the training sequence in order means the peer
 has restarted training. The receiver then drops lock.
 
@@ -452,7 +459,7 @@ Address        Name                    Access  Reset        Fields
 0x102          INVALID_DESCRIPTORS     RO      0            counter, status 3 and 4
 0x103          REFUSED_WRITES          RO      0            counter
 0x104          RELEASE_ERRORS          RO      0            counter
-0x105          LINK_CRC_ERRORS         RO      0            counter
+0x105          LINK_CRC_ERRORS         RO      0            counter, link packets with a bad CRC or header (Framing recovery)
 0x106          LINK_REPLAYS            RO      0            counter
 0x107          LOCK_LOSSES             RO      0            counter
 0x108          SENDS_COMPLETED         RO      0            counter

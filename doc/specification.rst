@@ -878,7 +878,8 @@ descriptor beyond its ring             dropped, cell credit returned            
 packet beyond its cell credit          dropped, credit returned, its send completes     ``DROPPED_PACKETS``, ERROR bit 3
                                        with status 5 (no frame for a descriptor)
 payload packet with no open send       dropped, credit returned                         ``DROPPED_PACKETS``
-link packet with a bad CRC             dropped, replay requested, framing recovery      ``LINK_CRC_ERRORS``
+link packet with a bad CRC or header   dropped, replay requested, framing recovery      ``LINK_CRC_ERRORS``
+                                       (Interface, Framing recovery)
 replay started by the card             idle run, then every packet from the oldest      ``LINK_REPLAYS``
                                        unacknowledged one
 loss of lock                           flush and retraining                             ``LOCK_LOSSES``
