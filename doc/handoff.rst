@@ -448,9 +448,10 @@ From power-up the card and its host go through these steps:
    sweeps each lane's input delay, finds the word boundary and deskews the
    lanes, which took 0.25 ms in the link's PHY test (Host link, Receive
    alignment).
-4. Once each end is aligned and has seen the other aligned and ready, it
-   sends at least 75 idle words and then its first control packet. The
-   card's carries 8 register slots and 128 cells for each port. The host's
+4. Once each end is aligned, has sent a block with aligned and ready set and
+   has seen one from the other, it sends at least 75 idle words and then its
+   first control packet. The card's carries 8 register slots and 128 cells
+   for each port. The host's
    carries its receive buffer limit, which the card takes as zero until it
    arrives (Host link, Control packets and credits). Neither end sends data
    packets before it has the other's first control packet (Interface,

@@ -81,11 +81,12 @@ The flags are:
   already in a transmit FIFO with a transmit stamp request has left the
   card, which takes at most about 70 us more.
 
-Each end sends training blocks until it is aligned and has seen a whole block
-from the peer with both aligned and ready set. It then finishes the block it
-is sending, sends at least 75 idle words (``0x00000000``) and then its first
-control packet. An end may send data packets only after it has received the
-peer's first control packet, which carries the initial credits.
+Each end sends training blocks until it is aligned, has sent a whole block
+with aligned and ready set, and has seen a whole block from the peer with both
+set. It then finishes the block it is sending, sends at least 75 idle words
+(``0x00000000``) and then its first control packet. An end may send data
+packets only after it has received the peer's first control packet, which
+carries the initial credits.
 
 Sequence numbers restart at zero, and every credit and acknowledgement count
 restarts at its initial value, at each link-up.
