@@ -466,7 +466,7 @@ From power-up the card and its host go through these steps:
    Address  Register     Expected
    =======  ===========  ==========================================================
    0x000    ID           ``0x414E5741`` in image A, ``0x414E5742`` in image B
-   0x001    VERSION      ``0x00010001`` (0x00010000 in release 1.0, which does not segment UDP)
+   0x001    VERSION      ``0x00010002`` (0x00010001 in release 1.1, 0x00010000 in release 1.0)
    0x008    BUILD_ID     the first 32 bits of the commit the image was built from
    0x002    STATUS       bit 0 (link up) set, bit 1 (flushing) clear, bits 25:16
                          (free cells) 512

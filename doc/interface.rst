@@ -434,8 +434,9 @@ response (0x8)  2      word 0 ``[15:0]`` address, ``[31:16]`` tag, word 1 data
 
 Register requests are executed in link order, and each one in order with the
 sends around it: a write takes effect before the next packet from the link is
-looked at. A read of an undefined address returns zero. A write to a
-read-only or undefined address is ignored.
+looked at. Read responses come in the order of the reads. A read of an
+undefined address returns zero. A write to a read-only or undefined address
+is ignored.
 
 Register map
 ------------
@@ -466,7 +467,7 @@ Address        Name                    Access  Reset        Fields
 0x108          SENDS_COMPLETED         RO      0            counter
 0x109          DROPPED_PACKETS         RO      0            counter, packets over ring or credit
 0x110 + p      TX_FRAMES[p]            RO      0            counter
-0x114 + p      TX_BYTES[p]             RO      0            counter, frame bytes with FCS
+0x114 + p      TX_BYTES[p]             RO      0            counter, frame bytes with padding and FCS
 0x118 + p      TX_DOWN_DROPS[p]        RO      0            counter, frames discarded while the port is held down
 0x120 + p      RX_FRAMES[p]            RO      0            counter, frames kept
 0x124 + p      RX_BYTES[p]             RO      0            counter, bytes of kept frames with FCS
@@ -618,10 +619,10 @@ Word   Bits        Field
 0      ``13:12``   port
 0      ``16``      VLAN tag present
 0      ``17``      IPv4
-0      ``18``      IPv4 header checksum good
+0      ``18``      IPv4 header checksum good (clear without IPv4)
 0      ``19``      TCP
 0      ``20``      UDP
-0      ``21``      TCP or UDP checksum good (a UDP checksum of zero counts as good)
+0      ``21``      TCP or UDP checksum good (clear without TCP or UDP, and a UDP checksum of zero counts as good)
 0      ``22``      fragment (no L4 check, two-tuple hash)
 0      ``23``      hash valid
 0      ``24``      receive stamp valid (three-word record only)
