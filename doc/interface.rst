@@ -293,7 +293,7 @@ completes with status 3 and no frame, unless all of these hold:
   ``outer_l3_offset + 20 <= outer_l4_offset`` and
   ``outer_l4_offset + 8 <= l3_offset``.
 
-A descriptor for a disabled queue completes with status 4. The payload
+A valid descriptor for a disabled queue completes with status 4. The payload
 packets of an invalid or refused send are read and dropped, and their cells
 are credited back at once.
 
@@ -515,7 +515,7 @@ the register as it was, counting REFUSED_WRITES and setting ERROR bit 0, when:
   completes, because its open send still holds a template slot and cells.
 
 Disabling a queue that has sends outstanding is allowed. Those sends finish
-and complete normally, and a descriptor that arrives after the disable
+and complete normally, and a valid descriptor that arrives after the disable
 completes with status 4.
 
 Parity injection

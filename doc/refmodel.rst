@@ -132,10 +132,11 @@ the range is just 0. "Dropped" is the rise of DROPPED_PACKETS, which sets
 ERROR bit 3 for status 5, and "credited back" counts the packets whose cell
 credit returns without a cell being taken. The model does not know the
 ring or the queue state, so a caller checks a full ring (the descriptor is
-dropped without a completion) and a disabled queue (status 4) first. For
-example, with ``L = 3,000`` and ``S = 600``, a refused packet 3 leaves bytes
-0 to 767 in the card, segment 0 goes out, and packets 3 to 11 are credited
-back.
+dropped without a completion) first, and a disabled queue (status 4) only
+when the model does not return status 3, because the validity rules come
+before the queue's state. For example, with ``L = 3,000`` and ``S = 600``, a
+refused packet 3 leaves bytes 0 to 767 in the card, segment 0 goes out, and
+packets 3 to 11 are credited back.
 
 ``antwren_overrun_close`` is the flat form. It takes the four descriptor
 words and ``refused_packet`` (-1 for the descriptor), writes the four counts

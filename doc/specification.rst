@@ -871,7 +871,7 @@ payload parity error                   frame discarded before any byte leaves, l
                                        frames of the send dropped, status 2
 invalid descriptor                     status 3, no frame, payload read and dropped,    ``INVALID_DESCRIPTORS``
                                        cells credited back at once
-descriptor for a disabled queue        status 4, as above                               ``INVALID_DESCRIPTORS``
+valid descriptor for a disabled queue  status 4, as above                               ``INVALID_DESCRIPTORS``
 refused queue configuration write      register unchanged                               ``REFUSED_WRITES``, ERROR bit 0
 release of a free cell                 ignored, assertion in simulation                 ``RELEASE_ERRORS``, ERROR bit 1
 descriptor beyond its ring             dropped, cell credit returned                    ``DROPPED_PACKETS``, ERROR bit 2
