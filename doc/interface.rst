@@ -665,7 +665,10 @@ RX_CODE_ERRORS       a frame with RX_ER asserted in any byte
 RX_RUNTS             a frame of fewer than 64 bytes with its FCS
 RX_FCS_ERRORS        a frame with a bad FCS
 RX_OVERSIZE          a frame longer than 1,518 bytes without FCS (1,522 with a VLAN tag)
-RX_LINK_DROPS        a good frame whose start delimiter arrived while the link was down
+RX_LINK_DROPS        a good frame whose start delimiter arrived while the link was down.
+                     The link is up from the card's link-up (its first control packet sent and
+                     the host's first control packet received) until lock is lost. A frame whose
+                     start delimiter comes within 1 us of either edge may be kept or counted here.
 RX_FULL_DROPS        a good frame that found less than a longest frame's room in the buffer
 RX_FRAMES            a good frame kept in the buffer (RX_BYTES adds its length with FCS)
 ===================  ===============================================================

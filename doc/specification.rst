@@ -310,9 +310,10 @@ A port checks a frame in this order:
    carries a VLAN tag (EtherType 0x8100), is dropped.
 
 Each is counted in its own counter (Interface, Receive counters). A good
-frame is kept only if the link was up and the port's buffer had room for a
-longest frame when its start delimiter arrived. Otherwise it is dropped whole
-and counted in ``RX_LINK_DROPS[p]`` or ``RX_FULL_DROPS[p]``.
+frame is kept only if the link was up (as RX_LINK_DROPS in Interface, Receive
+counters defines it) and the port's buffer had room for a longest frame when
+its start delimiter arrived. Otherwise it is dropped whole and counted in
+``RX_LINK_DROPS[p]`` or ``RX_FULL_DROPS[p]``.
 
 A frame is parsed as IPv4 when the EtherType, after at most one 0x8100 tag,
 is 0x0800, the version is 4, IHL is at least 5 and the whole IPv4 header lies
