@@ -449,9 +449,10 @@ From power-up the card and its host go through these steps:
    sweeps each lane's input delay, finds the word boundary and deskews the
    lanes, which took 0.25 ms in the link's PHY test (Host link, Receive
    alignment).
-4. Once each end is aligned and has seen the other aligned and ready, it
-   sends at least 75 idle words and then its first control packet. The
-   card's carries 8 register slots and 128 cells for each port. The host's
+4. Once each end is aligned, has sent a block with aligned and ready set and
+   has seen one from the other, it sends at least 75 idle words and then its
+   first control packet. The card's carries 8 register slots and 128 cells
+   for each port. The host's
    carries its receive buffer limit, which the card takes as zero until it
    arrives (Host link, Control packets and credits). Neither end sends data
    packets before it has the other's first control packet (Interface,
@@ -466,7 +467,7 @@ From power-up the card and its host go through these steps:
    Address  Register     Expected
    =======  ===========  ==========================================================
    0x000    ID           ``0x414E5741`` in image A, ``0x414E5742`` in image B
-   0x001    VERSION      ``0x00010001`` (0x00010000 in release 1.0, which does not segment UDP)
+   0x001    VERSION      ``0x00010002`` (0x00010001 in release 1.1, 0x00010000 in release 1.0)
    0x008    BUILD_ID     the first 32 bits of the commit the image was built from
    0x002    STATUS       bit 0 (link up) set, bit 1 (flushing) clear, bits 25:16
                          (free cells) 512

@@ -82,11 +82,12 @@ The flags are:
   already in a transmit FIFO with a transmit stamp request has left the
   card, which takes at most about 70 us more.
 
-Each end sends training blocks until it is aligned and has seen a whole block
-from the peer with both aligned and ready set. It then finishes the block it
-is sending, sends at least 75 idle words (``0x00000000``) and then its first
-control packet. An end may send data packets only after it has received the
-peer's first control packet, which carries the initial credits.
+Each end sends training blocks until it is aligned, has sent a whole block
+with aligned and ready set, and has seen a whole block from the peer with both
+set. It then finishes the block it is sending, sends at least 75 idle words
+(``0x00000000``) and then its first control packet. An end may send data
+packets only after it has received the peer's first control packet, which
+carries the initial credits.
 
 Sequence numbers restart at zero, and every credit and acknowledgement count
 restarts at its initial value, at each link-up.
@@ -140,6 +141,13 @@ sends a run of at least 75 idle words before each replay, before its first
 control packet after training, and before every control packet while its own
 receiver is in framing recovery. The last rule keeps two ends whose receivers
 are both in recovery from waiting on each other for good.
+
+A non-idle word that is due as a header and is not one (its type, word count
+or reserved bits are wrong) is a CRC error, counted in LINK_CRC_ERRORS and
+toward the eight in a row that drop lock (Host link, Training), unless the
+receiver is in framing recovery. A bad header as the first word after the
+idle run only restarts the search. A peer's training restart met in step
+therefore counts one.
 
 A run of 75 words that follow the training sequence in order means the peer
 has restarted training. The receiver then drops lock.
@@ -293,7 +301,7 @@ completes with status 3 and no frame, unless all of these hold:
   ``outer_l3_offset + 20 <= outer_l4_offset`` and
   ``outer_l4_offset + 8 <= l3_offset``.
 
-A descriptor for a disabled queue completes with status 4. The payload
+A valid descriptor for a disabled queue completes with status 4. The payload
 packets of an invalid or refused send are read and dropped, and their cells
 are credited back at once.
 
@@ -434,8 +442,9 @@ response (0x8)  2      word 0 ``[15:0]`` address, ``[31:16]`` tag, word 1 data
 
 Register requests are executed in link order, and each one in order with the
 sends around it: a write takes effect before the next packet from the link is
-looked at. A read of an undefined address returns zero. A write to a
-read-only or undefined address is ignored.
+looked at. Read responses come in the order of the reads. A read of an
+undefined address returns zero. A write to a read-only or undefined address
+is ignored.
 
 Register map
 ------------
@@ -460,13 +469,13 @@ Address        Name                    Access  Reset        Fields
 0x102          INVALID_DESCRIPTORS     RO      0            counter, status 3 and 4
 0x103          REFUSED_WRITES          RO      0            counter
 0x104          RELEASE_ERRORS          RO      0            counter
-0x105          LINK_CRC_ERRORS         RO      0            counter
+0x105          LINK_CRC_ERRORS         RO      0            counter, link packets with a bad CRC or header (Framing recovery)
 0x106          LINK_REPLAYS            RO      0            counter
 0x107          LOCK_LOSSES             RO      0            counter
 0x108          SENDS_COMPLETED         RO      0            counter
 0x109          DROPPED_PACKETS         RO      0            counter, packets over ring or credit
 0x110 + p      TX_FRAMES[p]            RO      0            counter
-0x114 + p      TX_BYTES[p]             RO      0            counter, frame bytes with FCS
+0x114 + p      TX_BYTES[p]             RO      0            counter, frame bytes with padding and FCS
 0x118 + p      TX_DOWN_DROPS[p]        RO      0            counter, frames discarded while the port is held down
 0x120 + p      RX_FRAMES[p]            RO      0            counter, frames kept
 0x124 + p      RX_BYTES[p]             RO      0            counter, bytes of kept frames with FCS
@@ -514,7 +523,7 @@ the register as it was, counting REFUSED_WRITES and setting ERROR bit 0, when:
   completes, because its open send still holds a template slot and cells.
 
 Disabling a queue that has sends outstanding is allowed. Those sends finish
-and complete normally, and a descriptor that arrives after the disable
+and complete normally, and a valid descriptor that arrives after the disable
 completes with status 4.
 
 Parity injection
@@ -618,10 +627,10 @@ Word   Bits        Field
 0      ``13:12``   port
 0      ``16``      VLAN tag present
 0      ``17``      IPv4
-0      ``18``      IPv4 header checksum good
+0      ``18``      IPv4 header checksum good (clear without IPv4)
 0      ``19``      TCP
 0      ``20``      UDP
-0      ``21``      TCP or UDP checksum good (a UDP checksum of zero counts as good)
+0      ``21``      TCP or UDP checksum good (clear without TCP or UDP, and a UDP checksum of zero counts as good)
 0      ``22``      fragment (no L4 check, two-tuple hash)
 0      ``23``      hash valid
 0      ``24``      receive stamp valid (three-word record only)
@@ -664,7 +673,10 @@ RX_CODE_ERRORS       a frame with RX_ER asserted in any byte
 RX_RUNTS             a frame of fewer than 64 bytes with its FCS
 RX_FCS_ERRORS        a frame with a bad FCS
 RX_OVERSIZE          a frame longer than 1,518 bytes without FCS (1,522 with a VLAN tag)
-RX_LINK_DROPS        a good frame whose start delimiter arrived while the link was down
+RX_LINK_DROPS        a good frame whose start delimiter arrived while the link was down.
+                     The link is up from the card's link-up (its first control packet sent and
+                     the host's first control packet received) until lock is lost. A frame whose
+                     start delimiter comes within 1 us of either edge may be kept or counted here.
 RX_FULL_DROPS        a good frame that found less than a longest frame's room in the buffer
 RX_FRAMES            a good frame kept in the buffer (RX_BYTES adds its length with FCS)
 ===================  ===============================================================

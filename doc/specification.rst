@@ -310,9 +310,10 @@ A port checks a frame in this order:
    carries a VLAN tag (EtherType 0x8100), is dropped.
 
 Each is counted in its own counter (Interface, Receive counters). A good
-frame is kept only if the link was up and the port's buffer had room for a
-longest frame when its start delimiter arrived. Otherwise it is dropped whole
-and counted in ``RX_LINK_DROPS[p]`` or ``RX_FULL_DROPS[p]``.
+frame is kept only if the link was up (as RX_LINK_DROPS in Interface, Receive
+counters defines it) and the port's buffer had room for a longest frame when
+its start delimiter arrived. Otherwise it is dropped whole and counted in
+``RX_LINK_DROPS[p]`` or ``RX_FULL_DROPS[p]``.
 
 A frame is parsed as IPv4 when the EtherType, after at most one 0x8100 tag,
 is 0x0800, the version is 4, IHL is at least 5 and the whole IPv4 header lies
@@ -871,14 +872,15 @@ payload parity error                   frame discarded before any byte leaves, l
                                        frames of the send dropped, status 2
 invalid descriptor                     status 3, no frame, payload read and dropped,    ``INVALID_DESCRIPTORS``
                                        cells credited back at once
-descriptor for a disabled queue        status 4, as above                               ``INVALID_DESCRIPTORS``
+valid descriptor for a disabled queue  status 4, as above                               ``INVALID_DESCRIPTORS``
 refused queue configuration write      register unchanged                               ``REFUSED_WRITES``, ERROR bit 0
 release of a free cell                 ignored, assertion in simulation                 ``RELEASE_ERRORS``, ERROR bit 1
 descriptor beyond its ring             dropped, cell credit returned                    ``DROPPED_PACKETS``, ERROR bit 2
 packet beyond its cell credit          dropped, credit returned, its send completes     ``DROPPED_PACKETS``, ERROR bit 3
                                        with status 5 (no frame for a descriptor)
 payload packet with no open send       dropped, credit returned                         ``DROPPED_PACKETS``
-link packet with a bad CRC             dropped, replay requested, framing recovery      ``LINK_CRC_ERRORS``
+link packet with a bad CRC or header   dropped, replay requested, framing recovery      ``LINK_CRC_ERRORS``
+                                       (Interface, Framing recovery)
 replay started by the card             idle run, then every packet from the oldest      ``LINK_REPLAYS``
                                        unacknowledged one
 loss of lock                           flush and retraining                             ``LOCK_LOSSES``
