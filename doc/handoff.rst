@@ -158,7 +158,7 @@ PLL counts as locked once LOCK has held for 1,024 reference cycles (41 us).
        earlier frames are kept (Clock and reset plan, Resets).
 
 The card drops lock when the forwarded clock stops, after eight CRC errors in
-a row, after 109 us without a good packet, or when the host restarts training
+a row, after about 100 us without a good packet, or when the host restarts training
 (Host link, Training). A host that
 reboots sets the state-reset flag in its own training (Interface, Training).
 

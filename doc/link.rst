@@ -180,8 +180,9 @@ Lock is lost on any of these, and then both link domains are reset:
 * a run of 75 words that follow the training sequence in order, once the
   transmitter has been trained for 256 words. The delay lets the peer finish
   its own last block after ours;
-* 16,384 words (109 us) while aligned with neither a packet with a good CRC
-  nor a run of 75 training words. A peer that restarts training at another
+* 14,336 to 16,384 words (96 to 109 us) while aligned with neither a packet
+  with a good CRC nor a run of 75 training words, counted as eight ticks of
+  2,048 words. A peer that restarts training at another
   bit phase is never seen as training at the old word boundary, and its
   first word puts the framer into recovery, where it counts no more errors,
   so only this rule ends such a link.
@@ -189,7 +190,7 @@ Lock is lost on any of these, and then both link domains are reset:
 The receive flags (aligned, peer ready, peer control seen) are cleared only
 by the receive domain's reset on ``link_rx_clk``, which stops with the
 forwarded clock. The transmitter therefore reads them only while
-``rx_held``, a ``link_tx_clk`` copy of the receive reset, is clear. Without
+``rx_held``, the receive reset synchronized to ``link_tx_clk``, is clear. Without
 it a stopped clock left them set, and the card trained and came up on the
 old link's flags while the host's clock was away.
 
@@ -472,8 +473,8 @@ Every path between domains of the link ends on a synchronizer of
    * - ``rx_held_sync``, the receive reset
      - ``core_clk``
      - ``link_tx_clk``
-     - ``reset_sync``
-     - none
+     - ``cdc_sync``
+     - none, quasi-static
    * - edge clock stops and DDR resets
      - ``core_clk``
      - I/O cells

@@ -49,7 +49,7 @@ module link_logic #(
 );
 
   // clocks and resets
-  logic       tx_arst, rx_arst;
+  logic       tx_arst, rx_arst, rx_held;
   logic       tx_rst, rx_rst;
   logic       rx_lock_lost;
   logic       link_up;
@@ -76,6 +76,7 @@ module link_logic #(
     .rx_ddr_rst    (rx_ddr_rst),
     .tx_arst       (tx_arst),
     .rx_arst       (rx_arst),
+    .rx_held       (rx_held),
     .link_active   (link_active),
     .ev_lock_loss  (ev_lock_loss)
   );
@@ -92,14 +93,15 @@ module link_logic #(
     .rst  (rx_rst)
   );
 
-  // the receive domain's reset as seen by the transmit side, which runs
-  // when the host's clock does not
-  logic rx_held;
+  // The receive domain's reset as seen by the transmit side, which runs
+  // when the host's clock does not. A plain synchronizer rather than a reset
+  // chain, so it takes no set/reset net in the link region.
+  logic rx_held_tx;
 
-  reset_sync rx_held_sync (
-    .clk  (link_tx_clk),
-    .arst (rx_arst),
-    .rst  (rx_held)
+  cdc_sync rx_held_sync (
+    .clk (link_tx_clk),
+    .d   (rx_held),
+    .q   (rx_held_tx)
   );
 
   // lane alignment
@@ -145,7 +147,7 @@ module link_logic #(
     .ev_replay     (ev_replay),
     .tx_clk        (link_tx_clk),
     .tx_rst        (tx_rst),
-    .rx_held       (rx_held),
+    .rx_held       (rx_held_tx),
     .tx_word       (tx_word),
     .link_up       (link_up),
     .rx_clk        (link_rx_clk),

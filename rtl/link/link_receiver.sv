@@ -8,9 +8,8 @@
 // once the link has been up long enough for the peer to have left its own
 // training, and on a long silence with neither a good packet nor training.
 module link_receiver #(
-  parameter int CRC_RUN      = 8,
-  parameter int ARM_DELAY    = 255,
-  parameter int SILENCE_LOG2 = 14
+  parameter int CRC_RUN   = 8,
+  parameter int ARM_DELAY = 255
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -213,18 +212,31 @@ module link_receiver #(
   // silence watch
   // A peer that restarts training at another bit phase is never seen as
   // training at our word boundary, and a framer held in recovery by it counts
-  // one CRC error and no more. So we also drop lock after 2^SILENCE_LOG2
-  // words (109 us) without a good packet or a training run, well above the
-  // peer's 8 us control period.
-  logic                  silence_clear;
-  logic [SILENCE_LOG2:0] silence;
+  // one CRC error and no more. So we also drop lock after eight ticks of 2,048
+  // words (14,337 to 16,384 words, about 100 us) without a good packet or a
+  // training run, well above the peer's 8 us control period. The tick shares
+  // the section's reset and the tick count is too small to take a set/reset
+  // net of its own, so the watch adds no control set to the link region.
+  logic        silence_clear;
+  logic [10:0] silence_prescale;
+  logic        silence_tick;
+  logic [3:0]  silence_ticks;
+
+  always_ff @(posedge clk)
+    if (section_rst) begin
+      silence_prescale <= '0;
+      silence_tick     <= 1'b0;
+    end else begin
+      silence_prescale <= silence_prescale + 1'b1;
+      silence_tick     <= silence_prescale == '1;
+    end
 
   always_ff @(posedge clk) begin
     silence_clear <= (frame_done && frame_crc_ok) || run_full;
     if (section_rst || silence_clear)
-      silence <= '0;
-    else if (!silence[SILENCE_LOG2])
-      silence <= silence + 1'b1;
+      silence_ticks <= '0;
+    else if (silence_tick && !silence_ticks[3])
+      silence_ticks <= silence_ticks + 1'b1;
   end
 
   // lock
@@ -241,7 +253,7 @@ module link_receiver #(
         crc_failures <= '0;
       else if (frame_error && crc_failures != 4'(CRC_RUN))
         crc_failures <= crc_failures + 1'b1;
-      if (crc_failures == 4'(CRC_RUN) || (armed && run_full) || silence[SILENCE_LOG2])
+      if (crc_failures == 4'(CRC_RUN) || (armed && run_full) || silence_ticks[3])
         lock_lost <= 1'b1;
     end
 

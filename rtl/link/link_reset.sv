@@ -23,6 +23,7 @@ module link_reset #(
   output logic rx_ddr_rst,
   output logic tx_arst,
   output logic rx_arst,
+  output logic rx_held,
 
   output logic link_active,
   output logic ev_lock_loss
@@ -114,8 +115,8 @@ module link_reset #(
     end
 
   // The reset outputs drive asynchronous resets, so the link state below
-  // uses its own copies.
-  logic tx_held, rx_held;
+  // and the transmit side's view of the receive reset use copies.
+  logic tx_held;
 
   always_ff @(posedge clk)
     if (rst) begin
