@@ -16,6 +16,7 @@ module host_link_tx (
   real  jitter_ps = 30.0;
   real  skew_ps [8];
   bit   stopped = 1'b0;
+  bit   hold_lanes = 1'b0;   // data lanes keep their level while the clock is stopped
   int   seed = 1;
 
   logic [31:0] word = '0;
@@ -28,6 +29,7 @@ module host_link_tx (
 
   initial begin
     int skew_words;
+    int skew_bits;
     real skew_fraction;
     void'($value$plusargs("link_ppm=%f", ppm));
     void'($value$plusargs("link_drift_ppm=%f", drift_ppm));
@@ -37,6 +39,8 @@ module host_link_tx (
     skew_fraction = 0.0;
     void'($value$plusargs("link_skew_words=%d", skew_words));
     void'($value$plusargs("link_skew_fraction=%f", skew_fraction));
+    skew_bits = 0;
+    void'($value$plusargs("link_skew_bits=%d", skew_bits));
     void'($urandom(seed));
     for (int lane = 0; lane < 8; lane++) begin
       automatic int words = $urandom_range(skew_words);
@@ -44,6 +48,11 @@ module host_link_tx (
       skew_ps[lane] = words * 4 * 1666.667 + fraction / 1000.0 * skew_fraction * 1666.667;
       // the card deskews up to three words in all, fraction included
       if (skew_words > 0 && skew_ps[lane] > skew_words * 4 * 1666.667) skew_ps[lane] = skew_words * 4 * 1666.667;
+      // whole bit times on top, kept within the three words
+      if (skew_bits > 0) begin
+        skew_ps[lane] += $urandom_range(skew_bits) * 1666.667;
+        if (skew_ps[lane] > 12 * 1666.667) skew_ps[lane] = 12 * 1666.667;
+      end
     end
     data_p = '0;
     clk_p = 1'b0;
@@ -55,6 +64,11 @@ module host_link_tx (
     change_time.insert(position, at);
     change_lane.insert(position, lane);
     change_value.insert(position, bit_value);
+  endfunction
+
+  // every lane later by whole bit times, as a serializer restarted at another phase
+  function automatic void shift_bits(int bits);
+    for (int lane = 0; lane < 8; lane++) skew_ps[lane] += bits * 1666.667;
   endfunction
 
   function automatic real jitter();
@@ -86,7 +100,7 @@ module host_link_tx (
         if (bit_index % 4 == 0) word = tb_host_tx_word($realtime);
         for (int lane = 0; lane < 8; lane++) begin
           automatic logic bit_value = word[4 * lane + int'(bit_index % 4)];
-          if (bit_value != value[lane]) begin
+          if (bit_value != value[lane] && !(stopped && hold_lanes)) begin
             value[lane] = bit_value;
             schedule(lane, bit_time + skew_ps[lane] + jitter(), bit_value);
           end

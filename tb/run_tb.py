@@ -86,6 +86,11 @@ TESTS = [
     ("stamp_mark_delay", "short full", "AB", "", 2000),
     ("stamp_core_reset", "short full", "AB", "", 8000),
     ("rxc_stop_first_bytes", "short full", "AB", "", 1500),
+    ("link_clock_stop_retrain", "short full", "AB", "", 3000),
+    ("link_clock_idle_power_up", "short full power_up", "AB", "", 3000),
+    ("link_retrain_bit_phase", "short full", "AB", "+link_skew_words=2 +link_skew_bits=3", 3000),
+    ("invalid_send_over_64k", "short full", "AB", "", 2000),
+    ("link_counters_power_up", "short full power_up", "AB", "", 600),
     ("rate_full_segments", "rate", "AB", "", 12000),
     ("rate_one_segment", "rate", "AB", "", 12000),
     ("rate_receive_full", "rate", "AB", "+phy_drift_ppm=100", 12000),
@@ -98,6 +103,12 @@ TESTS = [
     ("rate_udp_receive_small", "rate", "AB", "+phy_drift_ppm=100", 12000),
     ("rate_stamp_peak", "rate", "AB", "+phy_drift_ppm=100", 12000),
 ]
+
+# Initial-value seeds of the power_up set, which runs its tests once on each
+# with random initial values. At ffbbf6c, in both variants,
+# link_counters_power_up failed on seeds 2, 3, 4, 5, 7 and 8, and the
+# power-up part of link_clock_idle_power_up on seeds 1, 3, 5 and 6.
+POWER_UP_SEEDS = [1, 2, 3, 4, 5, 6, 7, 8]
 
 # The RTL delays each port's delimiter mark by +stamp_mark_delay_ps<p> in
 # simulation and prints one line per port, so that a run can show it was
@@ -534,8 +545,8 @@ def job_seed(label):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--variant", choices=["A", "B", "both"], default="both")
-    parser.add_argument("--set", dest="test_set", choices=["short", "full", "selftest", "rate", "smoke"],
-                        default="short")
+    parser.add_argument("--set", dest="test_set", choices=["short", "full", "selftest", "rate", "smoke", "power_up"],
+                        default="short", help="power_up: random initial values, each test once per init seed")
     parser.add_argument("--netlist", type=Path, help="gate-level netlist to run instead of the RTL (smoke set)")
     parser.add_argument("--test", action="append", help="run only these tests")
     parser.add_argument("--seed", type=int, default=1)
@@ -551,6 +562,8 @@ def main():
                         help="build with random initial values (--x-initial unique) instead of zeros")
     parser.add_argument("--init-seed", type=int,
                         help="seed of the random initial values (default: a new one each run)")
+    parser.add_argument("--init-seeds", help="comma-separated init seeds, each test run once on each "
+                        "(random initial values; the power_up set's default is its own list)")
     parser.add_argument("--stamps", choices=["on", "off"], default="off",
                         help="receive stamps on and one send in four stamped in every test")
     parser.add_argument("--mark-spread-ps", type=int, default=MARK_SPREAD_PS,
@@ -582,6 +595,20 @@ def main():
         return 1
     prefix = "selftest_" if selftest else ("netlist_" if netlist else "variant_")
     init_seed = None
+    init_seeds = None
+    if options.test_set == "power_up":
+        options.random_init = True
+        init_seeds = POWER_UP_SEEDS
+    if options.init_seeds:
+        try:
+            init_seeds = [int(seed) for seed in options.init_seeds.split(",") if seed.strip()]
+        except ValueError:
+            init_seeds = []
+        if not init_seeds or min(init_seeds) < 1:
+            print("--init-seeds takes a comma-separated list of seeds from 1 up")
+            print("0 passed, 1 failed")
+            return 1
+        options.random_init = True
     if options.random_init:
         if selftest or netlist:
             print("random initial values apply to the RTL sets only")
@@ -589,7 +616,10 @@ def main():
             return 1
         prefix = "random_init_"
         init_seed = options.init_seed if options.init_seed else 1 + int.from_bytes(os.urandom(4), "little") % 2**30
-        print(f"random initial values, seed {init_seed} (repeat with --init-seed {init_seed})")
+        if init_seeds:
+            print("random initial values, seeds " + ",".join(str(seed) for seed in init_seeds))
+        else:
+            print(f"random initial values, seed {init_seed} (repeat with --init-seed {init_seed})")
 
     if shutil.which("verilator") is None:
         print("verilator is not on PATH")
@@ -680,11 +710,18 @@ def main():
                 extra += f" +verilator+coverage+file+{log.with_suffix('.dat')}"
             limit = limit_us * (8 if run_full else 1)
             label = f"{variant} {name}" + (" (stamps on)" if stamps else "")
-            # each test gets its own initial values, all derived from the run's seed
-            SEEDS[label] = init_seed + len(jobs) if init_seed else options.seed
             # The wall-clock limit only catches a hang. Under a load of 40 to 60 the
             # two longest short tests took 820 to 888 s and then over 900 s.
             wall = 3600 if full or options.test_set in ("rate", "smoke") else 1800
+            if init_seeds:
+                for seed in init_seeds:
+                    seeded = f"{label} (init seed {seed})"
+                    SEEDS[seeded] = seed
+                    jobs.append((seeded, binaries.get(variant), name, extra, limit,
+                                 log.with_name(f"{log.stem}_init{seed}.log"), wall, False))
+                continue
+            # each test gets its own initial values, all derived from the run's seed
+            SEEDS[label] = init_seed + len(jobs) if init_seed else options.seed
             jobs.append((label, binaries.get(variant), name, extra, limit, log, wall, False))
         if selftest and not wanted:
             for index, (name, plusargs, what) in enumerate(NEGATIVE):

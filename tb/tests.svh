@@ -1103,6 +1103,7 @@ endtask
 `include "tests_rx.svh"
 `include "tests_udp.svh"
 `include "tests_stamp.svh"
+`include "tests_link.svh"
 
 // dispatch
 
@@ -1159,6 +1160,7 @@ initial begin
   if (is_release_test(test_name)) run_release_test(test_name);
   else if (is_stamp_test(test_name)) run_stamp_test(test_name);
   else if (is_udp_test(test_name)) run_udp_test(test_name);
+  else if (is_link_test(test_name)) run_link_test(test_name);
   else
   case (test_name)
     "link_training":         test_link_training();

@@ -221,6 +221,7 @@ void tb_set(const char* knob, double value) {
     else if (name == "trace_packets") link.trace_packets = value != 0.0;
     else if (name == "ack_deadline_ns") link.ack_deadline_ns = value;
     else if (name == "drop_lock") link.drop_lock("testbench restarts training", host->now_ns);
+    else if (name == "reboot") host->reboot();
     else if (name == "stamps_mode") host->stamps_mode = value != 0.0;
     else if (name == "stamp_every") host->stamp_every = static_cast<unsigned>(value);
     else if (name == "stamp_rx_bound_ns") host->stamp_bound_ns[0] = value;
@@ -248,6 +249,7 @@ double tb_get(const char* what) {
     if (name == "link_ups") return host->link_ups;
     if (name == "link_up_time_ns") return host->link.link_up_time();
     if (name == "aligned_time_ns") return host->link.aligned_time();
+    if (name == "card_aligned_time_ns") return host->link.peer_aligned_time();
     if (name == "link_down_time_ns") return host->link_down_ns;
     if (name == "completions") return host->completions_seen;
     if (name == "last_completion_ns") return host->last_completion_ns;

@@ -97,6 +97,13 @@ void Host::error(const std::string& message) {
     if (errors_ == 50) std::printf("further errors are counted, not shown\n");
 }
 
+// The host's own state is lost, so it trains with state reset set. The card
+// keeps its registers, and the host's copy of them stands.
+void Host::reboot() {
+    state_reset_ = true;
+    link.drop_lock("host reboots", now_ns);
+}
+
 unsigned Host::training_flags() {
     return flag_ready | (state_reset_ ? flag_state_reset : 0u);
 }

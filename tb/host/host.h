@@ -304,6 +304,7 @@ public:
     void frame(unsigned port, const Bytes& wire, unsigned gap_bytes, bool tx_error, double now_ns);
     unsigned final_check(bool expect_all_cells);
     void note(const std::string& message);
+    void reboot();
     unsigned errors() const { return errors_; }
     std::string summary() const;
 

@@ -203,6 +203,7 @@ void LinkEnd::start_training() {
     last_peer_data_ns_ = -1.0;
     previous_was_control_ = false;
     sent_aligned_block_ = false;
+    peer_aligned_ns_ = -1.0;
     aligner_.reset();
 }
 
@@ -498,6 +499,7 @@ void LinkEnd::rx_training_word(std::uint32_t word, double now_ns) {
                 if (block_flags_ != peer_flags_)
                     trace("peer training flags " + std::to_string(block_flags_), now_ns);
                 peer_flags_ = block_flags_;
+                if ((peer_flags_ & flag_aligned) && peer_aligned_ns_ < 0.0) peer_aligned_ns_ = now_ns;
                 if ((peer_flags_ & (flag_aligned | flag_ready)) == (flag_aligned | flag_ready) && !peer_ok_) {
                     peer_ok_ = true;
                     trace("peer aligned and ready, flags " + std::to_string(peer_flags_), now_ns);

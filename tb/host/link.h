@@ -159,6 +159,8 @@ public:
     bool receiver_in_recovery() const { return rx_state_ == RxState::recovery; }
     const LaneAligner& aligner() const { return aligner_; }
     double aligned_time() const { return aligned_ns_; }
+    // first training block from the peer with aligned set since our own training began
+    double peer_aligned_time() const { return peer_aligned_ns_; }
 
     LinkTiming timing;
     InjectionPlan tx_injection;
@@ -273,6 +275,7 @@ private:
     double last_peer_data_ns_ = -1.0;
     double link_up_ns_ = -1.0;
     double aligned_ns_ = -1.0;
+    double peer_aligned_ns_ = -1.0;
 };
 
 }  // namespace tb
