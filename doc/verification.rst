@@ -519,6 +519,34 @@ sends) and its time limits eight times longer.
        above.
      - Resets, link domains alone
      - short
+   * - ``link_clock_stop_retrain``
+     - Host's forwarded clock stopped for 20 us with its lanes held, and the
+       host restarting training at the same moment, in mid-traffic with
+       frames received on all four ports. The card's training must not show
+       aligned, nor the link come up, before the clock returns. Link-up, a
+       read issued at the restart and four new sends must all be done within
+       1 ms of it. Full: stops of 5, 20 and 40 us.
+     - Interface, Training; Resets
+     - short
+   * - ``link_clock_idle_power_up``
+     - Host's clock idle for the first 60 us. Nothing aligned or up before
+       it runs, link-up within 1 ms of it. Then the host stops its clock,
+       the core PLL loses lock for 2 us, the host restarts training 16 us
+       after, and the clock returns 80 us later, with the same checks and
+       state reset in the card's training. The power-up part fails only
+       with random initial values (see Random initial values).
+     - Interface, Training; Resets
+     - short
+   * - ``link_retrain_bit_phase``
+     - Run with ``+link_skew_words=2 +link_skew_bits=3``, so every host lane
+       is late by whole words and 0 to 3 bits. The host reboots (training
+       with state reset) with its clock running and every lane one bit later.
+       Link-up, a read and four sends within 1 ms, no state reset from the
+       card. Full: one, two and three bits, one after another. Not in the
+       self-test set, whose card keeps to Interface, Framing recovery, and
+       so stays in recovery like the RTL.
+     - Interface, Host link physical layer; requirements, host reboot
+     - short
    * - ``core_reset``
      - Core PLL loses lock for 2 us in mid-traffic, with frames received on
        all four ports. No acknowledgement later than 2 us after, the card's
@@ -581,6 +609,18 @@ sends) and its time limits eight times longer.
    * - ``b_template_256``
      - 256-byte templates, tunnel and plain. In A they are invalid.
      - R11
+     - short
+   * - ``invalid_send_over_64k``
+     - Payloads of 65,537 bytes (257 packets) and 131,071 bytes (512
+       packets) on queue 0, and one of 65,536 bytes with a 255-byte segment.
+       Each completes with status 3, DROPPED_PACKETS does not move, every
+       cell is credited back, and a later send completes.
+     - Interface, Sends; Reference model, credit overrun
+     - short
+   * - ``link_counters_power_up``
+     - LINK_CRC_ERRORS and LINK_REPLAYS read 0 after the first link-up, and
+       the card asks for no replay. Meant for random initial values.
+     - Interface, Register map
      - short
    * - ``descriptor_checks``
      - Every descriptor rule broken once, a disabled queue (status 4),
@@ -1401,6 +1441,13 @@ saw TX_ER and broken preambles at about 0.43 us in every test.
 
 ``make ci`` runs the short set of variant B this way with a new seed
 (``make tb-random-init``).
+
+A new seed each run finds a power-up fault only now and then, so the
+``power_up`` set runs its two tests (``link_counters_power_up`` and
+``link_clock_idle_power_up``) with random initial values on init seeds 1 to
+8, in both variants, and ``--init-seeds 3,5`` does the same for any
+selection of tests. The seeds are a fixed list because at ffbbf6c the
+counters test failed on six of them and the idle test on four.
 
 For the same reason the stamp checks in the Ethernet ports start only at
 the port's first reset, and the receive stamp's sum check at its first

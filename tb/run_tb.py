@@ -86,10 +86,10 @@ TESTS = [
     ("stamp_mark_delay", "short full", "AB", "", 2000),
     ("stamp_core_reset", "short full", "AB", "", 8000),
     ("rxc_stop_first_bytes", "short full", "AB", "", 1500),
-    ("link_clock_stop_retrain", "short full", "AB", "", 3000),
-    ("link_clock_idle_power_up", "short full power_up", "AB", "", 3000),
-    ("link_retrain_bit_phase", "short full", "AB", "+link_skew_words=2 +link_skew_bits=3", 3000),
-    ("invalid_send_over_64k", "short full", "AB", "", 2000),
+    ("link_clock_stop_retrain", "short full", "AB", "", 2000),
+    ("link_clock_idle_power_up", "short full power_up", "AB", "", 2000),
+    ("link_retrain_bit_phase", "short full", "AB", "+link_skew_words=2 +link_skew_bits=3", 2000),
+    ("invalid_send_over_64k", "short full", "AB", "", 1500),
     ("link_counters_power_up", "short full power_up", "AB", "", 600),
     ("rate_full_segments", "rate", "AB", "", 12000),
     ("rate_one_segment", "rate", "AB", "", 12000),
@@ -125,11 +125,14 @@ def mark_delays(seed, spread_ps):
     return [draw.randint(0, spread_ps) for _ in range(4)]
 
 # The behavioural card has no shared cell store that a host could run out of,
-# no link boundary to watch, no speed detector, no BUILD_ID and no clock.
+# no link boundary to watch, no speed detector, no BUILD_ID and no clock. It
+# drops lock only by the rules of Interface, Framing recovery, which set no
+# bound on a receiver kept in recovery by a peer that sends no idle run, so
+# link_retrain_bit_phase fails on it as on the RTL.
 SELFTEST_SKIP = {"credit_overrun", "descriptor_no_cell", "template_cell_refusal", "lock_loss_rx_in_core",
                  "port_speed", "build_id", "stamp_registers", "stamp_traffic", "stamp_rollover", "stamp_increment",
                  "stamp_plain", "stamp_lock_loss", "stamp_backpressure", "stamp_fragments", "stamp_mark_delay",
-                 "rate_stamp_peak"}
+                 "rate_stamp_peak", "link_retrain_bit_phase"}
 
 # short tests run on the synthesized netlist
 SMOKE = ["link_training", "register_access", "send_a_short", "send_b_short"]

@@ -43,7 +43,6 @@ endtask
 task automatic clock_stop_round(real stop_us, int scratch);
   int id;
   real ups;
-  real stopped_ns;
   real back_ns;
   string when;
   load_ports(full_set ? 65536 : 20000);
@@ -53,7 +52,6 @@ task automatic clock_stop_round(real stop_us, int scratch);
   host_tx.hold_lanes = 1'b1;
   host_tx.stopped = 1'b1;
   tb_set("drop_lock", 1);
-  stopped_ns = now_ns();
   #(stop_us * 1.0e6 - 1_000_000);
   id = tb_reg_read(REG_SCRATCH);
   #1_000_000;
@@ -82,10 +80,10 @@ task automatic test_link_clock_stop_retrain();
   end_checks();
 endtask
 
-// The host's clock idle from power-up, then running. With random initial
-// values the card's receive flags start at any value, so this case shows
-// them only in the random-initial-value runs. A core reset while the
-// host's clock is stopped leaves them set from the last link in every run.
+// The host's clock idle from power-up, then running. The card's receive
+// flags start at their power-up values, so this part can fail only with
+// random initial values. The second part, a core reset while the host's
+// clock is stopped, needs none.
 task automatic test_link_clock_idle_power_up();
   int pll;
   int id;
@@ -157,7 +155,8 @@ task automatic test_link_retrain_bit_phase();
     load_ports(full_set ? 65536 : 20000);
     wait_frames(int'(tb_get("frames")) + 4, 1000.0);
     ups = tb_get("link_ups");
-    when = $sformatf("after the host's reboot with every lane %0d bit times later", bits);
+    if (bits == 1) when = "after the host's reboot with every lane one bit later";
+    else when = $sformatf("after the host's reboot with every lane %0d bits later", bits);
     note($sformatf("host reboots, its lanes %0d bit times later", bits));
     host_tx.shift_bits(bits);
     tb_set("reboot", 1);
@@ -179,7 +178,8 @@ task automatic invalid_send_case(int length, int segment, string what);
   expect_invalid(send(0, length, segment, 54), what);
   settle(2000.0);
   reg_read(REG_DROPPED_PACKETS, dropped_now);
-  if (dropped_now != dropped) fail($sformatf("DROPPED_PACKETS rose by %0d over an invalid send with %s", dropped_now - dropped, what));
+  if (dropped_now != dropped)
+    fail($sformatf("DROPPED_PACKETS rose by %0d over an invalid send with %s", dropped_now - dropped, what));
 endtask
 
 task automatic test_invalid_send_over_64k();
