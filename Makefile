@@ -10,7 +10,7 @@ RTL_INPUTS := rtl flow constraints
 BUILD_ID_FILE := $(BUILD_DIR)/build_id/antwren_build_pkg.sv
 GEN_BUILD_ID := python3 scripts/gen_build_id.py $(BUILD_ID_FILE) > /dev/null
 
-.PHONY: ooc tb-full-stamps rates-stamps release-simulation release-implementation routed-checks bitstream-digests ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
+.PHONY: ooc tb-full-stamps tb-power-up rates-stamps release-simulation release-implementation routed-checks bitstream-digests ci lint constraints crossing-cases refmodel unit-tests tb-short tb-random-init synth pack mutants model units pnr release \
         tb-full coverage netlist-smoke four-state rates seeds crossings io-check bitstreams shell shell-cases pnr-cases
 
 # Every CI stage runs side by side, the longest first. The reference model
@@ -106,7 +106,7 @@ release:
 	test $$simulation -eq 0 -a $$implementation -eq 0
 
 release-simulation:
-	$(MAKE) -k tb-full tb-full-stamps coverage rates rates-stamps
+	$(MAKE) -k tb-full tb-full-stamps tb-power-up coverage rates rates-stamps
 
 # The checks of the routed designs read whatever the seeds left, so a seed
 # that misses a clock does not keep them from running, and they fail on a
@@ -134,6 +134,10 @@ tb-full:
 	scripts/run_tb.sh --variant A --set full & a=$$!; \
 	scripts/run_tb.sh --variant B --set full; b=$$?; \
 	wait $$a; a=$$?; test $$a -eq 0 -a $$b -eq 0
+
+# the power-up tests with random initial values on a fixed list of seeds
+tb-power-up:
+	scripts/run_tb.sh --variant both --set power_up
 
 # the full set again with receive stamps on and one send in four stamped
 tb-full-stamps:

@@ -908,3 +908,60 @@ passed there again.
      - gather unit test and CI passed at d6870dc; in the release run of
        fb9d997 ``core_clk`` reached 99.98 to 109.81 MHz on eight seeds, its
        worst path now the forwarder's read pointer into the arbiter's pick
+   * - B42
+     - The receive flags (aligned, peer ready, peer control seen) were
+       cleared only by a synchronous reset on ``link_rx_clk``. With the
+       host's forwarded clock stopped for 5 to 40 us and the host retraining
+       meanwhile, the card's training blocks went on showing aligned and
+       ready, the host finished training on them, and the card came up with
+       no receive clock. When the clock returned the host no longer trained,
+       so the card never aligned and the link stayed dead. A core reset with
+       the host's clock stopped, or random power-up values, did the same.
+     - serious
+     - The transmitter reads the three flags only while ``rx_held``, the
+       receive reset synchronized to ``link_tx_clk``, is clear (Host link,
+       Training). The crossing from ``link_rx_clk`` is quasi-static only
+       while that clock runs.
+     - tests ``link_clock_stop_retrain`` and ``link_clock_idle_power_up``
+       (short and full sets, and the ``power_up`` set with random initial
+       values)
+     - both fail at ffbbf6c and pass with the fix
+   * - B43
+     - A host that restarted training with every lane one to three bits
+       later than before put the card's framer into recovery with its first
+       word. Training has no run of 75 idle words, so the framer never left
+       recovery and counted no more errors, and the shifted words never
+       followed the training sequence. The card never dropped lock.
+     - serious
+     - An aligned receiver drops lock after 14,336 to 16,384 words with
+       neither a good packet nor a run of 75 training words (Interface,
+       Framing recovery), counted as eight ticks of 2,048 words so that no
+       new set/reset net enters the link region.
+     - test ``link_retrain_bit_phase`` (one bit in the short set, one to
+       three in the full set)
+     - fails at ffbbf6c and passes with the fix
+   * - B44
+     - Ingest kept a send's last byte in 16 bits and its packet count in 8.
+       An invalid send of 65,537 to 131,071 bytes expected too few payload
+       packets, and the rest arrived with no open send and were counted in
+       DROPPED_PACKETS (256 too many for 65,537 bytes).
+     - moderate
+     - The last byte has 17 bits and the packet count 9. Only the end of a
+       send's packets reads the extra bit, because a valid send is at most
+       65,536 bytes.
+     - test ``invalid_send_over_64k``
+     - fails at ffbbf6c and passes with the fix
+   * - B45
+     - ``cdc_pulse`` flipped its toggle on the source pulse from the first
+       source edge, before the link domains' resets had cleared
+       ``crc_error`` and ``replay_event``. From random power-up values
+       LINK_CRC_ERRORS or LINK_REPLAYS read 1 or 2 after link-up. The
+       receiver's section reset, itself a register, let the framer run its
+       first cycle on power-up state.
+     - minor
+     - ``cdc_pulse`` ignores the pulse while its source is in reset, and the
+       section reset powers up set. These are the only two ``cdc_pulse``
+       users.
+     - test ``link_counters_power_up`` (short set, and the ``power_up`` set
+       on eight init seeds)
+     - fails at ffbbf6c on six init seeds of eight and passes with the fix

@@ -1447,7 +1447,8 @@ A new seed each run finds a power-up fault only now and then, so the
 ``link_clock_idle_power_up``) with random initial values on init seeds 1 to
 8, in both variants, and ``--init-seeds 3,5`` does the same for any
 selection of tests. The seeds are a fixed list because at ffbbf6c the
-counters test failed on six of them and the idle test on four.
+counters test failed on six of them and the idle test on four. ``make
+release`` runs the set (``make tb-power-up``).
 
 For the same reason the stamp checks in the Ethernet ports start only at
 the port's first reset, and the receive stamp's sum check at its first
