@@ -328,10 +328,15 @@ the source sides ``src_ready`` reaches the register block's
 them, because the hold keeps the value out of use while a reset clears the
 toggles.
 
-``flags_to_tx`` is the only meeting outside the library's own structures,
-and the ``exclusive`` rule for it rests on reading ``link_tx_sender`` as it
-stands. A change that reads both flags in one state breaks the rule without
-changing the netlist's meeting, so the check would not notice.
+``flags_to_tx`` was the only meeting outside the library's own structures.
+The transmitter now takes aligned, peer ready and peer control seen through
+registers that clear them while ``rx_held`` is set (Host link, Training), so
+``peer_ready`` and ``rx_recovering`` meet only after a register, which the
+check does not find, and the list no longer has the row. The ``exclusive``
+rule still holds for them, and it rests on reading ``link_tx_sender`` as it
+stands. ``rx_held_sync`` meets those three flags in the masking registers.
+That meeting is safe because ``rx_held`` only ever forces them clear, and
+the flags are already clear on ``link_rx_clk`` before ``rx_held`` falls.
 
 Running it
 ----------
