@@ -925,7 +925,8 @@ passed there again.
      - tests ``link_clock_stop_retrain`` and ``link_clock_idle_power_up``
        (short and full sets, and the ``power_up`` set with random initial
        values)
-     - both fail at ffbbf6c and pass with the fix
+     - both fail at ffbbf6c; both pass at 5320646 in the short set, the
+       full sets of the release run and its ``power_up`` set
    * - B43
      - A host that restarted training with every lane one to three bits
        later than before put the card's framer into recovery with its first
@@ -939,7 +940,8 @@ passed there again.
        new set/reset net enters the link region.
      - test ``link_retrain_bit_phase`` (one bit in the short set, one to
        three in the full set)
-     - fails at ffbbf6c and passes with the fix
+     - fails at ffbbf6c; passes at 5320646 in the short set and the full
+       sets of the release run
    * - B44
      - Ingest kept a send's last byte in 16 bits and its packet count in 8.
        An invalid send of 65,537 to 131,071 bytes expected too few payload
@@ -950,7 +952,8 @@ passed there again.
        send's packets reads the extra bit, because a valid send is at most
        65,536 bytes.
      - test ``invalid_send_over_64k``
-     - fails at ffbbf6c and passes with the fix
+     - fails at ffbbf6c; passes at 5320646 in the short set and the full
+       sets of the release run
    * - B45
      - ``cdc_pulse`` flipped its toggle on the source pulse from the first
        source edge, before the link domains' resets had cleared
@@ -964,4 +967,5 @@ passed there again.
        users.
      - test ``link_counters_power_up`` (short set, and the ``power_up`` set
        on eight init seeds)
-     - fails at ffbbf6c on six init seeds of eight and passes with the fix
+     - fails at ffbbf6c on six init seeds of eight; passes at 5320646 on
+       all eight in the release run's ``power_up`` set

@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Mends after release 1.2
+-----------------------
+
+Commit 5320646 mends four defects of release 1.2 and changes nothing else
+that a host can see. VERSION still reads 0x00010002, and BUILD_ID tells the
+images apart (Design review, rows B42 to B45).
+
+* The card trains again after the host's forwarded clock stops while the
+  host retrains, and after a core reset with the host's clock stopped. It
+  used to finish training on receive flags left from the old link and stay
+  dead once the host's clock returned.
+* The card drops lock after 14,336 to 16,384 words with neither a good
+  packet nor training (Interface, Framing recovery). A host reboot that
+  shifted its lanes by one to three bits used to leave the link dead.
+* The payload packets of an invalid send of 65,537 to 131,071 bytes are
+  dropped without being counted in DROPPED_PACKETS.
+* LINK_CRC_ERRORS and LINK_REPLAYS no longer count the link's power-up
+  state.
+
+``make release`` on a fresh clone of 5320646 (``runs/``, Link and ingest
+mends) passed every step but the crossing check, which failed on all eight
+images on one reconvergence row that the mends had made stale (listed but
+not found). With the row removed at 6fd00f9 the check passes on the same
+images: 234 crossings and 116 reconvergences. The full sets with stamps off
+(72 of 72 a variant) and on (62 of 62), the ``power_up`` set (32 of 32),
+line coverage 97.1%, the rate runs (18 and 16) at line rate with nothing
+dropped, netlist smoke and four-state runs, the shell against release 1.0
+and every clock on seeds 1 to 4 of both variants (least margin 6.3%, B
+seed 1's ``core_clk``) passed. Bitstreams of seed 1 (SHA-256):
+
+* A: ``174eb1477a2fa332bce3e1e10557f380ba1582413cdede37ad3be10256c2e552``
+* B: ``34f201ced6576ac095bb981206638b1b81b5a925694201e3a197a1ed14f096ef``
+
 Release 1.2
 -----------
 

@@ -28,7 +28,7 @@ frame sends that leave exactly as the host gave them.
 | [Hand-off](doc/handoff.rst) | for the board, PHY and host-driver designers: pins, clocks, timing requirements, bring-up and driver rules |
 | [Host link](doc/link.rst), [Registers](doc/registers.rst), [Ingest](doc/ingest.rst), [Cell store](doc/cell_store.rst), [Scheduler](doc/scheduler.rst), [Header builder](doc/header_builder.rst), [Gather](doc/gather.rst), [Receive path](doc/receive.rst) | unit notes |
 | [Reference model](doc/refmodel.rst), [Verification](doc/verification.rst) | the bit-exact model and the test plan |
-| [Release notes](doc/release_notes.rst) | what release 1.0 and version 1.1 contain, the state of release 1.2, their figures and known issues |
+| [Release notes](doc/release_notes.rst) | what release 1.0, version 1.1 and release 1.2 contain, the mends after 1.2, their figures and known issues |
 | [runs/](runs/) | records of the runs that decided something |
 
 ## Building and testing
@@ -64,6 +64,17 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, and Debian's rumur.
 **Release 1.2 is cut at commit fb9d997**: `make release` on a fresh clone
 of it passed end to end (`runs/2026-12-23-release-1.2.md`), with both
 variants meeting every clock on seeds 1 to 4 with at least 6.6% margin.
+**Commit 5320646 mends four defects found after it** (Design review, rows
+B42 to B45): a host link that stayed dead after the host's forwarded clock
+stopped while the host retrained, or after a host reboot at another bit
+phase, payload packets of an invalid send over 65,536 bytes counted as
+dropped, and link counters that counted power-up state. VERSION still reads
+0x00010002, and BUILD_ID tells the images apart. `make release` on a fresh
+clone of 5320646 passed every step but the crossing check, which failed on
+all eight images on one reconvergence row that the mends made stale (listed
+but not found). With the row removed at 6fd00f9 the check passes on the
+same eight images (`runs/2026-12-24-link-fixes.md`). Every clock met on
+seeds 1 to 4 of both variants with at least 6.3% margin.
 Release 1.0 was cut at 0e5e750 and version 1.1 (UDP segmentation) at
 ccdb502 (`runs/2026-12-22-udp-segmentation.md`). Release 1.2 adds the
 IEEE 1588 hardware clock, receive and transmit time stamps and plain frame
@@ -72,7 +83,8 @@ that fewer than eight flip-flops of one clock share to the logic in front
 of D (Floorplan, Control sets), which let nextpnr's strict legaliser finish
 on every seed. Open items are in Known issues, the host link alone out of
 context short of 200 MHz among them.
-Figures of 1.2's work come from the run named in each row. Figures of the
+Figures of the mends come from the release run of 5320646; figures of
+1.2's work come from the run named in each row. Figures of the
 shell, link and register block since 1.1 come from runs on main before the
 stamps joined it.
 
@@ -80,39 +92,76 @@ stamps joined it.
 |---|---|---|
 | Interface, specification, review table, pin plan, floorplan, I/O budgets, hand-off, release notes | written, with the 1.2 clock, stamps and plain frames | documents above |
 | Link and reference-count models | pass: 2,744,632 and 2,035,984 states | `make model`, `runs/2026-12-21-models.md` |
-| Reference model | 171 cases and property tests pass, plain and stamped sends included | `make release` at e213606 |
-| Full set, stamps off | 64 of 66 a variant; the two misses fixed since and passing alone | same, and `runs/2026-12-23-stamp-timing.md` |
-| Full set, stamps on | 54 of 57 a variant; the three misses fixed since and passing alone | same |
-| Line coverage | 96.9% (4,603 of 4,749 lines), bar 90% | same |
-| Rates, stamps off | 18 of 18 at line rate, nothing dropped | same |
-| Rates, stamps on | 11 of 16 at e213606, where the small-frame receive runs lost frames to a full card-to-host link; 16 of 16 at line rate, nothing dropped, with the link sender's control spacing (and 18 of 18 with stamps off) | same, and `runs/2026-12-23-receive-rate-stamps.md` at d88330d |
+| Reference model | 171 cases and property tests pass, plain and stamped sends included | release run of 5320646 |
+| Full set, stamps off | 72 of 72 a variant | same |
+| Full set, stamps on | 62 of 62 a variant | same |
+| Power-up set (random initial values, init seeds 1 to 8) | 32 of 32; at ffbbf6c the counters test failed on six seeds and the idle-clock test on four | same, `runs/2026-12-24-link-fixes.md` |
+| Line coverage | 97.1% (4,742 of 4,883 lines), bar 90% | same |
+| Rates, stamps off and on | 18 of 18 and 16 of 16 at line rate, nothing dropped | same |
 | Stamped sends at the budget's peak | `rate_stamp_peak` at line rate with every send stamped, receiving 61-byte frames, A and B, 1.9% of the link spare | `runs/2026-12-23-receive-rate-stamps.md` |
 | Card-to-host budget | 93.1% at 249 bytes with two-word records, 97.2% at 61 bytes with three and every send stamped | Specification, `scripts/card_to_host_budget.py` |
 | Stamp error bounds | receive -6.6 to +6.1 ns, transmit -2.3 to +1.3 ns, both within the 8 ns aim with assumed insertion and output delays | Specification |
-| Every clock met, seeds 1 to 4 | **yes** in the release run of fb9d997: `core_clk` 99.98 to 109.81 MHz, `eth_tx_clk` 145.58 to 168.63, RXC 150.67 or more, link 166.00 or more, hold bounded on all eight (worst 0.027 ns) | `runs/2026-12-23-release-1.2.md` |
-| Legaliser stalls | 8 of 8 legalised in the release run; 7 of 8 in the control-set trial (8f8c775), 4 of 8 before the control-set step; `flow/pnr.sh` fails a run after 40 minutes in the legaliser | same, `runs/2026-12-23-control-sets.md`, `runs/2026-12-23-legaliser.md` |
-| Full sets, coverage, rates, netlist smoke, four-state (release run) | 67 of 67 a variant stamps off, 57 of 57 stamps on; coverage 97.0%; rates 18 of 18 and 16 of 16 at line rate, nothing dropped; netlist smoke 4 of 4 a variant; four-state pass in A and B; units out of context pass | `runs/2026-12-23-release-1.2.md` |
+| Every clock met, seeds 1 to 4 | **yes** in the release run of 5320646: `core_clk` 99.67 to 111.74 MHz, `eth_tx_clk` 147.04 to 163.37, RXC 150.97 or more, `link_rx_clk` 174.70 or more, `link_tx_clk` 164.74 or more, hold bounded on all eight | `runs/2026-12-24-link-fixes.md` |
+| Legaliser stalls | 8 of 8 legalised in the release runs of fb9d997 and 5320646; the first form of the mends stalled A seed 1 (22 minutes, stopped), and the second adds no clock and set/reset pair; 7 of 8 in the control-set trial (8f8c775), 4 of 8 before the control-set step; `flow/pnr.sh` fails a run after 40 minutes in the legaliser | same, `runs/2026-12-23-control-sets.md`, `runs/2026-12-23-legaliser.md` |
+| Netlist smoke, four-state, units out of context (release run) | netlist smoke 4 of 4 a variant; four-state pass in A and B; the host link alone `link_rx_clk` 213.0 / 203.4 / 193.9 / 193.8 MHz and `link_tx_clk` 206.5 / 220.8 / 204.7 / 220.8 on seeds 1 to 4, aim 200; the hardware clock 182.6 to 192.0 MHz, aim 167 | `runs/2026-12-24-link-fixes.md` |
 | Receive delimiter and clock step | no logic before a falling-edge RXC register (three LUT levels before); hardware clock alone 182.6 to 192.0 MHz on seeds 1 to 4, aim 167 | `runs/2026-12-23-delimiter-and-step.md` at 221abb6 |
 | Transmit count and stamp room | the MAC's count end decided a cycle ahead, stamp room from a registered total, the MAC's statistic registered; formal equivalence of the MAC with 15ab34a, short sets pass | `runs/2026-12-23-transmit-paths.md` at 56ed2d1 |
-| Crossings of the stamped tree | 233 crossings pass on all eight images of the release run, and on the seven of the control-set trial (every mark 0.85 ns, bound 1.5 ns) | `runs/2026-12-23-release-1.2.md`, `runs/2026-12-23-control-sets.md` |
-| Link out of context | 201.3 to 211.8 MHz (`link_rx_clk`) and 211.0 to 225.6 MHz (`link_tx_clk`) on seeds 1 to 4 at 954e2c3, aim 200; on the stamped tree `link_tx_clk` 192.9 to 208.5 MHz (d0e84dc) and 197.4 to 230.8 MHz (f5cb3fa), and `link_rx_clk` 190.4 to 203.1 MHz at f5cb3fa, short of the aim on three seeds | `runs/2026-12-22-link-margin.md`, `runs/2026-12-23-receive-rate-stamps.md` |
-| Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike in the release run of fb9d997 and at 3d84f72 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
+| Crossings | 234 crossings and 116 reconvergences, no failure, on all eight images of the release run of 5320646 with the list of 6fd00f9 (every mark 0.85 ns, bound 1.5 ns); the run's own step failed on the stale row | `runs/2026-12-24-link-fixes.md` |
+| Link out of context | 193.8 to 213.0 MHz (`link_rx_clk`) and 204.7 to 220.8 MHz (`link_tx_clk`) on seeds 1 to 4 at 5320646, aim 200; 201.3 to 211.8 and 211.0 to 225.6 at 954e2c3, before the stamps | `runs/2026-12-24-link-fixes.md`, `runs/2026-12-22-link-margin.md` |
+| Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike in the release runs of 5320646 and fb9d997 and at 3d84f72 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
 | Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
-| Unit testbenches, short set (65 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at d6870dc in 22 min 21 s beside eight place-and-route runs and two syntheses; 19 min 48 s on an idle machine at 77e020f, before the control-set step, which adds about 3 minutes to each synthesis; at e07e68a the checking machine's run failed on planted faults past their 1,200 s limit, and six rows now run unit testbenches | `make ci`, fresh clones, empty HOME |
+| Unit testbenches, short set (70 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at 6fd00f9 in 15 min 24 s beside the release run's four-state step, and at 5320646 in 23 min 47 s beside the release run's syntheses and other simulations | `make ci`, fresh clones, empty HOME |
 
-Resources of seed 1 at e213606 (LUT4 sites and EBRs): about A 46,200 and
-131, B 49,200 and 135, against the requirements' estimates of 50,200 and
+Resources by unit at 5320646 (`make units`, LUT4 of synthesis and EBRs): A
+46,632 and 131, B 49,550 and 135, against the requirements' estimates of 50,200 and
 148 (A) and 55,000 and 152 (B). Each variant grew by about 3,500 LUTs and
 16 EBRs since ccdb502, nearly all of it the clock and stamps, against the
 plan's 1,500 LUTs and no block RAM.
 
 ## Known issues
 
-- **Link out of context at the release**: in the release run of fb9d997
-  the host link alone gave `link_rx_clk` 197.4, 203.1, 190.4 and 197.0 MHz
-  and `link_tx_clk` 230.8, 229.5, 197.4 and 215.2 MHz on seeds 1 to 4,
-  short of the 200 MHz aimed at on four figures of eight (next item).
+- **Crossing step of the release run of 5320646**: the run's crossing
+  check failed on all eight images on the `flags_to_tx` reconvergence row,
+  listed but not found, because the masked receive flags now meet only
+  after a register. The row was removed at 6fd00f9 and the check then
+  passed on the same eight images. No release run has started from a clean
+  checkout of 6fd00f9 or later, whose RTL and flow are those of 5320646.
+- **Silence rule outside the card**: the testbench's host model and the
+  self-test set's behavioural card do not drop lock after a silence, as
+  Interface, Framing recovery now asks of both ends, so
+  `link_retrain_bit_phase` is left out of the self-test set. That set is in
+  neither CI nor the release run, and at ffbbf6c it also failed
+  `stamp_core_reset` and `rxc_stop_first_bytes` in both variants. The
+  Murphi link model has neither the silence rule nor a stopped clock, and
+  `make model` was not run after the mends.
+- **Power-up faults in CI**: before the mends `link_counters_power_up`
+  failed on six init seeds of eight and the power-up part of
+  `link_clock_idle_power_up` on four, so CI's short set with a new seed each
+  run catches such a fault only now and then. The release run's `power_up`
+  set runs both on a fixed list of eight seeds.
+- **Crossings from a stopped clock**: of the flags that cross from a clock
+  that can stop, the tests check only aligned, ready and link-up after a
+  stop of the host's clock. The rest were read, not tested: the link's
+  handshakes hold their far side through their reset bridges while the near
+  side is in reset without a clock, `recovering` is read only outside
+  training, `limit_to_core` is cleared at the next receive reset, and the
+  RGMII receive crossings are qualified by the RXC watch (Design review,
+  row D5).
+- **BUILD_ID and parallel builds**: a commit made in a work tree while a
+  build runs there changes BUILD_ID, and each of `make seeds`'s parallel
+  place-and-route makes then runs synthesis again into one folder. This
+  happened once during the mends, in a trial. A clean checkout is not
+  affected.
+- **Link out of context**: in the release run of 5320646 the host link
+  alone gave `link_rx_clk` 213.0, 203.4, 193.9 and 193.8 MHz and
+  `link_tx_clk` 206.5, 220.8, 204.7 and 220.8 MHz on seeds 1 to 4, short
+  of the 200 MHz aimed at on two figures of eight (at fb9d997, four: rx
+  197.4, 203.1, 190.4 and 197.0, tx 230.8, 229.5, 197.4 and 215.2). The
+  worst paths of seeds 3 and 4 are the receive buffer's write index into a
+  block RAM's data input (5.15 ns) and the framer's CRC state through its
+  carry chain into the header-open register (5.16 ns). None of this logic
+  changed with the mends.
 - **Link out of context on the stamped tree**: the link alone no longer
   reaches the 200 MHz aimed at on every seed. At f5cb3fa `link_rx_clk` is
   190.4 to 203.1 MHz, although none of its logic changed since 954e2c3,
@@ -242,8 +291,10 @@ plan's 1,500 LUTs and no block RAM.
   rely on port 0 freeing cells about every 12 us and fail after three
   misses; the MDIO model sees a wire resolved by OR; the rate runs use one
   seed each.
-- **CI time** is 19 min 48 s on an idle machine at 77e020f (fresh clone,
-  empty HOME), just under the 20 minutes aimed at, and over it on a loaded
+- **CI time** is 15 min 24 s at 6fd00f9 beside the release run's
+  four-state step and 23 min 47 s at 5320646 beside two syntheses and other
+  simulations (fresh clones, empty HOME). It was 19 min 48 s on an idle
+  machine at 77e020f, and over the 20 minutes aimed at on a loaded
   machine: 22 min 21 s at d6870dc beside eight place-and-route runs and two
   syntheses, 25 min 32 s at 9e36b3b beside eight place-and-route runs, and
   42 min 46 s at a9bf9d8 at lowered priority under a load of 14 to 80. The
