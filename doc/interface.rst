@@ -144,10 +144,9 @@ are both in recovery from waiting on each other for good.
 
 A non-idle word that is due as a header and is not one (its type, word count
 or reserved bits are wrong) is a CRC error, counted in LINK_CRC_ERRORS and
-toward the eight in a row that drop lock, unless the
-receiver is in framing recovery. A bad header as the first word after the
-idle run only restarts the search. A peer's training restart met in step
-therefore counts one.
+toward the eight in a row that drop lock, unless the receiver is in framing
+recovery. A bad header as the first word after the idle run only restarts the
+search. A peer's training restart met in step therefore counts one.
 
 A receiver drops lock after eight CRC errors in a row with no good packet
 between them. A run of 75 words that follow the training sequence in order
@@ -155,10 +154,11 @@ means the peer has restarted training, and the receiver then drops lock too.
 
 A receiver that is aligned also drops lock after 14,336 to 16,384 words (96
 to 109 us at 600 Mb/s a lane) in which it has seen neither a packet with a
-good CRC nor a run of 75 training words. A peer that restarts training at another bit phase
-looks like neither, and since its training has no idle run the receiver
-would otherwise stay in recovery for good. The peer's control packets, at
-least one every 8 us, keep a working link well clear of the limit.
+good CRC nor a run of 75 training words. A peer that restarts training at
+another bit phase looks like neither, and since its training has no idle run
+the receiver would otherwise stay in recovery for good. The peer's control
+packets, at least one every 8 us, keep a working link well clear of the
+limit.
 
 Acknowledgement and replay
 --------------------------
