@@ -48,10 +48,10 @@ planted-fault run. After the reference model every stage runs side by side
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above, 29 minutes 52 seconds with the stamp tests at 5781f38 (load 12 to 50) 25 minutes 32 seconds at 9e36b3b beside eight place-and-route runs, and 19 minutes 48 seconds at 77e020f on an idle machine, fresh clones, empty HOME (`runs/2026-12-22-ci-time.md`) |
+| `make ci` | the CI set above, 16 minutes 41 seconds at 9a5a1b7 on an idle machine, 23 minutes 47 seconds at 5320646 beside two syntheses and other simulations, fresh clones, empty HOME (earlier figures in `runs/2026-12-22-ci-time.md`) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
-| `make release` | every full-size check from a clean checkout: lint, the full set with stamps off and on, coverage and the rate runs with stamps off and on, beside place and route of both variants on four seeds, hold, crossings, the shell checks (A against B and every image against release 1.0's record), I/O budgets, netlist smoke, four-state runs, the link and the hardware clock out of context, and the bitstreams' SHA-256 (59 minutes at ccdb502; the run at e213606 took about two hours on a machine shared with other jobs) |
+| `make release` | every full-size check from a clean checkout: lint, the full set with stamps off and on, coverage and the rate runs with stamps off and on, beside place and route of both variants on four seeds, hold, crossings, the shell checks (A against B and every image against release 1.0's record), I/O budgets, netlist smoke, four-state runs, the link and the hardware clock out of context, and the bitstreams' SHA-256 and the power-up set with random initial values (2 h 33 min at 5320646 beside a CI run for its first hour; 59 minutes at ccdb502, before the stamps) |
 
 `build/` holds every result and is never committed. A stage is redone when
 the content of its inputs changes (`scripts/cached.py`).
@@ -111,7 +111,7 @@ stamps joined it.
 | Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike in the release runs of 5320646 and fb9d997 and at 3d84f72 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
 | Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
-| Unit testbenches, short set (70 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at 6fd00f9 in 15 min 24 s beside the release run's four-state step, and at 5320646 in 23 min 47 s beside the release run's syntheses and other simulations | `make ci`, fresh clones, empty HOME |
+| Unit testbenches, short set (70 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at 9a5a1b7 in 16 min 41 s on an idle machine, at 6fd00f9 in 15 min 24 s beside the release run's four-state step, and at 5320646 in 23 min 47 s beside the release run's syntheses and other simulations | `make ci`, fresh clones, empty HOME |
 
 Resources by unit at 5320646 (`make units`, LUT4 of synthesis and EBRs): A
 46,632 and 131, B 49,550 and 135, against the requirements' estimates of 50,200 and
@@ -291,17 +291,17 @@ plan's 1,500 LUTs and no block RAM.
   rely on port 0 freeing cells about every 12 us and fail after three
   misses; the MDIO model sees a wire resolved by OR; the rate runs use one
   seed each.
-- **CI time** is 15 min 24 s at 6fd00f9 beside the release run's
-  four-state step and 23 min 47 s at 5320646 beside two syntheses and other
-  simulations (fresh clones, empty HOME). It was 19 min 48 s on an idle
-  machine at 77e020f, and over the 20 minutes aimed at on a loaded
+- **CI time** is 16 min 41 s on an idle machine at 9a5a1b7, 15 min 24 s
+  at 6fd00f9 beside the release run's four-state step, and 23 min 47 s at
+  5320646 beside two syntheses and other simulations (fresh clones, empty
+  HOME). Earlier runs went over the 20 minutes aimed at on a loaded
   machine: 22 min 21 s at d6870dc beside eight place-and-route runs and two
   syntheses, 25 min 32 s at 9e36b3b beside eight place-and-route runs, and
   42 min 46 s at a9bf9d8 at lowered priority under a load of 14 to 80. The
   testbench's test program file is now compiled at `-O0`, which cut a
   build from 304 s to 86 s on an idle machine. The control-set step makes
   each synthesis about 3 minutes longer (8 min 35 s for A beside other
-  runs); no idle-machine CI figure has been taken since.
+  runs).
 - **BUILD_ID** is taken from the commit and ignores uncommitted changes.
 - **Event FIFO bound**: that a receive port's event FIFO never fills rests on
   the rate argument in Receive path, Events, and a simulation assertion.
