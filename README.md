@@ -51,7 +51,7 @@ planted-fault run. After the reference model every stage runs side by side
 | `make ci` | the CI set above, 16 minutes 41 seconds at 9a5a1b7 on an idle machine, 23 minutes 47 seconds at 5320646 beside two syntheses and other simulations, fresh clones, empty HOME (earlier figures in `runs/2026-12-22-ci-time.md`) |
 | `make model` | both Murphi models with Debian's rumur (outside CI) |
 | `make pnr` | place and route of both variants on the committed seed, with per-unit resource figures |
-| `make release` | every full-size check from a clean checkout: lint, the full set with stamps off and on, coverage and the rate runs with stamps off and on, beside place and route of both variants on four seeds, hold, crossings, the shell checks (A against B and every image against release 1.0's record), I/O budgets, netlist smoke, four-state runs, the link and the hardware clock out of context, and the bitstreams' SHA-256 and the power-up set with random initial values (2 h 33 min at 5320646 beside a CI run for its first hour; 59 minutes at ccdb502, before the stamps) |
+| `make release` | every full-size check from a clean checkout: lint, the full set with stamps off and on, coverage and the rate runs with stamps off and on, beside place and route of both variants on four seeds, hold, crossings, the shell checks (A against B and every image against release 1.0's record), I/O budgets, netlist smoke, four-state runs, the link and the hardware clock out of context, the power-up set with random initial values, and the bitstreams' SHA-256 (2 h 33 min at 5320646 beside a CI run for its first hour; 59 minutes at ccdb502, before the stamps) |
 
 `build/` holds every result and is never committed. A stage is redone when
 the content of its inputs changes (`scripts/cached.py`).
