@@ -72,7 +72,10 @@ Host link model
 The host end is the class ``LinkEnd``. The same class is the link of the
 behavioural card in ``tb/selftest``. It follows Interface (Training, Packets,
 Framing recovery, Acknowledgement and replay, Credits) with the rules of
-Protocol models, Link protocol, rules 1 to 14.
+Protocol models, Link protocol, rules 1 to 14. The card drops lock after
+16,384 words with neither a good packet nor a training run, as Interface,
+Framing recovery asks. The host end does not, because the full sets have
+not been run with the rule on that side.
 
 The receive side aligns each of the card's lanes on the training marker,
 checks the lane number of the markers that the alignment rests on and
@@ -542,9 +545,7 @@ sends) and its time limits eight times longer.
        is late by whole words and 0 to 3 bits. The host reboots (training
        with state reset) with its clock running and every lane one bit later.
        Link-up, a read and four sends within 1 ms, no state reset from the
-       card. Full: one, two and three bits, one after another. Not in the
-       self-test set, whose card keeps to Interface, Framing recovery, and
-       so stays in recovery like the RTL.
+       card. Full: one, two and three bits, one after another.
      - Interface, Host link physical layer; requirements, host reboot
      - short
    * - ``core_reset``

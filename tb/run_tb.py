@@ -125,14 +125,11 @@ def mark_delays(seed, spread_ps):
     return [draw.randint(0, spread_ps) for _ in range(4)]
 
 # The behavioural card has no shared cell store that a host could run out of,
-# no link boundary to watch, no speed detector, no BUILD_ID and no clock. It
-# drops lock only by the rules of Interface, Framing recovery, which set no
-# bound on a receiver kept in recovery by a peer that sends no idle run, so
-# link_retrain_bit_phase fails on it as on the RTL.
+# no link boundary to watch, no speed detector, no BUILD_ID and no clock.
 SELFTEST_SKIP = {"credit_overrun", "descriptor_no_cell", "template_cell_refusal", "lock_loss_rx_in_core",
                  "port_speed", "build_id", "stamp_registers", "stamp_traffic", "stamp_rollover", "stamp_increment",
                  "stamp_plain", "stamp_lock_loss", "stamp_backpressure", "stamp_fragments", "stamp_mark_delay",
-                 "rate_stamp_peak", "link_retrain_bit_phase"}
+                 "rate_stamp_peak"}
 
 # short tests run on the synthesized netlist
 SMOKE = ["link_training", "register_access", "send_a_short", "send_b_short"]

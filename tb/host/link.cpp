@@ -191,6 +191,7 @@ void LinkEnd::start_training() {
     in_packet_ = false;
     crc_run_ = 0;
     training_run_ = 0;
+    silent_words_ = 0;
     training_position_ = -1;
     eye_run_ = 0;
     block_stage_ = 0;
@@ -526,6 +527,15 @@ void LinkEnd::rx_word(std::uint32_t word, double now_ns) {
         return;
     }
 
+    // Interface, Framing recovery: no good packet and no training run for
+    // a long time means a peer we no longer follow
+    if (rx_state_ == RxState::train || training_run_ >= resync_run) silent_words_ = 0;
+    else ++silent_words_;
+    if (timing.silence_words_for_lock_loss != 0 && silent_words_ >= timing.silence_words_for_lock_loss) {
+        drop_lock("no good packet or training for " + std::to_string(silent_words_) + " words", now_ns);
+        return;
+    }
+
     if (rx_state_ == RxState::train) {
         rx_training_word(word, now_ns);
         return;
@@ -645,6 +655,7 @@ void LinkEnd::rx_packet(const Words& words, bool crc_good, double now_ns) {
         return;
     }
     crc_run_ = 0;
+    silent_words_ = 0;
 
     Packet packet;
     std::uint32_t header = words[0];

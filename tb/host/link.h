@@ -123,6 +123,7 @@ struct LinkTiming {
     double control_limit_ns = 8000.0;     // the rule the peer must keep
     double replay_timeout_ns = 32000.0;
     unsigned crc_run_for_lock_loss = 8;
+    unsigned silence_words_for_lock_loss = 0;  // 0: no silence rule
 };
 
 struct LinkStatistics {
@@ -258,6 +259,7 @@ private:
     unsigned rx_data_counter_ = 0, rx_control_counter_ = 0;
     unsigned crc_run_ = 0;
     unsigned training_run_ = 0;
+    unsigned silent_words_ = 0;
     int training_position_ = -1;
     unsigned eye_run_ = 0;
     unsigned peer_flags_ = 0;

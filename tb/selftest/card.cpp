@@ -29,6 +29,7 @@ public:
         link.rule_skip_acked = fault_ != "no_skip_acked";
         link.back_to_back_controls = fault_ == "back_to_back_controls";
         link.swap_lane_numbers = fault_ == "swap_lane_numbers";
+        link.timing.silence_words_for_lock_loss = 16384;
         reset_registers();
     }
 

@@ -127,12 +127,14 @@ plan's 1,500 LUTs and no block RAM.
   after a register. The row was removed at 6fd00f9 and the check then
   passed on the same eight images. No release run has started from a clean
   checkout of 6fd00f9 or later, whose RTL and flow are those of 5320646.
-- **Silence rule outside the card**: the testbench's host model and the
-  self-test set's behavioural card do not drop lock after a silence, as
-  Interface, Framing recovery now asks of both ends, so
-  `link_retrain_bit_phase` is left out of the self-test set. That set is in
-  neither CI nor the release run, and at ffbbf6c it also failed
-  `stamp_core_reset` and `rxc_stop_first_bytes` in both variants. The
+- **Silence rule outside the card**: the testbench's host model does not
+  drop lock after a silence, as Interface, Framing recovery asks of both
+  ends, because the full sets have not been run with the rule on the host
+  side. The self-test set's behavioural card has the rule, and
+  `link_retrain_bit_phase` passes against it. That set is in neither CI
+  nor the release run, and it fails `stamp_core_reset` and
+  `rxc_stop_first_bytes` in both variants (145 of 149 at 6fa8e2d's
+  testbench with the card's rule, the same two tests as at ffbbf6c). The
   Murphi link model has neither the silence rule nor a stopped clock, and
   `make model` was not run after the mends.
 - **Power-up faults in CI**: before the mends `link_counters_power_up`
