@@ -133,8 +133,8 @@ plan's 1,500 LUTs and no block RAM.
   side. The self-test set's behavioural card has the rule, and
   `link_retrain_bit_phase` passes against it. That set is in neither CI
   nor the release run, and it fails `stamp_core_reset` and
-  `rxc_stop_first_bytes` in both variants (145 of 149 at 6fa8e2d's
-  testbench with the card's rule, the same two tests as at ffbbf6c). The
+  `rxc_stop_first_bytes` in both variants (145 of 149 with the card's
+  rule, the same two tests as at ffbbf6c). The
   Murphi link model has neither the silence rule nor a stopped clock, and
   `make model` was not run after the mends.
 - **Power-up faults in CI**: before the mends `link_counters_power_up`
