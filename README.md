@@ -111,7 +111,7 @@ stamps joined it.
 | Shell against release 1.0 | every routed image compared with the committed record by `make release`; eight of eight alike in the release runs of 5320646 and fb9d997 and at 3d84f72 | `runs/2026-12-22-shell-record.md`, `runs/2026-12-22-register-region.md` |
 | Register block in its region | every register-block cell held in the link region, all eight runs met every clock at 3d84f72, A seed 3 `eth_tx_clk` with 2.1% margin | `runs/2026-12-22-register-region.md` |
 | Slice setup and hold | nextpnr's setup figures stand; the database's order is not swapped | I/O timing, Slice setup and hold |
-| Unit testbenches, short set (70 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at 9a5a1b7 in 16 min 41 s on an idle machine, at 6fd00f9 in 15 min 24 s beside the release run's four-state step, and at 5320646 in 23 min 47 s beside the release run's syntheses and other simulations | `make ci`, fresh clones, empty HOME |
+| Unit testbenches, short set (70 tests a variant), random initial values, eleven planted faults, synthesis and pack | pass at 704d592 in 17 min 1 s and at 9a5a1b7 in 16 min 41 s on an idle machine, at 6fd00f9 in 15 min 24 s beside the release run's four-state step, and at 5320646 in 23 min 47 s beside the release run's syntheses and other simulations | `make ci`, fresh clones, empty HOME |
 
 Resources by unit at 5320646 (`make units`, LUT4 of synthesis and EBRs): A
 46,632 and 131, B 49,550 and 135, against the requirements' estimates of 50,200 and
@@ -293,7 +293,7 @@ plan's 1,500 LUTs and no block RAM.
   rely on port 0 freeing cells about every 12 us and fail after three
   misses; the MDIO model sees a wire resolved by OR; the rate runs use one
   seed each.
-- **CI time** is 16 min 41 s on an idle machine at 9a5a1b7, 15 min 24 s
+- **CI time** is 17 min 1 s at 704d592 and 16 min 41 s at 9a5a1b7 on an idle machine, 15 min 24 s
   at 6fd00f9 beside the release run's four-state step, and 23 min 47 s at
   5320646 beside two syntheses and other simulations (fresh clones, empty
   HOME). Earlier runs went over the 20 minutes aimed at on a loaded
