@@ -74,7 +74,9 @@ clone of 5320646 passed every step but the crossing check, which failed on
 all eight images on one reconvergence row that the mends made stale (listed
 but not found). With the row removed at 6fd00f9 the check passes on the
 same eight images (`runs/2026-12-24-link-fixes.md`). Every clock met on
-seeds 1 to 4 of both variants with at least 6.3% margin.
+seeds 1 to 4 of both variants with at least 6.3% margin. The RTL and flow
+of main are those of 5320646; later commits change the crossing list, the
+self-test set's behavioural card and documents.
 Release 1.0 was cut at 0e5e750 and version 1.1 (UDP segmentation) at
 ccdb502 (`runs/2026-12-22-udp-segmentation.md`). Release 1.2 adds the
 IEEE 1588 hardware clock, receive and transmit time stamps and plain frame
